@@ -1,0 +1,149 @@
+lonato-vperm design review
+==========================
+
+Before design work started, the plan was given, with the requirements and
+nothing else, to reviewers who had no part in it. They worked concrete cases
+through it by reading and arithmetic (ordinary operation, limits and errors,
+and the budgets), recomputed its figures, and reported only faults they could
+show with a failing case. The plan was corrected for each finding below, and
+the specification describes the corrected design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The first sustained workload asked each tile for 2.25 lane accesses,
+       0.5 load/store accesses and 2.0 slide accesses a cycle, 4.75 against
+       four banks, so a requester was held off in three of every four cycles
+       and the stall target could not be met.
+     - serious
+     - The workload is derived from the banks' budget: 2.25 lane, 0.25
+       load/store and about 0.7 permute accesses a cycle, 3.2 of 4 (80%). The
+       slide and compress rates are measured in runs of their own with the
+       banks free.
+     - bench run ``test=workload`` (and ``seed=2``): ``bank_stall_pct`` with
+       the per-tile demand printed beside it, against the workload table of
+       the specification
+   * - R2
+     - With bank = (w + r) mod 4, an LMUL 8 multiply and add on v0, v8 and v16
+       put both operands in one bank in every tile and every cycle, at least
+       25% stalls with no other traffic. A slide could also meet its own write
+       seven cycles later in one bank.
+     - serious
+     - Bank = (w + r + r div 4 + r div 16) mod 4 at the same address, so v0,
+       v8, v16, v24 and v0, v2, v4, v6 fall in four banks at one row. Store
+       and permute reads prefetch up to four rows ahead and take a free bank.
+     - bench run ``test=chaining``: LMUL 8 and LMUL 4 streams on aligned
+       groups of different bank classes with zero stalls, and a slide whose
+       source and destination share a bank class
+   * - R3
+     - A segment filled tile by tile on the ring was complete only in
+       ``u_tile7``, so ``u_tile0`` needed a second lap and a round took at
+       least 60 cycles instead of 32 passes. A tile whose read lost a bank
+       could neither hold the ring (a combinational ready around a loop) nor
+       let an incomplete segment pass (its index would never be captured).
+     - serious
+     - The top assembles every segment from the eight ``xbar_src`` lanes and
+       injects it into ``u_tile0`` only when all eight are present. Each
+       segment passes every tile once, and the ring has no ready.
+     - bench run ``test=gather``: indices in every lane and segment while lane
+       traffic delays one tile's reads, every element captured, round length
+       of the interface's latency table
+   * - R4
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word, so
+       0x0F written over 0xF0 reads 0xFF and every self-checking test that
+       overwrites a nonzero word fails.
+     - serious
+     - The project's simulations use their own model with plain writes, the
+       sign-off command substitutes its corrected model, and the
+       specification states the difference.
+     - bench run ``test=smoke``: a nonzero word overwritten by one with fewer
+       bits set, on RTL and on both netlists
+   * - R5
+     - Reverse at vl = 13: vd[0] in tile 0 needs vs2[12] from tile 4, row 1,
+       but a plain mirror select (output j from input 7 - j) delivers tile
+       7's element.
+     - minor
+     - Output lane j takes input lane (vl - 1 - j) mod 8, and each element
+       carries its destination row.
+     - bench run ``test=reverse``: reverse at vl 13, 8, 1 and 256
+   * - R6
+     - ``vrgather.vv v8, v16, v24`` followed by ``vslidedown.vi v8, v12, 1``:
+       the slide's passes were written by cycle 40 and the gather's later, so
+       v8 ended with the gather's result, against program order. A gather
+       that reads its source once per round also let a later writer overwrite
+       a pass before the second round read it.
+     - serious
+     - Write after write is checked per pass. For gathers and compresses the
+       rules hold for the whole register until completion, and a source pass
+       counts as consumed only after its last read. The scoreboard's
+       Murphi model is written to check both.
+     - bench run ``test=chaining``: the two sequences above, and the
+       scoreboard model under ``make model`` (not yet run)
+   * - R7
+     - An AHB write to a core register waits with its request high, ``rst_ni``
+       pulses, and the fabric answers ERROR 4 to 6 ns later, while the core,
+       out of reset and still seeing the request high, performs the write.
+     - serious
+     - Four-phase handshake. The core acts only on a request that it has
+       first seen low after its reset. The core reset sets a flag in the
+       fabric domain that is answered with ERROR, and a new crossing starts
+       only when the synchronized acknowledge is low.
+     - bench run ``test=resets``: a core reset pulse at every phase of a
+       pending AHB read and write, each ending either performed with OKAY or
+       not performed with ERROR, never both, and the same for a fabric reset
+   * - R8
+     - ``reverse v8, v8``: pass p reads row 31 - p and writes row p seven
+       cycles later, so rows 0 to 12 are overwritten before passes 19 to 31
+       read them.
+     - minor
+     - The overlaps that RVV 1.0 reserves for gathers and compress, vd with v0
+       when masked, and vd with vs2 in a reverse are refused at issue. The
+       instruction writes nothing, sets an error bit and completes.
+     - bench run ``test=errors``: each reserved overlap, with the ERROR
+       register read over AHB
+   * - R9
+     - A 40 um south strip had about 1,028 usable M4 and M6 tracks for about
+       1,200 wires (17% overflow), and the tile row alone with 12 um channels
+       was wider than a 500 um block.
+     - serious
+     - The ring feed no longer returns across the block. The strip is 60 um
+       for about 1,250 wires at its busiest cut, the channels are 4 um, and
+       the block is about 530 by 265 um, confirmed at global route.
+     - the top's global-route overflow report and layout picture, and the
+       floorplan check in CI
+   * - R10
+     - Each tile's SRAMs draw 12 mW in 55 by 84 um, a band of 2.6 W/mm2
+       across the block. Scaled from the kit's case, feeds at points on M9
+       give about 4.4% drop over the band and feeds over pad footprints
+       about 2.1%, both over the top's former 2.0%, while a tile used only
+       0.2 to 0.35% of its 1.0%.
+     - serious
+     - The 3% per rail is shared as 0.5% in the tile and 2.5% at the top. The
+       top is fed over 16 um pad footprints at 50 um pitch per rail, with
+       denser M8 and M9 straps over the SRAM band.
+     - the sign-off ir check at both levels, with the feed points stated in
+       the integration notes
+   * - R11
+     - (3,000 + 2,809) / 0.52 = 11,171 um2 of core, but a 55 by 200 um tile
+       has 11,000 um2, above 52% before any margin.
+     - minor
+     - The tile core is at least 11,200 um2 (about 57 by 197 um) and is
+       resized from the first synthesis.
+     - the utilization check on the placed tile
+
+The reviewers also recomputed and found sound: the SRAM read cycle (about
+420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather
+compare and capture cycle, the ``seq_`` port paths, and the pin counts of
+every edge (the ring's 530 pins need about 51 um of M4, or half that on M4
+and M6). The ring's return hop across the block, measured at 600 to 650 um,
+no longer exists after R3.
+
+Rows are added here when later work changes the architecture, after the
+same kind of review.

@@ -1,0 +1,821 @@
+lonato-vperm specification
+==========================
+
+lonato-vperm is the vector permute unit and register file of one core of a
+16-core long-vector processor. It holds the core's whole vector register file
+(32 registers of 16 Kibit, RVV 1.0 with VLEN = 16,384 and SEW = 64), serves
+the execution lanes and the load/store unit, and executes slides, compress,
+reverse and register gathers for the sequencer. It is built in ASAP7 for
+943 ps (1.06 GHz) at SS, 0.63 V, 100 C, as eight identical lane tiles
+(``vperm_tile``, instances ``u_tile0`` to ``u_tile7``) under a shared top
+(``vperm``), on the qualified memory release. Each tile holds its 64 Kibit
+slice in four ``fakeram_256x64`` macros, 32 in the block. The withdrawn
+256x128 macro is used nowhere, and every latency seen by the neighbours is
+the one they had with it.
+
+Ports, registers, operation semantics and every port-visible latency are
+specified in the interface document (lonato-vperm interface). This document
+gives the design behind them, its floorplan, clocking, power and budgets, and
+the verification plan.
+
+
+Data layout
+-----------
+
+Element i of a register sits in tile i mod 8 at row (i mod 256) div 8, so each
+tile holds 32 rows of each of the 32 registers: 1,024 words of 64 bits in four
+banks of 256 words. Groups of LMUL 1, 2, 4 and 8 are handled by the register
+number and the row count. Pass p of a group (eight elements, one row in every
+tile) is the unit of chaining and of the crossbar.
+
+Bank map
+~~~~~~~~
+
+The word of register r, row w lives in
+
+* bank (w + f(r)) mod 4, with f(r) = r + r div 4 + r div 16,
+* at bank address r x 8 + w div 4 (``{r[4:0], w[4:2]}``).
+
+The four rows that share w div 4 go to four different banks at one address,
+so every bank holds exactly eight words of each register. A stream over
+consecutive rows of one register visits the banks in turn.
+
+The upper register bits are folded in so that aligned groups at the same row
+fall in different banks (R2):
+
+==================  ==============  ==============
+registers           f(r)            bank at row 0
+==================  ==============  ==============
+v0, v8, v16, v24    0, 10, 21, 31   0, 2, 1, 3
+v0, v2, v4, v6      0, 2, 5, 7      0, 2, 1, 3
+==================  ==============  ==============
+
+The bank class f(r) mod 4 of every register is:
+
+====================  ===  ===  ===  ===  ===  ===  ===  ===
+registers             +0   +1   +2   +3   +4   +5   +6   +7
+====================  ===  ===  ===  ===  ===  ===  ===  ===
+v0 to v7              0    1    2    3    1    2    3    0
+v8 to v15             2    3    0    1    3    0    1    2
+v16 to v23            1    2    3    0    2    3    0    1
+v24 to v31            3    0    1    2    0    1    2    3
+====================  ===  ===  ===  ===  ===  ===  ===  ===
+
+No map of 32 registers onto four banks keeps every pair apart. Two registers
+of one class meet in one bank at every row. At LMUL 4 the aligned pairs
+v4/v16, v8/v20, v12/v24 and v0/v28 share a class, and at LMUL 2 several do.
+Store reads and permute reads therefore run up to four rows ahead and take
+whichever bank is free. Lane reads and all writes go to a fixed bank.
+
+
+Operations
+----------
+
+The block executes ``vslideup``, ``vslidedown`` (``.vx``, ``.vi``),
+``vslide1up``, ``vslide1down``, ``vrgather.vv``, ``vrgather.vx``, ``.vi``,
+``vcompress.vm`` and a reverse (vd[i] = vs2[vl - 1 - i]) at SEW 64, with RVV
+1.0 masking and the tail left undisturbed. A masked-off element is simply not
+written, and every element is a whole SRAM word, so no write needs a byte
+mask. Overlaps that RVV 1.0 reserves, and vd overlapping vs2 in a reverse
+(R8), are refused at issue. The exact rules are in the interface document,
+sections Instructions and Chaining watermarks.
+
+Each operation is made of passes:
+
+* A slide or reverse sends each source pass once through the crossbar, which
+  rotates (slides) or mirrors (reverse) it across the tiles.
+* A compress sends each source pass through the crossbar, which packs the
+  selected elements.
+* A gather loads up to ``NUM_SLOTS`` indices per tile into the slots, then
+  streams every source pass around the ring once per round of slots.
+
+
+Tile (``vperm_tile``)
+---------------------
+
+Register file and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four ``vperm_sram_256x64`` banks (the wrapper of ``fakeram_256x64``) and a
+bank arbiter serve seven requesters. Each bank grants one access a cycle by
+fixed priority, with a round-robin pointer per bank between equals. After a
+grant to one of two equals the pointer moves to the other, and after reset it
+favours the first one listed.
+
+========  ===================================================  =================
+priority  requesters                                           served
+========  ===================================================  =================
+1         lane reads ``ex_rd0``, ``ex_rd1``                    in order per port
+2         lane write ``ex_wr``, load write ``lsu_ld``          in order per port
+3         permute write (crossbar element, gather write-back)  in order
+4         store read ``lsu_st``, permute read                  any of 4 pending
+========  ===================================================  =================
+
+Every port has an input register and a two-entry skid buffer. A refused
+request waits there, and the port's ready falls only when the buffer is full.
+The store and permute reads keep four requests pending, so they prefetch a
+few rows ahead and take a free bank rather than wait for a fixed one. Their
+results leave in request order.
+
+Operand read pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+The read takes four cycles port to port without contention. Each row names
+the register that is loaded at the end of the cycle.
+
+=====  ==============================================================
+cycle  stage
+=====  ==============================================================
+0      request handshake at the ``ex_`` port, input register
+1      bank computation, arbitration, SRAM address and enable
+2      SRAM read (218 ps typical, 240 ps with the 10% typical-view
+       derate), 4:1 bank mux, read register
+3      output register near the north edge
+4      response valid at the port
+=====  ==============================================================
+
+The store read uses the same pipeline with its output register near the
+south edge. Writes are performed at the end of cycle 1.
+
+Gather stage and ring
+~~~~~~~~~~~~~~~~~~~~~
+
+The ring register holds one complete segment (eight 64-bit elements, 512
+bits) with a valid bit, a last flag and the 8-bit segment number. It is the
+tile's first flop stage on ``ring_in`` and drives ``ring_out`` directly, so
+every tile adds exactly one cycle. The ring enters on the tile's west edge
+and leaves on its east edge, low on both.
+
+``NUM_SLOTS`` slots (16 planned) each hold one index of vs1 as a segment
+(index div 8) and a lane (index mod 8), the destination word, a write enable,
+valid, zero and captured flags and 64 bits of captured data. In one cycle,
+from the ring register to the capture flops, every slot compares its segment
+number and captures its lane through an 8:1 mux whose select is static during
+the round. An index of VLMAX or more marks the slot zero, which captures
+nothing and writes 0.
+
+A round loads the slots (GLOAD commands), streams all 32 x LMUL source
+segments past every tile (PREAD commands, assembled at the top), and writes
+the captured elements back through the permute write requester. A one-register
+gather at vl 256 takes two rounds at 16 slots. The round's timeline is given
+under Top, Gather round.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The four SRAMs form a 2x2 group at mid-height. The left pair is mirrored (MY)
+so that the pins of all four, on the macro's left edge in M4, face a central
+channel that holds the arbiter and the 4:1 read muxes. The execution-lane
+registers sit above the group along the north edge. The ring register, the
+slots and the capture flops sit below it across the tile's width, next to the
+ring pins low on the west and east edges. The load/store, crossbar, command,
+status and scan pins are on the south edge, and the clock pin is at the middle
+of the south edge.
+
+=========================  ======================  ====================================
+item                       size (um)               derivation
+=========================  ======================  ====================================
+tile                       57.024 x 197.1          1,056 sites of 0.054, 730 rows of 0.27
+SRAM                       16.72 x 42.0            702.24 um2 each
+SRAM columns               x 1.0 and x 39.30       1.0 um from the west and east edges
+central channel            21.58 wide              57.024 - 2 x 16.72 - 2 x 1.0
+SRAM band                  y 56.16 to 141.16       two rows of 42.0 with a 1.0 gap
+south region (gather)      57.0 x 56.2             ring register, slots, capture
+north region (lane ports)  57.0 x 55.9             read and write port registers
+=========================  ======================  ====================================
+
+
+Top (``vperm``)
+---------------
+
+Sequencer interface and scoreboard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Issue carries one instruction a cycle with a 2-bit id. Every ``seq_`` input
+enters a register and every ``seq_`` output leaves one, because the 613 ps
+outside leave only 330 ps inside on each side.
+
+The scoreboard has four entries, one per id. Instructions start in issue
+order, an instruction's passes are sent in pass order, and its first pass is
+sent after the previous instruction's last. A pass that writes destination
+pass p is sent only when (R6):
+
+* its source passes have been written (read after write), against the
+  sequencer's counts and the block's own older writers,
+* every earlier reader of that register has consumed pass p (write after
+  read), against ``seq_vd_consumed_i`` and the block's own older readers,
+* every earlier writer of that register has written pass p (write after
+  write), against the block's own older writers.
+
+A source pass counts as consumed only after its last read, which is when its
+data has returned to the top. A gather reads vs2 once per round and a
+compress and a reverse read their sources in an order that does not match
+their destination, so for these three the rules apply to the whole register
+until completion, and their destination count is reported only at
+completion. The rules hold among the block's four instructions as well as
+against the sequencer's producers and consumers. They are model-checked
+(section Verification).
+
+Command and status buses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cmd_`` carries each pass's operation, registers and row from the scoreboard
+to all eight tiles along the south strip, with one register stage at
+mid-block, so every tile receives a command in the same cycle. The bus has no
+ready. Each tile queues up to eight commands, and the top sends a command only
+when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` seven
+cycles after its command left the scoreboard, so eight credits sustain one
+command a cycle. ``sts_`` returns each tile's pops, retirements, round status
+and bank stalls through the same mid-block stage. No signal crosses more than
+one tile boundary or the whole strip in a cycle without a register, and no
+tile's stall reaches another tile in the same cycle.
+
+Crossbar
+~~~~~~~~
+
+An 8x8 crossbar of 64-bit lanes sits at the centre of the south strip,
+registered at its inputs and outputs. It takes one complete pass (all eight
+``xbar_src`` elements) at a time. Each output's select and each element's
+destination word and write enable are computed one cycle ahead from the pass
+number and the mask buffer. Every element carries its destination row,
+because one source row feeds two destination rows in a slide by an amount
+that is not a multiple of 8, in a compress, and in a reverse when vl is not a
+multiple of 8. Each tile receives exactly one element per pass, with
+``we`` = 0 where nothing is written.
+
+=====================  =========================================================
+operation              destination of source element 8p + k (tile k)
+=====================  =========================================================
+slide up / down        index 8p + k + OFFSET or 8p + k - OFFSET, so output tile
+                       j takes input tile (j - OFFSET) mod 8 or
+                       (j + OFFSET) mod 8
+compress               index base(p) + (number of selected elements of pass p
+                       in tiles below k), where base(p) is the running count of
+                       selected elements in passes before p
+reverse                index vl - 1 - 8p - k, so output tile j takes input tile
+                       (vl - 1 - j) mod 8 (R5)
+=====================  =========================================================
+
+An element is written when its index is below vl (for a compress, when it is
+selected and its source index is below vl), its v0 bit is set or the
+instruction is unmasked, and, for a slide, its source index lies in the range
+the operation reads. ``vslidedown`` beyond VLMAX sends zero PREADs, and
+``vslide1up`` and ``vslide1down`` add one pass that writes only the scalar.
+The mask buffer at the top (2,048 bits) is loaded before the instruction's
+passes by PREADs of v0, or of vs1 for a compress: row 0 at LMUL 1 and 2,
+rows 0 and 1 at LMUL 4, rows 0 to 3 at LMUL 8.
+
+For R5, vl = 13: vd[0] takes vs2[12], which is in tile 4, row 1. Output tile 0
+takes input tile (13 - 1 - 0) mod 8 = 4 on the pass that carries row 1.
+
+Segment assembly and injection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Segments travel complete (R3). For a gather, each tile sends its element of a
+source pass over ``xbar_src`` and the top assembles the eight elements in the
+crossbar's input registers. It injects the segment into ``u_tile0`` only when
+all eight are present, one segment a cycle, through one registered cycle of
+about 280 um of repeated wire west along the strip. A tile whose read lost a
+bank delays injection and never stalls the ring, which has no ready. Every
+segment passes every tile exactly once. ``u_tile7``'s ring output returns to
+the ring-close register at the east end of the strip, whose valid bit, last
+flag and segment number mark the end of a round.
+
+Command and slide pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latencies of the interface document follow from this table, for a slide
+pass without contention. Each row names the register loaded at the end of the
+cycle.
+
+=====  ====================================================================
+cycle  stage
+=====  ====================================================================
+0      source count at the ``seq_`` port, ``seq_`` input register
+1      scoreboard check, pass command in the top command register
+2      mid-block command register
+3      tile command register (FIFO)
+4      arbitration, SRAM address and enable (slide cycle 1, SRAM read)
+5      SRAM data and 4:1 mux, read register (slide cycle 2)
+6      tile output register, ``xbar_src`` (slide cycle 3)
+7      crossbar input register (slide cycle 4)
+8      crossbar output register (slide cycle 5)
+9      tile input register, ``xbar_dst`` (slide cycle 6)
+10     arbitration, SRAM write and tile status register (slide cycle 7)
+11     mid-block status register
+12     top status register
+13     scoreboard, destination count register
+14     ``seq_`` output register
+15     ``seq_vd_written_o`` covers the pass
+=====  ====================================================================
+
+The slide takes 7 cycles from the SRAM read to the SRAM write, within its
+limit of 7, and the watermark follows 15 cycles after the source count.
+
+Gather round
+~~~~~~~~~~~~
+
+A round with s slot loads and P = 32 x LMUL segments, counted from the cycle
+a in which its first GLOAD is in the top command register:
+
+=============================  ==================================================
+cycle                          event
+=============================  ==================================================
+a to a + s - 1                 GLOAD commands, one a cycle
+a + s + 1                      last GLOAD in the tiles' command registers
+a + s + 4                      last slot loaded, ``sts_gload_done_o`` set
+a + s + 6                      all tiles' status in the top status register
+b = a + s + 7                  first PREAD command (segment 0)
+b + p + 6                      segment p complete in the crossbar input registers
+b + p + 7 + t                  segment p in tile t's ring register
+b + P + 14                     tile 7 captures the last segment
+b + P + 15 to b + P + 14 + s   write-back, one slot a cycle
+b + P + s + 16                 last ``sts_round_done_o`` in the top status register
+b + P + s + 17                 next round's first GLOAD, or completion
+=============================  ==================================================
+
+The round therefore takes (s + 7) + (P + s + 17) = P + 8 + 2s + 16 cycles:
+P segments, 8 hops (the feed into ``u_tile0`` and seven tile-to-tile hops),
+s loads, s write-backs and 16 fixed cycles. At LMUL 1 and 16 slots that is
+32 + 8 + 32 + 16 = 88 cycles.
+
+AHB-Lite port and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block is in the fabric domain (``hclk_i``, 2.0 ns). ID is held
+there. CTRL, STATUS, ERROR and the counters live in the core domain and are
+reached by a four-phase request/acknowledge handshake through two-flop
+synchronizers, with the address, direction and data held stable until the
+acknowledge falls (R7):
+
+* After its reset, the core side acts only on a request that it has first
+  seen low, so a request left high across a core reset is never performed.
+* The core reset sets a flag in the fabric domain asynchronously, released by
+  the fabric's own synchronizer. While it is set, a core-domain access is
+  answered ERROR.
+* After either reset, or after an ERROR, the fabric starts a new crossing
+  only once its synchronized acknowledge is low.
+
+No access is therefore both performed and answered ERROR. The crossing's
+wait states and every ERROR case are in the interface document, section
+Registers.
+
+Resets
+~~~~~~
+
+Each reset asserts asynchronously and is released by a two-flop synchronizer
+in its own domain (``vperm_reset_sync``). The core reset then passes two
+pipeline flops to the tiles, the second placed at mid-block in the strip, so
+that the tiles' reset wire is at most about 280 um long. All other logic uses
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+``test_mode_i`` holds the synchronized resets released. While a domain is in
+reset none of its ports accepts a transfer. The exact behaviour of each reset
+alone is in the interface document, section Resets.
+
+
+Clocks and modes
+----------------
+
+==========  =========  =======  ================================================
+port        SDC clock  period   notes
+==========  =========  =======  ================================================
+``clk_i``   ``clk``    943 ps   enters at the middle of the south edge
+``hclk_i``  ``hclk``   2.0 ns   asynchronous to ``clk``, enters on the west edge
+==========  =========  =======  ================================================
+
+The modes are ``func`` and ``shift`` (scan shift, every clock at 10 ns). The
+two clocks are asynchronous. The paths of the crossing (request, acknowledge,
+held address and data, the core-reset flag) are bounded by a maximum delay of
+943 ps, because their data is held stable for two synchronizer cycles. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV.
+
+The top's clock tree runs along the strip to each tile's clock pin and to the
+top's registers, and is balanced against the tiles' insertion delay from
+their timing models. The SRAM clock pins hang on the tile's register tree.
+Clock gates are ASAP7 ICG cells behind ``vperm_clock_gate``, whose test
+enable is driven by ``test_mode_i``, so every gate is open in test mode.
+
+Scan
+~~~~
+
+Full scan with ASAP7's SDFH flops, whose QN output inverts each stage, so a
+chain with an odd number of flops returns its input inverted. Each chain
+holds flops of one clock domain, at most 1,000 of them. No chain ends on a
+synchronizer's first stage.
+
+=================  ==============  =======  ===========================================
+level              flops (est.)    chains   pins
+=================  ==============  =======  ===========================================
+tile               4,300           5        tile south edge, block ``scan_`` pins under
+                                            the tile, ``scan_in_i[5t+4:5t]``
+top, core domain   3,600           4        west edge, ``scan_in_i[43:40]``
+top, fabric        130             1        west edge, ``scan_in_i[44]``
+=================  ==============  =======  ===========================================
+
+The tile's count comes from its registers:
+
+=====================================================================  ======
+group                                                                  flops
+=====================================================================  ======
+ring register (512 data, valid, last, 8 segment)                       522
+16 slots x (64 data, 8 segment, 3 lane, 10 destination, 4 flags)       1,424
+2 lane read ports (input and skid, read, output, 2-entry response)     586
+lane write and load write (input and skid, 75 bits each)               450
+store read (4 pending, input and skid, read, output, response)         337
+permute read (4 pending, read, output, buffer)                         239
+crossbar destination input and skid (76 bits)                          228
+command input register and 8-entry FIFO (47 bits)                      423
+round-robin pointers, counters, status                                 100
+total                                                                  4,309
+=====================================================================  ======
+
+4,309 flops need five chains of at most 1,000, about 860 each.
+
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle. The eight tiles stand in one row from west to
+east, all in orientation R0, each spanning from the north edge down to the
+south strip, with plain channels of 4 um between them. Each tile's ``ex_``
+pins lie straight under the block's ``ex_`` pins and its ``lsu_`` pins straight
+above the block's ``lsu_`` pins, so that these ports cross only the margin and
+the strip. The control column at the west edge holds the ``seq_`` and ``ahb_``
+pins, the sequencer interface, the scoreboard, the mask buffer, the AHB port
+and the synchronizers. The south strip holds the command and status buses
+with their mid-block registers, the crossbar at its centre with the segment
+assembly and the ring feed west to ``u_tile0``, and the ring-close register
+at its east end. The ring passes between neighbouring tiles straight across
+the channels.
+
+Tile size
+~~~~~~~~~
+
+The tile holds about 24,000 cells (estimate). With 4,309 SDFHx1 flops of
+0.3645 um2 (1,571 um2) and 19,700 other cells at an assumed 0.070 um2 each
+(1,379 um2), the cells take about 2,950 um2. With four SRAMs of 702.24 um2
+(2,809 um2):
+
+* core at 52%: (2,950 + 2,809) / 0.52 = 11,073 um2,
+* chosen 57.024 x 197.1 um = 11,239 um2, for a utilization of 51.2%
+  (51.7% with the earlier estimate of 3,000 um2 of cells),
+* aspect set by the 2x2 SRAM group: two SRAM widths and a 21.6 um channel
+  across, and the SRAM band with about 56 um of logic above and below.
+
+The size is replaced by the first synthesis, which also sets ``NUM_SLOTS``.
+
+Strip height
+~~~~~~~~~~~~
+
+The busiest cut of the strip is just west of the crossbar:
+
+==========================================================  =====
+wires                                                       count
+==========================================================  =====
+ring feed (512 data, valid, last, 8 segment)                522
+crossbar lanes of tiles 0 to 3 (66 source, 77 destination)  572
+command bus, scoreboard to mid-block and mid-block west     94
+status, tiles 0 to 3 east and all eight west                60
+reset and spare                                             5
+total                                                       1,253
+==========================================================  =====
+
+The horizontal layers give 20.8 tracks per um (M4, 0.048 um pitch) and 15.6
+(M6, 0.064 um), less about 9% of M6 for power straps: 35.1 tracks per um. At
+a routable 70% that is 24.5 per um, so the strip needs 1,253 / 24.5 = 51 um.
+We make it 60 um, which puts the busiest cut at 60% of its tracks and leaves
+room for the pin access of the crossbar's own cells below the wires.
+
+Block size
+~~~~~~~~~~
+
+====================  ===========================================================
+item                  size (um)
+====================  ===========================================================
+height                4.0 (north margin, port buffers) + 197.1 (tiles) + 60.0
+                      (strip) + 4.0 (south margin) = 265.1
+width                 2 x 265.1 = 530.2
+tile row              8 x 57.024 + 7 x 4.0 = 484.2
+control column        530.2 - 484.2 - 4.0 (channel to ``u_tile0``) - 4.0 (east
+                      margin) = 38.0
+area                  0.1406 mm2
+ring feed             crossbar centre at x = 284 to ``u_tile0``'s west edge at
+                      x = 42, then about 40 up the channel: about 280
+====================  ===========================================================
+
+The die area follows from the tiles at 52% and the top's measured needs, is
+confirmed at global route (R9), and becomes a limit at RTL freeze.
+
+Layers
+~~~~~~
+
+Tiles route signals on M1 to M6 and the top on M1 to M7, where M7 runs
+vertically over the tiles for the top's north-south wires. M8 and M9 carry
+power only.
+
+
+Power grid and IR drop
+----------------------
+
+=======  ==================================================================
+level    grid
+=======  ==================================================================
+tile     M1 and M2 rails, M5 and M6 straps, the SRAMs' M4 power pins
+         crossed by M5 straps, supply pins on M6
+top      the same in its own areas, M7 to M9 straps over the whole block,
+         joined to the tiles' M6 pins, and denser M8 and M9 straps over the
+         band of SRAMs (12 mW in 57 x 84 um per tile)
+=======  ==================================================================
+
+The static drop limit of 3% per rail is shared because the levels' drops add
+(R10): 0.5% inside a tile, from its pins, and 2.5% at the top, from the feed
+points to the tiles' pins. Each SRAM is assumed to draw 3 mW. The top is fed
+over the footprints of 16 um pads at 50 um pitch per rail, 10 by 5 for each
+rail over the block, as stated in the integration notes.
+
+
+Timing budgets
+--------------
+
+Register-to-register paths have 943 - 30 = 913 ps at SS, less 5% OCV. The
+named risks and their budgets are below. Delays are estimates until the first
+placement, and the SRAM figure rests on a typical-only model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - path
+     - budget
+     - plan and estimate
+   * - ring register to capture flops
+     - one cycle, 913 ps less OCV
+     - slots placed as one cluster next to the ring register, which fans out
+       through buffer trees, with a static 8:1 select. About 300 ps of fan-out,
+       compare and mux after 60 ps clock-to-output.
+   * - ring hop between tiles
+     - one cycle
+     - ring flops near the west edge, outputs straight across the channel.
+       About 60 um of wire, 200 ps in all.
+   * - ring feed to ``u_tile0``
+     - one cycle over about 280 um
+     - repeated M4 and M6 wires in the strip, ring pins low on the tiles'
+       edges. About 480 ps at 1.3 ps/um.
+   * - SRAM read with 4:1 bank mux
+     - one cycle
+     - 240 ps clock to data (218 ps typical with the 10% derate), at most
+       about 50 um of wire to the central channel, 4:1 mux, read register:
+       about 420 ps. The SRAM's setup is 50 ps.
+   * - crossbar legs
+     - one cycle each way, up to about 250 um
+     - registered at the tile edge and at the crossbar, about 430 ps a leg
+   * - ``seq_`` interface
+     - 330 ps inside
+     - registers within about 20 um of the pins, no combinational path.
+       The output paths also carry the clock insertion delay to these
+       registers (below).
+   * - ``ex_`` and ``lsu_`` ports
+     - 519 ps and 471 ps inside
+     - registers near the tile's north and south edges
+
+The ``seq_`` and ``ex_`` outputs are the tightest of these, because their
+budgets include the clock insertion delay of the register that drives them.
+``clk_i`` enters at the middle of the south edge, roughly 400 um of tree from
+the ``seq_`` registers and 250 um of strip plus 200 um of tile from the
+``ex_`` output registers. Estimated at 250 ps and 380 ps, those delays leave
+about 50 ps and 110 ps for clock-to-output and wire. The tree is checked
+against them at clock-tree synthesis, and the ports' registers get the
+shortest branches.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is timed on its own, so each of its ports gets a budget outside it,
+derived from the block's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - tile ports
+     - outside
+     - inside
+     - derivation
+   * - ``ex_*``
+     - 444 ps
+     - 499 ps
+     - the block's 424 ps plus 20 ps for the pin-to-pin wire across the
+       4 um north margin and the block's port buffer
+   * - ``lsu_*``
+     - 522 ps
+     - 421 ps
+     - the block's 472 ps plus 50 ps across the 60 um strip, with a port
+       buffer and a repeater
+   * - ``ring_*``, ``xbar_*``, ``cmd_*``, ``sts_*``, ``rst_ni``,
+       ``tile_id_i``
+     - 566 ps
+     - 377 ps
+     - 60% of the period outside, because both ends are registers (at the
+       tile edge and at the top) with up to 280 um of repeated wire between
+       them
+   * - every port in ``shift``
+     - 3.0 ns
+     - 7.0 ns
+     - against the 10 ns shift clock
+
+Inside means the period less the outside budget, from which the setup
+uncertainty and OCV still come off. ``tile_id_i`` is tied at the top, so its
+budget constrains no real path.
+
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The top-level
+testbench (``tb/``) is written from this specification and the interface
+document by an author other than the RTL's. It drives every port of ``vperm``
+as the sequencer, the execution lanes, the load/store unit and an AHB master
+would, and checks every response and every register-file word against the
+reference model. The tiles are tested where they stand, through the top's
+bench.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model keeps the 32 registers and executes each instruction in issue order
+on them, with the semantics, masking, tail and refusal rules of the interface
+document. Outside accesses are applied in the order the bench made them, and
+the bench never lets two requests race on one word except where the
+interface document gives the outcome. Where that outcome is free, the model
+accepts either value. It predicts the watermarks and the latency table, which
+the bench asserts.
+
+Bench runs
+~~~~~~~~~~
+
+Every run prints ``BENCH PASS`` or ``BENCH FAIL`` last and has a watchdog.
+All runs together stay under 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content
+   * - ``test=smoke``
+     - every port once, including a word overwritten by one with fewer bits
+       set (R4)
+   * - ``test=slides``
+     - all four slides with amounts 0, 1, 7, 8, 11 and VLMAX or more, LMUL 1
+       to 8, masked, with tails, and vl = 0
+   * - ``test=gather``
+     - ``.vv``, ``.vx`` and ``.vi``, indices of VLMAX or more, masked, and an
+       index in every lane and segment with one tile's reads delayed by lane
+       traffic (R3)
+   * - ``test=compress``
+     - dense, sparse and empty masks
+   * - ``test=reverse``
+     - vl 13, 8, 1 and 256 (R5)
+   * - ``test=chaining``
+     - producer and consumer watermarks advanced pass by pass, the two
+       sequences of R6, LMUL 8 and LMUL 4 streams on aligned groups of
+       different bank classes with zero stalls expected (R2), and a slide
+       whose source and destination share a bank class
+   * - ``test=errors``
+     - every reserved overlap with the ERROR register read over AHB (R8), an
+       illegal op, vl over VLMAX, a misaligned group, and AHB errors and wait
+       states
+   * - ``test=resets``
+     - core reset alone in mid-traffic, fabric reset alone, a core and a
+       fabric reset at every phase of a pending AHB read and write (R7), and
+       an access on every port in the first cycle after each reset ends
+   * - ``test=workload``
+     - the four phases below, printing the four FIGURE lines
+   * - ``test=workload,seed=2``
+     - the same with another register draw
+
+Workload run
+~~~~~~~~~~~~
+
+The run has four phases:
+
+1. a long slide with the banks free (``vslidedown.vi`` by 11, LMUL 8,
+   vl 2048) for ``slide_elements_per_cycle``,
+2. long and short compresses (LMUL 8, vl 2048 and vl 8, half the mask bits
+   set) for ``compress_elements_per_cycle``,
+3. uncontended reads on both lane read ports of every tile, one at a time,
+   over all four banks, for ``read_latency_cycles``,
+4. the sustained workload for ``bank_stall_pct``, over 20,000 cycles.
+
+=================================  ===========  ============================
+FIGURE                             target       defined in
+=================================  ===========  ============================
+``read_latency_cycles``            at most 4    interface, Port-visible
+                                                latencies
+``slide_elements_per_cycle``       at least 8   same
+``compress_elements_per_cycle``    at least 8   same
+``bank_stall_pct``                 under 2      same
+=================================  ===========  ============================
+
+The sustained workload is set by the banks' budget (R1), in every tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - traffic
+     - accesses a cycle
+   * - two lane reads and one lane write in three of every four cycles, a
+       chained multiply and add stream
+     - 2.25
+   * - one load write and one store read every eight cycles
+     - 0.25
+   * - a slide, a gather and a compress on other registers, one issued every
+       116 cycles
+     - 0.70
+   * - total, of the four banks' 4.0
+     - 3.20 (80%)
+
+The permute share is per tile: an LMUL 1 slide at vl 256 costs about 33 reads
+and 33 writes, an LMUL 1 gather at vl 256 costs 32 index reads, 64 segment
+reads and 32 write-backs, and an LMUL 1 compress at vl 256 with half the mask
+bits set costs 32 reads, half a mask read and 16 writes. That is 242 accesses
+every 3 x 116 = 348 cycles, 0.70 a cycle.
+
+The stream reads operands A and B of one element in the same cycle on
+``ex_rd0`` and ``ex_rd1`` and writes the result of the element it read 16
+cycles earlier on ``ex_wr``. It pauses in every fourth cycle, and because 16
+is a multiple of 4 the write also falls in the three busy cycles. Loads
+happen in cycles 1 mod 8 and stores in cycles 5 mod 8.
+
+Register draw
+~~~~~~~~~~~~~
+
+Register numbers are drawn as a compiler allocates live registers, from the
+bench's random generator seeded by the run's seed (1 unless given):
+
+* The stream's LMUL is 4 for an odd seed and 2 for an even one.
+* The candidate groups are the groups aligned to that LMUL that do not
+  contain v0. Four of them, drawn without replacement, form the live pool.
+* Each stream instruction (vl = VLMAX) takes two sources and a destination as
+  three different pool groups, drawn uniformly. The fourth pool group is
+  written by the loads and the previous instruction's destination is read by
+  the stores, in row order.
+* Each permute instruction is LMUL 1 and unmasked, with vd, vs2 and (gather
+  ``.vv``, compress) vs1 drawn uniformly as different registers outside the
+  pool and outside v0. The slide is a ``vslidedown.vx`` with an offset drawn
+  from 1 to 255, the gather a ``vrgather.vv`` with indices drawn from 0 to
+  255, and the compress mask has each bit set with probability one half.
+
+The bench prints the drawn pool, each instruction's registers and the demand
+per tile beside ``bank_stall_pct``.
+
+Expected outcome. Two pool groups of one bank class meet in one bank at every
+row, so one of the two reads (or the write) waits one cycle at the start of
+a stream instruction and then runs one row behind the other, in its own skid
+buffer, with the port still ready. Load, store and permute requests find
+their bank busy in most busy cycles and wait in their buffers for the next
+free cycle of that bank. A stall is counted only when such waits fill a
+buffer and hold off the requester at its interface (Registers, STALL_CYCLES),
+so the figure measures how well the buffers absorb the 80% load. It is
+reported as measured, and the draw is not changed to meet it.
+
+Other checks
+~~~~~~~~~~~~
+
+* Mutants and coverage by the sign-off command: the bench must catch the
+  required share of mutants from the first landing whose bench passes, and
+  reach 90% of lines and branches from RTL freeze on. A surviving mutant gets
+  a better test.
+* The bench on both netlists, by the sign-off command, with the corrected
+  SRAM model.
+* A scan shift simulation through every chain, which accounts for the
+  inversion at each SDFH stage, and a short four-state simulation in which no
+  control output is unknown after reset.
+* Two Murphi models (``make model``, outside CI): one of the watermark
+  messages between the sequencer, this block and the other units, at the
+  smallest size at which requests collide, and one of the scoreboard's
+  pipeline, cycle by cycle, with the stalls and bypasses stated here. They
+  check ownership, data, order and deadlock. Their findings, the decisions
+  their writer had to make, and what each model leaves out are recorded in
+  this section, and each counterexample becomes a bench case. No model run is
+  recorded yet.
+
+SRAM model
+~~~~~~~~~~
+
+The kit's simulation model of ``fakeram_256x64`` ORs each write into the old
+word, so 0x0F written over 0xF0 reads back 0xFF (R4). The project's own
+simulations use ``tb/fakeram_256x64.v``, with the same module name and ports,
+plain writes, the old word returned on a read during a write to the same
+address, and ``rd_out`` unchanged while ``ce_in`` is low. The sign-off command
+substitutes its own corrected model. ``test=smoke`` overwrites a nonzero word
+with one that has fewer bits set, on RTL and on both netlists.
+
+Index slots
+~~~~~~~~~~~
+
+``NUM_SLOTS`` moves the tile's size the most: each slot is about 89 flops and
+its compare and 8:1 mux. We plan 16, and 12 to 24 are allowed. It is set
+after the first synthesis count, and the ID register reports it. A gather
+takes ceil(ceil(vl / 8) / ``NUM_SLOTS``) rounds.
