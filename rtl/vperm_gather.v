@@ -1,0 +1,202 @@
+// Gather stage: ring register, index slots and the write-back of each round.
+module vperm_gather #(
+  parameter NUM_SLOTS = 16
+) (
+  input          clk_i,
+  input          rst_ni,
+  input          test_en_i,
+
+  // RING
+  input          ring_in_valid_i,
+  input          ring_in_last_i,
+  input  [7:0]   ring_in_seg_i,
+  input  [511:0] ring_in_data_i,
+  output         ring_out_valid_o,
+  output         ring_out_last_o,
+  output [7:0]   ring_out_seg_o,
+  output [511:0] ring_out_data_o,
+
+  // SLOT LOAD
+  input          load_i,
+  input  [4:0]   load_slot_i,
+  input  [9:0]   load_addr_i,
+  input          load_we_i,
+  input          load_use_index_i,
+  input  [11:0]  load_index_i,     // {out of range, index}
+  input  [63:0]  load_data_i,      // element of the index register
+  input  [1:0]   load_lmul_i,
+
+  // WRITE-BACK
+  output         write_valid_o,
+  output [9:0]   write_addr_o,
+  output [63:0]  write_data_o,
+  input          write_ready_i,
+  input          write_idle_i,     // nothing left in the permute write queue
+  output         write_active_o,
+  output         write_active_next_o,
+  output         round_done_o
+);
+
+  // RING REGISTER
+  reg          ring_valid_q;
+  reg          ring_last_q;
+  reg  [7:0]   ring_segment_q;
+  wire [511:0] ring_data;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      ring_valid_q <= 1'b0;
+      ring_last_q <= 1'b0;
+    end else begin
+      ring_valid_q <= ring_in_valid_i;
+      ring_last_q <= ring_in_valid_i & ring_in_last_i;
+    end
+  end
+
+  // One gate per element keeps each gated clock local to its part of the ring.
+  wire [7:0] ring_clk;
+
+  genvar j;
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : g_ring_lane
+      reg  [63:0] data_q;
+
+      vperm_clock_gate u_gate (
+        .clk_i     (clk_i),
+        .en_i      (ring_in_valid_i),
+        .test_en_i (test_en_i),
+        .gclk_o    (ring_clk[j])
+      );
+
+      always @(posedge ring_clk[j]) begin
+        data_q <= ring_in_data_i[j*64 +: 64];
+      end
+
+      assign ring_data[j*64 +: 64] = data_q;
+    end
+  endgenerate
+
+  always @(posedge ring_clk[0]) begin
+    ring_segment_q <= ring_in_seg_i;
+  end
+
+  assign ring_out_valid_o = ring_valid_q;
+  assign ring_out_last_o = ring_last_q;
+  assign ring_out_seg_o = ring_segment_q;
+  assign ring_out_data_o = ring_data;
+
+  // INDEX DECODE
+  // An index of VLMAX (256 << lmul) or more selects no element and writes 0.
+  wire        read_out_of_range = (|load_data_i[63:11])
+                                | (load_data_i[10] & (load_lmul_i != 2'd3))
+                                | (load_data_i[9] & (load_lmul_i[1] == 1'b0))
+                                | (load_data_i[8] & (load_lmul_i == 2'd0));
+  wire [10:0] index = load_use_index_i ? load_index_i[10:0] : load_data_i[10:0];
+  wire        zero = load_use_index_i ? load_index_i[11] : read_out_of_range;
+  wire [7:0]  lane = 8'b0000_0001 << index[2:0];
+
+  // SLOTS
+  // The ring register fans out to the compare and capture of every slot, and its buffer tree is left to layout.
+  wire                    clear;
+  wire [NUM_SLOTS-1:0]    slot_write;
+  wire [NUM_SLOTS-1:0]    slot_zero;
+  wire [NUM_SLOTS*10-1:0] slot_addr;
+  wire [NUM_SLOTS*64-1:0] slot_data;
+
+  genvar s;
+  generate
+    for (s = 0; s < NUM_SLOTS; s = s + 1) begin : g_slot
+      localparam [4:0] INDEX = s;
+
+      vperm_gather_slot u_slot (
+        .clk_i          (clk_i),
+        .rst_ni         (rst_ni),
+        .test_en_i      (test_en_i),
+        .load_i         (load_i & (load_slot_i == INDEX)),
+        .clear_i        (clear),
+        .load_zero_i    (zero),
+        .load_segment_i (index[10:3]),
+        .load_lane_i    (lane),
+        .load_addr_i    (load_addr_i),
+        .load_we_i      (load_we_i),
+        .ring_valid_i   (ring_valid_q),
+        .ring_segment_i (ring_segment_q),
+        .ring_data_i    (ring_data),
+        .write_o        (slot_write[s]),
+        .zero_o         (slot_zero[s]),
+        .addr_o         (slot_addr[s*10 +: 10]),
+        .data_o         (slot_data[s*64 +: 64])
+      );
+    end
+  endgenerate
+
+  // WRITE-BACK SEQUENCE
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] SCAN = 2'd1;
+  localparam [1:0] DRAIN = 2'd2;
+  localparam integer LAST = NUM_SLOTS - 1;
+  localparam [4:0] LAST_SLOT = LAST[4:0];
+
+  reg  [1:0]       state_q;
+  reg  [1:0]       state_next;
+  reg  [4:0]       slot_q;
+  reg              round_done_q;
+
+  // Slot vectors are padded to 32 entries so that every value of the slot counter selects something.
+  wire [31:0]      slot_write_all = {{(32-NUM_SLOTS){1'b0}}, slot_write};
+  wire [31:0]      slot_zero_all = {{(32-NUM_SLOTS){1'b0}}, slot_zero};
+  wire [32*10-1:0] slot_addr_all = {{((32-NUM_SLOTS)*10){1'b0}}, slot_addr};
+  wire [32*64-1:0] slot_data_all = {{((32-NUM_SLOTS)*64){1'b0}}, slot_data};
+  wire             slot_needed = slot_write_all[slot_q];
+  wire             slot_advance = (state_q == SCAN) & (~slot_needed | write_ready_i);
+
+  always @(*) begin
+    state_next = state_q;
+    case (state_q)
+      IDLE: begin
+        if (ring_valid_q & ring_last_q) begin
+          state_next = SCAN;
+        end
+      end
+      SCAN: begin
+        if (slot_advance & (slot_q == LAST_SLOT)) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (write_idle_i) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // Slots are cleared and the round reported only once the queue has written every element.
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      state_q <= IDLE;
+      slot_q <= 5'd0;
+      round_done_q <= 1'b0;
+    end else begin
+      state_q <= state_next;
+      if (state_q == IDLE) begin
+        slot_q <= 5'd0;
+      end else if (slot_advance) begin
+        slot_q <= slot_q + 5'd1;
+      end
+      round_done_q <= clear;
+    end
+  end
+
+  assign clear = (state_q == DRAIN) & write_idle_i;
+  assign write_valid_o = (state_q == SCAN) & slot_needed;
+  assign write_addr_o = slot_addr_all[slot_q*10 +: 10];
+  assign write_data_o = slot_data_all[slot_q*64 +: 64] & {64{~slot_zero_all[slot_q]}};
+  assign write_active_o = (state_q != IDLE);
+  assign write_active_next_o = (state_next != IDLE);
+  assign round_done_o = round_done_q;
+
+endmodule

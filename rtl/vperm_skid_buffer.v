@@ -1,0 +1,88 @@
+// Queue of registers that shift toward a fixed head entry.
+module vperm_skid_buffer #(
+  parameter WIDTH = 64,
+  parameter DEPTH = 3
+) (
+  input              clk_i,
+  input              rst_ni,
+  input              test_en_i,
+
+  input              push_i,
+  input  [WIDTH-1:0] push_data_i,
+  output             ready_o,        // room for a push in this cycle
+  output             space_next_o,   // value ready_o takes in the next cycle
+
+  input              pop_i,
+  output             head_valid_o,
+  output [WIDTH-1:0] head_data_o
+);
+
+  // OCCUPANCY
+  // Entry k holds data when valid_q[k] is set; the set bits are always contiguous from entry 0.
+  reg  [DEPTH-1:0] valid_q;
+  reg              ready_q;
+  reg  [DEPTH-1:0] valid_next;
+
+  wire [DEPTH-1:0] valid_after = {1'b0, valid_q[DEPTH-1:1]};
+  wire [DEPTH-1:0] valid_before = {valid_q[DEPTH-2:0], 1'b1};
+
+  always @(*) begin
+    valid_next = valid_q;
+    if (push_i & ~pop_i) begin
+      valid_next = {valid_q[DEPTH-2:0], 1'b1};
+    end
+    if (pop_i & ~push_i) begin
+      valid_next = {1'b0, valid_q[DEPTH-1:1]};
+    end
+  end
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      valid_q <= {DEPTH{1'b0}};
+      ready_q <= 1'b0;
+    end else begin
+      valid_q <= valid_next;
+      ready_q <= ~valid_next[DEPTH-1];
+    end
+  end
+
+  assign ready_o = ready_q;
+  assign space_next_o = ~valid_next[DEPTH-1];
+  assign head_valid_o = valid_q[0];
+
+  // ENTRIES
+  wire [(DEPTH+1)*WIDTH-1:0] entries;
+
+  assign entries[DEPTH*WIDTH +: WIDTH] = {WIDTH{1'b0}};
+
+  genvar k;
+  generate
+    for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
+      wire take_next;
+      wire take_push;
+      wire entry_clk;
+      reg  [WIDTH-1:0] data_q;
+
+      // On a pop every entry moves one place toward the head, and a push lands behind the last one.
+      assign take_next = pop_i & valid_after[k];
+      assign take_push = push_i & (pop_i ? (valid_q[k] & ~valid_after[k]) : (~valid_q[k] & valid_before[k]));
+
+      vperm_clock_gate u_gate (
+        .clk_i     (clk_i),
+        .en_i      (take_next | take_push),
+        .test_en_i (test_en_i),
+        .gclk_o    (entry_clk)
+      );
+
+      // The source follows from occupancy alone: with a valid entry behind it, an entry can only shift.
+      always @(posedge entry_clk) begin
+        data_q <= valid_after[k] ? entries[(k+1)*WIDTH +: WIDTH] : push_data_i;
+      end
+
+      assign entries[k*WIDTH +: WIDTH] = data_q;
+    end
+  endgenerate
+
+  assign head_data_o = entries[WIDTH-1:0];
+
+endmodule

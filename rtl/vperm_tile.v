@@ -1,0 +1,583 @@
+// Lane tile: register-file slice in four banks, its ports and the gather stage.
+module vperm_tile #(
+  parameter NUM_SLOTS = 16
+) (
+  input          clk_i,
+  input          rst_ni,
+  input  [2:0]   tile_id_i,
+  input          scan_en_i,
+  input          test_mode_i,
+  input  [4:0]   scan_in_i,
+  output [4:0]   scan_out_o,
+
+  // EXECUTION LANES
+  input          ex_rd0_req_valid_i,
+  output         ex_rd0_req_ready_o,
+  input  [9:0]   ex_rd0_req_addr_i,
+  output         ex_rd0_rsp_valid_o,
+  input          ex_rd0_rsp_ready_i,
+  output [63:0]  ex_rd0_rsp_data_o,
+  input          ex_rd1_req_valid_i,
+  output         ex_rd1_req_ready_o,
+  input  [9:0]   ex_rd1_req_addr_i,
+  output         ex_rd1_rsp_valid_o,
+  input          ex_rd1_rsp_ready_i,
+  output [63:0]  ex_rd1_rsp_data_o,
+  input          ex_wr_valid_i,
+  output         ex_wr_ready_o,
+  input  [9:0]   ex_wr_addr_i,
+  input  [63:0]  ex_wr_data_i,
+
+  // LOAD/STORE UNIT
+  input          lsu_ld_valid_i,
+  output         lsu_ld_ready_o,
+  input  [9:0]   lsu_ld_addr_i,
+  input  [63:0]  lsu_ld_data_i,
+  input          lsu_st_req_valid_i,
+  output         lsu_st_req_ready_o,
+  input  [9:0]   lsu_st_req_addr_i,
+  output         lsu_st_rsp_valid_o,
+  input          lsu_st_rsp_ready_i,
+  output [63:0]  lsu_st_rsp_data_o,
+
+  // RING
+  input          ring_in_valid_i,
+  input          ring_in_last_i,
+  input  [7:0]   ring_in_seg_i,
+  input  [511:0] ring_in_data_i,
+  output         ring_out_valid_o,
+  output         ring_out_last_o,
+  output [7:0]   ring_out_seg_o,
+  output [511:0] ring_out_data_o,
+
+  // CROSSBAR
+  output         xbar_src_valid_o,
+  input          xbar_src_ready_i,
+  output [63:0]  xbar_src_data_o,
+  input          xbar_dst_valid_i,
+  output         xbar_dst_ready_o,
+  input          xbar_dst_we_i,
+  input  [9:0]   xbar_dst_addr_i,
+  input  [63:0]  xbar_dst_data_i,
+
+  // COMMANDS
+  input          cmd_valid_i,
+  input          cmd_op_i,
+  input  [4:0]   cmd_src_reg_i,
+  input  [4:0]   cmd_dst_reg_i,
+  input  [4:0]   cmd_row_i,
+  input          cmd_zero_i,
+  input  [4:0]   cmd_slot_i,
+  input  [7:0]   cmd_lane_en_i,
+  input          cmd_use_index_i,
+  input  [11:0]  cmd_index_i,
+  input  [1:0]   cmd_lmul_i,
+  input          cmd_last_i,
+
+  // STATUS
+  output         sts_cmd_pop_o,
+  output         sts_xbar_done_o,
+  output         sts_gload_done_o,
+  output         sts_round_done_o,
+  output         sts_bank_stall_o
+);
+
+  // TEST
+  // Clock gates stay open in scan shift and in test mode.
+  wire test_en = scan_en_i | test_mode_i;
+  wire unused_scan_in = ^scan_in_i;
+
+  assign scan_out_o = 5'b00000;
+
+  // BANKS
+  wire [3:0]   bank_req;
+  wire [3:0]   bank_we;
+  wire [31:0]  bank_addr;
+  wire [255:0] bank_wdata;
+  wire [255:0] bank_rdata;
+
+  vperm_sram_256x64 u_bank0 (
+    .clk_i   (clk_i),
+    .req_i   (bank_req[0]),
+    .we_i    (bank_we[0]),
+    .addr_i  (bank_addr[7:0]),
+    .wdata_i (bank_wdata[63:0]),
+    .rdata_o (bank_rdata[63:0])
+  );
+
+  vperm_sram_256x64 u_bank1 (
+    .clk_i   (clk_i),
+    .req_i   (bank_req[1]),
+    .we_i    (bank_we[1]),
+    .addr_i  (bank_addr[15:8]),
+    .wdata_i (bank_wdata[127:64]),
+    .rdata_o (bank_rdata[127:64])
+  );
+
+  vperm_sram_256x64 u_bank2 (
+    .clk_i   (clk_i),
+    .req_i   (bank_req[2]),
+    .we_i    (bank_we[2]),
+    .addr_i  (bank_addr[23:16]),
+    .wdata_i (bank_wdata[191:128]),
+    .rdata_o (bank_rdata[191:128])
+  );
+
+  vperm_sram_256x64 u_bank3 (
+    .clk_i   (clk_i),
+    .req_i   (bank_req[3]),
+    .we_i    (bank_we[3]),
+    .addr_i  (bank_addr[31:24]),
+    .wdata_i (bank_wdata[255:192]),
+    .rdata_o (bank_rdata[255:192])
+  );
+
+  // EXECUTION-LANE READS
+  wire       read0_valid;
+  wire [3:0] read0_bank;
+  wire [7:0] read0_addr;
+  wire       read0_grant;
+  wire       read1_valid;
+  wire [3:0] read1_bank;
+  wire [7:0] read1_addr;
+  wire       read1_grant;
+
+  vperm_read_port u_read0 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .req_valid_i  (ex_rd0_req_valid_i),
+    .req_ready_o  (ex_rd0_req_ready_o),
+    .req_addr_i   (ex_rd0_req_addr_i),
+    .rsp_valid_o  (ex_rd0_rsp_valid_o),
+    .rsp_ready_i  (ex_rd0_rsp_ready_i),
+    .rsp_data_o   (ex_rd0_rsp_data_o),
+    .arb_valid_o  (read0_valid),
+    .arb_bank_o   (read0_bank),
+    .arb_addr_o   (read0_addr),
+    .arb_grant_i  (read0_grant),
+    .bank_rdata_i (bank_rdata)
+  );
+
+  vperm_read_port u_read1 (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .req_valid_i  (ex_rd1_req_valid_i),
+    .req_ready_o  (ex_rd1_req_ready_o),
+    .req_addr_i   (ex_rd1_req_addr_i),
+    .rsp_valid_o  (ex_rd1_rsp_valid_o),
+    .rsp_ready_i  (ex_rd1_rsp_ready_i),
+    .rsp_data_o   (ex_rd1_rsp_data_o),
+    .arb_valid_o  (read1_valid),
+    .arb_bank_o   (read1_bank),
+    .arb_addr_o   (read1_addr),
+    .arb_grant_i  (read1_grant),
+    .bank_rdata_i (bank_rdata)
+  );
+
+  // EXECUTION-LANE WRITE
+  wire [3:0]  lane_write_push_bank;
+  wire [7:0]  lane_write_push_addr;
+  wire        lane_write_valid;
+  wire [75:0] lane_write_head;
+  wire        lane_write_grant;
+  wire        unused_lane_write_space;
+
+  vperm_bank_map u_lane_write_map (
+    .addr_i      (ex_wr_addr_i),
+    .bank_o      (lane_write_push_bank),
+    .bank_addr_o (lane_write_push_addr)
+  );
+
+  vperm_skid_buffer #(
+    .WIDTH (76),
+    .DEPTH (3)
+  ) u_lane_write (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (ex_wr_valid_i & ex_wr_ready_o),
+    .push_data_i  ({lane_write_push_bank, lane_write_push_addr, ex_wr_data_i}),
+    .ready_o      (ex_wr_ready_o),
+    .space_next_o (unused_lane_write_space),
+    .pop_i        (lane_write_grant),
+    .head_valid_o (lane_write_valid),
+    .head_data_o  (lane_write_head)
+  );
+
+  // LOAD WRITE
+  wire [3:0]  load_write_push_bank;
+  wire [7:0]  load_write_push_addr;
+  wire        load_write_valid;
+  wire [75:0] load_write_head;
+  wire        load_write_grant;
+  wire        unused_load_write_space;
+
+  vperm_bank_map u_load_write_map (
+    .addr_i      (lsu_ld_addr_i),
+    .bank_o      (load_write_push_bank),
+    .bank_addr_o (load_write_push_addr)
+  );
+
+  vperm_skid_buffer #(
+    .WIDTH (76),
+    .DEPTH (3)
+  ) u_load_write (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (lsu_ld_valid_i & lsu_ld_ready_o),
+    .push_data_i  ({load_write_push_bank, load_write_push_addr, lsu_ld_data_i}),
+    .ready_o      (lsu_ld_ready_o),
+    .space_next_o (unused_load_write_space),
+    .pop_i        (load_write_grant),
+    .head_valid_o (load_write_valid),
+    .head_data_o  (load_write_head)
+  );
+
+  // STORE READ
+  wire        store_head_valid;
+  wire [63:0] store_head_data;
+  wire        unused_store_tag;
+  wire [3:0]  store_request;
+  wire [31:0] store_addr;
+  wire [3:0]  store_grant;
+  wire        store_out_load = store_head_valid & (~lsu_st_rsp_valid_o | lsu_st_rsp_ready_i);
+
+  vperm_prefetch #(
+    .TAG_WIDTH (1)
+  ) u_store (
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (lsu_st_req_valid_i & lsu_st_req_ready_o),
+    .push_addr_i   (lsu_st_req_addr_i),
+    .push_skip_i   (1'b0),
+    .push_tag_i    (1'b0),
+    .ready_o       (lsu_st_req_ready_o),
+    .head_valid_o  (store_head_valid),
+    .head_data_o   (store_head_data),
+    .head_tag_o    (unused_store_tag),
+    .pop_i         (store_out_load),
+    .arb_request_o (store_request),
+    .arb_addr_o    (store_addr),
+    .arb_grant_i   (store_grant),
+    .bank_rdata_i  (bank_rdata)
+  );
+
+  reg         store_out_valid_q;
+  reg  [63:0] store_out_data_q;
+  wire        store_out_clk;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      store_out_valid_q <= 1'b0;
+    end else begin
+      store_out_valid_q <= store_out_load | (store_out_valid_q & ~lsu_st_rsp_ready_i);
+    end
+  end
+
+  vperm_clock_gate u_store_out_gate (
+    .clk_i     (clk_i),
+    .en_i      (store_out_load),
+    .test_en_i (test_en),
+    .gclk_o    (store_out_clk)
+  );
+
+  always @(posedge store_out_clk) begin
+    store_out_data_q <= store_head_data;
+  end
+
+  assign lsu_st_rsp_valid_o = store_out_valid_q;
+  assign lsu_st_rsp_data_o = store_out_data_q;
+
+  // COMMAND QUEUE
+  // Only this tile's bit of the lane enables is kept.
+  wire        command_valid;
+  wire [38:0] command;
+  wire        command_pop;
+  wire        lane_we = cmd_lane_en_i[tile_id_i];
+
+  vperm_command_queue #(
+    .WIDTH (39)
+  ) u_command (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (cmd_valid_i),
+    .push_data_i  ({cmd_op_i, cmd_src_reg_i, cmd_dst_reg_i, cmd_row_i, cmd_zero_i, cmd_slot_i,
+                    lane_we, cmd_use_index_i, cmd_index_i, cmd_lmul_i, cmd_last_i}),
+    .pop_i        (command_pop),
+    .head_valid_o (command_valid),
+    .head_data_o  (command)
+  );
+
+  wire        command_op = command[38];
+  wire [4:0]  command_src_reg = command[37:33];
+  wire [9:0]  command_dst_row = command[32:23];   // {dst_reg, row}
+  wire [4:0]  command_row = command[27:23];
+  wire        command_zero = command[22];
+  wire [21:0] command_gather = command[21:0];     // {slot, we, use_index, index, lmul, last}
+  wire        command_use_index = command[15];
+
+  // PERMUTE READ
+  // Each command reads through the prefetch entries and leaves them in command order.
+  wire        permute_read_ready;
+  wire        permute_head_valid;
+  wire [63:0] permute_head_data;
+  wire [32:0] permute_tag;
+  wire        permute_pop;
+  wire [3:0]  permute_read_request;
+  wire [31:0] permute_read_addr;
+  wire [3:0]  permute_read_grant;
+
+  assign command_pop = command_valid & permute_read_ready;
+
+  vperm_prefetch #(
+    .TAG_WIDTH (33)
+  ) u_permute_read (
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (command_pop),
+    .push_addr_i   ({command_src_reg, command_row}),
+    .push_skip_i   (command_op ? command_use_index : command_zero),
+    .push_tag_i    ({command_op, command_dst_row, command_gather}),
+    .ready_o       (permute_read_ready),
+    .head_valid_o  (permute_head_valid),
+    .head_data_o   (permute_head_data),
+    .head_tag_o    (permute_tag),
+    .pop_i         (permute_pop),
+    .arb_request_o (permute_read_request),
+    .arb_addr_o    (permute_read_addr),
+    .arb_grant_i   (permute_read_grant),
+    .bank_rdata_i  (bank_rdata)
+  );
+
+  wire        tag_op = permute_tag[32];
+  wire [4:0]  tag_dst_reg = permute_tag[31:27];
+  wire [4:0]  tag_row = permute_tag[26:22];
+  wire [4:0]  tag_slot = permute_tag[21:17];
+  wire        tag_we = permute_tag[16];
+  wire        tag_use_index = permute_tag[15];
+  wire [11:0] tag_index = permute_tag[14:3];
+  wire [1:0]  tag_lmul = permute_tag[2:1];
+  wire        tag_last = permute_tag[0];
+
+  // CROSSBAR SOURCE
+  reg         xbar_src_valid_q;
+  reg  [63:0] xbar_src_data_q;
+  wire        xbar_src_clk;
+  wire        xbar_src_load = permute_head_valid & ~tag_op & (~xbar_src_valid_q | xbar_src_ready_i);
+  wire        gather_load = permute_head_valid & tag_op;
+
+  assign permute_pop = xbar_src_load | gather_load;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      xbar_src_valid_q <= 1'b0;
+    end else begin
+      xbar_src_valid_q <= xbar_src_load | (xbar_src_valid_q & ~xbar_src_ready_i);
+    end
+  end
+
+  vperm_clock_gate u_xbar_src_gate (
+    .clk_i     (clk_i),
+    .en_i      (xbar_src_load),
+    .test_en_i (test_en),
+    .gclk_o    (xbar_src_clk)
+  );
+
+  always @(posedge xbar_src_clk) begin
+    xbar_src_data_q <= permute_head_data;
+  end
+
+  assign xbar_src_valid_o = xbar_src_valid_q;
+  assign xbar_src_data_o = xbar_src_data_q;
+
+  // GATHER
+  wire        gather_write_valid;
+  wire [9:0]  gather_write_addr;
+  wire [63:0] gather_write_data;
+  wire        gather_write_active;
+  wire        gather_write_active_next;
+  wire        permute_write_ready;
+  wire        permute_write_space;
+  wire        permute_write_idle;
+
+  vperm_gather #(
+    .NUM_SLOTS (NUM_SLOTS)
+  ) u_gather (
+    .clk_i               (clk_i),
+    .rst_ni              (rst_ni),
+    .test_en_i           (test_en),
+    .ring_in_valid_i     (ring_in_valid_i),
+    .ring_in_last_i      (ring_in_last_i),
+    .ring_in_seg_i       (ring_in_seg_i),
+    .ring_in_data_i      (ring_in_data_i),
+    .ring_out_valid_o    (ring_out_valid_o),
+    .ring_out_last_o     (ring_out_last_o),
+    .ring_out_seg_o      (ring_out_seg_o),
+    .ring_out_data_o     (ring_out_data_o),
+    .load_i              (gather_load),
+    .load_slot_i         (tag_slot),
+    .load_addr_i         ({tag_dst_reg, tag_row}),
+    .load_we_i           (tag_we),
+    .load_use_index_i    (tag_use_index),
+    .load_index_i        (tag_index),
+    .load_data_i         (permute_head_data),
+    .load_lmul_i         (tag_lmul),
+    .write_valid_o       (gather_write_valid),
+    .write_addr_o        (gather_write_addr),
+    .write_data_o        (gather_write_data),
+    .write_ready_i       (permute_write_ready),
+    .write_idle_i        (permute_write_idle),
+    .write_active_o      (gather_write_active),
+    .write_active_next_o (gather_write_active_next),
+    .round_done_o        (sts_round_done_o)
+  );
+
+  // PERMUTE WRITE
+  // The crossbar input is held off while a gather round writes back, so the queue has one source at a time.
+  reg         xbar_dst_ready_q;
+  wire        permute_write_push;
+  wire [9:0]  permute_write_push_addr;
+  wire [63:0] permute_write_push_data;
+  wire        permute_write_push_we;
+  wire [3:0]  permute_write_push_bank;
+  wire [7:0]  permute_write_push_bank_addr;
+  wire        permute_write_head_valid;
+  wire [77:0] permute_write_head;
+  wire        permute_write_grant;
+  wire        permute_write_request;
+  wire        permute_write_pop;
+  wire        xbar_done;
+
+  assign permute_write_push = gather_write_active ? (gather_write_valid & permute_write_ready)
+                                                  : (xbar_dst_valid_i & xbar_dst_ready_q);
+  assign permute_write_push_addr = gather_write_active ? gather_write_addr : xbar_dst_addr_i;
+  assign permute_write_push_data = gather_write_active ? gather_write_data : xbar_dst_data_i;
+  assign permute_write_push_we = gather_write_active | xbar_dst_we_i;
+
+  vperm_bank_map u_permute_write_map (
+    .addr_i      (permute_write_push_addr),
+    .bank_o      (permute_write_push_bank),
+    .bank_addr_o (permute_write_push_bank_addr)
+  );
+
+  vperm_skid_buffer #(
+    .WIDTH (78),
+    .DEPTH (3)
+  ) u_permute_write (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (permute_write_push),
+    .push_data_i  ({~gather_write_active, permute_write_push_we, permute_write_push_bank,
+                    permute_write_push_bank_addr, permute_write_push_data}),
+    .ready_o      (permute_write_ready),
+    .space_next_o (permute_write_space),
+    .pop_i        (permute_write_pop),
+    .head_valid_o (permute_write_head_valid),
+    .head_data_o  (permute_write_head)
+  );
+
+  // An element without a write retires at the head without a bank.
+  assign permute_write_request = permute_write_head_valid & permute_write_head[76];
+  assign permute_write_pop = (permute_write_head_valid & ~permute_write_head[76]) | permute_write_grant;
+  assign xbar_done = permute_write_pop & permute_write_head[77];
+
+  assign permute_write_idle = ~permute_write_head_valid;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      xbar_dst_ready_q <= 1'b0;
+    end else begin
+      xbar_dst_ready_q <= permute_write_space & ~gather_write_active_next;
+    end
+  end
+
+  assign xbar_dst_ready_o = xbar_dst_ready_q;
+
+  // ARBITER
+  wire [6:0] refused;
+
+  vperm_bank_arbiter u_arbiter (
+    .clk_i                  (clk_i),
+    .rst_ni                 (rst_ni),
+    .read0_valid_i          (read0_valid),
+    .read0_bank_i           (read0_bank),
+    .read0_addr_i           (read0_addr),
+    .read0_grant_o          (read0_grant),
+    .read1_valid_i          (read1_valid),
+    .read1_bank_i           (read1_bank),
+    .read1_addr_i           (read1_addr),
+    .read1_grant_o          (read1_grant),
+    .lane_write_valid_i     (lane_write_valid),
+    .lane_write_bank_i      (lane_write_head[75:72]),
+    .lane_write_addr_i      (lane_write_head[71:64]),
+    .lane_write_data_i      (lane_write_head[63:0]),
+    .lane_write_grant_o     (lane_write_grant),
+    .load_write_valid_i     (load_write_valid),
+    .load_write_bank_i      (load_write_head[75:72]),
+    .load_write_addr_i      (load_write_head[71:64]),
+    .load_write_data_i      (load_write_head[63:0]),
+    .load_write_grant_o     (load_write_grant),
+    .permute_write_valid_i  (permute_write_request),
+    .permute_write_bank_i   (permute_write_head[75:72]),
+    .permute_write_addr_i   (permute_write_head[71:64]),
+    .permute_write_data_i   (permute_write_head[63:0]),
+    .permute_write_grant_o  (permute_write_grant),
+    .store_request_i        (store_request),
+    .store_addr_i           (store_addr),
+    .store_grant_o          (store_grant),
+    .permute_read_request_i (permute_read_request),
+    .permute_read_addr_i    (permute_read_addr),
+    .permute_read_grant_o   (permute_read_grant),
+    .bank_req_o             (bank_req),
+    .bank_we_o              (bank_we),
+    .bank_addr_o            (bank_addr),
+    .bank_wdata_o           (bank_wdata),
+    .refused_o              (refused)
+  );
+
+  // BANK STALL
+  // A stall is a requester held off at its interface: its buffer is full, more work waits behind
+  // it, and its oldest request lost its bank this cycle. Waits that a buffer absorbs are not counted.
+  wire held_read0 = ex_rd0_req_valid_i & ~ex_rd0_req_ready_o & refused[0];
+  wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & refused[1];
+  wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & refused[2];
+  wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & refused[3];
+  wire held_permute_write = xbar_dst_valid_i & ~xbar_dst_ready_o & refused[4];
+  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o & refused[5];
+  wire held_permute_read = command_valid & ~permute_read_ready & refused[6];
+  wire bank_stall = held_read0 | held_read1 | held_lane_write | held_load_write
+                  | held_permute_write | held_store | held_permute_read;
+
+  // STATUS
+  reg sts_cmd_pop_q;
+  reg sts_xbar_done_q;
+  reg sts_gload_done_q;
+  reg sts_bank_stall_q;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      sts_cmd_pop_q <= 1'b0;
+      sts_xbar_done_q <= 1'b0;
+      sts_gload_done_q <= 1'b0;
+      sts_bank_stall_q <= 1'b0;
+    end else begin
+      sts_cmd_pop_q <= command_pop;
+      sts_xbar_done_q <= xbar_done;
+      sts_gload_done_q <= gather_load & tag_last;
+      sts_bank_stall_q <= bank_stall;
+    end
+  end
+
+  assign sts_cmd_pop_o = sts_cmd_pop_q;
+  assign sts_xbar_done_o = sts_xbar_done_q;
+  assign sts_gload_done_o = sts_gload_done_q;
+  assign sts_bank_stall_o = sts_bank_stall_q;
+
+endmodule
