@@ -1,0 +1,17 @@
+source flow/common.tcl
+source flow/$::env(LEVEL)/settings.tcl
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output. The constraints leave out the clock port's
+# driver, which the model would otherwise add to every arc.
+set view $::env(VIEW)
+set corner [expr {$view eq "lef" ? "SS" : $view}]
+set ::timing_model_view 1
+load_stage $corner
+estimate_parasitics -placement
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)/$design.lef
+} else {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUT)/${design}_$corner.lib
+}
