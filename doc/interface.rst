@@ -118,7 +118,7 @@ port                       dir   width  meaning
 ``seq_issue_scalar_i``     in    64     slide offset, inserted value or gather index, unsigned
 ``seq_vs2_written_i``      in    36     per id: passes of vs2 written by its producer, 0 to 256
 ``seq_vs1_written_i``      in    36     per id: passes of vs1 written by its producer, 0 to 256
-``seq_vd_consumed_i``      in    36     per id: passes of vd consumed by earlier outside readers, 0 to 256
+``seq_vd_consumed_i``      in    36     per id: passes of vd released by earlier outside readers and writers, 0 to 256
 ``seq_vd_written_o``       out   36     per id: passes of vd that hold this instruction's result
 ``seq_done_o``             out   4      per id: one-cycle pulse, instruction complete and id free
 ``seq_error_o``            out   4      per id: with ``seq_done_o``, the instruction was refused
@@ -365,8 +365,11 @@ Inputs
   whole group. The vs1 count is ignored by operations that have no vs1.
 
 ``seq_vd_consumed_i[9*id +: 9]``
-  The passes of the instruction's vd group that earlier outside readers have
-  read. The sequencer drives 256 when no such reader is in flight. Destination
+  The passes of the instruction's vd group that are free for this block to
+  write: every earlier outside reader has read them and every earlier outside
+  writer has written them (the chaining model showed that a count of readers
+  alone lets a block write land under an earlier lane write). The sequencer
+  drives 256 when no such reader or writer is in flight. Destination
   pass q is written only after a count above q has been sampled. Gathers,
   compresses and reverses write only once the count covers the whole group.
 
