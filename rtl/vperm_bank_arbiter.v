@@ -89,20 +89,28 @@ module vperm_bank_arbiter (
       assign grant_permute_read[b] = free[b] & permute_read & ~(store & ~prefetch_turn_q[b]);
 
       // BANK CONTROL
-      assign bank_we_o[b] = grant_lane_write[b] | grant_load_write[b] | grant_permute_write[b];
-      assign bank_req_o[b] = grant_read0[b] | grant_read1[b] | bank_we_o[b] | grant_store[b] | grant_permute_read[b];
+      // The SRAM pins follow the requests through muxes rather than the grants. The requesters whose
+      // bank is mapped in this cycle (load, permute write and the prefetching reads) select at the
+      // last mux level. A bank without a request ignores its address and data.
+      wire        pick_read1 = read1 & (read_turn_q[b] | ~read0);
+      wire        pick_load_write = load_write & (write_turn_q[b] | ~lane_write);
+      wire        pick_permute_read = permute_read & (prefetch_turn_q[b] | ~store);
+      wire        take_read = class1;
+      wire        take_write = ~class1 & class2;
+      wire        take_permute_write = ~class1 & ~class2 & permute_write;
+      wire        take_prefetch = ~class1 & ~class2 & ~permute_write;
+      wire [7:0]  read_addr = pick_read1 ? read1_addr_i : read0_addr_i;
+      wire [7:0]  write_addr = pick_load_write ? load_write_addr_i : lane_write_addr_i;
+      wire [63:0] write_data = pick_load_write ? load_write_data_i : lane_write_data_i;
+      wire [7:0]  prefetch_addr = pick_permute_read ? permute_read_addr_i[b*8 +: 8] : store_addr_i[b*8 +: 8];
 
-      assign bank_addr_o[b*8 +: 8] = ({8{grant_read0[b]}} & read0_addr_i)
-                                   | ({8{grant_read1[b]}} & read1_addr_i)
-                                   | ({8{grant_lane_write[b]}} & lane_write_addr_i)
-                                   | ({8{grant_load_write[b]}} & load_write_addr_i)
-                                   | ({8{grant_permute_write[b]}} & permute_write_addr_i)
-                                   | ({8{grant_store[b]}} & store_addr_i[b*8 +: 8])
-                                   | ({8{grant_permute_read[b]}} & permute_read_addr_i[b*8 +: 8]);
-
-      assign bank_wdata_o[b*64 +: 64] = ({64{grant_lane_write[b]}} & lane_write_data_i)
-                                      | ({64{grant_load_write[b]}} & load_write_data_i)
-                                      | ({64{grant_permute_write[b]}} & permute_write_data_i);
+      assign bank_req_o[b] = class1 | class2 | permute_write | store | permute_read;
+      assign bank_we_o[b] = ~class1 & (class2 | permute_write);
+      assign bank_addr_o[b*8 +: 8] = ({8{take_read}} & read_addr)
+                                   | ({8{take_write}} & write_addr)
+                                   | ({8{take_permute_write}} & permute_write_addr_i)
+                                   | ({8{take_prefetch}} & prefetch_addr);
+      assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i;
 
       // POINTER UPDATE
       always @(posedge clk_i) begin

@@ -14,28 +14,33 @@ module vperm_command_queue #(
   output [WIDTH-1:0] head_data_o
 );
 
-  localparam [3:0] ENTRIES = 4'd8;
+  localparam ENTRIES = 8;
 
-  // POINTERS
-  // The sender holds one credit per entry, so a push never meets a full queue.
-  reg  [2:0] write_q;
-  reg  [2:0] read_q;
-  reg  [3:0] count_q;
-  wire       push = push_i & (count_q != ENTRIES);
+  // POINTERS AND OCCUPANCY
+  // Occupancy is a thermometer code and the write pointer is one-hot. Both next values are formed
+  // from registers for either outcome of the push, which then selects with one mux level, because
+  // the push arrives late from the bus. The sender holds one credit per entry and never pushes into
+  // a full queue.
+  reg  [ENTRIES-1:0] write_q;
+  reg  [2:0]         read_q;
+  reg  [ENTRIES-1:0] occupied_q;
+  wire               full = occupied_q[ENTRIES-1];
+  wire [ENTRIES-1:0] occupied_hold = pop_i ? {1'b0, occupied_q[ENTRIES-1:1]} : occupied_q;
+  wire [ENTRIES-1:0] occupied_push = full ? occupied_hold : pop_i ? occupied_q : {occupied_q[ENTRIES-2:0], 1'b1};
+  wire [ENTRIES-1:0] write_push = full ? write_q : {write_q[ENTRIES-2:0], write_q[ENTRIES-1]};
+  wire [ENTRIES-1:0] write_enable = full ? {ENTRIES{1'b0}} : write_q;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
-      write_q <= 3'd0;
+      write_q <= {{(ENTRIES-1){1'b0}}, 1'b1};
       read_q <= 3'd0;
-      count_q <= 4'd0;
+      occupied_q <= {ENTRIES{1'b0}};
     end else begin
-      if (push) begin
-        write_q <= write_q + 3'd1;
-      end
+      write_q <= push_i ? write_push : write_q;
+      occupied_q <= push_i ? occupied_push : occupied_hold;
       if (pop_i) begin
         read_q <= read_q + 3'd1;
       end
-      count_q <= count_q + {3'b000, push} - {3'b000, pop_i};
     end
   end
 
@@ -45,13 +50,12 @@ module vperm_command_queue #(
   genvar e;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
-      localparam [2:0] INDEX = e;
       wire             entry_clk;
       reg  [WIDTH-1:0] data_q;
 
       vperm_clock_gate u_gate (
         .clk_i     (clk_i),
-        .en_i      (push & (write_q == INDEX)),
+        .en_i      (push_i & write_enable[e]),
         .test_en_i (test_en_i),
         .gclk_o    (entry_clk)
       );
@@ -64,7 +68,7 @@ module vperm_command_queue #(
     end
   endgenerate
 
-  assign head_valid_o = (count_q != 4'd0);
+  assign head_valid_o = occupied_q[0];
   assign head_data_o = entries[read_q*WIDTH +: WIDTH];
 
 endmodule

@@ -93,7 +93,6 @@ module vperm_gather #(
                                 | (load_data_i[8] & (load_lmul_i == 2'd0));
   wire [10:0] index = load_use_index_i ? load_index_i[10:0] : load_data_i[10:0];
   wire        zero = load_use_index_i ? load_index_i[11] : read_out_of_range;
-  wire [7:0]  lane = 8'b0000_0001 << index[2:0];
 
   // SLOTS
   // The ring register fans out to the compare and capture of every slot, and its buffer tree is left to layout.
@@ -116,7 +115,7 @@ module vperm_gather #(
         .clear_i        (clear),
         .load_zero_i    (zero),
         .load_segment_i (index[10:3]),
-        .load_lane_i    (lane),
+        .load_lane_i    (index[2:0]),
         .load_addr_i    (load_addr_i),
         .load_we_i      (load_we_i),
         .ring_valid_i   (ring_valid_q),
@@ -134,21 +133,31 @@ module vperm_gather #(
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] SCAN = 2'd1;
   localparam [1:0] DRAIN = 2'd2;
-  localparam integer LAST = NUM_SLOTS - 1;
-  localparam [4:0] LAST_SLOT = LAST[4:0];
-
   reg  [1:0]       state_q;
   reg  [1:0]       state_next;
   reg  [4:0]       slot_q;
   reg              round_done_q;
-
-  // Slot vectors are padded to 32 entries so that every value of the slot counter selects something.
-  wire [31:0]      slot_write_all = {{(32-NUM_SLOTS){1'b0}}, slot_write};
-  wire [31:0]      slot_zero_all = {{(32-NUM_SLOTS){1'b0}}, slot_zero};
-  wire [32*10-1:0] slot_addr_all = {{((32-NUM_SLOTS)*10){1'b0}}, slot_addr};
-  wire [32*64-1:0] slot_data_all = {{((32-NUM_SLOTS)*64){1'b0}}, slot_data};
-  wire             slot_needed = slot_write_all[slot_q];
+  reg  [4:0]       last_slot_q;   // highest slot loaded this round
+  reg              active_q;      // state_q is not IDLE
+  reg  [NUM_SLOTS-1:0] select_q;  // one-hot copy of slot_q
+  wire             slot_needed = |(select_q & slot_write);
   wire             slot_advance = (state_q == SCAN) & (~slot_needed | write_ready_i);
+
+  // SLOT SELECT
+  // The slot under the scan is picked by a one-hot AND-OR rather than a binary mux, because the
+  // selected element still passes the permute write queue's input muxes in the same cycle.
+  reg  [9:0]       selected_addr;
+  reg  [63:0]      selected_data;
+  integer          k;
+
+  always @(*) begin
+    selected_addr = 10'd0;
+    selected_data = 64'd0;
+    for (k = 0; k < NUM_SLOTS; k = k + 1) begin
+      selected_addr = selected_addr | ({10{select_q[k]}} & slot_addr[k*10 +: 10]);
+      selected_data = selected_data | ({64{select_q[k] & ~slot_zero[k]}} & slot_data[k*64 +: 64]);
+    end
+  end
 
   always @(*) begin
     state_next = state_q;
@@ -159,7 +168,7 @@ module vperm_gather #(
         end
       end
       SCAN: begin
-        if (slot_advance & (slot_q == LAST_SLOT)) begin
+        if (slot_advance & (slot_q == last_slot_q)) begin
           state_next = DRAIN;
         end
       end
@@ -175,17 +184,30 @@ module vperm_gather #(
   end
 
   // Slots are cleared and the round reported only once the queue has written every element.
+  // The scan stops at the highest loaded slot, so that a round of s loads writes back in s cycles
+  // whatever the number of slots.
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       state_q <= IDLE;
       slot_q <= 5'd0;
+      select_q <= {{(NUM_SLOTS-1){1'b0}}, 1'b1};
+      active_q <= 1'b0;
       round_done_q <= 1'b0;
+      last_slot_q <= 5'd0;
     end else begin
+      if (clear) begin
+        last_slot_q <= 5'd0;
+      end else if (load_i & (load_slot_i > last_slot_q)) begin
+        last_slot_q <= load_slot_i;
+      end
       state_q <= state_next;
+      active_q <= (state_next != IDLE);
       if (state_q == IDLE) begin
         slot_q <= 5'd0;
+        select_q <= {{(NUM_SLOTS-1){1'b0}}, 1'b1};
       end else if (slot_advance) begin
         slot_q <= slot_q + 5'd1;
+        select_q <= {select_q[NUM_SLOTS-2:0], 1'b0};
       end
       round_done_q <= clear;
     end
@@ -193,9 +215,10 @@ module vperm_gather #(
 
   assign clear = (state_q == DRAIN) & write_idle_i;
   assign write_valid_o = (state_q == SCAN) & slot_needed;
-  assign write_addr_o = slot_addr_all[slot_q*10 +: 10];
-  assign write_data_o = slot_data_all[slot_q*64 +: 64] & {64{~slot_zero_all[slot_q]}};
-  assign write_active_o = (state_q != IDLE);
+  assign write_addr_o = selected_addr;
+  assign write_data_o = selected_data;
+  // A separate flop drives the permute write queue's input select, which fans out to every data bit.
+  assign write_active_o = active_q;
   assign write_active_next_o = (state_next != IDLE);
   assign round_done_o = round_done_q;
 

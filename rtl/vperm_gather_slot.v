@@ -9,7 +9,7 @@ module vperm_gather_slot (
   input          clear_i,
   input          load_zero_i,
   input  [7:0]   load_segment_i,
-  input  [7:0]   load_lane_i,      // one-hot
+  input  [2:0]   load_lane_i,
   input  [9:0]   load_addr_i,
   input          load_we_i,
 
@@ -47,7 +47,7 @@ module vperm_gather_slot (
   reg        zero_q;
   reg        we_q;
   reg  [7:0] segment_q;
-  reg  [7:0] lane_q;
+  reg  [2:0] lane_q;
   reg  [9:0] addr_q;
 
   vperm_clock_gate u_index_gate (
@@ -73,14 +73,7 @@ module vperm_gather_slot (
 
   assign match = ring_valid_i & valid_q & ~zero_q & ~captured_q & (segment_q == ring_segment_i);
 
-  assign lane_data = ({64{lane_q[0]}} & ring_data_i[63:0])
-                   | ({64{lane_q[1]}} & ring_data_i[127:64])
-                   | ({64{lane_q[2]}} & ring_data_i[191:128])
-                   | ({64{lane_q[3]}} & ring_data_i[255:192])
-                   | ({64{lane_q[4]}} & ring_data_i[319:256])
-                   | ({64{lane_q[5]}} & ring_data_i[383:320])
-                   | ({64{lane_q[6]}} & ring_data_i[447:384])
-                   | ({64{lane_q[7]}} & ring_data_i[511:448]);
+  assign lane_data = ring_data_i[lane_q*64 +: 64];
 
   vperm_clock_gate u_capture_gate (
     .clk_i     (clk_i),

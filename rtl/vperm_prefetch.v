@@ -1,6 +1,7 @@
 // Read requester that issues its pending reads out of order and returns results in order.
 module vperm_prefetch #(
-  parameter TAG_WIDTH = 1
+  parameter TAG_WIDTH = 1,
+  parameter MAP_AT_PUSH = 0   // 1: map the bank before the entry register, for a push from registers
 ) (
   input                  clk_i,
   input                  rst_ni,
@@ -27,14 +28,18 @@ module vperm_prefetch #(
 );
 
   localparam ENTRIES = 4;
-  localparam FIELD_WIDTH = TAG_WIDTH + 13;
+  localparam FIELD_WIDTH = TAG_WIDTH + 11;
 
   // POINTERS AND OCCUPANCY
+  // Both successors of the count are formed from registers, so push and pop only select among them.
   reg  [1:0] head_q;
   reg  [1:0] tail_q;
   reg  [2:0] count_q;
   reg        ready_q;
-  wire [2:0] count_next = count_q + {2'b00, push_i} - {2'b00, pop_i};
+  wire [2:0] count_up = count_q + 3'd1;
+  wire [2:0] count_down = count_q - 3'd1;
+  wire       grow = push_i & ~pop_i;
+  wire       shrink = pop_i & ~push_i;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -49,24 +54,21 @@ module vperm_prefetch #(
       if (push_i) begin
         tail_q <= tail_q + 2'd1;
       end
-      count_q <= count_next;
-      ready_q <= (count_next < ENTRIES);
+      if (grow) begin
+        count_q <= count_up;
+      end else if (shrink) begin
+        count_q <= count_down;
+      end
+      ready_q <= grow ? (count_q < 3'd3) : (shrink | ~count_q[2]);
     end
   end
 
   assign ready_o = ready_q;
 
   // ENTRIES
-  // Each entry fills from its own bank, so reads granted in several banks in one cycle all complete.
-  wire [3:0] push_bank;
-  wire [7:0] push_bank_addr;
-
-  vperm_bank_map u_map (
-    .addr_i      (push_addr_i),
-    .bank_o      (push_bank),
-    .bank_addr_o (push_bank_addr)
-  );
-
+  // A push straight from a port stores the raw word address and maps its bank after the entry
+  // register, because the port leaves too little of the cycle for the arithmetic. A push from
+  // registers maps it first and keeps the arithmetic out of the arbitration cycle.
   reg  [ENTRIES-1:0] fill_q;
 
   wire [ENTRIES*FIELD_WIDTH-1:0] fields;
@@ -81,6 +83,7 @@ module vperm_prefetch #(
       wire                   field_clk;
       wire                   data_clk;
       wire [3:0]             bank;
+      wire [7:0]             bank_addr;
       wire [63:0]            fill_data;
       reg  [FIELD_WIDTH-1:0] field_q;
       reg  [63:0]            data_q;
@@ -93,10 +96,37 @@ module vperm_prefetch #(
       );
 
       always @(posedge field_clk) begin
-        field_q <= {push_tag_i, push_skip_i, push_bank, push_bank_addr};
+        field_q <= {push_tag_i, push_skip_i, push_addr_i};
       end
 
-      assign bank = field_q[11:8];
+      if (MAP_AT_PUSH != 0) begin : g_early_map
+        wire [3:0] push_bank;
+        wire [7:0] unused_push_bank_addr;
+        reg  [3:0] bank_q;
+
+        vperm_bank_map u_map (
+          .addr_i      (push_addr_i),
+          .bank_o      (push_bank),
+          .bank_addr_o (unused_push_bank_addr)
+        );
+
+        always @(posedge field_clk) begin
+          bank_q <= push_bank;
+        end
+
+        assign bank = bank_q;
+      end else begin : g_late_map
+        wire [7:0] unused_bank_addr;
+
+        vperm_bank_map u_map (
+          .addr_i      (field_q[9:0]),
+          .bank_o      (bank),
+          .bank_addr_o (unused_bank_addr)
+        );
+      end
+
+      assign bank_addr = {field_q[9:5], field_q[4:2]};
+
       assign fill_data = ({64{bank[0]}} & bank_rdata_i[63:0])
                        | ({64{bank[1]}} & bank_rdata_i[127:64])
                        | ({64{bank[2]}} & bank_rdata_i[191:128])
@@ -115,7 +145,7 @@ module vperm_prefetch #(
 
       assign fields[e*FIELD_WIDTH +: FIELD_WIDTH] = field_q;
       assign entry_data[e*64 +: 64] = data_q;
-      assign entry_addr[e*8 +: 8] = field_q[7:0];
+      assign entry_addr[e*8 +: 8] = bank_addr;
       assign entry_bank[e*4 +: 4] = bank;
     end
   endgenerate
@@ -146,21 +176,24 @@ module vperm_prefetch #(
   end
 
   // OLDEST PENDING ENTRY OF EACH BANK
-  // Entries are allocated in order, so relative age follows from the head pointer alone.
-  wire [ENTRIES*ENTRIES-1:0] older;   // bit a*4+b: entry a is older than entry b
+  // Relative age is kept as a matrix of flops, so that the arbitration cycle does not decode it from
+  // the head pointer. A pushed entry becomes younger than every other entry.
+  reg  [ENTRIES*ENTRIES-1:0] older_q;   // bit a*4+b: entry a is older than entry b
 
   genvar a;
   genvar b;
   generate
     for (a = 0; a < ENTRIES; a = a + 1) begin : g_age
-      localparam [1:0] INDEX_A = a;
-      wire [1:0] age_a = INDEX_A - head_q;
-
       for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-        localparam [1:0] INDEX_B = b;
-        wire [1:0] age_b = INDEX_B - head_q;
-
-        assign older[a*ENTRIES + b] = (age_a < age_b);
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            older_q[a*ENTRIES + b] <= 1'b0;
+          end else if (push_entry[b] & (a != b)) begin
+            older_q[a*ENTRIES + b] <= 1'b1;
+          end else if (push_entry[a]) begin
+            older_q[a*ENTRIES + b] <= 1'b0;
+          end
+        end
       end
     end
   endgenerate
@@ -180,7 +213,7 @@ module vperm_prefetch #(
         wire [ENTRIES-1:0] blocked_by;
 
         for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-          assign blocked_by[b] = candidate[b] & older[b*ENTRIES + a];
+          assign blocked_by[b] = candidate[b] & older_q[b*ENTRIES + a];
         end
 
         assign select[k*ENTRIES + a] = candidate[a] & ~|blocked_by;
@@ -205,10 +238,10 @@ module vperm_prefetch #(
 
   // HEAD
   wire [63:0] head_raw = entry_data[head_q*64 +: 64];
-  wire        head_skip = fields[head_q*FIELD_WIDTH + 12];
+  wire        head_skip = fields[head_q*FIELD_WIDTH + 10];
 
   assign head_valid_o = valid_q[head_q] & done_q[head_q];
   assign head_data_o = head_raw & {64{~head_skip}};
-  assign head_tag_o = fields[head_q*FIELD_WIDTH + 13 +: TAG_WIDTH];
+  assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
 
 endmodule

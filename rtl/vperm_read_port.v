@@ -22,6 +22,8 @@ module vperm_read_port (
   localparam RESPONSE_DEPTH = 4;
 
   // REQUEST QUEUE
+  // The bank is mapped before the queue. The execution-lane budget leaves room for it at the port,
+  // and this keeps the highest priority class quick in the arbitration cycle.
   wire [3:0]  push_bank;
   wire [7:0]  push_bank_addr;
   wire        head_valid;
@@ -50,26 +52,32 @@ module vperm_read_port (
     .head_data_o  (head_data)
   );
 
+  assign arb_bank_o = head_data[11:8];
+  assign arb_addr_o = head_data[7:0];
+
   // CREDITS
-  // A request goes to the arbiter only with a free response entry, so that a read never stalls after its bank access.
+  // A request goes to the arbiter only with a free response entry, so that a read never stalls after
+  // its bank access. The count after the grant is formed first and the response handshake from the
+  // port selects the result late.
   reg        credit_q;
   reg  [2:0] inflight_q;
   wire       deliver = rsp_valid_o & rsp_ready_i;
-  wire [2:0] inflight_next = inflight_q + {2'b00, arb_grant_i} - {2'b00, deliver};
+  wire [2:0] inflight_granted = arb_grant_i ? inflight_q + 3'd1 : inflight_q;
+  wire [2:0] inflight_delivered = inflight_granted - 3'd1;
+  wire       credit_granted = (inflight_granted < RESPONSE_DEPTH);
+  wire       credit_delivered = (inflight_delivered < RESPONSE_DEPTH);
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       inflight_q <= 3'd0;
       credit_q <= 1'b1;
     end else begin
-      inflight_q <= inflight_next;
-      credit_q <= (inflight_next < RESPONSE_DEPTH);
+      inflight_q <= deliver ? inflight_delivered : inflight_granted;
+      credit_q <= deliver ? credit_delivered : credit_granted;
     end
   end
 
   assign arb_valid_o = head_valid & credit_q;
-  assign arb_bank_o = head_data[11:8];
-  assign arb_addr_o = head_data[7:0];
 
   // BANK SELECT AND READ REGISTER
   reg  [3:0]  select_q;

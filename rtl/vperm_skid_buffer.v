@@ -21,20 +21,18 @@ module vperm_skid_buffer #(
   // Entry k holds data when valid_q[k] is set; the set bits are always contiguous from entry 0.
   reg  [DEPTH-1:0] valid_q;
   reg              ready_q;
-  reg  [DEPTH-1:0] valid_next;
 
   wire [DEPTH-1:0] valid_after = {1'b0, valid_q[DEPTH-1:1]};
   wire [DEPTH-1:0] valid_before = {valid_q[DEPTH-2:0], 1'b1};
 
-  always @(*) begin
-    valid_next = valid_q;
-    if (push_i & ~pop_i) begin
-      valid_next = {valid_q[DEPTH-2:0], 1'b1};
-    end
-    if (pop_i & ~push_i) begin
-      valid_next = {1'b0, valid_q[DEPTH-1:1]};
-    end
-  end
+  // The pop comes late from the bank arbiter and selects last for the occupancy. The push comes
+  // late from the port and selects last for the ready, which is all the port sees.
+  wire [DEPTH-1:0] valid_popped = push_i ? valid_q : valid_after;
+  wire [DEPTH-1:0] valid_kept = push_i ? valid_before : valid_q;
+  wire [DEPTH-1:0] valid_next = pop_i ? valid_popped : valid_kept;
+  wire             full_pushed = pop_i ? valid_q[DEPTH-1] : valid_q[DEPTH-2];
+  wire             full_idle = ~pop_i & valid_q[DEPTH-1];
+  wire             space_next = push_i ? ~full_pushed : ~full_idle;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -42,12 +40,12 @@ module vperm_skid_buffer #(
       ready_q <= 1'b0;
     end else begin
       valid_q <= valid_next;
-      ready_q <= ~valid_next[DEPTH-1];
+      ready_q <= space_next;
     end
   end
 
   assign ready_o = ready_q;
-  assign space_next_o = ~valid_next[DEPTH-1];
+  assign space_next_o = space_next;
   assign head_valid_o = valid_q[0];
 
   // ENTRIES

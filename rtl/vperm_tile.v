@@ -1,14 +1,14 @@
 // Lane tile: register-file slice in four banks, its ports and the gather stage.
 module vperm_tile #(
-  parameter NUM_SLOTS = 16
+  parameter NUM_SLOTS = 24
 ) (
   input          clk_i,
   input          rst_ni,
   input  [2:0]   tile_id_i,
   input          scan_en_i,
   input          test_mode_i,
-  input  [4:0]   scan_in_i,
-  output [4:0]   scan_out_o,
+  input  [5:0]   scan_in_i,
+  output [5:0]   scan_out_o,
 
   // EXECUTION LANES
   input          ex_rd0_req_valid_i,
@@ -87,7 +87,7 @@ module vperm_tile #(
   wire test_en = scan_en_i | test_mode_i;
   wire unused_scan_in = ^scan_in_i;
 
-  assign scan_out_o = 5'b00000;
+  assign scan_out_o = 6'b000000;
 
   // BANKS
   wire [3:0]   bank_req;
@@ -177,6 +177,7 @@ module vperm_tile #(
   );
 
   // EXECUTION-LANE WRITE
+  // The execution-lane port maps its bank before the skid buffer, as the read ports do.
   wire [3:0]  lane_write_push_bank;
   wire [7:0]  lane_write_push_addr;
   wire        lane_write_valid;
@@ -207,33 +208,35 @@ module vperm_tile #(
   );
 
   // LOAD WRITE
-  wire [3:0]  load_write_push_bank;
-  wire [7:0]  load_write_push_addr;
+  // The load port keeps the raw address and maps the bank after its skid buffer, because its
+  // budget is tighter than the execution lanes'.
   wire        load_write_valid;
-  wire [75:0] load_write_head;
+  wire [73:0] load_write_head;
+  wire [3:0]  load_write_bank;
+  wire [7:0]  load_write_bank_addr;
   wire        load_write_grant;
   wire        unused_load_write_space;
 
-  vperm_bank_map u_load_write_map (
-    .addr_i      (lsu_ld_addr_i),
-    .bank_o      (load_write_push_bank),
-    .bank_addr_o (load_write_push_addr)
-  );
-
   vperm_skid_buffer #(
-    .WIDTH (76),
+    .WIDTH (74),
     .DEPTH (3)
   ) u_load_write (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
     .test_en_i    (test_en),
     .push_i       (lsu_ld_valid_i & lsu_ld_ready_o),
-    .push_data_i  ({load_write_push_bank, load_write_push_addr, lsu_ld_data_i}),
+    .push_data_i  ({lsu_ld_addr_i, lsu_ld_data_i}),
     .ready_o      (lsu_ld_ready_o),
     .space_next_o (unused_load_write_space),
     .pop_i        (load_write_grant),
     .head_valid_o (load_write_valid),
     .head_data_o  (load_write_head)
+  );
+
+  vperm_bank_map u_load_write_map (
+    .addr_i      (load_write_head[73:64]),
+    .bank_o      (load_write_bank),
+    .bank_addr_o (load_write_bank_addr)
   );
 
   // STORE READ
@@ -243,7 +246,8 @@ module vperm_tile #(
   wire [3:0]  store_request;
   wire [31:0] store_addr;
   wire [3:0]  store_grant;
-  wire        store_out_load = store_head_valid & (~lsu_st_rsp_valid_o | lsu_st_rsp_ready_i);
+  wire        store_out_ready;
+  wire        store_out_load = store_head_valid & store_out_ready;
 
   vperm_prefetch #(
     .TAG_WIDTH (1)
@@ -266,31 +270,25 @@ module vperm_tile #(
     .bank_rdata_i  (bank_rdata)
   );
 
-  reg         store_out_valid_q;
-  reg  [63:0] store_out_data_q;
-  wire        store_out_clk;
+  // The response leaves through a two-entry buffer, so that the response ready from the port
+  // reaches only the buffer's own registers and never the prefetch pointers.
+  wire unused_store_out_space;
 
-  always @(posedge clk_i) begin
-    if (~rst_ni) begin
-      store_out_valid_q <= 1'b0;
-    end else begin
-      store_out_valid_q <= store_out_load | (store_out_valid_q & ~lsu_st_rsp_ready_i);
-    end
-  end
-
-  vperm_clock_gate u_store_out_gate (
-    .clk_i     (clk_i),
-    .en_i      (store_out_load),
-    .test_en_i (test_en),
-    .gclk_o    (store_out_clk)
+  vperm_skid_buffer #(
+    .WIDTH (64),
+    .DEPTH (2)
+  ) u_store_out (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (store_out_load),
+    .push_data_i  (store_head_data),
+    .ready_o      (store_out_ready),
+    .space_next_o (unused_store_out_space),
+    .pop_i        (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
+    .head_valid_o (lsu_st_rsp_valid_o),
+    .head_data_o  (lsu_st_rsp_data_o)
   );
-
-  always @(posedge store_out_clk) begin
-    store_out_data_q <= store_head_data;
-  end
-
-  assign lsu_st_rsp_valid_o = store_out_valid_q;
-  assign lsu_st_rsp_data_o = store_out_data_q;
 
   // COMMAND QUEUE
   // Only this tile's bit of the lane enables is kept.
@@ -335,7 +333,8 @@ module vperm_tile #(
   assign command_pop = command_valid & permute_read_ready;
 
   vperm_prefetch #(
-    .TAG_WIDTH (33)
+    .TAG_WIDTH   (33),
+    .MAP_AT_PUSH (1)
   ) u_permute_read (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -366,35 +365,29 @@ module vperm_tile #(
   wire        tag_last = permute_tag[0];
 
   // CROSSBAR SOURCE
-  reg         xbar_src_valid_q;
-  reg  [63:0] xbar_src_data_q;
-  wire        xbar_src_clk;
-  wire        xbar_src_load = permute_head_valid & ~tag_op & (~xbar_src_valid_q | xbar_src_ready_i);
-  wire        gather_load = permute_head_valid & tag_op;
+  // A two-entry output buffer keeps the crossbar's ready away from the prefetch pointers.
+  wire xbar_src_room;
+  wire xbar_src_load = permute_head_valid & ~tag_op & xbar_src_room;
+  wire gather_load = permute_head_valid & tag_op;
+  wire unused_xbar_src_space;
 
   assign permute_pop = xbar_src_load | gather_load;
 
-  always @(posedge clk_i) begin
-    if (~rst_ni) begin
-      xbar_src_valid_q <= 1'b0;
-    end else begin
-      xbar_src_valid_q <= xbar_src_load | (xbar_src_valid_q & ~xbar_src_ready_i);
-    end
-  end
-
-  vperm_clock_gate u_xbar_src_gate (
-    .clk_i     (clk_i),
-    .en_i      (xbar_src_load),
-    .test_en_i (test_en),
-    .gclk_o    (xbar_src_clk)
+  vperm_skid_buffer #(
+    .WIDTH (64),
+    .DEPTH (2)
+  ) u_xbar_src (
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (xbar_src_load),
+    .push_data_i  (permute_head_data),
+    .ready_o      (xbar_src_room),
+    .space_next_o (unused_xbar_src_space),
+    .pop_i        (xbar_src_valid_o & xbar_src_ready_i),
+    .head_valid_o (xbar_src_valid_o),
+    .head_data_o  (xbar_src_data_o)
   );
-
-  always @(posedge xbar_src_clk) begin
-    xbar_src_data_q <= permute_head_data;
-  end
-
-  assign xbar_src_valid_o = xbar_src_valid_q;
-  assign xbar_src_data_o = xbar_src_data_q;
 
   // GATHER
   wire        gather_write_valid;
@@ -445,10 +438,10 @@ module vperm_tile #(
   wire [9:0]  permute_write_push_addr;
   wire [63:0] permute_write_push_data;
   wire        permute_write_push_we;
-  wire [3:0]  permute_write_push_bank;
-  wire [7:0]  permute_write_push_bank_addr;
   wire        permute_write_head_valid;
-  wire [77:0] permute_write_head;
+  wire [75:0] permute_write_head;
+  wire [3:0]  permute_write_bank;
+  wire [7:0]  permute_write_bank_addr;
   wire        permute_write_grant;
   wire        permute_write_request;
   wire        permute_write_pop;
@@ -460,22 +453,18 @@ module vperm_tile #(
   assign permute_write_push_data = gather_write_active ? gather_write_data : xbar_dst_data_i;
   assign permute_write_push_we = gather_write_active | xbar_dst_we_i;
 
-  vperm_bank_map u_permute_write_map (
-    .addr_i      (permute_write_push_addr),
-    .bank_o      (permute_write_push_bank),
-    .bank_addr_o (permute_write_push_bank_addr)
-  );
-
+  // The word address is queued raw and mapped at the head, because the crossbar port leaves too
+  // little of the cycle for the bank arithmetic.
   vperm_skid_buffer #(
-    .WIDTH (78),
+    .WIDTH (76),
     .DEPTH (3)
   ) u_permute_write (
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
     .test_en_i    (test_en),
     .push_i       (permute_write_push),
-    .push_data_i  ({~gather_write_active, permute_write_push_we, permute_write_push_bank,
-                    permute_write_push_bank_addr, permute_write_push_data}),
+    .push_data_i  ({~gather_write_active, permute_write_push_we, permute_write_push_addr,
+                    permute_write_push_data}),
     .ready_o      (permute_write_ready),
     .space_next_o (permute_write_space),
     .pop_i        (permute_write_pop),
@@ -483,10 +472,16 @@ module vperm_tile #(
     .head_data_o  (permute_write_head)
   );
 
+  vperm_bank_map u_permute_write_map (
+    .addr_i      (permute_write_head[73:64]),
+    .bank_o      (permute_write_bank),
+    .bank_addr_o (permute_write_bank_addr)
+  );
+
   // An element without a write retires at the head without a bank.
-  assign permute_write_request = permute_write_head_valid & permute_write_head[76];
-  assign permute_write_pop = (permute_write_head_valid & ~permute_write_head[76]) | permute_write_grant;
-  assign xbar_done = permute_write_pop & permute_write_head[77];
+  assign permute_write_request = permute_write_head_valid & permute_write_head[74];
+  assign permute_write_pop = (permute_write_head_valid & ~permute_write_head[74]) | permute_write_grant;
+  assign xbar_done = permute_write_pop & permute_write_head[75];
 
   assign permute_write_idle = ~permute_write_head_valid;
 
@@ -520,13 +515,13 @@ module vperm_tile #(
     .lane_write_data_i      (lane_write_head[63:0]),
     .lane_write_grant_o     (lane_write_grant),
     .load_write_valid_i     (load_write_valid),
-    .load_write_bank_i      (load_write_head[75:72]),
-    .load_write_addr_i      (load_write_head[71:64]),
+    .load_write_bank_i      (load_write_bank),
+    .load_write_addr_i      (load_write_bank_addr),
     .load_write_data_i      (load_write_head[63:0]),
     .load_write_grant_o     (load_write_grant),
     .permute_write_valid_i  (permute_write_request),
-    .permute_write_bank_i   (permute_write_head[75:72]),
-    .permute_write_addr_i   (permute_write_head[71:64]),
+    .permute_write_bank_i   (permute_write_bank),
+    .permute_write_addr_i   (permute_write_bank_addr),
     .permute_write_data_i   (permute_write_head[63:0]),
     .permute_write_grant_o  (permute_write_grant),
     .store_request_i        (store_request),

@@ -31,7 +31,7 @@ set top_signal_layer M6
 set supply_pin_layer M6
 
 # SCAN
-set scan_chains 5
+set scan_chains 6
 set scan_chain_limit 1000
 
 # PLACEMENT
