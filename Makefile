@@ -192,3 +192,5 @@ versions:
 clean-tile:
 	rm -rf $(TILE_RUN)
 
+
+include tools/top.mk

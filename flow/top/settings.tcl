@@ -1,0 +1,119 @@
+# FLOORPLAN
+set tile_master vperm_tile
+set tile_count 8
+set aspect 2.0                        ;# block width over height
+set north_margin 4.0                  ;# ex_ port buffers above the tiles
+set strip_height 60.0                 ;# command bus, crossbar, ring feed
+set south_margin 4.0
+set channel 4.0                       ;# between neighbouring tiles
+# The ring feed's 522 wires climb from the strip to u_tile0's west pins in
+# the channel west of that tile, which is therefore wider.
+set ring_channel 10.0
+set east_margin 4.0
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# Tiles sit on both the placement grid and the M4 and M5 track grid, so
+# that their pins line up with the top's tracks and the block's pins.
+set tile_grid_x 0.432
+set tile_grid_y 2.16
+# Register groups of the top and where they stand. The sequencer side
+# with the core-domain registers and counters, and the AHB port with its
+# synchronizers, fill the control column at the west edge, each next to
+# its pins. The command bus's register stage stands in a pocket at
+# mid-block, so that no tile is more than half the row away from it. The
+# ring-close register sits at the strip's east end next to u_tile7. The
+# crossbar, the mask buffer, the pass engine and the status stage are
+# left to the placer, which puts them along the strip by their wires.
+set regions {
+  {name sequencer area column_low  patterns {u_seq_if.* u_scoreboard.* u_decode.* u_rst_sync.* u_regs.u_csr.*}}
+  {name ahb       area column_high patterns {u_regs.u_ahb.* u_regs.u_fabric_reset_sync.* u_regs.u_core_flag_sync.*}}
+  {name command   area middle      patterns {u_cmd_bus.*}}
+  {name close     area east        patterns {u_ring_feed.*}}
+}
+set column_split 185.0                ;# between the sequencer and AHB parts
+set command_width 24.0
+set close_width 40.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# Rows stop this far from each tile. Across x that is half a channel, so
+# the channels between tiles hold no rows and carry only the ring hops.
+set tile_halo_x 2.16
+set tile_halo_y 0.54
+
+# PINS
+set west_layer M4
+set edge_layer M5
+set track_offset 0.012
+set track_pitch 0.048
+set pin_spacing 2                     ;# tracks between neighbouring west pins
+set clock_port clk_i
+set fabric_clock_port hclk_i
+set south_middle_ports {scan_en_i test_mode_i}
+set west_regions {
+  {ports {seq_*}                                  low 40.0  high 180.0}
+  {ports {ahb_* hresetn_i hclk_i}                 low 190.0 high 250.0}
+  {ports {rst_ni top_chains}                      low 8.0   high 36.0}
+}
+set top_chains {40 41 42 43 44}       ;# scan_in_i bits of the top's own chains
+set fabric_chain 44
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# POWER GRID
+set supply_pin_layer M6               ;# the tiles' supply pins
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set m89_width 1.6
+set pair_gap 2.6                      ;# M8 from VDD to VSS of one pair
+set m8_pitch 20.8
+set m8_offset 1.0
+set band_m8_pitch 5.2                 ;# over the SRAM band
+set sram_band_height 90.0             ;# centred on the tiles
+set m9_pitch 10.0
+set m9_offset 1.0
+set pad_size 16.0                     ;# bump pad footprint, one rail
+set pad_pitch 50.0                    ;# between pads of one rail
+
+# PLACEMENT
+set place_density 0.60
+set dont_use $::env(DONT_USE)
+
+proc apply_layer_settings {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use
+}
+
+# The top reads the tiles' timing views beside the kit's cells.
+proc load_top_stage {corner} {
+  read_kit_liberty $corner
+  read_liberty $::env(TILE_VIEWS)/${::tile_master}_$corner.lib
+  read_db $::env(STAGE_IN)
+  read_constraints $::env(SDC_FUNC)
+  source $::kit/setRC.tcl
+  apply_layer_settings
+}
+
+# RISK PATHS
+# The plan's named paths at the top, by their ends.
+set risk_paths {
+  {name ring_feed from {reg u_crossbar.g_in*} to {pin u_tile0/ring_in_*}}
+  {name xbar_src_leg from {master vperm_tile} through u_tile*/xbar_src_* to {reg u_crossbar*}}
+  {name xbar_dst_leg from {reg u_crossbar*} to {pin u_tile*/xbar_dst_*_i*}}
+  {name cmd_to_midblock from {reg u_engine*} to {reg u_cmd_bus*}}
+  {name cmd_to_tiles from {reg u_cmd_bus*} to {pin u_tile*/cmd_*}}
+  {name sts_from_tiles from {master vperm_tile} through u_tile*/sts_* to {reg u_status_bus*}}
+  {name ring_close from {master vperm_tile} through u_tile7/ring_out_* to {reg u_ring_feed*}}
+  {name seq_inputs from {port seq_*_i} to {reg *}}
+  {name seq_outputs from {reg *} to {port seq_*_o}}
+  {name ahb_inputs from {port ahb_*_i} to {reg *}}
+  {name ahb_outputs from {reg *} to {port ahb_*_o}}
+  {name ex_ports_in from {port ex_*_i} to {pin u_tile*/ex_*_i*}}
+  {name ex_ports_out from {master vperm_tile} to {port ex_*_o}}
+  {name lsu_ports_in from {port lsu_*_i} to {pin u_tile*/lsu_*_i*}}
+  {name lsu_ports_out from {master vperm_tile} to {port lsu_*_o}}
+}
