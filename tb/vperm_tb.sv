@@ -1,0 +1,2963 @@
+`timescale 1ns/1ps
+
+module vperm_tb;
+  import vperm_ref_pkg::*;
+
+  // PORT-VISIBLE LATENCIES
+  localparam int READ_LATENCY            = 4;   // request handshake to response valid
+  localparam int REFUSED_LATENCY         = 3;   // issue handshake to seq_done_o with seq_error_o
+  localparam int EMPTY_LATENCY           = 4;   // vl = 0 or no crossbar pass
+  localparam int COMMAND_PATH            = 4;   // seq_ input register to the tile command register
+  localparam int SLIDE_SRAM_TO_SRAM      = 7;   // source SRAM read to destination SRAM write
+  localparam int STATUS_PATH             = 4;   // mid-block register to the seq_ output register
+  localparam int SLIDE_PASS_LATENCY      = COMMAND_PATH + SLIDE_SRAM_TO_SRAM + STATUS_PATH;
+  localparam int SLIDE_FIXED             = 15;  // slide or reverse, unmasked: N + 15
+  localparam int MASKED_FIXED            = 22;  // masked slide or reverse, and compress: N + m + 22
+  localparam int RING_HOPS               = 8;   // ring feed into u_tile0 and seven hops
+  localparam int RING_HOP_CYCLES         = 1;
+  localparam int GATHER_ROUND_FIXED      = 16;  // round k: P + 8 + 2 s_k + 16
+  localparam int GATHER_START_UNMASKED   = 4;
+  localparam int GATHER_START_MASKED     = 11;  // plus the mask rows m
+
+  // PORT RULES
+  localparam int CORE_RESET_ASSERT_EDGES = 3;   // edges a1 to a3 may still complete handshakes
+  localparam int CORE_RELEASE_LOW        = 5;   // readies low in cycles 0 to 4 after rst_ni rises
+  localparam int CORE_RELEASE_HIGH       = 6;   // and high by cycle 6
+  localparam int FABRIC_RESET_EDGES      = 1;   // hclk edges after hresetn_i falls until the port is quiet
+  localparam int FABRIC_FIRST_EDGE       = 3;   // first hclk edge after release that samples a transfer
+  localparam int WATERMARK_INPUT_DELAY   = 2;   // seq_ input register plus seq_ output register
+  localparam int WRITE_SETTLE            = 24;  // cycles after a lane write before its word is read back
+  localparam int HISTORY                 = 16;
+  localparam int AHB_CORE_WAITS_MIN      = 4;
+  localparam int AHB_CORE_WAITS_SINGLE   = 7;
+  localparam int AHB_CORE_WAITS_MAX      = 11;
+  localparam int AHB_ISOLATED_GAP        = 8;   // hclk cycles without a core access before a single one
+
+  // AHB REGISTER MAP
+  localparam bit [31:0] REG_ID       = 32'h00;
+  localparam bit [31:0] REG_CTRL     = 32'h04;
+  localparam bit [31:0] REG_STATUS   = 32'h08;
+  localparam bit [31:0] REG_ERROR    = 32'h0C;
+  localparam bit [31:0] REG_CYCLES   = 32'h10;
+  localparam bit [31:0] REG_BUSY     = 32'h14;
+  localparam bit [31:0] REG_STALLS   = 32'h18;
+  localparam bit [31:0] REG_SLIDES   = 32'h1C;
+  localparam bit [31:0] REG_GATHERS  = 32'h20;
+  localparam bit [31:0] REG_COMPRESS = 32'h24;
+  localparam bit [31:0] REG_REVERSE  = 32'h28;
+  localparam bit [31:0] REG_REFUSED  = 32'h2C;
+  localparam bit [31:0] ID_VALUE     = 32'h5650_0810;
+
+  localparam int RESP_OKAY      = 0;
+  localparam int RESP_ERROR     = 1;
+  localparam int RESP_ABANDONED = 2;
+
+  // read channels and write channels of a tile
+  localparam int CH_RD0 = 0;
+  localparam int CH_RD1 = 1;
+  localparam int CH_ST  = 2;
+  localparam int CH_WR  = 0;
+  localparam int CH_LD  = 1;
+
+  localparam int MODE_MODEL = 0;  // compare with the model when the word is settled
+  localparam int MODE_VALUE = 1;  // compare with the value given
+  localparam int MODE_NONE  = 2;  // keep the data only
+
+  // CLOCKS AND RESETS
+  logic clk_i = 1'b0;
+  logic hclk_i = 1'b0;
+  logic rst_ni = 1'b0;
+  logic hresetn_i = 1'b0;
+  real  period_ns = 0.943;
+  real  clk_high_ns;
+  real  clk_low_ns;
+
+  // DUT PORTS
+  logic         scan_en_i = 1'b0;
+  logic         test_mode_i = 1'b0;
+  logic [44:0]  scan_in_i = '0;
+  wire  [44:0]  scan_out_o;
+
+  logic [7:0]   rd_req_valid [3];
+  logic [79:0]  rd_req_addr [3];
+  logic [7:0]   rd_rsp_ready [3];
+  wire  [7:0]   rd_req_ready [3];
+  wire  [7:0]   rd_rsp_valid [3];
+  wire  [511:0] rd_rsp_data [3];
+  logic [7:0]   wr_valid [2];
+  logic [79:0]  wr_addr [2];
+  logic [511:0] wr_data [2];
+  wire  [7:0]   wr_ready [2];
+
+  wire  [7:0]   ex_rd0_req_ready_o;
+  wire  [7:0]   ex_rd0_rsp_valid_o;
+  wire  [511:0] ex_rd0_rsp_data_o;
+  wire  [7:0]   ex_rd1_req_ready_o;
+  wire  [7:0]   ex_rd1_rsp_valid_o;
+  wire  [511:0] ex_rd1_rsp_data_o;
+  wire  [7:0]   ex_wr_ready_o;
+  wire  [7:0]   lsu_ld_ready_o;
+  wire  [7:0]   lsu_st_req_ready_o;
+  wire  [7:0]   lsu_st_rsp_valid_o;
+  wire  [511:0] lsu_st_rsp_data_o;
+
+  logic         seq_issue_valid_i = 1'b0;
+  wire          seq_issue_ready_o;
+  logic [1:0]   seq_issue_id_i = '0;
+  logic [3:0]   seq_issue_op_i = '0;
+  logic [4:0]   seq_issue_vd_i = '0;
+  logic [4:0]   seq_issue_vs2_i = '0;
+  logic [4:0]   seq_issue_vs1_i = '0;
+  logic         seq_issue_vm_i = 1'b1;
+  logic [1:0]   seq_issue_lmul_i = '0;
+  logic [11:0]  seq_issue_vl_i = '0;
+  logic [63:0]  seq_issue_scalar_i = '0;
+  logic [8:0]   watermark_vs2 [4];
+  logic [8:0]   watermark_vs1 [4];
+  logic [8:0]   watermark_consumed [4];
+  wire  [35:0]  seq_vs2_written_i;
+  wire  [35:0]  seq_vs1_written_i;
+  wire  [35:0]  seq_vd_consumed_i;
+  wire  [35:0]  seq_vd_written_o;
+  wire  [3:0]   seq_done_o;
+  wire  [3:0]   seq_error_o;
+
+  logic         ahb_hsel_i = 1'b0;
+  logic [31:0]  ahb_haddr_i = '0;
+  logic [1:0]   ahb_htrans_i = 2'b00;
+  logic         ahb_hwrite_i = 1'b0;
+  logic [2:0]   ahb_hsize_i = 3'd2;
+  logic [2:0]   ahb_hburst_i = 3'd0;
+  logic [3:0]   ahb_hprot_i = 4'b0011;
+  logic [31:0]  ahb_hwdata_i = '0;
+  wire          ahb_hready_i;
+  wire          ahb_hreadyout_o;
+  wire          ahb_hresp_o;
+  wire  [31:0]  ahb_hrdata_o;
+
+  assign seq_vs2_written_i = {watermark_vs2[3], watermark_vs2[2], watermark_vs2[1], watermark_vs2[0]};
+  assign seq_vs1_written_i = {watermark_vs1[3], watermark_vs1[2], watermark_vs1[1], watermark_vs1[0]};
+  assign seq_vd_consumed_i = {watermark_consumed[3], watermark_consumed[2], watermark_consumed[1], watermark_consumed[0]};
+
+  assign rd_req_ready[CH_RD0] = ex_rd0_req_ready_o;
+  assign rd_req_ready[CH_RD1] = ex_rd1_req_ready_o;
+  assign rd_req_ready[CH_ST]  = lsu_st_req_ready_o;
+  assign rd_rsp_valid[CH_RD0] = ex_rd0_rsp_valid_o;
+  assign rd_rsp_valid[CH_RD1] = ex_rd1_rsp_valid_o;
+  assign rd_rsp_valid[CH_ST]  = lsu_st_rsp_valid_o;
+  assign rd_rsp_data[CH_RD0]  = ex_rd0_rsp_data_o;
+  assign rd_rsp_data[CH_RD1]  = ex_rd1_rsp_data_o;
+  assign rd_rsp_data[CH_ST]   = lsu_st_rsp_data_o;
+  assign wr_ready[CH_WR]      = ex_wr_ready_o;
+  assign wr_ready[CH_LD]      = lsu_ld_ready_o;
+
+  vperm dut (
+    .clk_i               (clk_i),
+    .rst_ni              (rst_ni),
+    .hclk_i              (hclk_i),
+    .hresetn_i           (hresetn_i),
+    .scan_en_i           (scan_en_i),
+    .test_mode_i         (test_mode_i),
+    .scan_in_i           (scan_in_i),
+    .scan_out_o          (scan_out_o),
+    .ex_rd0_req_valid_i  (rd_req_valid[CH_RD0]),
+    .ex_rd0_req_ready_o  (ex_rd0_req_ready_o),
+    .ex_rd0_req_addr_i   (rd_req_addr[CH_RD0]),
+    .ex_rd0_rsp_valid_o  (ex_rd0_rsp_valid_o),
+    .ex_rd0_rsp_ready_i  (rd_rsp_ready[CH_RD0]),
+    .ex_rd0_rsp_data_o   (ex_rd0_rsp_data_o),
+    .ex_rd1_req_valid_i  (rd_req_valid[CH_RD1]),
+    .ex_rd1_req_ready_o  (ex_rd1_req_ready_o),
+    .ex_rd1_req_addr_i   (rd_req_addr[CH_RD1]),
+    .ex_rd1_rsp_valid_o  (ex_rd1_rsp_valid_o),
+    .ex_rd1_rsp_ready_i  (rd_rsp_ready[CH_RD1]),
+    .ex_rd1_rsp_data_o   (ex_rd1_rsp_data_o),
+    .ex_wr_valid_i       (wr_valid[CH_WR]),
+    .ex_wr_ready_o       (ex_wr_ready_o),
+    .ex_wr_addr_i        (wr_addr[CH_WR]),
+    .ex_wr_data_i        (wr_data[CH_WR]),
+    .lsu_ld_valid_i      (wr_valid[CH_LD]),
+    .lsu_ld_ready_o      (lsu_ld_ready_o),
+    .lsu_ld_addr_i       (wr_addr[CH_LD]),
+    .lsu_ld_data_i       (wr_data[CH_LD]),
+    .lsu_st_req_valid_i  (rd_req_valid[CH_ST]),
+    .lsu_st_req_ready_o  (lsu_st_req_ready_o),
+    .lsu_st_req_addr_i   (rd_req_addr[CH_ST]),
+    .lsu_st_rsp_valid_o  (lsu_st_rsp_valid_o),
+    .lsu_st_rsp_ready_i  (rd_rsp_ready[CH_ST]),
+    .lsu_st_rsp_data_o   (lsu_st_rsp_data_o),
+    .seq_issue_valid_i   (seq_issue_valid_i),
+    .seq_issue_ready_o   (seq_issue_ready_o),
+    .seq_issue_id_i      (seq_issue_id_i),
+    .seq_issue_op_i      (seq_issue_op_i),
+    .seq_issue_vd_i      (seq_issue_vd_i),
+    .seq_issue_vs2_i     (seq_issue_vs2_i),
+    .seq_issue_vs1_i     (seq_issue_vs1_i),
+    .seq_issue_vm_i      (seq_issue_vm_i),
+    .seq_issue_lmul_i    (seq_issue_lmul_i),
+    .seq_issue_vl_i      (seq_issue_vl_i),
+    .seq_issue_scalar_i  (seq_issue_scalar_i),
+    .seq_vs2_written_i   (seq_vs2_written_i),
+    .seq_vs1_written_i   (seq_vs1_written_i),
+    .seq_vd_consumed_i   (seq_vd_consumed_i),
+    .seq_vd_written_o    (seq_vd_written_o),
+    .seq_done_o          (seq_done_o),
+    .seq_error_o         (seq_error_o),
+    .ahb_hsel_i          (ahb_hsel_i),
+    .ahb_haddr_i         (ahb_haddr_i),
+    .ahb_htrans_i        (ahb_htrans_i),
+    .ahb_hwrite_i        (ahb_hwrite_i),
+    .ahb_hsize_i         (ahb_hsize_i),
+    .ahb_hburst_i        (ahb_hburst_i),
+    .ahb_hprot_i         (ahb_hprot_i),
+    .ahb_hwdata_i        (ahb_hwdata_i),
+    .ahb_hready_i        (ahb_hready_i),
+    .ahb_hreadyout_o     (ahb_hreadyout_o),
+    .ahb_hresp_o         (ahb_hresp_o),
+    .ahb_hrdata_o        (ahb_hrdata_o)
+  );
+
+  // BENCH STATE
+  bit         debug = 1'b0;
+  int         num_slots = 16;           // index slots per tile, read from the ID register
+  int         tiles = NUM_TILES;        // loop bounds kept as variables so that loops stay loops
+  int         read_channels = 3;
+  int         write_channels = 2;
+  int         ids = 4;
+  vperm_model model;
+  string      test_name = "smoke";
+  int         seed = 1;
+  longint unsigned cycle = 0;
+  longint unsigned hcycle = 0;
+  int         errors = 0;
+  bit [63:0]  random_state;
+  bit         finished = 1'b0;
+
+  function automatic void fail(string port, string message);
+    errors++;
+    if (errors <= 40)
+      $display("FAIL test=%s cycle=%0d port=%s %s", test_name, cycle, port, message);
+  endfunction
+
+  function automatic bit [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic bit [9:0] word_address(int register, int row);
+    return {5'(register), 5'(row)};
+  endfunction
+
+  function automatic string channel_name(bit is_write, int channel);
+    if (is_write)
+      return channel == CH_WR ? "ex_wr" : "lsu_ld";
+    case (channel)
+      CH_RD0:  return "ex_rd0";
+      CH_RD1:  return "ex_rd1";
+      default: return "lsu_st";
+    endcase
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk_i = 1'b1;
+      #(clk_high_ns) clk_i = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at an odd offset so that its edges drift against clk_i.
+  initial begin
+    #0.313;
+    forever #1.0 hclk_i = ~hclk_i;
+  end
+
+  always @(posedge clk_i)
+    cycle <= cycle + 1;
+
+  always @(posedge hclk_i)
+    hcycle <= hcycle + 1;
+
+  // CORE RESET TRACKING
+  int  core_reset_edges = 0;
+  bit  core_in_reset;
+  bit  core_reset_seen = 1'b0;
+  longint unsigned core_release_cycle = 0;
+
+  assign core_in_reset = !rst_ni && core_reset_edges >= CORE_RESET_ASSERT_EDGES;
+
+  always @(posedge clk_i) begin
+    if (!rst_ni) begin
+      core_reset_edges <= core_reset_edges + 1;
+      core_reset_seen <= 1'b1;
+    end else begin
+      if (core_reset_edges != 0)
+        core_release_cycle <= cycle;
+      core_reset_edges <= 0;
+    end
+  end
+
+  // LANE AND LOAD/STORE PORTS
+  typedef struct {
+    bit [9:0]        addr;
+    int              mode;
+    bit [63:0]       expected;
+    int              tag;
+    bit              check;
+    longint unsigned accepted;
+    longint unsigned first_valid;
+    bit              probe;
+  } read_t;
+
+  typedef struct {
+    bit [9:0]  addr;
+    bit [63:0] data;
+  } write_t;
+
+  read_t  read_queue [24][$];     // index tile * 3 + channel
+  read_t  read_pending [24][$];
+  write_t write_queue [16][$];    // index tile * 2 + channel
+  longint unsigned last_write [8][1024];
+  int     write_queued [8][1024];
+  bit [63:0] read_result [int];
+  longint unsigned read_accepted [int];
+  int     read_element [int];
+  int     read_tag_next = 0;
+  int     read_latency_max = 0;
+  int     probe_latency_max = 0;
+  int     probe_latency_min = 1000;
+  int     reads_checked = 0;
+  int     reads_pushed = 0;
+  int     reads_unchecked = 0;
+  int     response_backpressure = 0;   // percent of cycles with response ready low
+  bit     hold_requests [8][3];        // keep a channel idle even with requests queued
+  bit     prev_rsp_stall [8][3];
+  bit [63:0] prev_rsp_data [8][3];
+  longint unsigned accesses [8][5];   // accepted per tile: rd0, rd1, st, wr, ld
+
+  // stream generator of the lane ports (multiply-add rows)
+  bit        stream_on = 1'b0;
+  int        stream_vs1;
+  int        stream_vs2;
+  int        stream_vd;
+  int        stream_rows;
+  int        stream_row;
+  bit [3:0]  stream_duty = 4'b1111;  // bit k: active in cycle k of every four
+  bit        lsu_on = 1'b0;
+  int        lsu_load_reg;
+  int        lsu_store_reg;
+  int        lsu_row = 0;
+  bit [63:0] stream_addend = 64'h1;
+
+  function automatic bit settled(int tile, bit [9:0] addr);
+    return write_queued[tile][addr] == 0 && cycle >= last_write[tile][addr] + WRITE_SETTLE
+           && model.word_known(tile, addr);
+  endfunction
+
+  function automatic void push_read(int tile, int channel, bit [9:0] addr, int mode, bit [63:0] expected, int tag);
+    read_t request;
+    request.addr = addr;
+    request.mode = mode;
+    request.expected = expected;
+    request.tag = tag;
+    request.check = 1'b0;
+    request.accepted = 0;
+    request.first_valid = 0;
+    request.probe = 1'b0;
+    read_queue[tile * 3 + channel].push_back(request);
+    reads_pushed++;
+  endfunction
+
+  function automatic void push_probe(int tile, int channel, bit [9:0] addr);
+    push_read(tile, channel, addr, MODE_MODEL, 0, -1);
+    read_queue[tile * 3 + channel][read_queue[tile * 3 + channel].size() - 1].probe = 1'b1;
+  endfunction
+
+  function automatic void push_write(int tile, int channel, bit [9:0] addr, bit [63:0] data, bit update_model);
+    write_t request;
+    request.addr = addr;
+    request.data = data;
+    write_queue[tile * 2 + channel].push_back(request);
+    write_queued[tile][addr]++;
+    if (update_model)
+      model.write_word(tile, addr, data);
+  endfunction
+
+  typedef struct {
+    longint unsigned due;
+    bit [9:0]        addr;
+    bit [63:0]       data [8];
+  } result_t;
+
+  result_t   stream_results [$];
+  int        stream_write_delay = 16;   // the result of a row is written 16 cycles after its read
+  int        lsu_regs = 2;
+  int        lsu_store_row = 0;
+
+  function automatic void generate_stream();
+    int register;
+    int row;
+    result_t result;
+    if (stream_on && stream_duty[cycle % 4] && stream_row < stream_rows) begin
+      register = stream_row / NUM_ROWS;
+      row = stream_row % NUM_ROWS;
+      result.due = cycle + stream_write_delay;
+      result.addr = word_address(stream_vd + register, row);
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        push_read(t, CH_RD0, word_address(stream_vs1 + register, row), MODE_MODEL, 0, -1);
+        push_read(t, CH_RD1, word_address(stream_vs2 + register, row), MODE_MODEL, 0, -1);
+        result.data[t] = model.read_word(t, word_address(stream_vs1 + register, row))
+                         * model.read_word(t, word_address(stream_vs2 + register, row)) + stream_addend;
+      end
+      stream_results.push_back(result);
+      stream_row++;
+    end
+    while (stream_results.size() != 0 && stream_results[0].due <= cycle) begin
+      result = stream_results.pop_front();
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_WR, result.addr, result.data[t], 1'b1);
+    end
+    if (lsu_on && cycle % 8 == 1)
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_LD, word_address(lsu_load_reg + lsu_row / NUM_ROWS, lsu_row % NUM_ROWS), random64(), 1'b1);
+    if (lsu_on && cycle % 8 == 5)
+      for (int t = 0; t < tiles; t++)
+        push_read(t, CH_ST, word_address(lsu_store_reg + lsu_store_row / NUM_ROWS, lsu_store_row % NUM_ROWS),
+                  MODE_MODEL, 0, -1);
+    if (lsu_on && cycle % 8 == 1)
+      lsu_row = (lsu_row + 1) % (lsu_regs * NUM_ROWS);
+    if (lsu_on && cycle % 8 == 5)
+      lsu_store_row = (lsu_store_row + 1) % (lsu_regs * NUM_ROWS);
+  endfunction
+
+  // Each cycle's next values are collected first and assigned once, so that no two
+  // nonblocking writes of one vector meet in a cycle.
+  always @(posedge clk_i) begin
+    read_t head;
+    write_t wr_head;
+    bit handshake;
+    bit [63:0] data;
+    logic [7:0]   next_read_valid [3];
+    logic [79:0]  next_read_addr [3];
+    logic [7:0]   next_rsp_ready [3];
+    logic [7:0]   next_write_valid [2];
+    logic [79:0]  next_write_addr [2];
+    logic [511:0] next_write_data [2];
+
+    generate_stream();
+    next_read_valid = rd_req_valid;
+    next_read_addr = rd_req_addr;
+    next_rsp_ready = rd_rsp_ready;
+    next_write_valid = wr_valid;
+    next_write_addr = wr_addr;
+    next_write_data = wr_data;
+    if (debug && cycle > 600 && cycle < 900 && cycle % 20 == 0)
+      $display("debug cycle %0d queue %0d valid %h ready %h wq %0d wvalid %h wready %h tiles %0d", cycle,
+               read_queue[0 * 3 + 0].size(), rd_req_valid[0], rd_req_ready[0], write_queue[0 * 2 + 0].size(), wr_valid[0],
+               wr_ready[0], tiles);
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      // read channels
+      /*verilator unroll_disable*/
+      for (int c = 0; c < read_channels; c++) begin
+        handshake = rd_req_valid[c][t] && rd_req_ready[c][t];
+        if (handshake) begin
+          if (core_in_reset)
+            fail(channel_name(0, c), $sformatf("tile %0d request accepted while the core is in reset", t));
+          head = read_queue[t * 3 + c].pop_front();
+          head.accepted = cycle;
+          accesses[t][c]++;
+          if (head.mode == MODE_MODEL) begin
+            head.check = settled(t, head.addr);
+            head.expected = model.read_word(t, head.addr);
+            if (!model.word_known(t, head.addr) && write_queued[t][head.addr] == 0)
+              head.mode = MODE_NONE;
+          end else
+            head.check = head.mode == MODE_VALUE;
+          if (head.mode == MODE_MODEL && !head.check)
+            reads_unchecked++;
+          read_pending[t * 3 + c].push_back(head);
+        end
+
+        // response channel
+        if (rd_rsp_valid[c][t] && !core_in_reset) begin
+          if (read_pending[t * 3 + c].size() == 0) begin
+            if (rst_ni)
+              fail(channel_name(0, c), $sformatf("tile %0d response valid with no request outstanding", t));
+          end else if (read_pending[t * 3 + c][0].first_valid == 0)
+            read_pending[t * 3 + c][0].first_valid = cycle;
+        end
+        if (rd_rsp_valid[c][t] && rd_rsp_ready[c][t] && read_pending[t * 3 + c].size() != 0 && !core_in_reset) begin
+          head = read_pending[t * 3 + c].pop_front();
+          data = rd_rsp_data[c][t * 64 +: 64];
+          if (debug && t == 0 && c == 0 && cycle < 400)
+            $display("debug response cycle %0d mode %0d check %0d tag %0d", cycle, head.mode, head.check, head.tag);
+          if (head.first_valid - head.accepted > read_latency_max)
+            read_latency_max = int'(head.first_valid - head.accepted);
+          if (head.probe && head.first_valid - head.accepted > probe_latency_max)
+            probe_latency_max = int'(head.first_valid - head.accepted);
+          if (head.probe && head.first_valid - head.accepted < probe_latency_min)
+            probe_latency_min = int'(head.first_valid - head.accepted);
+          if (head.check) begin
+            reads_checked++;
+            if (data !== head.expected)
+              fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d: expected %h, seen %h",
+                   t, head.addr[9:5], head.addr[4:0], head.expected, data));
+          end else if (head.mode == MODE_NONE && !model.word_known(t, head.addr) && write_queued[t][head.addr] == 0)
+            model.write_word(t, head.addr, data);
+          if (head.tag >= 0) begin
+            read_result[head.tag] = data;
+            read_accepted[head.tag] = head.accepted;
+            read_element[head.tag] = head.addr[4:0] * NUM_TILES + t;
+          end
+        end
+
+        // response protocol: valid and data held until the handshake
+        if (rst_ni && core_reset_edges == 0 && prev_rsp_stall[t][c]) begin
+          if (!rd_rsp_valid[c][t])
+            fail(channel_name(0, c), $sformatf("tile %0d response valid dropped without handshake", t));
+          else if (rd_rsp_data[c][t * 64 +: 64] !== prev_rsp_data[t][c])
+            fail(channel_name(0, c), $sformatf("tile %0d response data changed while stalled", t));
+        end
+        prev_rsp_stall[t][c] = rst_ni && rd_rsp_valid[c][t] && !rd_rsp_ready[c][t];
+        prev_rsp_data[t][c] = rd_rsp_data[c][t * 64 +: 64];
+        if (core_in_reset && rd_rsp_valid[c][t])
+          fail(channel_name(0, c), $sformatf("tile %0d response valid while the core is in reset", t));
+
+        // next request
+        if (handshake || !rd_req_valid[c][t]) begin
+          if (read_queue[t * 3 + c].size() != 0 && !hold_requests[t][c]) begin
+            next_read_valid[c][t] = 1'b1;
+            next_read_addr[c][t * 10 +: 10] = read_queue[t * 3 + c][0].addr;
+          end else
+            next_read_valid[c][t] = 1'b0;
+        end
+        next_rsp_ready[c][t] = (response_backpressure == 0) || random_below(100) >= response_backpressure;
+      end
+
+      // write channels
+      /*verilator unroll_disable*/
+      for (int c = 0; c < write_channels; c++) begin
+        handshake = wr_valid[c][t] && wr_ready[c][t];
+        if (handshake) begin
+          if (core_in_reset)
+            fail(channel_name(1, c), $sformatf("tile %0d write accepted while the core is in reset", t));
+          wr_head = write_queue[t * 2 + c].pop_front();
+          write_queued[t][wr_head.addr]--;
+          last_write[t][wr_head.addr] = cycle;
+          accesses[t][3 + c]++;
+          if (!rst_ni)
+            model.forget_word(t, wr_head.addr);
+        end
+        if (handshake || !wr_valid[c][t]) begin
+          if (write_queue[t * 2 + c].size() != 0) begin
+            next_write_valid[c][t] = 1'b1;
+            next_write_addr[c][t * 10 +: 10] = write_queue[t * 2 + c][0].addr;
+            next_write_data[c][t * 64 +: 64] = write_queue[t * 2 + c][0].data;
+          end else
+            next_write_valid[c][t] = 1'b0;
+        end
+      end
+    end
+    rd_req_valid <= next_read_valid;
+    rd_req_addr <= next_read_addr;
+    rd_rsp_ready <= next_rsp_ready;
+    wr_valid <= next_write_valid;
+    wr_addr <= next_write_addr;
+    wr_data <= next_write_data;
+  end
+
+  // A core reset ends every response in flight and leaves words that were being written undefined.
+  always @(posedge clk_i) begin
+    if (core_in_reset) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < read_channels; c++)
+          read_pending[t * 3 + c].delete();
+        /*verilator unroll_disable*/
+        for (int c = 0; c < write_channels; c++)
+          for (int k = 0; k < write_queue[t * 2 + c].size(); k++)
+            model.forget_word(t, write_queue[t * 2 + c][k].addr);
+        /*verilator unroll_disable*/
+        for (int a = 0; a < 1024; a++)
+          if (last_write[t][a] + WRITE_SETTLE > cycle && last_write[t][a] != 0)
+            model.forget_word(t, 10'(a));
+      end
+    end
+  end
+
+  // SEQUENCER
+  class flight_c;
+    instr_t          in;
+    int              id;
+    bit [3:0]        cause;
+    int              number;
+    longint unsigned issued;
+    longint unsigned done_at;
+    bit              readback;
+    bit              quiet;          // alone, uncontended, every watermark final
+    int              total;
+    int              needed [];
+    bit              modified [];
+    bit              any_modified;
+    int              last_written;
+    longint unsigned available [];   // edge at which each pass could first be written
+    longint unsigned step_at [];     // edge at which the count first covered each pass
+    int              pass_latency_max;
+  endclass
+
+  typedef struct {
+    instr_t in;
+    int     id;
+    bit     readback;
+  } issue_t;
+
+  issue_t  issue_queue [$];
+  flight_c inflight [4];
+  bit      id_busy [4];
+  int      instr_number = 0;
+  flight_c last_retired [4];
+  int      done_count = 0;
+  int      refused_count = 0;
+  int      timed_count = 0;
+  logic [8:0] history_vs2 [4][HISTORY];
+  logic [8:0] history_vs1 [4][HISTORY];
+  logic [8:0] history_consumed [4][HISTORY];
+
+  function automatic void set_watermarks(int id, int vs2, int vs1, int consumed);
+    watermark_vs2[id] = 9'(vs2);
+    watermark_vs1[id] = 9'(vs1);
+    watermark_consumed[id] = 9'(consumed);
+  endfunction
+
+  initial
+    for (int id = 0; id < ids; id++)
+      set_watermarks(id, 256, 256, 256);
+
+  function automatic int mask_rows(instr_t in);
+    return in.lmul <= 1 ? 1 : (in.lmul == 2 ? 2 : 4);
+  endfunction
+
+  function automatic int crossbar_passes(instr_t in);
+    longint unsigned offset;
+    longint unsigned first;
+    int vl;
+    vl = int'(in.vl);
+    offset = in.scalar;
+    case (in.op)
+      OP_SLIDEUP:
+        return (offset < vl) ? (vl - 1 - int'(offset)) / 8 + 1 : 0;
+      OP_SLIDEDOWN: begin
+        first = (offset < vlmax(in)) ? offset : vlmax(in);
+        return int'((first + vl - 1) / 8 - first / 8 + 1);
+      end
+      OP_SLIDE1UP, OP_SLIDE1DOWN:
+        return (vl + 7) / 8 + 1;
+      default:
+        return (vl + 7) / 8;
+    endcase
+  endfunction
+
+  // Issue-to-done time without contention; exact = 0 where only an upper bound is given.
+  function automatic int expected_duration(instr_t in, output bit exact);
+    int passes;
+    int rounds;
+    int handled;
+    int total;
+    exact = 1'b1;
+    if (refusal(in) != 0)
+      return REFUSED_LATENCY;
+    if (in.vl == 0)
+      return EMPTY_LATENCY;
+    passes = crossbar_passes(in);
+    if (in.op inside {OP_SLIDE1UP, OP_SLIDE1DOWN})
+      exact = 1'b0;
+    if (passes == 0)
+      return EMPTY_LATENCY;
+    case (in.op)
+      OP_GATHER_VV, OP_GATHER_VX: begin
+        rounds = (passes + num_slots - 1) / num_slots;
+        total = in.vm ? GATHER_START_UNMASKED : mask_rows(in) + GATHER_START_MASKED;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < rounds; k++) begin
+          handled = (passes - k * num_slots < num_slots) ? passes - k * num_slots : num_slots;
+          total += group_passes(in) + RING_HOPS * RING_HOP_CYCLES + 2 * handled + GATHER_ROUND_FIXED;
+        end
+        return total;
+      end
+      OP_COMPRESS:
+        return passes + mask_rows(in) + MASKED_FIXED;
+      default:
+        return in.vm ? passes + SLIDE_FIXED : passes + mask_rows(in) + MASKED_FIXED;
+    endcase
+  endfunction
+
+  always @(posedge clk_i) begin
+    bit handshake;
+    issue_t head;
+    flight_c flight;
+    handshake = seq_issue_valid_i && seq_issue_ready_o;
+    if (handshake) begin
+      if (core_in_reset)
+        fail("seq_issue", "instruction accepted while the core is in reset");
+      head = issue_queue.pop_front();
+      flight = new();
+      flight.in = head.in;
+      flight.id = head.id;
+      flight.number = instr_number++;
+      flight.issued = cycle;
+      flight.readback = head.readback;
+      flight.total = group_passes(head.in);
+      flight.cause = refusal(head.in);
+      flight.quiet = 1'b1;
+      /*verilator unroll_disable*/
+      foreach (inflight[k])
+        if (inflight[k] != null)
+          flight.quiet = 1'b0;
+      if (flight.cause == 0)
+        model.pass_requirements(head.in, flight.needed, flight.modified);
+      else begin
+        flight.needed = new[flight.total];
+        flight.modified = new[flight.total];
+      end
+      flight.any_modified = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (flight.modified[p])
+        flight.any_modified |= flight.modified[p];
+      flight.available = new[flight.total];
+      flight.step_at = new[flight.total + 1];
+      flight.last_written = 0;
+      flight.pass_latency_max = 0;
+      void'(model.execute(head.in));
+      if (inflight[head.id] != null)
+        fail("seq_issue", $sformatf("id %0d issued while in flight", head.id));
+      inflight[head.id] = flight;
+    end
+    if (handshake || !seq_issue_valid_i) begin
+      if (issue_queue.size() != 0) begin
+        head = issue_queue[0];
+        seq_issue_valid_i <= 1'b1;
+        seq_issue_id_i <= 2'(head.id);
+        seq_issue_op_i <= head.in.op;
+        seq_issue_vd_i <= head.in.vd;
+        seq_issue_vs2_i <= head.in.vs2;
+        seq_issue_vs1_i <= head.in.vs1;
+        seq_issue_vm_i <= head.in.vm;
+        seq_issue_lmul_i <= head.in.lmul;
+        seq_issue_vl_i <= 12'(head.in.vl);
+        seq_issue_scalar_i <= head.in.scalar;
+      end else
+        seq_issue_valid_i <= 1'b0;
+    end
+  end
+
+  // seq_ outputs: watermark rules, completion, readback
+  function automatic bit later_writer(flight_c flight);
+    /*verilator unroll_disable*/
+    foreach (inflight[id])
+      if (inflight[id] != null && inflight[id] != flight && inflight[id].number > flight.number
+          && inflight[id].cause == 0
+          && ranges_overlap(inflight[id].in.vd, group_regs(inflight[id].in), flight.in.vd, group_regs(flight.in)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Readback expects the model's value at completion; no later writer may touch the words meanwhile.
+  function automatic void queue_group_check(int base, int regs, int mode);
+    bit [9:0] address;
+    /*verilator unroll_disable*/
+    for (int r = base; r < base + regs; r++)
+      for (int w = 0; w < NUM_ROWS; w++)
+        for (int t = 0; t < tiles; t++) begin
+          address = word_address(r, w);
+          if (mode == MODE_VALUE && !model.word_known(t, address))
+            push_read(t, (w % 2 == 0) ? CH_RD0 : CH_RD1, address, MODE_NONE, 0, -1);
+          else
+            push_read(t, (w % 2 == 0) ? CH_RD0 : CH_RD1, address, mode, model.read_word(t, address), -1);
+        end
+  endfunction
+
+  function automatic void check_written(flight_c flight, int written, int slot, bit done);
+    int vs2;
+    int vs1;
+    int consumed;
+    string where;
+    where = $sformatf("id %0d %s", flight.id, instr_text(flight.in));
+    vs2 = history_vs2[flight.id][slot];
+    vs1 = history_vs1[flight.id][slot];
+    consumed = history_consumed[flight.id][slot];
+
+    // passes whose sources and readers now allow the write
+    if (flight.cause == 0 && !is_whole_register(flight.in))
+      for (int p = 0; p < flight.total; p++)
+        if (flight.available[p] == 0 && flight.needed[p] <= history_vs2[flight.id][cycle % HISTORY]
+            && (!flight.modified[p] || history_consumed[flight.id][cycle % HISTORY] > p))
+          flight.available[p] = cycle;
+
+    if (written < flight.last_written) begin
+      fail("seq_vd_written_o", $sformatf("%s: count fell from %0d to %0d", where, flight.last_written, written));
+      return;
+    end
+    if (written > flight.total)
+      fail("seq_vd_written_o", $sformatf("%s: count %0d above the group's %0d passes", where, written, flight.total));
+    if (written == flight.last_written)
+      return;
+    if (flight.cause != 0 && written != 0 && !done)
+      fail("seq_vd_written_o", $sformatf("%s: refused instruction reports %0d passes", where, written));
+
+    if (flight.cause == 0 && is_whole_register(flight.in)) begin
+      if (!done)
+        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported before seq_done_o", where, written));
+      if (flight.in.vl != 0 && vs2 < flight.total)
+        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with vs2 written to %0d of %0d",
+             where, written, vs2, flight.total));
+      if (flight.in.vl != 0 && flight.in.op == OP_GATHER_VV && vs1 < flight.total)
+        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with vs1 written to %0d", where, written, vs1));
+      if (flight.in.vl != 0 && flight.in.op == OP_COMPRESS && vs1 < NUM_ROWS)
+        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with the mask written to %0d", where, written, vs1));
+      if (flight.any_modified && consumed < flight.total)
+        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with vd consumed to %0d", where, written, consumed));
+    end else if (flight.cause == 0) begin
+      /*verilator unroll_disable*/
+      for (int p = flight.last_written; p < written && p < flight.total; p++) begin
+        if (flight.needed[p] > vs2)
+          fail("seq_vd_written_o", $sformatf("%s: pass %0d reported written with vs2 at %0d of the %0d it needs",
+               where, p, vs2, flight.needed[p]));
+        if (flight.modified[p] && consumed <= p)
+          fail("seq_vd_written_o", $sformatf("%s: pass %0d reported written with vd consumed to %0d",
+               where, p, consumed));
+        if (flight.available[p] != 0 && cycle - flight.available[p] > flight.pass_latency_max
+            && (p == 0 || flight.step_at[p] <= flight.available[p]))
+          flight.pass_latency_max = int'(cycle - flight.available[p]);
+      end
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = flight.last_written + 1; p <= written && p <= flight.total; p++)
+      flight.step_at[p] = cycle;
+    flight.last_written = written;
+  endfunction
+
+  function automatic void check_duration(flight_c flight);
+    bit exact;
+    int expected;
+    int seen;
+    if (!flight.quiet)
+      return;
+    expected = expected_duration(flight.in, exact);
+    seen = int'(flight.done_at - flight.issued);
+    timed_count++;
+    if (exact ? seen != expected : seen > expected)
+      fail("seq_done_o", $sformatf("id %0d %s: issue to done %0d cycles, specified %s%0d",
+           flight.id, instr_text(flight.in), seen, exact ? "" : "at most ", expected));
+  endfunction
+
+  always @(posedge clk_i) begin
+    int slot;
+    int written;
+    bit lane_traffic;
+    flight_c flight;
+    /*verilator unroll_disable*/
+    for (int id = 0; id < ids; id++) begin
+      history_vs2[id][cycle % HISTORY] = watermark_vs2[id];
+      history_vs1[id][cycle % HISTORY] = watermark_vs1[id];
+      history_consumed[id][cycle % HISTORY] = watermark_consumed[id];
+    end
+    slot = int'((cycle + HISTORY - WATERMARK_INPUT_DELAY) % HISTORY);
+
+    lane_traffic = 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < read_channels; c++)
+      lane_traffic |= (rd_req_valid[c] & rd_req_ready[c]) != 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < write_channels; c++)
+      lane_traffic |= (wr_valid[c] & wr_ready[c]) != 0;
+
+    if (core_in_reset) begin
+      if (seq_done_o != 0 || seq_error_o != 0 || seq_vd_written_o != 0)
+        fail("seq_done_o", "completion or written count while the core is in reset");
+      /*verilator unroll_disable*/
+      foreach (inflight[id])
+        if (inflight[id] != null) begin
+          model.forget_group(inflight[id].in.vd, group_regs(inflight[id].in));
+          inflight[id] = null;
+          id_busy[id] = 1'b0;
+        end
+    end else if (rst_ni && core_reset_seen) begin
+      /*verilator unroll_disable*/
+      for (int id = 0; id < ids; id++) begin
+        written = seq_vd_written_o[9 * id +: 9];
+        flight = inflight[id];
+        if (seq_error_o[id] && !seq_done_o[id])
+          fail("seq_error_o", $sformatf("id %0d error without completion", id));
+        if (flight == null) begin
+          if (seq_done_o[id])
+            fail("seq_done_o", $sformatf("id %0d completed while not in flight", id));
+          if (written != 0 && core_reset_edges == 0)
+            fail("seq_vd_written_o", $sformatf("id %0d not in flight reads %0d", id, written));
+          continue;
+        end
+        /*verilator unroll_disable*/
+        foreach (inflight[k])
+          if (inflight[k] != null && k != id)
+            flight.quiet = 1'b0;
+        if (lane_traffic || watermark_vs2[id] < flight.total || watermark_consumed[id] < flight.total
+            || (uses_vs1(flight.in) && watermark_vs1[id] < (flight.in.op == OP_COMPRESS ? NUM_ROWS : flight.total)))
+          flight.quiet = 1'b0;
+        check_written(flight, written, slot, seq_done_o[id]);
+        if (seq_done_o[id]) begin
+          flight.done_at = cycle;
+          done_count++;
+          if (seq_error_o[id] != (flight.cause != 0))
+            fail("seq_error_o", $sformatf("id %0d %s: error %0d, expected refusal cause %b",
+                 id, instr_text(flight.in), seq_error_o[id], flight.cause));
+          if (flight.cause != 0)
+            refused_count++;
+          if (flight.cause == 0 && written != flight.total)
+            fail("seq_vd_written_o", $sformatf("id %0d %s: %0d passes written at completion, expected %0d",
+                 id, instr_text(flight.in), written, flight.total));
+          check_duration(flight);
+          if (flight.readback && !later_writer(flight))
+            queue_group_check(flight.in.vd, group_regs(flight.in), MODE_VALUE);
+          last_retired[id] = flight;
+          inflight[id] = null;
+          id_busy[id] = 1'b0;
+          set_watermarks(id, 256, 256, 256);
+        end
+      end
+    end
+  end
+
+  // CONTROL OUTPUTS AND READIES AROUND RESET
+  always @(posedge clk_i) begin
+    bit [39:0] readies;
+    longint unsigned since;
+    readies = {ex_rd0_req_ready_o, ex_rd1_req_ready_o, ex_wr_ready_o, lsu_ld_ready_o, lsu_st_req_ready_o};
+    since = (core_reset_edges != 0) ? 0 : cycle - core_release_cycle;
+    if (rst_ni && core_reset_seen && since > CORE_RELEASE_HIGH) begin
+      if ($isunknown({readies, ex_rd0_rsp_valid_o, ex_rd1_rsp_valid_o, lsu_st_rsp_valid_o, seq_issue_ready_o,
+                      seq_vd_written_o, seq_done_o, seq_error_o}))
+        fail("control", "unknown value on a control output after reset");
+      if (seq_issue_ready_o !== 1'b1)
+        fail("seq_issue_ready_o", "low outside reset");
+    end
+    if (core_in_reset && (seq_issue_ready_o || readies != 0))
+      fail("ready", $sformatf("a ready is high %0d edges into the core reset", core_reset_edges));
+    if (rst_ni && core_reset_seen && since < CORE_RELEASE_LOW && (seq_issue_ready_o || readies != 0))
+      fail("ready", $sformatf("a ready is high in cycle %0d after rst_ni rose", since));
+    if (rst_ni && core_reset_seen && since == CORE_RELEASE_HIGH
+        && (readies != '1 || !seq_issue_ready_o))
+      fail("ready", $sformatf("readies %h not all high in cycle %0d after rst_ni rose", readies, CORE_RELEASE_HIGH));
+  end
+
+  // AHB-LITE MASTER
+  typedef struct {
+    bit        write;
+    bit [31:0] addr;
+    bit [2:0]  size;
+    bit [31:0] wdata;
+    bit        other;      // transfer to another slave on the bus
+    int        waits;      // wait states the other slave inserts
+    bit [1:0]  trans;      // NONSEQ, or IDLE and BUSY with the slave selected
+    int        tag;
+  } ahb_request_t;
+
+  typedef struct {
+    bit [31:0]       rdata;
+    int              resp;
+    int              wait_states;
+    longint unsigned address_edge;   // hclk edge that sampled the address phase
+    longint unsigned done_edge;
+    real             done_time;
+  } ahb_result_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_result_t  ahb_results [int];
+  int           ahb_tag_next = 0;
+  bit           ahb_address_valid = 1'b0;
+  ahb_request_t ahb_address;
+  bit           ahb_data_valid = 1'b0;
+  ahb_request_t ahb_data;
+  longint unsigned ahb_data_edge = 0;
+  int           ahb_other_left = 0;
+  int           ahb_data_waits = 0;
+  bit           ahb_error_first = 1'b0;
+  real          ahb_address_time = 0.0;   // when the last address phase was sampled
+  int           ahb_address_tag = -1;
+  int           fabric_reset_edges = 0;
+  int           fabric_release_edges = 0;
+  longint unsigned ahb_last_core_edge = 0;
+  bit           ahb_bus_ready;
+
+  function automatic bit core_register(bit [31:0] addr);
+    return addr[11:0] >= 12'h004 && addr[11:0] <= 12'h02C;
+  endfunction
+
+  assign ahb_bus_ready = (ahb_data_valid && !ahb_data.other) ? ahb_hreadyout_o
+                         : !(ahb_data_valid && ahb_data.other && ahb_other_left > 0);
+  assign ahb_hready_i = ahb_bus_ready;
+
+  always @(posedge hclk_i) begin
+    ahb_result_t result;
+    ahb_request_t next;
+    bit ready;
+    ready = ahb_bus_ready;
+    if (!hresetn_i) begin
+      fabric_reset_edges <= fabric_reset_edges + 1;
+      fabric_release_edges <= 0;
+      result.rdata = 0;
+      result.resp = RESP_ABANDONED;
+      result.wait_states = 0;
+      result.address_edge = 0;
+      result.done_edge = hcycle;
+      result.done_time = $realtime;
+      if (ahb_data_valid)
+        ahb_results[ahb_data.tag] = result;
+      if (ahb_address_valid)
+        ahb_results[ahb_address.tag] = result;
+      ahb_data_valid <= 1'b0;
+      ahb_address_valid <= 1'b0;
+      ahb_htrans_i <= 2'b00;
+      ahb_hsel_i <= 1'b0;
+    end else begin
+      fabric_reset_edges <= 0;
+      if (fabric_release_edges < 1000)
+        fabric_release_edges <= fabric_release_edges + 1;
+      if (ready) begin
+        if (ahb_data_valid) begin
+          result.resp = (ahb_data.other || ahb_data.trans != 2'b10) ? RESP_OKAY
+                        : (ahb_hresp_o ? RESP_ERROR : RESP_OKAY);
+          result.rdata = ahb_data.other ? 32'h0 : ahb_hrdata_o;
+          result.wait_states = ahb_data_waits;
+          result.address_edge = ahb_data_edge;
+          result.done_edge = hcycle;
+          result.done_time = $realtime;
+          ahb_results[ahb_data.tag] = result;
+        end
+        ahb_data_valid <= ahb_address_valid;
+        ahb_data <= ahb_address;
+        ahb_data_edge <= hcycle;
+        ahb_data_waits <= 0;
+        if (ahb_address_valid) begin
+          ahb_hwdata_i <= ahb_address.wdata;
+          ahb_address_time = $realtime;
+          ahb_address_tag = ahb_address.tag;
+          if (ahb_address.other)
+            ahb_other_left <= ahb_address.waits;
+        end
+        // the first address phase is sampled at the third edge after release
+        if (ahb_queue.size() != 0 && fabric_release_edges >= FABRIC_FIRST_EDGE - 2) begin
+          next = ahb_queue.pop_front();
+          ahb_address <= next;
+          ahb_address_valid <= 1'b1;
+          ahb_hsel_i <= !next.other;
+          ahb_haddr_i <= next.addr;
+          ahb_hwrite_i <= next.write;
+          ahb_hsize_i <= next.size;
+          ahb_htrans_i <= next.other ? 2'b10 : next.trans;
+        end else begin
+          ahb_address_valid <= 1'b0;
+          ahb_htrans_i <= 2'b00;
+          ahb_hsel_i <= 1'b0;
+          ahb_haddr_i <= 32'hFFFF_FFF0;
+        end
+      end else begin
+        ahb_data_waits <= ahb_data_waits + 1;
+        if (ahb_data_valid && ahb_data.other && ahb_other_left > 0)
+          ahb_other_left <= ahb_other_left - 1;
+      end
+    end
+  end
+
+  // AHB slave protocol
+  always @(posedge hclk_i) begin
+    bit ours;
+    ours = ahb_data_valid && !ahb_data.other && ahb_data.trans == 2'b10;
+    if (!hresetn_i) begin
+      if (fabric_reset_edges >= FABRIC_RESET_EDGES
+          && (ahb_hreadyout_o !== 1'b1 || ahb_hresp_o !== 1'b0 || ahb_hrdata_o !== 32'h0))
+        fail("ahb_hreadyout_o", "not high with OKAY and zero data during the fabric reset");
+      ahb_error_first <= 1'b0;
+    end else if (fabric_release_edges >= 1) begin
+      if ($isunknown({ahb_hreadyout_o, ahb_hresp_o}))
+        fail("ahb_hreadyout_o", "unknown response after the fabric reset");
+      if (ahb_error_first) begin
+        if (!(ahb_hresp_o && ahb_hreadyout_o))
+          fail("ahb_hresp_o", "ERROR response not completed in its second cycle");
+      end else if (ahb_hresp_o && ahb_hreadyout_o)
+        fail("ahb_hresp_o", "ERROR response without its first cycle");
+      ahb_error_first <= ahb_hresp_o && !ahb_hreadyout_o;
+      if (!ours && (ahb_hreadyout_o !== 1'b1 || ahb_hresp_o !== 1'b0))
+        fail("ahb_hreadyout_o", "wait state or ERROR with no transfer of this slave in its data phase");
+      if (ours && ahb_hreadyout_o) begin
+        if (!ahb_data.write && !ahb_hresp_o && $isunknown(ahb_hrdata_o))
+          fail("ahb_hrdata_o", "unknown read data with OKAY");
+        if ((ahb_data.write || ahb_hresp_o) && ahb_hrdata_o !== 32'h0)
+          fail("ahb_hrdata_o", $sformatf("0x%08h for a write or an ERROR, expected 0", ahb_hrdata_o));
+      end
+    end
+  end
+
+  function automatic int ahb_submit(bit write, bit [31:0] addr, bit [2:0] size, bit [31:0] wdata, bit other, int waits);
+    ahb_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.size = size;
+    request.wdata = wdata;
+    request.other = other;
+    request.waits = waits;
+    request.trans = 2'b10;
+    request.tag = ahb_tag_next++;
+    ahb_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic ahb_wait_body(int tag, output bit [31:0] rdata, output int resp);
+    int limit;
+    limit = 0;
+    while (!ahb_results.exists(tag)) begin
+      @(negedge clk_i);
+      limit++;
+      if (limit > 4000) begin
+        fail("ahb", $sformatf("transfer %0d not completed after 4000 cycles", tag));
+        resp = RESP_ABANDONED;
+        rdata = 0;
+        return;
+      end
+    end
+    rdata = ahb_results[tag].rdata;
+    resp = ahb_results[tag].resp;
+  endtask
+
+  // Wait states of a completed transfer against the specified range
+  function automatic void check_wait_states(int tag, bit [31:0] addr, bit [2:0] size, int resp);
+    int waits;
+    longint unsigned gap;
+    waits = ahb_results[tag].wait_states;
+    if (resp == RESP_ERROR) begin
+      if (waits != 1 && !(core_register(addr) && size == 3'd2))
+        fail("ahb_hreadyout_o", $sformatf("ERROR for 0x%03h after %0d wait states, specified 1", addr, waits));
+      return;
+    end
+    if (resp != RESP_OKAY)
+      return;
+    if (addr[11:0] == REG_ID[11:0] && waits != 0)
+      fail("ahb_hreadyout_o", $sformatf("ID access with %0d wait states, specified 0", waits));
+    if (core_register(addr)) begin
+      gap = ahb_results[tag].address_edge - ahb_last_core_edge;
+      if (waits < AHB_CORE_WAITS_MIN || waits > AHB_CORE_WAITS_MAX
+          || (gap > AHB_ISOLATED_GAP && waits > AHB_CORE_WAITS_SINGLE))
+        fail("ahb_hreadyout_o", $sformatf("core register 0x%02h with %0d wait states (%0d hclk after the previous one)",
+             addr, waits, gap));
+      ahb_last_core_edge = ahb_results[tag].done_edge;
+    end
+  endfunction
+
+  task automatic ahb_transfer_body();
+    int tag;
+    tag = ahb_submit(service_write, service_addr, service_size, service_wdata, 1'b0, 0);
+    ahb_wait_body(tag, service_rdata, service_resp);
+    if (service_resp != RESP_ABANDONED)
+      check_wait_states(tag, service_addr, service_size, service_resp);
+  endtask
+
+  task automatic ahb_read(bit [31:0] addr, output bit [31:0] data);
+    int resp;
+    ahb_transfer(1'b0, addr, 3'd2, 0, data, resp);
+    if (resp != RESP_OKAY)
+      fail("ahb", $sformatf("read of 0x%02h answered %0d", addr, resp));
+  endtask
+
+  task automatic ahb_write(bit [31:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    int resp;
+    ahb_transfer(1'b1, addr, 3'd2, data, rdata, resp);
+    if (resp != RESP_OKAY)
+      fail("ahb", $sformatf("write of 0x%02h answered %0d", addr, resp));
+  endtask
+
+  task automatic expect_register(bit [31:0] addr, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    ahb_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail("ahb_hrdata_o", $sformatf("%s (0x%02h): expected 0x%08h, seen 0x%08h", what, addr, value & mask, data & mask));
+  endtask
+
+  // SERVICE PROCESS
+  // Waiting loops run in this one process and the tests call them through small wrappers,
+  // because a task body is otherwise copied into every place that calls it.
+  localparam int SERVE_IDLE         = 1;
+  localparam int SERVE_PORTS        = 2;
+  localparam int SERVE_INSTRUCTIONS = 3;
+  localparam int SERVE_AHB          = 4;
+  localparam int SERVE_AHB_WAIT     = 5;
+  localparam int SERVE_ISSUE        = 6;
+
+  int        service_command = 0;
+  int        service_limit;
+  bit        service_write;
+  bit [31:0] service_addr;
+  bit [2:0]  service_size;
+  bit [31:0] service_wdata;
+  bit [31:0] service_rdata;
+  int        service_resp;
+  int        service_tag;
+  instr_t    service_instr;
+  bit        service_readback;
+  int        service_vs2;
+  int        service_vs1;
+  int        service_consumed;
+  int        service_id;
+
+  initial forever begin
+    wait (service_command != 0);
+    case (service_command)
+      SERVE_IDLE: begin
+        instructions_idle_body(20000);
+        ports_idle_body(20000);
+        tick(WRITE_SETTLE);
+      end
+      SERVE_PORTS:        ports_idle_body(service_limit);
+      SERVE_INSTRUCTIONS: instructions_idle_body(service_limit);
+      SERVE_AHB:          ahb_transfer_body();
+      SERVE_AHB_WAIT:     ahb_wait_body(service_tag, service_rdata, service_resp);
+      SERVE_ISSUE:        issue_body(service_instr, service_readback, service_vs2, service_vs1, service_consumed, service_id);
+      default: ;
+    endcase
+    service_command = 0;
+  end
+
+  task automatic serve(int command);
+    service_command = command;
+    wait (service_command == 0);
+  endtask
+
+  task automatic wait_idle();
+    serve(SERVE_IDLE);
+  endtask
+
+  task automatic wait_until_ports_idle(int limit);
+    service_limit = limit;
+    serve(SERVE_PORTS);
+  endtask
+
+  task automatic wait_instructions_idle(int limit);
+    service_limit = limit;
+    serve(SERVE_INSTRUCTIONS);
+  endtask
+
+  task automatic ahb_wait(int tag, output bit [31:0] rdata, output int resp);
+    service_tag = tag;
+    serve(SERVE_AHB_WAIT);
+    rdata = service_rdata;
+    resp = service_resp;
+  endtask
+
+  task automatic ahb_transfer(bit write, bit [31:0] addr, bit [2:0] size, bit [31:0] wdata,
+                              output bit [31:0] rdata, output int resp);
+    service_write = write;
+    service_addr = addr;
+    service_size = size;
+    service_wdata = wdata;
+    serve(SERVE_AHB);
+    rdata = service_rdata;
+    resp = service_resp;
+  endtask
+
+  task automatic issue_with(instr_t in, bit readback, int vs2, int vs1, int consumed, output int id);
+    service_instr = in;
+    service_readback = readback;
+    service_vs2 = vs2;
+    service_vs1 = vs1;
+    service_consumed = consumed;
+    serve(SERVE_ISSUE);
+    id = service_id;
+  endtask
+
+  // TEST HELPERS
+  task automatic tick(int count);
+    repeat (count) @(negedge clk_i);
+  endtask
+
+  task automatic ports_idle_body(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = stream_results.size() != 0;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        /*verilator unroll_disable*/
+        for (int c = 0; c < read_channels; c++)
+          busy |= read_queue[t * 3 + c].size() != 0 || read_pending[t * 3 + c].size() != 0;
+        /*verilator unroll_disable*/
+        for (int c = 0; c < write_channels; c++)
+          busy |= write_queue[t * 2 + c].size() != 0;
+      end
+      if (busy) begin
+        tick(1);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy)
+      fail("ex", $sformatf("lane and load/store traffic not drained after %0d cycles", limit));
+  endtask
+
+  task automatic instructions_idle_body(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = issue_queue.size() != 0;
+      /*verilator unroll_disable*/
+      foreach (inflight[id])
+        busy |= inflight[id] != null;
+      if (busy) begin
+        tick(1);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      /*verilator unroll_disable*/
+      foreach (inflight[id])
+        if (inflight[id] != null)
+          fail("seq_done_o", $sformatf("id %0d %s not completed after %0d cycles", id,
+               instr_text(inflight[id].in), limit));
+      if (issue_queue.size() != 0)
+        fail("seq_issue_ready_o", $sformatf("%0d instructions not accepted after %0d cycles", issue_queue.size(), limit));
+    end
+  endtask
+
+  // Issue one instruction on the lowest free id; returns the id.
+  task automatic issue_body(instr_t in, bit readback, int vs2, int vs1, int consumed, output int id);
+    int waited;
+    waited = 0;
+    id = -1;
+    while (id < 0) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4 && id < 0; k++)
+        if (!id_busy[k] && inflight[k] == null)
+          id = k;
+      if (id < 0) begin
+        tick(1);
+        waited++;
+        if (waited > 20000) begin
+          fail("seq_done_o", "no free instruction id for 20000 cycles");
+          return;
+        end
+      end
+    end
+    id_busy[id] = 1'b1;
+    set_watermarks(id, vs2, vs1, consumed);
+    issue_queue.push_back('{in: in, id: id, readback: readback});
+  endtask
+
+  task automatic issue(instr_t in);
+    int id;
+    issue_with(in, 1'b1, 256, 256, 256, id);
+  endtask
+
+  task automatic run(instr_t in);
+    issue(in);
+    wait_idle();
+  endtask
+
+  task automatic lane_write(int tile, int register, int row, bit [63:0] data);
+    push_write(tile, (row % 2 == 0) ? CH_WR : CH_LD, word_address(register, row), data, 1'b1);
+  endtask
+
+  task automatic write_group_element(int base, int i, bit [63:0] data);
+    lane_write(i % NUM_TILES, base + i / REG_ELEMS, (i % REG_ELEMS) / NUM_TILES, data);
+  endtask
+
+  task automatic fill_register(int register, int kind);
+    bit [63:0] value;
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++) begin
+      case (kind)
+        0: value = random64();
+        1: value = {32'h0, 8'(register), 8'(e / 8), 8'(e % 8), 8'hA5};
+        default: value = 64'(e);
+      endcase
+      write_group_element(register, e, value);
+    end
+  endtask
+
+  task automatic fill_all();
+    /*verilator unroll_disable*/
+    for (int r = 0; r < NUM_REGS; r++)
+      fill_register(r, 0);
+    wait_until_ports_idle(4000);
+    tick(WRITE_SETTLE);
+  endtask
+
+  task automatic check_all();
+    /*verilator unroll_disable*/
+    for (int r = 0; r < NUM_REGS; r++)
+      for (int w = 0; w < NUM_ROWS; w++)
+        for (int t = 0; t < tiles; t++)
+          push_read(t, (r + w) % 3, word_address(r, w), MODE_MODEL, 0, -1);
+    if (debug)
+      $display("debug check_all queued %0d %0d %0d at cycle %0d", read_queue[0 * 3 + 0].size(), read_queue[0 * 3 + 1].size(),
+               read_queue[0 * 3 + 2].size(), cycle);
+    wait_until_ports_idle(8000);
+  endtask
+
+  task automatic check_group(int base, int regs);
+    queue_group_check(base, regs, MODE_MODEL);
+    wait_until_ports_idle(8000);
+  endtask
+
+  task automatic write_mask(int register, int kind);
+    bit [63:0] value;
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++) begin
+      case (kind)
+        0: value = '1;
+        1: value = '0;
+        2: value = 64'h5555_5555_5555_5555;
+        3: value = random64() & random64() & random64();
+        4: value = 64'h0001_0000_0000_0800 << (e % 7);
+        default: value = random64();
+      endcase
+      write_group_element(register, e, value);
+    end
+  endtask
+
+  // Indices of a gather: every element once, plus values at and beyond VLMAX.
+  task automatic write_indices(int base, int lmul, int kind);
+    int maxel;
+    bit [63:0] value;
+    maxel = REG_ELEMS << lmul;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < maxel; i++) begin
+      case (kind)
+        0: value = 64'((i * 37 + 11) % maxel);
+        1: value = random64() % 64'(maxel);
+        default: begin
+          case (random_below(8))
+            0: value = 64'(maxel);
+            1: value = 64'(maxel + 1);
+            2: value = '1;
+            3: value = 64'h8000_0000_0000_0000 | 64'(i);
+            4: value = 64'h0000_0001_0000_0000 + 64'(i % maxel);
+            default: value = random64() % 64'(maxel);
+          endcase
+        end
+      endcase
+      write_group_element(base, i, value);
+    end
+  endtask
+
+  task automatic clear_counters();
+    ahb_write(REG_CYCLES, 32'h0);
+  endtask
+
+  task automatic print_counters(string label);
+    bit [31:0] cycles;
+    bit [31:0] busy;
+    bit [31:0] stalls;
+    ahb_read(REG_CYCLES, cycles);
+    ahb_read(REG_BUSY, busy);
+    ahb_read(REG_STALLS, stalls);
+    $display("%s: CYCLES %0d BUSY_CYCLES %0d STALL_CYCLES %0d", label, cycles, busy, stalls);
+  endtask
+
+  task automatic reset_both();
+    rst_ni = 1'b0;
+    hresetn_i = 1'b0;
+    tick(8);
+    @(posedge hclk_i);
+    #0.2 hresetn_i = 1'b1;
+    tick(1);
+    rst_ni = 1'b1;
+    tick(12);
+  endtask
+
+  function automatic instr_t random_slide(int lmul);
+    instr_t in;
+    int regs;
+    int maxel;
+    regs = 1 << lmul;
+    maxel = REG_ELEMS << lmul;
+    in.op = 4'(random_below(4));
+    in.lmul = 2'(lmul);
+    in.vd = 5'(random_below(32 / regs) * regs);
+    in.vs2 = 5'(random_below(32 / regs) * regs);
+    if (in.op inside {OP_SLIDEUP, OP_SLIDE1UP})
+      while (in.vs2 == in.vd)
+        in.vs2 = 5'(random_below(32 / regs) * regs);
+    in.vm = random_below(3) != 0;
+    if (!in.vm && in.vd == 0)
+      in.vd = 5'(regs);
+    if (in.op inside {OP_SLIDEUP, OP_SLIDE1UP} && in.vs2 == in.vd)
+      in.vs2 = 5'((in.vd + regs) % 32);
+    in.vs1 = 0;
+    in.vl = random_below(4) == 0 ? maxel : random_below(maxel + 1);
+    in.scalar = random64();
+    if (in.op <= OP_SLIDEDOWN)
+      case (random_below(6))
+        0: in.scalar = 0;
+        1: in.scalar = 1;
+        2: in.scalar = 64'(random_below(maxel));
+        3: in.scalar = 64'(maxel + random_below(3));
+        default: in.scalar = 64'(random_below(16));
+      endcase
+    return in;
+  endfunction
+
+  // SMOKE
+  task automatic test_smoke();
+    bit [31:0] count;
+    bit [9:0] address;
+    int id;
+
+    expect_register(REG_ID, '1, {ID_VALUE[31:8], 8'(num_slots)}, "ID after reset");
+    expect_register(REG_CTRL, '1, 32'h1, "CTRL after reset");
+    expect_register(REG_STATUS, '1, 32'h0, "STATUS after reset");
+    expect_register(REG_ERROR, '1, 32'h0, "ERROR after reset");
+    expect_register(REG_REFUSED, '1, 32'h0, "REFUSED_COUNT after reset");
+
+    // overwrite nonzero words with fewer set bits in every bank of every tile
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int w = 0; w < 4; w++) begin
+        push_write(t, CH_WR, word_address(9, w), 64'hFFFF_FFFF_FFFF_FFFF, 1'b1);
+        push_write(t, CH_LD, word_address(10, w), 64'hF0F0_F0F0_F0F0_F0F0, 1'b1);
+      end
+    wait_until_ports_idle(200);
+    tick(WRITE_SETTLE);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int w = 0; w < 4; w++) begin
+        push_write(t, CH_LD, word_address(9, w), 64'h1 << (t * 8 + w), 1'b1);
+        push_write(t, CH_WR, word_address(10, w), 64'h0F00_0000_0000_0000, 1'b1);
+      end
+    wait_until_ports_idle(200);
+    tick(WRITE_SETTLE);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int w = 0; w < 4; w++) begin
+        push_read(t, CH_RD0, word_address(9, w), MODE_MODEL, 0, -1);
+        push_read(t, CH_RD1, word_address(10, w), MODE_MODEL, 0, -1);
+        push_read(t, CH_ST, word_address(9, w), MODE_MODEL, 0, -1);
+        push_read(t, CH_ST, word_address(10, w), MODE_MODEL, 0, -1);
+      end
+    wait_until_ports_idle(200);
+
+    // a read in the cycle of a write sees the old word, a cycle later the new one
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      address = word_address(11, t);
+      push_write(t, CH_WR, address, 64'h1111_0000_0000_0000 | 64'(t), 1'b0);
+      push_read(t, CH_RD0, address, MODE_VALUE, model.read_word(t, address), -1);
+      model.write_word(t, address, 64'h1111_0000_0000_0000 | 64'(t));
+    end
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      address = word_address(11, t);
+      push_read(t, CH_RD1, address, MODE_VALUE, 64'h1111_0000_0000_0000 | 64'(t), -1);
+    end
+    wait_until_ports_idle(200);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      address = word_address(12, t);
+      push_write(t, CH_LD, address, 64'h2222_0000_0000_0000 | 64'(t), 1'b1);
+      tick(1);
+      push_read(t, CH_ST, address, MODE_VALUE, 64'h2222_0000_0000_0000 | 64'(t), -1);
+      push_read(t, CH_RD0, address, MODE_VALUE, 64'h2222_0000_0000_0000 | 64'(t), -1);
+    end
+    wait_until_ports_idle(200);
+
+    // whole register file through every port, part of it with responses held off
+    fill_all();
+    response_backpressure = 40;
+    check_all();
+    response_backpressure = 0;
+
+    // one instruction of each kind
+    write_mask(0, 5);
+    write_indices(11, 0, 2);
+    write_mask(16, 3);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    run(make_instr(OP_SLIDEUP, 1, 2, 0, 1, 0, 256, 3));
+    run(make_instr(OP_SLIDEDOWN, 3, 4, 0, 0, 0, 200, 5));
+    run(make_instr(OP_SLIDE1UP, 5, 6, 0, 1, 0, 256, 64'hDEAD_BEEF_0123_4567));
+    run(make_instr(OP_SLIDE1DOWN, 7, 8, 0, 0, 0, 100, 64'h0BAD_CAFE_0000_0001));
+    run(make_instr(OP_GATHER_VV, 9, 10, 11, 1, 0, 256, 0));
+    run(make_instr(OP_GATHER_VX, 12, 13, 0, 0, 0, 256, 17));
+    run(make_instr(OP_COMPRESS, 14, 15, 16, 1, 0, 256, 0));
+    run(make_instr(OP_REVERSE, 17, 18, 0, 1, 0, 256, 0));
+
+    expect_register(REG_SLIDES, '1, 4, "SLIDE_COUNT");
+    expect_register(REG_GATHERS, '1, 2, "GATHER_COUNT");
+    expect_register(REG_COMPRESS, '1, 1, "COMPRESS_COUNT");
+    expect_register(REG_REVERSE, '1, 1, "REVERSE_COUNT");
+    expect_register(REG_REFUSED, '1, 0, "REFUSED_COUNT");
+    expect_register(REG_STATUS, '1, 0, "STATUS idle");
+    ahb_read(REG_CYCLES, count);
+    if (count < 1000)
+      fail("ahb_hrdata_o", $sformatf("CYCLES %0d after more than 1000 cycles", count));
+    ahb_read(REG_BUSY, count);
+    if (count < 180)
+      fail("ahb_hrdata_o", $sformatf("BUSY_CYCLES %0d after eight instructions", count));
+
+    // STATUS while an instruction is in flight
+    issue(make_instr(OP_GATHER_VV, 20, 21, 11, 1, 0, 256, 0));
+    tick(40);
+    expect_register(REG_STATUS, 32'h71, 32'h11, "STATUS with one gather in flight");
+    wait_idle();
+    check_all();
+  endtask
+
+  // SLIDES
+  task automatic test_slides();
+    bit [63:0] amounts [8];
+    int vls [4];
+    int regs;
+    int maxel;
+    int vd;
+    int vs2;
+    instr_t in;
+
+    fill_all();
+    write_mask(0, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // one at a time, timed against the specified latencies
+    /*verilator unroll_disable*/
+    for (int lmul = 0; lmul < 4; lmul++) begin
+      regs = 1 << lmul;
+      maxel = REG_ELEMS << lmul;
+      amounts = '{0, 1, 7, 8, 11, maxel, maxel + 3, 64'hFFFF_FFFF_FFFF_FFFF};
+      vls = '{maxel, maxel - 5, 0, 37};
+      /*verilator unroll_disable*/
+      for (int op = 0; op < 2; op++)
+        for (int k = 0; k < 8; k++) begin
+          vd = ((k + 1) * regs) % 32;
+          vs2 = (vd + 8 + regs * (k % 3)) % 32;
+          if (op == OP_SLIDEDOWN && k == 4)
+            vs2 = vd;
+          if (vd == 0)
+            vd = regs;
+          if (op == OP_SLIDEUP && ranges_overlap(vd, regs, vs2, regs))
+            vs2 = (vd + regs) % 32;
+          in = make_instr(4'(op), vd, vs2, 0, k % 2, lmul, (k < 4) ? vls[k] : vls[(k + lmul) % 4], amounts[k]);
+          run(in);
+        end
+      /*verilator unroll_disable*/
+      for (int op = 2; op < 4; op++)
+        for (int k = 0; k < 3; k++) begin
+          vd = ((k + 2) * regs) % 32;
+          vs2 = (op == OP_SLIDE1DOWN && k == 2) ? vd : (vd + regs) % 32;
+          in = make_instr(4'(op), vd, vs2, 0, k != 1, lmul, k == 0 ? maxel : (k == 1 ? 1 : 13), random64());
+          run(in);
+        end
+    end
+
+    // several in flight, sharing registers
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++)
+      issue(random_slide(random_below(3)));
+    wait_idle();
+    check_all();
+  endtask
+
+  // GATHER
+  task automatic test_gather();
+    int regs;
+    int maxel;
+    int first;
+    int second;
+    instr_t in;
+    bit [63:0] indices [6];
+    bit [31:0] stalls;
+
+    fill_all();
+    write_mask(0, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // ring: the difference of a two-round and a one-round gather is one round
+    write_indices(3, 0, 0);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    run(make_instr(OP_GATHER_VV, 1, 2, 3, 1, 0, 128, 0));
+    first = int'(last_retired[0].done_at - last_retired[0].issued);
+    run(make_instr(OP_GATHER_VV, 1, 2, 3, 1, 0, 256, 0));
+    second = int'(last_retired[0].done_at - last_retired[0].issued);
+    $display("FIGURE gather_round_cycles %0d", second - first);
+    if (second - first != 32 + RING_HOPS * RING_HOP_CYCLES + 2 * num_slots + GATHER_ROUND_FIXED)
+      fail("seq_done_o", $sformatf("gather round of %0d cycles, specified %0d with one cycle a ring hop",
+           second - first, 32 + RING_HOPS * RING_HOP_CYCLES + 2 * num_slots + GATHER_ROUND_FIXED));
+
+    // .vv at every LMUL, indices covering every lane and segment, and out of range
+    /*verilator unroll_disable*/
+    for (int lmul = 0; lmul < 4; lmul++) begin
+      regs = 1 << lmul;
+      maxel = REG_ELEMS << lmul;
+      write_indices(16, lmul, 0);
+      write_indices(24, lmul, 2);
+      wait_until_ports_idle(4000);
+      tick(WRITE_SETTLE);
+      run(make_instr(OP_GATHER_VV, 8, 0, 16, 1, lmul, maxel, 0));
+      run(make_instr(OP_GATHER_VV, (8 + regs) % 16 == 0 ? 8 : 8 + regs * (lmul < 3), 0, 24, 0, lmul, maxel - 3, 0));
+      run(make_instr(OP_GATHER_VV, 8, 0, 24, 1, lmul, 19, 0));
+
+      indices = '{0, 5, maxel - 1, maxel, 64'hFFFF_FFFF_FFFF_FFFF, 64'h1_0000_0003};
+      /*verilator unroll_disable*/
+      foreach (indices[k]) begin
+        in = make_instr(OP_GATHER_VX, 8, (k % 2 == 0) ? 0 : 16, 0, k % 3 != 2, lmul, (k == 1) ? 77 : maxel, indices[k]);
+        run(in);
+      end
+    end
+
+    // one tile's permute reads held off by lane traffic on all four banks
+    fill_register(28, 0);
+    fill_register(29, 0);
+    write_indices(10, 0, 0);
+    wait_until_ports_idle(4000);
+    tick(WRITE_SETTLE);
+    clear_counters();
+    issue(make_instr(OP_GATHER_VV, 9, 8, 10, 1, 0, 256, 0));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 300; k++) begin
+      push_read(3, CH_RD0, word_address(28, k % NUM_ROWS), MODE_MODEL, 0, -1);
+      push_read(3, CH_RD1, word_address(29, k % NUM_ROWS), MODE_MODEL, 0, -1);
+      push_write(3, CH_WR, word_address(30, k % NUM_ROWS), random64(), 1'b1);
+      push_write(3, CH_LD, word_address(31, k % NUM_ROWS), random64(), 1'b1);
+      tick(1);
+    end
+    wait_idle();
+    ahb_read(REG_STALLS, stalls);
+    $display("gather with tile 3 held off by lane traffic: STALL_CYCLES %0d", stalls);
+    if (stalls == 0)
+      fail("bench", "the lane traffic in tile 3 created no bank stall, so the held-off gather was not exercised");
+    check_group(9, 1);
+
+    // several in flight
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      issue(make_instr(OP_GATHER_VV, 12 + k % 2, 16, 24, k % 2, 0, 256 - k * 40, 0));
+      issue(make_instr(OP_GATHER_VX, 14 + k % 2, 16, 0, 1, 0, 256, 64'(k * 50)));
+    end
+    wait_idle();
+    check_all();
+  endtask
+
+  // COMPRESS
+  task automatic test_compress();
+    int regs;
+    int maxel;
+    int vd;
+    int vs2;
+    int mask;
+
+    fill_all();
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    /*verilator unroll_disable*/
+    for (int lmul = 0; lmul < 4; lmul++) begin
+      regs = 1 << lmul;
+      maxel = REG_ELEMS << lmul;
+      vd = (lmul == 3) ? 8 : 2 * regs;
+      vs2 = (lmul == 3) ? 16 : 3 * regs + (lmul == 0 ? 1 : 0);
+      /*verilator unroll_disable*/
+      for (int kind = 0; kind < 6; kind++) begin
+        mask = (kind % 2 == 0) ? 0 : (lmul == 3 ? 24 : 31);
+        write_mask(mask, kind);
+        wait_until_ports_idle(2000);
+        tick(WRITE_SETTLE);
+        run(make_instr(OP_COMPRESS, vd, vs2, mask, kind % 2, lmul, maxel, 0));
+        run(make_instr(OP_COMPRESS, vd, vs2, mask, 1, lmul, (kind * 97 + 13) % maxel, 0));
+      end
+    end
+
+    // mask register inside the source group, vl 0, and several in flight
+    write_mask(17, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    run(make_instr(OP_COMPRESS, 4, 16, 17, 1, 1, 512, 0));
+    run(make_instr(OP_COMPRESS, 4, 16, 17, 1, 1, 0, 0));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      issue(make_instr(OP_COMPRESS, 1 + k % 3, 5 + k % 2, 17 + k % 2, 1, 0, 256 - k * 30, 0));
+    wait_idle();
+    check_all();
+  endtask
+
+  // REVERSE
+  task automatic test_reverse();
+    int vls [4];
+    int regs;
+    int maxel;
+
+    fill_all();
+    write_mask(0, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    vls = '{13, 8, 1, 256};
+    /*verilator unroll_disable*/
+    foreach (vls[k]) begin
+      run(make_instr(OP_REVERSE, 1, 2, 0, 1, 0, vls[k], 0));
+      run(make_instr(OP_REVERSE, 3, 2, 0, 0, 0, vls[k], 0));
+    end
+    run(make_instr(OP_REVERSE, 1, 2, 0, 1, 0, 0, 0));
+    /*verilator unroll_disable*/
+    for (int lmul = 1; lmul < 4; lmul++) begin
+      regs = 1 << lmul;
+      maxel = REG_ELEMS << lmul;
+      run(make_instr(OP_REVERSE, regs, 2 * regs, 0, 1, lmul, maxel, 0));
+      run(make_instr(OP_REVERSE, 2 * regs, (lmul == 3) ? 0 : 3 * regs, 0, 0, lmul, maxel - 3, 0));
+      run(make_instr(OP_REVERSE, regs, 2 * regs, 0, 1, lmul, 13 + 8 * lmul, 0));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      issue(make_instr(OP_REVERSE, 4 + k % 4, 8 + k % 3, 0, k % 2, 0, 256 - k * 29, 0));
+    wait_idle();
+    check_all();
+  endtask
+
+  // CHAINING
+  // The producer writes vs2 (and vs1) pass by pass through ex_wr and raises the count after each
+  // handshake; the consumer reads the old vd pass by pass through ex_rd1 and raises its count after
+  // each handshake; a downstream reader follows seq_vd_written_o on ex_rd0.
+  task automatic chained_run(instr_t in, bit produce_vs2, bit produce_vs1, bit consume_vd);
+    bit [63:0] old_vd [];
+    bit [63:0] new_vs2 [];
+    bit [63:0] new_vs1 [];
+    int passes;
+    int vs1_passes;
+    int produced;
+    int produced_vs1;
+    int consumed;
+    int followed;
+    int written;
+    int id;
+    int waited;
+    int choice;
+    bit [9:0] address;
+    int element;
+
+    passes = group_passes(in);
+    vs1_passes = (in.op == OP_COMPRESS) ? NUM_ROWS : passes;
+    old_vd = new[vlmax(in)];
+    /*verilator unroll_disable*/
+    foreach (old_vd[i])
+      old_vd[i] = model.group_get(in.vd, i);
+    new_vs2 = new[vlmax(in)];
+    /*verilator unroll_disable*/
+    foreach (new_vs2[i]) begin
+      new_vs2[i] = random64();
+      if (produce_vs2)
+        model.group_set(in.vs2, i, new_vs2[i]);
+    end
+    new_vs1 = new[vs1_passes * NUM_TILES];
+    /*verilator unroll_disable*/
+    foreach (new_vs1[i]) begin
+      new_vs1[i] = (in.op == OP_GATHER_VV) ? ((random_below(5) == 0) ? 64'(vlmax(in) + i) : random64() % 64'(vlmax(in)))
+                                           : random64();
+      if (produce_vs1)
+        model.group_set(in.vs1, i, new_vs1[i]);
+    end
+
+    issue_with(in, 1'b1, produce_vs2 ? 0 : 256, produce_vs1 ? 0 : 256, consume_vd ? 0 : 256, id);
+    produced = produce_vs2 ? 0 : passes;
+    produced_vs1 = produce_vs1 ? 0 : vs1_passes;
+    consumed = consume_vd ? 0 : passes;
+    followed = 0;
+    waited = 0;
+    while (!(produced == passes && produced_vs1 == vs1_passes && consumed == passes)) begin
+      choice = random_below(3);
+      if (choice == 0 && produced < passes) begin
+        /*verilator unroll_disable*/
+        for (int t = 0; t < tiles; t++) begin
+          element = produced * NUM_TILES + t;
+          push_write(t, CH_WR, word_address(in.vs2 + produced / NUM_ROWS, produced % NUM_ROWS), new_vs2[element], 1'b0);
+        end
+        produced++;
+        while (write_queue_busy(CH_WR))
+          tick(1);
+        watermark_vs2[id] = 9'(produced);
+      end else if (choice == 1 && produced_vs1 < vs1_passes) begin
+        /*verilator unroll_disable*/
+        for (int t = 0; t < tiles; t++) begin
+          element = produced_vs1 * NUM_TILES + t;
+          push_write(t, CH_LD, word_address(in.vs1 + produced_vs1 / NUM_ROWS, produced_vs1 % NUM_ROWS),
+                     new_vs1[element], 1'b0);
+        end
+        produced_vs1++;
+        while (write_queue_busy(CH_LD))
+          tick(1);
+        watermark_vs1[id] = 9'(produced_vs1);
+      end else if (choice == 2 && consumed < passes) begin
+        /*verilator unroll_disable*/
+        for (int t = 0; t < tiles; t++) begin
+          element = consumed * NUM_TILES + t;
+          push_read(t, CH_RD1, word_address(in.vd + consumed / NUM_ROWS, consumed % NUM_ROWS), MODE_VALUE,
+                    old_vd[element], -1);
+        end
+        consumed++;
+        while (read_queue_busy(CH_RD1))
+          tick(1);
+        watermark_consumed[id] = 9'(consumed);
+      end
+      follow_written(in, id, followed);
+      tick(random_below(3));
+      waited++;
+      if (waited > 20000) begin
+        fail("bench", "chained run did not finish its steps");
+        break;
+      end
+    end
+    while (inflight[id] != null && waited < 40000) begin
+      follow_written(in, id, followed);
+      tick(1);
+      waited++;
+    end
+    wait_idle();
+  endtask
+
+  function automatic bit write_queue_busy(int channel);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      if (write_queue[t * 2 + channel].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit read_queue_busy(int channel);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      if (read_queue[t * 3 + channel].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Read every pass that seq_vd_written_o newly covers and expect its final value.
+  task automatic follow_written(instr_t in, int id, inout int followed);
+    int written;
+    bit [9:0] address;
+    if (inflight[id] == null)
+      return;
+    written = seq_vd_written_o[9 * id +: 9];
+    while (followed < written && followed < group_passes(in)) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        address = word_address(in.vd + followed / NUM_ROWS, followed % NUM_ROWS);
+        push_read(t, CH_RD0, address, MODE_VALUE, model.read_word(t, address), -1);
+      end
+      followed++;
+    end
+  endtask
+
+  // Source count stepped one pass at a time; each step is timed to seq_vd_written_o.
+  task automatic slide_pass_latency();
+    instr_t in;
+    int id;
+    int passes;
+    int step_latency;
+    int low;
+    int high;
+    int measured;
+    longint unsigned stepped;
+    int target;
+
+    in = make_instr(OP_SLIDEDOWN, 6, 4, 0, 1, 1, 512, 3);
+    passes = group_passes(in);
+    issue_with(in, 1'b1, 0, 256, 256, id);
+    low = 1000;
+    high = 0;
+    measured = 0;
+    tick(30);
+    /*verilator unroll_disable*/
+    for (int count = 1; count <= passes; count++) begin
+      watermark_vs2[id] = 9'(count);
+      stepped = cycle;
+      target = (count >= passes) ? passes : count - 1;
+      if (count % 4 != 0 && count < passes) begin
+        tick(2);
+        continue;
+      end
+      while (seq_vd_written_o[9 * id +: 9] < target && cycle < stepped + 60)
+        tick(1);
+      tick(4);
+    end
+    wait_idle();
+    measured = 0;
+    /*verilator unroll_disable*/
+    foreach (last_retired[k])
+      if (last_retired[k] != null && k == id)
+        high = last_retired[k].pass_latency_max;
+    $display("FIGURE slide_pass_latency_cycles %0d", high);
+    if (high != SLIDE_PASS_LATENCY)
+      fail("seq_vd_written_o", $sformatf("source count to written count %0d cycles, specified %0d (slide pipeline %0d)",
+           high, SLIDE_PASS_LATENCY, SLIDE_SRAM_TO_SRAM));
+  endtask
+
+  task automatic lane_stream(int vs1, int vs2, int vd, int regs, bit [3:0] duty);
+    stream_vs1 = vs1;
+    stream_vs2 = vs2;
+    stream_vd = vd;
+    stream_rows = regs * NUM_ROWS;
+    stream_row = 0;
+    stream_duty = duty;
+    stream_on = 1'b1;
+    while (stream_row < stream_rows || stream_results.size() != 0)
+      tick(1);
+    stream_on = 1'b0;
+    wait_until_ports_idle(4000);
+  endtask
+
+  task automatic test_chaining();
+    int id;
+    bit [31:0] stalls;
+    bit [31:0] cycles;
+    instr_t first;
+
+    fill_all();
+    write_mask(0, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // slide chained to a producer and to a reader of the old destination
+    chained_run(make_instr(OP_SLIDEUP, 4, 2, 0, 1, 1, 512, 11), 1'b1, 1'b0, 1'b1);
+    chained_run(make_instr(OP_SLIDEDOWN, 8, 8, 0, 0, 2, 1000, 9), 1'b1, 1'b0, 1'b1);
+    chained_run(make_instr(OP_SLIDE1UP, 12, 14, 0, 1, 1, 300, 64'h1234), 1'b1, 1'b0, 1'b1);
+    chained_run(make_instr(OP_SLIDE1DOWN, 16, 20, 0, 0, 2, 1024, 64'h5678), 1'b1, 1'b0, 1'b0);
+
+    // whole-register operations: nothing may be read or written before the counts cover the group
+    chained_run(make_instr(OP_GATHER_VV, 1, 2, 3, 1, 0, 256, 0), 1'b1, 1'b1, 1'b1);
+    chained_run(make_instr(OP_GATHER_VX, 4, 6, 0, 0, 1, 512, 300), 1'b1, 1'b0, 1'b1);
+    chained_run(make_instr(OP_COMPRESS, 8, 12, 7, 1, 2, 1000, 0), 1'b1, 1'b1, 1'b1);
+    chained_run(make_instr(OP_REVERSE, 16, 24, 0, 1, 3, 2048, 0), 1'b1, 1'b0, 1'b1);
+
+    // slide pipeline seen at the ports
+    slide_pass_latency();
+
+    // write after write: a gather then a slide to the same destination
+    write_indices(24, 0, 2);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    issue(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0));
+    issue(make_instr(OP_SLIDEDOWN, 8, 12, 0, 1, 0, 256, 1));
+    wait_idle();
+    check_group(8, 1);
+    write_indices(24, 2, 2);
+    wait_until_ports_idle(4000);
+    tick(WRITE_SETTLE);
+    issue(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 2, 1024, 0));
+    issue(make_instr(OP_SLIDEDOWN, 8, 12, 0, 1, 2, 1024, 1));
+    wait_idle();
+    check_group(8, 4);
+
+    // write after read: a later writer of the gather's source
+    write_indices(24, 0, 0);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+    issue(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0));
+    issue(make_instr(OP_SLIDEUP, 16, 20, 0, 1, 0, 256, 3));
+    issue(make_instr(OP_COMPRESS, 24, 21, 22, 1, 0, 256, 0));
+    wait_idle();
+    check_all();
+
+    // aligned groups at LMUL 8 and 4 stream without bank stalls
+    clear_counters();
+    lane_stream(0, 8, 16, 8, 4'b1111);
+    tick(8);
+    ahb_read(REG_STALLS, stalls);
+    $display("FIGURE lmul8_stream_stall_cycles %0d", stalls);
+    if (stalls != 0)
+      fail("bank", $sformatf("LMUL 8 stream on v0, v8, v16: %0d stall cycles, expected 0", stalls));
+    clear_counters();
+    lane_stream(0, 4, 8, 4, 4'b1111);
+    tick(8);
+    ahb_read(REG_STALLS, stalls);
+    $display("FIGURE lmul4_stream_stall_cycles %0d", stalls);
+    if (stalls != 0)
+      fail("bank", $sformatf("LMUL 4 stream on v0, v4, v8: %0d stall cycles, expected 0", stalls));
+
+    // a slide whose source and destination fall in one bank class
+    tick(WRITE_SETTLE);
+    clear_counters();
+    first = make_instr(OP_SLIDEUP, 28, 0, 0, 1, 2, 1024, 8);
+    issue_with(first, 1'b0, 256, 256, 256, id);
+    wait_instructions_idle(4000);
+    tick(8);
+    ahb_read(REG_STALLS, stalls);
+    $display("FIGURE same_class_slide_stall_cycles %0d", stalls);
+    report_slide_rate(last_retired[id], "same_class_slide_elements_per_cycle");
+    check_group(28, 4);
+
+    model_counterexamples();
+  endtask
+
+  // Rate between the first and the last pass that a slide writes
+  task automatic report_slide_rate(flight_c flight, string name);
+    int first;
+    int last;
+    real rate;
+    first = -1;
+    last = -1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < flight.total; p++)
+      if (flight.modified[p]) begin
+        if (first < 0)
+          first = p;
+        last = p;
+      end
+    if (last <= first) begin
+      fail("bench", {name, ": slide wrote fewer than two passes"});
+      return;
+    end
+    rate = 8.0 * (last - first) / real'(flight.step_at[last + 1] - flight.step_at[first + 1]);
+    $display("FIGURE %s %0.2f", name, rate);
+    if (rate < 8.0)
+      fail("seq_vd_written_o", $sformatf("%s %0.2f, specified 8", name, rate));
+  endtask
+
+  // Cases from the model checking of chaining and the scoreboard
+  task automatic preload(int register);
+    fill_register(register, 0);
+  endtask
+
+  task automatic settle_writes();
+    wait_until_ports_idle(4000);
+    tick(WRITE_SETTLE);
+  endtask
+
+  task automatic model_counterexamples();
+    int id;
+    int other;
+    int written;
+    bit [63:0] old [];
+    bit [9:0] address;
+    int tags [$];
+    longint unsigned done_edge;
+
+    // gather then slide on one destination
+    /*verilator unroll_disable*/
+    for (int r = 0; r < NUM_REGS; r++)
+      preload(r);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++)
+      write_group_element(24, e, 64'(255 - e));
+    settle_writes();
+    issue_with(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0), 1'b1, 256, 256, 256, id);
+    issue_with(make_instr(OP_SLIDEDOWN, 8, 12, 0, 1, 0, 256, 1), 1'b1, 256, 256, 256, other);
+    while (inflight[id] != null || id_busy[id]) begin
+      if (seq_vd_written_o[9 * other +: 9] != 0)
+        fail("seq_vd_written_o", $sformatf("slide id %0d reports %0d passes before the gather's seq_done_o",
+             other, seq_vd_written_o[9 * other +: 9]));
+      tick(1);
+    end
+    if (seq_vd_written_o[9 * other +: 9] != 0 || inflight[other] == null)
+      fail("seq_done_o", "slide on the gather's destination completed or wrote in the gather's completion cycle");
+    wait_idle();
+    check_group(8, 1);
+
+    // gather then a writer of its source; v16 must not change before the gather completes
+    old = new[REG_ELEMS];
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++)
+      old[e] = model.group_get(16, e);
+    issue_with(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0), 1'b1, 256, 256, 256, id);
+    issue_with(make_instr(OP_SLIDEDOWN, 16, 4, 0, 1, 0, 256, 1), 1'b1, 256, 256, 256, other);
+    tags.delete();
+    while (inflight[id] != null) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        push_read(t, CH_RD0, word_address(16, (cycle * 2) % NUM_ROWS), MODE_NONE, 0, read_tag_next);
+        tags.push_back(read_tag_next++);
+        push_read(t, CH_RD1, word_address(16, (cycle * 2 + 1) % NUM_ROWS), MODE_NONE, 0, read_tag_next);
+        tags.push_back(read_tag_next++);
+      end
+      tick(1);
+    end
+    done_edge = last_retired[id].done_at;
+    wait_idle();
+    /*verilator unroll_disable*/
+    foreach (tags[k])
+      if (read_accepted.exists(tags[k]) && read_accepted[tags[k]] < done_edge
+          && read_result[tags[k]] !== old[read_element[tags[k]]])
+        fail("ex_rd0_rsp_data_o", $sformatf("v16 element %0d changed to %h before the gather's seq_done_o",
+             read_element[tags[k]], read_result[tags[k]]));
+    check_group(8, 1);
+    check_group(16, 1);
+
+    // id reuse: the written count is 0 from the cycle after seq_done_o
+    issue_with(make_instr(OP_SLIDEDOWN, 2, 3, 0, 1, 0, 256, 1), 1'b1, 256, 256, 256, id);
+    while (inflight[id] != null)
+      tick(1);
+    issue_with(make_instr(OP_SLIDEUP, 5, 6, 0, 1, 0, 256, 1), 1'b0, 256, 256, 0, other);
+    old = new[REG_ELEMS];
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++)
+      old[e] = model.group_get(5, e);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      if (seq_vd_written_o[9 * other +: 9] != 0)
+        fail("seq_vd_written_o", $sformatf("reused id %0d reads %0d with its destination not consumed",
+             other, seq_vd_written_o[9 * other +: 9]));
+      tick(1);
+    end
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int w = 0; w < NUM_ROWS; w++)
+        push_read(t, w % 2 ? CH_RD1 : CH_RD0, word_address(5, w), MODE_VALUE, old[w * NUM_TILES + t], -1);
+    wait_until_ports_idle(400);
+    watermark_consumed[other] = 9'd256;
+    wait_idle();
+    check_group(5, 1);
+
+    // outside reader of a slide destination
+    old = new[REG_ELEMS];
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++)
+      old[e] = model.group_get(8, e);
+    issue_with(make_instr(OP_SLIDEDOWN, 8, 12, 0, 1, 0, 256, 1), 1'b1, 256, 256, 0, id);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 20; k++) begin
+      if (seq_vd_written_o[9 * id +: 9] != 0)
+        fail("seq_vd_written_o", "slide reports passes with its destination not consumed");
+      tick(1);
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_ROWS; c++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_read(t, CH_RD0, word_address(8, c), MODE_VALUE, old[c * NUM_TILES + t], -1);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        written = seq_vd_written_o[9 * id +: 9];
+        if (written > (c == 0 ? 0 : c - 1))
+          fail("seq_vd_written_o", $sformatf("slide reports %0d passes with its destination consumed to %0d", written, c));
+        tick(1);
+      end
+      watermark_consumed[id] = 9'(c + 1);
+    end
+    wait_idle();
+
+    // outside reader of a slideup destination
+    issue_with(make_instr(OP_SLIDEUP, 8, 12, 0, 1, 0, 256, 1), 1'b1, 256, 256, 1, id);
+    address = word_address(8, 1);
+    old = new[1];
+    old[0] = model.read_word(0, address);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      if (seq_vd_written_o[9 * id +: 9] != 0)
+        fail("seq_vd_written_o", "slideup reports a pass with only destination pass 0 consumed");
+      tick(1);
+    end
+    push_read(0, CH_RD0, address, MODE_VALUE, old[0], -1);
+    wait_until_ports_idle(100);
+    watermark_consumed[id] = 9'd256;
+    wait_idle();
+
+    // reverse reports at completion, then a slide reads its result
+    issue(make_instr(OP_REVERSE, 4, 12, 0, 1, 0, 256, 0));
+    issue(make_instr(OP_SLIDEDOWN, 5, 4, 0, 1, 0, 256, 1));
+    wait_idle();
+
+    // permute reads under bank conflicts from both lane read ports
+    issue(make_instr(OP_SLIDEDOWN, 9, 8, 0, 1, 0, 256, 1));
+    issue(make_instr(OP_SLIDEUP, 8, 10, 0, 1, 0, 256, 1));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        push_read(t, CH_RD0, word_address(0, (k % NUM_ROWS + 2) % NUM_ROWS), MODE_MODEL, 0, -1);
+        push_read(t, CH_RD1, word_address(0, (k % NUM_ROWS + 2) % NUM_ROWS), MODE_MODEL, 0, -1);
+      end
+      tick(1);
+    end
+    wait_idle();
+
+    // outside writer before a block writer, ordered by the consumed count
+    /*verilator unroll_disable*/
+    for (int e = 0; e < REG_ELEMS; e++)
+      model.group_set(8, e, 64'hC0DE_0000_0000_0000 | 64'(e));
+    issue_with(make_instr(OP_SLIDEDOWN, 8, 12, 0, 1, 0, 256, 1), 1'b1, 256, 256, 0, id);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < NUM_ROWS; c++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_WR, word_address(8, c), 64'hC0DE_0000_0000_0000 | 64'(c * NUM_TILES + t), 1'b0);
+      while (write_queue_busy(CH_WR))
+        tick(1);
+      tick(1);
+      watermark_consumed[id] = 9'(c + 1);
+    end
+    wait_idle();
+    check_all();
+  endtask
+
+
+  // ERRORS
+  task automatic refuse(instr_t in, bit [3:0] cause);
+    int id;
+    bit [31:0] error;
+    if (refusal(in) != cause)
+      fail("bench", $sformatf("%s: model cause %b, case written for %b", instr_text(in), refusal(in), cause));
+    issue_with(in, 1'b1, 256, 256, 256, id);
+    wait_idle();
+    ahb_read(REG_ERROR, error);
+    if (error[3:0] !== cause || error[9:8] !== 2'(id) || error[31:10] !== 0 || error[7:4] !== 0)
+      fail("ahb_hrdata_o", $sformatf("ERROR after %s: 0x%03h, expected cause %b id %0d", instr_text(in), error, cause, id));
+    ahb_write(REG_ERROR, {28'h0, cause});
+    ahb_read(REG_ERROR, error);
+    if (error[3:0] !== 4'b0000 || error[9:8] !== 2'(id))
+      fail("ahb_hrdata_o", $sformatf("ERROR after clearing: 0x%03h, expected id %0d only", error, id));
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] data;
+    bit [31:0] count_start;
+    bit [31:0] count_end;
+    int resp;
+    int tags [$];
+    bit [31:0] bad [6];
+    int refused;
+
+    fill_all();
+    write_mask(0, 5);
+    write_indices(24, 0, 2);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // refused at issue, one cause at a time
+    refuse(make_instr(4'd8, 8, 16, 24, 1, 0, 10, 0), ERR_ILLEGAL);
+    refuse(make_instr(4'd11, 8, 8, 8, 0, 3, 4000, 0), ERR_ILLEGAL);
+    refuse(make_instr(4'd15, 0, 16, 24, 1, 0, 10, 0), ERR_ILLEGAL);
+    refuse(make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 257, 1), ERR_VL);
+    refuse(make_instr(OP_GATHER_VX, 8, 16, 0, 1, 3, 2049, 1), ERR_VL);
+    refuse(make_instr(OP_REVERSE, 8, 16, 0, 1, 1, 4095, 1), ERR_VL);
+    refuse(make_instr(OP_SLIDEUP, 3, 16, 0, 1, 1, 100, 1), ERR_ALIGN);
+    refuse(make_instr(OP_COMPRESS, 8, 18, 1, 1, 2, 100, 1), ERR_ALIGN);
+    refuse(make_instr(OP_GATHER_VV, 8, 16, 5, 1, 1, 100, 0), ERR_ALIGN);
+    refuse(make_instr(OP_SLIDEUP, 8, 8, 0, 1, 0, 256, 1), ERR_OVERLAP);
+    refuse(make_instr(OP_SLIDE1UP, 8, 8, 0, 1, 1, 256, 1), ERR_OVERLAP);
+    refuse(make_instr(OP_GATHER_VV, 8, 8, 24, 1, 0, 256, 0), ERR_OVERLAP);
+    refuse(make_instr(OP_GATHER_VV, 8, 16, 8, 1, 0, 256, 0), ERR_OVERLAP);
+    refuse(make_instr(OP_GATHER_VX, 16, 16, 0, 1, 2, 256, 3), ERR_OVERLAP);
+    refuse(make_instr(OP_COMPRESS, 8, 8, 24, 1, 0, 256, 0), ERR_OVERLAP);
+    refuse(make_instr(OP_COMPRESS, 8, 16, 9, 1, 1, 256, 0), ERR_OVERLAP);
+    refuse(make_instr(OP_REVERSE, 8, 8, 0, 1, 0, 256, 0), ERR_OVERLAP);
+    refuse(make_instr(OP_SLIDEDOWN, 0, 8, 0, 0, 0, 256, 1), ERR_OVERLAP);
+    refuse(make_instr(OP_GATHER_VX, 0, 8, 0, 0, 3, 2048, 1), ERR_OVERLAP);
+    refuse(make_instr(OP_SLIDEUP, 2, 5, 0, 0, 1, 600, 1), ERR_ALIGN | ERR_VL);
+    refuse(make_instr(OP_REVERSE, 4, 4, 0, 0, 2, 2000, 1), ERR_VL | ERR_OVERLAP);
+    refused = 21;
+    expect_register(REG_REFUSED, '1, refused, "REFUSED_COUNT");
+
+    // overlaps that are allowed
+    run(make_instr(OP_SLIDEDOWN, 8, 8, 0, 1, 1, 512, 5));
+    run(make_instr(OP_SLIDE1DOWN, 16, 16, 0, 0, 2, 1000, 64'h77));
+    run(make_instr(OP_GATHER_VX, 4, 6, 4, 1, 1, 512, 9));
+    run(make_instr(OP_COMPRESS, 20, 24, 25, 1, 2, 1024, 0));
+    expect_register(REG_REFUSED, '1, refused, "REFUSED_COUNT after allowed overlaps");
+    expect_register(REG_ERROR, 32'h0F, 0, "ERROR after allowed overlaps");
+
+    // ERROR bits are cleared one by one
+    refuse(make_instr(OP_SLIDEUP, 2, 5, 0, 0, 1, 600, 1), ERR_ALIGN | ERR_VL);
+    refuse(make_instr(OP_REVERSE, 8, 8, 0, 1, 0, 256, 0), ERR_OVERLAP);
+
+    // bad addresses and sizes
+    bad = '{32'h30, 32'h3C, 32'h100, 32'hFFC, 32'h02, 32'h8000_0031};
+    /*verilator unroll_disable*/
+    foreach (bad[k]) begin
+      ahb_transfer(1'b0, bad[k], 3'd2, 0, data, resp);
+      if (resp != RESP_ERROR)
+        fail("ahb_hresp_o", $sformatf("read of 0x%08h answered %0d, expected ERROR", bad[k], resp));
+      ahb_transfer(1'b1, bad[k], 3'd2, 32'hFFFF_FFFF, data, resp);
+      if (resp != RESP_ERROR)
+        fail("ahb_hresp_o", $sformatf("write of 0x%08h answered %0d, expected ERROR", bad[k], resp));
+    end
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb_transfer(1'b0, REG_CTRL, 3'(size), 0, data, resp);
+      if (resp != RESP_ERROR)
+        fail("ahb_hresp_o", $sformatf("read of CTRL with hsize %0d answered %0d, expected ERROR", size, resp));
+      ahb_transfer(1'b1, REG_CTRL, 3'(size), 0, data, resp);
+      if (resp != RESP_ERROR)
+        fail("ahb_hresp_o", $sformatf("write of CTRL with hsize %0d answered %0d, expected ERROR", size, resp));
+      ahb_transfer(1'b0, REG_ID, 3'(size), 0, data, resp);
+      if (resp != RESP_ERROR)
+        fail("ahb_hresp_o", $sformatf("read of ID with hsize %0d answered %0d, expected ERROR", size, resp));
+    end
+    expect_register(REG_CTRL, '1, 1, "CTRL after refused writes");
+    expect_register(32'h1000, '1, {ID_VALUE[31:8], 8'(num_slots)}, "ID through address bit 12");
+
+    // read-only registers and unused bits
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_SLIDES, 32'h1234);
+    expect_register(REG_ID, '1, {ID_VALUE[31:8], 8'(num_slots)}, "ID after a write");
+    expect_register(REG_STATUS, '1, 0, "STATUS after a write");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, '1, 0, "CTRL written with bit 0 low");
+    ahb_read(REG_CYCLES, count_start);
+    tick(100);
+    ahb_read(REG_CYCLES, count_end);
+    if (count_end != count_start)
+      fail("ahb_hrdata_o", $sformatf("CYCLES moved from %0d to %0d with counting disabled", count_start, count_end));
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, '1, 1, "CTRL written with all ones");
+    ahb_read(REG_CYCLES, count_start);
+    tick(100);
+    ahb_read(REG_CYCLES, count_end);
+    if (count_end < count_start + 100)
+      fail("ahb_hrdata_o", $sformatf("CYCLES moved from %0d to %0d in more than 100 cycles", count_start, count_end));
+    ahb_write(REG_CYCLES, 32'h5555);
+    ahb_read(REG_REFUSED, data);
+    if (data != 0)
+      fail("ahb_hrdata_o", $sformatf("REFUSED_COUNT %0d after a write to CYCLES", data));
+    ahb_read(REG_CYCLES, data);
+    if (data > 200)
+      fail("ahb_hrdata_o", $sformatf("CYCLES %0d right after a write to CYCLES", data));
+
+    // pipelined transfers, with another slave holding the bus in wait states, and IDLE and BUSY selected
+    tags.delete();
+    tags.push_back(ahb_submit(1'b0, 32'h4000_0000, 3'd2, 0, 1'b1, 3));
+    tags.push_back(ahb_submit(1'b0, REG_ID, 3'd2, 0, 1'b0, 0));
+    tags.push_back(ahb_submit(1'b1, 32'h4000_0004, 3'd2, 0, 1'b1, 5));
+    tags.push_back(ahb_submit(1'b1, REG_CTRL, 3'd2, 32'h0, 1'b0, 0));
+    tags.push_back(ahb_submit(1'b0, REG_CTRL, 3'd2, 0, 1'b0, 0));
+    tags.push_back(ahb_submit(1'b0, 32'h40, 3'd2, 0, 1'b0, 0));
+    tags.push_back(ahb_submit(1'b0, 32'h4000_0008, 3'd2, 0, 1'b1, 2));
+    tags.push_back(ahb_submit(1'b1, REG_CTRL, 3'd2, 32'h1, 1'b0, 0));
+    tags.push_back(ahb_submit(1'b0, REG_ID, 3'd2, 0, 1'b0, 0));
+    ahb_queue[$].trans = 2'b00;
+    tags.push_back(ahb_submit(1'b0, REG_ID, 3'd2, 0, 1'b0, 0));
+    ahb_queue[$].trans = 2'b01;
+    tags.push_back(ahb_submit(1'b0, REG_CTRL, 3'd2, 0, 1'b0, 0));
+    /*verilator unroll_disable*/
+    foreach (tags[k]) begin
+      ahb_wait(tags[k], data, resp);
+      case (k)
+        1:  if (resp != RESP_OKAY || data[31:8] != ID_VALUE[31:8])
+              fail("ahb_hrdata_o", $sformatf("ID behind another slave's wait states: %0d 0x%08h", resp, data));
+        4:  if (resp != RESP_OKAY || data != 0)
+              fail("ahb_hrdata_o", $sformatf("CTRL read directly after its write: %0d 0x%08h, expected 0", resp, data));
+        5:  if (resp != RESP_ERROR)
+              fail("ahb_hresp_o", "unmapped offset 0x40 inside a pipelined sequence not answered ERROR");
+        10: if (resp != RESP_OKAY || data != 1)
+              fail("ahb_hrdata_o", $sformatf("CTRL after IDLE and BUSY: %0d 0x%08h, expected 1", resp, data));
+        default: ;
+      endcase
+    end
+    report_core_wait_states();
+    check_all();
+  endtask
+
+  task automatic report_core_wait_states();
+    bit [31:0] data;
+    int tag;
+    int resp;
+    tick(40);
+    tag = ahb_submit(1'b0, REG_STATUS, 3'd2, 0, 1'b0, 0);
+    ahb_wait(tag, data, resp);
+    check_wait_states(tag, REG_STATUS, 3'd2, resp);
+    $display("FIGURE ahb_core_read_wait_states %0d", ahb_results[tag].wait_states);
+  endtask
+
+  // RESETS
+  task automatic start_traffic();
+    stream_vs1 = 8;
+    stream_vs2 = 12;
+    stream_vd = 16;
+    stream_rows = 4 * NUM_ROWS;
+    stream_row = 0;
+    stream_duty = 4'b0111;
+    stream_on = 1'b1;
+    lsu_load_reg = 4;
+    lsu_store_reg = 6;
+    lsu_on = 1'b1;
+    issue(make_instr(OP_SLIDEUP, 20, 24, 0, 1, 2, 1024, 5));
+    issue(make_instr(OP_GATHER_VV, 28, 29, 30, 1, 0, 256, 0));
+  endtask
+
+  task automatic stop_traffic();
+    stream_on = 1'b0;
+    lsu_on = 1'b0;
+  endtask
+
+  // One access on every port of every tile, presented before the reset ends
+  task automatic access_every_port(int register);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      push_read(t, CH_RD0, word_address(1, t), MODE_MODEL, 0, -1);
+      push_read(t, CH_RD1, word_address(2, t), MODE_MODEL, 0, -1);
+      push_read(t, CH_ST, word_address(3, t), MODE_MODEL, 0, -1);
+      push_write(t, CH_WR, word_address(register, t), random64(), 1'b1);
+      push_write(t, CH_LD, word_address(register, t + 8), random64(), 1'b1);
+    end
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    rst_ni = 1'b0;
+    tick(cycles);
+    rst_ni = 1'b1;
+  endtask
+
+  task automatic core_reset_during_access(bit write, real offset);
+    int tag;
+    int resp;
+    bit [31:0] data;
+    real fall;
+    real rise;
+    real done;
+    bit must_error;
+
+    ahb_write(REG_CTRL, write ? 32'h1 : 32'h0);
+    tick(10);
+    tag = ahb_submit(write, REG_CTRL, 3'd2, 32'h0, 1'b0, 0);
+    wait (ahb_address_tag == tag);
+    #(offset);
+    fall = $realtime;
+    rst_ni = 1'b0;
+    #(9.5 * period_ns);
+    access_every_port(26);
+    issue(make_instr(OP_SLIDEDOWN, 27, 26, 0, 1, 0, 256, 1));
+    #(1.0 * period_ns);
+    rise = $realtime;
+    rst_ni = 1'b1;
+    ahb_wait(tag, data, resp);
+    done = ahb_results[tag].done_time;
+    must_error = done - 2.0 > fall && done - 2.0 < rise;
+    if (must_error && resp != RESP_ERROR)
+      fail("ahb_hresp_o", $sformatf("core reset %0.2f ns into a %s: answered %0d while the flag was set",
+           offset, write ? "write" : "read", resp));
+    if (!write && resp == RESP_OKAY && data != 32'h0)
+      fail("ahb_hrdata_o", $sformatf("core reset %0.2f ns into a read: OKAY with 0x%08h, not the value before the reset",
+           offset, data));
+    wait_idle();
+    expect_register(REG_CTRL, '1, 32'h1, $sformatf("CTRL after a core reset %0.2f ns into a %s (0 = performed after the reset)",
+                    offset, write ? "write" : "read"));
+  endtask
+
+  task automatic fabric_reset_during_access(bit write, real offset);
+    int tag;
+    int first;
+    int resp;
+    bit [31:0] data;
+    bit [31:0] again;
+    bit [31:0] previous;
+
+    previous = write ? 32'h1 : 32'h0;
+    ahb_write(REG_CTRL, previous);
+    tick(10);
+    tag = ahb_submit(write, REG_CTRL, 3'd2, 32'h0, 1'b0, 0);
+    wait (ahb_address_tag == tag);
+    #(offset);
+    hresetn_i = 1'b0;
+    #17.0;
+    first = ahb_submit(1'b0, REG_CTRL, 3'd2, 0, 1'b0, 0);
+    hresetn_i = 1'b1;
+    ahb_wait(tag, data, resp);
+    if (resp == RESP_ERROR)
+      fail("ahb_hresp_o", $sformatf("fabric reset %0.2f ns into a %s: ERROR", offset, write ? "write" : "read"));
+    if (!write && resp == RESP_OKAY && data != previous)
+      fail("ahb_hrdata_o", $sformatf("fabric reset %0.2f ns into a read: 0x%08h", offset, data));
+    ahb_wait(first, data, resp);
+    if (ahb_results[first].address_edge == 0)
+      fail("bench", "first transfer after the fabric reset has no address phase");
+    if (resp != RESP_OKAY)
+      fail("ahb_hresp_o", $sformatf("first transfer after a fabric reset %0.2f ns into a %s answered %0d",
+           offset, write ? "write" : "read", resp));
+    else if (write ? (data > 1 || (ahb_results[tag].resp == RESP_OKAY && data != 0)) : data != previous)
+      fail("ahb_hrdata_o", $sformatf("first read after a fabric reset %0.2f ns into a %s: CTRL 0x%08h (write answered %0d)",
+           offset, write ? "write" : "read", data, ahb_results[tag].resp));
+    tick(60);
+    ahb_read(REG_CTRL, again);
+    if (again != data)
+      fail("ahb_hrdata_o", $sformatf("CTRL changed from 0x%08h to 0x%08h after a fabric reset %0.2f ns into a %s",
+           data, again, offset, write ? "write" : "read"));
+    ahb_write(REG_CTRL, 32'h1);
+    expect_register(REG_CTRL, '1, 32'h1, "CTRL written after a fabric reset");
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [31:0] previous;
+    int resp;
+    int tag;
+    int id;
+
+    fill_all();
+    write_indices(30, 0, 1);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // core reset alone in mid-traffic
+    start_traffic();
+    tick(150);
+    rst_ni = 1'b0;
+    tick(4);
+    ahb_transfer(1'b0, REG_STATUS, 3'd2, 0, data, resp);
+    if (resp != RESP_ERROR)
+      fail("ahb_hresp_o", $sformatf("STATUS read during the core reset answered %0d, expected ERROR", resp));
+    expect_register(REG_ID, '1, {ID_VALUE[31:8], 8'(num_slots)}, "ID during the core reset");
+    access_every_port(26);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++)
+      issue(make_instr(OP_SLIDEUP, 1 + k, 5, 0, 1, 0, 256, 64'(k)));
+    tag = ahb_submit(1'b0, REG_CTRL, 3'd2, 0, 1'b0, 0);
+    tick(1);
+    rst_ni = 1'b1;
+    ahb_wait(tag, data, resp);
+    if (resp == RESP_OKAY && data != 32'h1)
+      fail("ahb_hrdata_o", $sformatf("CTRL read at the core reset's release: 0x%08h", data));
+    tick(40);
+    stop_traffic();
+    wait_idle();
+    expect_register(REG_CTRL, '1, 32'h1, "CTRL after the core reset");
+    expect_register(REG_ERROR, '1, 32'h0, "ERROR after the core reset");
+    expect_register(REG_STATUS, '1, 32'h0, "STATUS after the core reset");
+    expect_register(REG_SLIDES, '1, 32'h4, "SLIDE_COUNT after the core reset");
+    expect_register(REG_GATHERS, '1, 32'h0, "GATHER_COUNT after the core reset");
+    check_all();
+
+    // fabric reset alone in mid-traffic
+    ahb_read(REG_CYCLES, previous);
+    start_traffic();
+    tick(100);
+    tag = ahb_submit(1'b0, REG_BUSY, 3'd2, 0, 1'b0, 0);
+    tick(3);
+    hresetn_i = 1'b0;
+    tick(20);
+    tag = ahb_submit(1'b0, REG_ID, 3'd2, 0, 1'b0, 0);
+    hresetn_i = 1'b1;
+    ahb_wait(tag, data, resp);
+    if (resp != RESP_OKAY || data[31:8] != ID_VALUE[31:8])
+      fail("ahb_hrdata_o", $sformatf("ID right after the fabric reset: %0d 0x%08h", resp, data));
+    ahb_read(REG_CYCLES, data);
+    if (data <= previous)
+      fail("ahb_hrdata_o", $sformatf("CYCLES %0d after a fabric reset, %0d before: the core domain was reset", data, previous));
+    stop_traffic();
+    wait_idle();
+    expect_register(REG_SLIDES, '1, 32'h5, "SLIDE_COUNT after the fabric reset");
+    expect_register(REG_GATHERS, '1, 32'h1, "GATHER_COUNT after the fabric reset");
+    check_all();
+
+    // resets at every phase of a pending crossing
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++) begin
+      core_reset_during_access(k % 2, 0.55 * (k / 2) + 0.05);
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++)
+      fabric_reset_during_access(k % 2, 0.55 * (k / 2) + 0.05);
+    check_all();
+  endtask
+
+  // WORKLOAD
+  int stream_lmul;
+  int stream_pool [4];
+  int permute_registers [$];
+  int previous_vd;
+
+  // Stream pool: four groups aligned to the stream's LMUL (4 for an odd seed, 2 for an even one),
+  // not containing v0, drawn without replacement. Permute registers are all others except v0.
+  function automatic void draw_pool();
+    int candidates [$];
+    int pick;
+    bit in_pool;
+    stream_lmul = (seed % 2 != 0) ? 4 : 2;
+    /*verilator unroll_disable*/
+    for (int g = stream_lmul; g < NUM_REGS; g += stream_lmul)
+      candidates.push_back(g);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      pick = random_below(candidates.size());
+      stream_pool[k] = candidates[pick];
+      candidates.delete(pick);
+    end
+    permute_registers.delete();
+    /*verilator unroll_disable*/
+    for (int r = 1; r < NUM_REGS; r++) begin
+      in_pool = 1'b0;
+      /*verilator unroll_disable*/
+      foreach (stream_pool[k])
+        if (r >= stream_pool[k] && r < stream_pool[k] + stream_lmul)
+          in_pool = 1'b1;
+      if (!in_pool)
+        permute_registers.push_back(r);
+    end
+  endfunction
+
+  // Each stream instruction takes three different pool groups; the fourth takes the loads.
+  function automatic void draw_stream_instruction();
+    int order [4];
+    int pick;
+    int swap;
+    order = '{0, 1, 2, 3};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      pick = k + random_below(4 - k);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    stream_vs1 = stream_pool[order[0]];
+    stream_vs2 = stream_pool[order[1]];
+    stream_vd = stream_pool[order[2]];
+    lsu_load_reg = stream_pool[order[3]];
+    lsu_store_reg = previous_vd;
+    lsu_regs = stream_lmul;
+    lsu_row = 0;
+    lsu_store_row = 0;
+    previous_vd = stream_vd;
+    stream_rows = stream_lmul * NUM_ROWS;
+    stream_row = 0;
+  endfunction
+
+  function automatic instr_t draw_permute(int kind);
+    int picks [3];
+    int candidates [$];
+    int pick;
+    candidates = permute_registers;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      pick = random_below(candidates.size());
+      picks[k] = candidates[pick];
+      candidates.delete(pick);
+    end
+    case (kind)
+      0: return make_instr(OP_SLIDEDOWN, picks[0], picks[1], 0, 1, 0, 256, 64'(1 + random_below(255)));
+      1: return make_instr(OP_GATHER_VV, picks[0], picks[1], picks[2], 1, 0, 256, 0);
+      default: return make_instr(OP_COMPRESS, picks[0], picks[1], picks[2], 1, 0, 256, 0);
+    endcase
+  endfunction
+
+  // Gather indices 0 to 255 in every element, except elements 0 to 3, whose 256 bits are a compress mask.
+  task automatic load_permute_registers();
+    /*verilator unroll_disable*/
+    foreach (permute_registers[k])
+      for (int e = 0; e < REG_ELEMS; e++)
+        write_group_element(permute_registers[k], e, (e < 4) ? random64() : 64'(random_below(256)));
+    wait_until_ports_idle(4000);
+    tick(WRITE_SETTLE);
+  endtask
+
+  // Bank accesses a tile makes for one LMUL 1 permute instruction
+  function automatic int permute_cost(instr_t in);
+    int written;
+    written = (model.elements_written(in) + NUM_TILES - 1) / NUM_TILES;
+    case (in.op)
+      OP_GATHER_VV: return NUM_ROWS + 2 * NUM_ROWS + written;
+      OP_GATHER_VX: return 2 * NUM_ROWS + written;
+      OP_COMPRESS:  return 1 + NUM_ROWS + written;
+      default:      return (in.vm ? 0 : 1) + crossbar_passes(in) + written;
+    endcase
+  endfunction
+
+  task automatic test_workload();
+    instr_t in;
+    int id;
+    int first;
+    int second;
+    real rate;
+    real permute_accesses;
+    longint unsigned start_accesses [8][5];
+    longint unsigned phase_cycles;
+    longint unsigned started;
+    longint unsigned next_permute;
+    bit [31:0] cycles;
+    bit [31:0] stalls;
+    int kind;
+    string pool;
+
+    fill_all();
+    write_mask(24, 5);
+    wait_until_ports_idle(2000);
+    tick(WRITE_SETTLE);
+
+    // long slide with the banks free
+    in = make_instr(OP_SLIDEDOWN, 16, 8, 0, 1, 3, 2048, 11);
+    issue_with(in, 1'b1, 256, 256, 256, id);
+    wait_idle();
+    report_slide_rate(last_retired[id], "slide_elements_per_cycle");
+
+    // long and short compress, half the mask bits set
+    issue_with(make_instr(OP_COMPRESS, 8, 16, 24, 1, 3, 2048, 0), 1'b1, 256, 256, 256, id);
+    wait_idle();
+    first = int'(last_retired[id].done_at - last_retired[id].issued);
+    issue_with(make_instr(OP_COMPRESS, 8, 16, 24, 1, 3, 8, 0), 1'b1, 256, 256, 256, id);
+    wait_idle();
+    second = int'(last_retired[id].done_at - last_retired[id].issued);
+    if (first <= second)
+      fail("seq_done_o", $sformatf("compress of 2048 elements in %0d cycles, of 8 in %0d", first, second));
+    else begin
+      rate = real'(2048 - 8) / real'(first - second);
+      $display("FIGURE compress_elements_per_cycle %0.2f", rate);
+      if (rate < 8.0)
+        fail("seq_done_o", $sformatf("compress_elements_per_cycle %0.2f, specified 8", rate));
+    end
+
+    // uncontended reads, one at a time, on both lane read ports of every tile and all four banks
+    probe_latency_max = 0;
+    probe_latency_min = 1000;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++)
+      for (int t = 0; t < tiles; t++) begin
+        push_probe(t, (k % 2 == 0) ? CH_RD0 : CH_RD1, word_address((k * 7) % NUM_REGS, (k + t) % NUM_ROWS));
+        tick(6);
+      end
+    wait_until_ports_idle(1000);
+    $display("FIGURE read_latency_cycles %0d", probe_latency_max);
+    if (probe_latency_max != READ_LATENCY || probe_latency_min != READ_LATENCY)
+      fail("ex_rd0_rsp_valid_o", $sformatf("uncontended read latency %0d to %0d cycles, specified %0d",
+           probe_latency_min, probe_latency_max, READ_LATENCY));
+
+    // sustained workload
+    draw_pool();
+    pool = "";
+    /*verilator unroll_disable*/
+    foreach (stream_pool[k])
+      pool = {pool, $sformatf(" v%0d", stream_pool[k])};
+    $display("workload seed %0d: stream LMUL %0d, pool%s", seed, stream_lmul, pool);
+    load_permute_registers();
+    previous_vd = stream_pool[3];
+    draw_stream_instruction();
+    stream_duty = 4'b0111;
+    clear_counters();
+    /*verilator unroll_disable*/
+    foreach (accesses[t, c])
+      start_accesses[t][c] = accesses[t][c];
+    started = cycle;
+    next_permute = cycle;
+    kind = 0;
+    permute_accesses = 0.0;
+    stream_on = 1'b1;
+    lsu_on = 1'b1;
+    $display("workload stream v%0d * v%0d -> v%0d, loads v%0d, stores v%0d", stream_vs1, stream_vs2, stream_vd,
+             lsu_load_reg, lsu_store_reg);
+    while (cycle < started + 20000) begin
+      if (stream_row >= stream_rows) begin
+        draw_stream_instruction();
+        $display("workload stream v%0d * v%0d -> v%0d, loads v%0d, stores v%0d", stream_vs1, stream_vs2, stream_vd,
+                 lsu_load_reg, lsu_store_reg);
+      end
+      if (cycle >= next_permute) begin
+        in = draw_permute(kind);
+        kind = (kind + 1) % 3;
+        permute_accesses += permute_cost(in);
+        issue_with(in, 1'b0, 256, 256, 256, id);
+        $display("workload permute at cycle %0d: %s", cycle - started, instr_text(in));
+        next_permute += 116;
+      end
+      tick(1);
+    end
+    stream_on = 1'b0;
+    lsu_on = 1'b0;
+    ahb_write(REG_CTRL, 32'h0);
+    phase_cycles = cycle - started;
+    ahb_read(REG_CYCLES, cycles);
+    ahb_read(REG_STALLS, stalls);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      $display("workload tile %0d demand %0.2f accesses a cycle: lane %0.2f, load/store %0.2f, permute %0.2f (estimated from the instructions)",
+               t, (real'(accesses[t][0] + accesses[t][1] + accesses[t][3] - start_accesses[t][0] - start_accesses[t][1] - start_accesses[t][3])
+                   + real'(accesses[t][2] + accesses[t][4] - start_accesses[t][2] - start_accesses[t][4]) + permute_accesses) / real'(phase_cycles),
+               real'(accesses[t][0] + accesses[t][1] + accesses[t][3] - start_accesses[t][0] - start_accesses[t][1] - start_accesses[t][3]) / real'(phase_cycles),
+               real'(accesses[t][2] + accesses[t][4] - start_accesses[t][2] - start_accesses[t][4]) / real'(phase_cycles),
+               permute_accesses / real'(phase_cycles));
+    $display("workload CYCLES %0d STALL_CYCLES %0d over %0d cycles", cycles, stalls, phase_cycles);
+    if (cycles < phase_cycles)
+      fail("ahb_hrdata_o", $sformatf("CYCLES %0d over a phase of %0d cycles", cycles, phase_cycles));
+    $display("FIGURE bank_stall_pct %0.2f", 100.0 * real'(stalls) / real'(cycles));
+    ahb_write(REG_CTRL, 32'h1);
+    wait_idle();
+    check_all();
+  endtask
+
+  // MAIN
+  initial begin
+    longint unsigned started;
+    bit [31:0] identity;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random64());
+    void'($urandom(seed));
+    model = new();
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int c = 0; c < read_channels; c++)
+        hold_requests[t][c] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < read_channels; c++) begin
+      rd_req_valid[c] = '0;
+      rd_req_addr[c] = '0;
+      rd_rsp_ready[c] = '1;
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < write_channels; c++) begin
+      wr_valid[c] = '0;
+      wr_addr[c] = '0;
+      wr_data[c] = '0;
+    end
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    reset_both();
+    ahb_read(REG_ID, identity);
+    num_slots = identity[7:0];
+    if (identity[31:8] !== ID_VALUE[31:8] || num_slots < 12 || num_slots > 24)
+      fail("ahb_hrdata_o", $sformatf("ID 0x%08h, expected 0x%06h with 12 to 24 index slots", identity, ID_VALUE[31:8]));
+    started = cycle;
+
+    case (test_name)
+      "smoke":    test_smoke();
+      "slides":   test_slides();
+      "gather":   test_gather();
+      "compress": test_compress();
+      "reverse":  test_reverse();
+      "chaining": test_chaining();
+      "errors":   test_errors();
+      "resets":   test_resets();
+      "workload": test_workload();
+      default:    fail("plusargs", {"unknown test ", test_name});
+    endcase
+
+    wait_idle();
+    $display("FIGURE cycles %0d", cycle - started);
+    if (debug)
+      $display("debug pushed %0d accepted %0d %0d %0d", reads_pushed, accesses[0][0], accesses[0][1], accesses[0][2]);
+    $display("reads checked %0d, reads left unchecked while a write settled %0d, instructions completed %0d (refused %0d)",
+             reads_checked, reads_unchecked, done_count, refused_count);
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #2_000_000;
+    fail("watchdog", "test did not finish within 2 ms");
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
