@@ -53,8 +53,8 @@ the specification describes the corrected design.
        injects it into ``u_tile0`` only when all eight are present. Each
        segment passes every tile once, and the ring has no ready.
      - bench run ``test=gather``: indices in every lane and segment while lane
-       traffic delays one tile's reads, every element captured, round length
-       of the interface's latency table
+       traffic delays one tile's reads, every element captured, and the ring
+       check of the interface's latency table
    * - R4
      - The kit's ``fakeram_256x64`` model ORs each write into the old word, so
        0x0F written over 0xF0 reads 0xFF and every self-checking test that
@@ -64,7 +64,7 @@ the specification describes the corrected design.
        sign-off command substitutes its corrected model, and the
        specification states the difference.
      - bench run ``test=smoke``: a nonzero word overwritten by one with fewer
-       bits set, on RTL and on both netlists
+       bits set, on RTL and, through the sign-off command, on both netlists
    * - R5
      - Reverse at vl = 13: vd[0] in tile 0 needs vs2[12] from tile 4, row 1,
        but a plain mirror select (output j from input 7 - j) delivers tile
@@ -85,7 +85,7 @@ the specification describes the corrected design.
        counts as consumed only after its last read. The scoreboard's
        Murphi model is written to check both.
      - bench run ``test=chaining``: the two sequences above, and the
-       scoreboard model under ``make model`` (not yet run)
+       scoreboard model under ``make model``
    * - R7
      - An AHB write to a core register waits with its request high, ``rst_ni``
        pulses, and the fabric answers ERROR 4 to 6 ns later, while the core,
@@ -117,7 +117,7 @@ the specification describes the corrected design.
        for about 1,250 wires at its busiest cut, the channels are 4 um, and
        the block is about 530 by 265 um, confirmed at global route.
      - the top's global-route overflow report and layout picture, and the
-       floorplan check in CI
+       top's floorplan check (``scripts/check_top_floorplan.tcl``)
    * - R10
      - Each tile's SRAMs draw 12 mW in 55 by 84 um, a band of 2.6 W/mm2
        across the block. Scaled from the kit's case, feeds at points on M9
@@ -136,7 +136,54 @@ the specification describes the corrected design.
      - minor
      - The tile core is at least 11,200 um2 (about 57 by 197 um) and is
        resized from the first synthesis.
-     - the utilization check on the placed tile
+     - the tile's floorplan check in CI (``make check-floorplan``), which
+       holds the placed tile to 52%
+
+   * - R12
+     - The bank stall was first defined as any cycle in which a request was
+       refused a bank. In the sustained workload the loads and stores fall in
+       cycles where the stream's reads and write hold three of the four
+       banks, so about three in four of them wait one cycle in their buffers
+       with the port still ready. That alone counts about 19% of cycles in
+       every tile, against a target under 2%, for waits that the buffers
+       exist to absorb.
+     - serious
+     - A stall is counted only when a requester is held off at its
+       interface: buffer full, more work waiting, and its oldest request
+       refused a bank (interface, Registers).
+     - bench runs ``test=workload`` and ``test=workload,seed=2``:
+       ``bank_stall_pct`` from STALL_CYCLES
+   * - R13
+     - At 24 slots the first synthesis counts 5,562 flops in a tile, more
+       than five chains of at most 1,000 can hold, and the top's core domain
+       holds about 7,800 flops against four chains.
+     - serious
+     - Six chains a tile and eight in the top's core domain, so the block's
+       scan ports are 57 bits and the tile's 6.
+     - the scan shift simulation through every chain, and the chain count in
+       the floorplan check in CI
+   * - R14
+     - A lane write to a register is in flight when a slide that writes the
+       same register is issued. With ``seq_vd_consumed_i`` counting only
+       earlier outside readers, the slide writes pass 0 while the lane write
+       still holds it, and the lane write's later data overwrites the slide's
+       result against program order. Found by the chaining model with lane
+       writers left out of that count.
+     - serious
+     - ``seq_vd_consumed_i`` counts a pass only when every earlier outside
+       reader has read it and every earlier outside writer has written it.
+     - the chaining model under ``make model`` and its broken variant under
+       ``make model-faults``, and bench run ``test=chaining``
+   * - R15
+     - The split of the ``lsu_`` budget between the top and the tile left the
+       top's path across the strip into the tile's ``lsu_`` inputs 15 ps
+       short, because the tile's input register sat behind its queue logic.
+     - serious
+     - Every ``lsu_`` input of the tile enters a register with no logic in
+       front. A load write is performed one cycle later, and a store read
+       takes 5 cycles instead of 4.
+     - setup timing of the tile and the top by the sign-off command, and
+       bench run ``test=smoke`` for the store-read latency of 5
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather
@@ -145,5 +192,6 @@ every edge (the ring's 530 pins need about 51 um of M4, or half that on M4
 and M6). The ring's return hop across the block, measured at 600 to 650 um,
 no longer exists after R3.
 
-Rows are added here when later work changes the architecture, after the
-same kind of review.
+R12 to R15 were found after the plan was corrected, by the first synthesis,
+the chaining model and the timing of the first RTL, and were worked in the
+same way. Rows are added here when later work changes the architecture.

@@ -1,8 +1,9 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 530.2 by 265.1 um for the processor
-top, one instance per vector core. Its ports and behaviour are specified in
+``vperm`` is delivered as a hard block of about 575 by 288 um for the processor
+top, one instance per vector core. The size follows from the tile sized at
+placement and is final once the top is placed with it. Its ports and behaviour are specified in
 the interface document (lonato-vperm interface), and its design, floorplan and
 budgets in the specification (lonato-vperm specification).
 
@@ -51,7 +52,7 @@ Power
 -----
 
 The block has one supply pair. Feed it from bump pads over the block: 16 um
-pads at 50 um pitch per rail, which gives 10 by 5 pads per rail over the
+pads at 50 um pitch per rail, which gives 11 by 5 pads per rail over the
 outline. The block's power grid uses M7 to M9 over its whole area, and M8 and
 M9 carry power only, so the chip's bump connections land on the block's M9
 straps. Inside, each tile's supply pins are on M6 and are joined by the
@@ -65,20 +66,21 @@ that feeds the block from its edge instead must be analysed again.
 Scan
 ----
 
-The block has 45 chains, each of one clock domain and at most 1,000 flops:
+The block has 57 chains, each of one clock domain and at most 1,000 flops:
 
-===================  ==========================  ==========================
-chains               ``scan_in_i`` and           pins
-                     ``scan_out_o`` bits
-===================  ==========================  ==========================
-tile t, 5 chains     ``[5t+4:5t]``               south edge, under tile t
-top, core domain     ``[43:40]``                 west edge
-top, fabric domain   ``[44]``                    west edge
-===================  ==========================  ==========================
+====================  ==========================  ==========================
+chains                ``scan_in_i`` and           pins
+                      ``scan_out_o`` bits
+====================  ==========================  ==========================
+tile t, 6 chains      ``[6t+5:6t]``               south edge, under tile t
+top, core, 8 chains   ``[55:48]``                 west edge
+top, fabric, 1 chain  ``[56]``                    west edge
+====================  ==========================  ==========================
 
-Shift runs at 10 ns on every clock with ``scan_en_i`` high. ``test_mode_i``
-holds the synchronized resets released and opens every clock gate, and must
-be high throughout test. The flops are SDFH cells whose QN output inverts
+Shift runs at 10 ns on every clock with ``scan_en_i`` high, which also opens
+every clock gate. ``test_mode_i`` holds the synchronized resets released,
+the tiles' included, opens every clock gate, and must be high throughout
+test. The flops are SDFH cells whose QN output inverts
 each stage, so a chain with an odd number of flops returns its input
 inverted. In functional mode tie ``scan_en_i`` and ``test_mode_i`` low.
 

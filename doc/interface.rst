@@ -12,10 +12,9 @@ which are hardened and delivered with their own views, so their ports are
 specified here too.
 
 This document states what is seen at the ports and registers. The design behind
-it (banks, pipelines, floorplan) is in the lonato-vperm specification. Every
-latency below is that of the RTL as specified there. The RTL is written from
-the same specification, and each derived latency is listed once in the section
-Port-visible latencies so that it can be corrected in one place.
+it (banks, pipelines, floorplan) is in the lonato-vperm specification. The
+latencies are those of the RTL as built, traced through its pipelines in the
+specification, and each is listed once in the section Port-visible latencies.
 
 
 Conventions
@@ -54,8 +53,8 @@ port              dir   width  meaning
 ``hresetn_i``     in    1      fabric reset, active low, asserted asynchronously
 ``scan_en_i``     in    1      scan shift enable
 ``test_mode_i``   in    1      test mode: synchronized resets held released, clock gates open
-``scan_in_i``     in    45     chain inputs: ``[5t+4:5t]`` tile t, ``[43:40]`` top core domain, ``[44]`` top fabric domain
-``scan_out_o``    out   45     chain outputs, same order
+``scan_in_i``     in    57     chain inputs: ``[6t+5:6t]`` tile t, ``[55:48]`` top core domain, ``[56]`` top fabric domain
+``scan_out_o``    out   57     chain outputs, same order
 ================  ====  =====  =========================================================
 
 In functional mode ``scan_en_i`` and ``test_mode_i`` must be low.
@@ -177,7 +176,8 @@ The register file in each tile is four banks of 256 words. The word of register
 r, row w is in bank (w + r + r div 4 + r div 16) mod 4 at bank address
 r x 8 + w div 4. Each bank performs one access a cycle. When several requesters
 want one bank, the arbiter grants the highest priority and breaks a tie between
-equals with a round-robin pointer per bank.
+equals with one round-robin pointer bit per pair and bank. After one member of
+a pair is granted a bank, the other wins the next tie in that bank.
 
 ========  =====================================================  ===========
 priority  requesters                                             ties
@@ -189,49 +189,63 @@ priority  requesters                                             ties
 ========  =====================================================  ===========
 
 Store reads and permute reads keep up to four requests pending and are served
-in any order as their banks come free. Their results still leave in request
-order. A higher priority can hold a lower one off for as long as it keeps the
-bank busy.
+in any order as their banks come free, several banks in one cycle if they are
+free. Their results still leave in request order. A higher priority can hold
+a lower one off for as long as it keeps the bank busy.
 
-Without contention the timing is fixed:
+Every ``lsu_`` input enters a tile register with no logic in front, so the
+load/store ports reach the arbiter one cycle later than the lane ports. A
+request's arbitration cycle is the cycle after its handshake on ``ex_rd0``,
+``ex_rd1`` and ``ex_wr``, and the second cycle after it on ``lsu_ld`` and
+``lsu_st``. A granted request is performed at the end of its arbitration
+cycle. Without contention the timing is fixed:
 
-* A read on ``ex_rd0``, ``ex_rd1`` or ``lsu_st`` whose request handshake is in
-  cycle 0 is performed at the end of cycle 1, and its response valid is high
-  from cycle 4.
-* A write on ``ex_wr`` or ``lsu_ld`` whose handshake is in cycle 0 is performed
-  at the end of cycle 1.
+* A read on ``ex_rd0`` or ``ex_rd1`` whose request handshake is in cycle 0 is
+  performed at the end of cycle 1, and its response valid is high from
+  cycle 4.
+* A store read on ``lsu_st`` whose request handshake is in cycle 0 is
+  performed at the end of cycle 2, and its response valid is high from
+  cycle 5.
+* A write whose handshake is in cycle 0 is performed at the end of cycle 1 on
+  ``ex_wr`` and at the end of cycle 2 on ``lsu_ld``.
 
 Requests that meet on one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every word is read and written whole, so a read returns the complete old word
-or the complete new word, never a mixture.
+or the complete new word, never a mixture. Requests whose arbitration cycles
+differ, with no contention, are performed in the order of those cycles. Two
+requests on one word in the same arbitration cycle meet in one bank, and the
+priorities decide:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - case
+   * - requests in the same arbitration cycle
      - outcome
-   * - one port, several requests on one word
-     - performed in the port's order
-   * - ``ex_rd0`` or ``ex_rd1`` and ``ex_wr`` or ``lsu_ld`` on one word, both
-       channels idle before
-     - read handshake in the same cycle as the write's or earlier: the read
-       returns the old word. Read handshake one cycle or more after the
-       write's: the new word.
-   * - the same, with either channel held up by contention
-     - order free: the old or the new word
-   * - ``lsu_st`` read and a lane or load write on one word
-     - order free: the old or the new word
-   * - ``ex_wr`` and ``lsu_ld`` on one word
-     - order free (round robin): the word ends holding one of the two values
-   * - a lane or load access and a permute access on one word
-     - ordered by the chaining watermarks. Without them the order is free: a
-       read returns the old or the new word, and two writes leave one of the
-       two values.
-   * - two reads of one word
-     - both return the same word unless a write to it falls between them
+   * - ``ex_rd0`` or ``ex_rd1`` and any write (``ex_wr``, ``lsu_ld``, permute
+       write)
+     - the read goes first and returns the old word
+   * - ``lsu_st`` read or permute read and any write
+     - the write goes first and the read returns the new word
+   * - ``ex_wr`` and ``lsu_ld``
+     - order free (round robin): the word ends holding either value
+   * - permute write and ``ex_wr`` or ``lsu_ld``
+     - the permute write goes second, and its data ends in the word
+   * - two reads
+     - both return the same word
+
+So a lane read whose handshake is in the same cycle as an ``ex_wr`` handshake
+or earlier returns the old word, and one a cycle or more later the new word.
+Against ``lsu_ld``, a lane read returns the new word only when its handshake
+is two cycles or more after the load's.
+
+When either request has been held up by contention, so that it waits in a
+skid buffer or a prefetch entry, the order between ports is free: a read
+returns the old or the new word, and two writes leave either value. Each
+port's own requests are always performed in its order. Permute accesses are
+ordered against the lane and load/store accesses by the chaining watermarks.
 
 The block reports no write completion. The execution lanes and the load/store
 unit order their own accesses by the rule in the second row.
@@ -243,8 +257,8 @@ Instructions
 An instruction is issued on ``seq_issue_*`` with a free id. The id is in flight
 from the issue handshake until the cycle of its ``seq_done_o`` pulse, and it may
 be issued again from the cycle after that pulse. ``seq_issue_ready_o`` is high
-from its rise after reset until the next reset, because the sequencer never
-has more than four ids in flight. Issuing an id that is in flight is not
+from its rise after reset (cycle 5 after the release, with the tiles) until
+the next reset, because the sequencer never has more than four ids in flight. Issuing an id that is in flight is not
 allowed, and the result is undefined.
 
 Operation codes
@@ -316,7 +330,7 @@ completes with ``seq_done_o`` and ``seq_error_o`` pulsing together for its id.
 
    * - condition
      - ERROR bit
-   * - operation code 8 to 15 (no other bit is set)
+   * - operation code 8 to 15
      - 0, illegal op
    * - vl > VLMAX
      - 1, vl over VLMAX
@@ -332,7 +346,9 @@ completes with ``seq_done_o`` and ``seq_error_o`` pulsing together for its id.
        ``vcompress.vm``)
      - 3, reserved overlap
 
-Every bit that applies is set. ``vslidedown`` and ``vslide1down`` may overlap
+Every bit that applies is set, except that an illegal op sets bit 0 only.
+Overlaps are evaluated only when the groups are aligned. ``vslidedown`` and
+``vslide1down`` may overlap
 vd with vs2, as RVV 1.0 allows, and the result is the one defined above.
 
 Two instructions in flight on one register
@@ -391,16 +407,21 @@ Outputs
   that cycle or later returns that value. It reads 32 x LMUL in the cycle of
   ``seq_done_o`` and 0 from the next cycle until the id is issued again.
 
-  Slides advance the count pass by pass. A destination pass is counted once
-  every element of it that the slide writes has been written and every pass
-  below it is counted, so a pass with nothing to write (masked, tail, below a
-  ``vslideup`` offset) counts together with the pass below it. Gathers,
-  compresses, reverses, refused instructions and instructions with vl = 0
-  leave the count at 0 until the cycle of ``seq_done_o``.
+  Slides advance the count pass by pass. With k crossbar passes of the slide
+  retired in every tile, the count is max(0, min(32 x LMUL, k + adj)), where
+  adj is OFFSET div 8 for ``vslideup``, -1 for ``vslidedown`` when OFFSET
+  mod 8 is not 0 and 0 when it is, and -1 for ``vslide1up`` and
+  ``vslide1down``. The tail passes (from V up) are counted only at
+  completion. Gathers, compresses, reverses, refused instructions and
+  instructions with nothing to write leave the count at 0 until the cycle of
+  ``seq_done_o``.
 
 ``seq_done_o[id]``
   A one-cycle pulse when the instruction has finished every write and every
-  read of its sources. The id is free from the next cycle.
+  read of its sources, in the same cycle as its final count. The id is free
+  from the next cycle. At most one instruction completes normally in a cycle,
+  the lowest id first, and a refused instruction may complete in the same
+  cycle.
 
 ``seq_error_o[id]``
   High in the cycle of ``seq_done_o[id]`` when the instruction was refused.
@@ -415,36 +436,64 @@ Port-visible latencies
 
 The figures apply without bank contention, with no other instruction in
 flight, and with every outside watermark already at its final value unless
-the row says otherwise. They are those of the pipelines in the specification
-(sections Command and slide pipeline, and Gather round) and are collected in this one
-table so that a change in the RTL is corrected here. The testbench checks
-them through the ports.
+the row says otherwise. They follow from the pipelines traced in the
+specification (sections Command and slide pipeline, and Gather round). Only
+the operand read, the slide's SRAM-to-SRAM time, the ring's cycle per hop and
+the rates are requirements, and these are given exactly. The other rows are
+bounds that the testbench checks, and the RTL may be faster.
 
 Symbols: P = 32 x LMUL (source passes of a group), N = crossbar passes of the
 instruction (below), m = mask rows (1 at LMUL 1 and 2, 2 at LMUL 4, 4 at
-LMUL 8), S = ``NUM_SLOTS`` (16), s_k = destination passes handled in gather
-round k.
+LMUL 8) for a masked instruction and for every compress, else 0,
+S = ``NUM_SLOTS`` (24), s_k = destination passes handled in gather round k,
+and P' = P for ``vrgather.vv`` and 1 for ``vrgather.vx`` and ``.vi``.
 
-====================================================  ==================  ===================================================
-latency                                               value (cycles)      measured from, to
-====================================================  ==================  ===================================================
-operand read (``ex_rd*``, ``lsu_st``)                 4                   request handshake (cycle 0) to response valid
-lane or load write performed                          1                   handshake (cycle 0) to the end of cycle 1
-refused instruction                                   3                   issue handshake to ``seq_done_o`` with ``seq_error_o``
-vl = 0, or N = 0 (masked too)                         4                   issue handshake to ``seq_done_o``
-slide pass                                            15                  a source count that covers the last source pass of
-                                                                          destination pass q (cycle 0) to the cycle in which
-                                                                          ``seq_vd_written_o`` first covers q
-slide, reverse, unmasked                              N + 15              issue handshake to ``seq_done_o``
-slide, reverse, masked                                N + m + 22          issue handshake to ``seq_done_o``
-compress                                              N + m + 22          issue handshake to ``seq_done_o``
-gather round k                                        P + 8 + 2 s_k + 16  start of round k to start of round k + 1
-gather                                                A + sum of rounds   issue handshake to ``seq_done_o``, A = 4 unmasked,
-                                                                          m + 11 masked
-slide steady rate                                     1 pass a cycle      ``seq_vd_written_o`` steps of one pass in
-                                                                          consecutive cycles, 8 elements a cycle
-compress steady rate                                  1 pass a cycle      8 source elements a cycle
-====================================================  ==================  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - latency
+     - cycles
+     - measured from, to
+   * - operand read (``ex_rd0``, ``ex_rd1``)
+     - exactly 4
+     - request handshake (cycle 0) to response valid
+   * - store read (``lsu_st``)
+     - exactly 5
+     - request handshake (cycle 0) to response valid
+   * - lane write, load write performed
+     - 1 and 2
+     - handshake (cycle 0) to the end of that cycle
+   * - slide pass
+     - 10 plus the SRAM-to-SRAM time, at most 17 (16 as built)
+     - a source count that covers the last source pass of destination pass q
+       (cycle 0) to the cycle in which ``seq_vd_written_o`` first covers q
+   * - refused instruction
+     - at most 3
+     - issue handshake to ``seq_done_o`` with ``seq_error_o``
+   * - nothing to write (vl = 0, or ``vslideup`` with OFFSET >= vl)
+     - at most 4
+     - issue handshake to ``seq_done_o``
+   * - slide, reverse, compress
+     - at most N + 21 + 3m
+     - issue handshake to ``seq_done_o``
+   * - gather round k
+     - at most P' + 2 s_k + 30
+     - start of round k to start of round k + 1
+   * - gather
+     - at most 10 + sum of rounds, plus 3m + 7 when masked
+     - issue handshake to ``seq_done_o``
+   * - ring check
+     - exactly 94
+     - ``seq_done_o`` time of a ``vrgather.vv`` at LMUL 1 and vl 256 less
+       that of one at vl 128, both unmasked
+   * - slide steady rate
+     - 1 pass a cycle
+     - ``seq_vd_written_o`` steps of one pass in consecutive cycles, 8
+       elements a cycle
+   * - compress steady rate
+     - 1 pass a cycle
+     - 8 source elements a cycle
 
 Crossbar passes N (one source pass through the crossbar, one element in each
 tile), with V = ceil(vl / 8):
@@ -458,25 +507,27 @@ tile), with V = ceil(vl / 8):
 
 A gather handles the destination passes 0 to V - 1 in rounds of at most S
 passes, so it takes ceil(V / S) rounds. Each round loads the slots, streams
-all P source segments around the ring and writes the captured elements back.
-At LMUL 1, vl 256 and S = 16 that is two rounds of 32 + 8 + 32 + 16 = 88
-cycles, and ``seq_done_o`` pulses in cycle 4 + 176 = 180 after the issue
-handshake.
+P' source segments around the ring and writes the captured elements back. For
+``vrgather.vv`` the round bound is exact. At LMUL 1 and vl 256 the rounds
+hold 24 and 8 passes, take 110 and 78 cycles, and ``seq_done_o`` pulses in
+cycle 10 + 188 = 198 after the issue handshake.
 
-The ring's one cycle per hop and the slide's seven cycles from SRAM read to
-SRAM write are inside these figures and are shown through the ports as
-follows.
+The requirements that lie inside these figures are shown through the ports
+as follows.
 
-* Slide, 7 cycles. The slide-pass latency of 15 is 4 cycles of command path
-  (``seq_`` input register, scoreboard, mid-block register, tile command
-  register), the 7-cycle slide pipeline from SRAM read to SRAM write, and 4
-  cycles of status path (mid-block register, top status register, scoreboard,
-  ``seq_`` output register). A slide pipeline of 8 cycles would show 16.
-* Ring, one cycle per hop. The 8 in a gather round is the ring feed into
-  ``u_tile0`` and the seven hops to ``u_tile7``. The testbench measures the
-  round length as the difference of ``seq_done_o`` times between a two-round
-  and a one-round gather (LMUL 1, vl 256 and vl 128, unmasked), which must be
-  P + 8 + 2 S + 16 = 88. Two cycles a hop would show 96.
+* Slide, at most 7 cycles from SRAM read to SRAM write. The slide-pass
+  latency is 6 cycles of command path (``seq_`` input register, scoreboard,
+  top and mid-block command registers, tile command queue, arbitration), the
+  SRAM-to-SRAM time, and 4 cycles of status path (mid-block and top status
+  registers, scoreboard, destination count and ``seq_`` output registers).
+  As built the SRAM-to-SRAM time is 6 cycles and the latency 16. The testbench
+  asserts a latency of at most 17, which is 7 cycles from SRAM to SRAM. A
+  pipeline of 8 would show 18.
+* Ring, one cycle per hop. Of the 30 fixed cycles of a round, 8 are the ring
+  registers of ``u_tile0`` to ``u_tile7``. The testbench measures the ring
+  check above. The vl 256 gather has rounds of 24 and 8 passes and the vl 128
+  gather one round of 16, so the difference is
+  (P + 30) + 2 x (24 + 8 - 16) = 94. Two cycles a hop would show 102.
 
 Figures printed by the workload run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,7 +553,9 @@ Registers
 ---------
 
 The AHB port reaches only these registers, never the register file, and its
-accesses never hold off a core-domain port. Offsets are ``ahb_haddr_i[11:0]``.
+accesses never hold off a core-domain port. Offsets are ``ahb_haddr_i[11:0]``,
+and the upper address bits are not decoded, so the registers repeat every
+4 KiB. NONSEQ and SEQ transfers are treated alike.
 Bits not listed read 0 and ignore writes.
 
 .. list-table::
@@ -519,7 +572,7 @@ Bits not listed read 0 and ignore writes.
      - ID
      - RO
      - fabric
-     - 0x56500810
+     - 0x56500818
      - 31:16 0x5650 ("VP"), 15:8 tiles (8), 7:0 ``NUM_SLOTS``
    * - 0x04
      - CTRL
@@ -532,7 +585,7 @@ Bits not listed read 0 and ignore writes.
      - RO
      - core
      - 0x00000000
-     - 0 busy (an instruction in flight), 6:4 instructions in flight
+     - 0 busy (a scoreboard entry is in use), 6:4 scoreboard entries in use
    * - 0x0C
      - ERROR
      - RW1C
@@ -550,7 +603,7 @@ Bits not listed read 0 and ignore writes.
      - RO
      - core
      - 0x00000000
-     - cycles with an instruction in flight
+     - cycles with a scoreboard entry in use
    * - 0x18
      - STALL_CYCLES
      - RO
@@ -597,15 +650,19 @@ Bits not listed read 0 and ignore writes.
   is refused a bank in that cycle because another requester takes that bank.
   A request that waits inside a buffer while its port stays ready is not a
   stall, because the skid buffers and prefetch windows exist to absorb such
-  waits. A requester waiting for anything else (a full response buffer, the
-  crossbar) is not stalled. The tile reports it on ``sts_bank_stall_o`` and
-  STALL_CYCLES counts it three cycles later, which does not change a count
-  over a long phase.
+  waits. A requester waiting for anything else (a response-buffer credit, the
+  crossbar) is not stalled. The tile reports it on ``sts_bank_stall_o`` in the
+  next cycle, and STALL_CYCLES counts it three cycles after the stall, which
+  does not change a count over a long phase.
+* Refused instructions and instructions with nothing to write complete at
+  decode without a scoreboard entry, so STATUS and BUSY_CYCLES do not count
+  them.
 * A core-domain read returns the value in the core cycle in which the access
   is performed. A counter increment in that cycle is not yet included.
-* A write to CYCLES in the same cycle as a counter event clears the counter,
-  and the event is lost. A write of 1 to an ERROR bit in the same cycle as a
-  refusal that sets it leaves the bit set.
+* A write to CYCLES clears all eight counters (0x10 to 0x2C). In the same
+  cycle as a counter event it wins, and the event is lost. A write of 1 to an
+  ERROR bit in the same cycle as a refusal that sets it leaves the bit set.
+  Bits 9:8 cannot be cleared.
 * Writes to RO registers are ignored and answered OKAY.
 
 AHB transfers
@@ -631,31 +688,27 @@ AHB transfers
    * - core-domain register while the core-reset flag is set
      - 1
      - ERROR
-   * - core-domain register
+   * - core-domain register, alone or directly after another
      - 4 to 7
      - OKAY
-   * - core-domain register directly after another core-domain access
-     - 5 to 11
-     - OKAY
 
-An ERROR takes two cycles: ``ahb_hreadyout_o`` low with ``ahb_hresp_o`` high,
-then both high.
+An ERROR takes one OKAY wait state and then two cycles: ``ahb_hreadyout_o``
+low with ``ahb_hresp_o`` high, then both high.
 
 A core-domain access crosses by a four-phase handshake. The fabric side
 captures the address, direction and write data in the first data-phase cycle
 and raises its request. The core side synchronizes the request through two
 flops, performs the access in the next cycle and raises its acknowledge, which
-the fabric side synchronizes through two flops. The fabric side then completes
-the transfer and lowers its request, and the core side lowers its acknowledge
-when it sees the request low. The address and data stay stable until the
-acknowledge falls. A new crossing starts only when the synchronized acknowledge
-is low, which makes a directly following core-domain access wait 1 to 4 more
-cycles.
+the fabric side synchronizes through two flops. The data phase ends at the
+edge at which the fabric side sees the acknowledge high, and the fabric side
+lowers its request at that edge. The core side lowers its acknowledge when it
+sees the request low. The address and data stay stable until the acknowledge
+falls, and a new crossing starts only when the synchronized acknowledge is
+low.
 
 The range of wait states comes from the phase between the clocks and from
 one possible extra cycle in each synchronizer. In simulation without
-metastability a single access takes 4 or 5 wait states and a directly
-following one 5 to 7.
+metastability an access takes 4 or 5 wait states.
 
 
 Resets
@@ -686,11 +739,13 @@ Let a1 be the first rising edge of ``clk_i`` after ``rst_ni`` falls.
   are dropped, and read responses not yet returned are lost.
 * Every core-domain register (CTRL, STATUS, ERROR and the counters) returns to
   its reset value.
-* The fabric domain sees the core reset as a flag, set when ``rst_ni`` falls
-  and cleared by the fabric's own synchronizer at the second rising edge of
-  ``hclk_i`` after ``rst_ni`` rises (the third with an extra synchronizer
-  cycle). While the flag is set, a core-domain access, including one waiting
-  for its acknowledge, is answered ERROR. ID stays readable.
+* The fabric domain sees the core reset as a flag, set asynchronously when
+  ``rst_ni`` falls and released by the fabric's own synchronizer. It is seen
+  from the first or second rising edge of ``hclk_i`` after ``rst_ni`` falls. A
+  core-domain transfer is answered ERROR if the flag is seen at any edge of
+  its data phase, and every core-domain transfer whose address phase ends at
+  or before the second rising edge of ``hclk_i`` after ``rst_ni`` rises is
+  answered ERROR. ID stays readable.
 
 Release. Let e1 be the first rising edge of ``clk_i`` after ``rst_ni`` rises,
 and cycle k the cycle that follows edge ek. The synchronizer releases the top
@@ -705,17 +760,18 @@ at e2 and the pipeline releases the tiles at e4.
   the handshake and accepted at the first edge with ready high. A read then
   returns the word kept through the reset, and an issued instruction finds all
   four ids free.
-* The core side of the AHB crossing acts only on a request that it has sampled
-  low after its reset. A request left high by the fabric is therefore never
-  performed after the reset. An AHB access that was answered ERROR is not
-  performed, and one answered OKAY was performed before the reset.
+* The core side of the AHB crossing ignores the request for 10 cycles after
+  its reset and then acts only on a request that it has first sampled low. A
+  request left high by the fabric is therefore never performed after the
+  reset. The fabric side starts a new crossing only after the flag has
+  cleared and its synchronized acknowledge is low.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-* While the fabric domain is in reset, ``ahb_hreadyout_o`` is high,
-  ``ahb_hresp_o`` is OKAY and ``ahb_hrdata_o`` is 0, as AHB-Lite requires. No
-  transfer is performed.
+* From the moment ``hresetn_i`` falls until the fabric domain leaves reset,
+  ``ahb_hreadyout_o`` is high, ``ahb_hresp_o`` is OKAY and ``ahb_hrdata_o``
+  is 0, as AHB-Lite requires. No transfer is performed.
 * Let h1, h2 and h3 be the first three rising edges of ``hclk_i`` after
   ``hresetn_i`` rises. The fabric domain leaves reset at h2, and the first
   transfer performed is the one whose address phase is sampled at h3. A transfer sampled at h1 or h2 is not
@@ -725,16 +781,47 @@ Fabric reset
 * A crossing pending at the reset is abandoned. The core side may already have
   performed it, so a pending write either took effect or did not, and the
   master, being in reset, receives no response. After the reset the fabric
-  side starts a new crossing only once its synchronized acknowledge is low.
+  side starts a new crossing only 6 ``hclk_i`` cycles after its reset and
+  once its synchronized acknowledge is low.
 * The core domain keeps running. Instructions, the register file, the
   ``seq_``, ``ex_`` and ``lsu_`` ports and every core-domain register are
   unaffected.
 
 
+Resets against a pending AHB access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core-domain access passes four phases. A reset pulse of either domain in
+any phase ends as below, and no access is both performed and answered ERROR.
+A write performed before a core reset is undone by that reset, because every
+core-domain register returns to its reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - phase at the reset
+     - core reset pulse
+     - fabric reset pulse
+   * - 1, request high, not yet performed
+     - not performed, ERROR
+     - performed once or not at all, no response
+   * - 2, performed, acknowledge not yet seen by the fabric
+     - ERROR, and the register holds its reset value
+     - performed once, no response
+   * - 3, OKAY given, request low, acknowledge high
+     - performed, OKAY, then reset with the other registers
+     - performed, OKAY
+   * - 4, acknowledge falling
+     - performed, OKAY, then reset with the other registers
+     - performed, OKAY. The next crossing waits for the acknowledge low.
+
+
 Tile ports
 ----------
 
-``vperm_tile`` has the parameter ``NUM_SLOTS`` (default 16, allowed 12 to 24).
+``vperm_tile`` has the parameter ``NUM_SLOTS`` (default 24, allowed 12 to 24),
+and the top uses the default.
 Its ``ex_`` and ``lsu_`` ports are those of the block for one tile, with the
 same names and the per-tile widths, and connect straight to the block's
 pins above and below it. The other ports connect to the top.
@@ -748,12 +835,15 @@ port              dir   width  meaning
 ``tile_id_i``     in    3      tile number, tied at the top
 ``scan_en_i``     in    1      scan shift enable
 ``test_mode_i``   in    1      test mode
-``scan_in_i``     in    5      chain inputs
-``scan_out_o``    out   5      chain outputs
+``scan_in_i``     in    6      chain inputs
+``scan_out_o``    out   6      chain outputs
 ================  ====  =====  ===============================================================
 
-The tile's readies are low while its ``rst_ni`` is low and rise in the cycle
-after the first rising edge that samples ``rst_ni`` high. Its valid outputs
+The top drives the tile's ``rst_ni`` from its reset pipeline ORed with
+``test_mode_i``. The tile's readies are low while its ``rst_ni`` is low and
+rise at the first rising edge that samples ``rst_ni`` high. A reset drops
+every queued request and keeps the SRAM contents. The tile's clock gates
+take ``scan_en_i`` ORed with ``test_mode_i`` as their test enable. Its valid outputs
 and ``sts_`` pulses are low in reset.
 
 Command bus ``cmd_`` (top to every tile)
@@ -789,7 +879,21 @@ each ``sts_cmd_pop_o`` pulse. A command reaches every tile in the same cycle.
   word ``(cmd_dst_reg_i, cmd_row_i)`` and the write enable
   ``cmd_lane_en_i[tile_id_i]``. An index of VLMAX or more (64-bit compare)
   marks the slot zero. When the GLOAD with ``cmd_last_i`` and every command
-  before it are complete, the tile pulses ``sts_gload_done_o``.
+  before it are complete, the tile pulses ``sts_gload_done_o`` in the cycle
+  after the last slot is written.
+
+A GLOAD reads its vs1 element through the permute read requester, in command
+order with the PREADs. A GLOAD with ``cmd_use_index_i`` and a PREAD with
+``cmd_zero_i`` take no bank. A vs1 index is out of range when any of its bits
+63 down to 8 + ``cmd_lmul_i`` is set, and a ``cmd_index_i`` when its bit 11
+is set. A slot number of ``NUM_SLOTS`` or more loads nothing. Loading a valid
+slot overwrites it and clears its captured flag. The write enable is taken
+from ``cmd_lane_en_i[tile_id_i]`` when the command enters the queue.
+
+``sts_cmd_pop_o`` pulses in the cycle after a command moves from the queue
+into the prefetch entries, at the earliest two cycles after its
+``cmd_valid_i``. A command that arrives at a full queue is dropped, which the
+top's credits prevent.
 
 Status ``sts_`` (tile to top, registered in the tile)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -817,12 +921,21 @@ port                     width  meaning
 ``ring_out_*``           same   the ring register, so ``ring_in`` delayed by exactly one cycle
 =======================  =====  ==========================================================
 
-The ring has no ready and never stalls. In the cycle after the ring register
-is loaded, every valid slot that is not zero, not yet captured, and whose
-segment equals the ring register's captures its lane of the data. After the
-ring register has held the segment marked last, the tile writes back every
-slot whose write enable is set (its data, or 0 for a zero slot) through the
-permute write requester, clears the slots, then pulses ``sts_round_done_o``.
+The ring has no ready and never stalls. The ring register loads its data and
+segment number only when ``ring_in_valid_i`` is high, and
+``ring_out_last_o`` is the registered last flag ANDed with the registered
+valid. In the cycle after the ring register is loaded, every valid slot that
+is not zero, not yet captured, and whose segment equals the ring register's
+captures its lane of the data.
+
+After the ring register has held the segment marked last, the tile writes
+back its slots. ``xbar_dst_ready_o`` is low from the edge at which the last
+segment enters the ring register until the write-back is done, so the
+write-back takes precedence over the crossbar. The tile scans slots 0 up to
+the highest slot loaded in the round, one a cycle, and sends every valid
+slot whose write enable is set (its data, or 0 for a zero slot) to the
+permute write requester. It then waits until the permute write queue is
+empty, clears all slots and pulses ``sts_round_done_o``.
 
 Crossbar ``xbar_``
 ~~~~~~~~~~~~~~~~~~
@@ -841,8 +954,12 @@ port                     dir   width  meaning
 =======================  ====  =====  ==========================================================
 
 Every crossbar pass sends one element to every tile, so each tile retires
-exactly one element per pass, in order, and pulses ``sts_xbar_done_o`` when
-it has been written or dropped.
+exactly one element per pass, in order. An element is written in the cycle
+after its handshake. An element with ``xbar_dst_we_i`` low still enters the
+permute write queue and retires at its head without a bank.
+``sts_xbar_done_o`` pulses one cycle after the element's write or drop, at
+most once a cycle. ``xbar_src_`` elements leave through a two-entry output
+buffer whose head is the output register.
 
 Tile timing
 ~~~~~~~~~~~
@@ -861,14 +978,14 @@ input pin (cycle 0):
      - 1
      - ``ring_out_*`` in cycle 1
    * - PREAD on ``cmd_`` to ``xbar_src_valid_o``
-     - 4
-     - valid in cycle 4
+     - 5
+     - valid in cycle 5
    * - ``xbar_dst`` element to ``sts_xbar_done_o``
      - 2
      - written at the end of cycle 1, pulse in cycle 2
-   * - GLOAD reading vs1 to slot loaded
-     - 3
-     - loaded at the end of cycle 3
+   * - GLOAD with ``cmd_last_i``, reading vs1, to ``sts_gload_done_o``
+     - 5
+     - pulse in cycle 5
    * - any command to ``sts_cmd_pop_o``
      - 2
      - pulse in cycle 2

@@ -98,9 +98,10 @@ Register file and arbiter
 
 Four ``vperm_sram_256x64`` banks (the wrapper of ``fakeram_256x64``) and a
 bank arbiter serve seven requesters. Each bank grants one access a cycle by
-fixed priority, with a round-robin pointer per bank between equals. After a
-grant to one of two equals the pointer moves to the other, and after reset it
-favours the first one listed.
+fixed priority. Equal requesters come in pairs, and each bank keeps one
+pointer bit per pair. After one member of a pair is granted a bank, the other
+wins the next tie in that bank. After reset the pointer favours the first one
+listed.
 
 ========  ===================================================  =================
 priority  requesters                                           served
@@ -113,9 +114,27 @@ priority  requesters                                           served
 
 Every port has an input register and a two-entry skid buffer. A refused
 request waits there, and the port's ready falls only when the buffer is full.
+A lane read port sends a request to the arbiter only while one of its four
+response-buffer entries is free, counted when the request is sent, and the
+head of that buffer is the port's output register.
+
 The store and permute reads keep four requests pending, so they prefetch a
-few rows ahead and take a free bank rather than wait for a fixed one. Their
-results leave in request order.
+few rows ahead and take a free bank rather than wait for a fixed one. In every
+cycle each of them offers, for every bank, its oldest entry waiting on that
+bank, so one requester can be granted several banks in one cycle. Each entry
+is filled from its own bank, and the results leave in request order. The
+``xbar_src`` element and the store response leave through two-entry output
+buffers whose head is the output register.
+
+Every ``lsu_`` input of the tile enters a register with no logic in front. The
+top's path across the strip to these pins was 15 ps short of the budget when
+the tile's input register sat behind its queue logic (R15), so the load write
+and the store read start one cycle later than the lane ports.
+
+A requester that is held off at its interface by a bank conflict is reported
+on ``sts_bank_stall_o`` in the next cycle. The exact definition, which counts
+only waits that the buffers could not absorb, is in the interface document,
+section Registers.
 
 Operand read pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -134,8 +153,10 @@ cycle  stage
 4      response valid at the port
 =====  ==============================================================
 
-The store read uses the same pipeline with its output register near the
-south edge. Writes are performed at the end of cycle 1.
+The store read uses the same pipeline one cycle later, behind its extra
+input register, with its output register near the south edge, so its response
+is valid from cycle 5. A lane write is performed at the end of cycle 1 and a
+load write at the end of cycle 2.
 
 Gather stage and ring
 ~~~~~~~~~~~~~~~~~~~~~
@@ -143,22 +164,26 @@ Gather stage and ring
 The ring register holds one complete segment (eight 64-bit elements, 512
 bits) with a valid bit, a last flag and the 8-bit segment number. It is the
 tile's first flop stage on ``ring_in`` and drives ``ring_out`` directly, so
-every tile adds exactly one cycle. The ring enters on the tile's west edge
-and leaves on its east edge, low on both.
+every tile adds exactly one cycle. The ring register loads data and
+segment number only when ``ring_in_valid_i`` is high. The ring enters on the
+tile's west edge and leaves on its east edge, low on both.
 
-``NUM_SLOTS`` slots (16 planned) each hold one index of vs1 as a segment
-(index div 8) and a lane (index mod 8), the destination word, a write enable,
+``NUM_SLOTS`` slots (24, set at the first synthesis) each hold one index of
+vs1 as a segment (index div 8) and a lane (index mod 8), the destination word, a write enable,
 valid, zero and captured flags and 64 bits of captured data. In one cycle,
 from the ring register to the capture flops, every slot compares its segment
 number and captures its lane through an 8:1 mux whose select is static during
 the round. An index of VLMAX or more marks the slot zero, which captures
-nothing and writes 0.
+nothing and writes 0. A GLOAD reads its vs1 element through the permute read
+requester, in command order with the PREADs.
 
 A round loads the slots (GLOAD commands), streams all 32 x LMUL source
 segments past every tile (PREAD commands, assembled at the top), and writes
-the captured elements back through the permute write requester. A one-register
-gather at vl 256 takes two rounds at 16 slots. The round's timeline is given
-under Top, Gather round.
+the captured elements back through the permute write requester. The write-back
+takes precedence over the crossbar: ``xbar_dst_ready_o`` is low from the edge
+at which the last segment enters the ring register until the round is written
+back. A one-register gather at vl 256 takes two rounds at 24 slots, of 24 and
+8 passes. The round's timeline is given under Top, Gather round.
 
 Tile floorplan
 ~~~~~~~~~~~~~~
@@ -172,17 +197,19 @@ ring pins low on the west and east edges. The load/store, crossbar, command,
 status and scan pins are on the south edge, and the clock pin is at the middle
 of the south edge.
 
-=========================  ======================  ====================================
+=========================  ======================  ==============================================
 item                       size (um)               derivation
-=========================  ======================  ====================================
-tile                       57.024 x 197.1          1,056 sites of 0.054, 730 rows of 0.27
+=========================  ======================  ==============================================
+tile                       63.234 x 218.700        1,171 sites of 0.054, 810 rows of 0.27
 SRAM                       16.72 x 42.0            702.24 um2 each
-SRAM columns               x 1.0 and x 39.30       1.0 um from the west and east edges
-central channel            21.58 wide              57.024 - 2 x 16.72 - 2 x 1.0
-SRAM band                  y 56.16 to 141.16       two rows of 42.0 with a 1.0 gap
-south region (gather)      57.0 x 56.2             ring register, slots, capture
-north region (lane ports)  57.0 x 55.9             read and write port registers
-=========================  ======================  ====================================
+SRAM columns               x 0 and x 46.514        against the west and east edges
+central channel            29.79 wide              63.234 - 2 x 16.72
+SRAM band                  y 99.36 to 187.68       two rows of 42.0 with a 4.32 gap, on the
+                                                   2.16 um grid
+south region (gather)      63.2 x 99.4             ring register, slots, capture, load/store,
+                                                   crossbar and command logic
+north region (lane ports)  63.2 x 31.0             read and write port registers
+=========================  ======================  ==============================================
 
 
 Top (``vperm``)
@@ -207,12 +234,23 @@ pass p is sent only when (R6):
 * every earlier writer of that register has written pass p (write after
   write), against the block's own older writers.
 
-A source pass counts as consumed only after its last read, which is when its
-data has returned to the top. A gather reads vs2 once per round and a
-compress and a reverse read their sources in an order that does not match
-their destination, so for these three the rules apply to the whole register
-until completion, and their destination count is reported only at
-completion. The rules hold among the block's four instructions as well as
+A source pass counts as consumed only after its last read, when it leaves
+the crossbar's input registers. The mask rows count as consumed once all of
+them have left. A gather reads vs2 once per round and a compress and a
+reverse read their sources in an order that does not match their
+destination, so for these three the rules apply to the whole register until
+completion. Their sources count as consumed only at completion, and their
+destination count is reported only then. Before their first command they
+check, one step a cycle, that the whole vs2 group is written, then vs1, then
+that the whole vd group is free. The rows of v0 are checked against the
+block's own older writers.
+
+Instructions that have nothing to write (vl = 0, or ``vslideup`` with an
+offset of vl or more) and refused instructions complete from decode and never
+take a scoreboard entry. At most one instruction completes in a cycle, the
+lowest id first, and a refusal may complete in the same cycle. Gather rounds
+are strictly serialized: the instruction after a gather starts only when its
+last round is written back. The rules hold among the block's four instructions as well as
 against the sequencer's producers and consumers. They are model-checked
 (section Verification).
 
@@ -223,9 +261,11 @@ Command and status buses
 to all eight tiles along the south strip, with one register stage at
 mid-block, so every tile receives a command in the same cycle. The bus has no
 ready. Each tile queues up to eight commands, and the top sends a command only
-when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` seven
+when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` six
 cycles after its command left the scoreboard, so eight credits sustain one
-command a cycle. ``sts_`` returns each tile's pops, retirements, round status
+command a cycle. The top also keeps at most 16 PREAD passes sent but not yet
+taken by the crossbar, and at most 16 passes sent to the tiles but not yet
+retired. ``sts_`` returns each tile's pops, retirements, round status
 and bank stalls through the same mid-block stage. No signal crosses more than
 one tile boundary or the whole strip in a cycle without a register, and no
 tile's stall reaches another tile in the same cycle.
@@ -259,11 +299,16 @@ reverse                index vl - 1 - 8p - k, so output tile j takes input tile
 An element is written when its index is below vl (for a compress, when it is
 selected and its source index is below vl), its v0 bit is set or the
 instruction is unmasked, and, for a slide, its source index lies in the range
-the operation reads. ``vslidedown`` beyond VLMAX sends zero PREADs, and
-``vslide1up`` and ``vslide1down`` add one pass that writes only the scalar.
-The mask buffer at the top (2,048 bits) is loaded before the instruction's
-passes by PREADs of v0, or of vs1 for a compress: row 0 at LMUL 1 and 2,
-rows 0 and 1 at LMUL 4, rows 0 to 3 at LMUL 8.
+the operation reads. The decoder treats an offset of 2,048 or more as 2,048,
+and ``vslidedown`` reads source passes from 32 x LMUL on as zero PREADs
+(``cmd_zero_i``). ``vslide1up`` and ``vslide1down`` add one zero PREAD pass
+that writes only the scalar's lane, first for ``vslide1up`` and last for
+``vslide1down``. The index of ``vrgather.vx`` and ``.vi`` becomes
+``{index >= VLMAX, index[10:0]}`` at decode, and each round sends only the
+segment that holds it (segment 0 when it is out of range). The mask buffer
+at the top (2,048 bits) is loaded before the instruction's passes by PREADs
+of v0, or of vs1 for a compress: row 0 at LMUL 1 and 2, rows 0 and 1 at
+LMUL 4, rows 0 to 3 at LMUL 8.
 
 For R5, vl = 13: vd[0] takes vs2[12], which is in tile 4, row 1. Output tile 0
 takes input tile (13 - 1 - 0) mod 8 = 4 on the pass that carries row 1.
@@ -275,7 +320,7 @@ Segments travel complete (R3). For a gather, each tile sends its element of a
 source pass over ``xbar_src`` and the top assembles the eight elements in the
 crossbar's input registers. It injects the segment into ``u_tile0`` only when
 all eight are present, one segment a cycle, through one registered cycle of
-about 280 um of repeated wire west along the strip. A tile whose read lost a
+about 290 um of repeated wire west along the strip. A tile whose read lost a
 bank delays injection and never stalls the ring, which has no ready. Every
 segment passes every tile exactly once. ``u_tile7``'s ring output returns to
 the ring-close register at the east end of the strip, whose valid bit, last
@@ -284,60 +329,71 @@ flag and segment number mark the end of a round.
 Command and slide pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The latencies of the interface document follow from this table, for a slide
-pass without contention. Each row names the register loaded at the end of the
-cycle.
+The latencies of the interface document follow from this table, for one
+slide pass without contention. It was traced in a top-level simulation of the
+RTL at 85db933 and c673419, where cycle 1 was cycle 18000. Each row names what
+is seen in that cycle.
 
 =====  ====================================================================
 cycle  stage
 =====  ====================================================================
 0      source count at the ``seq_`` port, ``seq_`` input register
-1      scoreboard check, pass command in the top command register
-2      mid-block command register
-3      tile command register (FIFO)
-4      arbitration, SRAM address and enable (slide cycle 1, SRAM read)
-5      SRAM data and 4:1 mux, read register (slide cycle 2)
-6      tile output register, ``xbar_src`` (slide cycle 3)
-7      crossbar input register (slide cycle 4)
-8      crossbar output register (slide cycle 5)
-9      tile input register, ``xbar_dst`` (slide cycle 6)
-10     arbitration, SRAM write and tile status register (slide cycle 7)
-11     mid-block status register
-12     top status register
-13     scoreboard, destination count register
-14     ``seq_`` output register
-15     ``seq_vd_written_o`` covers the pass
+1      scoreboard check, pass command fires
+2      top command register
+3      mid-block command register, command at the tiles' ``cmd_`` pins
+4      tile command queue, command moves into a prefetch entry
+5      arbitration, SRAM address and enable (``sts_cmd_pop_o`` pulses)
+6      SRAM read, 4:1 bank mux (slide cycle 1)
+7      read register (slide cycle 2)
+8      tile output register, ``xbar_src_valid_o`` (slide cycle 3)
+9      crossbar input register, the pass is taken (slide cycle 4)
+10     crossbar output register, ``xbar_dst_valid_i`` (slide cycle 5)
+11     tile input register, arbitration and SRAM write (slide cycle 6)
+12     ``sts_xbar_done_o`` at the tile's pin
+13     mid-block status register
+14     top status register, the scoreboard retires the pass
+15     destination count register
+16     ``seq_vd_written_o`` covers the pass
 =====  ====================================================================
 
-The slide takes 7 cycles from the SRAM read to the SRAM write, within its
-limit of 7, and the watermark follows 15 cycles after the source count.
+The slide takes 6 cycles from the SRAM read to the SRAM write, within its
+limit of 7. The other 10 cycles of the 16 are command and status path, so the
+watermark follows the source count by 10 cycles plus the SRAM-to-SRAM time.
+
+An instruction's first command fires in cycle 4 after its issue handshake and
+reaches the tiles' pins in cycle 6. Gathers, compresses and reverses add two
+or three cycles of whole-register checks, and a masked instruction adds its
+mask rows. The tile's status reaches the scoreboard, which acts on it at the
+end of the second cycle after the tile's pulse, and ``seq_vd_written_o``
+shows a pass 4 cycles after the last tile's ``sts_xbar_done_o``.
 
 Gather round
 ~~~~~~~~~~~~
 
 A round with s slot loads and P = 32 x LMUL segments, counted from the cycle
-a in which its first GLOAD is in the top command register:
+a in which its first GLOAD fires, with b = a + s + 9. The figures are from
+the same simulation (a one-register gather at vl 256, rounds of 24 and 8).
 
 =============================  ==================================================
 cycle                          event
 =============================  ==================================================
-a to a + s - 1                 GLOAD commands, one a cycle
-a + s + 1                      last GLOAD in the tiles' command registers
-a + s + 4                      last slot loaded, ``sts_gload_done_o`` set
-a + s + 6                      all tiles' status in the top status register
-b = a + s + 7                  first PREAD command (segment 0)
-b + p + 6                      segment p complete in the crossbar input registers
-b + p + 7 + t                  segment p in tile t's ring register
-b + P + 14                     tile 7 captures the last segment
-b + P + 15 to b + P + 14 + s   write-back, one slot a cycle
-b + P + s + 16                 last ``sts_round_done_o`` in the top status register
-b + P + s + 17                 next round's first GLOAD, or completion
+a to a + s - 1                 GLOAD commands fire, one a cycle
+a + s + 6                      ``sts_gload_done_o`` at the tiles' pins
+a + s + 8                      the top acts on all tiles' GLOAD status
+b                              first PREAD command (segment 0)
+b + p + 8 + t                  segment p at tile t's ``ring_in`` pins
+b + P + 15                     ``u_tile7``'s ring register holds the last segment
+b + P + 16 to b + P + s + 15   ``u_tile7`` writes back slots 0 to s - 1
+b + P + s + 18                 ``u_tile7``'s ``sts_round_done_o``
+b + P + s + 20                 the top acts on all tiles' round status
+b + P + s + 21                 next round's first GLOAD, or completion
 =============================  ==================================================
 
-The round therefore takes (s + 7) + (P + s + 17) = P + 8 + 2s + 16 cycles:
-P segments, 8 hops (the feed into ``u_tile0`` and seven tile-to-tile hops),
-s loads, s write-backs and 16 fixed cycles. At LMUL 1 and 16 slots that is
-32 + 8 + 32 + 16 = 88 cycles.
+The round therefore takes (s + 9) + (P + s + 21) = P + 2s + 30 cycles. Eight
+of the 30 fixed cycles are the ring registers of ``u_tile0`` to ``u_tile7``,
+one cycle each. At LMUL 1 that is 110 cycles for a round of 24 slots and 78
+for a round of 8. A ``.vx`` or ``.vi`` gather sends one segment a round, so
+its rounds are shorter by about P - 1.
 
 AHB-Lite port and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,7 +412,9 @@ acknowledge falls (R7):
 * After either reset, or after an ERROR, the fabric starts a new crossing
   only once its synchronized acknowledge is low.
 
-No access is therefore both performed and answered ERROR. The crossing's
+The request and acknowledge synchronizers are never reset, so that a reset of
+one side cannot leave a pulse on the other. No access is therefore both
+performed and answered ERROR. The crossing's
 wait states and every ERROR case are in the interface document, section
 Registers.
 
@@ -366,9 +424,10 @@ Resets
 Each reset asserts asynchronously and is released by a two-flop synchronizer
 in its own domain (``vperm_reset_sync``). The core reset then passes two
 pipeline flops to the tiles, the second placed at mid-block in the strip, so
-that the tiles' reset wire is at most about 280 um long. All other logic uses
+that the tiles' reset wire is at most about 290 um long. All other logic uses
 synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
-``test_mode_i`` holds the synchronized resets released. While a domain is in
+``test_mode_i`` holds the synchronized resets released, and the tiles' reset is
+the pipelined reset ORed with ``test_mode_i``. While a domain is in
 reset none of its ports accepts a transfer. The exact behaviour of each reset
 alone is in the interface document, section Resets.
 
@@ -393,7 +452,8 @@ The top's clock tree runs along the strip to each tile's clock pin and to the
 top's registers, and is balanced against the tiles' insertion delay from
 their timing models. The SRAM clock pins hang on the tile's register tree.
 Clock gates are ASAP7 ICG cells behind ``vperm_clock_gate``, whose test
-enable is driven by ``test_mode_i``, so every gate is open in test mode.
+enable is ``scan_en_i`` ORed with ``test_mode_i``, so every gate is open
+during shift and in test mode.
 
 Scan
 ~~~~
@@ -404,21 +464,22 @@ holds flops of one clock domain, at most 1,000 of them. No chain ends on a
 synchronizer's first stage.
 
 =================  ==============  =======  ===========================================
-level              flops (est.)    chains   pins
+level              flops           chains   pins
 =================  ==============  =======  ===========================================
-tile               4,300           5        tile south edge, block ``scan_`` pins under
-                                            the tile, ``scan_in_i[5t+4:5t]``
-top, core domain   3,600           4        west edge, ``scan_in_i[43:40]``
-top, fabric        130             1        west edge, ``scan_in_i[44]``
+tile               about 5,600     6        tile south edge, block ``scan_`` pins under
+                                            the tile, ``scan_in_i[6t+5:6t]``
+top, core domain   about 7,800     8        west edge, ``scan_in_i[55:48]``
+top, fabric        about 130       1        west edge, ``scan_in_i[56]``
 =================  ==============  =======  ===========================================
 
-The tile's count comes from its registers:
+The block's scan ports are therefore 57 bits wide and the tile's 6. The
+tile's count was first estimated from its registers:
 
 =====================================================================  ======
 group                                                                  flops
 =====================================================================  ======
 ring register (512 data, valid, last, 8 segment)                       522
-16 slots x (64 data, 8 segment, 3 lane, 10 destination, 4 flags)       1,424
+24 slots x (64 data, 8 segment, 3 lane, 10 destination, 4 flags)       2,136
 2 lane read ports (input and skid, read, output, 2-entry response)     586
 lane write and load write (input and skid, 75 bits each)               450
 store read (4 pending, input and skid, read, output, response)         337
@@ -426,10 +487,14 @@ permute read (4 pending, read, output, buffer)                         239
 crossbar destination input and skid (76 bits)                          228
 command input register and 8-entry FIFO (47 bits)                      423
 round-robin pointers, counters, status                                 100
-total                                                                  4,309
+total                                                                  5,021
 =====================================================================  ======
 
-4,309 flops need five chains of at most 1,000, about 860 each.
+The first synthesis at 24 slots counts 5,562 flops, because the queues'
+pointers and the output buffers add to the estimate. They need six chains of
+at most 1,000, about 930 each. The top's core domain holds about 7,800
+flops, mostly in the crossbar's registers, the ring feed and the mask buffer,
+so it needs eight chains.
 
 
 Floorplan
@@ -451,18 +516,23 @@ the channels.
 Tile size
 ~~~~~~~~~
 
-The tile holds about 24,000 cells (estimate). With 4,309 SDFHx1 flops of
-0.3645 um2 (1,571 um2) and 19,700 other cells at an assumed 0.070 um2 each
-(1,379 um2), the cells take about 2,950 um2. With four SRAMs of 702.24 um2
-(2,809 um2):
+The requirements estimated 24,000 cells a tile. The first synthesis gives
+17,314 cells at 16 slots and 20,906 at 24, the count nearest to that
+estimate, so ``NUM_SLOTS`` is 24. At 24 slots the synthesized cells take
+3,783 um2, and the four SRAMs 2,809 um2.
 
-* core at 52%: (2,950 + 2,809) / 0.52 = 11,073 um2,
-* chosen 57.024 x 197.1 um = 11,239 um2, for a utilization of 51.2%
-  (51.7% with the earlier estimate of 3,000 um2 of cells),
-* aspect set by the 2x2 SRAM group: two SRAM widths and a 21.6 um channel
-  across, and the SRAM band with about 56 um of logic above and below.
+The tile is sized at placement, so that the placed utilization (cells, taps
+and macros over the core) is 52%. Placement adds about 10.8% of the cells in
+timing repair, 0.0715 um2 of buffer for each of the 1,643 signal ports, and
+taps covering 0.48% of the core:
 
-The size is replaced by the first synthesis, which also sets ``NUM_SLOTS``.
+* placed area: 3,783 x 1.108 + 1,643 x 0.0715 + 2,809 = 7,118 um2,
+* core: 7,118 / (0.52 - 0.0048) = 13,816 um2,
+* at the height-to-width ratio of 197 to 57, 63.234 x 218.700 um
+  (13,829 um2), which placed at 52.0%.
+
+The plan's first estimate, (2,950 + 2,809) / 0.52 at 16 slots, gave
+57.024 x 197.1 um and was replaced by these figures.
 
 Strip height
 ~~~~~~~~~~~~
@@ -489,21 +559,27 @@ room for the pin access of the crossbar's own cells below the wires.
 Block size
 ~~~~~~~~~~
 
+The tiles stand on the 2.16 um and 0.432 um track grids, which rounds the
+strip and the channels up slightly.
+
 ====================  ===========================================================
 item                  size (um)
 ====================  ===========================================================
-height                4.0 (north margin, port buffers) + 197.1 (tiles) + 60.0
-                      (strip) + 4.0 (south margin) = 265.1
-width                 2 x 265.1 = 530.2
-tile row              8 x 57.024 + 7 x 4.0 = 484.2
-control column        530.2 - 484.2 - 4.0 (channel to ``u_tile0``) - 4.0 (east
-                      margin) = 38.0
-area                  0.1406 mm2
-ring feed             crossbar centre at x = 284 to ``u_tile0``'s west edge at
-                      x = 42, then about 40 up the channel: about 280
+height                4.0 (south margin) + 60.8 (strip) + 218.7 (tiles) + 4.0
+                      (north margin, port buffers) = 287.5, 287.55 in rows
+width                 2 x 287.55 = 575.1
+tile row              7 x 67.392 (tile pitch) + 63.234 = 535.0, channels of
+                      4.16
+control column        575.1 - 535.0 - 4.0 (east margin) - 10.0 (channel to
+                      ``u_tile0``, which carries the ring feed's 522 wires up
+                      from the strip) = 25.8 after rounding
+area                  0.1654 mm2
+ring feed             crossbar centre at x = 288 to ``u_tile0``'s west edge at
+                      x = 36, then about 40 up the channel: about 290
 ====================  ===========================================================
 
-The die area follows from the tiles at 52% and the top's measured needs, is
+These figures follow from the tile sized at placement. The top has not yet
+been placed with that tile, so they are estimates. The die area follows from the tiles at 52% and the top's measured needs, is
 confirmed at global route (R9), and becomes a limit at RTL freeze.
 
 Layers
@@ -524,13 +600,13 @@ tile     M1 and M2 rails, M5 and M6 straps, the SRAMs' M4 power pins
          crossed by M5 straps, supply pins on M6
 top      the same in its own areas, M7 to M9 straps over the whole block,
          joined to the tiles' M6 pins, and denser M8 and M9 straps over the
-         band of SRAMs (12 mW in 57 x 84 um per tile)
+         band of SRAMs (12 mW in 63 x 88 um per tile)
 =======  ==================================================================
 
 The static drop limit of 3% per rail is shared because the levels' drops add
 (R10): 0.5% inside a tile, from its pins, and 2.5% at the top, from the feed
 points to the tiles' pins. Each SRAM is assumed to draw 3 mW. The top is fed
-over the footprints of 16 um pads at 50 um pitch per rail, 10 by 5 for each
+over the footprints of 16 um pads at 50 um pitch per rail, 11 by 5 for each
 rail over the block, as stated in the integration notes.
 
 
@@ -558,7 +634,7 @@ placement, and the SRAM figure rests on a typical-only model.
      - ring flops near the west edge, outputs straight across the channel.
        About 60 um of wire, 200 ps in all.
    * - ring feed to ``u_tile0``
-     - one cycle over about 280 um
+     - one cycle over about 290 um
      - repeated M4 and M6 wires in the strip, ring pins low on the tiles'
        edges. About 480 ps at 1.3 ps/um.
    * - SRAM read with 4:1 bank mux
@@ -616,7 +692,7 @@ derived from the block's:
      - 566 ps
      - 377 ps
      - 60% of the period outside, because both ends are registers (at the
-       tile edge and at the top) with up to 280 um of repeated wire between
+       tile edge and at the top) with up to 290 um of repeated wire between
        them
    * - every port in ``shift``
      - 3.0 ns
@@ -707,15 +783,15 @@ The run has four phases:
    over all four banks, for ``read_latency_cycles``,
 4. the sustained workload for ``bank_stall_pct``, over 20,000 cycles.
 
-=================================  ===========  ============================
-FIGURE                             target       defined in
-=================================  ===========  ============================
-``read_latency_cycles``            at most 4    interface, Port-visible
-                                                latencies
+=================================  ===========  ==================================
+FIGURE                             target       defined in the interface document
+=================================  ===========  ==================================
+``read_latency_cycles``            at most 4    Figures printed by the workload run
 ``slide_elements_per_cycle``       at least 8   same
 ``compress_elements_per_cycle``    at least 8   same
-``bank_stall_pct``                 under 2      same
-=================================  ===========  ============================
+``bank_stall_pct``                 under 2      same, with the held-off stall of
+                                                Registers (STALL_CYCLES)
+=================================  ===========  ==================================
 
 The sustained workload is set by the banks' budget (R1), in every tile:
 
@@ -816,6 +892,7 @@ Index slots
 ~~~~~~~~~~~
 
 ``NUM_SLOTS`` moves the tile's size the most: each slot is about 89 flops and
-its compare and 8:1 mux. We plan 16, and 12 to 24 are allowed. It is set
-after the first synthesis count, and the ID register reports it. A gather
-takes ceil(ceil(vl / 8) / ``NUM_SLOTS``) rounds.
+its compare and 8:1 mux. The plan was 16, with 12 to 24 allowed. The first
+synthesis set it to 24 (section Tile size), the top uses the tile's default,
+and the ID register reports it. A gather takes
+ceil(ceil(vl / 8) / ``NUM_SLOTS``) rounds.
