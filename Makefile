@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 THREADS ?= 8
+PYTHON_EXE ?= python3
 BUILD   := build
 RUNS    := $(shell readlink -f $(BUILD))
 KIT     := $(BUILD)/kit
@@ -124,7 +125,7 @@ $(TILE_PDN): $(TILE_SCAN) flow/tile/pdn.tcl $(TILE_SETTINGS)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/tile/pdn.tcl,$(@D)/pdn.log)
 
-$(TILE_GPLACE): $(TILE_PDN) flow/global_place.tcl flow/scan_stitch.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+$(TILE_GPLACE): $(TILE_PDN) flow/global_place.tcl flow/tile/datapath.tcl flow/scan_stitch.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/global_place.tcl,$(@D)/global_place.log)
 
@@ -132,6 +133,41 @@ $(TILE_PLACE): $(TILE_GPLACE) flow/place.tcl flow/risk_paths.tcl $(TILE_SETTINGS
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/place.tcl,$(@D)/place.log)
 	python3 scripts/vt_share.py $(@D)/$(TILE).v | tee $(@D)/vt_share.txt
+
+TILE_CTS    := $(TILE_RUN)/cts/cts.odb
+TILE_GROUTE := $(TILE_RUN)/global_route/global_route.odb
+TILE_ROUTE  := $(TILE_RUN)/route/route.odb
+TILE_FINAL  := $(TILE_RUN)/final/$(TILE).def
+TILE_GDS    := $(TILE_RUN)/final/$(TILE).gds
+
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds
+tile-cts: $(TILE_CTS)
+tile-global-route: $(TILE_GROUTE)
+tile-route: $(TILE_ROUTE)
+tile-final: $(TILE_FINAL)
+tile-gds: $(TILE_GDS)
+
+$(TILE_CTS): $(TILE_PLACE) flow/cts.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT)
+	mkdir -p $(@D)
+	$(call stage,$<,$(@D)) $(call layout,flow/cts.tcl,$(@D)/cts.log)
+
+$(TILE_GROUTE): $(TILE_CTS) flow/global_route.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC) $(TILE_SDC_SHIFT)
+	mkdir -p $(@D)
+	$(call stage,$<,$(@D)) $(call layout,flow/global_route.tcl,$(@D)/global_route.log)
+
+$(TILE_ROUTE): $(TILE_GROUTE) flow/route.tcl $(TILE_SETTINGS)
+	mkdir -p $(@D)
+	$(call stage,$<,$(@D)) $(call layout,flow/route.tcl,$(@D)/route.log)
+
+$(TILE_FINAL): $(TILE_ROUTE) flow/final.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+	mkdir -p $(@D)
+	$(call stage,$<,$(@D)) $(call layout,flow/final.tcl,$(@D)/final.log)
+
+# The GDS merges the kit's cell layouts into the routed DEF. The kit ships
+# no layout of the SRAM, which stays an abstract of its LEF.
+$(TILE_GDS): $(TILE_FINAL) scripts/def_to_gds.py
+	KIT_DIR=$(abspath $(KIT)) VT_LIST="$(VT)" $(PYTHON_EXE) scripts/def_to_gds.py $(TILE_FINAL) $@ \
+	  > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 
 # Picture of the placed tile, drawn by OpenROAD from the DEF.
 tile-picture: $(TILE_RUN)/place/$(TILE)_placed.png
@@ -142,27 +178,31 @@ $(TILE_RUN)/place/$(TILE)_placed.png: $(TILE_PLACE) flow/picture.tcl
 	cp $@ $(BUILD)/$(TILE)_placed.png
 	mkdir -p doc/images && cp $@ doc/images/$(TILE)_placed.png
 
-# Abstract views for the top: LEF, and Liberty at SS and FF, one corner a session.
+# Abstract views for the top from the routed tile: LEF, and Liberty at SS
+# and FF, one corner a session, on the extracted parasitics.
 TILE_ABSTRACT := $(TILE_RUN)/abstract
+TILE_FINAL_DB := $(TILE_RUN)/final/$(TILE).odb
 tile-abstract: $(TILE_ABSTRACT)/$(TILE).lef $(TILE_ABSTRACT)/$(TILE)_SS.lib $(TILE_ABSTRACT)/$(TILE)_FF.lib
 
-$(TILE_ABSTRACT)/$(TILE).lef: $(TILE_PLACE) flow/abstract.tcl
+$(TILE_ABSTRACT)/$(TILE).lef: $(TILE_FINAL) flow/abstract.tcl
 	mkdir -p $(@D)
-	$(call stage,$<,$(@D)) VIEW=lef $(call layout,flow/abstract.tcl,$(@D)/lef.log)
+	$(call stage,$(TILE_FINAL_DB),$(@D)) SPEF_DIR=$(abspath $(TILE_RUN)/final) VIEW=lef \
+	  $(call layout,flow/abstract.tcl,$(@D)/lef.log)
 
-$(TILE_ABSTRACT)/$(TILE)_%.lib: $(TILE_PLACE) flow/abstract.tcl
+$(TILE_ABSTRACT)/$(TILE)_%.lib: $(TILE_FINAL) flow/abstract.tcl $(TILE_SDC_FUNC)
 	mkdir -p $(@D)
-	$(call stage,$<,$(@D)) VIEW=$* $(call layout,flow/abstract.tcl,$(@D)/lib_$*.log)
+	$(call stage,$(TILE_FINAL_DB),$(@D)) SPEF_DIR=$(abspath $(TILE_RUN)/final) VIEW=$* \
+	  $(call layout,flow/abstract.tcl,$(@D)/lib_$*.log)
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-selftest tile-equiv
-check-floorplan: $(TILE_GPLACE)
-	LEVEL=tile STAGE_IN=$(abspath $(TILE_GPLACE)) $(call layout_check,scripts/check_floorplan.tcl)
+check-floorplan: $(TILE_PLACE)
+	LEVEL=tile STAGE_IN=$(abspath $(TILE_PLACE)) $(call layout_check,scripts/check_floorplan.tcl)
 
 # The check must fail on a database with a turned macro and a moved pin.
-check-floorplan-selftest: $(TILE_GPLACE)
+check-floorplan-selftest: $(TILE_PLACE)
 	mkdir -p $(TILE_RUN)/selftest
-	STAGE_IN=$(abspath $(TILE_GPLACE)) STAGE_OUT=$(abspath $(TILE_RUN)/selftest) \
+	STAGE_IN=$(abspath $(TILE_PLACE)) STAGE_OUT=$(abspath $(TILE_RUN)/selftest) \
 	  $(call layout_check,scripts/spoil_floorplan.tcl) > $(TILE_RUN)/selftest/spoil.log 2>&1
 	if LEVEL=tile STAGE_IN=$(abspath $(TILE_RUN)/selftest/spoiled.odb) $(call layout_check,scripts/check_floorplan.tcl) \
 	  > $(TILE_RUN)/selftest/check.log 2>&1; then \
@@ -174,9 +214,10 @@ tile-equiv: $(TILE_GPLACE)
 	$(call equivalence,$(abspath $(TILE_RTL)),$(abspath $(TILE_RUN)/global_place/$(TILE).v),$(RUNS)/$(TILE)/equiv,$(abspath $(TILE_SYNTH)/stages))
 
 # CI
-# The tile's flow through global placement, its stage checks, equivalence of
-# that netlist with the RTL, and the floorplan check.
-ci-flow: kit-check $(TILE_GPLACE) tile-equiv check-floorplan
+# The tile's flow through placement, its stage checks, equivalence of the
+# globally placed netlist with the RTL, and the floorplan check on the
+# placed tile.
+ci-flow: kit-check $(TILE_PLACE) tile-equiv check-floorplan
 
 ci: ci-flow
 
@@ -191,6 +232,5 @@ versions:
 
 clean-tile:
 	rm -rf $(TILE_RUN)
-
 
 include tools/top.mk

@@ -60,12 +60,65 @@ proc read_constraints {file} {
 }
 
 # STAGES
-proc load_stage {corner} {
-  read_kit_liberty $corner
+# With two corners, hold repair sees the fast corner next to the slow one.
+proc load_stage {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [kit_liberty $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    read_kit_liberty $corners
+  }
   read_db $::env(STAGE_IN)
   read_constraints $::env(SDC_FUNC)
   source $::kit/setRC.tcl
   apply_layer_settings
+}
+
+# Cells that repair, port buffering or the clock tree add inside a region
+# join its group. They join none by themselves, and legalization would push
+# them out of the region, far from the cells they serve.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} {
+      continue
+    }
+    set group [lindex $groups 0]
+    set joined 0
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+    puts "region [$region getName]: $joined new cells joined"
+  }
+}
+
+# Regions steer placement only. Once the cells are legal they go, so that
+# the clock tree and later repair may put cells anywhere.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
 }
 
 proc save_stage {name} {

@@ -3,13 +3,88 @@ source flow/$::env(LEVEL)/settings.tcl
 source flow/risk_paths.tcl
 load_stage SS
 
+# OUTPUT REGISTERS AT THEIR PINS
+# Each listed output is traced back through buffers and inverters to its
+# register, and that chain is put on the pin. Legalization then spreads them
+# along the edge.
+if {[info exists pinned_output_ports]} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pattern $pinned_output_ports {
+    foreach port [get_ports -quiet $pattern] {
+      set bterm [$block findBTerm [get_name $port]]
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set pin [$bterm getBBox]
+      set net [$bterm getNet]
+      set chain {}
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+          lappend chain $driver
+          break
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+          set chain {}
+          break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+      }
+      if {![llength $chain] || ![string match SDFH* [[[lindex $chain end] getMaster] getName]]} {
+        continue
+      }
+      foreach inst $chain {
+        $inst setLocation [$pin xMin] [$pin yMin]
+        incr moved
+      }
+    }
+  }
+  puts "output registers: $moved cells moved to their pins"
+
+  # A clock gate follows its registers, so that its enable stays short.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+  }
+}
+
 # REPAIR AND LEGALIZE
 # Every switching port gets its own buffer, which sign-off asks for.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+join_regions
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+join_regions
 detailed_placement
 check_placement
+release_regions
 
 # TIMING
 estimate_parasitics -placement

@@ -30,19 +30,18 @@ foreach inst [$block getInsts] {
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um)" \
   [expr {100 * $placed}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-if {$placed < $utilization - 0.01 || $placed > $utilization + $layout_growth} {
-  fail [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $placed}] \
-    [expr {100 * ($utilization - 0.01)}] [expr {100 * ($utilization + $layout_growth)}]]
+if {abs($placed - $utilization) > $utilization_tolerance} {
+  fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $placed}] \
+    [expr {100 * ($utilization - $utilization_tolerance)}] [expr {100 * ($utilization + $utilization_tolerance)}]]
 }
 if {[expr {round([um [$core dx]] / $site_width * 1000) % 1000}] || [expr {round([um [$core dy]] / $row_height * 1000) % 1000}]} {
   fail "core is off the placement grid"
 }
 
 # SRAMS
-# Four banks in two columns at mid-height, the west column mirrored so that
-# the pins of all four face the central channel.
+# Four banks in two columns below the north region, the west column
+# mirrored so that the pins of all four face the central channel.
 set middle_x [expr {[um [$core xMin]] + [um [$core dx]] / 2.0}]
-set middle_y [expr {[um [$core yMin]] + [um [$core dy]] / 2.0}]
 set srams [lmap inst $macros {expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}}]
 if {[llength $srams] != 4} {
   fail "[llength $srams] $sram_master instances, not 4"
@@ -75,8 +74,9 @@ foreach inst $srams {
   set group_low [expr {min($group_low, [um [$box yMin]])}]
   set group_high [expr {max($group_high, [um [$box yMax]])}]
 }
-if {abs(($group_low + $group_high) / 2.0 - $middle_y) > 2 * $sram_grid} {
-  fail [format "SRAM group centre at y = %.2f, not mid-height %.2f" [expr {($group_low + $group_high) / 2.0}] $middle_y]
+set north [expr {[um [$core yMax]] - $group_high}]
+if {$north < $north_region - 0.001 || $north > $north_region + $sram_grid} {
+  fail [format "SRAM group top at y = %.2f leaves %.2f um above it, not %.2f" $group_high $north $north_region]
 }
 
 # KEEP-OUTS

@@ -36,23 +36,37 @@ if {[llength $srams] != 4} {
   error "expected four $sram_master instances, found [llength $srams]"
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+# One buffer for every switching port, and repair in proportion to the
+# cells. Taps take a share of the core itself.
+set ports 0
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [$port getName] ne $clock_port} {
+    incr ports
+  }
+}
+set buffer_area [expr {$ports * $port_buffer_area}]
+set placed_area [expr {$cell_area * (1.0 + $repair_growth) + $buffer_area + $macro_area}]
+set core_area [expr {$placed_area / ($utilization - $tap_share)}]
+set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
-puts [format "core: cells %.1f um2, macros %.1f um2, %.3f x %.3f um (%.1f um2)" \
-  $cell_area $macro_area $width $height [expr {$width * $height}]]
+puts [format "core: cells %.1f um2, %d port buffers %.1f um2, macros %.1f um2, placed estimate %.1f um2" \
+  $cell_area $ports $buffer_area $macro_area $placed_area]
+puts [format "core: %.3f x %.3f um (%.1f um2), %.1f%% expected after placement" \
+  $width $height [expr {$width * $height}] [expr {100.0 * ($placed_area / ($width * $height) + $tap_share)}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $kit/make_tracks.tcl
 
 # SRAM GROUP
-# Two columns of two banks at mid-height. The west column is mirrored, so
+# Two columns of two banks, below a north region for the lane ports. The
+# gather, load/store, crossbar and command logic below the group takes
+# most of the tile's cells. The west column is mirrored, so
 # that every SRAM's pins face the channel between the columns, which holds
 # the arbiter and the read muxes.
 set sram_width [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $srams 0] getMaster] getHeight]]
 set group_height [expr {2 * $sram_height + $sram_gap}]
-set group_bottom [expr {round(($height - $group_height) / 2.0 / $sram_grid) * $sram_grid}]
+set group_bottom [expr {floor(($height - $north_region - $group_height) / $sram_grid) * $sram_grid}]
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 set places [list \
   [list 0.0 $group_bottom MY] \
@@ -73,13 +87,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # RING PINS
 # Each ring output bit leaves the east edge at the height at which the same
 # bit enters on the west edge, low in the tile, so the hop crosses the
-# channel straight.
+# channel straight. Data pins go bit by bit, the eight lanes of one bit
+# together, because every slot selects that bit from one of the lanes. In
+# lane order, each slot's select spanned all eight lanes' heights, and the
+# gather's wires ran mostly upright on the two vertical layers.
 set ring_in {}
 set ring_out {}
 foreach field {data seg last valid} {
   foreach {list direction suffix} {ring_in in i ring_out out o} {
     set ports [get_ports -quiet ring_${direction}_${field}_${suffix}*]
     set names [lsort -dictionary [lmap port $ports {get_name $port}]]
+    if {$field eq "data"} {
+      set keyed {}
+      foreach name $names {
+        regexp {\[(\d+)\]} $name -> index
+        lappend keyed [list [expr {$index % $ring_lane_width}] [expr {$index / $ring_lane_width}] $name]
+      }
+      set names [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    }
     lappend $list {*}$names
   }
 }

@@ -21,11 +21,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# Each SRAM's power pins are horizontal M4 bars. Denser M5 straps cross
-# them over the macro and join the M6 straps above, because the four banks
-# draw most of the tile's current.
+# Each SRAM's power pins are horizontal M4 bars, crossed by M5 straps over
+# the macro that join the M6 straps above. Over the SRAMs M5 is the only
+# vertical routing layer, so the straps are sparse there.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
