@@ -7,8 +7,8 @@ module vperm (
   input          hresetn_i,
   input          scan_en_i,
   input          test_mode_i,
-  input  [52:0]  scan_in_i,
-  output [52:0]  scan_out_o,
+  input  [65:0]  scan_in_i,
+  output [65:0]  scan_out_o,
 
   // EXECUTION LANES
   input  [7:0]   ex_rd0_req_valid_i,
@@ -77,9 +77,15 @@ module vperm (
   localparam TILE_SLOTS = 24;   // the tiles' NUM_SLOTS default, which every tile uses
 
   // RESETS
-  // The top runs on the synchronized core reset and the tiles get it two cycles later, so no
-  // tile leaves reset before the top that feeds it.
+  // The synchronized core reset drives one pipeline flop per region of the top, so that no
+  // region's reset crosses the strip or fans out to all of its flops in the cycle it leaves the
+  // synchronizer. The tiles get it two cycles after the synchronizer, one cycle after the top's
+  // regions, so no tile leaves reset before the top that feeds it.
   wire core_rst_n;
+  reg  column_rst_q;     // sequencer interface, decode, engine, scoreboard, register block
+  reg  strip_rst_q;      // command and status buses
+  reg  crossbar_rst_q;
+  reg  ring_rst_q;
   reg  tile_rst_q1;
   reg  tile_rst_q2;
 
@@ -91,19 +97,28 @@ module vperm (
   );
 
   always @(posedge clk_i) begin
+    column_rst_q <= core_rst_n;
+    strip_rst_q <= core_rst_n;
+    crossbar_rst_q <= core_rst_n;
+    ring_rst_q <= core_rst_n;
     tile_rst_q1 <= core_rst_n;
     tile_rst_q2 <= tile_rst_q1;
   end
 
-  // The pipeline flops sit on scan chains, so test mode holds the tiles' reset released
-  // behind them as well.
+  // The pipeline flops sit on scan chains, so test mode holds every reset released behind
+  // them as well.
+  wire column_rst_n = column_rst_q | test_mode_i;
+  wire strip_rst_n = strip_rst_q | test_mode_i;
+  wire crossbar_rst_n = crossbar_rst_q | test_mode_i;
+  wire ring_rst_n = ring_rst_q | test_mode_i;
   wire tile_rst_n = tile_rst_q2 | test_mode_i;
 
   // SCAN
-  // The top's own chains are stitched after synthesis, so their outputs are tied low here.
-  assign scan_out_o[52:48] = 5'd0;
+  // The top's own chains are stitched after synthesis, so their outputs are tied low here. Bits
+  // 64 to 56 are the nine core-domain chains and bit 65 the fabric-domain chain.
+  assign scan_out_o[65:56] = 10'd0;
 
-  wire [4:0] unused_scan_in = scan_in_i[52:48];
+  wire [9:0] unused_scan_in = scan_in_i[65:56];
 
   // SEQUENCER INTERFACE
   wire        issue_valid;
@@ -125,7 +140,7 @@ module vperm (
 
   vperm_seq_if u_seq_if (
     .clk_i              (clk_i),
-    .rst_ni             (core_rst_n),
+    .rst_ni             (column_rst_n),
     .tile_rst_ni        (tile_rst_n),
     .seq_issue_valid_i  (seq_issue_valid_i),
     .seq_issue_ready_o  (seq_issue_ready_o),
@@ -197,7 +212,7 @@ module vperm (
 
   vperm_decode u_decode (
     .clk_i              (clk_i),
-    .rst_ni             (core_rst_n),
+    .rst_ni             (column_rst_n),
     .issue_valid_i      (issue_valid),
     .issue_id_i         (issue_id),
     .issue_op_i         (issue_op),
@@ -291,7 +306,7 @@ module vperm (
     .NUM_SLOTS (TILE_SLOTS)
   ) u_engine (
     .clk_i                (clk_i),
-    .rst_ni               (core_rst_n),
+    .rst_ni               (column_rst_n),
     .dec_valid_i          (dec_valid & dec_has_work),
     .dec_id_i             (dec_id),
     .dec_op_i             (dec_op),
@@ -366,7 +381,7 @@ module vperm (
 
   vperm_scoreboard u_scoreboard (
     .clk_i              (clk_i),
-    .rst_ni             (core_rst_n),
+    .rst_ni             (column_rst_n),
     .dec_valid_i        (dec_valid),
     .dec_id_i           (dec_id),
     .dec_op_i           (dec_op),
@@ -450,7 +465,7 @@ module vperm (
 
   vperm_cmd_bus u_cmd_bus (
     .clk_i                (clk_i),
-    .rst_ni               (core_rst_n),
+    .rst_ni               (strip_rst_n),
     .cmd_valid_i          (engine_cmd_valid),
     .cmd_op_i             (engine_cmd_op),
     .cmd_src_reg_i        (engine_cmd_src_reg),
@@ -519,7 +534,7 @@ module vperm (
 
   vperm_status_bus u_status_bus (
     .clk_i            (clk_i),
-    .rst_ni           (core_rst_n),
+    .rst_ni           (strip_rst_n),
     .sts_cmd_pop_i    (sts_cmd_pop),
     .sts_xbar_done_i  (sts_xbar_done),
     .sts_gload_done_i (sts_gload_done),
@@ -554,7 +569,7 @@ module vperm (
 
   vperm_crossbar u_crossbar (
     .clk_i         (clk_i),
-    .rst_ni        (core_rst_n),
+    .rst_ni        (crossbar_rst_n),
     .src_valid_i   (xbar_src_valid),
     .src_data_i    (xbar_src_data),
     .src_ready_o   (xbar_src_ready),
@@ -622,7 +637,7 @@ module vperm (
 
   vperm_ring_feed u_ring_feed (
     .clk_i         (clk_i),
-    .rst_ni        (core_rst_n),
+    .rst_ni        (ring_rst_n),
     .inject_i      (ring_inject),
     .last_i        (ring_inject_last),
     .seg_i         (ring_inject_seg),
@@ -637,6 +652,18 @@ module vperm (
   );
 
   // REGISTER BLOCK
+  // The stall flag comes from the status register in the strip and is registered again in the
+  // column before it reaches the counter, which shifts the count by one cycle.
+  reg bank_stall_q;
+
+  always @(posedge clk_i) begin
+    if (~column_rst_n) begin
+      bank_stall_q <= 1'b0;
+    end else begin
+      bank_stall_q <= bank_stall;
+    end
+  end
+
   vperm_regs #(
     .NUM_SLOTS (TILE_SLOTS)
   ) u_regs (
@@ -644,7 +671,7 @@ module vperm (
     .hresetn_i       (hresetn_i),
     .clk_i           (clk_i),
     .rst_ni          (rst_ni),
-    .core_rst_ni     (core_rst_n),
+    .core_rst_ni     (column_rst_n),
     .test_mode_i     (test_mode_i),
     .ahb_hsel_i      (ahb_hsel_i),
     .ahb_haddr_i     (ahb_haddr_i),
@@ -660,7 +687,7 @@ module vperm (
     .ahb_hrdata_o    (ahb_hrdata_o),
     .busy_i          (busy),
     .inflight_i      (inflight),
-    .bank_stall_i    (bank_stall),
+    .bank_stall_i    (bank_stall_q),
     .done_slide_i    (done_slide),
     .done_gather_i   (done_gather),
     .done_compress_i (done_compress),
@@ -677,8 +704,8 @@ module vperm (
     .tile_id_i            (3'd0),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[0 +: 6]),
-    .scan_out_o           (scan_out_o[0 +: 6]),
+    .scan_in_i            (scan_in_i[0 +: 7]),
+    .scan_out_o           (scan_out_o[0 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[0]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[0]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[0 +: 10]),
@@ -746,8 +773,8 @@ module vperm (
     .tile_id_i            (3'd1),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[6 +: 6]),
-    .scan_out_o           (scan_out_o[6 +: 6]),
+    .scan_in_i            (scan_in_i[7 +: 7]),
+    .scan_out_o           (scan_out_o[7 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[1]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[1]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[10 +: 10]),
@@ -815,8 +842,8 @@ module vperm (
     .tile_id_i            (3'd2),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[12 +: 6]),
-    .scan_out_o           (scan_out_o[12 +: 6]),
+    .scan_in_i            (scan_in_i[14 +: 7]),
+    .scan_out_o           (scan_out_o[14 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[2]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[2]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[20 +: 10]),
@@ -884,8 +911,8 @@ module vperm (
     .tile_id_i            (3'd3),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[18 +: 6]),
-    .scan_out_o           (scan_out_o[18 +: 6]),
+    .scan_in_i            (scan_in_i[21 +: 7]),
+    .scan_out_o           (scan_out_o[21 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[3]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[3]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[30 +: 10]),
@@ -953,8 +980,8 @@ module vperm (
     .tile_id_i            (3'd4),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[24 +: 6]),
-    .scan_out_o           (scan_out_o[24 +: 6]),
+    .scan_in_i            (scan_in_i[28 +: 7]),
+    .scan_out_o           (scan_out_o[28 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[4]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[4]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[40 +: 10]),
@@ -1022,8 +1049,8 @@ module vperm (
     .tile_id_i            (3'd5),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[30 +: 6]),
-    .scan_out_o           (scan_out_o[30 +: 6]),
+    .scan_in_i            (scan_in_i[35 +: 7]),
+    .scan_out_o           (scan_out_o[35 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[5]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[5]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[50 +: 10]),
@@ -1091,8 +1118,8 @@ module vperm (
     .tile_id_i            (3'd6),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[36 +: 6]),
-    .scan_out_o           (scan_out_o[36 +: 6]),
+    .scan_in_i            (scan_in_i[42 +: 7]),
+    .scan_out_o           (scan_out_o[42 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[6]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[6]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[60 +: 10]),
@@ -1160,8 +1187,8 @@ module vperm (
     .tile_id_i            (3'd7),
     .scan_en_i            (scan_en_i),
     .test_mode_i          (test_mode_i),
-    .scan_in_i            (scan_in_i[42 +: 6]),
-    .scan_out_o           (scan_out_o[42 +: 6]),
+    .scan_in_i            (scan_in_i[49 +: 7]),
+    .scan_out_o           (scan_out_o[49 +: 7]),
     .ex_rd0_req_valid_i   (ex_rd0_req_valid_i[7]),
     .ex_rd0_req_ready_o   (ex_rd0_req_ready_o[7]),
     .ex_rd0_req_addr_i    (ex_rd0_req_addr_i[70 +: 10]),

@@ -70,33 +70,67 @@ module vperm_crossbar (
 
   // INPUT REGISTERS
   // Two entries a lane, so a tile sees ready from a register bit and still sends every cycle.
-  wire [7:0]   in_valid;
+  // Each lane writes its entries in turn and an entry loads whenever it is free, so the 64-bit
+  // enables follow from register state alone and never from a tile's valid or from the pop.
+  // Whether all eight lanes hold a head is kept as a register for the same reason.
   wire [7:0]   in_full;
+  wire [7:0]   in_next;       // the lane holds a head in the next cycle
   wire [511:0] in_data;
   wire         pop;
+  reg          all_present_q;
 
   generate
     for (l = 0; l < 8; l = l + 1) begin : g_in
-      vperm_queue #(
-        .WIDTH (64),
-        .DEPTH (2)
-      ) u_lane (
-        .clk_i        (clk_i),
-        .rst_ni       (rst_ni),
-        .push_i       (src_valid_i[l] & ~in_full[l]),
-        .push_data_i  (src_data_i[64*l +: 64]),
-        .pop_i        (pop),
-        .head_valid_o (in_valid[l]),
-        .head_data_o  (in_data[64*l +: 64]),
-        .full_o       (in_full[l])
-      );
+      reg  [1:0]  held_q;      // entry k holds an element
+      reg         write_q;     // entry that takes the next element
+      reg         read_q;      // entry at the head
+      reg  [63:0] entry0_q;
+      reg  [63:0] entry1_q;
+
+      wire        push = src_valid_i[l] & ~in_full[l];
+      wire [1:0]  take = {push & write_q, push & ~write_q};
+      wire [1:0]  leave = {pop & read_q, pop & ~read_q};
+      wire [1:0]  held_next = (held_q & ~leave) | take;
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          held_q <= 2'b00;
+          write_q <= 1'b0;
+          read_q <= 1'b0;
+        end else begin
+          held_q <= held_next;
+          write_q <= write_q ^ push;
+          read_q <= read_q ^ pop;
+        end
+      end
+
+      always @(posedge clk_i) begin
+        if (~held_q[0]) begin
+          entry0_q <= src_data_i[64*l +: 64];
+        end
+        if (~held_q[1]) begin
+          entry1_q <= src_data_i[64*l +: 64];
+        end
+      end
+
+      assign in_full[l] = &held_q;
+      assign in_next[l] = |held_next;
+      assign in_data[64*l +: 64] = read_q ? entry1_q : entry0_q;
     end
   endgenerate
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      all_present_q <= 1'b0;
+    end else begin
+      all_present_q <= &in_next;
+    end
+  end
 
   assign src_ready_o = ~in_full;
   assign segment_o = in_data;
 
-  wire all_present = &in_valid;
+  wire all_present = all_present_q;
 
   // CONTEXT
   // Written at decode. An id is reused only after its instruction has retired every pass.
@@ -144,13 +178,15 @@ module vperm_crossbar (
   wire        head_last = desc_head[0];
 
   // STAGE 1, MASK READ AND RANGE COMPARE
-  // A pass enters this stage only when no mask load is ahead of it in the two select stages,
-  // because it reads the mask buffer here and the load writes it only when it leaves the
-  // input registers.
+  // A pass enters this stage only when no load of a mask row that it reads is ahead of it in the
+  // two select stages, because it reads the mask buffer here and the load writes it only when it
+  // leaves the input registers.
   reg         s1_valid_q;
   reg  [1:0]  s1_kind_q;
   reg         s2_valid_q;
+  reg  [7:0]  s1_anchor_q;
   reg  [1:0]  s2_kind_q;
+  reg  [7:0]  s2_anchor_q;
   wire        s1_move;
   wire        s2_free;
 
@@ -173,14 +209,18 @@ module vperm_crossbar (
   assign mask_addr_a_o = pass_a[7:0];
   assign mask_addr_b_o = pass_b[7:0];
 
-  wire mask_ahead = (s1_valid_q & (s1_kind_q == KIND_MASK)) | (s2_valid_q & (s2_kind_q == KIND_MASK));
+  // Only a crossbar pass reads the mask, and only the rows that it reads must have left, so the
+  // rows of one instruction and its first passes follow each other without a gap.
+  wire [1:0] row_a = pass_a[7:6];
+  wire [1:0] row_b = pass_b[7:6];
+  wire       s1_mask_row = s1_valid_q & (s1_kind_q == KIND_MASK) & ((s1_anchor_q[1:0] == row_a) | (s1_anchor_q[1:0] == row_b));
+  wire       s2_mask_row = s2_valid_q & (s2_kind_q == KIND_MASK) & ((s2_anchor_q[1:0] == row_a) | (s2_anchor_q[1:0] == row_b));
+  wire       mask_ahead = (head_kind == KIND_XBAR) & (s1_mask_row | s2_mask_row);
   wire s1_free = ~s1_valid_q | s1_move;
   assign desc_take = desc_valid & s1_free & ~mask_ahead;
 
   reg  [1:0]  s1_id_q;
-  reg  [7:0]  s1_anchor_q;
   reg         s1_scalar_q;
-  reg         s1_first_q;
   reg         s1_last_q;
   reg  [1:0]  s1_mode_q;
   reg  [4:0]  s1_vd_q;
@@ -207,7 +247,6 @@ module vperm_crossbar (
       s1_id_q <= head_id;
       s1_anchor_q <= head_anchor[7:0];
       s1_scalar_q <= head_scalar;
-      s1_first_q <= head_first;
       s1_last_q <= head_last;
       s1_mode_q <= ctx_mode_q[head_id];
       s1_vd_q <= ctx_vd_q[head_id];
@@ -258,46 +297,73 @@ module vperm_crossbar (
   end
 
   // For compress, lane L takes the source element whose prefix count is (L - base) modulo 8.
+  // The running base is cleared when an instruction's first pass enters stage 1, so that it
+  // reaches the selects straight from its register.
   reg  [11:0] base_q;
-  wire [11:0] base = s1_first_q ? 12'd0 : base_q;
   wire [7:0]  compress_mask = s1_select_mask_q;
-  wire [7:0]  base_pass = base[10:3];
-  wire [7:0]  base_pass_next = base[10:3] + 8'd1;
+  wire [7:0]  base_pass = base_q[10:3];
+  wire [7:0]  base_pass_next = base_q[10:3] + 8'd1;
 
   reg  [2:0]  prefix [0:7];
   reg  [3:0]  compress_count;
   reg  [23:0] compress_select;
   reg  [7:0]  compress_write;
   reg  [79:0] compress_addr;
-  reg  [2:0]  position;
+  reg  [2:0]  position_q [0:7];   // (L - base) modulo 8 for output lane L
   reg  [7:0]  compress_pass;
 
-  // Each prefix count is its own adder tree, so that no count waits for the one below it.
-  always @(*) begin
-    for (j = 0; j < 8; j = j + 1) begin
-      prefix[j] = 3'd0;
-      for (i = 0; i < j; i = i + 1) begin
-        prefix[j] = prefix[j] + {2'd0, compress_mask[i]};
-      end
+  // Each count is a balanced tree of its own, so that no count waits for the one below it.
+  // The set bits of a pass have distinct prefix counts, so at most one source lane matches an
+  // output lane and the select is an OR of the matches rather than a priority chain.
+  function [3:0] ones(input [7:0] bits);
+    begin
+      ones = (({3'd0, bits[0]} + {3'd0, bits[1]}) + ({3'd0, bits[2]} + {3'd0, bits[3]}))
+           + (({3'd0, bits[4]} + {3'd0, bits[5]}) + ({3'd0, bits[6]} + {3'd0, bits[7]}));
     end
-    compress_count = {1'b0, prefix[7]} + {3'd0, compress_mask[7]};
+  endfunction
+
+  function [2:0] ones7(input [6:0] bits);
+    begin
+      ones7 = (({2'd0, bits[0]} + {2'd0, bits[1]}) + ({2'd0, bits[2]} + {2'd0, bits[3]}))
+            + (({2'd0, bits[4]} + {2'd0, bits[5]}) + {2'd0, bits[6]});
+    end
+  endfunction
+
+  always @(*) begin
+    prefix[0] = 3'd0;
+    for (j = 1; j < 8; j = j + 1) begin
+      prefix[j] = ones7(compress_mask[6:0] & ((7'd1 << j) - 7'd1));
+    end
+    compress_count = ones(compress_mask);
     for (i = 0; i < 8; i = i + 1) begin
-      position = i[2:0] - base[2:0];
-      compress_write[i] = ({1'b0, position} < compress_count);
+      compress_write[i] = ({1'b0, position_q[i]} < compress_count);
       compress_select[3*i +: 3] = 3'd0;
       for (j = 0; j < 8; j = j + 1) begin
-        if (compress_mask[j] & (prefix[j] == position)) begin
-          compress_select[3*i +: 3] = j[2:0];
-        end
+        compress_select[3*i +: 3] = compress_select[3*i +: 3]
+                                  | ({3{compress_mask[j] & (prefix[j] == position_q[i])}} & j[2:0]);
       end
-      compress_pass = (i[2:0] >= base[2:0]) ? base_pass : base_pass_next;
+      compress_pass = (i[2:0] >= base_q[2:0]) ? base_pass : base_pass_next;
       compress_addr[10*i +: 10] = {s1_vd_q | {2'd0, compress_pass[7:5]}, compress_pass[4:0]};
     end
   end
 
   always @(posedge clk_i) begin
-    if (s1_move & s1_compress) begin
-      base_q <= base + {8'd0, compress_count};
+    if (desc_take & head_first) begin
+      base_q <= 12'd0;
+    end else if (s1_move & s1_compress) begin
+      base_q <= base_q + {8'd0, compress_count};
+    end
+  end
+
+  // Each output lane's position against the base moves with the base, so the selects compare
+  // with a register.
+  always @(posedge clk_i) begin
+    for (i = 0; i < 8; i = i + 1) begin
+      if (desc_take & head_first) begin
+        position_q[i] <= i[2:0];
+      end else if (s1_move & s1_compress) begin
+        position_q[i] <= position_q[i] - compress_count[2:0];
+      end
     end
   end
 
@@ -305,7 +371,6 @@ module vperm_crossbar (
   reg  [1:0]  s2_id_q;
   reg         s2_scalar_q;
   reg         s2_last_q;
-  reg  [7:0]  s2_anchor_q;
   reg  [23:0] s2_select_q;
   reg  [7:0]  s2_write_q;
   reg  [79:0] s2_addr_q;

@@ -226,81 +226,81 @@ module vperm_pass_engine #(
   wire gather_end = (gather_pass_q == gather_passes);
 
   // PHASE SEQUENCE
-  reg [3:0] phase_next;
+  // The next phase is formed for both outcomes of the fire, which selects late.
+  reg  [3:0] phase_fired;
+  reg  [3:0] phase_held;
 
   always @(*) begin
-    phase_next = phase_q;
+    phase_fired = phase_q;
+    phase_held = phase_q;
     case (phase_q)
       PH_IDLE: begin
         if (head_valid) begin
-          phase_next = after_start;
+          phase_fired = after_start;
+          phase_held = after_start;
         end
       end
       PH_CHK_S2: begin
-        if (fire) begin
-          phase_next = uses_vs1 ? PH_CHK_S1 : PH_CHK_D;
-        end
+        phase_fired = uses_vs1 ? PH_CHK_S1 : PH_CHK_D;
       end
       PH_CHK_S1: begin
-        if (fire) begin
-          phase_next = PH_CHK_D;
-        end
+        phase_fired = PH_CHK_D;
       end
       PH_CHK_D: begin
-        if (fire) begin
-          phase_next = after_checks;
-        end
+        phase_fired = after_checks;
       end
       PH_MASK: begin
-        if (fire & count_last) begin
-          phase_next = after_mask;
+        if (count_last) begin
+          phase_fired = after_mask;
         end
       end
       PH_MWAIT: begin
         if (outstanding_q == 5'd0) begin
-          phase_next = PH_GLOAD;
+          phase_fired = PH_GLOAD;
+          phase_held = PH_GLOAD;
         end
       end
       PH_SCALAR1: begin
-        if (fire) begin
-          phase_next = after_scalar1;
-        end
+        phase_fired = after_scalar1;
       end
       PH_DATA: begin
-        if (fire & count_last) begin
-          phase_next = after_data;
+        if (count_last) begin
+          phase_fired = after_data;
         end
       end
       PH_SCALAR2: begin
-        if (fire) begin
-          phase_next = PH_FINISH;
-        end
+        phase_fired = PH_FINISH;
       end
       PH_GLOAD: begin
-        if (fire & gload_last) begin
-          phase_next = PH_GWAIT;
+        if (gload_last) begin
+          phase_fired = PH_GWAIT;
         end
       end
       PH_GWAIT: begin
         if (gload_now) begin
-          phase_next = PH_RING;
+          phase_fired = PH_RING;
+          phase_held = PH_RING;
         end
       end
       PH_RING: begin
-        if (fire & count_last) begin
-          phase_next = PH_RWAIT;
+        if (count_last) begin
+          phase_fired = PH_RWAIT;
         end
       end
       PH_RWAIT: begin
         if (round_now & ring_now) begin
-          phase_next = gather_end ? PH_FINISH : PH_GLOAD;
+          phase_fired = gather_end ? PH_FINISH : PH_GLOAD;
+          phase_held = gather_end ? PH_FINISH : PH_GLOAD;
         end
       end
       default: begin
-        phase_next = PH_IDLE;
+        phase_fired = PH_IDLE;
+        phase_held = PH_IDLE;
       end
     endcase
   end
+
+  wire [3:0] phase_next = fire ? phase_fired : phase_held;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -316,41 +316,63 @@ module vperm_pass_engine #(
   assign active_id_o = id;
 
   // ITERATORS
-  wire        entering = (phase_next != phase_q);
   wire        stepping = (phase_q == PH_DATA) | (phase_q == PH_MASK) | (phase_q == PH_RING);
   wire [8:0]  ring_segments = (op == OP_GATHER_VV) ? group_passes : 9'd1;
+  wire [8:0]  ring_first = (op == OP_GATHER_VV) ? 9'd0 : {1'b0, gather_segment};
   wire [7:0]  dest_max_step = (dest_max_q == group_last) ? dest_max_q : (dest_max_q + 8'd1);
   wire [12:0] anchor_step = reverse ? (anchor_q - 13'd8) : (anchor_q + 13'd8);
 
-  always @(posedge clk_i) begin
-    if (entering & (phase_next == PH_MASK)) begin
-      count_q <= {6'd0, mask_rows};
-      source_q <= 9'd0;
-    end else if (entering & (phase_next == PH_DATA)) begin
-      count_q <= data_passes;
-      source_q <= first_pass;
-    end else if (entering & (phase_next == PH_RING)) begin
-      count_q <= ring_segments;
-      source_q <= (op == OP_GATHER_VV) ? 9'd0 : {1'b0, gather_segment};
-    end else if (stepping & fire) begin
-      count_q <= count_q - 9'd1;
-      source_q <= source_q + 9'd1;
+  // A phase is entered with its iterator loaded. Both outcomes of the fire are formed here too.
+  reg  [8:0]  count_fired;
+  reg  [8:0]  source_fired;
+  reg  [8:0]  count_held;
+  reg  [8:0]  source_held;
+
+  always @(*) begin
+    count_fired = stepping ? (count_q - 9'd1) : count_q;
+    source_fired = stepping ? (source_q + 9'd1) : source_q;
+    if ((phase_fired != phase_q) & (phase_fired == PH_MASK)) begin
+      count_fired = {6'd0, mask_rows};
+      source_fired = 9'd0;
+    end else if ((phase_fired != phase_q) & (phase_fired == PH_DATA)) begin
+      count_fired = data_passes;
+      source_fired = first_pass;
+    end else if ((phase_fired != phase_q) & (phase_fired == PH_RING)) begin
+      count_fired = ring_segments;
+      source_fired = ring_first;
+    end
+    count_held = count_q;
+    source_held = source_q;
+    if ((phase_held != phase_q) & (phase_held == PH_MASK)) begin
+      count_held = {6'd0, mask_rows};
+      source_held = 9'd0;
+    end else if ((phase_held != phase_q) & (phase_held == PH_DATA)) begin
+      count_held = data_passes;
+      source_held = first_pass;
+    end else if ((phase_held != phase_q) & (phase_held == PH_RING)) begin
+      count_held = ring_segments;
+      source_held = ring_first;
     end
   end
 
-  // The data iterator is loaded in every phase before the data phase, so it is ready on entry.
+  wire [17:0] iterator_fired = {count_fired, source_fired};
+  wire [17:0] iterator_held = {count_held, source_held};
+
   always @(posedge clk_i) begin
-    if (phase_q == PH_DATA) begin
-      if (fire) begin
-        anchor_q <= anchor_step;
-        dest_max_q <= dest_max_step;
-        first_q <= 1'b0;
-      end
-    end else begin
-      anchor_q <= anchor_start;
-      dest_max_q <= dest_max_start;
-      first_q <= 1'b1;
-    end
+    {count_q, source_q} <= fire ? iterator_fired : iterator_held;
+  end
+
+  // The data iterator is loaded in every phase before the data phase, so it is ready on entry.
+  wire        data_phase = (phase_q == PH_DATA);
+  wire [12:0] anchor_fired = data_phase ? anchor_step : anchor_start;
+  wire [12:0] anchor_held = data_phase ? anchor_q : anchor_start;
+  wire [7:0]  dest_max_fired = data_phase ? dest_max_step : dest_max_start;
+  wire [7:0]  dest_max_held = data_phase ? dest_max_q : dest_max_start;
+
+  always @(posedge clk_i) begin
+    anchor_q <= fire ? anchor_fired : anchor_held;
+    dest_max_q <= fire ? dest_max_fired : dest_max_held;
+    first_q <= ~data_phase | (first_q & ~fire);
   end
 
   always @(posedge clk_i) begin
@@ -398,64 +420,104 @@ module vperm_pass_engine #(
   end
 
   // CHECK REQUEST
-  wire [9:0] vs2_base = {vs2, 5'd0};
-  wire [9:0] vs1_base = {vs1, 5'd0};
-  wire [9:0] vd_base = {vd, 5'd0};
-  wire [7:0] vs1_last = (op == OP_COMPRESS) ? 8'd31 : group_last;
+  // The request is formed for the next cycle's state under both outcomes of the fire and kept in
+  // a register, so the scoreboard's check starts from registers. The head only changes on the way
+  // to the idle phase, which asks for no check.
   wire [4:0] mask_register = (op == OP_COMPRESS) ? vs1 : 5'd0;
-  wire [7:0] dest_min = anchor_q[12] ? 8'd0 : anchor_q[10:3];
   wire [7:0] scalar_pass = scalar_index[10:3];
   wire       source_zero = (source_q >= group_passes);
 
+  function [59:0] request(input [3:0] phase, input [8:0] source, input [7:0] dest_min, input [7:0] dest_max,
+                          input [2:0] op_code, input [4:0] vd_reg, input [4:0] vs2_reg, input [4:0] vs1_reg,
+                          input [1:0] lmul_code, input whole_group, input [7:0] scalar);
+    reg [8:0] passes;
+    reg [7:0] last;
+    reg [7:0] index_last;
+    reg [4:0] mask_reg;
+    reg       src_en;
+    reg [1:0] src_sel;
+    reg [7:0] src_rel;
+    reg [9:0] src_min;
+    reg [9:0] src_max;
+    reg       dst_en;
+    reg [7:0] dst_rel;
+    reg [9:0] dst_min;
+    reg [9:0] dst_max;
+    begin
+      passes = 9'd32 << lmul_code;
+      last = passes[7:0] - 8'd1;
+      index_last = (op_code == OP_COMPRESS) ? 8'd31 : last;
+      mask_reg = (op_code == OP_COMPRESS) ? vs1_reg : 5'd0;
+      src_en = 1'b0;
+      src_sel = 2'd0;
+      src_rel = source[7:0];
+      src_min = {vs2_reg, 5'd0} | {2'd0, source[7:0]};
+      src_max = src_min;
+      dst_en = 1'b0;
+      dst_rel = dest_max;
+      dst_min = {vd_reg, 5'd0} | {2'd0, dest_min};
+      dst_max = {vd_reg, 5'd0} | {2'd0, dest_max};
+      case (phase)
+        PH_CHK_S2: begin
+          src_en = 1'b1;
+          src_rel = last;
+          src_min = {vs2_reg, 5'd0};
+          src_max = {vs2_reg, 5'd0} | {2'd0, last};
+        end
+        PH_CHK_S1: begin
+          src_en = 1'b1;
+          src_sel = 2'd1;
+          src_rel = index_last;
+          src_min = {vs1_reg, 5'd0};
+          src_max = {vs1_reg, 5'd0} | {2'd0, index_last};
+        end
+        PH_CHK_D: begin
+          dst_en = 1'b1;
+          dst_rel = last;
+          dst_min = {vd_reg, 5'd0};
+          dst_max = {vd_reg, 5'd0} | {2'd0, last};
+        end
+        PH_MASK: begin
+          src_en = 1'b1;
+          src_sel = (op_code == OP_COMPRESS) ? 2'd1 : 2'd2;
+          src_min = {mask_reg, source[4:0]};
+          src_max = {mask_reg, source[4:0]};
+        end
+        PH_DATA: begin
+          src_en = ~whole_group & (source < passes);
+          dst_en = ~whole_group;
+        end
+        PH_SCALAR1, PH_SCALAR2: begin
+          dst_en = 1'b1;
+          dst_rel = scalar;
+          dst_min = {vd_reg, 5'd0} | {2'd0, scalar};
+          dst_max = {vd_reg, 5'd0} | {2'd0, scalar};
+        end
+        default: begin
+        end
+      endcase
+      request = {src_en, src_sel, src_rel, src_min, src_max, dst_en, dst_rel, dst_min, dst_max};
+    end
+  endfunction
+
+  wire [59:0] request_fired = request(phase_fired, source_fired, anchor_fired[12] ? 8'd0 : anchor_fired[10:3],
+                                      dest_max_fired, op, vd, vs2, vs1, lmul, whole, scalar_pass);
+  wire [59:0] request_held = request(phase_held, source_held, anchor_held[12] ? 8'd0 : anchor_held[10:3],
+                                     dest_max_held, op, vd, vs2, vs1, lmul, whole, scalar_pass);
+
+  reg  [59:0] request_q;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      request_q <= 60'd0;
+    end else begin
+      request_q <= fire ? request_fired : request_held;
+    end
+  end
+
   always @(*) begin
-    chk_src_en_o = 1'b0;
-    chk_src_sel_o = 2'd0;
-    chk_src_rel_o = source_q[7:0];
-    chk_src_min_o = vs2_base | {2'd0, source_q[7:0]};
-    chk_src_max_o = vs2_base | {2'd0, source_q[7:0]};
-    chk_dst_en_o = 1'b0;
-    chk_dst_rel_o = dest_max_q;
-    chk_dst_min_o = vd_base | {2'd0, dest_min};
-    chk_dst_max_o = vd_base | {2'd0, dest_max_q};
-    case (phase_q)
-      PH_CHK_S2: begin
-        chk_src_en_o = 1'b1;
-        chk_src_rel_o = group_last;
-        chk_src_min_o = vs2_base;
-        chk_src_max_o = vs2_base | {2'd0, group_last};
-      end
-      PH_CHK_S1: begin
-        chk_src_en_o = 1'b1;
-        chk_src_sel_o = 2'd1;
-        chk_src_rel_o = vs1_last;
-        chk_src_min_o = vs1_base;
-        chk_src_max_o = vs1_base | {2'd0, vs1_last};
-      end
-      PH_CHK_D: begin
-        chk_dst_en_o = 1'b1;
-        chk_dst_rel_o = group_last;
-        chk_dst_min_o = vd_base;
-        chk_dst_max_o = vd_base | {2'd0, group_last};
-      end
-      PH_MASK: begin
-        chk_src_en_o = 1'b1;
-        chk_src_sel_o = (op == OP_COMPRESS) ? 2'd1 : 2'd2;
-        chk_src_min_o = {mask_register, source_q[4:0]};
-        chk_src_max_o = {mask_register, source_q[4:0]};
-      end
-      PH_DATA: begin
-        chk_src_en_o = ~whole & ~source_zero;
-        chk_dst_en_o = ~whole;
-      end
-      PH_SCALAR1, PH_SCALAR2: begin
-        chk_dst_en_o = 1'b1;
-        chk_dst_rel_o = scalar_pass;
-        chk_dst_min_o = vd_base | {2'd0, scalar_pass};
-        chk_dst_max_o = vd_base | {2'd0, scalar_pass};
-      end
-      default: begin
-      end
-    endcase
+    {chk_src_en_o, chk_src_sel_o, chk_src_rel_o, chk_src_min_o, chk_src_max_o,
+     chk_dst_en_o, chk_dst_rel_o, chk_dst_min_o, chk_dst_max_o} = request_q;
   end
 
   // COMMAND FIELDS
@@ -517,28 +579,28 @@ module vperm_pass_engine #(
     end
   end
 
+  // The command fields load in every cycle and only the valid bit follows the fire, so the
+  // scoreboard's check reaches one register instead of every field.
   always @(posedge clk_i) begin
-    if (fire_command) begin
-      cmd_op_o <= next_op;
-      cmd_src_reg_o <= next_src_reg;
-      cmd_dst_reg_o <= vd | {2'd0, gather_pass_q[7:5]};
-      cmd_row_o <= next_row;
-      cmd_zero_o <= next_zero;
-      cmd_slot_o <= slot_q;
-      cmd_lane_en_o <= gload_tail;
-      cmd_use_index_o <= (op == OP_GATHER_VX);
-      cmd_index_o <= gather_index;
-      cmd_lmul_o <= lmul;
-      cmd_last_o <= is_gload & gload_last;
-      cmd_mask_apply_o <= masked;
-      cmd_mask_pass_o <= gather_pass_q[7:0];
-      desc_kind_o <= next_kind;
-      desc_id_o <= id;
-      desc_anchor_o <= next_anchor;
-      desc_scalar_o <= next_scalar;
-      desc_first_o <= first_q;
-      desc_last_o <= count_last;
-    end
+    cmd_op_o <= next_op;
+    cmd_src_reg_o <= next_src_reg;
+    cmd_dst_reg_o <= vd | {2'd0, gather_pass_q[7:5]};
+    cmd_row_o <= next_row;
+    cmd_zero_o <= next_zero;
+    cmd_slot_o <= slot_q;
+    cmd_lane_en_o <= gload_tail;
+    cmd_use_index_o <= (op == OP_GATHER_VX);
+    cmd_index_o <= gather_index;
+    cmd_lmul_o <= lmul;
+    cmd_last_o <= is_gload & gload_last;
+    cmd_mask_apply_o <= masked;
+    cmd_mask_pass_o <= gather_pass_q[7:0];
+    desc_kind_o <= next_kind;
+    desc_id_o <= id;
+    desc_anchor_o <= next_anchor;
+    desc_scalar_o <= next_scalar;
+    desc_first_o <= first_q;
+    desc_last_o <= count_last;
   end
 
   assign cmd_valid_o = cmd_valid_q;

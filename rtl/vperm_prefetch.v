@@ -1,7 +1,10 @@
 // Read requester that issues its pending reads out of order and returns results in order.
 module vperm_prefetch #(
   parameter TAG_WIDTH = 1,
-  parameter MAP_AT_PUSH = 0   // 1: map the bank before the entry register, for a push from registers
+  parameter ENTRIES = 4,
+  parameter MAP_AT_PUSH = 0,  // 1: map the bank before the entry register, for a push from registers
+  parameter HOLD = 0,         // 1: a result leaves no earlier than the fourth cycle after its push
+  parameter RESERVE = 0       // 1: ready also leaves room for a push already in flight
 ) (
   input                  clk_i,
   input                  rst_ni,
@@ -27,39 +30,43 @@ module vperm_prefetch #(
   input  [255:0]         bank_rdata_i
 );
 
-  localparam ENTRIES = 4;
   localparam FIELD_WIDTH = TAG_WIDTH + 11;
+  localparam POINTER_WIDTH = $clog2(ENTRIES);
+  localparam COUNT_WIDTH = POINTER_WIDTH + 1;
+  localparam [COUNT_WIDTH-1:0] ONE = 1;
+  localparam [COUNT_WIDTH-1:0] LIMIT = ENTRIES - RESERVE;
+  localparam [31:0] LAST = ENTRIES - 1;
 
   // POINTERS AND OCCUPANCY
   // Both successors of the count are formed from registers, so push and pop only select among them.
-  reg  [1:0] head_q;
-  reg  [1:0] tail_q;
-  reg  [2:0] count_q;
-  reg        ready_q;
-  wire [2:0] count_up = count_q + 3'd1;
-  wire [2:0] count_down = count_q - 3'd1;
+  reg  [POINTER_WIDTH-1:0] head_q;
+  reg  [POINTER_WIDTH-1:0] tail_q;
+  reg  [COUNT_WIDTH-1:0]   count_q;
+  reg                      ready_q;
+  wire [COUNT_WIDTH-1:0]   count_up = count_q + ONE;
+  wire [COUNT_WIDTH-1:0]   count_down = count_q - ONE;
   wire       grow = push_i & ~pop_i;
   wire       shrink = pop_i & ~push_i;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
-      head_q <= 2'd0;
-      tail_q <= 2'd0;
-      count_q <= 3'd0;
+      head_q <= {POINTER_WIDTH{1'b0}};
+      tail_q <= {POINTER_WIDTH{1'b0}};
+      count_q <= {COUNT_WIDTH{1'b0}};
       ready_q <= 1'b0;
     end else begin
       if (pop_i) begin
-        head_q <= head_q + 2'd1;
+        head_q <= (head_q == LAST[POINTER_WIDTH-1:0]) ? {POINTER_WIDTH{1'b0}} : (head_q + 1'b1);
       end
       if (push_i) begin
-        tail_q <= tail_q + 2'd1;
+        tail_q <= (tail_q == LAST[POINTER_WIDTH-1:0]) ? {POINTER_WIDTH{1'b0}} : (tail_q + 1'b1);
       end
       if (grow) begin
         count_q <= count_up;
       end else if (shrink) begin
         count_q <= count_down;
       end
-      ready_q <= grow ? (count_q < 3'd3) : (shrink | ~count_q[2]);
+      ready_q <= grow ? (count_up < LIMIT) : (shrink ? (count_down < LIMIT) : (count_q < LIMIT));
     end
   end
 
@@ -79,7 +86,7 @@ module vperm_prefetch #(
   genvar e;
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
-      localparam [1:0] INDEX = e;
+      localparam [POINTER_WIDTH-1:0] INDEX = e;
       wire                   field_clk;
       wire                   data_clk;
       wire [3:0]             bank;
@@ -150,6 +157,16 @@ module vperm_prefetch #(
     end
   endgenerate
 
+  function [7:0] or_bytes(input [ENTRIES*8-1:0] bytes);
+    integer n;
+    begin
+      or_bytes = 8'd0;
+      for (n = 0; n < ENTRIES; n = n + 1) begin
+        or_bytes = or_bytes | bytes[n*8 +: 8];
+      end
+    end
+  endfunction
+
   // ENTRY STATE
   reg [ENTRIES-1:0] valid_q;
   reg [ENTRIES-1:0] issued_q;
@@ -157,8 +174,8 @@ module vperm_prefetch #(
 
   wire [ENTRIES-1:0] issue;
   wire [ENTRIES-1:0] pending = valid_q & ~issued_q;
-  wire [ENTRIES-1:0] push_entry = {ENTRIES{push_i}} & (4'b0001 << tail_q);
-  wire [ENTRIES-1:0] pop_entry = {ENTRIES{pop_i}} & (4'b0001 << head_q);
+  wire [ENTRIES-1:0] push_entry = {ENTRIES{push_i}} & ({{(ENTRIES-1){1'b0}}, 1'b1} << tail_q);
+  wire [ENTRIES-1:0] pop_entry = {ENTRIES{pop_i}} & ({{(ENTRIES-1){1'b0}}, 1'b1} << head_q);
   wire [ENTRIES-1:0] push_skip = push_entry & {ENTRIES{push_skip_i}};
 
   always @(posedge clk_i) begin
@@ -178,7 +195,7 @@ module vperm_prefetch #(
   // OLDEST PENDING ENTRY OF EACH BANK
   // Relative age is kept as a matrix of flops, so that the arbitration cycle does not decode it from
   // the head pointer. A pushed entry becomes younger than every other entry.
-  reg  [ENTRIES*ENTRIES-1:0] older_q;   // bit a*4+b: entry a is older than entry b
+  reg  [ENTRIES*ENTRIES-1:0] older_q;   // bit a*ENTRIES+b: entry a is older than entry b
 
   genvar a;
   genvar b;
@@ -198,7 +215,7 @@ module vperm_prefetch #(
     end
   endgenerate
 
-  wire [4*ENTRIES-1:0] select;   // bit k*4+e: entry e is the one offered to bank k
+  wire [4*ENTRIES-1:0] select;   // bit k*ENTRIES+e: entry e is the one offered to bank k
 
   genvar k;
   generate
@@ -219,11 +236,14 @@ module vperm_prefetch #(
         assign select[k*ENTRIES + a] = candidate[a] & ~|blocked_by;
       end
 
+      wire [ENTRIES*8-1:0] offered;
+
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_offer
+        assign offered[a*8 +: 8] = {8{select[k*ENTRIES + a]}} & entry_addr[a*8 +: 8];
+      end
+
       assign arb_request_o[k] = |candidate;
-      assign arb_addr_o[k*8 +: 8] = ({8{select[k*ENTRIES + 0]}} & entry_addr[7:0])
-                                  | ({8{select[k*ENTRIES + 1]}} & entry_addr[15:8])
-                                  | ({8{select[k*ENTRIES + 2]}} & entry_addr[23:16])
-                                  | ({8{select[k*ENTRIES + 3]}} & entry_addr[31:24]);
+      assign arb_addr_o[k*8 +: 8] = or_bytes(offered);
     end
   endgenerate
 
@@ -236,11 +256,38 @@ module vperm_prefetch #(
     end
   endgenerate
 
+  // HOLD
+  // A read granted in the cycle after its push is done one cycle before a held result may leave.
+  // That cycle is slack, so a read that loses its bank once still leaves on time. Pushes are in
+  // order, so a count of the entries pushed four or more cycles ago tells whether the head may go.
+  wire head_ripe;
+
+  generate
+    if (HOLD != 0) begin : g_hold
+      reg [2:0]             pushed_q;   // push of one, two and three cycles ago
+      reg [COUNT_WIDTH-1:0] ripe_q;
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          pushed_q <= 3'b000;
+          ripe_q <= {COUNT_WIDTH{1'b0}};
+        end else begin
+          pushed_q <= {pushed_q[1:0], push_i};
+          ripe_q <= ripe_q + {{(COUNT_WIDTH-1){1'b0}}, pushed_q[2]} - {{(COUNT_WIDTH-1){1'b0}}, pop_i};
+        end
+      end
+
+      assign head_ripe = (ripe_q != {COUNT_WIDTH{1'b0}});
+    end else begin : g_no_hold
+      assign head_ripe = 1'b1;
+    end
+  endgenerate
+
   // HEAD
   wire [63:0] head_raw = entry_data[head_q*64 +: 64];
   wire        head_skip = fields[head_q*FIELD_WIDTH + 10];
 
-  assign head_valid_o = valid_q[head_q] & done_q[head_q];
+  assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
 

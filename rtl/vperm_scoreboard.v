@@ -83,17 +83,21 @@ module vperm_scoreboard (
   reg [2:0]  op_q [0:3];
   reg        whole_q [0:3];
   reg [8:0]  group_q [0:3];          // passes of the group
+  reg [8:0]  group_last_q [0:3];     // the group's last pass
   reg [9:0]  dst_lo_q [0:3];
   reg [10:0] dst_hi_q [0:3];
   reg [9:0]  fill_q [0:3];           // signed, retired crossbar passes plus the adjustment
   reg [9:0]  fill_end_q [0:3];
   reg [8:0]  written_q [0:3];
+  reg        step_q [0:3];           // the next retirement raises the written count
   reg [10:0] written_end_q [0:3];
   reg [9:0]  s2_lo_q [0:3];
   reg [10:0] s2_hi_q [0:3];
   reg [9:0]  s2_next_q [0:3];        // next source pass to come back, within the group
   reg [8:0]  s2_left_q [0:3];        // data passes still to come back
   reg [10:0] s2_done_q [0:3];        // source passes below this are consumed
+  reg        s2_end_q [0:3];         // no data pass left, or the next one is past the group
+  reg        s2_past_q [0:3];        // the next source pass is past the group
   reg [9:0]  s1_lo_q [0:3];
   reg [10:0] s1_hi_q [0:3];
   reg [9:0]  mask_lo_q [0:3];
@@ -167,19 +171,15 @@ module vperm_scoreboard (
   wire [8:0]  dec_written_start = (dec_whole_i | dec_written_adjust_i[9]) ? 9'd0 :
                                   ((dec_written_adjust_i[8:0] > dec_group) ? dec_group : dec_written_adjust_i[8:0]);
 
+  // The written count is the retired count clamped to the group. A flag kept beside the retired
+  // count says whether the next retirement raises it, so the count only ever adds one.
   reg  [9:0]  fill_step [0:3];
-  reg  [8:0]  written_step [0:3];
+  reg         step_after [0:3];
 
   always @(*) begin
     for (e = 0; e < 4; e = e + 1) begin
       fill_step[e] = fill_q[e] + 10'd1;
-      if (fill_step[e][9]) begin
-        written_step[e] = 9'd0;
-      end else if (fill_step[e][8:0] > group_q[e]) begin
-        written_step[e] = group_q[e];
-      end else begin
-        written_step[e] = fill_step[e][8:0];
-      end
+      step_after[e] = (fill_q[e] == 10'h3ff) | (~fill_q[e][9] & (fill_q[e][8:0] < group_last_q[e]));
     end
   end
 
@@ -213,17 +213,21 @@ module vperm_scoreboard (
         op_q[e] <= dec_op_i;
         whole_q[e] <= dec_whole_i;
         group_q[e] <= dec_group;
+        group_last_q[e] <= dec_group - 9'd1;
         dst_lo_q[e] <= dec_dst_lo;
         dst_hi_q[e] <= {1'b0, dec_dst_lo} + {2'd0, dec_group};
         fill_q[e] <= dec_written_adjust_i;
         fill_end_q[e] <= dec_written_adjust_i + {1'b0, dec_xbar_passes_i};
         written_q[e] <= dec_written_start;
+        step_q[e] <= ~dec_written_adjust_i[9] & (dec_written_adjust_i[8:0] < dec_group);
         written_end_q[e] <= {1'b0, dec_dst_lo};
         s2_lo_q[e] <= dec_s2_lo;
         s2_hi_q[e] <= {1'b0, dec_s2_lo} + {2'd0, dec_group};
         s2_next_q[e] <= dec_first_clamped;
         s2_left_q[e] <= dec_data_passes_i;
         s2_done_q[e] <= {1'b0, dec_s2_lo};
+        s2_end_q[e] <= (dec_data_passes_i == 9'd0) | (dec_first_clamped == {1'b0, dec_group});
+        s2_past_q[e] <= (dec_first_clamped == {1'b0, dec_group});
         s1_lo_q[e] <= dec_s1_lo;
         s1_hi_q[e] <= dec_gather_vv ? ({1'b0, dec_s1_lo} + {2'd0, dec_group}) : 11'd0;
         mask_lo_q[e] <= dec_mask_lo;
@@ -233,23 +237,27 @@ module vperm_scoreboard (
         // Crossbar passes of this id written in every tile.
         if (retire_i & (retire_id_i == e[1:0])) begin
           fill_q[e] <= fill_step[e];
-          if (~whole_q[e]) begin
-            written_q[e] <= written_step[e];
+          step_q[e] <= step_after[e];
+          if (~whole_q[e] & step_q[e]) begin
+            written_q[e] <= written_q[e] + 9'd1;
           end
         end
         // Groups are aligned, so the pass count is ORed into the base except at the group's end.
         written_end_q[e] <= (written_q[e] == group_q[e]) ? dst_hi_q[e] : {1'b0, dst_lo_q[e] | {2'd0, written_q[e][7:0]}};
 
         // Source passes whose data has come back to the top.
+        // The end flag follows the two counts, so the consumed bound below needs no compare.
         if (pop_i & (pop_id_i == e[1:0]) & (pop_kind_i == KIND_XBAR) & ~pop_scalar_i) begin
           s2_left_q[e] <= s2_left_q[e] - 9'd1;
-          if (s2_next_q[e] != {1'b0, group_q[e]}) begin
+          if (~s2_past_q[e]) begin
             s2_next_q[e] <= s2_next_q[e] + 10'd1;
           end
+          s2_past_q[e] <= s2_past_q[e] | (s2_next_q[e] == {1'b0, group_last_q[e]});
+          s2_end_q[e] <= (s2_left_q[e] == 9'd1) | s2_past_q[e] | (s2_next_q[e] == {1'b0, group_last_q[e]});
         end
         if (whole_q[e]) begin
           s2_done_q[e] <= {1'b0, s2_lo_q[e]};
-        end else if ((s2_left_q[e] == 9'd0) | (s2_next_q[e] == {1'b0, group_q[e]})) begin
+        end else if (s2_end_q[e]) begin
           s2_done_q[e] <= s2_hi_q[e];
         end else begin
           s2_done_q[e] <= {1'b0, s2_lo_q[e] | {2'd0, s2_next_q[e][7:0]}};

@@ -74,18 +74,18 @@ module vperm_seq_if (
   reg [11:0] vl_q;
   reg [63:0] scalar_q;
 
+  // The fields load in every cycle, so that the issue valid from the port drives one register
+  // and not the enables of all of them. Decode reads them only with the valid.
   always @(posedge clk_i) begin
-    if (seq_issue_valid_i & ready_q) begin
-      id_q <= seq_issue_id_i;
-      op_q <= seq_issue_op_i;
-      vd_q <= seq_issue_vd_i;
-      vs2_q <= seq_issue_vs2_i;
-      vs1_q <= seq_issue_vs1_i;
-      vm_q <= seq_issue_vm_i;
-      lmul_q <= seq_issue_lmul_i;
-      vl_q <= seq_issue_vl_i;
-      scalar_q <= seq_issue_scalar_i;
-    end
+    id_q <= seq_issue_id_i;
+    op_q <= seq_issue_op_i;
+    vd_q <= seq_issue_vd_i;
+    vs2_q <= seq_issue_vs2_i;
+    vs1_q <= seq_issue_vs1_i;
+    vm_q <= seq_issue_vm_i;
+    lmul_q <= seq_issue_lmul_i;
+    vl_q <= seq_issue_vl_i;
+    scalar_q <= seq_issue_scalar_i;
   end
 
   assign issue_id_o = id_q;

@@ -1,7 +1,8 @@
 // Queue of registers that shift toward a fixed head entry.
 module vperm_skid_buffer #(
   parameter WIDTH = 64,
-  parameter DEPTH = 3
+  parameter DEPTH = 3,
+  parameter RESERVE = 0    // 1: ready also leaves room for a push already in flight
 ) (
   input              clk_i,
   input              rst_ni,
@@ -32,7 +33,8 @@ module vperm_skid_buffer #(
   wire [DEPTH-1:0] valid_next = pop_i ? valid_popped : valid_kept;
   wire             full_pushed = pop_i ? valid_q[DEPTH-1] : valid_q[DEPTH-2];
   wire             full_idle = ~pop_i & valid_q[DEPTH-1];
-  wire             space_next = push_i ? ~full_pushed : ~full_idle;
+  wire             space_one = push_i ? ~full_pushed : ~full_idle;
+  wire             space_next = (RESERVE != 0) ? ~valid_next[DEPTH-2] : space_one;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin

@@ -45,35 +45,48 @@ module vperm_status_bus (
 
   // MATCHING ACROSS TILES
   // Each tile may run a few pulses ahead of the slowest one, so pulses are counted per tile
-  // and an event is given when every tile has a pulse, pending or arriving.
+  // and an event is given when every tile has a pulse, pending or arriving. Each count is formed
+  // for both outcomes and the event selects late, and whether a count is nonzero is kept in a
+  // register, so the event is only an OR and an eight-input AND away from registers.
   reg  [4:0] xbar_pending_q [0:7];
+  reg  [7:0] xbar_held_q;          // pending count nonzero
   reg  [1:0] gload_pending_q [0:7];
   reg  [1:0] round_pending_q [0:7];
-  reg  [7:0] xbar_any;
   reg  [7:0] gload_any;
   reg  [7:0] round_any;
 
   integer t;
   always @(*) begin
     for (t = 0; t < 8; t = t + 1) begin
-      xbar_any[t] = (xbar_pending_q[t] != 5'd0) | xbar_done_q[t];
       gload_any[t] = (gload_pending_q[t] != 2'd0) | gload_done_q[t];
       round_any[t] = (round_pending_q[t] != 2'd0) | round_done_q[t];
     end
   end
 
-  wire xbar_all = &xbar_any;
+  wire xbar_all = &(xbar_held_q | xbar_done_q);
   wire gload_all = &gload_any;
   wire round_all = &round_any;
+
+  reg [4:0] xbar_kept [0:7];
+  reg [4:0] xbar_taken [0:7];
+
+  always @(*) begin
+    for (t = 0; t < 8; t = t + 1) begin
+      xbar_kept[t] = xbar_pending_q[t] + {4'd0, xbar_done_q[t]};
+      xbar_taken[t] = xbar_kept[t] - 5'd1;
+    end
+  end
 
   always @(posedge clk_i) begin
     for (t = 0; t < 8; t = t + 1) begin
       if (~rst_ni) begin
         xbar_pending_q[t] <= 5'd0;
+        xbar_held_q[t] <= 1'b0;
         gload_pending_q[t] <= 2'd0;
         round_pending_q[t] <= 2'd0;
       end else begin
-        xbar_pending_q[t] <= xbar_pending_q[t] + {4'd0, xbar_done_q[t]} - {4'd0, xbar_all};
+        xbar_pending_q[t] <= xbar_all ? xbar_taken[t] : xbar_kept[t];
+        xbar_held_q[t] <= xbar_all ? (xbar_taken[t] != 5'd0) : (xbar_kept[t] != 5'd0);
         gload_pending_q[t] <= gload_pending_q[t] + {1'd0, gload_done_q[t]} - {1'd0, gload_all};
         round_pending_q[t] <= round_pending_q[t] + {1'd0, round_done_q[t]} - {1'd0, round_all};
       end

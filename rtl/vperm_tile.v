@@ -7,8 +7,8 @@ module vperm_tile #(
   input  [2:0]   tile_id_i,
   input          scan_en_i,
   input          test_mode_i,
-  input  [5:0]   scan_in_i,
-  output [5:0]   scan_out_o,
+  input  [6:0]   scan_in_i,
+  output [6:0]   scan_out_o,
 
   // EXECUTION LANES
   input          ex_rd0_req_valid_i,
@@ -87,7 +87,7 @@ module vperm_tile #(
   wire test_en = scan_en_i | test_mode_i;
   wire unused_scan_in = ^scan_in_i;
 
-  assign scan_out_o = 6'b000000;
+  assign scan_out_o = 7'b0000000;
 
   // BANKS
   wire [3:0]   bank_req;
@@ -291,11 +291,15 @@ module vperm_tile #(
   );
 
   // COMMAND QUEUE
-  // Only this tile's bit of the lane enables is kept.
-  wire        command_valid;
-  wire [38:0] command;
-  wire        command_pop;
+  // Only this tile's bit of the lane enables is kept. A command goes straight into the permute
+  // read entries when the queue is empty and they have room, and waits in the queue otherwise.
+  wire        queue_valid;
+  wire [38:0] queue_head;
+  wire        queue_push;
+  wire        queue_pop;
   wire        lane_we = cmd_lane_en_i[tile_id_i];
+  wire [38:0] arriving = {cmd_op_i, cmd_src_reg_i, cmd_dst_reg_i, cmd_row_i, cmd_zero_i, cmd_slot_i,
+                          lane_we, cmd_use_index_i, cmd_index_i, cmd_lmul_i, cmd_last_i};
 
   vperm_command_queue #(
     .WIDTH (39)
@@ -303,13 +307,19 @@ module vperm_tile #(
     .clk_i        (clk_i),
     .rst_ni       (rst_ni),
     .test_en_i    (test_en),
-    .push_i       (cmd_valid_i),
-    .push_data_i  ({cmd_op_i, cmd_src_reg_i, cmd_dst_reg_i, cmd_row_i, cmd_zero_i, cmd_slot_i,
-                    lane_we, cmd_use_index_i, cmd_index_i, cmd_lmul_i, cmd_last_i}),
-    .pop_i        (command_pop),
-    .head_valid_o (command_valid),
-    .head_data_o  (command)
+    .push_i       (queue_push),
+    .push_data_i  (arriving),
+    .pop_i        (queue_pop),
+    .head_valid_o (queue_valid),
+    .head_data_o  (queue_head)
   );
+
+  wire        command_valid = queue_valid | cmd_valid_i;
+  wire [38:0] command = queue_valid ? queue_head : arriving;
+  wire        command_pop;
+
+  assign queue_push = cmd_valid_i & ~(command_pop & ~queue_valid);
+  assign queue_pop = command_pop & queue_valid;
 
   wire        command_op = command[38];
   wire [4:0]  command_src_reg = command[37:33];
@@ -320,7 +330,9 @@ module vperm_tile #(
   wire        command_use_index = command[15];
 
   // PERMUTE READ
-  // Each command reads through the prefetch entries and leaves them in command order.
+  // Each command reads through the prefetch entries and leaves them in command order. The
+  // entries hold each result until the fourth cycle after its push, which keeps the command
+  // latency of the queue stage and gives every read one spare cycle to win its bank.
   wire        permute_read_ready;
   wire        permute_head_valid;
   wire [63:0] permute_head_data;
@@ -334,7 +346,9 @@ module vperm_tile #(
 
   vperm_prefetch #(
     .TAG_WIDTH   (33),
-    .MAP_AT_PUSH (1)
+    .ENTRIES     (5),
+    .MAP_AT_PUSH (1),
+    .HOLD        (1)
   ) u_permute_read (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
