@@ -175,9 +175,12 @@ module vperm_ahb_slave #(
   end
 
   // READ DATA
+  // Zero on writes, errors and in reset, so that HRDATA carries data only at the end of a read.
   always @(posedge hclk_i) begin
-    if (accept && !address_core) begin
-      rdata_q <= ID_VALUE;
+    if (!rst_ni) begin
+      rdata_q <= 32'd0;
+    end else if (accept) begin
+      rdata_q <= (address_legal && !address_core && !ahb_hwrite_i) ? ID_VALUE : 32'd0;
     end else if (complete && !write_q) begin
       rdata_q <= rdata_i;
     end
@@ -188,7 +191,7 @@ module vperm_ahb_slave #(
   // edge, because AHB-Lite requires this for the whole reset.
   assign ahb_hreadyout_o = ready_q | ~rst_ni;
   assign ahb_hresp_o = resp_q & rst_ni;
-  assign ahb_hrdata_o = rdata_q;
+  assign ahb_hrdata_o = rdata_q & {32{rst_ni}};
   assign req_o = req_q;
   assign index_o = index_q;
   assign write_o = write_q;
