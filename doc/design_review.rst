@@ -38,7 +38,8 @@ the specification describes the corrected design.
      - serious
      - Bank = (w + r + r div 4 + r div 16) mod 4 at the same address, so v0,
        v8, v16, v24 and v0, v2, v4, v6 fall in four banks at one row. Store
-       and permute reads prefetch up to four rows ahead and take a free bank.
+       reads prefetch up to four rows ahead and permute reads up to five, and
+       each takes a free bank.
      - bench run ``test=chaining``: LMUL 8 and LMUL 4 streams on aligned
        groups of different bank classes with zero stalls, and a slide whose
        source and destination share a bank class
@@ -158,8 +159,9 @@ the specification describes the corrected design.
        than five chains of at most 1,000 can hold, and the top's core domain
        holds about 7,800 flops against four chains.
      - serious
-     - Six chains a tile and eight in the top's core domain, so the block's
-       scan ports are 57 bits and the tile's 6.
+     - Seven chains a tile and nine in the top's core domain, for about
+       5,700 and 7,950 flops as synthesized with every register kept, so the
+       block's scan ports are 66 bits and the tile's 7.
      - the scan shift simulation through every chain, and the chain count in
        the floorplan check in CI
    * - R14
@@ -179,11 +181,13 @@ the specification describes the corrected design.
        top's path across the strip into the tile's ``lsu_`` inputs 15 ps
        short, because the tile's input register sat behind its queue logic.
      - serious
-     - Every ``lsu_`` input of the tile enters a register with no logic in
-       front. A load write is performed one cycle later, and a store read
-       takes 5 cycles instead of 4.
-     - setup timing of the tile and the top by the sign-off command, and
-       bench run ``test=smoke`` for the store-read latency of 5
+     - The tile's ``lsu_`` input buffers and their first registers are
+       placed at the south-edge pins. The split of the 943 ps between top
+       and tile stays as it is: 472 ps outside the block, then the top's
+       driver, port buffer and strip wire, then the tile's input path. The
+       layout is held to it, and the ``lsu_`` ports keep the lane ports'
+       latencies.
+     - placed and signed-off timing of the ``lsu_`` paths at both levels
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather

@@ -66,15 +66,15 @@ that feeds the block from its edge instead must be analysed again.
 Scan
 ----
 
-The block has 57 chains, each of one clock domain and at most 1,000 flops:
+The block has 66 chains, each of one clock domain and at most 1,000 flops:
 
 ====================  ==========================  ==========================
 chains                ``scan_in_i`` and           pins
                       ``scan_out_o`` bits
 ====================  ==========================  ==========================
-tile t, 6 chains      ``[6t+5:6t]``               south edge, under tile t
-top, core, 8 chains   ``[55:48]``                 west edge
-top, fabric, 1 chain  ``[56]``                    west edge
+tile t, 7 chains      ``[7t+6:7t]``               south edge, under tile t
+top, core, 9 chains   ``[64:56]``                 west edge
+top, fabric, 1 chain  ``[65]``                    west edge
 ====================  ==========================  ==========================
 
 Shift runs at 10 ns on every clock with ``scan_en_i`` high, which also opens

@@ -53,8 +53,8 @@ port              dir   width  meaning
 ``hresetn_i``     in    1      fabric reset, active low, asserted asynchronously
 ``scan_en_i``     in    1      scan shift enable
 ``test_mode_i``   in    1      test mode: synchronized resets held released, clock gates open
-``scan_in_i``     in    57     chain inputs: ``[6t+5:6t]`` tile t, ``[55:48]`` top core domain, ``[56]`` top fabric domain
-``scan_out_o``    out   57     chain outputs, same order
+``scan_in_i``     in    66     chain inputs: ``[7t+6:7t]`` tile t, ``[64:56]`` top core domain, ``[65]`` top fabric domain
+``scan_out_o``    out   66     chain outputs, same order
 ================  ====  =====  =========================================================
 
 In functional mode ``scan_en_i`` and ``test_mode_i`` must be low.
@@ -188,26 +188,21 @@ priority  requesters                                             ties
 4         ``lsu_st`` read, permute read                          round robin
 ========  =====================================================  ===========
 
-Store reads and permute reads keep up to four requests pending and are served
-in any order as their banks come free, several banks in one cycle if they are
-free. Their results still leave in request order. A higher priority can hold
-a lower one off for as long as it keeps the bank busy.
+Store reads keep up to four requests pending and permute reads up to five.
+They are served in any order as their banks come free, several banks in one
+cycle if they are free, and their results still leave in request order. A
+higher priority can hold a lower one off for as long as it keeps the bank
+busy.
 
-Every ``lsu_`` input enters a tile register with no logic in front, so the
-load/store ports reach the arbiter one cycle later than the lane ports. A
-request's arbitration cycle is the cycle after its handshake on ``ex_rd0``,
-``ex_rd1`` and ``ex_wr``, and the second cycle after it on ``lsu_ld`` and
-``lsu_st``. A granted request is performed at the end of its arbitration
-cycle. Without contention the timing is fixed:
+A request's arbitration cycle is the cycle after its handshake, on every
+port. A granted request is performed at the end of its arbitration cycle.
+Without contention the timing is fixed:
 
-* A read on ``ex_rd0`` or ``ex_rd1`` whose request handshake is in cycle 0 is
-  performed at the end of cycle 1, and its response valid is high from
-  cycle 4.
-* A store read on ``lsu_st`` whose request handshake is in cycle 0 is
-  performed at the end of cycle 2, and its response valid is high from
-  cycle 5.
-* A write whose handshake is in cycle 0 is performed at the end of cycle 1 on
-  ``ex_wr`` and at the end of cycle 2 on ``lsu_ld``.
+* A read on ``ex_rd0``, ``ex_rd1`` or ``lsu_st`` whose request handshake is in
+  cycle 0 is performed at the end of cycle 1, and its response valid is high
+  from cycle 4.
+* A write on ``ex_wr`` or ``lsu_ld`` whose handshake is in cycle 0 is
+  performed at the end of cycle 1.
 
 Requests that meet on one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,10 +231,9 @@ priorities decide:
    * - two reads
      - both return the same word
 
-So a lane read whose handshake is in the same cycle as an ``ex_wr`` handshake
-or earlier returns the old word, and one a cycle or more later the new word.
-Against ``lsu_ld``, a lane read returns the new word only when its handshake
-is two cycles or more after the load's.
+So a lane read whose handshake is in the same cycle as an ``ex_wr`` or
+``lsu_ld`` handshake or earlier returns the old word, and one a cycle or more
+later the new word.
 
 When either request has been held up by contention, so that it waits in a
 skid buffer or a prefetch entry, the order between ports is free: a read
@@ -455,17 +449,14 @@ and P' = P for ``vrgather.vv`` and 1 for ``vrgather.vx`` and ``.vi``.
    * - latency
      - cycles
      - measured from, to
-   * - operand read (``ex_rd0``, ``ex_rd1``)
+   * - operand read (``ex_rd0``, ``ex_rd1``) and store read (``lsu_st``)
      - exactly 4
      - request handshake (cycle 0) to response valid
-   * - store read (``lsu_st``)
-     - exactly 5
-     - request handshake (cycle 0) to response valid
    * - lane write, load write performed
-     - 1 and 2
+     - 1
      - handshake (cycle 0) to the end of that cycle
    * - slide pass
-     - 10 plus the SRAM-to-SRAM time, at most 17 (16 as built)
+     - 9 plus the SRAM-to-SRAM time, at most 16 (16 as built)
      - a source count that covers the last source pass of destination pass q
        (cycle 0) to the cycle in which ``seq_vd_written_o`` first covers q
    * - refused instruction
@@ -475,7 +466,7 @@ and P' = P for ``vrgather.vv`` and 1 for ``vrgather.vx`` and ``.vi``.
      - at most 4
      - issue handshake to ``seq_done_o``
    * - slide, reverse, compress
-     - at most N + 21 + 3m
+     - at most N + 21, and N + 23 + m when m > 0
      - issue handshake to ``seq_done_o``
    * - gather round k
      - at most P' + 2 s_k + 30
@@ -505,6 +496,10 @@ tile), with V = ceil(vl / 8):
   pass that writes only the scalar).
 * reverse and ``vcompress.vm``: V.
 
+The term m + 2 covers the mask rows and the at most two cycles by which the
+first crossbar pass follows the last of them, when that pass reads the last
+row.
+
 A gather handles the destination passes 0 to V - 1 in rounds of at most S
 passes, so it takes ceil(V / S) rounds. Each round loads the slots, streams
 P' source segments around the ring and writes the captured elements back. For
@@ -516,13 +511,14 @@ The requirements that lie inside these figures are shown through the ports
 as follows.
 
 * Slide, at most 7 cycles from SRAM read to SRAM write. The slide-pass
-  latency is 6 cycles of command path (``seq_`` input register, scoreboard,
-  top and mid-block command registers, tile command queue, arbitration), the
-  SRAM-to-SRAM time, and 4 cycles of status path (mid-block and top status
-  registers, scoreboard, destination count and ``seq_`` output registers).
-  As built the SRAM-to-SRAM time is 6 cycles and the latency 16. The testbench
-  asserts a latency of at most 17, which is 7 cycles from SRAM to SRAM. A
-  pipeline of 8 would show 18.
+  latency is 5 cycles of command path (``seq_`` input register, scoreboard,
+  top and mid-block command registers, arbitration), the SRAM-to-SRAM time,
+  and 4 cycles of status path (mid-block and top status registers,
+  scoreboard, destination count and ``seq_`` output registers). As built the
+  SRAM-to-SRAM time is 7 cycles for a read granted at once, one of them the
+  cycle its result is held in the tile, and the latency is 16. The testbench
+  asserts a latency of at most 16, which is 7 cycles from SRAM to SRAM. A
+  pipeline of 8 would show 17.
 * Ring, one cycle per hop. Of the 30 fixed cycles of a round, 8 are the ring
   registers of ``u_tile0`` to ``u_tile7``. The testbench measures the ring
   check above. The vl 256 gather has rounds of 24 and 8 passes and the vl 128
@@ -652,7 +648,7 @@ Bits not listed read 0 and ignore writes.
   stall, because the skid buffers and prefetch windows exist to absorb such
   waits. A requester waiting for anything else (a response-buffer credit, the
   crossbar) is not stalled. The tile reports it on ``sts_bank_stall_o`` in the
-  next cycle, and STALL_CYCLES counts it three cycles after the stall, which
+  next cycle, and STALL_CYCLES counts it four cycles after the stall, which
   does not change a count over a long phase.
 * Refused instructions and instructions with nothing to write complete at
   decode without a scoreboard entry, so STATUS and BUSY_CYCLES do not count
@@ -686,14 +682,17 @@ AHB transfers
      - 1
      - ERROR
    * - core-domain register while the core-reset flag is set
-     - 1
+     - 2
      - ERROR
    * - core-domain register, alone or directly after another
      - 4 to 7
      - OKAY
 
-An ERROR takes one OKAY wait state and then two cycles: ``ahb_hreadyout_o``
-low with ``ahb_hresp_o`` high, then both high.
+An ERROR response takes two cycles: ``ahb_hreadyout_o`` low with
+``ahb_hresp_o`` high, then both high. For an illegal transfer these are the
+first two cycles of the data phase. For a core-domain register while the
+core-reset flag is set, one OKAY wait state comes first, in which the flag is
+seen. ``ahb_hrdata_o`` is 0 in every cycle except the last cycle of a read.
 
 A core-domain access crosses by a four-phase handshake. The fabric side
 captures the address, direction and write data in the first data-phase cycle
@@ -748,8 +747,10 @@ Let a1 be the first rising edge of ``clk_i`` after ``rst_ni`` falls.
   answered ERROR. ID stays readable.
 
 Release. Let e1 be the first rising edge of ``clk_i`` after ``rst_ni`` rises,
-and cycle k the cycle that follows edge ek. The synchronizer releases the top
-at e2 and the pipeline releases the tiles at e4.
+and cycle k the cycle that follows edge ek. The synchronizer output rises at
+e2, its flop in each region of the top releases the top's regions and the
+core side of the register block at e3, and the pipeline releases the tiles
+at e4.
 
 * Every core-domain ready (``ex_*``, ``lsu_*`` and ``seq_issue_ready_o``) is
   low in cycles 0 to 4 and rises in cycle 5, so the first transfer completes at
@@ -835,8 +836,8 @@ port              dir   width  meaning
 ``tile_id_i``     in    3      tile number, tied at the top
 ``scan_en_i``     in    1      scan shift enable
 ``test_mode_i``   in    1      test mode
-``scan_in_i``     in    6      chain inputs
-``scan_out_o``    out   6      chain outputs
+``scan_in_i``     in    7      chain inputs
+``scan_out_o``    out   7      chain outputs
 ================  ====  =====  ===============================================================
 
 The top drives the tile's ``rst_ni`` from its reset pipeline ORed with
@@ -888,12 +889,13 @@ order with the PREADs. A GLOAD with ``cmd_use_index_i`` and a PREAD with
 63 down to 8 + ``cmd_lmul_i`` is set, and a ``cmd_index_i`` when its bit 11
 is set. A slot number of ``NUM_SLOTS`` or more loads nothing. Loading a valid
 slot overwrites it and clears its captured flag. The write enable is taken
-from ``cmd_lane_en_i[tile_id_i]`` when the command enters the queue.
+from ``cmd_lane_en_i[tile_id_i]`` in the cycle of ``cmd_valid_i``.
 
-``sts_cmd_pop_o`` pulses in the cycle after a command moves from the queue
-into the prefetch entries, at the earliest two cycles after its
-``cmd_valid_i``. A command that arrives at a full queue is dropped, which the
-top's credits prevent.
+A command goes straight into the permute read entries when the queue is empty
+and the entries have room, and waits in the queue otherwise.
+``sts_cmd_pop_o`` pulses in the cycle after a command enters the entries, at
+the earliest one cycle after its ``cmd_valid_i``. A command that arrives at a
+full queue is dropped, which the top's credits prevent.
 
 Status ``sts_`` (tile to top, registered in the tile)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,15 +979,21 @@ input pin (cycle 0):
    * - ``ring_in`` to ``ring_out``
      - 1
      - ``ring_out_*`` in cycle 1
-   * - PREAD on ``cmd_`` to ``xbar_src_valid_o``
+   * - PREAD on ``cmd_`` to ``xbar_src_valid_o``, with or without
+       ``cmd_zero_i``
      - 5
      - valid in cycle 5
    * - ``xbar_dst`` element to ``sts_xbar_done_o``
      - 2
      - written at the end of cycle 1, pulse in cycle 2
-   * - GLOAD with ``cmd_last_i``, reading vs1, to ``sts_gload_done_o``
+   * - GLOAD with ``cmd_last_i`` to ``sts_gload_done_o``, reading vs1 or
+       taking ``cmd_index_i``
      - 5
-     - pulse in cycle 5
-   * - any command to ``sts_cmd_pop_o``
-     - 2
-     - pulse in cycle 2
+     - slot written at the end of cycle 4, pulse in cycle 5
+   * - command at an empty queue to ``sts_cmd_pop_o``
+     - 1
+     - pulse in cycle 1
+
+The permute read entries hold each result until the fourth cycle after its
+push, so the PREAD and GLOAD latencies are the same whether the read wins its
+bank at once or one cycle later, and whether it takes a bank at all.

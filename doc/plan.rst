@@ -64,7 +64,7 @@ v24 to v31            3    0    1    2    0    1    2    3
 No map of 32 registers onto four banks keeps every pair apart. Two registers
 of one class meet in one bank at every row. At LMUL 4 the aligned pairs
 v4/v16, v8/v20, v12/v24 and v0/v28 share a class, and at LMUL 2 several do.
-Store reads and permute reads therefore run up to four rows ahead and take
+Store reads and permute reads therefore run a few rows ahead and take
 whichever bank is free. Lane reads and all writes go to a fixed bank.
 
 
@@ -109,7 +109,7 @@ priority  requesters                                           served
 1         lane reads ``ex_rd0``, ``ex_rd1``                    in order per port
 2         lane write ``ex_wr``, load write ``lsu_ld``          in order per port
 3         permute write (crossbar element, gather write-back)  in order
-4         store read ``lsu_st``, permute read                  any of 4 pending
+4         store read ``lsu_st``, permute read                  any pending entry
 ========  ===================================================  =================
 
 Every port has an input register and a two-entry skid buffer. A refused
@@ -118,18 +118,26 @@ A lane read port sends a request to the arbiter only while one of its four
 response-buffer entries is free, counted when the request is sent, and the
 head of that buffer is the port's output register.
 
-The store and permute reads keep four requests pending, so they prefetch a
-few rows ahead and take a free bank rather than wait for a fixed one. In every
-cycle each of them offers, for every bank, its oldest entry waiting on that
-bank, so one requester can be granted several banks in one cycle. Each entry
-is filled from its own bank, and the results leave in request order. The
-``xbar_src`` element and the store response leave through two-entry output
-buffers whose head is the output register.
+The store read keeps four requests pending and the permute read five, so
+they prefetch a few rows ahead and take a free bank rather than wait for a
+fixed one. In every cycle each of them offers, for every bank, its oldest
+entry waiting on that bank, so one requester can be granted several banks in
+one cycle. Each entry is filled from its own bank, and the results leave in
+request order. The ``xbar_src`` element and the store response leave through
+two-entry output buffers whose head is the output register.
 
-Every ``lsu_`` input of the tile enters a register with no logic in front. The
-top's path across the strip to these pins was 15 ps short of the budget when
-the tile's input register sat behind its queue logic (R15), so the load write
-and the store read start one cycle later than the lane ports.
+A command goes straight from the ``cmd_`` pins into the permute read entries
+when the command queue is empty and the entries have room, and waits in the
+queue otherwise. Each permute read result is held in its entry until the
+fourth cycle after its push. A read granted at once is done one cycle before
+that, so every read has one spare cycle to win its bank, and every PREAD and
+GLOAD reaches ``xbar_src_valid_o`` or its slot at the same time, zero PREADs
+and GLOADs with a given index included.
+
+The load/store ports have the lane ports' latencies. The top's path across the
+strip to the tile's ``lsu_`` pins is the tightest of the block's port paths
+(R15), so the tile's ``lsu_`` input buffers and their first registers are
+placed at the south-edge pins.
 
 A requester that is held off at its interface by a bank conflict is reported
 on ``sts_bank_stall_o`` in the next cycle. The exact definition, which counts
@@ -153,10 +161,9 @@ cycle  stage
 4      response valid at the port
 =====  ==============================================================
 
-The store read uses the same pipeline one cycle later, behind its extra
-input register, with its output register near the south edge, so its response
-is valid from cycle 5. A lane write is performed at the end of cycle 1 and a
-load write at the end of cycle 2.
+The store read uses the same pipeline with its output register near the south
+edge, so its response is also valid from cycle 4. A lane write and a load
+write are performed at the end of cycle 1.
 
 Gather stage and ring
 ~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +202,8 @@ registers sit above the group along the north edge. The ring register, the
 slots and the capture flops sit below it across the tile's width, next to the
 ring pins low on the west and east edges. The load/store, crossbar, command,
 status and scan pins are on the south edge, and the clock pin is at the middle
-of the south edge.
+of the south edge. The ``lsu_`` input buffers and the first registers behind
+them are placed at their pins.
 
 =========================  ======================  ==============================================
 item                       size (um)               derivation
@@ -261,7 +269,7 @@ Command and status buses
 to all eight tiles along the south strip, with one register stage at
 mid-block, so every tile receives a command in the same cycle. The bus has no
 ready. Each tile queues up to eight commands, and the top sends a command only
-when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` six
+when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` five
 cycles after its command left the scoreboard, so eight credits sustain one
 command a cycle. The top also keeps at most 16 PREAD passes sent but not yet
 taken by the crossbar, and at most 16 passes sent to the tiles but not yet
@@ -274,8 +282,9 @@ Crossbar
 ~~~~~~~~
 
 An 8x8 crossbar of 64-bit lanes sits at the centre of the south strip,
-registered at its inputs and outputs. It takes one complete pass (all eight
-``xbar_src`` elements) at a time. Each output's select and each element's
+registered at its inputs and outputs. Each input lane is a two-entry ping-pong
+buffer, and whether all eight lanes hold an element is kept in a register. The
+crossbar takes one complete pass (all eight ``xbar_src`` elements) at a time. Each output's select and each element's
 destination word and write enable are computed one cycle ahead from the pass
 number and the mask buffer. Every element carries its destination row,
 because one source row feeds two destination rows in a slide by an amount
@@ -308,7 +317,11 @@ that writes only the scalar's lane, first for ``vslide1up`` and last for
 segment that holds it (segment 0 when it is out of range). The mask buffer
 at the top (2,048 bits) is loaded before the instruction's passes by PREADs
 of v0, or of vs1 for a compress: row 0 at LMUL 1 and 2, rows 0 and 1 at
-LMUL 4, rows 0 to 3 at LMUL 8.
+LMUL 4, rows 0 to 3 at LMUL 8. A row is written into the buffer when it leaves
+the crossbar's input registers, and a pass is held before the two select
+stages only while the load of a row that it reads is in them. The first pass
+therefore follows the last mask row by at most two cycles, and later passes
+are not held.
 
 For R5, vl = 13: vd[0] takes vs2[12], which is in tile 4, row 1. Output tile 0
 takes input tile (13 - 1 - 0) mod 8 = 4 on the pass that carries row 1.
@@ -331,8 +344,8 @@ Command and slide pipeline
 
 The latencies of the interface document follow from this table, for one
 slide pass without contention. It was traced in a top-level simulation of the
-RTL at 85db933 and c673419, where cycle 1 was cycle 18000. Each row names what
-is seen in that cycle.
+current RTL (a ``vslideup`` by 8 paced by its source count), with cycle 0 at
+simulation cycle 2108. Each row names what is seen in that cycle.
 
 =====  ====================================================================
 cycle  stage
@@ -340,15 +353,17 @@ cycle  stage
 0      source count at the ``seq_`` port, ``seq_`` input register
 1      scoreboard check, pass command fires
 2      top command register
-3      mid-block command register, command at the tiles' ``cmd_`` pins
-4      tile command queue, command moves into a prefetch entry
-5      arbitration, SRAM address and enable (``sts_cmd_pop_o`` pulses)
-6      SRAM read, 4:1 bank mux (slide cycle 1)
-7      read register (slide cycle 2)
-8      tile output register, ``xbar_src_valid_o`` (slide cycle 3)
-9      crossbar input register, the pass is taken (slide cycle 4)
-10     crossbar output register, ``xbar_dst_valid_i`` (slide cycle 5)
-11     tile input register, arbitration and SRAM write (slide cycle 6)
+3      mid-block command register, command at the tiles' ``cmd_`` pins,
+       pushed into a permute read entry
+4      arbitration, SRAM address and enable (``sts_cmd_pop_o`` pulses)
+5      SRAM read, 4:1 bank mux (slide cycle 1)
+6      read register (slide cycle 2)
+7      result held in its entry, the spare cycle of a read that lost its
+       bank (slide cycle 3)
+8      tile output register, ``xbar_src_valid_o`` (slide cycle 4)
+9      crossbar input register, the pass is taken (slide cycle 5)
+10     crossbar output register, ``xbar_dst_valid_i`` (slide cycle 6)
+11     tile input register, arbitration and SRAM write (slide cycle 7)
 12     ``sts_xbar_done_o`` at the tile's pin
 13     mid-block status register
 14     top status register, the scoreboard retires the pass
@@ -356,14 +371,15 @@ cycle  stage
 16     ``seq_vd_written_o`` covers the pass
 =====  ====================================================================
 
-The slide takes 6 cycles from the SRAM read to the SRAM write, within its
-limit of 7. The other 10 cycles of the 16 are command and status path, so the
-watermark follows the source count by 10 cycles plus the SRAM-to-SRAM time.
+A read granted at once takes 7 cycles from the SRAM read to the SRAM write,
+which is the limit, and one that loses its bank once takes 6. The other 9
+cycles of the 16 are command and status path, so the watermark follows the
+source count by 9 cycles plus the SRAM-to-SRAM time.
 
 An instruction's first command fires in cycle 4 after its issue handshake and
 reaches the tiles' pins in cycle 6. Gathers, compresses and reverses add two
 or three cycles of whole-register checks, and a masked instruction adds its
-mask rows. The tile's status reaches the scoreboard, which acts on it at the
+mask rows and at most two cycles behind them. The tile's status reaches the scoreboard, which acts on it at the
 end of the second cycle after the tile's pulse, and ``seq_vd_written_o``
 shows a pass 4 cycles after the last tile's ``sts_xbar_done_o``.
 
@@ -371,8 +387,11 @@ Gather round
 ~~~~~~~~~~~~
 
 A round with s slot loads and P = 32 x LMUL segments, counted from the cycle
-a in which its first GLOAD fires, with b = a + s + 9. The figures are from
-the same simulation (a one-register gather at vl 256, rounds of 24 and 8).
+a in which its first GLOAD fires, with b = a + s + 9. The figures were traced
+in a top-level simulation of the RTL at 85db933 and c673419 (a one-register
+gather at vl 256, rounds of 24 and 8). The current RTL keeps the tile's PREAD
+and GLOAD latencies, and its simulation gives the same issue-to-done time of
+198 cycles for that gather.
 
 =============================  ==================================================
 cycle                          event
@@ -422,12 +441,17 @@ Resets
 ~~~~~~
 
 Each reset asserts asynchronously and is released by a two-flop synchronizer
-in its own domain (``vperm_reset_sync``). The core reset then passes two
-pipeline flops to the tiles, the second placed at mid-block in the strip, so
-that the tiles' reset wire is at most about 290 um long. All other logic uses
+in its own domain (``vperm_reset_sync``). The synchronized core reset drives
+one flop for each region of the top (control column, strip, crossbar and ring
+feed), so that no region's reset crosses the strip or fans out to all its
+flops in one cycle. The top's regions and the core side of the register block
+leave reset one cycle after the synchronizer output. The tiles' reset passes
+two pipeline flops, the second placed at mid-block in the strip, so that the
+tiles leave reset one cycle after the top's regions and their reset wire is
+at most about 290 um long. All other logic uses
 synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
-``test_mode_i`` holds the synchronized resets released, and the tiles' reset is
-the pipelined reset ORed with ``test_mode_i``. While a domain is in
+``test_mode_i`` holds the synchronized resets released, and every region's
+reset and the tiles' reset are the pipelined reset ORed with ``test_mode_i``. While a domain is in
 reset none of its ports accepts a transfer. The exact behaviour of each reset
 alone is in the interface document, section Resets.
 
@@ -466,13 +490,13 @@ synchronizer's first stage.
 =================  ==============  =======  ===========================================
 level              flops           chains   pins
 =================  ==============  =======  ===========================================
-tile               about 5,600     6        tile south edge, block ``scan_`` pins under
-                                            the tile, ``scan_in_i[6t+5:6t]``
-top, core domain   about 7,800     8        west edge, ``scan_in_i[55:48]``
-top, fabric        about 130       1        west edge, ``scan_in_i[56]``
+tile               about 5,700     7        tile south edge, block ``scan_`` pins under
+                                            the tile, ``scan_in_i[7t+6:7t]``
+top, core domain   about 7,950     9        west edge, ``scan_in_i[64:56]``
+top, fabric        about 60        1        west edge, ``scan_in_i[65]``
 =================  ==============  =======  ===========================================
 
-The block's scan ports are therefore 57 bits wide and the tile's 6. The
+The block's scan ports are therefore 66 bits wide and the tile's 7. The
 tile's count was first estimated from its registers:
 
 =====================================================================  ======
@@ -490,11 +514,13 @@ round-robin pointers, counters, status                                 100
 total                                                                  5,021
 =====================================================================  ======
 
-The first synthesis at 24 slots counts 5,562 flops, because the queues'
-pointers and the output buffers add to the estimate. They need six chains of
-at most 1,000, about 930 each. The top's core domain holds about 7,800
-flops, mostly in the crossbar's registers, the ring feed and the mask buffer,
-so it needs eight chains.
+The first synthesis at 24 slots counted 5,562 flops, because the queues'
+pointers and the output buffers add to the estimate. The synthesis of the
+current RTL, which keeps every register, counts 5,695, and the tile's scan
+step stitches them into seven chains of 811 to 814. The top's scan step counts
+8,005 flops in both domains, mostly in the crossbar's registers, the ring feed
+and the mask buffer. The core domain's share is more than eight chains of at
+most 1,000 can hold, so it has nine.
 
 
 Floorplan
@@ -652,7 +678,8 @@ placement, and the SRAM figure rests on a typical-only model.
        registers (below).
    * - ``ex_`` and ``lsu_`` ports
      - 519 ps and 471 ps inside
-     - registers near the tile's north and south edges
+     - registers near the tile's north edge, and the ``lsu_`` input buffers
+       and first registers at the tile's south-edge pins
 
 The ``seq_`` and ``ex_`` outputs are the tightest of these, because their
 budgets include the clock insertion delay of the register that drives them.
@@ -686,7 +713,8 @@ derived from the block's:
      - 522 ps
      - 421 ps
      - the block's 472 ps plus 50 ps across the 60 um strip, with a port
-       buffer and a repeater
+       buffer and a repeater. The layout of both levels is held to this
+       split (R15).
    * - ``ring_*``, ``xbar_*``, ``cmd_*``, ``sts_*``, ``rst_ni``,
        ``tile_id_i``
      - 566 ps
@@ -792,6 +820,11 @@ FIGURE                             target       defined in the interface documen
 ``bank_stall_pct``                 under 2      same, with the held-off stall of
                                                 Registers (STALL_CYCLES)
 =================================  ===========  ==================================
+
+With the banks free, a slide and a compress each sustain one pass (8 elements)
+a cycle. A top-level simulation of the current RTL, outside the bench,
+measured 8.00 for both with the definitions of the interface document. The
+figures of record are the FIGURE lines of ``test=workload``.
 
 The sustained workload is set by the banks' budget (R1), in every tile:
 
