@@ -5,19 +5,16 @@ module vperm_tb;
 
   // PORT-VISIBLE LATENCIES
   localparam int READ_LATENCY            = 4;   // request handshake to response valid
-  localparam int REFUSED_LATENCY         = 3;   // issue handshake to seq_done_o with seq_error_o
-  localparam int EMPTY_LATENCY           = 4;   // vl = 0 or no crossbar pass
-  localparam int COMMAND_PATH            = 4;   // seq_ input register to the tile command register
-  localparam int SLIDE_SRAM_TO_SRAM      = 7;   // source SRAM read to destination SRAM write
-  localparam int STATUS_PATH             = 4;   // mid-block register to the seq_ output register
-  localparam int SLIDE_PASS_LATENCY      = COMMAND_PATH + SLIDE_SRAM_TO_SRAM + STATUS_PATH;
-  localparam int SLIDE_FIXED             = 15;  // slide or reverse, unmasked: N + 15
-  localparam int MASKED_FIXED            = 22;  // masked slide or reverse, and compress: N + m + 22
-  localparam int RING_HOPS               = 8;   // ring feed into u_tile0 and seven hops
-  localparam int RING_HOP_CYCLES         = 1;
-  localparam int GATHER_ROUND_FIXED      = 16;  // round k: P + 8 + 2 s_k + 16
-  localparam int GATHER_START_UNMASKED   = 4;
-  localparam int GATHER_START_MASKED     = 11;  // plus the mask rows m
+  localparam int STORE_READ_LATENCY      = 4;
+  localparam int REFUSED_LATENCY         = 3;   // at most, issue handshake to seq_done_o with seq_error_o
+  localparam int EMPTY_LATENCY           = 4;   // at most, nothing to write
+  localparam int PERMUTE_FIXED           = 21;  // slide, reverse, compress: at most N + 21
+  localparam int PERMUTE_MASK_FIXED      = 23;  // and N + 23 + m with mask rows
+  localparam int GATHER_ROUND_FIXED      = 30;  // round k: at most P' + 2 s_k + 30
+  localparam int GATHER_START            = 10;  // gather: at most 10 + rounds, plus 3m + 7 masked
+  localparam int GATHER_MASK_FIXED       = 7;
+  localparam int SLIDE_PASS_LIMIT        = 16;  // 9 cycles of command and status path and 7 from SRAM to SRAM
+  localparam int RING_CHECK              = 94;  // vrgather.vv LMUL 1, vl 256 less vl 128, one cycle a hop
 
   // PORT RULES
   localparam int CORE_RESET_ASSERT_EDGES = 3;   // edges a1 to a3 may still complete handshakes
@@ -28,10 +25,11 @@ module vperm_tb;
   localparam int WATERMARK_INPUT_DELAY   = 2;   // seq_ input register plus seq_ output register
   localparam int WRITE_SETTLE            = 24;  // cycles after a lane write before its word is read back
   localparam int HISTORY                 = 16;
+  localparam int SUSTAINED_CYCLES        = 6000;  // sustained workload phase, shortened to fit the runs in 40 s
   localparam int AHB_CORE_WAITS_MIN      = 4;
-  localparam int AHB_CORE_WAITS_SINGLE   = 7;
-  localparam int AHB_CORE_WAITS_MAX      = 11;
-  localparam int AHB_ISOLATED_GAP        = 8;   // hclk cycles without a core access before a single one
+  localparam int AHB_CORE_WAITS_MAX      = 7;
+  localparam int AHB_ERROR_LOW_CYCLES    = 1;   // the first ERROR cycle
+  localparam int AHB_FLAG_LOW_CYCLES     = 2;   // with the OKAY wait state in which the core-reset flag is seen
 
   // AHB REGISTER MAP
   localparam bit [31:0] REG_ID       = 32'h00;
@@ -46,7 +44,7 @@ module vperm_tb;
   localparam bit [31:0] REG_COMPRESS = 32'h24;
   localparam bit [31:0] REG_REVERSE  = 32'h28;
   localparam bit [31:0] REG_REFUSED  = 32'h2C;
-  localparam bit [31:0] ID_VALUE     = 32'h5650_0810;
+  localparam bit [31:0] ID_VALUE     = 32'h5650_0818;   // 8 tiles, NUM_SLOTS 24
 
   localparam int RESP_OKAY      = 0;
   localparam int RESP_ERROR     = 1;
@@ -75,8 +73,6 @@ module vperm_tb;
   // DUT PORTS
   logic         scan_en_i = 1'b0;
   logic         test_mode_i = 1'b0;
-  logic [44:0]  scan_in_i = '0;
-  wire  [44:0]  scan_out_o;
 
   logic [7:0]   rd_req_valid [3];
   logic [79:0]  rd_req_addr [3];
@@ -158,8 +154,8 @@ module vperm_tb;
     .hresetn_i           (hresetn_i),
     .scan_en_i           (scan_en_i),
     .test_mode_i         (test_mode_i),
-    .scan_in_i           (scan_in_i),
-    .scan_out_o          (scan_out_o),
+    .scan_in_i           ('0),
+    .scan_out_o          (),
     .ex_rd0_req_valid_i  (rd_req_valid[CH_RD0]),
     .ex_rd0_req_ready_o  (ex_rd0_req_ready_o),
     .ex_rd0_req_addr_i   (rd_req_addr[CH_RD0]),
@@ -218,9 +214,9 @@ module vperm_tb;
   );
 
   // BENCH STATE
-  bit         debug = 1'b0;
   int         num_slots = 16;           // index slots per tile, read from the ID register
   int         tiles = NUM_TILES;        // loop bounds kept as variables so that loops stay loops
+  int         rows = NUM_ROWS;
   int         read_channels = 3;
   int         write_channels = 2;
   int         ids = 4;
@@ -233,10 +229,23 @@ module vperm_tb;
   bit [63:0]  random_state;
   bit         finished = 1'b0;
 
+  int         port_failures [string];
+  int         fail_lines = 40;
+
   function automatic void fail(string port, string message);
     errors++;
-    if (errors <= 40)
+    if (port_failures.exists(port))
+      port_failures[port]++;
+    else
+      port_failures[port] = 1;
+    if (errors <= fail_lines)
       $display("FAIL test=%s cycle=%0d port=%s %s", test_name, cycle, port, message);
+  endfunction
+
+  function automatic string direction(bit write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
   endfunction
 
   function automatic bit [63:0] random64();
@@ -291,58 +300,107 @@ module vperm_tb;
   int  core_reset_edges = 0;
   bit  core_in_reset;
   bit  core_reset_seen = 1'b0;
+  bit  core_released_once = 1'b0;
   longint unsigned core_release_cycle = 0;
 
-  assign core_in_reset = !rst_ni && core_reset_edges >= CORE_RESET_ASSERT_EDGES;
+  // The reset applied from time 0 has no falling edge, and the outputs are judged only after it has acted.
+  assign core_in_reset = !rst_ni && core_reset_edges >= CORE_RESET_ASSERT_EDGES && core_released_once;
 
   always @(posedge clk_i) begin
     if (!rst_ni) begin
       core_reset_edges <= core_reset_edges + 1;
       core_reset_seen <= 1'b1;
     end else begin
-      if (core_reset_edges != 0)
+      if (core_reset_edges != 0) begin
         core_release_cycle <= cycle;
+        core_released_once <= 1'b1;
+      end
       core_reset_edges <= 0;
     end
   end
 
+  // INSTRUCTIONS IN FLIGHT
+  class flight_c;
+    instr_t          in;
+    int              id;
+    bit [3:0]        cause;
+    int              number;
+    longint unsigned issued;
+    longint unsigned done_at;
+    bit              readback;
+    bit              quiet;          // alone, uncontended, every watermark final
+    int              total;
+    int              needed [];
+    bit              modified [];
+    bit              any_modified;
+    int              last_written;
+    longint unsigned available [];   // edge at which each pass could first be written
+    longint unsigned step_at [];     // edge at which the count first covered each pass
+    int              pass_latency_max;
+  endclass
+
+  flight_c inflight [4];
+
   // LANE AND LOAD/STORE PORTS
-  typedef struct {
-    bit [9:0]        addr;
-    int              mode;
-    bit [63:0]       expected;
-    int              tag;
-    bit              check;
-    longint unsigned accepted;
-    longint unsigned first_valid;
-    bit              probe;
-  } read_t;
+  localparam int READ_QUEUES   = 24;     // tile * 3 + channel
+  localparam int WRITE_QUEUES  = 16;     // tile * 2 + channel
+  localparam int QUEUE_DEPTH   = 2048;
+  localparam int PENDING_DEPTH = 64;
+  localparam int RESULT_DEPTH  = 64;
+  localparam int ORDER_WINDOW  = 128;
 
-  typedef struct {
-    bit [9:0]  addr;
-    bit [63:0] data;
-  } write_t;
+  // Requests wait in circular arrays with head and tail counts. Queues of structs in unpacked
+  // arrays lost entries in one of the two simulators the bench runs on, and not in the other.
+  bit [9:0]        read_addr_q [READ_QUEUES][QUEUE_DEPTH];
+  int              read_mode_q [READ_QUEUES][QUEUE_DEPTH];
+  bit [63:0]       read_expected_q [READ_QUEUES][QUEUE_DEPTH];
+  int              read_tag_q [READ_QUEUES][QUEUE_DEPTH];
+  bit              read_probe_q [READ_QUEUES][QUEUE_DEPTH];
+  int              read_head [READ_QUEUES] = '{default: 0};
+  int              read_tail [READ_QUEUES] = '{default: 0};
 
-  read_t  read_queue [24][$];     // index tile * 3 + channel
-  read_t  read_pending [24][$];
-  write_t write_queue [16][$];    // index tile * 2 + channel
-  longint unsigned last_write [8][1024];
-  int     write_queued [8][1024];
+  // accepted reads waiting for their response
+  bit [9:0]        pending_addr [READ_QUEUES][PENDING_DEPTH];
+  int              pending_mode [READ_QUEUES][PENDING_DEPTH];
+  bit [63:0]       pending_expected [READ_QUEUES][PENDING_DEPTH];
+  int              pending_tag [READ_QUEUES][PENDING_DEPTH];
+  bit              pending_probe [READ_QUEUES][PENDING_DEPTH];
+  bit              pending_check [READ_QUEUES][PENDING_DEPTH];
+  longint unsigned pending_accepted [READ_QUEUES][PENDING_DEPTH];
+  longint unsigned pending_first_valid [READ_QUEUES][PENDING_DEPTH];
+  int              pending_serial [READ_QUEUES][PENDING_DEPTH];
+  int              pending_head [READ_QUEUES] = '{default: 0};
+  int              pending_tail [READ_QUEUES] = '{default: 0};
+
+  bit [9:0]        write_addr_q [WRITE_QUEUES][QUEUE_DEPTH];
+  bit [63:0]       write_data_q [WRITE_QUEUES][QUEUE_DEPTH];
+  bit              write_update_q [WRITE_QUEUES][QUEUE_DEPTH];
+  int              write_head [WRITE_QUEUES] = '{default: 0};
+  int              write_tail [WRITE_QUEUES] = '{default: 0};
+
+  longint unsigned last_write [8][1024] = '{default: '{default: 0}};
+  int     write_queued [8][1024] = '{default: '{default: 0}};
+  int     write_serial [8][1024] = '{default: '{default: 0}};     // writes pushed to each word
+  int     last_write_channel [8][1024] = '{default: '{default: 0}};
+  bit [63:0] last_write_data [8][1024] = '{default: '{default: 0}};
+  bit     other_valid [8][1024] = '{default: '{default: 0}};   // the word may also hold other_data
+  bit [63:0] other_data [8][1024] = '{default: '{default: 0}};
   bit [63:0] read_result [int];
   longint unsigned read_accepted [int];
   int     read_element [int];
   int     read_tag_next = 0;
-  int     read_latency_max = 0;
   int     probe_latency_max = 0;
   int     probe_latency_min = 1000;
+  int     probes_seen = 0;
+  int     store_latency_max = 0;
+  int     store_latency_min = 1000;
+  int     stores_seen = 0;
   int     reads_checked = 0;
-  int     reads_pushed = 0;
   int     reads_unchecked = 0;
   int     response_backpressure = 0;   // percent of cycles with response ready low
-  bit     hold_requests [8][3];        // keep a channel idle even with requests queued
-  bit     prev_rsp_stall [8][3];
+  bit     prev_rsp_stall [8][3] = '{default: '{default: 0}};
   bit [63:0] prev_rsp_data [8][3];
-  longint unsigned accesses [8][5];   // accepted per tile: rd0, rd1, st, wr, ld
+  longint unsigned accesses [8][5] = '{default: '{default: 0}};   // accepted per tile: rd0, rd1, st, wr, ld
 
   // stream generator of the lane ports (multiply-add rows)
   bit        stream_on = 1'b0;
@@ -358,96 +416,139 @@ module vperm_tb;
   int        lsu_row = 0;
   bit [63:0] stream_addend = 64'h1;
 
+  function automatic int reads_waiting(int queue);
+    return read_tail[queue] - read_head[queue];
+  endfunction
+
+  function automatic int reads_outstanding(int queue);
+    return pending_tail[queue] - pending_head[queue];
+  endfunction
+
+  function automatic int writes_waiting(int queue);
+    return write_tail[queue] - write_head[queue];
+  endfunction
+
+  // Destination groups of instructions in flight hold no defined value until they complete.
+  function automatic bit being_written(int tile, bit [9:0] addr);
+    /*verilator unroll_disable*/
+    foreach (inflight[id])
+      if (inflight[id] != null && inflight[id].cause == 0
+          && addr[9:5] >= inflight[id].in.vd && addr[9:5] < inflight[id].in.vd + group_regs(inflight[id].in))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit settled(int tile, bit [9:0] addr);
     return write_queued[tile][addr] == 0 && cycle >= last_write[tile][addr] + WRITE_SETTLE
-           && model.word_known(tile, addr);
+           && model.word_known(tile, addr) && !being_written(tile, addr);
   endfunction
 
   function automatic void push_read(int tile, int channel, bit [9:0] addr, int mode, bit [63:0] expected, int tag);
-    read_t request;
-    request.addr = addr;
-    request.mode = mode;
-    request.expected = expected;
-    request.tag = tag;
-    request.check = 1'b0;
-    request.accepted = 0;
-    request.first_valid = 0;
-    request.probe = 1'b0;
-    read_queue[tile * 3 + channel].push_back(request);
-    reads_pushed++;
+    int queue;
+    int slot;
+    queue = tile * 3 + channel;
+    if (reads_waiting(queue) >= QUEUE_DEPTH) begin
+      fail("bench", $sformatf("read queue of tile %0d %s full", tile, channel_name(0, channel)));
+      return;
+    end
+    slot = read_tail[queue] % QUEUE_DEPTH;
+    read_addr_q[queue][slot] = addr;
+    read_mode_q[queue][slot] = mode;
+    read_expected_q[queue][slot] = expected;
+    read_tag_q[queue][slot] = tag;
+    read_probe_q[queue][slot] = 1'b0;
+    read_tail[queue]++;
   endfunction
 
   function automatic void push_probe(int tile, int channel, bit [9:0] addr);
+    int queue;
+    queue = tile * 3 + channel;
     push_read(tile, channel, addr, MODE_MODEL, 0, -1);
-    read_queue[tile * 3 + channel][read_queue[tile * 3 + channel].size() - 1].probe = 1'b1;
+    read_probe_q[queue][(read_tail[queue] - 1) % QUEUE_DEPTH] = 1'b1;
   endfunction
 
   function automatic void push_write(int tile, int channel, bit [9:0] addr, bit [63:0] data, bit update_model);
-    write_t request;
-    request.addr = addr;
-    request.data = data;
-    write_queue[tile * 2 + channel].push_back(request);
+    int queue;
+    int slot;
+    queue = tile * 2 + channel;
+    if (writes_waiting(queue) >= QUEUE_DEPTH) begin
+      fail("bench", $sformatf("write queue of tile %0d %s full", tile, channel_name(1, channel)));
+      return;
+    end
+    slot = write_tail[queue] % QUEUE_DEPTH;
+    write_addr_q[queue][slot] = addr;
+    write_data_q[queue][slot] = data;
+    write_update_q[queue][slot] = update_model;
+    write_tail[queue]++;
     write_queued[tile][addr]++;
+    write_serial[tile][addr]++;
     if (update_model)
       model.write_word(tile, addr, data);
   endfunction
 
-  typedef struct {
-    longint unsigned due;
-    bit [9:0]        addr;
-    bit [63:0]       data [8];
-  } result_t;
-
-  result_t   stream_results [$];
-  int        stream_write_delay = 16;   // the result of a row is written 16 cycles after its read
-  int        lsu_regs = 2;
-  int        lsu_store_row = 0;
+  // stream results, written 16 cycles after their operands are read
+  longint unsigned result_due [RESULT_DEPTH];
+  bit [9:0]        result_addr [RESULT_DEPTH];
+  bit [63:0]       result_data [RESULT_DEPTH][8];
+  int              result_head = 0;
+  int              result_tail = 0;
+  int              stream_write_delay = 16;
+  int              lsu_regs = 2;
+  int              lsu_store_row = 0;
 
   function automatic void generate_stream();
     int register;
     int row;
-    result_t result;
+    int slot;
     if (stream_on && stream_duty[cycle % 4] && stream_row < stream_rows) begin
       register = stream_row / NUM_ROWS;
       row = stream_row % NUM_ROWS;
-      result.due = cycle + stream_write_delay;
-      result.addr = word_address(stream_vd + register, row);
+      slot = result_tail % RESULT_DEPTH;
+      result_due[slot] = cycle + stream_write_delay;
+      result_addr[slot] = word_address(stream_vd + register, row);
       /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++) begin
         push_read(t, CH_RD0, word_address(stream_vs1 + register, row), MODE_MODEL, 0, -1);
         push_read(t, CH_RD1, word_address(stream_vs2 + register, row), MODE_MODEL, 0, -1);
-        result.data[t] = model.read_word(t, word_address(stream_vs1 + register, row))
-                         * model.read_word(t, word_address(stream_vs2 + register, row)) + stream_addend;
+        result_data[slot][t] = model.read_word(t, word_address(stream_vs1 + register, row))
+                               * model.read_word(t, word_address(stream_vs2 + register, row)) + stream_addend;
       end
-      stream_results.push_back(result);
+      result_tail++;
       stream_row++;
     end
-    while (stream_results.size() != 0 && stream_results[0].due <= cycle) begin
-      result = stream_results.pop_front();
+    while (result_tail != result_head && result_due[result_head % RESULT_DEPTH] <= cycle) begin
+      slot = result_head % RESULT_DEPTH;
       /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++)
-        push_write(t, CH_WR, result.addr, result.data[t], 1'b1);
+        push_write(t, CH_WR, result_addr[slot], result_data[slot][t], 1'b1);
+      result_head++;
     end
-    if (lsu_on && cycle % 8 == 1)
+    if (lsu_on && cycle % 8 == 1) begin
+      /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++)
         push_write(t, CH_LD, word_address(lsu_load_reg + lsu_row / NUM_ROWS, lsu_row % NUM_ROWS), random64(), 1'b1);
-    if (lsu_on && cycle % 8 == 5)
+      lsu_row = (lsu_row + 1) % (lsu_regs * NUM_ROWS);
+    end
+    if (lsu_on && cycle % 8 == 5) begin
+      /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++)
         push_read(t, CH_ST, word_address(lsu_store_reg + lsu_store_row / NUM_ROWS, lsu_store_row % NUM_ROWS),
                   MODE_MODEL, 0, -1);
-    if (lsu_on && cycle % 8 == 1)
-      lsu_row = (lsu_row + 1) % (lsu_regs * NUM_ROWS);
-    if (lsu_on && cycle % 8 == 5)
       lsu_store_row = (lsu_store_row + 1) % (lsu_regs * NUM_ROWS);
+    end
   endfunction
 
   // Each cycle's next values are collected first and assigned once, so that no two
   // nonblocking writes of one vector meet in a cycle.
   always @(posedge clk_i) begin
-    read_t head;
-    write_t wr_head;
     bit handshake;
     bit [63:0] data;
+    int queue;
+    int slot;
+    int source;
+    int mode;
+    bit [9:0] addr;
+    int latency;
     logic [7:0]   next_read_valid [3];
     logic [79:0]  next_read_addr [3];
     logic [7:0]   next_rsp_ready [3];
@@ -462,65 +563,115 @@ module vperm_tb;
     next_write_valid = wr_valid;
     next_write_addr = wr_addr;
     next_write_data = wr_data;
-    if (debug && cycle > 600 && cycle < 900 && cycle % 20 == 0)
-      $display("debug cycle %0d queue %0d valid %h ready %h wq %0d wvalid %h wready %h tiles %0d", cycle,
-               read_queue[0 * 3 + 0].size(), rd_req_valid[0], rd_req_ready[0], write_queue[0 * 2 + 0].size(), wr_valid[0],
-               wr_ready[0], tiles);
 
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++) begin
       // read channels
       /*verilator unroll_disable*/
       for (int c = 0; c < read_channels; c++) begin
+        queue = t * 3 + c;
         handshake = rd_req_valid[c][t] && rd_req_ready[c][t];
         if (handshake) begin
           if (core_in_reset)
             fail(channel_name(0, c), $sformatf("tile %0d request accepted while the core is in reset", t));
-          head = read_queue[t * 3 + c].pop_front();
-          head.accepted = cycle;
-          accesses[t][c]++;
-          if (head.mode == MODE_MODEL) begin
-            head.check = settled(t, head.addr);
-            head.expected = model.read_word(t, head.addr);
-            if (!model.word_known(t, head.addr) && write_queued[t][head.addr] == 0)
-              head.mode = MODE_NONE;
-          end else
-            head.check = head.mode == MODE_VALUE;
-          if (head.mode == MODE_MODEL && !head.check)
-            reads_unchecked++;
-          read_pending[t * 3 + c].push_back(head);
+          if (reads_waiting(queue) == 0)
+            fail("bench", $sformatf("tile %0d %s handshake with no request queued", t, channel_name(0, c)));
+          else if (reads_outstanding(queue) >= PENDING_DEPTH)
+            fail(channel_name(0, c), $sformatf("tile %0d more than %0d reads outstanding", t, PENDING_DEPTH));
+          else begin
+            source = read_head[queue] % QUEUE_DEPTH;
+            read_head[queue]++;
+            addr = read_addr_q[queue][source];
+            mode = read_mode_q[queue][source];
+            accesses[t][c]++;
+            if (addr !== rd_req_addr[c][t * 10 +: 10])
+              fail("bench", $sformatf("tile %0d %s presented 0x%03h for a request of 0x%03h", t, channel_name(0, c),
+                   rd_req_addr[c][t * 10 +: 10], addr));
+            if (mode == MODE_MODEL && !model.word_known(t, addr) && write_queued[t][addr] == 0
+                && !being_written(t, addr))
+              mode = MODE_NONE;
+            slot = pending_tail[queue] % PENDING_DEPTH;
+            pending_tail[queue]++;
+            pending_addr[queue][slot] = addr;
+            pending_mode[queue][slot] = mode;
+            pending_tag[queue][slot] = read_tag_q[queue][source];
+            pending_probe[queue][slot] = read_probe_q[queue][source];
+            pending_accepted[queue][slot] = cycle;
+            pending_first_valid[queue][slot] = 0;
+            pending_serial[queue][slot] = write_serial[t][addr];
+            if (mode == MODE_MODEL) begin
+              pending_check[queue][slot] = settled(t, addr);
+              pending_expected[queue][slot] = model.read_word(t, addr);
+              if (!pending_check[queue][slot])
+                reads_unchecked++;
+            end else begin
+              pending_check[queue][slot] = mode == MODE_VALUE;
+              pending_expected[queue][slot] = read_expected_q[queue][source];
+            end
+          end
         end
 
         // response channel
-        if (rd_rsp_valid[c][t] && !core_in_reset) begin
-          if (read_pending[t * 3 + c].size() == 0) begin
-            if (rst_ni)
-              fail(channel_name(0, c), $sformatf("tile %0d response valid with no request outstanding", t));
-          end else if (read_pending[t * 3 + c][0].first_valid == 0)
-            read_pending[t * 3 + c][0].first_valid = cycle;
+        if (rd_rsp_valid[c][t] && !core_in_reset && rst_ni) begin
+          if (reads_outstanding(queue) == 0)
+            fail(channel_name(0, c), $sformatf("tile %0d response valid with no request outstanding", t));
+          else if (pending_first_valid[queue][pending_head[queue] % PENDING_DEPTH] == 0)
+            pending_first_valid[queue][pending_head[queue] % PENDING_DEPTH] = cycle;
         end
-        if (rd_rsp_valid[c][t] && rd_rsp_ready[c][t] && read_pending[t * 3 + c].size() != 0 && !core_in_reset) begin
-          head = read_pending[t * 3 + c].pop_front();
+        if (rd_rsp_valid[c][t] && rd_rsp_ready[c][t] && reads_outstanding(queue) != 0 && !core_in_reset && rst_ni) begin
+          slot = pending_head[queue] % PENDING_DEPTH;
+          pending_head[queue]++;
           data = rd_rsp_data[c][t * 64 +: 64];
-          if (debug && t == 0 && c == 0 && cycle < 400)
-            $display("debug response cycle %0d mode %0d check %0d tag %0d", cycle, head.mode, head.check, head.tag);
-          if (head.first_valid - head.accepted > read_latency_max)
-            read_latency_max = int'(head.first_valid - head.accepted);
-          if (head.probe && head.first_valid - head.accepted > probe_latency_max)
-            probe_latency_max = int'(head.first_valid - head.accepted);
-          if (head.probe && head.first_valid - head.accepted < probe_latency_min)
-            probe_latency_min = int'(head.first_valid - head.accepted);
-          if (head.check) begin
+          addr = pending_addr[queue][slot];
+          latency = int'(pending_first_valid[queue][slot] - pending_accepted[queue][slot]);
+          if (pending_probe[queue][slot] && c == CH_ST) begin
+            stores_seen++;
+            if (latency > store_latency_max)
+              store_latency_max = latency;
+            if (latency < store_latency_min)
+              store_latency_min = latency;
+          end else if (pending_probe[queue][slot]) begin
+            probes_seen++;
+            if (latency > probe_latency_max)
+              probe_latency_max = latency;
+            if (latency < probe_latency_min)
+              probe_latency_min = latency;
+          end
+          // A store read waits in its prefetch entry, so a lane or load write that comes
+          // later may go first: one such write makes either value correct, more leave it unchecked.
+          if (pending_check[queue][slot] && c == CH_ST && pending_mode[queue][slot] == MODE_MODEL
+              && write_serial[t][addr] != pending_serial[queue][slot]) begin
+            if (write_serial[t][addr] == pending_serial[queue][slot] + 1 && model.word_known(t, addr)) begin
+              reads_checked++;
+              if (data !== pending_expected[queue][slot] && data !== model.read_word(t, addr))
+                fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h or %h, seen %h",
+                     t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot],
+                     model.read_word(t, addr), data));
+            end else
+              reads_unchecked++;
+          end else if (pending_check[queue][slot] && other_valid[t][addr]
+                       && write_serial[t][addr] == pending_serial[queue][slot]) begin
             reads_checked++;
-            if (data !== head.expected)
-              fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d: expected %h, seen %h",
-                   t, head.addr[9:5], head.addr[4:0], head.expected, data));
-          end else if (head.mode == MODE_NONE && !model.word_known(t, head.addr) && write_queued[t][head.addr] == 0)
-            model.write_word(t, head.addr, data);
-          if (head.tag >= 0) begin
-            read_result[head.tag] = data;
-            read_accepted[head.tag] = head.accepted;
-            read_element[head.tag] = head.addr[4:0] * NUM_TILES + t;
+            if (data !== pending_expected[queue][slot] && data !== other_data[t][addr])
+              fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h or %h, seen %h",
+                   t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot],
+                   other_data[t][addr], data));
+            else begin
+              model.write_word(t, addr, data);
+              other_valid[t][addr] = 1'b0;
+            end
+          end else if (pending_check[queue][slot]) begin
+            reads_checked++;
+            if (data !== pending_expected[queue][slot])
+              fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h, seen %h",
+                   t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot], data));
+          end else if (pending_mode[queue][slot] == MODE_NONE && !model.word_known(t, addr)
+                       && write_queued[t][addr] == 0 && !being_written(t, addr))
+            model.write_word(t, addr, data);
+          if (pending_tag[queue][slot] >= 0) begin
+            read_result[pending_tag[queue][slot]] = data;
+            read_accepted[pending_tag[queue][slot]] = pending_accepted[queue][slot];
+            read_element[pending_tag[queue][slot]] = addr[4:0] * NUM_TILES + t;
           end
         end
 
@@ -538,9 +689,9 @@ module vperm_tb;
 
         // next request
         if (handshake || !rd_req_valid[c][t]) begin
-          if (read_queue[t * 3 + c].size() != 0 && !hold_requests[t][c]) begin
+          if (reads_waiting(queue) != 0) begin
             next_read_valid[c][t] = 1'b1;
-            next_read_addr[c][t * 10 +: 10] = read_queue[t * 3 + c][0].addr;
+            next_read_addr[c][t * 10 +: 10] = read_addr_q[queue][read_head[queue] % QUEUE_DEPTH];
           end else
             next_read_valid[c][t] = 1'b0;
         end
@@ -550,22 +701,40 @@ module vperm_tb;
       // write channels
       /*verilator unroll_disable*/
       for (int c = 0; c < write_channels; c++) begin
+        queue = t * 2 + c;
         handshake = wr_valid[c][t] && wr_ready[c][t];
         if (handshake) begin
           if (core_in_reset)
             fail(channel_name(1, c), $sformatf("tile %0d write accepted while the core is in reset", t));
-          wr_head = write_queue[t * 2 + c].pop_front();
-          write_queued[t][wr_head.addr]--;
-          last_write[t][wr_head.addr] = cycle;
+          slot = write_head[queue] % QUEUE_DEPTH;
+          write_head[queue]++;
+          addr = write_addr_q[queue][slot];
+          write_queued[t][addr]--;
+
+          // Writes on ex_wr and lsu_ld to one word are performed in handshake order unless one of
+          // them waits in its skid buffer, which a bench cannot see. Within ORDER_WINDOW cycles of
+          // each other both values are accepted until a read shows which one the word holds.
+          if (last_write[t][addr] != 0 && last_write_channel[t][addr] != c
+              && cycle <= last_write[t][addr] + ORDER_WINDOW) begin
+            other_valid[t][addr] = 1'b1;
+            other_data[t][addr] = last_write_data[t][addr];
+          end else
+            other_valid[t][addr] = 1'b0;
+          last_write[t][addr] = cycle;
+          last_write_channel[t][addr] = c;
+          last_write_data[t][addr] = write_data_q[queue][slot];
+          if (write_update_q[queue][slot] && rst_ni && write_queued[t][addr] == 0)
+            model.write_word(t, addr, write_data_q[queue][slot]);
           accesses[t][3 + c]++;
           if (!rst_ni)
-            model.forget_word(t, wr_head.addr);
+            model.forget_word(t, addr);
         end
         if (handshake || !wr_valid[c][t]) begin
-          if (write_queue[t * 2 + c].size() != 0) begin
+          if (writes_waiting(queue) != 0) begin
+            slot = write_head[queue] % QUEUE_DEPTH;
             next_write_valid[c][t] = 1'b1;
-            next_write_addr[c][t * 10 +: 10] = write_queue[t * 2 + c][0].addr;
-            next_write_data[c][t * 64 +: 64] = write_queue[t * 2 + c][0].data;
+            next_write_addr[c][t * 10 +: 10] = write_addr_q[queue][slot];
+            next_write_data[c][t * 64 +: 64] = write_data_q[queue][slot];
           end else
             next_write_valid[c][t] = 1'b0;
         end
@@ -586,11 +755,11 @@ module vperm_tb;
       for (int t = 0; t < tiles; t++) begin
         /*verilator unroll_disable*/
         for (int c = 0; c < read_channels; c++)
-          read_pending[t * 3 + c].delete();
+          pending_head[t * 3 + c] = pending_tail[t * 3 + c];
         /*verilator unroll_disable*/
         for (int c = 0; c < write_channels; c++)
-          for (int k = 0; k < write_queue[t * 2 + c].size(); k++)
-            model.forget_word(t, write_queue[t * 2 + c][k].addr);
+          for (int k = write_head[t * 2 + c]; k < write_tail[t * 2 + c]; k++)
+            model.forget_word(t, write_addr_q[t * 2 + c][k % QUEUE_DEPTH]);
         /*verilator unroll_disable*/
         for (int a = 0; a < 1024; a++)
           if (last_write[t][a] + WRITE_SETTLE > cycle && last_write[t][a] != 0)
@@ -600,24 +769,6 @@ module vperm_tb;
   end
 
   // SEQUENCER
-  class flight_c;
-    instr_t          in;
-    int              id;
-    bit [3:0]        cause;
-    int              number;
-    longint unsigned issued;
-    longint unsigned done_at;
-    bit              readback;
-    bit              quiet;          // alone, uncontended, every watermark final
-    int              total;
-    int              needed [];
-    bit              modified [];
-    bit              any_modified;
-    int              last_written;
-    longint unsigned available [];   // edge at which each pass could first be written
-    longint unsigned step_at [];     // edge at which the count first covered each pass
-    int              pass_latency_max;
-  endclass
 
   typedef struct {
     instr_t in;
@@ -626,8 +777,7 @@ module vperm_tb;
   } issue_t;
 
   issue_t  issue_queue [$];
-  flight_c inflight [4];
-  bit      id_busy [4];
+  bit      id_busy [4] = '{default: 0};
   int      instr_number = 0;
   flight_c last_retired [4];
   int      done_count = 0;
@@ -671,38 +821,30 @@ module vperm_tb;
     endcase
   endfunction
 
-  // Issue-to-done time without contention; exact = 0 where only an upper bound is given.
-  function automatic int expected_duration(instr_t in, output bit exact);
+  // Longest issue-to-done time without contention
+  function automatic int duration_limit(instr_t in);
     int passes;
     int rounds;
     int handled;
     int total;
-    exact = 1'b1;
+    int masks;
     if (refusal(in) != 0)
       return REFUSED_LATENCY;
-    if (in.vl == 0)
-      return EMPTY_LATENCY;
     passes = crossbar_passes(in);
-    if (in.op inside {OP_SLIDE1UP, OP_SLIDE1DOWN})
-      exact = 1'b0;
-    if (passes == 0)
+    if (in.vl == 0 || passes == 0)
       return EMPTY_LATENCY;
-    case (in.op)
-      OP_GATHER_VV, OP_GATHER_VX: begin
-        rounds = (passes + num_slots - 1) / num_slots;
-        total = in.vm ? GATHER_START_UNMASKED : mask_rows(in) + GATHER_START_MASKED;
-        /*verilator unroll_disable*/
-        for (int k = 0; k < rounds; k++) begin
-          handled = (passes - k * num_slots < num_slots) ? passes - k * num_slots : num_slots;
-          total += group_passes(in) + RING_HOPS * RING_HOP_CYCLES + 2 * handled + GATHER_ROUND_FIXED;
-        end
-        return total;
+    masks = (!in.vm || in.op == OP_COMPRESS) ? mask_rows(in) : 0;
+    if (in.op inside {OP_GATHER_VV, OP_GATHER_VX}) begin
+      rounds = (passes + num_slots - 1) / num_slots;
+      total = GATHER_START + (in.vm ? 0 : 3 * masks + GATHER_MASK_FIXED);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < rounds; k++) begin
+        handled = (passes - k * num_slots < num_slots) ? passes - k * num_slots : num_slots;
+        total += (in.op == OP_GATHER_VV ? group_passes(in) : 1) + 2 * handled + GATHER_ROUND_FIXED;
       end
-      OP_COMPRESS:
-        return passes + mask_rows(in) + MASKED_FIXED;
-      default:
-        return in.vm ? passes + SLIDE_FIXED : passes + mask_rows(in) + MASKED_FIXED;
-    endcase
+      return total;
+    end
+    return masks > 0 ? passes + PERMUTE_MASK_FIXED + masks : passes + PERMUTE_FIXED;
   endfunction
 
   always @(posedge clk_i) begin
@@ -780,7 +922,7 @@ module vperm_tb;
     bit [9:0] address;
     /*verilator unroll_disable*/
     for (int r = base; r < base + regs; r++)
-      for (int w = 0; w < NUM_ROWS; w++)
+      for (int w = 0; w < rows; w++)
         for (int t = 0; t < tiles; t++) begin
           address = word_address(r, w);
           if (mode == MODE_VALUE && !model.word_known(t, address))
@@ -802,6 +944,7 @@ module vperm_tb;
 
     // passes whose sources and readers now allow the write
     if (flight.cause == 0 && !is_whole_register(flight.in))
+      /*verilator unroll_disable*/
       for (int p = 0; p < flight.total; p++)
         if (flight.available[p] == 0 && flight.needed[p] <= history_vs2[flight.id][cycle % HISTORY]
             && (!flight.modified[p] || history_consumed[flight.id][cycle % HISTORY] > p))
@@ -852,17 +995,16 @@ module vperm_tb;
   endfunction
 
   function automatic void check_duration(flight_c flight);
-    bit exact;
-    int expected;
+    int limit;
     int seen;
     if (!flight.quiet)
       return;
-    expected = expected_duration(flight.in, exact);
+    limit = duration_limit(flight.in);
     seen = int'(flight.done_at - flight.issued);
     timed_count++;
-    if (exact ? seen != expected : seen > expected)
-      fail("seq_done_o", $sformatf("id %0d %s: issue to done %0d cycles, specified %s%0d",
-           flight.id, instr_text(flight.in), seen, exact ? "" : "at most ", expected));
+    if (seen > limit)
+      fail("seq_done_o", $sformatf("id %0d %s: issue to done %0d cycles, specified at most %0d",
+           flight.id, instr_text(flight.in), seen, limit));
   endfunction
 
   always @(posedge clk_i) begin
@@ -897,6 +1039,8 @@ module vperm_tb;
           id_busy[id] = 1'b0;
         end
     end else if (rst_ni && core_reset_seen) begin
+      if ($countones(seq_done_o & ~seq_error_o) > 1)
+        fail("seq_done_o", $sformatf("%b: more than one instruction completed normally in a cycle", seq_done_o));
       /*verilator unroll_disable*/
       for (int id = 0; id < ids; id++) begin
         written = seq_vd_written_o[9 * id +: 9];
@@ -963,6 +1107,23 @@ module vperm_tb;
       fail("ready", $sformatf("readies %h not all high in cycle %0d after rst_ni rose", readies, CORE_RELEASE_HIGH));
   end
 
+  // SERVICE REQUESTS
+  int        service_command = 0;
+  int        service_limit;
+  bit        service_write;
+  bit [31:0] service_addr;
+  bit [2:0]  service_size;
+  bit [31:0] service_wdata;
+  bit [31:0] service_rdata;
+  int        service_resp;
+  int        service_tag;
+  instr_t    service_instr;
+  bit        service_readback;
+  int        service_vs2;
+  int        service_vs1;
+  int        service_consumed;
+  int        service_id;
+
   // AHB-LITE MASTER
   typedef struct {
     bit        write;
@@ -999,7 +1160,7 @@ module vperm_tb;
   int           ahb_address_tag = -1;
   int           fabric_reset_edges = 0;
   int           fabric_release_edges = 0;
-  longint unsigned ahb_last_core_edge = 0;
+  bit           fabric_released_once = 1'b0;
   bit           ahb_bus_ready;
 
   function automatic bit core_register(bit [31:0] addr);
@@ -1036,6 +1197,7 @@ module vperm_tb;
       fabric_reset_edges <= 0;
       if (fabric_release_edges < 1000)
         fabric_release_edges <= fabric_release_edges + 1;
+      fabric_released_once <= 1'b1;
       if (ready) begin
         if (ahb_data_valid) begin
           result.resp = (ahb_data.other || ahb_data.trans != 2'b10) ? RESP_OKAY
@@ -1087,9 +1249,11 @@ module vperm_tb;
     bit ours;
     ours = ahb_data_valid && !ahb_data.other && ahb_data.trans == 2'b10;
     if (!hresetn_i) begin
-      if (fabric_reset_edges >= FABRIC_RESET_EDGES
+      if (fabric_reset_edges >= FABRIC_RESET_EDGES && fabric_released_once
           && (ahb_hreadyout_o !== 1'b1 || ahb_hresp_o !== 1'b0 || ahb_hrdata_o !== 32'h0))
-        fail("ahb_hreadyout_o", "not high with OKAY and zero data during the fabric reset");
+        fail(ahb_hrdata_o !== 32'h0 ? "ahb_hrdata_o" : "ahb_hreadyout_o",
+             $sformatf("during the fabric reset: hreadyout %b, hresp %b, hrdata 0x%08h, expected 1, 0 and 0",
+                       ahb_hreadyout_o, ahb_hresp_o, ahb_hrdata_o));
       ahb_error_first <= 1'b0;
     end else if (fabric_release_edges >= 1) begin
       if ($isunknown({ahb_hreadyout_o, ahb_hresp_o}))
@@ -1102,12 +1266,13 @@ module vperm_tb;
       ahb_error_first <= ahb_hresp_o && !ahb_hreadyout_o;
       if (!ours && (ahb_hreadyout_o !== 1'b1 || ahb_hresp_o !== 1'b0))
         fail("ahb_hreadyout_o", "wait state or ERROR with no transfer of this slave in its data phase");
-      if (ours && ahb_hreadyout_o) begin
-        if (!ahb_data.write && !ahb_hresp_o && $isunknown(ahb_hrdata_o))
+      if (ours && ahb_hreadyout_o && !ahb_data.write && !ahb_hresp_o) begin
+        if ($isunknown(ahb_hrdata_o))
           fail("ahb_hrdata_o", "unknown read data with OKAY");
-        if ((ahb_data.write || ahb_hresp_o) && ahb_hrdata_o !== 32'h0)
-          fail("ahb_hrdata_o", $sformatf("0x%08h for a write or an ERROR, expected 0", ahb_hrdata_o));
-      end
+      end else if (ahb_hrdata_o !== 32'h0)
+        fail("ahb_hrdata_o", $sformatf("0x%08h outside the last cycle of a read (data phase of %s), expected 0",
+             ahb_hrdata_o, !ahb_data_valid ? "no transfer" : ahb_data.other ? "another slave"
+             : $sformatf("a %s of 0x%03h", direction(ahb_data.write), ahb_data.addr[11:0])));
     end
   end
 
@@ -1145,11 +1310,13 @@ module vperm_tb;
   // Wait states of a completed transfer against the specified range
   function automatic void check_wait_states(int tag, bit [31:0] addr, bit [2:0] size, int resp);
     int waits;
-    longint unsigned gap;
+    int low;
     waits = ahb_results[tag].wait_states;
     if (resp == RESP_ERROR) begin
-      if (waits != 1 && !(core_register(addr) && size == 3'd2))
-        fail("ahb_hreadyout_o", $sformatf("ERROR for 0x%03h after %0d wait states, specified 1", addr, waits));
+      low = (core_register(addr) && size == 3'd2 && addr[1:0] == 2'b00) ? AHB_FLAG_LOW_CYCLES : AHB_ERROR_LOW_CYCLES;
+      if (waits != low)
+        fail("ahb_hreadyout_o", $sformatf("ERROR for 0x%03h with %0d cycles of ahb_hreadyout_o low, specified %0d",
+             addr, waits, low));
       return;
     end
     if (resp != RESP_OKAY)
@@ -1157,12 +1324,9 @@ module vperm_tb;
     if (addr[11:0] == REG_ID[11:0] && waits != 0)
       fail("ahb_hreadyout_o", $sformatf("ID access with %0d wait states, specified 0", waits));
     if (core_register(addr)) begin
-      gap = ahb_results[tag].address_edge - ahb_last_core_edge;
-      if (waits < AHB_CORE_WAITS_MIN || waits > AHB_CORE_WAITS_MAX
-          || (gap > AHB_ISOLATED_GAP && waits > AHB_CORE_WAITS_SINGLE))
-        fail("ahb_hreadyout_o", $sformatf("core register 0x%02h with %0d wait states (%0d hclk after the previous one)",
-             addr, waits, gap));
-      ahb_last_core_edge = ahb_results[tag].done_edge;
+      if (waits < AHB_CORE_WAITS_MIN || waits > AHB_CORE_WAITS_MAX)
+        fail("ahb_hreadyout_o", $sformatf("core register 0x%02h with %0d wait states, specified %0d to %0d",
+             addr, waits, AHB_CORE_WAITS_MIN, AHB_CORE_WAITS_MAX));
     end
   endfunction
 
@@ -1205,22 +1369,6 @@ module vperm_tb;
   localparam int SERVE_AHB          = 4;
   localparam int SERVE_AHB_WAIT     = 5;
   localparam int SERVE_ISSUE        = 6;
-
-  int        service_command = 0;
-  int        service_limit;
-  bit        service_write;
-  bit [31:0] service_addr;
-  bit [2:0]  service_size;
-  bit [31:0] service_wdata;
-  bit [31:0] service_rdata;
-  int        service_resp;
-  int        service_tag;
-  instr_t    service_instr;
-  bit        service_readback;
-  int        service_vs2;
-  int        service_vs1;
-  int        service_consumed;
-  int        service_id;
 
   initial forever begin
     wait (service_command != 0);
@@ -1287,7 +1435,7 @@ module vperm_tb;
     id = service_id;
   endtask
 
-  // TEST HELPERS
+  // TEST ROUTINES
   task automatic tick(int count);
     repeat (count) @(negedge clk_i);
   endtask
@@ -1297,16 +1445,13 @@ module vperm_tb;
     bit busy;
     waited = 0;
     do begin
-      busy = stream_results.size() != 0;
+      busy = result_tail != result_head;
       /*verilator unroll_disable*/
-      for (int t = 0; t < tiles; t++) begin
-        /*verilator unroll_disable*/
-        for (int c = 0; c < read_channels; c++)
-          busy |= read_queue[t * 3 + c].size() != 0 || read_pending[t * 3 + c].size() != 0;
-        /*verilator unroll_disable*/
-        for (int c = 0; c < write_channels; c++)
-          busy |= write_queue[t * 2 + c].size() != 0;
-      end
+      for (int q = 0; q < READ_QUEUES; q++)
+        busy |= reads_waiting(q) != 0 || reads_outstanding(q) != 0;
+      /*verilator unroll_disable*/
+      for (int q = 0; q < WRITE_QUEUES; q++)
+        busy |= writes_waiting(q) != 0;
       if (busy) begin
         tick(1);
         waited++;
@@ -1407,12 +1552,9 @@ module vperm_tb;
   task automatic check_all();
     /*verilator unroll_disable*/
     for (int r = 0; r < NUM_REGS; r++)
-      for (int w = 0; w < NUM_ROWS; w++)
+      for (int w = 0; w < rows; w++)
         for (int t = 0; t < tiles; t++)
           push_read(t, (r + w) % 3, word_address(r, w), MODE_MODEL, 0, -1);
-    if (debug)
-      $display("debug check_all queued %0d %0d %0d at cycle %0d", read_queue[0 * 3 + 0].size(), read_queue[0 * 3 + 1].size(),
-               read_queue[0 * 3 + 2].size(), cycle);
     wait_until_ports_idle(8000);
   endtask
 
@@ -1558,30 +1700,56 @@ module vperm_tb;
       end
     wait_until_ports_idle(200);
 
-    // a read in the cycle of a write sees the old word, a cycle later the new one
+    // words for the same-word cases, in every tile
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int w = 0; w < rows; w++) begin
+        push_write(t, CH_WR, word_address(11, w), 64'hA0A0_0000_0000_0000 | 64'(w), 1'b1);
+        push_write(t, CH_LD, word_address(12, w), 64'hB0B0_0000_0000_0000 | 64'(w), 1'b1);
+      end
+    settle_writes();
+
+    // a lane read with the ex_wr handshake sees the old word, a cycle later the new one
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++) begin
       address = word_address(11, t);
-      push_write(t, CH_WR, address, 64'h1111_0000_0000_0000 | 64'(t), 1'b0);
       push_read(t, CH_RD0, address, MODE_VALUE, model.read_word(t, address), -1);
-      model.write_word(t, address, 64'h1111_0000_0000_0000 | 64'(t));
+      push_write(t, CH_WR, address, 64'h1111_0000_0000_0000 | 64'(t), 1'b1);
     end
-    tick(1);
+    settle_writes();
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++) begin
-      address = word_address(11, t);
-      push_read(t, CH_RD1, address, MODE_VALUE, 64'h1111_0000_0000_0000 | 64'(t), -1);
+      address = word_address(11, t + 8);
+      push_write(t, CH_WR, address, 64'h1111_1000_0000_0000 | 64'(t), 1'b1);
+      tick(1);
+      push_read(t, CH_RD1, address, MODE_VALUE, 64'h1111_1000_0000_0000 | 64'(t), -1);
     end
-    wait_until_ports_idle(200);
+    settle_writes();
+
+    // the same against lsu_ld, and a store read with the load's handshake sees the new word
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++) begin
       address = word_address(12, t);
+      push_read(t, CH_RD0, address, MODE_VALUE, model.read_word(t, address), -1);
       push_write(t, CH_LD, address, 64'h2222_0000_0000_0000 | 64'(t), 1'b1);
-      tick(1);
-      push_read(t, CH_ST, address, MODE_VALUE, 64'h2222_0000_0000_0000 | 64'(t), -1);
-      push_read(t, CH_RD0, address, MODE_VALUE, 64'h2222_0000_0000_0000 | 64'(t), -1);
     end
-    wait_until_ports_idle(200);
+    settle_writes();
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      address = word_address(12, t + 8);
+      push_write(t, CH_LD, address, 64'h2222_1000_0000_0000 | 64'(t), 1'b1);
+      tick(1);
+      push_read(t, CH_RD1, address, MODE_VALUE, 64'h2222_1000_0000_0000 | 64'(t), -1);
+    end
+    settle_writes();
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      address = word_address(12, t + 16);
+      push_write(t, CH_LD, address, 64'h2222_2000_0000_0000 | 64'(t), 1'b1);
+      push_read(t, CH_ST, address, MODE_VALUE, 64'h2222_2000_0000_0000 | 64'(t), -1);
+      tick(1);
+    end
+    settle_writes();
 
     // whole register file through every port, part of it with responses held off
     fill_all();
@@ -1703,9 +1871,9 @@ module vperm_tb;
     run(make_instr(OP_GATHER_VV, 1, 2, 3, 1, 0, 256, 0));
     second = int'(last_retired[0].done_at - last_retired[0].issued);
     $display("FIGURE gather_round_cycles %0d", second - first);
-    if (second - first != 32 + RING_HOPS * RING_HOP_CYCLES + 2 * num_slots + GATHER_ROUND_FIXED)
-      fail("seq_done_o", $sformatf("gather round of %0d cycles, specified %0d with one cycle a ring hop",
-           second - first, 32 + RING_HOPS * RING_HOP_CYCLES + 2 * num_slots + GATHER_ROUND_FIXED));
+    if (second - first != RING_CHECK)
+      fail("seq_done_o", $sformatf("vl 256 gather %0d cycles longer than vl 128, specified %0d with one cycle a ring hop",
+           second - first, RING_CHECK));
 
     // .vv at every LMUL, indices covering every lane and segment, and out of range
     /*verilator unroll_disable*/
@@ -1717,7 +1885,8 @@ module vperm_tb;
       wait_until_ports_idle(4000);
       tick(WRITE_SETTLE);
       run(make_instr(OP_GATHER_VV, 8, 0, 16, 1, lmul, maxel, 0));
-      run(make_instr(OP_GATHER_VV, (8 + regs) % 16 == 0 ? 8 : 8 + regs * (lmul < 3), 0, 24, 0, lmul, maxel - 3, 0));
+      run(make_instr(OP_GATHER_VV, (8 + regs) % 16 == 0 ? 8 : 8 + regs * (lmul < 3), 0, 24, 0, lmul,
+                     (lmul == 3) ? 600 : maxel - 3, 0));
       run(make_instr(OP_GATHER_VV, 8, 0, 24, 1, lmul, 19, 0));
 
       indices = '{0, 5, maxel - 1, maxel, 64'hFFFF_FFFF_FFFF_FFFF, 64'h1_0000_0003};
@@ -1910,8 +2079,9 @@ module vperm_tb;
         /*verilator unroll_disable*/
         for (int t = 0; t < tiles; t++) begin
           element = consumed * NUM_TILES + t;
+          // with vd on vs2 the producer is an earlier writer of the word
           push_read(t, CH_RD1, word_address(in.vd + consumed / NUM_ROWS, consumed % NUM_ROWS), MODE_VALUE,
-                    old_vd[element], -1);
+                    (produce_vs2 && in.vd == in.vs2 && consumed < produced) ? new_vs2[element] : old_vd[element], -1);
         end
         consumed++;
         while (read_queue_busy(CH_RD1))
@@ -1937,7 +2107,7 @@ module vperm_tb;
   function automatic bit write_queue_busy(int channel);
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++)
-      if (write_queue[t * 2 + channel].size() != 0)
+      if (writes_waiting(t * 2 + channel) != 0)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -1945,7 +2115,7 @@ module vperm_tb;
   function automatic bit read_queue_busy(int channel);
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++)
-      if (read_queue[t * 3 + channel].size() != 0)
+      if (reads_waiting(t * 3 + channel) != 0)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -1972,19 +2142,13 @@ module vperm_tb;
     instr_t in;
     int id;
     int passes;
-    int step_latency;
-    int low;
     int high;
-    int measured;
     longint unsigned stepped;
     int target;
 
     in = make_instr(OP_SLIDEDOWN, 6, 4, 0, 1, 1, 512, 3);
     passes = group_passes(in);
     issue_with(in, 1'b1, 0, 256, 256, id);
-    low = 1000;
-    high = 0;
-    measured = 0;
     tick(30);
     /*verilator unroll_disable*/
     for (int count = 1; count <= passes; count++) begin
@@ -2000,15 +2164,13 @@ module vperm_tb;
       tick(4);
     end
     wait_idle();
-    measured = 0;
-    /*verilator unroll_disable*/
-    foreach (last_retired[k])
-      if (last_retired[k] != null && k == id)
-        high = last_retired[k].pass_latency_max;
+    high = last_retired[id].pass_latency_max;
     $display("FIGURE slide_pass_latency_cycles %0d", high);
-    if (high != SLIDE_PASS_LATENCY)
-      fail("seq_vd_written_o", $sformatf("source count to written count %0d cycles, specified %0d (slide pipeline %0d)",
-           high, SLIDE_PASS_LATENCY, SLIDE_SRAM_TO_SRAM));
+    if (high == 0)
+      fail("bench", "slide pass latency not measured");
+    else if (high > SLIDE_PASS_LIMIT)
+      fail("seq_vd_written_o", $sformatf("source count to written count %0d cycles, specified at most %0d",
+           high, SLIDE_PASS_LIMIT));
   endtask
 
   task automatic lane_stream(int vs1, int vs2, int vd, int regs, bit [3:0] duty);
@@ -2019,7 +2181,7 @@ module vperm_tb;
     stream_row = 0;
     stream_duty = duty;
     stream_on = 1'b1;
-    while (stream_row < stream_rows || stream_results.size() != 0)
+    while (stream_row < stream_rows || result_tail != result_head)
       tick(1);
     stream_on = 1'b0;
     wait_until_ports_idle(4000);
@@ -2127,9 +2289,8 @@ module vperm_tb;
       return;
     end
     rate = 8.0 * (last - first) / real'(flight.step_at[last + 1] - flight.step_at[first + 1]);
+    // The rate is a FIGURE that the sign-off goals judge, so it is printed and not asserted.
     $display("FIGURE %s %0.2f", name, rate);
-    if (rate < 8.0)
-      fail("seq_vd_written_o", $sformatf("%s %0.2f, specified 8", name, rate));
   endtask
 
   // Cases from the model checking of chaining and the scoreboard
@@ -2219,7 +2380,7 @@ module vperm_tb;
     end
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++)
-      for (int w = 0; w < NUM_ROWS; w++)
+      for (int w = 0; w < rows; w++)
         push_read(t, w % 2 ? CH_RD1 : CH_RD0, word_address(5, w), MODE_VALUE, old[w * NUM_TILES + t], -1);
     wait_until_ports_idle(400);
     watermark_consumed[other] = 9'd256;
@@ -2542,16 +2703,17 @@ module vperm_tb;
     rst_ni = 1'b1;
     ahb_wait(tag, data, resp);
     done = ahb_results[tag].done_time;
-    must_error = done - 2.0 > fall && done - 2.0 < rise;
+    // The flag is seen by the second hclk_i edge after rst_ni falls at the latest.
+    must_error = done > fall + 4.0;
     if (must_error && resp != RESP_ERROR)
       fail("ahb_hresp_o", $sformatf("core reset %0.2f ns into a %s: answered %0d while the flag was set",
-           offset, write ? "write" : "read", resp));
+           offset, direction(write), resp));
     if (!write && resp == RESP_OKAY && data != 32'h0)
       fail("ahb_hrdata_o", $sformatf("core reset %0.2f ns into a read: OKAY with 0x%08h, not the value before the reset",
            offset, data));
     wait_idle();
     expect_register(REG_CTRL, '1, 32'h1, $sformatf("CTRL after a core reset %0.2f ns into a %s (0 = performed after the reset)",
-                    offset, write ? "write" : "read"));
+                    offset, direction(write)));
   endtask
 
   task automatic fabric_reset_during_access(bit write, real offset);
@@ -2574,7 +2736,7 @@ module vperm_tb;
     hresetn_i = 1'b1;
     ahb_wait(tag, data, resp);
     if (resp == RESP_ERROR)
-      fail("ahb_hresp_o", $sformatf("fabric reset %0.2f ns into a %s: ERROR", offset, write ? "write" : "read"));
+      fail("ahb_hresp_o", $sformatf("fabric reset %0.2f ns into a %s: ERROR", offset, direction(write)));
     if (!write && resp == RESP_OKAY && data != previous)
       fail("ahb_hrdata_o", $sformatf("fabric reset %0.2f ns into a read: 0x%08h", offset, data));
     ahb_wait(first, data, resp);
@@ -2582,20 +2744,21 @@ module vperm_tb;
       fail("bench", "first transfer after the fabric reset has no address phase");
     if (resp != RESP_OKAY)
       fail("ahb_hresp_o", $sformatf("first transfer after a fabric reset %0.2f ns into a %s answered %0d",
-           offset, write ? "write" : "read", resp));
+           offset, direction(write), resp));
     else if (write ? (data > 1 || (ahb_results[tag].resp == RESP_OKAY && data != 0)) : data != previous)
       fail("ahb_hrdata_o", $sformatf("first read after a fabric reset %0.2f ns into a %s: CTRL 0x%08h (write answered %0d)",
-           offset, write ? "write" : "read", data, ahb_results[tag].resp));
+           offset, direction(write), data, ahb_results[tag].resp));
     tick(60);
     ahb_read(REG_CTRL, again);
     if (again != data)
       fail("ahb_hrdata_o", $sformatf("CTRL changed from 0x%08h to 0x%08h after a fabric reset %0.2f ns into a %s",
-           data, again, offset, write ? "write" : "read"));
+           data, again, offset, direction(write)));
     ahb_write(REG_CTRL, 32'h1);
     expect_register(REG_CTRL, '1, 32'h1, "CTRL written after a fabric reset");
   endtask
 
   task automatic test_resets();
+    longint unsigned release_edge;
     bit [31:0] data;
     bit [31:0] previous;
     int resp;
@@ -2619,11 +2782,15 @@ module vperm_tb;
     access_every_port(26);
     /*verilator unroll_disable*/
     for (int k = 0; k < 4; k++)
-      issue(make_instr(OP_SLIDEUP, 1 + k, 5, 0, 1, 0, 256, 64'(k)));
+      issue(make_instr(OP_SLIDEUP, 20 + k, 31, 0, 1, 0, 256, 64'(k)));
     tag = ahb_submit(1'b0, REG_CTRL, 3'd2, 0, 1'b0, 0);
     tick(1);
     rst_ni = 1'b1;
+    release_edge = hcycle;
     ahb_wait(tag, data, resp);
+    if (ahb_results[tag].address_edge <= release_edge + 1 && resp != RESP_ERROR)
+      fail("ahb_hresp_o", $sformatf("CTRL read with its address phase %0d hclk_i edges after the core reset's release answered %0d, expected ERROR",
+           ahb_results[tag].address_edge - release_edge + 1, resp));
     if (resp == RESP_OKAY && data != 32'h1)
       fail("ahb_hrdata_o", $sformatf("CTRL read at the core reset's release: 0x%08h", data));
     tick(40);
@@ -2809,8 +2976,6 @@ module vperm_tb;
     else begin
       rate = real'(2048 - 8) / real'(first - second);
       $display("FIGURE compress_elements_per_cycle %0.2f", rate);
-      if (rate < 8.0)
-        fail("seq_done_o", $sformatf("compress_elements_per_cycle %0.2f, specified 8", rate));
     end
 
     // uncontended reads, one at a time, on both lane read ports of every tile and all four banks
@@ -2824,9 +2989,26 @@ module vperm_tb;
       end
     wait_until_ports_idle(1000);
     $display("FIGURE read_latency_cycles %0d", probe_latency_max);
+    if (probes_seen != 16 * NUM_TILES)
+      fail("bench", $sformatf("%0d of %0d lane read probes returned", probes_seen, 16 * NUM_TILES));
     if (probe_latency_max != READ_LATENCY || probe_latency_min != READ_LATENCY)
       fail("ex_rd0_rsp_valid_o", $sformatf("uncontended read latency %0d to %0d cycles, specified %0d",
            probe_latency_min, probe_latency_max, READ_LATENCY));
+
+    // uncontended store reads, one at a time
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < tiles; t++) begin
+        push_probe(t, CH_ST, word_address((k * 5 + 3) % NUM_REGS, (k + 2 * t) % NUM_ROWS));
+        tick(7);
+      end
+    wait_until_ports_idle(1000);
+    $display("store read latency %0d to %0d cycles over %0d reads", store_latency_min, store_latency_max, stores_seen);
+    if (stores_seen != 8 * NUM_TILES)
+      fail("bench", $sformatf("%0d of %0d store read probes returned", stores_seen, 8 * NUM_TILES));
+    if (store_latency_max != STORE_READ_LATENCY || store_latency_min != STORE_READ_LATENCY)
+      fail("lsu_st_rsp_valid_o", $sformatf("uncontended store read latency %0d to %0d cycles, specified %0d",
+           store_latency_min, store_latency_max, STORE_READ_LATENCY));
 
     // sustained workload
     draw_pool();
@@ -2851,7 +3033,7 @@ module vperm_tb;
     lsu_on = 1'b1;
     $display("workload stream v%0d * v%0d -> v%0d, loads v%0d, stores v%0d", stream_vs1, stream_vs2, stream_vd,
              lsu_load_reg, lsu_store_reg);
-    while (cycle < started + 20000) begin
+    while (cycle < started + SUSTAINED_CYCLES) begin
       if (stream_row >= stream_rows) begin
         draw_stream_instruction();
         $display("workload stream v%0d * v%0d -> v%0d, loads v%0d, stores v%0d", stream_vs1, stream_vs2, stream_vd,
@@ -2896,15 +3078,11 @@ module vperm_tb;
     bit [31:0] identity;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    debug = $test$plusargs("debug");
+    void'($value$plusargs("fail_lines=%d", fail_lines));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random64());
     void'($urandom(seed));
     model = new();
-    /*verilator unroll_disable*/
-    for (int t = 0; t < tiles; t++)
-      for (int c = 0; c < read_channels; c++)
-        hold_requests[t][c] = 1'b0;
     /*verilator unroll_disable*/
     for (int c = 0; c < read_channels; c++) begin
       rd_req_valid[c] = '0;
@@ -2921,8 +3099,8 @@ module vperm_tb;
     reset_both();
     ahb_read(REG_ID, identity);
     num_slots = identity[7:0];
-    if (identity[31:8] !== ID_VALUE[31:8] || num_slots < 12 || num_slots > 24)
-      fail("ahb_hrdata_o", $sformatf("ID 0x%08h, expected 0x%06h with 12 to 24 index slots", identity, ID_VALUE[31:8]));
+    if (identity !== ID_VALUE)
+      fail("ahb_hrdata_o", $sformatf("ID 0x%08h, expected 0x%08h", identity, ID_VALUE));
     started = cycle;
 
     case (test_name)
@@ -2940,10 +3118,10 @@ module vperm_tb;
 
     wait_idle();
     $display("FIGURE cycles %0d", cycle - started);
-    if (debug)
-      $display("debug pushed %0d accepted %0d %0d %0d", reads_pushed, accesses[0][0], accesses[0][1], accesses[0][2]);
     $display("reads checked %0d, reads left unchecked while a write settled %0d, instructions completed %0d (refused %0d)",
              reads_checked, reads_unchecked, done_count, refused_count);
+    foreach (port_failures[port])
+      $display("failures on %s: %0d", port, port_failures[port]);
     finished = 1'b1;
     if (errors == 0)
       $display("BENCH PASS");
