@@ -81,7 +81,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/vperm_ref.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "vperm_tile"
   ],
   "platform": "asap7",
   "flow": {

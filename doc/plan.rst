@@ -809,7 +809,8 @@ The run has four phases:
    set) for ``compress_elements_per_cycle``,
 3. uncontended reads on both lane read ports of every tile, one at a time,
    over all four banks, for ``read_latency_cycles``,
-4. the sustained workload for ``bank_stall_pct``, over 20,000 cycles.
+4. the sustained workload for ``bank_stall_pct``, over 6,000 cycles, which
+   keeps the ten runs within their 40 s together.
 
 =================================  ===========  ==================================
 FIGURE                             target       defined in the interface document

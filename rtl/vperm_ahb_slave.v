@@ -175,7 +175,8 @@ module vperm_ahb_slave #(
   end
 
   // READ DATA
-  // Zero on writes, errors and in reset, so that HRDATA carries data only at the end of a read.
+  // Zero except in the last cycle of a read: loaded at the read's completion and cleared at the
+  // edge that ends its data phase.
   always @(posedge hclk_i) begin
     if (!rst_ni) begin
       rdata_q <= 32'd0;
@@ -183,6 +184,8 @@ module vperm_ahb_slave #(
       rdata_q <= (address_legal && !address_core && !ahb_hwrite_i) ? ID_VALUE : 32'd0;
     end else if (complete && !write_q) begin
       rdata_q <= rdata_i;
+    end else if (ready_q) begin
+      rdata_q <= 32'd0;
     end
   end
 
