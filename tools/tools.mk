@@ -16,6 +16,11 @@ layout = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $
 # Same, for checks whose verdict is printed to the terminal.
 layout_check = $(LAYOUT_EXE) -no_init -no_splash -threads 1 -exit $(1)
 
+# ROUTED REPAIR
+# Hook of the tile's routed-repair stage: the router's own repair on
+# extracted parasitics and its mending of leftover markers.
+TILE_ROUTE_REPAIR_HOOK := tools/tile_route_repair.tcl
+
 # EQUIVALENCE
 # $(1) RTL files, $(2) netlist, $(3) run folder (real path), $(4) stages folder.
 # Scan outputs are taken off both sides and scan_en_i is held low, because
