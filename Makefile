@@ -137,13 +137,15 @@ $(TILE_PLACE): $(TILE_GPLACE) flow/place.tcl flow/risk_paths.tcl $(TILE_SETTINGS
 TILE_CTS    := $(TILE_RUN)/cts/cts.odb
 TILE_GROUTE := $(TILE_RUN)/global_route/global_route.odb
 TILE_ROUTE  := $(TILE_RUN)/route/route.odb
+TILE_REPAIR := $(TILE_RUN)/route_repair/route_repair.odb
 TILE_FINAL  := $(TILE_RUN)/final/$(TILE).def
 TILE_GDS    := $(TILE_RUN)/final/$(TILE).gds
 
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds
+.PHONY: tile-cts tile-global-route tile-route tile-route-repair tile-final tile-gds
 tile-cts: $(TILE_CTS)
 tile-global-route: $(TILE_GROUTE)
 tile-route: $(TILE_ROUTE)
+tile-route-repair: $(TILE_REPAIR)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 
@@ -159,7 +161,14 @@ $(TILE_ROUTE): $(TILE_GROUTE) flow/route.tcl $(TILE_SETTINGS)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/route.tcl,$(@D)/route.log)
 
-$(TILE_FINAL): $(TILE_ROUTE) flow/final.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+# Repair after detailed routing, as a stage of its own on the routed
+# database, so that it can be run again without routing anew.
+$(TILE_REPAIR): $(TILE_ROUTE) flow/route_repair.tcl $(TILE_ROUTE_REPAIR_HOOK) $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+	mkdir -p $(@D)
+	$(call stage,$<,$(@D)) ROUTE_REPAIR=$(abspath $(TILE_ROUTE_REPAIR_HOOK)) \
+	  $(call layout,flow/route_repair.tcl,$(@D)/route_repair.log)
+
+$(TILE_FINAL): $(TILE_REPAIR) flow/final.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/final.tcl,$(@D)/final.log)
 
@@ -178,11 +187,11 @@ $(TILE_RUN)/place/$(TILE)_placed.png: $(TILE_PLACE) flow/picture.tcl
 	cp $@ $(BUILD)/$(TILE)_placed.png
 	mkdir -p doc/images && cp $@ doc/images/$(TILE)_placed.png
 
-# Abstract views for the top from the routed tile: LEF, and Liberty at SS
-# and FF, one corner a session, on the extracted parasitics.
+# Abstract views for the top from the routed tile: LEF, and Liberty at SS,
+# TT and FF, one corner a session, on the extracted parasitics.
 TILE_ABSTRACT := $(TILE_RUN)/abstract
 TILE_FINAL_DB := $(TILE_RUN)/final/$(TILE).odb
-tile-abstract: $(TILE_ABSTRACT)/$(TILE).lef $(TILE_ABSTRACT)/$(TILE)_SS.lib $(TILE_ABSTRACT)/$(TILE)_FF.lib
+tile-abstract: $(TILE_ABSTRACT)/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_ABSTRACT)/$(TILE)_$(corner).lib)
 
 $(TILE_ABSTRACT)/$(TILE).lef: $(TILE_FINAL) flow/abstract.tcl
 	mkdir -p $(@D)

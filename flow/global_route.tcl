@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
 # GLOBAL ROUTE
+# The router writes a congestion report only where edges overflow, so an
+# earlier run's reports go first.
+file delete -force $::env(STAGE_OUT)/congestion.rpt $::env(STAGE_OUT)/congestion_repaired.rpt
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

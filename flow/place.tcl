@@ -73,10 +73,24 @@ if {[info exists pinned_output_ports]} {
 }
 
 # REPAIR AND LEGALIZE
-# Every switching port gets its own buffer, which sign-off asks for.
+# Every switching port gets its own buffer, which sign-off asks for. The
+# port nets are then held as they are, because setup repair otherwise took
+# a port's buffer out and joined its logic to the pin (lsu_ld_data_i[3]
+# in run R21), and hold repair hung buffers beside it.
 buffer_ports -inputs -outputs
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [$port getName] ne $clock_port && [$port getNet] ne "NULL"} {
+    [$port getNet] setDoNotTouch 1
+  }
+}
+
+# Repair leaves alone the nets that case analysis holds, but sign-off
+# checks their slew all the same. The mode ports are freed for this call,
+# so that test_mode_i and scan_en_i get buffer trees.
+unset_case_analysis [get_ports {scan_en_i test_mode_i}]
 estimate_parasitics -placement
 repair_design
+read_constraints $::env(SDC_FUNC)
 join_regions
 detailed_placement
 estimate_parasitics -placement

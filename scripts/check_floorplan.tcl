@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 set placed [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um)" \
   [expr {100 * $placed}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-if {abs($placed - $utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" [expr {100 * $placed}] \
-    [expr {100 * ($utilization - $utilization_tolerance)}] [expr {100 * ($utilization + $utilization_tolerance)}]]
+set expected [expr {$utilization - $placed_growth}]
+if {abs($placed - $expected) > $utilization_tolerance} {
+  fail [format "placed utilization %.1f%% is outside %.1f%% to %.1f%% (%.1f%% final)" [expr {100 * $placed}] \
+    [expr {100 * ($expected - $utilization_tolerance)}] [expr {100 * ($expected + $utilization_tolerance)}] \
+    [expr {100 * $utilization}]]
 }
 if {[expr {round([um [$core dx]] / $site_width * 1000) % 1000}] || [expr {round([um [$core dy]] / $row_height * 1000) % 1000}]} {
   fail "core is off the placement grid"
@@ -312,6 +314,9 @@ while {[set port [$block findBTerm "scan_in_i\[$chain\]"]] ne "NULL"} {
   }
   puts "scan chain $chain: $length flops"
   incr chain
+}
+if {$chain != $scan_chains} {
+  fail "$chain scan chains, $scan_chains expected"
 }
 set loose [llength [lmap {name seen} $flops {expr {$seen ? [continue] : $name}}]]
 if {$loose} {

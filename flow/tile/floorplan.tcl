@@ -36,7 +36,7 @@ if {[llength $srams] != 4} {
   error "expected four $sram_master instances, found [llength $srams]"
 }
 
-# One buffer for every switching port, and repair in proportion to the
+# One buffer for every switching port, and growth in proportion to the
 # cells. Taps take a share of the core itself.
 set ports 0
 foreach port [$block getBTerms] {
@@ -82,7 +82,7 @@ foreach inst $srams place $places {
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sram_halo -halo_width_y $sram_halo
+  -halo_width_x $sram_pin_halo -halo_width_y $sram_halo
 
 # RING PINS
 # Each ring output bit leaves the east edge at the height at which the same
@@ -121,10 +121,26 @@ foreach in_name $ring_in out_name $ring_out index [lsearch -all $ring_in *] {
 }
 puts [format "ring pins: %d a side, from %.3f to %.3f um" [llength $ring_in] $ring_pin_start $y]
 
+# STRAP CLEARANCE
+# Stretches of the north and south edges under each M5 strap pair of the
+# grid to come, which no M5 pin may take.
+set strap_stretches {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  set begin [expr {max(0.0, $x - $strap_pin_clearance)}]
+  set end [expr {min($width, $x + 2 * $strap_width + $strap_spacing + $strap_pin_clearance)}]
+  lappend strap_stretches [list $begin $end]
+}
+
 # CLOCK PIN
 set x_pitch 0.048
 set x_offset 0.012
 set clock_x [expr {$x_offset + round(($width / 2.0 - $x_offset) / $x_pitch) * $x_pitch}]
+foreach stretch $strap_stretches {
+  lassign $stretch begin end
+  if {$clock_x > $begin - $x_pitch && $clock_x < $end + $x_pitch} {
+    set clock_x [expr {$x_offset + ceil(($end + $x_pitch - $x_offset) / $x_pitch) * $x_pitch}]
+  }
+}
 place_pin -pin_name $clock_port -layer $edge_pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
 
 # OTHER PINS
@@ -141,8 +157,14 @@ set middle [expr {$width / 2.0}]
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:*
 set_io_pin_constraint -pin_names [port_names $south_west_ports] -region bottom:0-[expr {$middle - 1.0}]
 set_io_pin_constraint -pin_names [port_names $south_east_ports] -region bottom:[expr {$middle + 1.0}]-$width
+set excluded {}
+foreach stretch $strap_stretches {
+  lassign $stretch begin end
+  lappend excluded -exclude [format "top:%.3f-%.3f" $begin $end] -exclude [format "bottom:%.3f-%.3f" $begin $end]
+}
+lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]]
 place_pins -hor_layers $edge_pin_layer_horizontal -ver_layers $edge_pin_layer_vertical \
-  -min_distance 2 -min_distance_in_tracks
+  -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 save_stage floorplan
 report_design_area

@@ -1,31 +1,39 @@
 # FLOORPLAN
-set utilization 0.52                  ;# placed cells, taps and macros over the core
+set utilization 0.52                  ;# final cells, taps and macros over the core
 set aspect [expr {197.0 / 57.0}]      ;# core height over width
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set sram_master fakeram_256x64
 set sram_gap 4.32                     ;# between the two SRAM rows
-set sram_halo 2.0                     ;# rows kept clear around each SRAM
+set sram_halo 2.0                     ;# rows kept clear above and below each SRAM
+# The pin edge of every SRAM faces the channel, and its M4 pins need the
+# horizontal tracks beside it. With 2 um clear, 24 global-route edges there
+# were one track over, so the channel side is kept 3 um clear.
+set sram_pin_halo 3.0
 set sram_grid 2.16                    ;# SRAM y on both the row and the M4 track grid
 set north_region 30.0                 ;# above the SRAM group, for the lane ports
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# PLACEMENT GROWTH
-# Taps, port buffers and repair are added after the core is sized, so the
-# core is sized for the placed figure. Measured at 24 slots on a 13,731 um2
-# core, against 3,783 um2 of synthesized cells: 2,254 taps of 65.7 um2
-# (0.48% of the core), 1,571 port buffers of 117.4 um2 on 1,643 signal
-# ports, and repair that added 409.7 um2 (10.8% of the cells). That run was
-# sized without the setup repair's share and placed at 52.3%. Since the
-# gather datapath is placed by rows, repair adds only about 6.5% and the
-# tile places at 50.8 to 51.1%. The core is kept at this size all the same,
-# because about 1,920 nets cross the SRAM band against some 2,030 vertical
-# tracks there, and a core sized for 52% would be 1.1% narrower.
+# GROWTH TO THE FINAL DATABASE
+# Sign-off counts cells, taps and macros over the core on the final
+# database, after the clock tree, hold buffers and routed repair, so the
+# core is sized for that figure. Run R19 on the netlist of 85db933 counted
+# 3,783.4 um2 of cells here (flops at their scan twins' area) and 4,244
+# um2 after global routing, of which 117.5 um2 were the buffers of 1,643
+# signal ports: 9.1% growth besides the port buffers, and a little more
+# for the routed repair. Taps take 0.48% of the core.
 set tap_share 0.0048
-set repair_growth 0.108
-set port_buffer_area 0.0715           ;# per signal port, after repair
+set repair_growth 0.095
+set port_buffer_area 0.0715           ;# per signal port
+
+# POWER GRID
+# M5 straps of the core grid, a VDD and VSS pair every pitch.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
 
 # PINS
 set ring_pin_layer M4
@@ -34,6 +42,9 @@ set ring_pin_start 2.0                ;# lowest ring pin above the core's bottom
 set ring_lane_width 64                ;# bits of one ring element
 set edge_pin_layer_horizontal M4
 set edge_pin_layer_vertical M5
+# North and south pins are placed before the grid, on M5 like its straps.
+# Each strap pair and the via stack under it is kept clear by this much.
+set strap_pin_clearance 0.2
 set clock_port clk_i
 set north_ports {ex_*}
 set south_west_ports {lsu_*}
@@ -48,7 +59,9 @@ set top_signal_layer M6
 set supply_pin_layer M6
 
 # SCAN
-set scan_chains 6
+# The stitch takes one chain for each scan_in_i bit of the netlist. The
+# RTL has seven, for 5,695 flops in chains of 814.
+set scan_chains 7
 set scan_chain_limit 1000
 
 # PLACEMENT
@@ -63,7 +76,7 @@ set gather_region_height 50.0
 # also carries the SRAM pins' wires and every wire through the band; full
 # of logic, it left 62,000 router markers there, most of them "more nets
 # than tracks".
-set channel_max_density 30
+set channel_max_density 25
 
 # Output registers that are moved to their pins after global placement. The
 # crossbar and store-response legs have 377 ps and 421 ps inside the tile,
@@ -117,5 +130,10 @@ set risk_paths {
 }
 
 # CHECKS
-set utilization_tolerance 0.005       ;# placed figure against the target
+# Placement stands 1.5 to 2 points below the final figure, because the
+# clock tree and hold repair come after it (runs R21 and R23: 50.4% and
+# 50.6% placed, 52.3% and 52.1% final), so the placed check allows for
+# that growth.
+set placed_growth 0.017
+set utilization_tolerance 0.005
 set clock_pin_tolerance 1.0

@@ -1,0 +1,23 @@
+source flow/common.tcl
+source flow/$::env(LEVEL)/settings.tcl
+load_stage {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# REPAIR ON EXTRACTED PARASITICS
+# Slew, capacitance, setup at SS and hold at FF are repaired on the routed
+# wires, and the changed nets are routed again. Scan hops that the global
+# routes had underestimated broke the slew limit only here.
+source $::env(ROUTE_REPAIR)
+set markers [detailed_route_num_drvs]
+set file [open $::env(STAGE_OUT)/summary.txt w]
+puts $file "drc_markers $markers"
+close $file
+puts "after repair: $markers markers"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage route_repair
