@@ -10,11 +10,29 @@ TOP_RTL  ?= rtl/$(TOP).v $(sort $(foreach unit,$(TOP_UNITS),$(shell python3 scri
 TOP_SDC_FUNC  := sdc/$(TOP).func.sdc
 TOP_SDC_SHIFT := sdc/$(TOP).shift.sdc
 
-# Views of the hardened tile. Another folder with the same three files can
-# be given on the command line while the tile's own abstract is not built.
-TILE_VIEWS ?= $(TILE_ABSTRACT)
+# Views of the hardened tile, as the top reads them. The tile's abstract
+# extends its obstructions 23 nm beyond its outline, which leaves the M5
+# pins on its north and south edges no way in from outside: the router then
+# reached them through vias over the pins and stopped with 13,906 markers.
+# The top therefore reads a copy of the LEF whose obstructions stop at the
+# outline, with the tile's pins and timing views unchanged. Another folder
+# with the same three files can be given on the command line while the
+# tile's own abstract is not built. The top's rules only read the tile's
+# files and never build them, because the tile's flow is run on its own.
+TOP_TILE_VIEWS := $(TOP_RUN)/tile_views
+TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TILE_LEF   := $(TILE_VIEWS)/$(TILE).lef
 TILE_LIB_SS := $(TILE_VIEWS)/$(TILE)_SS.lib
+
+.PHONY: top-tile-views
+top-tile-views:
+	test -f $(TILE_ABSTRACT)/$(TILE).lef || { echo "the tile has no abstract"; exit 1; }
+	mkdir -p $(TOP_TILE_VIEWS)
+	$(PYTHON_EXE) scripts/clip_block_obstructions.py $(TILE_ABSTRACT)/$(TILE).lef $(TOP_TILE_VIEWS)/$(TILE).lef.new
+	cmp -s $(TOP_TILE_VIEWS)/$(TILE).lef.new $(TOP_TILE_VIEWS)/$(TILE).lef || mv $(TOP_TILE_VIEWS)/$(TILE).lef.new $(TOP_TILE_VIEWS)/$(TILE).lef
+	rm -f $(TOP_TILE_VIEWS)/$(TILE).lef.new
+	for corner in SS FF; do cmp -s $(TILE_ABSTRACT)/$(TILE)_$$corner.lib $(TOP_TILE_VIEWS)/$(TILE)_$$corner.lib || \
+	  cp -p $(TILE_ABSTRACT)/$(TILE)_$$corner.lib $(TOP_TILE_VIEWS)/; done
 
 # The top's two-flop synchronizers assert their reset asynchronously, so
 # the top may use the flops with an asynchronous reset that the tile bars.
@@ -29,7 +47,7 @@ TOP_NET   := $(TOP_SYNTH)/$(TOP).v
 .PHONY: top-synth
 top-synth: $(TOP_NET)
 
-$(TOP_NET): $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(TILE_LIB_SS) $(TILE_LEF) | $(KIT_STAMP)
+$(TOP_NET): $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(wildcard $(TILE_LIB_SS) $(TILE_LEF)) | $(KIT_STAMP)
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH) SYNTH_RTL="$(abspath $(TOP_RTL))" \
 	SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_LIBS="$(call kit_libs,SS,$(VT)) $(TILE_LIB_SS)" \
@@ -59,7 +77,7 @@ top-global-place: $(TOP_GPLACE)
 top-place: $(TOP_PLACE)
 top-global-route: $(TOP_GROUTE)
 
-$(TOP_FLOORPLAN): $(TOP_NET) flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TILE_LEF)
+$(TOP_FLOORPLAN): $(TOP_NET) flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(wildcard $(TILE_LEF))
 	mkdir -p $(@D)
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/floorplan.tcl,$(@D)/floorplan.log)
 
@@ -83,10 +101,39 @@ $(TOP_PLACE): $(TOP_GPLACE) flow/top/place.tcl flow/risk_paths.tcl flow/stage_ch
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/place.tcl,$(@D)/place.log)
 	python3 scripts/vt_share.py $(@D)/$(TOP).v | tee $(@D)/vt_share.txt
 
-$(TOP_GROUTE): $(TOP_PLACE) flow/top/global_route.tcl $(TOP_SETTINGS)
+TOP_CTS := $(TOP_RUN)/cts/cts.odb
+.PHONY: top-cts
+top-cts: $(TOP_CTS)
+
+$(TOP_CTS): $(TOP_PLACE) flow/top/cts.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	mkdir -p $(@D)
-	$(call top_stage,$<,$(@D)) $(call layout,flow/top/global_route.tcl,$(@D)/global_route.log)
+	$(call top_stage,$<,$(@D)) $(call layout,flow/top/cts.tcl,$(@D)/cts.log)
+	cat $(@D)/summary.txt
+
+$(TOP_GROUTE): $(TOP_CTS) flow/top/global_route.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	mkdir -p $(@D)
+	$(call top_stage,$(TOP_CTS),$(@D)) $(call layout,flow/top/global_route.tcl,$(@D)/global_route.log)
 	head -n 2 $@
+	cat $(@D)/summary.txt
+
+TOP_ROUTE := $(TOP_RUN)/route/route.odb
+TOP_FINAL := $(TOP_RUN)/final/$(TOP).def
+.PHONY: top-route top-final
+top-route: $(TOP_ROUTE)
+top-final: $(TOP_FINAL)
+
+# After detailed routing, the router's own repair on extracted parasitics
+# runs from the hook below.
+$(TOP_ROUTE): $(TOP_GROUTE) flow/top/route.tcl tools/top_route_repair.tcl $(TOP_SETTINGS)
+	mkdir -p $(@D)
+	$(call top_stage,$(TOP_RUN)/global_route/global_route.odb,$(@D)) ROUTE_REPAIR=tools/top_route_repair.tcl \
+	  $(call layout,flow/top/route.tcl,$(@D)/route.log)
+	cat $(@D)/summary.txt
+
+$(TOP_FINAL): $(TOP_ROUTE) flow/top/final.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC)
+	mkdir -p $(@D)
+	$(call top_stage,$<,$(@D)) $(call layout,flow/top/final.tcl,$(@D)/final.log)
+	cat $(@D)/summary.txt
 
 # Pictures of the placed top, drawn by OpenROAD from the DEF, and of the
 # global router's demand.
@@ -124,3 +171,76 @@ check-top-floorplan-selftest: $(TOP_PLACE)
 	  grep -q "ex_wr_data_i\[500\] is on the west edge" $(TOP_RUN)/selftest/check.log || \
 	  { echo "check_top_floorplan missed the turned tile or the moved pin"; exit 1; }
 	echo "check_top_floorplan failed the spoiled floorplan on both spoils, as it must"
+
+# HAND-OFF VIEWS
+# The block's own LEF and Liberty (SS and FF, one corner a session) from the
+# final database and its parasitics, the GDS with the tiles' layouts merged
+# in, and a folder with every view that the processor top takes.
+TOP_ABSTRACT := $(TOP_RUN)/abstract
+TOP_FINAL_DB := $(TOP_RUN)/final/$(TOP).odb
+TOP_GDS      := $(TOP_RUN)/final/$(TOP).gds
+TILE_GDS     ?= $(TILE_RUN)/final/$(TILE).gds
+.PHONY: top-abstract top-gds handoff
+top-abstract: $(TOP_ABSTRACT)/$(TOP).lef $(TOP_ABSTRACT)/$(TOP)_SS.lib $(TOP_ABSTRACT)/$(TOP)_FF.lib
+top-gds: $(TOP_GDS)
+
+$(TOP_ABSTRACT)/$(TOP).lef: $(TOP_FINAL) flow/top/abstract.tcl
+	mkdir -p $(@D)
+	$(call top_stage,$(TOP_FINAL_DB),$(@D)) SPEF_DIR=$(abspath $(TOP_RUN)/final) VIEW=lef \
+	  $(call layout,flow/top/abstract.tcl,$(@D)/lef.log)
+
+$(TOP_ABSTRACT)/$(TOP)_%.lib: $(TOP_FINAL) flow/top/abstract.tcl $(TOP_SDC_FUNC)
+	mkdir -p $(@D)
+	$(call top_stage,$(TOP_FINAL_DB),$(@D)) SPEF_DIR=$(abspath $(TOP_RUN)/final) VIEW=$* \
+	  $(call layout,flow/top/abstract.tcl,$(@D)/lib_$*.log)
+
+# The GDS cannot be complete without the tiles' own layout, so the rule
+# stops while the tile has none. The tile's GDS is only read here, never
+# built, because the tile's flow is run on its own.
+$(TOP_GDS): $(TOP_FINAL) scripts/merge_top_gds.py $(wildcard $(TILE_GDS))
+	KIT_DIR=$(abspath $(KIT)) VT_LIST="$(VT)" $(PYTHON_EXE) scripts/merge_top_gds.py $(TOP_FINAL) $@ \
+	  $(abspath $(TILE_LEF))=$(abspath $(TILE_GDS)) > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	tail -n 2 $(@D)/gds.log
+
+HANDOFF := $(TOP_RUN)/handoff
+handoff: $(TOP_GDS) top-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP_GDS) $(TOP_RUN)/final/$(TOP).v $(TOP_ABSTRACT)/$(TOP).lef $(TOP_ABSTRACT)/$(TOP)_SS.lib \
+	  $(TOP_ABSTRACT)/$(TOP)_FF.lib $(TOP_RUN)/final/$(TOP)_SS.spef $(TOP_RUN)/final/$(TOP)_FF.spef \
+	  $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# FLAT TIMING
+# The top's final netlist with each tile's own netlist and parasitics, in
+# both modes at SS and FF, one session each. Every session runs, and the
+# target fails if any of them failed.
+FLAT := $(TOP_RUN)/flat
+TILE_FINAL_NET := $(TILE_RUN)/final/$(TILE).v
+flat_session = KIT_DIR=$(abspath $(KIT)) DESIGN=$(TOP) VT_LIST="$(VT)" CORNER=$(1) MODE=$(2) \
+	SDC=$(abspath sdc/$(TOP).$(2).sdc) TOP_NETLIST=$(abspath $(3)/$(TOP).v) TOP_SPEF=$(abspath $(3)/$(TOP)_$(1).spef) \
+	TILE_NETLIST=$(abspath $(TILE_FINAL_NET)) TILE_SPEF=$(abspath $(TILE_RUN)/final/$(TILE)_$(1).spef) \
+	FLAT_OUT=$(abspath $(4)) $(LAYOUT_EXE) -no_init -no_splash -threads 4 -exit -log $(4)/$(2)_$(1).log scripts/flat_timing.tcl \
+	> /dev/null 2>&1
+.PHONY: flat-timing flat-timing-selftest
+flat-timing: $(TOP_FINAL) scripts/flat_timing.tcl
+	rm -rf $(FLAT) && mkdir -p $(FLAT)
+	status=0; for corner in SS FF; do for mode in func shift; do \
+	  $(call flat_session,$$corner,$$mode,$(TOP_RUN)/final,$(FLAT)) || status=1; \
+	  cat $(FLAT)/$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL: flat $$mode $$corner did not finish"; \
+	    tail -n 5 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+# The check must fail when a tile's parasitics are those of another design:
+# the top's SPEF stands in for the tile's here.
+flat-timing-selftest: $(TOP_FINAL) scripts/flat_timing.tcl
+	rm -rf $(FLAT)/selftest && mkdir -p $(FLAT)/selftest
+	if KIT_DIR=$(abspath $(KIT)) DESIGN=$(TOP) VT_LIST="$(VT)" CORNER=SS MODE=func SDC=$(abspath $(TOP_SDC_FUNC)) \
+	  TOP_NETLIST=$(abspath $(TOP_RUN)/final/$(TOP).v) TOP_SPEF=$(abspath $(TOP_RUN)/final/$(TOP)_SS.spef) \
+	  TILE_NETLIST=$(abspath $(TILE_FINAL_NET)) TILE_SPEF=$(abspath $(TOP_RUN)/final/$(TOP)_SS.spef) \
+	  FLAT_OUT=$(abspath $(FLAT)/selftest) $(LAYOUT_EXE) -no_init -no_splash -threads 4 -exit \
+	  -log $(FLAT)/selftest/func_SS.log scripts/flat_timing.tcl > /dev/null 2>&1; then \
+	  echo "flat timing passed with the wrong parasitics"; exit 1; fi
+	grep "FAIL" $(FLAT)/selftest/func_SS.txt
+	grep -q "parasitics of u_tile0 not read" $(FLAT)/selftest/func_SS.txt || \
+	  { echo "flat timing failed, but not on the wrong parasitics"; exit 1; }
+	echo "flat timing failed on the wrong parasitics, as it must"
