@@ -5,6 +5,7 @@ source flow/top/settings.tcl
 read_db $::env(STAGE_IN)
 
 set block [ord::get_db_block]
+set top_chains [top_scan_chains]
 set failures {}
 proc fail {text} {
   lappend ::failures $text
@@ -141,10 +142,10 @@ proc port_x {port} {
   lassign [box_um [lindex [[lindex [$port getBPins] 0] getBoxes] 0]] x1 y1 x2 y2
   return [expr {($x1 + $x2) / 2.0}]
 }
-set widths {}
-foreach port [$block getBTerms] {
-  if {[regexp {^(\w+)\[(\d+)\]$} [$port getName] -> base bit]} {
-    dict incr widths $base
+set tile_widths {}
+foreach term [[[ord::get_db] findMaster $tile_master] getMTerms] {
+  if {[regexp {^(\w+)(\[\d+\])?$} [$term getName] -> base]} {
+    dict incr tile_widths $base
   }
 }
 set wrong_side 0
@@ -182,7 +183,7 @@ foreach port [$block getBTerms] {
     continue
   }
   if {$wanted in {north south} && $bit >= 0 && $name ne $clock_port} {
-    set bits_per_tile [expr {[dict get $widths $base] / $tile_count}]
+    set bits_per_tile [dict get $tile_widths $base]
     set tile [lindex $tiles [expr {$bit / $bits_per_tile}]]
     set pin_name [expr {$bits_per_tile == 1 ? $base : "$base\[[expr {$bit % $bits_per_tile}]\]"}]
     set term [$tile findITerm $pin_name]
@@ -254,7 +255,7 @@ proc clock_of {inst} {
 # The next chain flop behind a net, through buffers that the repair added.
 proc next_stage {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $nets]} {incr depth} {
     set buffered {}
     foreach net $nets {
       foreach term [$net getITerms] {

@@ -63,10 +63,12 @@ set_output_delay {*}$fabric -min 0 [get_ports ahb_*_o]
 # scan, south edge under the tiles and west edge
 # The chains carry no functional data, but their last stages drive the
 # outputs in this mode too. The scan ports therefore keep half of their
-# clock's period outside, so that every endpoint is timed.
+# clock's period outside, so that every endpoint is timed. The last chain
+# is the fabric domain's, every other one the core's.
+set fabric_chain [expr {[llength [get_ports {scan_in_i[*]}]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 44} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in "scan_in_i\[$chain\]"
   lappend core_scan_out "scan_out_o\[$chain\]"
 }
@@ -74,10 +76,10 @@ set_input_delay {*}$core -max 472 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 472 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in_i[44]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in_i[44]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out_o[44]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out_o[44]}]
+set_input_delay {*}$fabric -max 1000 [get_ports "scan_in_i\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in_i\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max 1000 [get_ports "scan_out_o\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out_o\[$fabric_chain\]"]
 
 # CLOCK CROSSINGS
 # The AHB crossing holds request, acknowledge, address and data stable for

@@ -35,9 +35,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# fabric domain: AHB-Lite and the fabric chain, west edge
-set fabric_inputs [get_ports {ahb_*_i scan_in_i[44]}]
-set fabric_outputs [get_ports {ahb_*_o scan_out_o[44]}]
+# fabric domain: AHB-Lite and the fabric chain (the last), west edge
+set fabric_chain [expr {[llength [get_ports {scan_in_i[*]}]] - 1}]
+set fabric_inputs [get_ports "ahb_*_i scan_in_i\[$fabric_chain\]"]
+set fabric_outputs [get_ports "ahb_*_o scan_out_o\[$fabric_chain\]"]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs

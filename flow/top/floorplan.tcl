@@ -131,14 +131,15 @@ foreach entry $regions {
 # TILE-FACING PINS
 # Each ex_, lsu_ and scan bit of tile t sits straight across the margin or
 # the strip from the pin that it joins on u_tile<t>, on the same layer and
-# on the block edge that faces that pin. The per-tile width of a bus is its
-# width over the tile count.
-set widths {}
-foreach port [$block getBTerms] {
-  if {[regexp {^(\w+)\[(\d+)\]$} [$port getName] -> base bit]} {
-    dict incr widths $base
+# on the block edge that faces that pin. Tile t takes the block bus's bits
+# from t times the tile pin's width on.
+set tile_widths {}
+foreach term [[[lindex $tiles 0] getMaster] getMTerms] {
+  if {[regexp {^(\w+)(\[\d+\])?$} [$term getName] -> base]} {
+    dict incr tile_widths $base
   }
 }
+set top_chains [top_scan_chains]
 set placed 0
 foreach port [$block getBTerms] {
   set name [$port getName]
@@ -148,7 +149,7 @@ foreach port [$block getBTerms] {
   if {[string match scan_* $base] && $bit in $top_chains} {
     continue
   }
-  set bits_per_tile [expr {[dict get $widths $base] / $tile_count}]
+  set bits_per_tile [dict get $tile_widths $base]
   set tile [lindex $tiles [expr {$bit / $bits_per_tile}]]
   set pin_name [expr {$bits_per_tile == 1 ? $base : "$base\[[expr {$bit % $bits_per_tile}]\]"}]
   set term [[$tile getMaster] findMTerm $pin_name]

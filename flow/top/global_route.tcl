@@ -1,17 +1,52 @@
 source flow/common.tcl
 source flow/top/settings.tcl
-load_top_stage SS
+source flow/stage_report.tcl
+load_top_stage {SS FF}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
 # GLOBAL ROUTE
-# Once on the placed top, to read its overflow. Congestion is accepted, so
-# that the report shows where it lies.
+# Overflow is counted from the report rather than stopping the stage, so
+# that the map below shows where it lies.
+foreach report {congestion_markers.rpt congestion_repaired.rpt} {
+  file delete -force $::env(STAGE_OUT)/$report
+}
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(STAGE_OUT)/congestion_markers.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_OUT)/congestion_repaired.rpt
+
+check_placement
+estimate_parasitics -global_routing
+stage_report global_route
+set overflow 0
+if {[file exists $::env(STAGE_OUT)/congestion_repaired.rpt]} {
+  set report [open $::env(STAGE_OUT)/congestion_repaired.rpt]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+set summary [open $::env(STAGE_OUT)/summary.txt a]
+puts $summary "overflow_edges $overflow"
+close $summary
+puts "global route: $overflow gcell edges over capacity"
+
+save_stage global_route
 set guides $::env(STAGE_OUT)/route.guide
-global_route -guide_file $guides -congestion_report_file $::env(STAGE_OUT)/congestion_markers.rpt \
-  -allow_congestion -verbose
+write_guides $guides
 
 # STRIP CUTS
 # Horizontal wires that cross each vertical cut of the strip, counted from

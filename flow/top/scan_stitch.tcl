@@ -1,6 +1,7 @@
 # SCAN CHAINS
-# The top's own flops form one chain per clock domain group: the core
-# flops in scan_in_i[43:40], the fabric flops in scan_in_i[44]. A domain's
+# The top's own flops form chains of one clock domain each: the core flops
+# in the scan bits above the tiles' but the last, the fabric flops in the
+# last. A domain's
 # flops are cut into chains by height, and each chain runs east along the
 # lower half of its band and back west along the upper half, so that both
 # of its ends lie near the pins on the west edge and each hop is short.
@@ -66,7 +67,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend domains $port [list $x $y $inst]
 }
-set core_chains [lsearch -all -inline -not -exact $top_chains $fabric_chain]
+set top_chains [top_scan_chains]
+set fabric_chain [lindex $top_chains end]
+set core_chains [lrange $top_chains 0 end-1]
 set plan [list $clock_port $core_chains $fabric_clock_port [list $fabric_chain]]
 foreach port [dict keys $domains] {
   if {![dict exists $plan $port]} {

@@ -3,7 +3,10 @@ set tile_master vperm_tile
 set tile_count 8
 set aspect 2.0                        ;# block width over height
 set north_margin 4.0                  ;# ex_ port buffers above the tiles
-set strip_height 60.0                 ;# command bus, crossbar, ring feed
+# The strip is made taller than its wires need, because the block's width
+# follows from its height and the control column takes what the tile row
+# leaves of that width.
+set strip_height 67.0                 ;# command bus, crossbar, ring feed
 set south_margin 4.0
 set channel 4.0                       ;# between neighbouring tiles
 # The ring feed's 522 wires climb from the strip to u_tile0's west pins in
@@ -20,16 +23,23 @@ set tile_grid_y 2.16
 # Register groups of the top and where they stand. The sequencer side
 # with the core-domain registers and counters, and the AHB port with its
 # synchronizers, fill the control column at the west edge, each next to
-# its pins. The command bus's register stage stands in a pocket at
+# its pins. The copy of the bank-stall flag that feeds the counters stands
+# with them, because their carry chain leaves no time for the strip's wire
+# ahead of it. Each region's reset pipeline flop stands in that region. The
+# command bus's register stage stands in a pocket at
 # mid-block, so that no tile is more than half the row away from it. The
 # ring-close register sits at the strip's east end next to u_tile7. The
-# crossbar, the mask buffer, the pass engine and the status stage are
-# left to the placer, which puts them along the strip by their wires.
+# crossbar, the mask buffer, the pass engine and the status stage are left
+# to the placer, which puts them along the strip by their wires. Held at the
+# strip's centre, the crossbar and the mask buffer that feeds its compress
+# selects overflowed the strip at their edges by thousands of gcell edges,
+# and the compress select path inside the crossbar missed by 90 ps.
 set regions {
-  {name sequencer area column_low  patterns {u_seq_if.* u_scoreboard.* u_decode.* u_rst_sync.* u_regs.u_csr.*}}
+  {name sequencer area column_low  patterns {u_seq_if.* u_scoreboard.* u_decode.* u_rst_sync.* u_regs.u_csr.*
+                                             bank_stall_q* column_rst_q*}}
   {name ahb       area column_high patterns {u_regs.u_ahb.* u_regs.u_fabric_reset_sync.* u_regs.u_core_flag_sync.*}}
-  {name command   area middle      patterns {u_cmd_bus.*}}
-  {name close     area east        patterns {u_ring_feed.*}}
+  {name command   area middle      patterns {u_cmd_bus.* strip_rst_q*}}
+  {name close     area east        patterns {u_ring_feed.* ring_rst_q*}}
 }
 set column_split 185.0                ;# between the sequencer and AHB parts
 set command_width 24.0
@@ -55,8 +65,34 @@ set west_regions {
   {ports {ahb_* hresetn_i hclk_i}                 low 190.0 high 250.0}
   {ports {rst_ni top_chains}                      low 8.0   high 36.0}
 }
-set top_chains {40 41 42 43 44}       ;# scan_in_i bits of the top's own chains
-set fabric_chain 44
+
+# The top's own chains take the scan bits above the tiles' (the tile's chain
+# count times eight). The last of them is the fabric chain, the others the
+# core's.
+proc top_scan_chains {} {
+  set block [ord::get_db_block]
+  set bits 0
+  foreach port [$block getBTerms] {
+    if {[string match {scan_in_i\[*\]} [$port getName]]} {
+      incr bits
+    }
+  }
+  set per_tile 0
+  foreach term [[[ord::get_db] findMaster $::tile_master] getMTerms] {
+    if {[string match {scan_in_i*} [$term getName]]} {
+      incr per_tile
+    }
+  }
+  set first [expr {$::tile_count * $per_tile}]
+  if {$bits - $first < 2} {
+    error "$bits scan bits leave no core and fabric chains above the tiles' $first"
+  }
+  set chains {}
+  for {set bit $first} {$bit < $bits} {incr bit} {
+    lappend chains $bit
+  }
+  return $chains
+}
 
 # ROUTING
 set signal_layers M2-M7
@@ -80,18 +116,52 @@ set pad_size 16.0                     ;# bump pad footprint, one rail
 set pad_pitch 50.0                    ;# between pads of one rail
 
 # PLACEMENT
-set place_density 0.60
+# The top's cells take about a tenth of its rows, and they gather under
+# the tiles' pins. A low density spreads them down the strip, so that its
+# horizontal wires are not all in its upper part.
+set place_density 0.45
 set dont_use $::env(DONT_USE)
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 30                 ;# ps, port registers within 30 ps of the mean
+set tile_clock_lag 40                 ;# ps, tiles' clock pins after the tree's balance
+set tile_clock_lag_buffer BUFx2_ASAP7_75t_R
+
+# REPAIR
+# Flat timing reads hold inside a tile a few picoseconds worse than its
+# model does, so the top keeps more hold margin than the tile.
+set setup_margin 10
+set hold_margin 15
+
+# ROUTING AND FILL
+# The global router keeps a share of each layer free for pin access and
+# for the detailed router. M2 also carries the rails.
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 proc apply_layer_settings {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use
 }
 
-# The top reads the tiles' timing views beside the kit's cells.
-proc load_top_stage {corner} {
-  read_kit_liberty $corner
-  read_liberty $::env(TILE_VIEWS)/${::tile_master}_$corner.lib
+# The top reads the tiles' timing views beside the kit's cells. With two
+# corners, hold repair sees the fast corner next to the slow one.
+proc load_top_stage {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [kit_liberty $corner] {
+        read_liberty -corner $corner $file
+      }
+      read_liberty -corner $corner $::env(TILE_VIEWS)/${::tile_master}_$corner.lib
+    }
+  } else {
+    read_kit_liberty $corners
+    read_liberty $::env(TILE_VIEWS)/${::tile_master}_$corners.lib
+  }
   read_db $::env(STAGE_IN)
   read_constraints $::env(SDC_FUNC)
   source $::kit/setRC.tcl
