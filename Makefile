@@ -228,10 +228,11 @@ tile-equiv: $(TILE_GPLACE)
 # placed tile.
 ci-flow: kit-check $(TILE_PLACE) tile-equiv check-floorplan
 
-ci: ci-flow
+ci: ci-bench ci-flow ci-early
 
-# Filled in by the testbench and the models.
+# The block's bench under the sign-off command, on the RTL alone.
 bench:
+	signoff run signoff/vperm.toml --only design,bench -j $(THREADS) --out $(BUILD)/bench
 
 model:
 	$(MAKE) -C model model
@@ -243,3 +244,4 @@ clean-tile:
 	rm -rf $(TILE_RUN)
 
 include tools/top.mk
+include signoff.mk

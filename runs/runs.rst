@@ -1,0 +1,227 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS in ps (worst
+negative slack and total), hold is the worst hold slack over the corners
+timed, overflow is the global router's count, DRC is the detailed router's
+marker count, and area is cell area (with the SRAMs, for the tile) or
+utilization. Records explain the runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 9 9 9 9 14 10
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC / area
+     - record
+   * - T1
+     - tile
+     - abdc62b
+     - place
+     - -112.5
+     - -558.1
+     - not run
+     - not run
+     - 55.9% util.
+     - tile-place-1
+   * - T2
+     - tile
+     - 85db933
+     - place
+     - -42.2
+     - -144.8
+     - not run
+     - not run
+     - 56.3% util.
+     - tile-slots
+   * - T3 (R5)
+     - tile
+     - 85db933
+     - clock tree
+     - -28.8
+     - -30.1
+     - +10.0
+     - 271,126
+     - 53.2% util.
+     - tile-route-1
+   * - T4 (R14)
+     - tile
+     - 85db933
+     - clock tree
+     - +13.9
+     - 0
+     - +10.0
+     - 0
+     - 51.8% util.
+     - tile-route-1
+   * - T5 (R17)
+     - tile
+     - 85db933
+     - final
+     - -15.3
+     - -56.7
+     - +10.8
+     - 24 edges
+     - 110 / 53.1%
+     - tile-route-1
+   * - T6 (R18)
+     - tile
+     - 85db933
+     - sign-off
+     - -11.9
+     - not read
+     - +2.5
+     - 24 edges
+     - 110 / 53.1%
+     - tile-signoff-1
+   * - P1
+     - top
+     - c673419
+     - place
+     - -4.9
+     - -71.6
+     - not run
+     - 0
+     - 38,503 cells
+     - top-place-1
+   * - T7 (R19b)
+     - tile
+     - 85db933
+     - global route
+     - +15.2
+     - 0
+     - +10.4
+     - 0
+     - 50.4% util.
+     - tile-route-2
+   * - T8 (R21)
+     - tile
+     - 38b1f60
+     - final
+     - +15.1
+     - 0
+     - +10.3
+     - 0
+     - 0 / 52.3%
+     - tile-route-2
+   * - T9 (R23)
+     - tile
+     - 38b1f60
+     - final
+     - +29.9
+     - 0
+     - +9.2
+     - 0
+     - 0 / 52.1%
+     - tile-route-2
+   * - T10 (R24)
+     - tile
+     - 38b1f60
+     - sign-off
+     - +22.1
+     - 0
+     - +8.5
+     - 0
+     - 0 / 52.11%
+     - signoff/pending
+   * - P2 (T3)
+     - top
+     - after c673419
+     - global route
+     - -150.4
+     - not read
+     - not run
+     - 4,588
+     - crossbar at centre
+     - top-route-1
+   * - P3 (T6)
+     - top
+     - after c673419
+     - route
+     - not read
+     - not read
+     - not run
+     - 4 edges
+     - 118,899 markers
+     - top-route-1
+   * - P4 (T8)
+     - top
+     - after c673419
+     - final
+     - -67.1
+     - -1,638.8
+     - +39.3
+     - not read
+     - 13,906 markers
+     - top-route-1
+   * - P5 (T9)
+     - top
+     - after c673419
+     - final
+     - -4.2
+     - -5.5
+     - +35.6
+     - 5,832
+     - 0 markers
+     - top-route-1
+   * - P6 (T10)
+     - top
+     - 38b1f60
+     - global route
+     - -237.3
+     - -37,379
+     - +14.4
+     - 4,812
+     - 57,576 inst.
+     - top-route-1
+   * - P7 (T10)
+     - top
+     - 38b1f60
+     - final
+     - -10.6
+     - -71.6
+     - +40.1
+     - 0.2% of die hot
+     - 0 / 57,671 inst.
+     - top-route-1
+   * - P8
+     - top
+     - 38b1f60
+     - flat timing
+     - -48.3
+     - -291.4
+     - +9.2
+     - -
+     - func SS / FF
+     - top-route-1
+   * - P9
+     - top
+     - 38b1f60
+     - sign-off
+     - no verdict
+     - 
+     - 
+     - 
+     - gatesim, rtl, lvs failed
+     - signoff/pending
+   * - S1
+     - block RTL
+     - 38b1f60
+     - simulation
+     - rate 8.00
+     - 
+     - 
+     - 
+     - 
+     - rate-1
+
+Runs named "after c673419" used snapshots of the top RTL taken while the
+changes of commit 38b1f60 were being made; their databases are not
+reproducible from a commit, and they are kept for the decisions they led to.
