@@ -1,0 +1,60 @@
+Sign-off report excerpts
+========================
+
+Lines as the sign-off command printed them. The layout runs are those of
+runs.rst; the bench runs name their commit.
+
+Tile, whole run T10 (layout of run T9, RTL of commit 38b1f60)::
+
+  PASS  lock, size, structure, design, grid, placement, crossings, macros,
+        parasitics, corners, equiv, exceptions, clocks, constrained, sdc
+  FAIL  electrical, slack, lvs, routing, rtl, drc, mutants: each only on a
+        pending row that no longer failed (rows removed afterwards)
+  FAIL  bench        9 of 16 items passed (the bench before commit 38d6f81)
+  SIGNOFF FAIL vperm_tile (not signed off): 15 passed; failed: bench,
+        mutants, rtl, routing, drc, lvs, slack, electrical; open: coverage,
+        gatesim, power, ir, record
+
+Tile, the same layout, checks run again with the stale rows removed::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+
+  figures: setup +22.1 ps at SS (func), hold +8.5 ps at FF, router
+  violations 0, drc violations 0, utilisation 52.11%, clock skew 25.8 ps,
+  latency 238 ps, clock slew 32.7 ps, port skew 15.4 ps
+
+Tile, lock, design, bench and coverage on the RTL and bench of commit 517217c (the tile tested
+where it stands, as vperm_tb.dut.u_tile0 to u_tile7)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  bench and coverage: every run item passed; the only failures were the
+  pending rows of the older bench, since removed
+
+Block, lock, design and bench on commit 517217c::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 84 s
+  PASS  bench        14 of 14 items passed, 257 s
+  figures: bench_gather_round_cycles=94 bench_slide_pass_latency_cycles=16
+  bench_lmul8_stream_stall_cycles=0 bench_lmul4_stream_stall_cycles=0
+  bench_slide_elements_per_cycle=8 bench_compress_elements_per_cycle=8
+  bench_read_latency_cycles=4 bench_bank_stall_pct=14.33
+
+Block, mutants on commit 517217c::
+
+  PASS  mutants      2 of 2 items passed, 703 s
+  note: survivor 1: rtl/vperm_pass_engine.v:392 ... u_engine.ring_seen_q
+  note: survivor 2: rtl/vperm_scoreboard.v:288 ... u_scoreboard.war_hazard
+  note: survivor 3: rtl/vperm_gather.v:200 ... u_gather.last_slot_q
+  note: survivor 7: rtl/vperm_ahb_slave.v:98 ... u_regs.u_ahb.hold_q
+
+Block, whole run P9 on the routed top of run P7: stopped without a verdict.
+Before it stopped it had passed lock, size, structure, design, equiv, bench,
+coverage, crossings, placement, mutants and grid, and failed gatesim, rtl
+and lvs on views older than the RTL and the tile (signoff/pending).
