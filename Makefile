@@ -244,4 +244,5 @@ clean-tile:
 	rm -rf $(TILE_RUN)
 
 include tools/top.mk
+include tools/checks.mk
 include signoff.mk

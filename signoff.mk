@@ -22,14 +22,20 @@ ci-early: $(TILE_PLACE) tile-abstract top-tile-views $(TOP_NET)
 
 # Own checks that the command does not make.
 own-checks: check-floorplan check-floorplan-selftest check-top-floorplan check-top-floorplan-selftest \
-	flat-timing flat-timing-selftest
+	flat-timing flat-timing-selftest \
+	scan-shift scan-shift-selftest four-state four-state-selftest check-utilization check-utilization-selftest \
+	check-clock-tree check-clock-tree-selftest check-reset-structure check-reset-structure-selftest
 
 # Every level from a clean checkout to GDS, then the whole command on each,
 # the tile first, because the top's levels check reads the tile's verdict.
 signoff-tile: $(TILE_GDS) tile-abstract
 	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --out $(SO_OUT)/$(TILE)
 
-signoff-top: handoff
+# The top reads copies of the tile's views, which only the tile's flow makes,
+# so they are taken before the top's own rules run.
+signoff-top:
+	$(MAKE) top-tile-views
+	$(MAKE) handoff
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(SO_OUT)/$(TOP)
 
 signoff: signoff-tile signoff-top own-checks
