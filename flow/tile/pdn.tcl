@@ -22,10 +22,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
 # Each SRAM's power pins are horizontal M4 bars, crossed by M5 straps over
-# the macro that join the M6 straps above. Over the SRAMs M5 is the only
-# vertical routing layer, so the straps are sparse there.
+# the macro that join the M6 straps above. At a 10.8 um pitch the drop
+# along the M4 bars to the nearest strap put the SRAM pins 0.55% below the
+# supply, over the tile's 0.5% share, so the straps keep the core grid's
+# 5.4 um pitch over the macros too (0.35%).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
