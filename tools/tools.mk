@@ -25,6 +25,11 @@ TILE_ROUTE_REPAIR_HOOK := tools/tile_route_repair.tcl
 # $(1) RTL files, $(2) netlist, $(3) run folder (real path), $(4) stages folder.
 # Scan outputs are taken off both sides and scan_en_i is held low, because
 # the RTL has no scan and the chains are stitched after global placement.
+# The permute read window has five entries, and its head pointers index
+# past the end where the entry is unused, so the reference has an x there
+# (vperm_prefetch.v, named in ref.findings). With golden_x free the search
+# ran out of its 900 s budget on the tile of 0bfcd75; with dont_care the
+# proof took 20 s.
 define equivalence
 rm -rf $(3) && mkdir -p $(3)/in && \
 cp $(2) $(3)/in/netlist.v && cp -r $(4) $(3)/in/stages && \
@@ -38,7 +43,7 @@ python3 scripts/drop_output.py $(3)/in/netlist.v scan_out_o && \
   echo "verilog_design2_top: '$(TILE)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach f,$(TILE_LIBS_SS) $(KIT)/lib/fakeram_256x64.lib,'$(abspath $(f))'))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk_i']"; \
   echo "constants: {scan_en_i: 0}"; \
