@@ -36,15 +36,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_i]
 
 # execution lanes, north edge
-set_input_delay {*}$outside -max 444 [get_ports ex_*_i]
+set_input_delay {*}$outside -max 474 [get_ports ex_*_i]
 set_input_delay {*}$outside -min 0 [get_ports ex_*_i]
-set_output_delay {*}$outside -max 444 [get_ports ex_*_o]
+set_output_delay {*}$outside -max 474 [get_ports ex_*_o]
 set_output_delay {*}$outside -min 0 [get_ports ex_*_o]
 
 # load/store unit, south edge
-set_input_delay {*}$outside -max 522 [get_ports lsu_*_i]
+set_input_delay {*}$outside -max 552 [get_ports lsu_*_i]
 set_input_delay {*}$outside -min 0 [get_ports lsu_*_i]
-set_output_delay {*}$outside -max 522 [get_ports lsu_*_o]
+set_output_delay {*}$outside -max 552 [get_ports lsu_*_o]
 set_output_delay {*}$outside -min 0 [get_ports lsu_*_o]
 
 # ring, west in and east out
