@@ -1,4 +1,5 @@
-// Grants each register-file bank to one requester a cycle by priority class and round robin.
+// Grants each register-file bank to one requester a cycle by priority class and round robin, keeping
+// the accesses to one word in handshake order.
 module vperm_bank_arbiter (
   input          clk_i,
   input          rst_ni,
@@ -41,6 +42,27 @@ module vperm_bank_arbiter (
   input  [31:0]  permute_read_addr_i,
   output [3:0]   permute_read_grant_o,
 
+  // QUEUED REQUESTS
+  // Every queued request of the ordered ports by its word address, head first, with its valid bit
+  // and a flag for a request pushed in the previous cycle.
+  input  [2:0]   read0_entry_valid_i,
+  input  [2:0]   read0_entry_fresh_i,
+  input  [29:0]  read0_entry_addr_i,
+  input  [2:0]   read1_entry_valid_i,
+  input  [2:0]   read1_entry_fresh_i,
+  input  [29:0]  read1_entry_addr_i,
+  input  [2:0]   lane_write_entry_valid_i,
+  input  [2:0]   lane_write_entry_fresh_i,
+  input  [29:0]  lane_write_entry_addr_i,
+  input  [2:0]   load_write_entry_valid_i,
+  input  [2:0]   load_write_entry_fresh_i,
+  input  [29:0]  load_write_entry_addr_i,
+  input  [3:0]   store_entry_wait_i,     // pushed and not yet granted
+  input  [3:0]   store_entry_fresh_i,
+  input  [3:0]   store_entry_grant_i,    // granted in this cycle
+  input  [39:0]  store_entry_addr_i,
+  output [3:0]   store_hold_o,           // per entry: not offered this cycle
+
   // BANKS
   output [3:0]   bank_req_o,
   output [3:0]   bank_we_o,
@@ -48,6 +70,176 @@ module vperm_bank_arbiter (
   output [255:0] bank_wdata_o,
   output [6:0]   refused_o       // {permute read, store, permute write, load, lane write, read1, read0}
 );
+
+  // SAME-WORD ORDER
+  // Lane reads, lane and load writes and store reads of one word take effect in handshake order. In
+  // the cycle after its push a request compares its word address with the other ports' queues, all
+  // of them registers. Its first offer is held when an older conflicting request to the word still
+  // waits, and it keeps a count per port of the grants it must wait for in the cycles that follow.
+  // Every wait points at a strictly older request, so the waits never form a loop.
+  localparam QUEUES = 4;          // read0, read1, lane write, load write
+  localparam DEPTH = 3;
+  localparam STORE_ENTRIES = 4;
+
+  wire [QUEUES*DEPTH-1:0]    queue_valid = {load_write_entry_valid_i, lane_write_entry_valid_i,
+                                            read1_entry_valid_i, read0_entry_valid_i};
+  wire [QUEUES*DEPTH-1:0]    queue_fresh = {load_write_entry_fresh_i, lane_write_entry_fresh_i,
+                                            read1_entry_fresh_i, read0_entry_fresh_i};
+  wire [QUEUES*DEPTH*10-1:0] queue_addr = {load_write_entry_addr_i, lane_write_entry_addr_i,
+                                           read1_entry_addr_i, read0_entry_addr_i};
+  wire [QUEUES-1:0]          queue_pop = {load_write_grant_o, lane_write_grant_o, read1_grant_o,
+                                          read0_grant_o};
+  wire [QUEUES-1:0]          queue_hold;   // the head is not offered
+
+  function [9:0] pick_addr(input [DEPTH-1:0] select, input [DEPTH*10-1:0] addrs);
+    integer n;
+    begin
+      pick_addr = 10'd0;
+      for (n = 0; n < DEPTH; n = n + 1) begin
+        pick_addr = pick_addr | ({10{select[n]}} & addrs[n*10 +: 10]);
+      end
+    end
+  endfunction
+
+  // Grants to wait for: one more than the place of the youngest match in its queue.
+  function [1:0] wait_count(input [DEPTH-1:0] match);
+    wait_count = match[2] ? 2'd3 : (match[1] ? 2'd2 : {1'b0, match[0]});
+  endfunction
+
+  function [1:0] count_down(input [1:0] count, input grant);
+    count_down = (grant & (count != 2'd0)) ? count - 2'd1 : count;
+  endfunction
+
+  genvar q;
+  genvar p;
+  genvar k;
+  genvar j;
+  generate
+    for (q = 0; q < QUEUES; q = q + 1) begin : g_queue
+      wire [DEPTH:0]    fresh = {1'b0, queue_fresh[q*DEPTH +: DEPTH]};
+      wire [9:0]        addr = pick_addr(fresh[DEPTH-1:0], queue_addr[q*DEPTH*10 +: DEPTH*10]);
+      wire [QUEUES-1:0] pair_match;   // per port: an older conflicting request to the word waits
+      wire [QUEUES-1:0] pair_wait;    // per port: the head still waits for grants
+      wire              store_match;
+      wire              store_wait;
+
+      // OTHER QUEUES
+      // Reads wait for writes, writes for reads and for the other write port.
+      for (p = 0; p < QUEUES; p = p + 1) begin : g_pair
+        if ((p != q) && ((q >= 2) || (p >= 2))) begin : g_ordered
+          // A write counts a lane read pushed in the same cycle, which goes first. Other requests
+          // pushed in the same cycle are not counted.
+          wire [DEPTH-1:0]   skipped = ((q >= 2) && (p < 2)) ? {DEPTH{1'b0}}
+                                                            : queue_fresh[p*DEPTH +: DEPTH];
+          wire [DEPTH-1:0]   older = queue_valid[p*DEPTH +: DEPTH] & ~skipped;
+          wire [DEPTH-1:0]   match;
+          wire [1:0]         first = count_down(wait_count(match), queue_pop[p]);
+          reg  [2*DEPTH-1:0] count_q;
+          wire [2*DEPTH+1:0] counts = {2'b00, count_q};
+          wire [2*DEPTH-1:0] count_next;
+
+          for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
+            wire       source_fresh = queue_pop[q] ? fresh[k+1] : fresh[k];
+            wire [1:0] source = queue_pop[q] ? counts[2*k+2 +: 2] : counts[2*k +: 2];
+
+            assign match[k] = older[k] & (queue_addr[(p*DEPTH+k)*10 +: 10] == addr);
+            assign count_next[2*k +: 2] = source_fresh ? first : count_down(source, queue_pop[p]);
+          end
+
+          always @(posedge clk_i) begin
+            if (~rst_ni) begin
+              count_q <= {(2*DEPTH){1'b0}};
+            end else begin
+              count_q <= count_next;
+            end
+          end
+
+          assign pair_match[p] = |match;
+          assign pair_wait[p] = |count_q[1:0];
+        end else begin : g_free
+          assign pair_match[p] = 1'b0;
+          assign pair_wait[p] = 1'b0;
+        end
+      end
+
+      // STORE READS
+      // A write waits for older store reads until they are granted, in any order, so it keeps a
+      // mask of store entries. A store read pushed in the same cycle goes after the write.
+      if (q >= 2) begin : g_store
+        wire [STORE_ENTRIES-1:0]           older = store_entry_wait_i & ~store_entry_fresh_i;
+        wire [STORE_ENTRIES-1:0]           match;
+        wire [STORE_ENTRIES-1:0]           first = match & ~store_entry_grant_i;
+        reg  [DEPTH*STORE_ENTRIES-1:0]     mask_q;
+        wire [(DEPTH+1)*STORE_ENTRIES-1:0] masks = {{STORE_ENTRIES{1'b0}}, mask_q};
+        wire [DEPTH*STORE_ENTRIES-1:0]     mask_next;
+
+        for (k = 0; k < STORE_ENTRIES; k = k + 1) begin : g_entry
+          assign match[k] = older[k] & (store_entry_addr_i[k*10 +: 10] == addr);
+        end
+
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_mask
+          wire                     source_fresh = queue_pop[q] ? fresh[k+1] : fresh[k];
+          wire [STORE_ENTRIES-1:0] source = queue_pop[q] ? masks[(k+1)*STORE_ENTRIES +: STORE_ENTRIES]
+                                                         : masks[k*STORE_ENTRIES +: STORE_ENTRIES];
+          wire [STORE_ENTRIES-1:0] kept = source & ~store_entry_grant_i;
+
+          assign mask_next[k*STORE_ENTRIES +: STORE_ENTRIES] = source_fresh ? first : kept;
+        end
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            mask_q <= {(DEPTH*STORE_ENTRIES){1'b0}};
+          end else begin
+            mask_q <= mask_next;
+          end
+        end
+
+        assign store_match = |match;
+        assign store_wait = |mask_q[STORE_ENTRIES-1:0];
+      end else begin : g_no_store
+        assign store_match = 1'b0;
+        assign store_wait = 1'b0;
+      end
+
+      // HEAD
+      assign queue_hold[q] = fresh[0] ? ((|pair_match) | store_match) : ((|pair_wait) | store_wait);
+    end
+  endgenerate
+
+  // STORE-READ ENTRIES
+  // A store read waits for every older write of its word, and a write pushed in the same cycle goes
+  // first, so every queued write counts. Each entry compares its own word, which keeps the store's
+  // request path short.
+  generate
+    for (k = 0; k < STORE_ENTRIES; k = k + 1) begin : g_store_entry
+      wire [1:0] matching;   // per write port
+      wire [1:0] waiting;
+
+      for (p = 2; p < QUEUES; p = p + 1) begin : g_write
+        wire [DEPTH-1:0] match;
+        wire [1:0]       first = count_down(wait_count(match), queue_pop[p]);
+        reg  [1:0]       count_q;
+
+        for (j = 0; j < DEPTH; j = j + 1) begin : g_match
+          assign match[j] = queue_valid[p*DEPTH + j]
+                          & (queue_addr[(p*DEPTH+j)*10 +: 10] == store_entry_addr_i[k*10 +: 10]);
+        end
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            count_q <= 2'd0;
+          end else begin
+            count_q <= store_entry_fresh_i[k] ? first : count_down(count_q, queue_pop[p]);
+          end
+        end
+
+        assign matching[p-2] = |match;
+        assign waiting[p-2] = |count_q;
+      end
+
+      assign store_hold_o[k] = store_entry_fresh_i[k] ? (|matching) : (|waiting);
+    end
+  endgenerate
 
   // ROUND-ROBIN POINTERS
   // One pointer per bank and class; when set, the second member of the class wins a tie.
@@ -67,10 +259,10 @@ module vperm_bank_arbiter (
   genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_bank
-      wire read0 = read0_valid_i & read0_bank_i[b];
-      wire read1 = read1_valid_i & read1_bank_i[b];
-      wire lane_write = lane_write_valid_i & lane_write_bank_i[b];
-      wire load_write = load_write_valid_i & load_write_bank_i[b];
+      wire read0 = read0_valid_i & ~queue_hold[0] & read0_bank_i[b];
+      wire read1 = read1_valid_i & ~queue_hold[1] & read1_bank_i[b];
+      wire lane_write = lane_write_valid_i & ~queue_hold[2] & lane_write_bank_i[b];
+      wire load_write = load_write_valid_i & ~queue_hold[3] & load_write_bank_i[b];
       wire permute_write = permute_write_valid_i & permute_write_bank_i[b];
       wire store = store_request_i[b];
       wire permute_read = permute_read_request_i[b];
@@ -143,12 +335,13 @@ module vperm_bank_arbiter (
   assign permute_read_grant_o = grant_permute_read;
 
   // REFUSED REQUESTERS
-  // A requester that asked for the SRAM and got no bank this cycle. A prefetching requester counts
-  // only when none of its pending reads was granted.
-  assign refused_o[0] = read0_valid_i & ~read0_grant_o;
-  assign refused_o[1] = read1_valid_i & ~read1_grant_o;
-  assign refused_o[2] = lane_write_valid_i & ~lane_write_grant_o;
-  assign refused_o[3] = load_write_valid_i & ~load_write_grant_o;
+  // A requester that asked for the SRAM and got no bank this cycle because another requester took
+  // it. A head held for the word order counts only when its bank was taken. A prefetching requester
+  // counts only when none of its pending reads was granted.
+  assign refused_o[0] = read0_valid_i & ~read0_grant_o & |(read0_bank_i & bank_req_o);
+  assign refused_o[1] = read1_valid_i & ~read1_grant_o & |(read1_bank_i & bank_req_o);
+  assign refused_o[2] = lane_write_valid_i & ~lane_write_grant_o & |(lane_write_bank_i & bank_req_o);
+  assign refused_o[3] = load_write_valid_i & ~load_write_grant_o & |(load_write_bank_i & bank_req_o);
   assign refused_o[4] = permute_write_valid_i & ~permute_write_grant_o;
   assign refused_o[5] = (|store_request_i) & ~(|grant_store);
   assign refused_o[6] = (|permute_read_request_i) & ~(|grant_permute_read);

@@ -4,7 +4,8 @@ module vperm_prefetch #(
   parameter ENTRIES = 4,
   parameter MAP_AT_PUSH = 0,  // 1: map the bank before the entry register, for a push from registers
   parameter HOLD = 0,         // 1: a result leaves no earlier than the fourth cycle after its push
-  parameter RESERVE = 0       // 1: ready also leaves room for a push already in flight
+  parameter RESERVE = 0,      // 1: ready also leaves room for a push already in flight
+  parameter ORDERED = 0       // 1: entries take part in same-word ordering
 ) (
   input                  clk_i,
   input                  rst_ni,
@@ -27,7 +28,14 @@ module vperm_prefetch #(
   output [3:0]           arb_request_o,   // per bank
   output [31:0]          arb_addr_o,      // per bank, oldest pending entry
   input  [3:0]           arb_grant_i,     // per bank
-  input  [255:0]         bank_rdata_i
+  input  [255:0]         bank_rdata_i,
+
+  // SAME-WORD ORDER
+  input  [ENTRIES-1:0]    hold_i,          // not offered this cycle
+  output [ENTRIES-1:0]    entry_wait_o,    // pushed and not yet granted
+  output [ENTRIES-1:0]    entry_fresh_o,   // pushed in the previous cycle
+  output [ENTRIES-1:0]    entry_grant_o,   // granted in this cycle
+  output [ENTRIES*10-1:0] entry_addr_o     // word address
 );
 
   localparam FIELD_WIDTH = TAG_WIDTH + 11;
@@ -82,6 +90,7 @@ module vperm_prefetch #(
   wire [ENTRIES*64-1:0]          entry_data;
   wire [ENTRIES*4-1:0]           entry_bank;
   wire [ENTRIES*8-1:0]           entry_addr;
+  wire [ENTRIES-1:0]             entry_hold;
 
   genvar e;
   generate
@@ -154,6 +163,7 @@ module vperm_prefetch #(
       assign entry_data[e*64 +: 64] = data_q;
       assign entry_addr[e*8 +: 8] = bank_addr;
       assign entry_bank[e*4 +: 4] = bank;
+      assign entry_addr_o[e*10 +: 10] = field_q[9:0];
     end
   endgenerate
 
@@ -223,7 +233,7 @@ module vperm_prefetch #(
       wire [ENTRIES-1:0] candidate;
 
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
-        assign candidate[a] = pending[a] & entry_bank[a*4 + k];
+        assign candidate[a] = pending[a] & entry_bank[a*4 + k] & ~entry_hold[a];
       end
 
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_select
@@ -253,6 +263,33 @@ module vperm_prefetch #(
                       | (select[ENTRIES + a] & arb_grant_i[1])
                       | (select[2*ENTRIES + a] & arb_grant_i[2])
                       | (select[3*ENTRIES + a] & arb_grant_i[3]);
+    end
+  endgenerate
+
+  // SAME-WORD ORDER
+  // A held entry is not offered, and the next pending entry of its bank is offered instead.
+  assign entry_wait_o = pending;
+  assign entry_grant_o = issue;
+
+  generate
+    if (ORDERED != 0) begin : g_order
+      reg [ENTRIES-1:0] fresh_q;
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          fresh_q <= {ENTRIES{1'b0}};
+        end else begin
+          fresh_q <= push_entry;
+        end
+      end
+
+      assign entry_fresh_o = fresh_q;
+      assign entry_hold = hold_i;
+    end else begin : g_no_order
+      wire unused_hold = ^hold_i;
+
+      assign entry_fresh_o = {ENTRIES{1'b0}};
+      assign entry_hold = {ENTRIES{1'b0}};
     end
   endgenerate
 

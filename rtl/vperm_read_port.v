@@ -16,7 +16,11 @@ module vperm_read_port (
   output [3:0]   arb_bank_o,
   output [7:0]   arb_addr_o,
   input          arb_grant_i,
-  input  [255:0] bank_rdata_i
+  input  [255:0] bank_rdata_i,
+
+  output [2:0]   arb_entry_valid_o,
+  output [2:0]   arb_entry_fresh_o,
+  output [29:0]  arb_entry_addr_o   // word address of every queued request, head first
 );
 
   localparam RESPONSE_DEPTH = 4;
@@ -27,7 +31,7 @@ module vperm_read_port (
   wire [3:0]  push_bank;
   wire [7:0]  push_bank_addr;
   wire        head_valid;
-  wire [11:0] head_data;
+  wire [13:0] head_data;
   wire        unused_request_space;
 
   vperm_bank_map u_map (
@@ -37,23 +41,32 @@ module vperm_read_port (
   );
 
   vperm_skid_buffer #(
-    .WIDTH (12),
-    .DEPTH (3)
+    .WIDTH       (14),
+    .DEPTH       (3),
+    .ORDERED     (1),
+    .FIELD_WIDTH (10)
   ) u_request (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en_i),
-    .push_i       (req_valid_i & req_ready_o),
-    .push_data_i  ({push_bank, push_bank_addr}),
-    .ready_o      (req_ready_o),
-    .space_next_o (unused_request_space),
-    .pop_i        (arb_grant_i),
-    .head_valid_o (head_valid),
-    .head_data_o  (head_data)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en_i),
+    .push_i        (req_valid_i & req_ready_o),
+    .push_data_i   ({push_bank, push_bank_addr, req_addr_i[1:0]}),
+    .ready_o       (req_ready_o),
+    .space_next_o  (unused_request_space),
+    .pop_i         (arb_grant_i),
+    .head_valid_o  (head_valid),
+    .head_data_o   (head_data),
+    .entry_valid_o (arb_entry_valid_o),
+    .entry_fresh_o (arb_entry_fresh_o),
+    .entry_field_o (arb_entry_addr_o)
   );
 
-  assign arb_bank_o = head_data[11:8];
-  assign arb_addr_o = head_data[7:0];
+  // The entry keeps the low row bits after the bank address, so that its low ten bits are the word
+  // address for the same-word order.
+  wire unused_head_row = ^head_data[1:0];
+
+  assign arb_bank_o = head_data[13:10];
+  assign arb_addr_o = head_data[9:2];
 
   // CREDITS
   // A request goes to the arbiter only with a free response entry, so that a read never stalls after
@@ -105,23 +118,29 @@ module vperm_read_port (
   end
 
   // RESPONSE BUFFER
-  wire unused_response_ready;
-  wire unused_response_space;
+  wire        unused_response_ready;
+  wire        unused_response_space;
+  wire [3:0]  unused_response_valid;
+  wire [3:0]  unused_response_fresh;
+  wire [3:0]  unused_response_field;
 
   vperm_skid_buffer #(
     .WIDTH (64),
     .DEPTH (RESPONSE_DEPTH)
   ) u_response (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en_i),
-    .push_i       (read_valid_q),
-    .push_data_i  (read_data_q),
-    .ready_o      (unused_response_ready),
-    .space_next_o (unused_response_space),
-    .pop_i        (deliver),
-    .head_valid_o (rsp_valid_o),
-    .head_data_o  (rsp_data_o)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en_i),
+    .push_i        (read_valid_q),
+    .push_data_i   (read_data_q),
+    .ready_o       (unused_response_ready),
+    .space_next_o  (unused_response_space),
+    .pop_i         (deliver),
+    .head_valid_o  (rsp_valid_o),
+    .head_data_o   (rsp_data_o),
+    .entry_valid_o (unused_response_valid),
+    .entry_fresh_o (unused_response_fresh),
+    .entry_field_o (unused_response_field)
   );
 
 endmodule

@@ -2,7 +2,10 @@
 module vperm_skid_buffer #(
   parameter WIDTH = 64,
   parameter DEPTH = 3,
-  parameter RESERVE = 0    // 1: ready also leaves room for a push already in flight
+  parameter RESERVE = 0,    // 1: ready also leaves room for a push already in flight
+  parameter ORDERED = 0,    // 1: marks the entry loaded by the last push, for the same-word order
+  parameter FIELD_LSB = 0,  // first bit of the field that entry_field_o shows of every entry
+  parameter FIELD_WIDTH = 1
 ) (
   input              clk_i,
   input              rst_ni,
@@ -15,7 +18,11 @@ module vperm_skid_buffer #(
 
   input              pop_i,
   output             head_valid_o,
-  output [WIDTH-1:0] head_data_o
+  output [WIDTH-1:0] head_data_o,
+
+  output [DEPTH-1:0]             entry_valid_o,
+  output [DEPTH-1:0]             entry_fresh_o,   // loaded by a push in the previous cycle
+  output [DEPTH*FIELD_WIDTH-1:0] entry_field_o
 );
 
   // OCCUPANCY
@@ -52,6 +59,7 @@ module vperm_skid_buffer #(
 
   // ENTRIES
   wire [(DEPTH+1)*WIDTH-1:0] entries;
+  wire [DEPTH-1:0]           pushed;
 
   assign entries[DEPTH*WIDTH +: WIDTH] = {WIDTH{1'b0}};
 
@@ -66,6 +74,7 @@ module vperm_skid_buffer #(
       // On a pop every entry moves one place toward the head, and a push lands behind the last one.
       assign take_next = pop_i & valid_after[k];
       assign take_push = push_i & (pop_i ? (valid_q[k] & ~valid_after[k]) : (~valid_q[k] & valid_before[k]));
+      assign pushed[k] = take_push;
 
       vperm_clock_gate u_gate (
         .clk_i     (clk_i),
@@ -80,9 +89,32 @@ module vperm_skid_buffer #(
       end
 
       assign entries[k*WIDTH +: WIDTH] = data_q;
+      assign entry_field_o[k*FIELD_WIDTH +: FIELD_WIDTH] = data_q[FIELD_LSB +: FIELD_WIDTH];
     end
   endgenerate
 
   assign head_data_o = entries[WIDTH-1:0];
+  assign entry_valid_o = valid_q;
+
+  // FRESH ENTRY
+  generate
+    if (ORDERED != 0) begin : g_fresh
+      reg [DEPTH-1:0] fresh_q;
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          fresh_q <= {DEPTH{1'b0}};
+        end else begin
+          fresh_q <= pushed;
+        end
+      end
+
+      assign entry_fresh_o = fresh_q;
+    end else begin : g_no_fresh
+      wire unused_pushed = ^pushed;
+
+      assign entry_fresh_o = {DEPTH{1'b0}};
+    end
+  endgenerate
 
 endmodule

@@ -133,57 +133,74 @@ module vperm_tile #(
   );
 
   // EXECUTION-LANE READS
-  wire       read0_valid;
-  wire [3:0] read0_bank;
-  wire [7:0] read0_addr;
-  wire       read0_grant;
-  wire       read1_valid;
-  wire [3:0] read1_bank;
-  wire [7:0] read1_addr;
-  wire       read1_grant;
+  wire        read0_valid;
+  wire [3:0]  read0_bank;
+  wire [7:0]  read0_addr;
+  wire        read0_grant;
+  wire [2:0]  read0_entry_valid;
+  wire [2:0]  read0_entry_fresh;
+  wire [29:0] read0_entry_addr;
+  wire        read1_valid;
+  wire [3:0]  read1_bank;
+  wire [7:0]  read1_addr;
+  wire        read1_grant;
+  wire [2:0]  read1_entry_valid;
+  wire [2:0]  read1_entry_fresh;
+  wire [29:0] read1_entry_addr;
 
   vperm_read_port u_read0 (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .req_valid_i  (ex_rd0_req_valid_i),
-    .req_ready_o  (ex_rd0_req_ready_o),
-    .req_addr_i   (ex_rd0_req_addr_i),
-    .rsp_valid_o  (ex_rd0_rsp_valid_o),
-    .rsp_ready_i  (ex_rd0_rsp_ready_i),
-    .rsp_data_o   (ex_rd0_rsp_data_o),
-    .arb_valid_o  (read0_valid),
-    .arb_bank_o   (read0_bank),
-    .arb_addr_o   (read0_addr),
-    .arb_grant_i  (read0_grant),
-    .bank_rdata_i (bank_rdata)
+    .clk_i             (clk_i),
+    .rst_ni            (rst_ni),
+    .test_en_i         (test_en),
+    .req_valid_i       (ex_rd0_req_valid_i),
+    .req_ready_o       (ex_rd0_req_ready_o),
+    .req_addr_i        (ex_rd0_req_addr_i),
+    .rsp_valid_o       (ex_rd0_rsp_valid_o),
+    .rsp_ready_i       (ex_rd0_rsp_ready_i),
+    .rsp_data_o        (ex_rd0_rsp_data_o),
+    .arb_valid_o       (read0_valid),
+    .arb_bank_o        (read0_bank),
+    .arb_addr_o        (read0_addr),
+    .arb_grant_i       (read0_grant),
+    .bank_rdata_i      (bank_rdata),
+    .arb_entry_valid_o (read0_entry_valid),
+    .arb_entry_fresh_o (read0_entry_fresh),
+    .arb_entry_addr_o  (read0_entry_addr)
   );
 
   vperm_read_port u_read1 (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .req_valid_i  (ex_rd1_req_valid_i),
-    .req_ready_o  (ex_rd1_req_ready_o),
-    .req_addr_i   (ex_rd1_req_addr_i),
-    .rsp_valid_o  (ex_rd1_rsp_valid_o),
-    .rsp_ready_i  (ex_rd1_rsp_ready_i),
-    .rsp_data_o   (ex_rd1_rsp_data_o),
-    .arb_valid_o  (read1_valid),
-    .arb_bank_o   (read1_bank),
-    .arb_addr_o   (read1_addr),
-    .arb_grant_i  (read1_grant),
-    .bank_rdata_i (bank_rdata)
+    .clk_i             (clk_i),
+    .rst_ni            (rst_ni),
+    .test_en_i         (test_en),
+    .req_valid_i       (ex_rd1_req_valid_i),
+    .req_ready_o       (ex_rd1_req_ready_o),
+    .req_addr_i        (ex_rd1_req_addr_i),
+    .rsp_valid_o       (ex_rd1_rsp_valid_o),
+    .rsp_ready_i       (ex_rd1_rsp_ready_i),
+    .rsp_data_o        (ex_rd1_rsp_data_o),
+    .arb_valid_o       (read1_valid),
+    .arb_bank_o        (read1_bank),
+    .arb_addr_o        (read1_addr),
+    .arb_grant_i       (read1_grant),
+    .bank_rdata_i      (bank_rdata),
+    .arb_entry_valid_o (read1_entry_valid),
+    .arb_entry_fresh_o (read1_entry_fresh),
+    .arb_entry_addr_o  (read1_entry_addr)
   );
 
   // EXECUTION-LANE WRITE
-  // The execution-lane port maps its bank before the skid buffer, as the read ports do.
+  // The execution-lane port maps its bank before the skid buffer, as the read ports do. The low row
+  // bits stay in the entry, so that the word address is at hand for the same-word order.
   wire [3:0]  lane_write_push_bank;
   wire [7:0]  lane_write_push_addr;
   wire        lane_write_valid;
-  wire [75:0] lane_write_head;
+  wire [77:0] lane_write_head;
   wire        lane_write_grant;
   wire        unused_lane_write_space;
+  wire [2:0]  lane_write_entry_valid;
+  wire [2:0]  lane_write_entry_fresh;
+  wire [29:0] lane_write_entry_addr;
+  wire        unused_lane_write_row = ^lane_write_head[65:64];
 
   vperm_bank_map u_lane_write_map (
     .addr_i      (ex_wr_addr_i),
@@ -192,19 +209,25 @@ module vperm_tile #(
   );
 
   vperm_skid_buffer #(
-    .WIDTH (76),
-    .DEPTH (3)
+    .WIDTH       (78),
+    .DEPTH       (3),
+    .ORDERED     (1),
+    .FIELD_LSB   (64),
+    .FIELD_WIDTH (10)
   ) u_lane_write (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .push_i       (ex_wr_valid_i & ex_wr_ready_o),
-    .push_data_i  ({lane_write_push_bank, lane_write_push_addr, ex_wr_data_i}),
-    .ready_o      (ex_wr_ready_o),
-    .space_next_o (unused_lane_write_space),
-    .pop_i        (lane_write_grant),
-    .head_valid_o (lane_write_valid),
-    .head_data_o  (lane_write_head)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (ex_wr_valid_i & ex_wr_ready_o),
+    .push_data_i   ({lane_write_push_bank, lane_write_push_addr, ex_wr_addr_i[1:0], ex_wr_data_i}),
+    .ready_o       (ex_wr_ready_o),
+    .space_next_o  (unused_lane_write_space),
+    .pop_i         (lane_write_grant),
+    .head_valid_o  (lane_write_valid),
+    .head_data_o   (lane_write_head),
+    .entry_valid_o (lane_write_entry_valid),
+    .entry_fresh_o (lane_write_entry_fresh),
+    .entry_field_o (lane_write_entry_addr)
   );
 
   // LOAD WRITE
@@ -216,21 +239,30 @@ module vperm_tile #(
   wire [7:0]  load_write_bank_addr;
   wire        load_write_grant;
   wire        unused_load_write_space;
+  wire [2:0]  load_write_entry_valid;
+  wire [2:0]  load_write_entry_fresh;
+  wire [29:0] load_write_entry_addr;
 
   vperm_skid_buffer #(
-    .WIDTH (74),
-    .DEPTH (3)
+    .WIDTH       (74),
+    .DEPTH       (3),
+    .ORDERED     (1),
+    .FIELD_LSB   (64),
+    .FIELD_WIDTH (10)
   ) u_load_write (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .push_i       (lsu_ld_valid_i & lsu_ld_ready_o),
-    .push_data_i  ({lsu_ld_addr_i, lsu_ld_data_i}),
-    .ready_o      (lsu_ld_ready_o),
-    .space_next_o (unused_load_write_space),
-    .pop_i        (load_write_grant),
-    .head_valid_o (load_write_valid),
-    .head_data_o  (load_write_head)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (lsu_ld_valid_i & lsu_ld_ready_o),
+    .push_data_i   ({lsu_ld_addr_i, lsu_ld_data_i}),
+    .ready_o       (lsu_ld_ready_o),
+    .space_next_o  (unused_load_write_space),
+    .pop_i         (load_write_grant),
+    .head_valid_o  (load_write_valid),
+    .head_data_o   (load_write_head),
+    .entry_valid_o (load_write_entry_valid),
+    .entry_fresh_o (load_write_entry_fresh),
+    .entry_field_o (load_write_entry_addr)
   );
 
   vperm_bank_map u_load_write_map (
@@ -246,11 +278,17 @@ module vperm_tile #(
   wire [3:0]  store_request;
   wire [31:0] store_addr;
   wire [3:0]  store_grant;
+  wire [3:0]  store_hold;
+  wire [3:0]  store_entry_wait;
+  wire [3:0]  store_entry_fresh;
+  wire [3:0]  store_entry_grant;
+  wire [39:0] store_entry_addr;
   wire        store_out_ready;
   wire        store_out_load = store_head_valid & store_out_ready;
 
   vperm_prefetch #(
-    .TAG_WIDTH (1)
+    .TAG_WIDTH (1),
+    .ORDERED   (1)
   ) u_store (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -267,27 +305,38 @@ module vperm_tile #(
     .arb_request_o (store_request),
     .arb_addr_o    (store_addr),
     .arb_grant_i   (store_grant),
-    .bank_rdata_i  (bank_rdata)
+    .bank_rdata_i  (bank_rdata),
+    .hold_i        (store_hold),
+    .entry_wait_o  (store_entry_wait),
+    .entry_fresh_o (store_entry_fresh),
+    .entry_grant_o (store_entry_grant),
+    .entry_addr_o  (store_entry_addr)
   );
 
   // The response leaves through a two-entry buffer, so that the response ready from the port
   // reaches only the buffer's own registers and never the prefetch pointers.
-  wire unused_store_out_space;
+  wire       unused_store_out_space;
+  wire [1:0] unused_store_out_valid;
+  wire [1:0] unused_store_out_fresh;
+  wire [1:0] unused_store_out_field;
 
   vperm_skid_buffer #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_store_out (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .push_i       (store_out_load),
-    .push_data_i  (store_head_data),
-    .ready_o      (store_out_ready),
-    .space_next_o (unused_store_out_space),
-    .pop_i        (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
-    .head_valid_o (lsu_st_rsp_valid_o),
-    .head_data_o  (lsu_st_rsp_data_o)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (store_out_load),
+    .push_data_i   (store_head_data),
+    .ready_o       (store_out_ready),
+    .space_next_o  (unused_store_out_space),
+    .pop_i         (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
+    .head_valid_o  (lsu_st_rsp_valid_o),
+    .head_data_o   (lsu_st_rsp_data_o),
+    .entry_valid_o (unused_store_out_valid),
+    .entry_fresh_o (unused_store_out_fresh),
+    .entry_field_o (unused_store_out_field)
   );
 
   // COMMAND QUEUE
@@ -341,6 +390,10 @@ module vperm_tile #(
   wire [3:0]  permute_read_request;
   wire [31:0] permute_read_addr;
   wire [3:0]  permute_read_grant;
+  wire [4:0]  unused_permute_read_wait;
+  wire [4:0]  unused_permute_read_fresh;
+  wire [4:0]  unused_permute_read_entry_grant;
+  wire [49:0] unused_permute_read_addr;
 
   assign command_pop = command_valid & permute_read_ready;
 
@@ -365,7 +418,12 @@ module vperm_tile #(
     .arb_request_o (permute_read_request),
     .arb_addr_o    (permute_read_addr),
     .arb_grant_i   (permute_read_grant),
-    .bank_rdata_i  (bank_rdata)
+    .bank_rdata_i  (bank_rdata),
+    .hold_i        (5'd0),
+    .entry_wait_o  (unused_permute_read_wait),
+    .entry_fresh_o (unused_permute_read_fresh),
+    .entry_grant_o (unused_permute_read_entry_grant),
+    .entry_addr_o  (unused_permute_read_addr)
   );
 
   wire        tag_op = permute_tag[32];
@@ -383,7 +441,10 @@ module vperm_tile #(
   wire xbar_src_room;
   wire xbar_src_load = permute_head_valid & ~tag_op & xbar_src_room;
   wire gather_load = permute_head_valid & tag_op;
-  wire unused_xbar_src_space;
+  wire       unused_xbar_src_space;
+  wire [1:0] unused_xbar_src_valid;
+  wire [1:0] unused_xbar_src_fresh;
+  wire [1:0] unused_xbar_src_field;
 
   assign permute_pop = xbar_src_load | gather_load;
 
@@ -391,16 +452,19 @@ module vperm_tile #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_xbar_src (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .push_i       (xbar_src_load),
-    .push_data_i  (permute_head_data),
-    .ready_o      (xbar_src_room),
-    .space_next_o (unused_xbar_src_space),
-    .pop_i        (xbar_src_valid_o & xbar_src_ready_i),
-    .head_valid_o (xbar_src_valid_o),
-    .head_data_o  (xbar_src_data_o)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (xbar_src_load),
+    .push_data_i   (permute_head_data),
+    .ready_o       (xbar_src_room),
+    .space_next_o  (unused_xbar_src_space),
+    .pop_i         (xbar_src_valid_o & xbar_src_ready_i),
+    .head_valid_o  (xbar_src_valid_o),
+    .head_data_o   (xbar_src_data_o),
+    .entry_valid_o (unused_xbar_src_valid),
+    .entry_fresh_o (unused_xbar_src_fresh),
+    .entry_field_o (unused_xbar_src_field)
   );
 
   // GATHER
@@ -460,6 +524,9 @@ module vperm_tile #(
   wire        permute_write_request;
   wire        permute_write_pop;
   wire        xbar_done;
+  wire [2:0]  unused_permute_write_valid;
+  wire [2:0]  unused_permute_write_fresh;
+  wire [2:0]  unused_permute_write_field;
 
   assign permute_write_push = gather_write_active ? (gather_write_valid & permute_write_ready)
                                                   : (xbar_dst_valid_i & xbar_dst_ready_q);
@@ -473,17 +540,20 @@ module vperm_tile #(
     .WIDTH (76),
     .DEPTH (3)
   ) u_permute_write (
-    .clk_i        (clk_i),
-    .rst_ni       (rst_ni),
-    .test_en_i    (test_en),
-    .push_i       (permute_write_push),
-    .push_data_i  ({~gather_write_active, permute_write_push_we, permute_write_push_addr,
-                    permute_write_push_data}),
-    .ready_o      (permute_write_ready),
-    .space_next_o (permute_write_space),
-    .pop_i        (permute_write_pop),
-    .head_valid_o (permute_write_head_valid),
-    .head_data_o  (permute_write_head)
+    .clk_i         (clk_i),
+    .rst_ni        (rst_ni),
+    .test_en_i     (test_en),
+    .push_i        (permute_write_push),
+    .push_data_i   ({~gather_write_active, permute_write_push_we, permute_write_push_addr,
+                     permute_write_push_data}),
+    .ready_o       (permute_write_ready),
+    .space_next_o  (permute_write_space),
+    .pop_i         (permute_write_pop),
+    .head_valid_o  (permute_write_head_valid),
+    .head_data_o   (permute_write_head),
+    .entry_valid_o (unused_permute_write_valid),
+    .entry_fresh_o (unused_permute_write_fresh),
+    .entry_field_o (unused_permute_write_field)
   );
 
   vperm_bank_map u_permute_write_map (
@@ -513,42 +583,59 @@ module vperm_tile #(
   wire [6:0] refused;
 
   vperm_bank_arbiter u_arbiter (
-    .clk_i                  (clk_i),
-    .rst_ni                 (rst_ni),
-    .read0_valid_i          (read0_valid),
-    .read0_bank_i           (read0_bank),
-    .read0_addr_i           (read0_addr),
-    .read0_grant_o          (read0_grant),
-    .read1_valid_i          (read1_valid),
-    .read1_bank_i           (read1_bank),
-    .read1_addr_i           (read1_addr),
-    .read1_grant_o          (read1_grant),
-    .lane_write_valid_i     (lane_write_valid),
-    .lane_write_bank_i      (lane_write_head[75:72]),
-    .lane_write_addr_i      (lane_write_head[71:64]),
-    .lane_write_data_i      (lane_write_head[63:0]),
-    .lane_write_grant_o     (lane_write_grant),
-    .load_write_valid_i     (load_write_valid),
-    .load_write_bank_i      (load_write_bank),
-    .load_write_addr_i      (load_write_bank_addr),
-    .load_write_data_i      (load_write_head[63:0]),
-    .load_write_grant_o     (load_write_grant),
-    .permute_write_valid_i  (permute_write_request),
-    .permute_write_bank_i   (permute_write_bank),
-    .permute_write_addr_i   (permute_write_bank_addr),
-    .permute_write_data_i   (permute_write_head[63:0]),
-    .permute_write_grant_o  (permute_write_grant),
-    .store_request_i        (store_request),
-    .store_addr_i           (store_addr),
-    .store_grant_o          (store_grant),
-    .permute_read_request_i (permute_read_request),
-    .permute_read_addr_i    (permute_read_addr),
-    .permute_read_grant_o   (permute_read_grant),
-    .bank_req_o             (bank_req),
-    .bank_we_o              (bank_we),
-    .bank_addr_o            (bank_addr),
-    .bank_wdata_o           (bank_wdata),
-    .refused_o              (refused)
+    .clk_i                    (clk_i),
+    .rst_ni                   (rst_ni),
+    .read0_valid_i            (read0_valid),
+    .read0_bank_i             (read0_bank),
+    .read0_addr_i             (read0_addr),
+    .read0_grant_o            (read0_grant),
+    .read1_valid_i            (read1_valid),
+    .read1_bank_i             (read1_bank),
+    .read1_addr_i             (read1_addr),
+    .read1_grant_o            (read1_grant),
+    .lane_write_valid_i       (lane_write_valid),
+    .lane_write_bank_i        (lane_write_head[77:74]),
+    .lane_write_addr_i        (lane_write_head[73:66]),
+    .lane_write_data_i        (lane_write_head[63:0]),
+    .lane_write_grant_o       (lane_write_grant),
+    .load_write_valid_i       (load_write_valid),
+    .load_write_bank_i        (load_write_bank),
+    .load_write_addr_i        (load_write_bank_addr),
+    .load_write_data_i        (load_write_head[63:0]),
+    .load_write_grant_o       (load_write_grant),
+    .permute_write_valid_i    (permute_write_request),
+    .permute_write_bank_i     (permute_write_bank),
+    .permute_write_addr_i     (permute_write_bank_addr),
+    .permute_write_data_i     (permute_write_head[63:0]),
+    .permute_write_grant_o    (permute_write_grant),
+    .store_request_i          (store_request),
+    .store_addr_i             (store_addr),
+    .store_grant_o            (store_grant),
+    .permute_read_request_i   (permute_read_request),
+    .permute_read_addr_i      (permute_read_addr),
+    .permute_read_grant_o     (permute_read_grant),
+    .read0_entry_valid_i      (read0_entry_valid),
+    .read0_entry_fresh_i      (read0_entry_fresh),
+    .read0_entry_addr_i       (read0_entry_addr),
+    .read1_entry_valid_i      (read1_entry_valid),
+    .read1_entry_fresh_i      (read1_entry_fresh),
+    .read1_entry_addr_i       (read1_entry_addr),
+    .lane_write_entry_valid_i (lane_write_entry_valid),
+    .lane_write_entry_fresh_i (lane_write_entry_fresh),
+    .lane_write_entry_addr_i  (lane_write_entry_addr),
+    .load_write_entry_valid_i (load_write_entry_valid),
+    .load_write_entry_fresh_i (load_write_entry_fresh),
+    .load_write_entry_addr_i  (load_write_entry_addr),
+    .store_entry_wait_i       (store_entry_wait),
+    .store_entry_fresh_i      (store_entry_fresh),
+    .store_entry_grant_i      (store_entry_grant),
+    .store_entry_addr_i       (store_entry_addr),
+    .store_hold_o             (store_hold),
+    .bank_req_o               (bank_req),
+    .bank_we_o                (bank_we),
+    .bank_addr_o              (bank_addr),
+    .bank_wdata_o             (bank_wdata),
+    .refused_o                (refused)
   );
 
   // BANK STALL
