@@ -188,6 +188,56 @@ the specification describes the corrected design.
        layout is held to it, and the ``lsu_`` ports keep the lane ports'
        latencies.
      - placed and signed-off timing of the ``lsu_`` paths at both levels
+   * - R16
+     - Loads to v4 row 0 (bank 1) and row 1 (bank 2) have their handshakes in
+       cycles 0 and 1 while lane reads of other bank-1 words hold bank 1, so
+       the row-1 load waits behind the row-0 load in the load port's skid
+       buffer. A lane read of v4 row 1 with its handshake in cycle 2 finds
+       bank 2 free in cycle 3 and returns the old word. The lanes and the
+       load/store unit see no write completion and cannot avoid it. A lane
+       write that loses its bank to a lane read of its word from the same
+       cycle is overtaken in the same way by a lane read one cycle later.
+     - serious
+     - Accesses to one word through the lane and load/store ports take effect
+       in handshake order whatever the contention. In the cycle after its
+       handshake a request compares its word with the other ports' buffers,
+       and it is held while an older request of a conflicting kind to that
+       word still waits. The uncontended latencies are unchanged.
+     - bench run ``test=ordering``
+   * - R17
+     - A load still writes passes 1 to 31 of v8 when a ``vslidedown`` with
+       vl = 8 into v8 is issued. The slide writes pass 0 once
+       ``seq_vd_consumed_i`` covers it, then reports the tail passes 1 to 31
+       as written and frees its id while the load is still writing them, so
+       a consumer chained on v8 can read them too early. Passes below a
+       ``vslideup`` offset were reported from the start in the same way, and
+       refused and vl = 0 instructions completed at decode whatever the
+       count.
+     - serious
+     - ``seq_vd_written_o`` is the smaller of the block's own count and the
+       sampled ``seq_vd_consumed_i`` count, and ``seq_done_o`` waits until
+       that count covers the group, for every instruction. The comparison is
+       registered, which delays the bound by one cycle and leaves the own
+       count's latency as it was.
+     - bench run ``test=chaining``, which holds the count to the sampled
+       destination count and completion to a count that covers the group
+   * - R18
+     - ``rst_ni`` falls just before a ``clk_i`` edge. The region reset flops
+       sampled the synchronizer's asynchronously falling output directly, so
+       each could resolve at a different edge, and the fabric's state flops
+       used the asynchronously asserted fabric reset and the core-reset flag
+       after one flop at most. One bit of a state machine could then enter
+       reset an edge before another and leave an illegal state.
+     - serious
+     - Two plain flops of the receiving domain follow every reset
+       synchronizer, the core-reset flag's included, and no logic takes a
+       reset or the flag before them. Only the forcing of the AHB outputs
+       during reset uses the asynchronous copy, and the AHB read-data
+       register has no reset. Every reset edge in the interface
+       specification moved by the added stages, and the crossing's start
+       hold was derived again (unchanged at 6 cycles).
+     - the reset structure check on the block's netlist, bench run
+       ``test=resets``
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather

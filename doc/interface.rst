@@ -208,41 +208,46 @@ Requests that meet on one word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every word is read and written whole, so a read returns the complete old word
-or the complete new word, never a mixture. Requests whose arbitration cycles
-differ, with no contention, are performed in the order of those cycles. Two
-requests on one word in the same arbitration cycle meet in one bank, and the
-priorities decide:
+or the complete new word, never a mixture.
+
+Accesses to one word through ``ex_rd0``, ``ex_rd1``, ``ex_wr``, ``lsu_ld`` and
+``lsu_st`` take effect in the order of their handshakes, whatever the bank
+contention. A read returns the data of every write to the word whose handshake
+is in an earlier cycle and of no write whose handshake is in a later cycle. Of
+two writes in different cycles, the later one's data ends in the word.
+Handshakes in the same cycle are ordered as follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - requests in the same arbitration cycle
+   * - handshakes in the same cycle
      - outcome
-   * - ``ex_rd0`` or ``ex_rd1`` and any write (``ex_wr``, ``lsu_ld``, permute
-       write)
+   * - ``ex_rd0`` or ``ex_rd1`` and ``ex_wr`` or ``lsu_ld``
      - the read goes first and returns the old word
-   * - ``lsu_st`` read or permute read and any write
+   * - ``lsu_st`` and ``ex_wr`` or ``lsu_ld``
      - the write goes first and the read returns the new word
    * - ``ex_wr`` and ``lsu_ld``
-     - order free (round robin): the word ends holding either value
-   * - permute write and ``ex_wr`` or ``lsu_ld``
-     - the permute write goes second, and its data ends in the word
+     - order free: the word ends holding either value
    * - two reads
      - both return the same word
 
 So a lane read whose handshake is in the same cycle as an ``ex_wr`` or
 ``lsu_ld`` handshake or earlier returns the old word, and one a cycle or more
-later the new word.
+later the new word. The block reports no write completion, and the execution
+lanes and the load/store unit need none to rely on this order.
 
-When either request has been held up by contention, so that it waits in a
-skid buffer or a prefetch entry, the order between ports is free: a read
-returns the old or the new word, and two writes leave either value. Each
-port's own requests are always performed in its order. Permute accesses are
-ordered against the lane and load/store accesses by the chaining watermarks.
+To keep the order, a tile holds a request while an older request of a
+conflicting kind to its word still waits in a port's buffer or among the
+pending store reads. A read waits for older writes, and a write waits for
+older reads and for older writes of the other write port. Without contention
+the latencies above are unchanged.
 
-The block reports no write completion. The execution lanes and the load/store
-unit order their own accesses by the rule in the second row.
+Permute reads and writes are not part of this order, because the chaining
+watermarks keep them apart from lane and load/store accesses to the same word.
+Where one meets such an access on one word in the same arbitration cycle, the
+priorities decide: a lane read goes before a permute write, a permute write
+goes after ``ex_wr`` or ``lsu_ld``, and a permute read goes after any write.
 
 
 Instructions
@@ -251,7 +256,7 @@ Instructions
 An instruction is issued on ``seq_issue_*`` with a free id. The id is in flight
 from the issue handshake until the cycle of its ``seq_done_o`` pulse, and it may
 be issued again from the cycle after that pulse. ``seq_issue_ready_o`` is high
-from its rise after reset (cycle 5 after the release, with the tiles) until
+from its rise after reset (cycle 7 after the release, with the tiles) until
 the next reset, because the sequencer never has more than four ids in flight. Issuing an id that is in flight is not
 allowed, and the result is undefined.
 
@@ -382,6 +387,8 @@ Inputs
   drives 256 when no such reader or writer is in flight. Destination
   pass q is written only after a count above q has been sampled. Gathers,
   compresses and reverses write only once the count covers the whole group.
+  The count also bounds ``seq_vd_written_o`` and holds back ``seq_done_o``
+  (below).
 
 The inputs of an id must be valid from its issue handshake cycle until its
 ``seq_done_o`` pulse, and a count never falls in that time. They are ignored
@@ -398,24 +405,45 @@ Outputs
   Rises monotonically while the id is in flight. When it reads k, passes 0 to
   k-1 of the destination group hold their final value after this instruction
   and every older instruction of this block, and a read whose handshake is in
-  that cycle or later returns that value. It reads 32 x LMUL in the cycle of
-  ``seq_done_o`` and 0 from the next cycle until the id is issued again.
+  that cycle or later returns that value. It never exceeds the last
+  ``seq_vd_consumed_i`` count sampled for the id, so passes that the
+  instruction does not write (below a ``vslideup`` offset, and the tail) are
+  reported only once earlier outside writers have finished them. It reads
+  32 x LMUL in the cycle of ``seq_done_o`` and 0 from the next cycle until
+  the id is issued again.
 
   Slides advance the count pass by pass. With k crossbar passes of the slide
-  retired in every tile, the count is max(0, min(32 x LMUL, k + adj)), where
-  adj is OFFSET div 8 for ``vslideup``, -1 for ``vslidedown`` when OFFSET
-  mod 8 is not 0 and 0 when it is, and -1 for ``vslide1up`` and
-  ``vslide1down``. The tail passes (from V up) are counted only at
-  completion. Gathers, compresses, reverses, refused instructions and
-  instructions with nothing to write leave the count at 0 until the cycle of
-  ``seq_done_o``.
+  retired in every tile, the block's own count is max(0, min(32 x LMUL,
+  k + adj)), where adj is OFFSET div 8 for ``vslideup``, -1 for
+  ``vslidedown`` when OFFSET mod 8 is not 0 and 0 when it is, and -1 for
+  ``vslide1up`` and ``vslide1down``. The tail passes (from V up) are counted
+  only at completion. The port shows the smaller of the own count and the
+  destination count. Where the destination count is the smaller, the port
+  follows it three cycles after it is presented: its input register, a
+  register of the comparison and the output register. The comparison is
+  registered to keep it out of the cycle behind the input register, which
+  adds that one cycle. The own count reaches the port as before, so the
+  slide-pass latency is unchanged. In the first cycle after the instruction
+  is decoded the count reads 0. Gathers, compresses, reverses, refused
+  instructions and instructions with nothing to write leave the count at 0
+  until the cycle of ``seq_done_o``.
 
 ``seq_done_o[id]``
   A one-cycle pulse when the instruction has finished every write and every
-  read of its sources, in the same cycle as its final count. The id is free
-  from the next cycle. At most one instruction completes normally in a cycle,
-  the lowest id first, and a refused instruction may complete in the same
-  cycle.
+  read of its sources and the sampled ``seq_vd_consumed_i`` count of the id
+  covers the whole group (32 x LMUL), in the same cycle as its final count.
+  This holds for every instruction, refused ones and those with vl = 0 or
+  nothing to write included, so that an id is never freed while an earlier
+  outside writer still works on its destination. The id is free from the
+  next cycle. The pulse follows a covering count by two cycles (input and
+  output register) when nothing else holds it.
+
+  An instruction completes through its scoreboard entry, at most one in a
+  cycle, the lowest id first. A refused instruction, or one with nothing to
+  write, whose count already covers the group at decode completes straight
+  from decode instead, and may complete in the same cycle as another. One
+  whose count does not cover the group waits in its entry and stays in
+  flight (it counts in STATUS) until it does.
 
 ``seq_error_o[id]``
   High in the cycle of ``seq_done_o[id]`` when the instruction was refused.
@@ -716,47 +744,54 @@ Resets
 ``rst_ni`` resets the core domain (the top's core logic and every tile).
 ``hresetn_i`` resets the fabric domain (the AHB port and its side of the
 crossing). Each asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. The core reset then passes two pipeline flops
-to the tiles. All other flops use synchronous resets. Each reset must stay
-low for at least 8 cycles of its clock, with the clock running.
+synchronizer in its own domain. Two further flops of the same domain follow
+each synchronizer, for assertion as well as release, so that no logic samples
+a reset that has just fallen asynchronously. The core reset then passes one
+pipeline flop to the top's regions and two to the tiles. All other flops use
+synchronous resets. Each reset must stay low for at least 8 cycles of its
+clock, with the clock running.
 
 Core reset
 ~~~~~~~~~~
 
-Let a1 be the first rising edge of ``clk_i`` after ``rst_ni`` falls.
+Let a1 be the first rising edge of ``clk_i`` after ``rst_ni`` falls. The
+synchronizer's two stages pass the assertion on at a2, the region flops at
+a3, so the top's logic is reset at a4 and the tiles at a5.
 
-* Handshakes on core-domain ports may still complete at edges a1 to a3 and
-  are treated as in flight at the reset. From edge a3 until release every
+* Handshakes on core-domain ports may still complete at edges a1 to a5 and
+  are treated as in flight at the reset. From edge a5 until release every
   core-domain ready and every core-domain valid output is low,
   ``seq_done_o`` and ``seq_error_o`` are low and ``seq_vd_written_o`` is 0.
-* Every instruction in flight is ended without ``seq_done_o``. Every id is
-  free after the reset.
+* An instruction that completes before the reset reaches the top may still
+  pulse ``seq_done_o`` up to edge a4. Every other instruction in flight is
+  ended without ``seq_done_o``. Every id is free after the reset.
 * The register-file words are kept, except those being written: the words of
   the destination group of every instruction in flight, and the word of every
-  ``ex_wr`` or ``lsu_ld`` write accepted at or before edge a3 that had not
+  ``ex_wr`` or ``lsu_ld`` write accepted at or before edge a5 that had not
   been performed. These words are undefined. Writes still waiting in a skid buffer
   are dropped, and read responses not yet returned are lost.
 * Every core-domain register (CTRL, STATUS, ERROR and the counters) returns to
   its reset value.
 * The fabric domain sees the core reset as a flag, set asynchronously when
-  ``rst_ni`` falls and released by the fabric's own synchronizer. It is seen
-  from the first or second rising edge of ``hclk_i`` after ``rst_ni`` falls. A
+  ``rst_ni`` falls and released by the fabric's own synchronizer. The fabric
+  logic takes the flag behind that synchronizer's two stages, so it is seen
+  from the second or third rising edge of ``hclk_i`` after ``rst_ni`` falls. A
   core-domain transfer is answered ERROR if the flag is seen at any edge of
   its data phase, and every core-domain transfer whose address phase ends at
-  or before the second rising edge of ``hclk_i`` after ``rst_ni`` rises is
+  or before the third rising edge of ``hclk_i`` after ``rst_ni`` rises is
   answered ERROR. ID stays readable.
 
 Release. Let e1 be the first rising edge of ``clk_i`` after ``rst_ni`` rises,
 and cycle k the cycle that follows edge ek. The synchronizer output rises at
-e2, its flop in each region of the top releases the top's regions and the
-core side of the register block at e3, and the pipeline releases the tiles
-at e4.
+e2 and leaves its two stages at e4. Its flop in each region of the top
+releases the top's regions and the core side of the register block at e5,
+and the pipeline releases the tiles at e6.
 
 * Every core-domain ready (``ex_*``, ``lsu_*`` and ``seq_issue_ready_o``) is
-  low in cycles 0 to 4 and rises in cycle 5, so the first transfer completes at
-  edge e6. When ``rst_ni`` rises inside the setup window of e1 everything moves
-  one cycle later: the ready is low for at least 5 cycles after ``rst_ni``
-  rises and is high by cycle 6.
+  low in cycles 0 to 6 and rises in cycle 7, so the first transfer completes at
+  edge e8. When ``rst_ni`` rises inside the setup window of e1 everything moves
+  one cycle later: the ready is low for at least 7 cycles after ``rst_ni``
+  rises and is high by cycle 8.
 * A request presented in the first cycle after ``rst_ni`` rises is held by
   the handshake and accepted at the first edge with ready high. A read then
   returns the word kept through the reset, and an issued instruction finds all
@@ -764,22 +799,34 @@ at e4.
 * The core side of the AHB crossing ignores the request for 10 cycles after
   its reset and then acts only on a request that it has first sampled low. A
   request left high by the fabric is therefore never performed after the
-  reset. The fabric side starts a new crossing only after the flag has
-  cleared and its synchronized acknowledge is low.
+  reset. The fabric side sees the flag clear at the fourth rising edge of
+  ``hclk_i`` after ``rst_ni`` rises and starts a new crossing 6 cycles later
+  at the earliest, once its synchronized acknowledge is low. The first new
+  request thus rises at the eleventh edge or later, more than 20 ns after
+  ``rst_ni`` rises, and the core side has armed by then (at most 17 cycles of
+  ``clk_i``, 16.0 ns).
 
 Fabric reset
 ~~~~~~~~~~~~
 
-* From the moment ``hresetn_i`` falls until the fabric domain leaves reset,
-  ``ahb_hreadyout_o`` is high, ``ahb_hresp_o`` is OKAY and ``ahb_hrdata_o``
-  is 0, as AHB-Lite requires. No transfer is performed.
-* Let h1, h2 and h3 be the first three rising edges of ``hclk_i`` after
-  ``hresetn_i`` rises. The fabric domain leaves reset at h2, and the first
-  transfer performed is the one whose address phase is sampled at h3. A transfer sampled at h1 or h2 is not
+* From the moment ``hresetn_i`` falls until the first transfer after the
+  reset is performed, ``ahb_hreadyout_o`` is high, ``ahb_hresp_o`` is OKAY and
+  ``ahb_hrdata_o`` is 0, as AHB-Lite requires. Only these outputs see the
+  asynchronous assertion.
+* Let f1 to f3 be the first three rising edges of ``hclk_i`` after
+  ``hresetn_i`` falls. The fabric logic is reset at f3. At f1 and f2 it still
+  runs, so a transfer sampled there (which an AHB-Lite master in reset does
+  not start) may still be accepted, and a pending crossing may still start or
+  complete. Its response is not given, because the outputs are already
+  forced.
+* Let h1 to h5 be the first five rising edges of ``hclk_i`` after
+  ``hresetn_i`` rises. The synchronizer output rises at h2, the fabric domain
+  leaves reset at h4, and the first transfer performed is the one whose
+  address phase is sampled at h5. A transfer sampled at h1 to h4 is not
   performed and completes with OKAY and read data 0. The master must therefore
-  start no transfer before h3, which holds for a master whose own reset is
-  released through a synchronizer of the same depth.
-* A crossing pending at the reset is abandoned. The core side may already have
+  start no transfer before h5, which holds for a master whose own reset is
+  released through a synchronizer with two further stages.
+* A crossing pending at f3 is abandoned. The core side may already have
   performed it, so a pending write either took effect or did not, and the
   master, being in reset, receives no response. After the reset the fabric
   side starts a new crossing only 6 ``hclk_i`` cycles after its reset and

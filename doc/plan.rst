@@ -253,10 +253,20 @@ check, one step a cycle, that the whole vs2 group is written, then vs1, then
 that the whole vd group is free. The rows of v0 are checked against the
 block's own older writers.
 
+The destination count reported to the sequencer never exceeds the sampled
+``seq_vd_consumed_i`` count, and an instruction completes only when that
+count covers its whole group (R17). Passes that a slide leaves untouched, the
+tail and those below a ``vslideup`` offset, may still be written by an
+earlier outside writer, and the block cannot tell. The comparison of the two
+counts is registered, so the bound reaches the port one cycle later than the
+block's own count would, and the own count's latency is unchanged.
+
 Instructions that have nothing to write (vl = 0, or ``vslideup`` with an
-offset of vl or more) and refused instructions complete from decode and never
-take a scoreboard entry. At most one instruction completes in a cycle, the
-lowest id first, and a refusal may complete in the same cycle. Gather rounds
+offset of vl or more) and refused instructions complete from decode when the
+destination count already covers the group, and otherwise wait in their
+scoreboard entry until it does. At most one instruction completes from its
+entry in a cycle, the lowest id first, and one from decode may complete in
+the same cycle. Gather rounds
 are strictly serialized: the instruction after a gather starts only when its
 last round is written back. The rules hold among the block's four instructions as well as
 against the sequencer's producers and consumers. They are model-checked
@@ -441,11 +451,16 @@ Resets
 ~~~~~~
 
 Each reset asserts asynchronously and is released by a two-flop synchronizer
-in its own domain (``vperm_reset_sync``). The synchronized core reset drives
+in its own domain (``vperm_reset_sync``). Two further plain flops of the same
+domain follow the synchronizer inside the wrapper, so that the asynchronous
+assertion reaches no logic before it has settled (R18). Only the forcing of
+the AHB outputs during reset takes the asynchronous copy, and no flop takes
+state from it. The core-reset flag seen by the fabric passes the same two
+stages. The synchronized core reset drives
 one flop for each region of the top (control column, strip, crossbar and ring
 feed), so that no region's reset crosses the strip or fans out to all its
 flops in one cycle. The top's regions and the core side of the register block
-leave reset one cycle after the synchronizer output. The tiles' reset passes
+leave reset one cycle after the synchronizer's stages. The tiles' reset passes
 two pipeline flops, the second placed at mid-block in the strip, so that the
 tiles leave reset one cycle after the top's regions and their reset wire is
 at most about 290 um long. All other logic uses
@@ -705,14 +720,14 @@ derived from the block's:
      - inside
      - derivation
    * - ``ex_*``
-     - 444 ps
-     - 499 ps
-     - the block's 424 ps plus 20 ps for the pin-to-pin wire across the
-       4 um north margin and the block's port buffer
+     - 474 ps
+     - 469 ps
+     - the block's 424 ps plus 50 ps for the pin-to-pin wire across the
+       4 um north margin, with the block's port buffer
    * - ``lsu_*``
-     - 522 ps
-     - 421 ps
-     - the block's 472 ps plus 50 ps across the 60 um strip, with a port
+     - 552 ps
+     - 391 ps
+     - the block's 472 ps plus 80 ps across the 60 um strip, with a port
        buffer and a repeater. The layout of both levels is held to this
        split (R15).
    * - ``ring_*``, ``xbar_*``, ``cmd_*``, ``sts_*``, ``rst_ni``,
@@ -730,6 +745,15 @@ derived from the block's:
 Inside means the period less the outside budget, from which the setup
 uncertainty and OCV still come off. ``tile_id_i`` is tied at the top, so its
 budget constrains no real path.
+
+The first split left the top 20 ps (``ex_``) and 50 ps (``lsu_``), less than
+a port buffer and the wire take at SS, and the routed top missed by 10.6 ps
+on ``lsu_`` inputs even with each tile's clock pin delayed by about 60 ps.
+The routed tile had 85 ps of slack left on its ``ex_`` inputs and 45 ps on
+its ``lsu_`` inputs, so 30 ps of each budget moved to the top. The clock lag
+stays: without it the routed top missed by 62.8 ps on the paths into the
+tiles (ring feed, crossbar legs), with it the same netlist met by 1.2 ps
+(runs P10 and P11 in the run table).
 
 
 Verification

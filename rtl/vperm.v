@@ -80,8 +80,10 @@ module vperm (
   // The synchronized core reset drives one pipeline flop per region of the top, so that no
   // region's reset crosses the strip or fans out to all of its flops in the cycle it leaves the
   // synchronizer. The tiles get it two cycles after the synchronizer, one cycle after the top's
-  // regions, so no tile leaves reset before the top that feeds it.
+  // regions, so no tile leaves reset before the top that feeds it. The synchronizer's output
+  // asserts two edges after rst_ni falls, so every pipeline flop samples a settled level.
   wire core_rst_n;
+  wire core_rst_async_n;
   reg  column_rst_q;     // sequencer interface, decode, engine, scoreboard, register block
   reg  strip_rst_q;      // command and status buses
   reg  crossbar_rst_q;
@@ -90,11 +92,15 @@ module vperm (
   reg  tile_rst_q2;
 
   vperm_reset_sync u_rst_sync (
-    .clk_i       (clk_i),
-    .rst_ni      (rst_ni),
-    .test_mode_i (test_mode_i),
-    .rst_no      (core_rst_n)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_mode_i  (test_mode_i),
+    .rst_no       (core_rst_n),
+    .rst_async_no (core_rst_async_n)
   );
+
+  // No core-domain output is forced during reset, so the asynchronous copy is not used.
+  wire unused_core_rst = core_rst_async_n;
 
   always @(posedge clk_i) begin
     column_rst_q <= core_rst_n;

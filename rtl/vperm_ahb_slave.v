@@ -4,7 +4,8 @@ module vperm_ahb_slave #(
 ) (
   input         hclk_i,
   input         rst_ni,          // fabric reset, synchronized
-  input         core_up_i,       // low while the core reset flag is set
+  input         rst_async_ni,    // fabric reset, asserted asynchronously, for the outputs alone
+  input         core_up_i,       // low while the core reset flag is set, synchronized
 
   input         ahb_hsel_i,
   input  [31:0] ahb_haddr_i,
@@ -41,9 +42,14 @@ module vperm_ahb_slave #(
   localparam [2:0] STATE_ERROR_LAST = 3'd4;  // second cycle of ERROR
 
   // A crossing starts only this many cycles after the fabric reset and the
-  // core reset flag have both cleared. The hold outlasts the core side's
-  // wait before it first looks for the request low, and the last
-  // acknowledge of a crossing abandoned by a fabric reset.
+  // core reset flag have both cleared, so that the core side has armed before
+  // it can see the request. From the rise of rst_ni the core side arms at its
+  // 16th clk_i edge (synchronizer and stages at the 4th, region flop at the
+  // 5th, then ARM_HOLD), at most 17 x 943 ps = 16.0 ns later with one edge
+  // lost to metastability. Here the flag clears at the 4th hclk_i edge and the
+  // request rises at edge START_HOLD + 5, more than (START_HOLD + 4) x 2 ns =
+  // 20 ns after the rise. The margin also covers the last acknowledge of a
+  // crossing abandoned by a fabric reset.
   localparam [2:0] START_HOLD = 3'd6;
 
   reg  [2:0]  state_q;
@@ -51,7 +57,6 @@ module vperm_ahb_slave #(
   reg         resp_q;
   reg         req_q;
   reg  [2:0]  hold_q;
-  reg         core_down_q;
   reg  [3:0]  phase_index_q;
   reg         phase_write_q;
   reg  [3:0]  index_q;
@@ -68,11 +73,12 @@ module vperm_ahb_slave #(
   wire       address_legal = address_aligned & address_in_map & size_word;
   wire       address_core = address_index != INDEX_ID;
   wire       idle_phase = (state_q == STATE_IDLE) | (state_q == STATE_ERROR_LAST);
-  wire       accept = ahb_hsel_i & ahb_htrans_i[1] & ahb_hready_i & idle_phase;
+  wire       accept = rst_ni & ahb_hsel_i & ahb_htrans_i[1] & ahb_hready_i & idle_phase;
 
   // CROSSING CONDITIONS
-  wire start = (state_q == STATE_WAIT) & ~core_down_q & (hold_q == 3'd0) & ~ack_sync;
-  wire complete = (state_q == STATE_REQUEST) & ~core_down_q & ack_sync;
+  wire core_down = ~core_up_i;
+  wire start = (state_q == STATE_WAIT) & ~core_down & (hold_q == 3'd0) & ~ack_sync;
+  wire complete = (state_q == STATE_REQUEST) & ~core_down & ack_sync;
 
   // ACKNOWLEDGE SYNCHRONIZER
   // Never reset, so that it follows the core through a fabric reset.
@@ -83,16 +89,9 @@ module vperm_ahb_slave #(
     .q_o    (ack_sync)
   );
 
-  // CORE RESET FLAG
-  // The flag falls asynchronously and is released by its own synchronizer.
-  // This single stage gives every state bit one clean view of its fall.
-  always @(posedge hclk_i) begin
-    core_down_q <= ~core_up_i;
-  end
-
   // START HOLD
   always @(posedge hclk_i) begin
-    if (!rst_ni || core_down_q) begin
+    if (!rst_ni || core_down) begin
       hold_q <= START_HOLD;
     end else if (hold_q != 3'd0) begin
       hold_q <= hold_q - 3'd1;
@@ -122,7 +121,7 @@ module vperm_ahb_slave #(
           end
         end
         STATE_WAIT: begin
-          if (core_down_q) begin
+          if (core_down) begin
             state_q <= STATE_ERROR;
             resp_q <= 1'b1;
           end else if (start) begin
@@ -131,7 +130,7 @@ module vperm_ahb_slave #(
           end
         end
         STATE_REQUEST: begin
-          if (core_down_q) begin
+          if (core_down) begin
             state_q <= STATE_ERROR;
             resp_q <= 1'b1;
             req_q <= 1'b0;
@@ -176,11 +175,9 @@ module vperm_ahb_slave #(
 
   // READ DATA
   // Zero except in the last cycle of a read: loaded at the read's completion and cleared at the
-  // edge that ends its data phase.
+  // edge that ends its data phase. No reset, because ready_q is held high in reset and clears it.
   always @(posedge hclk_i) begin
-    if (!rst_ni) begin
-      rdata_q <= 32'd0;
-    end else if (accept) begin
+    if (accept) begin
       rdata_q <= (address_legal && !address_core && !ahb_hwrite_i) ? ID_VALUE : 32'd0;
     end else if (complete && !write_q) begin
       rdata_q <= rdata_i;
@@ -191,10 +188,11 @@ module vperm_ahb_slave #(
 
   // OUTPUTS
   // Reset forces HREADYOUT high and HRESP to OKAY at once, not at the next
-  // edge, because AHB-Lite requires this for the whole reset.
-  assign ahb_hreadyout_o = ready_q | ~rst_ni;
-  assign ahb_hresp_o = resp_q & rst_ni;
-  assign ahb_hrdata_o = rdata_q & {32{rst_ni}};
+  // edge, because AHB-Lite requires this for the whole reset. Only these
+  // gates see the asynchronous assertion, and no flop takes state from it.
+  assign ahb_hreadyout_o = ready_q | ~rst_async_ni;
+  assign ahb_hresp_o = resp_q & rst_async_ni;
+  assign ahb_hrdata_o = rdata_q & {32{rst_async_ni}};
   assign req_o = req_q;
   assign index_o = index_q;
   assign write_o = write_q;

@@ -35,7 +35,9 @@ module vperm_regs #(
 );
 
   wire        fabric_rst_n;
+  wire        fabric_rst_async_n;
   wire        core_up;
+  wire        core_up_async;
   wire        req;
   wire [3:0]  index;
   wire        write;
@@ -45,21 +47,26 @@ module vperm_regs #(
 
   // FABRIC RESET
   vperm_reset_sync u_fabric_reset_sync (
-    .clk_i       (hclk_i),
-    .rst_ni      (hresetn_i),
-    .test_mode_i (test_mode_i),
-    .rst_no      (fabric_rst_n)
+    .clk_i        (hclk_i),
+    .rst_ni       (hresetn_i),
+    .test_mode_i  (test_mode_i),
+    .rst_no       (fabric_rst_n),
+    .rst_async_no (fabric_rst_async_n)
   );
 
   // CORE RESET FLAG
   // The raw core reset sets the flag at once, so that a pulse shorter than
-  // a fabric cycle is still seen, and the fabric clock releases it.
+  // a fabric cycle is still seen, and the fabric clock releases it. The
+  // fabric logic takes only the flag behind the synchronizer's two stages.
   vperm_reset_sync u_core_flag_sync (
-    .clk_i       (hclk_i),
-    .rst_ni      (rst_ni),
-    .test_mode_i (test_mode_i),
-    .rst_no      (core_up)
+    .clk_i        (hclk_i),
+    .rst_ni       (rst_ni),
+    .test_mode_i  (test_mode_i),
+    .rst_no       (core_up),
+    .rst_async_no (core_up_async)
   );
+
+  wire unused_core_up = core_up_async;
 
   // FABRIC SIDE
   vperm_ahb_slave #(
@@ -67,6 +74,7 @@ module vperm_regs #(
   ) u_ahb (
     .hclk_i          (hclk_i),
     .rst_ni          (fabric_rst_n),
+    .rst_async_ni    (fabric_rst_async_n),
     .core_up_i       (core_up),
     .ahb_hsel_i      (ahb_hsel_i),
     .ahb_haddr_i     (ahb_haddr_i),

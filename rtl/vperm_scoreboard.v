@@ -80,6 +80,7 @@ module vperm_scoreboard (
   reg        valid_q [0:3];
   reg        started_q [0:3];
   reg        sent_q [0:3];
+  reg        refused_q [0:3];        // a refused instruction waiting for its destination count
   reg [2:0]  op_q [0:3];
   reg        whole_q [0:3];
   reg [8:0]  group_q [0:3];          // passes of the group
@@ -104,13 +105,34 @@ module vperm_scoreboard (
   reg [10:0] mask_hi_q [0:3];
   reg [2:0]  mask_left_q [0:3];
 
-  // COMPLETION
-  reg  [3:0] complete;
-  reg  [3:0] done_pick;
+  // DESTINATION COUNT COVER
+  // An instruction completes only when the sampled destination count covers its whole group,
+  // so that no earlier outside writer is still at work on it. Groups are 32 << LMUL passes, so
+  // the test is an OR of the count's upper bits.
+  reg  [8:0] consumed [0:3];
+  reg  [3:0] covered;
 
   always @(*) begin
     for (e = 0; e < 4; e = e + 1) begin
-      complete[e] = valid_q[e] & sent_q[e] & (fill_q[e] == fill_end_q[e]);
+      consumed[e] = vd_consumed_i[9*e +: 9];
+      covered[e] = |(consumed[e] & ~group_last_q[e]);
+    end
+  end
+
+  wire [8:0] dec_consumed = vd_consumed_i[9*dec_id_i +: 9];
+  wire [8:0] refused_consumed = vd_consumed_i[9*refused_id_i +: 9];
+  wire       dec_covered = |(dec_consumed & (9'h1e0 << dec_lmul_i));
+  wire       refused_covered = |(refused_consumed & (9'h1e0 << refused_lmul_i));
+
+  // COMPLETION
+  reg  [3:0] complete;
+  reg  [3:0] done_pick;
+  reg  [3:0] refused_entry;
+
+  always @(*) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      complete[e] = valid_q[e] & sent_q[e] & (fill_q[e] == fill_end_q[e]) & covered[e];
+      refused_entry[e] = refused_q[e];
     end
   end
 
@@ -128,22 +150,33 @@ module vperm_scoreboard (
     end
   end
 
-  wire [3:0] refused_pick = refused_i ? (4'd1 << refused_id_i) : 4'd0;
-
-  // An instruction with nothing to do completes straight from decode. When another
-  // completion takes this cycle, it waits in its entry like any other.
-  wire       quick = dec_valid_i & ~dec_has_work_i & ~(|complete);
+  // A refused instruction, and one with nothing to do, completes straight from decode when its
+  // destination count already covers the group. Otherwise, or when another completion takes
+  // this cycle, it waits in its entry like any other.
+  wire       refused_now = refused_i & refused_covered;
+  wire       refused_wait = refused_i & ~refused_covered;
+  wire [3:0] refused_pick = refused_now ? (4'd1 << refused_id_i) : 4'd0;
+  wire       quick = dec_valid_i & ~dec_has_work_i & dec_covered & ~(|complete);
   wire [3:0] quick_pick = quick ? (4'd1 << dec_id_i) : 4'd0;
   wire [8:0] dec_group = 9'd32 << dec_lmul_i;
+  wire [8:0] refused_group = 9'd32 << refused_lmul_i;
 
   assign done_o = done_pick | quick_pick | refused_pick;
-  assign error_o = refused_pick;
+  assign error_o = refused_pick | (done_pick & refused_entry);
 
   // WATERMARK OUTPUTS
-  wire [8:0] refused_group = 9'd32 << refused_lmul_i;
+  // The written count is reported no further than the sampled destination count. The compare
+  // is registered: a count that was below the destination count one cycle ago is at most equal
+  // to it now, because it rises by one a cycle at most and the destination count never falls.
+  // Otherwise the destination count of one cycle ago is reported, which the written count has
+  // already reached. Both start at zero when an entry is loaded.
+  reg        below_q [0:3];
+  reg  [8:0] cap_q [0:3];
+  reg  [8:0] reported [0:3];
 
   always @(*) begin
     for (e = 0; e < 4; e = e + 1) begin
+      reported[e] = below_q[e] ? written_q[e] : cap_q[e];
       if (done_pick[e]) begin
         vd_written_o[9*e +: 9] = group_q[e];
       end else if (quick_pick[e]) begin
@@ -151,7 +184,7 @@ module vperm_scoreboard (
       end else if (refused_pick[e]) begin
         vd_written_o[9*e +: 9] = refused_group;
       end else if (valid_q[e]) begin
-        vd_written_o[9*e +: 9] = written_q[e];
+        vd_written_o[9*e +: 9] = reported[e];
       end else begin
         vd_written_o[9*e +: 9] = 9'd0;
       end
@@ -189,10 +222,17 @@ module vperm_scoreboard (
         valid_q[e] <= 1'b0;
         started_q[e] <= 1'b0;
         sent_q[e] <= 1'b0;
+        refused_q[e] <= 1'b0;
       end else if (dec_valid_i & (dec_id_i == e[1:0])) begin
         valid_q[e] <= ~quick;
         started_q[e] <= start_i & (active_id_i == e[1:0]);
         sent_q[e] <= ~dec_has_work_i;
+        refused_q[e] <= 1'b0;
+      end else if (refused_wait & (refused_id_i == e[1:0])) begin
+        valid_q[e] <= 1'b1;
+        started_q[e] <= 1'b0;
+        sent_q[e] <= 1'b1;
+        refused_q[e] <= 1'b1;
       end else begin
         if (done_pick[e]) begin
           valid_q[e] <= 1'b0;
@@ -234,6 +274,17 @@ module vperm_scoreboard (
         mask_hi_q[e] <= (dec_masked_i | dec_compress) ? ({1'b0, dec_mask_lo} + {8'd0, dec_mask_rows_i}) : 11'd0;
         mask_left_q[e] <= dec_mask_rows_i;
       end else begin
+        // A refused instruction that waits loads only what completion and the reported count
+        // read. It never starts, so its hazard ranges are not looked at, and it never retires.
+        if (refused_wait & (refused_id_i == e[1:0])) begin
+          whole_q[e] <= 1'b1;
+          group_q[e] <= refused_group;
+          group_last_q[e] <= refused_group - 9'd1;
+          fill_q[e] <= 10'd0;
+          fill_end_q[e] <= 10'd0;
+          written_q[e] <= 9'd0;
+        end
+
         // Crossbar passes of this id written in every tile.
         if (retire_i & (retire_id_i == e[1:0])) begin
           fill_q[e] <= fill_step[e];
@@ -265,6 +316,19 @@ module vperm_scoreboard (
         if (pop_i & (pop_id_i == e[1:0]) & (pop_kind_i == KIND_MASK)) begin
           mask_left_q[e] <= mask_left_q[e] - 3'd1;
         end
+      end
+    end
+  end
+
+  // REPORTED COUNT REGISTERS
+  always @(posedge clk_i) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      if ((dec_valid_i & (dec_id_i == e[1:0])) | (refused_wait & (refused_id_i == e[1:0]))) begin
+        below_q[e] <= 1'b0;
+        cap_q[e] <= 9'd0;
+      end else begin
+        below_q[e] <= (written_q[e] < consumed[e]);
+        cap_q[e] <= consumed[e];
       end
     end
   end
@@ -333,7 +397,7 @@ module vperm_scoreboard (
   end
 
   wire [2:0] valid_count = {2'd0, valid_q[0]} + {2'd0, valid_q[1]} + {2'd0, valid_q[2]} + {2'd0, valid_q[3]};
-  wire       any_done = (|done_pick) | quick;
+  wire       any_done = (|(done_pick & ~refused_entry)) | quick;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
