@@ -62,7 +62,10 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # TILE PINS
 # The tiles' M6 supply straps are joined to the block's M7 straps above.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {0 0 0 0}
+# The block's M5 and M6 straps stop 0.3 um short of every tile, because an
+# M6 strap that ended 0.04 um below a tile's corner broke the M6 spacing
+# to the tile's obstruction.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid tiles -layers [list $supply_pin_layer M7] -cut_pitch 0.078
 
 pdngen
