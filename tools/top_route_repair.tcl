@@ -1,4 +1,8 @@
 # laypnr's repair on extracted parasitics after detailed routing, with
 # both corners loaded, so that hold is repaired at FF.
+# The top's cells fill about a tenth of its rows, so area is cheap there:
+# at the default ratio the second round was undone for too little gain
+# with setup 73 ps short (RSZ-9933, RCX-0912 in the route log).
+set_opt_config -area_per_period 20
 repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules]
