@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=resets",
       "+test=workload",
-      "+test=workload +seed=2"
+      "+test=workload +seed=2",
+      "+test=ordering"
     ],
     "timescale": "1ns/1ps"
   },

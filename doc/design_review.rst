@@ -203,7 +203,12 @@ the specification describes the corrected design.
        handshake a request compares its word with the other ports' buffers,
        and it is held while an older request of a conflicting kind to that
        word still waits. The uncontended latencies are unchanged.
-     - bench run ``test=ordering``
+     - bench run ``test=ordering``: this case, again with ``ex_wr`` and with a
+       store read, two writes to one word held off in both port orders, a
+       store read held off ahead of a younger write, a lane write behind a
+       lane read of its cycle, and random traffic on every port with forced
+       bank conflicts. Every run checks each lane and store read against the
+       handshake order.
    * - R17
      - A load still writes passes 1 to 31 of v8 when a ``vslidedown`` with
        vl = 8 into v8 is issued. The slide writes pass 0 once
@@ -219,8 +224,11 @@ the specification describes the corrected design.
        that count covers the group, for every instruction. The comparison is
        registered, which delays the bound by one cycle and leaves the own
        count's latency as it was.
-     - bench run ``test=chaining``, which holds the count to the sampled
-       destination count and completion to a count that covers the group
+     - bench run ``test=chaining``: a load writes v4 slower than
+       ``vslidedown`` v4, v8 at vl 256 and at vl 8 and ``vslideup`` v4, v8
+       with OFFSET 19, while readers follow ``seq_vd_written_o``. Every run
+       holds the count to the destination count presented three cycles
+       earlier and completion to a count that covers the group.
    * - R18
      - ``rst_ni`` falls just before a ``clk_i`` edge. The region reset flops
        sampled the synchronizer's asynchronously falling output directly, so
@@ -236,8 +244,27 @@ the specification describes the corrected design.
        register has no reset. Every reset edge in the interface
        specification moved by the added stages, and the crossing's start
        hold was derived again (unchanged at 6 cycles).
-     - the reset structure check on the block's netlist, bench run
-       ``test=resets``
+     - the reset structure check on the block's netlist, and bench run
+       ``test=resets`` with the moved edges: each reset alone in mid-traffic,
+       an access on every port in the first cycle after each reset, and an
+       AHB access that waits while ``rst_ni`` falls 0.01 to 0.4 ns before an
+       ``hclk_i`` edge, which ends with a two-cycle ERROR or with OKAY
+   * - R19
+     - ``reverse v8, v4`` chained pass by pass: destination pass p takes
+       source pass V - 1 - p, so a pass rule would read source passes that
+       the producer of v4 has not written yet and report destination passes
+       whose value depends on them.
+     - serious
+     - None needed. Like gathers and compresses, reverse reads its source
+       only once the vs2 count covers the whole group, writes only once the
+       consumed count does, and reports its written count at completion.
+     - bench run ``test=chaining``: ``reverse v8, v4`` at LMUL 4 and vl 256
+       with the producer of v4 to v7 and a reader of the old v8 both in
+       flight, once with each count covering the group last. The written
+       count stays 0 until ``seq_done_o``, the result holds only new source
+       values, the reader sees only old ones, and every reverse and compress
+       completes no sooner than the passes it still has to move after each
+       count covers the group.
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather

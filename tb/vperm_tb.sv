@@ -17,17 +17,22 @@ module vperm_tb;
   localparam int RING_CHECK              = 94;  // vrgather.vv LMUL 1, vl 256 less vl 128, one cycle a hop
 
   // PORT RULES
-  localparam int CORE_RESET_ASSERT_EDGES = 3;   // edges a1 to a3 may still complete handshakes
-  localparam int CORE_RELEASE_LOW        = 5;   // readies low in cycles 0 to 4 after rst_ni rises
-  localparam int CORE_RELEASE_HIGH       = 6;   // and high by cycle 6
+  localparam int CORE_RESET_ASSERT_EDGES = 5;   // edges a1 to a5 may still complete handshakes
+  localparam int CORE_RELEASE_LOW        = 7;   // readies low in cycles 0 to 6 after rst_ni rises
+  localparam int CORE_RELEASE_HIGH       = 8;   // and high by cycle 8
   localparam int FABRIC_RESET_EDGES      = 1;   // hclk edges after hresetn_i falls until the port is quiet
-  localparam int FABRIC_FIRST_EDGE       = 3;   // first hclk edge after release that samples a transfer
+  localparam int FABRIC_FIRST_EDGE       = 5;   // first hclk edge after release that samples a transfer
+  localparam int FLAG_SEEN_EDGE          = 3;   // hclk edge after rst_ni falls by which the flag is seen
+  localparam int FLAG_RELEASE_EDGE       = 3;   // transfers sampled up to this hclk edge after rst_ni rises get ERROR
   localparam int WATERMARK_INPUT_DELAY   = 2;   // seq_ input register plus seq_ output register
+  localparam int CONSUMED_BOUND_DELAY    = 3;   // and the register of the comparison with the own count
   localparam int WRITE_SETTLE            = 24;  // cycles after a lane write before its word is read back
   localparam int HISTORY                 = 16;
   localparam int SUSTAINED_CYCLES        = 6000;  // sustained workload phase, shortened to fit the runs in 40 s
   localparam int AHB_CORE_WAITS_MIN      = 4;
   localparam int AHB_CORE_WAITS_MAX      = 7;
+  localparam int AHB_CORE_WAITS_SIMULATED = 5;  // without metastability, away from a reset
+  localparam int AHB_RESET_QUIET_EDGES   = 40;  // hclk edges after either reset before that applies
   localparam int AHB_ERROR_LOW_CYCLES    = 1;   // the first ERROR cycle
   localparam int AHB_FLAG_LOW_CYCLES     = 2;   // with the OKAY wait state in which the core-reset flag is seen
 
@@ -332,11 +337,13 @@ module vperm_tb;
     int              total;
     int              needed [];
     bit              modified [];
-    bit              any_modified;
     int              last_written;
     longint unsigned available [];   // edge at which each pass could first be written
     longint unsigned step_at [];     // edge at which the count first covered each pass
     int              pass_latency_max;
+    longint unsigned vs2_cover;      // edge that first sampled a vs2 count covering the group
+    longint unsigned consumed_cover; // the same for the vd consumed count
+    bit              above_consumed; // reported once
   endclass
 
   flight_c inflight [4];
@@ -347,7 +354,6 @@ module vperm_tb;
   localparam int QUEUE_DEPTH   = 2048;
   localparam int PENDING_DEPTH = 64;
   localparam int RESULT_DEPTH  = 64;
-  localparam int ORDER_WINDOW  = 128;
 
   // Requests wait in circular arrays with head and tail counts. Queues of structs in unpacked
   // arrays lost entries in one of the two simulators the bench runs on, and not in the other.
@@ -369,6 +375,8 @@ module vperm_tb;
   longint unsigned pending_accepted [READ_QUEUES][PENDING_DEPTH];
   longint unsigned pending_first_valid [READ_QUEUES][PENDING_DEPTH];
   int              pending_serial [READ_QUEUES][PENDING_DEPTH];
+  bit              pending_either [READ_QUEUES][PENDING_DEPTH];
+  bit [63:0]       pending_other [READ_QUEUES][PENDING_DEPTH];
   int              pending_head [READ_QUEUES] = '{default: 0};
   int              pending_tail [READ_QUEUES] = '{default: 0};
 
@@ -380,11 +388,16 @@ module vperm_tb;
 
   longint unsigned last_write [8][1024] = '{default: '{default: 0}};
   int     write_queued [8][1024] = '{default: '{default: 0}};
-  int     write_serial [8][1024] = '{default: '{default: 0}};     // writes pushed to each word
-  int     last_write_channel [8][1024] = '{default: '{default: 0}};
-  bit [63:0] last_write_data [8][1024] = '{default: '{default: 0}};
-  bit     other_valid [8][1024] = '{default: '{default: 0}};   // the word may also hold other_data
-  bit [63:0] other_data [8][1024] = '{default: '{default: 0}};
+
+  // HANDSHAKE ORDER
+  // Each word as the lane and load/store ports must see it: every write in the order of its
+  // handshake. Only an ex_wr and an lsu_ld write in one cycle leave the order open, until a read
+  // shows which of the two the word holds.
+  bit [63:0] port_word [8][1024];
+  bit        port_known [8][1024] = '{default: '{default: 0}};
+  bit        port_either [8][1024] = '{default: '{default: 0}};   // the word may also hold port_other
+  bit [63:0] port_other [8][1024];
+  int        port_serial [8][1024] = '{default: '{default: 0}};   // write handshakes on each word
   bit [63:0] read_result [int];
   longint unsigned read_accepted [int];
   int     read_element [int];
@@ -438,9 +451,46 @@ module vperm_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit settled(int tile, bit [9:0] addr);
-    return write_queued[tile][addr] == 0 && cycle >= last_write[tile][addr] + WRITE_SETTLE
-           && model.word_known(tile, addr) && !being_written(tile, addr);
+  function automatic void learn_word(int tile, bit [9:0] addr, bit [63:0] data);
+    port_word[tile][addr] = data;
+    port_known[tile][addr] = 1'b1;
+    port_either[tile][addr] = 1'b0;
+    if (write_queued[tile][addr] == 0)
+      model.write_word(tile, addr, data);
+  endfunction
+
+  function automatic void forget_port_word(int tile, bit [9:0] addr);
+    model.forget_word(tile, addr);
+    port_known[tile][addr] = 1'b0;
+    port_either[tile][addr] = 1'b0;
+  endfunction
+
+  function automatic void forget_port_group(int base, int regs);
+    model.forget_group(base, regs);
+    /*verilator unroll_disable*/
+    for (int r = base; r < base + regs && r < NUM_REGS; r++)
+      for (int w = 0; w < rows; w++)
+        for (int t = 0; t < tiles; t++) begin
+          port_known[t][word_address(r, w)] = 1'b0;
+          port_either[t][word_address(r, w)] = 1'b0;
+        end
+  endfunction
+
+  // At completion the destination group takes the model's value, which holds the instruction's result.
+  function automatic void take_group(int base, int regs);
+    bit [9:0] addr;
+    /*verilator unroll_disable*/
+    for (int r = base; r < base + regs && r < NUM_REGS; r++)
+      for (int w = 0; w < rows; w++)
+        for (int t = 0; t < tiles; t++) begin
+          addr = word_address(r, w);
+          if (write_queued[t][addr] == 0 && !port_either[t][addr]) begin
+            port_word[t][addr] = model.read_word(t, addr);
+            port_known[t][addr] = model.word_known(t, addr);
+          end else
+            port_known[t][addr] = 1'b0;
+          port_either[t][addr] = 1'b0;
+        end
   endfunction
 
   function automatic void push_read(int tile, int channel, bit [9:0] addr, int mode, bit [63:0] expected, int tag);
@@ -481,7 +531,6 @@ module vperm_tb;
     write_update_q[queue][slot] = update_model;
     write_tail[queue]++;
     write_queued[tile][addr]++;
-    write_serial[tile][addr]++;
     if (update_model)
       model.write_word(tile, addr, data);
   endfunction
@@ -549,6 +598,9 @@ module vperm_tb;
     int mode;
     bit [9:0] addr;
     int latency;
+    bit        write_now [2];
+    bit [9:0]  write_now_addr [2];
+    bit [63:0] write_now_data [2];
     logic [7:0]   next_read_valid [3];
     logic [79:0]  next_read_addr [3];
     logic [7:0]   next_rsp_ready [3];
@@ -566,6 +618,15 @@ module vperm_tb;
 
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++) begin
+      // writes of this cycle, which a store read in the same cycle returns
+      /*verilator unroll_disable*/
+      for (int c = 0; c < write_channels; c++) begin
+        queue = t * 2 + c;
+        write_now[c] = wr_valid[c][t] && wr_ready[c][t] && writes_waiting(queue) != 0;
+        write_now_addr[c] = write_addr_q[queue][write_head[queue] % QUEUE_DEPTH];
+        write_now_data[c] = write_data_q[queue][write_head[queue] % QUEUE_DEPTH];
+      end
+
       // read channels
       /*verilator unroll_disable*/
       for (int c = 0; c < read_channels; c++) begin
@@ -587,7 +648,7 @@ module vperm_tb;
             if (addr !== rd_req_addr[c][t * 10 +: 10])
               fail("bench", $sformatf("tile %0d %s presented 0x%03h for a request of 0x%03h", t, channel_name(0, c),
                    rd_req_addr[c][t * 10 +: 10], addr));
-            if (mode == MODE_MODEL && !model.word_known(t, addr) && write_queued[t][addr] == 0
+            if (mode == MODE_MODEL && !port_known[t][addr] && write_queued[t][addr] == 0
                 && !being_written(t, addr))
               mode = MODE_NONE;
             slot = pending_tail[queue] % PENDING_DEPTH;
@@ -598,10 +659,27 @@ module vperm_tb;
             pending_probe[queue][slot] = read_probe_q[queue][source];
             pending_accepted[queue][slot] = cycle;
             pending_first_valid[queue][slot] = 0;
-            pending_serial[queue][slot] = write_serial[t][addr];
+            pending_serial[queue][slot] = port_serial[t][addr];
+            pending_either[queue][slot] = 1'b0;
             if (mode == MODE_MODEL) begin
-              pending_check[queue][slot] = settled(t, addr);
-              pending_expected[queue][slot] = model.read_word(t, addr);
+              // A lane read returns the word before the writes of its own cycle, a store read after them.
+              pending_check[queue][slot] = port_known[t][addr] && !being_written(t, addr);
+              pending_expected[queue][slot] = port_word[t][addr];
+              pending_either[queue][slot] = port_either[t][addr];
+              pending_other[queue][slot] = port_other[t][addr];
+              if (c == CH_ST && (write_now[CH_WR] && write_now_addr[CH_WR] == addr
+                                 || write_now[CH_LD] && write_now_addr[CH_LD] == addr)) begin
+                pending_check[queue][slot] = !being_written(t, addr);
+                pending_either[queue][slot] = 1'b0;
+                pending_serial[queue][slot] = port_serial[t][addr] + int'(write_now[CH_WR] && write_now_addr[CH_WR] == addr)
+                                              + int'(write_now[CH_LD] && write_now_addr[CH_LD] == addr);
+                if (write_now[CH_LD] && write_now_addr[CH_LD] == addr) begin
+                  pending_expected[queue][slot] = write_now_data[CH_LD];
+                  pending_either[queue][slot] = write_now[CH_WR] && write_now_addr[CH_WR] == addr;
+                  pending_other[queue][slot] = write_now_data[CH_WR];
+                end else
+                  pending_expected[queue][slot] = write_now_data[CH_WR];
+              end
               if (!pending_check[queue][slot])
                 reads_unchecked++;
             end else begin
@@ -637,37 +715,22 @@ module vperm_tb;
             if (latency < probe_latency_min)
               probe_latency_min = latency;
           end
-          // A store read waits in its prefetch entry, so a lane or load write that comes
-          // later may go first: one such write makes either value correct, more leave it unchecked.
-          if (pending_check[queue][slot] && c == CH_ST && pending_mode[queue][slot] == MODE_MODEL
-              && write_serial[t][addr] != pending_serial[queue][slot]) begin
-            if (write_serial[t][addr] == pending_serial[queue][slot] + 1 && model.word_known(t, addr)) begin
-              reads_checked++;
-              if (data !== pending_expected[queue][slot] && data !== model.read_word(t, addr))
-                fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h or %h, seen %h",
-                     t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot],
-                     model.read_word(t, addr), data));
-            end else
-              reads_unchecked++;
-          end else if (pending_check[queue][slot] && other_valid[t][addr]
-                       && write_serial[t][addr] == pending_serial[queue][slot]) begin
+          if (pending_check[queue][slot]) begin
             reads_checked++;
-            if (data !== pending_expected[queue][slot] && data !== other_data[t][addr])
+            if (data === pending_expected[queue][slot] || pending_either[queue][slot] && data === pending_other[queue][slot]) begin
+              // the first read after two writes in one cycle settles which one the word holds
+              if (port_either[t][addr] && port_serial[t][addr] == pending_serial[queue][slot])
+                learn_word(t, addr, data);
+            end else if (pending_either[queue][slot])
               fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h or %h, seen %h",
                    t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot],
-                   other_data[t][addr], data));
-            else begin
-              model.write_word(t, addr, data);
-              other_valid[t][addr] = 1'b0;
-            end
-          end else if (pending_check[queue][slot]) begin
-            reads_checked++;
-            if (data !== pending_expected[queue][slot])
+                   pending_other[queue][slot], data));
+            else
               fail(channel_name(0, c), $sformatf("tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h, seen %h",
                    t, addr[9:5], addr[4:0], pending_accepted[queue][slot], pending_expected[queue][slot], data));
-          end else if (pending_mode[queue][slot] == MODE_NONE && !model.word_known(t, addr)
+          end else if (pending_mode[queue][slot] == MODE_NONE && !port_known[t][addr]
                        && write_queued[t][addr] == 0 && !being_written(t, addr))
-            model.write_word(t, addr, data);
+            learn_word(t, addr, data);
           if (pending_tag[queue][slot] >= 0) begin
             read_result[pending_tag[queue][slot]] = data;
             read_accepted[pending_tag[queue][slot]] = pending_accepted[queue][slot];
@@ -710,24 +773,22 @@ module vperm_tb;
           write_head[queue]++;
           addr = write_addr_q[queue][slot];
           write_queued[t][addr]--;
-
-          // Writes on ex_wr and lsu_ld to one word are performed in handshake order unless one of
-          // them waits in its skid buffer, which a bench cannot see. Within ORDER_WINDOW cycles of
-          // each other both values are accepted until a read shows which one the word holds.
-          if (last_write[t][addr] != 0 && last_write_channel[t][addr] != c
-              && cycle <= last_write[t][addr] + ORDER_WINDOW) begin
-            other_valid[t][addr] = 1'b1;
-            other_data[t][addr] = last_write_data[t][addr];
-          end else
-            other_valid[t][addr] = 1'b0;
           last_write[t][addr] = cycle;
-          last_write_channel[t][addr] = c;
-          last_write_data[t][addr] = write_data_q[queue][slot];
+          port_serial[t][addr]++;
+
+          // An ex_wr and an lsu_ld write to one word in one cycle may land in either order.
+          if (c == CH_LD && write_now[CH_WR] && write_now_addr[CH_WR] == addr) begin
+            port_either[t][addr] = 1'b1;
+            port_other[t][addr] = write_now_data[CH_WR];
+          end else
+            port_either[t][addr] = 1'b0;
+          port_word[t][addr] = write_data_q[queue][slot];
+          port_known[t][addr] = 1'b1;
           if (write_update_q[queue][slot] && rst_ni && write_queued[t][addr] == 0)
             model.write_word(t, addr, write_data_q[queue][slot]);
           accesses[t][3 + c]++;
           if (!rst_ni)
-            model.forget_word(t, addr);
+            forget_port_word(t, addr);
         end
         if (handshake || !wr_valid[c][t]) begin
           if (writes_waiting(queue) != 0) begin
@@ -759,11 +820,11 @@ module vperm_tb;
         /*verilator unroll_disable*/
         for (int c = 0; c < write_channels; c++)
           for (int k = write_head[t * 2 + c]; k < write_tail[t * 2 + c]; k++)
-            model.forget_word(t, write_addr_q[t * 2 + c][k % QUEUE_DEPTH]);
+            forget_port_word(t, write_addr_q[t * 2 + c][k % QUEUE_DEPTH]);
         /*verilator unroll_disable*/
         for (int a = 0; a < 1024; a++)
           if (last_write[t][a] + WRITE_SETTLE > cycle && last_write[t][a] != 0)
-            model.forget_word(t, 10'(a));
+            forget_port_word(t, 10'(a));
       end
     end
   end
@@ -875,10 +936,6 @@ module vperm_tb;
         flight.needed = new[flight.total];
         flight.modified = new[flight.total];
       end
-      flight.any_modified = 1'b0;
-      /*verilator unroll_disable*/
-      foreach (flight.modified[p])
-        flight.any_modified |= flight.modified[p];
       flight.available = new[flight.total];
       flight.step_at = new[flight.total + 1];
       flight.last_written = 0;
@@ -932,10 +989,20 @@ module vperm_tb;
         end
   endfunction
 
+  function automatic int modified_passes(flight_c flight);
+    int count;
+    count = 0;
+    /*verilator unroll_disable*/
+    foreach (flight.modified[p])
+      count += int'(flight.modified[p]);
+    return count;
+  endfunction
+
   function automatic void check_written(flight_c flight, int written, int slot, bit done);
     int vs2;
     int vs1;
     int consumed;
+    int bound;
     string where;
     where = $sformatf("id %0d %s", flight.id, instr_text(flight.in));
     vs2 = history_vs2[flight.id][slot];
@@ -947,8 +1014,24 @@ module vperm_tb;
       /*verilator unroll_disable*/
       for (int p = 0; p < flight.total; p++)
         if (flight.available[p] == 0 && flight.needed[p] <= history_vs2[flight.id][cycle % HISTORY]
-            && (!flight.modified[p] || history_consumed[flight.id][cycle % HISTORY] > p))
+            && history_consumed[flight.id][cycle % HISTORY] > p)
           flight.available[p] = cycle;
+    if (flight.vs2_cover == 0 && history_vs2[flight.id][cycle % HISTORY] >= flight.total)
+      flight.vs2_cover = cycle;
+    if (flight.consumed_cover == 0 && history_consumed[flight.id][cycle % HISTORY] >= flight.total)
+      flight.consumed_cover = cycle;
+
+    // Earlier outside readers and writers of the destination bound the count of every instruction,
+    // refused and empty ones included, and completion waits until they cover the group.
+    bound = history_consumed[flight.id][(cycle + HISTORY - CONSUMED_BOUND_DELAY) % HISTORY];
+    if (written > bound && !done && !flight.above_consumed) begin
+      flight.above_consumed = 1'b1;
+      fail("seq_vd_written_o", $sformatf("%s: count %0d above the consumed count %0d presented %0d cycles earlier",
+           where, written, bound, CONSUMED_BOUND_DELAY));
+    end
+    if (done && consumed < flight.total)
+      fail("seq_done_o", $sformatf("%s: completed with vd consumed to %0d of the group's %0d passes",
+           where, consumed, flight.total));
 
     if (written < flight.last_written) begin
       fail("seq_vd_written_o", $sformatf("%s: count fell from %0d to %0d", where, flight.last_written, written));
@@ -971,17 +1054,24 @@ module vperm_tb;
         fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with vs1 written to %0d", where, written, vs1));
       if (flight.in.vl != 0 && flight.in.op == OP_COMPRESS && vs1 < NUM_ROWS)
         fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with the mask written to %0d", where, written, vs1));
-      if (flight.any_modified && consumed < flight.total)
-        fail("seq_vd_written_o", $sformatf("%s: %0d passes reported with vd consumed to %0d", where, written, consumed));
+
+      // A reverse or compress reads no source pass before the vs2 count covers the group and writes no
+      // destination pass before the consumed count does, and it moves one pass a cycle, so its
+      // completion trails each count by at least the passes that follow it.
+      if (done && flight.in.vl != 0 && flight.in.op inside {OP_REVERSE, OP_COMPRESS}) begin
+        if (cycle < flight.vs2_cover + crossbar_passes(flight.in))
+          fail("seq_done_o", $sformatf("%s: completed %0d cycles after the vs2 count covered the group, with %0d source passes to read",
+               where, cycle - flight.vs2_cover, crossbar_passes(flight.in)));
+        if (cycle < flight.consumed_cover + modified_passes(flight))
+          fail("seq_done_o", $sformatf("%s: completed %0d cycles after the consumed count covered the group, with %0d passes to write",
+               where, cycle - flight.consumed_cover, modified_passes(flight)));
+      end
     end else if (flight.cause == 0) begin
       /*verilator unroll_disable*/
       for (int p = flight.last_written; p < written && p < flight.total; p++) begin
         if (flight.needed[p] > vs2)
           fail("seq_vd_written_o", $sformatf("%s: pass %0d reported written with vs2 at %0d of the %0d it needs",
                where, p, vs2, flight.needed[p]));
-        if (flight.modified[p] && consumed <= p)
-          fail("seq_vd_written_o", $sformatf("%s: pass %0d reported written with vd consumed to %0d",
-               where, p, consumed));
         if (flight.available[p] != 0 && cycle - flight.available[p] > flight.pass_latency_max
             && (p == 0 || flight.step_at[p] <= flight.available[p]))
           flight.pass_latency_max = int'(cycle - flight.available[p]);
@@ -1034,7 +1124,7 @@ module vperm_tb;
       /*verilator unroll_disable*/
       foreach (inflight[id])
         if (inflight[id] != null) begin
-          model.forget_group(inflight[id].in.vd, group_regs(inflight[id].in));
+          forget_port_group(inflight[id].in.vd, group_regs(inflight[id].in));
           inflight[id] = null;
           id_busy[id] = 1'b0;
         end
@@ -1074,6 +1164,8 @@ module vperm_tb;
             fail("seq_vd_written_o", $sformatf("id %0d %s: %0d passes written at completion, expected %0d",
                  id, instr_text(flight.in), written, flight.total));
           check_duration(flight);
+          if (flight.cause == 0)
+            take_group(flight.in.vd, group_regs(flight.in));
           if (flight.readback && !later_writer(flight))
             queue_group_check(flight.in.vd, group_regs(flight.in), MODE_VALUE);
           last_retired[id] = flight;
@@ -1162,6 +1254,12 @@ module vperm_tb;
   int           fabric_release_edges = 0;
   bit           fabric_released_once = 1'b0;
   bit           ahb_bus_ready;
+
+  longint unsigned reset_hedge = 0;   // last hclk edge with either reset low
+
+  always @(posedge hclk_i)
+    if (!rst_ni || !hresetn_i)
+      reset_hedge <= hcycle;
 
   function automatic bit core_register(bit [31:0] addr);
     return addr[11:0] >= 12'h004 && addr[11:0] <= 12'h02C;
@@ -1327,6 +1425,9 @@ module vperm_tb;
       if (waits < AHB_CORE_WAITS_MIN || waits > AHB_CORE_WAITS_MAX)
         fail("ahb_hreadyout_o", $sformatf("core register 0x%02h with %0d wait states, specified %0d to %0d",
              addr, waits, AHB_CORE_WAITS_MIN, AHB_CORE_WAITS_MAX));
+      else if (waits > AHB_CORE_WAITS_SIMULATED && ahb_results[tag].address_edge > reset_hedge + AHB_RESET_QUIET_EDGES)
+        fail("ahb_hreadyout_o", $sformatf("core register 0x%02h with %0d wait states, specified %0d or %0d in simulation",
+             addr, waits, AHB_CORE_WAITS_MIN, AHB_CORE_WAITS_SIMULATED));
     end
   endfunction
 
@@ -2007,6 +2108,8 @@ module vperm_tb;
   // The producer writes vs2 (and vs1) pass by pass through ex_wr and raises the count after each
   // handshake; the consumer reads the old vd pass by pass through ex_rd1 and raises its count after
   // each handshake; a downstream reader follows seq_vd_written_o on ex_rd0.
+  int chain_lead = 0;   // 1: the vs2 producer mostly steps first, 2: the reader of vd does
+
   task automatic chained_run(instr_t in, bit produce_vs2, bit produce_vs1, bit consume_vd);
     bit [63:0] old_vd [];
     bit [63:0] new_vs2 [];
@@ -2054,6 +2157,10 @@ module vperm_tb;
     waited = 0;
     while (!(produced == passes && produced_vs1 == vs1_passes && consumed == passes)) begin
       choice = random_below(3);
+      if (chain_lead == 2 && consumed < passes && random_below(4) != 0)
+        choice = 2;
+      else if (chain_lead == 1 && produced < passes && random_below(4) != 0)
+        choice = 0;
       if (choice == 0 && produced < passes) begin
         /*verilator unroll_disable*/
         for (int t = 0; t < tiles; t++) begin
@@ -2119,6 +2226,46 @@ module vperm_tb;
         return 1'b1;
     return 1'b0;
   endfunction
+
+  // A load writes the destination pass by pass ahead of the instruction, and the consumed count
+  // follows each pass's handshakes. Readers follow seq_vd_written_o.
+  task automatic outside_writer_first(instr_t in);
+    bit [63:0] loaded [];
+    int id;
+    int followed;
+    int passes;
+    passes = group_passes(in);
+    loaded = new[vlmax(in)];
+    /*verilator unroll_disable*/
+    foreach (loaded[i]) begin
+      loaded[i] = random64();
+      model.group_set(in.vd, i, loaded[i]);
+    end
+    issue_with(in, 1'b1, 256, 256, 0, id);
+    followed = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < passes; c++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_LD, word_address(in.vd + c / NUM_ROWS, c % NUM_ROWS), loaded[c * NUM_TILES + t], 1'b0);
+      while (write_queue_busy(CH_LD)) begin
+        follow_written(in, id, followed);
+        tick(1);
+      end
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 1 + random_below(4); k++) begin
+        follow_written(in, id, followed);
+        tick(1);
+      end
+      if (inflight[id] != null)
+        watermark_consumed[id] = 9'(c + 1);
+    end
+    while (inflight[id] != null) begin
+      follow_written(in, id, followed);
+      tick(1);
+    end
+    wait_idle();
+  endtask
 
   // Read every pass that seq_vd_written_o newly covers and expect its final value.
   task automatic follow_written(instr_t in, int id, inout int followed);
@@ -2209,6 +2356,19 @@ module vperm_tb;
     chained_run(make_instr(OP_GATHER_VX, 4, 6, 0, 0, 1, 512, 300), 1'b1, 1'b0, 1'b1);
     chained_run(make_instr(OP_COMPRESS, 8, 12, 7, 1, 2, 1000, 0), 1'b1, 1'b1, 1'b1);
     chained_run(make_instr(OP_REVERSE, 16, 24, 0, 1, 3, 2048, 0), 1'b1, 1'b0, 1'b1);
+
+    // A reverse whose group is four times its vl, so v4 is produced before v5 to v7. Either count
+    // covers the group last.
+    chain_lead = 1;
+    chained_run(make_instr(OP_REVERSE, 8, 4, 0, 1, 2, 256, 0), 1'b1, 1'b0, 1'b1);
+    chain_lead = 2;
+    chained_run(make_instr(OP_REVERSE, 8, 4, 0, 1, 2, 256, 0), 1'b1, 1'b0, 1'b1);
+    chain_lead = 0;
+
+    // earlier outside writers of the destination, slower than the slide
+    outside_writer_first(make_instr(OP_SLIDEDOWN, 4, 8, 0, 1, 0, 256, 3));
+    outside_writer_first(make_instr(OP_SLIDEDOWN, 4, 8, 0, 1, 0, 8, 3));
+    outside_writer_first(make_instr(OP_SLIDEUP, 4, 8, 0, 1, 0, 256, 19));
 
     // slide pipeline seen at the ports
     slide_pass_latency();
@@ -2470,6 +2630,148 @@ module vperm_tb;
   endtask
 
 
+  // ORDERING
+  // Lane reads of other words of bank 1 on ex_rd0, one a cycle from the next handshake on, in every tile
+  task automatic hold_bank_one(int cycles);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int k = 0; k < cycles; k++)
+        push_read(t, CH_RD0, word_address(0, 1 + 4 * (k % 8)), MODE_MODEL, 0, -1);
+  endtask
+
+  // Two writes to v4 rows r (bank 1) and r + 1 (bank 2) in cycles 0 and 1, the first held off by the
+  // lane reads, and a read of row r + 1 in cycle 2, which must return the second write.
+  task automatic order_trace(int write_channel, int read_channel, int row);
+    bit [63:0] loaded [8];
+    hold_bank_one(8);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      loaded[t] = random64();
+      push_write(t, write_channel, word_address(4, row), random64(), 1'b1);
+      push_write(t, write_channel, word_address(4, row + 1), loaded[t], 1'b1);
+    end
+    tick(2);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_read(t, read_channel, word_address(4, row + 1), MODE_VALUE, loaded[t], -1);
+    settle_writes();
+  endtask
+
+  // Writes to one word of bank 1 on both write ports in cycles 0 and 1, both held off
+  task automatic order_write_after_write(int first_channel, int row);
+    bit [63:0] younger [8];
+    hold_bank_one(8);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_write(t, first_channel, word_address(4, row), random64(), 1'b1);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      younger[t] = random64();
+      push_write(t, 1 - first_channel, word_address(4, row), younger[t], 1'b1);
+    end
+    settle_writes();
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_read(t, CH_RD0, word_address(4, row), MODE_VALUE, younger[t], -1);
+    wait_until_ports_idle(200);
+  endtask
+
+  // A store read of a word of bank 1 in cycle 0 and a write to it in cycle 1, both held off
+  task automatic order_store_before_write(int write_channel, int row);
+    bit [9:0] address;
+    address = word_address(4, row);
+    hold_bank_one(8);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_read(t, CH_ST, address, MODE_VALUE, model.read_word(t, address), -1);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_write(t, write_channel, address, random64(), 1'b1);
+    settle_writes();
+  endtask
+
+  // An ex_wr write and an ex_rd0 read of one word in cycle 0, which the read wins, and an ex_rd1 read
+  // of it in cycle 1, which must return the write.
+  task automatic order_write_behind_read(int row);
+    bit [9:0] address;
+    bit [63:0] written [8];
+    address = word_address(4, row);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      written[t] = random64();
+      push_read(t, CH_RD0, address, MODE_VALUE, model.read_word(t, address), -1);
+      push_write(t, CH_WR, address, written[t], 1'b1);
+    end
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_read(t, CH_RD1, address, MODE_VALUE, written[t], -1);
+    settle_writes();
+  endtask
+
+  // Random traffic on every port over twelve words in banks 1 and 2, with bursts of lane reads that
+  // hold one of the two banks. Every read is checked against the order of the handshakes.
+  task automatic order_random(int steps);
+    bit [9:0] words [12];
+    int word_rows [12];
+    int burst_bank;
+    word_rows = '{0, 1, 4, 5, 3, 0, 7, 4, 2, 3, 6, 7};
+    /*verilator unroll_disable*/
+    foreach (words[k])
+      words[k] = word_address(4 + k / 4, word_rows[k]);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < steps; k++) begin
+      burst_bank = (k / 64) % 2 + 1;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        if (k % 64 < 12)
+          push_read(t, CH_RD0, word_address(0, burst_bank + 4 * random_below(8)), MODE_MODEL, 0, -1);
+        else if (random_below(4) == 0)
+          push_read(t, CH_RD0, words[random_below(12)], MODE_MODEL, 0, -1);
+        if (random_below(4) == 0)
+          push_read(t, CH_RD1, words[random_below(12)], MODE_MODEL, 0, -1);
+        if (random_below(3) == 0)
+          push_read(t, CH_ST, words[random_below(12)], MODE_MODEL, 0, -1);
+        if (random_below(3) == 0)
+          push_write(t, CH_WR, words[random_below(12)], random64(), 1'b1);
+        if (random_below(3) == 0)
+          push_write(t, CH_LD, words[random_below(12)], random64(), 1'b1);
+      end
+      tick(1);
+    end
+    settle_writes();
+  endtask
+
+  task automatic test_ordering();
+    int checked_start;
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 8; r++)
+      fill_register(r, 0);
+    settle_writes();
+
+    // the failing case as found, then with the other write port and a store read
+    order_trace(CH_LD, CH_RD1, 0);
+    order_trace(CH_WR, CH_RD1, 4);
+    order_trace(CH_LD, CH_ST, 8);
+
+    // Both orders, because the round-robin pointer of the bank favours one of the two ports.
+    order_write_after_write(CH_WR, 12);
+    order_write_after_write(CH_LD, 16);
+    order_store_before_write(CH_WR, 20);
+    order_store_before_write(CH_LD, 24);
+    order_write_behind_read(28);
+
+    checked_start = reads_checked;
+    order_random(1500);
+    $display("random ordering traffic: %0d reads checked", reads_checked - checked_start);
+    check_group(0, 8);
+  endtask
+
   // ERRORS
   task automatic refuse(instr_t in, bit [3:0] cause);
     int id;
@@ -2703,8 +3005,7 @@ module vperm_tb;
     rst_ni = 1'b1;
     ahb_wait(tag, data, resp);
     done = ahb_results[tag].done_time;
-    // The flag is seen by the second hclk_i edge after rst_ni falls at the latest.
-    must_error = done > fall + 4.0;
+    must_error = done > fall + 2.0 * FLAG_SEEN_EDGE;
     if (must_error && resp != RESP_ERROR)
       fail("ahb_hresp_o", $sformatf("core reset %0.2f ns into a %s: answered %0d while the flag was set",
            offset, direction(write), resp));
@@ -2714,6 +3015,29 @@ module vperm_tb;
     wait_idle();
     expect_register(REG_CTRL, '1, 32'h1, $sformatf("CTRL after a core reset %0.2f ns into a %s (0 = performed after the reset)",
                     offset, direction(write)));
+  endtask
+
+  // rst_ni falls a little before an hclk_i edge while a core-register access waits in its data phase.
+  // The access must end, with a two-cycle ERROR or with OKAY.
+  task automatic core_reset_before_hclk_edge(bit write, int edges, real lead);
+    int tag;
+    int resp;
+    bit [31:0] data;
+    tag = ahb_submit(write, REG_CTRL, 3'd2, 32'h1, 1'b0, 0);
+    wait (ahb_address_tag == tag);
+    repeat (edges) @(posedge hclk_i);
+    #(2.0 - lead);
+    rst_ni = 1'b0;
+    tick(9);
+    rst_ni = 1'b1;
+    ahb_wait(tag, data, resp);
+    if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail("ahb_hreadyout_o", $sformatf("core reset %0.2f ns before hclk_i edge %0d of a %s: no response",
+           lead, edges + 1, direction(write)));
+    if (!write && resp == RESP_OKAY && data != 32'h1)
+      fail("ahb_hrdata_o", $sformatf("core reset %0.2f ns before hclk_i edge %0d of a read: OKAY with 0x%08h, CTRL holds 1",
+           lead, edges + 1, data));
+    tick(30);
   endtask
 
   task automatic fabric_reset_during_access(bit write, real offset);
@@ -2758,6 +3082,7 @@ module vperm_tb;
   endtask
 
   task automatic test_resets();
+    real leads [3] = '{0.01, 0.1, 0.4};
     longint unsigned release_edge;
     bit [31:0] data;
     bit [31:0] previous;
@@ -2788,7 +3113,7 @@ module vperm_tb;
     rst_ni = 1'b1;
     release_edge = hcycle;
     ahb_wait(tag, data, resp);
-    if (ahb_results[tag].address_edge <= release_edge + 1 && resp != RESP_ERROR)
+    if (ahb_results[tag].address_edge <= release_edge + FLAG_RELEASE_EDGE - 1 && resp != RESP_ERROR)
       fail("ahb_hresp_o", $sformatf("CTRL read with its address phase %0d hclk_i edges after the core reset's release answered %0d, expected ERROR",
            ahb_results[tag].address_edge - release_edge + 1, resp));
     if (resp == RESP_OKAY && data != 32'h1)
@@ -2830,6 +3155,13 @@ module vperm_tb;
     for (int k = 0; k < 40; k++) begin
       core_reset_during_access(k % 2, 0.55 * (k / 2) + 0.05);
     end
+    /*verilator unroll_disable*/
+    for (int edges = 0; edges < 5; edges++)
+      foreach (leads[k]) begin
+        core_reset_before_hclk_edge(1'b0, edges, leads[k]);
+        core_reset_before_hclk_edge(1'b1, edges, leads[k]);
+      end
+    expect_register(REG_CTRL, '1, 32'h1, "CTRL after core resets before hclk_i edges");
     /*verilator unroll_disable*/
     for (int k = 0; k < 40; k++)
       fabric_reset_during_access(k % 2, 0.55 * (k / 2) + 0.05);
@@ -3113,12 +3445,13 @@ module vperm_tb;
       "errors":   test_errors();
       "resets":   test_resets();
       "workload": test_workload();
+      "ordering": test_ordering();
       default:    fail("plusargs", {"unknown test ", test_name});
     endcase
 
     wait_idle();
     $display("FIGURE cycles %0d", cycle - started);
-    $display("reads checked %0d, reads left unchecked while a write settled %0d, instructions completed %0d (refused %0d)",
+    $display("reads checked %0d, reads of undefined words or of words an instruction was writing %0d, instructions completed %0d (refused %0d)",
              reads_checked, reads_unchecked, done_count, refused_count);
     foreach (port_failures[port])
       $display("failures on %s: %0d", port, port_failures[port]);
