@@ -29,14 +29,14 @@ own-checks: check-floorplan check-floorplan-selftest check-top-floorplan check-t
 # Every level from a clean checkout to GDS, then the whole command on each,
 # the tile first, because the top's levels check reads the tile's verdict.
 signoff-tile: $(TILE_GDS) tile-abstract
-	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --out $(SO_OUT)/$(TILE)
+	$(SIGNOFF) run signoff/$(TILE).toml -j $(THREADS) --record --out $(SO_OUT)/$(TILE)
 
 # The top reads copies of the tile's views, which only the tile's flow makes,
 # so they are taken before the top's own rules run.
 signoff-top:
 	$(MAKE) top-tile-views
 	$(MAKE) handoff
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --out $(SO_OUT)/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --record --out $(SO_OUT)/$(TOP)
 
 signoff: signoff-tile signoff-top own-checks
 

@@ -623,6 +623,35 @@ These figures follow from the tile sized at placement. The top has not yet
 been placed with that tile, so they are estimates. The die area follows from the tiles at 52% and the top's measured needs, is
 confirmed at global route (R9), and becomes a limit at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e231cf2. Later RTL changes need a reason from a
+report, a review or a failing test. The areas below are measured on the
+routed layouts of that RTL (runs T12 and P14 in the run table):
+
+=========================  ===================================================
+item                       measured
+=========================  ===================================================
+tile, synthesis            23,278 cells (5,829 registers), NUM_SLOTS 24
+tile, routed               4,669.6 um2 of standard cells and 2,809.0 um2 of
+                           SRAM (4 x 702.24) on a core of 64.530 x 223.290 um
+                           (14,408.9 um2), 52.34% utilization
+tile at exactly 52%        (4,669.6 + 2,809.0) / 0.52 = 14,381.9 um2
+top, synthesis             31,016 cells (8,060 registers) besides the tiles
+top, routed                6,929.2 um2 of the top's own cells and 115,271.2
+                           um2 of tiles (8 x 14,408.9)
+block                      597.24 x 298.62 um (2:1), 0.1783 mm2
+=========================  ===================================================
+
+The block's size follows from the tile: its height is the tile's 223.29 um,
+the 67 um strip and the 4 um margins on the tile and track grids, and its
+width is twice that. The top's own cells fill 11.0% of the core left beside
+the tiles, so the control column and the strip are set by the pins and the
+wires, not by the cells. Against the estimates of 24,000 and 16,000 cells,
+the tile is 3% under and the top 94% over (the mask buffer and the
+crossbar's lane buffers), as counted and not padded or cut.
+
 Layers
 ~~~~~~
 

@@ -221,6 +221,86 @@ utilization. Records explain the runs named in the last column.
      - 
      - 
      - rate-1
+   * - T11
+     - tile
+     - 0bfcd75 + 96b31d7
+     - sign-off ir
+     - +29.9
+     - 0
+     - +13.9
+     - 0
+     - 0.35% IR drop
+     - top-route-2
+   * - T12
+     - tile
+     - 531ffab, flow 6351000
+     - final
+     - +20.5
+     - 0
+     - +22.8
+     - 0
+     - 0 / 52.3% util.
+     - top-route-2
+   * - P10
+     - top
+     - 0bfcd75, flow 6351000 without the clock lag
+     - final
+     - -62.8
+     - -2,606.9
+     - +40.8
+     - not kept
+     - 56,955 inst.
+     - top-route-2
+   * - P11
+     - top
+     - 0bfcd75, flow 6351000
+     - final
+     - +1.2
+     - 0
+     - +34.2
+     - 5,797
+     - 55,099 inst.
+     - top-route-2
+   * - P12
+     - top
+     - as P11
+     - flat timing
+     - -12.8
+     - -648.6
+     - +4.2
+     - -
+     - func SS / FF
+     - top-route-2
+   * - P13
+     - top
+     - e231cf2, flow 6351000
+     - final
+     - -72.7
+     - -1,889.3
+     - +28.0
+     - 6,046
+     - 1 marker
+     - top-route-2
+   * - P14
+     - top
+     - e231cf2, flow 6243c0f
+     - final
+     - +1.3
+     - 0
+     - +28.9
+     - 4,183
+     - 0 / 52,870 inst.
+     - top-route-2
+   * - P15
+     - top
+     - as P14
+     - flat timing
+     - -38.5
+     - -4,476.8
+     - -7.2
+     - -
+     - func SS / FF
+     - top-route-2
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not
