@@ -41,7 +41,7 @@ pin                hookup
                    synchronizes its release, so it needs no synchronizer outside.
                    Hold it low for at least 8 ``clk_i`` cycles with the clock running.
 ``hresetn_i``      fabric reset, active low, the same rules on ``hclk_i`` (at least
-                   4 cycles). The AHB master must start no transfer before the third
+                   8 cycles). The AHB master must start no transfer before the fifth
                    rising edge of ``hclk_i`` after ``hresetn_i`` rises.
 =================  ==================================================================
 
