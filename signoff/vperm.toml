@@ -19,6 +19,16 @@ lef = "build/vperm/tile_views/vperm_tile.lef"
 gds = "build/vperm_tile/final/vperm_tile.gds"
 lib = { slow = "build/vperm_tile/abstract/vperm_tile_SS.lib", typical = "build/vperm_tile/abstract/vperm_tile_TT.lib", fast = "build/vperm_tile/abstract/vperm_tile_FF.lib" }
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains carry no functional data, but their first and last flops are
+# functional registers, so the scan ports keep the budget of the lsu_ ports
+# beside them on the south edge, and every endpoint is timed.
+[[timing.port]]
+name = ["scan_in_i*", "scan_out_o*"]
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
 # MODES
 [[mode]]
 name = "func"

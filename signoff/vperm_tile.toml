@@ -13,14 +13,14 @@ sdc = ["sdc/vperm_tile.shift.sdc"]
 [[timing.port]]
 name = ["ex_*"]
 modes = ["func"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
+input_ns = [0.0, 0.474]
+output_ns = [0.0, 0.474]
 
 [[timing.port]]
 name = ["lsu_*"]
 modes = ["func"]
-input_ns = [0.0, 0.522]
-output_ns = [0.0, 0.522]
+input_ns = [0.0, 0.552]
+output_ns = [0.0, 0.552]
 
 [[timing.port]]
 name = ["ring_*", "xbar_*", "cmd_*", "sts_*", "rst_ni", "tile_id_i", "scan_*", "test_mode_i"]
