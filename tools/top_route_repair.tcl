@@ -4,5 +4,10 @@
 # at the default ratio the second round was undone for too little gain
 # with setup 73 ps short (RSZ-9933, RCX-0912 in the route log).
 set_opt_config -area_per_period 20
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::kit/rcx_patterns.rules]
+# -case_ports lets repair_design buffer scan_en_i and test_mode_i, which the
+# functional constraints hold constant: sign-off read 0.335 ns of slew at
+# u_tile4/scan_en_i against 0.292 (run S4). Its extraction read setup 3.4 ps
+# worse than this repair's, hence the setup margin.
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
+  -design_args {-case_ports -slew_margin 10}
