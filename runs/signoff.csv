@@ -1,0 +1,25 @@
+name,figure,value
+vperm_tile,bench_ahb_core_read_wait_states,5
+vperm_tile,bench_bank_stall_pct,14.53
+vperm_tile,bench_compress_elements_per_cycle,8
+vperm_tile,bench_cycles,9786
+vperm_tile,bench_gather_round_cycles,94
+vperm_tile,bench_lmul4_stream_stall_cycles,0
+vperm_tile,bench_lmul8_stream_stall_cycles,0
+vperm_tile,bench_read_latency_cycles,4
+vperm_tile,bench_same_class_slide_elements_per_cycle,8
+vperm_tile,bench_same_class_slide_stall_cycles,0
+vperm_tile,bench_slide_elements_per_cycle,8
+vperm_tile,bench_slide_pass_latency_cycles,16
+vperm_tile,cell_area_um2,4669.57
+vperm_tile,core_area_um2,14408.9
+vperm_tile,die_area_um2,14408.9
+vperm_tile,excepted_endpoints,0
+vperm_tile,exceptions,4
+vperm_tile,hold_slack_ns,0.009625
+vperm_tile,period_ns,0.943
+vperm_tile,power_mw,29.1869
+vperm_tile,setup_slack_ns,0.020802
+vperm_tile,synth_cells,23274
+vperm_tile,timed_endpoints,25718
+vperm_tile,wire_length_um,305606
