@@ -1318,7 +1318,7 @@ module vperm_tb;
           if (ahb_address.other)
             ahb_other_left <= ahb_address.waits;
         end
-        // the first address phase is sampled at the third edge after release
+        // the first address phase is sampled at edge FABRIC_FIRST_EDGE after the release
         if (ahb_queue.size() != 0 && fabric_release_edges >= FABRIC_FIRST_EDGE - 2) begin
           next = ahb_queue.pop_front();
           ahb_address <= next;
@@ -2108,7 +2108,7 @@ module vperm_tb;
   // The producer writes vs2 (and vs1) pass by pass through ex_wr and raises the count after each
   // handshake; the consumer reads the old vd pass by pass through ex_rd1 and raises its count after
   // each handshake; a downstream reader follows seq_vd_written_o on ex_rd0.
-  int chain_lead = 0;   // 1: the vs2 producer mostly steps first, 2: the reader of vd does
+  int chain_first = 0;   // 1: the vs2 producer mostly steps first, 2: the reader of vd does
 
   task automatic chained_run(instr_t in, bit produce_vs2, bit produce_vs1, bit consume_vd);
     bit [63:0] old_vd [];
@@ -2157,9 +2157,9 @@ module vperm_tb;
     waited = 0;
     while (!(produced == passes && produced_vs1 == vs1_passes && consumed == passes)) begin
       choice = random_below(3);
-      if (chain_lead == 2 && consumed < passes && random_below(4) != 0)
+      if (chain_first == 2 && consumed < passes && random_below(4) != 0)
         choice = 2;
-      else if (chain_lead == 1 && produced < passes && random_below(4) != 0)
+      else if (chain_first == 1 && produced < passes && random_below(4) != 0)
         choice = 0;
       if (choice == 0 && produced < passes) begin
         /*verilator unroll_disable*/
@@ -2359,11 +2359,11 @@ module vperm_tb;
 
     // A reverse whose group is four times its vl, so v4 is produced before v5 to v7. Either count
     // covers the group last.
-    chain_lead = 1;
+    chain_first = 1;
     chained_run(make_instr(OP_REVERSE, 8, 4, 0, 1, 2, 256, 0), 1'b1, 1'b0, 1'b1);
-    chain_lead = 2;
+    chain_first = 2;
     chained_run(make_instr(OP_REVERSE, 8, 4, 0, 1, 2, 256, 0), 1'b1, 1'b0, 1'b1);
-    chain_lead = 0;
+    chain_first = 0;
 
     // earlier outside writers of the destination, slower than the slide
     outside_writer_first(make_instr(OP_SLIDEDOWN, 4, 8, 0, 1, 0, 256, 3));
@@ -3019,24 +3019,32 @@ module vperm_tb;
 
   // rst_ni falls a little before an hclk_i edge while a core-register access waits in its data phase.
   // The access must end, with a two-cycle ERROR or with OKAY.
-  task automatic core_reset_before_hclk_edge(bit write, int edges, real lead);
+  task automatic core_reset_before_hclk_edge(bit write, int edges, real advance);
+    int waited;
     int tag;
     int resp;
     bit [31:0] data;
     tag = ahb_submit(write, REG_CTRL, 3'd2, 32'h1, 1'b0, 0);
-    wait (ahb_address_tag == tag);
-    repeat (edges) @(posedge hclk_i);
-    #(2.0 - lead);
+    waited = 0;
+    while (ahb_address_tag != tag && waited < 4000) begin
+      tick(1);
+      waited++;
+    end
+    if (ahb_address_tag != tag) begin
+      fail("ahb_hreadyout_o", $sformatf("no address phase for a %s after 4000 cycles", direction(write)));
+      return;
+    end
+    #(ahb_address_time + 2.0 * (edges + 1) - advance - $realtime);
     rst_ni = 1'b0;
     tick(9);
     rst_ni = 1'b1;
     ahb_wait(tag, data, resp);
     if (resp != RESP_OKAY && resp != RESP_ERROR)
       fail("ahb_hreadyout_o", $sformatf("core reset %0.2f ns before hclk_i edge %0d of a %s: no response",
-           lead, edges + 1, direction(write)));
+           advance, edges + 1, direction(write)));
     if (!write && resp == RESP_OKAY && data != 32'h1)
       fail("ahb_hrdata_o", $sformatf("core reset %0.2f ns before hclk_i edge %0d of a read: OKAY with 0x%08h, CTRL holds 1",
-           lead, edges + 1, data));
+           advance, edges + 1, data));
     tick(30);
   endtask
 
@@ -3082,7 +3090,7 @@ module vperm_tb;
   endtask
 
   task automatic test_resets();
-    real leads [3] = '{0.01, 0.1, 0.4};
+    real advances [3] = '{0.01, 0.1, 0.4};
     longint unsigned release_edge;
     bit [31:0] data;
     bit [31:0] previous;
@@ -3157,9 +3165,9 @@ module vperm_tb;
     end
     /*verilator unroll_disable*/
     for (int edges = 0; edges < 5; edges++)
-      foreach (leads[k]) begin
-        core_reset_before_hclk_edge(1'b0, edges, leads[k]);
-        core_reset_before_hclk_edge(1'b1, edges, leads[k]);
+      foreach (advances[k]) begin
+        core_reset_before_hclk_edge(1'b0, edges, advances[k]);
+        core_reset_before_hclk_edge(1'b1, edges, advances[k]);
       end
     expect_register(REG_CTRL, '1, 32'h1, "CTRL after core resets before hclk_i edges");
     /*verilator unroll_disable*/
