@@ -301,6 +301,69 @@ utilization. Records explain the runs named in the last column.
      - -
      - func SS / FF
      - top-route-2
+   * - P16
+     - top
+     - e231cf2, flow af237e4
+     - final
+     - -4.5
+     - -4.5
+     - +28.9
+     - 4,183
+     - 0 / 52,795 inst.
+     - top-route-2
+   * - P17
+     - top
+     - e231cf2, flow 21a5ab9
+     - final
+     - +5.7
+     - 0
+     - +28.9
+     - 4,183
+     - 0 / 52,795 inst.
+     - top-route-2
+   * - S2
+     - tile
+     - layout T12, bench b037df7
+     - sign-off, whole
+     - +20.8
+     - 0
+     - +9.6
+     - -
+     - ir: stale pending row
+     - signoff-excerpts
+   * - S3
+     - tile
+     - layout T12, bench b037df7
+     - sign-off, whole, recorded
+     - +20.8
+     - 0
+     - +9.6
+     - -
+     - mutants 83.3%
+     - signoff-excerpts
+   * - S4
+     - top
+     - layout P14, bench b037df7
+     - sign-off, whole
+     - -2.1
+     - -2.6
+     - met
+     - -
+     - 0 DRC; 14 slew misses
+     - signoff-excerpts
+   * - S5
+     - top
+     - layout P17
+     - sign-off, timing checks
+     - +2.7
+     - 0
+     - +5.1
+     - -
+     - 12 slew misses
+     - signoff-excerpts
+
+The sign-off runs S3 and later write their figures to runs/signoff.csv
+(the sign-off command's ``--record``) when run by ``make signoff``.
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not

@@ -58,3 +58,50 @@ Block, whole run P9 on the routed top of run P7: stopped without a verdict.
 Before it stopped it had passed lock, size, structure, design, equiv, bench,
 coverage, crossings, placement, mutants and grid, and failed gatesim, rtl
 and lvs on views older than the RTL and the tile (signoff/pending).
+
+Tile, whole run S3 with --record (layout of run T12, RTL frozen at e231cf2,
+testbench of commit b037df7)::
+
+  PASS  lock, size, structure, design, grid, lvs, parasitics, electrical,
+        slack, corners, crossings, macros, placement, equiv, routing,
+        bench, rtl, power, drc, coverage, gatesim, ir, exceptions, clocks,
+        constrained, sdc
+  FAIL  mutants      1 of 2 items passed, 3583 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF FAIL vperm_tile (not signed off): 26 passed; failed: mutants
+
+  figures: setup +20.8 ps at SS (func), hold +9.6 ps at FF, router
+  violations 0, drc violations 0, utilisation 52.34%, clock skew 25.5 ps,
+  latency 276 ps, clock slew 31.6 ps, port skew 13.3 ps, IR drop 0.38%,
+  power 29.2 mW, lines 99.2%, branches 99.4%
+
+The same layout's first whole run, S2, failed only ir, on a pending row
+for the drop of run T10 that no longer failed (0.38% against 0.5%).
+
+Top, whole run S4 (layout P14, RTL frozen at e231cf2, testbench of commit
+b037df7)::
+
+  PASS  lock, size, structure, design, equiv, bench (15 of 15), crossings,
+        coverage, mutants, placement, grid, power, parasitics, corners,
+        macros, drc (3 of 3, 12023 s)
+  FAIL  rtl, gatesim, lvs: only on pending rows of layout P7 that no
+        longer failed (rows removed afterwards)
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 14 pins over; worst u_tile4/scan_en_i 0.3347 ns
+        (at most 0.2923), load_slew16292/A 0.359 ns (at most 0.32)
+  fail  setup/func/SS: -0.00212 ns (at least 0), seq_issue_scalar_i[34] to
+        u_seq_if.scalar_q[34]; 3 of 22835 endpoints miss, by 0.002589 ns
+  note  mutants: survivors in vperm_pass_engine.v (ring_seen_q),
+        vperm_scoreboard.v (war_hazard) and vperm_gather.v (last_slot_q)
+
+Top, timing checks S5 on layout P17 (the committed flow)::
+
+  PASS  parasitics, corners
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 12 pins over; worst u_tile4/scan_en_i 0.3347 ns
+        (at most 0.2923), u_status_bus.xbar_done_q[6]$_DFF_P_/SE 0.3359 ns
+        (at most 0.32)
+  FAIL  slack        39 of 40 items passed: only the pending row of S4's
+        setup miss, which no longer failed
+  reports: setup +2.7 ps at SS, hold +23.5 ps at SS, setup +148.8 ps and
+  hold +5.1 ps at FF (func)

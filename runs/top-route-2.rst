@@ -76,3 +76,22 @@ model. The ``seq_`` registers therefore look early against the reference in
 flat timing: setup on the inputs gets shorter and hold on the outputs
 harder. The hierarchical top meets both. This stays open
 (signoff/pending, flat_timing).
+
+Slew on the held ports and the last picoseconds (P16, P17)
+----------------------------------------------------------
+
+The whole sign-off run S4 on layout P14 read 14 slew misses on the net of
+``scan_en_i`` (0.335 ns at ``u_tile4/scan_en_i`` against 0.292) and setup
+2.1 ps short on three ``seq_`` input paths, where the flow had read +1.3 ps.
+The functional constraints hold ``scan_en_i`` and ``test_mode_i`` constant,
+so the routed repair had left their nets alone. It now buffers them
+(``-case_ports``, as the tile's repair already did) and keeps 5 ps of setup
+margin (commit af237e4, run P16). P16 read -4.5 ps on one crossbar path
+(``u_retire.valid_q`` to ``all_present_q``) after the repair undid its
+second round for too little gain. Keeping every gaining round (commit
+21a5ab9, run P17) kept the same cell count and area, since rounds 2 and 3
+again found no gain, yet P17 read +5.7 ps. The two runs were made with 6 and
+8 threads, so their detailed routes may differ, and the flow's extraction
+prices only the nets near the limits exactly. The cause of the 10 ps
+difference was not isolated, and the committed flow is judged by sign-off
+run S5, not by this figure.
