@@ -362,8 +362,9 @@ utilization. Records explain the runs named in the last column.
      - 12 slew misses
      - signoff-excerpts
 
-The sign-off runs S3 and later write their figures to runs/signoff.csv
-(the sign-off command's ``--record``) when run by ``make signoff``.
+runs/signoff.csv holds the figures of run S3, written by the sign-off
+command's ``--record``, which ``make signoff`` passes to every whole run.
+Run S4 was started without it, so the top has no row yet.
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not
