@@ -91,6 +91,11 @@ b037df7)::
         (at most 0.2923), load_slew16292/A 0.359 ns (at most 0.32)
   fail  setup/func/SS: -0.00212 ns (at least 0), seq_issue_scalar_i[34] to
         u_seq_if.scalar_q[34]; 3 of 22835 endpoints miss, by 0.002589 ns
+  PASS  constrained  19 of 19 items passed
+  FAIL  sdc          21 of 23 items passed
+        fail input_delay/func: scan_in_i[0], ... and 62 more: no
+        [[timing.port]] gives input_ns (the budget was added to the
+        configuration at commit 53d64b2, after this run started)
   note  mutants: survivors in vperm_pass_engine.v (ring_seen_q),
         vperm_scoreboard.v (war_hazard) and vperm_gather.v (last_slot_q)
 
