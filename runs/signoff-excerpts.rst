@@ -96,6 +96,12 @@ b037df7)::
         fail input_delay/func: scan_in_i[0], ... and 62 more: no
         [[timing.port]] gives input_ns (the budget was added to the
         configuration at commit 53d64b2, after this run started)
+  PASS  ir           2 of 2 items passed (VDD 1.46%, VSS 1.42%)
+  PASS  routing, clocks, exceptions
+  ERROR record       runs/signoff.csv has no row for vperm
+  open  levels: the tile's run is FAIL; goals: bench_bank_stall_pct 14.53
+  SIGNOFF FAIL vperm (not signed off): 21 passed; failed: gatesim, rtl,
+        lvs, electrical, sdc, record; open: slack, levels, goals
   note  mutants: survivors in vperm_pass_engine.v (ring_seen_q),
         vperm_scoreboard.v (war_hazard) and vperm_gather.v (last_slot_q)
 
