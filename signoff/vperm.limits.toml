@@ -2,7 +2,7 @@
 # delivered to the processor: eight vperm_tile instances under a shared top.
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling: twice the planned 16,000 cells of the top's own logic
+cells = 32000                      # the top's own logic: about 31,000 cells at first synthesis (first estimate 16,000)
 
 [limits]
 ir_drop_pct = 2.5                  # the top's share of the block's 3% static drop per rail (tiles hold 0.5%)
@@ -82,3 +82,7 @@ min = 8
 [[goal]]
 figure = "bench_bank_stall_pct"           # FIGURE bank_stall_pct: bank-conflict stall cycles in the sustained workload
 max = 1.99
+
+[[goal]]
+figure = "die_area_um2"                   # outline at RTL freeze: 597.24 x 298.62 um (178,350 um2), 2:1, tiles at 52%
+max = 180500

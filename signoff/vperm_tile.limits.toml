@@ -29,3 +29,7 @@ name = "*"                         # scan shift at 100 MHz
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 64.530 x 223.290 um (14,409 um2) at 52% utilization
+max = 14600
