@@ -10,16 +10,17 @@ synthesize = $(SYNTH_EXE) --run-record $(1)/run_record.json tools/synth.tcl > $(
 
 # LAYOUT
 # $(1) script, $(2) log file. The run ends non-zero on a Tcl error.
-layout = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+layout = $(LAYOUT_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
 	{ tail -n 30 $(2); exit 1; }
 
 # Same, for checks whose verdict is printed to the terminal.
 layout_check = $(LAYOUT_EXE) -no_init -no_splash -threads 1 -exit $(1)
 
-# ROUTED REPAIR
-# Hook of the tile's routed-repair stage: the router's own repair on
-# extracted parasitics and its mending of leftover markers.
-TILE_ROUTE_REPAIR_HOOK := tools/tile_route_repair.tcl
+# ECO HOOKS
+# The ECO stages' repair on extracted parasitics and mending of leftover
+# markers, with the router's own commands.
+TILE_ECO_HOOK := tools/tile_eco_repair.tcl
+TOP_ECO_HOOK  := tools/top_eco_repair.tcl
 
 # EQUIVALENCE
 # $(1) RTL files, $(2) netlist, $(3) run folder (real path), $(4) stages folder.

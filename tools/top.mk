@@ -52,14 +52,14 @@ $(TOP_NET): $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(wildcard $(TILE_LIB_SS)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_SYNTH) SYNTH_RTL="$(abspath $(TOP_RTL))" \
 	SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_LIBS="$(call kit_libs,SS,$(VT)) $(TILE_LIB_SS)" \
 	SYNTH_LEF="$(TOP_LEFS)" DONT_USE="$(TOP_DONT_USE)" \
-	THREADS=$(THREADS) $(call synthesize,$(TOP_SYNTH))
+	THREADS=$(LAYOUT_THREADS) $(call synthesize,$(TOP_SYNTH))
 	python3 scripts/vt_share.py $@ | tee $(TOP_SYNTH)/vt_share.txt
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own folder.
-top_stage = DESIGN=$(TOP) STAGE_IN=$(abspath $(1)) STAGE_OUT=$(abspath $(2)) \
+top_stage = LEVEL=top DESIGN=$(TOP) STAGE_IN=$(abspath $(1)) STAGE_OUT=$(abspath $(2)) \
 	SDC_FUNC=$(abspath $(TOP_SDC_FUNC)) SDC_SHIFT=$(abspath $(TOP_SDC_SHIFT)) \
-	NETLIST=$(abspath $(TOP_NET)) TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE="$(TOP_DONT_USE)" THREADS=$(THREADS)
+	NETLIST=$(abspath $(TOP_NET)) TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE="$(TOP_DONT_USE)" THREADS=$(LAYOUT_THREADS)
 
 TOP_FLOORPLAN := $(TOP_RUN)/floorplan/floorplan.odb
 TOP_SCAN      := $(TOP_RUN)/scan/scan.odb
@@ -117,20 +117,25 @@ $(TOP_GROUTE): $(TOP_CTS) flow/top/global_route.tcl flow/stage_report.tcl $(TOP_
 	cat $(@D)/summary.txt
 
 TOP_ROUTE := $(TOP_RUN)/route/route.odb
+TOP_ECO   := $(TOP_RUN)/eco/eco.odb
 TOP_FINAL := $(TOP_RUN)/final/$(TOP).def
-.PHONY: top-route top-final
+.PHONY: top-route top-eco top-final
 top-route: $(TOP_ROUTE)
+top-eco: $(TOP_ECO)
 top-final: $(TOP_FINAL)
 
-# After detailed routing, the router's own repair on extracted parasitics
-# runs from the hook below.
-$(TOP_ROUTE): $(TOP_GROUTE) flow/top/route.tcl tools/top_route_repair.tcl $(TOP_SETTINGS)
+$(TOP_ROUTE): $(TOP_GROUTE) flow/top/route.tcl $(TOP_SETTINGS)
 	mkdir -p $(@D)
-	$(call top_stage,$(TOP_RUN)/global_route/global_route.odb,$(@D)) ROUTE_REPAIR=tools/top_route_repair.tcl \
-	  $(call layout,flow/top/route.tcl,$(@D)/route.log)
+	$(call top_stage,$(TOP_RUN)/global_route/global_route.odb,$(@D)) $(call layout,flow/top/route.tcl,$(@D)/route.log)
 	cat $(@D)/summary.txt
 
-$(TOP_FINAL): $(TOP_ROUTE) flow/top/final.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC)
+# ECO on the routed database: repair on extracted parasitics, then fill.
+$(TOP_ECO): $(TOP_ROUTE) flow/eco.tcl $(TOP_ECO_HOOK) $(TOP_SETTINGS) $(TOP_SDC_FUNC)
+	mkdir -p $(@D)
+	$(call top_stage,$<,$(@D)) ECO_HOOK=$(abspath $(TOP_ECO_HOOK)) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	cat $(@D)/summary.txt
+
+$(TOP_FINAL): $(TOP_ECO) flow/top/final.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC)
 	mkdir -p $(@D)
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/final.tcl,$(@D)/final.log)
 	cat $(@D)/summary.txt
@@ -225,7 +230,7 @@ flat_session = KIT_DIR=$(abspath $(KIT)) DESIGN=$(TOP) VT_LIST="$(VT)" CORNER=$(
 flat-timing: $(TOP_FINAL) scripts/flat_timing.tcl
 	rm -rf $(FLAT) && mkdir -p $(FLAT)
 	status=0; for corner in SS FF; do for mode in func shift; do \
-	  $(call flat_session,$$corner,$$mode,$(TOP_RUN)/final,$(FLAT)) || status=1; \
+	  $(call flat_session,$${corner},$${mode},$(TOP_RUN)/final,$(FLAT)) || status=1; \
 	  cat $(FLAT)/$${mode}_$$corner.txt 2>/dev/null || { echo "FAIL: flat $$mode $$corner did not finish"; \
 	    tail -n 5 $(FLAT)/$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status

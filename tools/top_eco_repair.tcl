@@ -13,3 +13,9 @@ set_opt_config -area_per_period 20
 repair_routed_timing -rounds 3 -all_gains -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
   -design_args {-case_ports -slew_margin 10}
+
+detailed_route -check_only -output_drc $::env(STAGE_OUT)/repair_drc.rpt
+if {[detailed_route_num_drvs] > 0} {
+  finish_route
+  detailed_route -check_only -output_drc $::env(STAGE_OUT)/repair_drc.rpt
+}
