@@ -1,5 +1,9 @@
 include tools/tools.mk
 
+# Layout and synthesis threads are fixed, because placement and repair give
+# different results at different counts (P16 at 6 threads and P17 at 8 read
+# 10 ps apart on one flow). THREADS only sets the parallel jobs of checks.
+LAYOUT_THREADS := 8
 THREADS ?= 8
 PYTHON_EXE ?= python3
 BUILD   := build
@@ -91,13 +95,13 @@ $(TILE_NET): $(TILE_RTL) $(TILE_SDC_FUNC) tools/synth.tcl | $(KIT_STAMP)
 	SYNTH_TOP=$(TILE) SYNTH_OUT=$(TILE_SYNTH) SYNTH_RTL="$(abspath $(TILE_RTL))" \
 	SYNTH_SDC=$(TILE_SDC_FUNC) SYNTH_LIBS="$(TILE_LIBS_SS) $(SRAM_LIB)" \
 	SYNTH_LEF="$(KIT)/lef/asap7_tech_1x_201209.lef $(foreach v,$(VT),$(KIT)/lef/asap7sc7p5t_28_$(call vt_tag,$(v))_1x_220121a.lef) $(KIT)/lef/fakeram_256x64.lef" \
-	THREADS=$(THREADS) $(call synthesize,$(TILE_SYNTH))
+	THREADS=$(LAYOUT_THREADS) $(call synthesize,$(TILE_SYNTH))
 	python3 scripts/vt_share.py $@ | tee $(TILE_SYNTH)/vt_share.txt
 
 # LAYOUT STAGES
 # Each stage reads the previous stage's database and writes its own folder.
 stage = LEVEL=tile STAGE_IN=$(abspath $(1)) STAGE_OUT=$(abspath $(2)) SDC_FUNC=$(abspath $(TILE_SDC_FUNC)) \
-	SDC_SHIFT=$(abspath $(TILE_SDC_SHIFT)) NETLIST=$(abspath $(TILE_NET)) THREADS=$(THREADS)
+	SDC_SHIFT=$(abspath $(TILE_SDC_SHIFT)) NETLIST=$(abspath $(TILE_NET)) THREADS=$(LAYOUT_THREADS)
 
 TILE_FLOORPLAN := $(TILE_RUN)/floorplan/floorplan.odb
 TILE_SCAN      := $(TILE_RUN)/scan/scan.odb
@@ -137,15 +141,15 @@ $(TILE_PLACE): $(TILE_GPLACE) flow/place.tcl flow/risk_paths.tcl $(TILE_SETTINGS
 TILE_CTS    := $(TILE_RUN)/cts/cts.odb
 TILE_GROUTE := $(TILE_RUN)/global_route/global_route.odb
 TILE_ROUTE  := $(TILE_RUN)/route/route.odb
-TILE_REPAIR := $(TILE_RUN)/route_repair/route_repair.odb
+TILE_ECO    := $(TILE_RUN)/eco/eco.odb
 TILE_FINAL  := $(TILE_RUN)/final/$(TILE).def
 TILE_GDS    := $(TILE_RUN)/final/$(TILE).gds
 
-.PHONY: tile-cts tile-global-route tile-route tile-route-repair tile-final tile-gds
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds
 tile-cts: $(TILE_CTS)
 tile-global-route: $(TILE_GROUTE)
 tile-route: $(TILE_ROUTE)
-tile-route-repair: $(TILE_REPAIR)
+tile-eco: $(TILE_ECO)
 tile-final: $(TILE_FINAL)
 tile-gds: $(TILE_GDS)
 
@@ -161,14 +165,14 @@ $(TILE_ROUTE): $(TILE_GROUTE) flow/route.tcl $(TILE_SETTINGS)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/route.tcl,$(@D)/route.log)
 
-# Repair after detailed routing, as a stage of its own on the routed
-# database, so that it can be run again without routing anew.
-$(TILE_REPAIR): $(TILE_ROUTE) flow/route_repair.tcl $(TILE_ROUTE_REPAIR_HOOK) $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+# ECO on the routed database: repair on extracted parasitics, as a stage of
+# its own, so that it can be run again without routing anew.
+$(TILE_ECO): $(TILE_ROUTE) flow/eco.tcl $(TILE_ECO_HOOK) $(TILE_SETTINGS) $(TILE_SDC_FUNC)
 	mkdir -p $(@D)
-	$(call stage,$<,$(@D)) ROUTE_REPAIR=$(abspath $(TILE_ROUTE_REPAIR_HOOK)) \
-	  $(call layout,flow/route_repair.tcl,$(@D)/route_repair.log)
+	$(call stage,$<,$(@D)) ECO_HOOK=$(abspath $(TILE_ECO_HOOK)) \
+	  $(call layout,flow/eco.tcl,$(@D)/eco.log)
 
-$(TILE_FINAL): $(TILE_REPAIR) flow/final.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
+$(TILE_FINAL): $(TILE_ECO) flow/final.tcl flow/stage_report.tcl $(TILE_SETTINGS) $(TILE_SDC_FUNC)
 	mkdir -p $(@D)
 	$(call stage,$<,$(@D)) $(call layout,flow/final.tcl,$(@D)/final.log)
 
@@ -228,7 +232,10 @@ tile-equiv: $(TILE_GPLACE)
 # placed tile.
 ci-flow: kit-check $(TILE_PLACE) tile-equiv check-floorplan
 
-ci: ci-bench ci-flow ci-early
+# The three parts share no output, so they run side by side: the benches
+# and mutants beside the tile's flow and the early checks.
+ci:
+	$(MAKE) -j 3 ci-bench ci-flow ci-early
 
 # The block's bench under the sign-off command, on the RTL alone.
 bench:

@@ -489,7 +489,8 @@ uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV.
 
 The top's clock tree runs along the strip to each tile's clock pin and to the
 top's registers, and is balanced against the tiles' insertion delay from
-their timing models. The SRAM clock pins hang on the tile's register tree.
+their timing models, so that every register of the block has one arrival
+("Clock arrival" under the floorplan). The SRAM clock pins hang on the tile's register tree.
 Clock gates are ASAP7 ICG cells behind ``vperm_clock_gate``, whose test
 enable is ``scan_en_i`` ORed with ``test_mode_i``, so every gate is open
 during shift and in test mode.
@@ -779,10 +780,32 @@ The first split left the top 20 ps (``ex_``) and 50 ps (``lsu_``), less than
 a port buffer and the wire take at SS, and the routed top missed by 10.6 ps
 on ``lsu_`` inputs even with each tile's clock pin delayed by about 60 ps.
 The routed tile had 85 ps of slack left on its ``ex_`` inputs and 45 ps on
-its ``lsu_`` inputs, so 30 ps of each budget moved to the top. The clock lag
-stays: without it the routed top missed by 62.8 ps on the paths into the
-tiles (ring feed, crossbar legs), with it the same netlist met by 1.2 ps
-(runs P10 and P11 in the run table).
+its ``lsu_`` inputs, so 30 ps of each budget moved to the top. With that
+split the top kept a clock lag of about 60 ps at each tile's clock pin for
+a while (runs P10 to P17). It has been removed, for the reason given in
+"Clock arrival" below.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The top's own timing sees the tiles as models, so its mean is
+taken over the top's registers only. Flat timing sees all of them, and
+the tiles hold about 46,000 of the block's 54,000 registers, so the flat
+mean is close to the tiles' own arrival. The two means agree only if
+every register of the block is clocked at one arrival.
+
+The top's tree therefore balances each tile's clock pin against the
+tile's insertion delay from its timing model (``max_clock_tree_path``,
+about 270 ps at SS), and drives the pin that much earlier than the top's
+registers. No other offset is added. With a lag of about 60 ps at the
+tiles' pins (P17), the flat mean lay about 50 ps later than the top's,
+and flat timing missed by 34.2 ps at SS on ``seq_`` inputs and by 7.3 ps
+at FF in hold on ``seq_`` outputs, while the top's own timing met both.
+The lag was useful skew for the ``ex_`` and ``lsu_`` inputs and for the
+paths into the tiles, but it cost a hold buffer or two on each of those
+inputs at FF. Without it the same floorplan met in the top's own timing
+and in flat timing at both corners (run P18 in the run table).
 
 
 Verification

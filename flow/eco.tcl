@@ -1,6 +1,10 @@
 source flow/common.tcl
 source flow/$::env(LEVEL)/settings.tcl
-load_stage {SS FF}
+if {$::env(LEVEL) eq "top"} {
+  load_top_stage {SS FF}
+} else {
+  load_stage {SS FF}
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -8,7 +12,7 @@ read_constraints $::env(SDC_FUNC)
 # Slew, capacitance, setup at SS and hold at FF are repaired on the routed
 # wires, and the changed nets are routed again. Scan hops that the global
 # routes had underestimated broke the slew limit only here.
-source $::env(ROUTE_REPAIR)
+source $::env(ECO_HOOK)
 set markers [detailed_route_num_drvs]
 set file [open $::env(STAGE_OUT)/summary.txt w]
 puts $file "drc_markers $markers"
@@ -20,4 +24,4 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-save_stage route_repair
+save_stage eco

@@ -17,7 +17,7 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out/$design
 # The kit has one set of extraction rules, so the parasitics of every
 # corner are the same file under three names. Shorts that the
 # router left are extracted as they stand rather than stopping the stage,
-# and the routed-repair stage's marker count says how many there are.
+# and the ECO stage's marker count says how many there are.
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules -allow_connection_faults
 write_spef $out/${design}_SS.spef
 file copy -force $out/${design}_SS.spef $out/${design}_FF.spef

@@ -17,7 +17,7 @@ proc stage_report {stage} {
     incr cells
   }
 
-  set lines [list "stage $stage"]
+  set lines [list "stage $stage" "threads [thread_count]"]
   lappend lines [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   lappend lines [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   lappend lines [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -64,8 +64,8 @@ set file [open $out/${mode}_$corner.rpt w]
 puts $file $annotation
 puts $file $paths
 close $file
-set line [format "flat %s %s setup %.1f ps (TNS %.1f) hold %.1f ps (TNS %.1f)" \
-  $mode $corner $setup $setup_tns $hold $hold_tns]
+set line [format "flat %s %s setup %.1f ps (TNS %.1f) hold %.1f ps (TNS %.1f), clk mean arrival %.1f ps" \
+  $mode $corner $setup $setup_tns $hold $hold_tns [mean_clock_arrival clk]]
 puts $line
 if {$setup < 0} {
   lappend failures "setup misses by [format %.1f [expr {-$setup}]] ps"

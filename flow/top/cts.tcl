@@ -10,35 +10,13 @@ release_regions
 # column with the AHB port. Each tile's clock pin is a sink whose insertion
 # delay is read from its timing model, so the tree drives the tile pins
 # early by about that much and the tiles' own registers come out level
-# with the top's.
+# with the top's. The block's registers then share one mean arrival, in
+# the top's own timing and in flat timing alike, and the port budgets hold
+# in both.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# TILE CLOCK LAG
-# The tiles' port budgets leave the top only 20 ps (ex_) and 50 ps (lsu_)
-# between the block's input pins and the tiles' pins, less than a port
-# buffer takes. Each tile's clock pin is therefore delayed by buffers next
-# to the pin until it comes at least tile_clock_lag later than the tree
-# put it. Paths out of the tiles pay for it, and they have the slack.
-foreach inst [get_cells -filter "ref_name == $tile_master" *] {
-  set name [get_name $inst]
-  set pin [get_pins $name/clk_i]
-  set start [get_property $pin arrival_max_rise]
-  set odb_pin [[ord::get_db_block] findITerm $name/clk_i]
-  lassign [$odb_pin getAvgXY] found x y
-  set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]]
-  set count 0
-  while {[get_property $pin arrival_max_rise] - $start < $tile_clock_lag && $count < 6} {
-    set buffer [insert_buffer -buffer_cell $tile_clock_lag_buffer -load_pins [list $name/clk_i] \
-      -location $location -buffer_name ${name}_clock_lag -net_name ${name}_clock_lag]
-    set_dont_touch $buffer
-    incr count
-    estimate_parasitics -placement
-  }
-  puts [format "%s/clk_i: %d lag buffers, arrival %.1f ps, from %.1f" $name $count \
-    [get_property $pin arrival_max_rise] $start]
-}
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE

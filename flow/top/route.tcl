@@ -12,20 +12,8 @@ detailed_route -output_drc $::env(STAGE_OUT)/route_drc.rpt \
 set markers [detailed_route_num_drvs]
 puts "detailed route: $markers markers"
 
-# REPAIR ON EXTRACTED PARASITICS
-# The router's own repair step, where the make include names one.
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) ne ""} {
-  source $::env(ROUTE_REPAIR)
-  set markers [detailed_route_num_drvs]
-  puts "after repair: $markers markers"
-}
 set file [open $::env(STAGE_OUT)/summary.txt w]
 puts $file "drc_markers $markers"
 close $file
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
 
 save_stage route
