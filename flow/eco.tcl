@@ -12,6 +12,9 @@ read_constraints $::env(SDC_FUNC)
 # Slew, capacitance, setup at SS and hold at FF are repaired on the routed
 # wires, and the changed nets are routed again. Scan hops that the global
 # routes had underestimated broke the slew limit only here.
+# The mode ports hold some nets constant in both modes, but those nets
+# switch in test, and sign-off checks their slew. The repair sees them free.
+unset_case_analysis [get_ports {scan_en_i test_mode_i}]
 source $::env(ECO_HOOK)
 set markers [detailed_route_num_drvs]
 set file [open $::env(STAGE_OUT)/summary.txt w]

@@ -18,12 +18,12 @@ proc endpoint_slacks {count} {
   return $slacks
 }
 
-set count 2000
+set paths 2000
 set results {}
 foreach {name spef} [list flow $::env(FLOW_SPEF) signoff $::env(SIGNOFF_SPEF)] {
   read_spef $spef
   read_constraints $::env(SDC_FUNC)
-  dict set results $name [endpoint_slacks $count]
+  dict set results $name [endpoint_slacks $paths]
   puts [format "%-8s worst setup slack %.1f ps" $name [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 
@@ -39,8 +39,10 @@ if {![llength $gaps]} {
 }
 set gaps [lsort -real $gaps]
 set mean [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
-set line [format "endpoints %d, flow minus sign-off slack: mean %.1f ps, largest %.1f ps, smallest %.1f ps" \
-  [llength $gaps] $mean [lindex $gaps end] [lindex $gaps 0]]
+set count [llength $gaps]
+set p99 [lindex $gaps [expr {int(0.99 * ($count - 1))}]]
+set line [format "endpoints %d, flow minus sign-off slack: mean %.1f ps, 99th percentile %.1f ps, largest %.1f ps, smallest %.1f ps" \
+  $count $mean $p99 [lindex $gaps end] [lindex $gaps 0]]
 puts $line
 set file [open $::env(GAP_OUT) w]
 puts $file $line
