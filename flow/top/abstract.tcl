@@ -12,7 +12,9 @@ load_top_stage $corner
 read_spef $::env(SPEF_DIR)/${design}_$corner.spef
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)/$design.lef
+  set supply_lef $::env(STAGE_OUT)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $supply_lef
+  source scripts/add_supply_pins.tcl
 } else {
   report_worst_slack -max
   report_worst_slack -min
