@@ -1,0 +1,168 @@
+import collections
+import re
+import sys
+
+check_dir, sdc_dir, design = sys.argv[1:4]
+corners = sys.argv[4:]
+failures = []
+lines = []
+
+# A model may read a port at most this much better than the netlist it
+# stands for, the setup margin that repair keeps at both levels before
+# routing.
+MODEL_OPTIMISM_PS = 10.0
+# The arrival is written to 0.1 ps by the layout tool, which counts the
+# registers behind the clock gates in shift mode too. This timer leaves them
+# unclocked while the gates' test enable is held at 1, which moved the mean
+# by 0.9 ps at FF.
+ARRIVAL_PS = 1.0
+# Offsets between the two forms of the constraints, which must be the same
+# for every port of one clock, direction and check.
+SPREAD_PS = 0.1
+
+
+def read_ports(name):
+    ports = {}
+    try:
+        with open(f"{check_dir}/{name}.ports") as listing:
+            for line in listing:
+                port, direction, setup, hold = line.split()
+                ports[port] = (direction, setup, hold)
+    except (OSError, ValueError) as error:
+        failures.append(f"{name}: port slacks not read ({error})")
+    return ports
+
+
+def read_sdc(mode, corner):
+    arrivals = {}
+    patterns = []
+    with open(f"{sdc_dir}/{design}_{mode}_{corner}.sdc") as constraints:
+        for line in constraints:
+            found = re.match(r"set (\S+)_arrival (\S+)$", line.strip())
+            if found:
+                arrivals[found.group(1)] = float(found.group(2))
+            found = re.match(r"set_(input|output)_delay -clock (\S+) .*\[get_ports (.*)\]$", line.strip())
+            if found:
+                names = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", found.group(3))]
+                for name in names:
+                    pattern = re.escape(name).replace(r"\[\*\]", r"\[\d+\]").replace(r"\*", ".*")
+                    patterns.append((re.compile(pattern + "$"), found.group(2)))
+    return arrivals, patterns
+
+
+def clock(patterns, port):
+    clocks = {name for pattern, name in patterns if pattern.match(port)}
+    if len(clocks) > 1:
+        failures.append(f"{port} has budgets on {sorted(clocks)}")
+    return clocks.pop() if clocks else None
+
+
+def timed(value):
+    return value not in ("none", "constant", "clock")
+
+
+def worst(ports, column):
+    found = [(float(values[column]), port) for port, values in ports.items() if timed(values[column])]
+    return min(found) if found else (None, None)
+
+
+for corner in corners:
+    for mode in ("func", "shift"):
+        arrivals, patterns = read_sdc(mode, corner)
+
+        # CLOCK ARRIVAL
+        # The number written against the mean that the block's own
+        # constraints compute in this timer.
+        recomputed = {}
+        try:
+            with open(f"{check_dir}/hierref_{mode}_{corner}.txt") as summary:
+                for line in summary:
+                    found = re.match(r"arrival (\S+) (\S+)$", line.strip())
+                    if found:
+                        recomputed[found.group(1)] = float(found.group(2))
+        except OSError as error:
+            failures.append(f"hierref_{mode}_{corner}: summary not read ({error})")
+        for name, value in sorted(arrivals.items()):
+            if name not in recomputed:
+                failures.append(f"{mode} {corner}: no mean arrival of {name} from the block's constraints")
+                continue
+            lines.append(f"{mode} {corner}: {name} arrival {value:.1f} ps written, {recomputed[name]:.2f} ps "
+                         "from the block's own constraints")
+            if abs(value - recomputed[name]) > ARRIVAL_PS:
+                failures.append(f"{mode} {corner}: {name} arrival {value} written, {recomputed[name]} recomputed")
+
+        # HAND-OFF AGAINST THE BLOCK'S OWN CONSTRAINTS
+        # Both read on the block's netlist with the tiles' views. They differ
+        # only in where each clock's budgets count from.
+        reference = read_ports(f"hierref_{mode}_{corner}")
+        handoff = read_ports(f"hier_{mode}_{corner}")
+        if set(reference) != set(handoff):
+            failures.append(f"{mode} {corner}: the two forms of the constraints see different ports")
+        offsets = collections.defaultdict(list)
+        for port in sorted(set(reference) & set(handoff)):
+            direction = handoff[port][0]
+            for column, check in ((1, "setup"), (2, "hold")):
+                before, after = reference[port][column], handoff[port][column]
+                if timed(before) != timed(after) or (not timed(before) and before != after):
+                    failures.append(f"{mode} {corner}: {port} {check} reads {before} and {after}")
+                    continue
+                if timed(before):
+                    offsets[(clock(patterns, port) or "no clock", direction, check)].append(
+                        (float(after) - float(before), port))
+        # A port without a clock budget must read the same in both forms.
+        for (name, direction, check), values in sorted(offsets.items()):
+            low, high = min(values), max(values)
+            lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own {low[0]:+.2f} to "
+                         f"{high[0]:+.2f} ps over {len(values)} ports")
+            if high[0] - low[0] > SPREAD_PS:
+                failures.append(f"{mode} {corner}: {name} {direction} {check} offsets spread from {low[0]:+.2f} "
+                                f"({low[1]}) to {high[0]:+.2f} ({high[1]})")
+            if name == "no clock" and max(abs(low[0]), abs(high[0])) > SPREAD_PS:
+                failures.append(f"{mode} {corner}: {low[1]} {check} moved by {low[0]:+.2f} ps without a clock budget")
+
+        if mode != "func":
+            continue
+
+        # NETLIST AGAINST MODEL
+        flat = read_ports(f"flat_{mode}_{corner}")
+        model = read_ports(f"model_{mode}_{corner}")
+        hier = handoff
+        if set(flat) != set(model):
+            missing = sorted(set(flat) ^ set(model))
+            failures.append(f"{corner}: netlist and model ports differ, e.g. {missing[:5]}")
+        for name, ports in (("flat", flat), ("hier", hier), ("model", model)):
+            for column, check in ((1, "setup"), (2, "hold")):
+                slack, port = worst(ports, column)
+                if slack is None:
+                    failures.append(f"{corner}: {name} times no port for {check}")
+                    continue
+                lines.append(f"func {corner}: {name} worst port {check} {slack:+.2f} ps ({port})")
+                if slack < 0:
+                    failures.append(f"{corner}: {name} misses {check} by {-slack:.2f} ps at {port}")
+        gaps = collections.defaultdict(list)
+        for port in sorted(set(flat) & set(model)):
+            for column, check in ((1, "setup"), (2, "hold")):
+                netlist, abstract = flat[port][column], model[port][column]
+                if timed(netlist) != timed(abstract):
+                    failures.append(f"{corner}: {port} {check} reads {netlist} flat and {abstract} in the model")
+                    continue
+                if not timed(netlist):
+                    continue
+                kind = "budget" if clock(patterns, port) else "bound"
+                gaps[(kind, check)].append((float(abstract) - float(netlist), port))
+        # The resets are bounded by a maximum delay that ignores clock
+        # latency, which no Liberty arc can carry, so their gap is reported
+        # and not held to the limit.
+        for (kind, check), values in sorted(gaps.items()):
+            low, high = min(values), max(values)
+            lines.append(f"func {corner}: model minus flat, {check}, ports with a {kind}: {low[0]:+.2f} ({low[1]}) "
+                         f"to {high[0]:+.2f} ({high[1]}) over {len(values)} ports")
+            if kind == "budget" and high[0] > MODEL_OPTIMISM_PS:
+                failures.append(f"{corner}: the model reads {high[1]} {check} {high[0]:.2f} ps better than the netlist")
+
+print("\n".join(lines))
+for failure in failures:
+    print(f"FAIL: {failure}")
+if failures:
+    sys.exit(f"{len(failures)} failures")
+print("hand-off timing views agree")
