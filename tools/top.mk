@@ -184,10 +184,11 @@ TILE_GDS     ?= $(TILE_RUN)/final/$(TILE).gds
 top-abstract: $(TOP_ABSTRACT)/$(TOP).lef $(TOP_ABSTRACT)/$(TOP)_SS.lib $(TOP_ABSTRACT)/$(TOP)_FF.lib
 top-gds: $(TOP_GDS)
 
-$(TOP_ABSTRACT)/$(TOP).lef: $(TOP_FINAL) flow/top/abstract.tcl
+$(TOP_ABSTRACT)/$(TOP).lef: $(TOP_FINAL) flow/top/abstract.tcl scripts/add_supply_pins.tcl
 	mkdir -p $(@D)
 	$(call top_stage,$(TOP_FINAL_DB),$(@D)) SPEF_DIR=$(abspath $(TOP_RUN)/final) VIEW=lef \
 	  $(call layout,flow/top/abstract.tcl,$(@D)/lef.log)
+	grep "supply pin" $(@D)/lef.log
 
 $(TOP_ABSTRACT)/$(TOP)_%.lib: $(TOP_FINAL) flow/top/abstract.tcl $(TOP_SDC_FUNC)
 	mkdir -p $(@D)
@@ -202,13 +203,94 @@ $(TOP_GDS): $(TOP_FINAL) scripts/merge_top_gds.py $(wildcard $(TILE_GDS))
 	  $(abspath $(TILE_LEF))=$(abspath $(TILE_GDS)) > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	tail -n 2 $(@D)/gds.log
 
-HANDOFF := $(TOP_RUN)/handoff
-handoff: $(TOP_GDS) top-abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(TOP_GDS) $(TOP_RUN)/final/$(TOP).v $(TOP_ABSTRACT)/$(TOP).lef $(TOP_ABSTRACT)/$(TOP)_SS.lib \
-	  $(TOP_ABSTRACT)/$(TOP)_FF.lib $(TOP_RUN)/final/$(TOP)_SS.spef $(TOP_RUN)/final/$(TOP)_FF.spef \
-	  $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(HANDOFF)/
-	ls -l $(HANDOFF)
+# Constraints for the processor top, one mode and corner a session, with
+# each clock's mean arrival at the block's registers written as a number.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC_DIR := $(TOP_RUN)/handoff_sdc
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_COMMIT   = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain), with local changes)
+stem_word = $(word $(2),$(subst _, ,$(1)))
+
+$(HANDOFF_SDC_DIR)/$(TOP)_%.sdc: $(TOP_FINAL) scripts/write_handoff_sdc.tcl $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+	mkdir -p $(@D)
+	$(call top_stage,$(TOP_FINAL_DB),$(@D)) SDC_FUNC=$(abspath sdc/$(TOP).$(call stem_word,$*,1).sdc) \
+	  MODE=$(call stem_word,$*,1) CORNER=$(call stem_word,$*,2) SPEF_DIR=$(abspath $(TOP_RUN)/final) \
+	  HANDOFF_SDC=$(abspath $@) COMMIT="$(HANDOFF_COMMIT)" $(call layout,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
+	grep "arrival" $(@D)/$*.log
+
+# The folder holds the views as copies, with a manifest of their sizes and
+# digests, the commit and the run (HANDOFF_RUN, e.g. "H1").
+HANDOFF     := $(TOP_RUN)/handoff
+HANDOFF_RUN ?= not named
+handoff: $(TOP_GDS) top-abstract $(HANDOFF_SDCS)
+	rm -rf $(HANDOFF)
+	$(PYTHON_EXE) scripts/collect_handoff.py --commit "$(HANDOFF_COMMIT)" --run "$(HANDOFF_RUN)" $(HANDOFF) \
+	  $(TOP_GDS) $(TOP_ABSTRACT)/$(TOP).lef $(TOP_RUN)/final/$(TOP).v $(TILE_RUN)/final/$(TILE).v \
+	  $(TOP_ABSTRACT)/$(TOP)_SS.lib $(TOP_ABSTRACT)/$(TOP)_FF.lib \
+	  $(TOP_RUN)/final/$(TOP)_SS.spef $(TOP_RUN)/final/$(TOP)_FF.spef \
+	  $(TILE_RUN)/final/$(TILE)_SS.spef $(TILE_RUN)/final/$(TILE)_FF.spef $(HANDOFF_SDCS)
+
+# READING THE HAND-OFF
+# Each view is opened by another tool than the one that wrote it. The
+# timer reads the netlists, parasitics, Liberty and constraints from the
+# folder, in one session a view, mode and corner:
+#   flat     both netlists with their parasitics, the hand-off constraints
+#   model    the block's Liberty in a wrapper, the hand-off constraints
+#   hier     the block's netlist with the tiles' Liberty, the hand-off constraints
+#   hierref  the same with the block's own constraints
+# KLayout then reads the GDS against the LEF and the netlist's ports.
+TIMER_EXE ?= sta
+HANDOFF_CHECK := $(TOP_RUN)/handoff_check
+HANDOFF_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach session,flat_func model_func \
+	hier_func hierref_func hier_shift hierref_shift,$(HANDOFF_CHECK)/$(session)_$(corner).txt))
+.PHONY: handoff-read handoff-read-selftest
+
+$(HANDOFF_CHECK)/%.txt: $(HANDOFF)/MANIFEST scripts/handoff_port_timing.tcl
+	mkdir -p $(@D) && rm -f $@
+	mode=$(call stem_word,$*,2); corner=$(call stem_word,$*,3); \
+	sdc=$(abspath $(HANDOFF))/$(TOP)_$${mode}_$$corner.sdc; view=$(call stem_word,$*,1); \
+	if [ $$view = hierref ]; then view=hier; sdc=$(abspath sdc/$(TOP)).$$mode.sdc; fi; \
+	DESIGN=$(TOP) VIEW=$$view CORNER=$$corner SESSION=$* CHECK_OUT=$(abspath $(@D)) SDC=$$sdc \
+	  BLOCK_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) BLOCK_LIB=$(abspath $(HANDOFF))/$(TOP)_$$corner.lib \
+	  BLOCK_SPEF=$(abspath $(HANDOFF))/$(TOP)_$$corner.spef TILE_NETLIST=$(abspath $(HANDOFF)/$(TILE).v) \
+	  TILE_SPEF=$(abspath $(HANDOFF))/$(TILE)_$$corner.spef TILE_LIB=$(abspath $(TILE_VIEWS))/$(TILE)_$$corner.lib \
+	  $(TIMER_EXE) -no_splash -threads 1 -exit scripts/handoff_port_timing.tcl > $(@D)/$*.log 2>&1 && test -f $@ || \
+	  { rm -f $@; tail -n 5 $(@D)/$*.log; exit 1; }
+	cat $@
+
+handoff-read: $(HANDOFF_SESSIONS)
+	status=0; \
+	$(PYTHON_EXE) scripts/check_handoff_layout.py $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).gds \
+	  $(HANDOFF_CHECK)/flat_func_SS.ports $(HANDOFF_CHECK)/pin_map.txt > $(HANDOFF_CHECK)/layout.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECK)/layout.txt; \
+	$(PYTHON_EXE) scripts/compare_handoff_timing.py $(HANDOFF_CHECK) $(HANDOFF) $(TOP) $(HANDOFF_CORNERS) \
+	  > $(HANDOFF_CHECK)/timing.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECK)/timing.txt; \
+	exit $$status
+
+# The checks must fail on a LEF without the pin seq_issue_valid_i, and on
+# constraints whose core clock arrival at SS is written 20 ps late.
+SELFTEST_PIN := seq_issue_valid_i
+handoff-read-selftest: $(HANDOFF_SESSIONS)
+	rm -rf $(HANDOFF_CHECK)/selftest && mkdir -p $(HANDOFF_CHECK)/selftest
+	sed '/^  PIN $(SELFTEST_PIN)$$/,/^  END $(SELFTEST_PIN)$$/d' $(HANDOFF)/$(TOP).lef > $(HANDOFF_CHECK)/selftest/$(TOP).lef
+	if $(PYTHON_EXE) scripts/check_handoff_layout.py $(HANDOFF_CHECK)/selftest/$(TOP).lef $(HANDOFF)/$(TOP).gds \
+	  $(HANDOFF_CHECK)/flat_func_SS.ports $(HANDOFF_CHECK)/selftest/pin_map.txt > $(HANDOFF_CHECK)/selftest/layout.txt 2>&1; then \
+	  echo "the layout check passed a LEF without $(SELFTEST_PIN)"; exit 1; fi
+	grep "FAIL.*$(SELFTEST_PIN)" $(HANDOFF_CHECK)/selftest/layout.txt
+	grep -q "port $(SELFTEST_PIN) of the netlist has no LEF pin" $(HANDOFF_CHECK)/selftest/layout.txt && \
+	  grep -q "pin $(SELFTEST_PIN) on M4 is in the GDS but not in the LEF" $(HANDOFF_CHECK)/selftest/layout.txt || \
+	  { echo "the layout check missed the removed pin"; exit 1; }
+	for file in $(HANDOFF)/$(TOP)_*.sdc; do \
+	  awk '/^set clk_arrival / && FILENAME ~ /func_SS/ { $$3 = $$3 + 20 } { print }' $$file > $(HANDOFF_CHECK)/selftest/$${file##*/}; done
+	if python3 scripts/compare_handoff_timing.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/selftest $(TOP) SS \
+	  > $(HANDOFF_CHECK)/selftest/timing.txt 2>&1; then \
+	  echo "the timing comparison passed a clock arrival 20 ps late"; exit 1; fi
+	grep "FAIL" $(HANDOFF_CHECK)/selftest/timing.txt
+	grep -q "func SS: clk arrival .* written" $(HANDOFF_CHECK)/selftest/timing.txt || \
+	  { echo "the timing comparison missed the late arrival"; exit 1; }
+	echo "both checks failed on the spoiled views, as they must"
 
 # FLAT TIMING
 # The top's final netlist with each tile's own netlist and parasitics, in
