@@ -1,30 +1,89 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of about 575 by 288 um for the processor
-top, one instance per vector core. The size follows from the tile sized at
-placement and is final once the top is placed with it. Its ports and behaviour are specified in
-the interface document (lonato-vperm interface), and its design, floorplan and
-budgets in the specification (lonato-vperm specification).
+``vperm`` is delivered as a hard block of 597.24 by 298.62 um (0.1783 mm2)
+for the processor top, one instance per vector core. It holds eight hardened
+lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
+column at the west edge and a strip along the south edge. Its ports and
+behaviour are specified in the interface document (lonato-vperm interface),
+and its design, floorplan and budgets in the specification (lonato-vperm
+specification).
+
+The figures in these notes are those of hand-off H1, made by ``make
+handoff`` at commit c29e779 from tile layout T12 and block layout P17 and
+read back by ``make handoff-read`` (run record Hand-off views, run H1),
+unless another run is named.
 
 Views
 -----
 
-========================  ========================================================
-view                      contents
-========================  ========================================================
-GDS                       the block with its eight tiles merged in
-netlist                   Verilog, scan stitched, tiles as instances of
-                          ``vperm_tile``
-LEF                       outline, pins and obstructions of ``vperm``
-Liberty                   timing models at SS (0.63 V, 100 C) and FF
-SPEF                      parasitics at the SS and FF corners
-SDC                       the block's constraints for the ``func`` and ``shift``
-                          modes
-========================  ========================================================
+``make handoff`` copies every view into ``build/vperm/handoff`` and lists
+each file with its size, SHA-256 digest, the commit and the run in
+``MANIFEST``.
 
-The SRAM timing inside the models rests on the kit's typical-only SRAM view
-with a 10% derate, so those arcs are estimates.
+=============================  ================================================
+file                           contents
+=============================  ================================================
+``vperm.gds``                  the block with its eight tiles merged in
+``vperm.v``, ``vperm_tile.v``  the block's netlist, scan stitched, with the
+                               tiles as instances of ``vperm_tile``, and the
+                               tile's netlist, both as routed. Fill and tap
+                               cells are left out, and no supply pins are
+                               written.
+``vperm.lef``                  outline, signal pins, obstructions and the
+                               supply pins on M9
+``vperm_SS.lib``,              timing models at SS (0.63 V, 100 C) and FF,
+``vperm_FF.lib``               from the routed block with extracted
+                               parasitics, one corner a session
+``vperm_SS.spef``,             parasitics of the block's own nets and of the
+``vperm_FF.spef``,             tile's nets (the latter for each instance
+``vperm_tile_SS.spef``,        under its instance name)
+``vperm_tile_FF.spef``
+``vperm_func_SS.sdc`` and      constraints for the ``func`` and ``shift``
+three more                     modes at SS and FF, which read without any
+                               other file
+=============================  ================================================
+
+Outline and pins
+----------------
+
+The outline is 597.24 by 298.62 um with its origin at the south-west
+corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
+on the west edge and on M5 on the north and south edges. The table is the
+pin map that ``make handoff-read`` writes from the LEF
+(``build/vperm/handoff_check/pin_map.txt``), grouped by port family. The
+span is the range of pin centres along the edge, in um from the south-west
+corner.
+
+=====  =====  =====  ====================  ===============================
+edge   layer  pins   span (um)             ports
+=====  =====  =====  ====================  ===============================
+west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
+west   M4     10     33.5 to 34.3          ``scan_out_o[65:56]``
+west   M4     1      36.0                  ``rst_ni``
+west   M4     254    40.1 to 94.6          ``seq_*``
+west   M4     115    190.0 to 250.0        ``ahb_*``, ``hclk_i`` (195.5),
+                                           ``hresetn_i`` (195.6)
+north  M5     1,856  66.3 to 573.3         ``ex_*``, over each tile in turn
+south  M5     1,232  62.0 to 559.6         ``lsu_*``, under each tile in turn
+south  M5     112    92.9 to 592.0         ``scan_in_i[55:0]``,
+                                           ``scan_out_o[55:0]``, under their
+                                           tiles
+south  M5     3      297.6 to 299.6        ``test_mode_i``, ``clk_i``
+                                           (298.62), ``scan_en_i``
+=====  =====  =====  ====================  ===============================
+
+The supply pins are the block's M9 straps, 1.6 um wide and the full height
+of the block, at 10 um pitch: 60 for ``VDD`` with their left edges at
+x = 5.2 + 10k um and 60 for ``VSS`` at x = 0.2 + 10k um. The straps reach
+9 nm beyond the north and south edges.
+
+The LEF obstructs M1 to M9 over the whole block. The layout's own metal
+reaches up to 23 nm beyond the outline (M5, pin wires), and the obstructions
+reach as far. Our own top could not route to the tile's north and south M5
+pins behind the same 23 nm, and it reads a copy of the tile's LEF whose
+obstructions stop at the outline. A router at the processor top can meet
+the same on the block's north and south pins.
 
 Clocks and resets
 -----------------
@@ -32,10 +91,9 @@ Clocks and resets
 =================  ==================================================================
 pin                hookup
 =================  ==================================================================
-``clk_i``          core clock, 943 ps, middle of the south edge. The block's
-                   insertion delay is in its Liberty model. Balance the sequencer's,
-                   the execution lanes' and the load/store unit's registers against
-                   it, because the port budgets below are taken at this pin.
+``clk_i``          core clock, 943 ps, middle of the south edge. The block's tree
+                   starts at the pin, and the Liberty models carry its insertion
+                   delay.
 ``hclk_i``         fabric clock, 2.0 ns, west edge, asynchronous to ``clk_i``
 ``rst_ni``         core reset, active low. It may assert asynchronously. The block
                    synchronizes its release, so it needs no synchronizer outside.
@@ -47,6 +105,75 @@ pin                hookup
 
 Each reset may be applied alone. What each does at the ports is in the
 interface document, section Resets.
+
+Port budgets
+------------
+
+The block assumes these delays outside it:
+
+==================  ======  ================================  ===============
+ports               edge    outside (input and output)        mode
+==================  ======  ================================  ===============
+``seq_*``           west    613 ps (65%)                      ``func``
+``ex_*``            north   424 ps (45%)                      ``func``
+``lsu_*``           south   472 ps (50%)                      ``func``
+``ahb_*``           west    800 ps of the 2.0 ns ``hclk_i``   ``func``
+``scan_*``          south,  472 ps of ``clk_i``, 1.0 ns of    ``func``
+                    west    ``hclk_i`` for chain 65
+every port          any     3.0 ns of the 10 ns shift clock   ``shift``
+==================  ======  ================================  ===============
+
+Every ``seq_`` input enters a register and every ``seq_`` output leaves one,
+and the ``ex_`` and ``lsu_`` ports are registered near the tiles' edges, so no
+path crosses the block combinationally. The ports are timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. Each tile's ``ex_`` pins lie
+straight under the block's ``ex_`` pins for that tile and its ``lsu_`` pins
+straight above the block's ``lsu_`` pins, in tile order from west to east.
+
+Where the budgets count from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean arrival of each clock at the block's own
+registers, not from the clock pin. The tiles' registers are not counted.
+The hand-off constraints state this arrival for each clock as a number
+(``clk_arrival``, ``hclk_arrival``), which ``scripts/write_handoff_sdc.tcl``
+measures on the final layout and its parasitics, one mode and corner a
+session. The number moves with the layout, for instance with the tiles'
+clock lag, so it must be read from the constraints of the hand-off in use.
+In H1 it is:
+
+=========  =========  =========
+clock      SS (ps)    FF (ps)
+=========  =========  =========
+``clk``    441.7      262.0
+``hclk``   49.4       31.1
+=========  =========  =========
+
+The constraints keep the clock ideal at the block's pins, so each input
+delay is the budget plus the arrival and each output delay is the budget
+less the arrival. The clock pins have no driving cell, as in the Liberty
+models.
+
+At the processor top the budgets hold for the registers that drive or take
+the block's ports when those registers are clocked together with the
+block's own, that is ``clk_arrival`` after ``clk_i`` reaches the block's
+pin. The top's clock tree should therefore reach ``clk_i`` that much ahead
+of the sequencer's, the execution lanes' and the load/store unit's
+registers, and likewise ``hclk_i`` ahead of the AHB master's. Any skew left
+between them moves from one side's budget to the other's. A neighbour
+clocked d late takes d from the block's inputs and gives d to its outputs.
+The Liberty models time the block's side of every port arc from the clock
+pin, so the top's own timing with them needs none of this.
+
+The block's own constraints, as the sign-off timer reads them, count from
+one reference register whose clock latency is derated like any clock
+path, late for setup and early for hold. The hand-off counts from the plain
+mean. At SS this makes the hand-off constraints 24.4 ps tighter for setup
+and 32.2 ps tighter for hold on every ``clk`` output than the block's
+sign-off, and as much looser on every ``clk`` input (3.9 ps on ``hclk``).
+The block meets them. Its worst port for setup is ``lsu_ld_ready_o[1]`` at
+SS (+24.8 ps by the model, +27.1 ps flat), and for hold
+``ex_rd1_req_addr_i[46]`` at FF (+22.5 ps flat).
 
 Power
 -----
@@ -60,49 +187,67 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. The drop is met only with the feed points stated here. A chip grid
-that feeds the block from its edge instead must be analysed again.
+SRAMs. With these feed points the tile read 0.38% (sign-off run S3, layout
+T12) and the block 1.46% on ``VDD`` and 1.42% on ``VSS`` (sign-off run S4,
+layout P14, whose grid P17 keeps). The drop is met only with the feed points stated here. A
+chip grid that feeds the block from its edge instead must be analysed again.
 
 Scan
 ----
 
-The block has 66 chains, each of one clock domain and at most 1,000 flops:
+The block has 66 chains, each of one clock domain:
 
-====================  ==========================  ==========================
-chains                ``scan_in_i`` and           pins
+====================  ==========================  ===============  ==================
+chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
-====================  ==========================  ==========================
-tile t, 7 chains      ``[7t+6:7t]``               south edge, under tile t
-top, core, 9 chains   ``[64:56]``                 west edge
-top, fabric, 1 chain  ``[65]``                    west edge
-====================  ==========================  ==========================
+====================  ==========================  ===============  ==================
+tile t, 7 chains      ``[7t+6:7t]``               831 to 833       south edge, under
+                                                                   tile t
+top, core, 9 chains   ``[64:56]``                 881 to 889       west edge
+top, fabric, 1 chain  ``[65]``                    61               west edge
+====================  ==========================  ===============  ==================
 
-Shift runs at 10 ns on every clock with ``scan_en_i`` high, which also opens
-every clock gate. ``test_mode_i`` holds the synchronized resets released,
-the tiles' included, opens every clock gate, and must be high throughout
-test. The flops are SDFH cells whose QN output inverts
-each stage, so a chain with an odd number of flops returns its input
-inverted. In functional mode tie ``scan_en_i`` and ``test_mode_i`` low.
+The lengths are those of the scan stitch on layouts T12 and P17. Shift runs
+at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
+gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
+included, opens every clock gate, and must be high throughout test. The
+flops are SDFH cells whose QN output inverts each stage, so a chain with an
+odd number of flops returns its input inverted. In functional mode tie
+``scan_en_i`` and ``test_mode_i`` low.
 
-Port budgets
-------------
+What the views rest on
+----------------------
 
-The block assumes these delays outside it, measured from ``clk_i`` or
-``hclk_i`` at its pins:
+* The SRAMs are timed from the kit's typical-only view with a 10% derate,
+  inside the tiles' models, so every arc through an SRAM is an estimate.
+* The kit ships no layout of the SRAM. The 32 ``fakeram_256x64`` instances
+  in the GDS are empty cells of that name, to be replaced by the memory's
+  own layout.
+* The kit has one set of extraction rules, so the SS and the FF parasitics
+  are the same file under two names.
+* The Liberty models are written in ``func`` mode only. They read each port
+  within 5.5 ps of setup and 15.2 ps of hold of the flat netlist with every
+  parasitic (H1), mostly on the pessimistic side. The two resets are the
+  exception: their bound ignores clock latency, which a Liberty arc cannot
+  carry, and the models read them 45 to 48 ps better than the netlist at SS
+  (28 to 30 ps at FF), against 676 ps of slack or more.
+* The LEF carries no antenna figures for the pins.
 
-==================  ======  ================================  ===============
-ports               edge    outside (input and output)        mode
-==================  ======  ================================  ===============
-``seq_*``           west    613 ps (65%)                      ``func``
-``ex_*``            north   424 ps (45%)                      ``func``
-``lsu_*``           south   472 ps (50%)                      ``func``
-``ahb_*``           west    800 ps of the 2.0 ns ``hclk_i``   ``func``
-every port          any     3.0 ns of the 10 ns shift clock   ``shift``
-==================  ======  ================================  ===============
+What was not checked
+--------------------
 
-Every ``seq_`` input enters a register and every ``seq_`` output leaves one,
-and the ``ex_`` and ``lsu_`` ports are registered near the tiles' edges, so no
-path crosses the block combinationally. The ports are timed with a
-``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. Each tile's ``ex_`` pins lie
-straight under the block's ``ex_`` pins for that tile and its ``lsu_`` pins
-straight above the block's ``lsu_`` pins, in tile order from west to east.
+* 56 input pins have a pin shape but no metal under them in the GDS:
+  ``ahb_haddr_i[31:12]``, ``ahb_hburst_i``, ``ahb_hprot_i``,
+  ``ahb_htrans_i[0]`` and ``ahb_hwdata_i[31:4]``, the AHB inputs that the
+  block ignores. Nothing is routed to them, and the GDS merge draws pins on
+  their pin layer only. ``make handoff-read`` fails on them. A wire of the
+  processor top that ends on one of them joins nothing in the layout, which
+  a check of the whole chip's connectivity can report.
+* Neither level is signed off. Run S5 on layout P17 read 12 slew misses on
+  the scan enable's net (``u_tile4/scan_en_i`` 0.335 ns against 0.292 ns),
+  and run S3 on the tile's layout T12 failed only on mutants (83.3% caught
+  against 85%).
+* The constraints were read by one stand-alone timer only, not by the
+  processor top's tools. Flat timing of the block's inner paths was not
+  repeated for H1. No check of design rules, connectivity or drop was made
+  on the block as placed in a processor top.
