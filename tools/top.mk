@@ -297,6 +297,21 @@ handoff-read-selftest: $(HANDOFF_SESSIONS)
 	  { echo "the timing comparison missed the late arrival"; exit 1; }
 	echo "both checks failed on the spoiled views, as they must"
 
+# EXTRACTION GAP
+# Setup slack at SS of the final top on the flow's parasitics and on those
+# of a sign-off run on the same layout (GAP_RUN, by default the whole run's
+# folder). The gap sets the ECO stage's setup margin.
+GAP_RUN ?= $(SO_OUT)/$(TOP)
+.PHONY: extraction-gap
+extraction-gap: | $(KIT_STAMP)
+	@$(call needs,$(TOP_FINAL_DB) $(TOP_RUN)/final/$(TOP)_SS.spef $(GAP_RUN)/parasitics/SS.spef)
+	mkdir -p $(TOP_RUN)/gap
+	LEVEL=top DESIGN=$(TOP) STAGE_IN=$(abspath $(TOP_FINAL_DB)) SDC_FUNC=$(abspath $(TOP_SDC_FUNC)) \
+	  TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE="$(TOP_DONT_USE)" FLOW_SPEF=$(abspath $(TOP_RUN)/final/$(TOP)_SS.spef) \
+	  SIGNOFF_SPEF=$(abspath $(GAP_RUN)/parasitics/SS.spef) GAP_OUT=$(abspath $(TOP_RUN)/gap/gap.txt) \
+	  $(call layout,scripts/extraction_gap.tcl,$(TOP_RUN)/gap/gap.log)
+	cat $(TOP_RUN)/gap/gap.txt
+
 # FLAT TIMING
 # The top's final netlist with each tile's own netlist and parasitics, in
 # both modes at SS and FF, one session each. Every session runs, and the

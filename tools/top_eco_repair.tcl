@@ -6,11 +6,13 @@
 set_opt_config -area_per_period 20
 # -case_ports lets repair_design buffer scan_en_i and test_mode_i, which the
 # functional constraints hold constant: sign-off read 0.335 ns of slew at
-# u_tile4/scan_en_i against 0.292 (run S4). Its extraction read setup 3.4 ps
-# worse than this repair's, hence the setup margin. With -case_ports the
+# u_tile4/scan_en_i against 0.292 (run S4). On layout P18 the sign-off
+# extraction read setup up to 12.9 ps worse than the flow's at one endpoint
+# (4.2 ps at the 99th percentile of 2,259, make extraction-gap), hence the
+# setup margin of 13 ps. With -case_ports the
 # second round was undone for too little gain at -4.5 ps (RCX-0912), so
 # every round that gains is kept.
-repair_routed_timing -rounds 3 -all_gains -setup_margin 5 -hold_margin 5 \
+repair_routed_timing -rounds 3 -all_gains -setup_margin 13 -hold_margin 5 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
   -design_args {-case_ports -slew_margin 10}
 
