@@ -26,6 +26,17 @@ layout = db.Layout()
 layout.read(definition, options)
 top = layout.top_cell()
 
+# PIN METAL
+# The DEF reader puts the block's pins on the pin purpose only. A pin that
+# no wire reaches, such as an AHB input that the block ignores, would then
+# have no metal under it, so each pin shape is drawn on its metal too.
+pin_layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()
+              if layout.get_info(index).datatype == 251]
+for index, info in pin_layers:
+    metal = layout.layer(info.layer, 0)
+    top.shapes(metal).insert(top.shapes(index))
+print("pin shapes drawn on metal:", sum(top.shapes(index).size() for index, info in pin_layers))
+
 # CELL AND BLOCK LAYOUTS
 macros = set()
 for path in lef_files:
