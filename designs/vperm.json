@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=workload",
       "+test=workload +seed=2",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,7 +63,8 @@
       "+test=resets",
       "+test=workload",
       "+test=workload +seed=2",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0"

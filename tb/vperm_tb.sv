@@ -3412,6 +3412,380 @@ module vperm_tb;
     check_all();
   endtask
 
+  // HAZARDS
+  // Reads whose results are judged at the end of a case, so that a case prints a few lines and a count
+  int        hazard_tags [$];
+  int        hazard_tiles [$];
+  int        hazard_channels [$];
+  bit [9:0]  hazard_addresses [$];
+  bit [63:0] hazard_expected [$];
+
+  function automatic int hazard_read(int tile, int channel, bit [9:0] address, bit [63:0] expected);
+    int tag;
+    tag = read_tag_next++;
+    hazard_tags.push_back(tag);
+    hazard_tiles.push_back(tile);
+    hazard_channels.push_back(channel);
+    hazard_addresses.push_back(address);
+    hazard_expected.push_back(expected);
+    push_read(tile, channel, address, MODE_NONE, 0, tag);
+    return tag;
+  endfunction
+
+  function automatic void hazard_judge(string label);
+    int misses;
+    int tag;
+    bit [9:0] address;
+    misses = 0;
+    /*verilator unroll_disable*/
+    foreach (hazard_tags[k]) begin
+      tag = hazard_tags[k];
+      address = hazard_addresses[k];
+      if (!read_result.exists(tag)) begin
+        fail("bench", $sformatf("%s: read of tile %0d v%0d row %0d not returned", label, hazard_tiles[k],
+             address[9:5], address[4:0]));
+        continue;
+      end
+      if (read_result[tag] !== hazard_expected[k]) begin
+        misses++;
+        if (misses <= 4)
+          fail(channel_name(0, hazard_channels[k]), $sformatf("%s: tile %0d v%0d row %0d (read accepted in cycle %0d): expected %h, seen %h",
+               label, hazard_tiles[k], address[9:5], address[4:0], read_accepted[tag], hazard_expected[k], read_result[tag]));
+      end
+    end
+    if (misses > 4)
+      fail("hazards", $sformatf("%s: %0d further reads differ", label, misses - 4));
+    $display("hazards %s: %0d of %0d reads differ", label, misses, hazard_tags.size());
+    hazard_tags.delete();
+    hazard_tiles.delete();
+    hazard_channels.delete();
+    hazard_addresses.delete();
+    hazard_expected.delete();
+  endfunction
+
+  function automatic void hazard_read_group(int register);
+    bit [9:0] address;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < rows; w++)
+      for (int t = 0; t < tiles; t++) begin
+        address = word_address(register, w);
+        void'(hazard_read(t, w % 2 == 0 ? CH_RD0 : CH_RD1, address, model.read_word(t, address)));
+      end
+  endfunction
+
+  task automatic wait_written(int id, int count);
+    int waited;
+    waited = 0;
+    while (seq_vd_written_o[9 * id +: 9] < count && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 400)
+      fail("bench", $sformatf("id %0d written count short of %0d after 400 cycles", id, count));
+  endtask
+
+  // Tile 0 loads v4 row 3 (bank 0) in cycle 0 and row 4 (bank 1) in cycle 1, while ex_rd0 reads v0
+  // rows 0 to 28 (bank 0) in cycles 0 to 7. The loads are the slide's vs2 producer, and the count is
+  // raised from 3 to 5 in cycle 2. The slide's read of row 4 finds bank 1 free while the load of row 4
+  // still waits behind the load of row 3.
+  task automatic hazard_load_before_permute_read();
+    instr_t in;
+    int id;
+    int tags [8];
+    bit [63:0] loaded [2];
+    bit [9:0] first;
+    bit [9:0] second;
+    bit [63:0] old;
+    longint unsigned raised;
+    first = word_address(4, 3);
+    second = word_address(4, 4);
+    old = model.read_word(0, second);
+    loaded[0] = random64();
+    loaded[1] = random64();
+    model.write_word(0, first, loaded[0]);
+    model.write_word(0, second, loaded[1]);
+    in = make_instr(OP_SLIDEDOWN, 12, 4, 0, 1, 0, 256, 0);
+    issue_with(in, 1'b0, 3, 256, 256, id);
+    wait_written(id, 3);
+    tick(4);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      tags[k] = read_tag_next++;
+      push_read(0, CH_RD0, word_address(0, 4 * k), MODE_MODEL, 0, tags[k]);
+    end
+    push_write(0, CH_LD, first, loaded[0], 1'b0);
+    push_write(0, CH_LD, second, loaded[1], 1'b0);
+    while (writes_waiting(CH_LD) != 0)
+      tick(1);
+    watermark_vs2[id] = 9'd5;
+    raised = cycle;
+    tick(40);
+    watermark_vs2[id] = 9'd256;
+    wait_idle();
+
+    $display("hazards load before permute read: ex_rd0 handshakes in cycles %0d to %0d, lsu_ld v4 row 3 in cycle %0d, row 4 (%h over %h) in cycle %0d, vs2 count 5 from cycle %0d",
+             read_accepted[tags[0]], read_accepted[tags[7]], last_write[0][first], loaded[1], old,
+             last_write[0][second], raised);
+    if (read_accepted[tags[0]] != last_write[0][first] || read_accepted[tags[7]] != last_write[0][first] + 7
+        || last_write[0][second] != last_write[0][first] + 1 || raised != last_write[0][second] + 1)
+      fail("bench", "load before permute read: handshakes or count off their cycles");
+    hazard_read_group(12);
+    wait_until_ports_idle(400);
+    hazard_judge("load before permute read");
+  endtask
+
+  // Tile 0 writes v4 row 3 (bank 0) on ex_wr in cycle 0, held off by ex_rd0 reads of bank 0 in
+  // cycles 0 to 19, and v8 row 4 (bank 2) in cycle 1, an earlier outside write of the slide's
+  // destination pass 4. The consumed count is raised from 4 to 5 in cycle 2, and the slide's write
+  // of v8 row 4 must land after the waiting ex_wr. The slide reads v16, whose row 4 is in bank 1.
+  task automatic hazard_lane_write_before_permute_write();
+    instr_t in;
+    int id;
+    int tags [20];
+    bit [9:0] first;
+    bit [9:0] second;
+    bit [63:0] outside;
+    longint unsigned raised;
+    first = word_address(4, 3);
+    second = word_address(8, 4);
+    outside = random64();
+    in = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 256, 0);
+    issue_with(in, 1'b0, 256, 256, 4, id);
+    wait_written(id, 4);
+    tick(4);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 20; k++) begin
+      tags[k] = read_tag_next++;
+      push_read(0, CH_RD0, word_address(0, 4 * (k % 8)), MODE_MODEL, 0, tags[k]);
+    end
+    push_write(0, CH_WR, first, random64(), 1'b1);
+    push_write(0, CH_WR, second, outside, 1'b0);
+    while (writes_waiting(CH_WR) != 0)
+      tick(1);
+    watermark_consumed[id] = 9'd5;
+    raised = cycle;
+    tick(40);
+    watermark_consumed[id] = 9'd256;
+    wait_idle();
+
+    $display("hazards lane write before permute write: ex_rd0 handshakes in cycles %0d to %0d, ex_wr v4 row 3 in cycle %0d, v8 row 4 (%h) in cycle %0d, consumed count 5 from cycle %0d",
+             read_accepted[tags[0]], read_accepted[tags[19]], last_write[0][first], outside, last_write[0][second], raised);
+    if (read_accepted[tags[0]] != last_write[0][first] || read_accepted[tags[19]] != last_write[0][first] + 19
+        || last_write[0][second] != last_write[0][first] + 1 || raised != last_write[0][second] + 1)
+      fail("bench", "lane write before permute write: handshakes or count off their cycles");
+    hazard_read_group(8);
+    wait_until_ports_idle(400);
+    hazard_judge("lane write before permute write");
+  endtask
+
+  // vrgather.vv v8, v16, v24 issued in cycle 0 and a slide to v8 in cycle 1. Every pass that the
+  // slide's count covers is read at once and must hold its final value. With the gather's index
+  // count held at 0, the gather cannot have written anything, so the slide must report nothing.
+  task automatic hazard_gather_then_slide(instr_t slide, bit hold, string label);
+    instr_t gather;
+    int gather_id;
+    int slide_id;
+    int followed;
+    int written;
+    int waited;
+    bit reported;
+    bit [9:0] address;
+    longint unsigned gather_issued;
+    longint unsigned slide_issued;
+    longint unsigned first_count;
+    longint unsigned slide_done;
+    longint unsigned gather_done;
+
+    fill_register(8, 0);
+    settle_writes();
+    gather = make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0);
+    issue_with(gather, 1'b0, 256, hold ? 0 : 256, 256, gather_id);
+    issue_with(slide, 1'b0, 256, 256, 256, slide_id);
+    followed = 0;
+    waited = 0;
+    reported = 1'b0;
+    gather_issued = 0;
+    slide_issued = 0;
+    first_count = 0;
+    slide_done = 0;
+    gather_done = 0;
+    while ((id_busy[gather_id] || id_busy[slide_id]) && waited < 2000) begin
+      if (hold && waited == 60)
+        watermark_vs1[gather_id] = 9'd256;
+      if (inflight[gather_id] != null) begin
+        gather_issued = inflight[gather_id].issued;
+        if (seq_done_o[gather_id])
+          gather_done = cycle;
+      end
+      if (inflight[slide_id] != null) begin
+        slide_issued = inflight[slide_id].issued;
+        written = seq_vd_written_o[9 * slide_id +: 9];
+        if (written != 0 && first_count == 0)
+          first_count = cycle;
+        if (seq_done_o[slide_id])
+          slide_done = cycle;
+        if (watermark_vs1[gather_id] == 0 && (written != 0 || seq_done_o[slide_id]) && !reported) begin
+          reported = 1'b1;
+          fail("seq_vd_written_o", $sformatf("%s: slide id %0d reads %0d (done %0d) in cycle %0d with the gather's index count still 0",
+               label, slide_id, written, seq_done_o[slide_id], cycle));
+        end
+        while (followed < written && followed < NUM_ROWS) begin
+          address = word_address(8, followed);
+          /*verilator unroll_disable*/
+          for (int t = 0; t < tiles; t++)
+            void'(hazard_read(t, followed % 2 == 0 ? CH_RD0 : CH_RD1, address, model.read_word(t, address)));
+          followed++;
+        end
+      end
+      tick(1);
+      waited++;
+    end
+    wait_idle();
+
+    $display("hazards %s: gather issued in cycle %0d, slide in %0d, slide count first nonzero in %0d, slide done in %0d, gather done in %0d",
+             label, gather_issued, slide_issued, first_count, slide_done, gather_done);
+    if (slide_issued != gather_issued + 1)
+      fail("bench", $sformatf("%s: slide issued %0d cycles after the gather, not 1", label, slide_issued - gather_issued));
+    hazard_judge(label);
+    hazard_read_group(8);
+    wait_until_ports_idle(400);
+    hazard_judge({label, ", final v8"});
+  endtask
+
+  // An ex_rd0 read and a write of one word handshake in one cycle, and the read must return the old
+  // word. The read waits either for a response credit, with every response ready low and its four
+  // entries taken, or behind two ex_rd0 reads of bank 3 that share the bank with an ex_rd1 stream.
+  // An ex_rd1 read of the word six cycles later must see the write.
+  task automatic hazard_read_beside_write(int write_channel, bit held);
+    bit [9:0] address;
+    bit [63:0] data [8];
+    int tags [8];
+    string label;
+    address = word_address(20, 5);
+    label = {"ex_rd0 beside ", channel_name(1, write_channel)};
+    if (held) begin
+      label = {label, ", responses held"};
+      response_backpressure = 100;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        for (int k = 0; k < 4; k++)
+          push_read(t, CH_RD0, word_address(0, 4 * k + 2), MODE_MODEL, 0, -1);
+      tick(10);
+    end else begin
+      label = {label, ", bank 3 busy"};
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        for (int k = 0; k < 12; k++)
+          push_read(t, CH_RD1, word_address(0, 4 * (k % 8) + 3), MODE_MODEL, 0, -1);
+        push_read(t, CH_RD0, word_address(0, 7), MODE_MODEL, 0, -1);
+        push_read(t, CH_RD0, word_address(0, 11), MODE_MODEL, 0, -1);
+      end
+    end
+
+    // Behind the two bank 3 reads the read handshakes two cycles after them, and the write with it.
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      tags[t] = hazard_read(t, CH_RD0, address, model.read_word(t, address));
+    if (!held)
+      tick(2);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      data[t] = random64();
+      push_write(t, write_channel, address, data[t], 1'b1);
+    end
+    tick(6);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      void'(hazard_read(t, CH_RD1, address, data[t]));
+    tick(6);
+    response_backpressure = 0;
+    settle_writes();
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      if (read_accepted[tags[t]] != last_write[t][address])
+        fail("bench", $sformatf("%s: tile %0d read in cycle %0d, write in cycle %0d", label, t,
+             read_accepted[tags[t]], last_write[t][address]));
+    $display("hazards %s: tile 0 read and write in cycle %0d", label, last_write[0][address]);
+    hazard_judge(label);
+  endtask
+
+  // A store read and a write of one word handshake in one cycle, and the store read must return the
+  // write. Either ex_rd0 reads hold the word's bank, or every response ready is low with two store
+  // responses already waiting.
+  task automatic hazard_store_beside_write(int write_channel, bit held);
+    bit [9:0] address;
+    bit [63:0] data [8];
+    int tags [8];
+    string label;
+    address = word_address(21, 6);
+    label = {"lsu_st beside ", channel_name(1, write_channel)};
+    if (held) begin
+      label = {label, ", responses held"};
+      response_backpressure = 100;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        for (int k = 0; k < 2; k++)
+          push_read(t, CH_ST, word_address(0, 4 * k + 2), MODE_MODEL, 0, -1);
+      tick(10);
+    end else begin
+      label = {label, ", bank 1 busy"};
+      hold_bank_one(8);
+    end
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      data[t] = random64();
+      tags[t] = hazard_read(t, CH_ST, address, data[t]);
+      push_write(t, write_channel, address, data[t], 1'b1);
+    end
+    tick(12);
+    response_backpressure = 0;
+    settle_writes();
+
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      if (read_accepted[tags[t]] != last_write[t][address])
+        fail("bench", $sformatf("%s: tile %0d read in cycle %0d, write in cycle %0d", label, t,
+             read_accepted[tags[t]], last_write[t][address]));
+    $display("hazards %s: tile 0 read and write in cycle %0d", label, last_write[0][address]);
+    hazard_judge(label);
+  endtask
+
+  task automatic test_hazards();
+    int registers [7];
+    registers = '{0, 4, 8, 12, 16, 20, 21};
+    /*verilator unroll_disable*/
+    foreach (registers[k])
+      fill_register(registers[k], 0);
+    write_indices(24, 0, 1);
+    settle_writes();
+
+    // permute accesses beside port writes that wait in their queue
+    hazard_load_before_permute_read();
+    hazard_lane_write_before_permute_write();
+
+    // slides behind a gather on one destination
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 256, 64), 1'b0, "vslideup by 64 behind a gather");
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 256, 64), 1'b1, "vslideup by 64 behind a held gather");
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 256, 256), 1'b0, "vslideup by vl behind a gather");
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 256, 256), 1'b1, "vslideup by vl behind a held gather");
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 0, 64), 1'b0, "vl 0 behind a gather");
+    hazard_gather_then_slide(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 0, 64), 1'b1, "vl 0 behind a held gather");
+
+    // handshakes in one cycle
+    hazard_read_beside_write(CH_WR, 1'b1);
+    hazard_read_beside_write(CH_LD, 1'b1);
+    hazard_read_beside_write(CH_WR, 1'b0);
+    hazard_read_beside_write(CH_LD, 1'b0);
+    hazard_store_beside_write(CH_WR, 1'b0);
+    hazard_store_beside_write(CH_LD, 1'b0);
+    hazard_store_beside_write(CH_WR, 1'b1);
+    hazard_store_beside_write(CH_LD, 1'b1);
+  endtask
+
   // MAIN
   initial begin
     longint unsigned started;
@@ -3454,6 +3828,7 @@ module vperm_tb;
       "resets":   test_resets();
       "workload": test_workload();
       "ordering": test_ordering();
+      "hazards":  test_hazards();
       default:    fail("plusargs", {"unknown test ", test_name});
     endcase
 
