@@ -243,11 +243,37 @@ pending store reads. A read waits for older writes, and a write waits for
 older reads and for older writes of the other write port. Without contention
 the latencies above are unchanged.
 
-Permute reads and writes are not part of this order, because the chaining
-watermarks keep them apart from lane and load/store accesses to the same word.
-Where one meets such an access on one word in the same arbitration cycle, the
-priorities decide: a lane read goes before a permute write, a permute write
-goes after ``ex_wr`` or ``lsu_ld``, and a permute read goes after any write.
+Permute reads and writes (the tiles' PREAD and GLOAD reads, crossbar writes
+and gather write-backs) also come after the port accesses that the
+watermarks count. The sequencer can raise ``seq_vs2_written_i``,
+``seq_vs1_written_i`` and ``seq_vd_consumed_i`` in the cycle after the
+handshake of the last access that a count covers, while that access may
+still wait in a port buffer behind a bank conflict. In a tile:
+
+* A permute read waits until every ``ex_wr`` and ``lsu_ld`` write of its
+  word whose handshake is in or before the cycle in which the read enters
+  the permute read entries has been performed, and returns the new word.
+* A permute write waits until every ``ex_rd0`` and ``ex_rd1`` read of its
+  word whose handshake is in or before the cycle in which the write enters
+  the permute write queue, and every ``ex_wr``, ``lsu_ld`` and ``lsu_st``
+  access of the word whose handshake is in an earlier cycle, has been
+  performed. The write lands after those writes, and those reads return the
+  old word. An ``ex_wr``, ``lsu_ld`` or ``lsu_st`` access whose handshake is
+  in the cycle in which the write enters its queue may be performed before or
+  after it.
+* No port request waits for a permute access. Port accesses that come later
+  are kept apart by the watermarks: an outside reader of a destination waits
+  for ``seq_vd_written_o``, and an outside writer of a source waits for
+  ``seq_done_o``.
+
+A command enters the permute read entries in the cycle before its
+``sts_cmd_pop_o`` pulse, and a crossbar element enters the permute write
+queue in the cycle of its ``xbar_dst`` handshake. At the block, a command
+enters the tiles at least three cycles after the count that allows it is
+presented, so every port access that a count covers is older than the
+permute accesses that the count allows. A permute access that waits for the
+order is held like one that lost its bank, and the latencies without
+contention are unchanged.
 
 
 Instructions
@@ -417,16 +443,32 @@ Outputs
   k + adj)), where adj is OFFSET div 8 for ``vslideup``, -1 for
   ``vslidedown`` when OFFSET mod 8 is not 0 and 0 when it is, and -1 for
   ``vslide1up`` and ``vslide1down``. The tail passes (from V up) are counted
-  only at completion. The port shows the smaller of the own count and the
-  destination count. Where the destination count is the smaller, the port
-  follows it three cycles after it is presented: its input register, a
-  register of the comparison and the output register. The comparison is
-  registered to keep it out of the cycle behind the input register, which
-  adds that one cycle. The own count reaches the port as before, so the
-  slide-pass latency is unchanged. In the first cycle after the instruction
-  is decoded the count reads 0. Gathers, compresses, reverses, refused
-  instructions and instructions with nothing to write leave the count at 0
-  until the cycle of ``seq_done_o``.
+  only at completion. An instruction with nothing to write keeps the count it
+  starts with, min(32 x LMUL, OFFSET div 8) for ``vslideup`` and 0 for the
+  others. Gathers, compresses, reverses and refused instructions have an own
+  count of 0 until the cycle of ``seq_done_o``.
+
+  The port shows the smallest of three counts:
+
+  * the own count,
+  * the destination count (``seq_vd_consumed_i``),
+  * the older writers' bound: for every older instruction of this block that
+    is still in flight and has passes of this group left to write, the
+    passes of this group below its own count. A gather, compress or reverse
+    bounds it at 0 until it completes.
+
+  Where the destination count is the smallest, the port follows it three
+  cycles after it is presented: its input register, a register of the
+  comparison and the output register. The comparison is registered to keep
+  it out of the cycle behind the input register, which adds that one cycle.
+  Where the older writers' bound is the smallest, the port follows an older
+  writer four cycles after its own count rises or it completes. The own
+  count reaches the port as before, so the slide-pass latency is unchanged.
+  In the first two cycles after the instruction is decoded the count reads
+  0.
+
+  A refused instruction writes nothing and may name no real group, so its
+  final count does not wait for the block's older writers.
 
 ``seq_done_o[id]``
   A one-cycle pulse when the instruction has finished every write and every
@@ -434,16 +476,21 @@ Outputs
   covers the whole group (32 x LMUL), in the same cycle as its final count.
   This holds for every instruction, refused ones and those with vl = 0 or
   nothing to write included, so that an id is never freed while an earlier
-  outside writer still works on its destination. The id is free from the
-  next cycle. The pulse follows a covering count by two cycles (input and
-  output register) when nothing else holds it.
+  outside writer still works on its destination. Except for a refused
+  instruction, the pulse also waits until no older instruction of this block
+  has passes of the group left to write, so the final count keeps to the
+  definition above. The id is free from the next cycle. The pulse follows a
+  covering count by two cycles (input and output register) when nothing else
+  holds it, and the completion of the last older writer of the group by at
+  least two cycles.
 
   An instruction completes through its scoreboard entry, at most one in a
-  cycle, the lowest id first. A refused instruction, or one with nothing to
-  write, whose count already covers the group at decode completes straight
-  from decode instead, and may complete in the same cycle as another. One
-  whose count does not cover the group waits in its entry and stays in
-  flight (it counts in STATUS) until it does.
+  cycle, the lowest id first. A refused instruction whose count already
+  covers the group at decode completes straight from decode instead, and may
+  complete in the same cycle as another. So does an instruction with nothing
+  to write whose count covers the group and whose group no older instruction
+  of this block is still writing. Either one otherwise waits in its entry and
+  stays in flight (it counts in STATUS) until it may complete.
 
 ``seq_error_o[id]``
   High in the cycle of ``seq_done_o[id]`` when the instruction was refused.
@@ -678,9 +725,9 @@ Bits not listed read 0 and ignore writes.
   crossbar) is not stalled. The tile reports it on ``sts_bank_stall_o`` in the
   next cycle, and STALL_CYCLES counts it four cycles after the stall, which
   does not change a count over a long phase.
-* Refused instructions and instructions with nothing to write complete at
-  decode without a scoreboard entry, so STATUS and BUSY_CYCLES do not count
-  them.
+* Refused instructions and instructions with nothing to write that complete
+  at decode (``seq_done_o``) take no scoreboard entry, so STATUS and
+  BUSY_CYCLES do not count them. Those that wait in an entry are counted.
 * A core-domain read returns the value in the core cycle in which the access
   is performed. A counter increment in that cycle is not yet included.
 * A write to CYCLES clears all eight counters (0x10 to 0x2C). In the same

@@ -25,7 +25,8 @@ Both models check the same four properties:
 A message or input value that the receiving state does not expect (an issue to
 an id in flight, a watermark that falls, ``seq_vd_written_o`` for an id that
 is not in flight, a done pulse before every pass is reported written, a
-written count ahead of the register file) is an assertion failure.
+written count ahead of the register file or ahead of an older writer of the
+block) is an assertion failure.
 
 Chaining model
 --------------
@@ -93,8 +94,11 @@ the pipeline is held back by a bank conflict.
 
 The program has two instructions, each picked from slideup and slidedown by
 one, gather (two rounds, one destination pass per round), compress (one or two
-destination passes written) and reverse, on the register pairs VA from VB,
-VA from VX, VB from VA and VB from VX. Each instruction has or has not an
+destination passes written), reverse, slideup by a whole pass (source pass 0
+to destination pass 1, so that destination pass 0 is never written) and an
+instruction with nothing to write (vl = 0), on the register pairs VA from VB,
+VA from VX, VB from VA and VB from VX. The instruction with nothing to write
+reads nothing, so it takes only VX as its source and has no outside unit. Each instruction has or has not an
 outside producer of vs2 and an outside reader of vd, whose watermarks start at
 0 and rise by one pass in any later cycle. A register has two passes, and each
 pass has two halves so that a slide by one can write the element that crosses
@@ -115,21 +119,36 @@ The scoreboard keeps only the rules that the plan states:
   has written it);
 - gather, compress and reverse check the whole destination register before
   their first command, count their source as consumed only when their last
-  read is back, and report no destination pass written until completion.
+  read is back, and report no destination pass written until completion;
+- the written count reported at the output register is the smaller of the
+  instruction's own count and the own count of every older block writer of
+  the same register, and an instruction completes only when every older block
+  writer of that register has written all its passes;
+- an instruction with nothing to write completes when it is loaded if no
+  older block writer of its register has passes left, waits in its entry
+  otherwise, and never holds back the first command of a younger one.
+
+The output register asserts that every pass below the reported count holds
+the value of the last writer of the program up to and including that
+instruction.
 
 Left out: programs of three instructions (not run, because a two-instruction
-program with the full menu already takes 48 s), id reuse (covered by the chaining model), refused
+program with the full menu already takes 102 s), id reuse (covered by the chaining model), refused
 instructions, slides by other amounts than one, vl that is not a multiple of
 eight, masks, the gather's index loads, the mask buffer, credits beyond two
 reads in flight, and bank conflicts on writes. The outside producer and reader
 only move the watermarks; their own register accesses are in the chaining
-model.
+model. With two passes, no instruction that writes finishes its own writes
+while an older writer still has passes of its register left, so the held
+completion is exercised only by the instruction with nothing to write, and
+the bound on the reported count by the slideup by a whole pass.
 
 Results
 -------
 
 The figures below are from one run of ``make -C model model model-faults``
-with two threads on an Intel Xeon at 2.0 GHz. For a refuted variant the state
+with two threads on an Intel Xeon at 2.0 GHz, after the bound by older
+writers and the held completion were added to the scoreboard model. For a refuted variant the state
 count is the number explored before the first error. It changes from run to
 run, because the two threads search in a different order each time.
 
@@ -148,8 +167,8 @@ run, because the two threads search in a different order each time.
      - no error
    * - scoreboard
      - 2 instructions, 4 entries, 3 registers, 2 passes, 2 rounds
-     - 946,737
-     - 48 s
+     - 1,250,059
+     - 102 s
      - no error
 
 .. list-table::
@@ -161,23 +180,23 @@ run, because the two threads search in a different order each time.
      - Error reported
    * - chaining, FAULT 1
      - ``seq_vd_written_o`` cleared at the next issue instead of after done
-     - 73,269
+     - 8,538
      - vd_written for an id not in flight
    * - chaining, FAULT 2
      - earlier lane writers left out of ``seq_vd_consumed_i``
-     - 13,526
+     - 1,882
      - two writers hold one pass
    * - chaining, FAULT 3
      - source pass consumed when its read is requested
-     - 5,923
+     - 51,447
      - reader saw a value other than the last earlier writer's
    * - chaining, FAULT 4
      - gather source pass consumed after its first read
-     - 41,523
+     - 24,627
      - reader saw a value other than the last earlier writer's
    * - scoreboard, FAULT 1
      - write after write against older block writers
-     - 6,029
+     - 8,396
      - two writers hold one pass
    * - scoreboard, FAULT 1, PROGRAM 1
      - the same, on the first sequence of design review finding R6
@@ -185,7 +204,7 @@ run, because the two threads search in a different order each time.
      - two writers hold one pass
    * - scoreboard, FAULT 2
      - gather source pass consumed after its first read
-     - 76,964
+     - 99,520
      - reader saw a value other than the last earlier writer's
    * - scoreboard, FAULT 2, PROGRAM 2
      - the same, on the second sequence of R6
@@ -193,15 +212,32 @@ run, because the two threads search in a different order each time.
      - reader saw a value other than the last earlier writer's
    * - scoreboard, FAULT 4
      - whole-register writers report passes written as they land
-     - 34,929
+     - 43,568
      - written count ahead of the register file
    * - scoreboard, FAULT 5
      - slideup checks destination pass p instead of p + 1
-     - 28,536
+     - 24,855
      - two writers hold one pass
+   * - scoreboard, FAULT 6
+     - written count not bounded by older block writers
+     - 9,221
+     - written count ahead of an older writer
+   * - scoreboard, FAULT 6, PROGRAM 3
+     - the same, on the first sequence of design review finding R21
+     - 15
+     - written count ahead of an older writer
+   * - scoreboard, FAULT 7
+     - an instruction with nothing to write completes without waiting for
+       older block writers
+     - 11,560
+     - written count ahead of an older writer
+   * - scoreboard, FAULT 7, PROGRAM 4
+     - the same, on the second sequence of R21
+     - 15
+     - written count ahead of an older writer
    * - scoreboard, FAULT 3
      - source pass consumed when its read command is sent
-     - 950,045
+     - 1,254,891 (96 s)
      - no error (expected, see below)
 
 No error and no deadlock was found in either model as specified.
@@ -218,6 +254,30 @@ The two R6 traces, with the program picked in the first cycles:
   VB passes 0 and 1 for round 0, the slide counts them as consumed and sends
   both of its passes, and its writes land in VB one cycle later. The gather's
   round 1 command then reads VB pass 0 and sees the slide's value.
+
+The two R21 traces:
+
+- PROGRAM 3 (gather VA from VB, then slideup by a pass VA from VX). The
+  slideup never writes VA pass 0, so its own count is 1 from the start. The
+  gather has sent only its first command when the output register shows 1
+  for the slideup, while VA pass 0 still holds the value from before the
+  gather.
+- PROGRAM 4 (gather VA from VB, then an instruction with nothing to write to
+  VA). It completes as soon as it is loaded and the output register shows
+  the whole register written, with the gather's write-backs still to come.
+
+With FAULT 6 and the free menu, the first error was a compress of one
+destination pass (VB from VA, with an outside producer of VA) followed by a
+slideup by a pass of VB, and with FAULT 7 a slideup by one of VA followed by
+an instruction with nothing to write to VA.
+
+The first run with the two new operations stopped on a read of an undefined
+value. The sequencer raised the vs2 count of an entry in the cycle in which
+that entry completed and was cleared. No earlier operation could complete
+before its producer's count covered every source pass, but the slideup by a
+pass reads only pass 0. The sequencer now raises only the counts of entries
+that are not complete, which the RTL's inputs allow anyway, because they are
+ignored for an id that is not in flight. No rule of the scoreboard changed.
 
 With FAULT 1 and the free menu, the first error was between two crossbar
 writers (slidedown VA from VX, then slideup VA from VB). The crossbar retires
@@ -274,6 +334,15 @@ of them, and the RTL must keep them.
 10. Ids carry no order. The scoreboard keeps the issue order of its entries
     and applies the rules by age.
 11. A gather starts round r + 1 only after round r has been written back.
+12. The reported written count is the smallest of the instruction's own
+    count, the destination count and the own count of every older block
+    writer of an overlapping group. A gather, compress or reverse counts 0
+    until it completes. Passes that the instruction leaves alone are thus
+    reported only once older block writers have finished them.
+13. An instruction completes only when no older block writer has passes of
+    its group left. An instruction with nothing to write completes from
+    decode only in that case and waits in its entry otherwise, and it holds
+    back no younger instruction's start.
 
 One more rule was reasoned out but not checked: the sequencer must drive the
 watermarks of a new instruction in the cycle of its issue, because the input
@@ -332,6 +401,23 @@ testbench holds ``seq_vs2_written_i``, ``seq_vs1_written_i`` and
      - id 0 ``vslidedown.vi v9, v8, 1``, then id 1 ``vslideup.vi v8, v10, 1``
      - all at 256. ``ex_rd0`` and ``ex_rd1`` of every tile read v0 row (w + 2) mod 32, which shares a bank with v8 row w, for every w in turn over 64 cycles from the first issue
      - v9[i] = old v8[i + 1] for i < 255 and v9[255] = 0. v8[i] = v10[i - 1] for i > 0. This test cannot tell when consumption is counted (see Results).
+   * - gather then a slideup that leaves passes alone (R21)
+     - scoreboard FAULT 6
+     - id 0 ``vrgather.vv v8, v16, v24``, then in the next cycle id 1
+       ``vslideup.vx v8, v4`` with OFFSET 64, and again with OFFSET 256
+     - all at 256, and again with ``seq_vs1_written_i[0]`` held at 0 for the
+       first 60 cycles
+     - Every pass that ``seq_vd_written_o[1]`` covers reads its final value
+       when it is first covered. While the gather's vs1 count is 0, the
+       slideup reports 0 and does not complete. The final v8 is the slideup
+       over the gather's result.
+   * - gather then an instruction with nothing to write (R21)
+     - scoreboard FAULT 7
+     - id 0 ``vrgather.vv v8, v16, v24``, then in the next cycle id 1
+       ``vslideup.vx v8, v4`` with vl 0
+     - as above
+     - ``seq_done_o[1]`` comes after ``seq_done_o[0]``, and v8 holds the
+       gather's result when it does.
    * - outside writer before a block writer
      - chaining FAULT 2
      - a lane write of v8 is in flight at the sequencer, then id 0 ``vslidedown.vi v8, v12, 1``

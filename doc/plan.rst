@@ -118,6 +118,27 @@ A lane read port sends a request to the arbiter only while one of its four
 response-buffer entries is free, counted when the request is sent, and the
 head of that buffer is the port's output register.
 
+Accesses to one word keep their handshake order (R16). In the cycle after
+its push, every queued request compares its word with the other queues, all
+of them registers, and waits while an older request of a conflicting kind to
+that word is still queued. It then counts down the grants it still waits
+for. A read waits for writes, and a write waits for reads and for the other
+write port. The permute requesters take part in the same way, because the
+sequencer can raise a watermark in the cycle after the handshake that it
+counts, while that access still waits in its buffer behind a bank conflict
+(R20):
+
+* a permute read entry waits for every queued ``ex_wr`` and ``lsu_ld``
+  write of its word, as a store read does,
+* the permute write queue waits like a third write port, for ``ex_rd0``,
+  ``ex_rd1``, ``ex_wr``, ``lsu_ld`` and ``lsu_st`` requests of its word
+  queued before it.
+
+No port request waits for a permute access, so the order among the ports is
+the one it was, and the waits cannot form a loop. The compares run from
+registers in the arbitration cycle, so the latencies without contention are
+unchanged.
+
 The store read keeps four requests pending and the permute read five, so
 they prefetch a few rows ahead and take a free bank rather than wait for a
 fixed one. In every cycle each of them offers, for every bank, its oldest
@@ -261,10 +282,24 @@ earlier outside writer, and the block cannot tell. The comparison of the two
 counts is registered, so the bound reaches the port one cycle later than the
 block's own count would, and the own count's latency is unchanged.
 
+The same passes may also still be written by an older instruction of the
+block, a gather or compress in particular, whose count stays at 0 until it
+completes (R21). Each entry therefore keeps a set of the entries that were
+in use when it was decoded, and a registered bound: the lowest own count,
+taken in its own passes, of those older entries that write an overlapping
+group and have passes of it left. The reported count is the smallest of the
+own count, the destination count and this bound, in the same registered
+comparison. The bound never falls, because older counts only rise and older
+entries only leave. An entry also completes only when no such older writer
+is left.
+
+Refused instructions complete from decode when the destination count already
+covers the group, and otherwise wait in their scoreboard entry until it does.
 Instructions that have nothing to write (vl = 0, or ``vslideup`` with an
-offset of vl or more) and refused instructions complete from decode when the
-destination count already covers the group, and otherwise wait in their
-scoreboard entry until it does. At most one instruction completes from its
+offset of vl or more) complete from decode only when, in addition, no older
+entry is still writing their group, and otherwise wait in their entry like
+the others. A refused instruction does not wait for older writers, because
+its fields may not name a group. At most one instruction completes from its
 entry in a cycle, the lowest id first, and one from decode may complete in
 the same cycle. Gather rounds
 are strictly serialized: the instruction after a gather starts only when its

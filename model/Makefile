@@ -6,7 +6,7 @@ CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
 CHAINING_FAULTS := 1 2 3 4
-SCOREBOARD_FAULTS := 1 2 4 5
+SCOREBOARD_FAULTS := 1 2 4 5 6 7
 
 .PHONY: model model-faults clean
 .SECONDARY:
@@ -15,7 +15,8 @@ model: $(OUT)/chaining.log $(OUT)/scoreboard.log
 
 model-faults: $(foreach f,$(CHAINING_FAULTS),$(OUT)/chaining_fault$(f).log) \
               $(foreach f,$(SCOREBOARD_FAULTS),$(OUT)/scoreboard_fault$(f).log) \
-              $(OUT)/scoreboard_r6a.log $(OUT)/scoreboard_r6b.log $(OUT)/scoreboard_fault3.clean
+              $(OUT)/scoreboard_r6a.log $(OUT)/scoreboard_r6b.log \
+              $(OUT)/scoreboard_r21a.log $(OUT)/scoreboard_r21b.log $(OUT)/scoreboard_fault3.clean
 
 # CHECKERS
 
@@ -32,12 +33,22 @@ $(OUT)/%_fault4.m: %.m | $(OUT)
 	sed 's/^  FAULT : 0;/  FAULT : 4;/' $< > $@
 $(OUT)/%_fault5.m: %.m | $(OUT)
 	sed 's/^  FAULT : 0;/  FAULT : 5;/' $< > $@
+$(OUT)/%_fault6.m: %.m | $(OUT)
+	sed 's/^  FAULT : 0;/  FAULT : 6;/' $< > $@
+$(OUT)/%_fault7.m: %.m | $(OUT)
+	sed 's/^  FAULT : 0;/  FAULT : 7;/' $< > $@
 
 # R6 sequences with their rule removed
 $(OUT)/scoreboard_r6a.m: scoreboard.m | $(OUT)
 	sed -e 's/^  FAULT : 0;/  FAULT : 1;/' -e 's/^  PROGRAM : 0;/  PROGRAM : 1;/' $< > $@
 $(OUT)/scoreboard_r6b.m: scoreboard.m | $(OUT)
 	sed -e 's/^  FAULT : 0;/  FAULT : 2;/' -e 's/^  PROGRAM : 0;/  PROGRAM : 2;/' $< > $@
+
+# R21 sequences with their rule removed
+$(OUT)/scoreboard_r21a.m: scoreboard.m | $(OUT)
+	sed -e 's/^  FAULT : 0;/  FAULT : 6;/' -e 's/^  PROGRAM : 0;/  PROGRAM : 3;/' $< > $@
+$(OUT)/scoreboard_r21b.m: scoreboard.m | $(OUT)
+	sed -e 's/^  FAULT : 0;/  FAULT : 7;/' -e 's/^  PROGRAM : 0;/  PROGRAM : 4;/' $< > $@
 
 $(OUT)/%.c: $(OUT)/%.m
 	grep -q '^  FAULT : ' $<

@@ -12,12 +12,16 @@ const
   -- 2 counts a gather source pass as consumed after its first read,
   -- 3 counts a source pass as consumed when its read command is sent,
   -- 4 lets gather, compress and reverse report passes written as they go,
-  -- 5 checks a slideup command against destination pass p instead of p + 1.
+  -- 5 checks a slideup command against destination pass p instead of p + 1,
+  -- 6 reports a written count that ignores the block's older writers,
+  -- 7 completes an instruction with nothing to write without waiting for them.
   FAULT : 0;
 
   -- PROGRAM 0 lets the sequencer pick any instruction from the menu. PROGRAM 1
   -- is vrgather.vv v8, v16, v24 then vslidedown.vi v8, v12, 1, and PROGRAM 2 is
-  -- the same gather then a slide that writes the gather's source.
+  -- the same gather then a slide that writes the gather's source. PROGRAM 3
+  -- and 4 follow the same gather with a vslideup by one pass and with an
+  -- instruction that has nothing to write, both to the gather's destination.
   PROGRAM : 0;
 
 type
@@ -37,8 +41,8 @@ type
   Pending : 0..NUM_PASSES*NUM_ROUNDS;
   Register : enum {VA, VB, VX};                 -- VX has no writer
   Half : enum {LOW, HIGH};
-  Operation : enum {SLIDEUP, SLIDEDOWN, GATHER, COMPRESS, REVERSE};
-  Menu : 0..95;
+  Operation : enum {SLIDEUP, SLIDEDOWN, GATHER, COMPRESS, REVERSE, SLIDEUP_PASS, VL_ZERO};
+  Menu : 0..127;
   Raise : 0..2*NUM_ENTRIES;                     -- none, then vs2 and vd of each entry
 
   Instruction : record
@@ -98,8 +102,13 @@ var
 
 function total_reads(op : Operation) : Read;
 begin
-  if op = GATHER then
+  switch op
+  case GATHER:
     return NUM_PASSES * NUM_ROUNDS;
+  case SLIDEUP_PASS:
+    return NUM_PASSES - 1;
+  case VL_ZERO:
+    return 0;
   else
     return NUM_PASSES;
   end;
@@ -130,6 +139,10 @@ begin
     end;
   case REVERSE:
     return q = NUM_PASSES - 1 - p;
+  case SLIDEUP_PASS:
+    return q = p + 1;
+  case VL_ZERO:
+    return false;
   end;
 end;
 
@@ -194,6 +207,7 @@ begin
   return count;
 end;
 
+-- The entry's own count, which the hazard checks of younger instructions use.
 function written(e : Entry) : Count;
 begin
   if table[e].complete then
@@ -205,6 +219,42 @@ begin
   else
     return 0;
   end;
+end;
+
+function older(j : Entry; e : Entry) : boolean;
+begin
+  return table[j].valid & table[j].index < table[e].index;
+end;
+
+function older_writer(j : Entry; e : Entry) : boolean;
+begin
+  return older(j, e) & table[j].vd = table[e].vd & table[j].op != VL_ZERO;
+end;
+
+-- The reported count also waits for every older block writer of the register.
+function reported(e : Entry) : Count;
+var
+  count : Count;
+begin
+  count := written(e);
+  if FAULT != 6 & !table[e].complete then
+    for j : Entry do
+      if older_writer(j, e) & written(j) < count then
+        count := written(j);
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function older_writer_busy(e : Entry) : boolean;
+begin
+  for j : Entry do
+    if older_writer(j, e) & written(j) < NUM_PASSES then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function consumed(e : Entry) : Count;
@@ -224,11 +274,6 @@ begin
   else
     return table[e].back;
   end;
-end;
-
-function older(j : Entry; e : Entry) : boolean;
-begin
-  return table[j].valid & table[j].index < table[e].index;
 end;
 
 function source_ready(e : Entry; p : Pass) : boolean;
@@ -269,6 +314,8 @@ begin
     return NUM_PASSES - 1;
   elsif table[e].op = SLIDEUP & p < NUM_PASSES - 1 & FAULT != 5 then
     return p + 1;
+  elsif table[e].op = SLIDEUP_PASS then
+    return p + 1;
   else
     return p;
   end;
@@ -285,7 +332,7 @@ begin
     return false;
   end;
   for j : Entry do
-    if older(j, e) & !table[j].complete & table[j].sent = 0 then
+    if older(j, e) & !table[j].complete & table[j].sent = 0 & total_reads(table[j].op) != 0 then
       return false;
     end;
   end;
@@ -386,7 +433,7 @@ end;
 
 function menu_op(choice : Menu) : Operation;
 begin
-  switch (choice / 16) % 6
+  switch choice / 16
   case 0:
     return SLIDEUP;
   case 1:
@@ -395,6 +442,10 @@ begin
     return GATHER;
   case 3:
     return REVERSE;
+  case 6:
+    return SLIDEUP_PASS;
+  case 7:
+    return VL_ZERO;
   else
     return COMPRESS;
   end;
@@ -420,8 +471,12 @@ begin
     return 32;                                  -- gather VA from VB
   elsif PROGRAM = 1 then
     return 20;                                  -- slidedown VA from VX
-  else
+  elsif PROGRAM = 2 then
     return 28;                                  -- slidedown VB from VX
+  elsif PROGRAM = 3 then
+    return 100;                                 -- slideup by a pass, VA from VX
+  else
+    return 116;                                 -- nothing to write to VA
   end;
 end;
 
@@ -429,17 +484,19 @@ end;
 
 -- The menu holds every operation on every register pair, compress with one
 -- or two destination passes, each with or without an outside producer of
--- vs2 and an outside reader of vd.
+-- vs2 and an outside reader of vd. An instruction with nothing to write
+-- reads nothing, so it takes VX and no outside unit.
 ruleset choice : Menu do
   rule "sequencer picks the next instruction"
     !next_valid & issued < PROGRAM_LENGTH
     & (menu_vs2(choice) != VX | choice % 2 = 0)
+    & (menu_op(choice) != VL_ZERO | (menu_vs2(choice) = VX & choice % 4 = 0))
     & (PROGRAM = 0 | choice = fixed_choice(issued + 1))
   ==>
   begin
     next_valid := true;
     next.op := menu_op(choice);
-    next.kept := (choice / 16) % 6 = 5 ? 1 : NUM_PASSES;
+    next.kept := choice / 16 = 5 ? 1 : NUM_PASSES;
     next.vd := (choice / 4) % 4 < 2 ? VA : VB;
     next.vs2 := menu_vs2(choice);
     next.outside_producer := choice % 2 = 1;
@@ -467,7 +524,7 @@ begin
       if source_in[e] != driven_source[e] | consumed_in[e] != driven_consumed[e] then
         return true;
       end;
-      if written_out[e] != written(e) then
+      if written_out[e] != reported(e) then
         return true;
       end;
     elsif written_out[e] != 0 | done_out[e] then
@@ -480,7 +537,7 @@ end;
 ruleset command : Choice; raise : Raise; stall : boolean do
   rule "cycle"
     (!stall | read_count != 0)
-    & (raise = 0 | table[(raise - 1) % NUM_ENTRIES].valid)
+    & (raise = 0 | (table[(raise - 1) % NUM_ENTRIES].valid & !table[(raise - 1) % NUM_ENTRIES].complete))
     & (raise = 0 | raise > NUM_ENTRIES | driven_source[raise - 1] < NUM_PASSES)
     & (raise <= NUM_ENTRIES | driven_consumed[raise - 1 - NUM_ENTRIES] < NUM_PASSES)
     & (next_valid | command != NUM_ENTRIES | raise != 0 | in_motion())
@@ -496,7 +553,15 @@ ruleset command : Choice; raise : Raise; stall : boolean do
     for j : Entry do
       if table[j].valid then
         assert written(j) <= leading_written(j) | table[j].complete "written count ahead of the register file";
-        written_out[j] := written(j);
+        for q : Pass do
+          if q < reported(j) then
+            for h : Half do
+              assert data[table[j].vd][q][h] >= last_writer(table[j].index + 1, table[j].vd, q, h)
+                "written count ahead of an older writer";
+            end;
+          end;
+        end;
+        written_out[j] := reported(j);
         done_out[j] := table[j].complete;
       else
         written_out[j] := 0;
@@ -586,13 +651,15 @@ ruleset command : Choice; raise : Raise; stall : boolean do
       table[command].sent := table[command].sent + 1;
     end;
 
-    -- completion
+    -- completion, held while an older block writer of vd still writes
     for j : Entry do
       if table[j].valid & !table[j].complete then
         if table[j].op = GATHER then
-          table[j].complete := table[j].round = NUM_ROUNDS;
+          table[j].complete := table[j].round = NUM_ROUNDS & !older_writer_busy(j);
+        elsif FAULT = 7 & table[j].op = VL_ZERO then
+          table[j].complete := true;
         else
-          table[j].complete := table[j].landed = NUM_PASSES;
+          table[j].complete := table[j].landed = total_reads(table[j].op) & !older_writer_busy(j);
         end;
       end;
     end;
@@ -614,6 +681,9 @@ ruleset command : Choice; raise : Raise; stall : boolean do
       table[e].landed := 0;
       table[e].round := 0;
       table[e].write_back := 0;
+      if table[e].op = VL_ZERO & (FAULT = 7 | !older_writer_busy(e)) then
+        table[e].complete := true;
+      end;
       issue_valid := false;
       undefine issue_index;
     end;
