@@ -32,6 +32,7 @@ module vperm_bank_arbiter (
   input  [7:0]   permute_write_addr_i,
   input  [63:0]  permute_write_data_i,
   output         permute_write_grant_o,
+  input          permute_write_pop_i,    // granted, or retired without a write
 
   // STORE AND PERMUTE READS
   // Each offers its oldest pending read in every bank and can be granted several banks at once.
@@ -62,6 +63,12 @@ module vperm_bank_arbiter (
   input  [3:0]   store_entry_grant_i,    // granted in this cycle
   input  [39:0]  store_entry_addr_i,
   output [3:0]   store_hold_o,           // per entry: not offered this cycle
+  input  [2:0]   permute_write_entry_valid_i,
+  input  [2:0]   permute_write_entry_fresh_i,
+  input  [29:0]  permute_write_entry_addr_i,
+  input  [4:0]   permute_read_entry_fresh_i,
+  input  [49:0]  permute_read_entry_addr_i,
+  output [4:0]   permute_read_hold_o,
 
   // BANKS
   output [3:0]   bank_req_o,
@@ -77,18 +84,26 @@ module vperm_bank_arbiter (
   // of them registers. Its first offer is held when an older conflicting request to the word still
   // waits, and it keeps a count per port of the grants it must wait for in the cycles that follow.
   // Every wait points at a strictly older request, so the waits never form a loop.
-  localparam QUEUES = 4;          // read0, read1, lane write, load write
+  // Permute writes and reads wait in the same way for the port requests queued ahead of them,
+  // because the sequencer may chain on a port access as soon as its handshake is done. No port
+  // request waits for a permute access.
+  localparam PORTS = 4;           // read0, read1, lane write, load write
+  localparam QUEUES = 5;          // the ports and the permute write
   localparam DEPTH = 3;
   localparam STORE_ENTRIES = 4;
+  localparam READ_ENTRIES = 9;    // store reads, then permute reads
 
-  wire [QUEUES*DEPTH-1:0]    queue_valid = {load_write_entry_valid_i, lane_write_entry_valid_i,
-                                            read1_entry_valid_i, read0_entry_valid_i};
-  wire [QUEUES*DEPTH-1:0]    queue_fresh = {load_write_entry_fresh_i, lane_write_entry_fresh_i,
-                                            read1_entry_fresh_i, read0_entry_fresh_i};
-  wire [QUEUES*DEPTH*10-1:0] queue_addr = {load_write_entry_addr_i, lane_write_entry_addr_i,
-                                           read1_entry_addr_i, read0_entry_addr_i};
-  wire [QUEUES-1:0]          queue_pop = {load_write_grant_o, lane_write_grant_o, read1_grant_o,
-                                          read0_grant_o};
+  wire [QUEUES*DEPTH-1:0]    queue_valid = {permute_write_entry_valid_i, load_write_entry_valid_i,
+                                            lane_write_entry_valid_i, read1_entry_valid_i,
+                                            read0_entry_valid_i};
+  wire [QUEUES*DEPTH-1:0]    queue_fresh = {permute_write_entry_fresh_i, load_write_entry_fresh_i,
+                                            lane_write_entry_fresh_i, read1_entry_fresh_i,
+                                            read0_entry_fresh_i};
+  wire [QUEUES*DEPTH*10-1:0] queue_addr = {permute_write_entry_addr_i, load_write_entry_addr_i,
+                                           lane_write_entry_addr_i, read1_entry_addr_i,
+                                           read0_entry_addr_i};
+  wire [QUEUES-1:0]          queue_pop = {permute_write_pop_i, load_write_grant_o, lane_write_grant_o,
+                                          read1_grant_o, read0_grant_o};
   wire [QUEUES-1:0]          queue_hold;   // the head is not offered
 
   function [9:0] pick_addr(input [DEPTH-1:0] select, input [DEPTH*10-1:0] addrs);
@@ -124,9 +139,10 @@ module vperm_bank_arbiter (
       wire              store_wait;
 
       // OTHER QUEUES
-      // Reads wait for writes, writes for reads and for the other write port.
+      // Reads wait for writes, writes for reads and for the other write port. The permute write
+      // waits as a third write port.
       for (p = 0; p < QUEUES; p = p + 1) begin : g_pair
-        if ((p != q) && ((q >= 2) || (p >= 2))) begin : g_ordered
+        if ((p != q) && (p < PORTS) && ((q >= 2) || (p >= 2))) begin : g_ordered
           // A write counts a lane read pushed in the same cycle, which goes first. Other requests
           // pushed in the same cycle are not counted.
           wire [DEPTH-1:0]   skipped = ((q >= 2) && (p < 2)) ? {DEPTH{1'b0}}
@@ -206,30 +222,37 @@ module vperm_bank_arbiter (
     end
   endgenerate
 
-  // STORE-READ ENTRIES
-  // A store read waits for every older write of its word, and a write pushed in the same cycle goes
-  // first, so every queued write counts. Each entry compares its own word, which keeps the store's
-  // request path short.
+  // STORE AND PERMUTE READ ENTRIES
+  // A store or permute read waits for every older write of its word, and a write pushed in the same
+  // cycle goes first, so every queued write counts. Each entry compares its own word, which keeps
+  // the request path short.
+  wire [READ_ENTRIES-1:0]    read_entry_fresh = {permute_read_entry_fresh_i, store_entry_fresh_i};
+  wire [READ_ENTRIES*10-1:0] read_entry_addr = {permute_read_entry_addr_i, store_entry_addr_i};
+  wire [READ_ENTRIES-1:0]    read_entry_hold;
+
+  assign store_hold_o = read_entry_hold[STORE_ENTRIES-1:0];
+  assign permute_read_hold_o = read_entry_hold[READ_ENTRIES-1:STORE_ENTRIES];
+
   generate
-    for (k = 0; k < STORE_ENTRIES; k = k + 1) begin : g_store_entry
+    for (k = 0; k < READ_ENTRIES; k = k + 1) begin : g_read_entry
       wire [1:0] matching;   // per write port
       wire [1:0] waiting;
 
-      for (p = 2; p < QUEUES; p = p + 1) begin : g_write
+      for (p = 2; p < PORTS; p = p + 1) begin : g_write
         wire [DEPTH-1:0] match;
         wire [1:0]       first = count_down(wait_count(match), queue_pop[p]);
         reg  [1:0]       count_q;
 
         for (j = 0; j < DEPTH; j = j + 1) begin : g_match
           assign match[j] = queue_valid[p*DEPTH + j]
-                          & (queue_addr[(p*DEPTH+j)*10 +: 10] == store_entry_addr_i[k*10 +: 10]);
+                          & (queue_addr[(p*DEPTH+j)*10 +: 10] == read_entry_addr[k*10 +: 10]);
         end
 
         always @(posedge clk_i) begin
           if (~rst_ni) begin
             count_q <= 2'd0;
           end else begin
-            count_q <= store_entry_fresh_i[k] ? first : count_down(count_q, queue_pop[p]);
+            count_q <= read_entry_fresh[k] ? first : count_down(count_q, queue_pop[p]);
           end
         end
 
@@ -237,7 +260,7 @@ module vperm_bank_arbiter (
         assign waiting[p-2] = |count_q;
       end
 
-      assign store_hold_o[k] = store_entry_fresh_i[k] ? (|matching) : (|waiting);
+      assign read_entry_hold[k] = read_entry_fresh[k] ? (|matching) : (|waiting);
     end
   endgenerate
 
@@ -263,7 +286,7 @@ module vperm_bank_arbiter (
       wire read1 = read1_valid_i & ~queue_hold[1] & read1_bank_i[b];
       wire lane_write = lane_write_valid_i & ~queue_hold[2] & lane_write_bank_i[b];
       wire load_write = load_write_valid_i & ~queue_hold[3] & load_write_bank_i[b];
-      wire permute_write = permute_write_valid_i & permute_write_bank_i[b];
+      wire permute_write = permute_write_valid_i & ~queue_hold[4] & permute_write_bank_i[b];
       wire store = store_request_i[b];
       wire permute_read = permute_read_request_i[b];
 
@@ -337,12 +360,12 @@ module vperm_bank_arbiter (
   // REFUSED REQUESTERS
   // A requester that asked for the SRAM and got no bank this cycle because another requester took
   // it. A head held for the word order counts only when its bank was taken. A prefetching requester
-  // counts only when none of its pending reads was granted.
+  // counts only when none of its pending reads was granted, and a held entry is not offered.
   assign refused_o[0] = read0_valid_i & ~read0_grant_o & |(read0_bank_i & bank_req_o);
   assign refused_o[1] = read1_valid_i & ~read1_grant_o & |(read1_bank_i & bank_req_o);
   assign refused_o[2] = lane_write_valid_i & ~lane_write_grant_o & |(lane_write_bank_i & bank_req_o);
   assign refused_o[3] = load_write_valid_i & ~load_write_grant_o & |(load_write_bank_i & bank_req_o);
-  assign refused_o[4] = permute_write_valid_i & ~permute_write_grant_o;
+  assign refused_o[4] = permute_write_valid_i & ~permute_write_grant_o & |(permute_write_bank_i & bank_req_o);
   assign refused_o[5] = (|store_request_i) & ~(|grant_store);
   assign refused_o[6] = (|permute_read_request_i) & ~(|grant_permute_read);
 

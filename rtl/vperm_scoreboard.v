@@ -74,6 +74,7 @@ module vperm_scoreboard (
   localparam [1:0] KIND_MASK = 2'd2;
 
   integer e;
+  integer j;
 
   // ENTRIES
   // Regions are absolute pass ranges {register, row}, with the upper bound exclusive.
@@ -81,6 +82,8 @@ module vperm_scoreboard (
   reg        started_q [0:3];
   reg        sent_q [0:3];
   reg        refused_q [0:3];        // a refused instruction waiting for its destination count
+  reg        writer_q [0:3];         // the instruction writes its destination
+  reg [3:0]  ahead_q [0:3];          // entries that hold older instructions
   reg [2:0]  op_q [0:3];
   reg        whole_q [0:3];
   reg [8:0]  group_q [0:3];          // passes of the group
@@ -119,6 +122,55 @@ module vperm_scoreboard (
     end
   end
 
+  // OLDER WRITERS
+  // An instruction reports a destination pass, and completes, only once every older writer of the
+  // block has finished that pass too. Passes that it leaves alone (below a vslideup offset, the
+  // tail, or all of them) may still be written by an older gather or slide. The bound is
+  // registered and starts at zero when an entry is loaded.
+  reg  [8:0]  bound_q [0:3];         // leading passes that every older writer has finished
+  reg         clear_q [0:3];         // no older writer has passes of the group left
+  reg  [8:0]  older_bound [0:3];
+  reg  [3:0]  older_busy;
+  reg         overlap;
+  reg  [10:0] reach;
+  reg  [8:0]  reach_pass;
+
+  always @(*) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      older_bound[e] = group_q[e];
+      older_busy[e] = 1'b0;
+      for (j = 0; j < 4; j = j + 1) begin
+        if (j != e) begin
+          overlap = ahead_q[e][j] & valid_q[j] & writer_q[j] &
+                    (written_end_q[j] != dst_hi_q[j]) &
+                    (written_end_q[j] < dst_hi_q[e]) &
+                    (dst_hi_q[j] > {1'b0, dst_lo_q[e]});
+          reach = written_end_q[j] - {1'b0, dst_lo_q[e]};
+          reach_pass = (written_end_q[j] > {1'b0, dst_lo_q[e]}) ? reach[8:0] : 9'd0;
+          if (overlap & (reach_pass < older_bound[e])) begin
+            older_bound[e] = reach_pass;
+          end
+          older_busy[e] = older_busy[e] | overlap;
+        end
+      end
+    end
+  end
+
+  // Writers still busy on the decoded group, for an instruction that has nothing to write.
+  wire [8:0]  dec_group = 9'd32 << dec_lmul_i;
+  wire [9:0]  dec_dst_lo = {dec_vd_i, 5'd0};
+  wire [10:0] dec_dst_hi = {1'b0, dec_dst_lo} + {2'd0, dec_group};
+  reg  [3:0]  dec_behind;
+
+  always @(*) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      dec_behind[e] = valid_q[e] & writer_q[e] &
+                      (written_end_q[e] != dst_hi_q[e]) &
+                      (written_end_q[e] < dec_dst_hi) &
+                      (dst_hi_q[e] > {1'b0, dec_dst_lo});
+    end
+  end
+
   wire [8:0] dec_consumed = vd_consumed_i[9*dec_id_i +: 9];
   wire [8:0] refused_consumed = vd_consumed_i[9*refused_id_i +: 9];
   wire       dec_covered = |(dec_consumed & (9'h1e0 << dec_lmul_i));
@@ -131,7 +183,8 @@ module vperm_scoreboard (
 
   always @(*) begin
     for (e = 0; e < 4; e = e + 1) begin
-      complete[e] = valid_q[e] & sent_q[e] & (fill_q[e] == fill_end_q[e]) & covered[e];
+      complete[e] = valid_q[e] & sent_q[e] & (fill_q[e] == fill_end_q[e]) & covered[e] &
+                    (clear_q[e] | refused_q[e]);
       refused_entry[e] = refused_q[e];
     end
   end
@@ -152,13 +205,13 @@ module vperm_scoreboard (
 
   // A refused instruction, and one with nothing to do, completes straight from decode when its
   // destination count already covers the group. Otherwise, or when another completion takes
-  // this cycle, it waits in its entry like any other.
+  // this cycle, it waits in its entry like any other. One with nothing to do also waits there
+  // while an older writer is still busy on its group.
   wire       refused_now = refused_i & refused_covered;
   wire       refused_wait = refused_i & ~refused_covered;
   wire [3:0] refused_pick = refused_now ? (4'd1 << refused_id_i) : 4'd0;
-  wire       quick = dec_valid_i & ~dec_has_work_i & dec_covered & ~(|complete);
+  wire       quick = dec_valid_i & ~dec_has_work_i & dec_covered & ~(|dec_behind) & ~(|complete);
   wire [3:0] quick_pick = quick ? (4'd1 << dec_id_i) : 4'd0;
-  wire [8:0] dec_group = 9'd32 << dec_lmul_i;
   wire [8:0] refused_group = 9'd32 << refused_lmul_i;
 
   assign done_o = done_pick | quick_pick | refused_pick;
@@ -192,7 +245,6 @@ module vperm_scoreboard (
   end
 
   // ENTRY UPDATE
-  wire [9:0]  dec_dst_lo = {dec_vd_i, 5'd0};
   wire [9:0]  dec_s2_lo = {dec_vs2_i, 5'd0};
   wire [9:0]  dec_s1_lo = {dec_vs1_i, 5'd0};
   wire        dec_compress = (dec_op_i == OP_COMPRESS);
@@ -251,6 +303,7 @@ module vperm_scoreboard (
     for (e = 0; e < 4; e = e + 1) begin
       if (dec_valid_i & (dec_id_i == e[1:0])) begin
         op_q[e] <= dec_op_i;
+        writer_q[e] <= dec_has_work_i;
         whole_q[e] <= dec_whole_i;
         group_q[e] <= dec_group;
         group_last_q[e] <= dec_group - 9'd1;
@@ -277,6 +330,7 @@ module vperm_scoreboard (
         // A refused instruction that waits loads only what completion and the reported count
         // read. It never starts, so its hazard ranges are not looked at, and it never retires.
         if (refused_wait & (refused_id_i == e[1:0])) begin
+          writer_q[e] <= 1'b0;
           whole_q[e] <= 1'b1;
           group_q[e] <= refused_group;
           group_last_q[e] <= refused_group - 9'd1;
@@ -321,14 +375,36 @@ module vperm_scoreboard (
   end
 
   // REPORTED COUNT REGISTERS
+  // The older writers' bound never falls either, so it joins the destination count in the same
+  // registered compare.
   always @(posedge clk_i) begin
     for (e = 0; e < 4; e = e + 1) begin
       if ((dec_valid_i & (dec_id_i == e[1:0])) | (refused_wait & (refused_id_i == e[1:0]))) begin
         below_q[e] <= 1'b0;
         cap_q[e] <= 9'd0;
+        bound_q[e] <= 9'd0;
+        clear_q[e] <= 1'b0;
       end else begin
-        below_q[e] <= (written_q[e] < consumed[e]);
-        cap_q[e] <= consumed[e];
+        below_q[e] <= (written_q[e] < consumed[e]) & (written_q[e] < bound_q[e]);
+        cap_q[e] <= (bound_q[e] < consumed[e]) ? bound_q[e] : consumed[e];
+        bound_q[e] <= older_bound[e];
+        clear_q[e] <= ~older_busy[e];
+      end
+    end
+  end
+
+  // AGE
+  // Every entry in use when an instruction is decoded holds an older one. A decoded id is the
+  // youngest, so it is taken out of every other entry's set.
+  wire [3:0] valid_bits = {valid_q[3], valid_q[2], valid_q[1], valid_q[0]};
+  wire [3:0] dec_bit = dec_valid_i ? (4'd1 << dec_id_i) : 4'd0;
+
+  always @(posedge clk_i) begin
+    for (e = 0; e < 4; e = e + 1) begin
+      if (dec_bit[e]) begin
+        ahead_q[e] <= valid_bits;
+      end else begin
+        ahead_q[e] <= ahead_q[e] & ~dec_bit;
       end
     end
   end

@@ -390,10 +390,11 @@ module vperm_tile #(
   wire [3:0]  permute_read_request;
   wire [31:0] permute_read_addr;
   wire [3:0]  permute_read_grant;
+  wire [4:0]  permute_read_hold;
+  wire [4:0]  permute_read_entry_fresh;
+  wire [49:0] permute_read_entry_addr;
   wire [4:0]  unused_permute_read_wait;
-  wire [4:0]  unused_permute_read_fresh;
   wire [4:0]  unused_permute_read_entry_grant;
-  wire [49:0] unused_permute_read_addr;
 
   assign command_pop = command_valid & permute_read_ready;
 
@@ -401,7 +402,8 @@ module vperm_tile #(
     .TAG_WIDTH   (33),
     .ENTRIES     (5),
     .MAP_AT_PUSH (1),
-    .HOLD        (1)
+    .HOLD        (1),
+    .ORDERED     (1)
   ) u_permute_read (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -419,11 +421,11 @@ module vperm_tile #(
     .arb_addr_o    (permute_read_addr),
     .arb_grant_i   (permute_read_grant),
     .bank_rdata_i  (bank_rdata),
-    .hold_i        (5'd0),
+    .hold_i        (permute_read_hold),
     .entry_wait_o  (unused_permute_read_wait),
-    .entry_fresh_o (unused_permute_read_fresh),
+    .entry_fresh_o (permute_read_entry_fresh),
     .entry_grant_o (unused_permute_read_entry_grant),
-    .entry_addr_o  (unused_permute_read_addr)
+    .entry_addr_o  (permute_read_entry_addr)
   );
 
   wire        tag_op = permute_tag[32];
@@ -524,9 +526,9 @@ module vperm_tile #(
   wire        permute_write_request;
   wire        permute_write_pop;
   wire        xbar_done;
-  wire [2:0]  unused_permute_write_valid;
-  wire [2:0]  unused_permute_write_fresh;
-  wire [2:0]  unused_permute_write_field;
+  wire [2:0]  permute_write_entry_valid;
+  wire [2:0]  permute_write_entry_fresh;
+  wire [29:0] permute_write_entry_addr;
 
   assign permute_write_push = gather_write_active ? (gather_write_valid & permute_write_ready)
                                                   : (xbar_dst_valid_i & xbar_dst_ready_q);
@@ -537,8 +539,11 @@ module vperm_tile #(
   // The word address is queued raw and mapped at the head, because the crossbar port leaves too
   // little of the cycle for the bank arithmetic.
   vperm_skid_buffer #(
-    .WIDTH (76),
-    .DEPTH (3)
+    .WIDTH       (76),
+    .DEPTH       (3),
+    .ORDERED     (1),
+    .FIELD_LSB   (64),
+    .FIELD_WIDTH (10)
   ) u_permute_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -551,9 +556,9 @@ module vperm_tile #(
     .pop_i         (permute_write_pop),
     .head_valid_o  (permute_write_head_valid),
     .head_data_o   (permute_write_head),
-    .entry_valid_o (unused_permute_write_valid),
-    .entry_fresh_o (unused_permute_write_fresh),
-    .entry_field_o (unused_permute_write_field)
+    .entry_valid_o (permute_write_entry_valid),
+    .entry_fresh_o (permute_write_entry_fresh),
+    .entry_field_o (permute_write_entry_addr)
   );
 
   vperm_bank_map u_permute_write_map (
@@ -583,59 +588,66 @@ module vperm_tile #(
   wire [6:0] refused;
 
   vperm_bank_arbiter u_arbiter (
-    .clk_i                    (clk_i),
-    .rst_ni                   (rst_ni),
-    .read0_valid_i            (read0_valid),
-    .read0_bank_i             (read0_bank),
-    .read0_addr_i             (read0_addr),
-    .read0_grant_o            (read0_grant),
-    .read1_valid_i            (read1_valid),
-    .read1_bank_i             (read1_bank),
-    .read1_addr_i             (read1_addr),
-    .read1_grant_o            (read1_grant),
-    .lane_write_valid_i       (lane_write_valid),
-    .lane_write_bank_i        (lane_write_head[77:74]),
-    .lane_write_addr_i        (lane_write_head[73:66]),
-    .lane_write_data_i        (lane_write_head[63:0]),
-    .lane_write_grant_o       (lane_write_grant),
-    .load_write_valid_i       (load_write_valid),
-    .load_write_bank_i        (load_write_bank),
-    .load_write_addr_i        (load_write_bank_addr),
-    .load_write_data_i        (load_write_head[63:0]),
-    .load_write_grant_o       (load_write_grant),
-    .permute_write_valid_i    (permute_write_request),
-    .permute_write_bank_i     (permute_write_bank),
-    .permute_write_addr_i     (permute_write_bank_addr),
-    .permute_write_data_i     (permute_write_head[63:0]),
-    .permute_write_grant_o    (permute_write_grant),
-    .store_request_i          (store_request),
-    .store_addr_i             (store_addr),
-    .store_grant_o            (store_grant),
-    .permute_read_request_i   (permute_read_request),
-    .permute_read_addr_i      (permute_read_addr),
-    .permute_read_grant_o     (permute_read_grant),
-    .read0_entry_valid_i      (read0_entry_valid),
-    .read0_entry_fresh_i      (read0_entry_fresh),
-    .read0_entry_addr_i       (read0_entry_addr),
-    .read1_entry_valid_i      (read1_entry_valid),
-    .read1_entry_fresh_i      (read1_entry_fresh),
-    .read1_entry_addr_i       (read1_entry_addr),
-    .lane_write_entry_valid_i (lane_write_entry_valid),
-    .lane_write_entry_fresh_i (lane_write_entry_fresh),
-    .lane_write_entry_addr_i  (lane_write_entry_addr),
-    .load_write_entry_valid_i (load_write_entry_valid),
-    .load_write_entry_fresh_i (load_write_entry_fresh),
-    .load_write_entry_addr_i  (load_write_entry_addr),
-    .store_entry_wait_i       (store_entry_wait),
-    .store_entry_fresh_i      (store_entry_fresh),
-    .store_entry_grant_i      (store_entry_grant),
-    .store_entry_addr_i       (store_entry_addr),
-    .store_hold_o             (store_hold),
-    .bank_req_o               (bank_req),
-    .bank_we_o                (bank_we),
-    .bank_addr_o              (bank_addr),
-    .bank_wdata_o             (bank_wdata),
-    .refused_o                (refused)
+    .clk_i                       (clk_i),
+    .rst_ni                      (rst_ni),
+    .read0_valid_i               (read0_valid),
+    .read0_bank_i                (read0_bank),
+    .read0_addr_i                (read0_addr),
+    .read0_grant_o               (read0_grant),
+    .read1_valid_i               (read1_valid),
+    .read1_bank_i                (read1_bank),
+    .read1_addr_i                (read1_addr),
+    .read1_grant_o               (read1_grant),
+    .lane_write_valid_i          (lane_write_valid),
+    .lane_write_bank_i           (lane_write_head[77:74]),
+    .lane_write_addr_i           (lane_write_head[73:66]),
+    .lane_write_data_i           (lane_write_head[63:0]),
+    .lane_write_grant_o          (lane_write_grant),
+    .load_write_valid_i          (load_write_valid),
+    .load_write_bank_i           (load_write_bank),
+    .load_write_addr_i           (load_write_bank_addr),
+    .load_write_data_i           (load_write_head[63:0]),
+    .load_write_grant_o          (load_write_grant),
+    .permute_write_valid_i       (permute_write_request),
+    .permute_write_bank_i        (permute_write_bank),
+    .permute_write_addr_i        (permute_write_bank_addr),
+    .permute_write_data_i        (permute_write_head[63:0]),
+    .permute_write_grant_o       (permute_write_grant),
+    .permute_write_pop_i         (permute_write_pop),
+    .store_request_i             (store_request),
+    .store_addr_i                (store_addr),
+    .store_grant_o               (store_grant),
+    .permute_read_request_i      (permute_read_request),
+    .permute_read_addr_i         (permute_read_addr),
+    .permute_read_grant_o        (permute_read_grant),
+    .read0_entry_valid_i         (read0_entry_valid),
+    .read0_entry_fresh_i         (read0_entry_fresh),
+    .read0_entry_addr_i          (read0_entry_addr),
+    .read1_entry_valid_i         (read1_entry_valid),
+    .read1_entry_fresh_i         (read1_entry_fresh),
+    .read1_entry_addr_i          (read1_entry_addr),
+    .lane_write_entry_valid_i    (lane_write_entry_valid),
+    .lane_write_entry_fresh_i    (lane_write_entry_fresh),
+    .lane_write_entry_addr_i     (lane_write_entry_addr),
+    .load_write_entry_valid_i    (load_write_entry_valid),
+    .load_write_entry_fresh_i    (load_write_entry_fresh),
+    .load_write_entry_addr_i     (load_write_entry_addr),
+    .store_entry_wait_i          (store_entry_wait),
+    .store_entry_fresh_i         (store_entry_fresh),
+    .store_entry_grant_i         (store_entry_grant),
+    .store_entry_addr_i          (store_entry_addr),
+    .store_hold_o                (store_hold),
+    .permute_write_entry_valid_i (permute_write_entry_valid),
+    .permute_write_entry_fresh_i (permute_write_entry_fresh),
+    .permute_write_entry_addr_i  (permute_write_entry_addr),
+    .permute_read_entry_fresh_i  (permute_read_entry_fresh),
+    .permute_read_entry_addr_i   (permute_read_entry_addr),
+    .permute_read_hold_o         (permute_read_hold),
+    .bank_req_o                  (bank_req),
+    .bank_we_o                   (bank_we),
+    .bank_addr_o                 (bank_addr),
+    .bank_wdata_o                (bank_wdata),
+    .refused_o                   (refused)
   );
 
   // BANK STALL
