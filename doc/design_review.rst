@@ -265,6 +265,48 @@ the specification describes the corrected design.
        values, the reader sees only old ones, and every reverse and compress
        completes no sooner than the passes it still has to move after each
        count covers the group.
+   * - R20
+     - Tile 0 takes ``lsu_ld`` writes of v4 row 3 (bank 0) and row 4 (bank
+       1) in cycles 0 and 1 while ``ex_rd0`` reads hold bank 0, so the row-4
+       load waits behind the row-3 load in the load port's buffer. The
+       sequencer raises the vs2 count of ``vslidedown`` v12, v4 in cycle 2,
+       and the slide's read of v4 row 4 finds bank 1 free and takes the old
+       word. In the same way an ``ex_wr`` of v8 row 4, held behind an
+       ``ex_wr`` to a busy bank, landed after the slide's write of that word,
+       which the consumed count had allowed, and overwrote the result.
+     - serious
+     - A permute read waits for every ``ex_wr`` and ``lsu_ld`` write of its
+       word still queued when it enters the tile, and the permute write
+       queue waits like a third write port for the lane, load and store
+       requests of its word queued before it. No port request waits for a
+       permute access, so the order among the ports is as before, and the
+       uncontended latencies and the slide and compress rates are unchanged.
+     - bench run ``test=hazards``: both cases in tile 0, with every word of
+       the slide's destination read back, and the ``test=workload`` figures
+   * - R21
+     - ``vrgather.vv v8, v16, v24`` is issued in cycle 0 and ``vslideup.vx
+       v8, v4`` with OFFSET 64 in cycle 1. The slide counts the passes below
+       its offset from the start, so ``seq_vd_written_o`` reported 8 passes
+       six cycles after its issue, while the gather, whose count stays 0
+       until it completes, had not written them, and a reader chained on the
+       count took the old v8. With OFFSET 256 or vl 0 the slide has nothing
+       to write, and it completed from decode with the whole group reported,
+       about 190 cycles before the gather.
+     - serious
+     - Each scoreboard entry keeps the set of entries older than it and a
+       registered bound, the lowest own count of an older writer of an
+       overlapping group taken in its own passes (0 for a gather, compress
+       or reverse until it completes). The reported count is the smallest
+       of the own count, the destination count and this bound, and an entry
+       completes only when no older writer has passes of its group left. An
+       instruction with nothing to write completes from decode only then. A
+       refused instruction still does not wait, because it may name no real
+       group.
+     - bench run ``test=hazards``: ``vslideup`` by 64, by vl and with vl 0
+       behind a gather, each with the gather running and with its index
+       count held at 0, every covered pass read when it is first covered.
+       The scoreboard model under ``make model``, and its variants without
+       either rule, refuted under ``make model-faults``
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather
@@ -275,4 +317,5 @@ no longer exists after R3.
 
 R12 to R15 were found after the plan was corrected, by the first synthesis,
 the chaining model and the timing of the first RTL, and were worked in the
-same way. Rows are added here when later work changes the architecture.
+same way. R20 and R21 were found by the bench run ``test=hazards`` on the
+RTL. Rows are added here when later work changes the architecture.
