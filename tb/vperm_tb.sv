@@ -218,6 +218,107 @@ module vperm_tb;
     .ahb_hrdata_o        (ahb_hrdata_o)
   );
 
+  // BARE TILE
+  // A tile of its own is driven at its ports with slot loads and ring segments that the top never sends.
+  // Its clock runs only while a test drives it, so that the other runs do not pay for a ninth tile.
+  logic         bare_clock_on = 1'b0;
+  wire          bare_clock = clk_i & bare_clock_on;
+  logic         bare_rst_n = 1'b0;
+  logic         bare_read_valid = 1'b0;
+  logic [9:0]   bare_read_addr = '0;
+  wire          bare_read_ready;
+  wire          bare_response_valid;
+  wire  [63:0]  bare_response_data;
+  logic         bare_write_valid = 1'b0;
+  logic [9:0]   bare_write_addr = '0;
+  logic [63:0]  bare_write_data = '0;
+  wire          bare_write_ready;
+  logic         bare_ring_valid = 1'b0;
+  logic         bare_ring_last = 1'b0;
+  logic [7:0]   bare_ring_segment = '0;
+  logic [511:0] bare_ring_data = '0;
+  logic         bare_cmd_valid = 1'b0;
+  logic         bare_cmd_op = 1'b0;
+  logic [4:0]   bare_cmd_dst_reg = '0;
+  logic [4:0]   bare_cmd_row = '0;
+  logic [4:0]   bare_cmd_slot = '0;
+  logic [11:0]  bare_cmd_index = '0;
+  logic         bare_cmd_last = 1'b0;
+  wire          bare_cmd_pop;
+  wire          bare_gload_done;
+  wire          bare_round_done;
+  wire          bare_source_valid;
+  wire  [63:0]  bare_source_data;
+
+  vperm_tile bare_tile (
+    .clk_i              (bare_clock),
+    .rst_ni             (bare_rst_n),
+    .tile_id_i          (3'd0),
+    .scan_en_i          (1'b0),
+    .test_mode_i        (1'b0),
+    .scan_in_i          (7'd0),
+    .scan_out_o         (),
+    .ex_rd0_req_valid_i (bare_read_valid),
+    .ex_rd0_req_ready_o (bare_read_ready),
+    .ex_rd0_req_addr_i  (bare_read_addr),
+    .ex_rd0_rsp_valid_o (bare_response_valid),
+    .ex_rd0_rsp_ready_i (1'b1),
+    .ex_rd0_rsp_data_o  (bare_response_data),
+    .ex_rd1_req_valid_i (1'b0),
+    .ex_rd1_req_ready_o (),
+    .ex_rd1_req_addr_i  (10'd0),
+    .ex_rd1_rsp_valid_o (),
+    .ex_rd1_rsp_ready_i (1'b1),
+    .ex_rd1_rsp_data_o  (),
+    .ex_wr_valid_i      (bare_write_valid),
+    .ex_wr_ready_o      (bare_write_ready),
+    .ex_wr_addr_i       (bare_write_addr),
+    .ex_wr_data_i       (bare_write_data),
+    .lsu_ld_valid_i     (1'b0),
+    .lsu_ld_ready_o     (),
+    .lsu_ld_addr_i      (10'd0),
+    .lsu_ld_data_i      (64'd0),
+    .lsu_st_req_valid_i (1'b0),
+    .lsu_st_req_ready_o (),
+    .lsu_st_req_addr_i  (10'd0),
+    .lsu_st_rsp_valid_o (),
+    .lsu_st_rsp_ready_i (1'b1),
+    .lsu_st_rsp_data_o  (),
+    .ring_in_valid_i    (bare_ring_valid),
+    .ring_in_last_i     (bare_ring_last),
+    .ring_in_seg_i      (bare_ring_segment),
+    .ring_in_data_i     (bare_ring_data),
+    .ring_out_valid_o   (),
+    .ring_out_last_o    (),
+    .ring_out_seg_o     (),
+    .ring_out_data_o    (),
+    .xbar_src_valid_o   (bare_source_valid),
+    .xbar_src_ready_i   (1'b1),
+    .xbar_src_data_o    (bare_source_data),
+    .xbar_dst_valid_i   (1'b0),
+    .xbar_dst_ready_o   (),
+    .xbar_dst_we_i      (1'b0),
+    .xbar_dst_addr_i    (10'd0),
+    .xbar_dst_data_i    (64'd0),
+    .cmd_valid_i        (bare_cmd_valid),
+    .cmd_op_i           (bare_cmd_op),
+    .cmd_src_reg_i      (5'd0),
+    .cmd_dst_reg_i      (bare_cmd_dst_reg),
+    .cmd_row_i          (bare_cmd_row),
+    .cmd_zero_i         (1'b1),
+    .cmd_slot_i         (bare_cmd_slot),
+    .cmd_lane_en_i      (8'h01),
+    .cmd_use_index_i    (1'b1),
+    .cmd_index_i        (bare_cmd_index),
+    .cmd_lmul_i         (2'd0),
+    .cmd_last_i         (bare_cmd_last),
+    .sts_cmd_pop_o      (bare_cmd_pop),
+    .sts_xbar_done_o    (),
+    .sts_gload_done_o   (bare_gload_done),
+    .sts_round_done_o   (bare_round_done),
+    .sts_bank_stall_o   ()
+  );
+
   // BENCH STATE
   int         num_slots = 16;           // index slots per tile, read from the ID register
   int         tiles = NUM_TILES;        // loop bounds kept as variables so that loops stay loops
@@ -411,6 +512,7 @@ module vperm_tb;
   int     reads_checked = 0;
   int     reads_unchecked = 0;
   int     response_backpressure = 0;   // percent of cycles with response ready low
+  bit     response_held [3] = '{default: 0};   // per channel: response ready low in every tile
   bit     prev_rsp_stall [8][3] = '{default: '{default: 0}};
   bit [63:0] prev_rsp_data [8][3];
   longint unsigned accesses [8][5] = '{default: '{default: 0}};   // accepted per tile: rd0, rd1, st, wr, ld
@@ -758,7 +860,8 @@ module vperm_tb;
           end else
             next_read_valid[c][t] = 1'b0;
         end
-        next_rsp_ready[c][t] = (response_backpressure == 0) || random_below(100) >= response_backpressure;
+        next_rsp_ready[c][t] = !response_held[c]
+                               && ((response_backpressure == 0) || random_below(100) >= response_backpressure);
       end
 
       // write channels
@@ -1948,6 +2051,185 @@ module vperm_tb;
     check_all();
   endtask
 
+  // BARE TILE PORTS
+  int bare_commands_sent = 0;
+  int bare_commands_popped = 0;
+  int bare_gloads_done = 0;
+  int bare_rounds_done = 0;
+  int bare_sources_seen = 0;
+
+  always @(posedge clk_i)
+    if (bare_rst_n) begin
+      bare_commands_popped += int'(bare_cmd_pop);
+      bare_gloads_done += int'(bare_gload_done);
+      bare_rounds_done += int'(bare_round_done);
+      if (bare_source_valid) begin
+        bare_sources_seen++;
+        if (bare_source_data !== 64'd0)
+          fail("xbar_src_data_o", $sformatf("bare tile: %h for a PREAD with cmd_zero_i", bare_source_data));
+      end
+    end
+
+  localparam int BARE_GLOADS  = 0;
+  localparam int BARE_ROUNDS  = 1;
+  localparam int BARE_SOURCES = 2;
+
+  function automatic int bare_count(int which);
+    case (which)
+      BARE_GLOADS: return bare_gloads_done;
+      BARE_ROUNDS: return bare_rounds_done;
+      default:     return bare_sources_seen;
+    endcase
+  endfunction
+
+  task automatic bare_wait(int which, int target, string what);
+    int waited;
+    waited = 0;
+    while (bare_count(which) < target && waited < 200) begin
+      tick(1);
+      waited++;
+    end
+    if (bare_count(which) < target)
+      fail("bench", $sformatf("bare tile: no %s after 200 cycles", what));
+  endtask
+
+  // Each call starts and ends just after a falling edge, so a registered ready read here holds
+  // until the next rising edge.
+  task automatic bare_write(int register, int row, bit [63:0] data);
+    int waited;
+    bare_write_valid = 1'b1;
+    bare_write_addr = word_address(register, row);
+    bare_write_data = data;
+    waited = 0;
+    while (!bare_write_ready && waited < 50) begin
+      tick(1);
+      waited++;
+    end
+    tick(1);
+    bare_write_valid = 1'b0;
+  endtask
+
+  task automatic bare_check(int register, int row, bit [63:0] expected, string what);
+    int waited;
+    bare_read_valid = 1'b1;
+    bare_read_addr = word_address(register, row);
+    waited = 0;
+    while (!bare_read_ready && waited < 50) begin
+      tick(1);
+      waited++;
+    end
+    tick(1);
+    bare_read_valid = 1'b0;
+    while (!bare_response_valid && waited < 50) begin
+      tick(1);
+      waited++;
+    end
+    if (!bare_response_valid)
+      fail("ex_rd0_rsp_valid_o", $sformatf("bare tile: no response for v%0d row %0d", register, row));
+    else if (bare_response_data !== expected)
+      fail("ex_rd0_rsp_data_o", $sformatf("bare tile v%0d row %0d %s: expected %h, seen %h", register, row, what,
+           expected, bare_response_data));
+    tick(1);
+  endtask
+
+  // GLOAD with cmd_index_i, or PREAD of zero. Commands wait for a credit as the top's do.
+  task automatic bare_command(bit gload, int slot, int register, int row, int index, bit last);
+    while (bare_commands_sent - bare_commands_popped >= 8)
+      tick(1);
+    bare_commands_sent++;
+    bare_cmd_valid = 1'b1;
+    bare_cmd_op = gload;
+    bare_cmd_slot = 5'(slot);
+    bare_cmd_dst_reg = 5'(register);
+    bare_cmd_row = 5'(row);
+    bare_cmd_index = 12'(index);
+    bare_cmd_last = last;
+    tick(1);
+    bare_cmd_valid = 1'b0;
+    bare_cmd_last = 1'b0;
+  endtask
+
+  task automatic bare_segment(int segment, bit last, bit [511:0] data);
+    bare_ring_valid = 1'b1;
+    bare_ring_last = last;
+    bare_ring_segment = 8'(segment);
+    bare_ring_data = data;
+    tick(1);
+    bare_ring_valid = 1'b0;
+    bare_ring_last = 1'b0;
+  endtask
+
+  function automatic bit [511:0] random_segment();
+    bit [511:0] data;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 8; j++)
+      data[64 * j +: 64] = random64();
+    return data;
+  endfunction
+
+  // Slot rules of the tile's ring and command ports, in three rounds. Slot s of the first round
+  // writes v20 row s from segment 5, which passes twice with other data the second time. The second
+  // round loads slots 0 to 7 and then sends a PREAD whose slot field is 7. The third loads slot 21
+  // alone, so the scan passes slot 20, which was cleared after the first round.
+  task automatic bare_tile_slots();
+    bit [511:0] captured;
+    bit [511:0] repeated;
+    bit [511:0] segment;
+    bit [63:0] kept [2];
+
+    bare_clock_on = 1'b1;
+    bare_rst_n = 1'b0;
+    tick(2);
+    bare_rst_n = 1'b1;
+    tick(2);
+
+    // segment passing twice
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 24; s++)
+      bare_command(1'b1, s, 20, s, 5 * 8 + s % 8, s == 23);
+    bare_wait(BARE_GLOADS, 1, "sts_gload_done_o");
+    captured = random_segment();
+    repeated = random_segment();
+    bare_segment(5, 1'b0, captured);
+    tick(1);
+    bare_segment(5, 1'b0, repeated);
+    bare_segment(6, 1'b1, random_segment());
+    bare_wait(BARE_ROUNDS, 1, "sts_round_done_o");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 24; s++)
+      bare_check(20, s, captured[64 * (s % 8) +: 64], $sformatf("from slot %0d", s));
+
+    // PREAD with a slot number
+    kept[0] = random64();
+    kept[1] = random64();
+    bare_write(22, 7, kept[0]);
+    bare_write(20, 20, kept[1]);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++)
+      bare_command(1'b1, s, 21, s, 9 * 8 + s, s == 7);
+    bare_wait(BARE_GLOADS, 2, "sts_gload_done_o");
+    bare_command(1'b0, 7, 22, 7, 10 * 8 + 3, 1'b0);
+    bare_wait(BARE_SOURCES, 1, "xbar_src_valid_o");
+    segment = random_segment();
+    bare_segment(9, 1'b0, segment);
+    bare_segment(10, 1'b1, random_segment());
+    bare_wait(BARE_ROUNDS, 2, "sts_round_done_o");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 8; s++)
+      bare_check(21, s, segment[64 * s +: 64], $sformatf("from slot %0d", s));
+    bare_check(22, 7, kept[0], "not a GLOAD destination");
+
+    // slot 20 skipped
+    bare_command(1'b1, 21, 23, 0, 14 * 8 + 1, 1'b1);
+    bare_wait(BARE_GLOADS, 3, "sts_gload_done_o");
+    segment = random_segment();
+    bare_segment(14, 1'b1, segment);
+    bare_wait(BARE_ROUNDS, 3, "sts_round_done_o");
+    bare_check(23, 0, segment[127:64], "from slot 21");
+    bare_check(20, 20, kept[1], "of slot 20, not loaded in the round");
+    bare_clock_on = 1'b0;
+  endtask
+
   // GATHER
   task automatic test_gather();
     int regs;
@@ -1958,6 +2240,7 @@ module vperm_tb;
     bit [63:0] indices [6];
     bit [31:0] stalls;
 
+    bare_tile_slots();
     fill_all();
     write_mask(0, 5);
     wait_until_ports_idle(2000);
@@ -2747,6 +3030,72 @@ module vperm_tb;
     settle_writes();
   endtask
 
+  // ex_rd1 reads of v0 rows 0 to 12 (bank 0) take every response credit while the port's responses
+  // are held, so its read of v4 row 1 (bank 2) waits. An ex_wr write of that word waits for the read,
+  // and ex_rd0 reads of it wait for the write until their port is full. No requester takes bank 2
+  // meanwhile, so none of this is a bank stall.
+  task automatic order_hold_without_stall();
+    bit [9:0] address;
+    bit [31:0] stalls;
+    bit filled;
+    address = word_address(4, 1);
+    clear_counters();
+    response_held[CH_RD1] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      for (int k = 0; k < 4; k++)
+        push_read(t, CH_RD1, word_address(0, 4 * k), MODE_MODEL, 0, -1);
+      push_read(t, CH_RD1, address, MODE_MODEL, 0, -1);
+    end
+    tick(10);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_write(t, CH_WR, address, random64(), 1'b1);
+    tick(4);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      for (int k = 0; k < 6; k++)
+        push_read(t, CH_RD0, address, MODE_MODEL, 0, -1);
+
+    filled = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 12; k++) begin
+      tick(1);
+      filled |= (rd_req_valid[CH_RD0] & ~rd_req_ready[CH_RD0]) == 8'hFF;
+    end
+    if (!filled)
+      fail("bench", "the ex_rd0 ports did not fill behind the held write, so the hold was not exercised");
+    ahb_read(REG_STALLS, stalls);
+    if (stalls != 0)
+      fail("sts_bank_stall_o", $sformatf("STALL_CYCLES %0d while requests waited only for the word order and for credits", stalls));
+    response_held[CH_RD1] = 1'b0;
+    settle_writes();
+  endtask
+
+  // A vslidedown at LMUL 8 from v24 by 1016 with vl 24 reads v27 row 31 (bank 1), v28 row 0 (bank 0)
+  // and v28 row 1 (bank 1). Lane reads hold bank 1 until both bank-1 reads wait in the permute read
+  // entries. Each run takes three entries, so five runs place the pair at every entry.
+  task automatic permute_reads_in_one_bank();
+    instr_t in;
+    int id;
+    int seen;
+    /*verilator unroll_disable*/
+    for (int r = 24; r < 32; r++)
+      fill_register(r, 0);
+    settle_writes();
+    in = make_instr(OP_SLIDEDOWN, 8, 24, 0, 1, 3, 24, 64'd1016);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 5; k++) begin
+      hold_bank_one(40);
+      issue_with(in, 1'b0, 256, 256, 256, id);
+      wait_idle();
+      seen = int'(last_retired[id].done_at - last_retired[id].issued);
+      if (seen <= duration_limit(in))
+        fail("bench", $sformatf("slide done in %0d cycles, so the lane reads did not hold its permute reads", seen));
+      check_group(8, 1);
+    end
+  endtask
+
   task automatic test_ordering();
     int checked_start;
     /*verilator unroll_disable*/
@@ -2765,6 +3114,8 @@ module vperm_tb;
     order_store_before_write(CH_WR, 20);
     order_store_before_write(CH_LD, 24);
     order_write_behind_read(28);
+    order_hold_without_stall();
+    permute_reads_in_one_bank();
 
     checked_start = reads_checked;
     order_random(1500);
