@@ -307,6 +307,68 @@ the specification describes the corrected design.
        count held at 0, every covered pass read when it is first covered.
        The scoreboard model under ``make model``, and its variants without
        either rule, refuted under ``make model-faults``
+   * - R22
+     - Third stall attempt: a round counted as written back when the count
+       of write-back elements pushed but not yet written reached zero. With
+       a masked gather whose slots 1 and 2 of ``u_tile0`` have write enable
+       0, the count is zero two cycles into the scan, the slots clear and
+       round 2 starts with slots 3 to 23 unwritten.
+     - serious
+     - A round ends only when the scan has passed the highest loaded slot
+       and the count is zero. The attempt was not built (runs/bank-stall-2.rst).
+     - none: no RTL of the attempt
+   * - R23
+     - Third stall attempt: about 400 register bits a tile give a core of
+       14,706 to 14,787 um2 against the die-area goal of 14,600, and the
+       block 181,040 to 181,870 um2 against 180,500.
+     - serious
+     - Not resolved within the goal: the attempt was not built.
+     - runs/bank-stall-2.rst (arithmetic)
+   * - R24
+     - Third stall attempt: with 13 credits the credit-held cycles, which
+       the new hold bit counts, give about 2.6% and 2.4% for the permute
+       read alone on the measured counts.
+     - serious
+     - Needs about 17 credits, traded against R23. Not built.
+     - runs/bank-stall-2.rst (measured counts)
+   * - R25
+     - Third stall attempt: the hold bit counted a wait for a data register
+       or for another tile's crossbar element as a stall, and was two
+       cycles old against a credit return of four.
+     - minor
+     - Count only a refused bank with a data register free. Not built.
+     - none: no RTL of the attempt
+   * - R26
+     - Third stall attempt: "oldest request refused a bank" is ambiguous for
+       requesters that retire out of order (a younger entry granted while
+       the oldest waits).
+     - minor
+     - Define a stall as no entry granted while one is refused a bank by
+       another requester. Not built.
+     - none: no RTL of the attempt
+   * - R27
+     - Third stall attempt: the bank choice of the out-of-order writers was
+       unspecified, and the serial class chain across banks had no timing
+       budget inside the read's fixed cycle.
+     - minor
+     - Specify the oldest entry among banks free of higher classes, from
+       registered offers. Not built.
+     - none: no RTL of the attempt
+   * - R28
+     - Third stall attempt: a store-read wait recorded by lane-write slot
+       could wait for a later write that reused the slot, which in turn
+       waits for the store read (deadlock).
+     - serious
+     - Clear each recorded bit when that entry is granted. Not built.
+     - none: no RTL of the attempt
+   * - R29
+     - Third stall attempt: the plan kept "first pass after the previous
+       instruction's last" while the gather context breaks it, and claimed
+       a model check that had not run.
+     - minor
+     - Restate the order for two command sources and run the scoreboard
+       model first. Not built.
+     - none: no RTL of the attempt
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather
@@ -317,5 +379,15 @@ no longer exists after R3.
 
 R12 to R15 were found after the plan was corrected, by the first synthesis,
 the chaining model and the timing of the first RTL, and were worked in the
-same way. R20 and R21 were found by the bench run ``test=hazards`` on the
-RTL. Rows are added here when later work changes the architecture.
+same way. R20 to R29 came from a review of the plan of the third
+bank-stall attempt (runs/bank-stall-2.rst), given with the requirements and
+nothing else to a reviewer who had no part in it. R20 and R21 were faults of
+the design as built, not of the change: the bench run ``test=hazards``,
+written from the reviewer's cases, reproduced both on the RTL, and the RTL
+was fixed. R22 to R29 concern the attempt itself, which was not built, so
+they have no test. The reviewer also worked the same-word cases with
+handshakes in one cycle and found the interface's table sound there; the
+bench run ``test=hazards`` checks them (an ``ex_rd0`` read with an ``ex_wr``
+or ``lsu_ld`` write, and an ``lsu_st`` read with either, with responses
+held and with the bank busy). Rows are added here when later work changes
+the architecture.

@@ -795,21 +795,33 @@ derived from the block's:
      - the block's 472 ps plus 80 ps across the 60 um strip, with a port
        buffer and a repeater. The layout of both levels is held to this
        split (R15).
-   * - ``ring_*``, ``xbar_*``, ``cmd_*``, ``sts_*``, ``rst_ni``,
-       ``tile_id_i``
+   * - ``ring_*``, ``xbar_*``, ``sts_*``, ``rst_ni``
      - 566 ps
      - 377 ps
      - 60% of the period outside, because both ends are registers (at the
        tile edge and at the top) with up to 290 um of repeated wire between
        them
+   * - ``cmd_*``
+     - 506 ps
+     - 437 ps
+     - 60 ps less than the group above, because the permute read entries
+       map the command's bank before their register, and the same-word
+       order added to them (R20) left that path 27.5 ps short at 377 ps
+       inside (run T13) and 3.6 ps short at 417 ps (run T14). The top's
+       command paths had 73 ps of slack at global route on the tiles'
+       earlier views (run P18).
+   * - ``tile_id_i``
+     - 0 ps
+     - 943 ps
+     - tied to constants at the top, so the number never changes after
+       power-up
    * - every port in ``shift``
      - 3.0 ns
      - 7.0 ns
      - against the 10 ns shift clock
 
 Inside means the period less the outside budget, from which the setup
-uncertainty and OCV still come off. ``tile_id_i`` is tied at the top, so its
-budget constrains no real path.
+uncertainty and OCV still come off.
 
 The first split left the top 20 ps (``ex_``) and 50 ps (``lsu_``), less than
 a port buffer and the wire take at SS, and the routed top missed by 10.6 ps

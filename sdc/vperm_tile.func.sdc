@@ -53,14 +53,24 @@ set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$outside -max 566 [get_ports ring_out_*]
 set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 
-# crossbar, command and status, south edge
-set_input_delay {*}$outside -max 566 [get_ports {xbar_*_i cmd_*_i}]
-set_input_delay {*}$outside -min 0 [get_ports {xbar_*_i cmd_*_i}]
+# crossbar and status, south edge
+set_input_delay {*}$outside -max 566 [get_ports xbar_*_i]
+set_input_delay {*}$outside -min 0 [get_ports xbar_*_i]
 set_output_delay {*}$outside -max 566 [get_ports {xbar_*_o sts_*_o}]
 set_output_delay {*}$outside -min 0 [get_ports {xbar_*_o sts_*_o}]
 
-# reset, tile number and scan, south edge
-set_input_delay {*}$outside -max 566 [get_ports {rst_ni tile_id_i* scan_in_i* scan_en_i test_mode_i}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_ni tile_id_i* scan_in_i* scan_en_i test_mode_i}]
+# command, south edge
+set_input_delay {*}$outside -max 506 [get_ports cmd_*_i]
+set_input_delay {*}$outside -min 0 [get_ports cmd_*_i]
+
+# reset and scan, south edge
+set_input_delay {*}$outside -max 566 [get_ports {rst_ni scan_in_i* scan_en_i test_mode_i}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_ni scan_in_i* scan_en_i test_mode_i}]
+
+# tile number
+# The top ties each tile's number to constants, so it never changes after
+# power-up and arrives with no delay.
+set_input_delay {*}$outside -max 0 [get_ports tile_id_i*]
+set_input_delay {*}$outside -min 0 [get_ports tile_id_i*]
 set_output_delay {*}$outside -max 566 [get_ports scan_out_o*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out_o*]

@@ -23,7 +23,20 @@ input_ns = [0.0, 0.552]
 output_ns = [0.0, 0.552]
 
 [[timing.port]]
-name = ["ring_*", "xbar_*", "cmd_*", "sts_*", "rst_ni", "tile_id_i", "scan_*", "test_mode_i"]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.506]
+output_ns = [0.0, 0.506]
+
+# Tied to constants at the top
+[[timing.port]]
+name = ["tile_id_i"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["ring_*", "xbar_*", "sts_*", "rst_ni", "scan_*", "test_mode_i"]
 modes = ["func"]
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.566]
