@@ -10,6 +10,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# HELD PORTS
+source flow/top/held_nets.tcl
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -136,6 +136,23 @@ set tile_clock_lag_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 15
 
+# HELD PORTS
+# Case analysis holds these in both modes, so their trees are built by
+# flow/top/held_nets.tcl. Each level groups its loads by place, at most
+# count of them within span um, under one buffer.
+set held_ports {scan_en_i test_mode_i}
+set held_levels {
+  {cell BUFx8_ASAP7_75t_R count 32 span 40}
+  {cell BUFx12f_ASAP7_75t_R count 8 span 120}
+  {cell BUFx12f_ASAP7_75t_R count 6 span 240}
+  {cell BUFx12f_ASAP7_75t_R count 6 span 600}
+}
+set held_root_cell BUFx12f_ASAP7_75t_R
+set held_root_count 6
+set held_repeater_cell BUFx12f_ASAP7_75t_R
+set held_reach 100.0                  ;# um of wire from a buffer to its farthest load
+set held_slew_margin 0.10             ;# of each load's limit
+
 # ROUTING AND FILL
 # The global router keeps a share of each layer free for pin access and
 # for the detailed router. M2 also carries the rails.
