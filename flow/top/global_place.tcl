@@ -2,7 +2,9 @@ source flow/common.tcl
 source flow/top/settings.tcl
 load_top_stage SS
 
-global_placement -timing_driven -density $place_density -skip_io
+# The pins are placed by now. -skip_io would also turn off the placer's
+# timing and routability aims.
+global_placement -timing_driven -density $place_density
 
 source flow/top/scan_stitch.tcl
 

@@ -20,22 +20,25 @@ set site_width 0.054
 # that their pins line up with the top's tracks and the block's pins.
 set tile_grid_x 0.432
 set tile_grid_y 2.16
-# Register groups of the top and where they stand. The sequencer side
-# with the core-domain registers and counters, and the AHB port with its
-# synchronizers, fill the control column at the west edge, each next to
-# its pins. The copy of the bank-stall flag that feeds the counters stands
-# with them, because their carry chain leaves no time for the strip's wire
-# ahead of it. Each region's reset pipeline flop stands in that region. The
-# command bus's register stage stands in a pocket at
-# mid-block, so that no tile is more than half the row away from it. The
-# ring-close register sits at the strip's east end next to u_tile7. The
-# crossbar, the mask buffer, the pass engine and the status stage are left
-# to the placer, which puts them along the strip by their wires. Held at the
-# strip's centre, the crossbar and the mask buffer that feeds its compress
-# selects overflowed the strip at their edges by thousands of gcell edges,
-# and the compress select path inside the crossbar missed by 90 ps.
+# Register groups of the top and where they stand. The sequencer interface
+# with the counters, and the AHB port with its synchronizers, fill the
+# control column at the west edge, each next to its pins. The copy of the
+# bank-stall flag that feeds the counters stands with them, because their
+# carry chain leaves no time for the strip's wire ahead of it. Each region's
+# reset pipeline flop stands in that region. The command bus's register
+# stage stands in a pocket at mid-block, so that no tile is more than half
+# the row away from it. The ring-close register sits at the strip's east
+# end next to u_tile7.
+# The decode, the scoreboard, the pass engine, the mask buffer, the crossbar
+# and the status stage are left to the placer, which puts them along the
+# strip by their wires. Held in the column, the decode and scoreboard
+# registers piled against its east edge, and their wires overflowed the
+# corner of the column and the strip. Any region for the crossbar piles its
+# lanes against the region's walls, because each lane's legs pull it
+# towards its own tile: 200 um at the legs' centre overflowed 12,221 gcell
+# edges.
 set regions {
-  {name sequencer area column_low  patterns {u_seq_if.* u_scoreboard.* u_decode.* u_rst_sync.* u_regs.u_csr.*
+  {name sequencer area column_low  patterns {u_seq_if.* u_rst_sync.* u_regs.u_csr.*
                                              bank_stall_q* column_rst_q*}}
   {name ahb       area column_high patterns {u_regs.u_ahb.* u_regs.u_fabric_reset_sync.* u_regs.u_core_flag_sync.*}}
   {name command   area middle      patterns {u_cmd_bus.* strip_rst_q*}}
@@ -116,10 +119,11 @@ set pad_size 16.0                     ;# bump pad footprint, one rail
 set pad_pitch 50.0                    ;# between pads of one rail
 
 # PLACEMENT
-# The top's cells take about a tenth of its rows, and they gather under
-# the tiles' pins. A low density spreads them down the strip, so that its
-# horizontal wires are not all in its upper part.
-set place_density 0.45
+# The top's cells take about a tenth of its rows. At 0.45 the mask buffer,
+# the engine and the crossbar packed into the strip's west half, with 4,183
+# gcell edges over capacity. At 0.25 the crossbar's lanes spread towards
+# their tiles and the crossbar centres on its legs.
+set place_density 0.25
 set dont_use $::env(DONT_USE)
 
 # CLOCK TREE
