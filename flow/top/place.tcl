@@ -6,6 +6,10 @@ load_top_stage SS
 # REPAIR AND LEGALIZE
 # Every switching port gets its own buffer, which sign-off asks for.
 buffer_ports -inputs -outputs
+
+# RING FEED
+source flow/top/ring_feed.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -140,6 +140,15 @@ set tile_clock_lag_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 15
 
+# RING FEED
+# Lanes in y and climbs in x, in um, for flow/top/ring_feed.tcl.
+set ring_lane_low 8.0
+set ring_lane_high 50.0
+set ring_climb_low 12.0
+set ring_climb_high 44.0
+set ring_step 90.0                    ;# um between repeaters along a lane
+set ring_repeater_cell BUFx6f_ASAP7_75t_R
+
 # HELD PORTS
 # Case analysis holds these in both modes, so their trees are built by
 # flow/top/held_nets.tcl. Each level groups its loads by place, at most
