@@ -124,6 +124,8 @@ set pad_pitch 50.0                    ;# between pads of one rail
 # gcell edges over capacity. At 0.25 the crossbar's lanes spread towards
 # their tiles and the crossbar centres on its legs.
 set place_density 0.25
+set crossbar_cells u_crossbar.*
+set crossbar_tolerance 40.0           ;# um between its registers' median and its legs' centre
 set dont_use $::env(DONT_USE)
 
 # CLOCK TREE
