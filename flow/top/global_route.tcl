@@ -25,7 +25,10 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+# The last gasp of setup repair closes near misses at higher prices and in
+# the clock tree. Left out, the routes after repair stay near the first
+# route, which had room.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT)/congestion_repaired.rpt
