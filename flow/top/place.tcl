@@ -10,6 +10,12 @@ buffer_ports -inputs -outputs
 # RING FEED
 source flow/top/ring_feed.tcl
 
+# The port buffers and the ring feed's last repeaters that stand in a
+# region join its group. Legalization would push them out of it: the seq_
+# port buffers ended 38 um from their ports, and the climbs piled up at the
+# column's east edge.
+join_regions
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
