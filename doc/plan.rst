@@ -537,6 +537,29 @@ step stitches them into seven chains of 811 to 814. The top's scan step counts
 and the mask buffer. The core domain's share is more than eight chains of at
 most 1,000 can hold, so it has nine.
 
+Both modes hold ``scan_en_i`` and ``test_mode_i`` by case analysis, so the
+port buffering and the repairs never see their slew. The top therefore builds
+their trees itself during placement, from the places of their loads, and keeps
+them from later repairs. Each level groups the loads below it by place:
+
+=======  =================================================  ==========
+level    loads of one buffer                                cell
+=======  =================================================  ==========
+1        one tile pin, or up to 32 of the top's cells       BUFx8
+         within 40 um
+2        up to 8 level-1 buffers within 120 um              BUFx12f
+3, 4     up to 6 buffers within 240 um, then 600 um         BUFx12f
+root     up to 6 buffers, at the port                       BUFx12f
+=======  =================================================  ==========
+
+A load farther than 100 um from its buffer gets repeaters along the strip
+and the column. Every load must stay 10% below its slew limit with the ports
+free. The limits are Liberty's at SS (320 ps at the flops, 292 ps at a tile's
+``scan_en_i``), because the constraints set none of their own. In run G8 of
+the record Top placement 2, ``scan_en_i`` drives 8,062 loads through 346
+buffers and ``test_mode_i`` 20 loads through 42, and the worst load reads 42%
+of its limit at placement and 50% at global route.
+
 
 Floorplan
 ---------
@@ -547,12 +570,26 @@ south strip, with plain channels of 4 um between them. Each tile's ``ex_``
 pins lie straight under the block's ``ex_`` pins and its ``lsu_`` pins straight
 above the block's ``lsu_`` pins, so that these ports cross only the margin and
 the strip. The control column at the west edge holds the ``seq_`` and ``ahb_``
-pins, the sequencer interface, the scoreboard, the mask buffer, the AHB port
-and the synchronizers. The south strip holds the command and status buses
+pins, the sequencer interface with the counters, the AHB port and the
+synchronizers. The south strip holds the decode, the scoreboard, the pass
+engine and the mask buffer in its west half, the command and status buses
 with their mid-block registers, the crossbar at its centre with the segment
-assembly and the ring feed west to ``u_tile0``, and the ring-close register
-at its east end. The ring passes between neighbouring tiles straight across
-the channels.
+assembly, and the ring-close register at its east end. The ring passes
+between neighbouring tiles straight across the channels.
+
+The crossbar stands where its eight legs are shortest, at the mean of the
+tiles' ``xbar_`` pins (x = 329.7 um, between ``u_tile3`` and ``u_tile4``). It is
+not held there by a region. Each lane's legs pull it towards its own tile,
+so a region piles the lanes against its walls. One 200 um wide at that
+centre overflowed 12,221 gcell edges at global route (run X1 of the record
+Top placement 2). The placer, timing-driven at a density of 0.25, puts the
+crossbar's registers there by itself, and the flow fails if their median
+lies more than 40 um from that centre (342.6 um in run G8 of the same
+record). The ring feed's 522 wires run west in
+lanes of their own along the lower strip, with a repeater every 90 um, and
+climb to ``u_tile0``'s west pins through the corner of the column, the higher
+pins' wires furthest west. The crossbar's legs keep the upper rows, where
+they enter the tiles.
 
 Tile size
 ~~~~~~~~~
@@ -596,6 +633,14 @@ The horizontal layers give 20.8 tracks per um (M4, 0.048 um pitch) and 15.6
 a routable 70% that is 24.5 per um, so the strip needs 1,253 / 24.5 = 51 um.
 We make it 60 um, which puts the busiest cut at 60% of its tracks and leaves
 room for the pin access of the crossbar's own cells below the wires.
+
+The cut alone does not set the height. The pins that the strip serves are
+all at its top edge, so the wires crowd the upper rows unless some run low.
+With the ring feed's repeaters in the upper rows, the global router ran
+short of tracks there wherever a strap pair of the grid crosses the strip.
+In run G8 of the record Top placement 2, with the ring feed in lanes in the
+lower strip, the busiest cut (x = 220 um) carries 1,912 wires on M2, M4 and
+M6, 44% of their 4,322 tracks in the 67.28 um strip.
 
 Block size
 ~~~~~~~~~~

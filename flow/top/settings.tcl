@@ -35,8 +35,8 @@ set tile_grid_y 2.16
 # registers piled against its east edge, and their wires overflowed the
 # corner of the column and the strip. Any region for the crossbar piles its
 # lanes against the region's walls, because each lane's legs pull it
-# towards its own tile: 200 um at the legs' centre overflowed 12,221 gcell
-# edges.
+# towards its own tile. One of 200 um at the legs' centre overflowed 12,221
+# gcell edges.
 set regions {
   {name sequencer area column_low  patterns {u_seq_if.* u_rst_sync.* u_regs.u_csr.*
                                              bank_stall_q* column_rst_q*}}
