@@ -20,22 +20,25 @@ set site_width 0.054
 # that their pins line up with the top's tracks and the block's pins.
 set tile_grid_x 0.432
 set tile_grid_y 2.16
-# Register groups of the top and where they stand. The sequencer side
-# with the core-domain registers and counters, and the AHB port with its
-# synchronizers, fill the control column at the west edge, each next to
-# its pins. The copy of the bank-stall flag that feeds the counters stands
-# with them, because their carry chain leaves no time for the strip's wire
-# ahead of it. Each region's reset pipeline flop stands in that region. The
-# command bus's register stage stands in a pocket at
-# mid-block, so that no tile is more than half the row away from it. The
-# ring-close register sits at the strip's east end next to u_tile7. The
-# crossbar, the mask buffer, the pass engine and the status stage are left
-# to the placer, which puts them along the strip by their wires. Held at the
-# strip's centre, the crossbar and the mask buffer that feeds its compress
-# selects overflowed the strip at their edges by thousands of gcell edges,
-# and the compress select path inside the crossbar missed by 90 ps.
+# Register groups of the top and where they stand. The sequencer interface
+# with the counters, and the AHB port with its synchronizers, fill the
+# control column at the west edge, each next to its pins. The copy of the
+# bank-stall flag that feeds the counters stands with them, because their
+# carry chain leaves no time for the strip's wire ahead of it. Each region's
+# reset pipeline flop stands in that region. The command bus's register
+# stage stands in a pocket at mid-block, so that no tile is more than half
+# the row away from it. The ring-close register sits at the strip's east
+# end next to u_tile7.
+# The decode, the scoreboard, the pass engine, the mask buffer, the crossbar
+# and the status stage are left to the placer, which puts them along the
+# strip by their wires. Held in the column, the decode and scoreboard
+# registers piled against its east edge, and their wires overflowed the
+# corner of the column and the strip. Any region for the crossbar piles its
+# lanes against the region's walls, because each lane's legs pull it
+# towards its own tile. One of 200 um at the legs' centre overflowed 12,221
+# gcell edges.
 set regions {
-  {name sequencer area column_low  patterns {u_seq_if.* u_scoreboard.* u_decode.* u_rst_sync.* u_regs.u_csr.*
+  {name sequencer area column_low  patterns {u_seq_if.* u_rst_sync.* u_regs.u_csr.*
                                              bank_stall_q* column_rst_q*}}
   {name ahb       area column_high patterns {u_regs.u_ahb.* u_regs.u_fabric_reset_sync.* u_regs.u_core_flag_sync.*}}
   {name command   area middle      patterns {u_cmd_bus.* strip_rst_q*}}
@@ -116,10 +119,13 @@ set pad_size 16.0                     ;# bump pad footprint, one rail
 set pad_pitch 50.0                    ;# between pads of one rail
 
 # PLACEMENT
-# The top's cells take about a tenth of its rows, and they gather under
-# the tiles' pins. A low density spreads them down the strip, so that its
-# horizontal wires are not all in its upper part.
-set place_density 0.45
+# The top's cells take about a tenth of its rows. At 0.45 the mask buffer,
+# the engine and the crossbar packed into the strip's west half, with 4,183
+# gcell edges over capacity. At 0.25 the crossbar's lanes spread towards
+# their tiles and the crossbar centres on its legs.
+set place_density 0.25
+set crossbar_cells u_crossbar.*
+set crossbar_tolerance 40.0           ;# um between its registers' median and its legs' centre
 set dont_use $::env(DONT_USE)
 
 # CLOCK TREE
@@ -133,6 +139,32 @@ set clock_max_skew 30                 ;# ps, port registers within 30 ps of the 
 # model does, so the top keeps more hold margin than the tile.
 set setup_margin 10
 set hold_margin 15
+
+# RING FEED
+# Lanes in y and climbs in x, in um, for flow/top/ring_feed.tcl.
+set ring_lane_low 8.0
+set ring_lane_high 50.0
+set ring_climb_low 12.0
+set ring_climb_high 44.0
+set ring_step 90.0                    ;# um between repeaters along a lane
+set ring_repeater_cell BUFx6f_ASAP7_75t_R
+
+# HELD PORTS
+# Case analysis holds these in both modes, so their trees are built by
+# flow/top/held_nets.tcl. Each level groups its loads by place, at most
+# count of them within span um, under one buffer.
+set held_ports {scan_en_i test_mode_i}
+set held_levels {
+  {cell BUFx8_ASAP7_75t_R count 32 span 40}
+  {cell BUFx12f_ASAP7_75t_R count 8 span 120}
+  {cell BUFx12f_ASAP7_75t_R count 6 span 240}
+  {cell BUFx12f_ASAP7_75t_R count 6 span 600}
+}
+set held_root_cell BUFx12f_ASAP7_75t_R
+set held_root_count 6
+set held_repeater_cell BUFx12f_ASAP7_75t_R
+set held_reach 100.0                  ;# um of wire from a buffer to its farthest load
+set held_slew_margin 0.10             ;# of each load's limit
 
 # ROUTING AND FILL
 # The global router keeps a share of each layer free for pin access and
