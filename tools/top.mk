@@ -96,7 +96,7 @@ $(TOP_GPLACE): $(TOP_PDN) flow/top/global_place.tcl flow/top/scan_stitch.tcl flo
 	mkdir -p $(@D)
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/global_place.tcl,$(@D)/global_place.log)
 
-$(TOP_PLACE): $(TOP_GPLACE) flow/top/place.tcl flow/risk_paths.tcl flow/stage_checks.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+$(TOP_PLACE): $(TOP_GPLACE) flow/top/place.tcl flow/top/ring_feed.tcl flow/top/held_nets.tcl flow/risk_paths.tcl flow/stage_checks.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	mkdir -p $(@D)
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/place.tcl,$(@D)/place.log)
 	python3 scripts/vt_share.py $(@D)/$(TOP).v | tee $(@D)/vt_share.txt
