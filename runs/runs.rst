@@ -361,6 +361,86 @@ utilization. Records explain the runs named in the last column.
      - -
      - 12 slew misses
      - signoff-excerpts
+   * - T13
+     - tile
+     - cb51b1e, flow e417c8a
+     - final
+     - -27.5
+     - -443.6
+     - +14.1
+     - 0
+     - 0 / 52.2% util.
+     - rtl-fix-1
+   * - T14
+     - tile
+     - cmd\_ inputs 526 ps outside
+     - final
+     - -3.6
+     - -23.3
+     - +25.1
+     - 0
+     - 0 / 52.2% util.
+     - rtl-fix-1
+   * - T15
+     - tile
+     - cmd\_ inputs 506 ps outside
+     - final
+     - -3.7
+     - -3.7
+     - +12.8
+     - 0
+     - 0 / 52.2% util.
+     - rtl-fix-1
+   * - T16
+     - tile
+     - eb5d987
+     - final
+     - +0.7
+     - 0
+     - +24.1
+     - 0
+     - 0 / 52.3% util.
+     - rtl-fix-1
+   * - P18
+     - top
+     - 4b2aa9b on T12
+     - final
+     - +13.4
+     - 0
+     - +44.0
+     - 4,988
+     - 0 / 56,777 inst.
+     - top-clock-1
+   * - S6
+     - top
+     - layout P18
+     - sign-off, timing checks
+     - +16.1
+     - 0
+     - +13.0
+     - -
+     - 8 slew misses
+     - top-clock-1
+   * - G0-G8
+     - top
+     - 99c26c7 to 4b853e0 on T12
+     - global route
+     - +10.4 (G8)
+     - 0
+     - +15.0
+     - 5 (G8)
+     - 52,936 inst. (G8)
+     - top-place-2
+   * - P19
+     - top
+     - e3c9080 on T16
+     - final
+     - -5.0
+     - -10.4
+     - +39.6
+     - 11
+     - 0 / 59,312 inst.
+     - rtl-fix-1
 
 runs/signoff.csv holds the figures of run S3, written by the sign-off
 command's ``--record``, which ``make signoff`` passes to every whole run.
