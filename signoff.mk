@@ -16,7 +16,11 @@ ci-bench:
 
 # Constraints and taps before routing: the tile on its placed DEF, the top on
 # its synthesized netlist with the tile's views.
-ci-early: $(TILE_PLACE) tile-abstract top-tile-views $(TOP_NET)
+# The top's views of the tile and its synthesis need the tile's abstract,
+# so they are made in order even when CI runs its parts side by side.
+ci-early: $(TILE_PLACE) tile-abstract
+	$(MAKE) top-tile-views
+	$(MAKE) $(TOP_NET)
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_RUN)/place/place.def -j $(THREADS) --out $(CI_OUT)/$(TILE).early
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_NET) -j $(THREADS) --out $(CI_OUT)/$(TOP).early
 
