@@ -69,7 +69,11 @@ set place_density 0.60
 # The gather is held in a region along the south edge, with the logic that
 # mostly connects to it. Placed freely, it spread into the band of the
 # SRAMs, and its ring fan-out alone crossed the band's edge 1,600 times.
-set gather_registers {u_gather.*}
+# The store-response entries join it. Placed freely, the second entry's
+# registers spread over 130 um of the tile's height, and its clock gate,
+# whose enable comes from lsu_st_rsp_ready_i, stood 130 um from that pin
+# with its clock 95 ps ahead of the registers' mean.
+set gather_registers {u_gather.* u_store_out.*}
 set gather_region_height 50.0
 
 # Cell density in the channel beside the SRAMs, in percent. The channel
