@@ -47,8 +47,17 @@ foreach port [$block getBTerms] {
 set buffer_area [expr {$ports * $port_buffer_area}]
 set placed_area [expr {$cell_area * (1.0 + $repair_growth) + $buffer_area + $macro_area}]
 set core_area [expr {$placed_area / ($utilization - $tap_share)}]
+# The outline is held under the die-area goal. Where the cells would need
+# more, the tile is placed denser than its utilization target.
+if {$core_area > $die_area_limit} {
+  puts [format "core: %.1f um2 needed at the target, held to %.1f um2" $core_area $die_area_limit]
+  set core_area $die_area_limit
+}
 set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+while {$width * $height > $die_area_limit} {
+  set height [expr {$height - $row_height}]
+}
 puts [format "core: cells %.1f um2, %d port buffers %.1f um2, macros %.1f um2, placed estimate %.1f um2" \
   $cell_area $ports $buffer_area $macro_area $placed_area]
 puts [format "core: %.3f x %.3f um (%.1f um2), %.1f%% expected after placement" \
