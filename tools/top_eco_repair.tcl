@@ -12,7 +12,11 @@ set_opt_config -area_per_period 20
 # setup margin of 13 ps. With -case_ports the
 # second round was undone for too little gain at -4.5 ps (RCX-0912), so
 # every round that gains is kept.
-repair_routed_timing -rounds 3 -all_gains -setup_margin 13 -hold_margin 5 \
+# Flat timing at FF read the seq_ inputs' hold 16.6 ps worse than this
+# session does (P20: -2.8 ps flat, +13.8 ps here), because the tiles'
+# registers come a little earlier at FF than at SS, where the tree is
+# balanced, and pull the flat mean earlier. Hence 20 ps of hold margin.
+repair_routed_timing -rounds 3 -all_gains -setup_margin 13 -hold_margin 20 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
   -design_args {-case_ports -slew_margin 10}
 
