@@ -856,10 +856,10 @@ derived from the block's:
        command paths had 73 ps of slack at global route on the tiles'
        earlier views (run P18).
    * - ``tile_id_i``
-     - 0 ps
-     - 943 ps
+     - 100 ps
+     - 843 ps
      - tied to constants at the top, so the number never changes after
-       power-up
+       power-up, and the budget stands for the tie cells and their wires
    * - every port in ``shift``
      - 3.0 ns
      - 7.0 ns

@@ -69,8 +69,8 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_ni scan_in_i* scan_en_i test_
 
 # tile number
 # The top ties each tile's number to constants, so it never changes after
-# power-up and arrives with no delay.
-set_input_delay {*}$outside -max 0 [get_ports tile_id_i*]
+# power-up. The budget stands for the tie cells and their wires.
+set_input_delay {*}$outside -max 100 [get_ports tile_id_i*]
 set_input_delay {*}$outside -min 0 [get_ports tile_id_i*]
 set_output_delay {*}$outside -max 566 [get_ports scan_out_o*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out_o*]

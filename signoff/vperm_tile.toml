@@ -28,12 +28,12 @@ modes = ["func"]
 input_ns = [0.0, 0.506]
 output_ns = [0.0, 0.506]
 
-# Tied to constants at the top
+# Tied to constants at the top: the tie cells and their wires
 [[timing.port]]
 name = ["tile_id_i"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["ring_*", "xbar_*", "sts_*", "rst_ni", "scan_*", "test_mode_i"]
