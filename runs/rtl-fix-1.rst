@@ -76,3 +76,47 @@ input, less the OCV between the top's reference register and the tile's
 clock pin, which the tile alone does not see. It needs the tile's
 store-out clock gates to get their enable earlier or their clock later,
 and stays listed.
+
+Store-response entries in the south region (T17, P20)
+------------------------------------------------------
+
+Placed freely, the second store-response entry's 64 registers spread over
+130 um of the tile's height, and its clock gate stood at mid-height with
+its clock 95 ps ahead of the registers' mean, 130 um from
+``lsu_st_rsp_ready_i``. The entries now join the gather's region along the
+south edge. In T17 that gate's enable has 33.7 ps where it had 2.8, and the
+tile ends at +14.9 ps. The top on it (P20) ends at +15.6 ps, hold +41.5 ps.
+
+Two things found on this pair sent it back:
+
+* The tile's floorplan sizes the core for 52% from the synthesized cells,
+  and with the larger RTL it made the tile 65.178 x 225.450 um
+  (14,694 um2), over the die-area goal of 14,600, and the block
+  601.56 x 300.78 um (180,937 um2), over its goal of 180,500. The
+  outline is now held under the goal (T18: 64.962 x 224.370 um,
+  14,575.5 um2), and the tile is placed at 52.8% to 52.9%, over its 52%
+  target (listed in signoff/pending).
+* Flat timing of P20 met setup (+6.5 ps at SS) but missed hold at FF by
+  2.8 ps on the ``seq_`` inputs, which the top's own timing read at
+  +13.8 ps. The tree is balanced at SS, and at FF the tiles' registers
+  come a little earlier and pull the flat mean earlier. The top's ECO
+  repair now keeps 20 ps of hold margin.
+
+The whole sign-off runs started on T17 and P20 (S9 and S10) were stopped
+once the outlines were found over the goals. Before that, S9 had passed
+every check that finished but sdc, which wants a positive input delay on
+``tile_id_i`` (it was 0, and is now 100 ps); S10 had passed every check
+that finished. The hand-off of P20 (H2) read back clean (``make
+handoff-read``): every port met in all three timing views, and the GDS and
+LEF agreed on the outline and all 3,713 pin shapes.
+
+==================  ========  ========  ========  ========  ========  ========
+figure              T17       P20       T18       P21       T19       P22
+==================  ========  ========  ========  ========  ========  ========
+setup WNS (ps)      +14.9     +15.6     +12.2     +13.7     +12.8     +13.0
+hold (ps)           +26.5     +41.5     +27.1     +56.0     +28.4     +44.2
+global route (ps)   +14.1     -17.9     +2.1      -22.3     n/a       -6.7
+overflow edges      0         7         0         13        0         15
+instances           32,465    59,520    32,891    62,319    32,955    61,362
+utilization         52.4%     69.2%     52.8%     69.3%     52.9%     69.3%
+==================  ========  ========  ========  ========  ========  ========

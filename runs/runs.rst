@@ -441,6 +441,76 @@ utilization. Records explain the runs named in the last column.
      - 11
      - 0 / 59,312 inst.
      - rtl-fix-1
+   * - T17
+     - tile
+     - e6f06a9
+     - final
+     - +14.9
+     - 0
+     - +26.5
+     - 0
+     - 0 / 52.4% util.
+     - rtl-fix-1
+   * - P20
+     - top
+     - e6f06a9 on T17
+     - final
+     - +15.6
+     - 0
+     - +41.5
+     - 7
+     - 0 / 59,520 inst.
+     - rtl-fix-1
+   * - H2
+     - top
+     - hand-off of P20
+     - read back
+     - -
+     - -
+     - -
+     - -
+     - all ports met
+     - rtl-fix-1
+   * - T18
+     - tile
+     - 6a551e6
+     - final
+     - +12.2
+     - 0
+     - +27.1
+     - 0
+     - 0 / 52.8% util.
+     - rtl-fix-1
+   * - P21
+     - top
+     - 1227e4a on T18
+     - final
+     - +13.7
+     - 0
+     - +56.0
+     - 13
+     - 0 / 62,319 inst.
+     - rtl-fix-1
+   * - T19
+     - tile
+     - 171e657
+     - final
+     - +12.8
+     - 0
+     - +28.4
+     - 0
+     - 0 / 52.9% util.
+     - rtl-fix-1
+   * - P22
+     - top
+     - 171e657 on T19
+     - final
+     - +13.0
+     - 0
+     - +44.2
+     - 15
+     - 0 / 61,362 inst.
+     - rtl-fix-1
 
 runs/signoff.csv holds the figures of run S3, written by the sign-off
 command's ``--record``, which ``make signoff`` passes to every whole run.
