@@ -31,7 +31,17 @@ set placed [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um)" \
   [expr {100 * $placed}] $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
 set expected [expr {$utilization - $placed_growth}]
-if {abs($placed - $expected) > $utilization_tolerance} {
+# An outline held at the die-area limit is placed denser than the target.
+# It must then be the largest that the limit allows, within one row, and the
+# placed utilization may only lie above the window.
+set held [expr {[info exists die_area_limit] && $core_area > $die_area_limit - [um [$core dx]] * $row_height}]
+if {[info exists die_area_limit] && $core_area > $die_area_limit} {
+  fail [format "core %.1f um2 is over the die-area limit of %.1f um2" $core_area $die_area_limit]
+}
+if {$held && $placed > $expected - $utilization_tolerance} {
+  puts [format "placed utilization %.1f%% with the outline held at the die-area limit (%.1f of %.1f um2), target %.1f%% final" \
+    [expr {100 * $placed}] $core_area $die_area_limit [expr {100 * $utilization}]]
+} elseif {abs($placed - $expected) > $utilization_tolerance} {
   fail [format "placed utilization %.1f%% is outside %.1f%% to %.1f%% (%.1f%% final)" [expr {100 * $placed}] \
     [expr {100 * ($expected - $utilization_tolerance)}] [expr {100 * ($expected + $utilization_tolerance)}] \
     [expr {100 * $utilization}]]
