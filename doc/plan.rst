@@ -725,6 +725,24 @@ top, routed                6,929.2 um2 of the top's own cells and 115,271.2
 block                      597.24 x 298.62 um (2:1), 0.1783 mm2
 =========================  ===================================================
 
+The review of the third bank-stall plan found two wrong-data faults of the
+design as built (R20 and R21), and the RTL was changed for them and frozen
+again at commit cb51b1e. Its routed layouts (runs T19 and P22) measure:
+
+=========================  ===================================================
+item                       measured
+=========================  ===================================================
+tile, synthesis            24,440 cells (5,903 registers), NUM_SLOTS 24
+tile, routed               7,715.7 um2 of cells, taps and SRAM on a core of
+                           64.962 x 224.370 um (14,575.5 um2), 52.9%
+                           utilization; at 52% the tile would need 14,684
+                           um2, over the die-area goal of 14,600, so the
+                           outline is held under the goal
+top, synthesis             32,492 cells (8,116 registers) besides the tiles
+block                      599.40 x 299.70 um (2:1), 0.1796 mm2, against the
+                           die-area goal of 180,500 um2
+=========================  ===================================================
+
 The block's size follows from the tile: its height is the tile's 223.29 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
 width is twice that. The top's own cells fill 11.0% of the core left beside

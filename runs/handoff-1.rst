@@ -129,3 +129,34 @@ Not checked
   port paths only).
 * Design rules, connectivity and drop of the block as placed in a processor
   top, and the constraints in any other timer than this one.
+
+Hand-offs H2 and H3
+-------------------
+
+The GDS merge now draws every pin shape on its metal, so the 56 unused AHB
+inputs have metal under their pins, and the layout check passes. H2 (tile
+layout T17, block layout P20) and H3 (tile layout T19, block layout P22,
+commit 5ac533c, ``make handoff HANDOFF_RUN="H3: ..."``) were read back with
+``make handoff-read`` and passed::
+
+  outline: 599.400 x 299.700 um in both views
+  pins: 3595 names, 3713 shapes in the LEF, 3713 in the GDS
+  pin map: north M5 1856 / south M5 1347 / west M4 390
+  LEF and GDS agree
+  func SS: clk arrival 400.5 ps written, 400.18 ps from the block's own constraints
+  func SS: flat worst port setup +47.62 ps (seq_issue_scalar_i[49])
+  func FF: flat worst port hold +34.17 ps (ex_rd1_req_addr_i[70])
+  func SS: model minus flat, setup, ports with a budget: -5.86 to +0.91 ps over 3531 ports
+  hand-off timing views agree
+
+In H2 and H3 every register of the block shares one clock arrival (no tile
+clock lag), and the hand-off constraints stand 33.7 ps looser for setup on
+the ``clk`` inputs than the block's own at SS, and as much tighter on its
+outputs, because they count from the plain mean and sign-off from a
+derated reference register. The block meets them with 47.6 ps to spare.
+
+The read-back of P19's hand-off failed once on the shift-mode arrival at
+SS (398.1 ps written, 396.25 recomputed by OpenSTA, against 1 ps allowed),
+because OpenSTA passes no edge through clock gates held open in test and
+so leaves their registers out of the mean; H2 and H3 stayed within the
+allowance (399.74 ps against 400.5 in H3).
