@@ -11,15 +11,15 @@ vperm_tile,bench_same_class_slide_elements_per_cycle,8
 vperm_tile,bench_same_class_slide_stall_cycles,0
 vperm_tile,bench_slide_elements_per_cycle,8
 vperm_tile,bench_slide_pass_latency_cycles,16
-vperm_tile,cell_area_um2,4669.57
-vperm_tile,core_area_um2,14408.9
-vperm_tile,die_area_um2,14408.9
+vperm_tile,cell_area_um2,4838.88
+vperm_tile,core_area_um2,14575.5
+vperm_tile,die_area_um2,14575.5
 vperm_tile,excepted_endpoints,0
 vperm_tile,exceptions,4
-vperm_tile,hold_slack_ns,0.009625
+vperm_tile,hold_slack_ns,0.010476
 vperm_tile,period_ns,0.943
-vperm_tile,power_mw,29.1869
-vperm_tile,setup_slack_ns,0.020802
-vperm_tile,synth_cells,23274
-vperm_tile,timed_endpoints,25718
-vperm_tile,wire_length_um,305606
+vperm_tile,power_mw,29.4041
+vperm_tile,setup_slack_ns,0.016427
+vperm_tile,synth_cells,24436
+vperm_tile,timed_endpoints,26014
+vperm_tile,wire_length_um,308106
