@@ -120,3 +120,18 @@ overflow edges      0         7         0         13        0         15
 instances           32,465    59,520    32,891    62,319    32,955    61,362
 utilization         52.4%     69.2%     52.8%     69.3%     52.9%     69.3%
 ==================  ========  ========  ========  ========  ========  ========
+
+Extraction gap on P22
+---------------------
+
+``make extraction-gap GAP_RUN=build/signoff/vperm`` timed P22 at SS on the
+flow's parasitics and on those of the sign-off run S12::
+
+  flow     worst setup slack 15.0 ps
+  signoff  worst setup slack 8.7 ps
+  endpoints 2238, flow minus sign-off slack: mean -1.8 ps,
+  99th percentile 14.4 ps, largest 20.4 ps, smallest -25.2 ps
+
+The ECO's 13 ps of setup margin, set from P18's largest gap (12.9 ps),
+covers this layout's worst path, but not every endpoint's gap; the
+largest is 20.4 ps here.

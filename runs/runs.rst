@@ -511,10 +511,31 @@ utilization. Records explain the runs named in the last column.
      - 15
      - 0 / 61,362 inst.
      - rtl-fix-1
+   * - H3
+     - top
+     - hand-off of P22
+     - read back
+     - -
+     - -
+     - -
+     - -
+     - all ports met
+     - handoff-1
+   * - S11
+     - tile
+     - layout T19
+     - sign-off, whole, recorded
+     - +16.4
+     - 0
+     - +10.5
+     - -
+     - SIGNOFF PASS
+     - signoff-excerpts
 
-runs/signoff.csv holds the figures of run S3, written by the sign-off
-command's ``--record``, which ``make signoff`` passes to every whole run.
-Run S4 was started without it, so the top has no row yet.
+runs/signoff.csv holds the tile's figures of run S11, written by the
+sign-off command's ``--record``, which ``make signoff`` passes to every
+whole run. The top has no row yet (see S12). Every layout run from T13 and
+P18 on ran its stages at 8 threads, which each stage summary prints.
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not

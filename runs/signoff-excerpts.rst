@@ -116,3 +116,33 @@ Top, timing checks S5 on layout P17 (the committed flow)::
         setup miss, which no longer failed
   reports: setup +2.7 ps at SS, hold +23.5 ps at SS, setup +148.8 ps and
   hold +5.1 ps at FF (func)
+
+Top, timing checks S6 on layout P18 (no tile clock lag)::
+
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 8 pins over; worst load_slew24786/A 0.5223 ns (at most 0.32)
+        fail slew/func/TT: 3 pins over; worst load_slew24786/A 0.351 ns (at most 0.32)
+  PASS  corners      11 of 11 items passed
+  FAIL  slack        39 of 40 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row
+        vperm:slack:setup/func/SS: remove the row
+
+  figures: setup +16.1 ps at SS (func), hold +13.0 ps at FF, clock skew
+  15.7 ps, latency 476 ps
+
+Tile, whole run S11 with --record (layout T19, RTL of commit cb51b1e,
+flow and constraints of commit 171e657)::
+
+  PASS  lock, placement, size, structure, design, grid, crossings, macros,
+        equiv, lvs, parasitics, electrical, slack, corners, routing, bench,
+        rtl, coverage, power, gatesim, drc, ir, mutants, exceptions,
+        clocks, constrained, sdc, goals
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vperm_tile: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+  figures: setup +16.4 ps at SS, hold +10.5 ps at FF, IR drop 0.384%
+  (2.69 mV), power 29.4 mW, clock skew 24.8 ps, latency 262 ps, lines
+  99.2%, branches 99.4%, mutants 90% (control 100%), die 14,575.5 um2,
+  synthesized cells 24,436
