@@ -927,7 +927,11 @@ document by an author other than the RTL's. It drives every port of ``vperm``
 as the sequencer, the execution lanes, the load/store unit and an AHB master
 would, and checks every response and every register-file word against the
 reference model. The tiles are tested where they stand, through the top's
-bench.
+bench. Beside the block the bench holds one more tile, driven directly at
+its own ports as the interface document specifies them, for the few tile
+behaviours that the top never exercises (a segment passing twice in one
+round, a PREAD naming a slot, slots outside the round); its clock runs only
+during its part of ``test=gather``.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -983,6 +987,15 @@ All runs together stay under 40 seconds.
      - the four phases below, printing the four FIGURE lines
    * - ``test=workload,seed=2``
      - the same with another register draw
+   * - ``test=ordering``
+     - requests that meet on one word (R16) in both write orders, store
+       reads, random traffic checked against handshake order, same-word
+       holds that must not count as stalls, and permute reads of one bank
+       in every window position
+   * - ``test=hazards``
+     - a permute read and a permute write against handshaken port accesses
+       to their word (R20), slides behind an older gather of their
+       destination (R21), and handshakes of one cycle on one word
 
 Workload run
 ~~~~~~~~~~~~
@@ -996,7 +1009,7 @@ The run has four phases:
 3. uncontended reads on both lane read ports of every tile, one at a time,
    over all four banks, for ``read_latency_cycles``,
 4. the sustained workload for ``bank_stall_pct``, over 6,000 cycles, which
-   keeps the ten runs within their 40 s together.
+   keeps the twelve runs within their 40 s together.
 
 =================================  ===========  ==================================
 FIGURE                             target       defined in the interface document
@@ -1094,8 +1107,8 @@ Other checks
   pipeline, cycle by cycle, with the stalls and bypasses stated here. They
   check ownership, data, order and deadlock. Their findings, the decisions
   their writer had to make, and what each model leaves out are recorded in
-  this section, and each counterexample becomes a bench case. No model run is
-  recorded yet.
+  "Model checking of chaining and the scoreboard" with each run's states
+  and result, and each counterexample becomes a bench case.
 
 SRAM model
 ~~~~~~~~~~
