@@ -315,7 +315,7 @@ the specification describes the corrected design.
        round 2 starts with slots 3 to 23 unwritten.
      - serious
      - A round ends only when the scan has passed the highest loaded slot
-       and the count is zero. The attempt was not built (runs/bank-stall-2.rst).
+       and the count is zero. The attempt was not built (run record "Bank-conflict stalls, third attempt").
      - none: no RTL of the attempt
    * - R23
      - Third stall attempt: about 400 register bits a tile give a core of
@@ -323,14 +323,14 @@ the specification describes the corrected design.
        block 181,040 to 181,870 um2 against 180,500.
      - serious
      - Not resolved within the goal: the attempt was not built.
-     - runs/bank-stall-2.rst (arithmetic)
+     - run record "Bank-conflict stalls, third attempt" (arithmetic)
    * - R24
      - Third stall attempt: with 13 credits the credit-held cycles, which
        the new hold bit counts, give about 2.6% and 2.4% for the permute
        read alone on the measured counts.
      - serious
      - Needs about 17 credits, traded against R23. Not built.
-     - runs/bank-stall-2.rst (measured counts)
+     - run record "Bank-conflict stalls, third attempt" (measured counts)
    * - R25
      - Third stall attempt: the hold bit counted a wait for a data register
        or for another tile's crossbar element as a stall, and was two
@@ -380,7 +380,7 @@ no longer exists after R3.
 R12 to R15 were found after the plan was corrected, by the first synthesis,
 the chaining model and the timing of the first RTL, and were worked in the
 same way. R20 to R29 came from a review of the plan of the third
-bank-stall attempt (runs/bank-stall-2.rst), given with the requirements and
+bank-stall attempt (run record "Bank-conflict stalls, third attempt"), given with the requirements and
 nothing else to a reviewer who had no part in it. R20 and R21 were faults of
 the design as built, not of the change: the bench run ``test=hazards``,
 written from the reviewer's cases, reproduced both on the RTL, and the RTL
