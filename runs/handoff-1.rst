@@ -1,5 +1,5 @@
-Hand-off views (H1)
-===================
+Hand-off views (H1 to H3)
+=========================
 
 Run H1 made the hand-off folder with ``make handoff
 HANDOFF_RUN="H1: tile layout T12, block layout P17"`` at commit c29e779 and

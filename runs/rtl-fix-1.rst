@@ -1,5 +1,5 @@
-Closing the layouts after the same-word fix (T13 to T16, P19)
-=============================================================
+Closing the layouts after the same-word fix (T13 to T19, P19 to P22)
+====================================================================
 
 The RTL changes for review rows R20 and R21 (commit cb51b1e) add the
 permute read entries and the permute write queue to the tile's same-word
