@@ -1,7 +1,7 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 597.24 by 298.62 um (0.1783 mm2)
+``vperm`` is delivered as a hard block of 599.40 by 299.70 um (0.1796 mm2)
 for the processor top, one instance per vector core. It holds eight hardened
 lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
 column at the west edge and a strip along the south edge. Its ports and
@@ -9,10 +9,10 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H1, made by ``make
-handoff`` at commit c29e779 from tile layout T12 and block layout P17 and
-read back by ``make handoff-read`` (run record Hand-off views, run H1),
-unless another run is named.
+The figures in these notes are those of hand-off H3, made by ``make
+handoff`` at commit 5ac533c from tile layout T19 and block layout P22 and
+read back by ``make handoff-read`` (run record Hand-off views), unless
+another run is named.
 
 Views
 -----
@@ -47,7 +47,7 @@ three more                     modes at SS and FF, which read without any
 Outline and pins
 ----------------
 
-The outline is 597.24 by 298.62 um with its origin at the south-west
+The outline is 599.40 by 299.70 um with its origin at the south-west
 corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
 on the west edge and on M5 on the north and south edges. The table is the
 pin map that ``make handoff-read`` writes from the LEF
@@ -61,16 +61,16 @@ edge   layer  pins   span (um)             ports
 west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
 west   M4     10     33.5 to 34.3          ``scan_out_o[65:56]``
 west   M4     1      36.0                  ``rst_ni``
-west   M4     254    40.1 to 94.6          ``seq_*``
+west   M4     254    40.1 to 64.4          ``seq_*``
 west   M4     115    190.0 to 250.0        ``ahb_*``, ``hclk_i`` (195.5),
                                            ``hresetn_i`` (195.6)
-north  M5     1,856  66.3 to 573.3         ``ex_*``, over each tile in turn
-south  M5     1,232  62.0 to 559.6         ``lsu_*``, under each tile in turn
-south  M5     112    92.9 to 592.0         ``scan_in_i[55:0]``,
+north  M5     1,856  64.0 to 574.8         ``ex_*``, over each tile in turn
+south  M5     1,232  60.9 to 561.5         ``lsu_*``, under each tile in turn
+south  M5     112    92.2 to 593.4         ``scan_in_i[55:0]``,
                                            ``scan_out_o[55:0]``, under their
                                            tiles
-south  M5     3      297.6 to 299.6        ``test_mode_i``, ``clk_i``
-                                           (298.62), ``scan_en_i``
+south  M5     3      298.7 to 300.7        ``test_mode_i``, ``clk_i``
+                                           (299.77), ``scan_en_i``
 =====  =====  =====  ====================  ===============================
 
 The supply pins are the block's M9 straps, 1.6 um wide and the full height
@@ -138,16 +138,20 @@ registers, not from the clock pin. The tiles' registers are not counted.
 The hand-off constraints state this arrival for each clock as a number
 (``clk_arrival``, ``hclk_arrival``), which ``scripts/write_handoff_sdc.tcl``
 measures on the final layout and its parasitics, one mode and corner a
-session. The number moves with the layout, for instance with the tiles'
-clock lag, so it must be read from the constraints of the hand-off in use.
-In H1 it is:
+session. The number moves with the layout, so it must be read from the
+constraints of the hand-off in use. In H3 it is:
 
 =========  =========  =========
 clock      SS (ps)    FF (ps)
 =========  =========  =========
-``clk``    441.7      262.0
-``hclk``   49.4       31.1
+``clk``    400.5      244.8
+``hclk``   49.4       31.7
 =========  =========  =========
+
+Every register of the block, the tiles' included, is clocked at this one
+arrival: the block's tree drives each tile's clock pin early by the tile's
+own insertion delay, so flat timing and the block's own timing take the
+budgets from the same point (specification, Clock arrival).
 
 The constraints keep the clock ideal at the block's pins, so each input
 delay is the budget plus the arrival and each output delay is the budget
@@ -168,12 +172,12 @@ pin, so the top's own timing with them needs none of this.
 The block's own constraints, as the sign-off timer reads them, count from
 one reference register whose clock latency is derated like any clock
 path, late for setup and early for hold. The hand-off counts from the plain
-mean. At SS this makes the hand-off constraints 24.4 ps tighter for setup
-and 32.2 ps tighter for hold on every ``clk`` output than the block's
-sign-off, and as much looser on every ``clk`` input (3.9 ps on ``hclk``).
-The block meets them. Its worst port for setup is ``lsu_ld_ready_o[1]`` at
-SS (+24.8 ps by the model, +27.1 ps flat), and for hold
-``ex_rd1_req_addr_i[46]`` at FF (+22.5 ps flat).
+mean. At SS this makes the hand-off constraints 33.7 ps tighter for setup
+and 23.0 ps tighter for hold on every ``clk`` output than the block's
+sign-off, and as much looser on every ``clk`` input (4.6 and 4.0 ps on
+``hclk``). The block meets them. Its worst port for setup is
+``seq_issue_scalar_i[49]`` at SS (+47.6 ps flat, +48.1 ps by the model),
+and for hold ``ex_rd1_req_addr_i[70]`` at FF (+34.2 ps flat).
 
 Power
 -----
@@ -187,9 +191,9 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.38% (sign-off run S3, layout
-T12) and the block 1.46% on ``VDD`` and 1.42% on ``VSS`` (sign-off run S4,
-layout P14, whose grid P17 keeps). The drop is met only with the feed points stated here. A
+SRAMs. With these feed points the tile read 0.384% (sign-off run S11, layout
+T19) and the block 1.52% on ``VDD`` (the ``VSS`` figure had not finished) (sign-off run S12, layout P22). The drop is met
+only with the feed points stated here. A
 chip grid that feeds the block from its edge instead must be analysed again.
 
 Scan
@@ -201,13 +205,13 @@ The block has 66 chains, each of one clock domain:
 chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
 ====================  ==========================  ===============  ==================
-tile t, 7 chains      ``[7t+6:7t]``               831 to 833       south edge, under
+tile t, 7 chains      ``[7t+6:7t]``               839 to 844       south edge, under
                                                                    tile t
-top, core, 9 chains   ``[64:56]``                 881 to 889       west edge
+top, core, 9 chains   ``[64:56]``                 889 to 895       west edge
 top, fabric, 1 chain  ``[65]``                    61               west edge
 ====================  ==========================  ===============  ==================
 
-The lengths are those of the scan stitch on layouts T12 and P17. Shift runs
+The lengths are those of the scan stitch on layouts T19 and P22. Shift runs
 at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
 gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
 included, opens every clock gate, and must be high throughout test. The
@@ -226,28 +230,26 @@ What the views rest on
 * The kit has one set of extraction rules, so the SS and the FF parasitics
   are the same file under two names.
 * The Liberty models are written in ``func`` mode only. They read each port
-  within 5.5 ps of setup and 15.2 ps of hold of the flat netlist with every
-  parasitic (H1), mostly on the pessimistic side. The two resets are the
-  exception: their bound ignores clock latency, which a Liberty arc cannot
-  carry, and the models read them 45 to 48 ps better than the netlist at SS
-  (28 to 30 ps at FF), against 676 ps of slack or more.
+  within 5.9 ps of setup and 7.4 ps of hold of the flat netlist with every
+  parasitic (H3). The two resets are the exception: their bound ignores
+  clock latency, which a Liberty arc cannot carry, and the models read them
+  45 ps better than the netlist at SS (28 ps at FF), against 640 ps of
+  slack or more.
 * The LEF carries no antenna figures for the pins.
 
 What was not checked
 --------------------
 
-* 56 input pins have a pin shape but no metal under them in the GDS:
-  ``ahb_haddr_i[31:12]``, ``ahb_hburst_i``, ``ahb_hprot_i``,
-  ``ahb_htrans_i[0]`` and ``ahb_hwdata_i[31:4]``, the AHB inputs that the
-  block ignores. Nothing is routed to them, and the GDS merge draws pins on
-  their pin layer only. ``make handoff-read`` fails on them. A wire of the
-  processor top that ends on one of them joins nothing in the layout, which
-  a check of the whole chip's connectivity can report.
-* Neither level is signed off. Run S5 on layout P17 read 12 slew misses on
-  the scan enable's net (``u_tile4/scan_en_i`` 0.335 ns against 0.292 ns),
-  and run S3 on the tile's layout T12 failed only on mutants (83.3% caught
-  against 85%).
+* The 56 AHB inputs that the block ignores (``ahb_haddr_i[31:12]``,
+  ``ahb_hburst_i``, ``ahb_hprot_i``, ``ahb_htrans_i[0]`` and
+  ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
+  behind it. A wire of the processor top that ends on one joins nothing in
+  the block, which a check of the whole chip's connectivity can report.
+* The block is not signed off. The tile's whole sign-off run S11 on layout
+  T19 passed every check. The block's run S12 on layout P22 passed every
+  check that finished (slack, electrical, drc and lvs among them) but had
+  not reached its verdict, and the bank-conflict stall target is missed
+  (14.53% against under 2%).
 * The constraints were read by one stand-alone timer only, not by the
-  processor top's tools. Flat timing of the block's inner paths was not
-  repeated for H1. No check of design rules, connectivity or drop was made
-  on the block as placed in a processor top.
+  processor top's tools. No check of design rules, connectivity or drop was
+  made on the block as placed in a processor top.
