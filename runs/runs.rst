@@ -531,6 +531,16 @@ utilization. Records explain the runs named in the last column.
      - -
      - SIGNOFF PASS
      - signoff-excerpts
+   * - S12
+     - top
+     - layout P22
+     - sign-off, whole, recorded (no verdict yet)
+     - +8.5
+     - 0
+     - +15.1
+     - -
+     - 0 DRC; VDD 1.52%
+     - signoff-excerpts
 
 runs/signoff.csv holds the tile's figures of run S11, written by the
 sign-off command's ``--record``, which ``make signoff`` passes to every

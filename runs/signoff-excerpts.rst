@@ -146,3 +146,17 @@ flow and constraints of commit 171e657)::
   (2.69 mV), power 29.4 mW, clock skew 24.8 ps, latency 262 ps, lines
   99.2%, branches 99.4%, mutants 90% (control 100%), die 14,575.5 um2,
   synthesized cells 24,436
+
+Top, whole run S12 with --record (layout P22, same commit as S11), the
+lines printed before this record was written; the run had not ended::
+
+  PASS  lock, size, structure, design, rtl, equiv, bench, coverage,
+        placement, gatesim, mutants, crossings, lvs, power, grid,
+        parasitics, electrical, slack (39 of 39), corners, macros,
+        drc (3 of 3, 360 windows, 8,058 s)
+  not yet printed: ir, routing, exceptions, clocks, constrained, sdc,
+        levels, goals, record
+
+  figures read from its own files: setup +8.5 ps at SS (func, on
+  u_seq_if.vs2_written_q[6]), hold +15.1 ps at FF, VDD drop 1.52%
+  (10.6 mV worst of 700 mV)
