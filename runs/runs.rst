@@ -541,6 +541,46 @@ utilization. Records explain the runs named in the last column.
      - -
      - 0 DRC; VDD 1.52%
      - signoff-excerpts
+   * - T20
+     - tile
+     - d5067e4 on T19
+     - ECO again, no hold padding
+     - +10.7
+     - 0
+     - +9.8
+     - -
+     - 52.78% util.
+     - tile-utilization-1
+   * - T21
+     - tile
+     - d5067e4 + delay cells
+     - final (4 threads)
+     - +17.1
+     - 0
+     - +33.8
+     - 0
+     - 0 / 52.61% util.
+     - tile-utilization-1
+   * - T22
+     - tile
+     - T21 + BUFx2 on all ports
+     - final (4 threads)
+     - +16.3
+     - 0
+     - +15.0
+     - 0
+     - 0 / 52.31% util.
+     - tile-utilization-1
+   * - T23
+     - tile
+     - 8ff9507, 6765f2e
+     - final (4 threads)
+     - +11.6
+     - 0
+     - +25.1
+     - 0
+     - 0 / 52.28% util.
+     - tile-utilization-1
 
 runs/signoff.csv holds the tile's figures of run S11, written by the
 sign-off command's ``--record``, which ``make signoff`` passes to every
