@@ -4,14 +4,10 @@
 # -case_ports lets repair_design buffer the nets of the mode ports, which
 # the functional constraints hold constant; sign-off's slew check reads
 # them too (test_mode_i reached 344 ps in run R21). The slew margin covers
-# sign-off's own extraction. The repair's hold buffers may be the delay
-# cells that the tile's settings list (hold_cells), as in the flow's hold
-# repair; they are barred again afterwards.
-unset_dont_use [get_lib_cells $::hold_cells]
+# sign-off's own extraction.
 repair_routed_timing -rounds 3 -all_gains -setup_margin 10 -hold_margin 5 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
   -design_args {-case_ports -slew_margin 10}
-set_dont_use [get_lib_cells $::hold_cells]
 
 detailed_route -check_only -output_drc $::env(STAGE_OUT)/repair_drc.rpt
 if {[detailed_route_num_drvs] > 0} {
