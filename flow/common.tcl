@@ -125,16 +125,3 @@ proc save_stage {name} {
   write_db $::env(STAGE_OUT)/$name.odb
   write_def $::env(STAGE_OUT)/$name.def
 }
-
-# Hold repair may use the delay cells that a level lists in hold_cells,
-# which the platform's list bars for every other step: they give more
-# delay for less area than a buffer.
-proc repair_hold {args} {
-  if {[info exists ::hold_cells]} {
-    unset_dont_use [get_lib_cells $::hold_cells]
-  }
-  repair_timing -hold {*}$args
-  if {[info exists ::hold_cells]} {
-    set_dont_use [get_lib_cells $::hold_cells]
-  }
-}

@@ -107,7 +107,7 @@ report_clock_skew -hold
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # Shift paths run from QN to SI, which functional mode does not time. In
 # the flow's session the test enable is left free, because a clock gate
@@ -116,7 +116,7 @@ repair_hold -hold_margin $hold_margin
 read_constraints $::env(SDC_SHIFT)
 unset_case_analysis [get_ports test_mode_i]
 estimate_parasitics -placement
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 read_constraints $::env(SDC_FUNC)
 
 detailed_placement

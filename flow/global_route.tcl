@@ -21,7 +21,7 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT)/congestion_repaired.rpt
 

@@ -76,15 +76,8 @@ if {[info exists pinned_output_ports]} {
 # Every switching port gets its own buffer, which sign-off asks for. The
 # port nets are then held as they are, because setup repair otherwise took
 # a port's buffer out and joined its logic to the pin (lsu_ld_data_i[3]
-# in run R21), and hold repair hung buffers beside it. A level may name a
-# smaller buffer for its inputs, which drive only its own logic; outputs
-# keep the default, since they drive the wires of the level above.
-if {[info exists input_buffer_cell]} {
-  buffer_ports -inputs -buffer_cell $input_buffer_cell
-  buffer_ports -outputs
-} else {
-  buffer_ports -inputs -outputs
-}
+# in run R21), and hold repair hung buffers beside it.
+buffer_ports -inputs -outputs
 foreach port [[ord::get_db_block] getBTerms] {
   if {[$port getSigType] eq "SIGNAL" && [$port getName] ne $clock_port && [$port getNet] ne "NULL"} {
     [$port getNet] setDoNotTouch 1

@@ -28,10 +28,6 @@ set tap_distance 25
 set tap_share 0.0048
 set repair_growth 0.095
 set port_buffer_area 0.0715           ;# per signal port
-set input_buffer_cell BUFx2_ASAP7_75t_L ;# inputs drive only the tile's logic
-# Delay cells that hold repair may use (the platform's list bars them for
-# every other step): more delay for less area than a buffer.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # POWER GRID
 # M5 straps of the core grid, a VDD and VSS pair every pitch.
