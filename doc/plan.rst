@@ -743,6 +743,14 @@ block                      599.40 x 299.70 um (2:1), 0.1796 mm2, against the
                            die-area goal of 180,500 um2
 =========================  ===================================================
 
+Three attempts to bring the tile's cell area down to 52.5% without moving
+the outline (run record "Tile utilization") reached 52.28% with delay cells
+for hold repair and BUFx2 on the tile's input ports, which signed off at
+the tile but slowed the tile's input paths that the top relies on, so that
+the top missed setup on its ports into the tiles (-1.3 ps at sign-off on
+layout P23). The change was
+taken back, and the tile's utilization stays missed at 52.94%.
+
 The block's size follows from the tile: its height is the tile's 223.29 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
 width is twice that. The top's own cells fill 11.0% of the core left beside

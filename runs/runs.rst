@@ -581,6 +581,46 @@ utilization. Records explain the runs named in the last column.
      - 0
      - 0 / 52.28% util.
      - tile-utilization-1
+   * - T24
+     - tile
+     - 6765f2e
+     - final
+     - +11.6
+     - 0
+     - +25.1
+     - 0
+     - 0 / 52.3% util.
+     - tile-utilization-1
+   * - S15
+     - tile
+     - layout T24
+     - sign-off, whole, recorded
+     - +14.9
+     - 0
+     - +9.4
+     - -
+     - SIGNOFF PASS
+     - tile-utilization-1
+   * - P23
+     - top
+     - 6765f2e on T24
+     - final
+     - -4.3
+     - -6.7
+     - +54.8
+     - 6 (global route)
+     - 0
+     - tile-utilization-1
+   * - S16
+     - top
+     - layout P23
+     - sign-off, parasitics and slack only
+     - -1.3
+     - -1.3
+     - +21.8
+     - -
+     - slack FAIL (1 endpoint)
+     - tile-utilization-1
 
 runs/signoff.csv holds the tile's figures of run S11, written by the
 sign-off command's ``--record``, which ``make signoff`` passes to every

@@ -83,4 +83,73 @@ buffers had not; the global-route stage's setup repair closed it
 (+10.1 ps). The flow's margins were not changed.
 
 Commits 8ff9507 (flow and settings) and 6765f2e (the routed repair's hook)
-hold the change; the whole runs of that commit are in the run table.
+held the change.
+
+T24 and P23: the whole run of that commit, and why it was taken back
+--------------------------------------------------------------------
+
+``make -k signoff THREADS=14`` from a clean clone of 6765f2e rebuilt the
+tile at 8 threads (T24, the same figures as T23: setup +11.6 ps, hold
++25.1 ps, 32,365 instances, 52.3%) and ran the whole sign-off command on it
+with ``--record`` (S15)::
+
+  SIGNOFF PASS vperm_tile: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+  figures: setup_slack_ns=0.01485 hold_slack_ns=0.009395 power_mw=29.116
+  cell_area_um2=4743.7 die_area_um2=14576
+
+The top was then laid out on the new tile's views (P23). Its global route
+read -33.5 ps (P22: -6.7 ps), and its final database -4.3 ps of setup (TNS
+-6.7 ps) after the ECO stage, hold +54.8 ps, 0 router markers. Every
+failing path runs from a block input port through one input buffer of the
+top straight into a tile (``lsu_st_req_valid_i``, ``lsu_st_rsp_ready_i``,
+``lsu_ld_valid_i``, ``ex_wr_addr_i``), where the top has no logic to repair.
+The tile's timing model gives the cause:
+
+==========================  ==============  ==============
+setup arc at SS (ps)        T19             T24
+==========================  ==============  ==============
+``lsu_st_req_valid_i``      51.5            67.0
+``lsu_st_rsp_ready_i``      43.6            50.3
+``lsu_ld_valid_i``          33.7            58.1
+clock insertion, max        266.8           277.8
+==========================  ==============  ==============
+
+(first entry of each table, smallest input slew). A BUFx2 drives each
+input's fanout more slowly than a BUFx3, and the tile's own budgets (552 ps
+outside for ``lsu_``) still left those paths slack inside the tile, so the
+tile's repair had no reason to win it back; the top had used that slack.
+The top's tree also drove the tiles' clock pins about 25 ps earlier (SS
+arrival 188 to 203 ps, against 214 to 228 ps in P22), 14 ps more than the
+11 ps of longer insertion delay, so the tiles' registers were clocked
+earlier against the top's.
+
+The sign-off command's parasitics and slack checks alone on P23
+(``--only parasitics,slack``) read::
+
+  FAIL  slack        38 of 39 items passed
+        fail setup/func/SS: -0.001312 ns (at least 0), lsu_st_req_valid_i[4]
+        to u_tile4/lsu_st_req_valid_i; 1 of 22947 endpoints miss
+  figures: period_ns=0.943 setup_slack_ns=-0.001312 hold_slack_ns=0.021781
+
+A scripted ECO on those port paths, or tile budgets that keep them fast,
+might close the 1.3 ps, but either needs a new whole run of both levels
+(about three hours at this machine's load), which did not fit before the
+release run.
+
+The whole run was stopped before the top's sign-off, and the change was reverted (commits b9cb3ab
+and f37d38f), so the flow is that of d5067e4 again.
+
+Outcome
+-------
+
+Three different attempts on the tile's area (T20: the routed repair's hold
+padding; T21: delay cells for hold repair; T22 and T23: smaller port
+buffers) reached 52.28% at best, but that layout makes the top miss setup
+into the tiles by 1.3 ps at sign-off, and the combination that keeps the top's timing (T21 alone)
+gives 52.61%. Utilization stays listed as missed at 52.94% (layout T19),
+with this cause: the outline is held under the die-area goal, and the cell
+area of the same-word fix is 1.3% over what 52.5% would allow. Closing it
+without the top's loss would need the tile's input budgets tightened to
+what the top uses (so that the tile keeps those paths fast) or an ECO on the
+top's port paths, and new whole runs; that was not attempted.
