@@ -594,7 +594,7 @@ utilization. Records explain the runs named in the last column.
    * - S15
      - tile
      - layout T24
-     - sign-off, whole, recorded
+     - sign-off, whole (its recorded row was not kept: the change was taken back)
      - +14.9
      - 0
      - +9.4
@@ -621,11 +621,44 @@ utilization. Records explain the runs named in the last column.
      - -
      - slack FAIL (1 endpoint)
      - tile-utilization-1
+   * - S13
+     - tile
+     - d5067e4, clean clone (T19)
+     - sign-off, whole, recorded (release)
+     - +16.4
+     - 0
+     - +10.5
+     - -
+     - SIGNOFF PASS
+     - release-1
+   * - S14
+     - top
+     - d5067e4, clean clone (P22)
+     - sign-off, whole, recorded (release)
+     - +8.5
+     - 0
+     - +15.1
+     - -
+     - SIGNOFF OPEN (goals)
+     - release-1
+   * - H4
+     - top
+     - hand-off of P22 (release)
+     - read back
+     - -
+     - -
+     - -
+     - -
+     - all ports met
+     - release-1
 
-runs/signoff.csv holds the tile's figures of run S11, written by the
-sign-off command's ``--record``, which ``make signoff`` passes to every
-whole run. The top has no row yet (see S12). Every layout run from T13 and
-P18 on ran its stages at 8 threads, which each stage summary prints.
+runs/signoff.csv holds the figures of the release run: the tile's of run
+S13 and the top's of run S14, written by the sign-off command's
+``--record``, which ``make signoff`` passes to every whole run. Every
+layout run from T13 and P18 on ran its stages at 8 threads, which each
+stage summary prints, except the probe runs T21 to T23 (4 threads). S12
+was stopped before its verdict at the end of a session; S14 is the same
+layout's complete run.
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not

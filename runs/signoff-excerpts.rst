@@ -160,3 +160,36 @@ lines printed before this record was written; the run had not ended::
   figures read from its own files: setup +8.5 ps at SS (func, on
   u_seq_if.vs2_written_q[6]), hold +15.1 ps at FF, VDD drop 1.52%
   (10.6 mV worst of 700 mV)
+
+Release run, ``make -k signoff THREADS=14`` from a clean clone of commit
+d5067e4 (run record "Release 1.0 run"). Tile, S13 (layout T19)::
+
+  PASS  lock, size, placement, structure, grid, design, crossings, parasitics,
+        electrical, slack (36 of 36), corners, lvs, macros, bench, equiv,
+        coverage, rtl, routing, gatesim, drc, mutants, power, ir,
+        exceptions, clocks, constrained, sdc, goals
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS vperm_tile: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+Top, S14 (layout P22)::
+
+  PASS  lock, size, structure, design, equiv, rtl, bench, placement,
+        coverage, gatesim, mutants, lvs, power, electrical, parasitics,
+        corners, slack (39 of 39), crossings, grid, drc (3 of 3, 360
+        windows), macros, exceptions, clocks, constrained, sdc,
+        routing
+  PASS  ir           2 of 2 items passed, 8856 s
+        drop/VDD: 1.5206 % (at most 2.5), 10.6 mV
+        drop/VSS: 1.8933 % (at most 2.5), 13.3 mV
+  PASS  levels       1 of 1 items passed, 0 s
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail bench_bank_stall_pct: 14.53 (at most 1.99) [open: ...]
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm (not signed off): 28 passed; open: goals; not
+        applicable: frozen, antenna, rebuilt, faults, record
+
+  figures: setup +8.5 ps at SS, hold +15.1 ps at FF, power 251.3 mW,
+  lines 98.4%, branches 99.2%, mutants 86.7% (control 90.0%), die
+  179,640.2 um2, synthesized cells 32,484, timed endpoints 49,376

@@ -1,4 +1,29 @@
 name,figure,value
+vperm,bench_ahb_core_read_wait_states,5
+vperm,bench_bank_stall_pct,14.53
+vperm,bench_compress_elements_per_cycle,8
+vperm,bench_cycles,9786
+vperm,bench_gather_round_cycles,94
+vperm,bench_lmul4_stream_stall_cycles,0
+vperm,bench_lmul8_stream_stall_cycles,0
+vperm,bench_read_latency_cycles,4
+vperm,bench_same_class_slide_elements_per_cycle,8
+vperm,bench_same_class_slide_stall_cycles,0
+vperm,bench_slide_elements_per_cycle,8
+vperm,bench_slide_pass_latency_cycles,16
+vperm,cell_area_um2,7596.17
+vperm,core_area_um2,179640
+vperm,die_area_um2,179640
+vperm,excepted_endpoints,1320
+vperm,exceptions,14
+vperm,hold_slack_ns,0.015105
+vperm,max_delays_ns,0.943
+vperm,period_ns,0.943
+vperm,power_mw,251.299
+vperm,setup_slack_ns,0.008507
+vperm,synth_cells,32484
+vperm,timed_endpoints,49376
+vperm,wire_length_um,920517
 vperm_tile,bench_ahb_core_read_wait_states,5
 vperm_tile,bench_bank_stall_pct,14.53
 vperm_tile,bench_compress_elements_per_cycle,8
