@@ -12,7 +12,10 @@ specification).
 The figures in these notes are those of hand-off H3, made by ``make
 handoff`` at commit 5ac533c from tile layout T19 and block layout P22 and
 read back by ``make handoff-read`` (run record Hand-off views), unless
-another run is named.
+another run is named. Release 1.0 (commit d5067e4, run record "Release 1.0
+run") rebuilt the same two layouts from a clean clone, and its hand-off H4
+read back with the same figures (clock arrival of ``clk`` 400.18 ps at SS
+and 244.68 ps at FF, every port met in every view).
 
 Views
 -----
@@ -191,10 +194,10 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.384% (sign-off run S11, layout
-T19) and the block 1.52% on ``VDD`` (the ``VSS`` figure had not finished) (sign-off run S12, layout P22). The drop is met
-only with the feed points stated here. A
-chip grid that feeds the block from its edge instead must be analysed again.
+SRAMs. With these feed points the tile read 0.384% (sign-off run S13,
+layout T19) and the block 1.52% on ``VDD`` and 1.89% on ``VSS`` (sign-off
+run S14, layout P22). The drop is met only with the feed points stated
+here. A chip grid that feeds the block from its edge instead must be analysed again.
 
 Scan
 ----
@@ -245,11 +248,11 @@ What was not checked
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
   behind it. A wire of the processor top that ends on one joins nothing in
   the block, which a check of the whole chip's connectivity can report.
-* The block is not signed off. The tile's whole sign-off run S11 on layout
-  T19 passed every check. The block's run S12 on layout P22 passed every
-  check that finished (slack, electrical, drc and lvs among them) but had
-  not reached its verdict, and the bank-conflict stall target is missed
-  (14.53% against under 2%).
+* The block is not signed off. In the release run the tile's whole
+  sign-off (S13, layout T19) gave SIGNOFF PASS, and the block's (S14,
+  layout P22) SIGNOFF OPEN: every check passed but goals, where the
+  bank-conflict stall target is missed (14.53% against under 2%). The
+  tile's utilization is 52.94% against 52% (the project's own check).
 * The constraints were read by one stand-alone timer only, not by the
   processor top's tools. No check of design rules, connectivity or drop was
   made on the block as placed in a processor top.

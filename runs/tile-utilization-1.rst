@@ -36,10 +36,11 @@ rebuilds at 8 threads from the commit (see the run table).
 T20: the routed repair without its hold padding
 -----------------------------------------------
 
-The ECO stage of T19 was run again on T19's routed database with
-``-hold_margin -1`` (which leaves out the padding of endpoints that meet hold
-narrowly) and ``-recover`` (which gives setup slack for area when slack is
-over 1% of the period above the margin). The padding had added 22.6 um2
+The ECO stage of T19 was run again on T19's routed database, with the
+routed repair's hold margin set just under zero (which leaves out its
+padding of endpoints that meet hold narrowly) and its area recovery on
+(which gives setup slack for area when slack is over 1% of the period
+above the margin); the changed hook was a scratch copy, not committed. The padding had added 22.6 um2
 for 450 endpoints; without it the movable area was 4,816.2 um2, a
 utilization of 52.78%. The recovery did not start: the routed setup slack
 was 9.2 ps, under the 10 ps margin. Not taken: it misses the window and
