@@ -84,5 +84,5 @@ figure = "bench_bank_stall_pct"           # FIGURE bank_stall_pct: bank-conflict
 max = 1.99
 
 [[goal]]
-figure = "die_area_um2"                   # outline at RTL freeze: 597.24 x 298.62 um (178,350 um2), 2:1, tiles at 52%
-max = 180500
+figure = "die_area_um2"                   # 2:1 outline around eight tiles of at most 15,600 um2 at 52%,
+max = 194000                              # channels of at most 12 um and the top's strip and column

@@ -31,5 +31,5 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
-figure = "die_area_um2"            # outline at RTL freeze: 64.530 x 223.290 um (14,409 um2) at 52% utilization
-max = 14600
+figure = "die_area_um2"            # outline at 52% utilization: 14,684 um2 for the RTL of the second freeze,
+max = 15600                        # plus the permute engine's overlap (read window, write retirement), about 2,000 cells
