@@ -188,9 +188,14 @@ priority  requesters                                             ties
 4         ``lsu_st`` read, permute read                          round robin
 ========  =====================================================  ===========
 
-Store reads keep up to four requests pending and permute reads up to five.
+Store reads keep up to four requests pending and permute reads up to 13.
 They are served in any order as their banks come free, several banks in one
-cycle if they are free, and their results still leave in request order. A
+cycle if they are free, and their results still leave in request order.
+Lane writes and permute writes are also performed in any order as their
+banks come free, one a cycle for each, so a younger write to one word can be
+performed before an older write to another. Accesses to one word keep the
+order of the next section, and the permute write reports its elements in
+arrival order (section Crossbar ``xbar_``). A
 higher priority can hold a lower one off for as long as it keeps the bank
 busy.
 
@@ -719,6 +724,12 @@ Bits not listed read 0 and ignore writes.
   is high with ready low, a command waits behind the prefetch window, or
   ``xbar_dst_valid_i`` is high for the permute write), and its oldest request
   is refused a bank in that cycle because another requester takes that bank.
+  For a requester whose entries are served in any order (the store read, the
+  permute read, the lane write and the permute write), its oldest request is
+  refused when some entry asks for a bank and no entry is granted in that
+  cycle. For the permute write, "its buffer is full" means its four-entry
+  queue is full, not the cycles in which its ready is low for a gather's
+  write-back.
   A request that waits inside a buffer while its port stays ready is not a
   stall, because the skid buffers and prefetch windows exist to absorb such
   waits. A requester waiting for anything else (a response-buffer credit, the
@@ -1025,13 +1036,16 @@ is not zero, not yet captured, and whose segment equals the ring register's
 captures its lane of the data.
 
 After the ring register has held the segment marked last, the tile writes
-back its slots. ``xbar_dst_ready_o`` is low from the edge at which the last
-segment enters the ring register until the write-back is done, so the
-write-back takes precedence over the crossbar. The tile scans slots 0 up to
-the highest slot loaded in the round, one a cycle, and sends every valid
-slot whose write enable is set (its data, or 0 for a zero slot) to the
-permute write requester. It then waits until the permute write queue is
-empty, clears all slots and pulses ``sts_round_done_o``.
+back its slots. It scans slots 0 up to the highest slot loaded in the round
+and sends every valid slot whose write enable is set (its data, or 0 for a
+zero slot) to the permute write requester, one a cycle when no
+``xbar_dst`` element is waiting. The write-back and ``xbar_dst`` elements
+share the permute write queue's input: when both have an element they take
+turns, starting with the write-back, and ``xbar_dst_ready_o`` is low in the
+cycles given to the write-back. Write-back writes and ``xbar_dst`` writes
+therefore interleave, in any order, on different words. When every
+write-back element has been written, whatever ``xbar_dst`` elements are still
+queued, the tile clears all slots and pulses ``sts_round_done_o``.
 
 Crossbar ``xbar_``
 ~~~~~~~~~~~~~~~~~~
@@ -1050,11 +1064,14 @@ port                     dir   width  meaning
 =======================  ====  =====  ==========================================================
 
 Every crossbar pass sends one element to every tile, so each tile retires
-exactly one element per pass, in order. An element is written in the cycle
-after its handshake. An element with ``xbar_dst_we_i`` low still enters the
-permute write queue and retires at its head without a bank.
-``sts_xbar_done_o`` pulses one cycle after the element's write or drop, at
-most once a cycle. ``xbar_src_`` elements leave through a two-entry output
+exactly one element per pass. Without contention an element is written in
+the cycle after its handshake. The permute write queue holds four elements
+and writes them in any order as their banks come free, and an element with
+``xbar_dst_we_i`` low still enters the queue and is dropped without a bank.
+``sts_xbar_done_o`` pulses once for every element, in handshake order, one
+cycle after the element and every older one have been written or dropped, at
+most once a cycle. ``xbar_dst_ready_o`` is low while the queue is full and in
+the cycles given to a gather's write-back (section Ring). ``xbar_src_`` elements leave through a two-entry output
 buffer whose head is the output register.
 
 Tile timing

@@ -103,14 +103,15 @@ pointer bit per pair. After one member of a pair is granted a bank, the other
 wins the next tie in that bank. After reset the pointer favours the first one
 listed.
 
-========  ===================================================  =================
+========  ===================================================  ====================================
 priority  requesters                                           served
-========  ===================================================  =================
+========  ===================================================  ====================================
 1         lane reads ``ex_rd0``, ``ex_rd1``                    in order per port
-2         lane write ``ex_wr``, load write ``lsu_ld``          in order per port
-3         permute write (crossbar element, gather write-back)  in order
+2         lane write ``ex_wr``, load write ``lsu_ld``          ``ex_wr`` any entry whose bank is
+                                                               free, ``lsu_ld`` in order
+3         permute write (crossbar element, gather write-back)  any entry whose bank is free
 4         store read ``lsu_st``, permute read                  any pending entry
-========  ===================================================  =================
+========  ===================================================  ====================================
 
 Every port has an input register and a two-entry skid buffer. A refused
 request waits there, and the port's ready falls only when the buffer is full.
@@ -139,17 +140,74 @@ the one it was, and the waits cannot form a loop. The compares run from
 registers in the arbitration cycle, so the latencies without contention are
 unchanged.
 
-The store read keeps four requests pending and the permute read five, so
-they prefetch a few rows ahead and take a free bank rather than wait for a
-fixed one. In every cycle each of them offers, for every bank, its oldest
-entry waiting on that bank, so one requester can be granted several banks in
-one cycle. Each entry is filled from its own bank, and the results leave in
-request order. The ``xbar_src`` element and the store response leave through
-two-entry output buffers whose head is the output register.
+The lane write and the permute write retire out of order. In every cycle
+each of them offers, for every bank, its oldest entry waiting on that bank,
+and is granted at most one of them: the oldest of its offers on a bank that
+no higher class takes. The offers come from the requester's own registers
+(entry valid, bank, age and same-word waits), never from the grants of other
+classes in the same cycle, so the arbitration cycle only adds, after the lane
+reads' banks, a 4-bit mask and a pick among at most four offers for each of
+the two classes in turn. The pick uses an age order among the offers that is
+also taken from registers.
+With a fixed head, the stream's write that had once lost a tie to a load ran
+one row behind its reads, met one of them in one cycle of four and was
+served at exactly its own rate of 0.75 a cycle, so its buffer stayed full
+(run record Bank-conflict stalls). Its three entries lie on consecutive rows
+and therefore in three banks, and the two lane reads of a cycle take at most
+two, so a full buffer now finds a free bank in every cycle unless a load
+wins the tie. The load write stays in order. It is never held off in the
+workload, and its port has the tightest budget of the tile.
 
-A command goes straight from the ``cmd_`` pins into the permute read entries
-when the command queue is empty and the entries have room, and waits in the
-queue otherwise. Each permute read result is held in its entry until the
+Out-of-order retirement keeps the same-word order of the interface document
+(R16). A lane-write entry waits for every older entry of its own buffer to
+the same word. A request of another port that must wait for lane-write
+entries records which entries it waits for, one bit for each entry, rather
+than a count of grants, because the lane write no longer pops in order. Each
+bit clears in the cycle in which that entry is granted (R28). A later write
+that reuses the entry is therefore never waited for, so a store read that
+waits for a lane write and the lane write that reuses the entry behind it
+cannot wait for each other. The permute write queue's waits for port requests
+work in the same way.
+
+The permute write queue has four entries, so that consecutive rows cover all
+four banks. Its entries are written in any order, but each crossbar element
+is reported on ``sts_xbar_done_o`` in arrival order, once it and every older
+element have been written or dropped, because the top counts retirements per
+pass. Two entries never hold the same word. The scoreboard keeps the writers
+of one pass apart, and a gather's write-back and the elements of another
+instruction never share a register (section Sequencer interface and
+scoreboard).
+
+The store read keeps four requests pending and the permute read 13, behind
+the eight-entry command FIFO of before. A command goes straight from the
+``cmd_`` pins into the permute read entries when the FIFO is empty and the
+entries have room, and waits in the FIFO otherwise, so the top's eight
+credits and their return through ``sts_cmd_pop_o`` stay as they were. A tile
+then holds up to 21 commands, 8 waiting and 13 pending, against about 17 in
+flight in a slide's burst (review row R24). A granted read takes one of the
+data registers, six in the plan, which it keeps until its result leaves. One
+data register is always left for the oldest pending read, so the head never
+waits for a younger result to leave, and a pending read that is not granted
+has always lost its bank to another requester (R25). In every cycle the store read and the permute read offer, for every
+bank, their oldest entry waiting on that bank, so one requester can be granted
+several banks in one cycle. Each entry is filled from its own bank, and the
+results leave in request order. The ``xbar_src`` element and the store
+response leave through two-entry output buffers whose head is the output
+register.
+
+We sized the permute read from the workload run. In a copy of the RTL of
+99c26c7 with 13 permute read entries that each hold data and the FIFO in
+front of them, the permute read was never held off (444 and 443 cycles with
+five entries, seeds 1 and 2), and the top never waited for a credit (539 and
+526 cycles with five entries). The tile then held at most 13 commands in all,
+of which at most seven were waiting for a bank. Up to twelve held results that could not leave, because
+the in-order permute write kept the crossbar waiting. Six data registers
+cover the four cycles of the hold and two early grants once the permute write
+retires out of order. That figure is an estimate until the RTL measures it,
+and the number of data registers is a parameter of the tile that the workload
+run sets.
+
+Each permute read result is held in its entry until the
 fourth cycle after its push. A read granted at once is done one cycle before
 that, so every read has one spare cycle to win its bank, and every PREAD and
 GLOAD reaches ``xbar_src_valid_o`` or its slot at the same time, zero PREADs
@@ -163,7 +221,25 @@ placed at the south-edge pins.
 A requester that is held off at its interface by a bank conflict is reported
 on ``sts_bank_stall_o`` in the next cycle. The exact definition, which counts
 only waits that the buffers could not absorb, is in the interface document,
-section Registers.
+section Registers. For a requester with several entries that can be served
+in any order, "its oldest request is refused a bank" reads as: some entry
+asks for a bank and no entry is granted in that cycle (R26). The store read
+and the permute read of before were already counted this way, and for a
+requester served in order it is the definition word for word, so the same
+traffic gives the same count as before. The tile applies it as follows:
+
+* The lane write counts when ``ex_wr_valid_i`` is high, ``ex_wr_ready_o`` is
+  low, and some entry asks for a bank and none is granted.
+* The permute write counts when ``xbar_dst_valid_i`` is high, its queue is
+  full, and some entry asks for a bank and none is granted. Its ready also
+  falls in the write-back's turns (section Gather stage and ring), and such a
+  wait is not a bank conflict.
+* The permute read counts when a command waits in the FIFO, all 13 entries
+  are in use, and some entry asks for a bank and none is granted. A command
+  that the top holds for lack of a credit has the FIFO behind it, so it is
+  counted when the tile's own FIFO waits. With an empty FIFO the top waits
+  only for a credit in flight, which is not a bank conflict. No new signal
+  crosses the command bus.
 
 Operand read pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -207,10 +283,25 @@ requester, in command order with the PREADs.
 
 A round loads the slots (GLOAD commands), streams all 32 x LMUL source
 segments past every tile (PREAD commands, assembled at the top), and writes
-the captured elements back through the permute write requester. The write-back
-takes precedence over the crossbar: ``xbar_dst_ready_o`` is low from the edge
-at which the last segment enters the ring register until the round is written
-back. A one-register gather at vl 256 takes two rounds at 24 slots, of 24 and
+the captured elements back through the permute write requester.
+
+The write-back and the crossbar share the permute write queue's input, one
+element a cycle. When both have an element they take turns, and
+``xbar_dst_ready_o`` is low in the cycles given to the write-back and while
+the queue is full. A gather alone scans one slot a cycle into the queue, as
+before. The tile counts the write-back elements that it has pushed and not yet
+written. The round is written back when the scan has passed the highest slot
+loaded in the round and that count is zero, whatever crossbar elements are
+still queued (R22). The count alone is not enough, because slots with their
+write enable low push nothing, and it can be zero early in the scan. Only then are the slots cleared and
+``sts_round_done_o`` pulsed. Before, the crossbar was held off for the whole
+write-back, and the next instruction started only after the round, so the
+queue had one source at a time. The engine now sends the next instruction's
+passes during the write-back (section Pass engine), and holding its
+elements for up to s + 20 cycles would leave ``xbar_dst_valid_i`` high
+against a busy queue.
+
+A one-register gather at vl 256 takes two rounds at 24 slots, of 24 and
 8 passes. The round's timeline is given under Top, Gather round.
 
 Tile floorplan
@@ -301,11 +392,26 @@ entry is still writing their group, and otherwise wait in their entry like
 the others. A refused instruction does not wait for older writers, because
 its fields may not name a group. At most one instruction completes from its
 entry in a cycle, the lowest id first, and one from decode may complete in
-the same cycle. Gather rounds
-are strictly serialized: the instruction after a gather starts only when its
-last round is written back. The rules hold among the block's four instructions as well as
-against the sequencer's producers and consumers. They are model-checked
-(section Verification).
+the same cycle.
+
+A gather's round r + 1 loads its slots only after round r is written back in
+every tile. While a gather waits for its slot loads or for a round's
+write-back, the engine sends the passes of the next instruction (section Pass
+engine). The order of passes is therefore restated for two command sources
+(R29): an instruction sends its first command only after every older
+instruction has sent its first, its own passes go in pass order, and the
+commands of two instructions may interleave, a gather's later commands
+following the next instruction's. "After the previous instruction's last"
+no longer holds. The per-pass rules above are unchanged, and the scoreboard
+model checks them under this order, since any ready entry may take the
+command bus there once every older instruction has started (run recorded in
+"Model checking of chaining and the scoreboard"). A gather's whole-register rules keep the next
+instruction off its vd, vs2 and vs1 until the gather completes, so a slide
+that reads the gather's result, or writes its source, waits for the last
+write-back. Two finishes can arrive in one cycle, one from each of the
+engine's command sources, and the scoreboard takes both. The rules hold among
+the block's four instructions as well as against the sequencer's producers and
+consumers. They are model-checked (section Verification).
 
 Command and status buses
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,12 +422,13 @@ mid-block, so every tile receives a command in the same cycle. The bus has no
 ready. Each tile queues up to eight commands, and the top sends a command only
 when every tile has a credit. A credit returns through ``sts_cmd_pop_o`` five
 cycles after its command left the scoreboard, so eight credits sustain one
-command a cycle. The top also keeps at most 16 PREAD passes sent but not yet
-taken by the crossbar, and at most 16 passes sent to the tiles but not yet
-retired. ``sts_`` returns each tile's pops, retirements, round status
-and bank stalls through the same mid-block stage. No signal crosses more than
-one tile boundary or the whole strip in a cycle without a register, and no
-tile's stall reaches another tile in the same cycle.
+command a cycle. The top also keeps at
+most 16 PREAD passes sent but not yet taken by the crossbar, and at most 16
+passes sent to the tiles but not yet retired. ``sts_`` returns each tile's
+pops, retirements, round status and bank stalls through the same mid-block
+stage. No signal crosses more than one tile boundary or the whole strip in a
+cycle without a register, and no tile's stall reaches another tile in the same
+cycle.
 
 Crossbar
 ~~~~~~~~
@@ -428,6 +535,57 @@ mask rows and at most two cycles behind them. The tile's status reaches the scor
 end of the second cycle after the tile's pulse, and ``seq_vd_written_o``
 shows a pass 4 cycles after the last tile's ``sts_xbar_done_o``.
 
+Pass engine
+~~~~~~~~~~~
+
+The engine turns instructions into commands, one a cycle, in issue order. It
+has two command sources: the head of its instruction queue, and a gather
+context that holds one gather from its first GLOAD to its completion.
+
+* Every instruction starts at the queue head, where it runs its
+  whole-register checks and sends its mask rows. A gather then moves into the
+  gather context, and the queue head moves on to the next instruction.
+* The gather context sends the gather's GLOADs and ring PREADs, waits for the
+  tiles' GLOAD and round status as before, and reports the gather's finish to
+  the scoreboard once its last round is written back.
+* The queue head sends the next instruction's checks and commands in every
+  cycle in which the gather context has no command to send. The gather takes
+  the bus whenever it has one, so its own sequence never waits for the other
+  instruction's checks.
+* A second gather waits at the queue head, after its checks, until the
+  context is free, because the tiles have one set of slots.
+* The scoreboard sees two command sources. The entry of the gather in the
+  context stays older than the instruction at the queue head, so an
+  instruction's first command still follows every older instruction's first,
+  and both sources may report a finish in the same cycle.
+* A refused instruction, or one with nothing to write, that arrives during
+  the overlap completes from decode or waits in its scoreboard entry as
+  before. It never reaches the queue head's command phases, so it neither
+  waits for the context nor holds it.
+* Reset clears both sources and every status stage between the tiles and
+  the engine, so a status pulse sent before the reset never reaches the
+  context after it.
+* An instruction with mask rows (every compress, and every masked
+  instruction) does not send them while a masked gather in the context has
+  GLOADs left, because its rows would replace v0's in the mask buffer that
+  those GLOADs read at the command bus stage.
+
+Before its first GLOAD, a masked gather waits until its own mask rows have
+left the crossbar's input registers. It no longer waits for every PREAD in
+flight, which cost a gather 11 to 14 cycles on average behind the preceding
+slide in the workload. An unmasked gather passes the wait in one cycle, as it
+did when nothing was in flight.
+
+A gather alone, and every other instruction alone, runs exactly as before,
+cycle for cycle. The latencies of the interface document and the ring check
+therefore stay as they are.
+
+We do not load round r + 1's slots under round r's ring phase and write-back.
+That would shorten a gather alone, and with it the ring check of 94 cycles,
+which the testbench asserts exactly, and it would break the scoreboard
+model's rule that round r + 1 starts after round r is written back. The
+engine keeps up without it (section Workload run).
+
 Gather round
 ~~~~~~~~~~~~
 
@@ -458,6 +616,98 @@ of the 30 fixed cycles are the ring registers of ``u_tile0`` to ``u_tile7``,
 one cycle each. At LMUL 1 that is 110 cycles for a round of 24 slots and 78
 for a round of 8. A ``.vx`` or ``.vi`` gather sends one segment a round, so
 its rounds are shorter by about P - 1.
+
+The engine gives the command bus to the next instruction in the cycles in
+which the gather has nothing to send:
+
+=============================  ==============================  =================
+cycles                         gather                          command bus
+=============================  ==============================  =================
+a to a + s - 1                 GLOADs                          gather
+a + s to b - 1                 waits for the GLOAD status      next instruction
+b to b + P - 1                 ring PREADs                     gather
+b + P to b + P + s + 20        waits for the round status      next instruction
+=============================  ==============================  =================
+
+At LMUL 1 a round of 24 slots leaves 9 + 45 = 54 of its 110 cycles to the
+next instruction, and a round of 8 leaves 9 + 29 = 38 of its 78. When another
+instruction is interleaved, the gather's later commands reach each tile
+behind the commands sent during its wait, at most 13 of them, and its
+write-back takes turns with that instruction's crossbar elements, so such a
+round can take longer than P + 2s + 30, by the time the tiles take for up
+to 13 queued commands and by up to s cycles for the turns. The bound of the
+interface document is for a gather alone.
+
+Hazards of the overlap
+~~~~~~~~~~~~~~~~~~~~~~
+
+These cases are new with the gather context and the out-of-order write
+buffers, and each needs a bench case before the RTL is taken:
+
+* A gather overlapped with a chained slide on its registers. ``vrgather.vv
+  v8, v16, v24`` followed by ``vslidedown v16, v4`` (a writer of the
+  gather's source), by ``vslidedown v12, v8`` (a reader of its result) and by
+  ``vslideup v8, v4`` (a writer of its result), each with its source count
+  rising pass by pass while the gather waits. The slide may run its checks
+  and send passes on other registers during the gather's waits, but the
+  whole-register rules must hold it off v8, v16 and v24 until the gather's
+  finish comes from the context, not from the queue head. A slide that only
+  reads v16 may run at once, and its passes then reach the crossbar between
+  the gather's ring segments, so the crossbar must keep the slide's state
+  across them.
+* A reset in mid-overlap. ``rst_ni`` falls while the gather context waits for
+  a round's write-back, the queue head streams a slide, and each tile's
+  permute write queue holds both kinds of element. The tiles leave reset one
+  cycle after the top, so a round status pulse sent at edge a4 must not reach
+  the gather context after the release. The context, the write-back count,
+  the data registers, the command FIFO and the top's credits (8) must all
+  restart empty, and a refused instruction issued in the same overlap must
+  complete as it would alone. Both
+  destinations are undefined after the reset, as the interface document
+  states for every instruction in flight. An access on every port and an
+  issue in the first cycle after the release must then behave as after any
+  reset.
+* The scoreboard's per-pass rules. They stay as they are, and the
+  scoreboard model already allows the new order (any ready entry may send
+  once every older one has started). What changes is the RTL around them:
+  an entry started by the queue head stays older than the next instruction
+  while the gather context holds it, two finishes can come in one cycle, and
+  the next instruction's checks run while the gather's entry has not
+  finished. The model leaves out the mask buffer and the GLOADs, so the mask
+  rule of the pass engine (no mask rows while a masked gather has GLOADs
+  left) is not model-checked and needs a directed case: a masked
+  ``vrgather.vv`` of two rounds followed by a ``vcompress.vm``.
+* A gather followed by a gather. The second runs its checks and waits at the
+  queue head for the context. The first never waits for the queue head, so
+  the wait always ends.
+* Same-word order with the lane write out of order. The R16 cases, and two
+  ``ex_wr`` writes to one word with a write to another word between them,
+  while lane reads hold the first word's bank, so that the younger write's
+  bank is free first.
+* Retirement reports. A permute write element that is written before an
+  older one, and an element with ``xbar_dst_we_i`` low behind an older
+  element that waits for its bank, must both be reported after it, because
+  the top matches retirements to passes in order.
+* The write-back's end. A round is written back when its own elements are
+  written. A crossbar element queued before or after them must neither
+  delay nor trigger ``sts_round_done_o``, and the slots must not be cleared
+  while a write-back element still waits.
+* The permute read's data registers. With six data registers for 13 entries,
+  the oldest pending read must always find one, or the head waits for
+  results that can only leave after it.
+* A store read and a lane write to one word, out of order. A store read waits
+  for a lane-write entry to its word, that entry is granted, and a younger
+  lane write to the same word reuses the entry while the store read is still
+  queued. The store read must return the first write's data and must not wait
+  for the second (R28).
+* Credits exhausted in a slide's burst. With the lane reads holding the
+  banks, a slide's PREADs fill the 13 entries and the FIFO, and the top waits
+  for credits. The permute read is counted in every cycle in which a command
+  waits in the FIFO and no entry is granted, and in no other, and the
+  independent count of the testbench must agree cycle for cycle.
+* The worst cycle of the sustained workload. At both seeds, the testbench
+  prints the cycle with the most requesters held off and the occupancy of
+  every buffer then, so that the stall figure can be traced to a cause.
 
 AHB-Lite port and crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,6 +1000,23 @@ the tile but slowed the tile's input paths that the top relies on, so that
 the top missed setup on its ports into the tiles (-1.3 ps at sign-off on
 layout P23). The change was
 taken back, and the tile's utilization stays missed at 52.94%.
+
+The changes of the bank-stall work (sections Register file and arbiter, Gather
+stage and ring, and Pass engine) are made after freeze, because the sustained
+workload misses its stall target. They add about 500 register bits to a tile:
+about 380 in the permute read (eight more entries of 50 bits, one more data
+register and a 13 by 13 age matrix in place of the five entries' own data),
+about 100 in the permute write (a fourth entry, its age matrix, in-order
+report bits and the write-back count) and about 20 in the lane write. At the
+2.1 to 2.6 cells a bit that the buffer attempts of the run record
+Bank-conflict stalls cost, that is 1,050 to 1,300 cells (4.3 to 5.3%). The
+routed tile's cells, taps and SRAMs would grow from 7,716 to about 7,980 to
+8,040 um2, and a core at 52% to 15,350 to 15,460 um2, under the tile's
+die-area goal of 15,600 um2. The block then needs about 191,000 um2 against
+its goal of 194,000. The tile's flops grow to about 6,400, within seven
+chains of 1,000. The first synthesis of the new RTL measures this before any
+layout. The top adds about 150 flops (the gather context and a second finish
+input of the scoreboard), which its 11% fill absorbs.
 
 The block's size follows from the tile: its height is the tile's 223.29 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
@@ -1096,6 +1363,96 @@ free cycle of that bank. A stall is counted only when such waits fill a
 buffer and hold off the requester at its interface (Registers, STALL_CYCLES),
 so the figure measures how well the buffers absorb the 80% load. It is
 reported as measured, and the draw is not changed to meet it.
+
+Engine and stalls
+~~~~~~~~~~~~~~~~~
+
+The RTL of 99c26c7 reads ``bank_stall_pct`` 14.53 and 13.68 (seeds 1 and 2).
+We measured where its cycles go with a monitor bound into a copy of the
+testbench, over the 6,000 cycles of the sustained phase, on that RTL and on a
+copy of it whose permute read has 13 entries that each hold data. The
+monitor's count of stall cycles equals STALL_CYCLES in all four runs. The
+monitor and the copies are not in the repository.
+
+=============================================  ==============  ==============  ==============  ==============
+figure, cycles of 6,000 unless stated          99c26c7, 1      99c26c7, 2      13 entries, 1   13 entries, 2
+=============================================  ==============  ==============  ==============  ==============
+STALL_CYCLES                                   874             823             495             429
+``bank_stall_pct``                             14.53           13.68           8.23            7.13
+lane write held off (held off alone)           359 (313)       303 (258)       351 (342)       303 (296)
+permute write held off (alone)                 134 (113)       139 (118)       153 (144)       133 (126)
+permute read held off (alone)                  444 (385)       443 (386)       0               0
+lane reads, load write, store read held off    0               0               0               0
+engine without an instruction                  77              83              622             718
+engine waiting for gather status               2,372           2,344           2,102           2,110
+engine held for tile credits                   539             526             0               0
+engine held by the 16 PREADs in flight         1               4               189             169
+permute accesses granted a tile and cycle      0.584           0.591           0.612           0.610
+slide, mean cycles                             54.1            50.9            48.2            42.1
+gather, mean cycles                            259.8           261.1           223.8           224.4
+compress, mean cycles                          44.6            42.6            38.5            38.6
+=============================================  ==============  ==============  ==============  ==============
+
+The engine waits for gather status in three places: the wait for PREADs in
+flight before the first GLOAD, the wait for the tiles' GLOAD status and the
+wait for their round status. The gather rounds split as follows (mean cycles
+of 16 rounds each on 99c26c7, seed 1, and without contention from the Gather
+round table):
+
+===========  =====  ===========  ==========  ============  =====
+round        GLOAD  GLOAD wait   ring        round wait    total
+===========  =====  ===========  ==========  ============  =====
+24 slots     25.4   15.1 (9)     36.4 (32)   64.0 (45)     140.9 (110)
+8 slots      8.0    11.5 (9)     36.6 (32)   41.2 (29)     97.3 (78)
+===========  =====  ===========  ==========  ============  =====
+
+A workload trio (a slide, a gather and a compress) is issued every 348
+cycles. On 99c26c7 the engine spends 54 + 260 + 45 = 359 cycles on it, so it
+is saturated, and two fifths of its time go to waiting for gather status while
+the tiles' command FIFOs stay full. The 13 entries alone remove the permute
+read's stalls and the credit waits and shorten every instruction, but the
+engine still spends 48 + 224 + 39 = 311 cycles on a trio (89%), and the
+stream's write and the permute write are untouched.
+
+Expected engine rate. With the gather context, the compress, issued 116
+cycles after the gather started, falls in round 1's round wait. It finds
+about 18 cycles of that wait, 11 of round 2's GLOAD wait and 38 of its round
+wait, 67 cycles against the 39 it needs. The next slide is issued 232 cycles
+after the gather started, when the gather has ended. A trio then costs the
+engine about 48 + 224 = 272 cycles (seed 1) and 42 + 224 = 266 (seed 2), 77
+to 78% of 348, so the engine can carry about 1.28 times the workload's issue
+rate: about 0.85 permute accesses a tile and cycle against the workload's
+0.67 (0.70 in the budget above). The interleaved commands delay the gather's
+round 2 and its write-back, which lengthens the gather but not the queue
+head's work, and no second gather arrives while the first holds the context.
+
+Expected stall figure, by requester, from the 13-entry runs:
+
+* Permute read, 0 cycles there, with a command never waiting behind the
+  entries. The six data registers are the new limit. Up to twelve results
+  waited there for the crossbar, held up by the in-order permute write, and
+  they should leave within the hold once the permute write retires out of
+  order. Expected at most 0.2%.
+* Lane write, 351 and 303 cycles there. Its three entries lie in three banks
+  and the lane reads of a cycle take at most two, so a full buffer is refused
+  only when a load write wins the tie on the one free bank, a few cycles in
+  the whole phase. Expected under 0.1%.
+* Permute write, 153 and 133 cycles there. In a busy cycle of the stream the
+  lanes take three banks, and an in-order head finds the fourth in one cycle
+  of four. Four entries on four banks are refused only when a load write also
+  takes the fourth bank, about one busy cycle in 24, so the refusals of a
+  full queue fall more than tenfold. The write-back's turns add elements to
+  the queue while the interleaved instruction streams. Expected at most 0.4%.
+
+The sum is at most about 0.7%, and we expect ``bank_stall_pct`` of about 0.5
+at both seeds, against under 2. The workload, its 80% load, its issue
+interval and its register draw are those of before, and the stall is counted
+by the definition of the interface document as restated for requesters served
+out of order (section Register file and arbiter). The figure of record will be the FIGURE line
+of the RTL that implements this, and the estimate leaves out one effect that
+the runs above do not show: the interleaved instruction and the gather's
+write-back now ask for the banks at the same time, which the deeper queues
+must absorb.
 
 Other checks
 ~~~~~~~~~~~~
