@@ -309,66 +309,185 @@ the specification describes the corrected design.
        either rule, refuted under ``make model-faults``
    * - R22
      - Third stall attempt: a round counted as written back when the count
-       of write-back elements pushed but not yet written reached zero. With
-       a masked gather whose slots 1 and 2 of ``u_tile0`` have write enable
-       0, the count is zero two cycles into the scan, the slots clear and
-       round 2 starts with slots 3 to 23 unwritten.
+       of write-back elements pushed but not yet written reached zero. With a
+       masked gather whose slots 1 and 2 of ``u_tile0`` have write enable 0, the
+       count is zero two cycles into the scan, the slots clear and round 2 starts
+       with slots 3 to 23 unwritten.
      - serious
-     - A round ends only when the scan has passed the highest loaded slot
-       and the count is zero. The attempt was not built (run record "Bank-conflict stalls, third attempt").
-     - none: no RTL of the attempt
+     - A round ends only when the scan has passed the highest loaded slot and
+       the count is zero (plan, Gather stage and ring).
+     - TEST_R22
    * - R23
      - Third stall attempt: about 400 register bits a tile give a core of
-       14,706 to 14,787 um2 against the die-area goal of 14,600, and the
-       block 181,040 to 181,870 um2 against 180,500.
+       14,706 to 14,787 um2 against the die-area goal of 14,600, and the block
+       181,040 to 181,870 um2 against 180,500.
      - serious
-     - Not resolved within the goal: the attempt was not built.
-     - run record "Bank-conflict stalls, third attempt" (arithmetic)
+     - The die-area goals are now 15,600 um2 for the tile and 194,000 um2 for
+       the block, which leave room for the overlap at 52% (plan, RTL freeze).
+     - first synthesis of the new RTL (run record "Bank-conflict stalls, third attempt built")
    * - R24
      - Third stall attempt: with 13 credits the credit-held cycles, which
-       the new hold bit counts, give about 2.6% and 2.4% for the permute
-       read alone on the measured counts.
+       the new hold bit counts, give about 2.6% and 2.4% for the permute read
+       alone on the measured counts.
      - serious
-     - Needs about 17 credits, traded against R23. Not built.
-     - run record "Bank-conflict stalls, third attempt" (measured counts)
+     - The eight-entry command FIFO stays in front of the 13 entries, so a tile
+       holds 21 commands against about 17 in a slide's burst, and the credits and
+       their return stay as they were. No hold bit is needed (plan, Register
+       file and arbiter).
+     - TEST_R24
    * - R25
      - Third stall attempt: the hold bit counted a wait for a data register
-       or for another tile's crossbar element as a stall, and was two
-       cycles old against a credit return of four.
+       or for another tile's crossbar element as a stall, and was two cycles old
+       against a credit return of four.
      - minor
-     - Count only a refused bank with a data register free. Not built.
-     - none: no RTL of the attempt
+     - The hold bit is gone. One data register is always left for the oldest
+       pending read, and the permute read is counted on its oldest entry only
+       (R31).
+     - TEST_R31
    * - R26
      - Third stall attempt: "oldest request refused a bank" is ambiguous for
-       requesters that retire out of order (a younger entry granted while
-       the oldest waits).
+       requesters that retire out of order (a younger entry granted while the
+       oldest waits).
      - minor
-     - Define a stall as no entry granted while one is refused a bank by
-       another requester. Not built.
-     - none: no RTL of the attempt
+     - Restated by kind: entries freed in request order are counted on the
+       oldest entry, entries freed at their grant when some entry asks and none
+       is granted (interface, Registers; plan, Register file and arbiter).
+     - TEST_COUNT
    * - R27
      - Third stall attempt: the bank choice of the out-of-order writers was
        unspecified, and the serial class chain across banks had no timing
        budget inside the read's fixed cycle.
      - minor
-     - Specify the oldest entry among banks free of higher classes, from
-       registered offers. Not built.
-     - none: no RTL of the attempt
+     - Each writer offers its oldest entry per bank from its own registers and
+       takes the oldest offer on a bank that no higher class takes. The chain is
+       budgeted with R41.
+     - TEST_R27
    * - R28
      - Third stall attempt: a store-read wait recorded by lane-write slot
-       could wait for a later write that reused the slot, which in turn
-       waits for the store read (deadlock).
+       could wait for a later write that reused the slot, which in turn waits
+       for the store read (deadlock).
      - serious
-     - Clear each recorded bit when that entry is granted. Not built.
-     - none: no RTL of the attempt
+     - Each recorded bit clears when that entry is granted, and with R30 a bit
+       is never set at the edge that frees its entry.
+     - TEST_R30
    * - R29
      - Third stall attempt: the plan kept "first pass after the previous
-       instruction's last" while the gather context breaks it, and claimed
-       a model check that had not run.
+       instruction's last" while the gather context breaks it, and claimed a
+       model check that had not run.
      - minor
-     - Restate the order for two command sources and run the scoreboard
-       model first. Not built.
-     - none: no RTL of the attempt
+     - The order is restated for two command sources (plan, Sequencer interface
+       and scoreboard) and the scoreboard model was run under it (Model checking
+       of chaining and the scoreboard).
+     - TEST_R29
+   * - R30
+     - Revised third attempt: an ``ex_wr`` W1 and an ``lsu_st`` S to word A in
+       one cycle, and ``ex_wr`` W2 to A in the next. S records its wait on W1's
+       entry at the edge at which W1 is granted; W2 lands in the freed entry and
+       waits for S, which waits for that entry (deadlock, no stall counted).
+     - serious
+     - A waiter records only entries not granted in its compare cycle.
+     - TEST_R30
+   * - R31
+     - Revised third attempt: the permute read counted as held off when some
+       entry asked and none was granted. That counts waits for a data register
+       (a crossbar wait) and misses cycles in which a younger read is granted
+       while the oldest is refused and the window cannot free.
+     - serious
+     - Requesters whose entries free in request order are counted on their
+       oldest entry being refused its bank; "asks" is defined for the others.
+     - TEST_R31
+   * - R32
+     - Revised third attempt: the estimate of 0.7% left out the gather's
+       write-back and an interleaved instruction sharing the permute write queue,
+       about three banks covered instead of four; estimated 1.0 to 2.2% in all.
+     - serious
+     - Queue depth made a tile parameter set by the workload run, measured with the
+       write-back windows split out; entries of its own for the write-back if it
+       misses.
+     - TEST_STALL
+   * - R33
+     - Revised third attempt: it was not said whether a permute write entry is
+       freed when written or when reported; freed only when reported, the queue
+       behaves as the in-order queue of before and its 2.2 to 2.5% remain.
+     - serious
+     - An entry is freed when its element is written or dropped; the report
+       order is kept in 16 done flags in arrival order.
+     - TEST_R33
+   * - R34
+     - Revised third attempt: waits on store-read entries were still described
+       as counts of grants; a younger store read's grant could release a write
+       ahead of an older store read of its word (wrong data).
+     - minor
+     - Waits on requesters served in any order are one bit per entry.
+     - TEST_R34
+   * - R35
+     - Revised third attempt: R27's fix was not cited in the plan.
+     - minor
+     - Cited at the out-of-order writers' pick.
+     - none: wording
+   * - R36
+     - Revised third attempt: an unmasked gather in the context could let the
+       next instruction send its first command before the gather's first GLOAD,
+       against the order that the model checks.
+     - minor
+     - The queue head sends nothing until the context's first GLOAD.
+     - TEST_R36
+   * - R37
+     - Revised third attempt: the write-back's turns depended on
+       ``xbar_dst_valid_i`` in the same cycle, so ``xbar_dst_ready_o`` could not
+       be predicted from registers.
+     - minor
+     - Turns defined from registers: ready low after every handshake cycle
+       while the scan runs, and while the queue is full.
+     - TEST_R37
+   * - R38
+     - Revised third attempt: the gather's later commands can sit behind 16
+       commands, not 13.
+     - minor
+     - Bound corrected to 16.
+     - none: wording
+   * - R39
+     - Revised third attempt: the engine-rate estimate ignored trios in which
+       the compress shares a register with the gather (21 to 31%).
+     - minor
+     - Restated: 79 to 82% load, about 1.22 times the issue rate.
+     - bench run ``test=workload`` (engine figures in the run record)
+   * - R40
+     - Revised third attempt: the permute read's bit count could not be
+       reproduced; at the upper end the core at 52% reaches 15,700 um2.
+     - minor
+     - Counted item by item in the plan; the first synthesis decides.
+     - first synthesis of the new RTL
+   * - R41
+     - Revised third attempt: the ``cmd_`` input path and the arbitration
+       cycle both grow and had no budget.
+     - minor
+     - Both budgeted and checked at synthesis and placement.
+     - tile placement of the new RTL
+   * - R42
+     - Revised third attempt: the reset case could not fail as written, and a
+       refused instruction's outcome around a reset was not stated.
+     - minor
+     - Outcome stated by issue cycle.
+     - TEST_R42
+   * - R43
+     - Revised third attempt: the lane write picked before the load write's
+       tie and could lose a cycle with another free bank offered.
+     - minor
+     - The bank that ``lsu_ld`` wins is left out of the pick.
+     - bench run ``test=workload``
+   * - R44
+     - Revised third attempt: four permute write entries cover three banks
+       across a register boundary.
+     - minor
+     - Qualified: within one register.
+     - none: wording
+   * - R45
+     - Revised third attempt: case wording (slides send nothing until the
+       gather completes) and the mask rule's "GLOADs of any round".
+     - minor
+     - Reworded.
+     - TEST_R45
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather
@@ -384,10 +503,19 @@ bank-stall attempt (run record "Bank-conflict stalls, third attempt"), given wit
 nothing else to a reviewer who had no part in it. R20 and R21 were faults of
 the design as built, not of the change: the bench run ``test=hazards``,
 written from the reviewer's cases, reproduced both on the RTL, and the RTL
-was fixed. R22 to R29 concern the attempt itself, which was not built, so
-they have no test. The reviewer also worked the same-word cases with
+was fixed. The reviewer also worked the same-word cases with
 handshakes in one cycle and found the interface's table sound there; the
 bench run ``test=hazards`` checks them (an ``ex_rd0`` read with an ``ex_wr``
 or ``lsu_ld`` write, and an ``lsu_st`` read with either, with responses
-held and with the bank busy). Rows are added here when later work changes
-the architecture.
+held and with the bank busy).
+
+The third attempt was then revised so that R22 to R29 are fixed in its plan,
+and the revised plan was given, with the requirements and the interface
+document and nothing else, to another reviewer who had no part in it. That
+review worked five cases (a masked gather overlapped with a chained slide of
+the same register, a reset and a refused instruction in mid-overlap, a store
+read and a lane write to one word under out-of-order retirement, credits
+exhausted in a slide's burst, and both seeds' worst cycle) and gave R30 to
+R45. It found sound the fixes of R22, R24 and the deadlock freedom of R25,
+case 1 as a whole, and the restart after a reset. Rows are added here when
+later work changes the architecture.

@@ -724,12 +724,14 @@ Bits not listed read 0 and ignore writes.
   is high with ready low, a command waits behind the prefetch window, or
   ``xbar_dst_valid_i`` is high for the permute write), and its oldest request
   is refused a bank in that cycle because another requester takes that bank.
-  For a requester whose entries are served in any order (the store read, the
-  permute read, the lane write and the permute write), its oldest request is
-  refused when some entry asks for a bank and no entry is granted in that
-  cycle. For the permute write, "its buffer is full" means its four-entry
-  queue is full, not the cycles in which its ready is low for a gather's
-  write-back.
+  For the lane write and the permute write, whose entries are performed in
+  any order and freed at once, the oldest request is refused when some entry
+  asks for a bank (valid, with a write to make and no same-word wait left)
+  and no entry is granted in that cycle. The store read and the permute read
+  free their entries in request order, and for them the oldest entry itself
+  must be refused its bank. For the permute write, "its buffer is full"
+  means its four-entry queue is full, not the cycles in which its ready is
+  low for a gather's write-back.
   A request that waits inside a buffer while its port stays ready is not a
   stall, because the skid buffers and prefetch windows exist to absorb such
   waits. A requester waiting for anything else (a response-buffer credit, the
@@ -1042,7 +1044,11 @@ zero slot) to the permute write requester, one a cycle when no
 ``xbar_dst`` element is waiting. The write-back and ``xbar_dst`` elements
 share the permute write queue's input: when both have an element they take
 turns, starting with the write-back, and ``xbar_dst_ready_o`` is low in the
-cycles given to the write-back. Write-back writes and ``xbar_dst`` writes
+cycles given to the write-back: from the cycle after the last segment leaves
+the ring register until the scan has passed the highest loaded slot,
+``xbar_dst_ready_o`` is low in every cycle that follows a cycle with an
+``xbar_dst`` handshake, and the write-back pushes in every cycle without one.
+Write-back writes and ``xbar_dst`` writes
 therefore interleave, in any order, on different words. When every
 write-back element has been written, whatever ``xbar_dst`` elements are still
 queued, the tile clears all slots and pulses ``sts_round_done_o``.
@@ -1068,9 +1074,10 @@ exactly one element per pass. Without contention an element is written in
 the cycle after its handshake. The permute write queue holds four elements
 and writes them in any order as their banks come free, and an element with
 ``xbar_dst_we_i`` low still enters the queue and is dropped without a bank.
-``sts_xbar_done_o`` pulses once for every element, in handshake order, one
-cycle after the element and every older one have been written or dropped, at
-most once a cycle. ``xbar_dst_ready_o`` is low while the queue is full and in
+``sts_xbar_done_o`` pulses once for every element, in handshake order, at
+the earliest one cycle after the element and every older one have been
+written or dropped, one pulse a cycle. A queue entry is freed when its
+element is written or dropped. ``xbar_dst_ready_o`` is low while the queue is full and in
 the cycles given to a gather's write-back (section Ring). ``xbar_src_`` elements leave through a two-entry output
 buffer whose head is the output register.
 

@@ -122,8 +122,10 @@ head of that buffer is the port's output register.
 Accesses to one word keep their handshake order (R16). In the cycle after
 its push, every queued request compares its word with the other queues, all
 of them registers, and waits while an older request of a conflicting kind to
-that word is still queued. It then counts down the grants it still waits
-for. A read waits for writes, and a write waits for reads and for the other
+that word is still queued. A wait on a requester served in order
+(``ex_rd0``, ``ex_rd1``, ``lsu_ld``) counts down the grants it still waits
+for. A wait on a requester served in any order (the store read, the lane
+write) is kept as one bit for each of its entries (R34). A read waits for writes, and a write waits for reads and for the other
 write port. The permute requesters take part in the same way, because the
 sequencer can raise a watermark in the cycle after the handshake that it
 counts, while that access still waits in its buffer behind a bank conflict
@@ -147,8 +149,11 @@ no higher class takes. The offers come from the requester's own registers
 (entry valid, bank, age and same-word waits), never from the grants of other
 classes in the same cycle, so the arbitration cycle only adds, after the lane
 reads' banks, a 4-bit mask and a pick among at most four offers for each of
-the two classes in turn. The pick uses an age order among the offers that is
-also taken from registers.
+the two classes in turn (R27). The pick uses an age order among the offers
+that is also taken from registers. The lane write leaves out of its pick the
+bank on which ``lsu_ld`` wins the tie this cycle, which is known from the
+pair's pointer bit and ``lsu_ld``'s request, both registers, so that it takes
+another free bank rather than lose the cycle (R43).
 With a fixed head, the stream's write that had once lost a tie to a load ran
 one row behind its reads, met one of them in one cycle of four and was
 served at exactly its own rate of 0.75 a cycle, so its buffer stayed full
@@ -163,17 +168,25 @@ Out-of-order retirement keeps the same-word order of the interface document
 the same word. A request of another port that must wait for lane-write
 entries records which entries it waits for, one bit for each entry, rather
 than a count of grants, because the lane write no longer pops in order. Each
-bit clears in the cycle in which that entry is granted (R28). A later write
-that reuses the entry is therefore never waited for, so a store read that
-waits for a lane write and the lane write that reuses the entry behind it
-cannot wait for each other. The permute write queue's waits for port requests
-work in the same way.
+bit clears in the cycle in which that entry is granted (R28), and a waiter
+records only the entries that are not granted in its compare cycle, so a
+bit is never set at the edge that frees its entry (R30). A later write that
+reuses the entry is therefore never waited for, so a store read that waits
+for a lane write and the lane write that reuses the entry behind it cannot
+wait for each other. The permute write queue's waits for port requests work
+in the same way.
 
-The permute write queue has four entries, so that consecutive rows cover all
-four banks. Its entries are written in any order, but each crossbar element
-is reported on ``sts_xbar_done_o`` in arrival order, once it and every older
-element have been written or dropped, because the top counts retirements per
-pass. Two entries never hold the same word. The scoreboard keeps the writers
+The permute write queue has four entries, so that consecutive rows of one
+register cover all four banks (across a register boundary they cover three,
+which the workload's LMUL 1 permutes never meet, R44). Its entries are
+written in any order, and an entry is freed in the cycle in which its element
+is written or dropped (R33). Each crossbar element is still reported on
+``sts_xbar_done_o`` in arrival order, once it and every older element have
+been written or dropped, because the top counts retirements per pass. The
+report order is kept in a 16-deep row of done flags in arrival order, the
+top's bound on passes sent to the tiles and not yet retired. The queue depth
+is a parameter of the tile, set by the workload run with the write-back and
+an interleaved instruction sharing the queue (R32). Two entries never hold the same word. The scoreboard keeps the writers
 of one pass apart, and a gather's write-back and the elements of another
 instruction never share a register (section Sequencer interface and
 scoreboard).
@@ -187,8 +200,10 @@ then holds up to 21 commands, 8 waiting and 13 pending, against about 17 in
 flight in a slide's burst (review row R24). A granted read takes one of the
 data registers, six in the plan, which it keeps until its result leaves. One
 data register is always left for the oldest pending read, so the head never
-waits for a younger result to leave, and a pending read that is not granted
-has always lost its bank to another requester (R25). In every cycle the store read and the permute read offer, for every
+waits for a younger result to leave, and the oldest pending read, when it is
+not granted and has no same-word wait, has always lost its bank to another
+requester (R25, R31). A younger read can also wait for a data register, which
+is a wait for the crossbar and not a bank conflict. In every cycle the store read and the permute read offer, for every
 bank, their oldest entry waiting on that bank, so one requester can be granted
 several banks in one cycle. Each entry is filled from its own bank, and the
 results leave in request order. The ``xbar_src`` element and the store
@@ -221,12 +236,28 @@ placed at the south-edge pins.
 A requester that is held off at its interface by a bank conflict is reported
 on ``sts_bank_stall_o`` in the next cycle. The exact definition, which counts
 only waits that the buffers could not absorb, is in the interface document,
-section Registers. For a requester with several entries that can be served
-in any order, "its oldest request is refused a bank" reads as: some entry
-asks for a bank and no entry is granted in that cycle (R26). The store read
-and the permute read of before were already counted this way, and for a
-requester served in order it is the definition word for word, so the same
-traffic gives the same count as before. The tile applies it as follows:
+section Registers. Requesters fall in two kinds once some are served out of
+order (R26, R31):
+
+* Entries freed in request order (the store read and the permute read, whose
+  entries are kept until their results leave). The definition applies word
+  for word: the requester is held off when its port or FIFO waits, all its
+  entries are in use, and its oldest entry is refused its bank by another
+  requester. A same-word wait is not a refusal, and the oldest entry always
+  has a data register.
+* Entries freed at their grant (the lane write and the permute write). A
+  grant to any entry makes room, so the requester is held off when its port
+  waits, its buffer is full, some entry asks for a bank and none is granted.
+  An entry asks for a bank when it is valid, has a write to make (write
+  enable set) and has no same-word wait left.
+
+For the requesters served in order (the lane reads and the load write) both
+readings are the definition word for word, so the same traffic gives the
+same count as before. Before, the store read and the permute read were
+counted when some entry asked and none was granted, which misses the cycles
+in which a younger read is granted while the oldest is refused. The new
+count includes them, so for the same traffic it is never lower than the
+count of before. The tile applies the rule as follows:
 
 * The lane write counts when ``ex_wr_valid_i`` is high, ``ex_wr_ready_o`` is
   low, and some entry asks for a bank and none is granted.
@@ -235,11 +266,14 @@ traffic gives the same count as before. The tile applies it as follows:
   falls in the write-back's turns (section Gather stage and ring), and such a
   wait is not a bank conflict.
 * The permute read counts when a command waits in the FIFO, all 13 entries
-  are in use, and some entry asks for a bank and none is granted. A command
-  that the top holds for lack of a credit has the FIFO behind it, so it is
-  counted when the tile's own FIFO waits. With an empty FIFO the top waits
-  only for a credit in flight, which is not a bank conflict. No new signal
-  crosses the command bus.
+  are in use, and the oldest entry is refused its bank by another requester.
+  A command that the top holds for lack of a credit has the FIFO behind it,
+  so it is counted when the tile's own FIFO waits. With an empty FIFO the top
+  waits only for a credit in flight, which is not a bank conflict. No new
+  signal crosses the command bus.
+* The store read counts when ``lsu_st_req_valid_i`` is high,
+  ``lsu_st_req_ready_o`` is low, and its oldest entry is refused its bank by
+  another requester.
 
 Operand read pipeline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -286,9 +320,12 @@ segments past every tile (PREAD commands, assembled at the top), and writes
 the captured elements back through the permute write requester.
 
 The write-back and the crossbar share the permute write queue's input, one
-element a cycle. When both have an element they take turns, and
-``xbar_dst_ready_o`` is low in the cycles given to the write-back and while
-the queue is full. A gather alone scans one slot a cycle into the queue, as
+element a cycle. From the cycle after the last segment leaves the ring
+register until the scan has passed the highest loaded slot, the two take
+turns: ``xbar_dst_ready_o`` is low in every cycle that follows a cycle with an
+``xbar_dst`` handshake, and the write-back pushes in every cycle without a
+handshake. The ready is also low while the queue is full. It therefore
+comes from registers only (R37). A gather alone scans one slot a cycle into the queue, as
 before. The tile counts the write-back elements that it has pushed and not yet
 written. The round is written back when the scan has passed the highest slot
 loaded in the round and that count is zero, whatever crossbar elements are
@@ -554,6 +591,11 @@ context that holds one gather from its first GLOAD to its completion.
   instruction's checks.
 * A second gather waits at the queue head, after its checks, until the
   context is free, because the tiles have one set of slots.
+* The queue head sends no command while the gather in the context has not
+  yet sent its first GLOAD, so every instruction's first command still
+  follows every older instruction's first command, as the scoreboard model
+  states it (R36). An instruction that is refused or has nothing to write
+  sends no command and holds back no younger instruction's first command.
 * The scoreboard sees two command sources. The entry of the gather in the
   context stays older than the instruction at the queue head, so an
   instruction's first command still follows every older instruction's first,
@@ -567,7 +609,7 @@ context that holds one gather from its first GLOAD to its completion.
   context after it.
 * An instruction with mask rows (every compress, and every masked
   instruction) does not send them while a masked gather in the context has
-  GLOADs left, because its rows would replace v0's in the mask buffer that
+  GLOADs of any round left, because its rows would replace v0's in the mask buffer that
   those GLOADs read at the command bus stage.
 
 Before its first GLOAD, a masked gather waits until its own mask rows have
@@ -632,10 +674,11 @@ b + P to b + P + s + 20        waits for the round status      next instruction
 At LMUL 1 a round of 24 slots leaves 9 + 45 = 54 of its 110 cycles to the
 next instruction, and a round of 8 leaves 9 + 29 = 38 of its 78. When another
 instruction is interleaved, the gather's later commands reach each tile
-behind the commands sent during its wait, at most 13 of them, and its
-write-back takes turns with that instruction's crossbar elements, so such a
-round can take longer than P + 2s + 30, by the time the tiles take for up
-to 13 queued commands and by up to s cycles for the turns. The bound of the
+behind the commands sent during its wait, at most 16 of them (the top's bound
+on PREADs not yet taken by the crossbar, R38), and its write-back takes turns
+with that instruction's crossbar elements, so such a round can take longer
+than P + 2s + 30, by the time the tiles take for up to 16 queued commands
+and by up to s cycles for the turns. The bound of the
 interface document is for a gather alone.
 
 Hazards of the overlap
@@ -648,10 +691,10 @@ buffers, and each needs a bench case before the RTL is taken:
   v8, v16, v24`` followed by ``vslidedown v16, v4`` (a writer of the
   gather's source), by ``vslidedown v12, v8`` (a reader of its result) and by
   ``vslideup v8, v4`` (a writer of its result), each with its source count
-  rising pass by pass while the gather waits. The slide may run its checks
-  and send passes on other registers during the gather's waits, but the
-  whole-register rules must hold it off v8, v16 and v24 until the gather's
-  finish comes from the context, not from the queue head. A slide that only
+  rising pass by pass while the gather waits. Each of these slides may run
+  its checks during the gather's waits but can send nothing, because the
+  whole-register rules hold it off v8, v16 and v24 until the gather's finish
+  comes from the context, not from the queue head (R45). A slide that only
   reads v16 may run at once, and its passes then reach the crossbar between
   the gather's ring segments, so the crossbar must keep the slide's state
   across them.
@@ -661,8 +704,10 @@ buffers, and each needs a bench case before the RTL is taken:
   cycle after the top, so a round status pulse sent at edge a4 must not reach
   the gather context after the release. The context, the write-back count,
   the data registers, the command FIFO and the top's credits (8) must all
-  restart empty, and a refused instruction issued in the same overlap must
-  complete as it would alone. Both
+  restart empty. A refused instruction whose issue handshake is at least
+  four cycles before the reset pulses ``seq_done_o`` and sets its ERROR bit
+  before the reset, and one issued in the reset's first five edges does
+  neither and ERROR reads its reset value (R42). Both
   destinations are undefined after the reset, as the interface document
   states for every instruction in flight. An access on every port and an
   issue in the first cycle after the release must then behave as after any
@@ -1014,8 +1059,21 @@ routed tile's cells, taps and SRAMs would grow from 7,716 to about 7,980 to
 8,040 um2, and a core at 52% to 15,350 to 15,460 um2, under the tile's
 die-area goal of 15,600 um2. The block then needs about 191,000 um2 against
 its goal of 194,000. The tile's flops grow to about 6,400, within seven
-chains of 1,000. The first synthesis of the new RTL measures this before any
-layout. The top adds about 150 flops (the gather context and a second finish
+chains of 1,000. Counted item by item, the permute read alone needs 542 bits
+or more (eight entries of 50 bits, one data register and a 13 by 13 age
+matrix) and about 30 bits of data-register tags and wait bits, so the tile's
+new bits come to 660 to 690, and at the upper end the core at 52% reaches
+15,500 to 15,700 um2, around the goal (R40). The first synthesis of the new
+RTL measures this before any layout.
+
+Two paths grow with the change and are checked at the first synthesis and at
+placement (R41). The ``cmd_`` input path into the permute read entries, with
+437 ps inside the tile, now chooses among 13 entries and maps the bank before
+the entry register. It missed by 27.5 and 3.6 ps in runs T13 and T14 before
+it was settled. The arbitration cycle now chains the lane reads' banks, the
+class 2 pick with the load write's tie, the class 3 mask and pick and the
+class 4 per-bank pick ahead of the SRAM's address and enable, which need 50
+ps of setup. We estimate each pick at 40 to 60 ps at SS. The top adds about 150 flops (the gather context and a second finish
 input of the scoreboard), which its 11% fill absorbs.
 
 The block's size follows from the tile: its height is the tile's 223.29 um,
@@ -1419,8 +1477,11 @@ cycles after the gather started, falls in round 1's round wait. It finds
 about 18 cycles of that wait, 11 of round 2's GLOAD wait and 38 of its round
 wait, 67 cycles against the 39 it needs. The next slide is issued 232 cycles
 after the gather started, when the gather has ended. A trio then costs the
-engine about 48 + 224 = 272 cycles (seed 1) and 42 + 224 = 266 (seed 2), 77
-to 78% of 348, so the engine can carry about 1.28 times the workload's issue
+engine about 48 + 224 = 272 cycles (seed 1) and 42 + 224 = 266 (seed 2), 76
+to 78% of 348. In about 31% (seed 1) and 21% (seed 2) of the trios the
+compress shares a register with the gather and waits for its completion, and
+such a trio costs about 311 cycles, so the means are about 284 (82%) and 274
+(79%) (R39), and the engine can carry about 1.22 times the workload's issue
 rate: about 0.85 permute accesses a tile and cycle against the workload's
 0.67 (0.70 in the budget above). The interleaved commands delay the gather's
 round 2 and its write-back, which lengthens the gather but not the queue
@@ -1451,8 +1512,14 @@ by the definition of the interface document as restated for requesters served
 out of order (section Register file and arbiter). The figure of record will be the FIGURE line
 of the RTL that implements this, and the estimate leaves out one effect that
 the runs above do not show: the interleaved instruction and the gather's
-write-back now ask for the banks at the same time, which the deeper queues
-must absorb.
+write-back now ask for the banks at the same time. Such a mixed queue covers
+about three banks on average instead of four, so a full queue misses the
+free bank in about one busy cycle in four, and the review of this plan
+estimates 0.3 to 1.5% more, 1.0 to 2.2% in all (R32). Under 2% is therefore
+plausible but not shown until the RTL is measured, with the permute write's
+cycles split into write-back windows and the rest. Should it miss, the
+write-back gets entries of its own beside the crossbar's, so that each
+source stays one stream of consecutive rows.
 
 Other checks
 ~~~~~~~~~~~~
