@@ -90,11 +90,34 @@ proc render {value} {
   }
 }
 
+# REFERENCE REGISTER
+# The block's own budgets count from one register near the mean arrival,
+# whose clock the timer takes late for setup and early for hold. The
+# register is picked again once the parasitics are read, because sign-off
+# reads its parasitics before the constraints. The plain mean is kept for
+# the log.
+proc reference_arrival {clock} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "the constraints find no reference register for $clock"
+  }
+  set pin [lindex $words $at+1]
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin]:\n$text"
+  }
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  return [list [get_full_name $pin] [expr {$early - $rise}] [expr {$late - $rise}]]
+}
+
 # PORT BUDGETS
-# A budget taken at a reference register is written against the clock at
-# the block's pin, so an input's delay gains the mean arrival and an
-# output's loses it.
-set arrival_of {}
+# A budget taken at the reference register is written against the clock at
+# the block's pin, so an input's delay gains the register's arrival and an
+# output's loses it, the late arrival for -max and the early one for -min.
+set reference_of {}
 proc budget {command words} {
   set clock ""
   set reference ""
@@ -117,15 +140,19 @@ proc budget {command words} {
     }
   }
   if {$clock eq "" || $reference eq ""} {
-    error "$command [join $words] is not taken from a clock's mean arrival"
+    error "$command [join $words] is not taken from a reference register"
+  }
+  set side [expr {"-max" in $flags ? "late" : ("-min" in $flags ? "early" : "")}]
+  if {$side eq "" || ("-max" in $flags && "-min" in $flags)} {
+    error "$command [join $words] names neither -max nor -min alone"
   }
   lassign $positional delay ports
-  if {![dict exists $::arrival_of $clock]} {
-    dict set ::arrival_of $clock [format %.1f [mean_clock_arrival $clock]]
-    dict set ::reference_of $clock [get_full_name $reference]
+  if {![dict exists $::reference_of $clock]} {
+    dict set ::reference_of $clock [list [get_full_name $reference] {*}[reference_arrival $clock] \
+      [mean_clock_arrival $clock]]
   }
   set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-  return [concat $command -clock $clock $flags "\[expr {$delay $sign \$${clock}_arrival}\]" [render $ports]]
+  return [concat $command -clock $clock $flags "\[expr {$delay $sign \$${clock}_${side}_arrival}\]" [render $ports]]
 }
 
 set sections {
@@ -156,16 +183,25 @@ puts $file "# from [file tail $source_sdc], the final database and its $corner p
 puts $file "set_units -time ps -capacitance fF"
 puts $file ""
 puts $file "# CLOCK ARRIVAL"
-puts $file "# Mean arrival of each clock at the block's own registers at $corner, in ps after"
-puts $file "# its edge at the block's clock pin. The tiles' registers are not counted."
-puts $file "# The port budgets below count from this arrival."
-dict for {clock arrival} $arrival_of {
-  puts $file "set ${clock}_arrival $arrival"
+puts $file "# Arrival of each clock at its reference register at $corner, in ps after its"
+puts $file "# edge at the block's clock pin, late for setup and early for hold. The"
+puts $file "# register is the block's own register nearest the mean arrival, as the"
+puts $file "# block's sign-off picks it. The port budgets below count from it."
+dict for {clock values} $reference_of {
+  lassign $values recorded pin early late mean
+  puts $file "# $clock: $pin"
+  puts $file "set ${clock}_late_arrival [format %.1f $late]"
+  puts $file "set ${clock}_early_arrival [format %.1f $early]"
 }
 puts $file [join $lines \n]
 close $file
 
-dict for {clock arrival} $arrival_of {
-  puts "$mode $corner: $clock arrival $arrival ps (the block's own constraints take [dict get $reference_of $clock])"
+dict for {clock values} $reference_of {
+  lassign $values recorded pin early late mean
+  puts [format "%s %s: %s late arrival %.1f ps, early %.1f ps at %s (mean %.1f ps, late %+.1f, early %+.1f)" \
+    $mode $corner $clock $late $early $pin $mean [expr {$late - $mean}] [expr {$early - $mean}]]
+  if {$pin ne $recorded} {
+    puts "$mode $corner: $clock reference $pin on the parasitics, $recorded before them"
+  }
 }
 puts "wrote $output: [llength $recorded] constraints"
