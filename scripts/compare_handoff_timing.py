@@ -11,11 +11,14 @@ lines = []
 # stands for, the setup margin that repair keeps at both levels before
 # routing.
 MODEL_OPTIMISM_PS = 10.0
-# The arrival is written to 0.1 ps by the layout tool, which counts the
-# registers behind the clock gates in shift mode too. This timer leaves them
-# unclocked while the gates' test enable is held at 1, which moved the mean
-# by 0.9 ps at FF.
+# The arrival at the hand-off's reference register is written to 0.1 ps by
+# the layout tool and read again here at the same register.
 ARRIVAL_PS = 1.0
+# The block's own constraints pick their reference register again in this
+# timer, which may take another register next to the mean (1.2 ps apart in
+# early arrival at SS on P22). Counting from the plain mean put the two
+# forms 23 ps or more apart.
+REFERENCE_PS = 2.0
 # Offsets between the two forms of the constraints, which must be the same
 # for every port of one clock, direction and check.
 SPREAD_PS = 0.1
@@ -38,9 +41,9 @@ def read_sdc(mode, corner):
     patterns = []
     with open(f"{sdc_dir}/{design}_{mode}_{corner}.sdc") as constraints:
         for line in constraints:
-            found = re.match(r"set (\S+)_arrival (\S+)$", line.strip())
+            found = re.match(r"set (\S+)_(late|early)_arrival (\S+)$", line.strip())
             if found:
-                arrivals[found.group(1)] = float(found.group(2))
+                arrivals[(found.group(1), found.group(2))] = float(found.group(3))
             found = re.match(r"set_(input|output)_delay -clock (\S+) .*\[get_ports (.*)\]$", line.strip())
             if found:
                 names = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", found.group(3))]
@@ -71,25 +74,34 @@ for corner in corners:
         arrivals, patterns = read_sdc(mode, corner)
 
         # CLOCK ARRIVAL
-        # The number written against the mean that the block's own
-        # constraints compute in this timer.
+        # The numbers written against the same register's arrival in this
+        # timer, and the register that the block's own constraints take here.
         recomputed = {}
         try:
             with open(f"{check_dir}/hierref_{mode}_{corner}.txt") as summary:
                 for line in summary:
-                    found = re.match(r"arrival (\S+) (\S+)$", line.strip())
+                    found = re.match(r"arrival (\S+) (own|handoff) early (\S+) late (\S+) mean (\S+) at (\S+)$",
+                                     line.strip())
                     if found:
-                        recomputed[found.group(1)] = float(found.group(2))
+                        name, owner, early, late, mean, pin = found.groups()
+                        recomputed[(name, owner)] = (float(early), float(late), float(mean), pin)
         except OSError as error:
             failures.append(f"hierref_{mode}_{corner}: summary not read ({error})")
-        for name, value in sorted(arrivals.items()):
-            if name not in recomputed:
-                failures.append(f"{mode} {corner}: no mean arrival of {name} from the block's constraints")
+        if not arrivals:
+            failures.append(f"{mode} {corner}: no reference arrival written")
+        for (name, side), value in sorted(arrivals.items()):
+            if (name, "handoff") not in recomputed:
+                failures.append(f"{mode} {corner}: no arrival of {name} at the hand-off's reference register")
                 continue
-            lines.append(f"{mode} {corner}: {name} arrival {value:.1f} ps written, {recomputed[name]:.2f} ps "
-                         "from the block's own constraints")
-            if abs(value - recomputed[name]) > ARRIVAL_PS:
-                failures.append(f"{mode} {corner}: {name} arrival {value} written, {recomputed[name]} recomputed")
+            early, late, mean, pin = recomputed[(name, "handoff")]
+            again = late if side == "late" else early
+            lines.append(f"{mode} {corner}: {name} {side} arrival {value:.1f} ps written, {again:.2f} ps at {pin}")
+            if abs(value - again) > ARRIVAL_PS:
+                failures.append(f"{mode} {corner}: {name} {side} arrival {value} written, {again} recomputed")
+        for (name, owner), (early, late, mean, pin) in sorted(recomputed.items()):
+            if owner == "own":
+                lines.append(f"{mode} {corner}: {name} own constraints take {pin}, early {early:.2f} and "
+                             f"late {late:.2f} ps, mean {mean:.2f} ps")
 
         # HAND-OFF AGAINST THE BLOCK'S OWN CONSTRAINTS
         # Both read on the block's netlist with the tiles' views. They differ
@@ -114,6 +126,9 @@ for corner in corners:
             low, high = min(values), max(values)
             lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own {low[0]:+.2f} to "
                          f"{high[0]:+.2f} ps over {len(values)} ports")
+            if name != "no clock" and max(abs(low[0]), abs(high[0])) > REFERENCE_PS:
+                failures.append(f"{mode} {corner}: {name} {direction} {check} offsets reach {low[0]:+.2f} "
+                                f"and {high[0]:+.2f} ps, more than {REFERENCE_PS} ps")
             if high[0] - low[0] > SPREAD_PS:
                 failures.append(f"{mode} {corner}: {name} {direction} {check} offsets spread from {low[0]:+.2f} "
                                 f"({low[1]}) to {high[0]:+.2f} ({high[1]})")

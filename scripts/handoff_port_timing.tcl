@@ -52,6 +52,11 @@ switch $view {
   }
   default { error "unknown view $view" }
 }
+# The block's own constraints pick their reference registers while they
+# are read, so the block's parasitics go in first, as sign-off reads them.
+if {$view eq "hier"} {
+  read_spef $::env(BLOCK_SPEF)
+}
 read_constraints $::env(SDC)
 
 # PARASITICS
@@ -91,11 +96,44 @@ if {$view in {flat hier}} {
 }
 
 # CLOCK ARRIVAL
-# Only where the constraints define the mean arrival themselves.
+# Only where the constraints pick their reference registers themselves:
+# the late and early arrival at the register picked, and at the register
+# that the hand-off constraints name, with the plain mean.
+set handoff_reference {}
+if {[info exists ::env(HANDOFF_SDC)]} {
+  set file [open $::env(HANDOFF_SDC)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^# (\w+): (\S+)$} $line -> clock pin]} {
+      dict set handoff_reference $clock $pin
+    }
+  }
+  close $file
+}
 set arrivals {}
-if {[llength [info commands mean_clock_arrival]]} {
-  foreach clock [all_clocks] {
-    lappend arrivals "[get_name $clock] [format %.2f [mean_clock_arrival [get_name $clock]]]"
+if {[llength [info commands at_mean_arrival]]} {
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      lappend failures "no reference register for $clock"
+      continue
+    }
+    set pins [list own [lindex $words $at+1]]
+    if {[dict exists $handoff_reference $clock]} {
+      dict set pins handoff [get_pins [dict get $handoff_reference $clock]]
+    }
+    set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    dict for {owner pin} $pins {
+      set head "($clock ^) r "
+      with_output_to_variable text [list report_arrival -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        lappend failures "no rising arrival of $clock at [get_full_name $pin]"
+        continue
+      }
+      lappend arrivals [format "%s %s early %.2f late %.2f mean %.2f at %s" $clock $owner \
+        [expr {$early - $rise}] [expr {$late - $rise}] [mean_clock_arrival $clock] [get_full_name $pin]]
+    }
   }
 }
 
