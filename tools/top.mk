@@ -209,7 +209,8 @@ $(TOP_GDS): $(TOP_FINAL) scripts/merge_top_gds.py $(wildcard $(TILE_GDS))
 	tail -n 2 $(@D)/gds.log
 
 # Constraints for the processor top, one mode and corner a session, with
-# each clock's mean arrival at the block's registers written as a number.
+# each clock's late and early arrival at the block's reference register
+# written as numbers.
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_SDC_DIR := $(TOP_RUN)/handoff_sdc
@@ -257,6 +258,7 @@ $(HANDOFF_CHECK)/%.txt: $(HANDOFF)/MANIFEST scripts/handoff_port_timing.tcl
 	sdc=$(abspath $(HANDOFF))/$(TOP)_$${mode}_$$corner.sdc; view=$(call stem_word,$*,1); \
 	if [ $$view = hierref ]; then view=hier; sdc=$(abspath sdc/$(TOP)).$$mode.sdc; fi; \
 	DESIGN=$(TOP) VIEW=$$view CORNER=$$corner SESSION=$* CHECK_OUT=$(abspath $(@D)) SDC=$$sdc \
+	  HANDOFF_SDC=$(abspath $(HANDOFF))/$(TOP)_$${mode}_$$corner.sdc \
 	  BLOCK_NETLIST=$(abspath $(HANDOFF)/$(TOP).v) BLOCK_LIB=$(abspath $(HANDOFF))/$(TOP)_$$corner.lib \
 	  BLOCK_SPEF=$(abspath $(HANDOFF))/$(TOP)_$$corner.spef TILE_NETLIST=$(abspath $(HANDOFF)/$(TILE).v) \
 	  TILE_SPEF=$(abspath $(HANDOFF))/$(TILE)_$$corner.spef TILE_LIB=$(abspath $(TILE_VIEWS))/$(TILE)_$$corner.lib \
@@ -264,6 +266,9 @@ $(HANDOFF_CHECK)/%.txt: $(HANDOFF)/MANIFEST scripts/handoff_port_timing.tcl
 	  { rm -f $@; tail -n 5 $(@D)/$*.log; exit 1; }
 	cat $@
 
+# The port slacks are also compared with those of the sign-off command's
+# timing reports on the same layouts (SIGNOFF_TIMING).
+SIGNOFF_TIMING ?= $(SO_OUT)/$(TOP)/timing
 handoff-read: $(HANDOFF_SESSIONS)
 	status=0; \
 	$(PYTHON_EXE) scripts/check_handoff_layout.py $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).gds \
@@ -272,10 +277,15 @@ handoff-read: $(HANDOFF_SESSIONS)
 	$(PYTHON_EXE) scripts/compare_handoff_timing.py $(HANDOFF_CHECK) $(HANDOFF) $(TOP) $(HANDOFF_CORNERS) \
 	  > $(HANDOFF_CHECK)/timing.txt 2>&1 || status=1; \
 	cat $(HANDOFF_CHECK)/timing.txt; \
+	$(PYTHON_EXE) scripts/compare_signoff_ports.py $(HANDOFF_CHECK) $(HANDOFF) $(SIGNOFF_TIMING) $(TOP) $(HANDOFF_CORNERS) \
+	  > $(HANDOFF_CHECK)/signoff.txt 2>&1 || status=1; \
+	cat $(HANDOFF_CHECK)/signoff.txt; \
 	exit $$status
 
-# The checks must fail on a LEF without the pin seq_issue_valid_i, and on
-# constraints whose core clock arrival at SS is written 20 ps late.
+# The checks must fail on a LEF without the pin seq_issue_valid_i, on
+# constraints whose core clock's late arrival at SS is written 20 ps late,
+# and on sign-off reports without that port at func SS and without the
+# shift FF section.
 SELFTEST_PIN := seq_issue_valid_i
 handoff-read-selftest: $(HANDOFF_SESSIONS)
 	rm -rf $(HANDOFF_CHECK)/selftest && mkdir -p $(HANDOFF_CHECK)/selftest
@@ -288,14 +298,27 @@ handoff-read-selftest: $(HANDOFF_SESSIONS)
 	  grep -q "pin $(SELFTEST_PIN) on M4 is in the GDS but not in the LEF" $(HANDOFF_CHECK)/selftest/layout.txt || \
 	  { echo "the layout check missed the removed pin"; exit 1; }
 	for file in $(HANDOFF)/$(TOP)_*.sdc; do \
-	  awk '/^set clk_arrival / && FILENAME ~ /func_SS/ { $$3 = $$3 + 20 } { print }' $$file > $(HANDOFF_CHECK)/selftest/$${file##*/}; done
+	  awk '/^set clk_late_arrival / && FILENAME ~ /func_SS/ { $$3 = $$3 + 20 } { print }' $$file > $(HANDOFF_CHECK)/selftest/$${file##*/}; done
 	if python3 scripts/compare_handoff_timing.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/selftest $(TOP) SS \
 	  > $(HANDOFF_CHECK)/selftest/timing.txt 2>&1; then \
 	  echo "the timing comparison passed a clock arrival 20 ps late"; exit 1; fi
 	grep "FAIL" $(HANDOFF_CHECK)/selftest/timing.txt
-	grep -q "func SS: clk arrival .* written" $(HANDOFF_CHECK)/selftest/timing.txt || \
+	grep -q "func SS: clk late arrival .* written" $(HANDOFF_CHECK)/selftest/timing.txt || \
 	  { echo "the timing comparison missed the late arrival"; exit 1; }
-	echo "both checks failed on the spoiled views, as they must"
+	mkdir -p $(HANDOFF_CHECK)/selftest/signoff/func/SS $(HANDOFF_CHECK)/selftest/signoff/func/FF \
+	  $(HANDOFF_CHECK)/selftest/signoff/shift/SS
+	awk -F '\t' '!($$1 == "port" && $$2 == "$(SELFTEST_PIN)")' $(SIGNOFF_TIMING)/func/SS/sta.tsv \
+	  > $(HANDOFF_CHECK)/selftest/signoff/func/SS/sta.tsv
+	cp $(SIGNOFF_TIMING)/func/FF/sta.tsv $(HANDOFF_CHECK)/selftest/signoff/func/FF/
+	cp $(SIGNOFF_TIMING)/shift/SS/sta.tsv $(HANDOFF_CHECK)/selftest/signoff/shift/SS/
+	if $(PYTHON_EXE) scripts/compare_signoff_ports.py $(HANDOFF_CHECK) $(HANDOFF) $(HANDOFF_CHECK)/selftest/signoff \
+	  $(TOP) $(HANDOFF_CORNERS) > $(HANDOFF_CHECK)/selftest/signoff.txt 2>&1; then \
+	  echo "the sign-off comparison passed a report without a port and a section"; exit 1; fi
+	grep "FAIL" $(HANDOFF_CHECK)/selftest/signoff.txt
+	grep -q "func SS: port $(SELFTEST_PIN) is in the model view but not in sign-off's report" \
+	  $(HANDOFF_CHECK)/selftest/signoff.txt && grep -q "shift FF: sign-off section missing" \
+	  $(HANDOFF_CHECK)/selftest/signoff.txt || { echo "the sign-off comparison missed the spoiled report"; exit 1; }
+	echo "the three checks failed on the spoiled views, as they must"
 
 # EXTRACTION GAP
 # Setup slack at SS of the final top on the flow's parasitics and on those
