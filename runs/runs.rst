@@ -651,6 +651,16 @@ utilization. Records explain the runs named in the last column.
      - -
      - all ports met
      - release-1
+   * - H5
+     - top
+     - hand-off of P22 (release), b3015c7
+     - read back, against S14
+     - -
+     - -
+     - -
+     - -
+     - all ports met
+     - handoff-2
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's

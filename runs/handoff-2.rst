@@ -1,0 +1,147 @@
+Hand-off H5
+===========
+
+The hand-off constraints of H1 to H4 counted every port budget from the
+plain mean clock arrival at the block's registers. The block's own
+constraints, as sign-off reads them, count from one reference register
+near that mean and take its clock late for setup and early for hold. The
+two were 23 to 34 ps apart for ``clk`` at SS (H4, run record "Release 1.0
+run"), tighter than sign-off on every output and looser on every input.
+
+What changed
+------------
+
+* ``scripts/write_handoff_sdc.tcl`` picks the reference register again
+  with the sign-off's own rule once the block's parasitics are read (sign-off
+  reads them before the constraints), and writes its late and early arrival
+  for each clock. Inputs and outputs take the late arrival for ``-max`` and
+  the early one for ``-min``.
+* The read-back reads the block's parasitics before the block's own
+  constraints, so that they pick their register on them too, reads the
+  written arrivals again at the hand-off's register, and fails where the
+  two forms of the constraints are more than 2 ps apart.
+* ``scripts/compare_signoff_ports.py`` compares the port slacks of the
+  model (``func``) and of the block's netlist with the tiles' models
+  (``shift``) with the sign-off reports' own, per mode at SS and FF. It
+  fails on a missing report section or port, on a port more than 35 ps
+  from sign-off and on a median of one clock, direction and check more
+  than 10 ps from it. The tolerances are derived in the script.
+
+What was run
+------------
+
+On a copy of the release build folder (layouts T19 and P22, commit
+d5067e4, sign-off reports of S14)::
+
+  make handoff HANDOFF_RUN="H5: reference register, commit b3015c7, ..."
+  make -j 4 handoff-read
+  make handoff-read-selftest
+
+The layout sessions ran at 4 threads. No layout stage and no sign-off run
+was made: the views other than the constraints are those of H4.
+
+Arrival
+-------
+
+The constraints' log::
+
+  func SS: clk late arrival 426.9 ps, early 374.1 ps at
+    u_crossbar.g_out[3].u_lane.g_entry[1].data_q[21]$_DFFE_PP_/CLK
+    (mean 400.5 ps, late +26.4, early -26.4)
+  func SS: clk reference u_crossbar.g_out[3]...data_q[21]$_DFFE_PP_/CLK on
+    the parasitics, u_mask_buffer.g_row[2].row_q[105]$_DFF_P_/CLK before them
+
+=========  ======  ==============  ==============  ==============
+clock      corner  H4 mean (ps)    H5 late (ps)    H5 early (ps)
+=========  ======  ==============  ==============  ==============
+``clk``    SS      400.5           426.9           374.1
+``hclk``   SS      49.4            53.7            45.2
+``clk``    FF      244.8           261.0           228.7
+``hclk``   FF      31.7            34.2            29.2
+=========  ======  ==============  ==============  ==============
+
+Both modes give the same numbers. The timer of the read-back reads the
+same registers within 0.06 ps.
+
+Against the block's own constraints
+-----------------------------------
+
+Both forms timed on the block's netlist with the tiles' models, hand-off
+minus own, for the ``clk`` inputs (the outputs read the same with the
+opposite sign, and ``hclk`` is within 0.06 ps):
+
+=====  =====  ==============  ==============
+mode   corner H4 setup, hold  H5 setup, hold
+=====  =====  ==============  ==============
+func   SS     +33.7, +23.0    +0.6, +1.2
+shift  SS     +26.2, +27.7    +0.1, +1.6
+func   FF     +20.9, +12.2    -0.6, -0.2
+shift  FF     +18.3, +14.3    -0.8, +0.4
+=====  =====  ==============  ==============
+
+What is left is the timer of the read-back picking another register next
+to the mean (``u_regs.u_csr.rdata_q[7]`` in ``func`` at SS, 1.2 ps earlier
+in early arrival).
+
+Against sign-off
+----------------
+
+Model minus sign-off (S14), median over the ``clk`` ports, with the range
+over single ports:
+
+=====  =====  ================================  ================================
+corner check  inputs, H4 and H5 (ps)            outputs, H4 and H5 (ps)
+=====  =====  ================================  ================================
+SS     setup  +34.5; +8.1 (+2.0 to +15.0)       -30.4; -4.0 (-15.6 to +8.3)
+SS     hold   +34.8; +8.4 (+2.3 to +15.0)       -29.2; -2.8 (-13.0 to +7.3)
+FF     setup  +19.3; +3.1 (-1.8 to +6.8)        -17.3; -1.1 (-6.6 to +5.4)
+FF     hold   +18.3; +2.2 (-1.4 to +6.9)        -16.3; -0.2 (-6.3 to +4.8)
+=====  =====  ================================  ================================
+
+The ``shift`` comparison on the block's netlist reads within 1 ps of these
+medians. The new comparison fails H4's constraints on 18 medians, as it
+must. For H5 the outputs sit on the conservative side and the inputs do
+not. Sign-off times the clock port's driver, late at the reference register
+and early at the capturing one, which the hand-off cannot carry because
+its models start at the pin. Its own report shows the two ends of one
+input path::
+
+  0.0394    0.0394 ^ clk_i (in)        (launch, at the reference register)
+  0.0346    0.9776 ^ clk_i (in)        (capture)
+
+That is 4.8 ps of the inputs' 8 ps at SS. The rest comes from the two
+extractions and the registers picked on them (sign-off took
+``u_mask_buffer.g_row[3].row_q[379]``).
+
+Read-back
+---------
+
+The flat, model and hierarchical views meet every port. The worst port for
+setup is ``seq_issue_scalar_i[49]`` at SS, +21.2 ps flat (+47.6 ps in H4),
+and for hold ``ex_rd1_req_addr_i[70]`` at FF, +18.1 ps flat (+34.2 ps). The
+model is within -5.86 to +0.91 ps (setup) and -7.44 to +4.86 ps (hold) of
+flat timing at SS, as in H4.
+
+Self-test
+---------
+
+``make handoff-read-selftest`` failed each check on its spoiled input, as
+it must. On constraints whose late ``clk`` arrival at SS is written 20 ps
+late, and on sign-off reports without the port ``seq_issue_valid_i`` at
+``func`` SS and without the ``shift`` FF section::
+
+  FAIL: func SS: clk late arrival 446.9 written, 426.86 recomputed
+  FAIL: func SS: port seq_issue_valid_i is in the model view but not in sign-off's report
+  FAIL: shift FF: sign-off section missing ([Errno 2] No such file or directory: ...)
+
+The layout check failed on the LEF without that pin, as before.
+
+Not done
+--------
+
+* The inputs are not made conservative for the clock port's driver. Adding
+  its late-to-early spread to the input budgets would cover the 4.8 ps.
+* Sign-off's TT corner is not compared, and 17 AHB inputs for setup and 14
+  for hold have no path of their own in sign-off's report.
+* No sign-off run was made on H5's constraints. They are not read by the
+  sign-off command, which reads the block's own.
