@@ -9,13 +9,12 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H3, made by ``make
-handoff`` at commit 5ac533c from tile layout T19 and block layout P22 and
-read back by ``make handoff-read`` (run record Hand-off views), unless
-another run is named. Release 1.0 (commit d5067e4, run record "Release 1.0
-run") rebuilt the same two layouts from a clean clone, and its hand-off H4
-read back with the same figures (clock arrival of ``clk`` 400.18 ps at SS
-and 244.68 ps at FF, every port met in every view).
+The figures in these notes are those of hand-off H5, made by ``make
+handoff`` at commit b3015c7 from tile layout T19 and block layout P22 of
+release 1.0 (commit d5067e4, run record "Release 1.0 run") and read back by
+``make handoff-read`` (run record "Hand-off H5"), unless another run is
+named. H5 differs from the release's hand-off H4 only in the constraints,
+which now count the port budgets from the block's reference register.
 
 Views
 -----
@@ -136,51 +135,75 @@ straight above the block's ``lsu_`` pins, in tile order from west to east.
 Where the budgets count from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets count from the mean arrival of each clock at the block's own
-registers, not from the clock pin. The tiles' registers are not counted.
-The hand-off constraints state this arrival for each clock as a number
-(``clk_arrival``, ``hclk_arrival``), which ``scripts/write_handoff_sdc.tcl``
-measures on the final layout and its parasitics, one mode and corner a
-session. The number moves with the layout, so it must be read from the
-constraints of the hand-off in use. In H3 it is:
+The budgets count from one reference register of the block, the block's
+own register (the tiles' not counted) whose clock arrival is nearest the
+mean of all of them. This is the register that the block's sign-off counts
+its port budgets from, and the sign-off timer takes its clock late for
+setup and early for hold, with the 5% derates of the constraints. The
+hand-off constraints state both arrivals of each clock as numbers
+(``clk_late_arrival``, ``clk_early_arrival``, ``hclk_late_arrival``,
+``hclk_early_arrival``) and name the register in a comment.
+``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
+parasitics are read, as sign-off does, one mode and corner a session. The
+numbers move with the layout, so they must be read from the constraints of
+the hand-off in use. In H5 they are (the same in both modes):
 
-=========  =========  =========
-clock      SS (ps)    FF (ps)
-=========  =========  =========
-``clk``    400.5      244.8
-``hclk``   49.4       31.7
-=========  =========  =========
+=========  ======  ==========  ==========  =========================================
+clock      corner  late (ps)   early (ps)  reference register
+=========  ======  ==========  ==========  =========================================
+``clk``    SS      426.9       374.1       ``u_crossbar.g_out[3].u_lane.g_entry[1]``
+                                           ``.data_q[21]``
+``hclk``   SS      53.7        45.2        ``u_regs.u_fabric_reset_sync.u_settle``
+                                           ``.meta_q``
+``clk``    FF      261.0       228.7       ``u_scoreboard.s1_lo_q[2][8]``
+``hclk``   FF      34.2        29.2        ``u_regs.u_ahb.index_q[2]``
+=========  ======  ==========  ==========  =========================================
 
-Every register of the block, the tiles' included, is clocked at this one
-arrival: the block's tree drives each tile's clock pin early by the tile's
-own insertion delay, so flat timing and the block's own timing take the
-budgets from the same point (specification, Clock arrival).
+Every register of the block, the tiles' included, is clocked at one mean
+arrival (400.5 ps for ``clk`` at SS): the block's tree drives each tile's
+clock pin early by the tile's own insertion delay, so flat timing and the
+block's own timing take the budgets from the same point (specification,
+Clock arrival).
 
-The constraints keep the clock ideal at the block's pins, so each input
-delay is the budget plus the arrival and each output delay is the budget
-less the arrival. The clock pins have no driving cell, as in the Liberty
-models.
+The constraints keep the clock ideal at the block's pins. Each input's
+``-max`` delay is the budget plus the late arrival and its ``-min`` delay
+the budget plus the early one. Each output's ``-max`` delay is the budget
+less the late arrival and its ``-min`` delay the budget less the early one.
+The clock pins have no driving cell, as in the Liberty models.
 
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
-block's own, that is ``clk_arrival`` after ``clk_i`` reaches the block's
-pin. The top's clock tree should therefore reach ``clk_i`` that much ahead
-of the sequencer's, the execution lanes' and the load/store unit's
-registers, and likewise ``hclk_i`` ahead of the AHB master's. Any skew left
-between them moves from one side's budget to the other's. A neighbour
-clocked d late takes d from the block's inputs and gives d to its outputs.
-The Liberty models time the block's side of every port arc from the clock
-pin, so the top's own timing with them needs none of this.
+block's reference register. The top's clock tree should therefore reach
+``clk_i`` about 400 ps (the mean at SS) ahead of the sequencer's, the
+execution lanes' and the load/store unit's registers, and likewise
+``hclk_i`` ahead of the AHB master's. Any skew left between them moves from
+one side's budget to the other's. A neighbour clocked d late takes d from
+the block's inputs and gives d to its outputs. The Liberty models time the
+block's side of every port arc from the clock pin, so the top's own timing
+with them needs none of this.
 
-The block's own constraints, as the sign-off timer reads them, count from
-one reference register whose clock latency is derated like any clock
-path, late for setup and early for hold. The hand-off counts from the plain
-mean. At SS this makes the hand-off constraints 33.7 ps tighter for setup
-and 23.0 ps tighter for hold on every ``clk`` output than the block's
-sign-off, and as much looser on every ``clk`` input (4.6 and 4.0 ps on
-``hclk``). The block meets them. Its worst port for setup is
-``seq_issue_scalar_i[49]`` at SS (+47.6 ps flat, +48.1 ps by the model),
-and for hold ``ex_rd1_req_addr_i[70]`` at FF (+34.2 ps flat).
+We compared the hand-off's port slacks with the block's own sign-off on
+the same layout (run record "Hand-off H5"). Model minus sign-off, the
+median over the ports of ``clk`` in ``func``:
+
+=========  =======  ==============  ==============
+corner     check    inputs (ps)     outputs (ps)
+=========  =======  ==============  ==============
+SS         setup    +8.1            -4.0
+SS         hold     +8.4            -2.8
+FF         setup    +3.1            -1.1
+FF         hold     +2.2            -0.2
+=========  =======  ==============  ==============
+
+Counting from the plain mean, as H1 to H4 did, gave +34.5 and -30.4 ps
+for setup at SS. The outputs are now on the conservative side. The inputs
+are not: the hand-off reads them up to 15.0 ps better than sign-off at SS.
+Of this, 4.8 ps is the driver of the clock port, which sign-off times late
+at the reference register and early at the capturing one and a model from
+the pin cannot carry. The rest comes from the two extractions and the
+registers picked on them. The block's worst port for setup is
+``seq_issue_scalar_i[49]`` at SS (+21.2 ps flat) and for hold
+``ex_rd1_req_addr_i[70]`` at FF (+18.1 ps flat).
 
 Power
 -----
@@ -234,7 +257,7 @@ What the views rest on
   are the same file under two names.
 * The Liberty models are written in ``func`` mode only. They read each port
   within 5.9 ps of setup and 7.4 ps of hold of the flat netlist with every
-  parasitic (H3). The two resets are the exception: their bound ignores
+  parasitic (H3 to H5). The two resets are the exception: their bound ignores
   clock latency, which a Liberty arc cannot carry, and the models read them
   45 ps better than the netlist at SS (28 ps at FF), against 640 ps of
   slack or more.
@@ -243,6 +266,16 @@ What the views rest on
 What was not checked
 --------------------
 
+* The comparison with sign-off's own port slacks covers SS and FF. The TT
+  corner of sign-off has no hand-off views to compare with, and ``shift``
+  is compared on the block's netlist with the tiles' models, because the
+  block's models are written in ``func`` only. Sign-off reports one path
+  for each endpoint, so 17 AHB inputs for setup and 14 for hold
+  (most of ``ahb_haddr_i[11:0]``, ``ahb_hready_i``, ``ahb_hsel_i`` and
+  ``ahb_hsize_i``) have no slack of their own there and are listed, not
+  compared.
+* The hand-off inputs are not yet held to the clock port driver's share of
+  sign-off's budgets (4.8 ps at SS).
 * The 56 AHB inputs that the block ignores (``ahb_haddr_i[31:12]``,
   ``ahb_hburst_i``, ``ahb_hprot_i``, ``ahb_htrans_i[0]`` and
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
