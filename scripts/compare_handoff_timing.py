@@ -22,6 +22,9 @@ REFERENCE_PS = 2.0
 # Offsets between the two forms of the constraints, which must be the same
 # for every port of one clock, direction and check.
 SPREAD_PS = 0.1
+# The hand-off's inputs carry a margin over the block's own budgets, which
+# is taken out of their offsets before the limits above apply.
+CHECKS = {"late": "setup", "early": "hold"}
 
 
 def read_ports(name):
@@ -38,19 +41,23 @@ def read_ports(name):
 
 def read_sdc(mode, corner):
     arrivals = {}
+    margins = {}
     patterns = []
     with open(f"{sdc_dir}/{design}_{mode}_{corner}.sdc") as constraints:
         for line in constraints:
             found = re.match(r"set (\S+)_(late|early)_arrival (\S+)$", line.strip())
             if found:
                 arrivals[(found.group(1), found.group(2))] = float(found.group(3))
+            found = re.match(r"set (\S+)_input_(setup|hold)_margin (\S+)( ;#.*)?$", line.strip())
+            if found:
+                margins[(found.group(1), found.group(2))] = float(found.group(3))
             found = re.match(r"set_(input|output)_delay -clock (\S+) .*\[get_ports (.*)\]$", line.strip())
             if found:
                 names = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", found.group(3))]
                 for name in names:
                     pattern = re.escape(name).replace(r"\[\*\]", r"\[\d+\]").replace(r"\*", ".*")
                     patterns.append((re.compile(pattern + "$"), found.group(2)))
-    return arrivals, patterns
+    return arrivals, margins, patterns
 
 
 def clock(patterns, port):
@@ -71,7 +78,14 @@ def worst(ports, column):
 
 for corner in corners:
     for mode in ("func", "shift"):
-        arrivals, patterns = read_sdc(mode, corner)
+        arrivals, margins, patterns = read_sdc(mode, corner)
+        for (name, side) in sorted(arrivals):
+            if (name, CHECKS[side]) not in margins:
+                failures.append(f"{mode} {corner}: no input {CHECKS[side]} margin written for {name}")
+            elif margins[(name, CHECKS[side])] < 0:
+                failures.append(f"{mode} {corner}: {name} input {CHECKS[side]} margin is negative")
+        for (name, check), value in sorted(margins.items()):
+            lines.append(f"{mode} {corner}: {name} input {check} margin {value:.1f} ps written")
 
         # CLOCK ARRIVAL
         # The numbers written against the same register's arrival in this
@@ -119,13 +133,15 @@ for corner in corners:
                     failures.append(f"{mode} {corner}: {port} {check} reads {before} and {after}")
                     continue
                 if timed(before):
-                    offsets[(clock(patterns, port) or "no clock", direction, check)].append(
-                        (float(after) - float(before), port))
+                    name = clock(patterns, port) or "no clock"
+                    margin = margins.get((name, check), 0.0) if direction == "input" else 0.0
+                    offsets[(name, direction, check)].append((float(after) - float(before) + margin, port))
         # A port without a clock budget must read the same in both forms.
         for (name, direction, check), values in sorted(offsets.items()):
             low, high = min(values), max(values)
-            lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own {low[0]:+.2f} to "
-                         f"{high[0]:+.2f} ps over {len(values)} ports")
+            taken = ", margin taken out" if direction == "input" and name != "no clock" else ""
+            lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own{taken} {low[0]:+.2f} "
+                         f"to {high[0]:+.2f} ps over {len(values)} ports")
             if name != "no clock" and max(abs(low[0]), abs(high[0])) > REFERENCE_PS:
                 failures.append(f"{mode} {corner}: {name} {direction} {check} offsets reach {low[0]:+.2f} "
                                 f"and {high[0]:+.2f} ps, more than {REFERENCE_PS} ps")

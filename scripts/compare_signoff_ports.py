@@ -20,13 +20,14 @@ VIEWS = {"func": "model", "shift": "hier"}
 PORT_PS = 35.0
 # The median over the ports of one clock, direction and check leaves the
 # scatter of single paths out and keeps what every port shares, which is
-# where the budgets count from. Sign-off also times the clock port's own
-# driver, late at the reference register and early at the capturing one
-# (4.8 ps apart at SS in S14), which a model that starts at the pin cannot
-# carry. The reference registers picked on the two parasitics and the
-# model's own median error add a few ps, so 10 ps. Counting from the plain
-# mean put the medians 23 ps or more away.
+# where the budgets count from. The reference registers picked on the two
+# parasitics and the model's own median error add a few ps, so 10 ps.
+# Counting from the plain mean put the medians 23 ps or more away.
 MEDIAN_PS = 10.0
+# The inputs' budgets carry a margin for the clock port's driver, which
+# sign-off times and the model cannot, and for the rest of their measured
+# difference, so no input median may read better than sign-off.
+INPUT_MEDIAN_PS = 0.0
 
 SIDES = {"setup": "max", "hold": "min"}
 
@@ -152,6 +153,9 @@ for corner in corners:
             if abs(median) > MEDIAN_PS:
                 failures.append(f"{mode} {corner}: {clock} {direction} {check} median {median:+.2f} ps "
                                 f"against sign-off, more than {MEDIAN_PS} ps")
+            if direction == "input" and clock != "no clock" and median > INPUT_MEDIAN_PS:
+                failures.append(f"{mode} {corner}: {clock} input {check} median {median:+.2f} ps reads better "
+                                f"than sign-off")
             for value, port in values:
                 if abs(value) > PORT_PS:
                     failures.append(f"{mode} {corner}: {port} {check} reads {value:+.2f} ps against sign-off, "
