@@ -209,8 +209,8 @@ $(TOP_GDS): $(TOP_FINAL) scripts/merge_top_gds.py $(wildcard $(TILE_GDS))
 	tail -n 2 $(@D)/gds.log
 
 # Constraints for the processor top, one mode and corner a session, with
-# each clock's late and early arrival at the block's reference register
-# written as numbers.
+# each clock's late and early arrival at the block's reference register and
+# its input margin written as numbers.
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS FF
 HANDOFF_SDC_DIR := $(TOP_RUN)/handoff_sdc
@@ -223,7 +223,7 @@ $(HANDOFF_SDC_DIR)/$(TOP)_%.sdc: $(TOP_FINAL) scripts/write_handoff_sdc.tcl $(TO
 	$(call top_stage,$(TOP_FINAL_DB),$(@D)) SDC_FUNC=$(abspath sdc/$(TOP).$(call stem_word,$*,1).sdc) \
 	  MODE=$(call stem_word,$*,1) CORNER=$(call stem_word,$*,2) SPEF_DIR=$(abspath $(TOP_RUN)/final) \
 	  HANDOFF_SDC=$(abspath $@) COMMIT="$(HANDOFF_COMMIT)" $(call layout,scripts/write_handoff_sdc.tcl,$(@D)/$*.log)
-	grep "arrival" $(@D)/$*.log
+	grep "arrival\|margin" $(@D)/$*.log
 
 # The folder holds the views as copies, with a manifest of their sizes and
 # digests, the commit and the run (HANDOFF_RUN, e.g. "H1").
@@ -284,8 +284,9 @@ handoff-read: $(HANDOFF_SESSIONS)
 
 # The checks must fail on a LEF without the pin seq_issue_valid_i, on
 # constraints whose core clock's late arrival at SS is written 20 ps late,
-# and on sign-off reports without that port at func SS and without the
-# shift FF section.
+# and on sign-off reports without that port at func SS, without the shift
+# FF section and with every register's setup slack at func FF 10 ps lower,
+# which leaves the inputs' medians on the optimistic side.
 SELFTEST_PIN := seq_issue_valid_i
 handoff-read-selftest: $(HANDOFF_SESSIONS)
 	rm -rf $(HANDOFF_CHECK)/selftest && mkdir -p $(HANDOFF_CHECK)/selftest
@@ -309,7 +310,8 @@ handoff-read-selftest: $(HANDOFF_SESSIONS)
 	  $(HANDOFF_CHECK)/selftest/signoff/shift/SS
 	awk -F '\t' '!($$1 == "port" && $$2 == "$(SELFTEST_PIN)")' $(SIGNOFF_TIMING)/func/SS/sta.tsv \
 	  > $(HANDOFF_CHECK)/selftest/signoff/func/SS/sta.tsv
-	cp $(SIGNOFF_TIMING)/func/FF/sta.tsv $(HANDOFF_CHECK)/selftest/signoff/func/FF/
+	awk -F '\t' -v OFS='\t' '$$1 == "slack" && $$2 == "max" && $$3 == "setup" { $$5 = sprintf("%.6f", $$5 - 0.010) } \
+	  { print }' $(SIGNOFF_TIMING)/func/FF/sta.tsv > $(HANDOFF_CHECK)/selftest/signoff/func/FF/sta.tsv
 	cp $(SIGNOFF_TIMING)/shift/SS/sta.tsv $(HANDOFF_CHECK)/selftest/signoff/shift/SS/
 	if $(PYTHON_EXE) scripts/compare_signoff_ports.py $(HANDOFF_CHECK) $(HANDOFF) $(HANDOFF_CHECK)/selftest/signoff \
 	  $(TOP) $(HANDOFF_CORNERS) > $(HANDOFF_CHECK)/selftest/signoff.txt 2>&1; then \
@@ -317,6 +319,7 @@ handoff-read-selftest: $(HANDOFF_SESSIONS)
 	grep "FAIL" $(HANDOFF_CHECK)/selftest/signoff.txt
 	grep -q "func SS: port $(SELFTEST_PIN) is in the model view but not in sign-off's report" \
 	  $(HANDOFF_CHECK)/selftest/signoff.txt && grep -q "shift FF: sign-off section missing" \
+	  $(HANDOFF_CHECK)/selftest/signoff.txt && grep -q "func FF: clk input setup median .* reads better than sign-off" \
 	  $(HANDOFF_CHECK)/selftest/signoff.txt || { echo "the sign-off comparison missed the spoiled report"; exit 1; }
 	echo "the three checks failed on the spoiled views, as they must"
 
