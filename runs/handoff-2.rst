@@ -70,14 +70,14 @@ Both forms timed on the block's netlist with the tiles' models, hand-off
 minus own, for the ``clk`` inputs (the outputs read the same with the
 opposite sign, and ``hclk`` is within 0.06 ps):
 
-=====  =====  ==============  ==============
-mode   corner H4 setup, hold  H5 setup, hold
-=====  =====  ==============  ==============
-func   SS     +33.7, +23.0    +0.6, +1.2
-shift  SS     +26.2, +27.7    +0.1, +1.6
-func   FF     +20.9, +12.2    -0.6, -0.2
-shift  FF     +18.3, +14.3    -0.8, +0.4
-=====  =====  ==============  ==============
+=====  ======  ==============  ==============
+mode   corner  H4 setup, hold  H5 setup, hold
+=====  ======  ==============  ==============
+func   SS      +33.7, +23.0    +0.6, +1.2
+shift  SS      +26.2, +27.7    +0.1, +1.6
+func   FF      +20.9, +12.2    -0.6, -0.2
+shift  FF      +18.3, +14.3    -0.8, +0.4
+=====  ======  ==============  ==============
 
 What is left is the timer of the read-back picking another register next
 to the mean (``u_regs.u_csr.rdata_q[7]`` in ``func`` at SS, 1.2 ps earlier
@@ -89,14 +89,14 @@ Against sign-off
 Model minus sign-off (S14), median over the ``clk`` ports, with the range
 over single ports:
 
-=====  =====  ================================  ================================
-corner check  inputs, H4 and H5 (ps)            outputs, H4 and H5 (ps)
-=====  =====  ================================  ================================
-SS     setup  +34.5; +8.1 (+2.0 to +15.0)       -30.4; -4.0 (-15.6 to +8.3)
-SS     hold   +34.8; +8.4 (+2.3 to +15.0)       -29.2; -2.8 (-13.0 to +7.3)
-FF     setup  +19.3; +3.1 (-1.8 to +6.8)        -17.3; -1.1 (-6.6 to +5.4)
-FF     hold   +18.3; +2.2 (-1.4 to +6.9)        -16.3; -0.2 (-6.3 to +4.8)
-=====  =====  ================================  ================================
+======  =====  ================================  ================================
+corner  check  inputs, H4 and H5 (ps)            outputs, H4 and H5 (ps)
+======  =====  ================================  ================================
+SS      setup  +34.5; +8.1 (+2.0 to +15.0)       -30.4; -4.0 (-15.6 to +8.3)
+SS      hold   +34.8; +8.4 (+2.3 to +15.0)       -29.2; -2.8 (-13.0 to +7.3)
+FF      setup  +19.3; +3.1 (-1.8 to +6.8)        -17.3; -1.1 (-6.6 to +5.4)
+FF      hold   +18.3; +2.2 (-1.4 to +6.9)        -16.3; -0.2 (-6.3 to +4.8)
+======  =====  ================================  ================================
 
 The ``shift`` comparison on the block's netlist reads within 1 ps of these
 medians. The new comparison fails H4's constraints on 18 medians, as it
@@ -141,7 +141,126 @@ Not done
 
 * The inputs are not made conservative for the clock port's driver. Adding
   its late-to-early spread to the input budgets would cover the 4.8 ps.
+  H6 below does this.
 * Sign-off's TT corner is not compared, and 17 AHB inputs for setup and 14
   for hold have no path of their own in sign-off's report.
 * No sign-off run was made on H5's constraints. They are not read by the
   sign-off command, which reads the block's own.
+
+H6: margins on the inputs
+-------------------------
+
+H5 left the inputs on the optimistic side of sign-off. We now give every
+input budget a margin for its clock, corner and check, added to the
+``-max`` delay and taken from the ``-min`` delay, so that both checks get
+harder. The margin has two parts:
+
+* The clock port's driver. The script puts the cell that drives every other
+  input (``BUFx4_ASAP7_75t_R``) on the clock ports once the arrivals are
+  taken, and measures how much more the late arrival at the reference
+  register grows than the early one. This is 5.64 ps for ``clk`` and
+  5.52 ps for ``hclk`` at SS, more than the 4.8 ps between the two ends of
+  the driver in sign-off's report, because the driver's slew also slows the
+  first stages of the tree, more when late. It is rounded up to 0.1 ps.
+* The rest of H5's input medians against S14 once that spread is taken
+  off: the largest over both clocks and modes, rounded up to 0.5 ps. This
+  part comes from the two extractions and the registers picked on them. It
+  is a fixed number in the script, with its source in a comment, and must
+  be measured again when the layout changes.
+
+The constraints state the margins as numbers with their sources, as in
+``vperm_func_SS.sdc``::
+
+  set clk_input_setup_margin 8.2 ;# driver spread 5.7 (measured at SS), rest 2.5 (H5)
+  set clk_input_hold_margin 9.2 ;# driver spread 5.7 (measured at SS), rest 3.5 (H5)
+  set_input_delay -clock clk -max [expr {613 + $clk_late_arrival + $clk_input_setup_margin}] ...
+
+=======  =====  =====================  ===================================  ===========  ==============
+corner   check  driver spread (ps)     largest H5 median (ps)               rest (ps)    margin (ps)
+                ``clk``, ``hclk``                                                        ``clk``, ``hclk``
+=======  =====  =====================  ===================================  ===========  ==============
+SS       setup  5.64, 5.52             +8.05 (``clk``, ``func``)            2.5          8.2, 8.1
+SS       hold   5.64, 5.52             +8.73 (``clk``, ``shift``)           3.5          9.2, 9.1
+FF       setup  2.20, 2.16             +3.08 (``clk``, ``func``)            1.0          3.2, 3.2
+FF       hold   2.20, 2.16             +2.82 (``hclk``, ``shift``)          1.0          3.2, 3.2
+=======  =====  =====================  ===================================  ===========  ==============
+
+The read-back takes the margins out before it compares the hand-off with
+the block's own constraints, and it now fails where the median of any
+clock's inputs reads better than sign-off. Run on H5's views, that check
+fails all 16 input medians.
+
+What was run
+~~~~~~~~~~~~
+
+On the same copy of the release build folder as H5, at commit 6dbe869::
+
+  make handoff LAYOUT_THREADS=4 THREADS=4 HANDOFF_RUN="H6: input margins, commit 6dbe869"
+  make -j 4 handoff-read LAYOUT_THREADS=4 THREADS=4
+  make handoff-read-selftest LAYOUT_THREADS=4 THREADS=4
+
+Only the constraints were written again. No layout stage and no sign-off
+run was made, and the sign-off reports are still those of S14.
+
+Against sign-off
+~~~~~~~~~~~~~~~~
+
+Model minus sign-off for the inputs, median over the ports, ``func`` (model)
+and ``shift`` (block's netlist with the tiles' models):
+
+=====  ======  =====  ====================  ====================
+clock  corner  check  H5 (ps)               H6 (ps)
+=====  ======  =====  ====================  ====================
+clk    SS      setup  +8.05, +7.77          -0.15, -0.43
+clk    SS      hold   +8.43, +8.73          -0.77, -0.47
+clk    FF      setup  +3.08, +3.01          -0.12, -0.19
+clk    FF      hold   +2.19, +2.27          -1.01, -0.93
+hclk   SS      setup  +3.16, +2.87          -4.94, -5.23
+hclk   SS      hold   +5.91, +6.95          -3.19, -2.15
+hclk   FF      setup  +1.15, +1.10          -2.05, -2.10
+hclk   FF      hold   +2.43, +2.82          -0.77, -0.38
+=====  ======  =====  ====================  ====================
+
+Every input median is now on the conservative side. Single ports still
+scatter about it, by the two extractions, and the best reads +6.82 ps
+against sign-off (``seq_vs2_written_i[6]``, setup at SS). The outputs did
+not change.
+
+Against the block's own constraints, with the margin taken out, the inputs
+read as in H5 (+1.21 ps at most, ``clk`` hold in ``func`` at SS).
+
+Read-back
+~~~~~~~~~
+
+Every port still meets in all three views:
+
+==========================================  ===================  ===================
+worst port, flat view                       H5 (ps)              H6 (ps)
+==========================================  ===================  ===================
+setup at SS, ``seq_issue_scalar_i[49]``     +21.22               +13.02
+hold at SS, ``ex_rd1_req_addr_i[65]``       +47.00               +37.80
+hold at FF, ``ex_rd1_req_addr_i[70]``       +18.07               +14.87
+==========================================  ===================  ===================
+
+The model reads these ports within 0.5 ps (setup) and 2.3 ps (hold) of the
+flat view, and its error against the flat view is the same as in H5.
+``make handoff-read-selftest`` passed. Besides H5's spoiled inputs it now
+lowers every register's setup slack in sign-off's ``func`` FF report by
+10 ps, and the check failed on it::
+
+  FAIL: func FF: clk input setup median +9.88 ps reads better than sign-off
+  FAIL: func FF: hclk input setup median +7.95 ps reads better than sign-off
+
+Not done
+~~~~~~~~
+
+* The ``hclk`` outputs read better than sign-off for hold, by a median of
+  +3.88 ps at SS and +1.57 ps at FF (35 ports, up to +7.25 ps). They get no
+  margin yet, and the read-back checks only the inputs for this.
+* The rest of each margin was measured on this layout (P22 against S14). A
+  new layout keeps the measured driver spread but needs the rest measured
+  again, and the read-back fails until it is.
+* Single inputs still read up to +6.82 ps better than sign-off at SS. Only
+  the medians are made conservative.
+* No sign-off run was made on H6's constraints, and sign-off's TT corner is
+  not compared.

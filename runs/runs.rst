@@ -661,6 +661,16 @@ utilization. Records explain the runs named in the last column.
      - -
      - all ports met
      - handoff-2
+   * - H6
+     - top
+     - hand-off of P22 (release), 6dbe869
+     - read back, against S14
+     - -
+     - -
+     - -
+     - -
+     - all ports met, input medians conservative
+     - handoff-2
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's
