@@ -146,7 +146,7 @@ hand-off constraints state both arrivals of each clock as numbers
 ``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
 parasitics are read, as sign-off does, one mode and corner a session. The
 numbers move with the layout, so they must be read from the constraints of
-the hand-off in use. In H5 they are (the same in both modes):
+the hand-off in use. In H5 and H6 they are (the same in both modes):
 
 =========  ======  ==========  ==========  =========================================
 clock      corner  late (ps)   early (ps)  reference register
@@ -171,6 +171,25 @@ the budget plus the early one. Each output's ``-max`` delay is the budget
 less the late arrival and its ``-min`` delay the budget less the early one.
 The clock pins have no driving cell, as in the Liberty models.
 
+Each input also carries a margin for its clock, added to its ``-max`` delay
+and taken from its ``-min`` delay (``clk_input_setup_margin``,
+``clk_input_hold_margin`` and the same for ``hclk``). The block's sign-off
+drives the clock port through a buffer and times it late at the reference
+register and early at the capturing one, which a model that starts at the
+clock pin cannot carry. The margin is that buffer's late-to-early spread,
+measured at the reference register when the constraints are written, plus
+the rest of the inputs' median difference from sign-off in H5. The rest was
+measured on this layout and must be measured again for another one. In H6:
+
+=======  =====  ===================  ===========  ====================
+corner   check  buffer spread (ps)   rest (ps)    margin (ps)
+=======  =====  ===================  ===========  ====================
+SS       setup  5.7 (``hclk`` 5.6)   2.5          8.2 (``hclk`` 8.1)
+SS       hold   5.7 (``hclk`` 5.6)   3.5          9.2 (``hclk`` 9.1)
+FF       setup  2.2                  1.0          3.2
+FF       hold   2.2                  1.0          3.2
+=======  =====  ===================  ===========  ====================
+
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
 block's reference register. The top's clock tree should therefore reach
@@ -183,27 +202,27 @@ block's side of every port arc from the clock pin, so the top's own timing
 with them needs none of this.
 
 We compared the hand-off's port slacks with the block's own sign-off on
-the same layout (run record "Hand-off H5"). Model minus sign-off, the
-median over the ports of ``clk`` in ``func``:
+the same layout (run record "Hand-off H5", section H6). Model minus
+sign-off, the median over the ports of ``clk`` in ``func``:
 
 =========  =======  ==============  ==============
 corner     check    inputs (ps)     outputs (ps)
 =========  =======  ==============  ==============
-SS         setup    +8.1            -4.0
-SS         hold     +8.4            -2.8
-FF         setup    +3.1            -1.1
-FF         hold     +2.2            -0.2
+SS         setup    -0.2            -4.0
+SS         hold     -0.8            -2.8
+FF         setup    -0.1            -1.1
+FF         hold     -1.0            -0.2
 =========  =======  ==============  ==============
 
-Counting from the plain mean, as H1 to H4 did, gave +34.5 and -30.4 ps
-for setup at SS. The outputs are now on the conservative side. The inputs
-are not: the hand-off reads them up to 15.0 ps better than sign-off at SS.
-Of this, 4.8 ps is the driver of the clock port, which sign-off times late
-at the reference register and early at the capturing one and a model from
-the pin cannot carry. The rest comes from the two extractions and the
-registers picked on them. The block's worst port for setup is
-``seq_issue_scalar_i[49]`` at SS (+21.2 ps flat) and for hold
-``ex_rd1_req_addr_i[70]`` at FF (+18.1 ps flat).
+Every input median of both clocks and both modes is now at or below
+sign-off, and the read-back fails where one is not. Without the margin the
+inputs read +8.1 ps (setup) and +8.4 ps (hold) better at SS. Single ports
+scatter about the median by the two extractions, and the best input reads
++6.8 ps against sign-off at SS. The ``hclk`` outputs still read better than
+sign-off for hold, by a median of +3.9 ps at SS and +1.6 ps at FF, and get
+no margin yet. The block's worst port for setup is
+``seq_issue_scalar_i[49]`` at SS (+13.0 ps flat) and for hold
+``ex_rd1_req_addr_i[70]`` at FF (+14.9 ps flat).
 
 Power
 -----
