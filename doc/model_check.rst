@@ -108,10 +108,14 @@ The scoreboard keeps only the rules that the plan states:
 
 - an instruction sends its first command only after every older instruction
   has sent its first, and any ready entry may take the command bus in a cycle,
-  which includes the RTL's order (a younger instruction starts after the older
-  one's last command);
+  which includes the RTL's order (the queue head sends in the cycles in which
+  the gather context has nothing to send);
 - the passes of an instruction are sent in order, and a gather's round r + 1
   starts after round r has been written back;
+- a gather starts every round with a GLOAD, sent after its whole-register
+  checks, and reads no source pass of the round until the GLOAD status has
+  come back one cycle later. Its first GLOAD is its first command, so a
+  younger instruction may send both in that wait and during the write-back;
 - a command for source pass p is sent when pass p is available (input
   watermark and every older writer of that register);
 - a slide command is sent when the highest destination pass it writes is free
@@ -133,9 +137,12 @@ the value of the last writer of the program up to and including that
 instruction.
 
 Left out: programs of three instructions (not run, because a two-instruction
-program with the full menu already takes 102 s), id reuse (covered by the chaining model), refused
+program with the full menu already takes 122 s), id reuse (covered by the chaining model), refused
 instructions, slides by other amounts than one, vl that is not a multiple of
-eight, masks, the gather's index loads, the mask buffer, credits beyond two
+eight, masks, the index register of a gather (its GLOAD reads nothing that
+can change, and it sends one GLOAD a round instead of one per slot), GLOAD
+status later than one cycle, the context's priority on the command bus (any
+ready entry may send, which includes it), the mask buffer, credits beyond two
 reads in flight, and bank conflicts on writes. The outside producer and reader
 only move the watermarks; their own register accesses are in the chaining
 model. With two passes, no instruction that writes finishes its own writes
@@ -293,6 +300,45 @@ command. The chaining model, where reads of different instructions may reach
 the register file in any order, refutes the same change. The RTL keeps the
 rule so that it does not depend on the order of read return, and the
 testbench has no test that can kill a mutant of it. This is a known weakness.
+
+Gather context
+--------------
+
+The engine now keeps a gather in a context of its own from its first GLOAD to
+its completion, and the queue head sends the next instruction's commands in
+the gather's waits. The model already let any ready entry send once every
+older one had started, but a gather's first command was its first source
+read, so no younger instruction could send in its first GLOAD wait. We added
+the GLOAD of each round as described above and ran ``make -C model model``
+with two threads on the same kind of machine, before and after the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - chaining, unchanged
+     - 800,295
+     - 16 s
+     - no error
+   * - scoreboard, before
+     - 1,250,059
+     - 116 s
+     - no error
+   * - scoreboard, with the GLOAD
+     - 1,280,147
+     - 122 s
+     - no error
+
+To see that the new order is reached, we ran a copy of the model with one more
+assertion, that no younger instruction sends while an older gather waits for
+its GLOAD status. It failed after 104,549 states, so the model does reach
+that case. The copy is not kept. FAULT 2 (gather source pass consumed after
+its first read) was run again on the new model and was refuted after 245,621
+states. The other variants of ``make -C model model-faults`` were not run
+again.
 
 Rules for the RTL
 -----------------

@@ -6,6 +6,7 @@ const
   READ_DEPTH : 2;
   XBAR_LATENCY : 1;
   WRITE_BACK_LATENCY : 2;
+  GLOAD_LATENCY : 1;
 
   -- FAULT selects a deliberately broken variant: 0 is the design as specified,
   -- 1 drops the write-after-write check against older block writers,
@@ -38,6 +39,7 @@ type
   Depth : 0..READ_DEPTH;
   Stage : 1..XBAR_LATENCY;
   Timer : 0..WRITE_BACK_LATENCY;
+  GloadTimer : 0..GLOAD_LATENCY;
   Pending : 0..NUM_PASSES*NUM_ROUNDS;
   Register : enum {VA, VB, VX};                 -- VX has no writer
   Half : enum {LOW, HIGH};
@@ -67,6 +69,8 @@ type
     landed : Count;                             -- source passes whose writes are performed
     round : Round;
     write_back : Timer;
+    loaded : boolean;                           -- gather: this round's GLOAD is sent
+    gload_wait : GloadTimer;                    -- gather: cycles until the GLOAD status
   end;
 
   Command : record
@@ -332,13 +336,21 @@ begin
     return false;
   end;
   for j : Entry do
-    if older(j, e) & !table[j].complete & table[j].sent = 0 & total_reads(table[j].op) != 0 then
+    if older(j, e) & !table[j].complete & table[j].sent = 0 & !table[j].loaded & total_reads(table[j].op) != 0 then
       return false;
     end;
   end;
   p := table[e].sent % NUM_PASSES;
   if table[e].op = GATHER then
     if table[e].sent / NUM_PASSES != table[e].round | table[e].write_back != 0 then
+      return false;
+    end;
+    -- A round starts with its GLOAD, which the whole-register checks of the queue head precede.
+    -- The index register has no writer here, so the GLOAD itself reads nothing that can change.
+    if !table[e].loaded then
+      return source_ready(e, NUM_PASSES - 1) & dest_ready(e, NUM_PASSES - 1);
+    end;
+    if table[e].gload_wait != 0 then
       return false;
     end;
   end;
@@ -393,6 +405,8 @@ begin
   undefine table[e].landed;
   undefine table[e].round;
   undefine table[e].write_back;
+  undefine table[e].loaded;
+  undefine table[e].gload_wait;
 end;
 
 startstate "reset"
@@ -518,7 +532,7 @@ begin
   end;
   for e : Entry do
     if table[e].valid then
-      if table[e].complete | table[e].write_back != 0 then
+      if table[e].complete | table[e].write_back != 0 | table[e].gload_wait != 0 then
         return true;
       end;
       if source_in[e] != driven_source[e] | consumed_in[e] != driven_consumed[e] then
@@ -594,14 +608,18 @@ ruleset command : Choice; raise : Raise; stall : boolean do
     xbar[1].valid := false;
     undefine xbar[1].command;
 
-    -- gather write-back
+    -- gather GLOAD status and write-back
     for j : Entry do
+      if table[j].valid & table[j].op = GATHER & table[j].gload_wait != 0 then
+        table[j].gload_wait := table[j].gload_wait - 1;
+      end;
       if table[j].valid & table[j].op = GATHER & table[j].write_back != 0 then
         table[j].write_back := table[j].write_back - 1;
         if table[j].write_back = 0 then
           land(table[j].index, GATHER, NUM_PASSES, table[j].vd, table[j].round);
           table[j].round := table[j].round + 1;
           table[j].landed := table[j].round;
+          table[j].loaded := false;
         end;
       end;
     end;
@@ -631,7 +649,10 @@ ruleset command : Choice; raise : Raise; stall : boolean do
     end;
 
     -- command bus, decided on the state at the start of the cycle
-    if command != NUM_ENTRIES then
+    if command != NUM_ENTRIES & table[command].op = GATHER & !table[command].loaded then
+      table[command].loaded := true;
+      table[command].gload_wait := GLOAD_LATENCY;
+    elsif command != NUM_ENTRIES then
       p := table[command].sent % NUM_PASSES;
       read_pass(table[command].index, table[command].vs2, p);
       if table[command].op = GATHER then
@@ -681,6 +702,8 @@ ruleset command : Choice; raise : Raise; stall : boolean do
       table[e].landed := 0;
       table[e].round := 0;
       table[e].write_back := 0;
+      table[e].loaded := false;
+      table[e].gload_wait := 0;
       if table[e].op = VL_ZERO & (FAULT = 7 | !older_writer_busy(e)) then
         table[e].complete := true;
       end;
