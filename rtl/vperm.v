@@ -269,6 +269,8 @@ module vperm (
   wire        start;
   wire        finish;
   wire [1:0]  active_id;
+  wire        gather_finish;
+  wire [1:0]  gather_id;
   wire        chk_src_en;
   wire [1:0]  chk_src_sel;
   wire [7:0]  chk_src_rel;
@@ -338,6 +340,8 @@ module vperm (
     .start_o              (start),
     .finish_o             (finish),
     .active_id_o          (active_id),
+    .gather_finish_o      (gather_finish),
+    .gather_id_o          (gather_id),
     .chk_src_en_o         (chk_src_en),
     .chk_src_sel_o        (chk_src_sel),
     .chk_src_rel_o        (chk_src_rel),
@@ -350,6 +354,7 @@ module vperm (
     .chk_ok_i             (chk_ok),
     .cmd_pop_i            (cmd_pop),
     .desc_pop_i           (pop),
+    .desc_pop_kind_i      (pop_kind),
     .gload_done_i         (gload_done),
     .round_done_i         (round_done),
     .ring_end_i           (round_end),
@@ -409,6 +414,8 @@ module vperm (
     .start_i            (start),
     .finish_i           (finish),
     .active_id_i        (active_id),
+    .gather_finish_i    (gather_finish),
+    .gather_id_i        (gather_id),
     .chk_src_en_i       (chk_src_en),
     .chk_src_sel_i      (chk_src_sel),
     .chk_src_rel_i      (chk_src_rel),

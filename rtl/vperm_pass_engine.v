@@ -1,4 +1,4 @@
-// Turns the oldest instruction into PREAD and GLOAD commands, one a cycle, against tile credits.
+// Turns instructions into PREAD and GLOAD commands from the queue head and a gather context.
 module vperm_pass_engine #(
   parameter NUM_SLOTS = 16
 ) (
@@ -33,6 +33,8 @@ module vperm_pass_engine #(
   output            start_o,
   output            finish_o,
   output     [1:0]  active_id_o,
+  output            gather_finish_o,   // the context's gather has finished its last round
+  output     [1:0]  gather_id_o,
   output reg        chk_src_en_o,
   output reg [1:0]  chk_src_sel_o,     // 0 vs2 count, 1 vs1 count, 2 no outside producer
   output reg [7:0]  chk_src_rel_o,     // last source pass read, within its group
@@ -47,6 +49,7 @@ module vperm_pass_engine #(
   // RETURNS
   input      [7:0]  cmd_pop_i,         // per tile, one command left its queue
   input             desc_pop_i,        // one PREAD pass left the crossbar input registers
+  input      [1:0]  desc_pop_kind_i,
   input             gload_done_i,
   input             round_done_i,
   input             ring_end_i,
@@ -74,7 +77,7 @@ module vperm_pass_engine #(
   output reg        desc_last_o
 );
 
-    localparam [2:0] OP_GATHER_VV  = 3'd4;
+  localparam [2:0] OP_GATHER_VV  = 3'd4;
   localparam [2:0] OP_GATHER_VX  = 3'd5;
   localparam [2:0] OP_COMPRESS   = 3'd6;
   localparam [2:0] OP_REVERSE    = 3'd7;
@@ -83,25 +86,33 @@ module vperm_pass_engine #(
   localparam [1:0] KIND_RING = 2'd1;
   localparam [1:0] KIND_MASK = 2'd2;
 
+  // Queue head phases
   localparam [3:0] PH_IDLE    = 4'd0;
+  localparam [3:0] PH_HANDOFF = 4'd1;
   localparam [3:0] PH_CHK_S2  = 4'd2;
   localparam [3:0] PH_CHK_S1  = 4'd3;
   localparam [3:0] PH_CHK_D   = 4'd4;
   localparam [3:0] PH_MASK    = 4'd5;
-  localparam [3:0] PH_MWAIT   = 4'd6;
+  localparam [3:0] PH_CWAIT   = 4'd6;
   localparam [3:0] PH_SCALAR1 = 4'd7;
   localparam [3:0] PH_DATA    = 4'd8;
   localparam [3:0] PH_SCALAR2 = 4'd9;
-  localparam [3:0] PH_GLOAD   = 4'd10;
-  localparam [3:0] PH_GWAIT   = 4'd11;
-  localparam [3:0] PH_RING    = 4'd12;
-  localparam [3:0] PH_RWAIT   = 4'd13;
   localparam [3:0] PH_FINISH  = 4'd14;
+
+  // Gather context phases
+  localparam [2:0] CX_IDLE    = 3'd0;
+  localparam [2:0] CX_MWAIT   = 3'd1;
+  localparam [2:0] CX_GLOAD   = 3'd2;
+  localparam [2:0] CX_GWAIT   = 3'd3;
+  localparam [2:0] CX_RING    = 3'd4;
+  localparam [2:0] CX_RWAIT   = 3'd5;
+  localparam [2:0] CX_FINISH  = 3'd6;
 
   localparam [4:0] SLOT_LAST = NUM_SLOTS - 1;
 
   // INSTRUCTION QUEUE
-  // Instructions wait here in issue order; the head is the active one until its last command.
+  // Instructions wait here in issue order. The head is the active one until its last command,
+  // or for a gather until it moves into the gather context.
   localparam RECORD_WIDTH = 122;
 
   wire [RECORD_WIDTH-1:0] push_record = {
@@ -171,18 +182,35 @@ module vperm_pass_engine #(
   wire [8:0] group_passes = 9'd32 << lmul;
   wire [7:0] group_last = group_passes[7:0] - 8'd1;
 
-  // STATE
+  // QUEUE HEAD STATE
   reg  [3:0]  phase_q;
   reg  [8:0]  count_q;        // steps left in the phase
-  reg  [8:0]  source_q;       // source pass, mask row or ring segment
+  reg  [8:0]  source_q;       // source pass or mask row
   reg  [12:0] anchor_q;
   reg  [7:0]  dest_max_q;
   reg         first_q;
+
+  // GATHER CONTEXT STATE
+  reg  [2:0]  ctx_phase_q;
+  reg  [1:0]  ctx_id_q;
+  reg         ctx_vx_q;       // vrgather.vx or .vi, one segment a round
+  reg  [4:0]  ctx_vd_q;
+  reg  [4:0]  ctx_vs2_q;
+  reg  [4:0]  ctx_vs1_q;
+  reg  [1:0]  ctx_lmul_q;
+  reg  [11:0] ctx_vl_q;
+  reg         ctx_masked_q;
+  reg  [8:0]  ctx_passes_q;   // GLOAD passes of the whole gather
+  reg  [11:0] ctx_index_q;
+  reg  [7:0]  ctx_segment_q;  // the one segment of a .vx or .vi gather
+  reg  [8:0]  ring_count_q;   // ring segments left in the round
+  reg  [8:0]  ring_segment_q;
   reg  [8:0]  gather_pass_q;
   reg  [4:0]  slot_q;
   reg         gload_seen_q;
   reg         round_seen_q;
   reg         ring_seen_q;
+  reg  [4:0]  rows_pending_q; // mask rows sent and not yet out of the crossbar's input registers
 
   // CREDITS
   reg  [3:0]  credit_q [0:7];
@@ -199,31 +227,47 @@ module vperm_pass_engine #(
   wire credit_ok = &credit_left;
   wire desc_ok = (outstanding_q != 5'd16);
 
-  // PHASE ORDER
-  wire [3:0] after_data = scalar_last ? PH_SCALAR2 : PH_FINISH;
-  wire [3:0] after_scalar1 = (data_passes != 9'd0) ? PH_DATA : after_data;
-  wire [3:0] after_mask = is_gather ? PH_MWAIT : (scalar_first ? PH_SCALAR1 : after_scalar1);
-  wire [3:0] after_checks = (mask_rows != 3'd0) ? PH_MASK : after_mask;
-  wire [3:0] after_start = whole ? PH_CHK_S2 : after_checks;
+  // BUS OWNER
+  // The context has the command bus in every cycle in which it has a command to send, so its
+  // fire never depends on the queue head's check.
+  wire ctx_busy = (ctx_phase_q != CX_IDLE);
+  wire ctx_gload = (ctx_phase_q == CX_GLOAD);
+  wire ctx_ring = (ctx_phase_q == CX_RING);
+  wire ctx_has_command = ctx_gload | ctx_ring;
+  wire ctx_fire = ctx_has_command & credit_ok & (ctx_gload | desc_ok);
+  wire gather_end = (gather_pass_q == ctx_passes_q);
 
+  // A masked gather's GLOADs read v0 from the mask buffer at the command bus stage, so no other
+  // instruction loads its mask rows into the buffer until the last of those GLOADs has gone.
+  wire rows_held = ctx_busy & ctx_masked_q & ~gather_end;
+
+  // QUEUE HEAD FIRE
   wire is_command_phase = (phase_q == PH_MASK) | (phase_q == PH_SCALAR1) | (phase_q == PH_DATA) |
-                          (phase_q == PH_SCALAR2) | (phase_q == PH_GLOAD) | (phase_q == PH_RING);
+                          (phase_q == PH_SCALAR2);
   wire is_check_phase = (phase_q == PH_CHK_S2) | (phase_q == PH_CHK_S1) | (phase_q == PH_CHK_D);
-  wire is_gload = (phase_q == PH_GLOAD);
+  wire head_turn = ~ctx_has_command;
+  wire rows_free = (phase_q != PH_MASK) | ~rows_held;
 
-  wire fire_command = is_command_phase & chk_ok_i & credit_ok & (is_gload | desc_ok);
-  wire fire_check = is_check_phase & chk_ok_i;
+  // Until the context's gather has sent its first GLOAD, the head sends nothing, so that every
+  // instruction's first command follows the first command of every older one.
+  wire ctx_started = (ctx_phase_q != CX_MWAIT);
+
+  wire fire_command = is_command_phase & chk_ok_i & credit_ok & desc_ok & head_turn & rows_free &
+                      ctx_started;
+  wire fire_check = is_check_phase & chk_ok_i & head_turn;
   wire fire = fire_command | fire_check;
-  wire fire_pread = fire_command & ~is_gload;
-
-  // Each wait acts on the status event itself, or on the flag kept when it came early.
-  wire gload_now = gload_seen_q | gload_done_i;
-  wire round_now = round_seen_q | round_done_i;
-  wire ring_now = ring_seen_q | ring_end_i;
 
   wire count_last = (count_q == 9'd1);
-  wire gload_last = (slot_q == SLOT_LAST) | (gather_pass_q == gather_passes - 9'd1);
-  wire gather_end = (gather_pass_q == gather_passes);
+
+  // PHASE ORDER
+  // A gather leaves the queue head after its checks and mask rows. It waits there only while
+  // the context still holds the previous gather, because the tiles have one set of slots.
+  wire [3:0] after_data = scalar_last ? PH_SCALAR2 : PH_FINISH;
+  wire [3:0] after_scalar1 = (data_passes != 9'd0) ? PH_DATA : after_data;
+  wire [3:0] to_context = ctx_busy ? PH_CWAIT : PH_HANDOFF;
+  wire [3:0] after_mask = is_gather ? to_context : (scalar_first ? PH_SCALAR1 : after_scalar1);
+  wire [3:0] after_checks = (mask_rows != 3'd0) ? PH_MASK : after_mask;
+  wire [3:0] after_start = whole ? PH_CHK_S2 : after_checks;
 
   // PHASE SEQUENCE
   // The next phase is formed for both outcomes of the fire, which selects late.
@@ -254,10 +298,10 @@ module vperm_pass_engine #(
           phase_fired = after_mask;
         end
       end
-      PH_MWAIT: begin
-        if (outstanding_q == 5'd0) begin
-          phase_fired = PH_GLOAD;
-          phase_held = PH_GLOAD;
+      PH_CWAIT: begin
+        if (~ctx_busy) begin
+          phase_fired = PH_HANDOFF;
+          phase_held = PH_HANDOFF;
         end
       end
       PH_SCALAR1: begin
@@ -270,28 +314,6 @@ module vperm_pass_engine #(
       end
       PH_SCALAR2: begin
         phase_fired = PH_FINISH;
-      end
-      PH_GLOAD: begin
-        if (gload_last) begin
-          phase_fired = PH_GWAIT;
-        end
-      end
-      PH_GWAIT: begin
-        if (gload_now) begin
-          phase_fired = PH_RING;
-          phase_held = PH_RING;
-        end
-      end
-      PH_RING: begin
-        if (count_last) begin
-          phase_fired = PH_RWAIT;
-        end
-      end
-      PH_RWAIT: begin
-        if (round_now & ring_now) begin
-          phase_fired = gather_end ? PH_FINISH : PH_GLOAD;
-          phase_held = gather_end ? PH_FINISH : PH_GLOAD;
-        end
       end
       default: begin
         phase_fired = PH_IDLE;
@@ -310,15 +332,13 @@ module vperm_pass_engine #(
     end
   end
 
-  assign queue_pop = (phase_q == PH_FINISH);
+  assign queue_pop = (phase_q == PH_FINISH) | (phase_q == PH_HANDOFF);
   assign start_o = (phase_q == PH_IDLE) & head_valid;
   assign finish_o = (phase_q == PH_FINISH);
   assign active_id_o = id;
 
   // ITERATORS
-  wire        stepping = (phase_q == PH_DATA) | (phase_q == PH_MASK) | (phase_q == PH_RING);
-  wire [8:0]  ring_segments = (op == OP_GATHER_VV) ? group_passes : 9'd1;
-  wire [8:0]  ring_first = (op == OP_GATHER_VV) ? 9'd0 : {1'b0, gather_segment};
+  wire        stepping = (phase_q == PH_DATA) | (phase_q == PH_MASK);
   wire [7:0]  dest_max_step = (dest_max_q == group_last) ? dest_max_q : (dest_max_q + 8'd1);
   wire [12:0] anchor_step = reverse ? (anchor_q - 13'd8) : (anchor_q + 13'd8);
 
@@ -337,9 +357,6 @@ module vperm_pass_engine #(
     end else if ((phase_fired != phase_q) & (phase_fired == PH_DATA)) begin
       count_fired = data_passes;
       source_fired = first_pass;
-    end else if ((phase_fired != phase_q) & (phase_fired == PH_RING)) begin
-      count_fired = ring_segments;
-      source_fired = ring_first;
     end
     count_held = count_q;
     source_held = source_q;
@@ -349,9 +366,6 @@ module vperm_pass_engine #(
     end else if ((phase_held != phase_q) & (phase_held == PH_DATA)) begin
       count_held = data_passes;
       source_held = first_pass;
-    end else if ((phase_held != phase_q) & (phase_held == PH_RING)) begin
-      count_held = ring_segments;
-      source_held = ring_first;
     end
   end
 
@@ -375,15 +389,121 @@ module vperm_pass_engine #(
     first_q <= ~data_phase | (first_q & ~fire);
   end
 
+  // MASK ROWS IN FLIGHT
+  // Rows leave the crossbar in command order, and no row is sent while a masked gather waits
+  // for its own, so a count of zero means that the gather's rows are in the buffer.
+  wire row_sent = fire_command & (phase_q == PH_MASK);
+  wire row_left = desc_pop_i & (desc_pop_kind_i == KIND_MASK);
+
   always @(posedge clk_i) begin
-    if (phase_q == PH_IDLE) begin
+    if (~rst_ni) begin
+      rows_pending_q <= 5'd0;
+    end else begin
+      rows_pending_q <= rows_pending_q + {4'd0, row_sent} - {4'd0, row_left};
+    end
+  end
+
+  // GATHER CONTEXT
+  // The record follows the queue head while the context is idle, so it holds the gather in the
+  // cycle after the handoff without an enable from the head's check.
+  wire ctx_take = (phase_next == PH_HANDOFF);
+
+  always @(posedge clk_i) begin
+    if (~ctx_busy) begin
+      ctx_id_q <= id;
+      ctx_vx_q <= (op == OP_GATHER_VX);
+      ctx_vd_q <= vd;
+      ctx_vs2_q <= vs2;
+      ctx_vs1_q <= vs1;
+      ctx_lmul_q <= lmul;
+      ctx_vl_q <= vl;
+      ctx_masked_q <= masked;
+      ctx_passes_q <= gather_passes;
+      ctx_index_q <= gather_index;
+      ctx_segment_q <= gather_segment;
+    end
+  end
+
+  // Each wait acts on the status event itself, or on the flag kept when it came early.
+  wire gload_now = gload_seen_q | gload_done_i;
+  wire round_now = round_seen_q | round_done_i;
+  wire ring_now = ring_seen_q | ring_end_i;
+
+  wire gload_last = (slot_q == SLOT_LAST) | (gather_pass_q == ctx_passes_q - 9'd1);
+  wire ring_last = (ring_count_q == 9'd1);
+
+  reg  [2:0] ctx_phase_next;
+
+  always @(*) begin
+    ctx_phase_next = ctx_phase_q;
+    case (ctx_phase_q)
+      CX_IDLE: begin
+        if (ctx_take) begin
+          ctx_phase_next = CX_MWAIT;
+        end
+      end
+      CX_MWAIT: begin
+        if (~ctx_masked_q | (rows_pending_q == 5'd0)) begin
+          ctx_phase_next = CX_GLOAD;
+        end
+      end
+      CX_GLOAD: begin
+        if (ctx_fire & gload_last) begin
+          ctx_phase_next = CX_GWAIT;
+        end
+      end
+      CX_GWAIT: begin
+        if (gload_now) begin
+          ctx_phase_next = CX_RING;
+        end
+      end
+      CX_RING: begin
+        if (ctx_fire & ring_last) begin
+          ctx_phase_next = CX_RWAIT;
+        end
+      end
+      CX_RWAIT: begin
+        if (round_now & ring_now) begin
+          ctx_phase_next = gather_end ? CX_FINISH : CX_GLOAD;
+        end
+      end
+      default: begin
+        ctx_phase_next = CX_IDLE;
+      end
+    endcase
+  end
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      ctx_phase_q <= CX_IDLE;
+    end else begin
+      ctx_phase_q <= ctx_phase_next;
+    end
+  end
+
+  assign gather_finish_o = (ctx_phase_q == CX_FINISH);
+  assign gather_id_o = ctx_id_q;
+
+  // RING AND GLOAD ITERATORS
+  wire [8:0] ctx_group = 9'd32 << ctx_lmul_q;
+
+  always @(posedge clk_i) begin
+    if ((ctx_phase_q == CX_GWAIT) & gload_now) begin
+      ring_count_q <= ctx_vx_q ? 9'd1 : ctx_group;
+      ring_segment_q <= ctx_vx_q ? {1'b0, ctx_segment_q} : 9'd0;
+    end else if (ctx_fire & ctx_ring) begin
+      ring_count_q <= ring_count_q - 9'd1;
+      ring_segment_q <= ring_segment_q + 9'd1;
+    end
+  end
+
+  always @(posedge clk_i) begin
+    if (~ctx_busy) begin
       gather_pass_q <= 9'd0;
       slot_q <= 5'd0;
-    end else if (phase_q == PH_GLOAD) begin
-      if (fire) begin
-        gather_pass_q <= gather_pass_q + 9'd1;
-        slot_q <= gload_last ? 5'd0 : (slot_q + 5'd1);
-      end
+    end else if (ctx_fire & ctx_gload) begin
+      gather_pass_q <= gather_pass_q + 9'd1;
+      slot_q <= gload_last ? 5'd0 : (slot_q + 5'd1);
     end
   end
 
@@ -394,19 +514,22 @@ module vperm_pass_engine #(
       round_seen_q <= 1'b0;
       ring_seen_q <= 1'b0;
     end else begin
-      gload_seen_q <= gload_now & (phase_q != PH_GWAIT);
-      round_seen_q <= round_now & ~((phase_q == PH_RWAIT) & ring_now);
-      ring_seen_q <= ring_now & ~((phase_q == PH_RWAIT) & round_now);
+      gload_seen_q <= gload_now & (ctx_phase_q != CX_GWAIT);
+      round_seen_q <= round_now & ~((ctx_phase_q == CX_RWAIT) & ring_now);
+      ring_seen_q <= ring_now & ~((ctx_phase_q == CX_RWAIT) & round_now);
     end
   end
 
   // CREDIT COUNTERS
+  wire command_sent = fire_command | ctx_fire;
+  wire pread_sent = fire_command | (ctx_fire & ctx_ring);
+
   always @(posedge clk_i) begin
     for (t = 0; t < 8; t = t + 1) begin
       if (~rst_ni) begin
         credit_q[t] <= 4'd8;
       end else begin
-        credit_q[t] <= credit_q[t] + {3'd0, cmd_pop_i[t]} - {3'd0, fire_command};
+        credit_q[t] <= credit_q[t] + {3'd0, cmd_pop_i[t]} - {3'd0, command_sent};
       end
     end
   end
@@ -415,14 +538,14 @@ module vperm_pass_engine #(
     if (~rst_ni) begin
       outstanding_q <= 5'd0;
     end else begin
-      outstanding_q <= outstanding_q + {4'd0, fire_pread} - {4'd0, desc_pop_i};
+      outstanding_q <= outstanding_q + {4'd0, pread_sent} - {4'd0, desc_pop_i};
     end
   end
 
   // CHECK REQUEST
   // The request is formed for the next cycle's state under both outcomes of the fire and kept in
   // a register, so the scoreboard's check starts from registers. The head only changes on the way
-  // to the idle phase, which asks for no check.
+  // to the idle phase, which asks for no check. The context's commands need no check.
   wire [4:0] mask_register = (op == OP_COMPRESS) ? vs1 : 5'd0;
   wire [7:0] scalar_pass = scalar_index[10:3];
   wire       source_zero = (source_q >= group_passes);
@@ -521,52 +644,72 @@ module vperm_pass_engine #(
   end
 
   // COMMAND FIELDS
-  wire [8:0] vl_pass = vl[11:3];
-  wire [7:0] tail_partial = (8'd1 << vl[2:0]) - 8'd1;
+  // PREAD fields come from the source that has the bus. The GLOAD fields always come from the
+  // context, because a PREAD carries them to the tiles unused.
+  wire [8:0] vl_pass = ctx_vl_q[11:3];
+  wire [7:0] tail_partial = (8'd1 << ctx_vl_q[2:0]) - 8'd1;
   wire [7:0] gload_tail = (gather_pass_q < vl_pass) ? 8'hff : tail_partial;
 
   reg        next_op;
   reg [4:0]  next_src_reg;
   reg [4:0]  next_row;
   reg        next_zero;
+  reg [1:0]  next_lmul;
   reg [1:0]  next_kind;
+  reg [1:0]  next_id;
   reg [12:0] next_anchor;
   reg        next_scalar;
+  reg        next_first;
+  reg        next_last;
 
   always @(*) begin
     next_op = 1'b0;
     next_src_reg = vs2 | {2'd0, source_q[7:5]};
     next_row = source_q[4:0];
     next_zero = 1'b0;
+    next_lmul = lmul;
     next_kind = KIND_XBAR;
+    next_id = id;
     next_anchor = anchor_q;
     next_scalar = 1'b0;
-    case (phase_q)
-      PH_MASK: begin
-        next_src_reg = mask_register;
-        next_kind = KIND_MASK;
-        next_anchor = {4'd0, source_q};
-      end
-      PH_SCALAR1, PH_SCALAR2: begin
-        next_zero = 1'b1;
-        next_anchor = {1'b0, scalar_index};
-        next_scalar = 1'b1;
-      end
-      PH_DATA: begin
-        next_zero = source_zero;
-      end
-      PH_GLOAD: begin
-        next_op = 1'b1;
-        next_src_reg = vs1 | {2'd0, gather_pass_q[7:5]};
-        next_row = gather_pass_q[4:0];
-      end
-      PH_RING: begin
-        next_kind = KIND_RING;
-        next_anchor = {4'd0, source_q};
-      end
-      default: begin
-      end
-    endcase
+    next_first = first_q;
+    next_last = count_last;
+    if (ctx_gload) begin
+      next_op = 1'b1;
+      next_src_reg = ctx_vs1_q | {2'd0, gather_pass_q[7:5]};
+      next_row = gather_pass_q[4:0];
+      next_lmul = ctx_lmul_q;
+      next_id = ctx_id_q;
+      next_first = 1'b0;
+      next_last = 1'b0;
+    end else if (ctx_ring) begin
+      next_src_reg = ctx_vs2_q | {2'd0, ring_segment_q[7:5]};
+      next_row = ring_segment_q[4:0];
+      next_lmul = ctx_lmul_q;
+      next_kind = KIND_RING;
+      next_id = ctx_id_q;
+      next_anchor = {4'd0, ring_segment_q};
+      next_first = 1'b0;
+      next_last = ring_last;
+    end else begin
+      case (phase_q)
+        PH_MASK: begin
+          next_src_reg = mask_register;
+          next_kind = KIND_MASK;
+          next_anchor = {4'd0, source_q};
+        end
+        PH_SCALAR1, PH_SCALAR2: begin
+          next_zero = 1'b1;
+          next_anchor = {1'b0, scalar_index};
+          next_scalar = 1'b1;
+        end
+        PH_DATA: begin
+          next_zero = source_zero;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   reg cmd_valid_q;
@@ -575,7 +718,7 @@ module vperm_pass_engine #(
     if (~rst_ni) begin
       cmd_valid_q <= 1'b0;
     end else begin
-      cmd_valid_q <= fire_command;
+      cmd_valid_q <= command_sent;
     end
   end
 
@@ -584,23 +727,23 @@ module vperm_pass_engine #(
   always @(posedge clk_i) begin
     cmd_op_o <= next_op;
     cmd_src_reg_o <= next_src_reg;
-    cmd_dst_reg_o <= vd | {2'd0, gather_pass_q[7:5]};
+    cmd_dst_reg_o <= ctx_vd_q | {2'd0, gather_pass_q[7:5]};
     cmd_row_o <= next_row;
     cmd_zero_o <= next_zero;
     cmd_slot_o <= slot_q;
     cmd_lane_en_o <= gload_tail;
-    cmd_use_index_o <= (op == OP_GATHER_VX);
-    cmd_index_o <= gather_index;
-    cmd_lmul_o <= lmul;
-    cmd_last_o <= is_gload & gload_last;
-    cmd_mask_apply_o <= masked;
+    cmd_use_index_o <= ctx_vx_q;
+    cmd_index_o <= ctx_index_q;
+    cmd_lmul_o <= next_lmul;
+    cmd_last_o <= ctx_gload & gload_last;
+    cmd_mask_apply_o <= ctx_masked_q;
     cmd_mask_pass_o <= gather_pass_q[7:0];
     desc_kind_o <= next_kind;
-    desc_id_o <= id;
+    desc_id_o <= next_id;
     desc_anchor_o <= next_anchor;
     desc_scalar_o <= next_scalar;
-    desc_first_o <= first_q;
-    desc_last_o <= count_last;
+    desc_first_o <= next_first;
+    desc_last_o <= next_last;
   end
 
   assign cmd_valid_o = cmd_valid_q;

@@ -27,6 +27,8 @@ module vperm_scoreboard (
   input             start_i,
   input             finish_i,
   input      [1:0]  active_id_i,
+  input             gather_finish_i,   // may come in the same cycle as finish_i
+  input      [1:0]  gather_id_i,
   input             chk_src_en_i,
   input      [1:0]  chk_src_sel_i,
   input      [7:0]  chk_src_rel_i,
@@ -292,7 +294,7 @@ module vperm_scoreboard (
         if (start_i & (active_id_i == e[1:0])) begin
           started_q[e] <= 1'b1;
         end
-        if (finish_i & (active_id_i == e[1:0])) begin
+        if ((finish_i & (active_id_i == e[1:0])) | (gather_finish_i & (gather_id_i == e[1:0]))) begin
           sent_q[e] <= 1'b1;
         end
       end
@@ -411,6 +413,7 @@ module vperm_scoreboard (
 
   // HAZARD CHECK
   // An older instruction is any other one that has started, because starts are in issue order.
+  // The gather in the context started at the queue head, so it stays older than the head.
   reg [3:0]  older;
   reg [3:0]  raw_hazard;
   reg [3:0]  waw_hazard;
