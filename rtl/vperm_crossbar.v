@@ -298,8 +298,7 @@ module vperm_crossbar (
 
   // For compress, lane L takes the source element whose prefix count is (L - base) modulo 8.
   // The running base is cleared when an instruction's first pass enters stage 1, so that it
-  // reaches the selects straight from its register. A gather's ring segments can come between
-  // a compress's passes, so only a crossbar pass clears it.
+  // reaches the selects straight from its register.
   reg  [11:0] base_q;
   wire [7:0]  compress_mask = s1_select_mask_q;
   wire [7:0]  base_pass = base_q[10:3];
@@ -348,10 +347,8 @@ module vperm_crossbar (
     end
   end
 
-  wire first_pass_taken = desc_take & head_first & (head_kind == KIND_XBAR);
-
   always @(posedge clk_i) begin
-    if (first_pass_taken) begin
+    if (desc_take & head_first) begin
       base_q <= 12'd0;
     end else if (s1_move & s1_compress) begin
       base_q <= base_q + {8'd0, compress_count};
@@ -362,7 +359,7 @@ module vperm_crossbar (
   // with a register.
   always @(posedge clk_i) begin
     for (i = 0; i < 8; i = i + 1) begin
-      if (first_pass_taken) begin
+      if (desc_take & head_first) begin
         position_q[i] <= i[2:0];
       end else if (s1_move & s1_compress) begin
         position_q[i] <= position_q[i] - compress_count[2:0];

@@ -683,6 +683,8 @@ module vperm_pass_engine #(
       next_first = 1'b0;
       next_last = 1'b0;
     end else if (ctx_ring) begin
+      // A ring segment can fall between a compress's passes, so it never carries the first flag,
+      // which clears the crossbar's running compress base.
       next_src_reg = ctx_vs2_q | {2'd0, ring_segment_q[7:5]};
       next_row = ring_segment_q[4:0];
       next_lmul = ctx_lmul_q;
