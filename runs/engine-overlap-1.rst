@@ -1,7 +1,7 @@
 Gather context of the permute engine
 ====================================
 
-The pass engine of 160fd92 keeps a gather in a context of its own from its
+The pass engine of 3da37f5 keeps a gather in a context of its own from its
 first GLOAD to its completion. The queue head runs the next instruction's
 checks and sends its commands in the cycles in which the gather waits for its
 GLOAD and round status (plan, Pass engine). This record covers the top's side
@@ -22,10 +22,12 @@ Bench runs
 ----------
 
 The sign-off bench (``--only design,bench``) passed on both sides of the
-change. The cycle figures that the bench asserts did not move:
+change, on 160fd92 and again on 3da37f5, which only moved the fix for the
+compress base from the crossbar into the engine and gave the same figures.
+The cycle figures that the bench asserts did not move:
 
 ==================================  ===========  ===========  ================
-figure                              ad70a6e      160fd92      160fd92 with the
+figure                              ad70a6e      3da37f5      160fd92 with the
                                                               tile's overlap
 ==================================  ===========  ===========  ================
 bench items passed                  16 of 16     16 of 16     14 of 16
@@ -61,6 +63,13 @@ passed ``test=resets`` and ``test=hazards``. Its ``test=ordering`` failed 23
 checks, all of them on the tile's new queues, which that tile does not have.
 These two misses belong to the tile and are not fixed here.
 
+A ring segment must not carry the first flag, which clears the crossbar's
+running compress base, because a compress can now stream between a gather's
+segments. A variant of the engine whose segments set the flag passed
+``test=compress``, ``test=gather``, ``test=chaining`` and ``test=hazards``,
+and failed both workload runs on wrong data (12 and 1,452 errors), so the
+workload covers this hazard.
+
 Engine figures
 --------------
 
@@ -70,23 +79,23 @@ plan's table of section Engine and stalls to within a few cycles (gather
 status 2,372, credits 540, slide, gather and compress 54.1, 259.8 and 44.6
 cycles from start to finish at seed 1).
 
-===========================================  ======  ======  ======  ======  =======  =======
-cycles of 6,017 unless stated                ad70a6e         160fd92         with the tile's
-                                                                             overlap
--------------------------------------------  --------------  --------------  ----------------
-seed                                         1       2       1       2       1        2
-===========================================  ======  ======  ======  ======  =======  =======
-STALL_CYCLES                                 874     823     1,064   1,067   40       34
-no instruction at the head or in the context 85      91      640     758     1,041    1,263
-gather waiting for status                    2,372   2,353   2,391   2,410   2,217    2,227
-of which the queue head was idle too         0       0       869     894     1,138    1,233
-queue head's commands sent beside a gather   0       0       498     661     471      621
-held for tile credits                        540     526     687     794     0        3
-held by the 16 PREADs in flight              1       4       147     168     340      309
-slide, mean cycles from issue to done        285.8   205.1   114.1   103.8   86.8     76.6
-gather, mean cycles from issue to done       401.8   320.9   265.5   269.6   245.2    245.6
-compress, mean cycles from issue to done     352.5   272.5   168.3   164.0   142.3    130.4
-===========================================  ======  ======  ======  ======  =======  =======
+==============================================  ======  ======  ======  ======  =======  =======
+cycles of 6,017 unless stated                   ad70a6e         3da37f5         with the tile's
+                                                                                overlap
+----------------------------------------------  --------------  --------------  ----------------
+seed                                            1       2       1       2       1        2
+==============================================  ======  ======  ======  ======  =======  =======
+STALL_CYCLES                                    874     823     1,064   1,067   40       34
+no instruction at the head or in the context    85      91      640     758     1,041    1,263
+gather waiting for status                       2,372   2,353   2,391   2,410   2,217    2,227
+of which the queue head was idle too            0       0       869     894     1,138    1,233
+queue head's commands sent beside a gather      none    none    498     661     471      621
+held for tile credits                           540     526     687     794     0        3
+held by the 16 PREADs in flight                 1       4       147     168     340      309
+slide, mean cycles from issue to done           285.8   205.1   114.1   103.8   86.8     76.6
+gather, mean cycles from issue to done          401.8   320.9   265.5   269.6   245.2    245.6
+compress, mean cycles from issue to done        352.5   272.5   168.3   164.0   142.3    130.4
+==============================================  ======  ======  ======  ======  =======  =======
 
 Before the change the engine was saturated, so every instruction waited in
 the queue behind the gathers, and its issue-to-done time grew over the run.
@@ -113,37 +122,42 @@ tile views of the release 1.0 layout (the top's synthesis reads the tile only
 through them).
 
 =================================  ============  ============
-figure                             ad70a6e       160fd92
+figure                             ad70a6e       3da37f5
 =================================  ============  ============
-cells besides the tiles            32,467        32,761
+cells besides the tiles            32,467        32,617
 registers                          8,116         8,204
-worst slack, estimate (ps)         -175.3        -138.9
+worst slack, estimate (ps)         -175.3        -147.0
 =================================  ============  ============
 
 The plan gives 32,492 cells for the release's synthesis, and the difference
-of 25 cells from this run was not traced. The change adds 294 cells and 88 registers (the context's record, its iterators
-and the count of mask rows in flight), fewer than the 150 flops the plan
-allowed. The worst estimated path is the same before and after: the queue
-head's phase register to the instruction queue's 488 data flops through the
-pop, a fan-out that repair buffers and that signed off at release 1.0.
+of 25 cells from this run was not traced. The change adds 150 cells and 88
+registers (the context's record, its iterators and the count of mask rows in
+flight), fewer than the 150 flops the plan allowed. 160fd92 read 32,761
+cells, 144 more than 3da37f5, whose only other change is a two-bit guard in
+the crossbar, so the count moves by about that much from one netlist to the
+next. The worst estimated paths are of kinds that were there before and are
+estimated before repair: the crossbar's select registers (-165.8 ps before,
+-147.0 after), the queue head's phase register to the instruction queue's
+488 data flops through the pop (-175.3 before, out of the twenty worst
+after), and the check request through the queue's head mux (-123.5 after,
+not among the twenty worst before, which all lay under -164).
 
 To check that the new logic adds no long path, we timed the endpoints of the
-engine, the scoreboard and the compress base in both netlists with the open
+engine and the scoreboard in both netlists with the open
 static timer, at SS without wires and with the clock's setup uncertainty and
 derate. Every path fits in one cycle, and the new ones are no longer than
 the old ones beside them:
 
 =================================  ==============  ==============  =========================================
-endpoint                           ad70a6e (ps)    160fd92 (ps)    start of the worst path in 160fd92
+endpoint                           ad70a6e (ps)    3da37f5 (ps)    start of the worst path in 3da37f5
 =================================  ==============  ==============  =========================================
-context phase                      (none)          +112.6          scoreboard destination range (the check)
-queue head phase                   +169.2          +166.5          check request register
-command valid                      +220.2          +266.9          check request register
-check request                      +106.1          +115.4          context phase
-tile credits                       +90.5           +86.1           check request register
-mask rows in flight                (none)          +89.2           check request register
-scoreboard finish flags            +269.7          +206.5          decode stage register
-compress base                      +90.7           +99.0           crossbar stage 1 register
+context phase                      (none)          +118.7          scoreboard written count (the check)
+queue head phase                   +169.2          +178.0          scoreboard written count (the check)
+command valid                      +220.2          +297.7          scoreboard written count (the check)
+check request                      +106.1          +115.1          context phase
+tile credits                       +90.5           +102.7          scoreboard written count (the check)
+mask rows in flight                (none)          +113.5          scoreboard written count (the check)
+scoreboard finish flags            +269.7          +200.1          decode stage register
 =================================  ==============  ==============  =========================================
 
 Not run: placement and routing of the new top, its sign-off, the
