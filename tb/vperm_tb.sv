@@ -3528,6 +3528,13 @@ module vperm_tb;
   endtask
 
   // WORKLOAD
+  // The independent stall count of tb/vperm_stall_count.sv reads these. It binds into the tiles, so
+  // only the own check that compiles it in (make stall-count) has it.
+  bit        stall_count_bound = 1'b0;
+  bit        stall_register_valid = 1'b0;
+  bit [31:0] stall_register_cycles;
+  bit [31:0] stall_register_stalls;
+
   int stream_lmul;
   int stream_pool [4];
   int permute_registers [$];
@@ -3755,6 +3762,12 @@ module vperm_tb;
                real'(accesses[t][2] + accesses[t][4] - start_accesses[t][2] - start_accesses[t][4]) / real'(phase_cycles),
                permute_accesses / real'(phase_cycles));
     $display("workload CYCLES %0d STALL_CYCLES %0d over %0d cycles", cycles, stalls, phase_cycles);
+    stall_register_cycles = cycles;
+    stall_register_stalls = stalls;
+    stall_register_valid = 1'b1;
+    tick(1);
+    if (!stall_count_bound)
+      $display("independent stall count: not in this build, which leaves the tiles unprobed (make stall-count runs it)");
     if (cycles < phase_cycles)
       fail("ahb_hrdata_o", $sformatf("CYCLES %0d over a phase of %0d cycles", cycles, phase_cycles));
     $display("FIGURE bank_stall_pct %0.2f", 100.0 * real'(stalls) / real'(cycles));
