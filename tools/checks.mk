@@ -173,3 +173,36 @@ check-reset-structure-selftest: | $(KIT_STAMP)
 	  { echo "reset structure check missed one of the two faults"; exit 1; }
 	$(call reset_check,tests/cases/reset_structure_good.v,rst_ni,$(RESET_STRUCTURE)/selftest/good.txt)
 	echo "reset structure check failed the bad netlist and passed the good one, as it must"
+
+# INDEPENDENT STALL COUNT
+# Both workload runs with tb/vperm_stall_count.sv bound into the tiles. Its count of held-off
+# requesters must equal STALL_CYCLES; the sign-off bench cannot carry it, because it reads wires
+# inside the tiles.
+STALL_COUNT := $(CHECKS)/stall_count
+STALL_FLAG  ?= held_lane_write
+# $(1) RTL folder, $(2) RTL files, $(3) seed.
+stall_count_simulation = $(SIM_EXE) sim --threads $(CHECK_THREADS) -I $(1) $(CELL_MODELS) $(2) tb/fakeram_256x64.v \
+	tb/vperm_ref.sv tb/vperm_tb.sv tb/vperm_stall_count.sv --top vperm_tb --timescale 1ns/1ps \
+	+test=workload +seed=$(3) +period_ns=0.943
+# $(1) log. Passes on the bench's own verdict and the count's agreement.
+stall_count_verdict = grep -E "^independent stall count|^FAIL|^BENCH" $(1) | head -n 30; \
+	grep -q "^independent stall count equals STALL_CYCLES" $(1) && grep -q "^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1)
+
+.PHONY: stall-count stall-count-selftest
+stall-count: $(CELL_MODELS) tb/vperm_stall_count.sv $(BLOCK_RTL)
+	mkdir -p $(STALL_COUNT)
+	status=0; for seed in 1 2; do \
+	  $(call stall_count_simulation,rtl,$(BLOCK_RTL),$$seed) > $(STALL_COUNT)/seed$$seed.log 2>&1; \
+	  ($(call stall_count_verdict,$(STALL_COUNT)/seed$$seed.log)) || status=1; \
+	done; exit $$status
+
+# The check must fail on a copy of the RTL in which one requester's flag is tied to 0.
+stall-count-selftest: $(CELL_MODELS) tb/vperm_stall_count.sv $(BLOCK_RTL)
+	$(PYTHON_EXE) scripts/drop_stall_flag.py rtl $(STALL_COUNT)/selftest/rtl vperm_tile.v $(STALL_FLAG)
+	$(call stall_count_simulation,$(STALL_COUNT)/selftest/rtl,$(patsubst rtl/%,$(STALL_COUNT)/selftest/rtl/%,$(BLOCK_RTL)),1) \
+	  > $(STALL_COUNT)/selftest/seed1.log 2>&1; \
+	if grep -q "^independent stall count equals STALL_CYCLES" $(STALL_COUNT)/selftest/seed1.log; then \
+	  echo "stall count passed a tile that never reports $(STALL_FLAG)"; exit 1; fi
+	grep -m 1 "port=STALL_CYCLES independent count" $(STALL_COUNT)/selftest/seed1.log || \
+	  { echo "stall count failed, but not on the comparison"; exit 1; }
+	echo "stall count failed the tile without $(STALL_FLAG), as it must"
