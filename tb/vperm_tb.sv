@@ -3121,6 +3121,8 @@ module vperm_tb;
     order_random(1500);
     $display("random ordering traffic: %0d reads checked", reads_checked - checked_start);
     check_group(0, 8);
+
+    direct_tile_cases();
   endtask
 
   // ERRORS
@@ -4148,6 +4150,616 @@ module vperm_tb;
     hazard_store_beside_write(CH_LD, 1'b0);
     hazard_store_beside_write(CH_WR, 1'b1);
     hazard_store_beside_write(CH_LD, 1'b1);
+  endtask
+
+  // DIRECT TILE
+  // A second tile of its own, with every port driven from queues, for the overlap cases that need
+  // a requester's timing at the tile's pins. Its clock runs only while those cases drive it.
+  logic            direct_clock_on = 1'b0;
+  wire             direct_clock = clk_i & direct_clock_on;
+  logic            direct_rst_n = 1'b0;
+  longint unsigned direct_cycle = 0;
+
+  logic [2:0]      direct_read_valid = '0;      // ex_rd0, ex_rd1, lsu_st
+  logic [29:0]     direct_read_addr = '0;
+  wire  [2:0]      direct_read_ready;
+  wire  [2:0]      direct_response_valid;
+  wire  [191:0]    direct_response_data;
+  logic [1:0]      direct_write_valid = '0;     // ex_wr, lsu_ld
+  logic [19:0]     direct_write_addr = '0;
+  logic [127:0]    direct_write_data = '0;
+  wire  [1:0]      direct_write_ready;
+  logic            direct_dst_valid = 1'b0;
+  logic            direct_dst_we = 1'b0;
+  logic [9:0]      direct_dst_addr = '0;
+  logic [63:0]     direct_dst_data = '0;
+  wire             direct_dst_ready;
+  logic            direct_src_ready = 1'b1;
+  wire             direct_src_valid;
+  wire  [63:0]     direct_src_data;
+  logic            direct_cmd_valid = 1'b0;
+  logic [45:0]     direct_cmd = '0;
+  logic            direct_ring_valid = 1'b0;
+  logic            direct_ring_last = 1'b0;
+  logic [7:0]      direct_ring_segment = '0;
+  logic [511:0]    direct_ring_data = '0;
+  wire             direct_cmd_pop;
+  wire             direct_xbar_done;
+  wire             direct_gload_done;
+  wire             direct_round_done;
+  wire             direct_bank_stall;
+
+  vperm_tile direct_tile (
+    .clk_i              (direct_clock),
+    .rst_ni             (direct_rst_n),
+    .tile_id_i          (3'd0),
+    .scan_en_i          (1'b0),
+    .test_mode_i        (1'b0),
+    .scan_in_i          (7'd0),
+    .scan_out_o         (),
+    .ex_rd0_req_valid_i (direct_read_valid[0]),
+    .ex_rd0_req_ready_o (direct_read_ready[0]),
+    .ex_rd0_req_addr_i  (direct_read_addr[9:0]),
+    .ex_rd0_rsp_valid_o (direct_response_valid[0]),
+    .ex_rd0_rsp_ready_i (1'b1),
+    .ex_rd0_rsp_data_o  (direct_response_data[63:0]),
+    .ex_rd1_req_valid_i (direct_read_valid[1]),
+    .ex_rd1_req_ready_o (direct_read_ready[1]),
+    .ex_rd1_req_addr_i  (direct_read_addr[19:10]),
+    .ex_rd1_rsp_valid_o (direct_response_valid[1]),
+    .ex_rd1_rsp_ready_i (1'b1),
+    .ex_rd1_rsp_data_o  (direct_response_data[127:64]),
+    .ex_wr_valid_i      (direct_write_valid[0]),
+    .ex_wr_ready_o      (direct_write_ready[0]),
+    .ex_wr_addr_i       (direct_write_addr[9:0]),
+    .ex_wr_data_i       (direct_write_data[63:0]),
+    .lsu_ld_valid_i     (direct_write_valid[1]),
+    .lsu_ld_ready_o     (direct_write_ready[1]),
+    .lsu_ld_addr_i      (direct_write_addr[19:10]),
+    .lsu_ld_data_i      (direct_write_data[127:64]),
+    .lsu_st_req_valid_i (direct_read_valid[2]),
+    .lsu_st_req_ready_o (direct_read_ready[2]),
+    .lsu_st_req_addr_i  (direct_read_addr[29:20]),
+    .lsu_st_rsp_valid_o (direct_response_valid[2]),
+    .lsu_st_rsp_ready_i (1'b1),
+    .lsu_st_rsp_data_o  (direct_response_data[191:128]),
+    .ring_in_valid_i    (direct_ring_valid),
+    .ring_in_last_i     (direct_ring_last),
+    .ring_in_seg_i      (direct_ring_segment),
+    .ring_in_data_i     (direct_ring_data),
+    .ring_out_valid_o   (),
+    .ring_out_last_o    (),
+    .ring_out_seg_o     (),
+    .ring_out_data_o    (),
+    .xbar_src_valid_o   (direct_src_valid),
+    .xbar_src_ready_i   (direct_src_ready),
+    .xbar_src_data_o    (direct_src_data),
+    .xbar_dst_valid_i   (direct_dst_valid),
+    .xbar_dst_ready_o   (direct_dst_ready),
+    .xbar_dst_we_i      (direct_dst_we),
+    .xbar_dst_addr_i    (direct_dst_addr),
+    .xbar_dst_data_i    (direct_dst_data),
+    .cmd_valid_i        (direct_cmd_valid),
+    .cmd_op_i           (direct_cmd[45]),
+    .cmd_src_reg_i      (direct_cmd[44:40]),
+    .cmd_dst_reg_i      (direct_cmd[39:35]),
+    .cmd_row_i          (direct_cmd[34:30]),
+    .cmd_zero_i         (direct_cmd[29]),
+    .cmd_slot_i         (direct_cmd[28:24]),
+    .cmd_lane_en_i      (direct_cmd[23:16]),
+    .cmd_use_index_i    (direct_cmd[15]),
+    .cmd_index_i        (direct_cmd[14:3]),
+    .cmd_lmul_i         (direct_cmd[2:1]),
+    .cmd_last_i         (direct_cmd[0]),
+    .sts_cmd_pop_o      (direct_cmd_pop),
+    .sts_xbar_done_o    (direct_xbar_done),
+    .sts_gload_done_o   (direct_gload_done),
+    .sts_round_done_o   (direct_round_done),
+    .sts_bank_stall_o   (direct_bank_stall)
+  );
+
+  // Requests wait in one queue per channel. Every handshake and status pulse is kept with its cycle.
+  bit [9:0]        direct_rd0_queue [$];
+  bit [9:0]        direct_rd1_queue [$];
+  bit [9:0]        direct_st_queue [$];
+  bit [73:0]       direct_wr_queue [$];
+  bit [73:0]       direct_ld_queue [$];
+  bit [74:0]       direct_dst_queue [$];
+  bit [45:0]       direct_cmd_queue [$];
+  int              direct_credits = 8;
+  bit              direct_cmd_hold = 1'b0;
+  bit [63:0]       direct_rd1_data [$];
+  bit [63:0]       direct_st_data [$];
+  bit [63:0]       direct_src_seen [$];
+  longint unsigned direct_rd0_at [$];
+  longint unsigned direct_st_at [$];
+  longint unsigned direct_wr_at [$];
+  longint unsigned direct_dst_at [$];
+  longint unsigned direct_done_at [$];
+  longint unsigned direct_pop_at [$];
+  longint unsigned direct_sent_at [$];
+  longint unsigned direct_src_at [$];
+  longint unsigned direct_round_at [$];
+  longint unsigned direct_gload_at [$];
+  longint unsigned direct_stall_at [$];
+  longint unsigned direct_ring_last_at = 0;
+  longint unsigned direct_st_wait_at [$];   // lsu_st valid with ready low
+  longint unsigned direct_wr_wait_at [$];   // ex_wr valid with ready low
+
+  always @(posedge direct_clock) begin
+    bit [45:0] command;
+    bit        send;
+    direct_cycle = direct_cycle + 1;
+    if (!direct_rst_n) begin
+      direct_credits = 8;
+    end else begin
+      if (direct_read_valid[0] && direct_read_ready[0]) begin
+        void'(direct_rd0_queue.pop_front());
+        direct_rd0_at.push_back(direct_cycle);
+      end
+      if (direct_read_valid[1] && direct_read_ready[1])
+        void'(direct_rd1_queue.pop_front());
+      if (direct_read_valid[2] && direct_read_ready[2]) begin
+        void'(direct_st_queue.pop_front());
+        direct_st_at.push_back(direct_cycle);
+      end
+      if (direct_write_valid[0] && direct_write_ready[0]) begin
+        void'(direct_wr_queue.pop_front());
+        direct_wr_at.push_back(direct_cycle);
+      end
+      if (direct_write_valid[1] && direct_write_ready[1])
+        void'(direct_ld_queue.pop_front());
+      if (direct_dst_valid && direct_dst_ready) begin
+        void'(direct_dst_queue.pop_front());
+        direct_dst_at.push_back(direct_cycle);
+      end
+      if (direct_response_valid[1])
+        direct_rd1_data.push_back(direct_response_data[127:64]);
+      if (direct_response_valid[2])
+        direct_st_data.push_back(direct_response_data[191:128]);
+      if (direct_src_valid && direct_src_ready) begin
+        direct_src_seen.push_back(direct_src_data);
+        direct_src_at.push_back(direct_cycle);
+      end
+      if (direct_cmd_valid) begin
+        void'(direct_cmd_queue.pop_front());
+        direct_sent_at.push_back(direct_cycle);
+      end
+      if (direct_cmd_pop) begin
+        direct_credits++;
+        direct_pop_at.push_back(direct_cycle);
+      end
+      if (direct_xbar_done)
+        direct_done_at.push_back(direct_cycle);
+      if (direct_round_done)
+        direct_round_at.push_back(direct_cycle);
+      if (direct_gload_done)
+        direct_gload_at.push_back(direct_cycle);
+      if (direct_bank_stall)
+        direct_stall_at.push_back(direct_cycle);
+      if (direct_ring_valid && direct_ring_last)
+        direct_ring_last_at = direct_cycle;
+      if (direct_read_valid[2] && !direct_read_ready[2])
+        direct_st_wait_at.push_back(direct_cycle);
+      if (direct_write_valid[0] && !direct_write_ready[0])
+        direct_wr_wait_at.push_back(direct_cycle);
+    end
+
+    // next requests, each held until its handshake
+    direct_read_valid[0] <= direct_rd0_queue.size() != 0;
+    direct_read_addr[9:0] <= direct_rd0_queue.size() != 0 ? direct_rd0_queue[0] : 10'd0;
+    direct_read_valid[1] <= direct_rd1_queue.size() != 0;
+    direct_read_addr[19:10] <= direct_rd1_queue.size() != 0 ? direct_rd1_queue[0] : 10'd0;
+    direct_read_valid[2] <= direct_st_queue.size() != 0;
+    direct_read_addr[29:20] <= direct_st_queue.size() != 0 ? direct_st_queue[0] : 10'd0;
+    direct_write_valid[0] <= direct_wr_queue.size() != 0;
+    {direct_write_addr[9:0], direct_write_data[63:0]} <= direct_wr_queue.size() != 0 ? direct_wr_queue[0] : 74'd0;
+    direct_write_valid[1] <= direct_ld_queue.size() != 0;
+    {direct_write_addr[19:10], direct_write_data[127:64]} <= direct_ld_queue.size() != 0 ? direct_ld_queue[0] : 74'd0;
+    direct_dst_valid <= direct_dst_queue.size() != 0;
+    {direct_dst_we, direct_dst_addr, direct_dst_data} <= direct_dst_queue.size() != 0 ? direct_dst_queue[0] : 75'd0;
+    send = direct_rst_n && direct_cmd_queue.size() != 0 && direct_credits > 0 && !direct_cmd_hold;
+    if (send)
+      direct_credits--;
+    direct_cmd_valid <= send;
+    direct_cmd <= send ? direct_cmd_queue[0] : 46'd0;
+  end
+
+  function automatic int direct_bank(int register, int row);
+    return (row + register + register / 4 + register / 16) % 4;
+  endfunction
+
+  // A row of register 0 in the bank given, for lane reads that keep the bank busy
+  function automatic bit [9:0] direct_hold_word(int bank, int k);
+    return word_address(0, bank + 4 * (k % 8));
+  endfunction
+
+  function automatic bit [45:0] direct_pread(int register, int row);
+    return {1'b0, 5'(register), 5'd0, 5'(row), 1'b0, 5'd0, 8'd0, 1'b0, 12'd0, 2'd0, 1'b0};
+  endfunction
+
+  function automatic bit [45:0] direct_gload(int slot, int register, int row, bit enable, int index, bit last);
+    return {1'b1, 5'd0, 5'(register), 5'(row), 1'b0, 5'(slot), {7'd0, enable}, 1'b1, 12'(index), 2'd0, last};
+  endfunction
+
+  task automatic direct_start();
+    direct_clock_on = 1'b1;
+    direct_rst_n = 1'b0;
+    tick(3);
+    direct_rst_n = 1'b1;
+    tick(2);
+  endtask
+
+  task automatic direct_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((direct_rd0_queue.size() != 0 || direct_rd1_queue.size() != 0 || direct_st_queue.size() != 0
+            || direct_wr_queue.size() != 0 || direct_ld_queue.size() != 0 || direct_dst_queue.size() != 0
+            || direct_cmd_queue.size() != 0) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail("bench", $sformatf("direct tile: %s not drained after %0d cycles", what, limit));
+    tick(12);
+  endtask
+
+  // Loads through lsu_ld, which stays in order, then reads back on ex_rd1.
+  task automatic direct_load(int register, int row, bit [63:0] data);
+    direct_ld_queue.push_back({word_address(register, row), data});
+  endtask
+
+  task automatic direct_expect(int register, int row, bit [63:0] expected, string what);
+    direct_rd1_data.delete();
+    direct_rd1_queue.push_back(word_address(register, row));
+    direct_idle(100, "read-back");
+    if (direct_rd1_data.size() != 1)
+      fail("ex_rd1_rsp_valid_o", $sformatf("direct tile: %0d responses for v%0d row %0d", direct_rd1_data.size(), register, row));
+    else if (direct_rd1_data[0] !== expected)
+      fail("ex_rd1_rsp_data_o", $sformatf("direct tile v%0d row %0d %s: expected %h, seen %h", register, row, what,
+           expected, direct_rd1_data[0]));
+  endtask
+
+  task automatic direct_clear_records();
+    direct_rd0_at.delete();
+    direct_st_at.delete();
+    direct_wr_at.delete();
+    direct_dst_at.delete();
+    direct_done_at.delete();
+    direct_pop_at.delete();
+    direct_sent_at.delete();
+    direct_src_at.delete();
+    direct_src_seen.delete();
+    direct_round_at.delete();
+    direct_gload_at.delete();
+    direct_stall_at.delete();
+    direct_st_wait_at.delete();
+    direct_wr_wait_at.delete();
+  endtask
+
+  function automatic int count_until(longint unsigned times [$], longint unsigned limit);
+    int count;
+    count = 0;
+    foreach (times[k])
+      count += int'(times[k] <= limit);
+    return count;
+  endfunction
+
+  function automatic bit cycle_in(longint unsigned times [$], longint unsigned at);
+    foreach (times[k])
+      if (times[k] == at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic direct_wait(ref longint unsigned times [$], input int count, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (times.size() < count && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (times.size() < count)
+      fail("bench", $sformatf("direct tile: %0d of %0d %s after %0d cycles", times.size(), count, what, limit));
+  endtask
+
+  task automatic direct_segment(int segment, bit last, bit [511:0] data);
+    direct_ring_valid = 1'b1;
+    direct_ring_last = last;
+    direct_ring_segment = 8'(segment);
+    direct_ring_data = data;
+    tick(1);
+    direct_ring_valid = 1'b0;
+    direct_ring_last = 1'b0;
+  endtask
+
+  // Compares sts_bank_stall_o, one cycle late, with the flag the case expects in every arbitration
+  // cycle from first to last.
+  function automatic void direct_judge_stalls(string label, bit expected [longint unsigned], longint unsigned first,
+                                              longint unsigned last);
+    int misses;
+    int counted;
+    int seen;
+    bit flag;
+    misses = 0;
+    counted = 0;
+    seen = 0;
+    for (longint unsigned t = first; t <= last; t++) begin
+      flag = expected.exists(t) ? expected[t] : 1'b0;
+      counted += int'(flag);
+      seen += int'(cycle_in(direct_stall_at, t + 1));
+      if (flag != cycle_in(direct_stall_at, t + 1)) begin
+        misses++;
+        if (misses <= 4)
+          fail("sts_bank_stall_o", $sformatf("direct tile, %s: cycle %0d of %0d expected %0d, seen %0d",
+               label, t - first, last - first, flag, !flag));
+      end
+    end
+    if (misses > 4)
+      fail("sts_bank_stall_o", $sformatf("direct tile, %s: %0d further cycles differ", label, misses - 4));
+    $display("direct tile %s: %0d stall cycles expected, %0d reported, %0d cycles differ", label, counted, seen, misses);
+  endfunction
+
+  // PERMUTE WRITE QUEUE
+  // v4 row r is in bank (r + 1) mod 4. Lane reads hold bank 1 while eight crossbar elements arrive:
+  // row 0 (bank 1), a we = 0 element, then rows of banks 2, 3 and 0. The younger elements are written
+  // and free their entries while row 0 waits, so the queue keeps taking elements, and no element is
+  // reported before row 0 is written.
+  task automatic direct_write_queue_order();
+    bit [63:0] data [8];
+    int rows [8];
+    longint unsigned busy_until;
+    rows = '{0, 4, 1, 2, 3, 5, 6, 7};
+    direct_clear_records();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(3);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      data[k] = random64();
+      direct_dst_queue.push_back({k != 1, word_address(4, rows[k]), data[k]});
+    end
+    direct_idle(200, "crossbar elements");
+    direct_wait(direct_done_at, 8, 50, "sts_xbar_done_o pulses");
+    busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
+    $display("direct tile write queue: bank 1 busy until cycle %0d, elements taken in cycles %0d to %0d, reported from %0d to %0d",
+             busy_until, direct_dst_at[0], direct_dst_at[direct_dst_at.size() - 1], direct_done_at[0],
+             direct_done_at[direct_done_at.size() - 1]);
+    if (direct_done_at.size() != 8)
+      fail("sts_xbar_done_o", $sformatf("direct tile: %0d pulses for 8 crossbar elements", direct_done_at.size()));
+    if (direct_done_at[0] <= busy_until)
+      fail("sts_xbar_done_o", $sformatf("direct tile: first pulse in cycle %0d while the oldest element's bank was busy until %0d",
+           direct_done_at[0], busy_until));
+    if (direct_dst_at.size() != 8 || direct_dst_at[direct_dst_at.size() - 1] > busy_until)
+      fail("xbar_dst_ready_o", $sformatf("direct tile: last of %0d elements taken in cycle %0d, after the oldest's bank came free in %0d; written entries are not freed",
+           direct_dst_at.size(), direct_dst_at[direct_dst_at.size() - 1], busy_until));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      if (k != 1)
+        direct_expect(4, rows[k], data[k], "written from the crossbar");
+  endtask
+
+  // WRITE-BACK AND CROSSBAR
+  // Slots 0 to 5 take lane s of segment s into v8 row s, slots 1 and 2 with their write enable low.
+  // Eight crossbar elements for v12 arrive with the last segment, so they meet the write-back's scan.
+  task automatic direct_write_back_turns();
+    bit [511:0] segment [6];
+    bit [63:0] element [8];
+    bit [63:0] kept [2];
+    longint unsigned last;
+    int during;
+    direct_clear_records();
+    kept[0] = random64();
+    kept[1] = random64();
+    direct_load(8, 1, kept[0]);
+    direct_load(8, 2, kept[1]);
+    direct_idle(50, "loads");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 6; s++)
+      direct_cmd_queue.push_back(direct_gload(s, 8, s, s != 1 && s != 2, 8 * s + s, s == 5));
+    direct_wait(direct_gload_at, 1, 100, "sts_gload_done_o pulses");
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 6; s++) begin
+      segment[s] = random_segment();
+      if (s == 5)
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 8; k++) begin
+          element[k] = random64();
+          direct_dst_queue.push_back({1'b1, word_address(12, k), element[k]});
+        end
+      direct_segment(s, s == 5, segment[s]);
+    end
+    direct_wait(direct_round_at, 1, 200, "sts_round_done_o pulses");
+    direct_idle(100, "crossbar elements");
+    last = direct_ring_last_at;
+    during = 0;
+    foreach (direct_dst_at[k]) begin
+      during += int'(direct_dst_at[k] >= last + 2 && direct_dst_at[k] < direct_round_at[0]);
+      if (direct_dst_at[k] >= last + 1 && direct_dst_at[k] <= last + 6 && cycle_in(direct_dst_at, direct_dst_at[k] + 1))
+        fail("xbar_dst_ready_o", $sformatf("direct tile: crossbar elements taken in cycles %0d and %0d of the write-back, without the write-back's turn between",
+             direct_dst_at[k] - last, direct_dst_at[k] + 1 - last));
+    end
+    $display("direct tile write-back: last segment in cycle %0d, round done in %0d, %0d crossbar elements taken between, %0d reported",
+             last, direct_round_at[0], during, direct_done_at.size());
+    if (during == 0)
+      fail("xbar_dst_ready_o", "direct tile: no crossbar element taken during the write-back, so the two do not take turns");
+    if (direct_round_at.size() != 1 || direct_done_at.size() != 8)
+      fail("sts_round_done_o", $sformatf("direct tile: %0d round pulses and %0d element pulses, expected 1 and 8",
+           direct_round_at.size(), direct_done_at.size()));
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 6; s++)
+      direct_expect(8, s, (s == 1 || s == 2) ? kept[s - 1] : segment[s][64 * s +: 64],
+                    (s == 1 || s == 2) ? "of a slot with its write enable low" : "from its slot");
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      direct_expect(12, k, element[k], "from the crossbar during the write-back");
+  endtask
+
+  // READ WINDOW
+  // v16 row r is in bank (r + 1) mod 4. Thirteen PREADs, the one at the position given on bank 1,
+  // which lane reads hold, and the others on banks 0, 2 and 3. The crossbar takes nothing until the
+  // lane reads end, so the younger results fill the data registers, and the oldest read still needs
+  // one. Every result must leave in command order.
+  task automatic direct_read_window(int position, ref bit [63:0] values [32]);
+    int others [12];
+    int rows [13];
+    int popped;
+    longint unsigned busy_until;
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+    direct_clear_records();
+    direct_src_ready = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 30; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 13; k++) begin
+      rows[k] = (k == position) ? 4 * (position % 8) : others[k - int'(k > position)];
+      direct_cmd_queue.push_back(direct_pread(16, rows[k]));
+    end
+    while (direct_rd0_queue.size() != 0)
+      tick(1);
+    tick(4);
+    busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
+    popped = count_until(direct_pop_at, busy_until);
+    direct_src_ready = 1'b1;
+    direct_wait(direct_src_at, 13, 200, "PREAD results");
+    if (popped != 13)
+      fail("sts_cmd_pop_o", $sformatf("direct tile, bank 1 read at position %0d: %0d of 13 commands entered the window while bank 1 was busy",
+           position, popped));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 13 && k < direct_src_seen.size(); k++)
+      if (direct_src_seen[k] !== values[rows[k]])
+        fail("xbar_src_data_o", $sformatf("direct tile, bank 1 read at position %0d: result %0d (v16 row %0d) %h, expected %h",
+             position, k, rows[k], direct_src_seen[k], values[rows[k]]));
+  endtask
+
+  // CREDITS IN A BURST
+  // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 13 entries and the FIFO. The permute
+  // read is held off in exactly the arbitration cycles in which a command waits in the FIFO, all 13
+  // entries hold a read and a lane read takes bank 1.
+  task automatic direct_credit_burst(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    longint unsigned first;
+    longint unsigned last;
+    int entered;
+    int waiting;
+    direct_clear_records();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++)
+      direct_cmd_queue.push_back(direct_pread(16, 4 * (k % 8)));
+    direct_wait(direct_src_at, 24, 300, "PREAD results");
+    direct_idle(50, "commands");
+    first = direct_sent_at[0];
+    last = direct_src_at[direct_src_at.size() - 1];
+    for (longint unsigned t = first; t <= last; t++) begin
+      entered = count_until(direct_pop_at, t);
+      waiting = count_until(direct_sent_at, t - 1) - entered;
+      expected[t] = waiting > 0 && entered - count_until(direct_src_at, t - 1) >= 13 && cycle_in(direct_rd0_at, t - 1);
+    end
+    direct_judge_stalls("permute read in a burst behind lane reads", expected, first, last);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24 && k < direct_src_seen.size(); k++)
+      if (direct_src_seen[k] !== values[4 * (k % 8)])
+        fail("xbar_src_data_o", $sformatf("direct tile burst: result %0d %h, expected %h", k, direct_src_seen[k], values[4 * (k % 8)]));
+  endtask
+
+  // HELD OFF OR NOT
+  // Results that wait for the crossbar hold the data registers while younger reads could take free
+  // banks: a wait for the crossbar, never a bank stall. Then store reads behind an oldest one on a
+  // held bank, and lane writes to a held bank, each counted exactly when its port waits and the bank
+  // is taken.
+  task automatic direct_stall_rules(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int others [12];
+    longint unsigned first;
+    longint unsigned last;
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+
+    direct_clear_records();
+    direct_src_ready = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 21; k++)
+      direct_cmd_queue.push_back(direct_pread(16, others[k % 12]));
+    tick(40);
+    direct_src_ready = 1'b1;
+    direct_wait(direct_src_at, 21, 200, "PREAD results");
+    $display("direct tile: %0d stall cycles while results waited for the crossbar", direct_stall_at.size());
+    if (direct_stall_at.size() != 0)
+      fail("sts_bank_stall_o", $sformatf("direct tile: %0d stall cycles while PREAD results waited only for the crossbar",
+           direct_stall_at.size()));
+
+    direct_clear_records();
+    direct_st_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 30; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    direct_st_queue.push_back(word_address(16, 0));
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++)
+      direct_st_queue.push_back(word_address(16, others[k]));
+    direct_idle(200, "store reads");
+    first = direct_st_at[0];
+    last = direct_st_at[direct_st_at.size() - 1] + 4;
+    for (longint unsigned t = first; t <= last; t++)
+      expected[t] = cycle_in(direct_st_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+    direct_judge_stalls("store reads behind their oldest on a busy bank", expected, first, last);
+    if (direct_st_data.size() != 10 || direct_st_data[0] !== values[0])
+      fail("lsu_st_rsp_data_o", $sformatf("direct tile: %0d store responses, the first %h, expected 10 and %h",
+           direct_st_data.size(), direct_st_data.size() != 0 ? direct_st_data[0] : 64'd0, values[0]));
+    else
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 10; k++)
+        if (direct_st_data[k] !== values[others[k - 1]])
+          fail("lsu_st_rsp_data_o", $sformatf("direct tile: store response %0d %h, expected %h", k, direct_st_data[k],
+               values[others[k - 1]]));
+
+    direct_clear_records();
+    expected.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 30; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      direct_wr_queue.push_back({word_address(16, 4 * k), values[4 * k] ^ 64'hFFFF});
+    direct_idle(200, "lane writes");
+    first = direct_wr_at[0];
+    last = direct_wr_at[direct_wr_at.size() - 1] + 4;
+    for (longint unsigned t = first; t <= last; t++)
+      expected[t] = cycle_in(direct_wr_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+    direct_judge_stalls("lane writes to a busy bank", expected, first, last);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      values[4 * k] ^= 64'hFFFF;
+      direct_expect(16, 4 * k, values[4 * k], "from the lane write");
+    end
+  endtask
+
+  task automatic direct_tile_cases();
+    bit [63:0] values [32];
+    direct_start();
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 32; w++) begin
+      values[w] = random64();
+      direct_load(16, w, values[w]);
+      direct_load(0, w, random64());
+    end
+    direct_idle(200, "loads");
+    direct_write_queue_order();
+    direct_write_back_turns();
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 13; position++)
+      direct_read_window(position, values);
+    direct_credit_burst(values);
+    direct_stall_rules(values);
+    direct_clock_on = 1'b0;
   endtask
 
   // MAIN
