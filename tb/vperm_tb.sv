@@ -3096,6 +3096,125 @@ module vperm_tb;
     end
   endtask
 
+  // OUT-OF-ORDER LANE WRITES
+  // Reads of one word, returned once all of them have.
+  task automatic wait_tags(int tags [$], int limit);
+    int waited;
+    bit missing;
+    waited = 0;
+    do begin
+      missing = 1'b0;
+      foreach (tags[k])
+        missing |= !read_result.exists(tags[k]);
+      if (missing) begin
+        tick(1);
+        waited++;
+      end
+    end while (missing && waited < limit);
+    if (missing)
+      fail("bench", $sformatf("reads not returned after %0d cycles", limit));
+  endtask
+
+  // ex_wr writes v4 row r (bank 1), row r + 1 (bank 2) and row r again in cycles 0 to 2 while lane
+  // reads hold bank 1. The younger write to row r + 1 finds its bank free and is performed at once,
+  // so an ex_rd1 read of it in cycle 3 returns as fast as a read of a free word; the first word ends
+  // with its later write.
+  task automatic order_lane_write_past_waiting(int row);
+    bit [63:0] data [8][3];
+    int tags [$];
+    int reference [$];
+    longint unsigned returned [2];
+    hold_bank_one(12);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        data[t][k] = random64();
+        push_write(t, CH_WR, word_address(4, k == 1 ? row + 1 : row), data[t][k], 1'b1);
+      end
+      tick(1);
+    end
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      tags.push_back(read_tag_next);
+      push_read(t, CH_RD1, word_address(4, row + 1), MODE_MODEL, 0, read_tag_next++);
+    end
+    wait_tags(tags, 100);
+    returned[0] = cycle;
+    settle_writes();
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      reference.push_back(read_tag_next);
+      push_read(t, CH_RD1, word_address(5, row + 1), MODE_MODEL, 0, read_tag_next++);
+    end
+    wait_tags(reference, 100);
+    returned[1] = cycle;
+    $display("ordering lane write past a waiting one: read of the younger word back %0d cycles after its handshake, a free word's %0d",
+             returned[0] - read_accepted[tags[0]], returned[1] - read_accepted[reference[0]]);
+    if (returned[0] - read_accepted[tags[0]] != returned[1] - read_accepted[reference[0]])
+      fail("ex_rd1_rsp_valid_o", $sformatf("read of v4 row %0d waited %0d cycles more than a free word's: the younger ex_wr write was held behind the one on the busy bank",
+           row + 1, (returned[0] - read_accepted[tags[0]]) - (returned[1] - read_accepted[reference[0]])));
+    settle_writes();
+  endtask
+
+  // Review rows R30, R34 and R28 on v4 row r (bank 1) and row r + 1 (bank 2), every read checked
+  // against the handshake order. R30: an ex_wr write and a store read of one word in one cycle, a
+  // second ex_wr write of it in the next, banks free. R34: a store read of the held word, then a
+  // store read of another word and a write of the first in one cycle, the younger store read served
+  // first. R28: a store read waits for an ex_wr write of its word on the held bank, and a second
+  // write of the word arrives as the first is granted, at several distances from the end of the hold.
+  task automatic order_store_against_lane_writes(int row);
+    bit [9:0] word;
+    word = word_address(4, row);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      push_write(t, CH_WR, word, random64(), 1'b1);
+      push_read(t, CH_ST, word, MODE_MODEL, 0, -1);
+    end
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_write(t, CH_WR, word, random64(), 1'b1);
+    settle_writes();
+    check_group(4, 1);
+
+    hold_bank_one(10);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_read(t, CH_ST, word, MODE_MODEL, 0, -1);
+    tick(1);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      push_read(t, CH_ST, word_address(4, row + 1), MODE_MODEL, 0, -1);
+      push_write(t, CH_WR, word, random64(), 1'b1);
+    end
+    settle_writes();
+    check_group(4, 1);
+
+    /*verilator unroll_disable*/
+    for (int distance = 0; distance < 4; distance++) begin
+      hold_bank_one(8);
+      tick(1);
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_WR, word, random64(), 1'b1);
+      tick(1);
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_read(t, CH_ST, word, MODE_MODEL, 0, -1);
+      while (reads_waiting(CH_RD0) != 0)
+        tick(1);
+      tick(distance);
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        push_write(t, CH_WR, word, random64(), 1'b1);
+      settle_writes();
+    end
+    check_group(4, 1);
+  endtask
+
   task automatic test_ordering();
     int checked_start;
     /*verilator unroll_disable*/
@@ -3122,6 +3241,8 @@ module vperm_tb;
     $display("random ordering traffic: %0d reads checked", reads_checked - checked_start);
     check_group(0, 8);
 
+    order_lane_write_past_waiting(0);
+    order_store_against_lane_writes(8);
     direct_tile_cases();
   endtask
 
@@ -4120,6 +4241,127 @@ module vperm_tb;
     hazard_judge(label);
   endtask
 
+  // GATHER CONTEXT
+  // A slide on other registers, and one that only reads the gather's source, issued behind a
+  // vrgather.vv of two rounds, run in the gather's waits and complete before it.
+  task automatic hazard_slides_in_gather_waits();
+    int gather_id;
+    int slide_id;
+    int reader_id;
+    issue_with(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0), 1'b1, 256, 256, 256, gather_id);
+    issue_with(make_instr(OP_SLIDEDOWN, 12, 20, 0, 1, 0, 256, 3), 1'b1, 256, 256, 256, slide_id);
+    issue_with(make_instr(OP_SLIDEDOWN, 28, 16, 0, 1, 0, 256, 5), 1'b1, 256, 256, 256, reader_id);
+    wait_idle();
+    $display("hazards slides in a gather's waits: gather done %0d cycles after its issue, slide %0d, slide reading its source %0d",
+             last_retired[gather_id].done_at - last_retired[gather_id].issued,
+             last_retired[slide_id].done_at - last_retired[gather_id].issued,
+             last_retired[reader_id].done_at - last_retired[gather_id].issued);
+    if (last_retired[slide_id].done_at >= last_retired[gather_id].done_at)
+      fail("seq_done_o", "slide on other registers completed after the gather ahead of it, so it did not run in the gather's waits");
+    if (last_retired[reader_id].done_at >= last_retired[gather_id].done_at)
+      fail("seq_done_o", "slide reading only the gather's source completed after the gather, so it did not run in the gather's waits");
+    check_group(8, 1);
+  endtask
+
+  // vrgather.vv v8, v16, v24 followed by a slide that writes its source, reads its result or writes
+  // its result, the slide's source count rising one pass every two cycles from 0. The slide may
+  // report nothing before the gather's seq_done_o, and every result must hold the values of issue order.
+  task automatic hazard_chained_slide_behind_gather(instr_t slide, string label);
+    int gather_id;
+    int slide_id;
+    int written;
+    int waited;
+    longint unsigned gather_done;
+    longint unsigned first_count;
+    issue_with(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0), 1'b1, 256, 256, 256, gather_id);
+    issue_with(slide, 1'b1, 0, 256, 256, slide_id);
+    gather_done = 0;
+    first_count = 0;
+    waited = 0;
+    while ((id_busy[gather_id] || id_busy[slide_id]) && waited < 3000) begin
+      if (inflight[slide_id] != null && waited % 2 == 0 && watermark_vs2[slide_id] < 9'd256)
+        watermark_vs2[slide_id] = watermark_vs2[slide_id] + 9'd1;
+      if (inflight[gather_id] != null && seq_done_o[gather_id])
+        gather_done = cycle;
+      if (inflight[slide_id] != null) begin
+        written = seq_vd_written_o[9 * slide_id +: 9];
+        if ((written != 0 || seq_done_o[slide_id]) && first_count == 0)
+          first_count = cycle;
+      end
+      tick(1);
+      waited++;
+    end
+    wait_idle();
+    $display("hazards %s: gather done in cycle %0d, slide's first count in %0d", label, gather_done, first_count);
+    if (gather_done == 0 || first_count < gather_done)
+      fail("seq_vd_written_o", $sformatf("%s: slide reported passes in cycle %0d, gather done in %0d", label, first_count, gather_done));
+    check_group(8, 1);
+    check_group(16, 1);
+    check_group(slide.vd, 1);
+  endtask
+
+  // A masked vrgather.vv of two rounds and a vcompress.vm behind it, whose mask rows must not
+  // replace v0's in the mask buffer while the gather still loads slots.
+  task automatic hazard_masked_gather_then_compress();
+    issue(make_instr(OP_GATHER_VV, 8, 16, 24, 0, 0, 256, 0));
+    issue(make_instr(OP_COMPRESS, 12, 20, 21, 1, 0, 256, 0));
+    wait_idle();
+    check_group(8, 1);
+    check_group(12, 1);
+  endtask
+
+  // A second gather waits at the queue head for the context, and the first runs as if alone.
+  task automatic hazard_gather_behind_gather();
+    int first_id;
+    int second_id;
+    instr_t first;
+    first = make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0);
+    issue_with(first, 1'b1, 256, 256, 256, first_id);
+    issue_with(make_instr(OP_GATHER_VV, 12, 20, 24, 1, 0, 256, 0), 1'b1, 256, 256, 256, second_id);
+    wait_idle();
+    $display("hazards gather behind a gather: first done %0d cycles after its issue (at most %0d alone), second %0d",
+             last_retired[first_id].done_at - last_retired[first_id].issued, duration_limit(first),
+             last_retired[second_id].done_at - last_retired[first_id].issued);
+    if (last_retired[first_id].done_at - last_retired[first_id].issued > duration_limit(first))
+      fail("seq_done_o", "the first gather waited for the gather behind it");
+    if (last_retired[second_id].done_at <= last_retired[first_id].done_at)
+      fail("seq_done_o", "the second gather completed before the first");
+  endtask
+
+  // rst_ni falls while a gather waits for its first round's write-back and a slide streams. A refused
+  // instruction issued ten cycles before completes with its error before the reset. After the release
+  // every port is accessed and an instruction issued in the first cycle, and a gather alone then runs
+  // within its bound, so the context, the credits and the tiles' queues restarted empty.
+  task automatic hazard_reset_in_overlap();
+    int gather_id;
+    int refused_id;
+    int done_before;
+    longint unsigned issued;
+    instr_t alone;
+    issue_with(make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0), 1'b0, 256, 256, 256, gather_id);
+    issued = cycle;
+    issue(make_instr(OP_SLIDEDOWN, 4, 28, 0, 1, 2, 1024, 3));
+    tick(78);
+    done_before = refused_count;
+    issue_with(make_instr(OP_SLIDEUP, 12, 12, 0, 1, 0, 256, 1), 1'b0, 256, 256, 256, refused_id);
+    tick(10);
+    if (refused_count != done_before + 1)
+      fail("seq_error_o", "refused instruction issued ten cycles before the reset did not complete with its error before it");
+    $display("hazards reset in overlap: rst_ni falls %0d cycles after the gather's issue", cycle - issued);
+    rst_ni = 1'b0;
+    tick(8);
+    access_every_port(26);
+    issue(make_instr(OP_SLIDEDOWN, 13, 20, 0, 1, 0, 256, 7));
+    rst_ni = 1'b1;
+    wait_idle();
+    expect_register(REG_ERROR, '1, 32'h0, "ERROR after a reset in the overlap");
+    alone = make_instr(OP_GATHER_VV, 8, 16, 24, 1, 0, 256, 0);
+    issue(alone);
+    wait_idle();
+    check_group(8, 1);
+    check_group(13, 1);
+  endtask
+
   task automatic test_hazards();
     int registers [7];
     registers = '{0, 4, 8, 12, 16, 20, 21};
@@ -4150,6 +4392,17 @@ module vperm_tb;
     hazard_store_beside_write(CH_LD, 1'b0);
     hazard_store_beside_write(CH_WR, 1'b1);
     hazard_store_beside_write(CH_LD, 1'b1);
+
+    // the gather context and its hazards
+    fill_register(28, 0);
+    settle_writes();
+    hazard_slides_in_gather_waits();
+    hazard_chained_slide_behind_gather(make_instr(OP_SLIDEDOWN, 16, 4, 0, 1, 0, 256, 3), "writer of the gather's source");
+    hazard_chained_slide_behind_gather(make_instr(OP_SLIDEDOWN, 12, 8, 0, 1, 0, 256, 3), "reader of the gather's result");
+    hazard_chained_slide_behind_gather(make_instr(OP_SLIDEUP, 8, 4, 0, 1, 0, 256, 5), "writer of the gather's result");
+    hazard_masked_gather_then_compress();
+    hazard_gather_behind_gather();
+    hazard_reset_in_overlap();
   endtask
 
   // DIRECT TILE
