@@ -316,7 +316,9 @@ the specification describes the corrected design.
      - serious
      - A round ends only when the scan has passed the highest loaded slot and
        the count is zero (plan, Gather stage and ring).
-     - TEST_R22
+     - bench run ``test=ordering``: the directly driven tile's write-back
+       of six slots, slots 1 and 2 masked off, rows 3 to 5 read back after
+       ``sts_round_done_o``
    * - R23
      - Third stall attempt: about 400 register bits a tile give a core of
        14,706 to 14,787 um2 against the die-area goal of 14,600, and the block
@@ -334,7 +336,8 @@ the specification describes the corrected design.
        holds 21 commands against about 17 in a slide's burst, and the credits and
        their return stay as they were. No hold bit is needed (plan, Register
        file and arbiter).
-     - TEST_R24
+     - bench run ``test=ordering``: 24 PREADs behind lane reads on the
+       directly driven tile, the held-off flag checked cycle by cycle
    * - R25
      - Third stall attempt: the hold bit counted a wait for a data register
        or for another tile's crossbar element as a stall, and was two cycles old
@@ -343,7 +346,9 @@ the specification describes the corrected design.
      - The hold bit is gone. One data register is always left for the oldest
        pending read, and the permute read is counted on its oldest entry only
        (R31).
-     - TEST_R31
+     - bench run ``test=ordering``: a bank-1 PREAD at each window position
+       with the crossbar stopped, and results waiting for the crossbar not
+       counted
    * - R26
      - Third stall attempt: "oldest request refused a bank" is ambiguous for
        requesters that retire out of order (a younger entry granted while the
@@ -352,7 +357,8 @@ the specification describes the corrected design.
      - Restated by kind: entries freed in request order are counted on the
        oldest entry, entries freed at their grant when some entry asks and none
        is granted (interface, Registers; plan, Register file and arbiter).
-     - TEST_COUNT
+     - own check ``make stall-count``: the independent count equals
+       STALL_CYCLES at both seeds, and its selftest fails
    * - R27
      - Third stall attempt: the bank choice of the out-of-order writers was
        unspecified, and the serial class chain across banks had no timing
@@ -361,7 +367,8 @@ the specification describes the corrected design.
      - Each writer offers its oldest entry per bank from its own registers and
        takes the oldest offer on a bank that no higher class takes. The chain is
        budgeted with R41.
-     - TEST_R27
+     - bench run ``test=ordering``: an ``ex_wr`` write and a crossbar
+       element each performed past an older one on a busy bank
    * - R28
      - Third stall attempt: a store-read wait recorded by lane-write slot
        could wait for a later write that reused the slot, which in turn waits
@@ -369,7 +376,8 @@ the specification describes the corrected design.
      - serious
      - Each recorded bit clears when that entry is granted, and with R30 a bit
        is never set at the edge that frees its entry.
-     - TEST_R30
+     - bench run ``test=ordering``: a second ``ex_wr`` write of a store
+       read's word at four distances from the end of the hold
    * - R29
      - Third stall attempt: the plan kept "first pass after the previous
        instruction's last" while the gather context breaks it, and claimed a
@@ -378,7 +386,8 @@ the specification describes the corrected design.
      - The order is restated for two command sources (plan, Sequencer interface
        and scoreboard) and the scoreboard model was run under it (Model checking
        of chaining and the scoreboard).
-     - TEST_R29
+     - bench run ``test=hazards``: slides in a gather's waits and the
+       chained slides, with every result checked
    * - R30
      - Revised third attempt: an ``ex_wr`` W1 and an ``lsu_st`` S to word A in
        one cycle, and ``ex_wr`` W2 to A in the next. S records its wait on W1's
@@ -386,7 +395,8 @@ the specification describes the corrected design.
        waits for S, which waits for that entry (deadlock, no stall counted).
      - serious
      - A waiter records only entries not granted in its compare cycle.
-     - TEST_R30
+     - bench run ``test=ordering``: the case as stated, every read checked
+       against handshake order
    * - R31
      - Revised third attempt: the permute read counted as held off when some
        entry asked and none was granted. That counts waits for a data register
@@ -395,7 +405,9 @@ the specification describes the corrected design.
      - serious
      - Requesters whose entries free in request order are counted on their
        oldest entry being refused its bank; "asks" is defined for the others.
-     - TEST_R31
+     - bench run ``test=ordering``: ``sts_bank_stall_o`` cycle by cycle on
+       the directly driven tile (results waiting for the crossbar, store reads
+       behind their oldest, lane writes), and ``make stall-count``
    * - R32
      - Revised third attempt: the estimate of 0.7% left out the gather's
        write-back and an interleaved instruction sharing the permute write queue,
@@ -404,7 +416,9 @@ the specification describes the corrected design.
      - Queue depth made a tile parameter set by the workload run, measured with the
        write-back windows split out; entries of its own for the write-back if it
        misses.
-     - TEST_STALL
+     - bench runs ``test=workload`` at both seeds, split by requester by
+       ``make stall-count``. The permute write's cycles are not yet split
+       into write-back windows and the rest
    * - R33
      - Revised third attempt: it was not said whether a permute write entry is
        freed when written or when reported; freed only when reported, the queue
@@ -412,14 +426,16 @@ the specification describes the corrected design.
      - serious
      - An entry is freed when its element is written or dropped; the report
        order is kept in 16 done flags in arrival order.
-     - TEST_R33
+     - bench run ``test=ordering``: eight crossbar elements behind one on
+       a busy bank on the directly driven tile
    * - R34
      - Revised third attempt: waits on store-read entries were still described
        as counts of grants; a younger store read's grant could release a write
        ahead of an older store read of its word (wrong data).
      - minor
      - Waits on requesters served in any order are one bit per entry.
-     - TEST_R34
+     - bench run ``test=ordering``: the case as stated, every read
+       checked against handshake order
    * - R35
      - Revised third attempt: R27's fix was not cited in the plan.
      - minor
@@ -431,7 +447,8 @@ the specification describes the corrected design.
        against the order that the model checks.
      - minor
      - The queue head sends nothing until the context's first GLOAD.
-     - TEST_R36
+     - none: which command reaches the tiles first is not seen at the
+       block's ports, and the bench may not read inside the design
    * - R37
      - Revised third attempt: the write-back's turns depended on
        ``xbar_dst_valid_i`` in the same cycle, so ``xbar_dst_ready_o`` could not
@@ -439,7 +456,8 @@ the specification describes the corrected design.
      - minor
      - Turns defined from registers: ready low after every handshake cycle
        while the scan runs, and while the queue is full.
-     - TEST_R37
+     - bench run ``test=ordering``: crossbar elements during the directly
+       driven tile's write-back
    * - R38
      - Revised third attempt: the gather's later commands can sit behind 16
        commands, not 13.
@@ -469,7 +487,9 @@ the specification describes the corrected design.
        refused instruction's outcome around a reset was not stated.
      - minor
      - Outcome stated by issue cycle.
-     - TEST_R42
+     - bench run ``test=hazards``: a refused instruction issued ten cycles
+       before a reset in mid-overlap. The one issued in the reset's first
+       five edges is not tested
    * - R43
      - Revised third attempt: the lane write picked before the load write's
        tie and could lose a cycle with another free bank offered.
@@ -487,7 +507,8 @@ the specification describes the corrected design.
        gather completes) and the mask rule's "GLOADs of any round".
      - minor
      - Reworded.
-     - TEST_R45
+     - bench run ``test=hazards``: the three chained slides and a masked
+       two-round gather before a compress
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather

@@ -1281,7 +1281,10 @@ Bench runs
 ~~~~~~~~~~
 
 Every run prints ``BENCH PASS`` or ``BENCH FAIL`` last and has a watchdog.
-All runs together stay under 40 seconds.
+All runs together stay under 40 seconds. The sign-off command allows twelve
+runs and no reference inside the design, so the overlap's cases join the
+ordering and hazards runs, and the independent stall count, which reads
+wires inside the tiles, is an own check that binds it in.
 
 .. list-table::
    :header-rows: 1
@@ -1324,11 +1327,34 @@ All runs together stay under 40 seconds.
      - requests that meet on one word (R16) in both write orders, store
        reads, random traffic checked against handshake order, same-word
        holds that must not count as stalls, and permute reads of one bank
-       in every window position
+       in every window position. At the block, an ``ex_wr`` write performed
+       past an older one on a busy bank (R27), and the cases of R28, R30
+       and R34. On a tile driven directly at its ports: crossbar elements
+       written past one on a busy bank and reported in arrival order, one
+       of them with we = 0 (R33), the write-back taking turns with crossbar
+       elements (R37) and ending only after its own writes with two
+       masked-off slots (R22), a bank-1 PREAD at each of the 13 window
+       positions with the crossbar stopped (R25), a burst of 24 PREADs
+       behind lane reads (R24), and ``sts_bank_stall_o`` cycle by cycle
+       for results waiting for the crossbar, store reads behind their
+       oldest and lane writes to a busy bank (R31)
    * - ``test=hazards``
      - a permute read and a permute write against handshaken port accesses
        to their word (R20), slides behind an older gather of their
-       destination (R21), and handshakes of one cycle on one word
+       destination (R21), and handshakes of one cycle on one word. The
+       gather context: a slide on other registers and one reading only the
+       gather's source, both done before the gather (R29), the three chained
+       slides of Hazards of the overlap with source counts rising pass by
+       pass (R45), a masked two-round ``vrgather.vv`` before a
+       ``vcompress.vm`` (R45), a gather behind a gather, and a core reset
+       while a gather waits for its write-back and a slide streams (R42)
+   * - ``make stall-count`` (own check)
+     - both workload runs with an independent count of held-off requesters,
+       by requester and tile, from the tiles' request, offer and grant
+       wires. It must equal STALL_CYCLES, and it prints the cycle with the
+       most requesters held off with every tile's buffer occupancy then.
+       ``make stall-count-selftest`` ties the lane write's flag to 0 in a
+       copy of the RTL and must fail (R26)
 
 Workload run
 ~~~~~~~~~~~~
