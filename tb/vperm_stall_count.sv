@@ -43,8 +43,12 @@ module vperm_stall_probe (
   input        sts_xbar_done_o,
   input        xbar_src_valid_o,
   input        xbar_src_ready_i,
+  input        ring_in_valid_i,
+  input        ring_in_last_i,
+  input        sts_round_done_o,
 
   output [6:0] held,
+  output       write_back,
   output [63:0] occupancy
 );
 
@@ -76,6 +80,12 @@ module vperm_stall_probe (
   int preads;
   int elements;
   bit command_op [$];
+  bit last_segment;
+  bit writing_back;
+
+  // WRITE-BACK WINDOW
+  // From the cycle after the last segment leaves the ring register until the round status pulse
+  assign write_back = writing_back;
 
   assign occupancy = {8'(elements), 8'(preads), 8'(commands), 8'(requests[4]), 8'(requests[3]), 8'(requests[2]),
                       8'(requests[1]), 8'(requests[0])};
@@ -87,7 +97,14 @@ module vperm_stall_probe (
       preads = 0;
       elements = 0;
       command_op.delete();
+      last_segment = 1'b0;
+      writing_back = 1'b0;
     end else begin
+      if (sts_round_done_o)
+        writing_back = 1'b0;
+      else if (last_segment)
+        writing_back = 1'b1;
+      last_segment = ring_in_valid_i & ring_in_last_i;
       requests[0] += int'(ex_rd0_req_valid_i & ex_rd0_req_ready_o) - int'(read0_grant);
       requests[1] += int'(ex_rd1_req_valid_i & ex_rd1_req_ready_o) - int'(read1_grant);
       requests[2] += int'(ex_wr_valid_i & ex_wr_ready_o) - int'(|lane_write_grant);
@@ -119,6 +136,7 @@ module vperm_stall_count;
 
   wire [REQUESTERS-1:0] held [TILES];
   wire [63:0]           occupancy [TILES];
+  wire [TILES-1:0]      write_back;
 
   assign held[0] = vperm_tb.dut.u_tile0.u_stall_probe.held;
   assign held[1] = vperm_tb.dut.u_tile1.u_stall_probe.held;
@@ -138,6 +156,15 @@ module vperm_stall_count;
   assign occupancy[6] = vperm_tb.dut.u_tile6.u_stall_probe.occupancy;
   assign occupancy[7] = vperm_tb.dut.u_tile7.u_stall_probe.occupancy;
 
+  assign write_back[0] = vperm_tb.dut.u_tile0.u_stall_probe.write_back;
+  assign write_back[1] = vperm_tb.dut.u_tile1.u_stall_probe.write_back;
+  assign write_back[2] = vperm_tb.dut.u_tile2.u_stall_probe.write_back;
+  assign write_back[3] = vperm_tb.dut.u_tile3.u_stall_probe.write_back;
+  assign write_back[4] = vperm_tb.dut.u_tile4.u_stall_probe.write_back;
+  assign write_back[5] = vperm_tb.dut.u_tile5.u_stall_probe.write_back;
+  assign write_back[6] = vperm_tb.dut.u_tile6.u_stall_probe.write_back;
+  assign write_back[7] = vperm_tb.dut.u_tile7.u_stall_probe.write_back;
+
   wire counters_clear  = vperm_tb.dut.u_regs.u_csr.clear_counters;
   wire counters_enable = vperm_tb.dut.u_regs.u_csr.enable_q;
   wire core_reset_n    = vperm_tb.dut.u_regs.u_csr.rst_ni;
@@ -145,6 +172,8 @@ module vperm_stall_count;
   string names [REQUESTERS] = '{"ex_rd0", "ex_rd1", "ex_wr", "lsu_ld", "permute write", "lsu_st", "permute read"};
 
   bit [REQUESTERS*TILES-1:0] delayed [LAG];
+  bit [TILES-1:0]            delayed_write_back [LAG];
+  longint unsigned           permute_write_in_write_back;
   longint unsigned           by_tile [REQUESTERS][TILES];
   longint unsigned           by_requester [REQUESTERS];
   longint unsigned           total;
@@ -168,15 +197,21 @@ module vperm_stall_count;
   always @(posedge vperm_tb.clk_i) begin
     logic [REQUESTERS*TILES-1:0] now;
     bit [REQUESTERS*TILES-1:0] counted;
+    bit [TILES-1:0] counted_write_back;
+    bit in_window;
     int held_now;
     /*verilator unroll_disable*/
     for (int t = 0; t < TILES; t++)
       now[t * REQUESTERS +: REQUESTERS] = held[t];
     counted = delayed[LAG - 1];
+    counted_write_back = delayed_write_back[LAG - 1];
     /*verilator unroll_disable*/
-    for (int k = LAG - 1; k > 0; k--)
+    for (int k = LAG - 1; k > 0; k--) begin
       delayed[k] = delayed[k - 1];
+      delayed_write_back[k] = delayed_write_back[k - 1];
+    end
     delayed[0] = now;
+    delayed_write_back[0] = write_back;
 
     // A wire that the bind names and the tile lacks is left floating, so every probed value must be known.
     if (core_reset_n && $isunknown(now) && !unknown_seen) begin
@@ -188,6 +223,7 @@ module vperm_stall_count;
     if (!core_reset_n || counters_clear) begin
       by_tile = '{default: '{default: 0}};
       by_requester = '{default: 0};
+      permute_write_in_write_back = 0;
       total = 0;
       window = 0;
       worst = 0;
@@ -207,6 +243,12 @@ module vperm_stall_count;
         end
         by_requester[r] += longint'(any);
       end
+      // permute write held off in some tile that is writing back its slots
+      in_window = 1'b0;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < TILES; t++)
+        in_window |= counted[t * REQUESTERS + 4] & counted_write_back[t];
+      permute_write_in_write_back += longint'(in_window);
       held_now = $countones(now);
       if (held_now > worst) begin
         worst = held_now;
@@ -232,6 +274,8 @@ module vperm_stall_count;
         row = {row, $sformatf(" %4d", by_tile[r][t])};
       $display("%s", row);
     end
+    $display("independent stall count: permute write held off in some tile's write-back window in %0d of its %0d cycles",
+             permute_write_in_write_back, by_requester[4]);
     $display("independent stall count: most requesters held off in one cycle %0d, in cycle %0d; occupancy then:%s",
              worst, worst_cycle, worst_text);
     if (window != vperm_tb.stall_register_cycles)
@@ -285,7 +329,11 @@ bind vperm_tile vperm_stall_probe u_stall_probe (
   .sts_xbar_done_o             (sts_xbar_done_o),
   .xbar_src_valid_o            (xbar_src_valid_o),
   .xbar_src_ready_i            (xbar_src_ready_i),
+  .ring_in_valid_i             (ring_in_valid_i),
+  .ring_in_last_i              (ring_in_last_i),
+  .sts_round_done_o            (sts_round_done_o),
   .held                        (),
+  .write_back                  (),
   .occupancy                   ()
 );
 
