@@ -487,9 +487,9 @@ the specification describes the corrected design.
        refused instruction's outcome around a reset was not stated.
      - minor
      - Outcome stated by issue cycle.
-     - bench run ``test=hazards``: a refused instruction issued ten cycles
-       before a reset in mid-overlap. The one issued in the reset's first
-       five edges is not tested
+     - bench run ``test=hazards``: in a reset in mid-overlap, a refused
+       instruction issued ten cycles before it and one issued at its second
+       edge, then ERROR read after the release
    * - R43
      - Revised third attempt: the lane write picked before the load write's
        tie and could lose a cycle with another free bank offered.

@@ -4329,7 +4329,8 @@ module vperm_tb;
   endtask
 
   // rst_ni falls while a gather waits for its first round's write-back and a slide streams. A refused
-  // instruction issued ten cycles before completes with its error before the reset. After the release
+  // instruction issued ten cycles before completes with its error before the reset, and one issued at
+  // the reset's second edge never completes, so ERROR holds its reset value. After the release
   // every port is accessed and an instruction issued in the first cycle, and a gather alone then runs
   // within its bound, so the context, the credits and the tiles' queues restarted empty.
   task automatic hazard_reset_in_overlap();
@@ -4348,8 +4349,16 @@ module vperm_tb;
     if (refused_count != done_before + 1)
       fail("seq_error_o", "refused instruction issued ten cycles before the reset did not complete with its error before it");
     $display("hazards reset in overlap: rst_ni falls %0d cycles after the gather's issue", cycle - issued);
+
+    // A refused instruction presented as rst_ni falls handshakes at edge a2 and must end without seq_done_o.
+    done_before = refused_count;
+    issue_with(make_instr(OP_SLIDEUP, 14, 14, 0, 1, 0, 256, 1), 1'b0, 256, 256, 256, refused_id);
     rst_ni = 1'b0;
     tick(8);
+    if (issue_queue.size() != 0)
+      fail("bench", "refused instruction presented as rst_ni fell was not taken before the readies fell");
+    if (refused_count != done_before)
+      fail("seq_done_o", "refused instruction issued at the reset's second edge completed");
     access_every_port(26);
     issue(make_instr(OP_SLIDEDOWN, 13, 20, 0, 1, 0, 256, 7));
     rst_ni = 1'b1;
