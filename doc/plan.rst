@@ -1342,8 +1342,8 @@ wires inside the tiles, is an own check that binds it in.
      - a permute read and a permute write against handshaken port accesses
        to their word (R20), slides behind an older gather of their
        destination (R21), and handshakes of one cycle on one word. The
-       gather context: a slide on other registers and one reading only the
-       gather's source, both done before the gather (R29), the three chained
+       gather context: a slide on other registers done before the gather
+       (R29) and one reading only the gather's source, the three chained
        slides of Hazards of the overlap with source counts rising pass by
        pass (R45), a masked two-round ``vrgather.vv`` before a
        ``vcompress.vm`` (R45), a gather behind a gather, and a core reset
