@@ -203,6 +203,8 @@ stall-count-selftest: $(CELL_MODELS) tb/vperm_stall_count.sv $(BLOCK_RTL)
 	  > $(STALL_COUNT)/selftest/seed1.log 2>&1; \
 	if grep -q "^independent stall count equals STALL_CYCLES" $(STALL_COUNT)/selftest/seed1.log; then \
 	  echo "stall count passed a tile that never reports $(STALL_FLAG)"; exit 1; fi
+	! grep -m 1 "a probed wire is unknown" $(STALL_COUNT)/selftest/seed1.log || \
+	  { echo "stall count cannot probe this tile, so the selftest proves nothing"; exit 1; }
 	grep -m 1 "port=STALL_CYCLES independent count" $(STALL_COUNT)/selftest/seed1.log || \
 	  { echo "stall count failed, but not on the comparison"; exit 1; }
 	echo "stall count failed the tile without $(STALL_FLAG), as it must"
