@@ -4823,12 +4823,14 @@ module vperm_tb;
     /*verilator unroll_disable*/
     for (int s = 0; s < 6; s++) begin
       segment[s] = random_segment();
-      if (s == 5)
+      // The loop is braced, because a loop pragma directly under an if is taken as the if's whole body.
+      if (s == 5) begin
         /*verilator unroll_disable*/
         for (int k = 0; k < 8; k++) begin
           element[k] = random64();
           direct_dst_queue.push_back({1'b1, word_address(12, k), element[k]});
         end
+      end
       direct_segment(s, s == 5, segment[s]);
     end
     direct_wait(direct_round_at, 1, 200, "sts_round_done_o pulses");
@@ -4974,12 +4976,13 @@ module vperm_tb;
     if (direct_st_data.size() != 10 || direct_st_data[0] !== values[0])
       fail("lsu_st_rsp_data_o", $sformatf("direct tile: %0d store responses, the first %h, expected 10 and %h",
            direct_st_data.size(), direct_st_data.size() != 0 ? direct_st_data[0] : 64'd0, values[0]));
-    else
+    else begin
       /*verilator unroll_disable*/
       for (int k = 1; k < 10; k++)
         if (direct_st_data[k] !== values[others[k - 1]])
           fail("lsu_st_rsp_data_o", $sformatf("direct tile: store response %0d %h, expected %h", k, direct_st_data[k],
                values[others[k - 1]]));
+    end
 
     direct_clear_records();
     expected.delete();
