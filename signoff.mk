@@ -28,7 +28,8 @@ ci-early: $(TILE_PLACE) tile-abstract
 own-checks: check-floorplan check-floorplan-selftest check-top-floorplan check-top-floorplan-selftest \
 	flat-timing flat-timing-selftest \
 	scan-shift scan-shift-selftest four-state four-state-selftest check-utilization check-utilization-selftest \
-	check-clock-tree check-clock-tree-selftest check-reset-structure check-reset-structure-selftest
+	check-clock-tree check-clock-tree-selftest check-reset-structure check-reset-structure-selftest \
+	stall-count stall-count-selftest
 
 # Every level from a clean checkout to GDS, then the whole command on each,
 # the tile first, because the top's levels check reads the tile's verdict.

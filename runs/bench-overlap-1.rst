@@ -1,0 +1,144 @@
+Bench for the overlapped permute engine
+=======================================
+
+The overlap of the revised plan (gather context, out-of-order lane and
+permute writes, the 13-entry permute read window) needed a bench case for
+each new structure and for each case of "Hazards of the overlap", and an
+independent count of held-off requesters to check STALL_CYCLES. This record
+covers what was added, how the count was shown to fail on a counter that
+undercounts, and each case's result on the RTL of release 1.0 and on the
+new RTL (tile-overlap at c00a44e merged with engine-overlap at 160fd92 in a
+scratch copy).
+
+Two limits of the sign-off command shaped the work. Its bench takes at most
+twelve runs, and the bench may not reach inside the design: a reference to
+``dut.u_tile0`` and a ``bind`` into the arbiter were each refused by its
+design check (``fail bench/inside: 1 places where the bench reaches inside
+the design``). The new cases therefore join ``test=ordering`` and
+``test=hazards``, and the count, which needs the tiles' request and grant
+wires, lives in ``tb/vperm_stall_count.sv``, which only the own check
+``make stall-count`` compiles in. The sign-off bench's workload runs print
+that the count is not in their build.
+
+Independent stall count
+-----------------------
+
+A probe bound into every tile applies the definition of the interface
+document (Registers) to the wires that the tile lists for it. A requester
+served in order, and the lane and permute writes, are held off when their
+port (or queue) is full and a bank they ask for is taken while they get
+none. The store and permute reads count only when their oldest entry is
+refused, as review row R31 asks. The count then delays the OR over all
+tiles by four cycles and counts it while the counters run, cleared with
+them, so that it mirrors STALL_CYCLES over the same window.
+
+The probe takes ``store_oldest_request`` and ``permute_read_oldest_request``
+from the tile, the bank of the oldest entry when it is offered. A wire that
+the bind names and the tile lacks is left floating, so the count fails on
+any unknown probed value rather than counting zeros.
+
+It was first checked on a scratch copy of the release 1.0 RTL whose tile
+names its arbiter's wires as the new tile does (not committed), with the
+oldest-entry wires standing for the release's rule. Over the 6,017 counted
+cycles it equals STALL_CYCLES at both seeds:
+
+=========================  =========  =========
+held off, any tile         seed 1     seed 2
+=========================  =========  =========
+``ex_wr``                  374        298
+permute write              143        142
+permute read               416        462
+other requesters           0          0
+any requester              877        841
+STALL_CYCLES               877        841
+=========================  =========  =========
+
+These runs used the simulator of the own checks, whose STALL_CYCLES differs
+from the sign-off bench's (874 and 823) by a few cycles. Each run compares
+within itself, so the difference does not affect the check.
+
+The same copy with ``held_permute_write`` tied to 0 shows that the
+comparison fails on a counter that undercounts::
+
+  workload CYCLES 6017 STALL_CYCLES 763 over 6017 cycles
+  independent stall count over 6017 counted cycles: 877 cycles with some requester held off
+  independent stall count permute write any tile   143, by tile   76   86   77   67   59   54   47   48
+  FAIL test=workload cycle=9215 port=STALL_CYCLES independent count 877, STALL_CYCLES 763
+  BENCH FAIL 1 errors
+
+``make stall-count-selftest`` repeats this on any RTL by tying
+``held_lane_write`` (``STALL_FLAG``) to 0 in a copy made in the build
+folder. On the release 1.0 RTL as committed, ``make stall-count`` fails, as
+it must, because that tile has none of the listed wires::
+
+  FAIL test=workload cycle=1063 port=stall count a probed wire is unknown in cycle 1063 ...
+  FAIL test=workload cycle=9215 port=STALL_CYCLES independent count 0, STALL_CYCLES 877
+
+On the new RTL the count equals STALL_CYCLES at both seeds (own check,
+``make stall-count`` in the scratch copy):
+
+=========================================  =========  =========
+held off, any tile                         seed 1     seed 2
+=========================================  =========  =========
+``ex_wr``                                  16         31
+permute write                              12         10
+  of which in a tile's write-back window   3          5
+permute read                               31         46
+other requesters                           0          0
+any requester = STALL_CYCLES               59         87
+``bank_stall_pct``                         0.98       1.45
+=========================================  =========  =========
+
+The worst cycle holds off eight requesters at both seeds, the lane write in
+every tile, each with its three entries full and a load write queued::
+
+  independent stall count: most requesters held off in one cycle 8, in cycle 3347; occupancy then:
+    tile 0 held 0000100, waiting for a bank ex_rd0 1 ex_rd1 1 ex_wr 3 lsu_ld 1 lsu_st 0, command FIFO 1,
+    PREADs in the window 6, crossbar elements not retired 0
+
+``make stall-count-selftest`` there ties ``held_lane_write`` to 0 and fails
+as it must::
+
+  workload CYCLES 6017 STALL_CYCLES 43 over 6017 cycles
+  independent stall count over 6017 counted cycles: 59 cycles with some requester held off
+  FAIL test=workload cycle=9215 port=STALL_CYCLES independent count 59, STALL_CYCLES 43
+  stall count failed the tile without held_lane_write, as it must
+
+New cases
+---------
+
+The RTL of release 1.0 is that of d5067e4, unchanged up to this branch. The
+cases marked new observe an overlap that release 1.0 does not do, and each
+of them fails there as it should. The others are hazard checks that the
+release already meets.
+
+=============================================  ========  ==============  ==============
+case (run)                                     kind      release 1.0     new RTL
+=============================================  ========  ==============  ==============
+crossbar elements past a waiting one           new, R33  fails           passes
+  (ordering)
+write-back turns with crossbar elements        new, R37  fails, none     passes, 6
+  (ordering)                                             taken           taken
+write-back end with masked-off slots           R22       passes          passes
+  (ordering)
+bank-1 PREAD at each window position           new, R25  fails, 5 to 7   passes
+  (ordering)                                             of 13 enter
+credit burst, flag cycle by cycle (ordering)   new, R24  fails, 34       passes, 25 of
+                                                         cycles differ   25 cycles
+results waiting for the crossbar (ordering)    R31       passes          passes
+store reads behind their oldest (ordering)     R31       fails, 1 cycle  passes
+lane writes to a busy bank (ordering)          R31       passes          passes
+``ex_wr`` write past a waiting one (ordering)  new, R27  fails, 10       passes
+                                                         cycles late
+R30, R34 and R28 cases (ordering)              hazard    pass            pass
+slide in a gather's waits (hazards)            new, R29  fails, done 50  passes, done
+                                                         cycles after    94 cycles
+                                                         the gather      before
+chained slides behind a gather (hazards)       R45       pass            pass
+masked gather before a compress (hazards)      R45       passes          passes
+gather behind a gather (hazards)               hazard    passes          passes
+reset in mid-overlap (hazards)                 R42       passes          passes
+=============================================  ========  ==============  ==============
+
+The store-read case fails on release 1.0 because that tile counts the store
+read only when none of its entries is granted, which R31 changed.
