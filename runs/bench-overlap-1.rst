@@ -90,7 +90,8 @@ any requester = STALL_CYCLES               59         87
 =========================================  =========  =========
 
 The worst cycle holds off eight requesters at both seeds, the lane write in
-every tile, each with its three entries full and a load write queued::
+every tile, with three lane writes and a load write waiting for a bank in
+each (seed 1)::
 
   independent stall count: most requesters held off in one cycle 8, in cycle 3347; occupancy then:
     tile 0 held 0000100, waiting for a bank ex_rd0 1 ex_rd1 1 ex_wr 3 lsu_ld 1 lsu_st 0, command FIFO 1,
@@ -112,33 +113,90 @@ cases marked new observe an overlap that release 1.0 does not do, and each
 of them fails there as it should. The others are hazard checks that the
 release already meets.
 
-=============================================  ========  ==============  ==============
-case (run)                                     kind      release 1.0     new RTL
-=============================================  ========  ==============  ==============
-crossbar elements past a waiting one           new, R33  fails           passes
-  (ordering)
-write-back turns with crossbar elements        new, R37  fails, none     passes, 6
-  (ordering)                                             taken           taken
-write-back end with masked-off slots           R22       passes          passes
-  (ordering)
-bank-1 PREAD at each window position           new, R25  fails, 5 to 7   passes
-  (ordering)                                             of 13 enter
-credit burst, flag cycle by cycle (ordering)   new, R24  fails, 34       passes, 25 of
-                                                         cycles differ   25 cycles
-results waiting for the crossbar (ordering)    R31       passes          passes
-store reads behind their oldest (ordering)     R31       fails, 1 cycle  passes
-lane writes to a busy bank (ordering)          R31       passes          passes
-``ex_wr`` write past a waiting one (ordering)  new, R27  fails, 10       passes
-                                                         cycles late
-R30, R34 and R28 cases (ordering)              hazard    pass            pass
-slide in a gather's waits (hazards)            new, R29  fails, done 50  passes, done
-                                                         cycles after    94 cycles
-                                                         the gather      before
-chained slides behind a gather (hazards)       R45       pass            pass
-masked gather before a compress (hazards)      R45       passes          passes
-gather behind a gather (hazards)               hazard    passes          passes
-reset in mid-overlap (hazards)                 R42       passes          passes
-=============================================  ========  ==============  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 20 20
+
+   * - case
+     - run
+     - kind
+     - release 1.0
+     - new RTL
+   * - crossbar elements written past a waiting one
+     - ordering
+     - new, R33
+     - fails
+     - passes
+   * - write-back turns with crossbar elements
+     - ordering
+     - new, R37
+     - fails, none taken
+     - passes, 6 taken
+   * - write-back end with masked-off slots
+     - ordering
+     - R22
+     - passes
+     - passes
+   * - bank-1 PREAD at each window position
+     - ordering
+     - new, R25
+     - fails, 5 to 7 of 13 enter
+     - passes
+   * - credit burst, flag cycle by cycle
+     - ordering
+     - new, R24
+     - fails, 34 cycles differ
+     - passes, 25 cycles
+   * - results waiting for the crossbar
+     - ordering
+     - R31
+     - passes
+     - passes
+   * - store reads behind their oldest
+     - ordering
+     - R31
+     - fails, 1 cycle
+     - passes
+   * - lane writes to a busy bank
+     - ordering
+     - R31
+     - passes
+     - passes
+   * - ``ex_wr`` write past a waiting one
+     - ordering
+     - new, R27
+     - fails, 10 cycles late
+     - passes
+   * - cases of R30, R34 and R28
+     - ordering
+     - hazard
+     - pass
+     - pass
+   * - slide in a gather's waits
+     - hazards
+     - new, R29
+     - fails, done 50 cycles after the gather
+     - passes, done 94 cycles before it
+   * - chained slides behind a gather
+     - hazards
+     - R45
+     - pass
+     - pass
+   * - masked gather before a compress
+     - hazards
+     - R45
+     - passes
+     - passes
+   * - gather behind a gather
+     - hazards
+     - hazard
+     - passes
+     - passes
+   * - reset in mid-overlap
+     - hazards
+     - R42
+     - passes
+     - passes
 
 The store-read case fails on release 1.0 because that tile counts the store
 read only when none of its entries is granted, which R31 changed.
