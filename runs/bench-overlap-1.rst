@@ -200,3 +200,42 @@ release already meets.
 
 The store-read case fails on release 1.0 because that tile counts the store
 read only when none of its entries is granted, which R31 changed.
+
+Sign-off bench on the new RTL
+-----------------------------
+
+``signoff run signoff/vperm.toml --only design,bench -j 4`` on the scratch
+copy of the new RTL passes 15 of its 16 items. The ordering and hazards
+runs pass there too, and so do both workload runs:
+
+===========================  =========  =========
+sign-off bench               seed 1     seed 2
+===========================  =========  =========
+STALL_CYCLES                 40         34
+``bank_stall_pct``           0.66       0.57
+===========================  =========  =========
+
+The runs took 49 s in all against the 40 s that the sign-off command asks
+for, and the command notes it. On release 1.0 with the new cases the same
+runs took 37 s; the new cases add about a second, and the rest comes from
+the new RTL, whose gather run alone grew from 6.8 to 9.4 s.
+
+``test=resets``, which this work did not change, fails there::
+
+  FAIL test=resets cycle=6242 port=ready a ready is high 5 edges into the core reset
+
+The same run passes in the simulator of the own checks, which also reads
+59 and 87 stall cycles for the workload where the sign-off bench reads 40
+and 34. On release 1.0 the two simulators differed by 3 and 18 cycles. The
+cause of both differences was not found; the sign-off bench's figures are
+those of record.
+
+The sign-off bench's simulator takes a loop pragma comment placed directly
+under an ``if`` or ``else`` without ``begin`` as that branch's whole body,
+so the loop below runs whatever the condition. The write-back case first
+sent 48 crossbar elements instead of 8 there, and its two loops are now
+braced. The same form stands in the bench's pass-availability loop of
+``check_written``, where it makes the loop run for whole-register and
+refused instructions too; the times it records are read only for other
+instructions, so no check changes, and the line was left as it is.
+
