@@ -226,8 +226,10 @@ the new RTL, whose gather run alone grew from 6.8 to 9.4 s.
 
 The same run passes in the simulator of the own checks, which also reads
 59 and 87 stall cycles for the workload where the sign-off bench reads 40
-and 34. On release 1.0 the two simulators differed by 3 and 18 cycles. The
-cause of both differences was not found; the sign-off bench's figures are
+and 34 (on release 1.0 they differed by 3 and 18 cycles). The two
+simulators draw different registers for the sustained phase from its second
+permute instruction on, so they run different workloads. The cause of that,
+and of the resets failure, was not found; the sign-off bench's figures are
 those of record.
 
 The sign-off bench's simulator takes a loop pragma comment placed directly
