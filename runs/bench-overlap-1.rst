@@ -215,6 +215,22 @@ STALL_CYCLES                 40         34
 ``bank_stall_pct``           0.66       0.57
 ===========================  =========  =========
 
+The same bench built by the sign-off command's simulator with
+``tb/vperm_stall_count.sv`` added (a scratch build outside the repository)
+gives the count of record by requester, equal to STALL_CYCLES at both
+seeds:
+
+=========================================  =========  =========
+held off, any tile                         seed 1     seed 2
+=========================================  =========  =========
+``ex_wr``                                  14         19
+permute write                              8          7
+  of which in a tile's write-back window   0          3
+permute read                               18         8
+other requesters                           0          0
+any requester = STALL_CYCLES               40         34
+=========================================  =========  =========
+
 The runs took 49 s in all against the 40 s that the sign-off command asks
 for, and the command notes it. On release 1.0 with the new cases the same
 runs took 37 s; the new cases add about a second, and the rest comes from
