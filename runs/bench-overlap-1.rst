@@ -236,7 +236,12 @@ for, and the command notes it. On release 1.0 with the new cases the same
 runs took 37 s; the new cases add about a second, and the rest comes from
 the new RTL, whose gather run alone grew from 6.8 to 9.4 s.
 
-``test=resets``, which this work did not change, fails there::
+The tile's configuration (``signoff/vperm_tile.toml``, the same bench with
+the tile under test at ``dut.u_tile0``) gives the same verdicts, 14 of 15
+items, with 43 s of runs; it notes that the tile is now also tested as
+``vperm_tb.direct_tile``.
+
+``test=resets``, which this work did not change, fails in both::
 
   FAIL test=resets cycle=6242 port=ready a ready is high 5 edges into the core reset
 
