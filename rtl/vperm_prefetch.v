@@ -5,7 +5,8 @@ module vperm_prefetch #(
   parameter MAP_AT_PUSH = 0,  // 1: map the bank before the entry register, for a push from registers
   parameter HOLD = 0,         // 1: a result leaves no earlier than the fourth cycle after its push
   parameter RESERVE = 0,      // 1: ready also leaves room for a push already in flight
-  parameter ORDERED = 0       // 1: entries take part in same-word ordering
+  parameter ORDERED = 0,      // 1: entries take part in same-word ordering
+  parameter DATA_REGS = 0     // 0: every entry holds its result, else a shared pool of this size
 ) (
   input                  clk_i,
   input                  rst_ni,
@@ -97,12 +98,9 @@ module vperm_prefetch #(
     for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       localparam [POINTER_WIDTH-1:0] INDEX = e;
       wire                   field_clk;
-      wire                   data_clk;
       wire [3:0]             bank;
       wire [7:0]             bank_addr;
-      wire [63:0]            fill_data;
       reg  [FIELD_WIDTH-1:0] field_q;
-      reg  [63:0]            data_q;
 
       vperm_clock_gate u_field_gate (
         .clk_i     (clk_i),
@@ -143,24 +141,31 @@ module vperm_prefetch #(
 
       assign bank_addr = {field_q[9:5], field_q[4:2]};
 
-      assign fill_data = ({64{bank[0]}} & bank_rdata_i[63:0])
-                       | ({64{bank[1]}} & bank_rdata_i[127:64])
-                       | ({64{bank[2]}} & bank_rdata_i[191:128])
-                       | ({64{bank[3]}} & bank_rdata_i[255:192]);
+      if (DATA_REGS == 0) begin : g_own_data
+        wire        data_clk;
+        wire [63:0] fill_data;
+        reg  [63:0] data_q;
 
-      vperm_clock_gate u_data_gate (
-        .clk_i     (clk_i),
-        .en_i      (fill_q[e]),
-        .test_en_i (test_en_i),
-        .gclk_o    (data_clk)
-      );
+        assign fill_data = ({64{bank[0]}} & bank_rdata_i[63:0])
+                         | ({64{bank[1]}} & bank_rdata_i[127:64])
+                         | ({64{bank[2]}} & bank_rdata_i[191:128])
+                         | ({64{bank[3]}} & bank_rdata_i[255:192]);
 
-      always @(posedge data_clk) begin
-        data_q <= fill_data;
+        vperm_clock_gate u_data_gate (
+          .clk_i     (clk_i),
+          .en_i      (fill_q[e]),
+          .test_en_i (test_en_i),
+          .gclk_o    (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+          data_q <= fill_data;
+        end
+
+        assign entry_data[e*64 +: 64] = data_q;
       end
 
       assign fields[e*FIELD_WIDTH +: FIELD_WIDTH] = field_q;
-      assign entry_data[e*64 +: 64] = data_q;
       assign entry_addr[e*8 +: 8] = bank_addr;
       assign entry_bank[e*4 +: 4] = bank;
       assign entry_addr_o[e*10 +: 10] = field_q[9:0];
@@ -173,6 +178,16 @@ module vperm_prefetch #(
       or_bytes = 8'd0;
       for (n = 0; n < ENTRIES; n = n + 1) begin
         or_bytes = or_bytes | bytes[n*8 +: 8];
+      end
+    end
+  endfunction
+
+  function [3:0] or_nibbles(input [ENTRIES*4-1:0] nibbles);
+    integer n;
+    begin
+      or_nibbles = 4'd0;
+      for (n = 0; n < ENTRIES; n = n + 1) begin
+        or_nibbles = or_nibbles | nibbles[n*4 +: 4];
       end
     end
   endfunction
@@ -226,6 +241,8 @@ module vperm_prefetch #(
   endgenerate
 
   wire [4*ENTRIES-1:0] select;   // bit k*ENTRIES+e: entry e is the one offered to bank k
+  wire [3:0]           has_candidate;
+  wire [3:0]           allowed;         // banks on which a read may take a data register
 
   genvar k;
   generate
@@ -252,7 +269,8 @@ module vperm_prefetch #(
         assign offered[a*8 +: 8] = {8{select[k*ENTRIES + a]}} & entry_addr[a*8 +: 8];
       end
 
-      assign arb_request_o[k] = |candidate;
+      assign has_candidate[k] = |candidate;
+      assign arb_request_o[k] = has_candidate[k] & allowed[k];
       assign arb_addr_o[k*8 +: 8] = or_bytes(offered);
     end
   endgenerate
@@ -320,9 +338,191 @@ module vperm_prefetch #(
     end
   endgenerate
 
-  // HEAD
-  wire [63:0] head_raw = entry_data[head_q*64 +: 64];
+  // DATA REGISTERS
+  // A granted read takes a data register until its result leaves, and a zero result takes none.
+  // The last free register is kept for the oldest pending read, so the head never waits for a
+  // younger result to leave. Younger reads are offered on at most one bank fewer than there are
+  // free registers, lowest bank first, so that no grant can find the pool empty.
   wire        head_skip = fields[head_q*FIELD_WIDTH + 10];
+  wire [63:0] head_raw;
+
+  function [2:0] count_ones(input [3:0] bits);
+    count_ones = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]} + {2'b00, bits[3]};
+  endfunction
+
+  generate
+    if (DATA_REGS != 0) begin : g_pool
+      localparam REG_WIDTH = $clog2(DATA_REGS);
+
+      reg  [DATA_REGS-1:0]         free_q;
+      reg  [DATA_REGS-1:0]         fill_reg_q;
+      reg  [4*DATA_REGS-1:0]       fill_bank_q;   // bit r*4+k: register r fills from bank k
+      reg  [ENTRIES*REG_WIDTH-1:0] pointer_q;     // data register of each entry
+      reg  [3:0]                   free_count;
+      wire [DATA_REGS*64-1:0]      reg_data;
+      wire [ENTRIES-1:0]           oldest;
+      wire [3:0]                   oldest_bank;
+      wire [ENTRIES*4-1:0]         oldest_bank_terms;
+      wire [3:0]                   first;
+      wire [3:0]                   others;
+      wire [3:0]                   others_allowed;
+      wire [4*DATA_REGS-1:0]       nth_free;      // bit n*DATA_REGS+r: r is the n-th free register
+      wire [4*DATA_REGS-1:0]       bank_reg;      // bit k*DATA_REGS+r: bank k would take register r
+      wire [4*REG_WIDTH-1:0]       bank_reg_index;
+      wire [DATA_REGS-1:0]         taken;
+      wire [DATA_REGS-1:0]         released;
+      integer                      n;
+
+      always @(*) begin
+        free_count = 4'd0;
+        for (n = 0; n < DATA_REGS; n = n + 1) begin
+          free_count = free_count + {3'b000, free_q[n]};
+        end
+      end
+
+      // Oldest pending entry and its bank, when it is offered there.
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_oldest
+        wire [ENTRIES-1:0] ahead;
+
+        for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
+          assign ahead[b] = pending[b] & older_q[b*ENTRIES + a];
+        end
+
+        assign oldest[a] = pending[a] & ~|ahead;
+        assign oldest_bank_terms[a*4 +: 4] = {4{oldest[a] & ~entry_hold[a]}} & entry_bank[a*4 +: 4];
+      end
+
+      assign oldest_bank = or_nibbles(oldest_bank_terms);
+      assign first = has_candidate & oldest_bank & {4{free_count != 4'd0}};
+      assign others = has_candidate & ~oldest_bank;
+
+      for (k = 0; k < 4; k = k + 1) begin : g_other_bank
+        wire [3:0] lower = others & ((4'b0001 << k) - 4'b0001);
+
+        assign others_allowed[k] = others[k]
+                                 & (({1'b0, count_ones(lower)} + 4'd1) < free_count);
+      end
+
+      assign allowed = first | others_allowed;
+
+      // The n-th free register goes to the n-th allowed bank.
+      for (a = 0; a < DATA_REGS; a = a + 1) begin : g_rank
+        wire [DATA_REGS-1:0] lower = free_q & ((1 << a) - 1);
+        reg  [3:0]           below;
+        integer              m;
+
+        always @(*) begin
+          below = 4'd0;
+          for (m = 0; m < DATA_REGS; m = m + 1) begin
+            below = below + {3'b000, lower[m]};
+          end
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin : g_nth
+          assign nth_free[k*DATA_REGS + a] = free_q[a] & (below == k);
+        end
+      end
+
+      for (k = 0; k < 4; k = k + 1) begin : g_bank_reg
+        wire [2:0] rank = count_ones(allowed & ((4'b0001 << k) - 4'b0001));
+        reg  [REG_WIDTH-1:0] index;
+        integer m;
+
+        assign bank_reg[k*DATA_REGS +: DATA_REGS] = nth_free[rank[1:0]*DATA_REGS +: DATA_REGS];
+
+        always @(*) begin
+          index = {REG_WIDTH{1'b0}};
+          for (m = 0; m < DATA_REGS; m = m + 1) begin
+            index = index | ({REG_WIDTH{bank_reg[k*DATA_REGS + m]}} & m[REG_WIDTH-1:0]);
+          end
+        end
+
+        assign bank_reg_index[k*REG_WIDTH +: REG_WIDTH] = index;
+      end
+
+      for (a = 0; a < DATA_REGS; a = a + 1) begin : g_take
+        wire [3:0] by_bank;
+
+        for (k = 0; k < 4; k = k + 1) begin : g_bank
+          assign by_bank[k] = arb_grant_i[k] & bank_reg[k*DATA_REGS + a];
+        end
+
+        assign taken[a] = |by_bank;
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            fill_bank_q[a*4 +: 4] <= 4'b0000;
+          end else if (taken[a]) begin
+            fill_bank_q[a*4 +: 4] <= by_bank;
+          end
+        end
+      end
+
+      assign released = {DATA_REGS{pop_i & ~head_skip}}
+                      & ({{(DATA_REGS-1){1'b0}}, 1'b1} << pointer_q[head_q*REG_WIDTH +: REG_WIDTH]);
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          free_q <= {DATA_REGS{1'b1}};
+          fill_reg_q <= {DATA_REGS{1'b0}};
+        end else begin
+          free_q <= (free_q & ~taken) | released;
+          fill_reg_q <= taken;
+        end
+      end
+
+      // Each issued entry records the register of the bank it was granted.
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_pointer
+        reg [REG_WIDTH-1:0] index;
+        integer m;
+
+        always @(*) begin
+          index = {REG_WIDTH{1'b0}};
+          for (m = 0; m < 4; m = m + 1) begin
+            index = index | ({REG_WIDTH{select[m*ENTRIES + a] & arb_grant_i[m]}}
+                             & bank_reg_index[m*REG_WIDTH +: REG_WIDTH]);
+          end
+        end
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            pointer_q[a*REG_WIDTH +: REG_WIDTH] <= {REG_WIDTH{1'b0}};
+          end else if (issue[a]) begin
+            pointer_q[a*REG_WIDTH +: REG_WIDTH] <= index;
+          end
+        end
+      end
+
+      for (a = 0; a < DATA_REGS; a = a + 1) begin : g_data
+        wire        data_clk;
+        wire [3:0]  bank = fill_bank_q[a*4 +: 4];
+        reg  [63:0] data_q;
+
+        vperm_clock_gate u_data_gate (
+          .clk_i     (clk_i),
+          .en_i      (fill_reg_q[a]),
+          .test_en_i (test_en_i),
+          .gclk_o    (data_clk)
+        );
+
+        always @(posedge data_clk) begin
+          data_q <= ({64{bank[0]}} & bank_rdata_i[63:0])
+                  | ({64{bank[1]}} & bank_rdata_i[127:64])
+                  | ({64{bank[2]}} & bank_rdata_i[191:128])
+                  | ({64{bank[3]}} & bank_rdata_i[255:192]);
+        end
+
+        assign reg_data[a*64 +: 64] = data_q;
+      end
+
+      assign head_raw = reg_data[pointer_q[head_q*REG_WIDTH +: REG_WIDTH]*64 +: 64];
+    end else begin : g_no_pool
+      assign allowed = 4'b1111;
+      assign head_raw = entry_data[head_q*64 +: 64];
+    end
+  endgenerate
+
+  // HEAD
 
   assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
   assign head_data_o = head_raw & {64{~head_skip}};
