@@ -1,0 +1,286 @@
+// Write requester whose entries are written in any order as their banks come free.
+module vperm_write_queue #(
+  parameter ENTRIES = 4,
+  parameter MAP_AT_PUSH = 0,  // 1: map the bank before the entry register
+  parameter REPORT = 0        // 1: marked entries stay until reported, in arrival order
+) (
+  input                   clk_i,
+  input                   rst_ni,
+  input                   test_en_i,
+
+  // REQUESTS
+  input                   push_i,
+  input  [9:0]            push_addr_i,
+  input  [63:0]           push_data_i,
+  input                   push_we_i,       // 0: no write, the entry is done at once
+  input                   push_report_i,   // reported on report_o when done
+  output                  ready_o,
+  output                  space_next_o,    // value ready_o takes in the next cycle
+  output                  full_o,
+
+  // ARBITER
+  output [3:0]            offer_o,         // per bank, an entry waits for it
+  output [31:0]           offer_addr_o,    // per bank, address of its oldest waiting entry
+  output [255:0]          offer_data_o,
+  input  [3:0]            free_i,          // banks that no higher requester takes
+  output [3:0]            grant_o,         // the bank taken, at most one
+
+  // SAME-WORD ORDER
+  input  [ENTRIES-1:0]    hold_i,          // not offered this cycle
+  output [ENTRIES-1:0]    entry_wait_o,    // pushed and not yet written
+  output [ENTRIES-1:0]    entry_fresh_o,   // pushed in the previous cycle
+  output [ENTRIES-1:0]    entry_grant_o,   // written in this cycle
+  output [ENTRIES*10-1:0] entry_addr_o,
+
+  // RETIREMENT
+  output                  written_o,       // an unmarked entry was written in this cycle
+  output                  report_o         // the oldest marked entry is done
+);
+
+  // ENTRY STATE
+  reg  [ENTRIES-1:0] valid_q;
+  reg  [ENTRIES-1:0] done_q;     // written or dropped, waiting for its report
+  reg  [ENTRIES-1:0] report_q;
+  reg  [ENTRIES-1:0] fresh_q;
+  reg                ready_q;
+
+  wire [ENTRIES-1:0] pending = valid_q & ~done_q;
+  wire [ENTRIES-1:0] free_entry = ~valid_q;
+  wire [ENTRIES-1:0] push_entry;
+  wire [ENTRIES-1:0] grant_entry;
+  wire [ENTRIES-1:0] leaving;
+
+  // A push takes the lowest free entry, found from registers.
+  genvar a;
+  genvar b;
+  genvar c;
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_push
+      if (a == 0) begin : g_first
+        assign push_entry[a] = push_i & free_entry[0];
+      end else begin : g_next
+        assign push_entry[a] = push_i & free_entry[a] & ~|free_entry[a-1:0];
+      end
+    end
+  endgenerate
+
+  // ENTRIES
+  wire [ENTRIES*4-1:0]  entry_bank;
+  wire [ENTRIES*8-1:0]  entry_bank_addr;
+  wire [ENTRIES*64-1:0] entry_data;
+
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
+      wire        entry_clk;
+      wire [3:0]  bank;
+      wire [7:0]  unused_bank_addr;
+      reg  [9:0]  addr_q;
+      reg  [63:0] data_q;
+
+      vperm_clock_gate u_gate (
+        .clk_i     (clk_i),
+        .en_i      (push_entry[a]),
+        .test_en_i (test_en_i),
+        .gclk_o    (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        addr_q <= push_addr_i;
+        data_q <= push_data_i;
+      end
+
+      if (MAP_AT_PUSH != 0) begin : g_early_map
+        wire [3:0] push_bank;
+        wire [7:0] unused_push_bank_addr;
+        reg  [3:0] bank_q;
+
+        vperm_bank_map u_map (
+          .addr_i      (push_addr_i),
+          .bank_o      (push_bank),
+          .bank_addr_o (unused_push_bank_addr)
+        );
+
+        always @(posedge entry_clk) begin
+          bank_q <= push_bank;
+        end
+
+        assign bank = bank_q;
+      end else begin : g_late_map
+        vperm_bank_map u_map (
+          .addr_i      (addr_q),
+          .bank_o      (bank),
+          .bank_addr_o (unused_bank_addr)
+        );
+      end
+
+      assign entry_bank[a*4 +: 4] = bank;
+      assign entry_bank_addr[a*8 +: 8] = {addr_q[9:5], addr_q[4:2]};
+      assign entry_data[a*64 +: 64] = data_q;
+      assign entry_addr_o[a*10 +: 10] = addr_q;
+    end
+  endgenerate
+
+  // AGE
+  // Bit a*ENTRIES+b is set when entry a is older than entry b. A pushed entry is the youngest.
+  reg [ENTRIES*ENTRIES-1:0] older_q;
+
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_age
+      for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            older_q[a*ENTRIES + b] <= 1'b0;
+          end else if (push_entry[b] & (a != b)) begin
+            older_q[a*ENTRIES + b] <= 1'b1;
+          end else if (push_entry[a]) begin
+            older_q[a*ENTRIES + b] <= 1'b0;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // OFFERS
+  // Each bank is offered the oldest waiting entry on it. All terms come from registers and the
+  // same-word holds, never from another requester's grant.
+  wire [ENTRIES-1:0] eligible = pending & ~hold_i;
+  wire [ENTRIES*4-1:0] select;   // bit a*4+k: entry a is offered to bank k
+
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_select
+      wire [3:0] bank = entry_bank[a*4 +: 4];
+
+      for (b = 0; b < 4; b = b + 1) begin : g_bank
+        wire [ENTRIES-1:0] ahead;
+
+        for (c = 0; c < ENTRIES; c = c + 1) begin : g_other
+          assign ahead[c] = eligible[c] & entry_bank[c*4 + b] & older_q[c*ENTRIES + a];
+        end
+
+        assign select[a*4 + b] = eligible[a] & bank[b] & ~|ahead;
+      end
+    end
+  endgenerate
+
+  function [63:0] pick_data(input [ENTRIES-1:0] one_hot, input [ENTRIES*64-1:0] words);
+    integer n;
+    begin
+      pick_data = 64'd0;
+      for (n = 0; n < ENTRIES; n = n + 1) begin
+        pick_data = pick_data | ({64{one_hot[n]}} & words[n*64 +: 64]);
+      end
+    end
+  endfunction
+
+  function [7:0] pick_addr(input [ENTRIES-1:0] one_hot, input [ENTRIES*8-1:0] bytes);
+    integer n;
+    begin
+      pick_addr = 8'd0;
+      for (n = 0; n < ENTRIES; n = n + 1) begin
+        pick_addr = pick_addr | ({8{one_hot[n]}} & bytes[n*8 +: 8]);
+      end
+    end
+  endfunction
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_offer
+      wire [ENTRIES-1:0] chosen;
+
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
+        assign chosen[a] = select[a*4 + b];
+      end
+
+      assign offer_o[b] = |chosen;
+      assign offer_addr_o[b*8 +: 8] = pick_addr(chosen, entry_bank_addr);
+      assign offer_data_o[b*64 +: 64] = pick_data(chosen, entry_data);
+    end
+  endgenerate
+
+  // PICK
+  // The oldest entry on a bank that no higher requester takes is written. It is also the oldest
+  // waiting entry of its bank, so the bank's address and data already show it.
+  wire [ENTRIES-1:0] takeable;
+
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_pick
+      wire [ENTRIES-1:0] ahead;
+
+      assign takeable[a] = eligible[a] & |(entry_bank[a*4 +: 4] & free_i);
+
+      for (b = 0; b < ENTRIES; b = b + 1) begin : g_other
+        assign ahead[b] = takeable[b] & older_q[b*ENTRIES + a];
+      end
+
+      assign grant_entry[a] = takeable[a] & ~|ahead;
+    end
+  endgenerate
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_grant
+      wire [ENTRIES-1:0] on_bank;
+
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
+        assign on_bank[a] = grant_entry[a] & entry_bank[a*4 + b];
+      end
+
+      assign grant_o[b] = |on_bank;
+    end
+  endgenerate
+
+  // RETIREMENT
+  // A marked entry keeps its place after its write until every older marked entry is done, and
+  // one is reported a cycle. Unmarked entries leave at their write.
+  wire [ENTRIES-1:0] reported;
+
+  generate
+    if (REPORT != 0) begin : g_report
+      wire [ENTRIES-1:0] marked = valid_q & report_q;
+      wire [ENTRIES-1:0] oldest;
+
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_oldest
+        wire [ENTRIES-1:0] ahead;
+
+        for (b = 0; b < ENTRIES; b = b + 1) begin : g_other
+          assign ahead[b] = marked[b] & older_q[b*ENTRIES + a];
+        end
+
+        assign oldest[a] = marked[a] & ~|ahead;
+      end
+
+      assign reported = oldest & (done_q | grant_entry);
+    end else begin : g_no_report
+      assign reported = {ENTRIES{1'b0}};
+    end
+  endgenerate
+
+  assign leaving = (grant_entry & ~report_q) | reported;
+
+  wire [ENTRIES-1:0] valid_next = (valid_q & ~leaving) | push_entry;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      valid_q <= {ENTRIES{1'b0}};
+      done_q <= {ENTRIES{1'b0}};
+      report_q <= {ENTRIES{1'b0}};
+      fresh_q <= {ENTRIES{1'b0}};
+      ready_q <= 1'b0;
+    end else begin
+      valid_q <= valid_next;
+      done_q <= push_i ? ((done_q | grant_entry) & ~push_entry) | (push_entry & {ENTRIES{~push_we_i}})
+                       : (done_q | grant_entry);
+      report_q <= (report_q & ~push_entry) | (push_entry & {ENTRIES{push_report_i & (REPORT != 0)}});
+      fresh_q <= push_entry;
+      ready_q <= ~&valid_next;
+    end
+  end
+
+  assign ready_o = ready_q;
+  assign space_next_o = ~&valid_next;
+  assign full_o = ~ready_q;
+  assign entry_wait_o = pending;
+  assign entry_fresh_o = fresh_q;
+  assign entry_grant_o = grant_entry;
+  assign written_o = |(grant_entry & ~report_q);
+  assign report_o = |reported;
+
+endmodule
