@@ -12,6 +12,7 @@
     "rtl/vperm_read_port.v",
     "rtl/vperm_skid_buffer.v",
     "rtl/vperm_sram_256x64.v",
+    "rtl/vperm_write_queue.v",
     "rtl/vperm.v",
     "rtl/vperm_seq_if.v",
     "rtl/vperm_decode.v",

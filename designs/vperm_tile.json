@@ -11,7 +11,8 @@
     "rtl/vperm_prefetch.v",
     "rtl/vperm_read_port.v",
     "rtl/vperm_skid_buffer.v",
-    "rtl/vperm_sram_256x64.v"
+    "rtl/vperm_sram_256x64.v",
+    "rtl/vperm_write_queue.v"
   ],
   "inc": [],
   "clocks": [

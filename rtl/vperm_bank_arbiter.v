@@ -1,38 +1,38 @@
 // Grants each register-file bank to one requester a cycle by priority class and round robin, keeping
 // the accesses to one word in handshake order.
-module vperm_bank_arbiter (
+module vperm_bank_arbiter #(
+  parameter PERMUTE_READS = 13,
+  parameter PERMUTE_WRITES = 4     // at least the lane write's three
+) (
   input          clk_i,
   input          rst_ni,
 
   // EXECUTION-LANE READS
-  input          read0_valid_i,
-  input  [3:0]   read0_bank_i,
+  input  [3:0]   read0_request_i,        // bank of the head request
   input  [7:0]   read0_addr_i,
   output         read0_grant_o,
-  input          read1_valid_i,
-  input  [3:0]   read1_bank_i,
+  input  [3:0]   read1_request_i,
   input  [7:0]   read1_addr_i,
   output         read1_grant_o,
 
-  // EXECUTION-LANE AND LOAD WRITES
-  input          lane_write_valid_i,
-  input  [3:0]   lane_write_bank_i,
-  input  [7:0]   lane_write_addr_i,
-  input  [63:0]  lane_write_data_i,
-  output         lane_write_grant_o,
-  input          load_write_valid_i,
-  input  [3:0]   load_write_bank_i,
+  // LANE WRITE
+  // Offers its oldest waiting entry on every bank and takes at most one of the banks it is given.
+  input  [31:0]  lane_write_addr_i,      // per bank, its oldest waiting entry
+  input  [255:0] lane_write_data_i,
+  output [3:0]   lane_write_free_o,
+  input  [3:0]   lane_write_grant_i,
+
+  // LOAD WRITE
+  input  [3:0]   load_write_request_i,   // bank of the head request
   input  [7:0]   load_write_addr_i,
   input  [63:0]  load_write_data_i,
   output         load_write_grant_o,
 
   // PERMUTE WRITE
-  input          permute_write_valid_i,
-  input  [3:0]   permute_write_bank_i,
-  input  [7:0]   permute_write_addr_i,
-  input  [63:0]  permute_write_data_i,
-  output         permute_write_grant_o,
-  input          permute_write_pop_i,    // granted, or retired without a write
+  input  [31:0]  permute_write_addr_i,
+  input  [255:0] permute_write_data_i,
+  output [3:0]   permute_write_free_o,
+  input  [3:0]   permute_write_grant_i,
 
   // STORE AND PERMUTE READS
   // Each offers its oldest pending read in every bank and can be granted several banks at once.
@@ -44,74 +44,80 @@ module vperm_bank_arbiter (
   output [3:0]   permute_read_grant_o,
 
   // QUEUED REQUESTS
-  // Every queued request of the ordered ports by its word address, head first, with its valid bit
-  // and a flag for a request pushed in the previous cycle.
+  // The in-order ports list their requests head first, with a flag for a request pushed in the
+  // previous cycle. The other requesters list them by entry.
   input  [2:0]   read0_entry_valid_i,
   input  [2:0]   read0_entry_fresh_i,
   input  [29:0]  read0_entry_addr_i,
   input  [2:0]   read1_entry_valid_i,
   input  [2:0]   read1_entry_fresh_i,
   input  [29:0]  read1_entry_addr_i,
-  input  [2:0]   lane_write_entry_valid_i,
-  input  [2:0]   lane_write_entry_fresh_i,
-  input  [29:0]  lane_write_entry_addr_i,
   input  [2:0]   load_write_entry_valid_i,
   input  [2:0]   load_write_entry_fresh_i,
   input  [29:0]  load_write_entry_addr_i,
-  input  [3:0]   store_entry_wait_i,     // pushed and not yet granted
+  input  [2:0]   lane_write_entry_wait_i,      // pushed and not yet written
+  input  [2:0]   lane_write_entry_fresh_i,
+  input  [2:0]   lane_write_entry_grant_i,     // written in this cycle
+  input  [29:0]  lane_write_entry_addr_i,
+  output [2:0]   lane_write_hold_o,            // per entry: not offered this cycle
+  input  [PERMUTE_WRITES-1:0]    permute_write_entry_fresh_i,
+  input  [PERMUTE_WRITES*10-1:0] permute_write_entry_addr_i,
+  output [PERMUTE_WRITES-1:0]    permute_write_hold_o,
+  input  [3:0]   store_entry_wait_i,           // pushed and not yet granted
   input  [3:0]   store_entry_fresh_i,
-  input  [3:0]   store_entry_grant_i,    // granted in this cycle
+  input  [3:0]   store_entry_grant_i,          // granted in this cycle
   input  [39:0]  store_entry_addr_i,
-  output [3:0]   store_hold_o,           // per entry: not offered this cycle
-  input  [2:0]   permute_write_entry_valid_i,
-  input  [2:0]   permute_write_entry_fresh_i,
-  input  [29:0]  permute_write_entry_addr_i,
-  input  [4:0]   permute_read_entry_fresh_i,
-  input  [49:0]  permute_read_entry_addr_i,
-  output [4:0]   permute_read_hold_o,
+  output [3:0]   store_hold_o,
+  input  [PERMUTE_READS-1:0]    permute_read_entry_fresh_i,
+  input  [PERMUTE_READS*10-1:0] permute_read_entry_addr_i,
+  output [PERMUTE_READS-1:0]    permute_read_hold_o,
 
   // BANKS
   output [3:0]   bank_req_o,
   output [3:0]   bank_we_o,
   output [31:0]  bank_addr_o,
-  output [255:0] bank_wdata_o,
-  output [6:0]   refused_o       // {permute read, store, permute write, load, lane write, read1, read0}
+  output [255:0] bank_wdata_o
 );
 
   // SAME-WORD ORDER
   // Lane reads, lane and load writes and store reads of one word take effect in handshake order. In
   // the cycle after its push a request compares its word address with the other ports' queues, all
-  // of them registers. Its first offer is held when an older conflicting request to the word still
-  // waits, and it keeps a count per port of the grants it must wait for in the cycles that follow.
-  // Every wait points at a strictly older request, so the waits never form a loop.
-  // Permute writes and reads wait in the same way for the port requests queued ahead of them,
-  // because the sequencer may chain on a port access as soon as its handshake is done. No port
-  // request waits for a permute access.
-  localparam PORTS = 4;           // read0, read1, lane write, load write
-  localparam QUEUES = 5;          // the ports and the permute write
+  // of them registers. It is held in that cycle when an older conflicting request to the word still
+  // waits, and it records what it must wait for in the cycles that follow: a count of grants for an
+  // in-order port, and one bit per entry for the lane write and the store read, whose entries are
+  // served in any order. A bit clears in the cycle its entry is granted, so a later request that
+  // reuses the entry is never waited for. Every wait points at a strictly older request, so the
+  // waits never form a loop. Permute writes and reads wait in the same way for the port requests
+  // queued ahead of them, because the sequencer may chain on a port access as soon as its handshake
+  // is done. No port request waits for a permute access.
   localparam DEPTH = 3;
-  localparam STORE_ENTRIES = 4;
-  localparam READ_ENTRIES = 9;    // store reads, then permute reads
+  localparam LANE_WRITES = 3;
+  localparam STORES = 4;
+  localparam WRITE_SLOTS = PERMUTE_WRITES;
+  localparam READ_ENTRIES = STORES + PERMUTE_READS;
 
-  wire [QUEUES*DEPTH-1:0]    queue_valid = {permute_write_entry_valid_i, load_write_entry_valid_i,
-                                            lane_write_entry_valid_i, read1_entry_valid_i,
-                                            read0_entry_valid_i};
-  wire [QUEUES*DEPTH-1:0]    queue_fresh = {permute_write_entry_fresh_i, load_write_entry_fresh_i,
-                                            lane_write_entry_fresh_i, read1_entry_fresh_i,
-                                            read0_entry_fresh_i};
-  wire [QUEUES*DEPTH*10-1:0] queue_addr = {permute_write_entry_addr_i, load_write_entry_addr_i,
-                                           lane_write_entry_addr_i, read1_entry_addr_i,
-                                           read0_entry_addr_i};
-  wire [QUEUES-1:0]          queue_pop = {permute_write_pop_i, load_write_grant_o, lane_write_grant_o,
-                                          read1_grant_o, read0_grant_o};
-  wire [QUEUES-1:0]          queue_hold;   // the head is not offered
+  // In-order sources, waited for by count: read0, read1, load write.
+  wire [3*DEPTH-1:0]    counted_valid = {load_write_entry_valid_i, read1_entry_valid_i, read0_entry_valid_i};
+  wire [3*DEPTH-1:0]    counted_fresh = {load_write_entry_fresh_i, read1_entry_fresh_i, read0_entry_fresh_i};
+  wire [3*DEPTH*10-1:0] counted_addr = {load_write_entry_addr_i, read1_entry_addr_i, read0_entry_addr_i};
+  wire [2:0]            counted_pop = {load_write_grant_o, read1_grant_o, read0_grant_o};
 
-  function [9:0] pick_addr(input [DEPTH-1:0] select, input [DEPTH*10-1:0] addrs);
+  function [9:0] pick_addr(input [WRITE_SLOTS-1:0] select, input [WRITE_SLOTS*10-1:0] addrs);
     integer n;
     begin
       pick_addr = 10'd0;
-      for (n = 0; n < DEPTH; n = n + 1) begin
+      for (n = 0; n < WRITE_SLOTS; n = n + 1) begin
         pick_addr = pick_addr | ({10{select[n]}} & addrs[n*10 +: 10]);
+      end
+    end
+  endfunction
+
+  function [9:0] pick_queued(input [DEPTH-1:0] select, input [DEPTH*10-1:0] addrs);
+    integer n;
+    begin
+      pick_queued = 10'd0;
+      for (n = 0; n < DEPTH; n = n + 1) begin
+        pick_queued = pick_queued | ({10{select[n]}} & addrs[n*10 +: 10]);
       end
     end
   endfunction
@@ -125,41 +131,67 @@ module vperm_bank_arbiter (
     count_down = (grant & (count != 2'd0)) ? count - 2'd1 : count;
   endfunction
 
+  // Lane-write and store entries that a new request finds older than itself. A lane read goes
+  // before a write pushed in the same cycle, and a store read after it. A request never waits for
+  // a lane write or store read pushed in its own cycle except where the table of the interface
+  // says so (a store read waits for every queued write).
+  wire [LANE_WRITES-1:0] lane_older = lane_write_entry_wait_i & ~lane_write_entry_fresh_i;
+  wire [STORES-1:0]      store_older = store_entry_wait_i & ~store_entry_fresh_i;
+
+  wire [2:0]               head_hold;     // read0, read1, load write: the head is not offered
+
+  // The lane write's entries are widened to the permute write's count, so both writers share one loop.
+  wire [WRITE_SLOTS-1:0]    lane_fresh_wide;
+  wire [WRITE_SLOTS*10-1:0] lane_addr_wide;
+
+  assign lane_fresh_wide[LANE_WRITES-1:0] = lane_write_entry_fresh_i;
+  assign lane_addr_wide[LANE_WRITES*10-1:0] = lane_write_entry_addr_i;
+
+  generate
+    if (WRITE_SLOTS > LANE_WRITES) begin : g_widen
+      assign lane_fresh_wide[WRITE_SLOTS-1:LANE_WRITES] = {(WRITE_SLOTS-LANE_WRITES){1'b0}};
+      assign lane_addr_wide[WRITE_SLOTS*10-1:LANE_WRITES*10] = {((WRITE_SLOTS-LANE_WRITES)*10){1'b0}};
+    end
+  endgenerate
+  wire [2*WRITE_SLOTS-1:0] writer_hold;   // lane write, permute write: per entry
+
   genvar q;
-  genvar p;
+  genvar c;
   genvar k;
   genvar j;
+  genvar b;
   generate
-    for (q = 0; q < QUEUES; q = q + 1) begin : g_queue
-      wire [DEPTH:0]    fresh = {1'b0, queue_fresh[q*DEPTH +: DEPTH]};
-      wire [9:0]        addr = pick_addr(fresh[DEPTH-1:0], queue_addr[q*DEPTH*10 +: DEPTH*10]);
-      wire [QUEUES-1:0] pair_match;   // per port: an older conflicting request to the word waits
-      wire [QUEUES-1:0] pair_wait;    // per port: the head still waits for grants
-      wire              store_match;
-      wire              store_wait;
+    // IN-ORDER PORTS
+    // The queues shift toward their head, and the recorded waits shift with them.
+    for (q = 0; q < 3; q = q + 1) begin : g_head
+      wire [DEPTH:0]       fresh = {1'b0, counted_fresh[q*DEPTH +: DEPTH]};
+      wire [9:0]           addr = pick_queued(fresh[DEPTH-1:0], counted_addr[q*DEPTH*10 +: DEPTH*10]);
+      wire                 pop = counted_pop[q];
+      wire [2:0]           count_match;
+      wire [2:0]           count_wait;
+      wire [LANE_WRITES-1:0] lane_match;
+      wire                 lane_wait;
+      wire                 store_match;
+      wire                 store_wait;
 
-      // OTHER QUEUES
-      // Reads wait for writes, writes for reads and for the other write port. The permute write
-      // waits as a third write port.
-      for (p = 0; p < QUEUES; p = p + 1) begin : g_pair
-        if ((p != q) && (p < PORTS) && ((q >= 2) || (p >= 2))) begin : g_ordered
-          // A write counts a lane read pushed in the same cycle, which goes first. Other requests
-          // pushed in the same cycle are not counted.
-          wire [DEPTH-1:0]   skipped = ((q >= 2) && (p < 2)) ? {DEPTH{1'b0}}
-                                                            : queue_fresh[p*DEPTH +: DEPTH];
-          wire [DEPTH-1:0]   older = queue_valid[p*DEPTH +: DEPTH] & ~skipped;
+      // Reads wait for the load write, and the load write for both reads. A write counts a lane read
+      // pushed in the same cycle, which goes first.
+      for (c = 0; c < 3; c = c + 1) begin : g_count
+        if (((q == 2) && (c < 2)) || ((q < 2) && (c == 2))) begin : g_on
+          wire [DEPTH-1:0]   skipped = (q == 2) ? {DEPTH{1'b0}} : counted_fresh[c*DEPTH +: DEPTH];
+          wire [DEPTH-1:0]   older = counted_valid[c*DEPTH +: DEPTH] & ~skipped;
           wire [DEPTH-1:0]   match;
-          wire [1:0]         first = count_down(wait_count(match), queue_pop[p]);
+          wire [1:0]         first = count_down(wait_count(match), counted_pop[c]);
           reg  [2*DEPTH-1:0] count_q;
           wire [2*DEPTH+1:0] counts = {2'b00, count_q};
           wire [2*DEPTH-1:0] count_next;
 
           for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
-            wire       source_fresh = queue_pop[q] ? fresh[k+1] : fresh[k];
-            wire [1:0] source = queue_pop[q] ? counts[2*k+2 +: 2] : counts[2*k +: 2];
+            wire       source_fresh = pop ? fresh[k+1] : fresh[k];
+            wire [1:0] source = pop ? counts[2*k+2 +: 2] : counts[2*k +: 2];
 
-            assign match[k] = older[k] & (queue_addr[(p*DEPTH+k)*10 +: 10] == addr);
-            assign count_next[2*k +: 2] = source_fresh ? first : count_down(source, queue_pop[p]);
+            assign match[k] = older[k] & (counted_addr[(c*DEPTH+k)*10 +: 10] == addr);
+            assign count_next[2*k +: 2] = source_fresh ? first : count_down(source, counted_pop[c]);
           end
 
           always @(posedge clk_i) begin
@@ -170,57 +202,168 @@ module vperm_bank_arbiter (
             end
           end
 
-          assign pair_match[p] = |match;
-          assign pair_wait[p] = |count_q[1:0];
-        end else begin : g_free
-          assign pair_match[p] = 1'b0;
-          assign pair_wait[p] = 1'b0;
+          assign count_match[c] = |match;
+          assign count_wait[c] = |count_q[1:0];
+        end else begin : g_off
+          assign count_match[c] = 1'b0;
+          assign count_wait[c] = 1'b0;
         end
       end
 
-      // STORE READS
-      // A write waits for older store reads until they are granted, in any order, so it keeps a
-      // mask of store entries. A store read pushed in the same cycle goes after the write.
-      if (q >= 2) begin : g_store
-        wire [STORE_ENTRIES-1:0]           older = store_entry_wait_i & ~store_entry_fresh_i;
-        wire [STORE_ENTRIES-1:0]           match;
-        wire [STORE_ENTRIES-1:0]           first = match & ~store_entry_grant_i;
-        reg  [DEPTH*STORE_ENTRIES-1:0]     mask_q;
-        wire [(DEPTH+1)*STORE_ENTRIES-1:0] masks = {{STORE_ENTRIES{1'b0}}, mask_q};
-        wire [DEPTH*STORE_ENTRIES-1:0]     mask_next;
+      // LANE WRITE ENTRIES
+      if (1) begin : g_lane
+        reg  [DEPTH*LANE_WRITES-1:0]     mask_q;
+        wire [(DEPTH+1)*LANE_WRITES-1:0] masks = {{LANE_WRITES{1'b0}}, mask_q};
+        wire [DEPTH*LANE_WRITES-1:0]     mask_next;
 
-        for (k = 0; k < STORE_ENTRIES; k = k + 1) begin : g_entry
-          assign match[k] = older[k] & (store_entry_addr_i[k*10 +: 10] == addr);
+        for (j = 0; j < LANE_WRITES; j = j + 1) begin : g_match
+          assign lane_match[j] = lane_older[j] & (lane_write_entry_addr_i[j*10 +: 10] == addr);
         end
 
         for (k = 0; k < DEPTH; k = k + 1) begin : g_mask
-          wire                     source_fresh = queue_pop[q] ? fresh[k+1] : fresh[k];
-          wire [STORE_ENTRIES-1:0] source = queue_pop[q] ? masks[(k+1)*STORE_ENTRIES +: STORE_ENTRIES]
-                                                         : masks[k*STORE_ENTRIES +: STORE_ENTRIES];
-          wire [STORE_ENTRIES-1:0] kept = source & ~store_entry_grant_i;
+          wire                   source_fresh = pop ? fresh[k+1] : fresh[k];
+          wire [LANE_WRITES-1:0] source = pop ? masks[(k+1)*LANE_WRITES +: LANE_WRITES]
+                                              : masks[k*LANE_WRITES +: LANE_WRITES];
 
-          assign mask_next[k*STORE_ENTRIES +: STORE_ENTRIES] = source_fresh ? first : kept;
+          assign mask_next[k*LANE_WRITES +: LANE_WRITES] = (source_fresh ? lane_match : source)
+                                                         & ~lane_write_entry_grant_i;
         end
 
         always @(posedge clk_i) begin
           if (~rst_ni) begin
-            mask_q <= {(DEPTH*STORE_ENTRIES){1'b0}};
+            mask_q <= {(DEPTH*LANE_WRITES){1'b0}};
+          end else begin
+            mask_q <= mask_next;
+          end
+        end
+
+        assign lane_wait = |mask_q[LANE_WRITES-1:0];
+      end
+
+      // STORE READ ENTRIES
+      // The load write waits for older store reads until they are granted.
+      if (q == 2) begin : g_store
+        wire [STORES-1:0]           match;
+        reg  [DEPTH*STORES-1:0]     mask_q;
+        wire [(DEPTH+1)*STORES-1:0] masks = {{STORES{1'b0}}, mask_q};
+        wire [DEPTH*STORES-1:0]     mask_next;
+
+        for (j = 0; j < STORES; j = j + 1) begin : g_match
+          assign match[j] = store_older[j] & (store_entry_addr_i[j*10 +: 10] == addr);
+        end
+
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_mask
+          wire              source_fresh = pop ? fresh[k+1] : fresh[k];
+          wire [STORES-1:0] source = pop ? masks[(k+1)*STORES +: STORES] : masks[k*STORES +: STORES];
+
+          assign mask_next[k*STORES +: STORES] = (source_fresh ? match : source) & ~store_entry_grant_i;
+        end
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            mask_q <= {(DEPTH*STORES){1'b0}};
           end else begin
             mask_q <= mask_next;
           end
         end
 
         assign store_match = |match;
-        assign store_wait = |mask_q[STORE_ENTRIES-1:0];
+        assign store_wait = |mask_q[STORES-1:0];
       end else begin : g_no_store
         assign store_match = 1'b0;
         assign store_wait = 1'b0;
       end
 
-      // HEAD
-      assign queue_hold[q] = fresh[0] ? ((|pair_match) | store_match) : ((|pair_wait) | store_wait);
+      assign head_hold[q] = fresh[0] ? ((|count_match) | (|lane_match) | store_match)
+                                     : ((|count_wait) | lane_wait | store_wait);
+    end
+
+    // OUT-OF-ORDER WRITERS
+    // Lane write (0) and permute write (1) keep a wait per entry, since their entries do not move.
+    // Both wait for older lane reads, load writes and store reads, and both count a lane read pushed
+    // in their own cycle. A lane-write entry also waits for every older lane write to its word, and
+    // the permute write for every older one.
+    for (q = 0; q < 2; q = q + 1) begin : g_writer
+      localparam SLOTS = (q == 0) ? LANE_WRITES : WRITE_SLOTS;
+      wire [WRITE_SLOTS-1:0]    fresh = (q == 0) ? lane_fresh_wide : permute_write_entry_fresh_i;
+      wire [WRITE_SLOTS*10-1:0] addrs = (q == 0) ? lane_addr_wide : permute_write_entry_addr_i;
+      wire [9:0]                addr = pick_addr(fresh, addrs);
+      wire [2:0]                count_match;
+      wire [3*WRITE_SLOTS-1:0]  count_wait;    // bit c*WRITE_SLOTS+e
+      wire [LANE_WRITES-1:0]    lane_match;
+      wire [STORES-1:0]         store_match;
+      wire [WRITE_SLOTS-1:0]    hold;
+
+      for (c = 0; c < 3; c = c + 1) begin : g_count
+        wire [DEPTH-1:0] skipped = (c < 2) ? {DEPTH{1'b0}} : counted_fresh[c*DEPTH +: DEPTH];
+        wire [DEPTH-1:0] older = counted_valid[c*DEPTH +: DEPTH] & ~skipped;
+        wire [DEPTH-1:0] match;
+        wire [1:0]       first = count_down(wait_count(match), counted_pop[c]);
+
+        for (k = 0; k < DEPTH; k = k + 1) begin : g_match
+          assign match[k] = older[k] & (counted_addr[(c*DEPTH+k)*10 +: 10] == addr);
+        end
+
+        for (k = 0; k < SLOTS; k = k + 1) begin : g_entry
+          reg [1:0] count_q;
+
+          always @(posedge clk_i) begin
+            if (~rst_ni) begin
+              count_q <= 2'd0;
+            end else begin
+              count_q <= fresh[k] ? first : count_down(count_q, counted_pop[c]);
+            end
+          end
+
+          assign count_wait[c*WRITE_SLOTS + k] = |count_q;
+        end
+
+        for (k = SLOTS; k < WRITE_SLOTS; k = k + 1) begin : g_unused
+          assign count_wait[c*WRITE_SLOTS + k] = 1'b0;
+        end
+
+        assign count_match[c] = |match;
+      end
+
+      for (j = 0; j < LANE_WRITES; j = j + 1) begin : g_lane_match
+        assign lane_match[j] = lane_older[j] & (lane_write_entry_addr_i[j*10 +: 10] == addr);
+      end
+
+      for (j = 0; j < STORES; j = j + 1) begin : g_store_match
+        assign store_match[j] = store_older[j] & (store_entry_addr_i[j*10 +: 10] == addr);
+      end
+
+      for (k = 0; k < SLOTS; k = k + 1) begin : g_entry
+        reg [LANE_WRITES-1:0] lane_mask_q;
+        reg [STORES-1:0]      store_mask_q;
+
+        always @(posedge clk_i) begin
+          if (~rst_ni) begin
+            lane_mask_q <= {LANE_WRITES{1'b0}};
+            store_mask_q <= {STORES{1'b0}};
+          end else begin
+            lane_mask_q <= (fresh[k] ? lane_match : lane_mask_q) & ~lane_write_entry_grant_i;
+            store_mask_q <= (fresh[k] ? store_match : store_mask_q) & ~store_entry_grant_i;
+          end
+        end
+
+        assign hold[k] = fresh[k] ? ((|count_match) | (|lane_match) | (|store_match))
+                                  : (count_wait[k] | count_wait[WRITE_SLOTS + k] | count_wait[2*WRITE_SLOTS + k]
+                                     | (|lane_mask_q) | (|store_mask_q));
+      end
+
+      for (k = SLOTS; k < WRITE_SLOTS; k = k + 1) begin : g_unused
+        assign hold[k] = 1'b0;
+      end
+
+      assign writer_hold[q*WRITE_SLOTS +: WRITE_SLOTS] = hold;
     end
   endgenerate
+
+  wire unused_writer_hold = ^writer_hold[WRITE_SLOTS-1:LANE_WRITES];
+
+  assign lane_write_hold_o = writer_hold[LANE_WRITES-1:0];
+  assign permute_write_hold_o = writer_hold[WRITE_SLOTS +: WRITE_SLOTS];
 
   // STORE AND PERMUTE READ ENTRIES
   // A store or permute read waits for every older write of its word, and a write pushed in the same
@@ -230,37 +373,38 @@ module vperm_bank_arbiter (
   wire [READ_ENTRIES*10-1:0] read_entry_addr = {permute_read_entry_addr_i, store_entry_addr_i};
   wire [READ_ENTRIES-1:0]    read_entry_hold;
 
-  assign store_hold_o = read_entry_hold[STORE_ENTRIES-1:0];
-  assign permute_read_hold_o = read_entry_hold[READ_ENTRIES-1:STORE_ENTRIES];
+  assign store_hold_o = read_entry_hold[STORES-1:0];
+  assign permute_read_hold_o = read_entry_hold[READ_ENTRIES-1:STORES];
 
   generate
     for (k = 0; k < READ_ENTRIES; k = k + 1) begin : g_read_entry
-      wire [1:0] matching;   // per write port
-      wire [1:0] waiting;
+      wire [9:0]             addr = read_entry_addr[k*10 +: 10];
+      wire [LANE_WRITES-1:0] lane_match;
+      wire [DEPTH-1:0]       load_match;
+      wire [1:0]             first = count_down(wait_count(load_match), load_write_grant_o);
+      reg  [LANE_WRITES-1:0] lane_mask_q;
+      reg  [1:0]             count_q;
 
-      for (p = 2; p < PORTS; p = p + 1) begin : g_write
-        wire [DEPTH-1:0] match;
-        wire [1:0]       first = count_down(wait_count(match), queue_pop[p]);
-        reg  [1:0]       count_q;
-
-        for (j = 0; j < DEPTH; j = j + 1) begin : g_match
-          assign match[j] = queue_valid[p*DEPTH + j]
-                          & (queue_addr[(p*DEPTH+j)*10 +: 10] == read_entry_addr[k*10 +: 10]);
-        end
-
-        always @(posedge clk_i) begin
-          if (~rst_ni) begin
-            count_q <= 2'd0;
-          end else begin
-            count_q <= read_entry_fresh[k] ? first : count_down(count_q, queue_pop[p]);
-          end
-        end
-
-        assign matching[p-2] = |match;
-        assign waiting[p-2] = |count_q;
+      for (j = 0; j < LANE_WRITES; j = j + 1) begin : g_lane
+        assign lane_match[j] = lane_write_entry_wait_i[j] & (lane_write_entry_addr_i[j*10 +: 10] == addr);
       end
 
-      assign read_entry_hold[k] = read_entry_fresh[k] ? (|matching) : (|waiting);
+      for (j = 0; j < DEPTH; j = j + 1) begin : g_load
+        assign load_match[j] = load_write_entry_valid_i[j] & (load_write_entry_addr_i[j*10 +: 10] == addr);
+      end
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          lane_mask_q <= {LANE_WRITES{1'b0}};
+          count_q <= 2'd0;
+        end else begin
+          lane_mask_q <= (read_entry_fresh[k] ? lane_match : lane_mask_q) & ~lane_write_entry_grant_i;
+          count_q <= read_entry_fresh[k] ? first : count_down(count_q, load_write_grant_o);
+        end
+      end
+
+      assign read_entry_hold[k] = read_entry_fresh[k] ? ((|lane_match) | (|load_match))
+                                                      : ((|lane_mask_q) | (|count_q));
     end
   endgenerate
 
@@ -272,60 +416,54 @@ module vperm_bank_arbiter (
 
   wire [3:0] grant_read0;
   wire [3:0] grant_read1;
-  wire [3:0] grant_lane_write;
   wire [3:0] grant_load_write;
-  wire [3:0] grant_permute_write;
   wire [3:0] grant_store;
   wire [3:0] grant_permute_read;
-  wire [3:0] free;
 
-  genvar b;
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_bank
-      wire read0 = read0_valid_i & ~queue_hold[0] & read0_bank_i[b];
-      wire read1 = read1_valid_i & ~queue_hold[1] & read1_bank_i[b];
-      wire lane_write = lane_write_valid_i & ~queue_hold[2] & lane_write_bank_i[b];
-      wire load_write = load_write_valid_i & ~queue_hold[3] & load_write_bank_i[b];
-      wire permute_write = permute_write_valid_i & ~queue_hold[4] & permute_write_bank_i[b];
+      wire read0 = read0_request_i[b] & ~head_hold[0];
+      wire read1 = read1_request_i[b] & ~head_hold[1];
+      wire load_write = load_write_request_i[b] & ~head_hold[2];
       wire store = store_request_i[b];
       wire permute_read = permute_read_request_i[b];
-
       wire class1 = read0 | read1;
-      wire class2 = lane_write | load_write;
 
       // PRIORITY
+      // The lane write takes a bank that no lane read takes and whose tie, if any, it wins. It then
+      // picks one of its free banks, and the load write takes its own bank unless that pick is it.
+      // The permute write picks among the banks that neither class takes.
+      wire lane_write = lane_write_grant_i[b];
+      wire class2 = lane_write | grant_load_write[b];
+      wire permute_write = permute_write_grant_i[b];
+      wire free = ~class1 & ~class2 & ~permute_write;
+
       assign grant_read0[b] = read0 & ~(read1 & read_turn_q[b]);
       assign grant_read1[b] = read1 & ~(read0 & ~read_turn_q[b]);
-      assign grant_lane_write[b] = ~class1 & lane_write & ~(load_write & write_turn_q[b]);
-      assign grant_load_write[b] = ~class1 & load_write & ~(lane_write & ~write_turn_q[b]);
-      assign grant_permute_write[b] = ~class1 & ~class2 & permute_write;
-      assign free[b] = ~class1 & ~class2 & ~permute_write;
-      assign grant_store[b] = free[b] & store & ~(permute_read & prefetch_turn_q[b]);
-      assign grant_permute_read[b] = free[b] & permute_read & ~(store & ~prefetch_turn_q[b]);
+      assign lane_write_free_o[b] = ~class1 & ~(load_write & write_turn_q[b]);
+      assign grant_load_write[b] = ~class1 & load_write & ~lane_write;
+      assign permute_write_free_o[b] = ~class1 & ~class2;
+      assign grant_store[b] = free & store & ~(permute_read & prefetch_turn_q[b]);
+      assign grant_permute_read[b] = free & permute_read & ~(store & ~prefetch_turn_q[b]);
 
       // BANK CONTROL
-      // The SRAM pins follow the requests through muxes rather than the grants. The requesters whose
-      // bank is mapped in this cycle (load, permute write and the prefetching reads) select at the
-      // last mux level. A bank without a request ignores its address and data.
+      // The lane reads and the prefetching reads select their address from their requests. The
+      // writers select from their grants, because an out-of-order writer may offer a bank that it
+      // does not take. A bank without a request ignores its address and data.
       wire        pick_read1 = read1 & (read_turn_q[b] | ~read0);
-      wire        pick_load_write = load_write & (write_turn_q[b] | ~lane_write);
       wire        pick_permute_read = permute_read & (prefetch_turn_q[b] | ~store);
-      wire        take_read = class1;
-      wire        take_write = ~class1 & class2;
-      wire        take_permute_write = ~class1 & ~class2 & permute_write;
-      wire        take_prefetch = ~class1 & ~class2 & ~permute_write;
       wire [7:0]  read_addr = pick_read1 ? read1_addr_i : read0_addr_i;
-      wire [7:0]  write_addr = pick_load_write ? load_write_addr_i : lane_write_addr_i;
-      wire [63:0] write_data = pick_load_write ? load_write_data_i : lane_write_data_i;
+      wire [7:0]  write_addr = lane_write ? lane_write_addr_i[b*8 +: 8] : load_write_addr_i;
+      wire [63:0] write_data = lane_write ? lane_write_data_i[b*64 +: 64] : load_write_data_i;
       wire [7:0]  prefetch_addr = pick_permute_read ? permute_read_addr_i[b*8 +: 8] : store_addr_i[b*8 +: 8];
 
       assign bank_req_o[b] = class1 | class2 | permute_write | store | permute_read;
       assign bank_we_o[b] = ~class1 & (class2 | permute_write);
-      assign bank_addr_o[b*8 +: 8] = ({8{take_read}} & read_addr)
-                                   | ({8{take_write}} & write_addr)
-                                   | ({8{take_permute_write}} & permute_write_addr_i)
-                                   | ({8{take_prefetch}} & prefetch_addr);
-      assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i;
+      assign bank_addr_o[b*8 +: 8] = ({8{class1}} & read_addr)
+                                   | ({8{class2}} & write_addr)
+                                   | ({8{permute_write}} & permute_write_addr_i[b*8 +: 8])
+                                   | ({8{free}} & prefetch_addr);
+      assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i[b*64 +: 64];
 
       // POINTER UPDATE
       always @(posedge clk_i) begin
@@ -337,8 +475,8 @@ module vperm_bank_arbiter (
           if (class1) begin
             read_turn_q[b] <= grant_read0[b];
           end
-          if (grant_lane_write[b] | grant_load_write[b]) begin
-            write_turn_q[b] <= grant_lane_write[b];
+          if (class2) begin
+            write_turn_q[b] <= lane_write;
           end
           if (grant_store[b] | grant_permute_read[b]) begin
             prefetch_turn_q[b] <= grant_store[b];
@@ -351,22 +489,8 @@ module vperm_bank_arbiter (
   // GRANTS
   assign read0_grant_o = |grant_read0;
   assign read1_grant_o = |grant_read1;
-  assign lane_write_grant_o = |grant_lane_write;
   assign load_write_grant_o = |grant_load_write;
-  assign permute_write_grant_o = |grant_permute_write;
   assign store_grant_o = grant_store;
   assign permute_read_grant_o = grant_permute_read;
-
-  // REFUSED REQUESTERS
-  // A requester that asked for the SRAM and got no bank this cycle because another requester took
-  // it. A head held for the word order counts only when its bank was taken. A prefetching requester
-  // counts only when none of its pending reads was granted, and a held entry is not offered.
-  assign refused_o[0] = read0_valid_i & ~read0_grant_o & |(read0_bank_i & bank_req_o);
-  assign refused_o[1] = read1_valid_i & ~read1_grant_o & |(read1_bank_i & bank_req_o);
-  assign refused_o[2] = lane_write_valid_i & ~lane_write_grant_o & |(lane_write_bank_i & bank_req_o);
-  assign refused_o[3] = load_write_valid_i & ~load_write_grant_o & |(load_write_bank_i & bank_req_o);
-  assign refused_o[4] = permute_write_valid_i & ~permute_write_grant_o & |(permute_write_bank_i & bank_req_o);
-  assign refused_o[5] = (|store_request_i) & ~(|grant_store);
-  assign refused_o[6] = (|permute_read_request_i) & ~(|grant_permute_read);
 
 endmodule

@@ -28,12 +28,11 @@ module vperm_gather #(
 
   // WRITE-BACK
   output         write_valid_o,
+  output         write_scan_next_o,    // the scan runs in the next cycle
   output [9:0]   write_addr_o,
   output [63:0]  write_data_o,
   input          write_ready_i,
-  input          write_idle_i,     // nothing left in the permute write queue
-  output         write_active_o,
-  output         write_active_next_o,
+  input          write_drained_i,      // every element pushed so far has been written
   output         round_done_o
 );
 
@@ -138,7 +137,6 @@ module vperm_gather #(
   reg  [4:0]       slot_q;
   reg              round_done_q;
   reg  [4:0]       last_slot_q;   // highest slot loaded this round
-  reg              active_q;      // state_q is not IDLE
   reg  [NUM_SLOTS-1:0] select_q;  // one-hot copy of slot_q
   wire             slot_needed = |(select_q & slot_write);
   wire             slot_advance = (state_q == SCAN) & (~slot_needed | write_ready_i);
@@ -173,7 +171,7 @@ module vperm_gather #(
         end
       end
       DRAIN: begin
-        if (write_idle_i) begin
+        if (write_drained_i) begin
           state_next = IDLE;
         end
       end
@@ -183,15 +181,15 @@ module vperm_gather #(
     endcase
   end
 
-  // Slots are cleared and the round reported only once the queue has written every element.
-  // The scan stops at the highest loaded slot, so that a round of s loads writes back in s cycles
-  // whatever the number of slots.
+  // Slots are cleared and the round reported only once the scan has passed the highest loaded
+  // slot and the queue has written every element of the round. A count of elements alone can be
+  // zero early in the scan, where slots without a write push nothing. The scan stops at the highest
+  // loaded slot, so that a round of s loads writes back in s cycles whatever the number of slots.
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       state_q <= IDLE;
       slot_q <= 5'd0;
       select_q <= {{(NUM_SLOTS-1){1'b0}}, 1'b1};
-      active_q <= 1'b0;
       round_done_q <= 1'b0;
       last_slot_q <= 5'd0;
     end else begin
@@ -201,7 +199,6 @@ module vperm_gather #(
         last_slot_q <= load_slot_i;
       end
       state_q <= state_next;
-      active_q <= (state_next != IDLE);
       if (state_q == IDLE) begin
         slot_q <= 5'd0;
         select_q <= {{(NUM_SLOTS-1){1'b0}}, 1'b1};
@@ -213,13 +210,11 @@ module vperm_gather #(
     end
   end
 
-  assign clear = (state_q == DRAIN) & write_idle_i;
+  assign clear = (state_q == DRAIN) & write_drained_i;
   assign write_valid_o = (state_q == SCAN) & slot_needed;
+  assign write_scan_next_o = (state_next == SCAN);
   assign write_addr_o = selected_addr;
   assign write_data_o = selected_data;
-  // A separate flop drives the permute write queue's input select, which fans out to every data bit.
-  assign write_active_o = active_q;
-  assign write_active_next_o = (state_next != IDLE);
   assign round_done_o = round_done_q;
 
 endmodule

@@ -27,6 +27,7 @@ module vperm_prefetch #(
 
   // ARBITER
   output [3:0]           arb_request_o,   // per bank
+  output [3:0]           arb_oldest_o,    // bank of the oldest entry while it waits for one
   output [31:0]          arb_addr_o,      // per bank, oldest pending entry
   input  [3:0]           arb_grant_i,     // per bank
   input  [255:0]         bank_rdata_i,
@@ -471,7 +472,8 @@ module vperm_prefetch #(
         end
       end
 
-      // Each issued entry records the register of the bank it was granted.
+      // Each issued entry records the register of its bank. The register comes from the entry's own
+      // bank rather than from the grants, which only enable the flops.
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_pointer
         reg [REG_WIDTH-1:0] index;
         integer m;
@@ -479,8 +481,7 @@ module vperm_prefetch #(
         always @(*) begin
           index = {REG_WIDTH{1'b0}};
           for (m = 0; m < 4; m = m + 1) begin
-            index = index | ({REG_WIDTH{select[m*ENTRIES + a] & arb_grant_i[m]}}
-                             & bank_reg_index[m*REG_WIDTH +: REG_WIDTH]);
+            index = index | ({REG_WIDTH{entry_bank[a*4 + m]}} & bank_reg_index[m*REG_WIDTH +: REG_WIDTH]);
           end
         end
 
@@ -525,6 +526,7 @@ module vperm_prefetch #(
   // HEAD
 
   assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
+  assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
 

@@ -1,6 +1,7 @@
 // Lane tile: register-file slice in four banks, its ports and the gather stage.
 module vperm_tile #(
-  parameter NUM_SLOTS = 24
+  parameter NUM_SLOTS = 24,
+  parameter DATA_REGS = 6     // permute read results held at once
 ) (
   input          clk_i,
   input          rst_ni,
@@ -148,6 +149,9 @@ module vperm_tile #(
   wire [2:0]  read1_entry_fresh;
   wire [29:0] read1_entry_addr;
 
+  wire [3:0]  read0_request = {4{read0_valid}} & read0_bank;
+  wire [3:0]  read1_request = {4{read1_valid}} & read1_bank;
+
   vperm_read_port u_read0 (
     .clk_i             (clk_i),
     .rst_ni            (rst_ni),
@@ -189,45 +193,50 @@ module vperm_tile #(
   );
 
   // EXECUTION-LANE WRITE
-  // The execution-lane port maps its bank before the skid buffer, as the read ports do. The low row
-  // bits stay in the entry, so that the word address is at hand for the same-word order.
-  wire [3:0]  lane_write_push_bank;
-  wire [7:0]  lane_write_push_addr;
-  wire        lane_write_valid;
-  wire [77:0] lane_write_head;
-  wire        lane_write_grant;
-  wire        unused_lane_write_space;
-  wire [2:0]  lane_write_entry_valid;
-  wire [2:0]  lane_write_entry_fresh;
-  wire [29:0] lane_write_entry_addr;
-  wire        unused_lane_write_row = ^lane_write_head[65:64];
+  // Entries are written in any order as their banks come free, and a write waits only for older
+  // accesses to its own word.
+  wire [3:0]   lane_write_offer;
+  wire [31:0]  lane_write_addr;
+  wire [255:0] lane_write_data;
+  wire [3:0]   lane_write_free;
+  wire [3:0]   lane_write_grant;
+  wire [2:0]   lane_write_hold;
+  wire [2:0]   lane_write_entry_wait;
+  wire [2:0]   lane_write_entry_fresh;
+  wire [2:0]   lane_write_entry_grant;
+  wire [29:0]  lane_write_entry_addr;
+  wire         unused_lane_write_space;
+  wire         unused_lane_write_full;
+  wire         unused_lane_write_written;
+  wire         unused_lane_write_report;
 
-  vperm_bank_map u_lane_write_map (
-    .addr_i      (ex_wr_addr_i),
-    .bank_o      (lane_write_push_bank),
-    .bank_addr_o (lane_write_push_addr)
-  );
-
-  vperm_skid_buffer #(
-    .WIDTH       (78),
-    .DEPTH       (3),
-    .ORDERED     (1),
-    .FIELD_LSB   (64),
-    .FIELD_WIDTH (10)
+  vperm_write_queue #(
+    .ENTRIES     (3),
+    .MAP_AT_PUSH (1)
   ) u_lane_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
     .test_en_i     (test_en),
     .push_i        (ex_wr_valid_i & ex_wr_ready_o),
-    .push_data_i   ({lane_write_push_bank, lane_write_push_addr, ex_wr_addr_i[1:0], ex_wr_data_i}),
+    .push_addr_i   (ex_wr_addr_i),
+    .push_data_i   (ex_wr_data_i),
+    .push_we_i     (1'b1),
+    .push_report_i (1'b0),
     .ready_o       (ex_wr_ready_o),
     .space_next_o  (unused_lane_write_space),
-    .pop_i         (lane_write_grant),
-    .head_valid_o  (lane_write_valid),
-    .head_data_o   (lane_write_head),
-    .entry_valid_o (lane_write_entry_valid),
+    .full_o        (unused_lane_write_full),
+    .offer_o       (lane_write_offer),
+    .offer_addr_o  (lane_write_addr),
+    .offer_data_o  (lane_write_data),
+    .free_i        (lane_write_free),
+    .grant_o       (lane_write_grant),
+    .hold_i        (lane_write_hold),
+    .entry_wait_o  (lane_write_entry_wait),
     .entry_fresh_o (lane_write_entry_fresh),
-    .entry_field_o (lane_write_entry_addr)
+    .entry_grant_o (lane_write_entry_grant),
+    .entry_addr_o  (lane_write_entry_addr),
+    .written_o     (unused_lane_write_written),
+    .report_o      (unused_lane_write_report)
   );
 
   // LOAD WRITE
@@ -271,11 +280,14 @@ module vperm_tile #(
     .bank_addr_o (load_write_bank_addr)
   );
 
+  wire [3:0]  load_write_request = {4{load_write_valid}} & load_write_bank;
+
   // STORE READ
   wire        store_head_valid;
   wire [63:0] store_head_data;
   wire        unused_store_tag;
   wire [3:0]  store_request;
+  wire [3:0]  store_oldest_request;
   wire [31:0] store_addr;
   wire [3:0]  store_grant;
   wire [3:0]  store_hold;
@@ -303,6 +315,7 @@ module vperm_tile #(
     .head_tag_o    (unused_store_tag),
     .pop_i         (store_out_load),
     .arb_request_o (store_request),
+    .arb_oldest_o  (store_oldest_request),
     .arb_addr_o    (store_addr),
     .arb_grant_i   (store_grant),
     .bank_rdata_i  (bank_rdata),
@@ -382,28 +395,33 @@ module vperm_tile #(
   // Each command reads through the prefetch entries and leaves them in command order. The
   // entries hold each result until the fourth cycle after its push, which keeps the command
   // latency of the queue stage and gives every read one spare cycle to win its bank.
-  wire        permute_read_ready;
-  wire        permute_head_valid;
-  wire [63:0] permute_head_data;
-  wire [32:0] permute_tag;
-  wire        permute_pop;
-  wire [3:0]  permute_read_request;
-  wire [31:0] permute_read_addr;
-  wire [3:0]  permute_read_grant;
-  wire [4:0]  permute_read_hold;
-  wire [4:0]  permute_read_entry_fresh;
-  wire [49:0] permute_read_entry_addr;
-  wire [4:0]  unused_permute_read_wait;
-  wire [4:0]  unused_permute_read_entry_grant;
+  localparam PERMUTE_READS = 13;
+
+  wire                        permute_read_ready;
+  wire                        permute_read_full = ~permute_read_ready;
+  wire                        permute_head_valid;
+  wire [63:0]                 permute_head_data;
+  wire [32:0]                 permute_tag;
+  wire                        permute_pop;
+  wire [3:0]                  permute_read_request;
+  wire [3:0]                  permute_read_oldest_request;
+  wire [31:0]                 permute_read_addr;
+  wire [3:0]                  permute_read_grant;
+  wire [PERMUTE_READS-1:0]    permute_read_hold;
+  wire [PERMUTE_READS-1:0]    permute_read_entry_fresh;
+  wire [PERMUTE_READS*10-1:0] permute_read_entry_addr;
+  wire [PERMUTE_READS-1:0]    unused_permute_read_wait;
+  wire [PERMUTE_READS-1:0]    unused_permute_read_entry_grant;
 
   assign command_pop = command_valid & permute_read_ready;
 
   vperm_prefetch #(
     .TAG_WIDTH   (33),
-    .ENTRIES     (5),
+    .ENTRIES     (PERMUTE_READS),
     .MAP_AT_PUSH (1),
     .HOLD        (1),
-    .ORDERED     (1)
+    .ORDERED     (1),
+    .DATA_REGS   (DATA_REGS)
   ) u_permute_read (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -418,6 +436,7 @@ module vperm_tile #(
     .head_tag_o    (permute_tag),
     .pop_i         (permute_pop),
     .arb_request_o (permute_read_request),
+    .arb_oldest_o  (permute_read_oldest_request),
     .arb_addr_o    (permute_read_addr),
     .arb_grant_i   (permute_read_grant),
     .bank_rdata_i  (bank_rdata),
@@ -471,149 +490,139 @@ module vperm_tile #(
 
   // GATHER
   wire        gather_write_valid;
+  wire        gather_scan_next;
   wire [9:0]  gather_write_addr;
   wire [63:0] gather_write_data;
-  wire        gather_write_active;
-  wire        gather_write_active_next;
-  wire        permute_write_ready;
-  wire        permute_write_space;
-  wire        permute_write_idle;
+  wire        gather_write_ready;
+  reg  [2:0]  write_back_pending_q;   // write-back elements pushed and not yet written
 
   vperm_gather #(
     .NUM_SLOTS (NUM_SLOTS)
   ) u_gather (
-    .clk_i               (clk_i),
-    .rst_ni              (rst_ni),
-    .test_en_i           (test_en),
-    .ring_in_valid_i     (ring_in_valid_i),
-    .ring_in_last_i      (ring_in_last_i),
-    .ring_in_seg_i       (ring_in_seg_i),
-    .ring_in_data_i      (ring_in_data_i),
-    .ring_out_valid_o    (ring_out_valid_o),
-    .ring_out_last_o     (ring_out_last_o),
-    .ring_out_seg_o      (ring_out_seg_o),
-    .ring_out_data_o     (ring_out_data_o),
-    .load_i              (gather_load),
-    .load_slot_i         (tag_slot),
-    .load_addr_i         ({tag_dst_reg, tag_row}),
-    .load_we_i           (tag_we),
-    .load_use_index_i    (tag_use_index),
-    .load_index_i        (tag_index),
-    .load_data_i         (permute_head_data),
-    .load_lmul_i         (tag_lmul),
-    .write_valid_o       (gather_write_valid),
-    .write_addr_o        (gather_write_addr),
-    .write_data_o        (gather_write_data),
-    .write_ready_i       (permute_write_ready),
-    .write_idle_i        (permute_write_idle),
-    .write_active_o      (gather_write_active),
-    .write_active_next_o (gather_write_active_next),
-    .round_done_o        (sts_round_done_o)
+    .clk_i              (clk_i),
+    .rst_ni             (rst_ni),
+    .test_en_i          (test_en),
+    .ring_in_valid_i    (ring_in_valid_i),
+    .ring_in_last_i     (ring_in_last_i),
+    .ring_in_seg_i      (ring_in_seg_i),
+    .ring_in_data_i     (ring_in_data_i),
+    .ring_out_valid_o   (ring_out_valid_o),
+    .ring_out_last_o    (ring_out_last_o),
+    .ring_out_seg_o     (ring_out_seg_o),
+    .ring_out_data_o    (ring_out_data_o),
+    .load_i             (gather_load),
+    .load_slot_i        (tag_slot),
+    .load_addr_i        ({tag_dst_reg, tag_row}),
+    .load_we_i          (tag_we),
+    .load_use_index_i   (tag_use_index),
+    .load_index_i       (tag_index),
+    .load_data_i        (permute_head_data),
+    .load_lmul_i        (tag_lmul),
+    .write_valid_o      (gather_write_valid),
+    .write_scan_next_o  (gather_scan_next),
+    .write_addr_o       (gather_write_addr),
+    .write_data_o       (gather_write_data),
+    .write_ready_i      (gather_write_ready),
+    .write_drained_i    (write_back_pending_q == 3'd0),
+    .round_done_o       (sts_round_done_o)
   );
 
   // PERMUTE WRITE
-  // The crossbar input is held off while a gather round writes back, so the queue has one source at a time.
-  reg         xbar_dst_ready_q;
-  wire        permute_write_push;
-  wire [9:0]  permute_write_push_addr;
-  wire [63:0] permute_write_push_data;
-  wire        permute_write_push_we;
-  wire        permute_write_head_valid;
-  wire [75:0] permute_write_head;
-  wire [3:0]  permute_write_bank;
-  wire [7:0]  permute_write_bank_addr;
-  wire        permute_write_grant;
-  wire        permute_write_request;
-  wire        permute_write_pop;
-  wire        xbar_done;
-  wire [2:0]  permute_write_entry_valid;
-  wire [2:0]  permute_write_entry_fresh;
-  wire [29:0] permute_write_entry_addr;
+  // The gather write-back and the crossbar share the queue input. While the scan runs, the ready
+  // is low in every cycle after a handshake, and the write-back pushes in every cycle without one,
+  // so the two take turns when both have an element and the ready still comes from registers.
+  localparam PERMUTE_WRITES = 4;
 
-  assign permute_write_push = gather_write_active ? (gather_write_valid & permute_write_ready)
-                                                  : (xbar_dst_valid_i & xbar_dst_ready_q);
-  assign permute_write_push_addr = gather_write_active ? gather_write_addr : xbar_dst_addr_i;
-  assign permute_write_push_data = gather_write_active ? gather_write_data : xbar_dst_data_i;
-  assign permute_write_push_we = gather_write_active | xbar_dst_we_i;
+  reg          xbar_dst_ready_q;
+  wire         permute_write_room;
+  wire         permute_write_space;
+  wire         permute_write_full;
+  wire         xbar_push = xbar_dst_valid_i & xbar_dst_ready_q;
+  wire         write_back_push = gather_write_valid & gather_write_ready;
+  wire [3:0]   permute_write_offer;
+  wire [31:0]  permute_write_addr;
+  wire [255:0] permute_write_data;
+  wire [3:0]   permute_write_free;
+  wire [3:0]   permute_write_grant;
+  wire [PERMUTE_WRITES-1:0]    permute_write_hold;
+  wire [PERMUTE_WRITES-1:0]    unused_permute_write_wait;
+  wire [PERMUTE_WRITES-1:0]    permute_write_entry_fresh;
+  wire [PERMUTE_WRITES-1:0]    unused_permute_write_entry_grant;
+  wire [PERMUTE_WRITES*10-1:0] permute_write_entry_addr;
+  wire         write_back_written;
+  wire         xbar_done;
+  wire [2:0]   write_back_pushed = write_back_pending_q + {2'b00, write_back_push};
 
-  // The word address is queued raw and mapped at the head, because the crossbar port leaves too
+  assign gather_write_ready = permute_write_room & ~xbar_push;
+
+  // The word address is queued raw and mapped after the entry, because the crossbar port leaves too
   // little of the cycle for the bank arithmetic.
-  vperm_skid_buffer #(
-    .WIDTH       (76),
-    .DEPTH       (3),
-    .ORDERED     (1),
-    .FIELD_LSB   (64),
-    .FIELD_WIDTH (10)
+  vperm_write_queue #(
+    .ENTRIES (PERMUTE_WRITES),
+    .REPORT  (1)
   ) u_permute_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
     .test_en_i     (test_en),
-    .push_i        (permute_write_push),
-    .push_data_i   ({~gather_write_active, permute_write_push_we, permute_write_push_addr,
-                     permute_write_push_data}),
-    .ready_o       (permute_write_ready),
+    .push_i        (xbar_push | write_back_push),
+    .push_addr_i   (xbar_push ? xbar_dst_addr_i : gather_write_addr),
+    .push_data_i   (xbar_push ? xbar_dst_data_i : gather_write_data),
+    .push_we_i     (~xbar_push | xbar_dst_we_i),
+    .push_report_i (xbar_push),
+    .ready_o       (permute_write_room),
     .space_next_o  (permute_write_space),
-    .pop_i         (permute_write_pop),
-    .head_valid_o  (permute_write_head_valid),
-    .head_data_o   (permute_write_head),
-    .entry_valid_o (permute_write_entry_valid),
+    .full_o        (permute_write_full),
+    .offer_o       (permute_write_offer),
+    .offer_addr_o  (permute_write_addr),
+    .offer_data_o  (permute_write_data),
+    .free_i        (permute_write_free),
+    .grant_o       (permute_write_grant),
+    .hold_i        (permute_write_hold),
+    .entry_wait_o  (unused_permute_write_wait),
     .entry_fresh_o (permute_write_entry_fresh),
-    .entry_field_o (permute_write_entry_addr)
+    .entry_grant_o (unused_permute_write_entry_grant),
+    .entry_addr_o  (permute_write_entry_addr),
+    .written_o     (write_back_written),
+    .report_o      (xbar_done)
   );
-
-  vperm_bank_map u_permute_write_map (
-    .addr_i      (permute_write_head[73:64]),
-    .bank_o      (permute_write_bank),
-    .bank_addr_o (permute_write_bank_addr)
-  );
-
-  // An element without a write retires at the head without a bank.
-  assign permute_write_request = permute_write_head_valid & permute_write_head[74];
-  assign permute_write_pop = (permute_write_head_valid & ~permute_write_head[74]) | permute_write_grant;
-  assign xbar_done = permute_write_pop & permute_write_head[75];
-
-  assign permute_write_idle = ~permute_write_head_valid;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       xbar_dst_ready_q <= 1'b0;
+      write_back_pending_q <= 3'd0;
     end else begin
-      xbar_dst_ready_q <= permute_write_space & ~gather_write_active_next;
+      xbar_dst_ready_q <= permute_write_space & ~(gather_scan_next & xbar_push);
+      write_back_pending_q <= write_back_written ? (write_back_pushed - 3'd1) : write_back_pushed;
     end
   end
 
   assign xbar_dst_ready_o = xbar_dst_ready_q;
 
   // ARBITER
-  wire [6:0] refused;
-
-  vperm_bank_arbiter u_arbiter (
+  vperm_bank_arbiter #(
+    .PERMUTE_READS  (PERMUTE_READS),
+    .PERMUTE_WRITES (PERMUTE_WRITES)
+  ) u_arbiter (
     .clk_i                       (clk_i),
     .rst_ni                      (rst_ni),
-    .read0_valid_i               (read0_valid),
-    .read0_bank_i                (read0_bank),
+    .read0_request_i             (read0_request),
     .read0_addr_i                (read0_addr),
     .read0_grant_o               (read0_grant),
-    .read1_valid_i               (read1_valid),
-    .read1_bank_i                (read1_bank),
+    .read1_request_i             (read1_request),
     .read1_addr_i                (read1_addr),
     .read1_grant_o               (read1_grant),
-    .lane_write_valid_i          (lane_write_valid),
-    .lane_write_bank_i           (lane_write_head[77:74]),
-    .lane_write_addr_i           (lane_write_head[73:66]),
-    .lane_write_data_i           (lane_write_head[63:0]),
-    .lane_write_grant_o          (lane_write_grant),
-    .load_write_valid_i          (load_write_valid),
-    .load_write_bank_i           (load_write_bank),
+    .lane_write_addr_i           (lane_write_addr),
+    .lane_write_data_i           (lane_write_data),
+    .lane_write_free_o           (lane_write_free),
+    .lane_write_grant_i          (lane_write_grant),
+    .load_write_request_i        (load_write_request),
     .load_write_addr_i           (load_write_bank_addr),
     .load_write_data_i           (load_write_head[63:0]),
     .load_write_grant_o          (load_write_grant),
-    .permute_write_valid_i       (permute_write_request),
-    .permute_write_bank_i        (permute_write_bank),
-    .permute_write_addr_i        (permute_write_bank_addr),
-    .permute_write_data_i        (permute_write_head[63:0]),
-    .permute_write_grant_o       (permute_write_grant),
-    .permute_write_pop_i         (permute_write_pop),
+    .permute_write_addr_i        (permute_write_addr),
+    .permute_write_data_i        (permute_write_data),
+    .permute_write_free_o        (permute_write_free),
+    .permute_write_grant_i       (permute_write_grant),
     .store_request_i             (store_request),
     .store_addr_i                (store_addr),
     .store_grant_o               (store_grant),
@@ -626,40 +635,48 @@ module vperm_tile #(
     .read1_entry_valid_i         (read1_entry_valid),
     .read1_entry_fresh_i         (read1_entry_fresh),
     .read1_entry_addr_i          (read1_entry_addr),
-    .lane_write_entry_valid_i    (lane_write_entry_valid),
-    .lane_write_entry_fresh_i    (lane_write_entry_fresh),
-    .lane_write_entry_addr_i     (lane_write_entry_addr),
     .load_write_entry_valid_i    (load_write_entry_valid),
     .load_write_entry_fresh_i    (load_write_entry_fresh),
     .load_write_entry_addr_i     (load_write_entry_addr),
+    .lane_write_entry_wait_i     (lane_write_entry_wait),
+    .lane_write_entry_fresh_i    (lane_write_entry_fresh),
+    .lane_write_entry_grant_i    (lane_write_entry_grant),
+    .lane_write_entry_addr_i     (lane_write_entry_addr),
+    .lane_write_hold_o           (lane_write_hold),
+    .permute_write_entry_fresh_i (permute_write_entry_fresh),
+    .permute_write_entry_addr_i  (permute_write_entry_addr),
+    .permute_write_hold_o        (permute_write_hold),
     .store_entry_wait_i          (store_entry_wait),
     .store_entry_fresh_i         (store_entry_fresh),
     .store_entry_grant_i         (store_entry_grant),
     .store_entry_addr_i          (store_entry_addr),
     .store_hold_o                (store_hold),
-    .permute_write_entry_valid_i (permute_write_entry_valid),
-    .permute_write_entry_fresh_i (permute_write_entry_fresh),
-    .permute_write_entry_addr_i  (permute_write_entry_addr),
     .permute_read_entry_fresh_i  (permute_read_entry_fresh),
     .permute_read_entry_addr_i   (permute_read_entry_addr),
     .permute_read_hold_o         (permute_read_hold),
     .bank_req_o                  (bank_req),
     .bank_we_o                   (bank_we),
     .bank_addr_o                 (bank_addr),
-    .bank_wdata_o                (bank_wdata),
-    .refused_o                   (refused)
+    .bank_wdata_o                (bank_wdata)
   );
 
   // BANK STALL
   // A stall is a requester held off at its interface: its buffer is full, more work waits behind
-  // it, and its oldest request lost its bank this cycle. Waits that a buffer absorbs are not counted.
-  wire held_read0 = ex_rd0_req_valid_i & ~ex_rd0_req_ready_o & refused[0];
-  wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & refused[1];
-  wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & refused[2];
-  wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & refused[3];
-  wire held_permute_write = xbar_dst_valid_i & ~xbar_dst_ready_o & refused[4];
-  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o & refused[5];
-  wire held_permute_read = command_valid & ~permute_read_ready & refused[6];
+  // it, and its oldest request lost its bank to another requester this cycle. The lane write and
+  // the permute write free an entry at any grant, so for them it is enough that some entry asked
+  // and none was granted. The permute write's turns with the gather write-back are not counted.
+  wire held_read0 = ex_rd0_req_valid_i & ~ex_rd0_req_ready_o & (|(read0_request & bank_req)) & ~read0_grant;
+  wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & (|(read1_request & bank_req)) & ~read1_grant;
+  wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & (|(lane_write_offer & bank_req))
+                       & ~(|lane_write_grant);
+  wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (|(load_write_request & bank_req))
+                       & ~load_write_grant;
+  wire held_permute_write = xbar_dst_valid_i & permute_write_full & (|(permute_write_offer & bank_req))
+                          & ~(|permute_write_grant);
+  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o
+                  & (|(store_oldest_request & bank_req & ~store_grant));
+  wire held_permute_read = queue_valid & permute_read_full
+                         & (|(permute_read_oldest_request & bank_req & ~permute_read_grant));
   wire bank_stall = held_read0 | held_read1 | held_lane_write | held_load_write
                   | held_permute_write | held_store | held_permute_read;
 

@@ -2,7 +2,7 @@
 module vperm_write_queue #(
   parameter ENTRIES = 4,
   parameter MAP_AT_PUSH = 0,  // 1: map the bank before the entry register
-  parameter REPORT = 0        // 1: marked entries stay until reported, in arrival order
+  parameter REPORT = 0        // 1: marked elements are reported in arrival order
 ) (
   input                   clk_i,
   input                   rst_ni,
@@ -12,8 +12,8 @@ module vperm_write_queue #(
   input                   push_i,
   input  [9:0]            push_addr_i,
   input  [63:0]           push_data_i,
-  input                   push_we_i,       // 0: no write, the entry is done at once
-  input                   push_report_i,   // reported on report_o when done
+  input                   push_we_i,       // 0: no write, dropped without an entry
+  input                   push_report_i,   // reported on report_o once written or dropped
   output                  ready_o,
   output                  space_next_o,    // value ready_o takes in the next cycle
   output                  full_o,
@@ -38,17 +38,17 @@ module vperm_write_queue #(
 );
 
   // ENTRY STATE
+  // An entry is freed in the cycle in which it is written.
   reg  [ENTRIES-1:0] valid_q;
-  reg  [ENTRIES-1:0] done_q;     // written or dropped, waiting for its report
-  reg  [ENTRIES-1:0] report_q;
+  reg  [ENTRIES-1:0] marked_q;
   reg  [ENTRIES-1:0] fresh_q;
   reg                ready_q;
 
-  wire [ENTRIES-1:0] pending = valid_q & ~done_q;
+  wire [ENTRIES-1:0] pending = valid_q;
   wire [ENTRIES-1:0] free_entry = ~valid_q;
   wire [ENTRIES-1:0] push_entry;
   wire [ENTRIES-1:0] grant_entry;
-  wire [ENTRIES-1:0] leaving;
+  wire               push_write = push_i & push_we_i;
 
   // A push takes the lowest free entry, found from registers.
   genvar a;
@@ -57,9 +57,9 @@ module vperm_write_queue #(
   generate
     for (a = 0; a < ENTRIES; a = a + 1) begin : g_push
       if (a == 0) begin : g_first
-        assign push_entry[a] = push_i & free_entry[0];
+        assign push_entry[a] = push_write & free_entry[0];
       end else begin : g_next
-        assign push_entry[a] = push_i & free_entry[a] & ~|free_entry[a-1:0];
+        assign push_entry[a] = push_write & free_entry[a] & ~|free_entry[a-1:0];
       end
     end
   endgenerate
@@ -228,47 +228,92 @@ module vperm_write_queue #(
   endgenerate
 
   // RETIREMENT
-  // A marked entry keeps its place after its write until every older marked entry is done, and
-  // one is reported a cycle. Unmarked entries leave at their write.
-  wire [ENTRIES-1:0] reported;
+  // Marked elements are reported one a cycle in arrival order. Each takes the next place in a row
+  // of done flags, sized for the elements that may be unreported at once, and the report pointer
+  // follows the row. An element written in the cycle in which its place is at the pointer is
+  // reported at once, so that a write without contention reports as early as an in-order queue.
+  wire reported;
 
   generate
     if (REPORT != 0) begin : g_report
-      wire [ENTRIES-1:0] marked = valid_q & report_q;
-      wire [ENTRIES-1:0] oldest;
+      localparam PLACES = 16;
 
-      for (a = 0; a < ENTRIES; a = a + 1) begin : g_oldest
-        wire [ENTRIES-1:0] ahead;
+      reg  [3:0]          arrival_q;     // place of the next marked element
+      reg  [3:0]          pointer_q;     // place of the oldest unreported element
+      reg  [PLACES-1:0]   done_q;
+      wire [ENTRIES*4-1:0] place;
+      wire [3:0]          written_place;
+      wire                written = |(grant_entry & marked_q);
+      wire                push_marked = push_i & push_report_i;
+      wire [PLACES-1:0]   arrival_bit = {{(PLACES-1){1'b0}}, 1'b1} << arrival_q;
+      wire [PLACES-1:0]   written_bit = {{(PLACES-1){1'b0}}, 1'b1} << written_place;
+      wire [PLACES-1:0]   report_bit = {{(PLACES-1){1'b0}}, 1'b1} << pointer_q;
+      wire                written_at_pointer = written & (written_place == pointer_q);
 
-        for (b = 0; b < ENTRIES; b = b + 1) begin : g_other
-          assign ahead[b] = marked[b] & older_q[b*ENTRIES + a];
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_place
+        wire      entry_clk;
+        reg [3:0] place_q;
+
+        vperm_clock_gate u_gate (
+          .clk_i     (clk_i),
+          .en_i      (push_entry[a]),
+          .test_en_i (test_en_i),
+          .gclk_o    (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          place_q <= arrival_q;
         end
 
-        assign oldest[a] = marked[a] & ~|ahead;
+        assign place[a*4 +: 4] = place_q;
       end
 
-      assign reported = oldest & (done_q | grant_entry);
+      function [3:0] pick_place(input [ENTRIES-1:0] one_hot, input [ENTRIES*4-1:0] places);
+        integer n;
+        begin
+          pick_place = 4'd0;
+          for (n = 0; n < ENTRIES; n = n + 1) begin
+            pick_place = pick_place | ({4{one_hot[n]}} & places[n*4 +: 4]);
+          end
+        end
+      endfunction
+
+      assign written_place = pick_place(grant_entry & marked_q, place);
+      assign reported = done_q[pointer_q] | written_at_pointer;
+
+      always @(posedge clk_i) begin
+        if (~rst_ni) begin
+          arrival_q <= 4'd0;
+          pointer_q <= 4'd0;
+          done_q <= {PLACES{1'b0}};
+        end else begin
+          if (push_marked) begin
+            arrival_q <= arrival_q + 4'd1;
+          end
+          if (reported) begin
+            pointer_q <= pointer_q + 4'd1;
+          end
+          done_q <= (done_q & ~({PLACES{reported}} & report_bit))
+                  | ({PLACES{push_marked & ~push_we_i}} & arrival_bit)
+                  | ({PLACES{written & ~written_at_pointer}} & written_bit);
+        end
+      end
     end else begin : g_no_report
-      assign reported = {ENTRIES{1'b0}};
+      assign reported = 1'b0;
     end
   endgenerate
 
-  assign leaving = (grant_entry & ~report_q) | reported;
-
-  wire [ENTRIES-1:0] valid_next = (valid_q & ~leaving) | push_entry;
+  wire [ENTRIES-1:0] valid_next = (valid_q & ~grant_entry) | push_entry;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       valid_q <= {ENTRIES{1'b0}};
-      done_q <= {ENTRIES{1'b0}};
-      report_q <= {ENTRIES{1'b0}};
+      marked_q <= {ENTRIES{1'b0}};
       fresh_q <= {ENTRIES{1'b0}};
       ready_q <= 1'b0;
     end else begin
       valid_q <= valid_next;
-      done_q <= push_i ? ((done_q | grant_entry) & ~push_entry) | (push_entry & {ENTRIES{~push_we_i}})
-                       : (done_q | grant_entry);
-      report_q <= (report_q & ~push_entry) | (push_entry & {ENTRIES{push_report_i & (REPORT != 0)}});
+      marked_q <= (marked_q & ~push_entry) | (push_entry & {ENTRIES{push_report_i & (REPORT != 0)}});
       fresh_q <= push_entry;
       ready_q <= ~&valid_next;
     end
@@ -280,7 +325,7 @@ module vperm_write_queue #(
   assign entry_wait_o = pending;
   assign entry_fresh_o = fresh_q;
   assign entry_grant_o = grant_entry;
-  assign written_o = |(grant_entry & ~report_q);
-  assign report_o = |reported;
+  assign written_o = |(grant_entry & ~marked_q);
+  assign report_o = reported;
 
 endmodule
