@@ -251,18 +251,12 @@ module vperm_write_queue #(
       wire                written_at_pointer = written & (written_place == pointer_q);
 
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_place
-        wire      entry_clk;
         reg [3:0] place_q;
 
-        vperm_clock_gate u_gate (
-          .clk_i     (clk_i),
-          .en_i      (push_entry[a]),
-          .test_en_i (test_en_i),
-          .gclk_o    (entry_clk)
-        );
-
-        always @(posedge entry_clk) begin
-          place_q <= arrival_q;
+        always @(posedge clk_i) begin
+          if (push_entry[a]) begin
+            place_q <= arrival_q;
+          end
         end
 
         assign place[a*4 +: 4] = place_q;
