@@ -139,6 +139,7 @@ module vperm_bank_arbiter #(
   wire [STORES-1:0]      store_older = store_entry_wait_i & ~store_entry_fresh_i;
 
   wire [2:0]               head_hold;     // read0, read1, load write: the head is not offered
+  wire [2:0]               head_waiting;  // the same, for a head past its compare cycle
 
   // The lane write's entries are widened to the permute write's count, so both writers share one loop.
   wire [WRITE_SLOTS-1:0]    lane_fresh_wide;
@@ -274,6 +275,7 @@ module vperm_bank_arbiter #(
         assign store_wait = 1'b0;
       end
 
+      assign head_waiting[q] = ~fresh[0] & ((|count_wait) | lane_wait | store_wait);
       assign head_hold[q] = fresh[0] ? ((|count_match) | (|lane_match) | store_match)
                                      : ((|count_wait) | lane_wait | store_wait);
     end
@@ -432,7 +434,11 @@ module vperm_bank_arbiter #(
       // PRIORITY
       // The lane write takes a bank that no lane read takes and whose tie, if any, it wins. It then
       // picks one of its free banks, and the load write takes its own bank unless that pick is it.
-      // The permute write picks among the banks that neither class takes.
+      // The permute write picks among the banks that neither class takes. The tie leaves out the
+      // load write's compare in the cycle after its push, so that the compare stays out of the
+      // lane write's pick. A load write held by that compare costs the lane write the bank for one
+      // cycle, and from the next cycle on its recorded wait, a register, frees the bank, because
+      // the lane-write entry that it may wait for is on that same bank.
       wire lane_write = lane_write_grant_i[b];
       wire class2 = lane_write | grant_load_write[b];
       wire permute_write = permute_write_grant_i[b];
@@ -440,7 +446,7 @@ module vperm_bank_arbiter #(
 
       assign grant_read0[b] = read0 & ~(read1 & read_turn_q[b]);
       assign grant_read1[b] = read1 & ~(read0 & ~read_turn_q[b]);
-      assign lane_write_free_o[b] = ~class1 & ~(load_write & write_turn_q[b]);
+      assign lane_write_free_o[b] = ~class1 & ~(load_write_request_i[b] & write_turn_q[b] & ~head_waiting[2]);
       assign grant_load_write[b] = ~class1 & load_write & ~lane_write;
       assign permute_write_free_o[b] = ~class1 & ~class2;
       assign grant_store[b] = free & store & ~(permute_read & prefetch_turn_q[b]);
@@ -457,12 +463,12 @@ module vperm_bank_arbiter #(
       wire [63:0] write_data = lane_write ? lane_write_data_i[b*64 +: 64] : load_write_data_i;
       wire [7:0]  prefetch_addr = pick_permute_read ? permute_read_addr_i[b*8 +: 8] : store_addr_i[b*8 +: 8];
 
-      assign bank_req_o[b] = class1 | class2 | permute_write | store | permute_read;
-      assign bank_we_o[b] = ~class1 & (class2 | permute_write);
-      assign bank_addr_o[b*8 +: 8] = ({8{class1}} & read_addr)
-                                   | ({8{class2}} & write_addr)
-                                   | ({8{permute_write}} & permute_write_addr_i[b*8 +: 8])
-                                   | ({8{free}} & prefetch_addr);
+      // The permute write's grant comes last, so it selects at the last level.
+      wire [7:0] other_addr = class1 ? read_addr : (class2 ? write_addr : prefetch_addr);
+
+      assign bank_req_o[b] = class1 | class2 | store | permute_read | permute_write;
+      assign bank_we_o[b] = (~class1 & class2) | permute_write;
+      assign bank_addr_o[b*8 +: 8] = permute_write ? permute_write_addr_i[b*8 +: 8] : other_addr;
       assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i[b*64 +: 64];
 
       // POINTER UPDATE

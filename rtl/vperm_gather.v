@@ -31,7 +31,8 @@ module vperm_gather #(
   output         write_scan_next_o,    // the scan runs in the next cycle
   output [9:0]   write_addr_o,
   output [63:0]  write_data_o,
-  input          write_ready_i,
+  input          write_room_i,         // the permute write queue has an entry free
+  input          write_taken_i,        // a crossbar element takes the queue input this cycle
   input          write_drained_i,      // every element pushed so far has been written
   output         round_done_o
 );
@@ -139,7 +140,9 @@ module vperm_gather #(
   reg  [4:0]       last_slot_q;   // highest slot loaded this round
   reg  [NUM_SLOTS-1:0] select_q;  // one-hot copy of slot_q
   wire             slot_needed = |(select_q & slot_write);
-  wire             slot_advance = (state_q == SCAN) & (~slot_needed | write_ready_i);
+  // The crossbar handshake arrives late, so it is the last term of the advance.
+  wire             slot_may_advance = (state_q == SCAN) & (~slot_needed | write_room_i);
+  wire             slot_advance = slot_may_advance & ~(slot_needed & write_taken_i);
 
   // SLOT SELECT
   // The slot under the scan is picked by a one-hot AND-OR rather than a binary mux, because the

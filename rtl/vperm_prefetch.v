@@ -342,8 +342,11 @@ module vperm_prefetch #(
   // DATA REGISTERS
   // A granted read takes a data register until its result leaves, and a zero result takes none.
   // The last free register is kept for the oldest pending read, so the head never waits for a
-  // younger result to leave. Younger reads are offered on at most one bank fewer than there are
-  // free registers, lowest bank first, so that no grant can find the pool empty.
+  // younger result to leave. The free registers are handed to the banks from registers alone, the
+  // first to the oldest pending read's bank and the next ones to the other banks in bank order, and
+  // a bank is offered only with a register behind it, so no grant finds the pool empty. The oldest
+  // read's bank is offered only when the oldest read itself is offered there, so that its register
+  // stays kept for it.
   wire        head_skip = fields[head_q*FIELD_WIDTH + 10];
   wire [63:0] head_raw;
 
@@ -364,9 +367,7 @@ module vperm_prefetch #(
       wire [ENTRIES-1:0]           oldest;
       wire [3:0]                   oldest_bank;
       wire [ENTRIES*4-1:0]         oldest_bank_terms;
-      wire [3:0]                   first;
-      wire [3:0]                   others;
-      wire [3:0]                   others_allowed;
+      wire                         oldest_held = |(oldest & entry_hold);
       wire [4*DATA_REGS-1:0]       nth_free;      // bit n*DATA_REGS+r: r is the n-th free register
       wire [4*DATA_REGS-1:0]       bank_reg;      // bit k*DATA_REGS+r: bank k would take register r
       wire [4*REG_WIDTH-1:0]       bank_reg_index;
@@ -381,7 +382,7 @@ module vperm_prefetch #(
         end
       end
 
-      // Oldest pending entry and its bank, when it is offered there.
+      // Oldest pending entry and its bank.
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_oldest
         wire [ENTRIES-1:0] ahead;
 
@@ -390,23 +391,12 @@ module vperm_prefetch #(
         end
 
         assign oldest[a] = pending[a] & ~|ahead;
-        assign oldest_bank_terms[a*4 +: 4] = {4{oldest[a] & ~entry_hold[a]}} & entry_bank[a*4 +: 4];
+        assign oldest_bank_terms[a*4 +: 4] = {4{oldest[a]}} & entry_bank[a*4 +: 4];
       end
 
       assign oldest_bank = or_nibbles(oldest_bank_terms);
-      assign first = has_candidate & oldest_bank & {4{free_count != 4'd0}};
-      assign others = has_candidate & ~oldest_bank;
 
-      for (k = 0; k < 4; k = k + 1) begin : g_other_bank
-        wire [3:0] lower = others & ((4'b0001 << k) - 4'b0001);
-
-        assign others_allowed[k] = others[k]
-                                 & (({1'b0, count_ones(lower)} + 4'd1) < free_count);
-      end
-
-      assign allowed = first | others_allowed;
-
-      // The n-th free register goes to the n-th allowed bank.
+      // The n-th free register.
       for (a = 0; a < DATA_REGS; a = a + 1) begin : g_rank
         wire [DATA_REGS-1:0] lower = free_q & ((1 << a) - 1);
         reg  [3:0]           below;
@@ -424,12 +414,16 @@ module vperm_prefetch #(
         end
       end
 
+      // Register of each bank: place 0 for the oldest read's bank, then 1 up in bank order.
       for (k = 0; k < 4; k = k + 1) begin : g_bank_reg
-        wire [2:0] rank = count_ones(allowed & ((4'b0001 << k) - 4'b0001));
+        wire [3:0]           others_below = ~oldest_bank & ((4'b0001 << k) - 4'b0001);
+        wire [2:0]           rank = oldest_bank[k] ? 3'd0 : (count_ones(others_below) + {2'b00, |oldest_bank});
         reg  [REG_WIDTH-1:0] index;
-        integer m;
+        integer              m;
 
         assign bank_reg[k*DATA_REGS +: DATA_REGS] = nth_free[rank[1:0]*DATA_REGS +: DATA_REGS];
+        assign allowed[k] = oldest_bank[k] ? (~oldest_held & (free_count != 4'd0))
+                                           : ({1'b0, rank} < free_count);
 
         always @(*) begin
           index = {REG_WIDTH{1'b0}};

@@ -522,7 +522,8 @@ module vperm_tile #(
     .write_scan_next_o  (gather_scan_next),
     .write_addr_o       (gather_write_addr),
     .write_data_o       (gather_write_data),
-    .write_ready_i      (gather_write_ready),
+    .write_room_i       (permute_write_room),
+    .write_taken_i      (xbar_push),
     .write_drained_i    (write_back_pending_q == 3'd0),
     .round_done_o       (sts_round_done_o)
   );

@@ -230,36 +230,45 @@ module vperm_write_queue #(
   // RETIREMENT
   // Marked elements are reported one a cycle in arrival order. Each takes the next place in a row
   // of done flags, sized for the elements that may be unreported at once, and the report pointer
-  // follows the row. An element written in the cycle in which its place is at the pointer is
-  // reported at once, so that a write without contention reports as early as an in-order queue.
+  // follows the row. An element written, or dropped in the cycle before, while its place is at the
+  // pointer is reported at once, so that a write without contention reports as early as an
+  // in-order queue. The push from the port only reaches flops that it enables, because the
+  // crossbar input arrives late in the cycle.
   wire reported;
 
   generate
     if (REPORT != 0) begin : g_report
       localparam PLACES = 16;
 
-      reg  [3:0]          arrival_q;     // place of the next marked element
-      reg  [3:0]          pointer_q;     // place of the oldest unreported element
-      reg  [PLACES-1:0]   done_q;
+      reg  [3:0]           arrival_q;     // places taken up to the cycle before last
+      reg                  arrived_q;     // a marked element arrived in the cycle before
+      reg                  dropped_q;     // and it had no write
+      reg  [3:0]           dropped_place_q;
+      reg  [3:0]           pointer_q;     // place of the oldest unreported element
+      reg  [PLACES-1:0]    done_q;
+      wire [3:0]           arrival = arrival_q + {3'b000, arrived_q};
+      wire [ENTRIES-1:0]   at_pointer;
       wire [ENTRIES*4-1:0] place;
-      wire [3:0]          written_place;
-      wire                written = |(grant_entry & marked_q);
-      wire                push_marked = push_i & push_report_i;
-      wire [PLACES-1:0]   arrival_bit = {{(PLACES-1){1'b0}}, 1'b1} << arrival_q;
-      wire [PLACES-1:0]   written_bit = {{(PLACES-1){1'b0}}, 1'b1} << written_place;
-      wire [PLACES-1:0]   report_bit = {{(PLACES-1){1'b0}}, 1'b1} << pointer_q;
-      wire                written_at_pointer = written & (written_place == pointer_q);
+      wire [3:0]           written_place;
+      wire                 written = |(grant_entry & marked_q);
+      wire                 push_marked = push_i & push_report_i;
+      wire [PLACES-1:0]    written_bit = {{(PLACES-1){1'b0}}, 1'b1} << written_place;
+      wire [PLACES-1:0]    dropped_bit = {{(PLACES-1){1'b0}}, 1'b1} << dropped_place_q;
+      wire [PLACES-1:0]    report_bit = {{(PLACES-1){1'b0}}, 1'b1} << pointer_q;
+      wire                 written_at_pointer = |(grant_entry & marked_q & at_pointer);
+      wire                 dropped_at_pointer = dropped_q & (dropped_place_q == pointer_q);
 
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_place
         reg [3:0] place_q;
 
         always @(posedge clk_i) begin
           if (push_entry[a]) begin
-            place_q <= arrival_q;
+            place_q <= arrival;
           end
         end
 
         assign place[a*4 +: 4] = place_q;
+        assign at_pointer[a] = (place_q == pointer_q);
       end
 
       function [3:0] pick_place(input [ENTRIES-1:0] one_hot, input [ENTRIES*4-1:0] places);
@@ -273,22 +282,30 @@ module vperm_write_queue #(
       endfunction
 
       assign written_place = pick_place(grant_entry & marked_q, place);
-      assign reported = done_q[pointer_q] | written_at_pointer;
+      assign reported = done_q[pointer_q] | written_at_pointer | dropped_at_pointer;
+
+      always @(posedge clk_i) begin
+        if (push_marked) begin
+          dropped_place_q <= arrival;
+        end
+      end
 
       always @(posedge clk_i) begin
         if (~rst_ni) begin
           arrival_q <= 4'd0;
+          arrived_q <= 1'b0;
+          dropped_q <= 1'b0;
           pointer_q <= 4'd0;
           done_q <= {PLACES{1'b0}};
         end else begin
-          if (push_marked) begin
-            arrival_q <= arrival_q + 4'd1;
-          end
+          arrival_q <= arrival;
+          arrived_q <= push_marked;
+          dropped_q <= push_marked & ~push_we_i;
           if (reported) begin
             pointer_q <= pointer_q + 4'd1;
           end
           done_q <= (done_q & ~({PLACES{reported}} & report_bit))
-                  | ({PLACES{push_marked & ~push_we_i}} & arrival_bit)
+                  | ({PLACES{dropped_q & ~dropped_at_pointer}} & dropped_bit)
                   | ({PLACES{written & ~written_at_pointer}} & written_bit);
         end
       end
