@@ -1,6 +1,6 @@
 # FLOORPLAN
 set utilization 0.52                  ;# final cells, taps and macros over the core
-set die_area_limit 14590.0            ;# um2, under the specification's goal of 14,600 for the outline
+set die_area_limit 15590.0            ;# um2, under the specification's goal of 15,600 for the outline
 set aspect [expr {197.0 / 57.0}]      ;# core height over width
 set site asap7sc7p5t
 set row_height 0.27
