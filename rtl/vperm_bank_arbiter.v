@@ -18,7 +18,7 @@ module vperm_bank_arbiter #(
   // LANE WRITE
   // Offers its oldest waiting entry on every bank and takes at most one of the banks it is given.
   input  [31:0]  lane_write_addr_i,      // per bank, its oldest waiting entry
-  input  [255:0] lane_write_data_i,
+  input  [63:0]  lane_write_data_i,      // of the granted entry
   output [3:0]   lane_write_free_o,
   input  [3:0]   lane_write_grant_i,
 
@@ -30,7 +30,7 @@ module vperm_bank_arbiter #(
 
   // PERMUTE WRITE
   input  [31:0]  permute_write_addr_i,
-  input  [255:0] permute_write_data_i,
+  input  [63:0]  permute_write_data_i,
   output [3:0]   permute_write_free_o,
   input  [3:0]   permute_write_grant_i,
 
@@ -45,7 +45,12 @@ module vperm_bank_arbiter #(
 
   // QUEUED REQUESTS
   // The in-order ports list their requests head first, with a flag for a request pushed in the
-  // previous cycle. The other requesters list them by entry.
+  // previous cycle. The other requesters list them by entry. Each port also gives the word of its
+  // last push from a register of its own, which is the word that the fresh request compares.
+  input  [9:0]   read0_fresh_addr_i,
+  input  [9:0]   read1_fresh_addr_i,
+  input  [9:0]   load_write_fresh_addr_i,
+  input  [9:0]   lane_write_fresh_addr_i,
   input  [2:0]   read0_entry_valid_i,
   input  [2:0]   read0_entry_fresh_i,
   input  [29:0]  read0_entry_addr_i,
@@ -60,9 +65,10 @@ module vperm_bank_arbiter #(
   input  [2:0]   lane_write_entry_grant_i,     // written in this cycle
   input  [29:0]  lane_write_entry_addr_i,
   output [2:0]   lane_write_hold_o,            // per entry: not offered this cycle
-  input  [PERMUTE_WRITES-1:0]    permute_write_entry_fresh_i,
-  input  [PERMUTE_WRITES*10-1:0] permute_write_entry_addr_i,
-  output [PERMUTE_WRITES-1:0]    permute_write_hold_o,
+  input  [9:0]                  permute_write_input_addr_i,
+  input  [PERMUTE_WRITES-1:0]   permute_write_entry_load_i,    // entry loaded from the input register
+  output [PERMUTE_WRITES-1:0]   permute_write_hold_o,
+  output                        permute_write_input_hold_o,
   input  [3:0]   store_entry_wait_i,           // pushed and not yet granted
   input  [3:0]   store_entry_fresh_i,
   input  [3:0]   store_entry_grant_i,          // granted in this cycle
@@ -100,27 +106,8 @@ module vperm_bank_arbiter #(
   wire [3*DEPTH-1:0]    counted_valid = {load_write_entry_valid_i, read1_entry_valid_i, read0_entry_valid_i};
   wire [3*DEPTH-1:0]    counted_fresh = {load_write_entry_fresh_i, read1_entry_fresh_i, read0_entry_fresh_i};
   wire [3*DEPTH*10-1:0] counted_addr = {load_write_entry_addr_i, read1_entry_addr_i, read0_entry_addr_i};
+  wire [3*10-1:0]       counted_fresh_addr = {load_write_fresh_addr_i, read1_fresh_addr_i, read0_fresh_addr_i};
   wire [2:0]            counted_pop = {load_write_grant_o, read1_grant_o, read0_grant_o};
-
-  function [9:0] pick_addr(input [WRITE_SLOTS-1:0] select, input [WRITE_SLOTS*10-1:0] addrs);
-    integer n;
-    begin
-      pick_addr = 10'd0;
-      for (n = 0; n < WRITE_SLOTS; n = n + 1) begin
-        pick_addr = pick_addr | ({10{select[n]}} & addrs[n*10 +: 10]);
-      end
-    end
-  endfunction
-
-  function [9:0] pick_queued(input [DEPTH-1:0] select, input [DEPTH*10-1:0] addrs);
-    integer n;
-    begin
-      pick_queued = 10'd0;
-      for (n = 0; n < DEPTH; n = n + 1) begin
-        pick_queued = pick_queued | ({10{select[n]}} & addrs[n*10 +: 10]);
-      end
-    end
-  endfunction
 
   // Grants to wait for: one more than the place of the youngest match in its queue.
   function [1:0] wait_count(input [DEPTH-1:0] match);
@@ -142,16 +129,13 @@ module vperm_bank_arbiter #(
   wire [2:0]               head_waiting;  // the same, for a head past its compare cycle
 
   // The lane write's entries are widened to the permute write's count, so both writers share one loop.
-  wire [WRITE_SLOTS-1:0]    lane_fresh_wide;
-  wire [WRITE_SLOTS*10-1:0] lane_addr_wide;
+  wire [WRITE_SLOTS-1:0] lane_fresh_wide;
 
   assign lane_fresh_wide[LANE_WRITES-1:0] = lane_write_entry_fresh_i;
-  assign lane_addr_wide[LANE_WRITES*10-1:0] = lane_write_entry_addr_i;
 
   generate
     if (WRITE_SLOTS > LANE_WRITES) begin : g_widen
       assign lane_fresh_wide[WRITE_SLOTS-1:LANE_WRITES] = {(WRITE_SLOTS-LANE_WRITES){1'b0}};
-      assign lane_addr_wide[WRITE_SLOTS*10-1:LANE_WRITES*10] = {((WRITE_SLOTS-LANE_WRITES)*10){1'b0}};
     end
   endgenerate
   wire [2*WRITE_SLOTS-1:0] writer_hold;   // lane write, permute write: per entry
@@ -166,7 +150,7 @@ module vperm_bank_arbiter #(
     // The queues shift toward their head, and the recorded waits shift with them.
     for (q = 0; q < 3; q = q + 1) begin : g_head
       wire [DEPTH:0]       fresh = {1'b0, counted_fresh[q*DEPTH +: DEPTH]};
-      wire [9:0]           addr = pick_queued(fresh[DEPTH-1:0], counted_addr[q*DEPTH*10 +: DEPTH*10]);
+      wire [9:0]           addr = counted_fresh_addr[q*10 +: 10];
       wire                 pop = counted_pop[q];
       wire [2:0]           count_match;
       wire [2:0]           count_wait;
@@ -284,16 +268,19 @@ module vperm_bank_arbiter #(
     // Lane write (0) and permute write (1) keep a wait per entry, since their entries do not move.
     // Both wait for older lane reads, load writes and store reads, and both count a lane read pushed
     // in their own cycle. A lane-write entry also waits for every older lane write to its word, and
-    // the permute write for every older one.
+    // the permute write for every older one. A lane-write entry is compared in the cycle after its
+    // push and keeps its waits. The permute write compares its input register, and the entry that
+    // the register moves into at the end of the cycle keeps the waits.
     for (q = 0; q < 2; q = q + 1) begin : g_writer
       localparam SLOTS = (q == 0) ? LANE_WRITES : WRITE_SLOTS;
-      wire [WRITE_SLOTS-1:0]    fresh = (q == 0) ? lane_fresh_wide : permute_write_entry_fresh_i;
-      wire [WRITE_SLOTS*10-1:0] addrs = (q == 0) ? lane_addr_wide : permute_write_entry_addr_i;
-      wire [9:0]                addr = pick_addr(fresh, addrs);
+      wire [WRITE_SLOTS-1:0]    load = (q == 0) ? lane_fresh_wide : permute_write_entry_load_i;
+      wire [WRITE_SLOTS-1:0]    compared = (q == 0) ? lane_fresh_wide : {WRITE_SLOTS{1'b0}};
+      wire [9:0]                addr = (q == 0) ? lane_write_fresh_addr_i : permute_write_input_addr_i;
       wire [2:0]                count_match;
       wire [3*WRITE_SLOTS-1:0]  count_wait;    // bit c*WRITE_SLOTS+e
       wire [LANE_WRITES-1:0]    lane_match;
       wire [STORES-1:0]         store_match;
+      wire                      any_match = (|count_match) | (|lane_match) | (|store_match);
       wire [WRITE_SLOTS-1:0]    hold;
 
       for (c = 0; c < 3; c = c + 1) begin : g_count
@@ -313,7 +300,7 @@ module vperm_bank_arbiter #(
             if (~rst_ni) begin
               count_q <= 2'd0;
             end else begin
-              count_q <= fresh[k] ? first : count_down(count_q, counted_pop[c]);
+              count_q <= load[k] ? first : count_down(count_q, counted_pop[c]);
             end
           end
 
@@ -344,14 +331,14 @@ module vperm_bank_arbiter #(
             lane_mask_q <= {LANE_WRITES{1'b0}};
             store_mask_q <= {STORES{1'b0}};
           end else begin
-            lane_mask_q <= (fresh[k] ? lane_match : lane_mask_q) & ~lane_write_entry_grant_i;
-            store_mask_q <= (fresh[k] ? store_match : store_mask_q) & ~store_entry_grant_i;
+            lane_mask_q <= (load[k] ? lane_match : lane_mask_q) & ~lane_write_entry_grant_i;
+            store_mask_q <= (load[k] ? store_match : store_mask_q) & ~store_entry_grant_i;
           end
         end
 
-        assign hold[k] = fresh[k] ? ((|count_match) | (|lane_match) | (|store_match))
-                                  : (count_wait[k] | count_wait[WRITE_SLOTS + k] | count_wait[2*WRITE_SLOTS + k]
-                                     | (|lane_mask_q) | (|store_mask_q));
+        assign hold[k] = compared[k] ? any_match
+                                     : (count_wait[k] | count_wait[WRITE_SLOTS + k] | count_wait[2*WRITE_SLOTS + k]
+                                        | (|lane_mask_q) | (|store_mask_q));
       end
 
       for (k = SLOTS; k < WRITE_SLOTS; k = k + 1) begin : g_unused
@@ -359,6 +346,10 @@ module vperm_bank_arbiter #(
       end
 
       assign writer_hold[q*WRITE_SLOTS +: WRITE_SLOTS] = hold;
+
+      if (q == 1) begin : g_input
+        assign permute_write_input_hold_o = any_match;
+      end
     end
   endgenerate
 
@@ -460,7 +451,7 @@ module vperm_bank_arbiter #(
       wire        pick_permute_read = permute_read & (prefetch_turn_q[b] | ~store);
       wire [7:0]  read_addr = pick_read1 ? read1_addr_i : read0_addr_i;
       wire [7:0]  write_addr = lane_write ? lane_write_addr_i[b*8 +: 8] : load_write_addr_i;
-      wire [63:0] write_data = lane_write ? lane_write_data_i[b*64 +: 64] : load_write_data_i;
+      wire [63:0] write_data = lane_write ? lane_write_data_i : load_write_data_i;
       wire [7:0]  prefetch_addr = pick_permute_read ? permute_read_addr_i[b*8 +: 8] : store_addr_i[b*8 +: 8];
 
       // The permute write's grant comes last, so it selects at the last level.
@@ -469,7 +460,7 @@ module vperm_bank_arbiter #(
       assign bank_req_o[b] = class1 | class2 | store | permute_read | permute_write;
       assign bank_we_o[b] = (~class1 & class2) | permute_write;
       assign bank_addr_o[b*8 +: 8] = permute_write ? permute_write_addr_i[b*8 +: 8] : other_addr;
-      assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i[b*64 +: 64];
+      assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i;
 
       // POINTER UPDATE
       always @(posedge clk_i) begin

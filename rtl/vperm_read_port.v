@@ -20,7 +20,8 @@ module vperm_read_port (
 
   output [2:0]   arb_entry_valid_o,
   output [2:0]   arb_entry_fresh_o,
-  output [29:0]  arb_entry_addr_o   // word address of every queued request, head first
+  output [29:0]  arb_entry_addr_o,  // word address of every queued request, head first
+  output [9:0]   arb_fresh_addr_o   // word address of the last push
 );
 
   localparam RESPONSE_DEPTH = 4;
@@ -65,6 +66,15 @@ module vperm_read_port (
   // address for the same-word order.
   wire unused_head_row = ^head_data[1:0];
 
+  // The word of the last push is also kept in a register loaded in every cycle, so that the
+  // same-word compare of a fresh request needs no pick among the entries.
+  reg [9:0] fresh_addr_q;
+
+  always @(posedge clk_i) begin
+    fresh_addr_q <= req_addr_i;
+  end
+
+  assign arb_fresh_addr_o = fresh_addr_q;
   assign arb_bank_o = head_data[13:10];
   assign arb_addr_o = head_data[9:2];
 

@@ -141,6 +141,7 @@ module vperm_tile #(
   wire [2:0]  read0_entry_valid;
   wire [2:0]  read0_entry_fresh;
   wire [29:0] read0_entry_addr;
+  wire [9:0]  read0_fresh_addr;
   wire        read1_valid;
   wire [3:0]  read1_bank;
   wire [7:0]  read1_addr;
@@ -148,6 +149,7 @@ module vperm_tile #(
   wire [2:0]  read1_entry_valid;
   wire [2:0]  read1_entry_fresh;
   wire [29:0] read1_entry_addr;
+  wire [9:0]  read1_fresh_addr;
 
   wire [3:0]  read0_request = {4{read0_valid}} & read0_bank;
   wire [3:0]  read1_request = {4{read1_valid}} & read1_bank;
@@ -169,7 +171,8 @@ module vperm_tile #(
     .bank_rdata_i      (bank_rdata),
     .arb_entry_valid_o (read0_entry_valid),
     .arb_entry_fresh_o (read0_entry_fresh),
-    .arb_entry_addr_o  (read0_entry_addr)
+    .arb_entry_addr_o  (read0_entry_addr),
+    .arb_fresh_addr_o  (read0_fresh_addr)
   );
 
   vperm_read_port u_read1 (
@@ -189,7 +192,8 @@ module vperm_tile #(
     .bank_rdata_i      (bank_rdata),
     .arb_entry_valid_o (read1_entry_valid),
     .arb_entry_fresh_o (read1_entry_fresh),
-    .arb_entry_addr_o  (read1_entry_addr)
+    .arb_entry_addr_o  (read1_entry_addr),
+    .arb_fresh_addr_o  (read1_fresh_addr)
   );
 
   // EXECUTION-LANE WRITE
@@ -197,7 +201,7 @@ module vperm_tile #(
   // accesses to its own word.
   wire [3:0]   lane_write_offer;
   wire [31:0]  lane_write_addr;
-  wire [255:0] lane_write_data;
+  wire [63:0]  lane_write_data;
   wire [3:0]   lane_write_free;
   wire [3:0]   lane_write_grant;
   wire [2:0]   lane_write_hold;
@@ -205,14 +209,16 @@ module vperm_tile #(
   wire [2:0]   lane_write_entry_fresh;
   wire [2:0]   lane_write_entry_grant;
   wire [29:0]  lane_write_entry_addr;
+  wire [9:0]   lane_write_fresh_addr;
   wire         unused_lane_write_space;
   wire         unused_lane_write_full;
-  wire         unused_lane_write_written;
+  wire         unused_lane_write_input;
+  wire [2:0]   unused_lane_write_load;
+  wire         unused_lane_write_unmarked;
   wire         unused_lane_write_report;
 
   vperm_write_queue #(
-    .ENTRIES     (3),
-    .MAP_AT_PUSH (1)
+    .ENTRIES (3)
   ) u_lane_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -227,15 +233,19 @@ module vperm_tile #(
     .full_o        (unused_lane_write_full),
     .offer_o       (lane_write_offer),
     .offer_addr_o  (lane_write_addr),
-    .offer_data_o  (lane_write_data),
+    .write_data_o  (lane_write_data),
     .free_i        (lane_write_free),
     .grant_o       (lane_write_grant),
     .hold_i        (lane_write_hold),
+    .input_hold_i  (1'b0),
+    .fresh_addr_o  (lane_write_fresh_addr),
+    .input_valid_o (unused_lane_write_input),
+    .entry_load_o  (unused_lane_write_load),
     .entry_wait_o  (lane_write_entry_wait),
     .entry_fresh_o (lane_write_entry_fresh),
     .entry_grant_o (lane_write_entry_grant),
     .entry_addr_o  (lane_write_entry_addr),
-    .written_o     (unused_lane_write_written),
+    .unmarked_o    (unused_lane_write_unmarked),
     .report_o      (unused_lane_write_report)
   );
 
@@ -281,6 +291,12 @@ module vperm_tile #(
   );
 
   wire [3:0]  load_write_request = {4{load_write_valid}} & load_write_bank;
+
+  reg  [9:0]  load_write_fresh_addr_q;   // word of the last push, for the same-word compare
+
+  always @(posedge clk_i) begin
+    load_write_fresh_addr_q <= lsu_ld_addr_i;
+  end
 
   // STORE READ
   wire        store_head_valid;
@@ -494,7 +510,7 @@ module vperm_tile #(
   wire [9:0]  gather_write_addr;
   wire [63:0] gather_write_data;
   wire        gather_write_ready;
-  reg  [2:0]  write_back_pending_q;   // write-back elements pushed and not yet written
+  wire        write_back_waiting;     // a write-back element is queued and not yet written
 
   vperm_gather #(
     .NUM_SLOTS (NUM_SLOTS)
@@ -524,14 +540,16 @@ module vperm_tile #(
     .write_data_o       (gather_write_data),
     .write_room_i       (permute_write_room),
     .write_taken_i      (xbar_push),
-    .write_drained_i    (write_back_pending_q == 3'd0),
+    .write_drained_i    (~write_back_waiting),
     .round_done_o       (sts_round_done_o)
   );
 
   // PERMUTE WRITE
   // The gather write-back and the crossbar share the queue input. While the scan runs, the ready
   // is low in every cycle after a handshake, and the write-back pushes in every cycle without one,
-  // so the two take turns when both have an element and the ready still comes from registers.
+  // so the two take turns when both have an element and the ready still comes from registers. The
+  // queue lands every element in its input register, so the crossbar port only reaches that
+  // register's data select and a few plain flops.
   localparam PERMUTE_WRITES = 4;
 
   reg          xbar_dst_ready_q;
@@ -542,24 +560,25 @@ module vperm_tile #(
   wire         write_back_push = gather_write_valid & gather_write_ready;
   wire [3:0]   permute_write_offer;
   wire [31:0]  permute_write_addr;
-  wire [255:0] permute_write_data;
+  wire [63:0]  permute_write_data;
   wire [3:0]   permute_write_free;
   wire [3:0]   permute_write_grant;
   wire [PERMUTE_WRITES-1:0]    permute_write_hold;
+  wire                         permute_write_input_hold;
+  wire [9:0]                   permute_write_input_addr;
+  wire                         unused_permute_write_input;
+  wire [PERMUTE_WRITES-1:0]    permute_write_entry_load;
   wire [PERMUTE_WRITES-1:0]    unused_permute_write_wait;
-  wire [PERMUTE_WRITES-1:0]    permute_write_entry_fresh;
+  wire [PERMUTE_WRITES-1:0]    unused_permute_write_fresh;
   wire [PERMUTE_WRITES-1:0]    unused_permute_write_entry_grant;
-  wire [PERMUTE_WRITES*10-1:0] permute_write_entry_addr;
-  wire         write_back_written;
+  wire [PERMUTE_WRITES*10-1:0] unused_permute_write_entry_addr;
   wire         xbar_done;
-  wire [2:0]   write_back_pushed = write_back_pending_q + {2'b00, write_back_push};
 
   assign gather_write_ready = permute_write_room & ~xbar_push;
 
-  // The word address is queued raw and mapped after the entry, because the crossbar port leaves too
-  // little of the cycle for the bank arithmetic.
   vperm_write_queue #(
     .ENTRIES (PERMUTE_WRITES),
+    .INPUT   (1),
     .REPORT  (1)
   ) u_permute_write (
     .clk_i         (clk_i),
@@ -575,25 +594,27 @@ module vperm_tile #(
     .full_o        (permute_write_full),
     .offer_o       (permute_write_offer),
     .offer_addr_o  (permute_write_addr),
-    .offer_data_o  (permute_write_data),
+    .write_data_o  (permute_write_data),
     .free_i        (permute_write_free),
     .grant_o       (permute_write_grant),
     .hold_i        (permute_write_hold),
+    .input_hold_i  (permute_write_input_hold),
+    .fresh_addr_o  (permute_write_input_addr),
+    .input_valid_o (unused_permute_write_input),
+    .entry_load_o  (permute_write_entry_load),
     .entry_wait_o  (unused_permute_write_wait),
-    .entry_fresh_o (permute_write_entry_fresh),
+    .entry_fresh_o (unused_permute_write_fresh),
     .entry_grant_o (unused_permute_write_entry_grant),
-    .entry_addr_o  (permute_write_entry_addr),
-    .written_o     (write_back_written),
+    .entry_addr_o  (unused_permute_write_entry_addr),
+    .unmarked_o    (write_back_waiting),
     .report_o      (xbar_done)
   );
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       xbar_dst_ready_q <= 1'b0;
-      write_back_pending_q <= 3'd0;
     end else begin
       xbar_dst_ready_q <= permute_write_space & ~(gather_scan_next & xbar_push);
-      write_back_pending_q <= write_back_written ? (write_back_pushed - 3'd1) : write_back_pushed;
     end
   end
 
@@ -630,6 +651,10 @@ module vperm_tile #(
     .permute_read_request_i      (permute_read_request),
     .permute_read_addr_i         (permute_read_addr),
     .permute_read_grant_o        (permute_read_grant),
+    .read0_fresh_addr_i          (read0_fresh_addr),
+    .read1_fresh_addr_i          (read1_fresh_addr),
+    .load_write_fresh_addr_i     (load_write_fresh_addr_q),
+    .lane_write_fresh_addr_i     (lane_write_fresh_addr),
     .read0_entry_valid_i         (read0_entry_valid),
     .read0_entry_fresh_i         (read0_entry_fresh),
     .read0_entry_addr_i          (read0_entry_addr),
@@ -644,9 +669,10 @@ module vperm_tile #(
     .lane_write_entry_grant_i    (lane_write_entry_grant),
     .lane_write_entry_addr_i     (lane_write_entry_addr),
     .lane_write_hold_o           (lane_write_hold),
-    .permute_write_entry_fresh_i (permute_write_entry_fresh),
-    .permute_write_entry_addr_i  (permute_write_entry_addr),
+    .permute_write_input_addr_i  (permute_write_input_addr),
+    .permute_write_entry_load_i  (permute_write_entry_load),
     .permute_write_hold_o        (permute_write_hold),
+    .permute_write_input_hold_o  (permute_write_input_hold),
     .store_entry_wait_i          (store_entry_wait),
     .store_entry_fresh_i         (store_entry_fresh),
     .store_entry_grant_i         (store_entry_grant),
