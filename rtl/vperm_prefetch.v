@@ -219,23 +219,32 @@ module vperm_prefetch #(
   end
 
   // OLDEST PENDING ENTRY OF EACH BANK
-  // Relative age is kept as a matrix of flops, so that the arbitration cycle does not decode it from
-  // the head pointer. A pushed entry becomes younger than every other entry.
-  reg  [ENTRIES*ENTRIES-1:0] older_q;   // bit a*ENTRIES+b: entry a is older than entry b
+  // Entries leave in request order, so their age follows from their place in the ring. A register
+  // marks the entries at or after the head, so that the arbitration cycle compares two bits of it
+  // for each pair rather than decoding the head pointer. Entry b is older than entry a when only b
+  // is at or after the head, or when both are on the same side and b has the lower index.
+  reg  [ENTRIES-1:0]         upper_q;   // entries at or after the head
+  wire [ENTRIES*ENTRIES-1:0] older;     // bit b*ENTRIES+a: entry b is older than entry a
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      upper_q <= {ENTRIES{1'b1}};
+    end else if (pop_i) begin
+      upper_q <= (head_q == LAST[POINTER_WIDTH-1:0]) ? {ENTRIES{1'b1}} : (upper_q & ~pop_entry);
+    end
+  end
 
   genvar a;
   genvar b;
   generate
-    for (a = 0; a < ENTRIES; a = a + 1) begin : g_age
-      for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-        always @(posedge clk_i) begin
-          if (~rst_ni) begin
-            older_q[a*ENTRIES + b] <= 1'b0;
-          end else if (push_entry[b] & (a != b)) begin
-            older_q[a*ENTRIES + b] <= 1'b1;
-          end else if (push_entry[a]) begin
-            older_q[a*ENTRIES + b] <= 1'b0;
-          end
+    for (b = 0; b < ENTRIES; b = b + 1) begin : g_age
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_pair
+        if (b < a) begin : g_lower
+          assign older[b*ENTRIES + a] = upper_q[b] | ~upper_q[a];
+        end else if (b > a) begin : g_higher
+          assign older[b*ENTRIES + a] = upper_q[b] & ~upper_q[a];
+        end else begin : g_self
+          assign older[b*ENTRIES + a] = 1'b0;
         end
       end
     end
@@ -258,7 +267,7 @@ module vperm_prefetch #(
         wire [ENTRIES-1:0] blocked_by;
 
         for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-          assign blocked_by[b] = candidate[b] & older_q[b*ENTRIES + a];
+          assign blocked_by[b] = candidate[b] & older[b*ENTRIES + a];
         end
 
         assign select[k*ENTRIES + a] = candidate[a] & ~|blocked_by;
@@ -387,7 +396,7 @@ module vperm_prefetch #(
         wire [ENTRIES-1:0] ahead;
 
         for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-          assign ahead[b] = pending[b] & older_q[b*ENTRIES + a];
+          assign ahead[b] = pending[b] & older[b*ENTRIES + a];
         end
 
         assign oldest[a] = pending[a] & ~|ahead;
