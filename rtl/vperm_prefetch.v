@@ -16,6 +16,7 @@ module vperm_prefetch #(
   input                  push_i,
   input  [9:0]           push_addr_i,
   input                  push_skip_i,   // no read, result is zero
+  input  [9:0]           push_skip_addr_i,   // kept in place of the address of a skipped read
   input  [TAG_WIDTH-1:0] push_tag_i,
   output                 ready_o,
 
@@ -23,6 +24,8 @@ module vperm_prefetch #(
   output                 head_valid_o,
   output [63:0]          head_data_o,
   output [TAG_WIDTH-1:0] head_tag_o,
+  output [9:0]           head_addr_o,   // kept address of the head
+  output                 head_skip_o,
   input                  pop_i,
 
   // ARBITER
@@ -111,7 +114,7 @@ module vperm_prefetch #(
       );
 
       always @(posedge field_clk) begin
-        field_q <= {push_tag_i, push_skip_i, push_addr_i};
+        field_q <= {push_tag_i, push_skip_i, push_skip_i ? push_skip_addr_i : push_addr_i};
       end
 
       if (MAP_AT_PUSH != 0) begin : g_early_map
@@ -532,5 +535,7 @@ module vperm_prefetch #(
   assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
+  assign head_addr_o = fields[head_q*FIELD_WIDTH +: 10];
+  assign head_skip_o = head_skip;
 
 endmodule

@@ -302,6 +302,8 @@ module vperm_tile #(
   wire        store_head_valid;
   wire [63:0] store_head_data;
   wire        unused_store_tag;
+  wire [9:0]  unused_store_addr;
+  wire        unused_store_skip;
   wire [3:0]  store_request;
   wire [3:0]  store_oldest_request;
   wire [31:0] store_addr;
@@ -324,11 +326,14 @@ module vperm_tile #(
     .push_i        (lsu_st_req_valid_i & lsu_st_req_ready_o),
     .push_addr_i   (lsu_st_req_addr_i),
     .push_skip_i   (1'b0),
+    .push_skip_addr_i (10'd0),
     .push_tag_i    (1'b0),
     .ready_o       (lsu_st_req_ready_o),
     .head_valid_o  (store_head_valid),
     .head_data_o   (store_head_data),
     .head_tag_o    (unused_store_tag),
+    .head_addr_o   (unused_store_addr),
+    .head_skip_o   (unused_store_skip),
     .pop_i         (store_out_load),
     .arb_request_o (store_request),
     .arb_oldest_o  (store_oldest_request),
@@ -404,20 +409,26 @@ module vperm_tile #(
   wire [9:0]  command_dst_row = command[32:23];   // {dst_reg, row}
   wire [4:0]  command_row = command[27:23];
   wire        command_zero = command[22];
-  wire [21:0] command_gather = command[21:0];     // {slot, we, use_index, index, lmul, last}
+  wire [5:0]  command_slot_we = command[21:16];  // {slot, we}
   wire        command_use_index = command[15];
+  wire [11:0] command_index = command[14:3];
+  wire [2:0]  command_lmul_last = command[2:0];  // {lmul, last}
 
   // PERMUTE READ
   // Each command reads through the prefetch entries and leaves them in command order. The
   // entries hold each result until the fourth cycle after its push, which keeps the command
-  // latency of the queue stage and gives every read one spare cycle to win its bank.
+  // latency of the queue stage and gives every read one spare cycle to win its bank. A GLOAD with
+  // its index in the command reads nothing, so the entry keeps the low index bits in place of the
+  // source address, and the skip flag stands for use_index.
   localparam PERMUTE_READS = 13;
 
   wire                        permute_read_ready;
   wire                        permute_read_full = ~permute_read_ready;
   wire                        permute_head_valid;
   wire [63:0]                 permute_head_data;
-  wire [32:0]                 permute_tag;
+  wire [21:0]                 permute_tag;
+  wire [9:0]                  permute_head_addr;
+  wire                        permute_head_skip;
   wire                        permute_pop;
   wire [3:0]                  permute_read_request;
   wire [3:0]                  permute_read_oldest_request;
@@ -432,7 +443,7 @@ module vperm_tile #(
   assign command_pop = command_valid & permute_read_ready;
 
   vperm_prefetch #(
-    .TAG_WIDTH   (33),
+    .TAG_WIDTH   (22),
     .ENTRIES     (PERMUTE_READS),
     .MAP_AT_PUSH (1),
     .HOLD        (1),
@@ -445,11 +456,14 @@ module vperm_tile #(
     .push_i        (command_pop),
     .push_addr_i   ({command_src_reg, command_row}),
     .push_skip_i   (command_op ? command_use_index : command_zero),
-    .push_tag_i    ({command_op, command_dst_row, command_gather}),
+    .push_skip_addr_i (command_index[9:0]),
+    .push_tag_i    ({command_op, command_dst_row, command_slot_we, command_index[11:10], command_lmul_last}),
     .ready_o       (permute_read_ready),
     .head_valid_o  (permute_head_valid),
     .head_data_o   (permute_head_data),
     .head_tag_o    (permute_tag),
+    .head_addr_o   (permute_head_addr),
+    .head_skip_o   (permute_head_skip),
     .pop_i         (permute_pop),
     .arb_request_o (permute_read_request),
     .arb_oldest_o  (permute_read_oldest_request),
@@ -463,13 +477,13 @@ module vperm_tile #(
     .entry_addr_o  (permute_read_entry_addr)
   );
 
-  wire        tag_op = permute_tag[32];
-  wire [4:0]  tag_dst_reg = permute_tag[31:27];
-  wire [4:0]  tag_row = permute_tag[26:22];
-  wire [4:0]  tag_slot = permute_tag[21:17];
-  wire        tag_we = permute_tag[16];
-  wire        tag_use_index = permute_tag[15];
-  wire [11:0] tag_index = permute_tag[14:3];
+  wire        tag_op = permute_tag[21];
+  wire [4:0]  tag_dst_reg = permute_tag[20:16];
+  wire [4:0]  tag_row = permute_tag[15:11];
+  wire [4:0]  tag_slot = permute_tag[10:6];
+  wire        tag_we = permute_tag[5];
+  wire        tag_use_index = permute_head_skip;
+  wire [11:0] tag_index = {permute_tag[4:3], permute_head_addr};
   wire [1:0]  tag_lmul = permute_tag[2:1];
   wire        tag_last = permute_tag[0];
 
