@@ -591,6 +591,26 @@ utilization. Records explain the runs named in the last column.
      - 0
      - 0 / 52.3% util.
      - tile-utilization-1
+   * - T25
+     - tile
+     - 3e99230
+     - global route
+     - -34.8
+     - -1,490.4
+     - +10.6
+     - 0
+     - 8,357 um2 placed
+     - tile-overlap-1
+   * - T26
+     - tile
+     - 3a61e54
+     - global route
+     - -9.0
+     - -31.4
+     - +10.6
+     - 0
+     - 8,194 um2 placed
+     - tile-overlap-1
    * - S15
      - tile
      - layout T24
