@@ -16,6 +16,7 @@ module vperm_prefetch #(
   input                  push_i,
   input  [9:0]           push_addr_i,
   input                  push_skip_i,   // no read, result is zero
+  input  [9:0]           push_skip_addr_i,   // kept in place of the address of a skipped read
   input  [TAG_WIDTH-1:0] push_tag_i,
   output                 ready_o,
 
@@ -23,6 +24,8 @@ module vperm_prefetch #(
   output                 head_valid_o,
   output [63:0]          head_data_o,
   output [TAG_WIDTH-1:0] head_tag_o,
+  output [9:0]           head_addr_o,   // kept address of the head
+  output                 head_skip_o,
   input                  pop_i,
 
   // ARBITER
@@ -111,7 +114,7 @@ module vperm_prefetch #(
       );
 
       always @(posedge field_clk) begin
-        field_q <= {push_tag_i, push_skip_i, push_addr_i};
+        field_q <= {push_tag_i, push_skip_i, push_skip_i ? push_skip_addr_i : push_addr_i};
       end
 
       if (MAP_AT_PUSH != 0) begin : g_early_map
@@ -219,23 +222,32 @@ module vperm_prefetch #(
   end
 
   // OLDEST PENDING ENTRY OF EACH BANK
-  // Relative age is kept as a matrix of flops, so that the arbitration cycle does not decode it from
-  // the head pointer. A pushed entry becomes younger than every other entry.
-  reg  [ENTRIES*ENTRIES-1:0] older_q;   // bit a*ENTRIES+b: entry a is older than entry b
+  // Entries leave in request order, so their age follows from their place in the ring. A register
+  // marks the entries at or after the head, so that the arbitration cycle compares two bits of it
+  // for each pair rather than decoding the head pointer. Entry b is older than entry a when only b
+  // is at or after the head, or when both are on the same side and b has the lower index.
+  reg  [ENTRIES-1:0]         upper_q;   // entries at or after the head
+  wire [ENTRIES*ENTRIES-1:0] older;     // bit b*ENTRIES+a: entry b is older than entry a
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      upper_q <= {ENTRIES{1'b1}};
+    end else if (pop_i) begin
+      upper_q <= (head_q == LAST[POINTER_WIDTH-1:0]) ? {ENTRIES{1'b1}} : (upper_q & ~pop_entry);
+    end
+  end
 
   genvar a;
   genvar b;
   generate
-    for (a = 0; a < ENTRIES; a = a + 1) begin : g_age
-      for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-        always @(posedge clk_i) begin
-          if (~rst_ni) begin
-            older_q[a*ENTRIES + b] <= 1'b0;
-          end else if (push_entry[b] & (a != b)) begin
-            older_q[a*ENTRIES + b] <= 1'b1;
-          end else if (push_entry[a]) begin
-            older_q[a*ENTRIES + b] <= 1'b0;
-          end
+    for (b = 0; b < ENTRIES; b = b + 1) begin : g_age
+      for (a = 0; a < ENTRIES; a = a + 1) begin : g_pair
+        if (b < a) begin : g_lower
+          assign older[b*ENTRIES + a] = upper_q[b] | ~upper_q[a];
+        end else if (b > a) begin : g_higher
+          assign older[b*ENTRIES + a] = upper_q[b] & ~upper_q[a];
+        end else begin : g_self
+          assign older[b*ENTRIES + a] = 1'b0;
         end
       end
     end
@@ -258,7 +270,7 @@ module vperm_prefetch #(
         wire [ENTRIES-1:0] blocked_by;
 
         for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-          assign blocked_by[b] = candidate[b] & older_q[b*ENTRIES + a];
+          assign blocked_by[b] = candidate[b] & older[b*ENTRIES + a];
         end
 
         assign select[k*ENTRIES + a] = candidate[a] & ~|blocked_by;
@@ -387,7 +399,7 @@ module vperm_prefetch #(
         wire [ENTRIES-1:0] ahead;
 
         for (b = 0; b < ENTRIES; b = b + 1) begin : g_pair
-          assign ahead[b] = pending[b] & older_q[b*ENTRIES + a];
+          assign ahead[b] = pending[b] & older[b*ENTRIES + a];
         end
 
         assign oldest[a] = pending[a] & ~|ahead;
@@ -523,5 +535,7 @@ module vperm_prefetch #(
   assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
+  assign head_addr_o = fields[head_q*FIELD_WIDTH +: 10];
+  assign head_skip_o = head_skip;
 
 endmodule

@@ -141,6 +141,7 @@ module vperm_tile #(
   wire [2:0]  read0_entry_valid;
   wire [2:0]  read0_entry_fresh;
   wire [29:0] read0_entry_addr;
+  wire [9:0]  read0_fresh_addr;
   wire        read1_valid;
   wire [3:0]  read1_bank;
   wire [7:0]  read1_addr;
@@ -148,6 +149,7 @@ module vperm_tile #(
   wire [2:0]  read1_entry_valid;
   wire [2:0]  read1_entry_fresh;
   wire [29:0] read1_entry_addr;
+  wire [9:0]  read1_fresh_addr;
 
   wire [3:0]  read0_request = {4{read0_valid}} & read0_bank;
   wire [3:0]  read1_request = {4{read1_valid}} & read1_bank;
@@ -169,7 +171,8 @@ module vperm_tile #(
     .bank_rdata_i      (bank_rdata),
     .arb_entry_valid_o (read0_entry_valid),
     .arb_entry_fresh_o (read0_entry_fresh),
-    .arb_entry_addr_o  (read0_entry_addr)
+    .arb_entry_addr_o  (read0_entry_addr),
+    .arb_fresh_addr_o  (read0_fresh_addr)
   );
 
   vperm_read_port u_read1 (
@@ -189,7 +192,8 @@ module vperm_tile #(
     .bank_rdata_i      (bank_rdata),
     .arb_entry_valid_o (read1_entry_valid),
     .arb_entry_fresh_o (read1_entry_fresh),
-    .arb_entry_addr_o  (read1_entry_addr)
+    .arb_entry_addr_o  (read1_entry_addr),
+    .arb_fresh_addr_o  (read1_fresh_addr)
   );
 
   // EXECUTION-LANE WRITE
@@ -197,7 +201,7 @@ module vperm_tile #(
   // accesses to its own word.
   wire [3:0]   lane_write_offer;
   wire [31:0]  lane_write_addr;
-  wire [255:0] lane_write_data;
+  wire [63:0]  lane_write_data;
   wire [3:0]   lane_write_free;
   wire [3:0]   lane_write_grant;
   wire [2:0]   lane_write_hold;
@@ -205,14 +209,16 @@ module vperm_tile #(
   wire [2:0]   lane_write_entry_fresh;
   wire [2:0]   lane_write_entry_grant;
   wire [29:0]  lane_write_entry_addr;
+  wire [9:0]   lane_write_fresh_addr;
   wire         unused_lane_write_space;
   wire         unused_lane_write_full;
-  wire         unused_lane_write_written;
+  wire         unused_lane_write_input;
+  wire [2:0]   unused_lane_write_load;
+  wire         unused_lane_write_unmarked;
   wire         unused_lane_write_report;
 
   vperm_write_queue #(
-    .ENTRIES     (3),
-    .MAP_AT_PUSH (1)
+    .ENTRIES (3)
   ) u_lane_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -227,15 +233,19 @@ module vperm_tile #(
     .full_o        (unused_lane_write_full),
     .offer_o       (lane_write_offer),
     .offer_addr_o  (lane_write_addr),
-    .offer_data_o  (lane_write_data),
+    .write_data_o  (lane_write_data),
     .free_i        (lane_write_free),
     .grant_o       (lane_write_grant),
     .hold_i        (lane_write_hold),
+    .input_hold_i  (1'b0),
+    .fresh_addr_o  (lane_write_fresh_addr),
+    .input_valid_o (unused_lane_write_input),
+    .entry_load_o  (unused_lane_write_load),
     .entry_wait_o  (lane_write_entry_wait),
     .entry_fresh_o (lane_write_entry_fresh),
     .entry_grant_o (lane_write_entry_grant),
     .entry_addr_o  (lane_write_entry_addr),
-    .written_o     (unused_lane_write_written),
+    .unmarked_o    (unused_lane_write_unmarked),
     .report_o      (unused_lane_write_report)
   );
 
@@ -282,10 +292,18 @@ module vperm_tile #(
 
   wire [3:0]  load_write_request = {4{load_write_valid}} & load_write_bank;
 
+  reg  [9:0]  load_write_fresh_addr_q;   // word of the last push, for the same-word compare
+
+  always @(posedge clk_i) begin
+    load_write_fresh_addr_q <= lsu_ld_addr_i;
+  end
+
   // STORE READ
   wire        store_head_valid;
   wire [63:0] store_head_data;
   wire        unused_store_tag;
+  wire [9:0]  unused_store_addr;
+  wire        unused_store_skip;
   wire [3:0]  store_request;
   wire [3:0]  store_oldest_request;
   wire [31:0] store_addr;
@@ -308,11 +326,14 @@ module vperm_tile #(
     .push_i        (lsu_st_req_valid_i & lsu_st_req_ready_o),
     .push_addr_i   (lsu_st_req_addr_i),
     .push_skip_i   (1'b0),
+    .push_skip_addr_i (10'd0),
     .push_tag_i    (1'b0),
     .ready_o       (lsu_st_req_ready_o),
     .head_valid_o  (store_head_valid),
     .head_data_o   (store_head_data),
     .head_tag_o    (unused_store_tag),
+    .head_addr_o   (unused_store_addr),
+    .head_skip_o   (unused_store_skip),
     .pop_i         (store_out_load),
     .arb_request_o (store_request),
     .arb_oldest_o  (store_oldest_request),
@@ -388,20 +409,26 @@ module vperm_tile #(
   wire [9:0]  command_dst_row = command[32:23];   // {dst_reg, row}
   wire [4:0]  command_row = command[27:23];
   wire        command_zero = command[22];
-  wire [21:0] command_gather = command[21:0];     // {slot, we, use_index, index, lmul, last}
+  wire [5:0]  command_slot_we = command[21:16];  // {slot, we}
   wire        command_use_index = command[15];
+  wire [11:0] command_index = command[14:3];
+  wire [2:0]  command_lmul_last = command[2:0];  // {lmul, last}
 
   // PERMUTE READ
   // Each command reads through the prefetch entries and leaves them in command order. The
   // entries hold each result until the fourth cycle after its push, which keeps the command
-  // latency of the queue stage and gives every read one spare cycle to win its bank.
+  // latency of the queue stage and gives every read one spare cycle to win its bank. A GLOAD with
+  // its index in the command reads nothing, so the entry keeps the low index bits in place of the
+  // source address, and the skip flag stands for use_index.
   localparam PERMUTE_READS = 13;
 
   wire                        permute_read_ready;
   wire                        permute_read_full = ~permute_read_ready;
   wire                        permute_head_valid;
   wire [63:0]                 permute_head_data;
-  wire [32:0]                 permute_tag;
+  wire [21:0]                 permute_tag;
+  wire [9:0]                  permute_head_addr;
+  wire                        permute_head_skip;
   wire                        permute_pop;
   wire [3:0]                  permute_read_request;
   wire [3:0]                  permute_read_oldest_request;
@@ -416,7 +443,7 @@ module vperm_tile #(
   assign command_pop = command_valid & permute_read_ready;
 
   vperm_prefetch #(
-    .TAG_WIDTH   (33),
+    .TAG_WIDTH   (22),
     .ENTRIES     (PERMUTE_READS),
     .MAP_AT_PUSH (1),
     .HOLD        (1),
@@ -429,11 +456,14 @@ module vperm_tile #(
     .push_i        (command_pop),
     .push_addr_i   ({command_src_reg, command_row}),
     .push_skip_i   (command_op ? command_use_index : command_zero),
-    .push_tag_i    ({command_op, command_dst_row, command_gather}),
+    .push_skip_addr_i (command_index[9:0]),
+    .push_tag_i    ({command_op, command_dst_row, command_slot_we, command_index[11:10], command_lmul_last}),
     .ready_o       (permute_read_ready),
     .head_valid_o  (permute_head_valid),
     .head_data_o   (permute_head_data),
     .head_tag_o    (permute_tag),
+    .head_addr_o   (permute_head_addr),
+    .head_skip_o   (permute_head_skip),
     .pop_i         (permute_pop),
     .arb_request_o (permute_read_request),
     .arb_oldest_o  (permute_read_oldest_request),
@@ -447,13 +477,13 @@ module vperm_tile #(
     .entry_addr_o  (permute_read_entry_addr)
   );
 
-  wire        tag_op = permute_tag[32];
-  wire [4:0]  tag_dst_reg = permute_tag[31:27];
-  wire [4:0]  tag_row = permute_tag[26:22];
-  wire [4:0]  tag_slot = permute_tag[21:17];
-  wire        tag_we = permute_tag[16];
-  wire        tag_use_index = permute_tag[15];
-  wire [11:0] tag_index = permute_tag[14:3];
+  wire        tag_op = permute_tag[21];
+  wire [4:0]  tag_dst_reg = permute_tag[20:16];
+  wire [4:0]  tag_row = permute_tag[15:11];
+  wire [4:0]  tag_slot = permute_tag[10:6];
+  wire        tag_we = permute_tag[5];
+  wire        tag_use_index = permute_head_skip;
+  wire [11:0] tag_index = {permute_tag[4:3], permute_head_addr};
   wire [1:0]  tag_lmul = permute_tag[2:1];
   wire        tag_last = permute_tag[0];
 
@@ -494,7 +524,7 @@ module vperm_tile #(
   wire [9:0]  gather_write_addr;
   wire [63:0] gather_write_data;
   wire        gather_write_ready;
-  reg  [2:0]  write_back_pending_q;   // write-back elements pushed and not yet written
+  wire        write_back_waiting;     // a write-back element is queued and not yet written
 
   vperm_gather #(
     .NUM_SLOTS (NUM_SLOTS)
@@ -524,14 +554,16 @@ module vperm_tile #(
     .write_data_o       (gather_write_data),
     .write_room_i       (permute_write_room),
     .write_taken_i      (xbar_push),
-    .write_drained_i    (write_back_pending_q == 3'd0),
+    .write_drained_i    (~write_back_waiting),
     .round_done_o       (sts_round_done_o)
   );
 
   // PERMUTE WRITE
   // The gather write-back and the crossbar share the queue input. While the scan runs, the ready
   // is low in every cycle after a handshake, and the write-back pushes in every cycle without one,
-  // so the two take turns when both have an element and the ready still comes from registers.
+  // so the two take turns when both have an element and the ready still comes from registers. The
+  // queue lands every element in its input register, so the crossbar port only reaches that
+  // register's data select and a few plain flops.
   localparam PERMUTE_WRITES = 4;
 
   reg          xbar_dst_ready_q;
@@ -542,24 +574,25 @@ module vperm_tile #(
   wire         write_back_push = gather_write_valid & gather_write_ready;
   wire [3:0]   permute_write_offer;
   wire [31:0]  permute_write_addr;
-  wire [255:0] permute_write_data;
+  wire [63:0]  permute_write_data;
   wire [3:0]   permute_write_free;
   wire [3:0]   permute_write_grant;
   wire [PERMUTE_WRITES-1:0]    permute_write_hold;
+  wire                         permute_write_input_hold;
+  wire [9:0]                   permute_write_input_addr;
+  wire                         unused_permute_write_input;
+  wire [PERMUTE_WRITES-1:0]    permute_write_entry_load;
   wire [PERMUTE_WRITES-1:0]    unused_permute_write_wait;
-  wire [PERMUTE_WRITES-1:0]    permute_write_entry_fresh;
+  wire [PERMUTE_WRITES-1:0]    unused_permute_write_fresh;
   wire [PERMUTE_WRITES-1:0]    unused_permute_write_entry_grant;
-  wire [PERMUTE_WRITES*10-1:0] permute_write_entry_addr;
-  wire         write_back_written;
+  wire [PERMUTE_WRITES*10-1:0] unused_permute_write_entry_addr;
   wire         xbar_done;
-  wire [2:0]   write_back_pushed = write_back_pending_q + {2'b00, write_back_push};
 
   assign gather_write_ready = permute_write_room & ~xbar_push;
 
-  // The word address is queued raw and mapped after the entry, because the crossbar port leaves too
-  // little of the cycle for the bank arithmetic.
   vperm_write_queue #(
     .ENTRIES (PERMUTE_WRITES),
+    .INPUT   (1),
     .REPORT  (1)
   ) u_permute_write (
     .clk_i         (clk_i),
@@ -575,25 +608,27 @@ module vperm_tile #(
     .full_o        (permute_write_full),
     .offer_o       (permute_write_offer),
     .offer_addr_o  (permute_write_addr),
-    .offer_data_o  (permute_write_data),
+    .write_data_o  (permute_write_data),
     .free_i        (permute_write_free),
     .grant_o       (permute_write_grant),
     .hold_i        (permute_write_hold),
+    .input_hold_i  (permute_write_input_hold),
+    .fresh_addr_o  (permute_write_input_addr),
+    .input_valid_o (unused_permute_write_input),
+    .entry_load_o  (permute_write_entry_load),
     .entry_wait_o  (unused_permute_write_wait),
-    .entry_fresh_o (permute_write_entry_fresh),
+    .entry_fresh_o (unused_permute_write_fresh),
     .entry_grant_o (unused_permute_write_entry_grant),
-    .entry_addr_o  (permute_write_entry_addr),
-    .written_o     (write_back_written),
+    .entry_addr_o  (unused_permute_write_entry_addr),
+    .unmarked_o    (write_back_waiting),
     .report_o      (xbar_done)
   );
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
       xbar_dst_ready_q <= 1'b0;
-      write_back_pending_q <= 3'd0;
     end else begin
       xbar_dst_ready_q <= permute_write_space & ~(gather_scan_next & xbar_push);
-      write_back_pending_q <= write_back_written ? (write_back_pushed - 3'd1) : write_back_pushed;
     end
   end
 
@@ -630,6 +665,10 @@ module vperm_tile #(
     .permute_read_request_i      (permute_read_request),
     .permute_read_addr_i         (permute_read_addr),
     .permute_read_grant_o        (permute_read_grant),
+    .read0_fresh_addr_i          (read0_fresh_addr),
+    .read1_fresh_addr_i          (read1_fresh_addr),
+    .load_write_fresh_addr_i     (load_write_fresh_addr_q),
+    .lane_write_fresh_addr_i     (lane_write_fresh_addr),
     .read0_entry_valid_i         (read0_entry_valid),
     .read0_entry_fresh_i         (read0_entry_fresh),
     .read0_entry_addr_i          (read0_entry_addr),
@@ -644,9 +683,10 @@ module vperm_tile #(
     .lane_write_entry_grant_i    (lane_write_entry_grant),
     .lane_write_entry_addr_i     (lane_write_entry_addr),
     .lane_write_hold_o           (lane_write_hold),
-    .permute_write_entry_fresh_i (permute_write_entry_fresh),
-    .permute_write_entry_addr_i  (permute_write_entry_addr),
+    .permute_write_input_addr_i  (permute_write_input_addr),
+    .permute_write_entry_load_i  (permute_write_entry_load),
     .permute_write_hold_o        (permute_write_hold),
+    .permute_write_input_hold_o  (permute_write_input_hold),
     .store_entry_wait_i          (store_entry_wait),
     .store_entry_fresh_i         (store_entry_fresh),
     .store_entry_grant_i         (store_entry_grant),
