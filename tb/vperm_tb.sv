@@ -425,6 +425,35 @@ module vperm_tb;
     end
   end
 
+  // RESET DRIVE TIMING
+  // rst_ni must never change in the time step of a clk_i rising edge. There the simulator's event
+  // order alone decides whether that edge samples the new level, in the synchronizer and in the edge
+  // count above alike, so they can disagree by one edge. A change that would land on a rising edge
+  // is made 1 ps later, so that the edge is the one before it.
+  function automatic bit at_clock_rise();
+    real    now;
+    longint now_ps;
+    longint low_ps;
+    longint period_ps;
+
+    // One simulator (Verilator) takes $realtime inside an expression as whole nanoseconds, so the
+    // time is copied first.
+    now = $realtime;
+    now_ps = longint'(now * 1000.0);
+    low_ps = longint'(clk_low_ns * 1000.0);
+    period_ps = low_ps + longint'(clk_high_ns * 1000.0);
+    return now_ps >= low_ps && (now_ps - low_ps) % period_ps == 0;
+  endfunction
+
+  task automatic leave_clock_rise();
+    if (at_clock_rise())
+      #0.001;
+  endtask
+
+  always @(rst_ni)
+    if (at_clock_rise())
+      fail("bench", "rst_ni changed in the time step of a clk_i rising edge");
+
   // INSTRUCTIONS IN FLIGHT
   class flight_c;
     instr_t          in;
@@ -3469,12 +3498,14 @@ module vperm_tb;
     tag = ahb_submit(write, REG_CTRL, 3'd2, 32'h0, 1'b0, 0);
     wait (ahb_address_tag == tag);
     #(offset);
+    leave_clock_rise();
     fall = $realtime;
     rst_ni = 1'b0;
     #(9.5 * period_ns);
     access_every_port(26);
     issue(make_instr(OP_SLIDEDOWN, 27, 26, 0, 1, 0, 256, 1));
     #(1.0 * period_ns);
+    leave_clock_rise();
     rise = $realtime;
     rst_ni = 1'b1;
     ahb_wait(tag, data, resp);
@@ -3509,6 +3540,7 @@ module vperm_tb;
       return;
     end
     #(ahb_address_time + 2.0 * (edges + 1) - advance - $realtime);
+    leave_clock_rise();
     rst_ni = 1'b0;
     tick(9);
     rst_ni = 1'b1;
