@@ -17,4 +17,11 @@ if {$view eq "lef"} {
   report_worst_slack -max
   report_worst_slack -min
   write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_OUT)/${design}_$corner.lib
+
+  # The model carries the earliest and latest register's clock latency,
+  # while port budgets count from the mean. The top balances its tree
+  # against this figure.
+  set file [open $::env(STAGE_OUT)/${design}_${corner}_clock.txt w]
+  puts $file [format "clk_i mean %.2f" [mean_clock_arrival clk_i]]
+  close $file
 }
