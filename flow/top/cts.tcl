@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/stage_report.tcl
+source flow/top/tile_clock.tcl
 load_top_stage {SS FF}
 release_regions
 
@@ -9,10 +10,9 @@ release_regions
 # tiles' clock pins and the top's registers; hclk_i stays in the control
 # column with the AHB port. Each tile's clock pin is a sink whose insertion
 # delay is read from its timing model, so the tree drives the tile pins
-# early by about that much and the tiles' own registers come out level
-# with the top's. The block's registers then share one mean arrival, in
-# the top's own timing and in flat timing alike, and the port budgets hold
-# in both.
+# early by about that much. The lag buffers below then bring the tiles'
+# registers level with the top's, so that the block's registers share one
+# mean arrival in the top's own timing and in flat timing alike.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
@@ -26,6 +26,8 @@ read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
 # TILE BALANCE
+set balance [level_tile_clocks -placement]
+
 # The tiles' latency includes their own insertion delay from the models,
 # so it compares directly with the top's registers.
 with_output_to_variable latency {
@@ -39,6 +41,7 @@ foreach inst [get_cells -filter "ref_name == $tile_master" *] {
 }
 set file [open $::env(STAGE_OUT)/clock_latency.rpt w]
 puts $file $latency
+puts $file $balance
 close $file
 puts $latency
 report_clock_skew -setup

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/stage_report.tcl
+source flow/top/tile_clock.tcl
 load_top_stage {SS FF}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -25,6 +26,14 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# The routed wires slow the top's deep branches more than the short ones to
+# the tiles' pins, so the tiles fall early again by about 30 ps.
+set balance [level_tile_clocks -global_routing]
+set file [open $::env(STAGE_OUT)/clock_balance.rpt w]
+puts $file $balance
+close $file
+
 # The last gasp of setup repair closes near misses at higher prices and in
 # the clock tree. Left out, the routes after repair stay near the first
 # route, which had room.
