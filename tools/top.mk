@@ -15,9 +15,11 @@ TOP_SDC_SHIFT := sdc/$(TOP).shift.sdc
 # pins on its north and south edges no way in from outside: the router then
 # reached them through vias over the pins and stopped with 13,906 markers.
 # The top therefore reads a copy of the LEF whose obstructions stop at the
-# outline, with the tile's pins and timing views unchanged. Another folder
-# with the same three files can be given on the command line while the
-# tile's own abstract is not built. The top's rules only read the tile's
+# outline, with the tile's pins and timing views unchanged. The tile's mean
+# clock arrival at each corner comes along, because the top's clock tree
+# levels the tiles' registers with its own. Another folder with the same
+# files can be given on the command line while the tile's own abstract is
+# not built. The top's rules only read the tile's
 # files and never build them, because the tile's flow is run on its own.
 TOP_TILE_VIEWS := $(TOP_RUN)/tile_views
 TILE_VIEWS ?= $(TOP_TILE_VIEWS)
@@ -31,8 +33,8 @@ top-tile-views:
 	$(PYTHON_EXE) scripts/clip_block_obstructions.py $(TILE_ABSTRACT)/$(TILE).lef $(TOP_TILE_VIEWS)/$(TILE).lef.new
 	cmp -s $(TOP_TILE_VIEWS)/$(TILE).lef.new $(TOP_TILE_VIEWS)/$(TILE).lef || mv $(TOP_TILE_VIEWS)/$(TILE).lef.new $(TOP_TILE_VIEWS)/$(TILE).lef
 	rm -f $(TOP_TILE_VIEWS)/$(TILE).lef.new
-	for corner in SS FF; do cmp -s $(TILE_ABSTRACT)/$(TILE)_$$corner.lib $(TOP_TILE_VIEWS)/$(TILE)_$$corner.lib || \
-	  cp -p $(TILE_ABSTRACT)/$(TILE)_$$corner.lib $(TOP_TILE_VIEWS)/; done
+	for corner in SS FF; do for view in $(TILE)_$$corner.lib $(TILE)_$${corner}_clock.txt; do \
+	  cmp -s $(TILE_ABSTRACT)/$$view $(TOP_TILE_VIEWS)/$$view || cp -p $(TILE_ABSTRACT)/$$view $(TOP_TILE_VIEWS)/; done; done
 
 # The top's two-flop synchronizers assert their reset asynchronously, so
 # the top may use the flops with an asynchronous reset that the tile bars.
@@ -105,12 +107,13 @@ TOP_CTS := $(TOP_RUN)/cts/cts.odb
 .PHONY: top-cts
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACE) flow/top/cts.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+TILE_CLOCK := $(TILE_VIEWS)/$(TILE)_SS_clock.txt
+$(TOP_CTS): $(TOP_PLACE) flow/top/cts.tcl flow/top/tile_clock.tcl $(TILE_CLOCK) flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	mkdir -p $(@D)
 	$(call top_stage,$<,$(@D)) $(call layout,flow/top/cts.tcl,$(@D)/cts.log)
 	cat $(@D)/summary.txt
 
-$(TOP_GROUTE): $(TOP_CTS) flow/top/global_route.tcl flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
+$(TOP_GROUTE): $(TOP_CTS) flow/top/global_route.tcl flow/top/tile_clock.tcl $(TILE_CLOCK) flow/stage_report.tcl $(TOP_SETTINGS) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT)
 	mkdir -p $(@D)
 	$(call top_stage,$(TOP_CTS),$(@D)) $(call layout,flow/top/global_route.tcl,$(@D)/global_route.log)
 	head -n 2 $@
