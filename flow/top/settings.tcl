@@ -134,6 +134,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps, port registers within 30 ps of the mean
 set tile_clock_lag_buffer BUFx2_ASAP7_75t_R
+set tile_clock_lag_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                          BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set tile_clock_tolerance 10           ;# ps, tiles' mean arrival against the top's
 set tile_clock_lag_limit 8            ;# buffers a tile
 

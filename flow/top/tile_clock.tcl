@@ -29,9 +29,15 @@ proc clock_pin_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+proc tile_clock_gap {pin top inside} {
+  return [expr {[clock_pin_arrival $pin SS] + $inside - $top}]
+}
+
 # Adds lag buffers until each tile's mean lies within tile_clock_tolerance
-# of the top's mean, and prints the balance. A tile that already lies later
-# keeps its pin as it is.
+# of the top's mean, and prints the balance. One buffer moves the pin by
+# 20 to 40 ps, so the buffer next to the pin then takes whichever of the
+# lag cells leaves the tile nearest the top's mean. A tile that lies later
+# than that keeps its pin as it is.
 proc level_tile_clocks {estimate} {
   set top [mean_clock_arrival clk SS]
   set inside [tile_mean_arrival SS]
@@ -51,6 +57,24 @@ proc level_tile_clocks {estimate} {
         -location $location -buffer_name ${name}_clock_lag$lag -net_name ${name}_clock_lag$lag]
       set_dont_touch $buffer
       incr count
+      estimate_parasitics $estimate
+    }
+    set driver [get_cells -quiet -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[llength $driver] == 1 && [string match ${name}_clock_lag* [get_name $driver]]} {
+      unset_dont_touch $driver
+      set best [get_property $driver ref_name]
+      set best_gap [expr {abs([tile_clock_gap $pin $top $inside])}]
+      foreach cell $::tile_clock_lag_cells {
+        replace_cell $driver $cell
+        estimate_parasitics $estimate
+        set gap [expr {abs([tile_clock_gap $pin $top $inside])}]
+        if {$gap < $best_gap} {
+          set best $cell
+          set best_gap $gap
+        }
+      }
+      replace_cell $driver $best
+      set_dont_touch $driver
       estimate_parasitics $estimate
     }
     set end [clock_pin_arrival $pin SS]
