@@ -27,9 +27,11 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 
-# The routed wires slow the top's deep branches more than the short ones to
-# the tiles' pins, so the tiles fall early again by about 30 ps.
-set balance [level_tile_clocks -global_routing]
+# The global routes read the top's deep branches about 80 ps slower than
+# extraction does, so the tiles look early here. Levelled again on these
+# estimates, they came out 29 to 45 ps late on the extracted wires and flat
+# timing missed by 26 ps, so the balance is only reported.
+set balance [level_tile_clocks -global_routing 0]
 set file [open $::env(STAGE_OUT)/clock_balance.rpt w]
 puts $file $balance
 close $file

@@ -38,7 +38,7 @@ proc tile_clock_gap {pin top inside} {
 # 20 to 40 ps, so the buffer next to the pin then takes whichever of the
 # lag cells leaves the tile nearest the top's mean. A tile that lies later
 # than that keeps its pin as it is.
-proc level_tile_clocks {estimate} {
+proc level_tile_clocks {estimate {adjust 1}} {
   set top [mean_clock_arrival clk SS]
   set inside [tile_mean_arrival SS]
   set block [ord::get_db_block]
@@ -50,7 +50,7 @@ proc level_tile_clocks {estimate} {
     lassign [[$block findITerm $name/clk_i] getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 1.0}]]
     set count 0
-    while {$top - $inside - [clock_pin_arrival $pin SS] > $::tile_clock_tolerance
+    while {$adjust && $top - $inside - [clock_pin_arrival $pin SS] > $::tile_clock_tolerance
            && $count < $::tile_clock_lag_limit} {
       set lag [expr {[llength [get_cells -quiet ${name}_clock_lag*]]}]
       set buffer [insert_buffer -buffer_cell $::tile_clock_lag_buffer -load_pins [list $name/clk_i] \
@@ -60,7 +60,7 @@ proc level_tile_clocks {estimate} {
       estimate_parasitics $estimate
     }
     set driver [get_cells -quiet -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {[llength $driver] == 1 && [string match ${name}_clock_lag* [get_name $driver]]} {
+    if {$adjust && [llength $driver] == 1 && [string match ${name}_clock_lag* [get_name $driver]]} {
       unset_dont_touch $driver
       set best [get_property $driver ref_name]
       set best_gap [expr {abs([tile_clock_gap $pin $top $inside])}]
