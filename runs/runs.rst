@@ -691,6 +691,36 @@ utilization. Records explain the runs named in the last column.
      - -
      - all ports met, input medians conservative
      - handoff-2
+   * - P24
+     - top
+     - 282211a on T26
+     - global route
+     - -15.1
+     - -15.1
+     - +15.0
+     - 12
+     - 56,081 inst.
+     - top-overlap-1
+   * - P25
+     - top
+     - 486e4f5 on T26
+     - final
+     - +10.6
+     - 0
+     - +2.3
+     - 13 (global route)
+     - 0 / 60,247 inst.
+     - top-overlap-1
+   * - P26
+     - top
+     - 51e113a on T26
+     - final
+     - +11.5
+     - 0
+     - +1.5
+     - 14 (global route)
+     - 0 / 61,157 inst.
+     - top-overlap-1
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's
