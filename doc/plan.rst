@@ -1240,16 +1240,29 @@ every register of the block is clocked at one arrival.
 
 The top's tree therefore balances each tile's clock pin against the
 tile's insertion delay from its timing model (``max_clock_tree_path``,
-about 270 ps at SS), and drives the pin that much earlier than the top's
-registers. No other offset is added. With a lag of about 60 ps at the
-tiles' pins (P17), the flat mean lay about 50 ps later than the top's,
-and flat timing missed by 34.2 ps at SS on ``seq_`` inputs and by 7.3 ps
-at FF in hold on ``seq_`` outputs, while the top's own timing met both.
-The lag was useful skew for the ``ex_`` and ``lsu_`` inputs and for the
-paths into the tiles, but it cost a hold buffer or two on each of those
-inputs at FF. Without it the same floorplan met in the top's own timing
-and in flat timing at both corners (run P18 in the run table).
+about 270 ps at SS in release 1.0), and drives the pin that much earlier
+than the top's registers. With a lag of about 60 ps at the tiles' pins
+(P17), the flat mean lay about 50 ps later than the top's, and flat timing
+missed by 34.2 ps at SS on ``seq_`` inputs and by 7.3 ps at FF in hold on
+``seq_`` outputs, while the top's own timing met both. Without the lag the
+same floorplan met in the top's own timing and in flat timing at both
+corners (run P18 in the run table).
 
+The model's ``max_clock_tree_path`` is the tile's latest register at the
+late derate, not the mean of its registers. For the tile of the permute
+engine's overlap the two are 291.2 and 249.1 ps at SS, so balancing on
+the model alone left every tile about 40 ps early, and the top's ports
+into the tiles missed by up to 38.6 ps at global route (run record "Top
+on the overlap tile"). The tile's abstract now also writes the mean
+arrival of its registers at each corner, and the top's clock stage puts
+lag buffers in front of each tile's clock pin until that mean lies within
+10 ps of the top's own at SS. The last buffer is chosen from seven cells
+for the closest fit, and the tiles end between -5.0 and +3.4 ps of the
+top's mean at the clock stage (P26). The stage levels them on placement
+estimates, which read the top's mean about 30 ps later than extraction
+does, so on the extracted layout the tiles lie 4 to 18 ps after the top's
+mean at SS. Flat timing therefore keeps only +1.9 ps of setup at SS on
+P26, against +11.5 ps in the top's own timing.
 
 Verification
 ------------
