@@ -1253,7 +1253,7 @@ late derate, not the mean of its registers. For the tile of the permute
 engine's overlap the two are 291.2 and 249.1 ps at SS, so balancing on
 the model alone left every tile about 40 ps early, and the top's ports
 into the tiles missed by up to 38.6 ps at global route (run record "Top
-on the overlap tile"). The tile's abstract now also writes the mean
+on the overlap tile: tile clock level"). The tile's abstract now also writes the mean
 arrival of its registers at each corner, and the top's clock stage puts
 lag buffers in front of each tile's clock pin until that mean lies within
 10 ps of the top's own at SS. The last buffer is chosen from seven cells
