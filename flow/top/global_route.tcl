@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/stage_report.tcl
+source flow/top/tile_clock.tcl
 load_top_stage {SS FF}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -25,6 +26,16 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# The global routes read the top's deep branches about 80 ps slower than
+# extraction does, so the tiles look early here. Levelled again on these
+# estimates, they came out 29 to 45 ps late on the extracted wires and flat
+# timing missed by 26 ps, so the balance is only reported.
+set balance [level_tile_clocks -global_routing 0]
+set file [open $::env(STAGE_OUT)/clock_balance.rpt w]
+puts $file $balance
+close $file
+
 # The last gasp of setup repair closes near misses at higher prices and in
 # the clock tree. Left out, the routes after repair stay near the first
 # route, which had room.
