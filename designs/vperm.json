@@ -8,6 +8,7 @@
     "rtl/vperm_command_queue.v",
     "rtl/vperm_gather.v",
     "rtl/vperm_gather_slot.v",
+    "rtl/vperm_output_buffer.v",
     "rtl/vperm_prefetch.v",
     "rtl/vperm_read_port.v",
     "rtl/vperm_skid_buffer.v",

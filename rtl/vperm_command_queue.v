@@ -55,11 +55,13 @@ module vperm_command_queue #(
 
       vperm_clock_gate u_gate (
         .clk_i     (clk_i),
-        .en_i      (push_i & write_enable[e]),
+        .en_i      (write_enable[e]),
         .test_en_i (test_en_i),
         .gclk_o    (entry_clk)
       );
 
+      // The entry at the write pointer is free and loads the bus in every cycle, because the push
+      // arrives too late for a clock gate.
       always @(posedge entry_clk) begin
         data_q <= push_data_i;
       end

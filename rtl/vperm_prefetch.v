@@ -106,9 +106,11 @@ module vperm_prefetch #(
       wire [7:0]             bank_addr;
       reg  [FIELD_WIDTH-1:0] field_q;
 
+      // The tail entry is free while ready is high and loads the request in every cycle, so that
+      // the port's push reaches no clock gate.
       vperm_clock_gate u_field_gate (
         .clk_i     (clk_i),
-        .en_i      (push_i & (tail_q == INDEX)),
+        .en_i      (ready_q & (tail_q == INDEX)),
         .test_en_i (test_en_i),
         .gclk_o    (field_clk)
       );

@@ -128,29 +128,21 @@ module vperm_read_port (
   end
 
   // RESPONSE BUFFER
-  wire        unused_response_ready;
-  wire        unused_response_space;
-  wire [3:0]  unused_response_valid;
-  wire [3:0]  unused_response_fresh;
-  wire [3:0]  unused_response_field;
+  wire unused_response_ready;
 
-  vperm_skid_buffer #(
+  vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (RESPONSE_DEPTH)
   ) u_response (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .test_en_i     (test_en_i),
-    .push_i        (read_valid_q),
-    .push_data_i   (read_data_q),
-    .ready_o       (unused_response_ready),
-    .space_next_o  (unused_response_space),
-    .pop_i         (deliver),
-    .head_valid_o  (rsp_valid_o),
-    .head_data_o   (rsp_data_o),
-    .entry_valid_o (unused_response_valid),
-    .entry_fresh_o (unused_response_fresh),
-    .entry_field_o (unused_response_field)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en_i),
+    .push_i       (read_valid_q),
+    .push_data_i  (read_data_q),
+    .ready_o      (unused_response_ready),
+    .pop_i        (deliver),
+    .head_valid_o (rsp_valid_o),
+    .head_data_o  (rsp_data_o)
   );
 
 endmodule

@@ -66,19 +66,22 @@ module vperm_skid_buffer #(
   genvar k;
   generate
     for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
-      wire take_next;
       wire take_push;
+      wire first_free;
       wire entry_clk;
       reg  [WIDTH-1:0] data_q;
 
       // On a pop every entry moves one place toward the head, and a push lands behind the last one.
-      assign take_next = pop_i & valid_after[k];
       assign take_push = push_i & (pop_i ? (valid_q[k] & ~valid_after[k]) : (~valid_q[k] & valid_before[k]));
       assign pushed[k] = take_push;
 
+      // The first free entry loads the push data in every cycle and becomes valid only on a push, so
+      // that the port's late push reaches no clock gate. A popped last entry loads it too.
+      assign first_free = ~valid_q[k] & valid_before[k];
+
       vperm_clock_gate u_gate (
         .clk_i     (clk_i),
-        .en_i      (take_next | take_push),
+        .en_i      ((pop_i & valid_q[k]) | first_free),
         .test_en_i (test_en_i),
         .gclk_o    (entry_clk)
       );

@@ -349,28 +349,19 @@ module vperm_tile #(
 
   // The response leaves through a two-entry buffer, so that the response ready from the port
   // reaches only the buffer's own registers and never the prefetch pointers.
-  wire       unused_store_out_space;
-  wire [1:0] unused_store_out_valid;
-  wire [1:0] unused_store_out_fresh;
-  wire [1:0] unused_store_out_field;
-
-  vperm_skid_buffer #(
+  vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_store_out (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .test_en_i     (test_en),
-    .push_i        (store_out_load),
-    .push_data_i   (store_head_data),
-    .ready_o       (store_out_ready),
-    .space_next_o  (unused_store_out_space),
-    .pop_i         (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
-    .head_valid_o  (lsu_st_rsp_valid_o),
-    .head_data_o   (lsu_st_rsp_data_o),
-    .entry_valid_o (unused_store_out_valid),
-    .entry_fresh_o (unused_store_out_fresh),
-    .entry_field_o (unused_store_out_field)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (store_out_load),
+    .push_data_i  (store_head_data),
+    .ready_o      (store_out_ready),
+    .pop_i        (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
+    .head_valid_o (lsu_st_rsp_valid_o),
+    .head_data_o  (lsu_st_rsp_data_o)
   );
 
   // COMMAND QUEUE
@@ -492,30 +483,22 @@ module vperm_tile #(
   wire xbar_src_room;
   wire xbar_src_load = permute_head_valid & ~tag_op & xbar_src_room;
   wire gather_load = permute_head_valid & tag_op;
-  wire       unused_xbar_src_space;
-  wire [1:0] unused_xbar_src_valid;
-  wire [1:0] unused_xbar_src_fresh;
-  wire [1:0] unused_xbar_src_field;
 
   assign permute_pop = xbar_src_load | gather_load;
 
-  vperm_skid_buffer #(
+  vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_xbar_src (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .test_en_i     (test_en),
-    .push_i        (xbar_src_load),
-    .push_data_i   (permute_head_data),
-    .ready_o       (xbar_src_room),
-    .space_next_o  (unused_xbar_src_space),
-    .pop_i         (xbar_src_valid_o & xbar_src_ready_i),
-    .head_valid_o  (xbar_src_valid_o),
-    .head_data_o   (xbar_src_data_o),
-    .entry_valid_o (unused_xbar_src_valid),
-    .entry_fresh_o (unused_xbar_src_fresh),
-    .entry_field_o (unused_xbar_src_field)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (xbar_src_load),
+    .push_data_i  (permute_head_data),
+    .ready_o      (xbar_src_room),
+    .pop_i        (xbar_src_valid_o & xbar_src_ready_i),
+    .head_valid_o (xbar_src_valid_o),
+    .head_data_o  (xbar_src_data_o)
   );
 
   // GATHER

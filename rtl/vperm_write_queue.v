@@ -161,6 +161,10 @@ module vperm_write_queue #(
 
   wire [9:0] load_addr = (INPUT != 0) ? push_addr_q : push_addr_i;
 
+  // Without the input register the lowest free entry loads the port in every cycle and becomes valid
+  // only on a push, so that the port's late push reaches no clock gate.
+  wire [ENTRIES-1:0] gate_entry = (INPUT != 0) ? load_entry : first_free;
+
   // ENTRIES
   wire [ENTRIES*4-1:0]  entry_bank;
   wire [ENTRIES*8-1:0]  entry_bank_addr;
@@ -175,7 +179,7 @@ module vperm_write_queue #(
 
       vperm_clock_gate u_gate (
         .clk_i     (clk_i),
-        .en_i      (load_entry[a]),
+        .en_i      (gate_entry[a]),
         .test_en_i (test_en_i),
         .gclk_o    (entry_clk)
       );
