@@ -422,6 +422,13 @@ module vperm_bank_arbiter #(
       wire permute_read = permute_read_request_i[b];
       wire class1 = read0 | read1;
 
+      // A lane read in its compare cycle keeps its bank from the lower classes even when the compare
+      // holds it, so that the compare reaches only the lane reads' own grants. The bank stays idle
+      // for that one cycle, and from the next cycle on the recorded wait, a register, frees it.
+      wire read0_taken = read0_request_i[b] & ~head_waiting[0];
+      wire read1_taken = read1_request_i[b] & ~head_waiting[1];
+      wire class1_taken = read0_taken | read1_taken;
+
       // PRIORITY
       // The lane write takes a bank that no lane read takes and whose tie, if any, it wins. It then
       // picks one of its free banks, and the load write takes its own bank unless that pick is it.
@@ -433,13 +440,13 @@ module vperm_bank_arbiter #(
       wire lane_write = lane_write_grant_i[b];
       wire class2 = lane_write | grant_load_write[b];
       wire permute_write = permute_write_grant_i[b];
-      wire free = ~class1 & ~class2 & ~permute_write;
+      wire free = ~class1_taken & ~class2 & ~permute_write;
 
       assign grant_read0[b] = read0 & ~(read1 & read_turn_q[b]);
       assign grant_read1[b] = read1 & ~(read0 & ~read_turn_q[b]);
-      assign lane_write_free_o[b] = ~class1 & ~(load_write_request_i[b] & write_turn_q[b] & ~head_waiting[2]);
-      assign grant_load_write[b] = ~class1 & load_write & ~lane_write;
-      assign permute_write_free_o[b] = ~class1 & ~class2;
+      assign lane_write_free_o[b] = ~class1_taken & ~(load_write_request_i[b] & write_turn_q[b] & ~head_waiting[2]);
+      assign grant_load_write[b] = ~class1_taken & load_write & ~lane_write;
+      assign permute_write_free_o[b] = ~class1_taken & ~class2;
       assign grant_store[b] = free & store & ~(permute_read & prefetch_turn_q[b]);
       assign grant_permute_read[b] = free & permute_read & ~(store & ~prefetch_turn_q[b]);
 
