@@ -197,7 +197,10 @@ performed before an older write to another. Accesses to one word keep the
 order of the next section, and the permute write reports its elements in
 arrival order (section Crossbar ``xbar_``). A
 higher priority can hold a lower one off for as long as it keeps the bank
-busy.
+busy. A lane read that is held in its arbitration cycle by the order of the
+next section still keeps its bank from the lower priorities in that cycle,
+so no request is granted that bank then. From the next cycle on a held lane
+read gives way.
 
 A request's arbitration cycle is the cycle after its handshake, on every
 port. A granted request is performed at the end of its arbitration cycle.
@@ -1079,7 +1082,8 @@ the earliest one cycle after the element and every older one have been
 written or dropped, one pulse a cycle. A queue entry is freed when its
 element is written or dropped. ``xbar_dst_ready_o`` is low while the queue is full and in
 the cycles given to a gather's write-back (section Ring). ``xbar_src_`` elements leave through a two-entry output
-buffer whose head is the output register.
+buffer. Its valid comes from a register, and its data from a register
+selected by a pointer register, so both stay unchanged until the transfer.
 
 Tile timing
 ~~~~~~~~~~~

@@ -116,13 +116,32 @@ priority  requesters                                           served
 Every port has an input register and a two-entry skid buffer. A refused
 request waits there, and the port's ready falls only when the buffer is full.
 A lane read port sends a request to the arbiter only while one of its four
-response-buffer entries is free, counted when the request is sent, and the
-head of that buffer is the port's output register.
+response-buffer entries is free, counted when the request is sent. The
+response buffer is read at a one-hot pointer, so the port's ready moves the
+pointer and never the entries.
+
+No port's valid or ready reaches a clock gate, because the ports arrive late
+in the cycle and a gate's enable is needed about 50 ps before the edge at a
+gated clock that runs ahead of the port's reference:
+
+* a request buffer loads the port's data into its first free entry in every
+  cycle, and the entry only becomes valid on a push. The gates of the other
+  entries open on the arbiter's pop.
+* the command FIFO, the store read and the permute read load the entry at
+  their write pointer in every cycle while they have room.
+* the lane write loads its lowest free entry in every cycle, and the
+  permute write takes every element into an input register first (below).
+* the response and output buffers (lane reads, store response,
+  ``xbar_src``) are written at a pointer by their own pushes, which come from
+  registers, and read at a second pointer that only the port's handshake
+  moves. The head reaches the port through a select on that pointer.
 
 Accesses to one word keep their handshake order (R16). In the cycle after
 its push, every queued request compares its word with the other queues, all
 of them registers, and waits while an older request of a conflicting kind to
-that word is still queued. A wait on a requester served in order
+that word is still queued. Each in-order port and the lane write keep the
+word of their last push in a register loaded in every cycle, so the fresh
+request's compare needs no pick among the entries. A wait on a requester served in order
 (``ex_rd0``, ``ex_rd1``, ``lsu_ld``) counts down the grants it still waits
 for. A wait on a requester served in any order (the store read, the lane
 write) is kept as one bit for each of its entries (R34). A read waits for writes, and a write waits for reads and for the other
@@ -142,6 +161,14 @@ the one it was, and the waits cannot form a loop. The compares run from
 registers in the arbitration cycle, so the latencies without contention are
 unchanged.
 
+A lane read in its compare cycle keeps its bank from classes 2 to 4 even when
+the compare holds it, so that the compare reaches only the lane reads' own
+grants and stays out of the writers' picks. No request is granted the bank
+in that one cycle. From the next cycle on the held read's recorded wait, a register,
+frees the bank, and the write it waits for, which is on the same bank, can be
+granted. The load write's compare is kept out of the lane write's tie in the
+same way (below).
+
 The lane write and the permute write retire out of order. In every cycle
 each of them offers, for every bank, its oldest entry waiting on that bank,
 and is granted at most one of them: the oldest of its offers on a bank that
@@ -150,7 +177,9 @@ no higher class takes. The offers come from the requester's own registers
 classes in the same cycle, so the arbitration cycle only adds, after the lane
 reads' banks, a 4-bit mask and a pick among at most four offers for each of
 the two classes in turn (R27). The pick uses an age order among the offers
-that is also taken from registers. The lane write leaves out of its pick the
+that is also taken from registers. Each writer hands the arbiter one data
+word, chosen by its own grant, rather than one word for every bank, so the
+per-bank write data select only chooses between the classes. The lane write leaves out of its pick the
 bank on which ``lsu_ld`` wins the tie this cycle, which is known from the
 pair's pointer bit and ``lsu_ld``'s request, both registers, so that it takes
 another free bank rather than lose the cycle (R43).
@@ -180,7 +209,14 @@ The permute write queue has four entries, so that consecutive rows of one
 register cover all four banks (across a register boundary they cover three,
 which the workload's LMUL 1 permutes never meet, R44). Its entries are
 written in any order, and an entry is freed in the cycle in which its element
-is written or dropped (R33). Each crossbar element is still reported on
+is written or dropped (R33). Every element, from the crossbar or the
+write-back, first lands in an input register that is loaded in every cycle.
+In the next cycle it is offered from there like a fresh entry, on its bank
+when no older entry asks that bank, and its same-word compare runs there.
+When it is not written in that cycle it moves into the lowest free entry,
+which keeps the waits that the compare found. The queue's ready counts the
+element in the input register, so the capacity stays four elements, and the
+entries' clock gates are enabled from registers alone. Each crossbar element is still reported on
 ``sts_xbar_done_o`` in arrival order, once it and every older element have
 been written or dropped, because the top counts retirements per pass. The
 report order is kept in a 16-deep row of done flags in arrival order, the
@@ -206,9 +242,14 @@ requester (R25, R31). A younger read can also wait for a data register, which
 is a wait for the crossbar and not a bank conflict. In every cycle the store read and the permute read offer, for every
 bank, their oldest entry waiting on that bank, so one requester can be granted
 several banks in one cycle. Each entry is filled from its own bank, and the
-results leave in request order. The ``xbar_src`` element and the store
-response leave through two-entry output buffers whose head is the output
-register.
+results leave in request order, so the age of two entries follows from their
+places in the ring of entries. A register marks the entries at or after the
+head, and two of its bits order any pair, in place of an age matrix.
+A GLOAD with its index in the command reads nothing, so its entry keeps the
+low index bits in the address field, and the skip flag stands for
+``cmd_use_index_i``. The ``xbar_src`` element and the store
+response leave through two-entry output buffers that are read at a pointer
+(above).
 
 We sized the permute read from the workload run. In a copy of the RTL of
 99c26c7 with 13 permute read entries that each hold data and the FIFO in
@@ -326,11 +367,13 @@ turns: ``xbar_dst_ready_o`` is low in every cycle that follows a cycle with an
 ``xbar_dst`` handshake, and the write-back pushes in every cycle without a
 handshake. The ready is also low while the queue is full. It therefore
 comes from registers only (R37). A gather alone scans one slot a cycle into the queue, as
-before. The tile counts the write-back elements that it has pushed and not yet
-written. The round is written back when the scan has passed the highest slot
-loaded in the round and that count is zero, whatever crossbar elements are
-still queued (R22). The count alone is not enough, because slots with their
-write enable low push nothing, and it can be zero early in the scan. Only then are the slots cleared and
+before. Crossbar elements are marked for the in-order report and write-back
+elements are not, so the permute write queue flags when an unmarked element
+is still waiting in its input register or an entry. The round is written
+back when the scan has passed the highest slot loaded in the round and that
+flag is low, whatever crossbar elements are still queued (R22). The flag
+alone is not enough, because slots with their write enable low push nothing,
+and it can be low early in the scan. Only then are the slots cleared and
 ``sts_round_done_o`` pulsed. Before, the crossbar was held off for the whole
 write-back, and the next instruction started only after the round, so the
 queue had one source at a time. The engine now sends the next instruction's
@@ -1065,6 +1108,15 @@ matrix) and about 30 bits of data-register tags and wait bits, so the tile's
 new bits come to 660 to 690, and at the upper end the core at 52% reaches
 15,500 to 15,700 um2, around the goal (R40). The first synthesis of the new
 RTL measures this before any layout.
+
+As built, the tile's synthesis keeps 6,666 registers against 5,903 at
+release 1.0 (run T27 of the run table), 763 more. The permute read adds 412,
+the permute write 211, the arbiter's wait bits 83, the lane write 16 and the
+two lane read ports 36 together, and the output buffers' pointers 8. The
+estimate above counted age matrices, which were replaced by the ring-position
+register of the permute read, and a write-back count, which was replaced by
+the permute write queue's flag of a waiting write-back element. The permute
+write's input register and the last-push word registers were not in it.
 
 Two paths grow with the change and are checked at the first synthesis and at
 placement (R41). The ``cmd_`` input path into the permute read entries, with
