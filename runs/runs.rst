@@ -611,6 +611,16 @@ utilization. Records explain the runs named in the last column.
      - 0
      - 8,194 um2 placed
      - tile-overlap-1
+   * - T27
+     - tile
+     - 65ca7ba
+     - global route
+     - -15.2
+     - -326.7
+     - +11.0
+     - 0
+     - 8,087 um2 placed
+     - tile-overlap-1
    * - S15
      - tile
      - layout T24
