@@ -1,7 +1,7 @@
-// Output queue whose head moves around its entries, so that the port's ready reaches only pointers.
+// Output queue whose head is a register that drives the port, with the other entries behind it.
 module vperm_output_buffer #(
   parameter WIDTH = 64,
-  parameter DEPTH = 2
+  parameter DEPTH = 2          // head included, 2 to 7
 ) (
   input              clk_i,
   input              rst_ni,
@@ -16,48 +16,64 @@ module vperm_output_buffer #(
   output [WIDTH-1:0] head_data_o
 );
 
-  // OCCUPANCY
-  // The set bits of valid_q are contiguous from bit 0 and count the entries in use. Pointers are
-  // one-hot. A push into a full queue is allowed only with a pop, and then takes the head's entry.
-  reg  [DEPTH-1:0] valid_q;
-  reg              ready_q;
-  reg  [DEPTH-1:0] write_q;
-  reg  [DEPTH-1:0] read_q;
+  localparam BEHIND = DEPTH - 1;
+  localparam [BEHIND-1:0] FIRST = 1;
 
-  wire [DEPTH-1:0] valid_after = {1'b0, valid_q[DEPTH-1:1]};
-  wire [DEPTH-1:0] valid_before = {valid_q[DEPTH-2:0], 1'b1};
-  wire [DEPTH-1:0] valid_popped = push_i ? valid_q : valid_after;
-  wire [DEPTH-1:0] valid_kept = push_i ? valid_before : valid_q;
-  wire             full_pushed = pop_i ? valid_q[DEPTH-1] : valid_q[DEPTH-2];
-  wire             full_idle = ~pop_i & valid_q[DEPTH-1];
+  function [BEHIND-1:0] rotate(input [BEHIND-1:0] one_hot);
+    rotate = (one_hot << 1) | (one_hot >> (BEHIND - 1));
+  endfunction
+
+  // OCCUPANCY
+  // The head register loads from the oldest entry behind it, or from the push when none waits
+  // there. Pointers into the entries behind are one-hot. A push into a full queue is allowed only
+  // with a pop, and then takes the entry that moves to the head.
+  reg              head_valid_q;
+  reg  [2:0]       behind_q;       // entries in use behind the head
+  reg              ready_q;
+  reg  [BEHIND-1:0] write_q;
+  reg  [BEHIND-1:0] read_q;
+
+  wire       behind_any = (behind_q != 3'd0);
+  wire       head_free = ~head_valid_q | pop_i;
+  wire       head_from_behind = head_free & behind_any;
+  wire       head_from_push = head_free & ~behind_any & push_i;
+  wire       behind_push = push_i & ~head_from_push;
+  wire       head_valid_next = ~head_free | behind_any | push_i;
+  wire [2:0] behind_next = behind_q + {2'b00, behind_push} - {2'b00, head_from_behind};
+  wire [3:0] used_next = {1'b0, behind_next} + {3'b000, head_valid_next};
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
-      valid_q <= {DEPTH{1'b0}};
+      head_valid_q <= 1'b0;
+      behind_q <= 3'd0;
       ready_q <= 1'b0;
-      write_q <= {{(DEPTH-1){1'b0}}, 1'b1};
-      read_q <= {{(DEPTH-1){1'b0}}, 1'b1};
+      write_q <= FIRST;
+      read_q <= FIRST;
     end else begin
-      valid_q <= pop_i ? valid_popped : valid_kept;
-      ready_q <= push_i ? ~full_pushed : ~full_idle;
-      if (push_i) begin
-        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
+      head_valid_q <= head_valid_next;
+      behind_q <= behind_next;
+      ready_q <= (used_next < DEPTH);
+      if (behind_push) begin
+        write_q <= rotate(write_q);
       end
-      if (pop_i) begin
-        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
+      if (head_from_behind) begin
+        read_q <= rotate(read_q);
       end
     end
   end
 
   assign ready_o = ready_q;
-  assign head_valid_o = valid_q[0];
+  assign head_valid_o = head_valid_q;
 
   // ENTRIES
-  wire [DEPTH*WIDTH-1:0] entries;
+  // The entry at the write pointer loads every push, also one that goes straight to the head, so
+  // that the gate enables come from the push alone and never from the port's ready. That entry is
+  // free then, or it is the one moving to the head in the same cycle.
+  wire [BEHIND*WIDTH-1:0] entries;
 
   genvar k;
   generate
-    for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
+    for (k = 0; k < BEHIND; k = k + 1) begin : g_entry
       wire             entry_clk;
       reg  [WIDTH-1:0] data_q;
 
@@ -76,17 +92,35 @@ module vperm_output_buffer #(
     end
   endgenerate
 
-  // HEAD
-  function [WIDTH-1:0] pick(input [DEPTH-1:0] one_hot, input [DEPTH*WIDTH-1:0] words);
+  function [WIDTH-1:0] pick(input [BEHIND-1:0] one_hot, input [BEHIND*WIDTH-1:0] words);
     integer n;
     begin
       pick = {WIDTH{1'b0}};
-      for (n = 0; n < DEPTH; n = n + 1) begin
+      for (n = 0; n < BEHIND; n = n + 1) begin
         pick = pick | ({WIDTH{one_hot[n]}} & words[n*WIDTH +: WIDTH]);
       end
     end
   endfunction
 
-  assign head_data_o = pick(read_q, entries);
+  // HEAD
+  // The head's gate opens while it holds an element or a push arrives, and the pop selects its data.
+  wire             head_clk;
+  reg  [WIDTH-1:0] head_q;
+  wire [WIDTH-1:0] head_next = behind_any ? pick(read_q, entries) : push_data_i;
+
+  vperm_clock_gate u_head_gate (
+    .clk_i     (clk_i),
+    .en_i      (head_valid_q | push_i),
+    .test_en_i (test_en_i),
+    .gclk_o    (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    if (head_free) begin
+      head_q <= head_next;
+    end
+  end
+
+  assign head_data_o = head_q;
 
 endmodule
