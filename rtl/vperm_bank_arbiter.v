@@ -20,7 +20,8 @@ module vperm_bank_arbiter #(
   input  [31:0]  lane_write_addr_i,      // per bank, its oldest waiting entry
   input  [63:0]  lane_write_data_i,      // of the granted entry
   output [3:0]   lane_write_free_o,
-  input  [3:0]   lane_write_grant_i,
+  input  [3:0]   lane_write_claim_i,     // picked, before its compare
+  input  [3:0]   lane_write_grant_i,     // written
 
   // LOAD WRITE
   input  [3:0]   load_write_request_i,   // bank of the head request
@@ -65,6 +66,7 @@ module vperm_bank_arbiter #(
   input  [2:0]   lane_write_entry_grant_i,     // written in this cycle
   input  [29:0]  lane_write_entry_addr_i,
   output [2:0]   lane_write_hold_o,            // per entry: not offered this cycle
+  output [2:0]   lane_write_cancel_o,          // per entry: picked, but its compare holds it
   input  [9:0]                  permute_write_input_addr_i,
   input  [PERMUTE_WRITES-1:0]   permute_write_entry_load_i,    // entry loaded from the input register
   output [PERMUTE_WRITES-1:0]   permute_write_hold_o,
@@ -139,6 +141,7 @@ module vperm_bank_arbiter #(
     end
   endgenerate
   wire [2*WRITE_SLOTS-1:0] writer_hold;   // lane write, permute write: per entry
+  wire [2*WRITE_SLOTS-1:0] writer_cancel;
 
   genvar q;
   genvar c;
@@ -269,8 +272,9 @@ module vperm_bank_arbiter #(
     // Both wait for older lane reads, load writes and store reads, and both count a lane read pushed
     // in their own cycle. A lane-write entry also waits for every older lane write to its word, and
     // the permute write for every older one. A lane-write entry is compared in the cycle after its
-    // push and keeps its waits. The permute write compares its input register, and the entry that
-    // the register moves into at the end of the cycle keeps the waits.
+    // push and keeps its waits. Its compare cancels the write instead of holding the entry, so that
+    // the compare reaches neither the pick nor the write data. The permute write compares its input
+    // register, and the entry that the register moves into at the end of the cycle keeps the waits.
     for (q = 0; q < 2; q = q + 1) begin : g_writer
       localparam SLOTS = (q == 0) ? LANE_WRITES : WRITE_SLOTS;
       wire [WRITE_SLOTS-1:0]    load = (q == 0) ? lane_fresh_wide : permute_write_entry_load_i;
@@ -282,6 +286,7 @@ module vperm_bank_arbiter #(
       wire [STORES-1:0]         store_match;
       wire                      any_match = (|count_match) | (|lane_match) | (|store_match);
       wire [WRITE_SLOTS-1:0]    hold;
+      wire [WRITE_SLOTS-1:0]    cancel;
 
       for (c = 0; c < 3; c = c + 1) begin : g_count
         wire [DEPTH-1:0] skipped = (c < 2) ? {DEPTH{1'b0}} : counted_fresh[c*DEPTH +: DEPTH];
@@ -336,16 +341,18 @@ module vperm_bank_arbiter #(
           end
         end
 
-        assign hold[k] = compared[k] ? any_match
-                                     : (count_wait[k] | count_wait[WRITE_SLOTS + k] | count_wait[2*WRITE_SLOTS + k]
-                                        | (|lane_mask_q) | (|store_mask_q));
+        assign hold[k] = ~compared[k] & (count_wait[k] | count_wait[WRITE_SLOTS + k] | count_wait[2*WRITE_SLOTS + k]
+                                         | (|lane_mask_q) | (|store_mask_q));
+        assign cancel[k] = compared[k] & any_match;
       end
 
       for (k = SLOTS; k < WRITE_SLOTS; k = k + 1) begin : g_unused
         assign hold[k] = 1'b0;
+        assign cancel[k] = 1'b0;
       end
 
       assign writer_hold[q*WRITE_SLOTS +: WRITE_SLOTS] = hold;
+      assign writer_cancel[q*WRITE_SLOTS +: WRITE_SLOTS] = cancel;
 
       if (q == 1) begin : g_input
         assign permute_write_input_hold_o = any_match;
@@ -353,9 +360,10 @@ module vperm_bank_arbiter #(
     end
   endgenerate
 
-  wire unused_writer_hold = ^writer_hold[WRITE_SLOTS-1:LANE_WRITES];
+  wire unused_writer_hold = ^{writer_hold[WRITE_SLOTS-1:LANE_WRITES], writer_cancel[2*WRITE_SLOTS-1:LANE_WRITES]};
 
   assign lane_write_hold_o = writer_hold[LANE_WRITES-1:0];
+  assign lane_write_cancel_o = writer_cancel[LANE_WRITES-1:0];
   assign permute_write_hold_o = writer_hold[WRITE_SLOTS +: WRITE_SLOTS];
 
   // STORE AND PERMUTE READ ENTRIES
@@ -436,9 +444,12 @@ module vperm_bank_arbiter #(
       // load write's compare in the cycle after its push, so that the compare stays out of the
       // lane write's pick. A load write held by that compare costs the lane write the bank for one
       // cycle, and from the next cycle on its recorded wait, a register, frees the bank, because
-      // the lane-write entry that it may wait for is on that same bank.
-      wire lane_write = lane_write_grant_i[b];
+      // the lane-write entry that it may wait for is on that same bank. A lane-write pick that its
+      // own compare cancels keeps the bank from the lower classes and leaves it idle for the cycle.
+      wire lane_write = lane_write_claim_i[b];
+      wire lane_write_done = lane_write_grant_i[b];
       wire class2 = lane_write | grant_load_write[b];
+      wire class2_done = lane_write_done | grant_load_write[b];
       wire permute_write = permute_write_grant_i[b];
       wire free = ~class1_taken & ~class2 & ~permute_write;
 
@@ -464,8 +475,8 @@ module vperm_bank_arbiter #(
       // The permute write's grant comes last, so it selects at the last level.
       wire [7:0] other_addr = class1 ? read_addr : (class2 ? write_addr : prefetch_addr);
 
-      assign bank_req_o[b] = class1 | class2 | store | permute_read | permute_write;
-      assign bank_we_o[b] = (~class1 & class2) | permute_write;
+      assign bank_req_o[b] = class1 | class2_done | store | permute_read | permute_write;
+      assign bank_we_o[b] = (~class1 & class2_done) | permute_write;
       assign bank_addr_o[b*8 +: 8] = permute_write ? permute_write_addr_i[b*8 +: 8] : other_addr;
       assign bank_wdata_o[b*64 +: 64] = class2 ? write_data : permute_write_data_i;
 
@@ -479,8 +490,8 @@ module vperm_bank_arbiter #(
           if (class1) begin
             read_turn_q[b] <= grant_read0[b];
           end
-          if (class2) begin
-            write_turn_q[b] <= lane_write;
+          if (class2_done) begin
+            write_turn_q[b] <= lane_write_done;
           end
           if (grant_store[b] | grant_permute_read[b]) begin
             prefetch_turn_q[b] <= grant_store[b];

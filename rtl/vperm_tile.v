@@ -203,8 +203,10 @@ module vperm_tile #(
   wire [31:0]  lane_write_addr;
   wire [63:0]  lane_write_data;
   wire [3:0]   lane_write_free;
+  wire [3:0]   lane_write_claim;
   wire [3:0]   lane_write_grant;
   wire [2:0]   lane_write_hold;
+  wire [2:0]   lane_write_cancel;
   wire [2:0]   lane_write_entry_wait;
   wire [2:0]   lane_write_entry_fresh;
   wire [2:0]   lane_write_entry_grant;
@@ -235,8 +237,10 @@ module vperm_tile #(
     .offer_addr_o  (lane_write_addr),
     .write_data_o  (lane_write_data),
     .free_i        (lane_write_free),
+    .claim_o       (lane_write_claim),
     .grant_o       (lane_write_grant),
     .hold_i        (lane_write_hold),
+    .cancel_i      (lane_write_cancel),
     .input_hold_i  (1'b0),
     .fresh_addr_o  (lane_write_fresh_addr),
     .input_valid_o (unused_lane_write_input),
@@ -559,6 +563,7 @@ module vperm_tile #(
   wire [31:0]  permute_write_addr;
   wire [63:0]  permute_write_data;
   wire [3:0]   permute_write_free;
+  wire [3:0]   unused_permute_write_claim;
   wire [3:0]   permute_write_grant;
   wire [PERMUTE_WRITES-1:0]    permute_write_hold;
   wire                         permute_write_input_hold;
@@ -593,8 +598,10 @@ module vperm_tile #(
     .offer_addr_o  (permute_write_addr),
     .write_data_o  (permute_write_data),
     .free_i        (permute_write_free),
+    .claim_o       (unused_permute_write_claim),
     .grant_o       (permute_write_grant),
     .hold_i        (permute_write_hold),
+    .cancel_i      ({PERMUTE_WRITES{1'b0}}),
     .input_hold_i  (permute_write_input_hold),
     .fresh_addr_o  (permute_write_input_addr),
     .input_valid_o (unused_permute_write_input),
@@ -633,6 +640,7 @@ module vperm_tile #(
     .lane_write_addr_i           (lane_write_addr),
     .lane_write_data_i           (lane_write_data),
     .lane_write_free_o           (lane_write_free),
+    .lane_write_claim_i          (lane_write_claim),
     .lane_write_grant_i          (lane_write_grant),
     .load_write_request_i        (load_write_request),
     .load_write_addr_i           (load_write_bank_addr),
@@ -666,6 +674,7 @@ module vperm_tile #(
     .lane_write_entry_grant_i    (lane_write_entry_grant),
     .lane_write_entry_addr_i     (lane_write_entry_addr),
     .lane_write_hold_o           (lane_write_hold),
+    .lane_write_cancel_o         (lane_write_cancel),
     .permute_write_input_addr_i  (permute_write_input_addr),
     .permute_write_entry_load_i  (permute_write_entry_load),
     .permute_write_hold_o        (permute_write_hold),

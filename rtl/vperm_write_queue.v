@@ -23,10 +23,12 @@ module vperm_write_queue #(
   output [31:0]           offer_addr_o,    // per bank, address of its oldest waiting element
   output [63:0]           write_data_o,    // data of the granted element
   input  [3:0]            free_i,          // banks that no higher requester takes
-  output [3:0]            grant_o,         // the bank taken, at most one
+  output [3:0]            claim_o,         // the bank picked, at most one
+  output [3:0]            grant_o,         // the bank written, the pick unless cancelled
 
   // SAME-WORD ORDER
   input  [ENTRIES-1:0]    hold_i,          // not offered this cycle
+  input  [ENTRIES-1:0]    cancel_i,        // picked as usual, but not written this cycle
   input                   input_hold_i,    // the same, for the input register
   output [9:0]            fresh_addr_o,    // word of the element pushed in the previous cycle
   output                  input_valid_o,   // the input register holds an element to write
@@ -73,6 +75,7 @@ module vperm_write_queue #(
 
   wire [ENTRIES-1:0] free_entry = ~valid_q;
   wire [ENTRIES-1:0] first_free;
+  wire [ENTRIES-1:0] claim_entry;
   wire [ENTRIES-1:0] grant_entry;
   wire               push_write = push_i & push_we_i;
 
@@ -228,8 +231,11 @@ module vperm_write_queue #(
 
   // OFFERS
   // Each bank is offered the oldest waiting element on it. All terms come from registers and the
-  // same-word holds, never from another requester's grant.
+  // same-word holds, never from another requester's grant. An entry with a cancel input is offered
+  // and picked as if it could be written, so that its same-cycle compare stays out of the pick and
+  // the write data. It only counts as offered on offer_o when it is not cancelled.
   wire [ENTRIES-1:0] eligible = valid_q & ~hold_i;
+  wire [ENTRIES-1:0] asking = eligible & ~cancel_i;
   wire [ENTRIES*4-1:0] select;   // bit a*4+k: entry a is offered to bank k
 
   generate
@@ -253,13 +259,16 @@ module vperm_write_queue #(
       wire [ENTRIES-1:0] on_bank;
       wire               input_offer;
 
+      wire [ENTRIES-1:0] asking_on_bank;
+
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
         assign chosen[a] = select[a*4 + b];
         assign on_bank[a] = eligible[a] & entry_bank[a*4 + b];
+        assign asking_on_bank[a] = asking[a] & entry_bank[a*4 + b];
       end
 
       assign input_offer = input_eligible & input_bank[b] & ~|on_bank;
-      assign offer_o[b] = (|chosen) | input_offer;
+      assign offer_o[b] = (|asking_on_bank) | input_offer;
       assign offer_addr_o[b*8 +: 8] = pick_addr(chosen, entry_bank_addr) | ({8{input_offer}} & input_bank_addr);
     end
   endgenerate
@@ -267,7 +276,7 @@ module vperm_write_queue #(
   // PICK
   // The oldest element on a bank that no higher requester takes is written. It is also the oldest
   // waiting element of its bank, so the bank's address already shows it. Its data is chosen by the
-  // grant, because only one element is written in a cycle.
+  // pick, because only one element is written in a cycle.
   wire [ENTRIES-1:0] takeable;
   wire               input_takeable = input_eligible & |(input_bank & free_i);
 
@@ -281,25 +290,29 @@ module vperm_write_queue #(
         assign ahead[b] = takeable[b] & older[b*ENTRIES + a];
       end
 
-      assign grant_entry[a] = takeable[a] & ~|ahead;
+      assign claim_entry[a] = takeable[a] & ~|ahead;
     end
   endgenerate
 
+  assign grant_entry = claim_entry & ~cancel_i;
   assign input_grant = input_takeable & ~|takeable;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_grant
+      wire [ENTRIES-1:0] claimed_on_bank;
       wire [ENTRIES-1:0] on_bank;
 
       for (a = 0; a < ENTRIES; a = a + 1) begin : g_entry
+        assign claimed_on_bank[a] = claim_entry[a] & entry_bank[a*4 + b];
         assign on_bank[a] = grant_entry[a] & entry_bank[a*4 + b];
       end
 
+      assign claim_o[b] = (|claimed_on_bank) | (input_grant & input_bank[b]);
       assign grant_o[b] = (|on_bank) | (input_grant & input_bank[b]);
     end
   endgenerate
 
-  assign write_data_o = pick_data(grant_entry, entry_data) | ({64{input_grant}} & input_data);
+  assign write_data_o = pick_data(claim_entry, entry_data) | ({64{input_grant}} & input_data);
 
   // OCCUPANCY
   // With the input register, the ready counts the element in it as held, so that an element pushed
