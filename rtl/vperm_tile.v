@@ -704,20 +704,23 @@ module vperm_tile #(
                        & ~(|lane_write_grant);
   wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (|(load_write_request & bank_req))
                        & ~load_write_grant;
-  wire held_permute_write = xbar_dst_valid_i & permute_write_full & (|(permute_write_offer & bank_req))
-                          & ~(|permute_write_grant);
+  wire permute_write_refused = permute_write_full & (|(permute_write_offer & bank_req)) & ~(|permute_write_grant);
+  wire held_permute_write = xbar_dst_valid_i & permute_write_refused;
   wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o
                   & (|(store_oldest_request & bank_req & ~store_grant));
   wire held_permute_read = queue_valid & permute_read_full
                          & (|(permute_read_oldest_request & bank_req & ~permute_read_grant));
-  wire bank_stall = held_read0 | held_read1 | held_lane_write | held_load_write
-                  | held_permute_write | held_store | held_permute_read;
+  wire held_elsewhere = held_read0 | held_read1 | held_lane_write | held_load_write | held_store
+                      | held_permute_read;
 
   // STATUS
+  // The crossbar valid comes late in the cycle, so the permute write's term has a flag register of
+  // its own, with the valid at its last gate, and the port shows the OR of the two flags.
   reg sts_cmd_pop_q;
   reg sts_xbar_done_q;
   reg sts_gload_done_q;
-  reg sts_bank_stall_q;
+  reg sts_bank_stall_q;             // all requesters but the permute write
+  reg sts_permute_write_stall_q;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -725,17 +728,19 @@ module vperm_tile #(
       sts_xbar_done_q <= 1'b0;
       sts_gload_done_q <= 1'b0;
       sts_bank_stall_q <= 1'b0;
+      sts_permute_write_stall_q <= 1'b0;
     end else begin
       sts_cmd_pop_q <= command_pop;
       sts_xbar_done_q <= xbar_done;
       sts_gload_done_q <= gather_load & tag_last;
-      sts_bank_stall_q <= bank_stall;
+      sts_bank_stall_q <= held_elsewhere;
+      sts_permute_write_stall_q <= held_permute_write;
     end
   end
 
   assign sts_cmd_pop_o = sts_cmd_pop_q;
   assign sts_xbar_done_o = sts_xbar_done_q;
   assign sts_gload_done_o = sts_gload_done_q;
-  assign sts_bank_stall_o = sts_bank_stall_q;
+  assign sts_bank_stall_o = sts_bank_stall_q | sts_permute_write_stall_q;
 
 endmodule
