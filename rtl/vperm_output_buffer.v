@@ -103,10 +103,13 @@ module vperm_output_buffer #(
   endfunction
 
   // HEAD
-  // The head's gate opens while it holds an element or a push arrives, and the pop selects its data.
+  // The head's gate opens while it holds an element or a push arrives. The pop, which carries the
+  // port's late ready, selects at the last level between two values taken from registers and the
+  // push.
   wire             head_clk;
   reg  [WIDTH-1:0] head_q;
-  wire [WIDTH-1:0] head_next = behind_any ? pick(read_q, entries) : push_data_i;
+  wire [WIDTH-1:0] head_refill = behind_any ? pick(read_q, entries) : push_data_i;
+  wire [WIDTH-1:0] head_stay = head_valid_q ? head_q : head_refill;
 
   vperm_clock_gate u_head_gate (
     .clk_i     (clk_i),
@@ -116,9 +119,7 @@ module vperm_output_buffer #(
   );
 
   always @(posedge head_clk) begin
-    if (head_free) begin
-      head_q <= head_next;
-    end
+    head_q <= pop_i ? head_refill : head_stay;
   end
 
   assign head_data_o = head_q;
