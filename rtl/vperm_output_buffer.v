@@ -26,21 +26,30 @@ module vperm_output_buffer #(
   // OCCUPANCY
   // The head register loads from the oldest entry behind it, or from the push when none waits
   // there. Pointers into the entries behind are one-hot. A push into a full queue is allowed only
-  // with a pop, and then takes the entry that moves to the head.
-  reg              head_valid_q;
-  reg  [2:0]       behind_q;       // entries in use behind the head
-  reg              ready_q;
+  // with a pop, and then takes the entry that moves to the head. The entries behind are in use
+  // only while the head is. Every register has its next value worked out for both outcomes of the
+  // pop, which carries the port's late ready and selects at the last level.
+  reg               head_valid_q;
+  reg  [2:0]        behind_q;       // entries in use behind the head
+  reg               ready_q;
   reg  [BEHIND-1:0] write_q;
   reg  [BEHIND-1:0] read_q;
 
   wire       behind_any = (behind_q != 3'd0);
-  wire       head_free = ~head_valid_q | pop_i;
-  wire       head_from_behind = head_free & behind_any;
-  wire       head_from_push = head_free & ~behind_any & push_i;
-  wire       behind_push = push_i & ~head_from_push;
-  wire       head_valid_next = ~head_free | behind_any | push_i;
-  wire [2:0] behind_next = behind_q + {2'b00, behind_push} - {2'b00, head_from_behind};
-  wire [3:0] used_next = {1'b0, behind_next} + {3'b000, head_valid_next};
+  wire [2:0] pushed = {2'b00, push_i};
+
+  // without a pop
+  wire [2:0] behind_kept = head_valid_q ? behind_q + pushed : 3'd0;
+  wire       head_valid_kept = head_valid_q | push_i;
+  wire [3:0] used_kept = {1'b0, behind_kept} + {3'b000, head_valid_kept};
+
+  // with a pop
+  wire [2:0] behind_popped = behind_any ? behind_q - 3'd1 + pushed : 3'd0;
+  wire       head_valid_popped = behind_any | push_i;
+  wire [3:0] used_popped = {1'b0, behind_popped} + {3'b000, head_valid_popped};
+
+  wire       head_from_push = ~behind_any & push_i & (pop_i | ~head_valid_q);
+  wire       head_from_behind = behind_any & pop_i;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -50,10 +59,10 @@ module vperm_output_buffer #(
       write_q <= FIRST;
       read_q <= FIRST;
     end else begin
-      head_valid_q <= head_valid_next;
-      behind_q <= behind_next;
-      ready_q <= (used_next < DEPTH);
-      if (behind_push) begin
+      head_valid_q <= pop_i ? head_valid_popped : head_valid_kept;
+      behind_q <= pop_i ? behind_popped : behind_kept;
+      ready_q <= pop_i ? (used_popped < DEPTH) : (used_kept < DEPTH);
+      if (push_i & ~head_from_push) begin
         write_q <= rotate(write_q);
       end
       if (head_from_behind) begin
