@@ -320,19 +320,21 @@ module vperm_write_queue #(
   wire [ENTRIES-1:0] valid_next = (valid_q & ~grant_entry) | (load_entry & ~{ENTRIES{input_grant}});
   wire               space_next;
 
+  // The push comes from the crossbar port late in the cycle, so it selects between the two results
+  // at the last level.
   generate
     if (INPUT != 0) begin : g_count
       reg [3:0] held;
       integer   n;
 
       always @(*) begin
-        held = {3'b000, push_write};
+        held = 4'd0;
         for (n = 0; n < ENTRIES; n = n + 1) begin
           held = held + {3'b000, valid_next[n]};
         end
       end
 
-      assign space_next = (held < ENTRIES);
+      assign space_next = push_write ? (held < ENTRIES - 1) : (held < ENTRIES);
     end else begin : g_no_count
       assign space_next = ~&valid_next;
     end
