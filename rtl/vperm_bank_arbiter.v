@@ -472,8 +472,9 @@ module vperm_bank_arbiter #(
       wire [63:0] write_data = lane_write ? lane_write_data_i : load_write_data_i;
       wire [7:0]  prefetch_addr = pick_permute_read ? permute_read_addr_i[b*8 +: 8] : store_addr_i[b*8 +: 8];
 
-      // The permute write's grant comes last, so it selects at the last level.
-      wire [7:0] other_addr = class1 ? read_addr : (class2 ? write_addr : prefetch_addr);
+      // The permute write's grant comes last, so it selects at the last level. A lane read that its
+      // compare holds still selects its address, because nothing else is granted the bank then.
+      wire [7:0] other_addr = class1_taken ? read_addr : (class2 ? write_addr : prefetch_addr);
 
       assign bank_req_o[b] = class1 | class2_done | store | permute_read | permute_write;
       assign bank_we_o[b] = (~class1 & class2_done) | permute_write;
