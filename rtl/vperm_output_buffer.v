@@ -112,22 +112,14 @@ module vperm_output_buffer #(
   endfunction
 
   // HEAD
-  // The head's gate opens while it holds an element or a push arrives. The pop, which carries the
-  // port's late ready, selects at the last level between two values taken from registers and the
-  // push.
-  wire             head_clk;
+  // The head register has no clock gate, because a gated clock arrives early and the port's ready
+  // reaches the head late in the cycle. The pop selects at the last level between two values taken
+  // from registers and the push.
   reg  [WIDTH-1:0] head_q;
   wire [WIDTH-1:0] head_refill = behind_any ? pick(read_q, entries) : push_data_i;
   wire [WIDTH-1:0] head_stay = head_valid_q ? head_q : head_refill;
 
-  vperm_clock_gate u_head_gate (
-    .clk_i     (clk_i),
-    .en_i      (head_valid_q | push_i),
-    .test_en_i (test_en_i),
-    .gclk_o    (head_clk)
-  );
-
-  always @(posedge head_clk) begin
+  always @(posedge clk_i) begin
     head_q <= pop_i ? head_refill : head_stay;
   end
 
