@@ -1020,6 +1020,10 @@ port                     width  meaning (one-cycle pulse, or a level sampled eac
 ``sts_bank_stall_o``     1      in this cycle some requester is held off by a bank conflict
 =======================  =====  ==========================================================
 
+``sts_bank_stall_o`` is the OR of two flag registers, one for the permute
+write and one for the other requesters. The others each come from one
+register.
+
 Ring ``ring_`` (``u_tile0`` from the top's injection, tile t to tile t + 1, ``u_tile7`` to the top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1082,8 +1086,8 @@ the earliest one cycle after the element and every older one have been
 written or dropped, one pulse a cycle. A queue entry is freed when its
 element is written or dropped. ``xbar_dst_ready_o`` is low while the queue is full and in
 the cycles given to a gather's write-back (section Ring). ``xbar_src_`` elements leave through a two-entry output
-buffer. Its valid comes from a register, and its data from a register
-selected by a pointer register, so both stay unchanged until the transfer.
+buffer. Its valid and data come straight from registers, so both stay
+unchanged until the transfer.
 
 Tile timing
 ~~~~~~~~~~~

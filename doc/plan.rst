@@ -132,9 +132,15 @@ gated clock that runs ahead of the port's reference:
 * the lane write loads its lowest free entry in every cycle, and the
   permute write takes every element into an input register first (below).
 * the response and output buffers (lane reads, store response,
-  ``xbar_src``) are written at a pointer by their own pushes, which come from
-  registers, and read at a second pointer that only the port's handshake
-  moves. The head reaches the port through a select on that pointer.
+  ``xbar_src``) drive the port from a head register, as in release 1.0. The
+  entries behind the head are written at a pointer by the buffer's own
+  pushes, which come from registers, and a push loads the entry at that
+  pointer even when it goes straight to the head. The head register has no
+  clock gate, because a gated clock arrives early and the port's ready
+  reaches the head late in the cycle. The port's handshake only
+  selects the head's next value and moves the read pointer. Every register
+  of the buffer has its next value worked out for both outcomes of the pop,
+  and the pop selects at the last level.
 
 Accesses to one word keep their handshake order (R16). In the cycle after
 its push, every queued request compares its word with the other queues, all
@@ -166,8 +172,16 @@ the compare holds it, so that the compare reaches only the lane reads' own
 grants and stays out of the writers' picks. No request is granted the bank
 in that one cycle. From the next cycle on the held read's recorded wait, a register,
 frees the bank, and the write it waits for, which is on the same bank, can be
-granted. The load write's compare is kept out of the lane write's tie in the
+granted. The bank address also takes the lane reads' side on that claim, so
+the compare stays out of the outer address select. The load write's compare is kept out of the lane write's tie in the
 same way (below).
+
+The lane write's own compare is kept out of its pick as well. An entry in
+its compare cycle is offered and picked as if it had no wait, and a match
+cancels the write. The picked bank stays closed to classes 2 to 4 and idle in
+that cycle, and from the next cycle on the recorded waits, registers, hold
+the entry. A fresh entry is the youngest, so it is picked only when no older
+entry can be written, and a cancelled pick costs the lane write nothing.
 
 The lane write and the permute write retire out of order. In every cycle
 each of them offers, for every bank, its oldest entry waiting on that bank,
@@ -178,7 +192,7 @@ classes in the same cycle, so the arbitration cycle only adds, after the lane
 reads' banks, a 4-bit mask and a pick among at most four offers for each of
 the two classes in turn (R27). The pick uses an age order among the offers
 that is also taken from registers. Each writer hands the arbiter one data
-word, chosen by its own grant, rather than one word for every bank, so the
+word, chosen by its own pick, rather than one word for every bank, so the
 per-bank write data select only chooses between the classes. The lane write leaves out of its pick the
 bank on which ``lsu_ld`` wins the tie this cycle, which is known from the
 pair's pointer bit and ``lsu_ld``'s request, both registers, so that it takes
@@ -248,8 +262,8 @@ head, and two of its bits order any pair, in place of an age matrix.
 A GLOAD with its index in the command reads nothing, so its entry keeps the
 low index bits in the address field, and the skip flag stands for
 ``cmd_use_index_i``. The ``xbar_src`` element and the store
-response leave through two-entry output buffers that are read at a pointer
-(above).
+response leave through two-entry output buffers that drive the port from a
+head register (above).
 
 We sized the permute read from the workload run. In a copy of the RTL of
 99c26c7 with 13 permute read entries that each hold data and the FIFO in
@@ -1109,10 +1123,12 @@ new bits come to 660 to 690, and at the upper end the core at 52% reaches
 15,500 to 15,700 um2, around the goal (R40). The first synthesis of the new
 RTL measures this before any layout.
 
-As built, the tile's synthesis keeps 6,666 registers against 5,903 at
-release 1.0 (run T27 of the run table), 763 more. The permute read adds 412,
-the permute write 211, the arbiter's wait bits 83, the lane write 16 and the
-two lane read ports 36 together, and the output buffers' pointers 8. The
+As built, the tile's synthesis keeps 6,663 registers against 5,903 at
+release 1.0 (run T31 of the run table), 760 more. At run T27, with 6,666
+registers, the permute read added 412, the permute write 211, the arbiter's
+wait bits 83, the lane write 16 and the two lane read ports 36 together, and
+the output buffers' pointers 8. The head registers of run T31 replaced one
+entry of each output buffer, and the second stall flag is one register more. The
 estimate above counted age matrices, which were replaced by the ring-position
 register of the permute read, and a write-back count, which was replaced by
 the permute write queue's flag of a waiting write-back element. The permute
