@@ -203,8 +203,10 @@ module vperm_tile #(
   wire [31:0]  lane_write_addr;
   wire [63:0]  lane_write_data;
   wire [3:0]   lane_write_free;
+  wire [3:0]   lane_write_claim;
   wire [3:0]   lane_write_grant;
   wire [2:0]   lane_write_hold;
+  wire [2:0]   lane_write_cancel;
   wire [2:0]   lane_write_entry_wait;
   wire [2:0]   lane_write_entry_fresh;
   wire [2:0]   lane_write_entry_grant;
@@ -235,8 +237,10 @@ module vperm_tile #(
     .offer_addr_o  (lane_write_addr),
     .write_data_o  (lane_write_data),
     .free_i        (lane_write_free),
+    .claim_o       (lane_write_claim),
     .grant_o       (lane_write_grant),
     .hold_i        (lane_write_hold),
+    .cancel_i      (lane_write_cancel),
     .input_hold_i  (1'b0),
     .fresh_addr_o  (lane_write_fresh_addr),
     .input_valid_o (unused_lane_write_input),
@@ -349,28 +353,19 @@ module vperm_tile #(
 
   // The response leaves through a two-entry buffer, so that the response ready from the port
   // reaches only the buffer's own registers and never the prefetch pointers.
-  wire       unused_store_out_space;
-  wire [1:0] unused_store_out_valid;
-  wire [1:0] unused_store_out_fresh;
-  wire [1:0] unused_store_out_field;
-
-  vperm_skid_buffer #(
+  vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_store_out (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .test_en_i     (test_en),
-    .push_i        (store_out_load),
-    .push_data_i   (store_head_data),
-    .ready_o       (store_out_ready),
-    .space_next_o  (unused_store_out_space),
-    .pop_i         (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
-    .head_valid_o  (lsu_st_rsp_valid_o),
-    .head_data_o   (lsu_st_rsp_data_o),
-    .entry_valid_o (unused_store_out_valid),
-    .entry_fresh_o (unused_store_out_fresh),
-    .entry_field_o (unused_store_out_field)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (store_out_load),
+    .push_data_i  (store_head_data),
+    .ready_o      (store_out_ready),
+    .pop_i        (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
+    .head_valid_o (lsu_st_rsp_valid_o),
+    .head_data_o  (lsu_st_rsp_data_o)
   );
 
   // COMMAND QUEUE
@@ -492,30 +487,22 @@ module vperm_tile #(
   wire xbar_src_room;
   wire xbar_src_load = permute_head_valid & ~tag_op & xbar_src_room;
   wire gather_load = permute_head_valid & tag_op;
-  wire       unused_xbar_src_space;
-  wire [1:0] unused_xbar_src_valid;
-  wire [1:0] unused_xbar_src_fresh;
-  wire [1:0] unused_xbar_src_field;
 
   assign permute_pop = xbar_src_load | gather_load;
 
-  vperm_skid_buffer #(
+  vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (2)
   ) u_xbar_src (
-    .clk_i         (clk_i),
-    .rst_ni        (rst_ni),
-    .test_en_i     (test_en),
-    .push_i        (xbar_src_load),
-    .push_data_i   (permute_head_data),
-    .ready_o       (xbar_src_room),
-    .space_next_o  (unused_xbar_src_space),
-    .pop_i         (xbar_src_valid_o & xbar_src_ready_i),
-    .head_valid_o  (xbar_src_valid_o),
-    .head_data_o   (xbar_src_data_o),
-    .entry_valid_o (unused_xbar_src_valid),
-    .entry_fresh_o (unused_xbar_src_fresh),
-    .entry_field_o (unused_xbar_src_field)
+    .clk_i        (clk_i),
+    .rst_ni       (rst_ni),
+    .test_en_i    (test_en),
+    .push_i       (xbar_src_load),
+    .push_data_i  (permute_head_data),
+    .ready_o      (xbar_src_room),
+    .pop_i        (xbar_src_valid_o & xbar_src_ready_i),
+    .head_valid_o (xbar_src_valid_o),
+    .head_data_o  (xbar_src_data_o)
   );
 
   // GATHER
@@ -576,6 +563,7 @@ module vperm_tile #(
   wire [31:0]  permute_write_addr;
   wire [63:0]  permute_write_data;
   wire [3:0]   permute_write_free;
+  wire [3:0]   unused_permute_write_claim;
   wire [3:0]   permute_write_grant;
   wire [PERMUTE_WRITES-1:0]    permute_write_hold;
   wire                         permute_write_input_hold;
@@ -610,8 +598,10 @@ module vperm_tile #(
     .offer_addr_o  (permute_write_addr),
     .write_data_o  (permute_write_data),
     .free_i        (permute_write_free),
+    .claim_o       (unused_permute_write_claim),
     .grant_o       (permute_write_grant),
     .hold_i        (permute_write_hold),
+    .cancel_i      ({PERMUTE_WRITES{1'b0}}),
     .input_hold_i  (permute_write_input_hold),
     .fresh_addr_o  (permute_write_input_addr),
     .input_valid_o (unused_permute_write_input),
@@ -650,6 +640,7 @@ module vperm_tile #(
     .lane_write_addr_i           (lane_write_addr),
     .lane_write_data_i           (lane_write_data),
     .lane_write_free_o           (lane_write_free),
+    .lane_write_claim_i          (lane_write_claim),
     .lane_write_grant_i          (lane_write_grant),
     .load_write_request_i        (load_write_request),
     .load_write_addr_i           (load_write_bank_addr),
@@ -683,6 +674,7 @@ module vperm_tile #(
     .lane_write_entry_grant_i    (lane_write_entry_grant),
     .lane_write_entry_addr_i     (lane_write_entry_addr),
     .lane_write_hold_o           (lane_write_hold),
+    .lane_write_cancel_o         (lane_write_cancel),
     .permute_write_input_addr_i  (permute_write_input_addr),
     .permute_write_entry_load_i  (permute_write_entry_load),
     .permute_write_hold_o        (permute_write_hold),
@@ -712,20 +704,23 @@ module vperm_tile #(
                        & ~(|lane_write_grant);
   wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (|(load_write_request & bank_req))
                        & ~load_write_grant;
-  wire held_permute_write = xbar_dst_valid_i & permute_write_full & (|(permute_write_offer & bank_req))
-                          & ~(|permute_write_grant);
+  wire permute_write_refused = permute_write_full & (|(permute_write_offer & bank_req)) & ~(|permute_write_grant);
+  wire held_permute_write = xbar_dst_valid_i & permute_write_refused;
   wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o
                   & (|(store_oldest_request & bank_req & ~store_grant));
   wire held_permute_read = queue_valid & permute_read_full
                          & (|(permute_read_oldest_request & bank_req & ~permute_read_grant));
-  wire bank_stall = held_read0 | held_read1 | held_lane_write | held_load_write
-                  | held_permute_write | held_store | held_permute_read;
+  wire held_elsewhere = held_read0 | held_read1 | held_lane_write | held_load_write | held_store
+                      | held_permute_read;
 
   // STATUS
+  // The crossbar valid comes late in the cycle, so the permute write's term has a flag register of
+  // its own, with the valid at its last gate, and the port shows the OR of the two flags.
   reg sts_cmd_pop_q;
   reg sts_xbar_done_q;
   reg sts_gload_done_q;
-  reg sts_bank_stall_q;
+  reg sts_bank_stall_q;             // all requesters but the permute write
+  reg sts_permute_write_stall_q;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -733,17 +728,19 @@ module vperm_tile #(
       sts_xbar_done_q <= 1'b0;
       sts_gload_done_q <= 1'b0;
       sts_bank_stall_q <= 1'b0;
+      sts_permute_write_stall_q <= 1'b0;
     end else begin
       sts_cmd_pop_q <= command_pop;
       sts_xbar_done_q <= xbar_done;
       sts_gload_done_q <= gather_load & tag_last;
-      sts_bank_stall_q <= bank_stall;
+      sts_bank_stall_q <= held_elsewhere;
+      sts_permute_write_stall_q <= held_permute_write;
     end
   end
 
   assign sts_cmd_pop_o = sts_cmd_pop_q;
   assign sts_xbar_done_o = sts_xbar_done_q;
   assign sts_gload_done_o = sts_gload_done_q;
-  assign sts_bank_stall_o = sts_bank_stall_q;
+  assign sts_bank_stall_o = sts_bank_stall_q | sts_permute_write_stall_q;
 
 endmodule
