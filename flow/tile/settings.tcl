@@ -1,6 +1,9 @@
 # FLOORPLAN
 set utilization 0.52                  ;# final cells, taps and macros over the core
-set die_area_limit 15590.0            ;# um2, under the specification's goal of 15,600 for the outline
+# The outline is sized at 52%. The tile of the permute engine's overlap
+# needs about 16,300 um2 there, over the die-area goal of 15,600 um2, which
+# is listed as missed; held at the goal it came out at 54.3% (run T31).
+set die_area_limit 16500.0            ;# um2, a ceiling above the 52% size
 set aspect [expr {197.0 / 57.0}]      ;# core height over width
 set site asap7sc7p5t
 set row_height 0.27
@@ -24,9 +27,11 @@ set tap_distance 25
 # 3,783.4 um2 of cells here (flops at their scan twins' area) and 4,244
 # um2 after global routing, of which 117.5 um2 were the buffers of 1,643
 # signal ports: 9.1% growth besides the port buffers, and a little more
-# for the routed repair. Taps take 0.48% of the core.
+# for the routed repair. Taps take 0.48% of the core. The tile of the
+# permute engine's overlap grew more: run T31 counted 4,880.5 um2 here and
+# 5,461 um2 of cells on the final database besides the port buffers, 11.9%.
 set tap_share 0.0048
-set repair_growth 0.095
+set repair_growth 0.119
 set port_buffer_area 0.0715           ;# per signal port
 
 # POWER GRID
