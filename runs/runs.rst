@@ -621,6 +621,46 @@ utilization. Records explain the runs named in the last column.
      - 0
      - 8,087 um2 placed
      - tile-overlap-1
+   * - T28
+     - tile
+     - 26fa645
+     - global route
+     - -20.6
+     - -690.3
+     - +6.2
+     - 0
+     - 0 / 8,156 um2 placed
+     - tile-overlap-1
+   * - T29
+     - tile
+     - 5929d3b
+     - final
+     - -26.4
+     - -735.3
+     - +26.8
+     - 0
+     - 0 / 8,174 um2 placed
+     - tile-overlap-1
+   * - T30
+     - tile
+     - 3ffda3e
+     - final
+     - -5.3
+     - -22.9
+     - +30.9
+     - 0
+     - 0 / 8,200 um2 placed
+     - tile-overlap-1
+   * - T31
+     - tile
+     - 0178b20
+     - final
+     - +5.1
+     - 0
+     - +30.2
+     - 0
+     - 0 / 8,170 um2 placed
+     - tile-overlap-1
    * - S15
      - tile
      - layout T24
