@@ -1144,13 +1144,34 @@ class 4 per-bank pick ahead of the SRAM's address and enable, which need 50
 ps of setup. We estimate each pick at 40 to 60 ps at SS. The top adds about 150 flops (the gather context and a second finish
 input of the scoreboard), which its 11% fill absorbs.
 
-The block's size follows from the tile: its height is the tile's 223.29 um,
+The RTL of the overlap is frozen at commit 9c77ea8. Its layouts (runs
+T32 and P27 in the run table) measure:
+
+=========================  ===================================================
+item                       measured
+=========================  ===================================================
+tile, synthesis            28,040 cells (6,663 registers), 7,146.7 um2,
+                           NUM_SLOTS 24, six data registers, permute write
+                           queue of four
+tile, routed               8,474.3 um2 of cells, taps and SRAM on a core of
+                           68.634 x 237.330 um (16,288.9 um2), 52.0%
+                           utilization, over the die-area goal of 15,600 um2
+top, synthesis             32,926 cells (8,204 registers) besides the tiles
+block                      625.32 x 312.66 um (2:1), 195,512 um2, over the
+                           die-area goal of 194,000 um2
+=========================  ===================================================
+
+The tile was sized at 52% with the repair growth measured on run T31
+(11.9%), and both die-area goals are listed as missed. Held at the goal,
+the same tile came out at 54.3% (T31).
+
+The block's size follows from the tile: its height is the tile's 237.33 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
 width is twice that. The top's own cells fill 11.0% of the core left beside
 the tiles, so the control column and the strip are set by the pins and the
 wires, not by the cells. Against the estimates of 24,000 and 16,000 cells,
-the tile is 3% under and the top 94% over (the mask buffer and the
-crossbar's lane buffers), as counted and not padded or cut.
+the tile is 17% over (the overlap's queues) and the top 106% over (the mask
+buffer and the crossbar's lane buffers), as counted and not padded or cut.
 
 Layers
 ~~~~~~

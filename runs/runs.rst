@@ -661,6 +661,16 @@ utilization. Records explain the runs named in the last column.
      - 0
      - 0 / 8,170 um2 placed
      - tile-overlap-1
+   * - T32
+     - tile
+     - f990551
+     - final
+     - +10.4
+     - 0
+     - +22.6
+     - 0 (global route, +3.8 ps there)
+     - 0 / 8,474 um2, 52.0%
+     - bank-stall-3
    * - S15
      - tile
      - layout T24
@@ -771,6 +781,16 @@ utilization. Records explain the runs named in the last column.
      - 14 (global route)
      - 0 / 61,157 inst.
      - top-overlap-1
+   * - P27
+     - top
+     - f990551 on T32
+     - final
+     - +10.2
+     - 0
+     - +12.6
+     - 141 (global route, -20.5 ps there)
+     - 0 / 137,842 um2
+     - bank-stall-3
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's
