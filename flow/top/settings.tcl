@@ -137,6 +137,12 @@ set tile_clock_lag_buffer BUFx2_ASAP7_75t_R
 set tile_clock_lag_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
                           BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set tile_clock_tolerance 10           ;# ps, tiles' mean arrival against the top's
+# The clock stage levels the tiles on placement estimates, which read the
+# top's mean about 30 ps later than extraction does. On the extracted P26
+# the tiles' registers lay 4 to 18 ps after the top's mean, and flat timing
+# kept +1.9 ps at SS (P27: -2.8 ps). The tiles are therefore aimed this much
+# ahead of the top's mean, the middle of that spread.
+set tile_clock_aim 11
 set tile_clock_lag_limit 8            ;# buffers a tile
 
 # REPAIR

@@ -39,7 +39,7 @@ proc tile_clock_gap {pin top inside} {
 # lag cells leaves the tile nearest the top's mean. A tile that lies later
 # than that keeps its pin as it is.
 proc level_tile_clocks {estimate {adjust 1}} {
-  set top [mean_clock_arrival clk SS]
+  set top [expr {[mean_clock_arrival clk SS] - $::tile_clock_aim}]
   set inside [tile_mean_arrival SS]
   set block [ord::get_db_block]
   set lines {}
