@@ -1145,7 +1145,7 @@ ps of setup. We estimate each pick at 40 to 60 ps at SS. The top adds about 150 
 input of the scoreboard), which its 11% fill absorbs.
 
 The RTL of the overlap is frozen at commit 9c77ea8. Its layouts (runs
-T32 and P27 in the run table) measure:
+T32 and P28 in the run table) measure:
 
 =========================  ===================================================
 item                       measured

@@ -12,7 +12,7 @@ writes retired out of order and a 13-entry permute read window behind the
 command FIFO in the tile (run record "Tile overlap: timing and area"), and
 the bench's new cases and independent stall count (run record "Bench for
 the overlapped permute engine"). This record gives the figures of the
-integrated RTL, which is the RTL of the layouts T32 and P27.
+integrated RTL, which is the RTL of the layouts T32 and P27 to P28.
 
 Method
 ------
@@ -80,8 +80,25 @@ which the timing of the first layouts asked for (runs T25 to T31), cost
 more logic than their register bits suggest. At 52% the tile needs
 68.634 x 237.330 um (16,289 um2, run T32), over the die-area goal of
 15,600 um2, and the block 625.32 x 312.66 um (195,512 um2, run P27), over
-its goal of 194,000 um2. Both goals are listed as missed. Held at the goal,
+its goal of 194,000 um2 (P28 has the same outline). Both goals are listed as missed. Held at the goal,
 the same tile came out at 54.3% (run T31).
+
+Layouts
+-------
+
+Run T32 laid out the tile at 52% (68.634 x 237.330 um): global route
++3.8 ps with no overflow, after the ECO +10.4 ps setup and +22.6 ps hold in
+the flow, 52.03% by ``make check-utilization``. Run P27 laid out the block
+around it (625.32 x 312.66 um): +10.2 ps setup and +12.6 ps hold after the
+ECO, but flat timing missed by 2.8 ps at SS on ports into ``u_tile0`` and on
+``seq_`` inputs, because the tiles, levelled on placement estimates, lay
+after the top's mean once extracted. P28 aims them 11 ps ahead (flow/top
+settings, ``tile_clock_aim``): flat func SS setup +3.1 ps, hold +15.1 ps,
+func FF hold +7.1 ps, shift met at both corners, and the top's own setup
++4.1 ps, hold +17.0 ps after the ECO. Global routing of P28 still overflows
+106 gcell edges (14 on P26 with the smaller tile), and detailed routing
+ends with no marker. The whole sign-off runs of T32 and P28 had not finished
+when this was written.
 
 Not measured here: the stall figure on the netlists (the sign-off command's
 gatesim check runs the same bench on them) and the figures at other seeds.

@@ -791,6 +791,16 @@ utilization. Records explain the runs named in the last column.
      - 141 (global route, -20.5 ps there)
      - 0 / 137,842 um2
      - bank-stall-3
+   * - P28
+     - top
+     - a9cf8d3 on T32
+     - final
+     - +4.1
+     - 0
+     - +17.0
+     - 106 (global route, -17.6 ps there)
+     - 0 / 137,891 um2; flat func SS +3.1 ps (P27 -2.8), FF hold +7.1 ps
+     - bank-stall-3
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's
