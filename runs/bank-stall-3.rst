@@ -100,6 +100,24 @@ func FF hold +7.1 ps, shift met at both corners, and the top's own setup
 ends with no marker. The whole sign-off runs of T32 and P28 had not finished
 when this was written.
 
+Sign-off checks on the RTL
+--------------------------
+
+The sign-off command, run on the RTL alone (``--only
+lock,design,bench,coverage,mutants``, not recorded), passed lock, design,
+bench and coverage at both levels (tile 99.5% of lines and 99.6% of
+branches, block 98.6% and 99.3%). The tile's mutants pass, 28 of 30 (93.3%)
+and 16 of 20 in control logic (80%). The block's fail::
+
+  FAIL  mutants      1 of 2 items passed, 3068 s
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Three of its six survivors are those of release 1.0 (``ring_seen_q``,
+``last_slot_q``, bit 9 of ``mask_lo_q``), one is a response-credit compare
+that we read as equivalent but the command did not prove, and two are in
+``u_tile4``'s permute read (its held-off term stuck at 1, and one bit of its
+age order). They need tests, listed in the README.
+
 Not measured here: the stall figure on the netlists (the sign-off command's
 gatesim check runs the same bench on them) and the figures at other seeds.
 The own check's simulator draws a different workload from the same seed
