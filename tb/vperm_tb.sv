@@ -3125,6 +3125,121 @@ module vperm_tb;
     end
   endtask
 
+  // Four slides give each tile 14 PREADs in this order: v16 row 0 (bank 1); v26 rows 29 to 31 and
+  // v27 rows 0 to 2 (banks 2, 3, 0, 2, 3, 0); the first five of those again; v16 rows 4 (bank 1) and
+  // 5. Lane reads hold bank 1 while the first 13 fill the permute read window, so that its oldest
+  // and its youngest entry wait on one bank with no entry between them on it. Each round moves the
+  // window's head on by 14 entries, one place in 13, so 13 rounds put the pair at every place in
+  // the ring, across its end as well. Each read must return its own word.
+  task automatic permute_window_wrap();
+    instr_t slides [4];
+    int ids [4];
+    int seen;
+    int errors_before;
+    fill_register(16, 0);
+    fill_register(26, 0);
+    fill_register(27, 0);
+    settle_writes();
+    slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd0);
+    slides[1] = make_instr(OP_SLIDEDOWN, 10, 26, 0, 1, 1, 48, 64'd232);
+    slides[2] = make_instr(OP_SLIDEDOWN, 12, 26, 0, 1, 1, 40, 64'd232);
+    slides[3] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 16, 64'd32);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 13; round++) begin
+      errors_before = errors;
+      hold_bank_one(100);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
+      wait_idle();
+      seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
+      if (seen <= 60)
+        fail("bench", $sformatf("window round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
+             round, seen));
+      check_group(8, 6);
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // Two slides give each tile two PREADs of bank 2 in a row, v16 rows 1 and 5, while lane reads
+  // hold that bank, so that two neighbouring entries wait on it together and the older must be
+  // offered first. Each round moves the window's head on by two entries, so 13 rounds put the pair
+  // at every place in the ring.
+  task automatic permute_pair_in_one_bank();
+    instr_t slides [2];
+    int ids [2];
+    int seen;
+    int errors_before;
+    fill_register(16, 0);
+    settle_writes();
+    slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd8);
+    slides[1] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 8, 64'd40);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 13; round++) begin
+      errors_before = errors;
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        for (int k = 0; k < 40; k++)
+          push_read(t, CH_RD0, word_address(0, 2 + 4 * (k % 8)), MODE_MODEL, 0, -1);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++)
+        issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
+      wait_idle();
+      seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
+      if (seen <= 30)
+        fail("bench", $sformatf("pair round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
+             round, seen));
+      check_group(8, 2);
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
+  // ex_rd1 responses are held, so that its read of v4 row 1 (bank 2) waits for a response credit,
+  // an ex_wr write of that word waits for the read, and the first PREAD of a vslidedown of v4 rows
+  // 1 to 24 waits for the write. The younger PREADs fill the permute read window and the command
+  // queue behind it while no request is refused a bank: STALL_CYCLES must stay 0.
+  task automatic order_window_full_without_stall();
+    bit [9:0] address;
+    bit [31:0] stalls;
+    instr_t in;
+    int id;
+    address = word_address(4, 1);
+    fill_register(4, 0);
+    fill_register(5, 0);
+    fill_register(6, 0);
+    fill_register(7, 0);
+    settle_writes();
+    clear_counters();
+    response_held[CH_RD1] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++) begin
+      for (int k = 0; k < 4; k++)
+        push_read(t, CH_RD1, word_address(0, 4 * k), MODE_MODEL, 0, -1);
+      push_read(t, CH_RD1, address, MODE_MODEL, 0, -1);
+    end
+    tick(10);
+    /*verilator unroll_disable*/
+    for (int t = 0; t < tiles; t++)
+      push_write(t, CH_WR, address, random64(), 1'b1);
+    tick(4);
+    in = make_instr(OP_SLIDEDOWN, 12, 4, 0, 1, 2, 192, 64'd8);
+    issue_with(in, 1'b0, 256, 256, 256, id);
+    tick(80);
+    if (inflight[id] == null)
+      fail("bench", "the slide finished while its first PREAD should wait for the held write");
+    else
+      inflight[id].quiet = 1'b0;   // its source word waits for a lane write, so it is not alone
+    ahb_read(REG_STALLS, stalls);
+    if (stalls != 0)
+      fail("sts_bank_stall_o", $sformatf("STALL_CYCLES %0d while the permute read window was full behind a PREAD that waits for a write to its word",
+           stalls));
+    response_held[CH_RD1] = 1'b0;
+    wait_idle();
+    check_group(12, 4);
+  endtask
+
   // OUT-OF-ORDER LANE WRITES
   // Reads of one word, returned once all of them have.
   task automatic wait_tags(int tags [$], int limit);
@@ -3264,6 +3379,9 @@ module vperm_tb;
     order_write_behind_read(28);
     order_hold_without_stall();
     permute_reads_in_one_bank();
+    permute_window_wrap();
+    permute_pair_in_one_bank();
+    order_window_full_without_stall();
 
     checked_start = reads_checked;
     order_random(1500);
