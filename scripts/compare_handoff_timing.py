@@ -22,8 +22,9 @@ REFERENCE_PS = 2.0
 # Offsets between the two forms of the constraints, which must be the same
 # for every port of one clock, direction and check.
 SPREAD_PS = 0.1
-# The hand-off's inputs carry a margin over the block's own budgets, which
-# is taken out of their offsets before the limits above apply.
+# The hand-off's inputs, and its outputs for hold, carry a margin over the
+# block's own budgets, which is taken out of their offsets before the limits
+# above apply.
 CHECKS = {"late": "setup", "early": "hold"}
 
 
@@ -48,9 +49,10 @@ def read_sdc(mode, corner):
             found = re.match(r"set (\S+)_(late|early)_arrival (\S+)$", line.strip())
             if found:
                 arrivals[(found.group(1), found.group(2))] = float(found.group(3))
-            found = re.match(r"set (\S+)_input_(setup|hold)_margin (\S+)( ;#.*)?$", line.strip())
+            found = re.match(r"set (\S+)_(input)_(setup|hold)_margin (\S+)( ;#.*)?$", line.strip()) or \
+                re.match(r"set (\S+)_(output)_(hold)_margin (\S+)$", line.strip())
             if found:
-                margins[(found.group(1), found.group(2))] = float(found.group(3))
+                margins[(found.group(1), found.group(2), found.group(3))] = float(found.group(4))
             found = re.match(r"set_(input|output)_delay -clock (\S+) .*\[get_ports (.*)\]$", line.strip())
             if found:
                 names = [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|([^\s{}]+)", found.group(3))]
@@ -80,12 +82,14 @@ for corner in corners:
     for mode in ("func", "shift"):
         arrivals, margins, patterns = read_sdc(mode, corner)
         for (name, side) in sorted(arrivals):
-            if (name, CHECKS[side]) not in margins:
-                failures.append(f"{mode} {corner}: no input {CHECKS[side]} margin written for {name}")
-            elif margins[(name, CHECKS[side])] < 0:
-                failures.append(f"{mode} {corner}: {name} input {CHECKS[side]} margin is negative")
-        for (name, check), value in sorted(margins.items()):
-            lines.append(f"{mode} {corner}: {name} input {check} margin {value:.1f} ps written")
+            wanted = [("input", CHECKS[side])] + ([("output", "hold")] if side == "early" else [])
+            for direction, check in wanted:
+                if (name, direction, check) not in margins:
+                    failures.append(f"{mode} {corner}: no {direction} {check} margin written for {name}")
+                elif margins[(name, direction, check)] < 0:
+                    failures.append(f"{mode} {corner}: {name} {direction} {check} margin is negative")
+        for (name, direction, check), value in sorted(margins.items()):
+            lines.append(f"{mode} {corner}: {name} {direction} {check} margin {value:.1f} ps written")
 
         # CLOCK ARRIVAL
         # The numbers written against the same register's arrival in this
@@ -134,12 +138,12 @@ for corner in corners:
                     continue
                 if timed(before):
                     name = clock(patterns, port) or "no clock"
-                    margin = margins.get((name, check), 0.0) if direction == "input" else 0.0
+                    margin = margins.get((name, direction, check), 0.0)
                     offsets[(name, direction, check)].append((float(after) - float(before) + margin, port))
         # A port without a clock budget must read the same in both forms.
         for (name, direction, check), values in sorted(offsets.items()):
             low, high = min(values), max(values)
-            taken = ", margin taken out" if direction == "input" and name != "no clock" else ""
+            taken = ", margin taken out" if (name, direction, check) in margins else ""
             lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own{taken} {low[0]:+.2f} "
                          f"to {high[0]:+.2f} ps over {len(values)} ports")
             if name != "no clock" and max(abs(low[0]), abs(high[0])) > REFERENCE_PS:

@@ -26,8 +26,11 @@ PORT_PS = 35.0
 MEDIAN_PS = 10.0
 # The inputs' budgets carry a margin for the clock port's driver, which
 # sign-off times and the model cannot, and for the rest of their measured
-# difference, so no input median may read better than sign-off.
+# difference, so no input median may read better than sign-off. The
+# outputs' hold budgets carry their measured difference, and neither may
+# their hold medians.
 INPUT_MEDIAN_PS = 0.0
+OUTPUT_HOLD_MEDIAN_PS = 0.0
 
 SIDES = {"setup": "max", "hold": "min"}
 
@@ -155,6 +158,9 @@ for corner in corners:
                                 f"against sign-off, more than {MEDIAN_PS} ps")
             if direction == "input" and clock != "no clock" and median > INPUT_MEDIAN_PS:
                 failures.append(f"{mode} {corner}: {clock} input {check} median {median:+.2f} ps reads better "
+                                f"than sign-off")
+            if direction == "output" and check == "hold" and clock != "no clock" and median > OUTPUT_HOLD_MEDIAN_PS:
+                failures.append(f"{mode} {corner}: {clock} output hold median {median:+.2f} ps reads better "
                                 f"than sign-off")
             for value, port in values:
                 if abs(value) > PORT_PS:

@@ -122,7 +122,8 @@ proc reference_arrival {clock} {
 # the block's pin, so an input's delay gains the register's arrival and an
 # output's loses it, the late arrival for -max and the early one for -min.
 # An input also gets its clock's margin, later for -max and earlier for
-# -min (INPUT MARGIN below).
+# -min (INPUT MARGIN below), and an output's -min delay loses its clock's
+# hold margin (OUTPUT HOLD MARGIN below).
 set reference_of {}
 proc budget {command words} {
   set clock ""
@@ -161,8 +162,10 @@ proc budget {command words} {
     set check [expr {$side eq "late" ? "setup" : "hold"}]
     set margin [expr {$side eq "late" ? "+" : "-"}]
     set value "$delay + \$${clock}_${side}_arrival $margin \$${clock}_input_${check}_margin"
+  } elseif {$side eq "early"} {
+    set value "$delay - \$${clock}_early_arrival - \$${clock}_output_hold_margin"
   } else {
-    set value "$delay - \$${clock}_${side}_arrival"
+    set value "$delay - \$${clock}_late_arrival"
   }
   return [concat $command -clock $clock $flags "\[expr {$value}\]" [render $ports]]
 }
@@ -221,17 +224,35 @@ dict for {clock values} $reference_of {
 
 # Even after this spread the inputs' medians read better than sign-off's,
 # because of the two extractions and the registers picked on them. The rest
-# below is the largest over both clocks and modes in
-# hand-off H5 against sign-off run S14, less the spread measured on the
-# same layout, rounded up to 0.5 ps:
-#   SS setup  clk func  +8.05 less 5.64 = 2.41
-#   SS hold   clk shift +8.73 less 5.64 = 3.09
-#   FF setup  clk func  +3.08 less 2.20 = 0.88
-#   FF hold   hclk shift +2.82 less 2.16 = 0.66
+# below is measured on layouts T32 and P28: the largest input median over
+# both clocks and modes in hand-off H7 against sign-off run S17, added to
+# the rest that H7 carried, rounded up to 0.5 ps:
+#   SS setup  clk func    -0.91 plus 2.5 = 1.59
+#   SS hold   hclk shift  -1.53 plus 3.5 = 1.97
+#   FF setup  clk func    +1.11 plus 1.0 = 2.11
+#   FF hold   hclk shift  -0.13 plus 1.0 = 0.87
 # It must be measured again when the layout changes.
-set rest_of_median {SS {setup 2.5 hold 3.5} FF {setup 1.0 hold 1.0}}
+set rest_of_median {SS {setup 2.0 hold 2.0} FF {setup 2.5 hold 1.0}}
 if {![dict exists $rest_of_median $corner]} {
   error "no measured rest of the input medians at $corner"
+}
+
+# OUTPUT HOLD MARGIN
+# The outputs' hold medians also read better than sign-off's for hclk, and
+# for clk at FF, while their setup medians are on the safe side. Each
+# clock's outputs therefore lose the largest hold median of its outputs over
+# both modes in H7 against S17, rounded up to 0.5 ps, from their -min delay:
+#   SS  clk -0.15 (none)  hclk +3.23
+#   FF  clk +0.25         hclk +1.33
+# It must be measured again when the layout changes.
+set output_hold_margin {SS {clk 0.0 hclk 3.5} FF {clk 0.5 hclk 1.5}}
+if {![dict exists $output_hold_margin $corner]} {
+  error "no measured output hold margin at $corner"
+}
+dict for {clock values} $reference_of {
+  if {![dict exists $output_hold_margin $corner $clock]} {
+    error "no measured output hold margin for $clock at $corner"
+  }
 }
 
 # OUTPUT
@@ -257,14 +278,21 @@ puts $file "# Added to each input's -max delay and taken from its -min delay, in
 puts $file "# clock port's driver ([lindex $drive_cells 0]) is timed late at the reference"
 puts $file "# register and early at the capturing one in the block's sign-off, which the"
 puts $file "# block's timing views leave out. The rest is the input medians' remaining"
-puts $file "# difference from sign-off at $corner in hand-off H5 (against run S14)."
+puts $file "# difference from sign-off at $corner in hand-off H7 (against run S17)."
 dict for {clock spread} $spread_of {
   set spread [expr {ceil($spread * 10.0) / 10.0}]
   foreach check {setup hold} {
     set rest [dict get $rest_of_median $corner $check]
-    puts $file [format "set %s_input_%s_margin %.1f ;# driver spread %.1f (measured at %s), rest %.1f (H5)" \
+    puts $file [format "set %s_input_%s_margin %.1f ;# driver spread %.1f (measured at %s), rest %.1f (H7)" \
       $clock $check [expr {$spread + $rest}] $spread $corner $rest]
   }
+}
+puts $file ""
+puts $file "# OUTPUT HOLD MARGIN"
+puts $file "# Taken from each output's -min delay, in ps: the largest hold median of the"
+puts $file "# clock's outputs over sign-off's at $corner in hand-off H7 (against run S17)."
+dict for {clock values} $reference_of {
+  puts $file [format "set %s_output_hold_margin %.1f" $clock [dict get $output_hold_margin $corner $clock]]
 }
 puts $file [join $lines \n]
 close $file
