@@ -262,3 +262,62 @@ braced. The same form stands in the bench's pass-availability loop of
 refused instructions too; the times it records are read only for other
 instructions, so no check changes, and the line was left as it is.
 
+
+Block mutants
+-------------
+
+The sign-off command's block mutants caught 24 of 30 on the frozen RTL
+(80%, against 85%). Two of the six survivors sat in ``u_tile4``'s permute
+read and could be seen at the ports, so we wrote cases for them, and a
+third case for the tile survivor of the same age order:
+
+* ``older[83]`` of the permute read stuck at 0 (entry 6 older than entry 5
+  once the head has passed entry 5). With the window full, its head at
+  entry 6 and its youngest entry at entry 5, both waiting on one bank and
+  no entry between them on it, the mutant offers both entries, the bank
+  reads the OR of their addresses, and the head returns the other word.
+  ``permute_window_wrap`` gives each tile 14 PREADs from four slides (v16
+  row 0 on bank 1, eleven reads of v26 and v27 on banks 2, 3 and 0, then v16
+  rows 4 and 5) while lane reads hold bank 1, over 13 rounds that move the
+  head one place each, and checks every destination word.
+* ``held_permute_read`` with its refusal term stuck at 1. It counts a
+  stall whenever a command waits and the window is full.
+  ``order_window_full_without_stall`` holds ex_rd1's responses, so that a
+  lane write to v4 row 1 waits behind ex_rd1's read of it, and issues a
+  slide whose first PREAD reads that word. The younger PREADs fill the
+  window and the command queue with no bank refused, and STALL_CYCLES must
+  read 0 before the responses are let go.
+* Bank 2's pick of entry 4 with ``older[69]`` inverted (a tile survivor):
+  ``permute_pair_in_one_bank`` puts two PREADs of bank 2 in neighbouring
+  entries while lane reads hold that bank, over 13 rounds.
+
+Each case was first run in the own checks' simulator on the RTL and on a
+scratch copy of it with the mutation in every tile (not committed):
+
+=============================  ======================  ==========================================================
+case                           RTL (seeds 1 and 2)     mutated copy
+=============================  ======================  ==========================================================
+``permute_window_wrap``        pass                    ``ex_rd0 tile 0 v8 row 0 ... expected 32d94b34..., seen
+                                                       2c3b92c7...`` in all eight tiles
+``order_window_full_without``  pass                    ``STALL_CYCLES 62 while the permute read window was full
+``_stall``                                             behind a PREAD that waits for a write to its word``
+``permute_pair_in_one_bank``   pass                    ``vslidedown v8, v16 ... not completed after 20000 cycles``
+=============================  ======================  ==========================================================
+
+The slide of ``order_window_full_without_stall`` takes 133 cycles from
+issue to done, over the specified 45, which apply to an instruction alone.
+Its source word waits for a lane write, so the case marks it as not alone.
+
+The sign-off command then ran on commit 276176a (``--only
+lock,design,bench,mutants -j 7``, not recorded)::
+
+  PASS  bench        16 of 16 items passed, 571 s
+  PASS  mutants      2 of 2 items passed, 1131 s
+        note: survivor 1 (all): rtl/vperm_read_port.v:91: ... u_tile3.u_read0.credit_delivered
+        note: survivor 2 (all): rtl/vperm_pass_engine.v:512: ... u_engine.ring_seen_q
+        note: survivor 3 (all): rtl/vperm_scoreboard.v:431: ... u_scoreboard.war_hazard
+        note: survivor 4 (all): rtl/vperm_gather.v:201: ... u_tile4.u_gather.last_slot_q
+
+That is 26 of 30 (86.7%), control 100%. The four left are those argued in
+the README (three since release 1.0, and a response-credit compare whose
+count never exceeds 3), with no proof run.

@@ -264,3 +264,102 @@ Not done
   the medians are made conservative.
 * No sign-off run was made on H6's constraints, and sign-off's TT corner is
   not compared.
+
+H7 and H8: the overlap layouts
+------------------------------
+
+The overlap RTL moved both layouts (tile T32, block P28), so the rest of
+the input margins had to be measured again, and the ``hclk`` outputs' hold
+medians were still on the optimistic side.
+
+What was run
+~~~~~~~~~~~~
+
+On the build folder of T32 and P28 (commit fcd162e, the same layouts that
+the release 1.1 run rebuilt), with layout sessions at 2 threads:
+
+* S17: the sign-off command on P28 with ``--only
+  parasitics,corners,slack,clocks,electrical`` (not recorded), for its port
+  slacks. Its slack check passed, 39 of 39 items.
+* H7: ``make handoff`` and ``make -j 3 handoff-read`` at fcd162e, with
+  ``SIGNOFF_TIMING`` pointed at S17. The views are those of H6's scripts
+  on the new layouts.
+* H8: the same at 9a6a3fa, which carries the new margins below, then
+  ``make handoff-read-selftest``.
+
+Margins
+~~~~~~~
+
+H7 failed the read-back on two medians (``clk`` inputs for setup at FF
+read +1.11 ps better than sign-off in ``func`` and +1.05 ps in ``shift``).
+Its other input medians lay 0.1 to 6.4 ps below sign-off. The rest is now
+the largest H7 median added to the rest that H7 carried, rounded up to
+0.5 ps. The driver spread is measured again on each layout by the script
+(4.9 ps for ``clk`` at SS on P28, 5.6 ps on P22).
+
+=======  =====  =================  ==========================  ===========
+corner   check  rest in H7 (ps)    largest H7 median (ps)      rest (ps)
+=======  =====  =================  ==========================  ===========
+SS       setup  2.5                -0.91 (``clk``, ``func``)   2.0
+SS       hold   3.5                -1.53 (``hclk``, ``shift``) 2.0
+FF       setup  1.0                +1.11 (``clk``, ``func``)   2.5
+FF       hold   1.0                -0.13 (``hclk``, ``shift``) 1.0
+=======  =====  =================  ==========================  ===========
+
+The outputs' setup medians were all below sign-off in H7 (-1.0 to
+-3.8 ps), but their hold medians were not: ``hclk`` +3.23 ps at SS and
++1.33 ps at FF, ``clk`` +0.21 and +0.25 ps at FF. Each clock's outputs now
+lose a hold margin from their ``-min`` delay (``clk_output_hold_margin``,
+``hclk_output_hold_margin``), its largest hold median over both modes
+rounded up to 0.5 ps: at SS 0 for ``clk`` and 3.5 ps for ``hclk``, at FF
+0.5 and 1.5 ps. The read-back takes the output margins out against the
+block's own constraints as it does the input margins, and it now fails
+where an output's hold median reads better than sign-off. Run on H7's
+views that new check failed six medians, as it must::
+
+  FAIL: func SS: hclk output hold median +3.23 ps reads better than sign-off
+  FAIL: func FF: clk output hold median +0.21 ps reads better than sign-off
+  FAIL: func FF: hclk output hold median +1.33 ps reads better than sign-off
+
+Results
+~~~~~~~
+
+H8 passed the read-back and its selftest. Model minus sign-off (S17),
+median over the ports, ``func``:
+
+=========  =======  ===============  ===============  ===============  ===============
+corner     check    ``clk`` inputs   ``clk`` outputs  ``hclk`` inputs  ``hclk`` outputs
+=========  =======  ===============  ===============  ===============  ===============
+SS         setup    -0.41            -3.00            -5.63            -2.25
+SS         hold     -0.92            -0.20            -1.05            -0.27
+FF         setup    -0.39            -2.62            -4.07            -1.02
+FF         hold     -0.95            -0.29            -0.50            -0.17
+=========  =======  ===============  ===============  ===============  ===============
+
+Every ``shift`` median lies below sign-off too (-0.03 to -5.92 ps). The
+clock arrivals at the reference registers written in H8:
+
+=========  ======  ==========  ==========  ==============================
+clock      corner  late (ps)   early (ps)  reference register
+=========  ======  ==========  ==========  ==============================
+``clk``    SS      502.6       440.1       ``u_crossbar.s2_addr_q[58]``
+``hclk``   SS      55.4        46.3        ``u_regs.u_ahb.index_q[2]``
+``clk``    FF      303.4       267.0       ``u_decode.s2_dest_max_q[2]``
+``hclk``   FF      35.7        30.4        ``u_regs.u_ahb.phase_index_q[0]``
+=========  ======  ==========  ==========  ==============================
+
+The worst port for setup is ``seq_issue_vs1_i[0]`` at SS, +3.31 ps flat
+(the model +3.61 ps), and for hold ``ex_rd0_req_addr_i[76]`` at FF,
++4.04 ps flat. The block's own setup at SS is +4.1 ps in the flow on P28,
+so its tightest paths now run from the ports.
+
+Not done
+~~~~~~~~
+
+* Single ports still read up to +6.4 ps (inputs) and +5.1 ps (outputs)
+  better than sign-off at SS. Only the medians are made conservative.
+* The margins were measured against S17, a partial sign-off run on P28,
+  and not compared again with the release run's top report (S19), which
+  was made on the same layout.
+* Sign-off's TT corner is not compared, and 17 AHB inputs for setup and 14
+  for hold have no path of their own in sign-off's report.

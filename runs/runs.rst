@@ -801,6 +801,36 @@ utilization. Records explain the runs named in the last column.
      - 106 (global route, -17.6 ps there)
      - 0 / 137,891 um2; flat func SS +3.1 ps (P27 -2.8), FF hold +7.1 ps
      - bank-stall-3
+   * - S17
+     - top
+     - layout P28, fcd162e
+     - sign-off, parasitics, corners, slack, clocks and electrical only
+     - see S19
+     - 0
+     - see S19
+     - -
+     - slack PASS (39 of 39 items)
+     - handoff-2
+   * - H7
+     - top
+     - hand-off of P28, fcd162e
+     - read back, against S17
+     - -
+     - -
+     - -
+     - -
+     - FF ``clk`` input setup medians +1.1 ps better than sign-off (FAIL)
+     - handoff-2
+   * - H8
+     - top
+     - hand-off of P28, 9a6a3fa
+     - read back, against S17
+     - -
+     - -
+     - -
+     - -
+     - all ports met, every median conservative
+     - handoff-2
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
 S13 and the top's of run S14, written by the sign-off command's
