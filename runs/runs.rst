@@ -805,9 +805,9 @@ utilization. Records explain the runs named in the last column.
      - top
      - layout P28, fcd162e
      - sign-off, parasitics, corners, slack, clocks and electrical only
-     - see S19
+     - +6.4
      - 0
-     - see S19
+     - +5.8
      - -
      - slack PASS (39 of 39 items)
      - handoff-2
