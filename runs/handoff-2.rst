@@ -280,7 +280,10 @@ the release 1.1 run rebuilt), with layout sessions at 2 threads:
 
 * S17: the sign-off command on P28 with ``--only
   parasitics,corners,slack,clocks,electrical`` (not recorded), for its port
-  slacks. Its slack check passed, 39 of 39 items.
+  slacks. Its slack check passed, 39 of 39 items (worst setup +6.4 ps at
+  SS, worst hold +5.8 ps at FF). It was stopped during the clocks check,
+  which the comparison does not need, to free the machine for the release
+  run.
 * H7: ``make handoff`` and ``make -j 3 handoff-read`` at fcd162e, with
   ``SIGNOFF_TIMING`` pointed at S17. The views are those of H6's scripts
   on the new layouts.

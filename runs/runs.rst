@@ -804,7 +804,7 @@ utilization. Records explain the runs named in the last column.
    * - S17
      - top
      - layout P28, fcd162e
-     - sign-off, parasitics, corners, slack, clocks and electrical only
+     - sign-off, parasitics, corners, slack and electrical only (stopped in clocks)
      - +6.4
      - 0
      - +5.8
