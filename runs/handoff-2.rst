@@ -361,8 +361,9 @@ Not done
 
 * Single ports still read up to +6.4 ps (inputs) and +5.1 ps (outputs)
   better than sign-off at SS. Only the medians are made conservative.
-* The margins were measured against S17, a partial sign-off run on P28,
-  and not compared again with the release run's top report (S19), which
-  was made on the same layout.
+* The margins were measured against S17, a partial sign-off run on P28.
+  The comparison was run again by hand against the release run's top
+  report (S19, the same layout, rebuilt from a clean clone), and its output
+  was the same, line for line.
 * Sign-off's TT corner is not compared, and 17 AHB inputs for setup and 14
   for hold have no path of their own in sign-off's report.
