@@ -5156,6 +5156,58 @@ module vperm_tb;
     end
   endtask
 
+  // STORE READ STREAM
+  // Sixteen store reads of v16 rows 0 to 15 with no other traffic. The request ready must stay high,
+  // so that one request is taken every cycle, and every response must be valid from cycle 4 after
+  // its request handshake (cycle 0), so one a cycle and in request order.
+  task automatic direct_store_stream(ref bit [63:0] values [32]);
+    longint unsigned responses [$];
+    int waited;
+    direct_clear_records();
+    direct_st_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++)
+      direct_st_queue.push_back(word_address(16, k));
+
+    // Sampled between edges, where a high valid is one response, because its ready is tied high. The
+    // handshake is counted at the edge that ends cycle 0, so cycle 4 is seen three edges later.
+    waited = 0;
+    while (responses.size() < 16 && waited < 100) begin
+      tick(1);
+      waited++;
+      if (direct_response_valid[2])
+        responses.push_back(direct_cycle);
+    end
+    direct_idle(50, "store reads");
+
+    $display("direct tile store stream: requests taken in cycles %0d to %0d, responses valid in %0d to %0d",
+             direct_st_at[0], direct_st_at[direct_st_at.size() - 1], responses.size() != 0 ? responses[0] : 0,
+             responses.size() != 0 ? responses[responses.size() - 1] : 0);
+    if (direct_st_wait_at.size() != 0)
+      fail("lsu_st_req_ready_o", $sformatf("direct tile: store request ready low in %0d cycles of a stream with nothing else running",
+           direct_st_wait_at.size()));
+    if (responses.size() != 16 || direct_st_at.size() != 16 || direct_st_data.size() != 16)
+      fail("lsu_st_rsp_valid_o", $sformatf("direct tile: %0d requests, %0d responses seen, %0d taken, expected 16",
+           direct_st_at.size(), responses.size(), direct_st_data.size()));
+    else begin
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 16; k++)
+        if (direct_st_at[k] != direct_st_at[k - 1] + 1)
+          fail("lsu_st_req_ready_o", $sformatf("direct tile: store request %0d taken %0d cycles after the one before",
+               k, direct_st_at[k] - direct_st_at[k - 1]));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++)
+        if (responses[k] - direct_st_at[k] + 1 != 4)
+          fail("lsu_st_rsp_valid_o", $sformatf("direct tile: store response %0d valid from cycle %0d after its request, expected 4",
+               k, responses[k] - direct_st_at[k] + 1));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 16; k++)
+        if (direct_st_data[k] !== values[k])
+          fail("lsu_st_rsp_data_o", $sformatf("direct tile stream: store response %0d %h, expected %h", k, direct_st_data[k],
+               values[k]));
+    end
+  endtask
+
   task automatic direct_tile_cases();
     bit [63:0] values [32];
     direct_start();
@@ -5173,6 +5225,7 @@ module vperm_tb;
       direct_read_window(position, values);
     direct_credit_burst(values);
     direct_stall_rules(values);
+    direct_store_stream(values);
     direct_clock_on = 1'b0;
   endtask
 
