@@ -5208,6 +5208,76 @@ module vperm_tb;
     end
   endtask
 
+  // LOAD AHEAD OF A PREAD
+  // Lane reads hold bank 1, and bank 2 when the load queue holds loads of bank 2 ahead. In each
+  // round a store read of a v16 word on bank 1 is taken, then a load of that word, then its PREAD,
+  // with zero, one or two loads to bank 2 ahead of the load. The load waits for the store read, and
+  // a store read on bank 1 just before the round leaves the next store or permute read tie there to
+  // the PREAD, so only the PREAD's own wait keeps it behind the load. The store read must return the
+  // old word and the PREAD the new one. The 39 rounds meet every place of the load in its queue
+  // with every one of the 13 permute read entries.
+  task automatic direct_load_before_pread(ref bit [63:0] values [32]);
+    bit [63:0] old;
+    int row;
+    int ahead;
+    int other;
+    int pointer_row;
+    int errors_before;
+    longint unsigned entered;
+    longint unsigned busy_until;
+    errors_before = errors;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 39; round++) begin
+      row = 4 * (round % 8);
+      ahead = round % 3;
+      old = values[row];
+
+      // pointer of bank 1 to the permute read
+      direct_clear_records();
+      direct_st_data.delete();
+      pointer_row = 4 * ((round + 1) % 8);
+      direct_st_queue.push_back(word_address(16, pointer_row));
+      tick(3);
+
+      // hold, store read, loads
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 20; k++) begin
+        direct_rd0_queue.push_back(direct_hold_word(1, k));
+        if (ahead > 0)
+          direct_rd1_queue.push_back(direct_hold_word(2, k));
+      end
+      tick(3);
+      direct_st_queue.push_back(word_address(16, row));
+      /*verilator unroll_disable*/
+      for (int a = 0; a < ahead; a++) begin
+        other = 4 * ((round + a) % 8) + 1;
+        values[other] = random64();
+        direct_load(16, other, values[other]);
+      end
+      tick(1);
+      values[row] = random64();
+      direct_load(16, row, values[row]);
+      while (direct_ld_queue.size() != 0)
+        tick(1);
+      direct_cmd_queue.push_back(direct_pread(16, row));
+      direct_idle(100, "load ahead of a PREAD");
+
+      entered = direct_pop_at.size() != 0 ? direct_pop_at[0] : 0;
+      busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
+      if (entered == 0 || entered > busy_until)
+        fail("bench", $sformatf("load ahead of a PREAD, round %0d: PREAD entered in cycle %0d, after bank 1 came free in %0d",
+             round, entered, busy_until));
+      if (direct_st_data.size() != 2 || direct_st_data[0] !== values[pointer_row] || direct_st_data[1] !== old)
+        fail("lsu_st_rsp_data_o", $sformatf("direct tile, round %0d with %0d loads ahead: %0d store responses, the second %h, expected the old word %h",
+             round, ahead, direct_st_data.size(), direct_st_data.size() > 1 ? direct_st_data[1] : 64'd0, old));
+      if (direct_src_seen.size() != 1 || direct_src_seen[0] !== values[row])
+        fail("xbar_src_data_o", $sformatf("direct tile, round %0d with %0d loads ahead: PREAD of v16 row %0d gave %h, expected the loaded %h (old %h)",
+             round, ahead, row, direct_src_seen.size() != 0 ? direct_src_seen[0] : 64'd0, values[row], old));
+      if (errors != errors_before)
+        break;
+    end
+  endtask
+
   task automatic direct_tile_cases();
     bit [63:0] values [32];
     direct_start();
@@ -5226,6 +5296,7 @@ module vperm_tb;
     direct_credit_burst(values);
     direct_stall_rules(values);
     direct_store_stream(values);
+    direct_load_before_pread(values);
     direct_clock_on = 1'b0;
   endtask
 
