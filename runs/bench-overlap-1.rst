@@ -321,3 +321,74 @@ lock,design,bench,mutants -j 7``, not recorded)::
 That is 26 of 30 (86.7%), control 100%. The four left are those argued in
 the README (three since release 1.0, and a response-credit compare whose
 count never exceeds 3), with no proof run.
+
+
+Tile mutants
+------------
+
+The tile's mutants of commit 276176a (whole sign-off run S18) caught 29 of
+30 and 16 of 20 in control logic (80%). Three of the five survivors could
+be seen at the ports of a tile driven directly, so two cases were added to
+``test=ordering`` on ``vperm_tb.direct_tile`` (bench additions only):
+
+* ``direct_store_stream``: sixteen store reads with no other traffic must
+  be taken one a cycle and each answered 4 cycles after its handshake, in
+  order. It is aimed at the store response buffer whose request ready
+  drops after every pop (``vperm_output_buffer.v`` line 64, ``u_store_out``):
+  on a scratch copy of the RTL with that mutation (not committed) the
+  request ready fell within 10 cycles and the responses came late (20
+  failures). The ordering run grows by 32 cycles.
+* ``direct_load_before_pread``: 39 rounds each hold bank 1 with lane
+  reads, take a store read of a ``v16`` word, then a load of that word
+  with none to two loads of bank 2 ahead of it, then a PREAD of the word,
+  behind a store read that leaves the store/PREAD tie on bank 1 to the
+  PREAD. The store read must return the old word and the PREAD the loaded
+  one; the rounds put the load at every place of its queue against each of
+  the 13 permute read entries. It is aimed at the permute read entries'
+  wait for loads (``vperm_bank_arbiter.v`` line 116, entry 12 taking a
+  wait count of 0 for a match at the queue head, seen in round 9; line
+  394, entry 16 never matching a load, seen in rounds 0, 13 and 26): on
+  scratch copies with those mutations the PREAD returned the old word. The
+  ordering run passes at seeds 1 and 2 and grows by 1,404 cycles.
+
+The sign-off command then caught 29 of 30 (96.7%) and 19 of 20 in control
+logic (95%), in a check run (``--only lock,design,bench,mutants``, not
+recorded) and again in the whole run S20 of the release, where it also
+proved one other mutant equivalent::
+
+  PASS  mutants      2 of 2 items passed, 1671 s
+        note: survivor 28 (all): rtl/vperm_bank_arbiter.v:178: bit 0 of a
+        constant inverted in 'pop ? fresh[k+1] : fresh[k]', in the logic of
+        u_arbiter.g_head[2].g_count[1].g_on.g_entry[2].source_fresh
+        note: survivor 94 (control): rtl/vperm_gather.v:192: bit 3 of a
+        constant inverted in 'if (~rst_ni) begin', in the logic of
+        u_gather.select_q
+
+We read both as equivalent to the RTL. That is an argument from the RTL
+below; no proof was run on them:
+
+* Survivor 28. In the load-write queue's wait count for lane read 1, the
+  place above the last (``fresh[3]``) is a constant 0, because the queue
+  has three places. The mutation makes it 1, so that on a pop the last
+  place takes a newly compared count (``first``) instead of counting down
+  the count of a place that does not exist. After a pop the last place is
+  either empty or holds a request pushed in that cycle. A place's count is
+  read only at the head and only once its entry is past its compare cycle
+  (``head_hold`` reads the address matches in the compare cycle), and every
+  entry has a compare cycle right after its push, in which its count is
+  written from ``first`` whichever place it is in. So the count that the
+  mutation changes is overwritten before it can be read.
+* Survivor 94. The reset value of the gather's one-hot slot select
+  ``select_q`` gets a second bit. Reset also puts the write-back scan in
+  ``IDLE``, where the select is loaded with its one-hot start value on
+  every clock edge, and the scan leaves ``IDLE`` only on an edge that also
+  loads it. The select is read through ``slot_needed``, which acts only
+  in ``SCAN`` (``write_valid_o`` and the slot advance are both qualified
+  by it), and through the selected address and data. Those go to the
+  permute write queue, whose input register loads the address in every
+  cycle; there it meets only the same-word compare of the arbiter, against
+  queue entries that are valid. The mutated value stands in the select only
+  while the reset is applied and up to the first clock edge after it (one
+  cycle longer in the input register's address), while every queue is
+  still empty from the reset, so that compare finds nothing and no
+  element is pushed. So the reset value has no effect at the ports.
