@@ -831,14 +831,65 @@ utilization. Records explain the runs named in the last column.
      - -
      - all ports met, every median conservative
      - handoff-2
+   * - S18
+     - tile
+     - 276176a, clean clone (T32)
+     - sign-off, whole, recorded (first release run)
+     - +11.3
+     - 0
+     - +6.1
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-2
+   * - S19
+     - top
+     - 276176a, clean clone (P28)
+     - sign-off, whole (first release run), cut by a machine shutdown
+     - +6.4
+     - 0
+     - +5.8
+     - -
+     - 21 checks passed, no verdict
+     - release-2
+   * - S20
+     - tile
+     - 2c718c5, clean clone (T32)
+     - sign-off, whole, recorded (release)
+     - +11.3
+     - 0
+     - +6.1
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-2
+   * - S21
+     - top
+     - 2c718c5, clean clone (P28)
+     - sign-off, whole, recorded (release)
+     - +6.4
+     - 0
+     - +5.8
+     - -
+     - SIGNOFF OPEN (goals: die area; levels: the tile OPEN)
+     - release-2
+   * - H9
+     - top
+     - hand-off of P28 in the release run, 2c718c5
+     - read back, against S21
+     - -
+     - -
+     - -
+     - -
+     - all ports met, every median conservative
+     - release-2
 
 runs/signoff.csv holds the figures of the release run: the tile's of run
-S13 and the top's of run S14, written by the sign-off command's
+S20 and the top's of run S21, written by the sign-off command's
 ``--record``, which ``make signoff`` passes to every whole run. Every
 layout run from T13 and P18 on ran its stages at 8 threads, which each
 stage summary prints, except the probe runs T21 to T23 (4 threads). S12
 was stopped before its verdict at the end of a session; S14 is the same
-layout's complete run.
+layout's complete run. S19 was cut when the machine was shut down, and its
+build folder was lost; S21 is the same layouts' complete run.
 
 Runs named "after c673419" used snapshots of the top RTL taken while the
 changes of commit 38b1f60 were being made; their databases are not

@@ -193,3 +193,56 @@ Top, S14 (layout P22)::
   figures: setup +8.5 ps at SS, hold +15.1 ps at FF, power 251.3 mW,
   lines 98.4%, branches 99.2%, mutants 86.7% (control 90.0%), die
   179,640.2 um2, synthesized cells 32,484, timed endpoints 49,376
+
+Release run, ``make -k signoff THREADS=14`` from a clean clone of commit
+2c718c5 (run record "Release 1.1 run"). Tile, S20 (layout T32)::
+
+  PASS  lock, size, placement, structure, grid, design, crossings, parasitics,
+        electrical, corners, slack (36 of 36), lvs, routing, equiv, bench
+        (15 of 15), macros, rtl, coverage, drc (3 of 3, 36 windows),
+        exceptions, clocks, constrained, sdc, gatesim, power, mutants, ir
+  PASS  mutants      2 of 2 items passed, 1671 s
+        all: 96.667 % (at least 85), 29 of 30 caught (1 others proved
+        equivalent, 1 set aside)
+        control: 95 % (at least 70), 19 of 20 caught
+  PASS  ir           2 of 2 items passed, 1674 s
+        drop/VDD: 0.407 % (at most 0.5), 2.85 mV
+        drop/VSS: 0.35329 % (at most 0.5), 2.47 mV
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  OPEN  goals        0 of 1 items passed, 0 s
+        fail die_area_um2: 16289 (at most 15600) [open: ...]
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm_tile (not signed off): 27 passed; open: goals; not
+        applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  figures: setup +11.3 ps at SS, hold +6.1 ps at FF, power 31.43 mW,
+  lines 99.5%, branches 99.6%, die 16,288.9 um2, synthesized cells 28,036,
+  timed endpoints 29,066
+
+Top, S21 (layout P28)::
+
+  PASS  lock, size, structure, design, equiv, bench (16 of 16), rtl,
+        placement, gatesim, coverage, lvs, crossings, grid, macros, drc
+        (3 of 3, 404 of 2,016 windows), power, parasitics, electrical,
+        slack (39 of 39), corners, clocks, exceptions, constrained, sdc,
+        routing
+  PASS  mutants      2 of 2 items passed, 2292 s
+        all: 86.667 % (at least 85), 26 of 30 caught (0 others proved
+        equivalent, 1 set aside)
+        control: 100 % (at least 70), 20 of 20 caught
+  PASS  ir           2 of 2 items passed, 4476 s
+        drop/VDD: 1.521 % (at most 2.5), 10.6 mV
+        drop/VSS: 2.4956 % (at most 2.5), 17.5 mV at output9777 (150.255, 312.66)
+  OPEN  levels       0 of 1 items passed, 0 s
+        fail vperm_tile: build/signoff/vperm_tile/report.json says OPEN
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail die_area_um2: 1.9551e+05 (at most 1.94e+05) [open: ...]
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm (not signed off): 27 passed; open: levels, goals; not
+        applicable: frozen, antenna, rebuilt, faults, record
+
+  slack: setup/func/SS 0.006433 ns, seq_issue_scalar_i[40] to
+  u_seq_if.scalar_q[40]; hold/func/FF 0.005764 ns, ex_rd1_req_addr_i[15]
+  to u_tile1/ex_rd1_req_addr_i[5]
+  figures: power 267.4 mW, lines 98.6%, branches 99.3%, die 195,512.6
+  um2, synthesized cells 32,918 (8,204 registers), timed endpoints 49,728

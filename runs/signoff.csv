@@ -1,8 +1,8 @@
 name,figure,value
 vperm,bench_ahb_core_read_wait_states,5
-vperm,bench_bank_stall_pct,14.53
+vperm,bench_bank_stall_pct,0.88
 vperm,bench_compress_elements_per_cycle,8
-vperm,bench_cycles,9786
+vperm,bench_cycles,9624
 vperm,bench_gather_round_cycles,94
 vperm,bench_lmul4_stream_stall_cycles,0
 vperm,bench_lmul8_stream_stall_cycles,0
@@ -11,23 +11,23 @@ vperm,bench_same_class_slide_elements_per_cycle,8
 vperm,bench_same_class_slide_stall_cycles,0
 vperm,bench_slide_elements_per_cycle,8
 vperm,bench_slide_pass_latency_cycles,16
-vperm,cell_area_um2,7596.17
-vperm,core_area_um2,179640
-vperm,die_area_um2,179640
+vperm,cell_area_um2,7346.19
+vperm,core_area_um2,195513
+vperm,die_area_um2,195513
 vperm,excepted_endpoints,1320
 vperm,exceptions,14
-vperm,hold_slack_ns,0.015105
+vperm,hold_slack_ns,0.005764
 vperm,max_delays_ns,0.943
 vperm,period_ns,0.943
-vperm,power_mw,251.299
-vperm,setup_slack_ns,0.008507
-vperm,synth_cells,32484
-vperm,timed_endpoints,49376
-vperm,wire_length_um,920517
+vperm,power_mw,267.377
+vperm,setup_slack_ns,0.006433
+vperm,synth_cells,32918
+vperm,timed_endpoints,49728
+vperm,wire_length_um,914336
 vperm_tile,bench_ahb_core_read_wait_states,5
-vperm_tile,bench_bank_stall_pct,14.53
+vperm_tile,bench_bank_stall_pct,0.88
 vperm_tile,bench_compress_elements_per_cycle,8
-vperm_tile,bench_cycles,9786
+vperm_tile,bench_cycles,9624
 vperm_tile,bench_gather_round_cycles,94
 vperm_tile,bench_lmul4_stream_stall_cycles,0
 vperm_tile,bench_lmul8_stream_stall_cycles,0
@@ -36,15 +36,15 @@ vperm_tile,bench_same_class_slide_elements_per_cycle,8
 vperm_tile,bench_same_class_slide_stall_cycles,0
 vperm_tile,bench_slide_elements_per_cycle,8
 vperm_tile,bench_slide_pass_latency_cycles,16
-vperm_tile,cell_area_um2,4838.88
-vperm_tile,core_area_um2,14575.5
-vperm_tile,die_area_um2,14575.5
+vperm_tile,cell_area_um2,5593.35
+vperm_tile,core_area_um2,16288.9
+vperm_tile,die_area_um2,16288.9
 vperm_tile,excepted_endpoints,0
 vperm_tile,exceptions,4
-vperm_tile,hold_slack_ns,0.010476
+vperm_tile,hold_slack_ns,0.006071
 vperm_tile,period_ns,0.943
-vperm_tile,power_mw,29.4041
-vperm_tile,setup_slack_ns,0.016427
-vperm_tile,synth_cells,24436
-vperm_tile,timed_endpoints,26014
-vperm_tile,wire_length_um,308106
+vperm_tile,power_mw,31.4284
+vperm_tile,setup_slack_ns,0.011277
+vperm_tile,synth_cells,28036
+vperm_tile,timed_endpoints,29066
+vperm_tile,wire_length_um,375464
