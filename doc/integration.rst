@@ -1,7 +1,7 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 599.40 by 299.70 um (0.1796 mm2)
+``vperm`` is delivered as a hard block of 625.32 by 312.66 um (0.1955 mm2)
 for the processor top, one instance per vector core. It holds eight hardened
 lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
 column at the west edge and a strip along the south edge. Its ports and
@@ -9,12 +9,13 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H5, made by ``make
-handoff`` at commit b3015c7 from tile layout T19 and block layout P22 of
-release 1.0 (commit d5067e4, run record "Release 1.0 run") and read back by
-``make handoff-read`` (run record "Hand-off H5"), unless another run is
-named. H5 differs from the release's hand-off H4 only in the constraints,
-which now count the port budgets from the block's reference register.
+The figures in these notes are those of hand-off H8, made by ``make
+handoff`` at commit 9a6a3fa from tile layout T32 and block layout P28, the
+layouts of release 1.1, and read back by ``make handoff-read`` against the
+block's sign-off timing on the same layout (run record "Hand-off H5",
+section H7 and H8), unless another run is named. Its constraints count the
+port budgets from the block's reference register, with measured margins on
+the inputs and on the outputs' hold.
 
 Views
 -----
@@ -49,7 +50,7 @@ three more                     modes at SS and FF, which read without any
 Outline and pins
 ----------------
 
-The outline is 599.40 by 299.70 um with its origin at the south-west
+The outline is 625.32 by 312.66 um with its origin at the south-west
 corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
 on the west edge and on M5 on the north and south edges. The table is the
 pin map that ``make handoff-read`` writes from the LEF
@@ -61,23 +62,23 @@ corner.
 edge   layer  pins   span (um)             ports
 =====  =====  =====  ====================  ===============================
 west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
-west   M4     10     33.5 to 34.3          ``scan_out_o[65:56]``
+west   M4     10     34.8 to 35.7          ``scan_out_o[65:56]``
 west   M4     1      36.0                  ``rst_ni``
 west   M4     254    40.1 to 64.4          ``seq_*``
 west   M4     115    190.0 to 250.0        ``ahb_*``, ``hclk_i`` (195.5),
                                            ``hresetn_i`` (195.6)
-north  M5     1,856  64.0 to 574.8         ``ex_*``, over each tile in turn
-south  M5     1,232  60.9 to 561.5         ``lsu_*``, under each tile in turn
-south  M5     112    92.2 to 593.4         ``scan_in_i[55:0]``,
+north  M5     1,856  62.0 to 600.3         ``ex_*``, over each tile in turn
+south  M5     1,232  57.2 to 585.8         ``lsu_*``, under each tile in turn
+south  M5     112    82.1 to 620.4         ``scan_in_i[55:0]``,
                                            ``scan_out_o[55:0]``, under their
                                            tiles
-south  M5     3      298.7 to 300.7        ``test_mode_i``, ``clk_i``
-                                           (299.77), ``scan_en_i``
+south  M5     3      311.7 to 313.7        ``test_mode_i``, ``clk_i``
+                                           (312.68), ``scan_en_i``
 =====  =====  =====  ====================  ===============================
 
 The supply pins are the block's M9 straps, 1.6 um wide and the full height
-of the block, at 10 um pitch: 60 for ``VDD`` with their left edges at
-x = 5.2 + 10k um and 60 for ``VSS`` at x = 0.2 + 10k um. The straps reach
+of the block, at 10 um pitch: 62 for ``VDD`` with their left edges at
+x = 5.2 + 10k um and 63 for ``VSS`` at x = 0.2 + 10k um. The straps reach
 9 nm beyond the north and south edges.
 
 The LEF obstructs M1 to M9 over the whole block. The layout's own metal
@@ -146,21 +147,19 @@ hand-off constraints state both arrivals of each clock as numbers
 ``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
 parasitics are read, as sign-off does, one mode and corner a session. The
 numbers move with the layout, so they must be read from the constraints of
-the hand-off in use. In H5 and H6 they are (the same in both modes):
+the hand-off in use. In H8 they are (the same in both modes):
 
 =========  ======  ==========  ==========  =========================================
 clock      corner  late (ps)   early (ps)  reference register
 =========  ======  ==========  ==========  =========================================
-``clk``    SS      426.9       374.1       ``u_crossbar.g_out[3].u_lane.g_entry[1]``
-                                           ``.data_q[21]``
-``hclk``   SS      53.7        45.2        ``u_regs.u_fabric_reset_sync.u_settle``
-                                           ``.meta_q``
-``clk``    FF      261.0       228.7       ``u_scoreboard.s1_lo_q[2][8]``
-``hclk``   FF      34.2        29.2        ``u_regs.u_ahb.index_q[2]``
+``clk``    SS      502.6       440.1       ``u_crossbar.s2_addr_q[58]``
+``hclk``   SS      55.4        46.3        ``u_regs.u_ahb.index_q[2]``
+``clk``    FF      303.4       267.0       ``u_decode.s2_dest_max_q[2]``
+``hclk``   FF      35.7        30.4        ``u_regs.u_ahb.phase_index_q[0]``
 =========  ======  ==========  ==========  =========================================
 
-Every register of the block, the tiles' included, is clocked at one mean
-arrival (400.5 ps for ``clk`` at SS): the block's tree drives each tile's
+Every register of the block, the tiles' included, is clocked near one mean
+arrival (471.3 ps for ``clk`` at SS): the block's tree drives each tile's
 clock pin early by the tile's own insertion delay, so flat timing and the
 block's own timing take the budgets from the same point (specification,
 Clock arrival).
@@ -168,8 +167,9 @@ Clock arrival).
 The constraints keep the clock ideal at the block's pins. Each input's
 ``-max`` delay is the budget plus the late arrival and its ``-min`` delay
 the budget plus the early one. Each output's ``-max`` delay is the budget
-less the late arrival and its ``-min`` delay the budget less the early one.
-The clock pins have no driving cell, as in the Liberty models.
+less the late arrival and its ``-min`` delay the budget less the early one
+and less the clock's output hold margin (below). The clock pins have no
+driving cell, as in the Liberty models.
 
 Each input also carries a margin for its clock, added to its ``-max`` delay
 and taken from its ``-min`` delay (``clk_input_setup_margin``,
@@ -178,22 +178,25 @@ drives the clock port through a buffer and times it late at the reference
 register and early at the capturing one, which a model that starts at the
 clock pin cannot carry. The margin is that buffer's late-to-early spread,
 measured at the reference register when the constraints are written, plus
-the rest of the inputs' median difference from sign-off in H5. The rest was
-measured on this layout and must be measured again for another one. In H6:
+the rest of the inputs' median difference from sign-off, measured in H7.
+The outputs' hold medians also read better than sign-off there, so each
+clock's outputs lose a measured hold margin from their ``-min`` delay
+(``clk_output_hold_margin``, ``hclk_output_hold_margin``). Both rests were
+measured on these layouts and must be measured again for others. In H8:
 
-=======  =====  ===================  ===========  ====================
-corner   check  buffer spread (ps)   rest (ps)    margin (ps)
-=======  =====  ===================  ===========  ====================
-SS       setup  5.7 (``hclk`` 5.6)   2.5          8.2 (``hclk`` 8.1)
-SS       hold   5.7 (``hclk`` 5.6)   3.5          9.2 (``hclk`` 9.1)
-FF       setup  2.2                  1.0          3.2
-FF       hold   2.2                  1.0          3.2
-=======  =====  ===================  ===========  ====================
+=======  =====  ===================  =========  ====================  ======================
+corner   check  buffer spread (ps)   rest (ps)  input margin (ps)     output margin (ps)
+=======  =====  ===================  =========  ====================  ======================
+SS       setup  4.9 (``hclk`` 5.7)   2.0        6.9 (``hclk`` 7.7)    none
+SS       hold   4.9 (``hclk`` 5.7)   2.0        6.9 (``hclk`` 7.7)    0 (``hclk`` 3.5)
+FF       setup  2.0 (``hclk`` 2.2)   2.5        4.5 (``hclk`` 4.7)    none
+FF       hold   2.0 (``hclk`` 2.2)   1.0        3.0 (``hclk`` 3.2)    0.5 (``hclk`` 1.5)
+=======  =====  ===================  =========  ====================  ======================
 
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
 block's reference register. The top's clock tree should therefore reach
-``clk_i`` about 400 ps (the mean at SS) ahead of the sequencer's, the
+``clk_i`` about 470 ps (the mean at SS) ahead of the sequencer's, the
 execution lanes' and the load/store unit's registers, and likewise
 ``hclk_i`` ahead of the AHB master's. Any skew left between them moves from
 one side's budget to the other's. A neighbour clocked d late takes d from
@@ -202,27 +205,25 @@ block's side of every port arc from the clock pin, so the top's own timing
 with them needs none of this.
 
 We compared the hand-off's port slacks with the block's own sign-off on
-the same layout (run record "Hand-off H5", section H6). Model minus
-sign-off, the median over the ports of ``clk`` in ``func``:
+the same layout (run record "Hand-off H5", section H7 and H8, against the
+sign-off timing S17 of P28). Model minus sign-off, the median over the
+ports in ``func``:
 
-=========  =======  ==============  ==============
-corner     check    inputs (ps)     outputs (ps)
-=========  =======  ==============  ==============
-SS         setup    -0.2            -4.0
-SS         hold     -0.8            -2.8
-FF         setup    -0.1            -1.1
-FF         hold     -1.0            -0.2
-=========  =======  ==============  ==============
+=========  =======  ===============  ===============  ===============  ===============
+corner     check    ``clk`` inputs   ``clk`` outputs  ``hclk`` inputs  ``hclk`` outputs
+=========  =======  ===============  ===============  ===============  ===============
+SS         setup    -0.4             -3.0             -5.6             -2.3
+SS         hold     -0.9             -0.2             -1.1             -0.3
+FF         setup    -0.4             -2.6             -4.1             -1.0
+FF         hold     -1.0             -0.3             -0.5             -0.2
+=========  =======  ===============  ===============  ===============  ===============
 
-Every input median of both clocks and both modes is now at or below
-sign-off, and the read-back fails where one is not. Without the margin the
-inputs read +8.1 ps (setup) and +8.4 ps (hold) better at SS. Single ports
-scatter about the median by the two extractions, and the best input reads
-+6.8 ps against sign-off at SS. The ``hclk`` outputs still read better than
-sign-off for hold, by a median of +3.9 ps at SS and +1.6 ps at FF, and get
-no margin yet. The block's worst port for setup is
-``seq_issue_scalar_i[49]`` at SS (+13.0 ps flat) and for hold
-``ex_rd1_req_addr_i[70]`` at FF (+14.9 ps flat).
+Every median of both clocks and both modes is at or below sign-off, and the
+read-back fails where an input's median or an output's hold median is not.
+Single ports scatter about the median by the two extractions, and the best
+input reads +6.4 ps against sign-off at SS. The block's worst port for
+setup is ``seq_issue_vs1_i[0]`` at SS (+3.3 ps flat) and for hold
+``ex_rd0_req_addr_i[76]`` at FF (+4.0 ps flat).
 
 Power
 -----
@@ -236,10 +237,13 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.384% (sign-off run S13,
-layout T19) and the block 1.52% on ``VDD`` and 1.89% on ``VSS`` (sign-off
-run S14, layout P22). The drop is met only with the feed points stated
-here. A chip grid that feeds the block from its edge instead must be analysed again.
+SRAMs. With these feed points the tile read 0.407% on ``VDD`` and 0.353%
+on ``VSS`` (sign-off run S20, layout T32) and the block 1.52% on ``VDD``
+and 2.4956% on ``VSS`` (sign-off run S21, layout P28), the worst point at
+an output buffer on the north edge. The drop is met only with the feed
+points stated here, and on ``VSS`` by 0.004 point of the block's 2.5%. A
+chip grid that feeds the block from its edge instead must be analysed
+again.
 
 Scan
 ----
@@ -250,13 +254,13 @@ The block has 66 chains, each of one clock domain:
 chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
 ====================  ==========================  ===============  ==================
-tile t, 7 chains      ``[7t+6:7t]``               839 to 844       south edge, under
+tile t, 7 chains      ``[7t+6:7t]``               951 to 952       south edge, under
                                                                    tile t
-top, core, 9 chains   ``[64:56]``                 889 to 895       west edge
+top, core, 9 chains   ``[64:56]``                 897 to 905       west edge
 top, fabric, 1 chain  ``[65]``                    61               west edge
 ====================  ==========================  ===============  ==================
 
-The lengths are those of the scan stitch on layouts T19 and P22. Shift runs
+The lengths are those of the scan stitch on layouts T32 and P28. Shift runs
 at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
 gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
 included, opens every clock gate, and must be high throughout test. The
@@ -274,12 +278,12 @@ What the views rest on
   own layout.
 * The kit has one set of extraction rules, so the SS and the FF parasitics
   are the same file under two names.
-* The Liberty models are written in ``func`` mode only. They read each port
-  within 5.9 ps of setup and 7.4 ps of hold of the flat netlist with every
-  parasitic (H3 to H5). The two resets are the exception: their bound ignores
-  clock latency, which a Liberty arc cannot carry, and the models read them
-  45 ps better than the netlist at SS (28 ps at FF), against 640 ps of
-  slack or more.
+* The Liberty models are written in ``func`` mode only. At SS they read
+  each port's setup from 10.7 ps worse to 5.7 ps better than the flat
+  netlist with every parasitic, and its hold within 6.8 ps (H8). The two
+  resets are the exception: their bound ignores clock latency, which a
+  Liberty arc cannot carry, and the models read them 46 ps better than the
+  netlist at SS (30 ps at FF), against 680 ps of slack or more.
 * The LEF carries no antenna figures for the pins.
 
 What was not checked
@@ -293,18 +297,18 @@ What was not checked
   (most of ``ahb_haddr_i[11:0]``, ``ahb_hready_i``, ``ahb_hsel_i`` and
   ``ahb_hsize_i``) have no slack of their own there and are listed, not
   compared.
-* The hand-off inputs are not yet held to the clock port driver's share of
-  sign-off's budgets (4.8 ps at SS).
 * The 56 AHB inputs that the block ignores (``ahb_haddr_i[31:12]``,
   ``ahb_hburst_i``, ``ahb_hprot_i``, ``ahb_htrans_i[0]`` and
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
   behind it. A wire of the processor top that ends on one joins nothing in
   the block, which a check of the whole chip's connectivity can report.
 * The block is not signed off. In the release run the tile's whole
-  sign-off (S13, layout T19) gave SIGNOFF PASS, and the block's (S14,
-  layout P22) SIGNOFF OPEN: every check passed but goals, where the
-  bank-conflict stall target is missed (14.53% against under 2%). The
-  tile's utilization is 52.94% against 52% (the project's own check).
+  sign-off (S20, layout T32) gave SIGNOFF OPEN: every check passed but
+  goals, where the tile's die area at 52% utilization is over its goal
+  (16,289 against 15,600 um2). The block's (S21, layout P28) gave
+  SIGNOFF OPEN: every check passed but goals, where the
+  block's die area is over its goal (195,512 against 194,000 um2), and
+  levels, which reads the tile's OPEN.
 * The constraints were read by one stand-alone timer only, not by the
   processor top's tools. No check of design rules, connectivity or drop was
   made on the block as placed in a processor top.
