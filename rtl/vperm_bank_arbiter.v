@@ -1,8 +1,9 @@
 // Grants each register-file bank to one requester a cycle by priority class and round robin, keeping
 // the accesses to one word in handshake order.
 module vperm_bank_arbiter #(
-  parameter PERMUTE_READS = 13,
-  parameter PERMUTE_WRITES = 4     // at least the lane write's three
+  parameter PERMUTE_READS = 15,
+  parameter LANE_WRITES = 4,
+  parameter PERMUTE_WRITES = 6     // more than LANE_WRITES
 ) (
   input          clk_i,
   input          rst_ni,
@@ -61,12 +62,12 @@ module vperm_bank_arbiter #(
   input  [2:0]   load_write_entry_valid_i,
   input  [2:0]   load_write_entry_fresh_i,
   input  [29:0]  load_write_entry_addr_i,
-  input  [2:0]   lane_write_entry_wait_i,      // pushed and not yet written
-  input  [2:0]   lane_write_entry_fresh_i,
-  input  [2:0]   lane_write_entry_grant_i,     // written in this cycle
-  input  [29:0]  lane_write_entry_addr_i,
-  output [2:0]   lane_write_hold_o,            // per entry: not offered this cycle
-  output [2:0]   lane_write_cancel_o,          // per entry: picked, but its compare holds it
+  input  [LANE_WRITES-1:0]    lane_write_entry_wait_i,    // pushed and not yet written
+  input  [LANE_WRITES-1:0]    lane_write_entry_fresh_i,
+  input  [LANE_WRITES-1:0]    lane_write_entry_grant_i,   // written in this cycle
+  input  [LANE_WRITES*10-1:0] lane_write_entry_addr_i,
+  output [LANE_WRITES-1:0]    lane_write_hold_o,          // per entry: not offered this cycle
+  output [LANE_WRITES-1:0]    lane_write_cancel_o,        // per entry: picked, but its compare holds it
   input  [9:0]                  permute_write_input_addr_i,
   input  [PERMUTE_WRITES-1:0]   permute_write_entry_load_i,    // entry loaded from the input register
   output [PERMUTE_WRITES-1:0]   permute_write_hold_o,
@@ -99,7 +100,6 @@ module vperm_bank_arbiter #(
   // queued ahead of them, because the sequencer may chain on a port access as soon as its handshake
   // is done. No port request waits for a permute access.
   localparam DEPTH = 3;
-  localparam LANE_WRITES = 3;
   localparam STORES = 4;
   localparam WRITE_SLOTS = PERMUTE_WRITES;
   localparam READ_ENTRIES = STORES + PERMUTE_READS;

@@ -199,28 +199,30 @@ module vperm_tile #(
   // EXECUTION-LANE WRITE
   // Entries are written in any order as their banks come free, and a write waits only for older
   // accesses to its own word.
+  localparam LANE_WRITES = 4;
+
   wire [3:0]   lane_write_offer;
   wire [31:0]  lane_write_addr;
   wire [63:0]  lane_write_data;
   wire [3:0]   lane_write_free;
   wire [3:0]   lane_write_claim;
   wire [3:0]   lane_write_grant;
-  wire [2:0]   lane_write_hold;
-  wire [2:0]   lane_write_cancel;
-  wire [2:0]   lane_write_entry_wait;
-  wire [2:0]   lane_write_entry_fresh;
-  wire [2:0]   lane_write_entry_grant;
-  wire [29:0]  lane_write_entry_addr;
+  wire [LANE_WRITES-1:0] lane_write_hold;
+  wire [LANE_WRITES-1:0] lane_write_cancel;
+  wire [LANE_WRITES-1:0] lane_write_entry_wait;
+  wire [LANE_WRITES-1:0] lane_write_entry_fresh;
+  wire [LANE_WRITES-1:0] lane_write_entry_grant;
+  wire [LANE_WRITES*10-1:0] lane_write_entry_addr;
   wire [9:0]   lane_write_fresh_addr;
   wire         unused_lane_write_space;
   wire         unused_lane_write_full;
   wire         unused_lane_write_input;
-  wire [2:0]   unused_lane_write_load;
+  wire [LANE_WRITES-1:0] unused_lane_write_load;
   wire         unused_lane_write_unmarked;
   wire         unused_lane_write_report;
 
   vperm_write_queue #(
-    .ENTRIES (3)
+    .ENTRIES (LANE_WRITES)
   ) u_lane_write (
     .clk_i         (clk_i),
     .rst_ni        (rst_ni),
@@ -415,7 +417,7 @@ module vperm_tile #(
   // latency of the queue stage and gives every read one spare cycle to win its bank. A GLOAD with
   // its index in the command reads nothing, so the entry keeps the low index bits in place of the
   // source address, and the skip flag stands for use_index.
-  localparam PERMUTE_READS = 13;
+  localparam PERMUTE_READS = 15;
 
   wire                        permute_read_ready;
   wire                        permute_read_full = ~permute_read_ready;
@@ -551,7 +553,7 @@ module vperm_tile #(
   // so the two take turns when both have an element and the ready still comes from registers. The
   // queue lands every element in its input register, so the crossbar port only reaches that
   // register's data select and a few plain flops.
-  localparam PERMUTE_WRITES = 4;
+  localparam PERMUTE_WRITES = 6;
 
   reg          xbar_dst_ready_q;
   wire         permute_write_room;
@@ -627,6 +629,7 @@ module vperm_tile #(
   // ARBITER
   vperm_bank_arbiter #(
     .PERMUTE_READS  (PERMUTE_READS),
+    .LANE_WRITES    (LANE_WRITES),
     .PERMUTE_WRITES (PERMUTE_WRITES)
   ) u_arbiter (
     .clk_i                       (clk_i),
@@ -694,22 +697,57 @@ module vperm_tile #(
   );
 
   // BANK STALL
-  // A stall is a requester held off at its interface: its buffer is full, more work waits behind
-  // it, and its oldest request lost its bank to another requester this cycle. The lane write and
-  // the permute write free an entry at any grant, so for them it is enough that some entry asked
-  // and none was granted. The permute write's turns with the gather write-back are not counted.
-  wire held_read0 = ex_rd0_req_valid_i & ~ex_rd0_req_ready_o & (|(read0_request & bank_req)) & ~read0_grant;
-  wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & (|(read1_request & bank_req)) & ~read1_grant;
-  wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & (|(lane_write_offer & bank_req))
-                       & ~(|lane_write_grant);
-  wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (|(load_write_request & bank_req))
-                       & ~load_write_grant;
-  wire permute_write_refused = permute_write_full & (|(permute_write_offer & bank_req)) & ~(|permute_write_grant);
-  wire held_permute_write = xbar_dst_valid_i & permute_write_refused;
-  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o
-                  & (|(store_oldest_request & bank_req & ~store_grant));
+  // A stall is a requester held off at its interface while its oldest request lost its bank to
+  // another requester in this cycle or the one before. The ready registers load the occupancy
+  // after each grant, so the refusal that fills a buffer always comes a cycle ahead of the hold.
+  // The lane write and the permute write free an entry at any grant, so for them it is enough
+  // that some entry asked and none was granted. The permute write's turns with the gather
+  // write-back are not counted.
+  wire read0_refused = |(read0_request & bank_req) & ~read0_grant;
+  wire read1_refused = |(read1_request & bank_req) & ~read1_grant;
+  wire lane_write_refused = |(lane_write_offer & bank_req) & ~(|lane_write_grant);
+  wire load_write_refused = |(load_write_request & bank_req) & ~load_write_grant;
+  wire store_refused = |(store_oldest_request & bank_req & ~store_grant);
+  wire permute_read_refused = |(permute_read_oldest_request & bank_req & ~permute_read_grant);
+  wire permute_write_refused = |(permute_write_offer & bank_req) & ~(|permute_write_grant);
+
+  reg  read0_refused_q;
+  reg  read1_refused_q;
+  reg  lane_write_refused_q;
+  reg  load_write_refused_q;
+  reg  store_refused_q;
+  reg  permute_read_refused_q;
+  reg  permute_write_refused_q;
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      read0_refused_q <= 1'b0;
+      read1_refused_q <= 1'b0;
+      lane_write_refused_q <= 1'b0;
+      load_write_refused_q <= 1'b0;
+      store_refused_q <= 1'b0;
+      permute_read_refused_q <= 1'b0;
+      permute_write_refused_q <= 1'b0;
+    end else begin
+      read0_refused_q <= read0_refused;
+      read1_refused_q <= read1_refused;
+      lane_write_refused_q <= lane_write_refused;
+      load_write_refused_q <= load_write_refused;
+      store_refused_q <= store_refused;
+      permute_read_refused_q <= permute_read_refused;
+      permute_write_refused_q <= permute_write_refused;
+    end
+  end
+
+  wire held_read0 = ex_rd0_req_valid_i & ~ex_rd0_req_ready_o & (read0_refused | read0_refused_q);
+  wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & (read1_refused | read1_refused_q);
+  wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & (lane_write_refused | lane_write_refused_q);
+  wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (load_write_refused | load_write_refused_q);
+  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o & (store_refused | store_refused_q);
   wire held_permute_read = queue_valid & permute_read_full
-                         & (|(permute_read_oldest_request & bank_req & ~permute_read_grant));
+                         & (permute_read_refused | permute_read_refused_q);
+  wire permute_write_blocked = permute_write_full & (permute_write_refused | permute_write_refused_q);
+  wire held_permute_write = xbar_dst_valid_i & permute_write_blocked;
   wire held_elsewhere = held_read0 | held_read1 | held_lane_write | held_load_write | held_store
                       | held_permute_read;
 
