@@ -1,9 +1,9 @@
 # FLOORPLAN
 set utilization 0.52                  ;# final cells, taps and macros over the core
-# The outline is sized at 52%. The tile of the permute engine's overlap
-# needs about 16,300 um2 there, over the die-area goal of 15,600 um2, which
-# is listed as missed; held at the goal it came out at 54.3% (run T31).
-set die_area_limit 16500.0            ;# um2, a ceiling above the 52% size
+# The outline is sized at 52%. The tile with the deeper write and permute
+# read queues needs about 17,000 um2 there, over the die-area goal of
+# 15,600 um2, which is listed as missed.
+set die_area_limit 17600.0            ;# um2, a ceiling above the 52% size
 set aspect [expr {197.0 / 57.0}]      ;# core height over width
 set site asap7sc7p5t
 set row_height 0.27
