@@ -1,9 +1,9 @@
 // Grants each register-file bank to one requester a cycle by priority class and round robin, keeping
 // the accesses to one word in handshake order.
 module vperm_bank_arbiter #(
-  parameter PERMUTE_READS = 15,
+  parameter PERMUTE_READS = 14,
   parameter LANE_WRITES = 4,
-  parameter PERMUTE_WRITES = 6     // more than LANE_WRITES
+  parameter PERMUTE_WRITES = 5     // more than LANE_WRITES
 ) (
   input          clk_i,
   input          rst_ni,

@@ -417,7 +417,7 @@ module vperm_tile #(
   // latency of the queue stage and gives every read one spare cycle to win its bank. A GLOAD with
   // its index in the command reads nothing, so the entry keeps the low index bits in place of the
   // source address, and the skip flag stands for use_index.
-  localparam PERMUTE_READS = 15;
+  localparam PERMUTE_READS = 14;
 
   wire                        permute_read_ready;
   wire                        permute_read_full = ~permute_read_ready;
@@ -553,7 +553,7 @@ module vperm_tile #(
   // so the two take turns when both have an element and the ready still comes from registers. The
   // queue lands every element in its input register, so the crossbar port only reaches that
   // register's data select and a few plain flops.
-  localparam PERMUTE_WRITES = 6;
+  localparam PERMUTE_WRITES = 5;
 
   reg          xbar_dst_ready_q;
   wire         permute_write_room;
