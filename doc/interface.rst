@@ -775,7 +775,14 @@ AHB transfers
    * - core-domain register while the core-reset flag is set
      - 2
      - ERROR
-   * - core-domain register, alone or directly after another
+   * - core-domain register, address phase sampled at the edge that ends
+       the previous core-domain transfer
+     - 6 to 9
+     - OKAY
+   * - core-domain register, address phase one ``hclk_i`` cycle later
+     - 5 to 8
+     - OKAY
+   * - core-domain register, address phase two or more cycles later
      - 4 to 7
      - OKAY
 
@@ -796,9 +803,16 @@ sees the request low. The address and data stay stable until the acknowledge
 falls, and a new crossing starts only when the synchronized acknowledge is
 low.
 
-The range of wait states comes from the phase between the clocks and from
-one possible extra cycle in each synchronizer. In simulation without
-metastability an access takes 4 or 5 wait states.
+An access that follows another closely therefore waits for the previous
+crossing's request and acknowledge to fall before its own crossing starts.
+Without metastability, at 943 ps and 2.0 ns, an access whose address phase
+is sampled at the edge that ends the previous core-domain transfer takes 6 or
+7 wait states, one a cycle later 5 or 6, and one from two cycles on 4 or 5.
+The upper bounds in the table add one cycle in each synchronizer that the
+access waits for: the falling request and acknowledge of the previous
+crossing and its own rising request and acknowledge. Four ``clk_i`` cycles
+(3.8 ns) fit in two ``hclk_i`` cycles, so an extra cycle on the core side adds
+no wait state, and each of the two on the fabric side adds one.
 
 
 Resets
