@@ -463,17 +463,19 @@ Outputs
   * the older writers' bound: for every older instruction of this block that
     is still in flight and has passes of this group left to write, the
     passes of this group below its own count. A gather, compress or reverse
-    bounds it at 0 until it completes.
+    bounds it at the first pass of this group that is also in its
+    destination group, until it completes. An older instruction with nothing
+    to write does not bound it.
 
   Where the destination count is the smallest, the port follows it three
   cycles after it is presented: its input register, a register of the
   comparison and the output register. The comparison is registered to keep
   it out of the cycle behind the input register, which adds that one cycle.
   Where the older writers' bound is the smallest, the port follows an older
-  writer four cycles after its own count rises or it completes. The own
-  count reaches the port as before, so the slide-pass latency is unchanged.
-  In the first two cycles after the instruction is decoded the count reads
-  0.
+  writer four cycles after its own count rises, or three cycles after its
+  ``seq_done_o`` pulse. The own count reaches the port as before, so the
+  slide-pass latency is unchanged. In the first two cycles after the
+  instruction is decoded the count reads 0.
 
   A refused instruction writes nothing and may name no real group, so its
   final count does not wait for the block's older writers.
