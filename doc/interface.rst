@@ -380,9 +380,9 @@ completes with ``seq_done_o`` and ``seq_error_o`` pulsing together for its id.
      - 3, reserved overlap
 
 Every bit that applies is set, except that an illegal op sets bit 0 only.
-Overlaps are evaluated only when the groups are aligned. ``vslidedown`` and
-``vslide1down`` may overlap
-vd with vs2, as RVV 1.0 allows, and the result is the one defined above.
+Overlaps are evaluated only when vd, vs2 and (for ``vrgather.vv``) vs1 are
+all aligned. ``vslidedown`` and ``vslide1down`` may overlap vd with vs2, as
+RVV 1.0 allows, and the result is the one defined above.
 
 Two instructions in flight on one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
