@@ -856,9 +856,9 @@ a3, so the top's logic is reset at a4 and the tiles at a5.
   logic takes the flag behind that synchronizer's two stages, so it is seen
   from the second or third rising edge of ``hclk_i`` after ``rst_ni`` falls. A
   core-domain transfer is answered ERROR if the flag is seen at any edge of
-  its data phase, and every core-domain transfer whose address phase ends at
-  or before the third rising edge of ``hclk_i`` after ``rst_ni`` rises is
-  answered ERROR. ID stays readable.
+  its data phase before the last, and every core-domain transfer whose
+  address phase ends at or before the third rising edge of ``hclk_i`` after
+  ``rst_ni`` rises is answered ERROR. ID stays readable.
 
 Release. Let e1 be the first rising edge of ``clk_i`` after ``rst_ni`` rises,
 and cycle k the cycle that follows edge ek. The synchronizer output rises at
