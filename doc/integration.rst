@@ -106,6 +106,15 @@ pin                hookup
                    rising edge of ``hclk_i`` after ``hresetn_i`` rises.
 =================  ==================================================================
 
+After a core reset the two sides of the register crossing start on counts
+of their own clocks, with no handshake between them. The core side is armed
+within 17 ``clk_i`` cycles and the first request comes more than 10
+``hclk_i`` cycles after the release. 17 ``clk_i`` periods must be shorter
+than 10 ``hclk_i`` periods (``clk_i`` at most 1.17 ns with ``hclk_i`` at
+2.0 ns, ``hclk_i`` at least 1.61 ns with ``clk_i`` at 943 ps), or the first
+core-domain access after a core reset can hold ``ahb_hreadyout_o`` low until
+the next reset.
+
 Each reset may be applied alone. What each does at the ports is in the
 interface document, section Resets.
 

@@ -881,9 +881,13 @@ and the pipeline releases the tiles at e6.
   reset. The fabric side sees the flag clear at the fourth rising edge of
   ``hclk_i`` after ``rst_ni`` rises and starts a new crossing 6 cycles later
   at the earliest, once its synchronized acknowledge is low. The first new
-  request thus rises at the eleventh edge or later, more than 20 ns after
-  ``rst_ni`` rises, and the core side has armed by then (at most 17 cycles of
-  ``clk_i``, 16.0 ns).
+  request thus rises at the eleventh edge or later, more than 10 ``hclk_i``
+  cycles after ``rst_ni`` rises, and the core side arms within 17 ``clk_i``
+  cycles. The two sides count their own clocks with no handshake between
+  them, so 17 ``clk_i`` periods must be shorter than 10 ``hclk_i`` periods
+  (16.0 ns against 20 ns at 943 ps and 2.0 ns). If the request is already high
+  when the core side's count runs out, the core side never arms, and
+  ``ahb_hreadyout_o`` stays low until the next reset.
 
 Fabric reset
 ~~~~~~~~~~~~
