@@ -237,10 +237,22 @@ setup is ``seq_issue_vs1_i[0]`` at SS (+3.3 ps flat) and for hold
 Power
 -----
 
-The block has one supply pair. Feed it from bump pads over the block: 16 um
-pads at 50 um pitch per rail, which gives 11 by 5 pads per rail over the
-outline. The block's power grid uses M7 to M9 over its whole area, and M8 and
-M9 carry power only, so the chip's bump connections land on the block's M9
+The block has one supply pair. Feed it from bump pads over the block, 16 um
+pads at 50 um pitch for each rail, placed by the rule that the block's drop
+sign-off used:
+
+* Each rail has as many pads across and up as the outline holds whole
+  50 um pitches, 12 by 6 for the 625.32 by 312.66 um outline.
+* The pads are centred on the outline, with the VSS pads 25 um east of the
+  VDD pads. For an outline of W by H um with n by m pads a rail, the VDD
+  pads are centred at x = (W - 50n + 25) / 2 + 50i and the VSS pads at
+  x = (W - 50n + 75) / 2 + 50i, both at y = (H - 50m + 50) / 2 + 50j, in um
+  from the south-west corner, for i = 0 to n - 1 and j = 0 to m - 1.
+* Each pad feeds every M9 strap of its rail that lies wholly under it, at
+  the pad's centre height and 16/3 um above and below it.
+
+The block's power grid uses M7 to M9 over its whole area, and M8 and M9
+carry power only, so the chip's bump connections land on the block's M9
 straps. Inside, each tile's supply pins are on M6 and are joined by the
 block's own grid.
 

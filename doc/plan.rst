@@ -1197,8 +1197,9 @@ top      the same in its own areas, M7 to M9 straps over the whole block,
 The static drop limit of 3% per rail is shared because the levels' drops add
 (R10): 0.5% inside a tile, from its pins, and 2.5% at the top, from the feed
 points to the tiles' pins. Each SRAM is assumed to draw 3 mW. The top is fed
-over the footprints of 16 um pads at 50 um pitch per rail, 11 by 5 for each
-rail over the block, as stated in the integration notes.
+over the footprints of 16 um pads at 50 um pitch per rail, 12 by 6 for each
+rail for the 625.32 by 312.66 um outline, placed by the rule of the
+integration notes (section Power).
 
 
 Timing budgets
