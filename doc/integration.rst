@@ -97,7 +97,8 @@ pin                hookup
 ``clk_i``          core clock, 943 ps, middle of the south edge. The block's tree
                    starts at the pin, and the Liberty models carry its insertion
                    delay.
-``hclk_i``         fabric clock, 2.0 ns, west edge, asynchronous to ``clk_i``
+``hclk_i``         fabric clock, 2.0 ns, west edge, asynchronous to ``clk_i``. It may
+                   stop between AHB transfers. The core domain does not need it.
 ``rst_ni``         core reset, active low. It may assert asynchronously. The block
                    synchronizes its release, so it needs no synchronizer outside.
                    Hold it low for at least 8 ``clk_i`` cycles with the clock running.
