@@ -97,7 +97,8 @@ pin                hookup
 ``clk_i``          core clock, 943 ps, middle of the south edge. The block's tree
                    starts at the pin, and the Liberty models carry its insertion
                    delay.
-``hclk_i``         fabric clock, 2.0 ns, west edge, asynchronous to ``clk_i``
+``hclk_i``         fabric clock, 2.0 ns, west edge, asynchronous to ``clk_i``. It may
+                   stop between AHB transfers. The core domain does not need it.
 ``rst_ni``         core reset, active low. It may assert asynchronously. The block
                    synchronizes its release, so it needs no synchronizer outside.
                    Hold it low for at least 8 ``clk_i`` cycles with the clock running.
@@ -105,6 +106,15 @@ pin                hookup
                    8 cycles). The AHB master must start no transfer before the fifth
                    rising edge of ``hclk_i`` after ``hresetn_i`` rises.
 =================  ==================================================================
+
+After a core reset the two sides of the register crossing start on counts
+of their own clocks, with no handshake between them. The core side is armed
+within 17 ``clk_i`` cycles and the first request comes more than 10
+``hclk_i`` cycles after the release. 17 ``clk_i`` periods must be shorter
+than 10 ``hclk_i`` periods (``clk_i`` at most 1.17 ns with ``hclk_i`` at
+2.0 ns, ``hclk_i`` at least 1.61 ns with ``clk_i`` at 943 ps), or the first
+core-domain access after a core reset can hold ``ahb_hreadyout_o`` low until
+the next reset.
 
 Each reset may be applied alone. What each does at the ports is in the
 interface document, section Resets.
@@ -228,10 +238,22 @@ setup is ``seq_issue_vs1_i[0]`` at SS (+3.3 ps flat) and for hold
 Power
 -----
 
-The block has one supply pair. Feed it from bump pads over the block: 16 um
-pads at 50 um pitch per rail, which gives 11 by 5 pads per rail over the
-outline. The block's power grid uses M7 to M9 over its whole area, and M8 and
-M9 carry power only, so the chip's bump connections land on the block's M9
+The block has one supply pair. Feed it from bump pads over the block, 16 um
+pads at 50 um pitch for each rail, placed by the rule that the block's drop
+sign-off used:
+
+* Each rail has as many pads across and up as the outline holds whole
+  50 um pitches, 12 by 6 for the 625.32 by 312.66 um outline.
+* The pads are centred on the outline, with the VSS pads 25 um east of the
+  VDD pads. For an outline of W by H um with n by m pads a rail, the VDD
+  pads are centred at x = (W - 50n + 25) / 2 + 50i and the VSS pads at
+  x = (W - 50n + 75) / 2 + 50i, both at y = (H - 50m + 50) / 2 + 50j, in um
+  from the south-west corner, for i = 0 to n - 1 and j = 0 to m - 1.
+* Each pad feeds every M9 strap of its rail that lies wholly under it, at
+  the pad's centre height and 16/3 um above and below it.
+
+The block's power grid uses M7 to M9 over its whole area, and M8 and M9
+carry power only, so the chip's bump connections land on the block's M9
 straps. Inside, each tile's supply pins are on M6 and are joined by the
 block's own grid.
 

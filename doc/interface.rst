@@ -380,9 +380,9 @@ completes with ``seq_done_o`` and ``seq_error_o`` pulsing together for its id.
      - 3, reserved overlap
 
 Every bit that applies is set, except that an illegal op sets bit 0 only.
-Overlaps are evaluated only when the groups are aligned. ``vslidedown`` and
-``vslide1down`` may overlap
-vd with vs2, as RVV 1.0 allows, and the result is the one defined above.
+Overlaps are evaluated only when vd, vs2 and (for ``vrgather.vv``) vs1 are
+all aligned. ``vslidedown`` and ``vslide1down`` may overlap vd with vs2, as
+RVV 1.0 allows, and the result is the one defined above.
 
 Two instructions in flight on one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,17 +463,19 @@ Outputs
   * the older writers' bound: for every older instruction of this block that
     is still in flight and has passes of this group left to write, the
     passes of this group below its own count. A gather, compress or reverse
-    bounds it at 0 until it completes.
+    bounds it at the first pass of this group that is also in its
+    destination group, until it completes. An older instruction with nothing
+    to write does not bound it.
 
   Where the destination count is the smallest, the port follows it three
   cycles after it is presented: its input register, a register of the
   comparison and the output register. The comparison is registered to keep
   it out of the cycle behind the input register, which adds that one cycle.
   Where the older writers' bound is the smallest, the port follows an older
-  writer four cycles after its own count rises or it completes. The own
-  count reaches the port as before, so the slide-pass latency is unchanged.
-  In the first two cycles after the instruction is decoded the count reads
-  0.
+  writer four cycles after its own count rises, or three cycles after its
+  ``seq_done_o`` pulse. The own count reaches the port as before, so the
+  slide-pass latency is unchanged. In the first two cycles after the
+  instruction is decoded the count reads 0.
 
   A refused instruction writes nothing and may name no real group, so its
   final count does not wait for the block's older writers.
@@ -775,7 +777,14 @@ AHB transfers
    * - core-domain register while the core-reset flag is set
      - 2
      - ERROR
-   * - core-domain register, alone or directly after another
+   * - core-domain register, address phase sampled at the edge that ends
+       the previous core-domain transfer
+     - 6 to 9
+     - OKAY
+   * - core-domain register, address phase one ``hclk_i`` cycle later
+     - 5 to 8
+     - OKAY
+   * - core-domain register, address phase two or more cycles later
      - 4 to 7
      - OKAY
 
@@ -796,9 +805,16 @@ sees the request low. The address and data stay stable until the acknowledge
 falls, and a new crossing starts only when the synchronized acknowledge is
 low.
 
-The range of wait states comes from the phase between the clocks and from
-one possible extra cycle in each synchronizer. In simulation without
-metastability an access takes 4 or 5 wait states.
+An access that follows another closely therefore waits for the previous
+crossing's request and acknowledge to fall before its own crossing starts.
+Without metastability, at 943 ps and 2.0 ns, an access whose address phase
+is sampled at the edge that ends the previous core-domain transfer takes 6 or
+7 wait states, one a cycle later 5 or 6, and one from two cycles on 4 or 5.
+The upper bounds in the table add one cycle in each synchronizer that the
+access waits for: the falling request and acknowledge of the previous
+crossing and its own rising request and acknowledge. Four ``clk_i`` cycles
+(3.8 ns) fit in two ``hclk_i`` cycles, so an extra cycle on the core side adds
+no wait state, and each of the two on the fabric side adds one.
 
 
 Resets
@@ -840,9 +856,9 @@ a3, so the top's logic is reset at a4 and the tiles at a5.
   logic takes the flag behind that synchronizer's two stages, so it is seen
   from the second or third rising edge of ``hclk_i`` after ``rst_ni`` falls. A
   core-domain transfer is answered ERROR if the flag is seen at any edge of
-  its data phase, and every core-domain transfer whose address phase ends at
-  or before the third rising edge of ``hclk_i`` after ``rst_ni`` rises is
-  answered ERROR. ID stays readable.
+  its data phase before the last, and every core-domain transfer whose
+  address phase ends at or before the third rising edge of ``hclk_i`` after
+  ``rst_ni`` rises is answered ERROR. ID stays readable.
 
 Release. Let e1 be the first rising edge of ``clk_i`` after ``rst_ni`` rises,
 and cycle k the cycle that follows edge ek. The synchronizer output rises at
@@ -865,9 +881,13 @@ and the pipeline releases the tiles at e6.
   reset. The fabric side sees the flag clear at the fourth rising edge of
   ``hclk_i`` after ``rst_ni`` rises and starts a new crossing 6 cycles later
   at the earliest, once its synchronized acknowledge is low. The first new
-  request thus rises at the eleventh edge or later, more than 20 ns after
-  ``rst_ni`` rises, and the core side has armed by then (at most 17 cycles of
-  ``clk_i``, 16.0 ns).
+  request thus rises at the eleventh edge or later, more than 10 ``hclk_i``
+  cycles after ``rst_ni`` rises, and the core side arms within 17 ``clk_i``
+  cycles. The two sides count their own clocks with no handshake between
+  them, so 17 ``clk_i`` periods must be shorter than 10 ``hclk_i`` periods
+  (16.0 ns against 20 ns at 943 ps and 2.0 ns). If the request is already high
+  when the core side's count runs out, the core side never arms, and
+  ``ahb_hreadyout_o`` stays low until the next reset.
 
 Fabric reset
 ~~~~~~~~~~~~
