@@ -1,6 +1,9 @@
 // PROBE
 // Requesters a tile holds off in the cycle, by the definition of the interface document (Registers),
-// from the tile's ports and the request, offer and grant wires beside its arbiter and queues.
+// restated: a requester counts when it is held at its interface and its oldest request was refused
+// its bank by another requester in this cycle or in the cycle before. Computed from the tile's ports
+// and the request, offer and grant wires beside its arbiter and queues, never from the tile's own
+// held-off flags.
 module vperm_stall_probe (
   input        clk_i,
   input        rst_ni,
@@ -36,6 +39,12 @@ module vperm_stall_probe (
   input  [3:0] permute_read_grant,
   input  [3:0] bank_req,
 
+  // response readies and the tile's reported flag, for the port-hold check
+  input        ex_rd0_rsp_ready_i,
+  input        ex_rd1_rsp_ready_i,
+  input        lsu_st_rsp_ready_i,
+  input        sts_bank_stall_o,
+
   // occupancy from port handshakes
   input        cmd_valid_i,
   input        cmd_op_i,
@@ -48,14 +57,18 @@ module vperm_stall_probe (
   input        sts_round_done_o,
 
   output [6:0] held,
+  output [4:0] port_held,      // lane and load/store ports held with every response ready high
+  output       port_flag,      // sts_bank_stall_o, the tile's report of the cycle before
   output       write_back,
   output [63:0] occupancy
 );
 
   // HELD OFF
-  // In-order requesters and the out-of-order writers count when a bank they ask for is taken and
-  // they get none. The store and permute reads free their entries in request order, so only their
-  // oldest entry counts.
+  // In-order requesters and the out-of-order writers are refused when a bank they ask for is taken
+  // and they get none. The store and permute reads free their entries in request order, so only
+  // their oldest entry counts. A port's ready is a register loaded with the occupancy after the
+  // previous cycle's grants, so the refusal that fills a buffer comes one cycle ahead of the hold:
+  // a held requester counts when it was refused in this cycle or in the one before.
   wire [6:0] full = {queue_valid & permute_read_full,
                      lsu_st_req_valid_i & ~lsu_st_req_ready_o,
                      xbar_dst_valid_i & permute_write_full,
@@ -70,7 +83,24 @@ module vperm_stall_probe (
                         |(lane_write_offer & bank_req) & ~|lane_write_grant,
                         |(read1_request & bank_req) & ~read1_grant,
                         |(read0_request & bank_req) & ~read0_grant};
-  assign held = full & refused;
+  reg  [6:0] refused_before;
+
+  always @(posedge clk_i) begin
+    if (!rst_ni)
+      refused_before <= 7'd0;
+    else
+      refused_before <= refused;
+  end
+
+  assign held = full & (refused | refused_before);
+
+  // PORT HOLDS
+  // Lane and load/store ports with valid high and ready low while every response ready of the tile
+  // is high, so that no response credit holds a read port. Each such cycle is a bank stall when the
+  // hold comes from a bank conflict, and the count module compares it with the tile's report.
+  wire responses_ready = ex_rd0_rsp_ready_i & ex_rd1_rsp_ready_i & lsu_st_rsp_ready_i;
+  assign port_held = {5{responses_ready}} & {full[5], full[3], full[2], full[1], full[0]};   // lsu_st, lsu_ld, ex_wr, ex_rd1, ex_rd0
+  assign port_flag = sts_bank_stall_o;
 
   // OCCUPANCY
   // Requests handshaken and not yet granted, commands in the FIFO, PREADs popped and not yet sent,
@@ -137,6 +167,8 @@ module vperm_stall_count;
   wire [REQUESTERS-1:0] held [TILES];
   wire [63:0]           occupancy [TILES];
   wire [TILES-1:0]      write_back;
+  wire [4:0]            port_held [TILES];
+  wire [TILES-1:0]      port_flag;
 
   assign held[0] = vperm_tb.dut.u_tile0.u_stall_probe.held;
   assign held[1] = vperm_tb.dut.u_tile1.u_stall_probe.held;
@@ -155,6 +187,23 @@ module vperm_stall_count;
   assign occupancy[5] = vperm_tb.dut.u_tile5.u_stall_probe.occupancy;
   assign occupancy[6] = vperm_tb.dut.u_tile6.u_stall_probe.occupancy;
   assign occupancy[7] = vperm_tb.dut.u_tile7.u_stall_probe.occupancy;
+
+  assign port_held[0] = vperm_tb.dut.u_tile0.u_stall_probe.port_held;
+  assign port_held[1] = vperm_tb.dut.u_tile1.u_stall_probe.port_held;
+  assign port_held[2] = vperm_tb.dut.u_tile2.u_stall_probe.port_held;
+  assign port_held[3] = vperm_tb.dut.u_tile3.u_stall_probe.port_held;
+  assign port_held[4] = vperm_tb.dut.u_tile4.u_stall_probe.port_held;
+  assign port_held[5] = vperm_tb.dut.u_tile5.u_stall_probe.port_held;
+  assign port_held[6] = vperm_tb.dut.u_tile6.u_stall_probe.port_held;
+  assign port_held[7] = vperm_tb.dut.u_tile7.u_stall_probe.port_held;
+  assign port_flag[0] = vperm_tb.dut.u_tile0.u_stall_probe.port_flag;
+  assign port_flag[1] = vperm_tb.dut.u_tile1.u_stall_probe.port_flag;
+  assign port_flag[2] = vperm_tb.dut.u_tile2.u_stall_probe.port_flag;
+  assign port_flag[3] = vperm_tb.dut.u_tile3.u_stall_probe.port_flag;
+  assign port_flag[4] = vperm_tb.dut.u_tile4.u_stall_probe.port_flag;
+  assign port_flag[5] = vperm_tb.dut.u_tile5.u_stall_probe.port_flag;
+  assign port_flag[6] = vperm_tb.dut.u_tile6.u_stall_probe.port_flag;
+  assign port_flag[7] = vperm_tb.dut.u_tile7.u_stall_probe.port_flag;
 
   assign write_back[0] = vperm_tb.dut.u_tile0.u_stall_probe.write_back;
   assign write_back[1] = vperm_tb.dut.u_tile1.u_stall_probe.write_back;
@@ -182,6 +231,11 @@ module vperm_stall_count;
   longint unsigned           worst_cycle;
   string                     worst_text;
   bit                        unknown_seen = 1'b0;
+  string                     port_names [5] = '{"ex_rd0", "ex_rd1", "ex_wr", "lsu_ld", "lsu_st"};
+  bit [4:0]                  port_held_before [TILES] = '{default: 5'd0};
+  longint unsigned           port_holds [5] = '{default: 0};   // held cycles of each port over every tile
+  longint unsigned           port_misses = 0;     // of them, without the tile's flag one cycle later
+  longint unsigned           store_unreported = 0;   // lsu_st alone held, without the flag
 
   // requests waiting for a bank by port, command FIFO, PREADs in the window, elements not retired
   function automatic string occupancy_text(int t);
@@ -261,6 +315,50 @@ module vperm_stall_count;
     end
   end
 
+  // PORT HOLDS, CYCLE BY CYCLE
+  // Every cycle in which a tile's ex_rd0, ex_rd1, ex_wr or lsu_ld port is held (valid high, ready
+  // low, every response ready high) must be reported on that tile's sts_bank_stall_o in the next
+  // cycle, over the whole run out of reset, counters enabled or not. Each of these frees at most one
+  // request a cycle, so a full buffer behind a served request cannot stay full: a hold follows a
+  // cycle in which the oldest request was refused, which the rule counts. The lsu_st port is only
+  // counted here and not judged: its entries are read several banks a cycle and freed in request
+  // order, so a refusal of a younger entry can fill it two or more cycles later while its oldest
+  // entry is not refused, and the rule does not count that hold.
+  always @(posedge vperm_tb.clk_i) begin
+    /*verilator unroll_disable*/
+    for (int t = 0; t < TILES; t++) begin
+      if (core_reset_n && port_held_before[t] != 5'd0) begin
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 5; p++)
+          port_holds[p] += longint'(port_held_before[t][p]);
+        if (port_flag[t] !== 1'b1 && port_held_before[t][4] && port_held_before[t][3:0] == 4'd0)
+          store_unreported++;
+        else if (port_flag[t] !== 1'b1) begin
+          port_misses++;
+          if (port_misses <= 4)
+            vperm_tb.fail("sts_bank_stall_o", $sformatf("tile %0d: port held (%s) in cycle %0d, no bank stall reported in the next cycle; waiting for a bank %s",
+                          t, held_ports_text(port_held_before[t]), vperm_tb.cycle - 1, occupancy_text(t)));
+        end
+      end
+      port_held_before[t] = core_reset_n ? port_held[t] : 5'd0;
+    end
+  end
+
+  function automatic string held_ports_text(bit [4:0] ports);
+    string text;
+    text = "";
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 5; p++)
+      if (ports[p])
+        text = {text, (text == "") ? "" : " ", port_names[p]};
+    return text;
+  endfunction
+
+  final begin
+    $display("independent stall count at the end of the run: port holds ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles), %0d judged without the tile's flag, lsu_st alone without it %0d (not judged)",
+             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], port_misses, store_unreported);
+  end
+
   // Judged when the workload run has read STALL_CYCLES with the counters frozen.
   always @(posedge vperm_tb.stall_register_valid) begin
     string row;
@@ -278,6 +376,10 @@ module vperm_stall_count;
              permute_write_in_write_back, by_requester[4]);
     $display("independent stall count: most requesters held off in one cycle %0d, in cycle %0d; occupancy then:%s",
              worst, worst_cycle, worst_text);
+    $display("independent stall count: lane and load/store port holds so far ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles), %0d without the tile's flag",
+             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], port_misses);
+    $display("independent stall count: lsu_st alone held without the tile's flag in %0d tile-cycles so far (not judged)",
+             store_unreported);
     if (window != vperm_tb.stall_register_cycles)
       vperm_tb.fail("CYCLES", $sformatf("independent count ran %0d cycles, CYCLES reads %0d", window,
                     vperm_tb.stall_register_cycles));
@@ -323,6 +425,10 @@ bind vperm_tile vperm_stall_probe u_stall_probe (
   .permute_read_oldest_request (permute_read_oldest_request),
   .permute_read_grant          (permute_read_grant),
   .bank_req                    (bank_req),
+  .ex_rd0_rsp_ready_i          (ex_rd0_rsp_ready_i),
+  .ex_rd1_rsp_ready_i          (ex_rd1_rsp_ready_i),
+  .lsu_st_rsp_ready_i          (lsu_st_rsp_ready_i),
+  .sts_bank_stall_o            (sts_bank_stall_o),
   .cmd_valid_i                 (cmd_valid_i),
   .cmd_op_i                    (cmd_op_i),
   .sts_cmd_pop_o               (sts_cmd_pop_o),
@@ -333,6 +439,8 @@ bind vperm_tile vperm_stall_probe u_stall_probe (
   .ring_in_last_i              (ring_in_last_i),
   .sts_round_done_o            (sts_round_done_o),
   .held                        (),
+  .port_held                   (),
+  .port_flag                   (),
   .write_back                  (),
   .occupancy                   ()
 );
