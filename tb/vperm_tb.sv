@@ -4696,6 +4696,12 @@ module vperm_tb;
   longint unsigned direct_ring_last_at = 0;
   longint unsigned direct_st_wait_at [$];   // lsu_st valid with ready low
   longint unsigned direct_wr_wait_at [$];   // ex_wr valid with ready low
+  longint unsigned direct_rd1_at [$];
+  longint unsigned direct_ld_at [$];
+  longint unsigned direct_rd0_wait_at [$];  // ex_rd0 valid with ready low
+  longint unsigned direct_rd1_wait_at [$];  // ex_rd1 valid with ready low
+  longint unsigned direct_ld_wait_at [$];   // lsu_ld valid with ready low
+  bit [63:0]       direct_rd0_data [$];
 
   always @(posedge direct_clock) begin
     bit [45:0] command;
@@ -4708,8 +4714,10 @@ module vperm_tb;
         void'(direct_rd0_queue.pop_front());
         direct_rd0_at.push_back(direct_cycle);
       end
-      if (direct_read_valid[1] && direct_read_ready[1])
+      if (direct_read_valid[1] && direct_read_ready[1]) begin
         void'(direct_rd1_queue.pop_front());
+        direct_rd1_at.push_back(direct_cycle);
+      end
       if (direct_read_valid[2] && direct_read_ready[2]) begin
         void'(direct_st_queue.pop_front());
         direct_st_at.push_back(direct_cycle);
@@ -4718,12 +4726,16 @@ module vperm_tb;
         void'(direct_wr_queue.pop_front());
         direct_wr_at.push_back(direct_cycle);
       end
-      if (direct_write_valid[1] && direct_write_ready[1])
+      if (direct_write_valid[1] && direct_write_ready[1]) begin
         void'(direct_ld_queue.pop_front());
+        direct_ld_at.push_back(direct_cycle);
+      end
       if (direct_dst_valid && direct_dst_ready) begin
         void'(direct_dst_queue.pop_front());
         direct_dst_at.push_back(direct_cycle);
       end
+      if (direct_response_valid[0])
+        direct_rd0_data.push_back(direct_response_data[63:0]);
       if (direct_response_valid[1])
         direct_rd1_data.push_back(direct_response_data[127:64]);
       if (direct_response_valid[2])
@@ -4754,6 +4766,12 @@ module vperm_tb;
         direct_st_wait_at.push_back(direct_cycle);
       if (direct_write_valid[0] && !direct_write_ready[0])
         direct_wr_wait_at.push_back(direct_cycle);
+      if (direct_read_valid[0] && !direct_read_ready[0])
+        direct_rd0_wait_at.push_back(direct_cycle);
+      if (direct_read_valid[1] && !direct_read_ready[1])
+        direct_rd1_wait_at.push_back(direct_cycle);
+      if (direct_write_valid[1] && !direct_write_ready[1])
+        direct_ld_wait_at.push_back(direct_cycle);
     end
 
     // next requests, each held until its handshake
@@ -4846,6 +4864,11 @@ module vperm_tb;
     direct_stall_at.delete();
     direct_st_wait_at.delete();
     direct_wr_wait_at.delete();
+    direct_rd1_at.delete();
+    direct_ld_at.delete();
+    direct_rd0_wait_at.delete();
+    direct_rd1_wait_at.delete();
+    direct_ld_wait_at.delete();
   endtask
 
   function automatic int count_until(longint unsigned times [$], longint unsigned limit);
@@ -4909,6 +4932,35 @@ module vperm_tb;
     if (misses > 4)
       fail("sts_bank_stall_o", $sformatf("direct tile, %s: %0d further cycles differ", label, misses - 4));
     $display("direct tile %s: %0d stall cycles expected, %0d reported, %0d cycles differ", label, counted, seen, misses);
+  endfunction
+
+  // STALL RULE
+  // A requester counts in a cycle when it is held at its interface and its oldest request was
+  // refused its bank by another requester in that cycle or in the cycle before (interface document,
+  // section Registers, as restated for the tile as built, with 4 lane-write, 5 permute-write and 14
+  // permute-read entries). The cases below keep bank 1 busy with ex_rd0 reads, one a cycle; a lane
+  // read takes its bank in its arbitration cycle, the cycle after its handshake, ahead of every
+  // other requester.
+  localparam int DIRECT_PERMUTE_READS = 14;
+
+  function automatic bit direct_bank_one_taken(longint unsigned t);
+    return cycle_in(direct_rd0_at, t - 1);
+  endfunction
+
+  // The expectations take bank 1 as busy in every cycle from the first lane read's arbitration
+  // cycle to the last one's, so that no request of bank 1 is performed in between: the lane reads
+  // must run unbroken from before the first request of the case.
+  function automatic void direct_check_bank_hold(string label, longint unsigned first);
+    if (direct_rd0_at.size() == 0 || direct_rd0_at[0] + 1 >= first) begin
+      fail("bench", $sformatf("direct tile, %s: bank 1 not yet busy when the case's requests began", label));
+      return;
+    end
+    /*verilator unroll_disable*/
+    foreach (direct_rd0_at[k])
+      if (direct_rd0_at[k] != direct_rd0_at[0] + k) begin
+        fail("bench", $sformatf("direct tile, %s: ex_rd0 reads holding bank 1 broke off after %0d", label, k));
+        return;
+      end
   endfunction
 
   // PERMUTE WRITE QUEUE
@@ -5049,15 +5101,18 @@ module vperm_tb;
   endtask
 
   // CREDITS IN A BURST
-  // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 13 entries and the FIFO. The permute
-  // read is held off in exactly the arbitration cycles in which a command waits in the FIFO, all 13
-  // entries hold a read and a lane read takes bank 1.
+  // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 14 entries and the FIFO. The permute
+  // read is held off in exactly the cycles in which a command waits in the FIFO, all 14 entries are
+  // in use, and its oldest read, which waits for bank 1 from the cycle after its command entered,
+  // lost bank 1 to a lane read in that cycle or in the one before.
   task automatic direct_credit_burst(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     longint unsigned first;
     longint unsigned last;
     int entered;
     int waiting;
+    int in_use;
+    bit refused [2];
     direct_clear_records();
     /*verilator unroll_disable*/
     for (int k = 0; k < 40; k++)
@@ -5070,10 +5125,18 @@ module vperm_tb;
     direct_idle(50, "commands");
     first = direct_sent_at[0];
     last = direct_src_at[direct_src_at.size() - 1];
+    direct_check_bank_hold("permute read in a burst behind lane reads", first);
     for (longint unsigned t = first; t <= last; t++) begin
+      // Commands that entered the entries before cycle t, and commands sent before t that wait in
+      // the FIFO. An entry is freed in the cycle before its result's xbar_src handshake, because the
+      // crossbar source buffer passes it on with its ready held high.
       entered = count_until(direct_pop_at, t);
       waiting = count_until(direct_sent_at, t - 1) - entered;
-      expected[t] = waiting > 0 && entered - count_until(direct_src_at, t - 1) >= 13 && cycle_in(direct_rd0_at, t - 1);
+      in_use = entered - count_until(direct_src_at, t);
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 2; b++)
+        refused[b] = direct_bank_one_taken(t - b) && count_until(direct_pop_at, t - b) > 0;
+      expected[t] = waiting > 0 && in_use >= DIRECT_PERMUTE_READS && (refused[0] || refused[1]);
     end
     direct_judge_stalls("permute read in a burst behind lane reads", expected, first, last);
     /*verilator unroll_disable*/
@@ -5085,8 +5148,8 @@ module vperm_tb;
   // HELD OFF OR NOT
   // Results that wait for the crossbar hold the data registers while younger reads could take free
   // banks: a wait for the crossbar, never a bank stall. Then store reads behind an oldest one on a
-  // held bank, and lane writes to a held bank, each counted exactly when its port waits and the bank
-  // is taken.
+  // held bank, and lane writes to a held bank, each counted exactly when its port waits and its
+  // oldest request lost bank 1 in that cycle or in the one before.
   task automatic direct_stall_rules(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     int others [12];
@@ -5120,8 +5183,13 @@ module vperm_tb;
     direct_idle(200, "store reads");
     first = direct_st_at[0];
     last = direct_st_at[direct_st_at.size() - 1] + 4;
+    direct_check_bank_hold("store reads behind their oldest on a busy bank", first);
+    // The oldest store read, v16 row 0 on bank 1, waits from the cycle after its handshake until
+    // bank 1 comes free; the younger ones are on banks 0, 2 and 3, which no one else takes.
     for (longint unsigned t = first; t <= last; t++)
-      expected[t] = cycle_in(direct_st_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+      expected[t] = cycle_in(direct_st_wait_at, t)
+                    && (direct_bank_one_taken(t) && t > direct_st_at[0]
+                        || direct_bank_one_taken(t - 1) && t - 1 > direct_st_at[0]);
     direct_judge_stalls("store reads behind their oldest on a busy bank", expected, first, last);
     if (direct_st_data.size() != 10 || direct_st_data[0] !== values[0])
       fail("lsu_st_rsp_data_o", $sformatf("direct tile: %0d store responses, the first %h, expected 10 and %h",
@@ -5146,8 +5214,13 @@ module vperm_tb;
     direct_idle(200, "lane writes");
     first = direct_wr_at[0];
     last = direct_wr_at[direct_wr_at.size() - 1] + 4;
+    direct_check_bank_hold("lane writes to a busy bank", first);
+    // Every write is to bank 1, so while bank 1 is taken each entry that asks is refused and none is
+    // granted; an entry asks from the cycle after its handshake.
     for (longint unsigned t = first; t <= last; t++)
-      expected[t] = cycle_in(direct_wr_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+      expected[t] = cycle_in(direct_wr_wait_at, t)
+                    && (direct_bank_one_taken(t) && count_until(direct_wr_at, t - 1) > 0
+                        || direct_bank_one_taken(t - 1) && count_until(direct_wr_at, t - 2) > 0);
     direct_judge_stalls("lane writes to a busy bank", expected, first, last);
     /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
