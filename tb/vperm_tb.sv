@@ -3390,6 +3390,8 @@ module vperm_tb;
 
     order_lane_write_past_waiting(0);
     order_store_against_lane_writes(8);
+    pair_streams_at_block();
+    check_group(0, 8);
     direct_tile_cases();
   endtask
 
@@ -3800,6 +3802,79 @@ module vperm_tb;
     check_all();
   endtask
 
+  // PORT HOLDS AT THE BLOCK
+  // Cycles in which an ex_rd0, ex_rd1, ex_wr or lsu_ld port of some tile is held (valid high, ready
+  // low) while every response ready is high, from the block's ports alone, so that the count also
+  // runs on the netlists. An lsu_st hold is counted apart: its entries are read several banks a cycle
+  // and freed in request order, so a refusal of a younger entry can hold the port two or more cycles
+  // later while its oldest entry is not refused, which the stall rule does not count.
+  bit              port_watch = 1'b0;
+  longint unsigned port_held_at [$];
+  longint unsigned store_held_at [$];
+  longint unsigned response_low_cycles = 0;
+
+  function automatic void port_watch_start();
+    port_held_at.delete();
+    store_held_at.delete();
+    response_low_cycles = 0;
+    port_watch = 1'b1;
+  endfunction
+
+  function automatic int held_between(longint unsigned times [$], longint unsigned from, longint unsigned to);
+    int count;
+    count = 0;
+    foreach (times[k])
+      count += int'(times[k] >= from && times[k] <= to);
+    return count;
+  endfunction
+
+  always @(posedge clk_i) begin
+    if (port_watch && rst_ni) begin
+      if (!(&rd_rsp_ready[CH_RD0] && &rd_rsp_ready[CH_RD1] && &rd_rsp_ready[CH_ST]))
+        response_low_cycles++;
+      else if (|(rd_req_valid[CH_RD0] & ~rd_req_ready[CH_RD0]) || |(rd_req_valid[CH_RD1] & ~rd_req_ready[CH_RD1])
+               || |(wr_valid[CH_WR] & ~wr_ready[CH_WR]) || |(wr_valid[CH_LD] & ~wr_ready[CH_LD]))
+        port_held_at.push_back(cycle);
+      else if (|(rd_req_valid[CH_ST] & ~rd_req_ready[CH_ST]))
+        store_held_at.push_back(cycle);
+    end
+  end
+
+  // The pair streams of the direct tile in every tile at once, through the block's ports. Nothing
+  // else runs, so STALL_CYCLES, cleared before the streams and read after they have drained, must
+  // equal the cycles in which some tile's port is held.
+  task automatic pair_streams_at_block();
+    bit [31:0] stalls;
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_counters();
+      port_watch_start();
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        for (int k = 0; k < 200; k++)
+          if (pass == 0) begin
+            push_write(t, CH_WR, word_address(1, 1 + 4 * (k % 8)), random64(), 1'b1);
+            push_write(t, CH_LD, word_address(2, 4 * (k % 8)), random64(), 1'b1);
+          end else begin
+            push_read(t, CH_RD0, word_address(1, 1 + 4 * (k % 8)), MODE_MODEL, 0, -1);
+            push_read(t, CH_RD1, word_address(2, 4 * (k % 8)), MODE_MODEL, 0, -1);
+          end
+      settle_writes();
+      port_watch = 1'b0;
+      ahb_read(REG_STALLS, stalls);
+      $display("block %s streams on bank 2 in every tile: a port of some tile held in %0d cycles, STALL_CYCLES %0d",
+               pass == 0 ? "ex_wr and lsu_ld" : "ex_rd0 and ex_rd1", port_held_at.size(), stalls);
+      if (port_held_at.size() == 0)
+        fail("bench", "block pair streams: no port was held, so STALL_CYCLES was not exercised");
+      if (response_low_cycles != 0 || store_held_at.size() != 0)
+        fail("bench", $sformatf("block pair streams: %0d cycles with a response ready low, %0d with lsu_st held",
+             response_low_cycles, store_held_at.size()));
+      if (stalls != port_held_at.size())
+        fail("STALL_CYCLES", $sformatf("%s streams on bank 2 in every tile: STALL_CYCLES %0d, a port held in %0d cycles",
+             pass == 0 ? "ex_wr and lsu_ld" : "ex_rd0 and ex_rd1", stalls, port_held_at.size()));
+    end
+  endtask
+
   // WORKLOAD
   // The independent stall count of tb/vperm_stall_count.sv reads these. It binds into the tiles, so
   // only the own check that compiles it in (make stall-count) has it.
@@ -3923,6 +3998,9 @@ module vperm_tb;
     bit [31:0] stalls;
     int kind;
     string pool;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int held;
 
     fill_all();
     write_mask(24, 5);
@@ -3993,6 +4071,8 @@ module vperm_tb;
     draw_stream_instruction();
     stream_duty = 4'b0111;
     clear_counters();
+    window_start = cycle;
+    port_watch_start();
     /*verilator unroll_disable*/
     foreach (accesses[t, c])
       start_accesses[t][c] = accesses[t][c];
@@ -4022,10 +4102,23 @@ module vperm_tb;
     end
     stream_on = 1'b0;
     lsu_on = 1'b0;
+    window_end = cycle;
     ahb_write(REG_CTRL, 32'h0);
     phase_cycles = cycle - started;
     ahb_read(REG_CYCLES, cycles);
     ahb_read(REG_STALLS, stalls);
+    port_watch = 1'b0;
+
+    // STALL_CYCLES counts a stall four cycles after it, from the clear, which is done when the write
+    // to CYCLES ends, until the write of 0 to CTRL, which starts later. Only port holds whose count
+    // falls surely inside that window are taken, so the count below is a floor of what STALL_CYCLES
+    // must include.
+    held = held_between(port_held_at, window_start, window_end - 4 - 1);
+    $display("workload: ex_rd0, ex_rd1, ex_wr or lsu_ld of some tile held in %0d cycles of the counted window, STALL_CYCLES %0d; lsu_st alone held in %0d (not judged), a response ready low in %0d",
+             held, stalls, held_between(store_held_at, window_start, window_end - 4 - 1), response_low_cycles);
+    if (int'(stalls) < held)
+      fail("STALL_CYCLES", $sformatf("%0d over the sustained phase, fewer than the %0d cycles in which a lane or load port of some tile was held",
+           stalls, held));
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++)
       $display("workload tile %0d demand %0.2f accesses a cycle: lane %0.2f, load/store %0.2f, permute %0.2f (estimated from the instructions)",
@@ -5351,6 +5444,81 @@ module vperm_tb;
     end
   endtask
 
+  // PAIRS ON ONE BANK
+  // Two ports of one priority stream to different words of bank 2, every response ready: ex_wr
+  // writes v1 rows 1, 5, ... 29 while lsu_ld writes v2 rows 0, 4, ... 28, 200 writes each, then
+  // ex_rd0 and ex_rd1 read the same words, 200 reads each. The round robin gives bank 2 to the two
+  // in turn. Nothing else runs, so every cycle in which one of the two is held with valid high and
+  // ready low must be reported as a stall in the next cycle, and no other: the held port's oldest
+  // request can only have lost bank 2 to the other port, in that cycle or the one before.
+  function automatic void direct_judge_pair(string label, longint unsigned at_a [$], longint unsigned at_b [$],
+                                            longint unsigned wait_a [$], longint unsigned wait_b [$]);
+    bit expected [longint unsigned];
+    longint unsigned first;
+    longint unsigned last;
+    int held;
+    if (at_a.size() != 200 || at_b.size() != 200) begin
+      fail("bench", $sformatf("direct tile, %s: %0d and %0d of 200 handshakes", label, at_a.size(), at_b.size()));
+      return;
+    end
+    first = at_a[0] < at_b[0] ? at_a[0] : at_b[0];
+    last = at_a[199] > at_b[199] ? at_a[199] : at_b[199];
+    held = 0;
+    for (longint unsigned t = first; t <= last + 4; t++) begin
+      expected[t] = cycle_in(wait_a, t) || cycle_in(wait_b, t);
+      held += int'(expected[t]);
+    end
+    $display("direct tile %s: handshakes in cycles %0d to %0d, a port held in %0d of those %0d cycles",
+             label, first, last, held, last - first + 1);
+    if (held == 0)
+      fail("bench", $sformatf("direct tile, %s: no port was held, so the stall report was not exercised", label));
+    direct_judge_stalls(label, expected, first, last + 4);
+  endfunction
+
+  task automatic direct_pair_streams();
+    bit [63:0] words [2][8];
+    bit [63:0] data;
+    direct_clear_records();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 200; k++) begin
+      data = random64();
+      words[0][k % 8] = data;
+      direct_wr_queue.push_back({word_address(1, 1 + 4 * (k % 8)), data});
+      data = random64();
+      words[1][k % 8] = data;
+      direct_ld_queue.push_back({word_address(2, 4 * (k % 8)), data});
+    end
+    direct_idle(1000, "ex_wr and lsu_ld streams");
+    direct_judge_pair("ex_wr and lsu_ld streams on bank 2", direct_wr_at, direct_ld_at, direct_wr_wait_at,
+                      direct_ld_wait_at);
+
+    direct_clear_records();
+    direct_rd0_data.delete();
+    direct_rd1_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 200; k++) begin
+      direct_rd0_queue.push_back(word_address(1, 1 + 4 * (k % 8)));
+      direct_rd1_queue.push_back(word_address(2, 4 * (k % 8)));
+    end
+    direct_idle(1000, "ex_rd0 and ex_rd1 streams");
+    direct_judge_pair("ex_rd0 and ex_rd1 streams on bank 2", direct_rd0_at, direct_rd1_at, direct_rd0_wait_at,
+                      direct_rd1_wait_at);
+    if (direct_rd0_data.size() != 200 || direct_rd1_data.size() != 200)
+      fail("ex_rd0_rsp_valid_o", $sformatf("direct tile pair streams: %0d and %0d of 200 responses", direct_rd0_data.size(),
+           direct_rd1_data.size()));
+    else begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 200; k++) begin
+        if (direct_rd0_data[k] !== words[0][k % 8])
+          fail("ex_rd0_rsp_data_o", $sformatf("direct tile pair streams: read %0d of v1 row %0d %h, expected %h", k,
+               1 + 4 * (k % 8), direct_rd0_data[k], words[0][k % 8]));
+        if (direct_rd1_data[k] !== words[1][k % 8])
+          fail("ex_rd1_rsp_data_o", $sformatf("direct tile pair streams: read %0d of v2 row %0d %h, expected %h", k,
+               4 * (k % 8), direct_rd1_data[k], words[1][k % 8]));
+      end
+    end
+  endtask
+
   task automatic direct_tile_cases();
     bit [63:0] values [32];
     direct_start();
@@ -5370,6 +5538,7 @@ module vperm_tb;
     direct_stall_rules(values);
     direct_store_stream(values);
     direct_load_before_pread(values);
+    direct_pair_streams();
     direct_clock_on = 1'b0;
   endtask
 
