@@ -179,7 +179,7 @@ check-reset-structure-selftest: | $(KIT_STAMP)
 # requesters must equal STALL_CYCLES; the sign-off bench cannot carry it, because it reads wires
 # inside the tiles.
 STALL_COUNT := $(CHECKS)/stall_count
-STALL_FLAG  ?= held_lane_write
+STALL_FLAG  ?= held_permute_read
 # $(1) RTL folder, $(2) RTL files, $(3) seed.
 stall_count_simulation = $(SIM_EXE) sim --threads $(CHECK_THREADS) -I $(1) $(CELL_MODELS) $(2) tb/fakeram_256x64.v \
 	tb/vperm_ref.sv tb/vperm_tb.sv tb/vperm_stall_count.sv --top vperm_tb --timescale 1ns/1ps \
@@ -196,7 +196,8 @@ stall-count: $(CELL_MODELS) tb/vperm_stall_count.sv $(BLOCK_RTL)
 	  ($(call stall_count_verdict,$(STALL_COUNT)/seed$$seed.log)) || status=1; \
 	done; exit $$status
 
-# The check must fail on a copy of the RTL in which one requester's flag is tied to 0.
+# The check must fail on a copy of the RTL in which one requester's flag is tied to 0. The
+# permute read's, because the lane write is no longer held off in the seed 1 workload.
 stall-count-selftest: $(CELL_MODELS) tb/vperm_stall_count.sv $(BLOCK_RTL)
 	$(PYTHON_EXE) scripts/drop_stall_flag.py rtl $(STALL_COUNT)/selftest/rtl vperm_tile.v $(STALL_FLAG)
 	$(call stall_count_simulation,$(STALL_COUNT)/selftest/rtl,$(patsubst rtl/%,$(STALL_COUNT)/selftest/rtl/%,$(BLOCK_RTL)),1) \
