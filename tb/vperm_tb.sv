@@ -3125,12 +3125,12 @@ module vperm_tb;
     end
   endtask
 
-  // Four slides give each tile 14 PREADs in this order: v16 row 0 (bank 1); v26 rows 29 to 31 and
-  // v27 rows 0 to 2 (banks 2, 3, 0, 2, 3, 0); the first five of those again; v16 rows 4 (bank 1) and
-  // 5. Lane reads hold bank 1 while the first 13 fill the permute read window, so that its oldest
-  // and its youngest entry wait on one bank with no entry between them on it. Each round moves the
-  // window's head on by 14 entries, one place in 13, so 13 rounds put the pair at every place in
-  // the ring, across its end as well. Each read must return its own word.
+  // Four slides give each tile 15 PREADs in this order: v16 row 0 (bank 1); v26 rows 29 to 31 and
+  // v27 rows 0 to 2 (banks 2, 3, 0, 2, 3, 0); the same six again; v16 rows 4 (bank 1) and 5. Lane
+  // reads hold bank 1 while the first 14 fill the permute read window, so that its oldest and its
+  // youngest entry wait on one bank with no entry between them on it. Each round moves the window's
+  // head on by 15 entries, one place in 14, so 14 rounds put the pair at every place in the ring,
+  // across its end as well. Each read must return its own word.
   task automatic permute_window_wrap();
     instr_t slides [4];
     int ids [4];
@@ -3142,10 +3142,10 @@ module vperm_tb;
     settle_writes();
     slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd0);
     slides[1] = make_instr(OP_SLIDEDOWN, 10, 26, 0, 1, 1, 48, 64'd232);
-    slides[2] = make_instr(OP_SLIDEDOWN, 12, 26, 0, 1, 1, 40, 64'd232);
+    slides[2] = make_instr(OP_SLIDEDOWN, 12, 26, 0, 1, 1, 48, 64'd232);
     slides[3] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 16, 64'd32);
     /*verilator unroll_disable*/
-    for (int round = 0; round < 13; round++) begin
+    for (int round = 0; round < 14; round++) begin
       errors_before = errors;
       hold_bank_one(100);
       /*verilator unroll_disable*/
@@ -3153,6 +3153,7 @@ module vperm_tb;
         issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
       wait_idle();
       seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
+      $display("permute window wrap, round %0d: first slide done in %0d cycles", round, seen);
       if (seen <= 60)
         fail("bench", $sformatf("window round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
              round, seen));
@@ -3164,33 +3165,34 @@ module vperm_tb;
 
   // Two slides give each tile two PREADs of bank 2 in a row, v16 rows 1 and 5, while lane reads
   // hold that bank, so that two neighbouring entries wait on it together and the older must be
-  // offered first. Each round moves the window's head on by two entries, so 13 rounds put the pair
-  // at every place in the ring.
+  // offered first. A third slide adds a read of v16 row 2 (bank 3) behind them, so each round moves
+  // the window's head on by three entries and 14 rounds put the pair at every place in the ring.
   task automatic permute_pair_in_one_bank();
-    instr_t slides [2];
-    int ids [2];
+    instr_t slides [3];
+    int ids [3];
     int seen;
     int errors_before;
     fill_register(16, 0);
     settle_writes();
     slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd8);
     slides[1] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 8, 64'd40);
+    slides[2] = make_instr(OP_SLIDEDOWN, 10, 16, 0, 1, 0, 8, 64'd16);
     /*verilator unroll_disable*/
-    for (int round = 0; round < 13; round++) begin
+    for (int round = 0; round < 14; round++) begin
       errors_before = errors;
       /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++)
         for (int k = 0; k < 40; k++)
           push_read(t, CH_RD0, word_address(0, 2 + 4 * (k % 8)), MODE_MODEL, 0, -1);
       /*verilator unroll_disable*/
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 3; k++)
         issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
       wait_idle();
       seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
       if (seen <= 30)
         fail("bench", $sformatf("pair round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
              round, seen));
-      check_group(8, 2);
+      check_group(8, 3);
       if (errors != errors_before)
         break;
     end
@@ -5155,16 +5157,16 @@ module vperm_tb;
   endtask
 
   // READ WINDOW
-  // v16 row r is in bank (r + 1) mod 4. Thirteen PREADs, the one at the position given on bank 1,
+  // v16 row r is in bank (r + 1) mod 4. Fourteen PREADs, the one at the position given on bank 1,
   // which lane reads hold, and the others on banks 0, 2 and 3. The crossbar takes nothing until the
   // lane reads end, so the younger results fill the data registers, and the oldest read still needs
   // one. Every result must leave in command order.
   task automatic direct_read_window(int position, ref bit [63:0] values [32]);
-    int others [12];
-    int rows [13];
+    int others [13];
+    int rows [14];
     int popped;
     longint unsigned busy_until;
-    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14, 19};
     direct_clear_records();
     direct_src_ready = 1'b0;
     /*verilator unroll_disable*/
@@ -5172,7 +5174,7 @@ module vperm_tb;
       direct_rd0_queue.push_back(direct_hold_word(1, k));
     tick(2);
     /*verilator unroll_disable*/
-    for (int k = 0; k < 13; k++) begin
+    for (int k = 0; k < 14; k++) begin
       rows[k] = (k == position) ? 4 * (position % 8) : others[k - int'(k > position)];
       direct_cmd_queue.push_back(direct_pread(16, rows[k]));
     end
@@ -5182,12 +5184,12 @@ module vperm_tb;
     busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
     popped = count_until(direct_pop_at, busy_until);
     direct_src_ready = 1'b1;
-    direct_wait(direct_src_at, 13, 200, "PREAD results");
-    if (popped != 13)
-      fail("sts_cmd_pop_o", $sformatf("direct tile, bank 1 read at position %0d: %0d of 13 commands entered the window while bank 1 was busy",
+    direct_wait(direct_src_at, 14, 200, "PREAD results");
+    if (popped != 14)
+      fail("sts_cmd_pop_o", $sformatf("direct tile, bank 1 read at position %0d: %0d of 14 commands entered the window while bank 1 was busy",
            position, popped));
     /*verilator unroll_disable*/
-    for (int k = 0; k < 13 && k < direct_src_seen.size(); k++)
+    for (int k = 0; k < 14 && k < direct_src_seen.size(); k++)
       if (direct_src_seen[k] !== values[rows[k]])
         fail("xbar_src_data_o", $sformatf("direct tile, bank 1 read at position %0d: result %0d (v16 row %0d) %h, expected %h",
              position, k, rows[k], direct_src_seen[k], values[rows[k]]));
@@ -5532,7 +5534,7 @@ module vperm_tb;
     direct_write_queue_order();
     direct_write_back_turns();
     /*verilator unroll_disable*/
-    for (int position = 0; position < 13; position++)
+    for (int position = 0; position < 14; position++)
       direct_read_window(position, values);
     direct_credit_burst(values);
     direct_stall_rules(values);
