@@ -5382,8 +5382,8 @@ module vperm_tb;
   // with zero, one or two loads to bank 2 ahead of the load. The load waits for the store read, and
   // a store read on bank 1 just before the round leaves the next store or permute read tie there to
   // the PREAD, so only the PREAD's own wait keeps it behind the load. The store read must return the
-  // old word and the PREAD the new one. The 39 rounds meet every place of the load in its queue
-  // with every one of the 13 permute read entries.
+  // old word and the PREAD the new one. The 42 rounds meet every place of the load in its queue
+  // with every one of the 14 permute read entries.
   task automatic direct_load_before_pread(ref bit [63:0] values [32]);
     bit [63:0] old;
     int row;
@@ -5395,7 +5395,7 @@ module vperm_tb;
     longint unsigned busy_until;
     errors_before = errors;
     /*verilator unroll_disable*/
-    for (int round = 0; round < 39; round++) begin
+    for (int round = 0; round < 42; round++) begin
       row = 4 * (round % 8);
       ahead = round % 3;
       old = values[row];
