@@ -3125,12 +3125,12 @@ module vperm_tb;
     end
   endtask
 
-  // Four slides give each tile 14 PREADs in this order: v16 row 0 (bank 1); v26 rows 29 to 31 and
-  // v27 rows 0 to 2 (banks 2, 3, 0, 2, 3, 0); the first five of those again; v16 rows 4 (bank 1) and
-  // 5. Lane reads hold bank 1 while the first 13 fill the permute read window, so that its oldest
-  // and its youngest entry wait on one bank with no entry between them on it. Each round moves the
-  // window's head on by 14 entries, one place in 13, so 13 rounds put the pair at every place in
-  // the ring, across its end as well. Each read must return its own word.
+  // Four slides give each tile 15 PREADs in this order: v16 row 0 (bank 1); v26 rows 29 to 31 and
+  // v27 rows 0 to 2 (banks 2, 3, 0, 2, 3, 0); the same six again; v16 rows 4 (bank 1) and 5. Lane
+  // reads hold bank 1 while the first 14 fill the permute read window, so that its oldest and its
+  // youngest entry wait on one bank with no entry between them on it. Each round moves the window's
+  // head on by 15 entries, one place in 14, so 14 rounds put the pair at every place in the ring,
+  // across its end as well. Each read must return its own word.
   task automatic permute_window_wrap();
     instr_t slides [4];
     int ids [4];
@@ -3142,10 +3142,10 @@ module vperm_tb;
     settle_writes();
     slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd0);
     slides[1] = make_instr(OP_SLIDEDOWN, 10, 26, 0, 1, 1, 48, 64'd232);
-    slides[2] = make_instr(OP_SLIDEDOWN, 12, 26, 0, 1, 1, 40, 64'd232);
+    slides[2] = make_instr(OP_SLIDEDOWN, 12, 26, 0, 1, 1, 48, 64'd232);
     slides[3] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 16, 64'd32);
     /*verilator unroll_disable*/
-    for (int round = 0; round < 13; round++) begin
+    for (int round = 0; round < 14; round++) begin
       errors_before = errors;
       hold_bank_one(100);
       /*verilator unroll_disable*/
@@ -3153,6 +3153,7 @@ module vperm_tb;
         issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
       wait_idle();
       seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
+      $display("permute window wrap, round %0d: first slide done in %0d cycles", round, seen);
       if (seen <= 60)
         fail("bench", $sformatf("window round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
              round, seen));
@@ -3164,33 +3165,34 @@ module vperm_tb;
 
   // Two slides give each tile two PREADs of bank 2 in a row, v16 rows 1 and 5, while lane reads
   // hold that bank, so that two neighbouring entries wait on it together and the older must be
-  // offered first. Each round moves the window's head on by two entries, so 13 rounds put the pair
-  // at every place in the ring.
+  // offered first. A third slide adds a read of v16 row 2 (bank 3) behind them, so each round moves
+  // the window's head on by three entries and 14 rounds put the pair at every place in the ring.
   task automatic permute_pair_in_one_bank();
-    instr_t slides [2];
-    int ids [2];
+    instr_t slides [3];
+    int ids [3];
     int seen;
     int errors_before;
     fill_register(16, 0);
     settle_writes();
     slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd8);
     slides[1] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 8, 64'd40);
+    slides[2] = make_instr(OP_SLIDEDOWN, 10, 16, 0, 1, 0, 8, 64'd16);
     /*verilator unroll_disable*/
-    for (int round = 0; round < 13; round++) begin
+    for (int round = 0; round < 14; round++) begin
       errors_before = errors;
       /*verilator unroll_disable*/
       for (int t = 0; t < tiles; t++)
         for (int k = 0; k < 40; k++)
           push_read(t, CH_RD0, word_address(0, 2 + 4 * (k % 8)), MODE_MODEL, 0, -1);
       /*verilator unroll_disable*/
-      for (int k = 0; k < 2; k++)
+      for (int k = 0; k < 3; k++)
         issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
       wait_idle();
       seen = int'(last_retired[ids[0]].done_at - last_retired[ids[0]].issued);
       if (seen <= 30)
         fail("bench", $sformatf("pair round %0d: the first slide done in %0d cycles, so the lane reads did not hold its PREAD",
              round, seen));
-      check_group(8, 2);
+      check_group(8, 3);
       if (errors != errors_before)
         break;
     end
@@ -3390,6 +3392,8 @@ module vperm_tb;
 
     order_lane_write_past_waiting(0);
     order_store_against_lane_writes(8);
+    pair_streams_at_block();
+    check_group(0, 8);
     direct_tile_cases();
   endtask
 
@@ -3800,6 +3804,79 @@ module vperm_tb;
     check_all();
   endtask
 
+  // PORT HOLDS AT THE BLOCK
+  // Cycles in which an ex_rd0, ex_rd1, ex_wr or lsu_ld port of some tile is held (valid high, ready
+  // low) while every response ready is high, from the block's ports alone, so that the count also
+  // runs on the netlists. An lsu_st hold is counted apart: its entries are read several banks a cycle
+  // and freed in request order, so a refusal of a younger entry can hold the port two or more cycles
+  // later while its oldest entry is not refused, which the stall rule does not count.
+  bit              port_watch = 1'b0;
+  longint unsigned port_held_at [$];
+  longint unsigned store_held_at [$];
+  longint unsigned response_low_cycles = 0;
+
+  function automatic void port_watch_start();
+    port_held_at.delete();
+    store_held_at.delete();
+    response_low_cycles = 0;
+    port_watch = 1'b1;
+  endfunction
+
+  function automatic int held_between(longint unsigned times [$], longint unsigned from, longint unsigned to);
+    int count;
+    count = 0;
+    foreach (times[k])
+      count += int'(times[k] >= from && times[k] <= to);
+    return count;
+  endfunction
+
+  always @(posedge clk_i) begin
+    if (port_watch && rst_ni) begin
+      if (!(&rd_rsp_ready[CH_RD0] && &rd_rsp_ready[CH_RD1] && &rd_rsp_ready[CH_ST]))
+        response_low_cycles++;
+      else if (|(rd_req_valid[CH_RD0] & ~rd_req_ready[CH_RD0]) || |(rd_req_valid[CH_RD1] & ~rd_req_ready[CH_RD1])
+               || |(wr_valid[CH_WR] & ~wr_ready[CH_WR]) || |(wr_valid[CH_LD] & ~wr_ready[CH_LD]))
+        port_held_at.push_back(cycle);
+      else if (|(rd_req_valid[CH_ST] & ~rd_req_ready[CH_ST]))
+        store_held_at.push_back(cycle);
+    end
+  end
+
+  // The pair streams of the direct tile in every tile at once, through the block's ports. Nothing
+  // else runs, so STALL_CYCLES, cleared before the streams and read after they have drained, must
+  // equal the cycles in which some tile's port is held.
+  task automatic pair_streams_at_block();
+    bit [31:0] stalls;
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_counters();
+      port_watch_start();
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++)
+        for (int k = 0; k < 200; k++)
+          if (pass == 0) begin
+            push_write(t, CH_WR, word_address(1, 1 + 4 * (k % 8)), random64(), 1'b1);
+            push_write(t, CH_LD, word_address(2, 4 * (k % 8)), random64(), 1'b1);
+          end else begin
+            push_read(t, CH_RD0, word_address(1, 1 + 4 * (k % 8)), MODE_MODEL, 0, -1);
+            push_read(t, CH_RD1, word_address(2, 4 * (k % 8)), MODE_MODEL, 0, -1);
+          end
+      settle_writes();
+      port_watch = 1'b0;
+      ahb_read(REG_STALLS, stalls);
+      $display("block %s streams on bank 2 in every tile: a port of some tile held in %0d cycles, STALL_CYCLES %0d",
+               pass == 0 ? "ex_wr and lsu_ld" : "ex_rd0 and ex_rd1", port_held_at.size(), stalls);
+      if (port_held_at.size() == 0)
+        fail("bench", "block pair streams: no port was held, so STALL_CYCLES was not exercised");
+      if (response_low_cycles != 0 || store_held_at.size() != 0)
+        fail("bench", $sformatf("block pair streams: %0d cycles with a response ready low, %0d with lsu_st held",
+             response_low_cycles, store_held_at.size()));
+      if (stalls != port_held_at.size())
+        fail("STALL_CYCLES", $sformatf("%s streams on bank 2 in every tile: STALL_CYCLES %0d, a port held in %0d cycles",
+             pass == 0 ? "ex_wr and lsu_ld" : "ex_rd0 and ex_rd1", stalls, port_held_at.size()));
+    end
+  endtask
+
   // WORKLOAD
   // The independent stall count of tb/vperm_stall_count.sv reads these. It binds into the tiles, so
   // only the own check that compiles it in (make stall-count) has it.
@@ -3923,6 +4000,9 @@ module vperm_tb;
     bit [31:0] stalls;
     int kind;
     string pool;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    int held;
 
     fill_all();
     write_mask(24, 5);
@@ -3993,6 +4073,8 @@ module vperm_tb;
     draw_stream_instruction();
     stream_duty = 4'b0111;
     clear_counters();
+    window_start = cycle;
+    port_watch_start();
     /*verilator unroll_disable*/
     foreach (accesses[t, c])
       start_accesses[t][c] = accesses[t][c];
@@ -4022,10 +4104,23 @@ module vperm_tb;
     end
     stream_on = 1'b0;
     lsu_on = 1'b0;
+    window_end = cycle;
     ahb_write(REG_CTRL, 32'h0);
     phase_cycles = cycle - started;
     ahb_read(REG_CYCLES, cycles);
     ahb_read(REG_STALLS, stalls);
+    port_watch = 1'b0;
+
+    // STALL_CYCLES counts a stall four cycles after it, from the clear, which is done when the write
+    // to CYCLES ends, until the write of 0 to CTRL, which starts later. Only port holds whose count
+    // falls surely inside that window are taken, so the count below is a floor of what STALL_CYCLES
+    // must include.
+    held = held_between(port_held_at, window_start, window_end - 4 - 1);
+    $display("workload: ex_rd0, ex_rd1, ex_wr or lsu_ld of some tile held in %0d cycles of the counted window, STALL_CYCLES %0d; lsu_st alone held in %0d (not judged), a response ready low in %0d",
+             held, stalls, held_between(store_held_at, window_start, window_end - 4 - 1), response_low_cycles);
+    if (int'(stalls) < held)
+      fail("STALL_CYCLES", $sformatf("%0d over the sustained phase, fewer than the %0d cycles in which a lane or load port of some tile was held",
+           stalls, held));
     /*verilator unroll_disable*/
     for (int t = 0; t < tiles; t++)
       $display("workload tile %0d demand %0.2f accesses a cycle: lane %0.2f, load/store %0.2f, permute %0.2f (estimated from the instructions)",
@@ -4696,6 +4791,12 @@ module vperm_tb;
   longint unsigned direct_ring_last_at = 0;
   longint unsigned direct_st_wait_at [$];   // lsu_st valid with ready low
   longint unsigned direct_wr_wait_at [$];   // ex_wr valid with ready low
+  longint unsigned direct_rd1_at [$];
+  longint unsigned direct_ld_at [$];
+  longint unsigned direct_rd0_wait_at [$];  // ex_rd0 valid with ready low
+  longint unsigned direct_rd1_wait_at [$];  // ex_rd1 valid with ready low
+  longint unsigned direct_ld_wait_at [$];   // lsu_ld valid with ready low
+  bit [63:0]       direct_rd0_data [$];
 
   always @(posedge direct_clock) begin
     bit [45:0] command;
@@ -4708,8 +4809,10 @@ module vperm_tb;
         void'(direct_rd0_queue.pop_front());
         direct_rd0_at.push_back(direct_cycle);
       end
-      if (direct_read_valid[1] && direct_read_ready[1])
+      if (direct_read_valid[1] && direct_read_ready[1]) begin
         void'(direct_rd1_queue.pop_front());
+        direct_rd1_at.push_back(direct_cycle);
+      end
       if (direct_read_valid[2] && direct_read_ready[2]) begin
         void'(direct_st_queue.pop_front());
         direct_st_at.push_back(direct_cycle);
@@ -4718,12 +4821,16 @@ module vperm_tb;
         void'(direct_wr_queue.pop_front());
         direct_wr_at.push_back(direct_cycle);
       end
-      if (direct_write_valid[1] && direct_write_ready[1])
+      if (direct_write_valid[1] && direct_write_ready[1]) begin
         void'(direct_ld_queue.pop_front());
+        direct_ld_at.push_back(direct_cycle);
+      end
       if (direct_dst_valid && direct_dst_ready) begin
         void'(direct_dst_queue.pop_front());
         direct_dst_at.push_back(direct_cycle);
       end
+      if (direct_response_valid[0])
+        direct_rd0_data.push_back(direct_response_data[63:0]);
       if (direct_response_valid[1])
         direct_rd1_data.push_back(direct_response_data[127:64]);
       if (direct_response_valid[2])
@@ -4754,6 +4861,12 @@ module vperm_tb;
         direct_st_wait_at.push_back(direct_cycle);
       if (direct_write_valid[0] && !direct_write_ready[0])
         direct_wr_wait_at.push_back(direct_cycle);
+      if (direct_read_valid[0] && !direct_read_ready[0])
+        direct_rd0_wait_at.push_back(direct_cycle);
+      if (direct_read_valid[1] && !direct_read_ready[1])
+        direct_rd1_wait_at.push_back(direct_cycle);
+      if (direct_write_valid[1] && !direct_write_ready[1])
+        direct_ld_wait_at.push_back(direct_cycle);
     end
 
     // next requests, each held until its handshake
@@ -4846,6 +4959,11 @@ module vperm_tb;
     direct_stall_at.delete();
     direct_st_wait_at.delete();
     direct_wr_wait_at.delete();
+    direct_rd1_at.delete();
+    direct_ld_at.delete();
+    direct_rd0_wait_at.delete();
+    direct_rd1_wait_at.delete();
+    direct_ld_wait_at.delete();
   endtask
 
   function automatic int count_until(longint unsigned times [$], longint unsigned limit);
@@ -4909,6 +5027,35 @@ module vperm_tb;
     if (misses > 4)
       fail("sts_bank_stall_o", $sformatf("direct tile, %s: %0d further cycles differ", label, misses - 4));
     $display("direct tile %s: %0d stall cycles expected, %0d reported, %0d cycles differ", label, counted, seen, misses);
+  endfunction
+
+  // STALL RULE
+  // A requester counts in a cycle when it is held at its interface and its oldest request was
+  // refused its bank by another requester in that cycle or in the cycle before (interface document,
+  // section Registers, as restated for the tile as built, with 4 lane-write, 5 permute-write and 14
+  // permute-read entries). The cases below keep bank 1 busy with ex_rd0 reads, one a cycle; a lane
+  // read takes its bank in its arbitration cycle, the cycle after its handshake, ahead of every
+  // other requester.
+  localparam int DIRECT_PERMUTE_READS = 14;
+
+  function automatic bit direct_bank_one_taken(longint unsigned t);
+    return cycle_in(direct_rd0_at, t - 1);
+  endfunction
+
+  // The expectations take bank 1 as busy in every cycle from the first lane read's arbitration
+  // cycle to the last one's, so that no request of bank 1 is performed in between: the lane reads
+  // must run unbroken from before the first request of the case.
+  function automatic void direct_check_bank_hold(string label, longint unsigned first);
+    if (direct_rd0_at.size() == 0 || direct_rd0_at[0] + 1 >= first) begin
+      fail("bench", $sformatf("direct tile, %s: bank 1 not yet busy when the case's requests began", label));
+      return;
+    end
+    /*verilator unroll_disable*/
+    foreach (direct_rd0_at[k])
+      if (direct_rd0_at[k] != direct_rd0_at[0] + k) begin
+        fail("bench", $sformatf("direct tile, %s: ex_rd0 reads holding bank 1 broke off after %0d", label, k));
+        return;
+      end
   endfunction
 
   // PERMUTE WRITE QUEUE
@@ -5010,16 +5157,16 @@ module vperm_tb;
   endtask
 
   // READ WINDOW
-  // v16 row r is in bank (r + 1) mod 4. Thirteen PREADs, the one at the position given on bank 1,
+  // v16 row r is in bank (r + 1) mod 4. Fourteen PREADs, the one at the position given on bank 1,
   // which lane reads hold, and the others on banks 0, 2 and 3. The crossbar takes nothing until the
   // lane reads end, so the younger results fill the data registers, and the oldest read still needs
   // one. Every result must leave in command order.
   task automatic direct_read_window(int position, ref bit [63:0] values [32]);
-    int others [12];
-    int rows [13];
+    int others [13];
+    int rows [14];
     int popped;
     longint unsigned busy_until;
-    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14, 19};
     direct_clear_records();
     direct_src_ready = 1'b0;
     /*verilator unroll_disable*/
@@ -5027,7 +5174,7 @@ module vperm_tb;
       direct_rd0_queue.push_back(direct_hold_word(1, k));
     tick(2);
     /*verilator unroll_disable*/
-    for (int k = 0; k < 13; k++) begin
+    for (int k = 0; k < 14; k++) begin
       rows[k] = (k == position) ? 4 * (position % 8) : others[k - int'(k > position)];
       direct_cmd_queue.push_back(direct_pread(16, rows[k]));
     end
@@ -5037,27 +5184,30 @@ module vperm_tb;
     busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
     popped = count_until(direct_pop_at, busy_until);
     direct_src_ready = 1'b1;
-    direct_wait(direct_src_at, 13, 200, "PREAD results");
-    if (popped != 13)
-      fail("sts_cmd_pop_o", $sformatf("direct tile, bank 1 read at position %0d: %0d of 13 commands entered the window while bank 1 was busy",
+    direct_wait(direct_src_at, 14, 200, "PREAD results");
+    if (popped != 14)
+      fail("sts_cmd_pop_o", $sformatf("direct tile, bank 1 read at position %0d: %0d of 14 commands entered the window while bank 1 was busy",
            position, popped));
     /*verilator unroll_disable*/
-    for (int k = 0; k < 13 && k < direct_src_seen.size(); k++)
+    for (int k = 0; k < 14 && k < direct_src_seen.size(); k++)
       if (direct_src_seen[k] !== values[rows[k]])
         fail("xbar_src_data_o", $sformatf("direct tile, bank 1 read at position %0d: result %0d (v16 row %0d) %h, expected %h",
              position, k, rows[k], direct_src_seen[k], values[rows[k]]));
   endtask
 
   // CREDITS IN A BURST
-  // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 13 entries and the FIFO. The permute
-  // read is held off in exactly the arbitration cycles in which a command waits in the FIFO, all 13
-  // entries hold a read and a lane read takes bank 1.
+  // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 14 entries and the FIFO. The permute
+  // read is held off in exactly the cycles in which a command waits in the FIFO, all 14 entries are
+  // in use, and its oldest read, which waits for bank 1 from the cycle after its command entered,
+  // lost bank 1 to a lane read in that cycle or in the one before.
   task automatic direct_credit_burst(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     longint unsigned first;
     longint unsigned last;
     int entered;
     int waiting;
+    int in_use;
+    bit refused [2];
     direct_clear_records();
     /*verilator unroll_disable*/
     for (int k = 0; k < 40; k++)
@@ -5070,10 +5220,18 @@ module vperm_tb;
     direct_idle(50, "commands");
     first = direct_sent_at[0];
     last = direct_src_at[direct_src_at.size() - 1];
+    direct_check_bank_hold("permute read in a burst behind lane reads", first);
     for (longint unsigned t = first; t <= last; t++) begin
+      // Commands that entered the entries before cycle t, and commands sent before t that wait in
+      // the FIFO. An entry is freed in the cycle before its result's xbar_src handshake, because the
+      // crossbar source buffer passes it on with its ready held high.
       entered = count_until(direct_pop_at, t);
       waiting = count_until(direct_sent_at, t - 1) - entered;
-      expected[t] = waiting > 0 && entered - count_until(direct_src_at, t - 1) >= 13 && cycle_in(direct_rd0_at, t - 1);
+      in_use = entered - count_until(direct_src_at, t);
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 2; b++)
+        refused[b] = direct_bank_one_taken(t - b) && count_until(direct_pop_at, t - b) > 0;
+      expected[t] = waiting > 0 && in_use >= DIRECT_PERMUTE_READS && (refused[0] || refused[1]);
     end
     direct_judge_stalls("permute read in a burst behind lane reads", expected, first, last);
     /*verilator unroll_disable*/
@@ -5085,8 +5243,8 @@ module vperm_tb;
   // HELD OFF OR NOT
   // Results that wait for the crossbar hold the data registers while younger reads could take free
   // banks: a wait for the crossbar, never a bank stall. Then store reads behind an oldest one on a
-  // held bank, and lane writes to a held bank, each counted exactly when its port waits and the bank
-  // is taken.
+  // held bank, and lane writes to a held bank, each counted exactly when its port waits and its
+  // oldest request lost bank 1 in that cycle or in the one before.
   task automatic direct_stall_rules(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     int others [12];
@@ -5120,8 +5278,13 @@ module vperm_tb;
     direct_idle(200, "store reads");
     first = direct_st_at[0];
     last = direct_st_at[direct_st_at.size() - 1] + 4;
+    direct_check_bank_hold("store reads behind their oldest on a busy bank", first);
+    // The oldest store read, v16 row 0 on bank 1, waits from the cycle after its handshake until
+    // bank 1 comes free; the younger ones are on banks 0, 2 and 3, which no one else takes.
     for (longint unsigned t = first; t <= last; t++)
-      expected[t] = cycle_in(direct_st_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+      expected[t] = cycle_in(direct_st_wait_at, t)
+                    && (direct_bank_one_taken(t) && t > direct_st_at[0]
+                        || direct_bank_one_taken(t - 1) && t - 1 > direct_st_at[0]);
     direct_judge_stalls("store reads behind their oldest on a busy bank", expected, first, last);
     if (direct_st_data.size() != 10 || direct_st_data[0] !== values[0])
       fail("lsu_st_rsp_data_o", $sformatf("direct tile: %0d store responses, the first %h, expected 10 and %h",
@@ -5146,8 +5309,13 @@ module vperm_tb;
     direct_idle(200, "lane writes");
     first = direct_wr_at[0];
     last = direct_wr_at[direct_wr_at.size() - 1] + 4;
+    direct_check_bank_hold("lane writes to a busy bank", first);
+    // Every write is to bank 1, so while bank 1 is taken each entry that asks is refused and none is
+    // granted; an entry asks from the cycle after its handshake.
     for (longint unsigned t = first; t <= last; t++)
-      expected[t] = cycle_in(direct_wr_wait_at, t) && cycle_in(direct_rd0_at, t - 1);
+      expected[t] = cycle_in(direct_wr_wait_at, t)
+                    && (direct_bank_one_taken(t) && count_until(direct_wr_at, t - 1) > 0
+                        || direct_bank_one_taken(t - 1) && count_until(direct_wr_at, t - 2) > 0);
     direct_judge_stalls("lane writes to a busy bank", expected, first, last);
     /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
@@ -5214,8 +5382,8 @@ module vperm_tb;
   // with zero, one or two loads to bank 2 ahead of the load. The load waits for the store read, and
   // a store read on bank 1 just before the round leaves the next store or permute read tie there to
   // the PREAD, so only the PREAD's own wait keeps it behind the load. The store read must return the
-  // old word and the PREAD the new one. The 39 rounds meet every place of the load in its queue
-  // with every one of the 13 permute read entries.
+  // old word and the PREAD the new one. The 42 rounds meet every place of the load in its queue
+  // with every one of the 14 permute read entries.
   task automatic direct_load_before_pread(ref bit [63:0] values [32]);
     bit [63:0] old;
     int row;
@@ -5227,7 +5395,7 @@ module vperm_tb;
     longint unsigned busy_until;
     errors_before = errors;
     /*verilator unroll_disable*/
-    for (int round = 0; round < 39; round++) begin
+    for (int round = 0; round < 42; round++) begin
       row = 4 * (round % 8);
       ahead = round % 3;
       old = values[row];
@@ -5278,6 +5446,81 @@ module vperm_tb;
     end
   endtask
 
+  // PAIRS ON ONE BANK
+  // Two ports of one priority stream to different words of bank 2, every response ready: ex_wr
+  // writes v1 rows 1, 5, ... 29 while lsu_ld writes v2 rows 0, 4, ... 28, 200 writes each, then
+  // ex_rd0 and ex_rd1 read the same words, 200 reads each. The round robin gives bank 2 to the two
+  // in turn. Nothing else runs, so every cycle in which one of the two is held with valid high and
+  // ready low must be reported as a stall in the next cycle, and no other: the held port's oldest
+  // request can only have lost bank 2 to the other port, in that cycle or the one before.
+  function automatic void direct_judge_pair(string label, longint unsigned at_a [$], longint unsigned at_b [$],
+                                            longint unsigned wait_a [$], longint unsigned wait_b [$]);
+    bit expected [longint unsigned];
+    longint unsigned first;
+    longint unsigned last;
+    int held;
+    if (at_a.size() != 200 || at_b.size() != 200) begin
+      fail("bench", $sformatf("direct tile, %s: %0d and %0d of 200 handshakes", label, at_a.size(), at_b.size()));
+      return;
+    end
+    first = at_a[0] < at_b[0] ? at_a[0] : at_b[0];
+    last = at_a[199] > at_b[199] ? at_a[199] : at_b[199];
+    held = 0;
+    for (longint unsigned t = first; t <= last + 4; t++) begin
+      expected[t] = cycle_in(wait_a, t) || cycle_in(wait_b, t);
+      held += int'(expected[t]);
+    end
+    $display("direct tile %s: handshakes in cycles %0d to %0d, a port held in %0d of those %0d cycles",
+             label, first, last, held, last - first + 1);
+    if (held == 0)
+      fail("bench", $sformatf("direct tile, %s: no port was held, so the stall report was not exercised", label));
+    direct_judge_stalls(label, expected, first, last + 4);
+  endfunction
+
+  task automatic direct_pair_streams();
+    bit [63:0] words [2][8];
+    bit [63:0] data;
+    direct_clear_records();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 200; k++) begin
+      data = random64();
+      words[0][k % 8] = data;
+      direct_wr_queue.push_back({word_address(1, 1 + 4 * (k % 8)), data});
+      data = random64();
+      words[1][k % 8] = data;
+      direct_ld_queue.push_back({word_address(2, 4 * (k % 8)), data});
+    end
+    direct_idle(1000, "ex_wr and lsu_ld streams");
+    direct_judge_pair("ex_wr and lsu_ld streams on bank 2", direct_wr_at, direct_ld_at, direct_wr_wait_at,
+                      direct_ld_wait_at);
+
+    direct_clear_records();
+    direct_rd0_data.delete();
+    direct_rd1_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 200; k++) begin
+      direct_rd0_queue.push_back(word_address(1, 1 + 4 * (k % 8)));
+      direct_rd1_queue.push_back(word_address(2, 4 * (k % 8)));
+    end
+    direct_idle(1000, "ex_rd0 and ex_rd1 streams");
+    direct_judge_pair("ex_rd0 and ex_rd1 streams on bank 2", direct_rd0_at, direct_rd1_at, direct_rd0_wait_at,
+                      direct_rd1_wait_at);
+    if (direct_rd0_data.size() != 200 || direct_rd1_data.size() != 200)
+      fail("ex_rd0_rsp_valid_o", $sformatf("direct tile pair streams: %0d and %0d of 200 responses", direct_rd0_data.size(),
+           direct_rd1_data.size()));
+    else begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 200; k++) begin
+        if (direct_rd0_data[k] !== words[0][k % 8])
+          fail("ex_rd0_rsp_data_o", $sformatf("direct tile pair streams: read %0d of v1 row %0d %h, expected %h", k,
+               1 + 4 * (k % 8), direct_rd0_data[k], words[0][k % 8]));
+        if (direct_rd1_data[k] !== words[1][k % 8])
+          fail("ex_rd1_rsp_data_o", $sformatf("direct tile pair streams: read %0d of v2 row %0d %h, expected %h", k,
+               4 * (k % 8), direct_rd1_data[k], words[1][k % 8]));
+      end
+    end
+  endtask
+
   task automatic direct_tile_cases();
     bit [63:0] values [32];
     direct_start();
@@ -5291,12 +5534,13 @@ module vperm_tb;
     direct_write_queue_order();
     direct_write_back_turns();
     /*verilator unroll_disable*/
-    for (int position = 0; position < 13; position++)
+    for (int position = 0; position < 14; position++)
       direct_read_window(position, values);
     direct_credit_burst(values);
     direct_stall_rules(values);
     direct_store_stream(values);
     direct_load_before_pread(values);
+    direct_pair_streams();
     direct_clock_on = 1'b0;
   endtask
 
