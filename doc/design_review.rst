@@ -332,8 +332,8 @@ the specification describes the corrected design.
        the new hold bit counts, give about 2.6% and 2.4% for the permute read
        alone on the measured counts.
      - serious
-     - The eight-entry command FIFO stays in front of the 13 entries, so a tile
-       holds 21 commands against about 17 in a slide's burst, and the credits and
+     - The eight-entry command FIFO stays in front of the 14 entries, so a tile
+       holds 22 commands against about 17 in a slide's burst, and the credits and
        their return stay as they were. No hold bit is needed (plan, Register
        file and arbiter).
      - bench run ``test=ordering``: 24 PREADs behind lane reads on the
@@ -509,6 +509,24 @@ the specification describes the corrected design.
      - Reworded.
      - bench run ``test=hazards``: the three chained slides and a masked
        two-round gather before a compress
+   * - R46
+     - The bank-stall rule required the refusal in the same cycle as the
+       hold. A port's ready is a register, so the refusal that fills a
+       buffer comes one cycle ahead of the hold: ``ex_rd0`` and ``ex_rd1``
+       streaming to one bank were each held in every other cycle and no
+       stall was reported, and the workload's lane-write holds (199 and
+       314 cycles at seeds 1 and 2) were not counted. Counted by the
+       restated rule, the RTL of release 1.1 read 5.77% and 8.54%.
+     - serious
+     - A hold counts when the refusal came in that cycle or the one before
+       (interface, Registers). The lane write, permute write and permute
+       read queues have 4, 5 and 14 entries (specification, Register file
+       and arbiter).
+     - bench run ``test=ordering``: the pair streams on one bank on the
+       direct tile and at the block, and the three restated direct-tile
+       stall cases; ``test=workload``: STALL_CYCLES at least the held lane
+       and load port cycles; ``make stall-count``: every held lane or load
+       port cycle has its tile's flag
 
 The reviewers also recomputed and found sound: the SRAM read cycle (about
 420 ps with the 4:1 mux and 50 um of wire), the crossbar's legs, the gather

@@ -728,14 +728,19 @@ Bits not listed read 0 and ignore writes.
   conflict: its buffer is full, more work waits behind it (its port's valid
   is high with ready low, a command waits behind the prefetch window, or
   ``xbar_dst_valid_i`` is high for the permute write), and its oldest request
-  is refused a bank in that cycle because another requester takes that bank.
+  was refused a bank, because another requester took that bank, in that
+  cycle or in the cycle before. The cycle before counts because a port's
+  ready is a register: the refusal that fills a buffer falls one cycle ahead
+  of the first cycle in which the port is held. Two ports of one pair that
+  stream to one bank are therefore reported in every cycle in which one of
+  them is held, although each is granted the bank in every other cycle.
   For the lane write and the permute write, whose entries are performed in
   any order and freed at once, the oldest request is refused when some entry
   asks for a bank (valid, with a write to make and no same-word wait left)
   and no entry is granted in that cycle. The store read and the permute read
   free their entries in request order, and for them the oldest entry itself
   must be refused its bank. For the permute write, "its buffer is full"
-  means its four-entry queue is full, not the cycles in which its ready is
+  means its five-entry queue is full, not the cycles in which its ready is
   low for a gather's write-back.
   A request that waits inside a buffer while its port stays ready is not a
   stall, because the skid buffers and prefetch windows exist to absorb such

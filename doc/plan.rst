@@ -197,13 +197,15 @@ per-bank write data select only chooses between the classes. The lane write leav
 bank on which ``lsu_ld`` wins the tie this cycle, which is known from the
 pair's pointer bit and ``lsu_ld``'s request, both registers, so that it takes
 another free bank rather than lose the cycle (R43).
-With a fixed head, the stream's write that had once lost a tie to a load ran
-one row behind its reads, met one of them in one cycle of four and was
-served at exactly its own rate of 0.75 a cycle, so its buffer stayed full
-(run record Bank-conflict stalls). Its three entries lie on consecutive rows
-and therefore in three banks, and the two lane reads of a cycle take at most
-two, so a full buffer now finds a free bank in every cycle unless a load
-wins the tie. The load write stays in order. It is never held off in the
+The lane write has four entries. Its ready is a register loaded with the
+occupancy after the cycle's grant, so a push in a cycle in which no entry is
+written holds the port in the next cycle once three entries wait. With three
+entries that happened in one cycle of four in the workload whenever the
+write's register shares a bank class with a lane read's (v4 and v16 at LMUL
+4): the two waiting entries then sit on exactly the two banks that the lane
+reads take. The port was held in 199 and 314 cycles at seeds 1 and 2 (run
+record "Bank-stall count"). With four entries it is never held in the
+workload. The load write stays in order. It is never held off in the
 workload, and its port has the tightest budget of the tile.
 
 Out-of-order retirement keeps the same-word order of the interface document
@@ -219,9 +221,11 @@ for a lane write and the lane write that reuses the entry behind it cannot
 wait for each other. The permute write queue's waits for port requests work
 in the same way.
 
-The permute write queue has four entries, so that consecutive rows of one
-register cover all four banks (across a register boundary they cover three,
-which the workload's LMUL 1 permutes never meet, R44). Its entries are
+The permute write queue has five entries, so that consecutive rows of one
+register cover all four banks (R44) and one more element waits while the
+lane ports take the banks of the other four. With four entries the crossbar
+was held in 112 and 110 cycles at seeds 1 and 2, and with five in 30 and 22
+(run record "Bank-stall count"). Its entries are
 written in any order, and an entry is freed in the cycle in which its element
 is written or dropped (R33). Every element, from the crossbar or the
 write-back, first lands in an input register that is loaded in every cycle.
@@ -241,12 +245,12 @@ of one pass apart, and a gather's write-back and the elements of another
 instruction never share a register (section Sequencer interface and
 scoreboard).
 
-The store read keeps four requests pending and the permute read 13, behind
+The store read keeps four requests pending and the permute read 14, behind
 the eight-entry command FIFO of before. A command goes straight from the
 ``cmd_`` pins into the permute read entries when the FIFO is empty and the
 entries have room, and waits in the FIFO otherwise, so the top's eight
 credits and their return through ``sts_cmd_pop_o`` stay as they were. A tile
-then holds up to 21 commands, 8 waiting and 13 pending, against about 17 in
+then holds up to 22 commands, 8 waiting and 14 pending, against about 17 in
 flight in a slide's burst (review row R24). A granted read takes one of the
 data registers, six in the plan, which it keeps until its result leaves. One
 data register is always left for the oldest pending read, so the head never
@@ -276,6 +280,13 @@ cover the four cycles of the hold and two early grants once the permute write
 retires out of order. That figure is an estimate until the RTL measures it,
 and the number of data registers is a parameter of the tile that the workload
 run sets.
+
+Counted by the rule of the interface document (section Registers), which
+includes a hold whose refusal came in the cycle before, 13 entries held the
+permute read in 45 and 58 cycles at seeds 1 and 2, and 14 entries in 25 and
+39. The queue depths are bounded by scan: the tile's flops must fit seven
+chains of 1,000 (section Scan), and a permute write of six entries with a
+permute read of 15 came to 7,117 flops.
 
 Each permute read result is held in its entry until the
 fourth cycle after its push. A read granted at once is done one cycle before
@@ -312,7 +323,9 @@ same count as before. Before, the store read and the permute read were
 counted when some entry asked and none was granted, which misses the cycles
 in which a younger read is granted while the oldest is refused. The new
 count includes them, so for the same traffic it is never lower than the
-count of before. The tile applies the rule as follows:
+count of before. In both kinds and in every case below, "refused" holds when the refusal came
+in this cycle or in the cycle before, which a register per requester keeps.
+The tile applies the rule as follows:
 
 * The lane write counts when ``ex_wr_valid_i`` is high, ``ex_wr_ready_o`` is
   low, and some entry asks for a bank and none is granted.
@@ -320,7 +333,7 @@ count of before. The tile applies the rule as follows:
   full, and some entry asks for a bank and none is granted. Its ready also
   falls in the write-back's turns (section Gather stage and ring), and such a
   wait is not a bank conflict.
-* The permute read counts when a command waits in the FIFO, all 13 entries
+* The permute read counts when a command waits in the FIFO, all 14 entries
   are in use, and the oldest entry is refused its bank by another requester.
   A command that the top holds for lack of a credit has the FIFO behind it,
   so it is counted when the tile's own FIFO waits. With an empty FIFO the top
@@ -794,7 +807,7 @@ buffers, and each needs a bench case before the RTL is taken:
   written. A crossbar element queued before or after them must neither
   delay nor trigger ``sts_round_done_o``, and the slots must not be cleared
   while a write-back element still waits.
-* The permute read's data registers. With six data registers for 13 entries,
+* The permute read's data registers. With six data registers for 14 entries,
   the oldest pending read must always find one, or the head waits for
   results that can only leave after it.
 * A store read and a lane write to one word, out of order. A store read waits
@@ -803,9 +816,10 @@ buffers, and each needs a bench case before the RTL is taken:
   queued. The store read must return the first write's data and must not wait
   for the second (R28).
 * Credits exhausted in a slide's burst. With the lane reads holding the
-  banks, a slide's PREADs fill the 13 entries and the FIFO, and the top waits
+  banks, a slide's PREADs fill the 14 entries and the FIFO, and the top waits
   for credits. The permute read is counted in every cycle in which a command
-  waits in the FIFO and no entry is granted, and in no other, and the
+  waits in the FIFO and its oldest entry was refused in that cycle or the
+  one before, and in no other, and the
   independent count of the testbench must agree cycle for cycle.
 * The worst cycle of the sustained workload. At both seeds, the testbench
   prints the cycle with the most requesters held off and the occupancy of
@@ -893,7 +907,7 @@ synchronizer's first stage.
 =================  ==============  =======  ===========================================
 level              flops           chains   pins
 =================  ==============  =======  ===========================================
-tile               about 5,700     7        tile south edge, block ``scan_`` pins under
+tile               6,959           7        tile south edge, block ``scan_`` pins under
                                             the tile, ``scan_in_i[7t+6:7t]``
 top, core domain   about 7,950     9        west edge, ``scan_in_i[64:56]``
 top, fabric        about 60        1        west edge, ``scan_in_i[65]``
@@ -919,8 +933,10 @@ total                                                                  5,021
 
 The first synthesis at 24 slots counted 5,562 flops, because the queues'
 pointers and the output buffers add to the estimate. The synthesis of the
-current RTL, which keeps every register, counts 5,695, and the tile's scan
-step stitches them into seven chains of 811 to 814. The top's scan step counts
+current RTL, which keeps every register, counts 6,959, and the tile's scan
+step stitches them into seven chains of 989 to 995. The seven chains of
+1,000 therefore bound the tile's queue depths (section Register file and
+arbiter). The top's scan step counts
 8,005 flops in both domains, mostly in the crossbar's registers, the ring feed
 and the mask buffer. The core domain's share is more than eight chains of at
 most 1,000 can hold, so it has nine.
@@ -1136,7 +1152,7 @@ write's input register and the last-push word registers were not in it.
 
 Two paths grow with the change and are checked at the first synthesis and at
 placement (R41). The ``cmd_`` input path into the permute read entries, with
-437 ps inside the tile, now chooses among 13 entries and maps the bank before
+437 ps inside the tile, now chooses among 14 entries and maps the bank before
 the entry register. It missed by 27.5 and 3.6 ps in runs T13 and T14 before
 it was settled. The arbitration cycle now chains the lane reads' banks, the
 class 2 pick with the load write's tie, the class 3 mask and pick and the
@@ -1436,7 +1452,7 @@ wires inside the tiles, is an own check that binds it in.
        written past one on a busy bank and reported in arrival order, one
        of them with we = 0 (R33), the write-back taking turns with crossbar
        elements (R37) and ending only after its own writes with two
-       masked-off slots (R22), a bank-1 PREAD at each of the 13 window
+       masked-off slots (R22), a bank-1 PREAD at each of the 14 window
        positions with the crossbar stopped (R25), a burst of 24 PREADs
        behind lane reads (R24), and ``sts_bank_stall_o`` cycle by cycle
        for results waiting for the crossbar, store reads behind their
