@@ -4670,6 +4670,7 @@ module vperm_tb;
   logic [29:0]     direct_read_addr = '0;
   wire  [2:0]      direct_read_ready;
   wire  [2:0]      direct_response_valid;
+  logic [1:0]      direct_response_ready = 2'b11;  // ex_rd0, ex_rd1
   wire  [191:0]    direct_response_data;
   logic [1:0]      direct_write_valid = '0;     // ex_wr, lsu_ld
   logic [19:0]     direct_write_addr = '0;
@@ -4707,13 +4708,13 @@ module vperm_tb;
     .ex_rd0_req_ready_o (direct_read_ready[0]),
     .ex_rd0_req_addr_i  (direct_read_addr[9:0]),
     .ex_rd0_rsp_valid_o (direct_response_valid[0]),
-    .ex_rd0_rsp_ready_i (1'b1),
+    .ex_rd0_rsp_ready_i (direct_response_ready[0]),
     .ex_rd0_rsp_data_o  (direct_response_data[63:0]),
     .ex_rd1_req_valid_i (direct_read_valid[1]),
     .ex_rd1_req_ready_o (direct_read_ready[1]),
     .ex_rd1_req_addr_i  (direct_read_addr[19:10]),
     .ex_rd1_rsp_valid_o (direct_response_valid[1]),
-    .ex_rd1_rsp_ready_i (1'b1),
+    .ex_rd1_rsp_ready_i (direct_response_ready[1]),
     .ex_rd1_rsp_data_o  (direct_response_data[127:64]),
     .ex_wr_valid_i      (direct_write_valid[0]),
     .ex_wr_ready_o      (direct_write_ready[0]),
@@ -4829,9 +4830,9 @@ module vperm_tb;
         void'(direct_dst_queue.pop_front());
         direct_dst_at.push_back(direct_cycle);
       end
-      if (direct_response_valid[0])
+      if (direct_response_valid[0] && direct_response_ready[0])
         direct_rd0_data.push_back(direct_response_data[63:0]);
-      if (direct_response_valid[1])
+      if (direct_response_valid[1] && direct_response_ready[1])
         direct_rd1_data.push_back(direct_response_data[127:64]);
       if (direct_response_valid[2])
         direct_st_data.push_back(direct_response_data[191:128]);
@@ -5324,6 +5325,108 @@ module vperm_tb;
     end
   endtask
 
+  // HELD WITHOUT A REFUSAL
+  // The port holds below have no bank conflict behind them, so none may be reported. First, ex_rd0
+  // returns nothing while it reads v16 row 0 five times: four reads fill its response buffer and
+  // the fifth stays queued for want of a credit. Loads follow, the first to that word, which must
+  // wait for the older read, and the younger ones fill the load buffer, so lsu_ld is held while
+  // bank 1 stays idle. The check ends in the cycle after the response ready returns. From then on
+  // the fifth read takes bank 1 while the load still waits on it for the word order, and the tile
+  // reports those cycles as stalls, which the stall rule does not clearly allow or forbid, so they
+  // are left unjudged.
+  task automatic direct_load_held_by_word_order(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int rows [6];
+    bit [63:0] old;
+    longint unsigned released;
+    int held;
+    rows = '{0, 3, 2, 7, 5, 6};
+    old = values[0];
+    direct_clear_records();
+    direct_rd0_data.delete();
+    direct_response_ready[0] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 5; k++)
+      direct_rd0_queue.push_back(word_address(16, 0));
+    direct_wait(direct_rd0_at, 5, 50, "ex_rd0 handshakes");
+    tick(3);
+
+    /*verilator unroll_disable*/
+    foreach (rows[k]) begin
+      values[rows[k]] = random64();
+      direct_load(16, rows[k], values[rows[k]]);
+    end
+    tick(20);
+    released = direct_cycle;
+    direct_response_ready[0] = 1'b1;
+    direct_idle(100, "loads behind a read of their word");
+
+    held = 0;
+    foreach (direct_ld_wait_at[k])
+      held += int'(direct_ld_wait_at[k] <= released + 1);
+    $display("direct tile load behind a read without a credit: lsu_ld held in %0d cycles before the reads went on", held);
+    if (held == 0)
+      fail("bench", "direct tile: lsu_ld was never held behind the read of its word, so the case proves nothing");
+    direct_judge_stalls("lsu_ld held by the word order", expected, direct_ld_at[0], released + 1);
+    if (direct_rd0_data.size() != 5)
+      fail("ex_rd0_rsp_valid_o", $sformatf("direct tile: %0d of 5 responses to the reads ahead of the load", direct_rd0_data.size()));
+    foreach (direct_rd0_data[k])
+      if (direct_rd0_data[k] !== old)
+        fail("ex_rd0_rsp_data_o", $sformatf("direct tile: read %0d of v16 row 0 ahead of the load gave %h, expected the old %h",
+             k, direct_rd0_data[k], old));
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      direct_expect(16, rows[k], values[rows[k]], "loaded behind a read of row 0");
+  endtask
+
+  // Then each lane read port with its response ready low, until its buffers fill and it is held
+  // with a request presented. When the ready returns, the queued reads are granted while the port
+  // is still held, and nothing else asks for a bank.
+  task automatic direct_read_granted_while_held(int port, ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    longint unsigned handshakes [$];
+    longint unsigned waits [$];
+    bit [63:0] responses [$];
+    longint unsigned released;
+    int held;
+    string label;
+    label = $sformatf("ex_rd%0d held while granted", port);
+    direct_clear_records();
+    direct_rd0_data.delete();
+    direct_rd1_data.delete();
+    direct_response_ready[port] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 9; k++)
+      if (port == 0)
+        direct_rd0_queue.push_back(word_address(16, k));
+      else
+        direct_rd1_queue.push_back(word_address(16, k));
+    tick(16);
+    released = direct_cycle;
+    direct_response_ready[port] = 1'b1;
+    direct_idle(100, label);
+
+    handshakes = port == 0 ? direct_rd0_at : direct_rd1_at;
+    waits = port == 0 ? direct_rd0_wait_at : direct_rd1_wait_at;
+    responses = port == 0 ? direct_rd0_data : direct_rd1_data;
+    held = 0;
+    foreach (waits[k])
+      held += int'(waits[k] > released);
+    $display("direct tile %s: held in %0d cycles, %0d of them after the response ready returned", label, waits.size(), held);
+    if (held == 0 || handshakes.size() != 9) begin
+      fail("bench", $sformatf("direct tile, %s: %0d handshakes, held in %0d cycles after the release, so the case proves nothing",
+           label, handshakes.size(), held));
+      return;
+    end
+    direct_judge_stalls(label, expected, handshakes[0], handshakes[8] + 4);
+    if (responses.size() != 9)
+      fail($sformatf("ex_rd%0d_rsp_valid_o", port), $sformatf("direct tile, %s: %0d of 9 responses", label, responses.size()));
+    foreach (responses[k])
+      if (responses[k] !== values[k])
+        fail($sformatf("ex_rd%0d_rsp_data_o", port), $sformatf("direct tile, %s: read of v16 row %0d gave %h, expected %h",
+             label, k, responses[k], values[k]));
+  endtask
+
   // STORE READ STREAM
   // Sixteen store reads of v16 rows 0 to 15 with no other traffic. The request ready must stay high,
   // so that one request is taken every cycle, and every response must be valid from cycle 4 after
@@ -5538,6 +5641,9 @@ module vperm_tb;
       direct_read_window(position, values);
     direct_credit_burst(values);
     direct_stall_rules(values);
+    direct_load_held_by_word_order(values);
+    direct_read_granted_while_held(0, values);
+    direct_read_granted_while_held(1, values);
     direct_store_stream(values);
     direct_load_before_pread(values);
     direct_pair_streams();
