@@ -1181,7 +1181,26 @@ The tile was sized at 52% with the repair growth measured on run T31
 (11.9%), and both die-area goals are listed as missed. Held at the goal,
 the same tile came out at 54.3% (T31).
 
-The block's size follows from the tile: its height is the tile's 237.33 um,
+The bank-stall count of the interface document (section Registers) was
+restated after that freeze, and the queues that keep the stall goal under
+it were deepened (section Register file and arbiter, commit f90992b). Its
+layouts (runs T34 and P29) measure:
+
+=========================  ===================================================
+item                       measured
+=========================  ===================================================
+tile, synthesis            29,519 cells (6,959 registers), 7,393.7 um2,
+                           lane write of four, permute write of five and
+                           permute read of 14 entries
+tile, routed               8,688.2 um2 of cells, taps and SRAM on a core of
+                           69.876 x 241.380 um (16,866.7 um2), 51.95%
+                           utilization, over the die-area goal of 15,600 um2
+top, synthesis             33,023 cells (8,204 registers) besides the tiles
+block                      633.42 x 316.71 um (2:1), 200,610 um2, over the
+                           die-area goal of 194,000 um2
+=========================  ===================================================
+
+The block's size follows from the tile: its height is the tile's 241.38 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
 width is twice that. The top's own cells fill 11.0% of the core left beside
 the tiles, so the control column and the strip are set by the pins and the
@@ -1214,7 +1233,7 @@ The static drop limit of 3% per rail is shared because the levels' drops add
 (R10): 0.5% inside a tile, from its pins, and 2.5% at the top, from the feed
 points to the tiles' pins. Each SRAM is assumed to draw 3 mW. The top is fed
 over the footprints of 16 um pads at 50 um pitch per rail, 12 by 6 for each
-rail for the 625.32 by 312.66 um outline, placed by the rule of the
+rail for the 633.42 by 316.71 um outline, placed by the rule of the
 integration notes (section Power).
 
 
