@@ -1,7 +1,7 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 625.32 by 312.66 um (0.1955 mm2)
+``vperm`` is delivered as a hard block of 633.42 by 316.71 um (0.2006 mm2)
 for the processor top, one instance per vector core. It holds eight hardened
 lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
 column at the west edge and a strip along the south edge. Its ports and
@@ -9,11 +9,11 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H8, made by ``make
-handoff`` at commit 9a6a3fa from tile layout T32 and block layout P28, the
-layouts of release 1.1, and read back by ``make handoff-read`` against the
-block's sign-off timing on the same layout (run record "Hand-off H5",
-section H7 and H8), unless another run is named. Its constraints count the
+The figures in these notes are those of hand-off H10, made by ``make
+handoff`` in the release 1.2 run from tile layout T34 and block layout P29,
+and read back by ``make handoff-read`` against the block's sign-off timing
+S23 on the same layout (run record "Release 1.2 run"), unless another run
+is named. Its constraints count the
 port budgets from the block's reference register, with measured margins on
 the inputs and on the outputs' hold.
 
@@ -50,7 +50,7 @@ three more                     modes at SS and FF, which read without any
 Outline and pins
 ----------------
 
-The outline is 625.32 by 312.66 um with its origin at the south-west
+The outline is 633.42 by 316.71 um with its origin at the south-west
 corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
 on the west edge and on M5 on the north and south edges. The table is the
 pin map that ``make handoff-read`` writes from the LEF
@@ -62,23 +62,23 @@ corner.
 edge   layer  pins   span (um)             ports
 =====  =====  =====  ====================  ===============================
 west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
-west   M4     10     34.8 to 35.7          ``scan_out_o[65:56]``
+west   M4     10     35.0 to 35.9          ``scan_out_o[65:56]``
 west   M4     1      36.0                  ``rst_ni``
-west   M4     254    40.1 to 64.4          ``seq_*``
+west   M4     254    40.1 to 101.1         ``seq_*``
 west   M4     115    190.0 to 250.0        ``ahb_*``, ``hclk_i`` (195.5),
                                            ``hresetn_i`` (195.6)
-north  M5     1,856  62.0 to 600.3         ``ex_*``, over each tile in turn
-south  M5     1,232  57.2 to 585.8         ``lsu_*``, under each tile in turn
-south  M5     112    82.1 to 620.4         ``scan_in_i[55:0]``,
+north  M5     1,856  59.7 to 608.1         ``ex_*``, over each tile in turn
+south  M5     1,232  55.2 to 593.3         ``lsu_*``, under each tile in turn
+south  M5     112    84.6 to 628.5         ``scan_in_i[55:0]``,
                                            ``scan_out_o[55:0]``, under their
                                            tiles
-south  M5     3      311.7 to 313.7        ``test_mode_i``, ``clk_i``
-                                           (312.68), ``scan_en_i``
+south  M5     3      315.7 to 317.7        ``test_mode_i``, ``clk_i``
+                                           (316.72), ``scan_en_i``
 =====  =====  =====  ====================  ===============================
 
 The supply pins are the block's M9 straps, 1.6 um wide and the full height
-of the block, at 10 um pitch: 62 for ``VDD`` with their left edges at
-x = 5.2 + 10k um and 63 for ``VSS`` at x = 0.2 + 10k um. The straps reach
+of the block, at 10 um pitch: 63 for ``VDD`` with their left edges at
+x = 5.2 + 10k um and 64 for ``VSS`` at x = 0.2 + 10k um. The straps reach
 9 nm beyond the north and south edges.
 
 The LEF obstructs M1 to M9 over the whole block. The layout's own metal
@@ -157,19 +157,19 @@ hand-off constraints state both arrivals of each clock as numbers
 ``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
 parasitics are read, as sign-off does, one mode and corner a session. The
 numbers move with the layout, so they must be read from the constraints of
-the hand-off in use. In H8 they are (the same in both modes):
+the hand-off in use. In H10 they are (the same in both modes):
 
-=========  ======  ==========  ==========  =========================================
+=========  ======  ==========  ==========  =========================================================
 clock      corner  late (ps)   early (ps)  reference register
-=========  ======  ==========  ==========  =========================================
-``clk``    SS      502.6       440.1       ``u_crossbar.s2_addr_q[58]``
-``hclk``   SS      55.4        46.3        ``u_regs.u_ahb.index_q[2]``
-``clk``    FF      303.4       267.0       ``u_decode.s2_dest_max_q[2]``
-``hclk``   FF      35.7        30.4        ``u_regs.u_ahb.phase_index_q[0]``
-=========  ======  ==========  ==========  =========================================
+=========  ======  ==========  ==========  =========================================================
+``clk``    SS      450.2       392.5       ``u_crossbar.g_out[3].u_lane.g_entry[0].data_q[66]``
+``hclk``   SS      53.3        44.5        ``u_regs.u_ahb.rdata_q[3]``
+``clk``    FF      278.3       243.9       ``u_crossbar.ctx_scalar_q[2][54]``
+``hclk``   FF      34.0        28.9        ``u_regs.u_ahb.hold_q[1]``
+=========  ======  ==========  ==========  =========================================================
 
 Every register of the block, the tiles' included, is clocked near one mean
-arrival (471.3 ps for ``clk`` at SS): the block's tree drives each tile's
+arrival (421.1 ps for ``clk`` at SS): the block's tree drives each tile's
 clock pin early by the tile's own insertion delay, so flat timing and the
 block's own timing take the budgets from the same point (specification,
 Clock arrival).
@@ -191,22 +191,23 @@ measured at the reference register when the constraints are written, plus
 the rest of the inputs' median difference from sign-off, measured in H7.
 The outputs' hold medians also read better than sign-off there, so each
 clock's outputs lose a measured hold margin from their ``-min`` delay
-(``clk_output_hold_margin``, ``hclk_output_hold_margin``). Both rests were
-measured on these layouts and must be measured again for others. In H8:
+(``clk_output_hold_margin``, ``hclk_output_hold_margin``). The rests were
+measured in H7 on layout P28 and kept for P29, where the read-back of H10
+judges them (below). In H10:
 
 =======  =====  ===================  =========  ====================  ======================
 corner   check  buffer spread (ps)   rest (ps)  input margin (ps)     output margin (ps)
 =======  =====  ===================  =========  ====================  ======================
-SS       setup  4.9 (``hclk`` 5.7)   2.0        6.9 (``hclk`` 7.7)    none
-SS       hold   4.9 (``hclk`` 5.7)   2.0        6.9 (``hclk`` 7.7)    0 (``hclk`` 3.5)
-FF       setup  2.0 (``hclk`` 2.2)   2.5        4.5 (``hclk`` 4.7)    none
-FF       hold   2.0 (``hclk`` 2.2)   1.0        3.0 (``hclk`` 3.2)    0.5 (``hclk`` 1.5)
+SS       setup  5.9 (``hclk`` 5.4)   2.0        7.9 (``hclk`` 7.4)    none
+SS       hold   5.9 (``hclk`` 5.4)   2.0        7.9 (``hclk`` 7.4)    0 (``hclk`` 3.5)
+FF       setup  2.3 (``hclk`` 2.1)   2.5        4.8 (``hclk`` 4.6)    none
+FF       hold   2.3 (``hclk`` 2.1)   1.0        3.3 (``hclk`` 3.1)    0.5 (``hclk`` 1.5)
 =======  =====  ===================  =========  ====================  ======================
 
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
 block's reference register. The top's clock tree should therefore reach
-``clk_i`` about 470 ps (the mean at SS) ahead of the sequencer's, the
+``clk_i`` about 420 ps (the mean at SS) ahead of the sequencer's, the
 execution lanes' and the load/store unit's registers, and likewise
 ``hclk_i`` ahead of the AHB master's. Any skew left between them moves from
 one side's budget to the other's. A neighbour clocked d late takes d from
@@ -215,25 +216,28 @@ block's side of every port arc from the clock pin, so the top's own timing
 with them needs none of this.
 
 We compared the hand-off's port slacks with the block's own sign-off on
-the same layout (run record "Hand-off H5", section H7 and H8, against the
-sign-off timing S17 of P28). Model minus sign-off, the median over the
+the same layout (hand-off H10 against the sign-off timing of S23 on P29,
+run record "Release 1.2 run"). Model minus sign-off, the median over the
 ports in ``func``:
 
 =========  =======  ===============  ===============  ===============  ===============
 corner     check    ``clk`` inputs   ``clk`` outputs  ``hclk`` inputs  ``hclk`` outputs
 =========  =======  ===============  ===============  ===============  ===============
-SS         setup    -0.4             -3.0             -5.6             -2.3
-SS         hold     -0.9             -0.2             -1.1             -0.3
-FF         setup    -0.4             -2.6             -4.1             -1.0
-FF         hold     -1.0             -0.3             -0.5             -0.2
+SS         setup    +0.05            -3.96            -4.52            -3.78
+SS         hold     -3.50            +2.62            -1.71            -0.06
+FF         setup    +0.33            -3.55            -3.52            -1.61
+FF         hold     -1.93            +1.00            -0.82            +0.01
 =========  =======  ===============  ===============  ===============  ===============
 
-Every median of both clocks and both modes is at or below sign-off, and the
-read-back fails where an input's median or an output's hold median is not.
-Single ports scatter about the median by the two extractions, and the best
-input reads +6.4 ps against sign-off at SS. The block's worst port for
-setup is ``seq_issue_vs1_i[0]`` at SS (+3.3 ps flat) and for hold
-``ex_rd0_req_addr_i[76]`` at FF (+4.0 ps flat).
+The read-back fails where an input's median or an output's hold median is
+not at or below sign-off. On P29 it fails in nine places in both modes,
+by up to 2.7 ps (the ``clk`` outputs' hold at SS), because the margins of
+the constraints were measured on P28 and were not measured again. Until
+they are, a port of these views can read up to 2.7 ps better than the
+block's sign-off in the median. Single ports scatter about the median by
+the two extractions. The block's worst port for setup in flat timing with
+the hand-off constraints is ``ex_wr_addr_i[0]`` at SS (+10.6 ps) and for
+hold ``ex_wr_addr_i[1]`` at FF (+5.7 ps).
 
 Power
 -----
@@ -243,7 +247,7 @@ pads at 50 um pitch for each rail, placed by the rule that the block's drop
 sign-off used:
 
 * Each rail has as many pads across and up as the outline holds whole
-  50 um pitches, 12 by 6 for the 625.32 by 312.66 um outline.
+  50 um pitches, 12 by 6 for the 633.42 by 316.71 um outline.
 * The pads are centred on the outline, with the VSS pads 25 um east of the
   VDD pads. For an outline of W by H um with n by m pads a rail, the VDD
   pads are centred at x = (W - 50n + 25) / 2 + 50i and the VSS pads at
@@ -259,13 +263,12 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.407% on ``VDD`` and 0.353%
-on ``VSS`` (sign-off run S20, layout T32) and the block 1.52% on ``VDD``
-and 2.4956% on ``VSS`` (sign-off run S21, layout P28), the worst point at
-an output buffer on the north edge. The drop is met only with the feed
-points stated here, and on ``VSS`` by 0.004 point of the block's 2.5%. A
-chip grid that feeds the block from its edge instead must be analysed
-again.
+SRAMs. With these feed points the tile read 0.348% on ``VDD`` and 0.351%
+on ``VSS`` (sign-off run S22, layout T34) and the block 1.30% on ``VDD``
+and 0.84% on ``VSS`` (sign-off run S23, layout P29). Each pad lies over two
+straps of its rail on this outline. The drop is met only with the feed
+points stated here. A chip grid that feeds the block from its edge instead
+must be analysed again.
 
 Scan
 ----
@@ -276,13 +279,13 @@ The block has 66 chains, each of one clock domain:
 chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
 ====================  ==========================  ===============  ==================
-tile t, 7 chains      ``[7t+6:7t]``               951 to 952       south edge, under
+tile t, 7 chains      ``[7t+6:7t]``               989 to 995       south edge, under
                                                                    tile t
 top, core, 9 chains   ``[64:56]``                 897 to 905       west edge
 top, fabric, 1 chain  ``[65]``                    61               west edge
 ====================  ==========================  ===============  ==================
 
-The lengths are those of the scan stitch on layouts T32 and P28. Shift runs
+The lengths are those of the scan stitch on layouts T34 and P29. Shift runs
 at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
 gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
 included, opens every clock gate, and must be high throughout test. The
@@ -301,11 +304,12 @@ What the views rest on
 * The kit has one set of extraction rules, so the SS and the FF parasitics
   are the same file under two names.
 * The Liberty models are written in ``func`` mode only. At SS they read
-  each port's setup from 10.7 ps worse to 5.7 ps better than the flat
-  netlist with every parasitic, and its hold within 6.8 ps (H8). The two
-  resets are the exception: their bound ignores clock latency, which a
-  Liberty arc cannot carry, and the models read them 46 ps better than the
-  netlist at SS (30 ps at FF), against 680 ps of slack or more.
+  each port's setup from 14.5 ps worse to 5.7 ps better than the flat
+  netlist with every parasitic, and its hold from 8.7 ps worse to 7.1 ps
+  better (H10). The two resets are the exception: their bound ignores clock
+  latency, which a Liberty arc cannot carry, and the models read them 44 ps
+  better than the netlist at SS (29 ps at FF), against 677 ps of slack or
+  more.
 * The LEF carries no antenna figures for the pins.
 
 What was not checked
@@ -324,13 +328,11 @@ What was not checked
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
   behind it. A wire of the processor top that ends on one joins nothing in
   the block, which a check of the whole chip's connectivity can report.
-* The block is not signed off. In the release run the tile's whole
-  sign-off (S20, layout T32) gave SIGNOFF OPEN: every check passed but
+* The block is not signed off. In the release 1.2 run the tile's whole
+  sign-off (S22, layout T34) gave SIGNOFF OPEN: every check passed but
   goals, where the tile's die area at 52% utilization is over its goal
-  (16,289 against 15,600 um2). The block's (S21, layout P28) gave
-  SIGNOFF OPEN: every check passed but goals, where the
-  block's die area is over its goal (195,512 against 194,000 um2), and
-  levels, which reads the tile's OPEN.
+  (16,867 against 15,600 um2). For the block's (S23, layout P29) see the
+  README; its die area is over its goal (200,610 against 194,000 um2).
 * The constraints were read by one stand-alone timer only, not by the
   processor top's tools. No check of design rules, connectivity or drop was
   made on the block as placed in a processor top.

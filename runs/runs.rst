@@ -881,9 +881,79 @@ utilization. Records explain the runs named in the last column.
      - -
      - all ports met, every median conservative
      - release-2
+   * - T33
+     - tile
+     - 6d1dc82
+     - global place, stopped at the scan stitch (7,117 flops need chains of 1,017)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bank-stall-4
+   * - T34
+     - tile
+     - f90992b
+     - final
+     - +10.1
+     - 0
+     - +33.2
+     - 0 (global route, -0.6 ps there)
+     - 0 / 8,762 um2, 51.9%
+     - bank-stall-4
+   * - P29
+     - top
+     - f90992b on T34
+     - final
+     - +4.4
+     - 0
+     - +22.3
+     - 23 (global route, -31.5 ps there)
+     - 0 / 142,964 um2
+     - bank-stall-4
+   * - S22
+     - tile
+     - 40e5091 (T34)
+     - sign-off, whole, recorded (release 1.2)
+     - +10.9
+     - 0
+     - +10.0
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-3
+   * - S23
+     - top
+     - 40e5091 (P29)
+     - sign-off, whole, recorded (release 1.2)
+     - +13.6
+     - 0
+     - +8.5
+     - -
+     - 23 checks passed (IR 1.30% / 0.84%); no verdict when recorded
+     - release-3
+   * - S24
+     - tile
+     - bfb1b59 (T34)
+     - sign-off, lock, design, bench, coverage, mutants, gatesim
+     - -
+     - -
+     - -
+     - -
+     - 6 passed; mutants 29 of 30, control 19 of 20
+     - release-3
+   * - H10
+     - top
+     - hand-off of P29 in the release 1.2 run, 40e5091
+     - read back, against S23
+     - -
+     - -
+     - -
+     - -
+     - layout and views agree; nine medians better than sign-off (FAIL)
+     - release-3
 
-runs/signoff.csv holds the figures of the release run: the tile's of run
-S20 and the top's of run S21, written by the sign-off command's
+runs/signoff.csv holds the figures of the release runs: the tile's of run
+S22 (release 1.2) and the top's of run S21 (release 1.1) until S23 records its row, written by the sign-off command's
 ``--record``, which ``make signoff`` passes to every whole run. Every
 layout run from T13 and P18 on ran its stages at 8 threads, which each
 stage summary prints, except the probe runs T21 to T23 (4 threads). S12

@@ -246,3 +246,34 @@ Top, S21 (layout P28)::
   to u_tile1/ex_rd1_req_addr_i[5]
   figures: power 267.4 mW, lines 98.6%, branches 99.3%, die 195,512.6
   um2, synthesized cells 32,918 (8,204 registers), timed endpoints 49,728
+
+Release 1.2 run, ``make -k signoff THREADS=8`` on commit 40e5091 with the
+layouts T34 and P29 (run record "Release 1.2 run"). Tile, S22 (layout
+T34)::
+
+  PASS  lock, placement, size, structure, grid, design, equiv, crossings,
+        lvs, macros, routing, rtl, coverage, power, bench (15 of 15), ir,
+        electrical, parasitics, slack (36 of 36), corners, drc (3 of 3),
+        gatesim (24 of 24), mutants, exceptions, constrained, clocks, sdc
+  PASS  mutants      2 of 2 items passed, 3981 s
+        all: 96.667 % (at least 85), 29 of 30 caught (1 others proved
+        equivalent, 1 set aside)
+        control: 85 % (at least 70), 17 of 20 caught
+        survivor 96 (control): rtl/vperm_tile.v:722: load_write_refused_q stuck at 1
+        survivor 102 (control): rtl/vperm_tile.v:707: u_arbiter.g_head[1].pop
+        stuck at 0 in '~read1_grant', in the logic of read1_refused
+  PASS  ir           2 of 2 items passed, 3122 s
+        drop/VDD: 0.34843 % (at most 0.5), 2.44 mV at u_bank0.u_macro (8.36, 142.128)
+        drop/VSS: 0.35057 % (at most 0.5), 2.45 mV at u_bank0.u_macro (8.36, 141.744)
+  PASS  slack        36 of 36 items passed, 3208 s
+        setup/func/SS: 0.010941 ns (at least 0), rst_ni to u_gather.slot_q[1]$_SDFFE_PP0P_/D
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  OPEN  goals        0 of 1 items passed, 0 s
+        fail die_area_um2: 16867 (at most 15600) [open: ...]
+  N/A   record       24 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm_tile (not signed off): 27 passed; open: goals; not
+        applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  figures: setup +10.9 ps at SS, hold +10.0 ps at FF, power 31.81 mW,
+  lines 99.6%, branches 99.6%, die 16,866.7 um2, synthesized cells 29,519,
+  bench_bank_stall_pct 0.63 at seed 1 and 1.48 at seed 2, timed endpoints 30,256

@@ -25,7 +25,7 @@ vperm,synth_cells,32918
 vperm,timed_endpoints,49728
 vperm,wire_length_um,914336
 vperm_tile,bench_ahb_core_read_wait_states,5
-vperm_tile,bench_bank_stall_pct,0.88
+vperm_tile,bench_bank_stall_pct,0.63
 vperm_tile,bench_compress_elements_per_cycle,8
 vperm_tile,bench_cycles,9624
 vperm_tile,bench_gather_round_cycles,94
@@ -36,15 +36,15 @@ vperm_tile,bench_same_class_slide_elements_per_cycle,8
 vperm_tile,bench_same_class_slide_stall_cycles,0
 vperm_tile,bench_slide_elements_per_cycle,8
 vperm_tile,bench_slide_pass_latency_cycles,16
-vperm_tile,cell_area_um2,5593.35
-vperm_tile,core_area_um2,16288.9
-vperm_tile,die_area_um2,16288.9
+vperm_tile,cell_area_um2,5879.21
+vperm_tile,core_area_um2,16866.7
+vperm_tile,die_area_um2,16866.7
 vperm_tile,excepted_endpoints,0
 vperm_tile,exceptions,4
-vperm_tile,hold_slack_ns,0.006071
+vperm_tile,hold_slack_ns,0.009971
 vperm_tile,period_ns,0.943
-vperm_tile,power_mw,31.4284
-vperm_tile,setup_slack_ns,0.011277
-vperm_tile,synth_cells,28036
-vperm_tile,timed_endpoints,29066
-vperm_tile,wire_length_um,375464
+vperm_tile,power_mw,31.8053
+vperm_tile,setup_slack_ns,0.010941
+vperm_tile,synth_cells,29519
+vperm_tile,timed_endpoints,30256
+vperm_tile,wire_length_um,387712
