@@ -24,7 +24,7 @@ listed no layout stage to rebuild, and then, in one piece::
 ran the whole sign-off command with ``--record`` on the tile (S22) and then
 on the top (S23), which rebuilt the hand-off folder on its way, and then
 the project's own checks. It started at 00:14 UTC on 2026-12-22 and ended
-at 04:35 UTC without the top's verdict, when these records landed (see below): the tile's sign-off 75 minutes, the top's over 3 hours. For
+04:55 UTC: the tile's sign-off 75 minutes, the top's 3 hours 18 minutes (its drc check ended 2 hours 39 minutes in, and its single-threaded timing audits last). For
 parts of it the machine also ran a partial sign-off of the top on the same
 layout (stopped after its slack check passed), ``.ci/run`` from a clean
 clone of 40e5091 with an empty HOME and 6 threads (39 minutes, passed) and
@@ -57,8 +57,14 @@ Top, S23::
         control: 20 of 20 caught
   PASS  drc          3 of 3 items passed, 9532 s
 
-  No verdict yet: when these records landed, the timing audits (clocks,
-  sdc, constrained, exceptions), routing, levels and goals were still running.
+  PASS  exceptions, clocks (16 of 16), constrained, sdc (23 of 23), routing
+  OPEN  levels       0 of 1 items passed, 0 s
+        fail vperm_tile: build/signoff/vperm_tile/report.json says OPEN
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail die_area_um2: 2.0061e+05 (at most 1.94e+05) [open: ...]
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm (not signed off): 27 passed; open: levels, goals; not
+        applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks::
 
@@ -81,7 +87,7 @@ Own checks::
 
 These lines come from ``make -k own-checks`` run on the same build beside
 S23, after its layout checks had passed (exit 0); every selftest failed
-its bad input as it must. The own checks of the ``make -k signoff`` run itself follow the top's sign-off.
+its bad input as it must. The own checks of the ``make -k signoff`` run itself, after the top's sign-off, gave the same lines.
 
 Figures
 -------
@@ -94,12 +100,12 @@ hold, worst, FF                +10.0 ps                  +8.5 ps
 static IR drop                 0.351% (2.45 mV), both    VDD 1.30% (9.07 mV),
                                                          VSS 0.84% (5.91 mV)
                                rails
-power                          31.8 mW                   in S23's report
+power                          31.8 mW                   271.8 mW
 DRC / router violations        0 / 0                     0 (410 windows)
 die area                       16,867 um2                200,610 um2
 utilization                    51.95%                    -
-cells at synthesis             29,519 (6,959 registers)  33,023 (8,204 registers)
-coverage, lines / branches     99.6% / 99.6%             passed (3 of 3)
+cells at synthesis             29,519 (6,959 registers)  33,015 (8,204 registers)
+coverage, lines / branches     99.6% / 99.6%             98.6% / 99.3%
 mutants, all / control         96.7% / 85.0%             86.7% / 100%
 bench_bank_stall_pct           0.63 (1.48 at seed 2)     0.63 (1.48 at seed 2)
 =============================  ========================  ========================

@@ -929,7 +929,7 @@ utilization. Records explain the runs named in the last column.
      - 0
      - +8.5
      - -
-     - 23 checks passed (IR 1.30% / 0.84%); no verdict when recorded
+     - SIGNOFF OPEN (goals: die area; levels: the tile OPEN)
      - release-3
    * - S24
      - tile
@@ -953,7 +953,7 @@ utilization. Records explain the runs named in the last column.
      - release-3
 
 runs/signoff.csv holds the figures of the release runs: the tile's of run
-S22 (release 1.2) and the top's of run S21 (release 1.1) until S23 records its row, written by the sign-off command's
+S22 and the top's of run S23 (release 1.2), written by the sign-off command's
 ``--record``, which ``make signoff`` passes to every whole run. Every
 layout run from T13 and P18 on ran its stages at 8 threads, which each
 stage summary prints, except the probe runs T21 to T23 (4 threads). S12

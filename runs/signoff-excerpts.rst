@@ -277,3 +277,26 @@ T34)::
   figures: setup +10.9 ps at SS, hold +10.0 ps at FF, power 31.81 mW,
   lines 99.6%, branches 99.6%, die 16,866.7 um2, synthesized cells 29,519,
   bench_bank_stall_pct 0.63 at seed 1 and 1.48 at seed 2, timed endpoints 30,256
+
+Top, S23 (layout P29)::
+
+  PASS  lock, size, structure, design, equiv, rtl, crossings, bench (16 of
+        16), coverage, gatesim (24 of 24), mutants, placement, lvs, grid,
+        power, ir, electrical, parasitics, slack (39 of 39), corners,
+        macros, drc (3 of 3, 410 of 2,048 windows), exceptions, clocks,
+        constrained, sdc, routing
+  PASS  mutants      2 of 2 items passed, 2526 s
+        all: 26 of 30 caught; control: 20 of 20 caught
+  PASS  ir           2 of 2 items passed, 6682 s
+        drop/VDD 1.30 % (9.07 mV), drop/VSS 0.84 % (5.91 mV)
+  OPEN  levels       0 of 1 items passed, 0 s
+        fail vperm_tile: build/signoff/vperm_tile/report.json says OPEN
+  OPEN  goals        4 of 5 items passed, 0 s
+        fail die_area_um2: 2.0061e+05 (at most 1.94e+05) [open: ...]
+  N/A   record       25 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vperm (not signed off): 27 passed; open: levels, goals; not
+        applicable: frozen, antenna, rebuilt, faults, record
+
+  figures: setup +13.6 ps at SS, hold +8.5 ps at FF, power 271.8 mW,
+  lines 98.6%, branches 99.3%, die 200,610.4 um2, synthesized cells 33,015,
+  bench_bank_stall_pct 0.63 at seed 1

@@ -1,6 +1,6 @@
 name,figure,value
 vperm,bench_ahb_core_read_wait_states,5
-vperm,bench_bank_stall_pct,0.88
+vperm,bench_bank_stall_pct,0.63
 vperm,bench_compress_elements_per_cycle,8
 vperm,bench_cycles,9624
 vperm,bench_gather_round_cycles,94
@@ -11,19 +11,19 @@ vperm,bench_same_class_slide_elements_per_cycle,8
 vperm,bench_same_class_slide_stall_cycles,0
 vperm,bench_slide_elements_per_cycle,8
 vperm,bench_slide_pass_latency_cycles,16
-vperm,cell_area_um2,7346.19
-vperm,core_area_um2,195513
-vperm,die_area_um2,195513
+vperm,cell_area_um2,7795.5
+vperm,core_area_um2,200610
+vperm,die_area_um2,200610
 vperm,excepted_endpoints,1320
 vperm,exceptions,14
-vperm,hold_slack_ns,0.005764
+vperm,hold_slack_ns,0.008504
 vperm,max_delays_ns,0.943
 vperm,period_ns,0.943
-vperm,power_mw,267.377
-vperm,setup_slack_ns,0.006433
-vperm,synth_cells,32918
+vperm,power_mw,271.792
+vperm,setup_slack_ns,0.013629
+vperm,synth_cells,33015
 vperm,timed_endpoints,49728
-vperm,wire_length_um,914336
+vperm,wire_length_um,935345
 vperm_tile,bench_ahb_core_read_wait_states,5
 vperm_tile,bench_bank_stall_pct,0.63
 vperm_tile,bench_compress_elements_per_cycle,8
