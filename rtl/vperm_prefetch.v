@@ -33,7 +33,9 @@ module vperm_prefetch #(
   output [3:0]           arb_oldest_o,    // bank of the oldest entry while it waits for one
   output [31:0]          arb_addr_o,      // per bank, oldest pending entry
   input  [3:0]           arb_grant_i,     // per bank
+  input  [3:0]           arb_refused_i,   // per bank, offered and lost to another requester
   input  [255:0]         bank_rdata_i,
+  output                 head_late_o,     // oldest entry still waits two cycles after a refusal
 
   // SAME-WORD ORDER
   input  [ENTRIES-1:0]    hold_i,          // not offered this cycle
@@ -531,8 +533,38 @@ module vperm_prefetch #(
     end
   endgenerate
 
+  // REFUSED ENTRIES
+  // Results leave in request order, so a refusal of any entry holds the buffer once that entry is
+  // the oldest. Without the refusal its result would have come two cycles after it, so the head
+  // counts as late only from then on, which the register of the next head's flag gives.
+  reg  [ENTRIES-1:0]       refused_q;
+  reg                      head_refused_q;
+  wire [ENTRIES-1:0]       refused;
+  wire [POINTER_WIDTH-1:0] next_head = ~pop_i ? head_q
+                                     : ((head_q == LAST[POINTER_WIDTH-1:0]) ? {POINTER_WIDTH{1'b0}} : (head_q + 1'b1));
+
+  generate
+    for (a = 0; a < ENTRIES; a = a + 1) begin : g_refused
+      assign refused[a] = (select[a] & arb_refused_i[0])
+                        | (select[ENTRIES + a] & arb_refused_i[1])
+                        | (select[2*ENTRIES + a] & arb_refused_i[2])
+                        | (select[3*ENTRIES + a] & arb_refused_i[3]);
+    end
+  endgenerate
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      refused_q <= {ENTRIES{1'b0}};
+      head_refused_q <= 1'b0;
+    end else begin
+      refused_q <= (refused_q & ~push_entry) | refused;
+      head_refused_q <= refused_q[next_head] & valid_q[next_head];
+    end
+  end
+
   // HEAD
 
+  assign head_late_o = valid_q[head_q] & ~done_q[head_q] & head_refused_q & head_ripe;
   assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
   assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};

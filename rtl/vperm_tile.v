@@ -314,6 +314,7 @@ module vperm_tile #(
   wire [3:0]  store_oldest_request;
   wire [31:0] store_addr;
   wire [3:0]  store_grant;
+  wire        store_head_late;
   wire [3:0]  store_hold;
   wire [3:0]  store_entry_wait;
   wire [3:0]  store_entry_fresh;
@@ -345,7 +346,9 @@ module vperm_tile #(
     .arb_oldest_o  (store_oldest_request),
     .arb_addr_o    (store_addr),
     .arb_grant_i   (store_grant),
+    .arb_refused_i (store_request & bank_req & ~store_grant),
     .bank_rdata_i  (bank_rdata),
+    .head_late_o   (store_head_late),
     .hold_i        (store_hold),
     .entry_wait_o  (store_entry_wait),
     .entry_fresh_o (store_entry_fresh),
@@ -431,6 +434,7 @@ module vperm_tile #(
   wire [3:0]                  permute_read_oldest_request;
   wire [31:0]                 permute_read_addr;
   wire [3:0]                  permute_read_grant;
+  wire                        permute_read_head_late;
   wire [PERMUTE_READS-1:0]    permute_read_hold;
   wire [PERMUTE_READS-1:0]    permute_read_entry_fresh;
   wire [PERMUTE_READS*10-1:0] permute_read_entry_addr;
@@ -466,7 +470,9 @@ module vperm_tile #(
     .arb_oldest_o  (permute_read_oldest_request),
     .arb_addr_o    (permute_read_addr),
     .arb_grant_i   (permute_read_grant),
+    .arb_refused_i (permute_read_request & bank_req & ~permute_read_grant),
     .bank_rdata_i  (bank_rdata),
+    .head_late_o   (permute_read_head_late),
     .hold_i        (permute_read_hold),
     .entry_wait_o  (unused_permute_read_wait),
     .entry_fresh_o (permute_read_entry_fresh),
@@ -697,11 +703,13 @@ module vperm_tile #(
   );
 
   // BANK STALL
-  // A stall is a requester held off at its interface while its oldest request lost its bank to
+  // A stall is a requester held off at its interface while a request of its own lost its bank to
   // another requester in this cycle or the one before. The ready registers load the occupancy
   // after each grant, so the refusal that fills a buffer always comes a cycle ahead of the hold.
   // The lane write and the permute write free an entry at any grant, so for them it is enough
-  // that some entry asked and none was granted. The permute write's turns with the gather
+  // that some entry asked and none was granted. The store and permute reads free entries in
+  // request order, so a refusal of any entry also holds them while that entry is the oldest and
+  // its result is late, and in the cycle after. The permute write's turns with the gather
   // write-back are not counted.
   wire read0_refused = |(read0_request & bank_req) & ~read0_grant;
   wire read1_refused = |(read1_request & bank_req) & ~read1_grant;
@@ -718,6 +726,8 @@ module vperm_tile #(
   reg  store_refused_q;
   reg  permute_read_refused_q;
   reg  permute_write_refused_q;
+  reg  store_late_q;
+  reg  permute_read_late_q;
 
   always @(posedge clk_i) begin
     if (~rst_ni) begin
@@ -728,6 +738,8 @@ module vperm_tile #(
       store_refused_q <= 1'b0;
       permute_read_refused_q <= 1'b0;
       permute_write_refused_q <= 1'b0;
+      store_late_q <= 1'b0;
+      permute_read_late_q <= 1'b0;
     end else begin
       read0_refused_q <= read0_refused;
       read1_refused_q <= read1_refused;
@@ -736,6 +748,8 @@ module vperm_tile #(
       store_refused_q <= store_refused;
       permute_read_refused_q <= permute_read_refused;
       permute_write_refused_q <= permute_write_refused;
+      store_late_q <= store_head_late;
+      permute_read_late_q <= permute_read_head_late;
     end
   end
 
@@ -743,9 +757,10 @@ module vperm_tile #(
   wire held_read1 = ex_rd1_req_valid_i & ~ex_rd1_req_ready_o & (read1_refused | read1_refused_q);
   wire held_lane_write = ex_wr_valid_i & ~ex_wr_ready_o & (lane_write_refused | lane_write_refused_q);
   wire held_load_write = lsu_ld_valid_i & ~lsu_ld_ready_o & (load_write_refused | load_write_refused_q);
-  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o & (store_refused | store_refused_q);
+  wire held_store = lsu_st_req_valid_i & ~lsu_st_req_ready_o
+                  & (store_refused | store_refused_q | store_late_q);
   wire held_permute_read = queue_valid & permute_read_full
-                         & (permute_read_refused | permute_read_refused_q);
+                         & (permute_read_refused | permute_read_refused_q | permute_read_late_q);
   wire permute_write_blocked = permute_write_full & (permute_write_refused | permute_write_refused_q);
   wire held_permute_write = xbar_dst_valid_i & permute_write_blocked;
   wire held_elsewhere = held_read0 | held_read1 | held_lane_write | held_load_write | held_store
