@@ -357,7 +357,9 @@ module vperm_tile #(
   );
 
   // The response leaves through a two-entry buffer, so that the response ready from the port
-  // reaches only the buffer's own registers and never the prefetch pointers.
+  // reaches only the buffer's own registers and never the prefetch pointers. A ready without a
+  // valid head pops nothing in the buffer, so the ready alone drives its pop, and the head's
+  // valid stays out of the port's late path.
   vperm_output_buffer #(
     .WIDTH (64),
     .DEPTH (2)
@@ -368,7 +370,7 @@ module vperm_tile #(
     .push_i       (store_out_load),
     .push_data_i  (store_head_data),
     .ready_o      (store_out_ready),
-    .pop_i        (lsu_st_rsp_valid_o & lsu_st_rsp_ready_i),
+    .pop_i        (lsu_st_rsp_ready_i),
     .head_valid_o (lsu_st_rsp_valid_o),
     .head_data_o  (lsu_st_rsp_data_o)
   );
@@ -491,7 +493,8 @@ module vperm_tile #(
   wire        tag_last = permute_tag[0];
 
   // CROSSBAR SOURCE
-  // A two-entry output buffer keeps the crossbar's ready away from the prefetch pointers.
+  // A two-entry output buffer keeps the crossbar's ready away from the prefetch pointers. Its pop
+  // is the ready alone, as for the store response.
   wire xbar_src_room;
   wire xbar_src_load = permute_head_valid & ~tag_op & xbar_src_room;
   wire gather_load = permute_head_valid & tag_op;
@@ -508,7 +511,7 @@ module vperm_tile #(
     .push_i       (xbar_src_load),
     .push_data_i  (permute_head_data),
     .ready_o      (xbar_src_room),
-    .pop_i        (xbar_src_valid_o & xbar_src_ready_i),
+    .pop_i        (xbar_src_ready_i),
     .head_valid_o (xbar_src_valid_o),
     .head_data_o  (xbar_src_data_o)
   );
