@@ -188,7 +188,7 @@ priority  requesters                                             ties
 4         ``lsu_st`` read, permute read                          round robin
 ========  =====================================================  ===========
 
-Store reads keep up to four requests pending and permute reads up to 13.
+Store reads keep up to four requests pending and permute reads up to 14.
 They are served in any order as their banks come free, several banks in one
 cycle if they are free, and their results still leave in request order.
 Lane writes and permute writes are also performed in any order as their
@@ -461,11 +461,13 @@ Outputs
   * the own count,
   * the destination count (``seq_vd_consumed_i``),
   * the older writers' bound: for every older instruction of this block that
-    is still in flight and has passes of this group left to write, the
-    passes of this group below its own count. A gather, compress or reverse
-    bounds it at the first pass of this group that is also in its
-    destination group, until it completes. An older instruction with nothing
-    to write does not bound it.
+    is still in flight and whose destination group shares passes with this
+    group, the passes of this group below its own count, whether or not it
+    writes them (an older LMUL 8 gather into v24 with vl = 1 also bounds an
+    instruction that writes v28). A gather, compress or reverse bounds it at
+    the first pass of this group that is also in its destination group,
+    until it completes. An older instruction with nothing to write does not
+    bound it.
 
   Where the destination count is the smallest, the port follows it three
   cycles after it is presented: its input register, a register of the
@@ -792,6 +794,30 @@ AHB transfers
    * - core-domain register, address phase two or more cycles later
      - 4 to 7
      - OKAY
+   * - first core-domain register after a core reset, address phase sampled
+       at the 4th rising edge of ``hclk_i`` after ``rst_ni`` rises
+     - 10 to 13
+     - OKAY
+   * - first core-domain register after a core or fabric reset, address phase
+       sampled at the 5th rising edge of ``hclk_i`` after ``rst_ni`` or
+       ``hresetn_i`` rises
+     - 9 to 12
+     - OKAY
+   * - as above, at the 6th edge
+     - 8 to 11
+     - OKAY
+   * - as above, at the 7th edge
+     - 7 to 10
+     - OKAY
+   * - as above, at the 8th edge
+     - 6 to 9
+     - OKAY
+   * - as above, at the 9th edge
+     - 5 to 8
+     - OKAY
+   * - as above, at the 10th edge or later
+     - 4 to 7
+     - OKAY
 
 An ERROR response takes two cycles: ``ahb_hreadyout_o`` low with
 ``ahb_hresp_o`` high, then both high. For an illegal transfer these are the
@@ -803,9 +829,9 @@ A core-domain access crosses by a four-phase handshake. The fabric side
 captures the address, direction and write data in the first data-phase cycle
 and raises its request. The core side synchronizes the request through two
 flops, performs the access in the next cycle and raises its acknowledge, which
-the fabric side synchronizes through two flops. The data phase ends at the
-edge at which the fabric side sees the acknowledge high, and the fabric side
-lowers its request at that edge. The core side lowers its acknowledge when it
+the fabric side synchronizes through two flops. At the edge at which the
+fabric side sees the acknowledge high, it lowers its request and raises
+``ahb_hreadyout_o``, and the data phase ends at the next edge. The core side lowers its acknowledge when it
 sees the request low. The address and data stay stable until the acknowledge
 falls, and a new crossing starts only when the synchronized acknowledge is
 low.
@@ -820,6 +846,19 @@ access waits for: the falling request and acknowledge of the previous
 crossing and its own rising request and acknowledge. Four ``clk_i`` cycles
 (3.8 ns) fit in two ``hclk_i`` cycles, so an extra cycle on the core side adds
 no wait state, and each of the two on the fabric side adds one.
+
+The first access after a reset waits instead for the fabric side's start
+hold. After a core reset the fabric side sees the flag clear at the 4th edge,
+and after a fabric reset its logic leaves reset at the 4th edge. In both
+cases its first request rises at the 11th edge at the earliest (sections
+Core reset and Fabric reset), so an access sampled at edge n, from 4 to 9,
+takes 10 - n wait states more than one with no crossing before it. In
+simulation at 943 ps and 2.0 ns it took 10 or 11 at the 4th edge after a core
+reset, 9 or 10 at the 5th after either reset, and 4 or 5 from the 10th on.
+The upper bounds add one cycle for the flag's or the reset's synchronizer and
+one for the access's own acknowledge. If the flag's synchronizer takes the
+extra cycle, an access sampled at the 4th edge after a core reset sees the
+flag and is answered ERROR, as the flag row gives.
 
 
 Resets
@@ -1103,7 +1142,7 @@ port                     dir   width  meaning
 
 Every crossbar pass sends one element to every tile, so each tile retires
 exactly one element per pass. Without contention an element is written in
-the cycle after its handshake. The permute write queue holds four elements
+the cycle after its handshake. The permute write queue holds five elements
 and writes them in any order as their banks come free, and an element with
 ``xbar_dst_we_i`` low still enters the queue and is dropped without a bank.
 ``sts_xbar_done_o`` pulses once for every element, in handshake order, at

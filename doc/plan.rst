@@ -233,7 +233,7 @@ In the next cycle it is offered from there like a fresh entry, on its bank
 when no older entry asks that bank, and its same-word compare runs there.
 When it is not written in that cycle it moves into the lowest free entry,
 which keeps the waits that the compare found. The queue's ready counts the
-element in the input register, so the capacity stays four elements, and the
+element in the input register, so the capacity stays five elements, and the
 entries' clock gates are enabled from registers alone. Each crossbar element is still reported on
 ``sts_xbar_done_o`` in arrival order, once it and every older element have
 been written or dropped, because the top counts retirements per pass. The
