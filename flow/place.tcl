@@ -48,6 +48,22 @@ if {[info exists pinned_output_ports]} {
         $inst setLocation [$pin xMin] [$pin yMin]
         incr moved
       }
+
+      # The register's next-value gate follows it when it feeds nothing
+      # else. Left where global placement put it, it drove a long wire to
+      # the pin, and the crossbar's ready, which selects at that gate, reached
+      # u_xbar_src.head_q 16 ps late (tile layout of f29dd73).
+      set register [lindex $chain end]
+      set d_net [[$register findITerm D] getNet]
+      if {$d_net ne "NULL" && [llength [$d_net getITerms]] == 2} {
+        foreach iterm [$d_net getITerms] {
+          set gate [$iterm getInst]
+          if {[$iterm isOutputSignal] && ![[$gate getMaster] isSequential]} {
+            $gate setLocation [$pin xMin] [$pin yMin]
+            incr moved
+          }
+        }
+      }
     }
   }
   puts "output registers: $moved cells moved to their pins"
