@@ -43,6 +43,7 @@ module vperm_bank_arbiter #(
   output [3:0]   store_grant_o,
   input  [3:0]   permute_read_request_i,
   input  [31:0]  permute_read_addr_i,
+  input  [3:0]   permute_read_urgent_i,  // bank of the oldest permute read, which asks for it
   output [3:0]   permute_read_grant_o,
 
   // QUEUED REQUESTS
@@ -80,6 +81,7 @@ module vperm_bank_arbiter #(
   input  [PERMUTE_READS-1:0]    permute_read_entry_fresh_i,
   input  [PERMUTE_READS*10-1:0] permute_read_entry_addr_i,
   output [PERMUTE_READS-1:0]    permute_read_hold_o,
+  output [PERMUTE_READS-1:0]    permute_read_wait_o,         // recorded waits alone, from registers
 
   // BANKS
   output [3:0]   bank_req_o,
@@ -373,9 +375,11 @@ module vperm_bank_arbiter #(
   wire [READ_ENTRIES-1:0]    read_entry_fresh = {permute_read_entry_fresh_i, store_entry_fresh_i};
   wire [READ_ENTRIES*10-1:0] read_entry_addr = {permute_read_entry_addr_i, store_entry_addr_i};
   wire [READ_ENTRIES-1:0]    read_entry_hold;
+  wire [READ_ENTRIES-1:0]    read_entry_wait;
 
   assign store_hold_o = read_entry_hold[STORES-1:0];
   assign permute_read_hold_o = read_entry_hold[READ_ENTRIES-1:STORES];
+  assign permute_read_wait_o = read_entry_wait[READ_ENTRIES-1:STORES];
 
   generate
     for (k = 0; k < READ_ENTRIES; k = k + 1) begin : g_read_entry
@@ -404,10 +408,18 @@ module vperm_bank_arbiter #(
         end
       end
 
+      assign read_entry_wait[k] = (|lane_mask_q) | (|count_q);
       assign read_entry_hold[k] = read_entry_fresh[k] ? ((|lane_match) | (|load_match))
                                                       : ((|lane_mask_q) | (|count_q));
     end
   endgenerate
+
+  // LANE-READ TIES
+  // The lane read with more requests queued wins a tie, and the pointer decides only between equal
+  // queues. A port that lost a tie at an instruction boundary otherwise kept losing every later
+  // tie of the instruction, one cycle in four, with its queue full.
+  wire read0_deeper = |(read0_entry_valid_i & ~read1_entry_valid_i);
+  wire read1_deeper = |(read1_entry_valid_i & ~read0_entry_valid_i);
 
   // ROUND-ROBIN POINTERS
   // One pointer per bank and class; when set, the second member of the class wins a tie.
@@ -428,7 +440,13 @@ module vperm_bank_arbiter #(
       wire load_write = load_write_request_i[b] & ~head_hold[2];
       wire store = store_request_i[b];
       wire permute_read = permute_read_request_i[b];
+      // The oldest permute read's bank, when that read is certain to ask for it, is kept from the
+      // lane write, the permute write and the store read. Behind 14 entries and the stream's three
+      // accesses in four cycles, it otherwise lost its one free cycle of the bank and held the
+      // command FIFO.
+      wire urgent = permute_read_urgent_i[b];
       wire class1 = read0 | read1;
+      wire read1_first = read1_deeper | (~read0_deeper & read_turn_q[b]);
 
       // A lane read in its compare cycle keeps its bank from the lower classes even when the compare
       // holds it, so that the compare reaches only the lane reads' own grants. The bank stays idle
@@ -453,20 +471,20 @@ module vperm_bank_arbiter #(
       wire permute_write = permute_write_grant_i[b];
       wire free = ~class1_taken & ~class2 & ~permute_write;
 
-      assign grant_read0[b] = read0 & ~(read1 & read_turn_q[b]);
-      assign grant_read1[b] = read1 & ~(read0 & ~read_turn_q[b]);
-      assign lane_write_free_o[b] = ~class1_taken & ~(load_write_request_i[b] & write_turn_q[b] & ~head_waiting[2]);
+      assign grant_read0[b] = read0 & ~(read1 & read1_first);
+      assign grant_read1[b] = read1 & ~(read0 & ~read1_first);
+      assign lane_write_free_o[b] = ~class1_taken & ~urgent & ~(load_write_request_i[b] & write_turn_q[b] & ~head_waiting[2]);
       assign grant_load_write[b] = ~class1_taken & load_write & ~lane_write;
-      assign permute_write_free_o[b] = ~class1_taken & ~class2;
-      assign grant_store[b] = free & store & ~(permute_read & prefetch_turn_q[b]);
-      assign grant_permute_read[b] = free & permute_read & ~(store & ~prefetch_turn_q[b]);
+      assign permute_write_free_o[b] = ~class1_taken & ~class2 & ~urgent;
+      assign grant_store[b] = free & store & ~(permute_read & (prefetch_turn_q[b] | urgent));
+      assign grant_permute_read[b] = free & permute_read & ~(store & ~prefetch_turn_q[b] & ~urgent);
 
       // BANK CONTROL
       // The lane reads and the prefetching reads select their address from their requests. The
       // writers select from their grants, because an out-of-order writer may offer a bank that it
       // does not take. A bank without a request ignores its address and data.
-      wire        pick_read1 = read1 & (read_turn_q[b] | ~read0);
-      wire        pick_permute_read = permute_read & (prefetch_turn_q[b] | ~store);
+      wire        pick_read1 = read1 & (read1_first | ~read0);
+      wire        pick_permute_read = permute_read & (prefetch_turn_q[b] | urgent | ~store);
       wire [7:0]  read_addr = pick_read1 ? read1_addr_i : read0_addr_i;
       wire [7:0]  write_addr = lane_write ? lane_write_addr_i[b*8 +: 8] : load_write_addr_i;
       wire [63:0] write_data = lane_write ? lane_write_data_i : load_write_data_i;

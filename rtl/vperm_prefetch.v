@@ -39,6 +39,8 @@ module vperm_prefetch #(
 
   // SAME-WORD ORDER
   input  [ENTRIES-1:0]    hold_i,          // not offered this cycle
+  input  [ENTRIES-1:0]    wait_i,          // recorded waits alone, from registers
+  output [3:0]            arb_head_o,      // bank of the oldest entry, offered with no wait, from a register
   output [ENTRIES-1:0]    entry_wait_o,    // pushed and not yet granted
   output [ENTRIES-1:0]    entry_fresh_o,   // pushed in the previous cycle
   output [ENTRIES-1:0]    entry_grant_o,   // granted in this cycle
@@ -566,6 +568,22 @@ module vperm_prefetch #(
 
   assign head_late_o = valid_q[head_q] & ~done_q[head_q] & head_refused_q & head_ripe;
   assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
+  // HEAD FIRST
+  // The oldest entry's bank for the next cycle, when that entry will be offered there for certain:
+  // it is pending and not granted now, past its compare cycle and without a recorded wait, which
+  // only clears, and one data register is always kept for it.
+  reg [3:0] head_bank_q;
+  wire      head_next_first = pending[next_head] & ~issue[next_head] & ~entry_fresh_o[next_head] & ~wait_i[next_head];
+
+  always @(posedge clk_i) begin
+    if (~rst_ni) begin
+      head_bank_q <= 4'b0000;
+    end else begin
+      head_bank_q <= {4{head_next_first}} & entry_bank[next_head*4 +: 4];
+    end
+  end
+
+  assign arb_head_o = head_bank_q;
   assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];

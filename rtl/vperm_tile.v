@@ -315,6 +315,7 @@ module vperm_tile #(
   wire [31:0] store_addr;
   wire [3:0]  store_grant;
   wire        store_head_late;
+  wire [3:0]  unused_store_head_bank;
   wire [3:0]  store_hold;
   wire [3:0]  store_entry_wait;
   wire [3:0]  store_entry_fresh;
@@ -350,6 +351,8 @@ module vperm_tile #(
     .bank_rdata_i  (bank_rdata),
     .head_late_o   (store_head_late),
     .hold_i        (store_hold),
+    .wait_i        (4'b0000),
+    .arb_head_o    (unused_store_head_bank),
     .entry_wait_o  (store_entry_wait),
     .entry_fresh_o (store_entry_fresh),
     .entry_grant_o (store_entry_grant),
@@ -441,6 +444,8 @@ module vperm_tile #(
   wire [PERMUTE_READS-1:0]    permute_read_entry_fresh;
   wire [PERMUTE_READS*10-1:0] permute_read_entry_addr;
   wire [PERMUTE_READS-1:0]    unused_permute_read_wait;
+  wire [3:0]                  permute_read_urgent;
+  wire [PERMUTE_READS-1:0]    permute_read_wait;
   wire [PERMUTE_READS-1:0]    unused_permute_read_entry_grant;
 
   assign command_pop = command_valid & permute_read_ready;
@@ -476,6 +481,8 @@ module vperm_tile #(
     .bank_rdata_i  (bank_rdata),
     .head_late_o   (permute_read_head_late),
     .hold_i        (permute_read_hold),
+    .wait_i        (permute_read_wait),
+    .arb_head_o    (permute_read_urgent),
     .entry_wait_o  (unused_permute_read_wait),
     .entry_fresh_o (permute_read_entry_fresh),
     .entry_grant_o (unused_permute_read_entry_grant),
@@ -667,6 +674,7 @@ module vperm_tile #(
     .store_grant_o               (store_grant),
     .permute_read_request_i      (permute_read_request),
     .permute_read_addr_i         (permute_read_addr),
+    .permute_read_urgent_i       (permute_read_urgent),
     .permute_read_grant_o        (permute_read_grant),
     .read0_fresh_addr_i          (read0_fresh_addr),
     .read1_fresh_addr_i          (read1_fresh_addr),
@@ -699,6 +707,7 @@ module vperm_tile #(
     .permute_read_entry_fresh_i  (permute_read_entry_fresh),
     .permute_read_entry_addr_i   (permute_read_entry_addr),
     .permute_read_hold_o         (permute_read_hold),
+    .permute_read_wait_o         (permute_read_wait),
     .bank_req_o                  (bank_req),
     .bank_we_o                   (bank_we),
     .bank_addr_o                 (bank_addr),
