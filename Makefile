@@ -252,4 +252,5 @@ clean-tile:
 
 include tools/top.mk
 include tools/checks.mk
+include tools/draws.mk
 include signoff.mk
