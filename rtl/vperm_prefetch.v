@@ -571,16 +571,14 @@ module vperm_prefetch #(
   // HEAD FIRST
   // The oldest entry's bank for the next cycle, when that entry will be offered there for certain:
   // it is pending and not granted now, past its compare cycle and without a recorded wait, which
-  // only clears, and one data register is always kept for it.
+  // only clears, and one data register is always kept for it. The register has no reset of its
+  // own, because the reset's port path to it was the tile's longest: it loads from registers that
+  // are reset, and so holds 0 from the second cycle of a reset on.
   reg [3:0] head_bank_q;
   wire      head_next_first = pending[next_head] & ~issue[next_head] & ~entry_fresh_o[next_head] & ~wait_i[next_head];
 
   always @(posedge clk_i) begin
-    if (~rst_ni) begin
-      head_bank_q <= 4'b0000;
-    end else begin
-      head_bank_q <= {4{head_next_first}} & entry_bank[next_head*4 +: 4];
-    end
+    head_bank_q <= {4{head_next_first}} & entry_bank[next_head*4 +: 4];
   end
 
   assign arb_head_o = head_bank_q;
