@@ -1,10 +1,17 @@
 // PROBE
-// Requesters a tile holds off in the cycle, by the definition of the interface document (Registers),
-// restated: a requester counts when it is held at its interface and its oldest request was refused
-// its bank by another requester in this cycle or in the cycle before. Computed from the tile's ports
-// and the request, offer and grant wires beside its arbiter and queues, never from the tile's own
-// held-off flags.
-module vperm_stall_probe (
+// Requesters a tile holds off in the cycle, by the bank-stall rule of the interface document
+// (Registers). A requester counts when it is held at its interface and its request was refused its
+// bank by another requester in this cycle or in the one before: for the lane write and the permute
+// write some entry asked and none was granted, and for the store and permute reads their oldest
+// entry itself was refused. The store and permute reads free their entries in request order, so
+// they also count when their oldest entry was late in the cycle before: its result not yet in, a
+// refusal of it at least two cycles earlier, and for the permute read its push at least four cycles
+// earlier. Computed from the tile's ports, the request, grant and bank request wires beside its
+// arbiter, the arbiter's same-word holds, and a model of the store and permute read entries in push
+// order, never from the tile's own held-off flags or refusal registers.
+module vperm_stall_probe #(
+  parameter int PERMUTE_READS = 14
+) (
   input        clk_i,
   input        rst_ni,
 
@@ -31,23 +38,31 @@ module vperm_stall_probe (
   input  [3:0] permute_write_grant,
   input        lsu_st_req_valid_i,
   input        lsu_st_req_ready_o,
-  input  [3:0] store_oldest_request,
+  input  [9:0] lsu_st_req_addr_i,
+  input  [3:0] store_request,
   input  [3:0] store_grant,
+  input  [3:0] store_hold,
   input        queue_valid,
   input        permute_read_full,
-  input  [3:0] permute_read_oldest_request,
+  input  [3:0] permute_read_request,
   input  [3:0] permute_read_grant,
+  input  [PERMUTE_READS-1:0] permute_read_hold,
   input  [3:0] bank_req,
 
   // response readies and the tile's reported flag, for the port-hold check
   input        ex_rd0_rsp_ready_i,
   input        ex_rd1_rsp_ready_i,
+  input        lsu_st_rsp_valid_o,
   input        lsu_st_rsp_ready_i,
   input        sts_bank_stall_o,
 
-  // occupancy from port handshakes
+  // commands, crossbar source and ring, for the permute read entries and the occupancy
   input        cmd_valid_i,
   input        cmd_op_i,
+  input  [4:0] cmd_src_reg_i,
+  input  [4:0] cmd_row_i,
+  input        cmd_zero_i,
+  input        cmd_use_index_i,
   input        sts_cmd_pop_o,
   input        sts_xbar_done_o,
   input        xbar_src_valid_o,
@@ -56,19 +71,150 @@ module vperm_stall_probe (
   input        ring_in_last_i,
   input        sts_round_done_o,
 
-  output [6:0] held,
-  output [4:0] port_held,      // lane and load/store ports held with every response ready high
-  output       port_flag,      // sts_bank_stall_o, the tile's report of the cycle before
+  output logic [6:0] held,        // of the cycle before
+  output logic       unknown,     // a probed control wire was unknown in the cycle before
+  output [4:0] port_held,         // lane and load/store ports held with every response ready high
+  output logic store_quiet,       // the cycle before ended a run of STORE_QUIET quiet store cycles
+  output       port_flag,         // sts_bank_stall_o, the tile's report of the cycle before
   output       write_back,
   output [63:0] occupancy
 );
 
-  // HELD OFF
-  // In-order requesters and the out-of-order writers are refused when a bank they ask for is taken
-  // and they get none. The store and permute reads free their entries in request order, so only
-  // their oldest entry counts. A port's ready is a register loaded with the occupancy after the
-  // previous cycle's grants, so the refusal that fills a buffer comes one cycle ahead of the hold:
-  // a held requester counts when it was refused in this cycle or in the one before.
+  localparam int STORES      = 4;
+  localparam int BUFFER      = 2;   // store response and crossbar source buffers
+  localparam int STORE_QUIET = 8;
+
+  // ENTRY MODEL
+  // One object for the store read and one for the permute read. A bank is offered the oldest entry
+  // of that bank that waits for its read and is not held for the word order. An entry's place in
+  // the ring, which indexes the arbiter's hold bits, is its push count modulo the depth. The result
+  // is in two cycles after the grant, and the oldest entry leaves once its result is in, for the
+  // permute read not before the fourth cycle after its push, and through a two-entry output buffer
+  // when it has room. The buffer's occupancy follows from the pushes and the port's handshakes.
+  typedef struct {
+    int     place;
+    int     bank;
+    bit     skip;       // nothing to read, the result is in from the cycle after the push
+    bit     buffered;   // leaves through the output buffer
+    longint pushed;
+    longint granted;    // -1 while it waits
+    longint result_at;  // -1 while it waits
+    longint refused;    // first refusal, -1 if none
+  } entry_t;
+
+  class read_entries;
+    string  name;
+    int     depth;
+    bit     ripe_rule;         // a result leaves no earlier than the fourth cycle after its push
+    bit     exact_requests;    // every bank with a waiting entry is requested
+    entry_t entries [$];
+    int     pushes;
+    int     buffer_count;
+    bit     started;
+    bit     head_refused;
+    bit     head_late;
+    bit     head_refused_before;
+    bit     head_late_before;
+
+    function new(string name, int depth, bit ripe_rule, bit exact_requests);
+      this.name = name;
+      this.depth = depth;
+      this.ripe_rule = ripe_rule;
+      this.exact_requests = exact_requests;
+      reset();
+    endfunction
+
+    function void reset();
+      entries.delete();
+      pushes = 0;
+      buffer_count = 0;
+      started = 1'b0;
+      head_refused = 1'b0;
+      head_late = 1'b0;
+      head_refused_before = 1'b0;
+      head_late_before = 1'b0;
+    endfunction
+
+    function void push(int bank, bit skip, bit buffered, longint at);
+      entry_t entry;
+      entry.place = pushes % depth;
+      entry.bank = bank;
+      entry.skip = skip;
+      entry.buffered = buffered;
+      entry.pushed = at;
+      entry.granted = skip ? at : -1;
+      entry.result_at = skip ? at + 1 : -1;
+      entry.refused = -1;
+      entries.push_back(entry);
+      pushes++;
+    endfunction
+
+    function bit result_in(entry_t entry, longint t);
+      return entry.result_at >= 0 && entry.result_at <= t;
+    endfunction
+
+    // One cycle t. Returns what disagrees with the tile's wires, or an empty string.
+    function string step(longint t, logic ready, logic [3:0] request, logic [3:0] grant, logic [3:0] bank_req,
+                         logic [15:0] hold, logic buffer_valid, logic buffer_pop);
+      string problem;
+      int selected;
+      bit room;
+      problem = "";
+      head_refused_before = head_refused;
+      head_late_before = head_late;
+
+      // occupancy against the tile's readies
+      if (started && ready !== (entries.size() < depth))
+        problem = $sformatf("%s ready %b with %0d entries in the model", name, ready, entries.size());
+      if (started && buffer_valid !== (buffer_count > 0))
+        problem = $sformatf("%s output valid %b with %0d results in the model's buffer", name, buffer_valid, buffer_count);
+      room = started && buffer_count < BUFFER;
+
+      // oldest entry
+      head_refused = 1'b0;
+      head_late = entries.size() != 0 && entries[0].refused >= 0 && entries[0].refused <= t - 2
+                  && !result_in(entries[0], t) && (!ripe_rule || entries[0].pushed <= t - 4);
+
+      // offers, refusals and grants
+      for (int k = 0; k < 4; k++) begin
+        selected = -1;
+        foreach (entries[e])
+          if (entries[e].granted < 0 && entries[e].bank == k && !hold[entries[e].place]) begin
+            selected = e;
+            break;
+          end
+        if (request[k] === 1'b1 && selected < 0)
+          problem = $sformatf("%s requests bank %0d with no entry of the model waiting there", name, k);
+        if (exact_requests && request[k] === 1'b0 && selected >= 0)
+          problem = $sformatf("%s does not request bank %0d, where the model's entry %0d waits", name, k, selected);
+        if (selected >= 0 && request[k] && bank_req[k] && !grant[k]) begin
+          if (entries[selected].refused < 0)
+            entries[selected].refused = t;
+          head_refused |= selected == 0;
+        end
+        if (selected >= 0 && grant[k]) begin
+          entries[selected].granted = t;
+          entries[selected].result_at = t + 2;
+        end
+      end
+
+      // the oldest result leaves
+      if (entries.size() != 0 && result_in(entries[0], t) && (!ripe_rule || entries[0].pushed <= t - 4)
+          && (!entries[0].buffered || room)) begin
+        buffer_count += int'(entries[0].buffered);
+        void'(entries.pop_front());
+      end
+      buffer_count -= int'(buffer_pop === 1'b1);
+      started = 1'b1;
+      return problem;
+    endfunction
+  endclass
+
+  function automatic int bank_of(bit [9:0] address);
+    return (int'(address[4:0]) + int'(address[9:5]) + int'(address[9:5]) / 4 + int'(address[9:5]) / 16) % 4;
+  endfunction
+
+  // HELD AT THE INTERFACE
   wire [6:0] full = {queue_valid & permute_read_full,
                      lsu_st_req_valid_i & ~lsu_st_req_ready_o,
                      xbar_dst_valid_i & permute_write_full,
@@ -76,23 +222,97 @@ module vperm_stall_probe (
                      ex_wr_valid_i & ~ex_wr_ready_o,
                      ex_rd1_req_valid_i & ~ex_rd1_req_ready_o,
                      ex_rd0_req_valid_i & ~ex_rd0_req_ready_o};
-  wire [6:0] refused = {|(permute_read_oldest_request & bank_req) & ~|(permute_read_oldest_request & permute_read_grant),
-                        |(store_oldest_request & bank_req) & ~|(store_oldest_request & store_grant),
-                        |(permute_write_offer & bank_req) & ~|permute_write_grant,
+
+  // In-order requesters and the out-of-order writers are refused when a bank they ask for is taken
+  // and they get none. A port's ready is a register loaded with the occupancy after the previous
+  // cycle's grants, so the refusal that fills a buffer comes one cycle ahead of the hold.
+  wire [4:0] refused = {|(permute_write_offer & bank_req) & ~|permute_write_grant,
                         |(load_write_request & bank_req) & ~load_write_grant,
                         |(lane_write_offer & bank_req) & ~|lane_write_grant,
                         |(read1_request & bank_req) & ~read1_grant,
                         |(read0_request & bank_req) & ~read0_grant};
-  reg  [6:0] refused_before;
+
+  // The model runs in the clock edge's own step, so its verdict for a cycle is registered and
+  // shown in the next one.
+  read_entries store = new("store read", STORES, 1'b0, 1'b1);
+  read_entries permute = new("permute read", PERMUTE_READS, 1'b1, 1'b0);
+
+  typedef struct {
+    bit       op;
+    bit [9:0] address;
+    bit       skip;
+  } command_t;
+
+  command_t        waiting [$];
+  longint          cycle = 0;
+  logic [4:0]      refused_before;
+  int              quiet_run;
+  int              model_problems = 0;
+  bit              reset_seen = 1'b0;
 
   always @(posedge clk_i) begin
-    if (!rst_ni)
-      refused_before <= 7'd0;
-    else
-      refused_before <= refused;
-  end
+    command_t command;
+    string    problem;
+    string    store_problem;
+    string    permute_problem;
+    logic [6:0] held_now;
+    // Nothing is judged before the tile's first reset, which starts its registers.
+    if (rst_ni !== 1'b1 || !reset_seen) begin
+      reset_seen |= rst_ni === 1'b0;
+      store.reset();
+      permute.reset();
+      waiting.delete();
+      refused_before = 5'd0;
+      quiet_run = 0;
+      held <= 7'd0;
+      unknown <= 1'b0;
+      store_quiet <= 1'b0;
+    end else begin
+      unknown <= $isunknown({full, refused, store_request, store_grant, store_hold, permute_read_request,
+                             permute_read_grant, permute_read_hold, bank_req, lsu_st_rsp_valid_o,
+                             lsu_st_rsp_ready_i, xbar_src_valid_o, xbar_src_ready_i, sts_cmd_pop_o, cmd_valid_i});
 
-  assign held = full & (refused | refused_before);
+      // the command that entered the permute read entries in the cycle before
+      problem = "";
+      if (sts_cmd_pop_o === 1'b1) begin
+        if (waiting.size() == 0)
+          problem = "a command entered the permute read entries with none seen on the command port";
+        else begin
+          command = waiting.pop_front();
+          permute.push(bank_of(command.address), command.skip, !command.op, cycle - 1);
+        end
+      end
+
+      store_problem = store.step(cycle, lsu_st_req_ready_o, store_request, store_grant, bank_req, 16'(store_hold),
+                                 lsu_st_rsp_valid_o, lsu_st_rsp_valid_o & lsu_st_rsp_ready_i);
+      permute_problem = permute.step(cycle, ~permute_read_full, permute_read_request, permute_read_grant, bank_req,
+                                     16'(permute_read_hold), xbar_src_valid_o, xbar_src_valid_o & xbar_src_ready_i);
+      problem = {problem, (problem != "" && store_problem != "") ? "; " : "", store_problem};
+      problem = {problem, (problem != "" && permute_problem != "") ? "; " : "", permute_problem};
+      if (lsu_st_req_valid_i === 1'b1 && lsu_st_req_ready_o === 1'b1)
+        store.push(bank_of(lsu_st_req_addr_i), 1'b0, 1'b1, cycle);
+      if (cmd_valid_i === 1'b1)
+        waiting.push_back('{op: cmd_op_i, address: {cmd_src_reg_i, cmd_row_i},
+                           skip: cmd_op_i ? cmd_use_index_i : cmd_zero_i});
+      if (problem != "") begin
+        model_problems++;
+        if (model_problems <= 2)
+          vperm_tb.fail("stall count", $sformatf("%m, cycle %0d: the entry model has lost the tile: %s", cycle, problem));
+      end
+
+      held_now[4:0] = full[4:0] & (refused | refused_before);
+      held_now[5] = full[5] & (store.head_refused | store.head_refused_before | store.head_late_before);
+      held_now[6] = full[6] & (permute.head_refused | permute.head_refused_before | permute.head_late_before);
+      held <= held_now;
+      refused_before = refused;
+
+      // A store hold is judged only well away from a response wait and a same-word wait, which
+      // can hold the port for up to three cycles after they end with no bank refused.
+      quiet_run = (lsu_st_rsp_ready_i === 1'b1 && store_hold == 4'd0 && model_problems == 0) ? quiet_run + 1 : 0;
+      store_quiet <= quiet_run >= STORE_QUIET;
+    end
+    cycle++;
+  end
 
   // PORT HOLDS
   // Lane and load/store ports with valid high and ready low while every response ready of the tile
@@ -154,7 +374,6 @@ module vperm_stall_probe (
 
 endmodule
 
-
 // COUNT
 // Mirrors STALL_CYCLES from the probes: the held-off flag of every tile, four cycles late, counted
 // while the counters run and cleared with them. The workload run reads STALL_CYCLES and the two
@@ -162,13 +381,15 @@ endmodule
 module vperm_stall_count;
   localparam int TILES      = 8;
   localparam int REQUESTERS = 7;
-  localparam int LAG        = 4;   // tile flag, tile status register, mid-block, top status, counter
+  localparam int LAG        = 3;   // four cycles to the counter, less the probe's own register
 
   wire [REQUESTERS-1:0] held [TILES];
   wire [63:0]           occupancy [TILES];
   wire [TILES-1:0]      write_back;
   wire [4:0]            port_held [TILES];
   wire [TILES-1:0]      port_flag;
+  wire [TILES-1:0]      store_quiet;
+  wire [TILES-1:0]      unknown;
 
   assign held[0] = vperm_tb.dut.u_tile0.u_stall_probe.held;
   assign held[1] = vperm_tb.dut.u_tile1.u_stall_probe.held;
@@ -204,6 +425,22 @@ module vperm_stall_count;
   assign port_flag[5] = vperm_tb.dut.u_tile5.u_stall_probe.port_flag;
   assign port_flag[6] = vperm_tb.dut.u_tile6.u_stall_probe.port_flag;
   assign port_flag[7] = vperm_tb.dut.u_tile7.u_stall_probe.port_flag;
+  assign store_quiet[0] = vperm_tb.dut.u_tile0.u_stall_probe.store_quiet;
+  assign store_quiet[1] = vperm_tb.dut.u_tile1.u_stall_probe.store_quiet;
+  assign store_quiet[2] = vperm_tb.dut.u_tile2.u_stall_probe.store_quiet;
+  assign store_quiet[3] = vperm_tb.dut.u_tile3.u_stall_probe.store_quiet;
+  assign store_quiet[4] = vperm_tb.dut.u_tile4.u_stall_probe.store_quiet;
+  assign store_quiet[5] = vperm_tb.dut.u_tile5.u_stall_probe.store_quiet;
+  assign store_quiet[6] = vperm_tb.dut.u_tile6.u_stall_probe.store_quiet;
+  assign store_quiet[7] = vperm_tb.dut.u_tile7.u_stall_probe.store_quiet;
+  assign unknown[0] = vperm_tb.dut.u_tile0.u_stall_probe.unknown;
+  assign unknown[1] = vperm_tb.dut.u_tile1.u_stall_probe.unknown;
+  assign unknown[2] = vperm_tb.dut.u_tile2.u_stall_probe.unknown;
+  assign unknown[3] = vperm_tb.dut.u_tile3.u_stall_probe.unknown;
+  assign unknown[4] = vperm_tb.dut.u_tile4.u_stall_probe.unknown;
+  assign unknown[5] = vperm_tb.dut.u_tile5.u_stall_probe.unknown;
+  assign unknown[6] = vperm_tb.dut.u_tile6.u_stall_probe.unknown;
+  assign unknown[7] = vperm_tb.dut.u_tile7.u_stall_probe.unknown;
 
   assign write_back[0] = vperm_tb.dut.u_tile0.u_stall_probe.write_back;
   assign write_back[1] = vperm_tb.dut.u_tile1.u_stall_probe.write_back;
@@ -221,7 +458,7 @@ module vperm_stall_count;
   string names [REQUESTERS] = '{"ex_rd0", "ex_rd1", "ex_wr", "lsu_ld", "permute write", "lsu_st", "permute read"};
 
   bit [REQUESTERS*TILES-1:0] delayed [LAG];
-  bit [TILES-1:0]            delayed_write_back [LAG];
+  bit [TILES-1:0]            delayed_write_back [LAG + 1];
   longint unsigned           permute_write_in_write_back;
   longint unsigned           by_tile [REQUESTERS][TILES];
   longint unsigned           by_requester [REQUESTERS];
@@ -235,7 +472,8 @@ module vperm_stall_count;
   bit [4:0]                  port_held_before [TILES] = '{default: 5'd0};
   longint unsigned           port_holds [5] = '{default: 0};   // held cycles of each port over every tile
   longint unsigned           port_misses = 0;     // of them, without the tile's flag one cycle later
-  longint unsigned           store_unreported = 0;   // lsu_st alone held, without the flag
+  longint unsigned           store_judged = 0;       // lsu_st holds away from a response or same-word wait
+  longint unsigned           store_unreported = 0;   // lsu_st alone held near a response or same-word wait, without the flag
 
   // requests waiting for a bank by port, command FIFO, PREADs in the window, elements not retired
   function automatic string occupancy_text(int t);
@@ -258,20 +496,21 @@ module vperm_stall_count;
     for (int t = 0; t < TILES; t++)
       now[t * REQUESTERS +: REQUESTERS] = held[t];
     counted = delayed[LAG - 1];
-    counted_write_back = delayed_write_back[LAG - 1];
+    counted_write_back = delayed_write_back[LAG];
     /*verilator unroll_disable*/
-    for (int k = LAG - 1; k > 0; k--) begin
+    for (int k = LAG - 1; k > 0; k--)
       delayed[k] = delayed[k - 1];
+    /*verilator unroll_disable*/
+    for (int k = LAG; k > 0; k--)
       delayed_write_back[k] = delayed_write_back[k - 1];
-    end
     delayed[0] = now;
     delayed_write_back[0] = write_back;
 
     // A wire that the bind names and the tile lacks is left floating, so every probed value must be known.
-    if (core_reset_n && $isunknown(now) && !unknown_seen) begin
+    if (core_reset_n && ($isunknown(now) || unknown != '0) && !unknown_seen) begin
       unknown_seen = 1'b1;
-      vperm_tb.fail("stall count", $sformatf("a probed wire is unknown in cycle %0d (held %b): the tile lacks a wire that the bind names",
-                    vperm_tb.cycle, now));
+      vperm_tb.fail("stall count", $sformatf("a probed wire is unknown in cycle %0d (held %b, tiles with an unknown control wire %b): the tile lacks a wire that the bind names",
+                    vperm_tb.cycle - 1, now, unknown));
     end
 
     if (!core_reset_n || counters_clear) begin
@@ -306,7 +545,7 @@ module vperm_stall_count;
       held_now = $countones(now);
       if (held_now > worst) begin
         worst = held_now;
-        worst_cycle = vperm_tb.cycle;
+        worst_cycle = vperm_tb.cycle - 1;
         worst_text = "";
         /*verilator unroll_disable*/
         for (int t = 0; t < TILES; t++)
@@ -320,10 +559,11 @@ module vperm_stall_count;
   // low, every response ready high) must be reported on that tile's sts_bank_stall_o in the next
   // cycle, over the whole run out of reset, counters enabled or not. Each of these frees at most one
   // request a cycle, so a full buffer behind a served request cannot stay full: a hold follows a
-  // cycle in which the oldest request was refused, which the rule counts. The lsu_st port is only
-  // counted here and not judged: its entries are read several banks a cycle and freed in request
-  // order, so a refusal of a younger entry can fill it two or more cycles later while its oldest
-  // entry is not refused, and the rule does not count that hold.
+  // cycle in which the oldest request was refused, which the rule counts. The lsu_st port frees its
+  // entries in request order, and without a bank refusal a store read is done three cycles after
+  // its push, so the port is held only behind a refused entry, a response wait or a same-word wait.
+  // Its holds are judged where the probe saw neither wait for the last eight cycles, and the others
+  // are counted apart.
   always @(posedge vperm_tb.clk_i) begin
     /*verilator unroll_disable*/
     for (int t = 0; t < TILES; t++) begin
@@ -331,7 +571,8 @@ module vperm_stall_count;
         /*verilator unroll_disable*/
         for (int p = 0; p < 5; p++)
           port_holds[p] += longint'(port_held_before[t][p]);
-        if (port_flag[t] !== 1'b1 && port_held_before[t][4] && port_held_before[t][3:0] == 4'd0)
+        store_judged += longint'(port_held_before[t][4] && store_quiet[t] === 1'b1);
+        if (port_flag[t] !== 1'b1 && port_held_before[t][4] && port_held_before[t][3:0] == 4'd0 && store_quiet[t] !== 1'b1)
           store_unreported++;
         else if (port_flag[t] !== 1'b1) begin
           port_misses++;
@@ -355,8 +596,8 @@ module vperm_stall_count;
   endfunction
 
   final begin
-    $display("independent stall count at the end of the run: port holds ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles), %0d judged without the tile's flag, lsu_st alone without it %0d (not judged)",
-             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], port_misses, store_unreported);
+    $display("independent stall count at the end of the run: port holds ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles, lsu_st judged in %0d), %0d judged without the tile's flag, lsu_st alone near a response or same-word wait without it %0d (not judged)",
+             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], store_judged, port_misses, store_unreported);
   end
 
   // Judged when the workload run has read STALL_CYCLES with the counters frozen.
@@ -376,9 +617,9 @@ module vperm_stall_count;
              permute_write_in_write_back, by_requester[4]);
     $display("independent stall count: most requesters held off in one cycle %0d, in cycle %0d; occupancy then:%s",
              worst, worst_cycle, worst_text);
-    $display("independent stall count: lane and load/store port holds so far ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles), %0d without the tile's flag",
-             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], port_misses);
-    $display("independent stall count: lsu_st alone held without the tile's flag in %0d tile-cycles so far (not judged)",
+    $display("independent stall count: lane and load/store port holds so far ex_rd0 %0d ex_rd1 %0d ex_wr %0d lsu_ld %0d lsu_st %0d (tile-cycles, lsu_st judged in %0d), %0d judged without the tile's flag",
+             port_holds[0], port_holds[1], port_holds[2], port_holds[3], port_holds[4], store_judged, port_misses);
+    $display("independent stall count: lsu_st alone held near a response or same-word wait without the tile's flag in %0d tile-cycles so far (not judged)",
              store_unreported);
     if (window != vperm_tb.stall_register_cycles)
       vperm_tb.fail("CYCLES", $sformatf("independent count ran %0d cycles, CYCLES reads %0d", window,
@@ -418,19 +659,27 @@ bind vperm_tile vperm_stall_probe u_stall_probe (
   .permute_write_grant         (permute_write_grant),
   .lsu_st_req_valid_i          (lsu_st_req_valid_i),
   .lsu_st_req_ready_o          (lsu_st_req_ready_o),
-  .store_oldest_request        (store_oldest_request),
+  .lsu_st_req_addr_i           (lsu_st_req_addr_i),
+  .store_request               (store_request),
   .store_grant                 (store_grant),
+  .store_hold                  (store_hold),
   .queue_valid                 (queue_valid),
   .permute_read_full           (permute_read_full),
-  .permute_read_oldest_request (permute_read_oldest_request),
+  .permute_read_request        (permute_read_request),
   .permute_read_grant          (permute_read_grant),
+  .permute_read_hold           (permute_read_hold),
   .bank_req                    (bank_req),
   .ex_rd0_rsp_ready_i          (ex_rd0_rsp_ready_i),
   .ex_rd1_rsp_ready_i          (ex_rd1_rsp_ready_i),
+  .lsu_st_rsp_valid_o          (lsu_st_rsp_valid_o),
   .lsu_st_rsp_ready_i          (lsu_st_rsp_ready_i),
   .sts_bank_stall_o            (sts_bank_stall_o),
   .cmd_valid_i                 (cmd_valid_i),
   .cmd_op_i                    (cmd_op_i),
+  .cmd_src_reg_i               (cmd_src_reg_i),
+  .cmd_row_i                   (cmd_row_i),
+  .cmd_zero_i                  (cmd_zero_i),
+  .cmd_use_index_i             (cmd_use_index_i),
   .sts_cmd_pop_o               (sts_cmd_pop_o),
   .sts_xbar_done_o             (sts_xbar_done_o),
   .xbar_src_valid_o            (xbar_src_valid_o),
@@ -439,7 +688,9 @@ bind vperm_tile vperm_stall_probe u_stall_probe (
   .ring_in_last_i              (ring_in_last_i),
   .sts_round_done_o            (sts_round_done_o),
   .held                        (),
+  .unknown                     (),
   .port_held                   (),
+  .store_quiet                 (),
   .port_flag                   (),
   .write_back                  (),
   .occupancy                   ()

@@ -3393,6 +3393,7 @@ module vperm_tb;
     order_lane_write_past_waiting(0);
     order_store_against_lane_writes(8);
     pair_streams_at_block();
+    store_streams_at_block();
     check_group(0, 8);
     direct_tile_cases();
   endtask
@@ -3807,9 +3808,9 @@ module vperm_tb;
   // PORT HOLDS AT THE BLOCK
   // Cycles in which an ex_rd0, ex_rd1, ex_wr or lsu_ld port of some tile is held (valid high, ready
   // low) while every response ready is high, from the block's ports alone, so that the count also
-  // runs on the netlists. An lsu_st hold is counted apart: its entries are read several banks a cycle
-  // and freed in request order, so a refusal of a younger entry can hold the port two or more cycles
-  // later while its oldest entry is not refused, which the stall rule does not count.
+  // runs on the netlists. An lsu_st hold is counted apart: a store read also waits for older writes
+  // of its word, which holds the port with no bank refused, so its holds are compared with
+  // STALL_CYCLES only where nothing is written.
   bit              port_watch = 1'b0;
   longint unsigned port_held_at [$];
   longint unsigned store_held_at [$];
@@ -3875,6 +3876,46 @@ module vperm_tb;
         fail("STALL_CYCLES", $sformatf("%s streams on bank 2 in every tile: STALL_CYCLES %0d, a port held in %0d cycles",
              pass == 0 ? "ex_wr and lsu_ld" : "ex_rd0 and ex_rd1", stalls, port_held_at.size()));
     end
+  endtask
+
+  // STORE STREAMS AT THE BLOCK
+  // Every tile takes 400 store reads of v2, one a cycle over banks 0 to 3, while its lane read ports
+  // get reads of v3 in about 15% of the cycles, every response ready and nothing written. A lane
+  // read takes its bank ahead of a store read, and a store read that loses it holds the store port
+  // once it is the oldest entry and late. STALL_CYCLES, cleared before the streams and read after
+  // they have drained, must equal the cycles in which some tile's lsu_st port is held.
+  task automatic store_streams_at_block();
+    bit [31:0] stalls;
+    int lane_reads;
+    clear_counters();
+    port_watch_start();
+    lane_reads = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 400; k++) begin
+      /*verilator unroll_disable*/
+      for (int t = 0; t < tiles; t++) begin
+        push_read(t, CH_ST, word_address(2, k % NUM_ROWS), MODE_MODEL, 0, -1);
+        if (random_below(100) < 15) begin
+          push_read(t, random_below(2) == 0 ? CH_RD0 : CH_RD1, word_address(3, random_below(NUM_ROWS)), MODE_MODEL, 0, -1);
+          lane_reads++;
+        end
+      end
+      tick(1);
+    end
+    wait_until_ports_idle(2000);
+    tick(8);
+    port_watch = 1'b0;
+    ahb_read(REG_STALLS, stalls);
+    $display("block store streams with lane reads in %0d of %0d tile-cycles: lsu_st of some tile held in %0d cycles, STALL_CYCLES %0d",
+             lane_reads, 400 * tiles, store_held_at.size(), stalls);
+    if (store_held_at.size() == 0)
+      fail("bench", "block store streams: no store port was held, so STALL_CYCLES was not exercised");
+    if (response_low_cycles != 0 || port_held_at.size() != 0)
+      fail("bench", $sformatf("block store streams: %0d cycles with a response ready low, %0d with a lane or load port held",
+           response_low_cycles, port_held_at.size()));
+    if (stalls != store_held_at.size())
+      fail("STALL_CYCLES", $sformatf("store streams with lane reads in every tile: STALL_CYCLES %0d, lsu_st of some tile held in %0d cycles",
+           stalls, store_held_at.size()));
   endtask
 
   // WORKLOAD
@@ -5034,13 +5075,31 @@ module vperm_tb;
   // A requester counts in a cycle when it is held at its interface and its oldest request was
   // refused its bank by another requester in that cycle or in the cycle before (interface document,
   // section Registers, as restated for the tile as built, with 4 lane-write, 5 permute-write and 14
-  // permute-read entries). The cases below keep bank 1 busy with ex_rd0 reads, one a cycle; a lane
-  // read takes its bank in its arbitration cycle, the cycle after its handshake, ahead of every
-  // other requester.
+  // permute-read entries). The store and permute reads also count when their oldest entry was late
+  // in the cycle before: refused at least two cycles earlier and its result, in two cycles after its
+  // grant, not yet in, and for the permute read pushed at least four cycles earlier. The cases below
+  // keep bank 1 busy with ex_rd0 reads, one a cycle; a lane read takes its bank in its arbitration
+  // cycle, the cycle after its handshake, ahead of every other requester.
   localparam int DIRECT_PERMUTE_READS = 14;
 
   function automatic bit direct_bank_one_taken(longint unsigned t);
     return cycle_in(direct_rd0_at, t - 1);
+  endfunction
+
+  function automatic longint unsigned direct_bank_one_free(longint unsigned after);
+    longint unsigned t;
+    t = after + 1;
+    while (direct_bank_one_taken(t))
+      t++;
+    return t;
+  endfunction
+
+  // A store or permute read of bank 1 pushed in the cycle given, which stays the oldest entry until
+  // its result is in and asks for bank 1 in every cycle from the next one until it is granted.
+  function automatic bit direct_late_on_bank_one(longint unsigned pushed, longint unsigned t, int ripe);
+    longint unsigned granted;
+    granted = direct_bank_one_free(pushed);
+    return granted > pushed + 1 && t >= pushed + 3 && t >= pushed + ripe && t < granted + 2;
   endfunction
 
   // The expectations take bank 1 as busy in every cycle from the first lane read's arbitration
@@ -5200,7 +5259,9 @@ module vperm_tb;
   // Lane reads hold bank 1 while 24 PREADs of bank 1 fill the 14 entries and the FIFO. The permute
   // read is held off in exactly the cycles in which a command waits in the FIFO, all 14 entries are
   // in use, and its oldest read, which waits for bank 1 from the cycle after its command entered,
-  // lost bank 1 to a lane read in that cycle or in the one before.
+  // lost bank 1 to a lane read in that cycle or in the one before, or was late in the cycle before.
+  // Only the oldest read is ever offered bank 1 while the lane reads hold it, so it is the only one
+  // refused, and the holds of the two cycles after it is performed are counted as late.
   task automatic direct_credit_burst(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     longint unsigned first;
@@ -5232,7 +5293,8 @@ module vperm_tb;
       /*verilator unroll_disable*/
       for (int b = 0; b < 2; b++)
         refused[b] = direct_bank_one_taken(t - b) && count_until(direct_pop_at, t - b) > 0;
-      expected[t] = waiting > 0 && in_use >= DIRECT_PERMUTE_READS && (refused[0] || refused[1]);
+      expected[t] = waiting > 0 && in_use >= DIRECT_PERMUTE_READS
+                    && (refused[0] || refused[1] || direct_late_on_bank_one(direct_pop_at[0] - 1, t - 1, 4));
     end
     direct_judge_stalls("permute read in a burst behind lane reads", expected, first, last);
     /*verilator unroll_disable*/
@@ -5245,7 +5307,8 @@ module vperm_tb;
   // Results that wait for the crossbar hold the data registers while younger reads could take free
   // banks: a wait for the crossbar, never a bank stall. Then store reads behind an oldest one on a
   // held bank, and lane writes to a held bank, each counted exactly when its port waits and its
-  // oldest request lost bank 1 in that cycle or in the one before.
+  // oldest request lost bank 1 in that cycle or in the one before, or, for the store reads, the
+  // oldest was late in the cycle before.
   task automatic direct_stall_rules(ref bit [63:0] values [32]);
     bit expected [longint unsigned];
     int others [12];
@@ -5285,7 +5348,8 @@ module vperm_tb;
     for (longint unsigned t = first; t <= last; t++)
       expected[t] = cycle_in(direct_st_wait_at, t)
                     && (direct_bank_one_taken(t) && t > direct_st_at[0]
-                        || direct_bank_one_taken(t - 1) && t - 1 > direct_st_at[0]);
+                        || direct_bank_one_taken(t - 1) && t - 1 > direct_st_at[0]
+                        || direct_late_on_bank_one(direct_st_at[0], t - 1, 0));
     direct_judge_stalls("store reads behind their oldest on a busy bank", expected, first, last);
     if (direct_st_data.size() != 10 || direct_st_data[0] !== values[0])
       fail("lsu_st_rsp_data_o", $sformatf("direct tile: %0d store responses, the first %h, expected 10 and %h",
@@ -5322,6 +5386,212 @@ module vperm_tb;
     for (int k = 0; k < 8; k++) begin
       values[4 * k] ^= 64'hFFFF;
       direct_expect(16, 4 * k, values[4 * k], "from the lane write");
+    end
+  endtask
+
+  // STORE READ LATE BEHIND ITS OLDEST
+  // v16 row r is in bank (r + 1) mod 4. Store reads of rows 3, 0, 1, 2, 7, 4, 5, 6 (banks 0 to 3,
+  // twice) are presented one a cycle from cycle 0, and one ex_rd0 read of bank 1 in cycle 1. In
+  // cycle 2 the lane read takes bank 1 from the store read of cycle 1, which is performed in cycle 3
+  // and has its result in cycle 5, a cycle late. The oldest store read, of cycle 0, is performed in
+  // cycle 1 and never refused. Results leave in request order, so the four entries stay full a
+  // cycle longer and lsu_st is held in cycle 5 alone. The refused read is the oldest entry and late
+  // in cycle 4, so that hold is counted, and no other cycle.
+  task automatic direct_store_late_behind_oldest(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int rows [8];
+    longint unsigned first;
+    string label;
+    rows = '{3, 0, 1, 2, 7, 4, 5, 6};
+    label = "store read refused behind its oldest";
+    direct_clear_records();
+    direct_st_data.delete();
+    direct_rd0_data.delete();
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      direct_st_queue.push_back(word_address(16, rows[k]));
+    tick(1);
+    direct_rd0_queue.push_back(direct_hold_word(1, 0));
+    direct_idle(50, label);
+
+    first = direct_st_at.size() != 0 ? direct_st_at[0] : 0;
+    $display("direct tile %s: store reads taken in cycles 0 to %0d after cycle %0d, the lane read in %0d, lsu_st held in %0d cycles",
+             label, direct_st_at.size() != 0 ? direct_st_at[direct_st_at.size() - 1] - first : 0, first,
+             direct_rd0_at.size() != 0 ? direct_rd0_at[0] - first : 0, direct_st_wait_at.size());
+    if (direct_st_at.size() != 8 || direct_rd0_at.size() != 1 || direct_rd0_at[0] != first + 1) begin
+      fail("bench", $sformatf("direct tile, %s: %0d store and %0d lane handshakes, the lane read not in cycle 1, so the case proves nothing",
+           label, direct_st_at.size(), direct_rd0_at.size()));
+      return;
+    end
+    if (direct_st_wait_at.size() != 1 || direct_st_wait_at[0] != first + 5)
+      fail("lsu_st_req_ready_o", $sformatf("direct tile, %s: lsu_st held in %0d cycles, the first %0d, expected cycle 5 alone",
+           label, direct_st_wait_at.size(), direct_st_wait_at.size() != 0 ? direct_st_wait_at[0] - first : 0));
+    if (direct_rd0_wait_at.size() != 0)
+      fail("ex_rd0_req_ready_o", $sformatf("direct tile, %s: ex_rd0 held in %0d cycles", label, direct_rd0_wait_at.size()));
+    for (longint unsigned t = first; t <= first + 12; t++)
+      expected[t] = cycle_in(direct_st_wait_at, t);
+    direct_judge_stalls(label, expected, first, first + 12);
+    if (direct_st_data.size() != 8 || direct_rd0_data.size() != 1)
+      fail("lsu_st_rsp_valid_o", $sformatf("direct tile, %s: %0d of 8 store and %0d of 1 lane responses", label,
+           direct_st_data.size(), direct_rd0_data.size()));
+    else begin
+      /*verilator unroll_disable*/
+      foreach (rows[k])
+        if (direct_st_data[k] !== values[rows[k]])
+          fail("lsu_st_rsp_data_o", $sformatf("direct tile, %s: store read of v16 row %0d gave %h, expected %h", label,
+               rows[k], direct_st_data[k], values[rows[k]]));
+    end
+  endtask
+
+  // PERMUTE READ LATE BEHIND ITS OLDEST
+  // The crossbar takes nothing at first, so the first two PREAD results fill its source buffer and
+  // the third, A, waits as the oldest entry with its result in. The fourth, B, reads v16 row 0 on
+  // bank 1, which lane reads hold, so B is refused while A is the oldest. Twenty more PREADs on
+  // banks 0, 2 and 3 fill the 14 entries and the command FIFO. The crossbar is made ready in the
+  // cycle after the last lane read's handshake, so that A leaves in the cycle x in which bank 1 comes
+  // free and B is performed. B is the oldest from x + 1 with its result in only from x + 2, so it is
+  // late in x + 1, and its hold of the full entries with commands waiting in x + 2 is counted. No
+  // other cycle is: B is never refused as the oldest, and the other waits are for the crossbar and
+  // the data registers.
+  task automatic direct_permute_read_late_behind_oldest(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int others [12];
+    int rows [24];
+    longint unsigned first;
+    longint unsigned last;
+    longint unsigned left;
+    string label;
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+    label = "permute read refused behind its oldest";
+    direct_clear_records();
+    direct_src_ready = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 40; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++) begin
+      rows[k] = (k == 3) ? 0 : others[(k - int'(k > 3)) % 12];
+      direct_cmd_queue.push_back(direct_pread(16, rows[k]));
+    end
+    while (direct_rd0_queue.size() != 0)
+      tick(1);
+    direct_src_ready = 1'b1;
+    direct_wait(direct_src_at, 24, 300, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_src_at.size() != 24 || direct_pop_at.size() != 24 || direct_rd0_at.size() != 40) begin
+      fail("bench", $sformatf("direct tile, %s: %0d results, %0d commands entered, %0d lane reads", label,
+           direct_src_at.size(), direct_pop_at.size(), direct_rd0_at.size()));
+      return;
+    end
+    first = direct_sent_at[0];
+    last = direct_src_at[23];
+    left = direct_src_at[0] + 1;
+    direct_check_bank_hold(label, first);
+    if (direct_rd0_at[39] + 2 != left || direct_pop_at[3] >= direct_rd0_at[39])
+      fail("bench", $sformatf("direct tile, %s: A leaves in cycle %0d, bank 1 free from %0d, B entered in %0d, so the case proves nothing",
+           label, left - first, direct_rd0_at[39] + 2 - first, direct_pop_at[3] - 1 - first));
+    $display("direct tile %s: commands sent from cycle %0d, B entered in cycle %0d after that, A leaves in %0d, results until %0d",
+             label, first, direct_pop_at[3] - 1 - first, left - first, last - first);
+    expected[left + 2] = 1'b1;
+    direct_judge_stalls(label, expected, first, last);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 24; k++)
+      if (direct_src_seen[k] !== values[rows[k]])
+        fail("xbar_src_data_o", $sformatf("direct tile, %s: result %0d (v16 row %0d) %h, expected %h", label, k, rows[k],
+             direct_src_seen[k], values[rows[k]]));
+  endtask
+
+  // READS BEHIND A WRITE OF THEIR WORD
+  // Lane reads hold bank 1 while an ex_wr write of v16 row 0 (bank 1) waits for it. A store read of
+  // that word must wait for the write, and store reads of banks 0, 2 and 3 behind it fill the four
+  // entries until lsu_st is held. The waiting read is never offered a bank, so nothing is refused
+  // and no cycle may be reported, although the oldest entry waits without its result. Each round
+  // has eight store reads with one more of them ahead of the waiting read, so that it takes each
+  // entry once.
+  task automatic direct_store_behind_write(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int others [7];
+    string label;
+    others = '{3, 1, 2, 7, 5, 6, 11};
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 4; round++) begin
+      label = $sformatf("store read behind a write of its word, %0d reads ahead", round);
+      direct_clear_records();
+      direct_st_data.delete();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 24; k++)
+        direct_rd0_queue.push_back(direct_hold_word(1, k));
+      tick(2);
+      values[0] = random64();
+      direct_wr_queue.push_back({word_address(16, 0), values[0]});
+      tick(3);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++)
+        direct_st_queue.push_back(word_address(16, k == round ? 0 : others[k - int'(k > round)]));
+      direct_idle(100, label);
+
+      if (direct_wr_at.size() != 1 || direct_st_at.size() != 8 || direct_wr_at[0] >= direct_st_at[0]
+          || direct_st_wait_at.size() == 0) begin
+        fail("bench", $sformatf("direct tile, %s: %0d writes, %0d store reads, lsu_st held in %0d cycles, so the case proves nothing",
+             label, direct_wr_at.size(), direct_st_at.size(), direct_st_wait_at.size()));
+        continue;
+      end
+      direct_check_bank_hold(label, direct_st_at[0]);
+      direct_judge_stalls(label, expected, direct_st_at[0], direct_st_at[7] + 6);
+      if (direct_st_data.size() != 8 || direct_st_data[round] !== values[0])
+        fail("lsu_st_rsp_data_o", $sformatf("direct tile, %s: %0d responses, the read of v16 row 0 %h, expected the written %h",
+             label, direct_st_data.size(), direct_st_data.size() == 8 ? direct_st_data[round] : 64'd0, values[0]));
+    end
+  endtask
+
+  // The same with PREADs: one of v16 row 0 waits for the write while PREADs of banks 0, 2 and 3 fill
+  // the 14 entries and the command FIFO behind it. Each round has 28 PREADs with one more of them
+  // ahead of the waiting read, so that it takes each of the 14 entries once.
+  task automatic direct_permute_read_behind_write(ref bit [63:0] values [32]);
+    bit expected [longint unsigned];
+    int others [12];
+    int rows [28];
+    longint unsigned busy_until;
+    string label;
+    others = '{3, 1, 2, 7, 5, 6, 11, 9, 10, 15, 13, 14};
+    /*verilator unroll_disable*/
+    for (int round = 0; round < DIRECT_PERMUTE_READS; round++) begin
+      label = $sformatf("PREAD behind a write of its word, %0d PREADs ahead", round);
+      direct_clear_records();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < round + 24; k++)
+        direct_rd0_queue.push_back(direct_hold_word(1, k));
+      tick(2);
+      values[0] = random64();
+      direct_wr_queue.push_back({word_address(16, 0), values[0]});
+      tick(3);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 28; k++) begin
+        rows[k] = (k == round) ? 0 : others[(k - int'(k > round)) % 12];
+        direct_cmd_queue.push_back(direct_pread(16, rows[k]));
+      end
+      direct_wait(direct_src_at, 28, 300, "PREAD results");
+      direct_idle(50, label);
+
+      if (direct_src_at.size() != 28 || direct_wr_at.size() != 1 || direct_wr_at[0] >= direct_sent_at[0]) begin
+        fail("bench", $sformatf("direct tile, %s: %0d results, %0d writes, so the case proves nothing", label,
+             direct_src_at.size(), direct_wr_at.size()));
+        continue;
+      end
+      busy_until = direct_rd0_at[direct_rd0_at.size() - 1] + 1;
+      if (count_until(direct_pop_at, busy_until) < round + DIRECT_PERMUTE_READS
+          || count_until(direct_sent_at, busy_until) <= count_until(direct_pop_at, busy_until))
+        fail("bench", $sformatf("direct tile, %s: %0d commands sent and %0d entered while bank 1 was busy, so the entries were not held full",
+             label, count_until(direct_sent_at, busy_until), count_until(direct_pop_at, busy_until)));
+      direct_check_bank_hold(label, direct_sent_at[0]);
+      direct_judge_stalls(label, expected, direct_sent_at[0], direct_src_at[27]);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 28; k++)
+        if (direct_src_seen[k] !== values[rows[k]])
+          fail("xbar_src_data_o", $sformatf("direct tile, %s: result %0d (v16 row %0d) %h, expected %h", label, k, rows[k],
+               direct_src_seen[k], values[rows[k]]));
     end
   endtask
 
@@ -5641,6 +5911,10 @@ module vperm_tb;
       direct_read_window(position, values);
     direct_credit_burst(values);
     direct_stall_rules(values);
+    direct_store_late_behind_oldest(values);
+    direct_permute_read_late_behind_oldest(values);
+    direct_store_behind_write(values);
+    direct_permute_read_behind_write(values);
     direct_load_held_by_word_order(values);
     direct_read_granted_while_held(0, values);
     direct_read_granted_while_held(1, values);
