@@ -177,16 +177,27 @@ r, row w is in bank (w + r + r div 4 + r div 16) mod 4 at bank address
 r x 8 + w div 4. Each bank performs one access a cycle. When several requesters
 want one bank, the arbiter grants the highest priority and breaks a tie between
 equals with one round-robin pointer bit per pair and bank. After one member of
-a pair is granted a bank, the other wins the next tie in that bank.
+a pair is granted a bank, the other wins the next tie in that bank. Between
+the two lane reads, the one with more requests queued in its port wins, and
+the pointer decides only when both have as many. The oldest permute read
+entry goes ahead of the lane write, the permute write and the store read on
+its bank in a cycle when, in the cycle before, it was waiting for a grant and
+was not granted, its push was two or more cycles back (so its same-word
+compare was done), and it had no same-word wait left.
 
 ========  =====================================================  ===========
 priority  requesters                                             ties
 ========  =====================================================  ===========
-1         ``ex_rd0``, ``ex_rd1``                                 round robin
+1         ``ex_rd0``, ``ex_rd1``                                 deeper queue,
+                                                                 then round
+                                                                 robin
 2         ``ex_wr``, ``lsu_ld``                                  round robin
 3         permute write (crossbar element or gather write-back)  one only
 4         ``lsu_st`` read, permute read                          round robin
 ========  =====================================================  ===========
+
+The oldest permute read entry, as above, ranks between ``lsu_ld`` and
+``ex_wr`` on its bank.
 
 Store reads keep up to four requests pending and permute reads up to 14.
 They are served in any order as their banks come free, several banks in one
@@ -740,8 +751,16 @@ Bits not listed read 0 and ignore writes.
   any order and freed at once, the oldest request is refused when some entry
   asks for a bank (valid, with a write to make and no same-word wait left)
   and no entry is granted in that cycle. The store read and the permute read
-  free their entries in request order, and for them the oldest entry itself
-  must be refused its bank. For the permute write, "its buffer is full"
+  perform their entries in any order and free them in request order, so a
+  refusal of any entry holds them once that entry is the oldest. For them
+  the oldest request is refused when the oldest entry is refused its bank.
+  A hold also counts from the third cycle after any refusal of the entry
+  that is now the oldest, up to the cycle in which its result is in,
+  because without the refusal the result would have been in two cycles
+  after it and the entry could have left. For the permute read this starts
+  no earlier than the fifth cycle after the entry's push, since its result
+  may not leave before then. A same-word wait is not a refusal. For the
+  permute write, "its buffer is full"
   means its five-entry queue is full, not the cycles in which its ready is
   low for a gather's write-back.
   A request that waits inside a buffer while its port stays ready is not a

@@ -101,7 +101,24 @@ bank arbiter serve seven requesters. Each bank grants one access a cycle by
 fixed priority. Equal requesters come in pairs, and each bank keeps one
 pointer bit per pair. After one member of a pair is granted a bank, the other
 wins the next tie in that bank. After reset the pointer favours the first one
-listed.
+listed. Two exceptions keep the buffers from holding a requester off behind
+a stream:
+
+* The lane read with more requests queued wins a tie, and the pointer
+  decides only between equal queues. Without it, a lane read that lost two
+  ties at an instruction boundary kept a full queue and lost one tie in four
+  for the rest of the instruction.
+* The oldest permute read entry ranks above the lane write, the permute
+  write and the store read on its bank, once it is certain to ask for it:
+  it was pending and not granted in the cycle before, past its compare
+  cycle, and without a recorded same-word wait. A register holds that bank,
+  so the other requesters see it early in the cycle, and a bank kept for the
+  entry is never left idle, because one data register is always kept for
+  the oldest read. The stream takes each bank in three cycles of four, and
+  without the rule the oldest permute read lost the fourth to the lane
+  write, the load write or the permute write and held the command FIFO
+  behind 14 entries. The entry never waits for a requester that it keeps off
+  its bank, so no wait can close a loop.
 
 ========  ===================================================  ====================================
 priority  requesters                                           served
@@ -302,30 +319,34 @@ placed at the south-edge pins.
 A requester that is held off at its interface by a bank conflict is reported
 on ``sts_bank_stall_o`` in the next cycle. The exact definition, which counts
 only waits that the buffers could not absorb, is in the interface document,
-section Registers. Requesters fall in two kinds once some are served out of
-order (R26, R31):
+section Registers. Requesters fall in three kinds (R26, R31):
 
-* Entries freed in request order (the store read and the permute read, whose
-  entries are kept until their results leave). The definition applies word
-  for word: the requester is held off when its port or FIFO waits, all its
-  entries are in use, and its oldest entry is refused its bank by another
-  requester. A same-word wait is not a refusal, and the oldest entry always
-  has a data register.
+* Served in order (the lane reads and the load write). Only the oldest
+  request asks for a bank, so the requester is held off when its port waits
+  and that request is refused its bank by another requester.
 * Entries freed at their grant (the lane write and the permute write). A
   grant to any entry makes room, so the requester is held off when its port
   waits, its buffer is full, some entry asks for a bank and none is granted.
   An entry asks for a bank when it is valid, has a write to make (write
   enable set) and has no same-word wait left.
+* Entries performed in any order and freed in request order (the store read
+  and the permute read, whose entries are kept until their results leave).
+  A refusal of any entry holds the buffer once that entry is the oldest, so
+  the requester is held off when its port or FIFO waits, all its entries are
+  in use, and either its oldest entry is refused its bank or its oldest entry
+  was late in the cycle before. An entry is late from the second cycle after
+  its first refusal until the cycle before its result is in, because without
+  the refusal the result would have been in by then, and a permute read
+  entry only once its four-cycle hold has run out. A same-word wait is not a
+  refusal, and the oldest entry always has a data register.
 
-For the requesters served in order (the lane reads and the load write) both
-readings are the definition word for word, so the same traffic gives the
-same count as before. Before, the store read and the permute read were
-counted when some entry asked and none was granted, which misses the cycles
-in which a younger read is granted while the oldest is refused. The new
-count includes them, so for the same traffic it is never lower than the
-count of before. In both kinds and in every case below, "refused" holds when the refusal came
-in this cycle or in the cycle before, which a register per requester keeps.
-The tile applies the rule as follows:
+In every kind, "refused" holds when the refusal came in this cycle or in the
+cycle before, because a port's ready is a register, and a register per
+requester keeps the refusal. Each prefetch entry keeps a flag that its bank
+was refused, cleared at its push. A register takes that flag of the entry
+that will be the oldest in the next cycle, which gives the two-cycle lag,
+and a register per requester keeps the late flag for the cycle after. The
+tile applies the rule as follows:
 
 * The lane write counts when ``ex_wr_valid_i`` is high, ``ex_wr_ready_o`` is
   low, and some entry asks for a bank and none is granted.
@@ -334,14 +355,14 @@ The tile applies the rule as follows:
   falls in the write-back's turns (section Gather stage and ring), and such a
   wait is not a bank conflict.
 * The permute read counts when a command waits in the FIFO, all 14 entries
-  are in use, and the oldest entry is refused its bank by another requester.
-  A command that the top holds for lack of a credit has the FIFO behind it,
-  so it is counted when the tile's own FIFO waits. With an empty FIFO the top
-  waits only for a credit in flight, which is not a bank conflict. No new
-  signal crosses the command bus.
+  are in use, and the oldest entry is refused its bank by another requester
+  or was late in the cycle before. A command that the top holds for lack of a credit has the FIFO
+  behind it, so it is counted when the tile's own FIFO waits. With an empty
+  FIFO the top waits only for a credit in flight, which is not a bank
+  conflict. No new signal crosses the command bus.
 * The store read counts when ``lsu_st_req_valid_i`` is high,
   ``lsu_st_req_ready_o`` is low, and its oldest entry is refused its bank by
-  another requester.
+  another requester or was late in the cycle before.
 
 Operand read pipeline
 ~~~~~~~~~~~~~~~~~~~~~
