@@ -280,6 +280,12 @@ still wait in a port buffer behind a bank conflict. In a tile:
   old word. An ``ex_wr``, ``lsu_ld`` or ``lsu_st`` access whose handshake is
   in the cycle in which the write enters its queue may be performed before or
   after it.
+* A permute read and a permute write of one word keep no order in a tile
+  until the write is retired, so a PREAD or GLOAD may return the word from
+  before or after a crossbar element or gather write-back of it that is not
+  yet retired. The block never sends both: its
+  scoreboard sends a pass's reads only once that pass is retired in every
+  tile, and its writes only once the earlier readers have consumed it.
 * No port request waits for a permute access. Port accesses that come later
   are kept apart by the watermarks: an outside reader of a destination waits
   for ``seq_vd_written_o``, and an outside writer of a source waits for
