@@ -43,7 +43,7 @@ module vperm_bank_arbiter #(
   output [3:0]   store_grant_o,
   input  [3:0]   permute_read_request_i,
   input  [31:0]  permute_read_addr_i,
-  input  [3:0]   permute_read_urgent_i,  // bank of the oldest permute read, which asks for it
+  input  [3:0]   permute_read_urgent_i,  // bank of the oldest waiting permute read, which asks for it
   output [3:0]   permute_read_grant_o,
 
   // QUEUED REQUESTS
@@ -440,10 +440,10 @@ module vperm_bank_arbiter #(
       wire load_write = load_write_request_i[b] & ~head_hold[2];
       wire store = store_request_i[b];
       wire permute_read = permute_read_request_i[b];
-      // The oldest permute read's bank, when that read is certain to ask for it, is kept from the
-      // lane write, the permute write and the store read. Behind 14 entries and the stream's three
-      // accesses in four cycles, it otherwise lost its one free cycle of the bank and held the
-      // command FIFO.
+      // The bank of the oldest permute read that still waits for one, when that read is the oldest
+      // or the second oldest entry and is certain to ask for it, is kept from the lane write, the
+      // permute write and the store read. Behind 14 entries and the stream's three accesses in four
+      // cycles, it otherwise lost its one free cycle of the bank and held the command FIFO.
       wire urgent = permute_read_urgent_i[b];
       wire class1 = read0 | read1;
       wire read1_first = read1_deeper | (~read0_deeper & read_turn_q[b]);
