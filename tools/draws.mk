@@ -2,12 +2,14 @@
 # The sustained workload over many register draws, with tests/cases/stall_breakdown.sv bound into
 # the tiles, and a table of bank_stall_pct and of the requesters held in the stall cycles. Each run
 # writes its exit status as the last line of its log, and the table fails on any draw that did not
-# end with BENCH PASS and a complete set of workload lines.
+# end with BENCH PASS and a complete set of workload lines, and on any draw at or over 2%.
 ifndef CELL_MODELS
 $(error tools/draws.mk uses the cell models of tools/checks.mk, which must be included first)
 endif
 
-DRAW_SEEDS   ?= $(shell seq 1 36)
+# Seeds 1 to 120, and three seeds whose draws read over 2% on the arbiter of 7426720, found by
+# drawing the pool and the first instructions of every 32-bit seed as the bench draws them.
+DRAW_SEEDS   ?= $(shell seq 1 120) 86844 241144 260708
 DRAW_JOBS    ?= 3
 DRAW_THREADS ?= 4
 DRAW_TIMEOUT ?= 900
@@ -39,27 +41,31 @@ $(DRAWS)/seed%.log:
 
 # The table must fail on a missing log, on a log cut short before its FIGURE line, on one without
 # that line or without BENCH PASS, on a nonzero exit and on a breakdown that disagrees with
-# STALL_CYCLES, each made from the first draw's log, and must pass that log untouched.
+# STALL_CYCLES, each made from the first draw's log, and on that log under a goal of 0.001%, and
+# must pass that log untouched.
 DRAW_SELFTEST := $(DRAWS)/selftest
 DRAW_FIRST    := $(firstword $(DRAW_SEEDS))
 DRAW_CASES    := "missing:no log" "truncated:0 exit status lines" "no_figure:0 FIGURE bank_stall_pct lines" \
-	"no_pass:no BENCH PASS" "crashed:the simulation exited with 1" "disagree:the breakdown counted 99999 stall"
+	"no_pass:no BENCH PASS" "crashed:the simulation exited with 1" "disagree:the breakdown counted 99999 stall" \
+	"over:bank_stall_pct [0-9.]* at or over 0.001%"
 
 workload-draws-selftest: scripts/workload_draws.py
 	@$(call needs,$(DRAWS)/seed$(DRAW_FIRST).log)
-	rm -rf $(DRAW_SELFTEST) && mkdir -p $(addprefix $(DRAW_SELFTEST)/,good missing truncated no_figure no_pass crashed disagree)
+	rm -rf $(DRAW_SELFTEST) && mkdir -p $(addprefix $(DRAW_SELFTEST)/,good missing truncated no_figure no_pass crashed disagree over)
 	good=$(DRAWS)/seed$(DRAW_FIRST).log; log=seed$(DRAW_FIRST).log; \
 	cp $$good $(DRAW_SELFTEST)/good/$$log; \
 	sed '/^FIGURE bank_stall_pct/,$$d' $$good > $(DRAW_SELFTEST)/truncated/$$log; \
 	sed '/^FIGURE bank_stall_pct/d' $$good > $(DRAW_SELFTEST)/no_figure/$$log; \
 	sed '/^BENCH PASS$$/d' $$good > $(DRAW_SELFTEST)/no_pass/$$log; \
 	sed 's/^draw exit 0$$/draw exit 1/' $$good > $(DRAW_SELFTEST)/crashed/$$log; \
-	sed 's/^\(stall breakdown: [0-9]* counted cycles, \)[0-9]*/\199999/' $$good > $(DRAW_SELFTEST)/disagree/$$log
+	sed 's/^\(stall breakdown: [0-9]* counted cycles, \)[0-9]*/\199999/' $$good > $(DRAW_SELFTEST)/disagree/$$log; \
+	cp $$good $(DRAW_SELFTEST)/over/$$log
 	$(draw_table) --seeds $(DRAW_FIRST) $(DRAW_SELFTEST)/good > $(DRAW_SELFTEST)/good.txt 2>&1 || \
 	  { grep "^FAIL" $(DRAW_SELFTEST)/good.txt; echo "workload draws table failed the untouched log"; exit 1; }
 	status=0; for case in $(DRAW_CASES); do \
 	  folder=$${case%%:*}; expected=$${case#*:}; \
-	  if $(draw_table) --seeds $(DRAW_FIRST) $(DRAW_SELFTEST)/$$folder > $(DRAW_SELFTEST)/$$folder.txt 2>&1; then \
+	  limit=2; [ $$folder = over ] && limit=0.001; \
+	  if $(draw_table) --seeds $(DRAW_FIRST) --limit $$limit $(DRAW_SELFTEST)/$$folder > $(DRAW_SELFTEST)/$$folder.txt 2>&1; then \
 	    echo "workload draws table passed the $$folder case"; status=1; \
 	  elif grep "^FAIL: .*seed$(DRAW_FIRST).log: $$expected" $(DRAW_SELFTEST)/$$folder.txt; then :; \
 	  else echo "workload draws table failed the $$folder case, but not on: $$expected"; status=1; fi; \
