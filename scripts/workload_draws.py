@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--seeds", required=True, help="seeds, separated by spaces")
     parser.add_argument("--label", default="", help="run named in the table's title")
     parser.add_argument("--out", help="file for the table")
+    parser.add_argument("--limit", type=float, default=LIMIT,
+                        help="bank_stall_pct that no draw may reach (the requirement's 2 percent)")
     args = parser.parse_args()
 
     seeds = [int(word) for word in args.seeds.split()]
@@ -121,18 +123,25 @@ def main():
         lines.append(f"no summary: {len(faults)} of {len(seeds)} draws could not be read")
     else:
         worst = max(draws, key=lambda draw: draw["exact"])
-        over = [draw for draw in draws if draw["exact"] >= LIMIT]
+        over = [draw for draw in draws if draw["exact"] >= args.limit]
         mean = sum(draw["exact"] for draw in draws) / len(draws)
         pooled = 100.0 * sum(draw["stalls"] for draw in draws) / sum(draw["cycles"] for draw in draws)
         lines.append("")
         lines.append(f"draws {len(draws)}, worst bank_stall_pct {worst['figure']:.2f} (seed {worst['seed']}), "
                      f"mean {mean:.2f}, all cycles pooled {pooled:.2f}")
-        lines.append(f"at or over {LIMIT:.0f}%: {len(over)} of {len(draws)} draws ({100.0 * len(over) / len(draws):.0f}%)"
+        lines.append(f"at or over {args.limit:g}%: {len(over)} of {len(draws)} draws ({100.0 * len(over) / len(draws):.0f}%)"
                      + (f", seeds {' '.join(str(draw['seed']) for draw in over)}" if over else ""))
         lines.append("stall cycles by requester over all draws (alone in brackets): "
                      + ", ".join(f"{short} {sum(d['rows'][name][0] for d in draws)} "
                                  f"({sum(d['rows'][name][1] for d in draws)})"
                                  for short, name in zip(SHORT, REQUESTERS)))
+        lines.append("")
+        for draw in over:
+            lines.append(f"FAIL: seed{draw['seed']}.log: bank_stall_pct {draw['figure']:.2f} "
+                         f"at or over {args.limit:g}%")
+            faults.append(draw["seed"])
+        lines.append(f"PASS: every draw under {args.limit:g}%" if not over else
+                     f"FAIL: {len(over)} of {len(draws)} draws at or over {args.limit:g}%")
 
     text = "\n".join(lines) + "\n"
     if args.out:
