@@ -5,7 +5,8 @@
 # the functional constraints hold constant; sign-off's slew check reads
 # them too (test_mode_i reached 344 ps in run R21). The slew margin covers
 # sign-off's own extraction.
-repair_routed_timing -rounds 3 -all_gains -setup_margin 10 -hold_margin 5 \
+set_opt_config -area_per_period 20
+repair_routed_timing -rounds 5 -all_gains -setup_margin 10 -hold_margin 5 \
   -extract_args [list -ext_model_file $::kit/rcx_patterns.rules] \
   -design_args {-case_ports -slew_margin 10}
 
