@@ -4839,6 +4839,9 @@ module vperm_tb;
   longint unsigned direct_rd1_wait_at [$];  // ex_rd1 valid with ready low
   longint unsigned direct_ld_wait_at [$];   // lsu_ld valid with ready low
   bit [63:0]       direct_rd0_data [$];
+  longint unsigned direct_rd0_rsp_at [$];
+  longint unsigned direct_rd1_rsp_at [$];
+  longint unsigned direct_st_rsp_at [$];
 
   always @(posedge direct_clock) begin
     bit [45:0] command;
@@ -4871,12 +4874,18 @@ module vperm_tb;
         void'(direct_dst_queue.pop_front());
         direct_dst_at.push_back(direct_cycle);
       end
-      if (direct_response_valid[0] && direct_response_ready[0])
+      if (direct_response_valid[0] && direct_response_ready[0]) begin
         direct_rd0_data.push_back(direct_response_data[63:0]);
-      if (direct_response_valid[1] && direct_response_ready[1])
+        direct_rd0_rsp_at.push_back(direct_cycle);
+      end
+      if (direct_response_valid[1] && direct_response_ready[1]) begin
         direct_rd1_data.push_back(direct_response_data[127:64]);
-      if (direct_response_valid[2])
+        direct_rd1_rsp_at.push_back(direct_cycle);
+      end
+      if (direct_response_valid[2]) begin
         direct_st_data.push_back(direct_response_data[191:128]);
+        direct_st_rsp_at.push_back(direct_cycle);
+      end
       if (direct_src_valid && direct_src_ready) begin
         direct_src_seen.push_back(direct_src_data);
         direct_src_at.push_back(direct_cycle);
@@ -5006,6 +5015,9 @@ module vperm_tb;
     direct_rd0_wait_at.delete();
     direct_rd1_wait_at.delete();
     direct_ld_wait_at.delete();
+    direct_rd0_rsp_at.delete();
+    direct_rd1_rsp_at.delete();
+    direct_st_rsp_at.delete();
   endtask
 
   function automatic int count_until(longint unsigned times [$], longint unsigned limit);
@@ -5819,6 +5831,428 @@ module vperm_tb;
     end
   endtask
 
+  // LANE-READ TIES
+  // v16 row r is in bank (r + 1) mod 4. A lone read of row 20 on port D leaves the pointer of bank 1
+  // with the other port, O. D then reads rows 0, 4 and 8 in cycles 0, 1 and 2, and O reads row 12 in
+  // cycle 0 and row 16 in cycle 2. The queues are equal in cycle 1, so the pointer gives bank 1 to O.
+  // D's row 0 is alone in cycle 2. In cycle 3 D has two reads queued against O's one while the pointer
+  // still favours O, so D's row 4 must go first. The queues are equal again in cycle 4, and O's row 16
+  // goes ahead of D's row 8. Bank 1 performs one read a cycle, so the order of the responses is the
+  // order of the grants.
+  task automatic direct_lane_read_tie(int deep, ref bit [63:0] values [32]);
+    longint unsigned at [2][$];
+    longint unsigned answered [2][$];
+    bit [63:0] data [2][$];
+    int rows [2][$];
+    int order [5][2];
+    string reason [4];
+    string label;
+    int other;
+    other = 1 - deep;
+    label = $sformatf("ex_rd%0d deeper against the pointer", deep);
+    order = '{'{other, 0}, '{deep, 0}, '{deep, 1}, '{other, 1}, '{deep, 2}};
+    reason[0] = $sformatf("equal queues in cycle 1, where the pointer favours ex_rd%0d", other);
+    reason[1] = $sformatf("ex_rd%0d alone on bank 1 in cycle 2", deep);
+    reason[2] = $sformatf("ex_rd%0d with two reads queued against one in cycle 3, where the pointer favours ex_rd%0d",
+                          deep, other);
+    reason[3] = $sformatf("equal queues in cycle 4, where the pointer favours ex_rd%0d", other);
+
+    // pointer of bank 1 to the other port
+    if (deep == 0)
+      direct_rd0_queue.push_back(word_address(16, 20));
+    else
+      direct_rd1_queue.push_back(word_address(16, 20));
+    direct_idle(50, label);
+
+    direct_clear_records();
+    direct_rd0_data.delete();
+    direct_rd1_data.delete();
+    rows[deep] = '{0, 4, 8};
+    rows[other] = '{12, 16};
+    /*verilator unroll_disable*/
+    foreach (rows[deep][k])
+      if (deep == 0)
+        direct_rd0_queue.push_back(word_address(16, rows[deep][k]));
+      else
+        direct_rd1_queue.push_back(word_address(16, rows[deep][k]));
+    if (other == 0)
+      direct_rd0_queue.push_back(word_address(16, rows[other][0]));
+    else
+      direct_rd1_queue.push_back(word_address(16, rows[other][0]));
+    tick(2);
+    if (other == 0)
+      direct_rd0_queue.push_back(word_address(16, rows[other][1]));
+    else
+      direct_rd1_queue.push_back(word_address(16, rows[other][1]));
+    direct_idle(50, label);
+
+    at[0] = direct_rd0_at;
+    at[1] = direct_rd1_at;
+    answered[0] = direct_rd0_rsp_at;
+    answered[1] = direct_rd1_rsp_at;
+    data[0] = direct_rd0_data;
+    data[1] = direct_rd1_data;
+    if (at[deep].size() != 3 || at[other].size() != 2 || at[deep][1] != at[deep][0] + 1
+        || at[deep][2] != at[deep][0] + 2 || at[other][0] != at[deep][0] || at[other][1] != at[deep][0] + 2) begin
+      fail("bench", $sformatf("direct tile, %s: handshakes not in cycles 0, 1, 2 and 0, 2, so the case proves nothing", label));
+      return;
+    end
+    if (answered[deep].size() != 3 || answered[other].size() != 2) begin
+      fail($sformatf("ex_rd%0d_rsp_valid_o", deep), $sformatf("direct tile, %s: %0d of 3 and %0d of 2 responses", label,
+           answered[deep].size(), answered[other].size()));
+      return;
+    end
+    $display("direct tile %s: responses of ex_rd%0d in cycles %0d, %0d, %0d and of ex_rd%0d in %0d, %0d after the first handshake",
+             label, deep, answered[deep][0] - at[deep][0], answered[deep][1] - at[deep][0], answered[deep][2] - at[deep][0],
+             other, answered[other][0] - at[deep][0], answered[other][1] - at[deep][0]);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++)
+      if (answered[order[k][0]][order[k][1]] >= answered[order[k + 1][0]][order[k + 1][1]])
+        fail($sformatf("ex_rd%0d_rsp_valid_o", order[k][0]),
+             $sformatf("direct tile, %s: ex_rd%0d read of v16 row %0d answered in cycle %0d, not before the ex_rd%0d read of row %0d in cycle %0d (%s)",
+                       label, order[k][0], rows[order[k][0]][order[k][1]], answered[order[k][0]][order[k][1]] - at[deep][0],
+                       order[k + 1][0], rows[order[k + 1][0]][order[k + 1][1]],
+                       answered[order[k + 1][0]][order[k + 1][1]] - at[deep][0], reason[k]));
+    /*verilator unroll_disable*/
+    for (int port = 0; port < 2; port++)
+      foreach (data[port][k])
+        if (data[port][k] !== values[rows[port][k]])
+          fail($sformatf("ex_rd%0d_rsp_data_o", port), $sformatf("direct tile, %s: read of v16 row %0d gave %h, expected %h",
+               label, rows[port][k], data[port][k], values[rows[port][k]]));
+  endtask
+
+  // RIVALS ON BANK 1
+  // A lane write of v16 row 4, a store read of row 8, a crossbar element for row 16, or a load write
+  // of row 12 with the lane write, all on bank 1. The crossbar element is taken early with the
+  // commands and waits for the bank. The others are pushed so that their handshakes fall in x - 1.
+  function automatic string direct_rival_name(int rival);
+    string names [5];
+    names = '{"no rival", "a lane write", "a store read", "a crossbar element", "a load write and a lane write"};
+    return names[rival];
+  endfunction
+
+  task automatic direct_early_rival(int rival, ref bit [63:0] values [32]);
+    if (rival == 3) begin
+      values[16] = random64();
+      direct_dst_queue.push_back({1'b1, word_address(16, 16), values[16]});
+    end
+  endtask
+
+  task automatic direct_late_rivals(int rival, ref bit [63:0] values [32]);
+    if (rival == 1 || rival == 4) begin
+      values[4] = random64();
+      direct_wr_queue.push_back({word_address(16, 4), values[4]});
+    end
+    if (rival == 2)
+      direct_st_queue.push_back(word_address(16, 8));
+    if (rival == 4) begin
+      values[12] = random64();
+      direct_load(16, 12, values[12]);
+    end
+  endtask
+
+  // A lone PREAD of row 20 leaves the pointer of bank 1 with the store read, so that only the
+  // permute read's priority keeps the store read behind.
+  task automatic direct_pointer_to_store(int rival, string label);
+    if (rival == 2) begin
+      direct_cmd_queue.push_back(direct_pread(16, 20));
+      direct_idle(50, label);
+    end
+  endtask
+
+  function automatic bit direct_rivals_in_place(int rival, longint unsigned free_at);
+    bit in_place;
+    in_place = 1'b1;
+    if (rival == 1 || rival == 4)
+      in_place &= direct_wr_at.size() == 1 && direct_wr_at[0] + 1 == free_at;
+    if (rival == 2)
+      in_place &= direct_st_at.size() == 1 && direct_st_at[0] + 1 == free_at;
+    if (rival == 3)
+      in_place &= direct_dst_at.size() == 1 && direct_dst_at[0] + 3 <= free_at;
+    if (rival == 4)
+      in_place &= direct_ld_at.size() == 1 && direct_ld_at[0] + 1 == free_at;
+    return in_place;
+  endfunction
+
+  task automatic direct_rival_results(int rival, string label, longint unsigned free_at, ref bit [63:0] values [32]);
+    if (rival == 2) begin
+      if (direct_st_rsp_at.size() != 1 || direct_st_data.size() != 1)
+        fail("lsu_st_rsp_valid_o", $sformatf("direct tile, %s: %0d of 1 store responses", label, direct_st_rsp_at.size()));
+      else begin
+        $display("direct tile %s: store response from cycle %0d after its handshake", label,
+                 direct_st_rsp_at[0] - direct_st_at[0]);
+        if (direct_st_rsp_at[0] != direct_st_at[0] + 5)
+          fail("lsu_st_rsp_valid_o", $sformatf("direct tile, %s: store response from cycle %0d after its handshake, expected 5",
+               label, direct_st_rsp_at[0] - direct_st_at[0]));
+        if (direct_st_data[0] !== values[8])
+          fail("lsu_st_rsp_data_o", $sformatf("direct tile, %s: store read of v16 row 8 gave %h, expected %h", label,
+               direct_st_data[0], values[8]));
+      end
+    end
+    if (rival == 3) begin
+      if (direct_done_at.size() != 1)
+        fail("sts_xbar_done_o", $sformatf("direct tile, %s: %0d of 1 pulses for the crossbar element", label,
+             direct_done_at.size()));
+      else begin
+        $display("direct tile %s: crossbar element reported in cycle x + %0d", label, direct_done_at[0] - free_at);
+        if (direct_done_at[0] < free_at + 2)
+          fail("sts_xbar_done_o", $sformatf("direct tile, %s: crossbar element reported in cycle x + %0d, so it was written in x, ahead of the PREAD",
+               label, direct_done_at[0] - free_at));
+      end
+      direct_expect(16, 16, values[16], "from the crossbar element behind the PREAD");
+    end
+    if (rival == 1 || rival == 4)
+      direct_expect(16, 4, values[4], "from the lane write behind the PREAD");
+    if (rival == 4)
+      direct_expect(16, 12, values[12], "from the load write ahead of the PREAD");
+  endtask
+
+  // OLDEST PERMUTE READ FIRST
+  // Six ex_rd0 reads hold bank 1 until cycle x - 1. A PREAD of v16 row 0 (bank 1) enters the empty
+  // permute read entries in x - 5 and waits. In x - 1 it is the oldest entry, waits and is not
+  // granted, was pushed four cycles back and has no same-word wait, so in x it goes ahead of the
+  // lane write, the store read or the crossbar element, but not of the load write. Run 0 has no
+  // rival and gives the cycle after x in which the PREAD's element leaves on xbar_src (x + 3). A
+  // single rival must leave it there. A load write and a lane write together move it one cycle
+  // later: the load first, then the PREAD, then the lane write. The store read is performed in
+  // x + 1 and answers from cycle 5 after its handshake, not 4.
+  task automatic direct_permute_read_first(int rival, ref bit [63:0] values [32], inout longint unsigned alone);
+    string label;
+    longint unsigned free_at;
+    longint unsigned left;
+    longint unsigned expected;
+    label = $sformatf("oldest PREAD refused once, then %s on its bank", direct_rival_name(rival));
+    direct_pointer_to_store(rival, label);
+
+    direct_clear_records();
+    direct_st_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    direct_cmd_queue.push_back(direct_pread(16, 0));
+    direct_early_rival(rival, values);
+    while (direct_rd0_queue.size() > 1)
+      tick(1);
+    direct_late_rivals(rival, values);
+    direct_wait(direct_src_at, 1, 50, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_rd0_at.size() != 6 || direct_pop_at.size() != 1 || direct_sent_at.size() != 1 || direct_src_at.size() != 1) begin
+      fail("bench", $sformatf("direct tile, %s: %0d lane reads, %0d commands entered, %0d results", label,
+           direct_rd0_at.size(), direct_pop_at.size(), direct_src_at.size()));
+      return;
+    end
+    direct_check_bank_hold(label, direct_sent_at[0]);
+    free_at = direct_rd0_at[5] + 2;
+    if (direct_pop_at[0] + 2 > free_at || !direct_rivals_in_place(rival, free_at)) begin
+      fail("bench", $sformatf("direct tile, %s: PREAD entered in cycle x - %0d, rivals not in place, so the case proves nothing",
+           label, free_at - direct_pop_at[0] + 1));
+      return;
+    end
+
+    left = direct_src_at[0] - free_at;
+    if (rival == 0) begin
+      alone = left;
+      $display("direct tile %s: PREAD entered in cycle x - %0d, element on xbar_src in cycle x + %0d", label,
+               free_at - direct_pop_at[0] + 1, left);
+      if (left != 3)
+        fail("xbar_src_valid_o", $sformatf("direct tile, %s: element in cycle x + %0d, expected x + 3 for a read performed in x",
+             label, left));
+    end else begin
+      expected = alone + longint'(rival == 4);
+      $display("direct tile %s: element on xbar_src in cycle x + %0d, x + %0d without a rival", label, left, alone);
+      if (left != expected)
+        fail("xbar_src_valid_o", $sformatf("direct tile, %s: element in cycle x + %0d, expected x + %0d", label, left, expected));
+    end
+    if (direct_src_seen[0] !== values[0])
+      fail("xbar_src_data_o", $sformatf("direct tile, %s: PREAD of v16 row 0 gave %h, expected %h", label, direct_src_seen[0],
+           values[0]));
+    direct_rival_results(rival, label, free_at, values);
+  endtask
+
+  // PERMUTE READ IN ITS COMPARE CYCLE
+  // Six ex_rd0 reads hold bank 1 until cycle x - 1. A lane write of v16 row 0 waits for bank 1 from
+  // x - 3 or earlier, and a PREAD of row 0 enters in x - 2, so that its compare in x - 1 finds the
+  // write. The PREAD is not yet certain to ask in x, so the write is performed in x, and the PREAD,
+  // which waits for it, in x + 1. Its element leaves in x + 4 with the new word. Keeping bank 1 for
+  // the PREAD in x would leave the bank idle and move the element to x + 5.
+  task automatic direct_permute_read_in_compare(ref bit [63:0] values [32]);
+    string label;
+    longint unsigned free_at;
+    longint unsigned left;
+    label = "PREAD in its compare cycle behind a lane write of its word";
+    direct_clear_records();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    values[0] = random64();
+    direct_wr_queue.push_back({word_address(16, 0), values[0]});
+    tick(3);
+    direct_cmd_queue.push_back(direct_pread(16, 0));
+    direct_wait(direct_src_at, 1, 50, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_rd0_at.size() != 6 || direct_wr_at.size() != 1 || direct_pop_at.size() != 1 || direct_src_at.size() != 1) begin
+      fail("bench", $sformatf("direct tile, %s: %0d lane reads, %0d lane writes, %0d commands entered, %0d results", label,
+           direct_rd0_at.size(), direct_wr_at.size(), direct_pop_at.size(), direct_src_at.size()));
+      return;
+    end
+    direct_check_bank_hold(label, direct_wr_at[0]);
+    free_at = direct_rd0_at[5] + 2;
+    if (direct_pop_at[0] + 1 != free_at || direct_wr_at[0] + 3 > free_at) begin
+      fail("bench", $sformatf("direct tile, %s: PREAD entered in cycle x - %0d, lane write taken in x - %0d, so the case proves nothing",
+           label, free_at - direct_pop_at[0] + 1, free_at - direct_wr_at[0]));
+      return;
+    end
+    left = direct_src_at[0] - free_at;
+    $display("direct tile %s: element on xbar_src in cycle x + %0d", label, left);
+    if (left != 4)
+      fail("xbar_src_valid_o", $sformatf("direct tile, %s: element in cycle x + %0d, expected x + 4 behind the write performed in x",
+           label, left));
+    if (direct_src_seen[0] !== values[0])
+      fail("xbar_src_data_o", $sformatf("direct tile, %s: PREAD of v16 row 0 gave %h, expected the written %h", label,
+           direct_src_seen[0], values[0]));
+  endtask
+
+  // SECOND OLDEST PERMUTE READ FIRST
+  // Ten ex_rd0 reads hold bank 1 until cycle x - 1, and the crossbar takes nothing at first. PREADs
+  // of v16 rows 3, 1 and 2 (banks 0, 2 and 3) are performed at once. The first two results fill the
+  // crossbar's source buffer, and the third, A, stays the oldest entry with its result in. B, a
+  // PREAD of row 0 (bank 1), enters by x - 3 and waits as the second oldest entry. The crossbar
+  // takes its first element in x - 1, so A leaves the entries in x and is still the oldest in
+  // x - 1. In x - 1 B waits and is not granted, its compare is done, the oldest has had its bank
+  // and a data register is free, so in x B goes ahead of the lane write, the store read or the
+  // crossbar element. Its element then leaves in x + 3, as with no rival. If B had no priority,
+  // the rival would take x, and B, the oldest from x + 1, would be performed then and leave in
+  // x + 4. The store read answers from cycle 5 after its handshake.
+  task automatic direct_second_permute_read_first(int rival, ref bit [63:0] values [32], inout longint unsigned alone);
+    int rows [4];
+    string label;
+    longint unsigned free_at;
+    longint unsigned left;
+    rows = '{3, 1, 2, 0};
+    label = $sformatf("second oldest PREAD behind the oldest's grant, then %s on its bank", direct_rival_name(rival));
+    direct_pointer_to_store(rival, label);
+
+    direct_clear_records();
+    direct_st_data.delete();
+    direct_src_ready = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 10; k++)
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+    tick(2);
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      direct_cmd_queue.push_back(direct_pread(16, rows[k]));
+    direct_early_rival(rival, values);
+    while (direct_rd0_queue.size() > 1)
+      tick(1);
+    direct_late_rivals(rival, values);
+    tick(1);
+    direct_src_ready = 1'b1;
+    direct_wait(direct_src_at, 4, 50, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_rd0_at.size() != 10 || direct_pop_at.size() != 4 || direct_sent_at.size() != 4 || direct_src_at.size() != 4) begin
+      fail("bench", $sformatf("direct tile, %s: %0d lane reads, %0d commands entered, %0d results", label,
+           direct_rd0_at.size(), direct_pop_at.size(), direct_src_at.size()));
+      return;
+    end
+    direct_check_bank_hold(label, direct_sent_at[0]);
+    free_at = direct_rd0_at[9] + 2;
+    if (direct_pop_at[3] + 2 > free_at || direct_src_at[0] + 1 != free_at || !direct_rivals_in_place(rival, free_at)) begin
+      fail("bench", $sformatf("direct tile, %s: B entered in cycle x - %0d, first element in x - %0d, rivals not in place, so the case proves nothing",
+           label, free_at - direct_pop_at[3] + 1, free_at - direct_src_at[0]));
+      return;
+    end
+
+    left = direct_src_at[3] - free_at;
+    $display("direct tile %s: B entered in cycle x - %0d, elements in x - 1, x + %0d, x + %0d, B's in x + %0d", label,
+             free_at - direct_pop_at[3] + 1, direct_src_at[1] - free_at, direct_src_at[2] - free_at, left);
+    if (rival == 0) begin
+      alone = left;
+      if (left != 3)
+        fail("xbar_src_valid_o", $sformatf("direct tile, %s: B's element in cycle x + %0d, expected x + 3 for a read performed in x",
+             label, left));
+    end else if (left != alone)
+      fail("xbar_src_valid_o", $sformatf("direct tile, %s: B's element in cycle x + %0d, expected x + %0d as with no rival",
+           label, left, alone));
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      if (direct_src_seen[k] !== values[rows[k]])
+        fail("xbar_src_data_o", $sformatf("direct tile, %s: result %0d (v16 row %0d) %h, expected %h", label, k, rows[k],
+             direct_src_seen[k], values[rows[k]]));
+    direct_rival_results(rival, label, free_at, values);
+  endtask
+
+  // SECOND OLDEST WITHOUT A DATA REGISTER
+  // The crossbar takes nothing until x + 4. PREADs of v16 rows 2 and 6 fill its source buffer. A
+  // (row 1, bank 2) waits behind ex_rd1 reads until x - 1, and B (row 0, bank 1) behind ex_rd0 reads
+  // until x. Five younger PREADs on bank 0, the first bank after A's in the order of the registers,
+  // take five of the six data registers, and A takes the last in x - 1. B is then the oldest waiting entry with no register free in x, so it cannot
+  // ask for bank 1, and a crossbar element for row 16, waiting on bank 1, is written in x and
+  // reported in x + 1. Keeping bank 1 for B would hold the element until a result leaves.
+  task automatic direct_second_without_register(ref bit [63:0] values [32]);
+    int rows [9];
+    string label;
+    longint unsigned free_at;
+    rows = '{2, 6, 1, 0, 3, 7, 11, 15, 19};
+    label = "second oldest PREAD without a free data register, a crossbar element on its bank";
+    direct_clear_records();
+    direct_src_ready = 1'b0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      direct_rd0_queue.push_back(direct_hold_word(1, k));
+      if (k < 15)
+        direct_rd1_queue.push_back(direct_hold_word(2, k));
+    end
+    tick(2);
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      direct_cmd_queue.push_back(direct_pread(16, rows[k]));
+    values[16] = random64();
+    direct_dst_queue.push_back({1'b1, word_address(16, 16), values[16]});
+    while (direct_rd0_queue.size() != 0)
+      tick(1);
+    tick(5);
+    direct_src_ready = 1'b1;
+    direct_wait(direct_src_at, 9, 50, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_rd0_at.size() != 16 || direct_rd1_at.size() != 15 || direct_pop_at.size() != 9 || direct_src_at.size() != 9
+        || direct_dst_at.size() != 1) begin
+      fail("bench", $sformatf("direct tile, %s: %0d and %0d lane reads, %0d commands entered, %0d results, %0d elements", label,
+           direct_rd0_at.size(), direct_rd1_at.size(), direct_pop_at.size(), direct_src_at.size(), direct_dst_at.size()));
+      return;
+    end
+    direct_check_bank_hold(label, direct_sent_at[0]);
+    free_at = direct_rd0_at[15] + 2;
+    if (direct_rd1_at[14] + 3 != free_at || direct_pop_at[8] + 2 > free_at || direct_dst_at[0] + 3 > free_at
+        || direct_src_at[0] < free_at + 4) begin
+      fail("bench", $sformatf("direct tile, %s: bank 2 free from x - %0d, last PREAD entered in x - %0d, element taken in x - %0d, first result in x + %0d, so the case proves nothing",
+           label, free_at - direct_rd1_at[14] - 2, free_at - direct_pop_at[8] + 1, free_at - direct_dst_at[0],
+           direct_src_at[0] - free_at));
+      return;
+    end
+    if (direct_done_at.size() != 1)
+      fail("sts_xbar_done_o", $sformatf("direct tile, %s: %0d of 1 pulses for the crossbar element", label, direct_done_at.size()));
+    else begin
+      $display("direct tile %s: crossbar element reported in cycle x + %0d, first result in x + %0d", label,
+               direct_done_at[0] - free_at, direct_src_at[0] - free_at);
+      if (direct_done_at[0] != free_at + 1)
+        fail("sts_xbar_done_o", $sformatf("direct tile, %s: crossbar element reported in cycle x + %0d, expected x + 1 for a write in x",
+             label, direct_done_at[0] - free_at));
+    end
+    /*verilator unroll_disable*/
+    foreach (rows[k])
+      if (direct_src_seen[k] !== values[rows[k]])
+        fail("xbar_src_data_o", $sformatf("direct tile, %s: result %0d (v16 row %0d) %h, expected %h", label, k, rows[k],
+             direct_src_seen[k], values[rows[k]]));
+    direct_expect(16, 16, values[16], "from the crossbar element");
+  endtask
+
   // PAIRS ON ONE BANK
   // Two ports of one priority stream to different words of bank 2, every response ready: ex_wr
   // writes v1 rows 1, 5, ... 29 while lsu_ld writes v2 rows 0, 4, ... 28, 200 writes each, then
@@ -5896,6 +6330,8 @@ module vperm_tb;
 
   task automatic direct_tile_cases();
     bit [63:0] values [32];
+    longint unsigned alone;
+    longint unsigned second_alone;
     direct_start();
     /*verilator unroll_disable*/
     for (int w = 0; w < 32; w++) begin
@@ -5920,6 +6356,16 @@ module vperm_tb;
     direct_read_granted_while_held(1, values);
     direct_store_stream(values);
     direct_load_before_pread(values);
+    direct_lane_read_tie(0, values);
+    direct_lane_read_tie(1, values);
+    /*verilator unroll_disable*/
+    for (int rival = 0; rival < 5; rival++)
+      direct_permute_read_first(rival, values, alone);
+    direct_permute_read_in_compare(values);
+    /*verilator unroll_disable*/
+    for (int rival = 0; rival < 4; rival++)
+      direct_second_permute_read_first(rival, values, second_alone);
+    direct_second_without_register(values);
     direct_pair_streams();
     direct_clock_on = 1'b0;
   endtask
