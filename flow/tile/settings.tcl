@@ -30,8 +30,11 @@ set tap_distance 25
 # for the routed repair. Taps take 0.48% of the core. The tile of the
 # permute engine's overlap grew more: run T31 counted 4,880.5 um2 here and
 # 5,461 um2 of cells on the final database besides the port buffers, 11.9%.
+# Run T40 (commit e2c5742) counted 5,216.5 um2 here and 5,936.5 um2 on the
+# final database besides the port buffers and taps, 13.8%, and came out at
+# 52.53%, so the core is now sized for that growth.
 set tap_share 0.0048
-set repair_growth 0.119
+set repair_growth 0.138
 set port_buffer_area 0.0715           ;# per signal port
 
 # POWER GRID
