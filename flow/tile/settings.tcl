@@ -145,8 +145,8 @@ set risk_paths {
 # CHECKS
 # Placement stands 1.5 to 2 points below the final figure, because the
 # clock tree and hold repair come after it (runs R21 and R23: 50.4% and
-# 50.6% placed, 52.3% and 52.1% final), so the placed check allows for
-# that growth.
-set placed_growth 0.017
+# 50.6% placed, 52.3% and 52.1% final; T41: 49.5% placed, 51.63% final),
+# so the placed check allows for that growth, as measured on T41.
+set placed_growth 0.021
 set utilization_tolerance 0.005
 set clock_pin_tolerance 1.0
