@@ -180,10 +180,13 @@ equals with one round-robin pointer bit per pair and bank. After one member of
 a pair is granted a bank, the other wins the next tie in that bank. Between
 the two lane reads, the one with more requests queued in its port wins, and
 the pointer decides only when both have as many. The oldest permute read
-entry goes ahead of the lane write, the permute write and the store read on
-its bank in a cycle when, in the cycle before, it was waiting for a grant and
-was not granted, its push was two or more cycles back (so its same-word
-compare was done), and it had no same-word wait left.
+entry that still waits for its bank goes ahead of the lane write, the
+permute write and the store read on that bank, if it is the oldest or the
+second oldest entry, in a cycle when, in the cycle before, it was waiting for
+a grant and was not granted, its push was two or more cycles back (so its
+same-word compare was done), and it had no same-word wait left; the second
+oldest entry also needs the oldest to have had its bank and a result
+register to be left for it.
 
 ========  =====================================================  ===========
 priority  requesters                                             ties
@@ -196,7 +199,7 @@ priority  requesters                                             ties
 4         ``lsu_st`` read, permute read                          round robin
 ========  =====================================================  ===========
 
-The oldest permute read entry, as above, ranks between ``lsu_ld`` and
+The permute read entry chosen as above ranks between ``lsu_ld`` and
 ``ex_wr`` on its bank.
 
 Store reads keep up to four requests pending and permute reads up to 14.

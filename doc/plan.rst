@@ -108,17 +108,19 @@ a stream:
   decides only between equal queues. Without it, a lane read that lost two
   ties at an instruction boundary kept a full queue and lost one tie in four
   for the rest of the instruction.
-* The oldest permute read entry ranks above the lane write, the permute
-  write and the store read on its bank, once it is certain to ask for it:
-  it was pending and not granted in the cycle before, past its compare
-  cycle, and without a recorded same-word wait. A register holds that bank,
-  so the other requesters see it early in the cycle, and a bank kept for the
-  entry is never left idle, because one data register is always kept for
-  the oldest read. The stream takes each bank in three cycles of four, and
-  without the rule the oldest permute read lost the fourth to the lane
-  write, the load write or the permute write and held the command FIFO
-  behind 14 entries. The entry never waits for a requester that it keeps off
-  its bank, so no wait can close a loop.
+* The oldest permute read entry that still waits for its bank ranks above
+  the lane write, the permute write and the store read on that bank, if it
+  is the oldest or the second oldest entry and is certain to ask for it: it
+  was pending and not granted in the cycle before, past its compare cycle,
+  and without a recorded same-word wait, and for the second oldest, the
+  oldest had its bank and a data register was free for the next cycle.
+  Registers hold that bank, so the other requesters see it early in the
+  cycle, and a bank kept for the entry is never left idle, because one data
+  register is always kept for the oldest pending read. The stream takes
+  each bank in three cycles of four, and without the rule the oldest
+  permute reads lost the fourth to the lane write or the permute write and
+  held the command FIFO behind 14 entries. The entry never waits for a
+  requester that it keeps off its bank, so no wait can close a loop.
 
 ========  ===================================================  ====================================
 priority  requesters                                           served
@@ -298,10 +300,10 @@ retires out of order. That figure is an estimate until the RTL measures it,
 and the number of data registers is a parameter of the tile that the workload
 run sets.
 
-Counted by the rule of the interface document (section Registers), which
-includes a hold whose refusal came in the cycle before, 13 entries held the
-permute read in 45 and 58 cycles at seeds 1 and 2, and 14 entries in 25 and
-39. The queue depths are bounded by scan: the tile's flops must fit seven
+Counted by the rule of the interface document (section Registers), with
+the arbiter's rules of section Register file and arbiter, the 14 entries
+held the permute read in 290 of the 740,091 cycles counted over the 123
+draws of section Register draw. The queue depths are bounded by scan: the tile's flops must fit seven
 chains of 1,000 (section Scan), and a permute write of six entries with a
 permute read of 15 came to 7,117 flops.
 
@@ -928,7 +930,7 @@ synchronizer's first stage.
 =================  ==============  =======  ===========================================
 level              flops           chains   pins
 =================  ==============  =======  ===========================================
-tile               6,959           7        tile south edge, block ``scan_`` pins under
+tile               6,989           7        tile south edge, block ``scan_`` pins under
                                             the tile, ``scan_in_i[7t+6:7t]``
 top, core domain   about 7,950     9        west edge, ``scan_in_i[64:56]``
 top, fabric        about 60        1        west edge, ``scan_in_i[65]``
@@ -954,8 +956,8 @@ total                                                                  5,021
 
 The first synthesis at 24 slots counted 5,562 flops, because the queues'
 pointers and the output buffers add to the estimate. The synthesis of the
-current RTL, which keeps every register, counts 6,959, and the tile's scan
-step stitches them into seven chains of 989 to 995. The seven chains of
+current RTL, which keeps every register, counts 6,989, and the tile's scan
+step stitches them into seven chains of 995 to 999. The seven chains of
 1,000 therefore bound the tile's queue depths (section Register file and
 arbiter). The top's scan step counts
 8,005 flops in both domains, mostly in the crossbar's registers, the ring feed
@@ -1204,29 +1206,30 @@ the same tile came out at 54.3% (T31).
 
 The bank-stall count of the interface document (section Registers) was
 restated after that freeze, and the queues that keep the stall goal under
-it were deepened (section Register file and arbiter, commit f90992b). Its
-layouts (runs T34 and P29) measure:
+it were deepened (section Register file and arbiter). The layouts of the
+current RTL (runs T41 and P33, commit 9eb2a84) measure, with the tile sized
+for the 13.8% repair growth measured on run T40:
 
 =========================  ===================================================
 item                       measured
 =========================  ===================================================
-tile, synthesis            29,519 cells (6,959 registers), 7,393.7 um2,
+tile, synthesis            30,157 cells (6,989 registers), 7,458.9 um2,
                            lane write of four, permute write of five and
                            permute read of 14 entries
-tile, routed               8,688.2 um2 of cells, taps and SRAM on a core of
-                           69.876 x 241.380 um (16,866.7 um2), 51.95%
+tile, routed               8,884.9 um2 of cells, taps and SRAM on a core of
+                           70.578 x 243.810 um (17,207.6 um2), 51.63%
                            utilization, over the die-area goal of 15,600 um2
-top, synthesis             33,023 cells (8,204 registers) besides the tiles
-block                      633.42 x 316.71 um (2:1), 200,610 um2, over the
+top, synthesis             32,913 cells (8,204 registers) besides the tiles
+block                      638.28 x 319.14 um (2:1), 203,701 um2, over the
                            die-area goal of 194,000 um2
 =========================  ===================================================
 
-The block's size follows from the tile: its height is the tile's 241.38 um,
+The block's size follows from the tile: its height is the tile's 243.81 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
 width is twice that. The top's own cells fill 11.0% of the core left beside
 the tiles, so the control column and the strip are set by the pins and the
 wires, not by the cells. Against the estimates of 24,000 and 16,000 cells,
-the tile is 17% over (the overlap's queues) and the top 106% over (the mask
+the tile is 26% over (the overlap's queues) and the top 106% over (the mask
 buffer and the crossbar's lane buffers), as counted and not padded or cut.
 
 Layers
@@ -1598,14 +1601,28 @@ The bench prints the drawn pool, each instruction's registers and the demand
 per tile beside ``bank_stall_pct``.
 
 Expected outcome. Two pool groups of one bank class meet in one bank at every
-row, so one of the two reads (or the write) waits one cycle at the start of
-a stream instruction and then runs one row behind the other, in its own skid
-buffer, with the port still ready. Load, store and permute requests find
+row, so the two lane reads (or a read and the write) ask for one bank in one
+cycle of four. The lane read with the deeper queue wins each such tie, so
+the one that falls a row behind at an instruction boundary catches up in its
+skid buffer and its port stays ready. Load, store and permute requests find
 their bank busy in most busy cycles and wait in their buffers for the next
-free cycle of that bank. A stall is counted only when such waits fill a
-buffer and hold off the requester at its interface (Registers, STALL_CYCLES),
-so the figure measures how well the buffers absorb the 80% load. It is
-reported as measured, and the draw is not changed to meet it.
+free cycle of that bank. The oldest permute read that still waits for its
+bank, when it is the oldest or the second oldest entry, is given that cycle
+ahead of the lane write, the permute write and the store read, and the lane
+write port is then held in a few cycles of some draws. A stall is
+counted only when such waits fill a buffer and hold off the requester at its
+interface (Registers, STALL_CYCLES), so the figure measures how well the
+buffers absorb the 80% load. It is reported as measured, and the draw is not
+changed to meet it.
+
+Measured over seeds 1 to 120 and 86844, 241144 and 260708 in the
+testbench's simulator (``make workload-draws`` on the RTL of e2c5742, run
+record "Bank-stall goal over register draws"), ``bank_stall_pct`` lies
+between 0.20% (seed 43) and 0.78% (seed 60), with a mean of 0.47%, and no
+draw reaches 2%. Over the 123 draws the stall cycles are the permute
+write's (2,982), the permute read's (290), the lane write's (209, in 80
+draws) and the store read's (20). No lane read or load port is held in the
+counted window of any draw.
 
 Engine and stalls
 ~~~~~~~~~~~~~~~~~
