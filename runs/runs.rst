@@ -951,9 +951,168 @@ utilization. Records explain the runs named in the last column.
      - -
      - layout and views agree; nine medians better than sign-off (FAIL)
      - release-3
+   * - T35
+     - tile
+     - eec5271
+     - final
+     - -8.0
+     - -
+     - -
+     - -
+     - -
+     - bank-stall-5
+   * - T36
+     - tile
+     - f29dd73
+     - final
+     - -16.4
+     - -
+     - -
+     - -
+     - -
+     - bank-stall-5
+   * - T37
+     - tile
+     - af9d903
+     - final
+     - +11.6
+     - 0
+     - +28.1
+     - -
+     - 52.2%
+     - bank-stall-5
+   * - P30
+     - top
+     - af9d903 on T37
+     - final
+     - +13.7
+     - 0
+     - -
+     - 116
+     - -
+     - bank-stall-5
+   * - T38
+     - tile
+     - da66ebe
+     - final
+     - -2.8
+     - -
+     - -
+     - -
+     - -
+     - bank-stall-5
+   * - T39
+     - tile
+     - 1f6b807
+     - final
+     - +11.5
+     - 0
+     - +30.9
+     - -
+     - 52.1%, 30,089 cells at synthesis
+     - bank-stall-5
+   * - P31
+     - top
+     - 1f6b807 on T39
+     - final
+     - +12.1
+     - 0
+     - +37.9
+     - 6
+     - 0 / -
+     - bank-stall-5
+   * - T40
+     - tile
+     - f2bf2f6 (RTL of e2c5742)
+     - final
+     - -1.0 (sign-off slack +2.1)
+     - -1.0
+     - +32.6
+     - 0
+     - 0 / 8,944.7 um2, 52.53% (over the 0.5-point tolerance)
+     - release-4
+   * - P32
+     - top
+     - 70e32c0 on T40
+     - final
+     - +13.8
+     - 0
+     - +48.7
+     - 130 (global route, +0.5 ps there)
+     - 0 / 143,690 um2
+     - release-4
+   * - S25
+     - tile
+     - 70e32c0 (T40)
+     - sign-off, whole, recorded in its build only
+     - +2.1
+     - 0
+     - +9.9
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-4
+   * - T41
+     - tile
+     - a4c1aa6
+     - final
+     - -7.9 (sign-off slack +1.1)
+     - -54.1
+     - +33.0
+     - 0
+     - 0 / 8,884.9 um2, 51.63%
+     - release-4
+   * - P33
+     - top
+     - 9eb2a84 on T41
+     - final
+     - +14.6
+     - 0
+     - +55.5
+     - 36 (global route, +6.0 ps there)
+     - 0 / 145,193 um2
+     - release-4   * - S26
+     - tile
+     - 9eb2a84 (T41)
+     - sign-off, whole, recorded (release 1.3)
+     - +1.1
+     - 0
+     - +6.2
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-4
+   * - S27
+     - top
+     - 9eb2a84 (P33)
+     - sign-off, whole, recorded (release 1.3)
+     - +16.1
+     - 0
+     - +19.6
+     - -
+     - SIGNOFF FAIL (slack: the tile view's min period -1.31 ps; levels: the tile OPEN; goals: die area)
+     - release-4
+   * - H12
+     - top
+     - hand-off of P33 with the margins of P28, 9eb2a84
+     - read back, against S27
+     - -
+     - -
+     - -
+     - -
+     - layout and views agree; seven hold medians better than sign-off, up to +0.87 ps (FAIL)
+     - release-4
+   * - H13
+     - top
+     - hand-off of P33, 0c125ab
+     - read back, against S27
+     - -
+     - -
+     - -
+     - -
+     - every median at or below sign-off; shift FF reference offsets 2.00 ps (FAIL)
+     - release-4
 
 runs/signoff.csv holds the figures of the release runs: the tile's of run
-S22 and the top's of run S23 (release 1.2), written by the sign-off command's
+S26 and the top's of run S27 (release 1.3), written by the sign-off command's
 ``--record``, which ``make signoff`` passes to every whole run. Every
 layout run from T13 and P18 on ran its stages at 8 threads, which each
 stage summary prints, except the probe runs T21 to T23 (4 threads). S12

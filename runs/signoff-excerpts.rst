@@ -300,3 +300,39 @@ Top, S23 (layout P29)::
   figures: setup +13.6 ps at SS, hold +8.5 ps at FF, power 271.8 mW,
   lines 98.6%, branches 99.3%, die 200,610.4 um2, synthesized cells 33,015,
   bench_bank_stall_pct 0.63 at seed 1
+
+Tile, whole run S26 (layout T41, commit 9eb2a84, release 1.3)::
+
+  PASS  slack        36 of 36 items passed, 135 s
+  PASS  bench        15 of 15 items passed, 1408 s
+  PASS  coverage     lines 99.58 %, branches 99.598 % (at least 90)
+  PASS  mutants      all: 100 % (at least 85), 30 of 30 caught
+                     control: 95 % (at least 70), 19 of 20 caught
+        note: survivor 96 (control): rtl/vperm_gather.v:192: bit 3 of a
+        constant inverted in 'if (~rst_ni) begin', in the logic of
+        u_gather.select_q
+  PASS  ir           drop/VDD 0.38614 %, drop/VSS 0.38114 % (at most 0.5)
+  OPEN  goals        fail die_area_um2: 17208 (at most 15600)
+  figures: bench_bank_stall_pct=0.53 synth_cells=30153 die_area_um2=17208
+  power_mw=31.871 setup_slack_ns=0.001134 hold_slack_ns=0.006222
+  SIGNOFF OPEN vperm_tile (not signed off): 27 passed; open: goals
+
+Top, whole run S27 (layout P33, commit 9eb2a84, release 1.3)::
+
+  FAIL  slack        38 of 39 items passed, 2455 s
+        fail min_period/func/SS: -0.00131 ns (at least 0), u_tile0/clk_i;
+        8 of 8 endpoints miss, by 0.01048 ns in all
+  PASS  bench        16 of 16; note: the runs took 41 s in all
+  PASS  coverage     lines 98.643 %, branches 99.272 % (at least 90)
+  PASS  mutants      all: 86.667 %, 26 of 30 caught; control: 95 %, 19 of 20
+        note: survivor 107 (control): rtl/vperm_bank_arbiter.v:480:
+        '~prefetch_turn_q[b]' stuck at 1, in the logic of
+        u_tile0.u_arbiter.grant_permute_read
+  PASS  ir           drop/VDD 1.0876 % (7.61 mV), drop/VSS 2.0956 % (14.7 mV)
+  PASS  drc          3 of 3 items passed (410 of 2,048 windows)
+  OPEN  levels       build/signoff/vperm_tile/report.json says OPEN
+  OPEN  goals        die_area_um2 2.037e+05 (at most 1.94e+05)
+  figures: bench_bank_stall_pct=0.53 synth_cells=32905 power_mw=270.84
+  setup_slack_ns=0.016147 hold_slack_ns=0.019603
+  SIGNOFF FAIL vperm (not signed off): 26 passed; failed: slack; open:
+  levels, goals

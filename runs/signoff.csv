@@ -1,6 +1,6 @@
 name,figure,value
 vperm,bench_ahb_core_read_wait_states,5
-vperm,bench_bank_stall_pct,0.63
+vperm,bench_bank_stall_pct,0.53
 vperm,bench_compress_elements_per_cycle,8
 vperm,bench_cycles,9624
 vperm,bench_gather_round_cycles,94
@@ -11,21 +11,21 @@ vperm,bench_same_class_slide_elements_per_cycle,8
 vperm,bench_same_class_slide_stall_cycles,0
 vperm,bench_slide_elements_per_cycle,8
 vperm,bench_slide_pass_latency_cycles,16
-vperm,cell_area_um2,7795.5
-vperm,core_area_um2,200610
-vperm,die_area_um2,200610
+vperm,cell_area_um2,7294.91
+vperm,core_area_um2,203701
+vperm,die_area_um2,203701
 vperm,excepted_endpoints,1320
 vperm,exceptions,14
-vperm,hold_slack_ns,0.008504
+vperm,hold_slack_ns,0.019603
 vperm,max_delays_ns,0.943
 vperm,period_ns,0.943
-vperm,power_mw,271.792
-vperm,setup_slack_ns,0.013629
-vperm,synth_cells,33015
+vperm,power_mw,270.839
+vperm,setup_slack_ns,0.016147
+vperm,synth_cells,32905
 vperm,timed_endpoints,49728
-vperm,wire_length_um,935345
+vperm,wire_length_um,930199
 vperm_tile,bench_ahb_core_read_wait_states,5
-vperm_tile,bench_bank_stall_pct,0.63
+vperm_tile,bench_bank_stall_pct,0.53
 vperm_tile,bench_compress_elements_per_cycle,8
 vperm_tile,bench_cycles,9624
 vperm_tile,bench_gather_round_cycles,94
@@ -36,15 +36,15 @@ vperm_tile,bench_same_class_slide_elements_per_cycle,8
 vperm_tile,bench_same_class_slide_stall_cycles,0
 vperm_tile,bench_slide_elements_per_cycle,8
 vperm_tile,bench_slide_pass_latency_cycles,16
-vperm_tile,cell_area_um2,5879.21
-vperm_tile,core_area_um2,16866.7
-vperm_tile,die_area_um2,16866.7
+vperm_tile,cell_area_um2,6001.84
+vperm_tile,core_area_um2,17207.6
+vperm_tile,die_area_um2,17207.6
 vperm_tile,excepted_endpoints,0
 vperm_tile,exceptions,4
-vperm_tile,hold_slack_ns,0.009971
+vperm_tile,hold_slack_ns,0.006222
 vperm_tile,period_ns,0.943
-vperm_tile,power_mw,31.8053
-vperm_tile,setup_slack_ns,0.010941
-vperm_tile,synth_cells,29519
-vperm_tile,timed_endpoints,30256
-vperm_tile,wire_length_um,387712
+vperm_tile,power_mw,31.8706
+vperm_tile,setup_slack_ns,0.001134
+vperm_tile,synth_cells,30153
+vperm_tile,timed_endpoints,30376
+vperm_tile,wire_length_um,397102
