@@ -1,7 +1,7 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 633.42 by 316.71 um (0.2006 mm2)
+``vperm`` is delivered as a hard block of 638.28 by 319.14 um (0.2037 mm2)
 for the processor top, one instance per vector core. It holds eight hardened
 lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
 column at the west edge and a strip along the south edge. Its ports and
@@ -9,11 +9,11 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H10, made by ``make
-handoff`` in the release 1.2 run from tile layout T34 and block layout P29,
-and read back by ``make handoff-read`` against the block's sign-off timing
-S23 on the same layout (run record "Release 1.2 run"), unless another run
-is named. Its constraints count the
+The figures in these notes are those of hand-off H13, made by ``make
+handoff`` at commit 0c125ab from tile layout T41 and block layout P33 of
+the release 1.3 run, and read back by ``make handoff-read`` against the
+block's sign-off timing S27 on the same layout (run record "Release 1.3
+run"), unless another run is named. Its constraints count the
 port budgets from the block's reference register, with measured margins on
 the inputs and on the outputs' hold.
 
@@ -50,7 +50,7 @@ three more                     modes at SS and FF, which read without any
 Outline and pins
 ----------------
 
-The outline is 633.42 by 316.71 um with its origin at the south-west
+The outline is 638.28 by 319.14 um with its origin at the south-west
 corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
 on the west edge and on M5 on the north and south edges. The table is the
 pin map that ``make handoff-read`` writes from the LEF
@@ -62,22 +62,22 @@ corner.
 edge   layer  pins   span (um)             ports
 =====  =====  =====  ====================  ===============================
 west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
-west   M4     10     35.0 to 35.9          ``scan_out_o[65:56]``
+west   M4     10     34.2 to 35.1          ``scan_out_o[65:56]``
 west   M4     1      36.0                  ``rst_ni``
-west   M4     254    40.1 to 101.1         ``seq_*``
-west   M4     115    190.0 to 250.0        ``ahb_*``, ``hclk_i`` (195.5),
+west   M4     254    40.1 to 103.3         ``seq_*``
+west   M4     115    190.0 to 249.9        ``ahb_*``, ``hclk_i`` (195.5),
                                            ``hresetn_i`` (195.6)
-north  M5     1,856  59.7 to 608.1         ``ex_*``, over each tile in turn
-south  M5     1,232  55.2 to 593.3         ``lsu_*``, under each tile in turn
-south  M5     112    84.6 to 628.5         ``scan_in_i[55:0]``,
+north  M5     1,856  62.7 to 610.9         ``ex_*``, over each tile in turn
+south  M5     1,232  57.4 to 597.6         ``lsu_*``, under each tile in turn
+south  M5     112    76.5 to 633.1         ``scan_in_i[55:0]``,
                                            ``scan_out_o[55:0]``, under their
                                            tiles
-south  M5     3      315.7 to 317.7        ``test_mode_i``, ``clk_i``
-                                           (316.72), ``scan_en_i``
+south  M5     3      318.2 to 320.2        ``test_mode_i``, ``clk_i``
+                                           (319.16), ``scan_en_i``
 =====  =====  =====  ====================  ===============================
 
 The supply pins are the block's M9 straps, 1.6 um wide and the full height
-of the block, at 10 um pitch: 63 for ``VDD`` with their left edges at
+of the block, at 10 um pitch: 64 for ``VDD`` with their left edges at
 x = 5.2 + 10k um and 64 for ``VSS`` at x = 0.2 + 10k um. The straps reach
 9 nm beyond the north and south edges.
 
@@ -157,19 +157,19 @@ hand-off constraints state both arrivals of each clock as numbers
 ``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
 parasitics are read, as sign-off does, one mode and corner a session. The
 numbers move with the layout, so they must be read from the constraints of
-the hand-off in use. In H10 they are (the same in both modes):
+the hand-off in use. In H13 they are (the same in both modes):
 
 =========  ======  ==========  ==========  =========================================================
 clock      corner  late (ps)   early (ps)  reference register
 =========  ======  ==========  ==========  =========================================================
-``clk``    SS      450.2       392.5       ``u_crossbar.g_out[3].u_lane.g_entry[0].data_q[66]``
-``hclk``   SS      53.3        44.5        ``u_regs.u_ahb.rdata_q[3]``
-``clk``    FF      278.3       243.9       ``u_crossbar.ctx_scalar_q[2][54]``
-``hclk``   FF      34.0        28.9        ``u_regs.u_ahb.hold_q[1]``
+``clk``    SS      429.9       375.6       ``u_decode.s2_gather_index_q[11]``
+``hclk``   SS      53.6        46.1        ``u_regs.u_ahb.rdata_q[12]``
+``clk``    FF      265.4       233.3       ``u_scoreboard.dst_lo_q[1][6]``
+``hclk``   FF      33.3        28.7        ``u_regs.u_ahb.index_q[3]``
 =========  ======  ==========  ==========  =========================================================
 
 Every register of the block, the tiles' included, is clocked near one mean
-arrival (421.1 ps for ``clk`` at SS): the block's tree drives each tile's
+arrival (452.7 ps for ``clk`` at SS in ``make flat-timing``): the block's tree drives each tile's
 clock pin early by the tile's own insertion delay, so flat timing and the
 block's own timing take the budgets from the same point (specification,
 Clock arrival).
@@ -188,26 +188,27 @@ drives the clock port through a buffer and times it late at the reference
 register and early at the capturing one, which a model that starts at the
 clock pin cannot carry. The margin is that buffer's late-to-early spread,
 measured at the reference register when the constraints are written, plus
-the rest of the inputs' median difference from sign-off, measured in H7.
+the rest of the inputs' median difference from sign-off, measured in H12.
 The outputs' hold medians also read better than sign-off there, so each
 clock's outputs lose a measured hold margin from their ``-min`` delay
-(``clk_output_hold_margin``, ``hclk_output_hold_margin``). The rests were
-measured in H7 on layout P28 and kept for P29, where the read-back of H10
-judges them (below). In H10:
+(``clk_output_hold_margin``, ``hclk_output_hold_margin``). Both were
+measured on the layout of the views (H12, the views of P33 with the margins
+of P28, against S27), and must be measured again for another layout. In
+H13:
 
 =======  =====  ===================  =========  ====================  ======================
 corner   check  buffer spread (ps)   rest (ps)  input margin (ps)     output margin (ps)
 =======  =====  ===================  =========  ====================  ======================
-SS       setup  5.9 (``hclk`` 5.4)   2.0        7.9 (``hclk`` 7.4)    none
-SS       hold   5.9 (``hclk`` 5.4)   2.0        7.9 (``hclk`` 7.4)    0 (``hclk`` 3.5)
-FF       setup  2.3 (``hclk`` 2.1)   2.5        4.8 (``hclk`` 4.6)    none
-FF       hold   2.3 (``hclk`` 2.1)   1.0        3.3 (``hclk`` 3.1)    0.5 (``hclk`` 1.5)
+SS       setup  5.6 (``hclk`` 5.2)   0.5        6.1 (``hclk`` 5.7)    none
+SS       hold   5.6 (``hclk`` 5.2)   2.5        8.1 (``hclk`` 7.7)    1.0 (``hclk`` 3.5)
+FF       setup  2.2 (``hclk`` 2.1)   2.0        4.2 (``hclk`` 4.1)    none
+FF       hold   2.2 (``hclk`` 2.1)   1.0        3.2 (``hclk`` 3.1)    1.5 (``hclk`` 2.0)
 =======  =====  ===================  =========  ====================  ======================
 
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
 block's reference register. The top's clock tree should therefore reach
-``clk_i`` about 420 ps (the mean at SS) ahead of the sequencer's, the
+``clk_i`` about 450 ps (the mean at SS) ahead of the sequencer's, the
 execution lanes' and the load/store unit's registers, and likewise
 ``hclk_i`` ahead of the AHB master's. Any skew left between them moves from
 one side's budget to the other's. A neighbour clocked d late takes d from
@@ -216,28 +217,30 @@ block's side of every port arc from the clock pin, so the top's own timing
 with them needs none of this.
 
 We compared the hand-off's port slacks with the block's own sign-off on
-the same layout (hand-off H10 against the sign-off timing of S23 on P29,
-run record "Release 1.2 run"). Model minus sign-off, the median over the
+the same layout (hand-off H13 against the sign-off timing of S27 on P33,
+run record "Release 1.3 run"). Model minus sign-off, the median over the
 ports in ``func``:
 
 =========  =======  ===============  ===============  ===============  ===============
 corner     check    ``clk`` inputs   ``clk`` outputs  ``hclk`` inputs  ``hclk`` outputs
 =========  =======  ===============  ===============  ===============  ===============
-SS         setup    +0.05            -3.96            -4.52            -3.78
-SS         hold     -3.50            +2.62            -1.71            -0.06
-FF         setup    +0.33            -3.55            -3.52            -1.61
-FF         hold     -1.93            +1.00            -0.82            +0.01
+SS         setup    -0.05            -2.27            -2.45            -1.75
+SS         hold     -1.84            -0.19            -1.44            -0.05
+FF         setup    -0.65            -1.96            -2.95            -0.45
+FF         hold     -1.53            -0.46            -0.54            -0.49
 =========  =======  ===============  ===============  ===============  ===============
 
 The read-back fails where an input's median or an output's hold median is
-not at or below sign-off. On P29 it fails in nine places in both modes,
-by up to 2.7 ps (the ``clk`` outputs' hold at SS), because the margins of
-the constraints were measured on P28 and were not measured again. Until
-they are, a port of these views can read up to 2.7 ps better than the
-block's sign-off in the median. Single ports scatter about the median by
-the two extractions. The block's worst port for setup in flat timing with
-the hand-off constraints is ``ex_wr_addr_i[0]`` at SS (+10.6 ps) and for
-hold ``ex_wr_addr_i[1]`` at FF (+5.7 ps).
+not at or below sign-off. In H13 every median of both modes is at or below
+sign-off (the closest, the ``clk`` inputs' setup at SS, -0.05 ps). Single
+ports scatter about the median by the two extractions, from 9.9 ps worse
+to 5.9 ps better at SS. The read-back fails in one other place: in
+``shift`` at FF the hand-off constraints and the block's own count from two
+different registers near the mean, whose early arrivals are 2.03 ps apart,
+so the ``clk`` hold offsets between the two forms reach 2.00 ps against
+the 2.0 ps that the read-back allows. The block's worst port for setup in
+flat timing with the hand-off constraints is ``ex_wr_addr_i[20]`` at SS
+(+13.7 ps) and for hold ``ex_wr_addr_i[16]`` at FF (+15.6 ps).
 
 Power
 -----
@@ -247,7 +250,7 @@ pads at 50 um pitch for each rail, placed by the rule that the block's drop
 sign-off used:
 
 * Each rail has as many pads across and up as the outline holds whole
-  50 um pitches, 12 by 6 for the 633.42 by 316.71 um outline.
+  50 um pitches, 12 by 6 for the 638.28 by 319.14 um outline.
 * The pads are centred on the outline, with the VSS pads 25 um east of the
   VDD pads. For an outline of W by H um with n by m pads a rail, the VDD
   pads are centred at x = (W - 50n + 25) / 2 + 50i and the VSS pads at
@@ -263,10 +266,9 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.348% on ``VDD`` and 0.351%
-on ``VSS`` (sign-off run S22, layout T34) and the block 1.30% on ``VDD``
-and 0.84% on ``VSS`` (sign-off run S23, layout P29). Each pad lies over two
-straps of its rail on this outline. The drop is met only with the feed
+SRAMs. With these feed points the tile read 0.386% on ``VDD`` and 0.381%
+on ``VSS`` (sign-off run S26, layout T41) and the block 1.09% on ``VDD``
+and 2.10% on ``VSS`` (sign-off run S27, layout P33). The drop is met only with the feed
 points stated here. A chip grid that feeds the block from its edge instead
 must be analysed again.
 
@@ -279,13 +281,13 @@ The block has 66 chains, each of one clock domain:
 chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
 ====================  ==========================  ===============  ==================
-tile t, 7 chains      ``[7t+6:7t]``               989 to 995       south edge, under
+tile t, 7 chains      ``[7t+6:7t]``               995 to 999       south edge, under
                                                                    tile t
 top, core, 9 chains   ``[64:56]``                 897 to 905       west edge
 top, fabric, 1 chain  ``[65]``                    61               west edge
 ====================  ==========================  ===============  ==================
 
-The lengths are those of the scan stitch on layouts T34 and P29. Shift runs
+The lengths are those of the scan stitch on layouts T41 and P33. Shift runs
 at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
 gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
 included, opens every clock gate, and must be high throughout test. The
@@ -304,12 +306,14 @@ What the views rest on
 * The kit has one set of extraction rules, so the SS and the FF parasitics
   are the same file under two names.
 * The Liberty models are written in ``func`` mode only. At SS they read
-  each port's setup from 14.5 ps worse to 5.7 ps better than the flat
-  netlist with every parasitic, and its hold from 8.7 ps worse to 7.1 ps
-  better (H10). The two resets are the exception: their bound ignores clock
-  latency, which a Liberty arc cannot carry, and the models read them 44 ps
-  better than the netlist at SS (29 ps at FF), against 677 ps of slack or
-  more.
+  each port's setup from 14.2 ps worse to 5.1 ps better than the flat
+  netlist with every parasitic, and its hold from 6.7 ps worse to 7.5 ps
+  better (H13). The two resets are the exception: their bound ignores clock
+  latency, which a Liberty arc cannot carry, and the models read them 46 ps
+  better than the netlist at SS (29 ps at FF).
+* The tile's Liberty view, from the flow's extraction, gives ``clk_i`` a
+  minimum period of 944.3 ps, 1.3 ps over the clock, on a path inside the
+  tile that the tile's own sign-off reads at +1.1 ps or better.
 * The LEF carries no antenna figures for the pins.
 
 What was not checked
@@ -328,11 +332,12 @@ What was not checked
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
   behind it. A wire of the processor top that ends on one joins nothing in
   the block, which a check of the whole chip's connectivity can report.
-* The block is not signed off. In the release 1.2 run the tile's whole
-  sign-off (S22, layout T34) gave SIGNOFF OPEN: every check passed but
+* The block is not signed off. In the release 1.3 run the tile's whole
+  sign-off (S26, layout T41) gave SIGNOFF OPEN: every check passed but
   goals, where the tile's die area at 52% utilization is over its goal
-  (16,867 against 15,600 um2). For the block's (S23, layout P29) see the
-  README; its die area is over its goal (200,610 against 194,000 um2).
+  (17,208 against 15,600 um2). The block's (S27, layout P33) gave SIGNOFF
+  FAIL on the tile view's minimum period (above), with its die area over
+  its goal (203,701 against 194,000 um2); see the README.
 * The constraints were read by one stand-alone timer only, not by the
   processor top's tools. No check of design rules, connectivity or drop was
   made on the block as placed in a processor top.
