@@ -80,6 +80,15 @@ a half hours). The next step is to take the grants out of that register's
 next value (the bank of an entry granted in the same cycle kept for one
 cycle more costs at most one write cycle) and lay the tile out again.
 
+A trial of that step, outside the repository, computed the second entry's
+register from registers alone (the head not pending, a data register free
+now, the entry pending, not fresh and without a recorded wait). Over the
+123 draws it read 0.68% in the mean and 1.43% at worst (seed 260708), none
+at 2%, with 942 lane-write stall cycles. Its tile layout (T42, 8 threads)
+ended at -11.1 ps in the flow, now on the head's own bank register from the
+load write's entries through the grants, so both registers need their
+next value taken off the grants.
+
 Own checks
 ----------
 

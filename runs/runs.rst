@@ -1110,6 +1110,16 @@ utilization. Records explain the runs named in the last column.
      - -
      - every median at or below sign-off; shift FF reference offsets 2.00 ps (FAIL)
      - release-4
+   * - T42
+     - tile
+     - trial, not committed: the second entry's bank register from registers alone
+     - final
+     - -11.1
+     - -154.4
+     - +21.9
+     - -
+     - 51.7%
+     - release-4
 
 runs/signoff.csv holds the figures of the release runs: the tile's of run
 S26 and the top's of run S27 (release 1.3), written by the sign-off command's
