@@ -366,7 +366,7 @@ module vperm_prefetch #(
   // read's bank is offered only when the oldest read itself is offered there, so that its register
   // stays kept for it.
   wire        head_skip = fields[head_q*FIELD_WIDTH + 10];
-  wire        register_next_free;   // some data register is free in the next cycle
+  wire        register_free;        // some data register is free in this cycle
   wire [63:0] head_raw;
 
   function [2:0] count_ones(input [3:0] bits);
@@ -475,7 +475,7 @@ module vperm_prefetch #(
       assign released = {DATA_REGS{pop_i & ~head_skip}}
                       & ({{(DATA_REGS-1){1'b0}}, 1'b1} << pointer_q[head_q*REG_WIDTH +: REG_WIDTH]);
 
-      assign register_next_free = |((free_q & ~taken) | released);
+      assign register_free = |free_q;
 
       always @(posedge clk_i) begin
         if (~rst_ni) begin
@@ -533,7 +533,7 @@ module vperm_prefetch #(
 
       assign head_raw = reg_data[pointer_q[head_q*REG_WIDTH +: REG_WIDTH]*64 +: 64];
     end else begin : g_no_pool
-      assign register_next_free = 1'b1;
+      assign register_free = 1'b1;
       assign allowed = 4'b1111;
       assign head_raw = entry_data[head_q*64 +: 64];
     end
@@ -573,31 +573,44 @@ module vperm_prefetch #(
   assign head_late_o = valid_q[head_q] & ~done_q[head_q] & head_refused_q & head_ripe;
   assign head_valid_o = valid_q[head_q] & done_q[head_q] & head_ripe;
   // HEAD FIRST
-  // The bank, for the next cycle, of the oldest entry that still waits for its bank, when that
-  // entry is the head or the one after it and will be offered there for certain: it is pending
-  // and not granted now, past its compare cycle and without a recorded wait, which only clears.
-  // One data register is always kept for the oldest pending entry. The entry after the head is
-  // the oldest pending one once the head has its bank, and it needs a register that is still free
-  // in the next cycle, since the head may have taken the last one. The registers have no reset
-  // of their own, because the
-  // reset's port path to the first was the tile's longest: they load from registers that are
-  // reset, and so hold 0 from the second cycle of a reset on.
+  // The bank of the oldest entry that still waits for its bank, when that entry is the head or the
+  // one after it and is offered there for certain: it is pending and not granted, past its compare
+  // cycle and without a recorded wait, which only clears. One data register is always kept for the
+  // oldest pending entry. The entry after the head is the oldest pending one once the head has its
+  // bank, and it needs a data register that is free, since the head may have taken the last one.
+  // The banks and conditions are registered in the cycle before from registers, the head pointer's
+  // pop and this cycle's grants, and the grants enter only through the two entries' own offers
+  // (two gates), so that no path runs from the arbiter through the entry multiplexers into these
+  // registers. The free-register test is made in the cycle of use, from the free flags. The
+  // registers have no reset of their own, because the reset's port path to the first was the
+  // tile's longest: they load from registers that are reset, and so hold 0 from the second cycle of
+  // a reset on.
   reg [3:0]                head_bank_q;
   reg [3:0]                second_bank_q;
-  wire                     head_next_wait = pending[next_head] & ~issue[next_head];
-  wire                     head_next_first = head_next_wait & ~entry_fresh_o[next_head] & ~wait_i[next_head];
+  reg                      head_wait_q;     // the head is pending and was not granted
   wire [POINTER_WIDTH-1:0] next_second = (next_head == LAST[POINTER_WIDTH-1:0]) ? {POINTER_WIDTH{1'b0}}
                                                                                  : (next_head + 1'b1);
-  wire                     second_next_first = ~head_next_wait & register_next_free
-                                             & pending[next_second] & ~issue[next_second]
-                                             & ~entry_fresh_o[next_second] & ~wait_i[next_second];
+  wire [3:0]               head_offer;      // banks on which the next head is offered now
+  wire [3:0]               second_offer;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_head_offer
+      assign head_offer[k] = select[k*ENTRIES + next_head];
+      assign second_offer[k] = select[k*ENTRIES + next_second];
+    end
+  endgenerate
+
+  wire head_first = pending[next_head] & ~entry_fresh_o[next_head] & ~wait_i[next_head];
+  wire second_first = pending[next_second] & ~|(second_offer & arb_grant_i)
+                    & ~entry_fresh_o[next_second] & ~wait_i[next_second];
 
   always @(posedge clk_i) begin
-    head_bank_q <= {4{head_next_first}} & entry_bank[next_head*4 +: 4];
-    second_bank_q <= {4{second_next_first}} & entry_bank[next_second*4 +: 4];
+    head_wait_q <= pending[next_head] & ~|(head_offer & arb_grant_i);
+    head_bank_q <= {4{head_first}} & entry_bank[next_head*4 +: 4];
+    second_bank_q <= {4{second_first}} & entry_bank[next_second*4 +: 4];
   end
 
-  assign arb_head_o = head_bank_q | second_bank_q;
+  assign arb_head_o = ({4{head_wait_q}} & head_bank_q) | ({4{~head_wait_q & register_free}} & second_bank_q);
   assign arb_oldest_o = {4{pending[head_q] & ~entry_hold[head_q]}} & entry_bank[head_q*4 +: 4];
   assign head_data_o = head_raw & {64{~head_skip}};
   assign head_tag_o = fields[head_q*FIELD_WIDTH + 11 +: TAG_WIDTH];
