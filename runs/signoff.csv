@@ -36,15 +36,15 @@ vperm_tile,bench_same_class_slide_elements_per_cycle,8
 vperm_tile,bench_same_class_slide_stall_cycles,0
 vperm_tile,bench_slide_elements_per_cycle,8
 vperm_tile,bench_slide_pass_latency_cycles,16
-vperm_tile,cell_area_um2,6001.84
-vperm_tile,core_area_um2,17207.6
-vperm_tile,die_area_um2,17207.6
+vperm_tile,cell_area_um2,6017.27
+vperm_tile,core_area_um2,17213.5
+vperm_tile,die_area_um2,17213.5
 vperm_tile,excepted_endpoints,0
 vperm_tile,exceptions,4
-vperm_tile,hold_slack_ns,0.006222
+vperm_tile,hold_slack_ns,0.011022
 vperm_tile,period_ns,0.943
-vperm_tile,power_mw,31.8706
-vperm_tile,setup_slack_ns,0.001134
-vperm_tile,synth_cells,30153
-vperm_tile,timed_endpoints,30376
-vperm_tile,wire_length_um,397102
+vperm_tile,power_mw,31.8125
+vperm_tile,setup_slack_ns,0.014106
+vperm_tile,synth_cells,30120
+vperm_tile,timed_endpoints,30380
+vperm_tile,wire_length_um,389051
