@@ -15,10 +15,18 @@ MODEL_OPTIMISM_PS = 10.0
 # the layout tool and read again here at the same register.
 ARRIVAL_PS = 1.0
 # The block's own constraints pick their reference register again in this
-# timer, which may take another register next to the mean (1.2 ps apart in
-# early arrival at SS on P22). Counting from the plain mean put the two
-# forms 23 ps or more apart.
+# timer, which may take another register next to the mean: the one whose
+# arrival midway between early and late is nearest the mean. The two
+# registers' midway arrivals, read here, may be this far apart (1.2 ps at SS
+# on P22). Their early or late arrivals alone may lie further apart (2.03 ps
+# early at FF on P33, H13). Counting from the plain mean put the two forms
+# 23 ps or more apart.
 REFERENCE_PS = 2.0
+# Each offset between the two forms must equal the difference between the
+# hand-off's written arrival and the own register's arrival read here, late
+# for setup and early for hold, to the rounding of the written arrival and
+# margin (0.05 ps each) and of the port slacks.
+MATCH_PS = 0.15
 # Offsets between the two forms of the constraints, which must be the same
 # for every port of one clock, direction and check.
 SPREAD_PS = 0.1
@@ -141,14 +149,45 @@ for corner in corners:
                     margin = margins.get((name, direction, check), 0.0)
                     offsets[(name, direction, check)].append((float(after) - float(before) + margin, port))
         # A port without a clock budget must read the same in both forms.
+        # The two reference registers: midway arrivals within REFERENCE_PS,
+        # and the offsets each clock's ports must show. An input counts its
+        # -max delay from the late arrival and its -min delay from the early
+        # one, and an output its required times the other way round.
+        expected = {}
+        for name in sorted({name for (name, owner) in recomputed}):
+            if (name, "own") not in recomputed or (name, "handoff") not in recomputed:
+                failures.append(f"{mode} {corner}: {name} lacks the arrival at one of the two reference registers")
+                continue
+            own, handoff_ref = recomputed[(name, "own")], recomputed[(name, "handoff")]
+            if (name, "late") not in arrivals or (name, "early") not in arrivals:
+                failures.append(f"{mode} {corner}: {name} has no written arrival")
+                continue
+            late = arrivals[(name, "late")] - own[1]
+            early = arrivals[(name, "early")] - own[0]
+            midway = (handoff_ref[0] + handoff_ref[1]) / 2 - (own[0] + own[1]) / 2
+            lines.append(f"{mode} {corner}: {name} hand-off written minus own reference register: late {late:+.2f}, "
+                         f"early {early:+.2f}, midway {midway:+.2f} ps")
+            if abs(midway) > REFERENCE_PS:
+                failures.append(f"{mode} {corner}: {name} reference registers' midway arrivals {midway:+.2f} ps "
+                                f"apart, more than {REFERENCE_PS} ps")
+            expected[(name, "input", "setup")] = -late
+            expected[(name, "input", "hold")] = early
+            expected[(name, "output", "setup")] = late
+            expected[(name, "output", "hold")] = -early
         for (name, direction, check), values in sorted(offsets.items()):
             low, high = min(values), max(values)
             taken = ", margin taken out" if (name, direction, check) in margins else ""
             lines.append(f"{mode} {corner}: {name} {direction}s, {check}: hand-off minus own{taken} {low[0]:+.2f} "
                          f"to {high[0]:+.2f} ps over {len(values)} ports")
-            if name != "no clock" and max(abs(low[0]), abs(high[0])) > REFERENCE_PS:
-                failures.append(f"{mode} {corner}: {name} {direction} {check} offsets reach {low[0]:+.2f} "
-                                f"and {high[0]:+.2f} ps, more than {REFERENCE_PS} ps")
+            if name != "no clock":
+                if (name, direction, check) not in expected:
+                    failures.append(f"{mode} {corner}: no reference arrivals of {name} read for {direction} {check}")
+                else:
+                    want = expected[(name, direction, check)]
+                    for value, port in (low, high):
+                        if abs(value - want) > MATCH_PS:
+                            failures.append(f"{mode} {corner}: {name} {direction} {check} offset {value:+.2f} ps at "
+                                            f"{port}, where the reference registers' arrivals give {want:+.2f} ps")
             if high[0] - low[0] > SPREAD_PS:
                 failures.append(f"{mode} {corner}: {name} {direction} {check} offsets spread from {low[0]:+.2f} "
                                 f"({low[1]}) to {high[0]:+.2f} ({high[1]})")
