@@ -287,9 +287,11 @@ handoff-read: $(HANDOFF_SESSIONS)
 
 # The checks must fail on a LEF without the pin seq_issue_valid_i, on
 # constraints whose core clock's late arrival at SS is written 20 ps late,
-# and on sign-off reports without that port at func SS, without the shift
-# FF section and with every register's setup slack at func FF 10 ps lower,
-# which leaves the inputs' medians on the optimistic side.
+# on constraints whose core clock's input hold margin at SS is written
+# 0.5 ps over the one that the port slacks carry, and on sign-off reports
+# without that port at func SS, without the shift FF section and with every
+# register's setup slack at func FF 10 ps lower, which leaves the inputs'
+# medians on the optimistic side.
 SELFTEST_PIN := seq_issue_valid_i
 handoff-read-selftest: $(HANDOFF_SESSIONS)
 	rm -rf $(HANDOFF_CHECK)/selftest && mkdir -p $(HANDOFF_CHECK)/selftest
@@ -309,6 +311,16 @@ handoff-read-selftest: $(HANDOFF_SESSIONS)
 	grep "FAIL" $(HANDOFF_CHECK)/selftest/timing.txt
 	grep -q "func SS: clk late arrival .* written" $(HANDOFF_CHECK)/selftest/timing.txt || \
 	  { echo "the timing comparison missed the late arrival"; exit 1; }
+	mkdir -p $(HANDOFF_CHECK)/selftest/margin
+	for file in $(HANDOFF)/$(TOP)_*.sdc; do \
+	  awk '/^set clk_input_hold_margin / && FILENAME ~ /func_SS/ { $$3 = $$3 + 0.5 } { print }' $$file \
+	    > $(HANDOFF_CHECK)/selftest/margin/$${file##*/}; done
+	if python3 scripts/compare_handoff_timing.py $(HANDOFF_CHECK) $(HANDOFF_CHECK)/selftest/margin $(TOP) SS \
+	  > $(HANDOFF_CHECK)/selftest/margin.txt 2>&1; then \
+	  echo "the timing comparison passed a hold margin that the input delays do not carry"; exit 1; fi
+	grep "FAIL" $(HANDOFF_CHECK)/selftest/margin.txt
+	grep -q "func SS: clk input hold offset .* where the reference registers' arrivals give" \
+	  $(HANDOFF_CHECK)/selftest/margin.txt || { echo "the timing comparison missed the hold margin"; exit 1; }
 	mkdir -p $(HANDOFF_CHECK)/selftest/signoff/func/SS $(HANDOFF_CHECK)/selftest/signoff/func/FF \
 	  $(HANDOFF_CHECK)/selftest/signoff/shift/SS
 	awk -F '\t' '!($$1 == "port" && $$2 == "$(SELFTEST_PIN)")' $(SIGNOFF_TIMING)/func/SS/sta.tsv \
