@@ -113,10 +113,13 @@ a stream:
   is the oldest or the second oldest entry and is certain to ask for it: it
   was pending and not granted in the cycle before, past its compare cycle,
   and without a recorded same-word wait, and for the second oldest, the
-  oldest had its bank and a data register was free for the next cycle.
-  Registers hold that bank, so the other requesters see it early in the
-  cycle, and a bank kept for the entry is never left idle, because one data
-  register is always kept for the oldest pending read. The stream takes
+  oldest had its bank and a data register is free in the cycle.
+  Registers hold both entries' banks and whether the oldest still waits,
+  loaded from registers, the head pointer's pop and, through each entry's
+  own offers only, the cycle's grants; the free-register test is made in
+  the cycle from the free flags. The other requesters so see the bank
+  early in the cycle, and a bank kept for the entry is never left idle,
+  because one data register is always kept for the oldest pending read. The stream takes
   each bank in three cycles of four, and without the rule the oldest
   permute reads lost the fourth to the lane write or the permute write and
   held the command FIFO behind 14 entries. The entry never waits for a
@@ -930,7 +933,7 @@ synchronizer's first stage.
 =================  ==============  =======  ===========================================
 level              flops           chains   pins
 =================  ==============  =======  ===========================================
-tile               6,989           7        tile south edge, block ``scan_`` pins under
+tile               6,990           7        tile south edge, block ``scan_`` pins under
                                             the tile, ``scan_in_i[7t+6:7t]``
 top, core domain   about 7,950     9        west edge, ``scan_in_i[64:56]``
 top, fabric        about 60        1        west edge, ``scan_in_i[65]``
@@ -956,8 +959,8 @@ total                                                                  5,021
 
 The first synthesis at 24 slots counted 5,562 flops, because the queues'
 pointers and the output buffers add to the estimate. The synthesis of the
-current RTL, which keeps every register, counts 6,989, and the tile's scan
-step stitches them into seven chains of 995 to 999. The seven chains of
+current RTL, which keeps every register, counts 6,990, and the tile's scan
+step stitches them into seven chains of 996 to 999. The seven chains of
 1,000 therefore bound the tile's queue depths (section Register file and
 arbiter). The top's scan step counts
 8,005 flops in both domains, mostly in the crossbar's registers, the ring feed
@@ -1207,29 +1210,29 @@ the same tile came out at 54.3% (T31).
 The bank-stall count of the interface document (section Registers) was
 restated after that freeze, and the queues that keep the stall goal under
 it were deepened (section Register file and arbiter). The layouts of the
-current RTL (runs T41 and P33, commit 9eb2a84) measure, with the tile sized
+current RTL (runs T43 and P34, commit 8ecad17) measure, with the tile sized
 for the 13.8% repair growth measured on run T40:
 
 =========================  ===================================================
 item                       measured
 =========================  ===================================================
-tile, synthesis            30,157 cells (6,989 registers), 7,458.9 um2,
+tile, synthesis            30,124 cells (6,990 registers), 7,457.1 um2,
                            lane write of four, permute write of five and
                            permute read of 14 entries
-tile, routed               8,884.9 um2 of cells, taps and SRAM on a core of
-                           70.578 x 243.810 um (17,207.6 um2), 51.63%
+tile, routed               8,900.4 um2 of cells, taps and SRAM on a core of
+                           70.524 x 244.080 um (17,213.5 um2), 51.71%
                            utilization, over the die-area goal of 15,600 um2
-top, synthesis             32,913 cells (8,204 registers) besides the tiles
-block                      638.28 x 319.14 um (2:1), 203,701 um2, over the
+top, synthesis             32,863 cells (8,204 registers) besides the tiles
+block                      638.82 x 319.41 um (2:1), 204,046 um2, over the
                            die-area goal of 194,000 um2
 =========================  ===================================================
 
-The block's size follows from the tile: its height is the tile's 243.81 um,
+The block's size follows from the tile: its height is the tile's 244.08 um,
 the 67 um strip and the 4 um margins on the tile and track grids, and its
-width is twice that. The top's own cells fill 11.0% of the core left beside
+width is twice that. The top's own cells fill 11.2% of the core left beside
 the tiles, so the control column and the strip are set by the pins and the
 wires, not by the cells. Against the estimates of 24,000 and 16,000 cells,
-the tile is 26% over (the overlap's queues) and the top 106% over (the mask
+the tile is 26% over (the overlap's queues) and the top 105% over (the mask
 buffer and the crossbar's lane buffers), as counted and not padded or cut.
 
 Layers
@@ -1617,7 +1620,9 @@ changed to meet it.
 
 Measured over seeds 1 to 120 and 86844, 241144 and 260708 in the
 testbench's simulator (``make workload-draws`` on the RTL of e2c5742, run
-record "Bank-stall goal over register draws"), ``bank_stall_pct`` lies
+record "Bank-stall goal over register draws", and again on the RTL of
+bd05dd9 with the same figures in every draw, run record "Release 1.4
+run"), ``bank_stall_pct`` lies
 between 0.20% (seed 43) and 0.78% (seed 60), with a mean of 0.47%, and no
 draw reaches 2%. Over the 123 draws the stall cycles are the permute
 write's (2,982), the permute read's (290), the lane write's (209, in 80
