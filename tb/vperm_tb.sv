@@ -6253,6 +6253,100 @@ module vperm_tb;
     direct_expect(16, 16, values[16], "from the crossbar element");
   endtask
 
+  // STORE AND PERMUTE READ TURNS
+  // Eight ex_rd0 reads hold bank 1 until cycle x - 1, and sixteen ex_rd1 reads hold bank 2 until
+  // cycle y - 1, at least x + 5. PREADs of v16 rows 1 (A, bank 2), 0 (B) and 4 (C) enter in that
+  // order, and store reads of rows 8, 12 and 16 are taken. All but A are on bank 1, and all are in
+  // place by x - 1. A is the oldest entry and still waits for bank 2, so neither B nor C is kept
+  // on bank 1, and every tie there goes by the pointer. A lone PREAD on bank 1 first leaves the
+  // pointer with the store read. Bank 1 then performs row 8 in x, B in x + 1, row 12 in x + 2, C in x + 3
+  // and row 16 in x + 4, and the store responses come in x + 3, x + 5 and x + 7. A is performed
+  // in y, and the three elements leave in order in y + 3, y + 4 and y + 5.
+  task automatic direct_store_permute_read_turns(ref bit [63:0] values [32]);
+    int reads [3];
+    int stores [3];
+    int performed [3];
+    string reason [3];
+    string label;
+    longint unsigned free_at;
+    longint unsigned other_free_at;
+    longint seen;
+    reads = '{1, 0, 4};
+    stores = '{8, 12, 16};
+    performed = '{0, 2, 4};
+    reason[0] = "which wins the tie with B there, because the pointer favours the store read";
+    reason[1] = "after B has won the tie in x + 1";
+    reason[2] = "after C has won the tie in x + 3";
+    label = "store reads and younger PREADs taking turns on bank 1";
+
+    // pointer of bank 1 to the store read
+    direct_cmd_queue.push_back(direct_pread(16, 20));
+    direct_idle(50, label);
+
+    // hold banks 1 and 2, then the reads
+    direct_clear_records();
+    direct_st_data.delete();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 16; k++) begin
+      if (k < 8)
+        direct_rd0_queue.push_back(direct_hold_word(1, k));
+      direct_rd1_queue.push_back(direct_hold_word(2, k));
+    end
+    tick(2);
+    /*verilator unroll_disable*/
+    foreach (reads[k])
+      direct_cmd_queue.push_back(direct_pread(16, reads[k]));
+    /*verilator unroll_disable*/
+    foreach (stores[k])
+      direct_st_queue.push_back(word_address(16, stores[k]));
+    direct_wait(direct_src_at, 3, 80, "PREAD results");
+    direct_idle(50, label);
+
+    if (direct_rd0_at.size() != 8 || direct_rd1_at.size() != 16 || direct_pop_at.size() != 3 || direct_st_at.size() != 3
+        || direct_src_at.size() != 3 || direct_st_rsp_at.size() != 3 || direct_st_data.size() != 3) begin
+      fail("bench", $sformatf("direct tile, %s: %0d and %0d lane reads, %0d commands entered, %0d store reads, %0d results, %0d store responses",
+           label, direct_rd0_at.size(), direct_rd1_at.size(), direct_pop_at.size(), direct_st_at.size(),
+           direct_src_at.size(), direct_st_rsp_at.size()));
+      return;
+    end
+    direct_check_bank_hold(label, direct_sent_at[0]);
+    free_at = direct_rd0_at[7] + 2;
+    other_free_at = direct_rd1_at[15] + 2;
+    if (direct_rd1_at[0] + 1 >= direct_sent_at[0] || direct_rd1_at[15] != direct_rd1_at[0] + 15
+        || other_free_at < free_at + 5 || direct_pop_at[2] + 2 > free_at || direct_st_at[2] + 1 > free_at) begin
+      fail("bench", $sformatf("direct tile, %s: bank 2 free from x + %0d, C entered in x - %0d, last store read taken in x - %0d, so the case proves nothing",
+           label, longint'(other_free_at) - longint'(free_at), longint'(free_at) - longint'(direct_pop_at[2]) + 1,
+           longint'(free_at) - longint'(direct_st_at[2])));
+      return;
+    end
+
+    $display("direct tile %s: bank 2 free from x + %0d (y), store responses in x + %0d, x + %0d, x + %0d, elements in y + %0d, y + %0d, y + %0d",
+             label, other_free_at - free_at, longint'(direct_st_rsp_at[0]) - longint'(free_at),
+             longint'(direct_st_rsp_at[1]) - longint'(free_at), longint'(direct_st_rsp_at[2]) - longint'(free_at),
+             longint'(direct_src_at[0]) - longint'(other_free_at), longint'(direct_src_at[1]) - longint'(other_free_at),
+             longint'(direct_src_at[2]) - longint'(other_free_at));
+    /*verilator unroll_disable*/
+    foreach (stores[k]) begin
+      seen = longint'(direct_st_rsp_at[k]) - longint'(free_at);
+      if (seen != performed[k] + 3)
+        fail("lsu_st_rsp_valid_o", $sformatf("direct tile, %s: store response for v16 row %0d in cycle x + %0d, expected x + %0d for the read performed in %s, %s",
+             label, stores[k], seen, performed[k] + 3, k == 0 ? "x" : $sformatf("x + %0d", performed[k]), reason[k]));
+      if (direct_st_data[k] !== values[stores[k]])
+        fail("lsu_st_rsp_data_o", $sformatf("direct tile, %s: store read of v16 row %0d gave %h, expected %h", label, stores[k],
+             direct_st_data[k], values[stores[k]]));
+    end
+    /*verilator unroll_disable*/
+    foreach (reads[k]) begin
+      seen = longint'(direct_src_at[k]) - longint'(other_free_at);
+      if (seen != k + 3)
+        fail("xbar_src_valid_o", $sformatf("direct tile, %s: element %0d (v16 row %0d) in cycle y + %0d, expected y + %0d, in order from A's read in y",
+             label, k, reads[k], seen, k + 3));
+      if (direct_src_seen[k] !== values[reads[k]])
+        fail("xbar_src_data_o", $sformatf("direct tile, %s: result %0d (v16 row %0d) %h, expected %h", label, k, reads[k],
+             direct_src_seen[k], values[reads[k]]));
+    end
+  endtask
+
   // PAIRS ON ONE BANK
   // Two ports of one priority stream to different words of bank 2, every response ready: ex_wr
   // writes v1 rows 1, 5, ... 29 while lsu_ld writes v2 rows 0, 4, ... 28, 200 writes each, then
@@ -6366,6 +6460,7 @@ module vperm_tb;
     for (int rival = 0; rival < 4; rival++)
       direct_second_permute_read_first(rival, values, second_alone);
     direct_second_without_register(values);
+    direct_store_permute_read_turns(values);
     direct_pair_streams();
     direct_clock_on = 1'b0;
   endtask
