@@ -11,19 +11,19 @@ vperm,bench_same_class_slide_elements_per_cycle,8
 vperm,bench_same_class_slide_stall_cycles,0
 vperm,bench_slide_elements_per_cycle,8
 vperm,bench_slide_pass_latency_cycles,16
-vperm,cell_area_um2,7294.91
-vperm,core_area_um2,203701
-vperm,die_area_um2,203701
+vperm,cell_area_um2,7179.44
+vperm,core_area_um2,204045
+vperm,die_area_um2,204045
 vperm,excepted_endpoints,1320
 vperm,exceptions,14
-vperm,hold_slack_ns,0.019603
+vperm,hold_slack_ns,0.018151
 vperm,max_delays_ns,0.943
 vperm,period_ns,0.943
-vperm,power_mw,270.839
-vperm,setup_slack_ns,0.016147
-vperm,synth_cells,32905
+vperm,power_mw,270.195
+vperm,setup_slack_ns,0.012696
+vperm,synth_cells,32855
 vperm,timed_endpoints,49728
-vperm,wire_length_um,930199
+vperm,wire_length_um,928034
 vperm_tile,bench_ahb_core_read_wait_states,5
 vperm_tile,bench_bank_stall_pct,0.53
 vperm_tile,bench_compress_elements_per_cycle,8
