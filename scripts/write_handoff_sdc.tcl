@@ -224,15 +224,15 @@ dict for {clock values} $reference_of {
 
 # Even after this spread the inputs' medians read better than sign-off's,
 # because of the two extractions and the registers picked on them. The rest
-# below is measured on layouts T41 and P33: the largest input median over
-# both clocks and modes in hand-off H12 against sign-off run S27, added to
-# the rest that H12 carried, rounded up to 0.5 ps:
-#   SS setup  clk func    -1.55 plus 2.0 = 0.45
-#   SS hold   hclk shift  +0.11 plus 2.0 = 2.11
-#   FF setup  clk shift   -0.85 plus 2.5 = 1.65
-#   FF hold   hclk shift  -0.16 plus 1.0 = 0.84
+# below is measured on layouts T43 and P34: the largest input median over
+# both clocks and modes in hand-off H14 against sign-off run S30, added to
+# the rest that H14 carried, rounded up to 0.5 ps:
+#   SS setup  clk func    +0.37 plus 0.5 = 0.87
+#   SS hold   hclk shift  -1.12 plus 2.5 = 1.38
+#   FF setup  clk func    -1.71 plus 2.0 = 0.29
+#   FF hold   hclk shift  -0.38 plus 1.0 = 0.62
 # It must be measured again when the layout changes.
-set rest_of_median {SS {setup 0.5 hold 2.5} FF {setup 2.0 hold 1.0}}
+set rest_of_median {SS {setup 1.0 hold 1.5} FF {setup 0.5 hold 1.0}}
 if {![dict exists $rest_of_median $corner]} {
   error "no measured rest of the input medians at $corner"
 }
@@ -241,12 +241,12 @@ if {![dict exists $rest_of_median $corner]} {
 # The outputs' hold medians also read better than sign-off's, while their
 # setup medians are on the safe side. Each clock's outputs therefore lose
 # from their -min delay the largest hold median of its outputs over both
-# modes in H12 against S27, added to the margin that H12 carried, rounded
+# modes in H14 against S30, added to the margin that H14 carried, rounded
 # up to 0.5 ps:
-#   SS  clk  +0.87 plus 0.0 = 0.87   hclk -0.05 plus 3.5 = 3.45
-#   FF  clk  +0.61 plus 0.5 = 1.11   hclk +0.07 plus 1.5 = 1.57
+#   SS  clk  -0.43 plus 1.0 = 0.57   hclk +0.05 plus 3.5 = 3.55
+#   FF  clk  +0.19 plus 1.5 = 1.69   hclk -0.54 plus 2.0 = 1.46
 # It must be measured again when the layout changes.
-set output_hold_margin {SS {clk 1.0 hclk 3.5} FF {clk 1.5 hclk 2.0}}
+set output_hold_margin {SS {clk 1.0 hclk 4.0} FF {clk 2.0 hclk 1.5}}
 if {![dict exists $output_hold_margin $corner]} {
   error "no measured output hold margin at $corner"
 }
@@ -279,19 +279,19 @@ puts $file "# Added to each input's -max delay and taken from its -min delay, in
 puts $file "# clock port's driver ([lindex $drive_cells 0]) is timed late at the reference"
 puts $file "# register and early at the capturing one in the block's sign-off, which the"
 puts $file "# block's timing views leave out. The rest is the input medians' remaining"
-puts $file "# difference from sign-off at $corner in hand-off H12 (against run S27)."
+puts $file "# difference from sign-off at $corner in hand-off H14 (against run S30)."
 dict for {clock spread} $spread_of {
   set spread [expr {ceil($spread * 10.0) / 10.0}]
   foreach check {setup hold} {
     set rest [dict get $rest_of_median $corner $check]
-    puts $file [format "set %s_input_%s_margin %.1f ;# driver spread %.1f (measured at %s), rest %.1f (H12)" \
+    puts $file [format "set %s_input_%s_margin %.1f ;# driver spread %.1f (measured at %s), rest %.1f (H14)" \
       $clock $check [expr {$spread + $rest}] $spread $corner $rest]
   }
 }
 puts $file ""
 puts $file "# OUTPUT HOLD MARGIN"
 puts $file "# Taken from each output's -min delay, in ps: the largest hold median of the"
-puts $file "# clock's outputs over sign-off's at $corner in hand-off H12 (against run S27)."
+puts $file "# clock's outputs over sign-off's at $corner in hand-off H14 (against run S30)."
 dict for {clock values} $reference_of {
   puts $file [format "set %s_output_hold_margin %.1f" $clock [dict get $output_hold_margin $corner $clock]]
 }
