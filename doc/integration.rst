@@ -1,7 +1,7 @@
 lonato-vperm integration notes
 ==============================
 
-``vperm`` is delivered as a hard block of 638.28 by 319.14 um (0.2037 mm2)
+``vperm`` is delivered as a hard block of 638.82 by 319.41 um (0.2040 mm2)
 for the processor top, one instance per vector core. It holds eight hardened
 lane tiles ``vperm_tile`` in one row, with the top's own logic in a control
 column at the west edge and a strip along the south edge. Its ports and
@@ -9,10 +9,10 @@ behaviour are specified in the interface document (lonato-vperm interface),
 and its design, floorplan and budgets in the specification (lonato-vperm
 specification).
 
-The figures in these notes are those of hand-off H13, made by ``make
-handoff`` at commit 0c125ab from tile layout T41 and block layout P33 of
-the release 1.3 run, and read back by ``make handoff-read`` against the
-block's sign-off timing S27 on the same layout (run record "Release 1.3
+The figures in these notes are those of hand-off H15, made by ``make
+handoff`` at commit 9e3e98c from tile layout T43 and block layout P34 of
+the release 1.4 run, and read back by ``make handoff-read`` against the
+block's sign-off timing S30 on the same layout (run record "Release 1.4
 run"), unless another run is named. Its constraints count the
 port budgets from the block's reference register, with measured margins on
 the inputs and on the outputs' hold.
@@ -50,7 +50,7 @@ three more                     modes at SS and FF, which read without any
 Outline and pins
 ----------------
 
-The outline is 638.28 by 319.14 um with its origin at the south-west
+The outline is 638.82 by 319.41 um with its origin at the south-west
 corner. Every signal pin is a 0.084 by 0.024 um shape at the outline, on M4
 on the west edge and on M5 on the north and south edges. The table is the
 pin map that ``make handoff-read`` writes from the LEF
@@ -62,18 +62,18 @@ corner.
 edge   layer  pins   span (um)             ports
 =====  =====  =====  ====================  ===============================
 west   M4     10     8.0 to 8.9            ``scan_in_i[65:56]``
-west   M4     10     34.2 to 35.1          ``scan_out_o[65:56]``
+west   M4     10     34.9 to 35.8          ``scan_out_o[65:56]``
 west   M4     1      36.0                  ``rst_ni``
-west   M4     254    40.1 to 103.3         ``seq_*``
+west   M4     254    40.1 to 64.7          ``seq_*``
 west   M4     115    190.0 to 249.9        ``ahb_*``, ``hclk_i`` (195.5),
                                            ``hresetn_i`` (195.6)
-north  M5     1,856  62.7 to 610.9         ``ex_*``, over each tile in turn
-south  M5     1,232  57.4 to 597.6         ``lsu_*``, under each tile in turn
-south  M5     112    76.5 to 633.1         ``scan_in_i[55:0]``,
+north  M5     1,856  61.9 to 613.8         ``ex_*``, over each tile in turn
+south  M5     1,232  58.4 to 598.4         ``lsu_*``, under each tile in turn
+south  M5     112    82.6 to 633.9         ``scan_in_i[55:0]``,
                                            ``scan_out_o[55:0]``, under their
                                            tiles
-south  M5     3      318.2 to 320.2        ``test_mode_i``, ``clk_i``
-                                           (319.16), ``scan_en_i``
+south  M5     3      318.4 to 320.4        ``test_mode_i``, ``clk_i``
+                                           (319.40), ``scan_en_i``
 =====  =====  =====  ====================  ===============================
 
 The supply pins are the block's M9 straps, 1.6 um wide and the full height
@@ -157,19 +157,19 @@ hand-off constraints state both arrivals of each clock as numbers
 ``scripts/write_handoff_sdc.tcl`` picks it on the final layout once its
 parasitics are read, as sign-off does, one mode and corner a session. The
 numbers move with the layout, so they must be read from the constraints of
-the hand-off in use. In H13 they are (the same in both modes):
+the hand-off in use. In H15 they are (the same in both modes):
 
 =========  ======  ==========  ==========  =========================================================
 clock      corner  late (ps)   early (ps)  reference register
 =========  ======  ==========  ==========  =========================================================
-``clk``    SS      429.9       375.6       ``u_decode.s2_gather_index_q[11]``
-``hclk``   SS      53.6        46.1        ``u_regs.u_ahb.rdata_q[12]``
-``clk``    FF      265.4       233.3       ``u_scoreboard.dst_lo_q[1][6]``
-``hclk``   FF      33.3        28.7        ``u_regs.u_ahb.index_q[3]``
+``clk``    SS      442.1       387.5       ``u_crossbar.u_desc.g_entry[8].data_q[19]``
+``hclk``   SS      57.2        48.9        ``u_regs.u_ahb.index_q[2]``
+``clk``    FF      270.9       236.3       ``u_cmd_bus.ctx_scalar_q[62]``
+``hclk``   FF      36.2        31.2        ``u_regs.u_ahb.rdata_q[5]``
 =========  ======  ==========  ==========  =========================================================
 
 Every register of the block, the tiles' included, is clocked near one mean
-arrival (452.7 ps for ``clk`` at SS in ``make flat-timing``): the block's tree drives each tile's
+arrival (459.6 ps for ``clk`` at SS in ``make flat-timing``): the block's tree drives each tile's
 clock pin early by the tile's own insertion delay, so flat timing and the
 block's own timing take the budgets from the same point (specification,
 Clock arrival).
@@ -188,27 +188,27 @@ drives the clock port through a buffer and times it late at the reference
 register and early at the capturing one, which a model that starts at the
 clock pin cannot carry. The margin is that buffer's late-to-early spread,
 measured at the reference register when the constraints are written, plus
-the rest of the inputs' median difference from sign-off, measured in H12.
+the rest of the inputs' median difference from sign-off, measured in H14.
 The outputs' hold medians also read better than sign-off there, so each
 clock's outputs lose a measured hold margin from their ``-min`` delay
 (``clk_output_hold_margin``, ``hclk_output_hold_margin``). Both were
-measured on the layout of the views (H12, the views of P33 with the margins
-of P28, against S27), and must be measured again for another layout. In
-H13:
+measured on the layout of the views (H14, the views of P34 with the margins
+of P33, against S30), and must be measured again for another layout. In
+H15:
 
 =======  =====  ===================  =========  ====================  ======================
 corner   check  buffer spread (ps)   rest (ps)  input margin (ps)     output margin (ps)
 =======  =====  ===================  =========  ====================  ======================
-SS       setup  5.6 (``hclk`` 5.2)   0.5        6.1 (``hclk`` 5.7)    none
-SS       hold   5.6 (``hclk`` 5.2)   2.5        8.1 (``hclk`` 7.7)    1.0 (``hclk`` 3.5)
-FF       setup  2.2 (``hclk`` 2.1)   2.0        4.2 (``hclk`` 4.1)    none
-FF       hold   2.2 (``hclk`` 2.1)   1.0        3.2 (``hclk`` 3.1)    1.5 (``hclk`` 2.0)
+SS       setup  5.5 (``hclk`` 5.4)   1.0        6.5 (``hclk`` 6.4)    none
+SS       hold   5.5 (``hclk`` 5.4)   1.5        7.0 (``hclk`` 6.9)    1.0 (``hclk`` 4.0)
+FF       setup  2.1 (``hclk`` 2.1)   0.5        2.6 (``hclk`` 2.6)    none
+FF       hold   2.1 (``hclk`` 2.1)   1.0        3.1 (``hclk`` 3.1)    2.0 (``hclk`` 1.5)
 =======  =====  ===================  =========  ====================  ======================
 
 At the processor top the budgets hold for the registers that drive or take
 the block's ports when those registers are clocked together with the
 block's reference register. The top's clock tree should therefore reach
-``clk_i`` about 450 ps (the mean at SS) ahead of the sequencer's, the
+``clk_i`` about 460 ps (the mean at SS) ahead of the sequencer's, the
 execution lanes' and the load/store unit's registers, and likewise
 ``hclk_i`` ahead of the AHB master's. Any skew left between them moves from
 one side's budget to the other's. A neighbour clocked d late takes d from
@@ -217,30 +217,37 @@ block's side of every port arc from the clock pin, so the top's own timing
 with them needs none of this.
 
 We compared the hand-off's port slacks with the block's own sign-off on
-the same layout (hand-off H13 against the sign-off timing of S27 on P33,
-run record "Release 1.3 run"). Model minus sign-off, the median over the
+the same layout (hand-off H15 against the sign-off timing of S30 on P34,
+run record "Release 1.4 run"). Model minus sign-off, the median over the
 ports in ``func``:
 
 =========  =======  ===============  ===============  ===============  ===============
 corner     check    ``clk`` inputs   ``clk`` outputs  ``hclk`` inputs  ``hclk`` outputs
 =========  =======  ===============  ===============  ===============  ===============
-SS         setup    -0.05            -2.27            -2.45            -1.75
-SS         hold     -1.84            -0.19            -1.44            -0.05
-FF         setup    -0.65            -1.96            -2.95            -0.45
-FF         hold     -1.53            -0.46            -0.54            -0.49
+SS         setup    -0.13            -1.61            -3.05            -4.39
+SS         hold     -1.29            -0.43            -0.97            -0.59
+FF         setup    -0.21            -0.48            -1.26            -1.68
+FF         hold     -2.27            -0.39            -0.66            -0.11
 =========  =======  ===============  ===============  ===============  ===============
 
 The read-back fails where an input's median or an output's hold median is
-not at or below sign-off. In H13 every median of both modes is at or below
-sign-off (the closest, the ``clk`` inputs' setup at SS, -0.05 ps). Single
-ports scatter about the median by the two extractions, from 9.9 ps worse
-to 5.9 ps better at SS. The read-back fails in one other place: in
-``shift`` at FF the hand-off constraints and the block's own count from two
-different registers near the mean, whose early arrivals are 2.03 ps apart,
-so the ``clk`` hold offsets between the two forms reach 2.00 ps against
-the 2.0 ps that the read-back allows. The block's worst port for setup in
-flat timing with the hand-off constraints is ``ex_wr_addr_i[20]`` at SS
-(+13.7 ps) and for hold ``ex_wr_addr_i[16]`` at FF (+15.6 ps).
+not at or below sign-off. In H15 every median of both modes is at or below
+sign-off (the closest, the ``hclk`` outputs' hold in ``shift`` at FF, -0.04
+ps). Single ports scatter about the median by the two extractions, from
+10.4 ps worse to 7.6 ps better at SS.
+
+The read-back also holds the hand-off constraints to the block's own. Each
+clock's port offsets between the two forms must equal the difference
+between the arrival written in the hand-off and the arrival at the
+register that the block's own constraints pick in the same timer, and the
+two registers' arrivals midway between early and late may lie at most 2.0
+ps apart. Both forms pick the register nearest the mean by its midway
+arrival, so their early or late arrivals alone can differ more. In H15 the
+largest offset is 2.03 ps (``clk`` hold at SS in ``func``), exactly that
+difference, with midway arrivals 0.18 ps apart. The block's worst port for
+setup in flat timing with the hand-off constraints is
+``seq_vs1_written_i[17]`` at SS (+13.1 ps) and for hold ``ex_wr_addr_i[10]``
+at FF (+16.1 ps).
 
 Power
 -----
@@ -250,7 +257,7 @@ pads at 50 um pitch for each rail, placed by the rule that the block's drop
 sign-off used:
 
 * Each rail has as many pads across and up as the outline holds whole
-  50 um pitches, 12 by 6 for the 638.28 by 319.14 um outline.
+  50 um pitches, 12 by 6 for the 638.82 by 319.41 um outline.
 * The pads are centred on the outline, with the VSS pads 25 um east of the
   VDD pads. For an outline of W by H um with n by m pads a rail, the VDD
   pads are centred at x = (W - 50n + 25) / 2 + 50i and the VSS pads at
@@ -266,9 +273,9 @@ block's own grid.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% from the feed points to the tiles, with 3 mW assumed for each of the 32
-SRAMs. With these feed points the tile read 0.386% on ``VDD`` and 0.381%
-on ``VSS`` (sign-off run S26, layout T41) and the block 1.09% on ``VDD``
-and 2.10% on ``VSS`` (sign-off run S27, layout P33). The drop is met only with the feed
+SRAMs. With these feed points the tile read 0.375% on ``VDD`` and 0.381%
+on ``VSS`` (sign-off run S28, layout T43) and the block 1.26% on ``VDD``
+and 0.78% on ``VSS`` (sign-off run S30, layout P34). The drop is met only with the feed
 points stated here. A chip grid that feeds the block from its edge instead
 must be analysed again.
 
@@ -281,13 +288,13 @@ The block has 66 chains, each of one clock domain:
 chains                ``scan_in_i`` and           flops a chain    pins
                       ``scan_out_o`` bits
 ====================  ==========================  ===============  ==================
-tile t, 7 chains      ``[7t+6:7t]``               995 to 999       south edge, under
+tile t, 7 chains      ``[7t+6:7t]``               996 to 999       south edge, under
                                                                    tile t
 top, core, 9 chains   ``[64:56]``                 897 to 905       west edge
 top, fabric, 1 chain  ``[65]``                    61               west edge
 ====================  ==========================  ===============  ==================
 
-The lengths are those of the scan stitch on layouts T41 and P33. Shift runs
+The lengths are those of the scan stitch on layouts T43 and P34. Shift runs
 at 10 ns on every clock with ``scan_en_i`` high, which also opens every clock
 gate. ``test_mode_i`` holds the synchronized resets released, the tiles'
 included, opens every clock gate, and must be high throughout test. The
@@ -306,14 +313,13 @@ What the views rest on
 * The kit has one set of extraction rules, so the SS and the FF parasitics
   are the same file under two names.
 * The Liberty models are written in ``func`` mode only. At SS they read
-  each port's setup from 14.2 ps worse to 5.1 ps better than the flat
-  netlist with every parasitic, and its hold from 6.7 ps worse to 7.5 ps
-  better (H13). The two resets are the exception: their bound ignores clock
-  latency, which a Liberty arc cannot carry, and the models read them 46 ps
-  better than the netlist at SS (29 ps at FF).
+  each port's setup from 15.1 ps worse to 0.7 ps better than the flat
+  netlist with every parasitic, and its hold from 7.8 ps worse to 6.7 ps
+  better (H15). The two resets are the exception: their bound ignores clock
+  latency, which a Liberty arc cannot carry, and the models read them 49 ps
+  better than the netlist at SS (31 ps at FF).
 * The tile's Liberty view, from the flow's extraction, gives ``clk_i`` a
-  minimum period of 944.3 ps, 1.3 ps over the clock, on a path inside the
-  tile that the tile's own sign-off reads at +1.1 ps or better.
+  minimum period of 928.2 ps (S30).
 * The LEF carries no antenna figures for the pins.
 
 What was not checked
@@ -332,12 +338,13 @@ What was not checked
   ``ahb_hwdata_i[31:4]``) have a pin shape with metal under it and no wire
   behind it. A wire of the processor top that ends on one joins nothing in
   the block, which a check of the whole chip's connectivity can report.
-* The block is not signed off. In the release 1.3 run the tile's whole
-  sign-off (S26, layout T41) gave SIGNOFF OPEN: every check passed but
+* The block is not signed off. In the release 1.4 run the tile's whole
+  sign-off (S28, layout T43) gave SIGNOFF OPEN: every check passed but
   goals, where the tile's die area at 52% utilization is over its goal
-  (17,208 against 15,600 um2). The block's (S27, layout P33) gave SIGNOFF
-  FAIL on the tile view's minimum period (above), with its die area over
-  its goal (203,701 against 194,000 um2); see the README.
+  (17,213 against 15,600 um2). The block's (S30, layout P34) gave SIGNOFF
+  OPEN: every check passed but levels, which reads the tile's OPEN, and
+  goals, where its die area is over its goal (204,046 against 194,000
+  um2); see the README.
 * The constraints were read by one stand-alone timer only, not by the
   processor top's tools. No check of design rules, connectivity or drop was
   made on the block as placed in a processor top.
