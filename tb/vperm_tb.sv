@@ -3396,7 +3396,9 @@ module vperm_tb;
     order_store_against_lane_writes(8);
     pair_streams_at_block();
     store_streams_at_block();
-    store_turn_at_block();
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++)
+      store_turn_at_block(16 + 4 * k);
     check_group(0, 8);
     direct_tile_cases();
   endtask
@@ -3922,19 +3924,22 @@ module vperm_tb;
   endtask
 
   // STORE READ AFTER A PREAD'S TURN AT THE BLOCK
-  // Tile 0 only. A lone store read of v16 row 8 (bank 1) leaves the bank's pointer with the permute
-  // read. ex_rd0 reads then hold bank 1 until cycle x - 1 and ex_rd1 reads hold bank 2 until y - 1,
-  // x + 16 when the ports take one read a cycle. Two slides of vl 8 give tile 0 PREADs of v16 row 1
-  // (A, bank 2) and row 0 (B, bank 1) in that order, and a store read of row 12 (bank 1) is taken
-  // during the hold. A is the oldest entry and waits for bank 2, so B is not kept on bank 1 and its
-  // tie with the store read goes by the pointer. B is performed in x and the store read in x + 1, so
-  // the store response must come in x + 4.
-  task automatic store_turn_at_block();
+  // Tile 0 only, once for each bank k, with the slides' source register r whose row 0 lies in bank
+  // k. A lone store read of row 8 of r (bank k) leaves the bank's pointer with the permute read.
+  // ex_rd0 reads then hold bank k until cycle x - 1 and ex_rd1 reads hold the bank j of row 1 until
+  // y - 1, x + 16 when the ports take one read a cycle. Two slides of vl 8 give tile 0 PREADs of
+  // row 1 (A, bank j) and row 0 (B, bank k) in that order, and a store read of row 12 (bank k) is
+  // taken during the hold. A is the oldest entry and waits for bank j, so B is not kept on bank k
+  // and its tie with the store read goes by the pointer. B is performed in x and the store read in
+  // x + 1, so the store response must come in x + 4.
+  task automatic store_turn_at_block(int register);
     instr_t slides [2];
     int ids [2];
     int hold_tags [2][$];
     int tags [$];
     int store_tag;
+    int bank;
+    int other_bank;
     longint unsigned first [2];
     longint unsigned last [2];
     longint unsigned free_at;
@@ -3942,34 +3947,36 @@ module vperm_tb;
     longint unsigned taken;
     longint seen;
     string label;
-    label = "store read after a PREAD's turn on bank 1 of tile 0";
-    slides[0] = make_instr(OP_SLIDEDOWN, 8, 16, 0, 1, 0, 8, 64'd8);
-    slides[1] = make_instr(OP_SLIDEDOWN, 9, 16, 0, 1, 0, 8, 64'd0);
-    fill_register(16, 0);
+    bank = direct_bank(register, 0);
+    other_bank = direct_bank(register, 1);
+    label = $sformatf("store read after a PREAD's turn on bank %0d of tile 0 (v%0d)", bank, register);
+    slides[0] = make_instr(OP_SLIDEDOWN, 8, register, 0, 1, 0, 8, 64'd8);
+    slides[1] = make_instr(OP_SLIDEDOWN, 9, register, 0, 1, 0, 8, 64'd0);
+    fill_register(register, 0);
     settle_writes();
 
-    // pointer of bank 1 to the permute read
+    // pointer of the bank to the permute read
     tags.push_back(read_tag_next);
-    push_read(0, CH_ST, word_address(16, 8), MODE_MODEL, 0, read_tag_next++);
+    push_read(0, CH_ST, word_address(register, 8), MODE_MODEL, 0, read_tag_next++);
     wait_tags(tags, 100);
     tick(4);
 
-    // hold banks 1 and 2, then the slides and the store read
+    // hold both banks, then the slides and the store read
     /*verilator unroll_disable*/
     for (int k = 0; k < 56; k++) begin
       if (k < 40) begin
         hold_tags[0].push_back(read_tag_next);
-        push_read(0, CH_RD0, word_address(0, 1 + 4 * (k % 8)), MODE_MODEL, 0, read_tag_next++);
+        push_read(0, CH_RD0, direct_hold_word(bank, k), MODE_MODEL, 0, read_tag_next++);
       end
       hold_tags[1].push_back(read_tag_next);
-      push_read(0, CH_RD1, word_address(0, 2 + 4 * (k % 8)), MODE_MODEL, 0, read_tag_next++);
+      push_read(0, CH_RD1, direct_hold_word(other_bank, k), MODE_MODEL, 0, read_tag_next++);
     end
     tick(2);
     /*verilator unroll_disable*/
     foreach (slides[k])
       issue_with(slides[k], 1'b0, 256, 256, 256, ids[k]);
     store_tag = read_tag_next;
-    push_read(0, CH_ST, word_address(16, 12), MODE_MODEL, 0, read_tag_next++);
+    push_read(0, CH_ST, word_address(register, 12), MODE_MODEL, 0, read_tag_next++);
     wait_idle();
 
     if (!read_valid_at.exists(store_tag) || last_retired[ids[0]] == null || last_retired[ids[1]] == null) begin
@@ -3987,19 +3994,19 @@ module vperm_tb;
     if (last[0] != first[0] + 39 || last[1] != first[1] + 55 || other_free_at < free_at + 5
         || last_retired[ids[0]].issued < first[0] || last_retired[ids[0]].issued < first[1]
         || taken < first[0] || taken + 2 > free_at || last_retired[ids[0]].done_at <= other_free_at) begin
-      fail("bench", $sformatf("block, %s: lane reads over %0d and %0d cycles, bank 2 free from x + %0d, slides issued %0d cycles before x, store read taken %0d cycles before x, A's slide done %0d cycles after y, so the case proves nothing",
-           label, last[0] - first[0] + 1, last[1] - first[1] + 1, longint'(other_free_at) - longint'(free_at),
+      fail("bench", $sformatf("block, %s: lane reads over %0d and %0d cycles, bank %0d free from x + %0d, slides issued %0d cycles before x, store read taken %0d cycles before x, A's slide done %0d cycles after y, so the case proves nothing",
+           label, last[0] - first[0] + 1, last[1] - first[1] + 1, other_bank, longint'(other_free_at) - longint'(free_at),
            longint'(free_at) - longint'(last_retired[ids[0]].issued), longint'(free_at) - longint'(taken),
            longint'(last_retired[ids[0]].done_at) - longint'(other_free_at)));
       return;
     end
 
     seen = longint'(read_valid_at[store_tag]) - longint'(free_at);
-    $display("block %s: bank 2 free from x + %0d (y), store read taken in x - %0d, its response in x + %0d",
-             label, other_free_at - free_at, free_at - taken, seen);
+    $display("block %s: bank %0d free from x + %0d (y), store read taken in x - %0d, its response in x + %0d",
+             label, other_bank, other_free_at - free_at, free_at - taken, seen);
     if (seen != 4)
-      fail("lsu_st_rsp_valid_o", $sformatf("tile 0, %s: store response for v16 row 12 in cycle x + %0d, expected x + 4 for the read performed in x + 1, after the PREAD of row 0 has won the tie in x",
-           label, seen));
+      fail("lsu_st_rsp_valid_o", $sformatf("tile 0, %s: store response for v%0d row 12 in cycle x + %0d, expected x + 4 for the read performed in x + 1, after the PREAD of row 0 has won the tie in x",
+           label, register, seen));
     check_group(8, 2);
   endtask
 
