@@ -1070,7 +1070,8 @@ utilization. Records explain the runs named in the last column.
      - +55.5
      - 36 (global route, +6.0 ps there)
      - 0 / 145,193 um2
-     - release-4   * - S26
+     - release-4
+   * - S26
      - tile
      - 9eb2a84 (T41)
      - sign-off, whole, recorded (release 1.3)
@@ -1120,9 +1121,119 @@ utilization. Records explain the runs named in the last column.
      - -
      - 51.7%
      - release-4
+   * - T43
+     - tile
+     - bd05dd9
+     - final
+     - +14.2
+     - 0
+     - +26.2
+     - 0
+     - 0 / 8,900.4 um2, 51.71%
+     - release-5
+   * - P34
+     - top
+     - 8ecad17 on T43
+     - final
+     - +14.9
+     - 0
+     - +39.3
+     - 13 (global route, -11.1 ps there)
+     - 0 / 145,124 um2
+     - release-5
+   * - S28
+     - tile
+     - 8ecad17 (T43)
+     - sign-off, whole, recorded (release 1.4)
+     - +14.1
+     - 0
+     - +11.0
+     - -
+     - SIGNOFF OPEN (goals: die area)
+     - release-5
+   * - S29
+     - top
+     - 59a153e (P34)
+     - sign-off, whole, stopped at 23:42 UTC after its slack check
+     - -
+     - -
+     - -
+     - -
+     - slack FAIL on a stale pending row (the tile view's minimum period now passes)
+     - release-5
+   * - S30
+     - top
+     - aa7818d (P34)
+     - sign-off, whole, recorded (release 1.4)
+     - +12.7
+     - 0
+     - +18.2
+     - -
+     - SIGNOFF OPEN (levels: the tile OPEN; goals: die area)
+     - release-5
+   * - H14
+     - top
+     - hand-off of P34 with the margins of P33, aa7818d
+     - read back, against S30
+     - -
+     - -
+     - -
+     - -
+     - layout and views agree; five medians better than sign-off, up to +0.37 ps (FAIL)
+     - release-5
+   * - H15
+     - top
+     - hand-off of P34 with margins measured on H14, 9e3e98c
+     - read back, against S30
+     - -
+     - -
+     - -
+     - -
+     - layout and views agree; every median at or below sign-off (PASS)
+     - release-5
+   * - S31
+     - top
+     - eff6fba (RTL of bd05dd9)
+     - sign-off, --only lock,design,bench,coverage,mutants
+     - -
+     - -
+     - -
+     - -
+     - passed; survivor 107 still alive (the case tried bank 1 only)
+     - release-5
+   * - S32
+     - tile
+     - eff6fba
+     - sign-off, --only lock,design,bench,coverage
+     - -
+     - -
+     - -
+     - -
+     - passed (15 of 15 runs)
+     - release-5
+   * - S33
+     - top
+     - 9c58344
+     - sign-off, --only lock,design,bench,coverage,mutants
+     - -
+     - -
+     - -
+     - -
+     - passed; control mutants 20 of 20 (107 caught by test=ordering)
+     - release-5
+   * - S34
+     - tile
+     - 9c58344
+     - sign-off, --only lock,design,bench,coverage
+     - -
+     - -
+     - -
+     - -
+     - passed (15 of 15 runs, lines 99.58%, branches 99.60%)
+     - release-5
 
 runs/signoff.csv holds the figures of the release runs: the tile's of run
-S26 and the top's of run S27 (release 1.3), written by the sign-off command's
+S28 and the top's of run S30 (release 1.4), written by the sign-off command's
 ``--record``, which ``make signoff`` passes to every whole run. Every
 layout run from T13 and P18 on ran its stages at 8 threads, which each
 stage summary prints, except the probe runs T21 to T23 (4 threads). S12

@@ -336,3 +336,64 @@ Top, whole run S27 (layout P33, commit 9eb2a84, release 1.3)::
   setup_slack_ns=0.016147 hold_slack_ns=0.019603
   SIGNOFF FAIL vperm (not signed off): 26 passed; failed: slack; open:
   levels, goals
+
+Tile, whole run S28 (layout T43, commit 8ecad17, release 1.4)::
+
+  PASS  slack        36 of 36 items passed, 804 s
+        setup/func/SS: 0.014106 ns (at least 0), rst_ni to
+        u_arbiter.g_head[1].g_lane.mask_q[6]$_SDFF_PP0_/D
+        min_period/func/SS: 0.786 ns (at least 0), u_bank0.u_macro/clk
+  PASS  bench        15 of 15 items passed, 1986 s
+  PASS  coverage     lines 99.581 %, 475 of 477; branches 99.598 %, 248 of
+        249 (at least 90)
+  PASS  mutants      all: 100 % (at least 85), 30 of 30 caught
+                     control: 95 % (at least 70), 19 of 20 caught
+        note: survivor 96 (control): rtl/vperm_gather.v:192: bit 3 of a
+        constant inverted in 'if (~rst_ni) begin', in the logic of
+        u_gather.select_q
+  PASS  ir           drop/VDD 0.37486 % (2.62 mV), drop/VSS 0.38071 %
+        (2.67 mV) (at most 0.5)
+  PASS  drc          3 of 3 items passed, 2167 s
+  OPEN  goals        fail die_area_um2: 17213 (at most 15600)
+  figures: bench_bank_stall_pct=0.53 synth_cells=30120 die_area_um2=17213.5
+  power_mw=31.8125 setup_slack_ns=0.014106 hold_slack_ns=0.011022
+  SIGNOFF OPEN vperm_tile (not signed off): 27 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, whole run S29 (layout P34, commit 59a153e), stopped after its slack
+check, which failed only on a stale pending row::
+
+  FAIL  slack        39 of 40 items passed, 2607 s
+        fail pending/min_period/func/SS: nothing fails under the pending row
+        vperm:slack:min_period/func/SS: remove the row
+
+Top, whole run S30 (layout P34, commit aa7818d, release 1.4)::
+
+  PASS  slack        39 of 39 items passed, 1692 s
+        setup/func/SS: 0.012696 ns (at least 0), seq_vs2_written_i[1] to
+        u_seq_if.vs2_written_q[1]$_DFF_P_/D
+        min_period/func/SS: 0.014783 ns (at least 0), u_tile0/clk_i
+  PASS  bench        16 of 16 items passed, 614 s
+  PASS  coverage     lines 98.644 %, 1455 of 1475; branches 99.272 %, 682 of
+        687 (at least 90)
+  PASS  mutants      all: 86.667 %, 26 of 30 caught; control: 95 %, 19 of 20
+        note: survivor 107 (control): rtl/vperm_bank_arbiter.v:480:
+        '~prefetch_turn_q[b]' stuck at 1, in the logic of
+        u_tile0.u_arbiter.grant_permute_read
+  PASS  ir           drop/VDD 1.2639 % (8.85 mV), drop/VSS 0.77714 % (5.44 mV)
+  PASS  drc          3 of 3 items passed (410 of 2,048 windows)
+  OPEN  levels       build/signoff/vperm_tile/report.json says OPEN
+  OPEN  goals        die_area_um2 2.0405e+05 (at most 1.94e+05)
+  figures: bench_bank_stall_pct=0.53 synth_cells=32855 power_mw=270.195
+  setup_slack_ns=0.012696 hold_slack_ns=0.018151
+  SIGNOFF OPEN vperm (not signed off): 27 passed; open: levels, goals; not
+  applicable: frozen, antenna, rebuilt, faults, record
+
+Top, lock, design, bench, coverage and mutants S33 (layout-free checks,
+commit 9c58344)::
+
+  PASS  bench        16 of 16 items passed, 616 s
+  PASS  coverage     3 of 3 items passed, 647 s
+  PASS  mutants      all: 86.667 % (at least 85), 26 of 30 caught
+                     control: 100 % (at least 70), 20 of 20 caught
+  SIGNOFF PARTIAL vperm (not signed off): 5 passed
