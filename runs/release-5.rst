@@ -281,5 +281,6 @@ CI
 ``.ci/run`` from clean clones with an empty HOME, beside the sign-off
 runs: fce08db passed in 32 minutes and aa7818d in 29 minutes. The
 testbench cases of eff6fba and 9c58344 came later and were run by the
-sign-off command's bench, coverage and mutation checks instead (S31 to
-S34).
+sign-off command's bench, coverage and mutation checks (S31 to S34). A
+last rehearsal on fa2f9a1, with no other run on the machine, passed in 26
+minutes.
