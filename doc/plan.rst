@@ -1260,7 +1260,7 @@ The static drop limit of 3% per rail is shared because the levels' drops add
 (R10): 0.5% inside a tile, from its pins, and 2.5% at the top, from the feed
 points to the tiles' pins. Each SRAM is assumed to draw 3 mW. The top is fed
 over the footprints of 16 um pads at 50 um pitch per rail, 12 by 6 for each
-rail for the 633.42 by 316.71 um outline, placed by the rule of the
+rail for the 638.82 by 319.41 um outline, placed by the rule of the
 integration notes (section Power).
 
 
