@@ -1482,8 +1482,12 @@ wires inside the tiles, is an own check that binds it in.
        states
    * - ``test=resets``
      - core reset alone in mid-traffic, fabric reset alone, a core and a
-       fabric reset at every phase of a pending AHB read and write (R7), and
-       an access on every port in the first cycle after each reset ends
+       fabric reset at every phase of a pending AHB read and write (R7), an
+       access on every port in the first cycle after each reset ends, and a
+       slide whose issue handshake falls at each edge a1 to a4 of a core
+       reset, which must end without ``seq_done_o``, written count or
+       SLIDE_COUNT after the release, and one presented at a5, held through
+       the reset and performed once after it
    * - ``test=workload``
      - the four phases below, printing the four FIGURE lines
    * - ``test=workload,seed=2``

@@ -3723,6 +3723,69 @@ module vperm_tb;
     expect_register(REG_CTRL, '1, 32'h1, "CTRL written after a fabric reset");
   endtask
 
+  // An instruction whose issue handshake completes at edge a1, a2, a3 or a4 of a core reset is in
+  // flight at the reset and must end without seq_done_o (interface, section Core reset). One slide
+  // is presented so that its handshake falls at edge a<at> and nothing else is issued. The driver
+  // leaves the slide's fields on the port after the handshake, so a handshake that the reset did
+  // not cancel would be performed after the release. For twice the ready's rise plus the slide's
+  // longest issue-to-done time after rst_ni rises, no seq_done_o, seq_error_o or written count may
+  // appear, and SLIDE_COUNT must then read 0. A slide that would handshake at a5 meets a low ready:
+  // it is held through the reset and must be performed once after it, which shows that the window
+  // sees a completion.
+  task automatic core_reset_at_issue(int at);
+    instr_t in;
+    int handshake_edge;
+    int first_seen;
+    bit presented;
+    bit [3:0] done_seen;
+    in = make_instr(OP_SLIDEDOWN, 9, 17, 0, 1, 0, 256, 5);
+    wait_idle();
+    presented = 1'b0;
+    if (at == 1) begin
+      issue(in);
+      presented = 1'b1;
+      tick(1);
+    end
+    rst_ni = 1'b0;
+    handshake_edge = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k <= 10; k++) begin
+      if (k == at - 2) begin
+        issue(in);
+        presented = 1'b1;
+      end
+      if (k == 10)
+        break;
+      tick(1);
+      if (presented && handshake_edge == 0 && issue_queue.size() == 0)
+        handshake_edge = k + 1;
+    end
+    if (at <= 4 && handshake_edge != at)
+      fail("bench", $sformatf("slide meant to handshake at edge a%0d of a core reset handshook at a%0d (0: not in the reset)",
+           at, handshake_edge));
+    if (at == 5 && handshake_edge != 0)
+      fail("seq_issue_ready_o", $sformatf("slide presented after edge a3 of a core reset handshook at a%0d", handshake_edge));
+    rst_ni = 1'b1;
+    first_seen = -1;
+    done_seen = '0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2 * (CORE_RELEASE_HIGH + duration_limit(in)); k++) begin
+      tick(1);
+      done_seen |= seq_done_o;
+      if (first_seen < 0 && (seq_done_o != 0 || seq_error_o != 0 || seq_vd_written_o != 0)) begin
+        first_seen = k + 1;
+        if (at <= 4)
+          fail("seq_done_o", $sformatf("slide handshaken at edge a%0d of a core reset: seq_done_o %b, seq_error_o %b, seq_vd_written_o 0x%09h in cycle %0d after rst_ni rose",
+               at, seq_done_o, seq_error_o, seq_vd_written_o, k + 1));
+      end
+    end
+    if (at == 5 && done_seen == 0)
+      fail("seq_done_o", "slide held through a core reset not completed after the release");
+    wait_idle();
+    expect_register(REG_SLIDES, '1, at == 5 ? 32'h1 : 32'h0,
+                    $sformatf("SLIDE_COUNT after a core reset with a slide's handshake at a%0d (a5: held)", at));
+  endtask
+
   task automatic test_resets();
     real advances [3] = '{0.01, 0.1, 0.4};
     longint unsigned release_edge;
@@ -3807,6 +3870,11 @@ module vperm_tb;
     /*verilator unroll_disable*/
     for (int k = 0; k < 40; k++)
       fabric_reset_during_access(k % 2, 0.55 * (k / 2) + 0.05);
+
+    // issue handshakes at each edge of a core reset's assertion
+    /*verilator unroll_disable*/
+    for (int at = 1; at <= 5; at++)
+      core_reset_at_issue(at);
     check_all();
   endtask
 
