@@ -1231,6 +1231,26 @@ utilization. Records explain the runs named in the last column.
      - -
      - passed (15 of 15 runs, lines 99.58%, branches 99.60%)
      - release-5
+   * - S35
+     - top
+     - b112461
+     - sign-off, --only lock,design,bench,coverage,mutants
+     - -
+     - -
+     - -
+     - -
+     - passed (16 of 16 items; mutants 26 of 30, control 20 of 20; bench runs 41 s beside S36, noted)
+     - reset-issue-1
+   * - S36
+     - tile
+     - b112461
+     - sign-off, --only lock,design,bench,coverage
+     - -
+     - -
+     - -
+     - -
+     - passed (15 of 15 items, lines 99.58%, branches 99.60%)
+     - reset-issue-1
 
 runs/signoff.csv holds the figures of the release runs: the tile's of run
 S28 and the top's of run S30 (release 1.4), written by the sign-off command's
